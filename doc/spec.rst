@@ -1,0 +1,633 @@
+.. ===========================================================================
+.. spec.rst
+.. Conchoid-PEA slice specification
+.. ===========================================================================
+
+=============================
+Conchoid-PEA slice datasheet
+=============================
+
+1. Design
+=========
+
+Conchoid-PEA is one slice of a bit-serial SIMD processing array for a radar
+and imaging processor. A slice holds 512 processing elements (PEs) in 16 rows
+by 32 columns, built from four identical tiles (``pea_tile``) of 16 rows by
+8 columns, and a slice top (``pea_slice``) with the sequencer, the stream
+corner-turns, the PE-memory port registers, the APB interface and 13 SRAMs.
+
+A broadcast sequencer fetches one 64-bit microinstruction per cycle from its
+microcode store and issues the same operation to every PE. Each PE works on
+one bit per cycle and owns one bit column of its tile's two PE memories.
+Samples enter as an AXI4-Stream at the west edge, are turned into bit planes
+and shifted into the array, and results leave the same way at the east edge
+while compute continues. The slice runs at 125 MHz at the slow corner
+(1.08 V, 125 C) in IHP SG13G2.
+
+Data formats are 16-bit two's complement and IEEE binary32 with
+round-to-nearest-even and subnormals flushed to zero. Arithmetic is done by
+microcode, and results are bit-exact against the reference model running the
+same microcode (section 14).
+
+2. Levels and names
+===================
+
+The names below are fixed and are used by the sign-off configurations.
+
+.. table:: Levels, clocks and modes
+
+   ====================================  ==========================================
+   Item                                  Name
+   ====================================  ==========================================
+   Tile level, module, sign-off name     ``pea_tile``
+   Slice level, module, sign-off name    ``pea_slice``
+   Tile instances                        ``u_tile0`` (west) to ``u_tile3`` (east)
+   Core clock, 125 MHz                   ``clk``
+   APB clock, 50 MHz, asynchronous       ``pclk``
+   Resets, active low                    ``rst_n`` (core), ``presetn`` (APB)
+   Modes                                 ``func``, ``scan_shift``
+   Sizing parameter                      ``COLUMNS``, columns per tile, 8
+   ====================================  ==========================================
+
+The slice top contains the sequencer (``pea_seq``), the microcode store wrapper
+(``pea_store``), the APB interface and clock crossing (``pea_apb``), the input
+corner-turn (``pea_ctin``), the output corner-turn (``pea_ctout``), the
+shift-plane control (``pea_spctl``), one PE-memory port block per tile
+(``pea_memport``), the per-tile broadcast registers (``pea_bcast``) and the
+root clock gates. SRAMs, clock gates, reset synchronizers and bit
+synchronizers are instantiated through wrappers (``pea_sram512x64``,
+``pea_sram256x32``, ``pea_clkgate``, ``pea_rstsync``, ``pea_sync``).
+
+3. Processing element
+=====================
+
+3.1 State
+---------
+
+Each PE holds the registers below. PE data registers are not reset and are
+initialized by microcode.
+
+.. table:: PE registers
+
+   ========  =======  ==========================================================
+   Register  Width    Function
+   ========  =======  ==========================================================
+   C         1        carry of the full adder
+   G         1        context flag; masks register and memory writes of masked
+                      instructions
+   A         1        adder operand
+   P         1        adder operand and mesh register; feeds the global-OR
+   B         1        adder sum and general result bit
+   S         1        shift-plane bit
+   H         1        staging bit, exchanged with S at each plane boundary
+   SR        32       shift register; its output tap gives a length of 1 to 32
+   ========  =======  ==========================================================
+
+3.2 Operation
+-------------
+
+All registers of all PEs update together at the edge E of an instruction,
+from the values they held before E. The following terms are used.
+
+.. table:: PE operands
+
+   ===========  ================================================================
+   Term         Value
+   ===========  ================================================================
+   M            the PE's bit of the plane read by the most recent instruction
+                that carried a read, up to and including this one
+   sum, carry   full adder of A, P xor ``p_inv`` and C
+   logic        ``lut[{A, P}]``, a two-input truth table from the instruction
+   sr_out       ``SR[sr_len - 1]``, where ``sr_len`` is the length set by SETSR
+   masked       the instruction is masked (``mask`` = 1) and G = 0
+   ===========  ================================================================
+
+A masked PE keeps A, P, B, C and SR. G, H and S are never masked. The SR
+shifts as ``SR <= {SR[30:0], in}``. The field encodings are in section 4.3.
+
+3.3 Mesh and global-OR
+----------------------
+
+P loads from the north, east, south or west neighbour's P in one cycle. The
+mesh wraps nowhere. North of row 0 and south of row 15 read zero. West of
+slice column 0 reads ``mesh_w_in[r]`` when CONTROL.MESH_W_SEL is 1 and zero
+otherwise, and east of slice column 31 reads ``mesh_e_in[r]`` when
+CONTROL.MESH_E_SEL is 1. ``mesh_w_out[r]`` is P of row r in slice column 0,
+and ``mesh_e_out[r]`` is P of row r in slice column 31, both straight from
+the PE flops.
+
+Each tile registers the OR of its 128 P bits every cycle. The sequencer
+registers the OR of the four tiles, and tests it as condition GOR.
+
+3.4 Bit mapping
+---------------
+
+PE (row r, column c) of a tile owns bit ``16c + r`` of the tile's 128-bit
+PE-memory plane. Bits 0 to 63 are in the tile's west SRAM and bits 64 to 127
+in its east SRAM. Tile t holds slice columns ``8t`` to ``8t + 7``.
+
+4. Sequencer and microinstruction
+=================================
+
+4.1 Word format
+---------------
+
+A microinstruction has a sequencer part, a port part and an element part.
+Reserved bits must be written as zero and are ignored.
+
+.. table:: Microinstruction fields
+
+   ========  ============  =====================================================
+   Bits      Field         Meaning
+   ========  ============  =====================================================
+   63:60     ``op``        sequencer operation (table below)
+   59:40     ``imm``       operation immediate
+   39        ``rd_en``     read a plane from PE memory
+   38:36     ``rd_ar``     address register of the read
+   35        ``rd_inc``    increment ``rd_ar`` after use
+   34        ``wr_en``     write a plane to PE memory
+   33:31     ``wr_ar``     address register of the write
+   30        ``wr_inc``    increment ``wr_ar`` after use
+   29:27     ``wr_src``    register written: B, A, C, G, P, H, SR, S (0 to 7)
+   26        ``wr_mask``   write only where G = 1
+   25:24     reserved
+   23        ``mask``      masked instruction
+   22:20     ``a_sel``     A: keep, M, P, B, sr_out, 0, 1, C (0 to 7)
+   19:17     ``p_sel``     P: keep, M, north, east, south, west, A, B (0 to 7)
+   16:15     ``b_sel``     B: keep, sum, logic, M (0 to 3)
+   14:13     ``c_sel``     C: keep, carry, 0, 1 (0 to 3)
+   12:10     ``g_sel``     G: keep, M, 1, logic, C, B, G and M, G and not M
+   9         ``p_inv``     invert P into the adder
+   8:5       ``lut``       truth table of logic, bit index ``{A, P}``
+   4:3       ``sr_op``     SR: hold, shift in sum, shift in M, shift in B
+   2:1       ``h_op``      H: none, reload from M, release (3 is reserved)
+   0         reserved
+   ========  ============  =====================================================
+
+4.2 Sequencer operations
+------------------------
+
+The operations and their immediates are listed below. A branch has two delay
+slots: the two instructions after it always execute, and the target follows.
+
+.. table:: Sequencer operations
+
+   ====  =======  ========================================  ===============================================
+   op    Name     Immediate                                 Action
+   ====  =======  ========================================  ===============================================
+   0     NOP      none                                      next instruction
+   1     JUMP     ``imm[8:0]`` target                       jump after two delay slots
+   2     CALL     ``imm[8:0]`` target                       push the address after the delay slots; jump
+   3     RET      none                                      return after two delay slots
+   4     LOOP     ``imm[18:9]`` count - 1, ``imm[8:0]`` end  repeat the body (next instruction to end)
+   5     BR       ``imm[12:9]`` condition, ``imm[8:0]``     jump if the condition holds
+   6     BRN      ``imm[12:9]`` condition, ``imm[8:0]``     jump if the condition does not hold
+   7     WAIT     ``imm[12:9]`` condition                   issue this instruction once the condition holds
+   8     LDAR     ``imm[11:9]`` register, ``imm[8:0]``      load an address register
+   9     SETSR    ``imm[4:0]`` length - 1                   set the SR length from this instruction on
+   10    HALT     none                                      issue this instruction, then stop
+   ====  =======  ========================================  ===============================================
+
+Codes 11 to 15 act as NOP. The call stack and the loop stack are four deep
+each. A push onto a full stack or a pop from an empty one stops the
+sequencer with error cause 3 (stack).
+
+The conditions are:
+
+.. table:: Conditions
+
+   ====  ============  ==========================================================
+   Code  Name          True when
+   ====  ============  ==========================================================
+   0     GOR           the registered OR of P over the slice is 1
+   1     EX            a plane boundary has passed and its H write is not issued
+   2     IN_VALID      the plane last exchanged into H was stream input
+   3     IN_FIRST      that plane was plane 0 of an input frame
+   4     ALWAYS        always
+   ====  ============  ==========================================================
+
+Other codes are false.
+
+4.3 Issue, stalls and delay slots
+---------------------------------
+
+One instruction is issued (decoded) per cycle. A WAIT whose condition is
+false issues nothing in that cycle, holds fetch, and is tried again in the
+next cycle. A cycle in which nothing is issued is a bubble. Port latencies,
+collisions and condition visibility are counted in cycles, bubbles included.
+
+A LOOP body starts at the instruction after the LOOP and ends at ``end``,
+which must be at least three instructions after the LOOP. Loop ends are
+detected at fetch, so loops cost no cycle. Nested loops must not share an end
+address. An address register is loaded by LDAR, and the same instruction's
+read and write still use the old value. A read and a write use the register
+values before the instruction's increments. If both increment the same
+register it advances by two.
+
+4.4 Errors
+----------
+
+The sequencer stops with an error cause in STATUS when an instruction would
+break one of the rules below. The offending instruction is not issued.
+
+.. table:: Error stops
+
+   =====  ==============  ==================================================================
+   Cause  Name            Rule broken
+   =====  ==============  ==================================================================
+   1      port collision  a read issued 5 cycles after a write (both use the one port cycle)
+   2      H order         an H write, reload or release out of the order of section 7.2
+   3      stack           a push onto a full stack or a pop from an empty one
+   =====  ==============  ==================================================================
+
+5. Pipeline
+===========
+
+Edges are counted from E, the edge at which instruction k updates the PE
+registers. The instruction is decoded in the cycle that ends at edge E-7.
+
+.. table:: Instruction pipeline
+
+   =========  =====================================================  ====================
+   Edge       Stage                                                  Place
+   =========  =====================================================  ====================
+   E-9        microcode store samples the program counter            north band
+   E-8        instruction register at the store's output pins        north band
+   E-7        decode, address generation, port arbitration           sequencer
+   E-6        per-tile broadcast register of the port command        north band
+   E-5        tile north input register of the port command          tile
+   E-4        port command register at the SRAM pins                 south band
+   E-4        element control and shift command leave the sequencer  sequencer
+   E-3        SRAM samples the read; per-tile broadcast registers    SRAM, north band
+              of element control (``bc_ctl``) and shift (``bc_sp``)
+   E-2        read data register at the SRAM pins; tile north        south band, tile
+              input register of ``bc_ctl`` and ``bc_sp``
+   E-1        tile south input register of read data; column         tile
+              control registers
+   E          PE registers update                                    tile
+   E+1        write data and mask registers at the SRAM pins         south band
+   E+2        SRAM samples the write                                 SRAM
+   =========  =====================================================  ====================
+
+The port does one access per cycle. The read of instruction k uses port cycle
+E-3 and its write port cycle E+2, which is the read slot of the instruction
+issued five cycles later. The sequencer merges that write with the read of
+the instruction issued five cycles later into one port command, and stops
+with a port collision if both exist. A read issued six or more cycles after a
+write sees the written plane. A read issued four or fewer cycles after it
+sees the old plane.
+
+The shift command for edge E is decided by the shift-plane control in the
+cycle that ends at E-4 and follows the element control through the same
+registers. The tile and corner-turns act on it at E.
+
+The global-OR tested by an instruction is the OR of P after every
+instruction issued at least 10 cycles earlier. With the two delay slots, a
+taken branch on the global-OR of instruction k affects instructions from
+k + 13 on when no bubble intervenes.
+
+``start`` is sampled by a register. If the sequencer is halted, the program
+counter is loaded with CONTROL.ENTRY in the next cycle and the first
+instruction is decoded two cycles later. ``done`` is asserted for exactly one
+cycle, at the third edge after the E edge of the HALT instruction (or of the
+last instruction issued before an error stop), so every write has reached
+the SRAM when ``done`` rises.
+
+6. Memories
+===========
+
+The thirteen SRAMs are the kit's single-port macros. SRAM outputs go straight
+into registers at the SRAM pins. ``A_DLY`` is tied to 1 and the BIST inputs
+are tied inactive.
+
+.. table:: SRAMs
+
+   ==================  ===================================  =====  ====================
+   Use                 Macro                                Count  Size (um)
+   ==================  ===================================  =====  ====================
+   PE memory, 2/tile   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      784.48 x 191.34
+   Microcode store     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1      784.48 x 191.34
+   Staging, ping-pong  ``RM_IHPSG13_1P_256x32_c2_bm_bist``  4      416.64 x 118.78
+   ==================  ===================================  =====  ====================
+
+PE-memory writes use the bit mask. The instance names are
+``u_pemem0`` to ``u_pemem7`` (tile t holds ``u_pemem{2t}`` west and
+``u_pemem{2t+1}`` east), ``u_store``, ``u_stage_in0``, ``u_stage_in1``,
+``u_stage_out0`` and ``u_stage_out1``, each holding the macro as ``u_macro``.
+
+7. Shift plane and corner-turns
+===============================
+
+7.1 Frames and planes
+---------------------
+
+A frame is 512 16-bit samples. Sample n of a frame belongs to PE row
+``n mod 16`` and slice column ``n div 16``. Each 32-bit beat carries two
+samples, the lower-numbered in bits 15:0, so a frame is 256 beats. Plane b of
+a frame is bit b of its 512 samples, and a frame travels as planes 0 to 15.
+
+The shift plane moves all S bits one column east at each shift. Slice column
+0 takes the input column from the input corner-turn, and slice column 31
+leaves to the output corner-turn. A plane takes 32 shifts (a window). Column
+``c`` of an input plane is fed at the shift ``32 - c`` of its window, so
+column 31 enters first. Column c of the outgoing plane leaves at the same
+shift.
+
+7.2 Exchange and H service
+--------------------------
+
+On the edge that completes the 32nd shift of a window, H takes what S would
+have taken (the west neighbour's S, or the input in column 0) and S takes H.
+The east edge takes column 31 as on any shift. After the exchange, H holds
+the plane that came in and S the plane to go out.
+
+Microcode serves each boundary in the order below. Any other order stops
+the sequencer with error cause 2 (H order).
+
+.. table:: H service states
+
+   ==========  ======================================  ==========================================
+   State       Entered by                              Allowed next
+   ==========  ======================================  ==========================================
+   EXCHANGED   the exchange at the end of a window     H write (``wr_en``, ``wr_src`` = H)
+   WRITTEN     the H write                             reload or release
+   RELEASED    a release, or reset                     reload, or the next exchange
+   RELOADED    a reload (H from M, marks a result)     the next exchange
+   ==========  ======================================  ==========================================
+
+A reload in RELEASED lets microcode send a result when no window is running,
+because a result in H is work for the shift plane (section 7.3). Condition EX
+is true in state EXCHANGED, and stream service starts with WAIT EX.
+
+The exchange at the end of a window is decided in the cycle that ends at edge
+X-4 for the exchange edge X. It is decided only in RELEASED or RELOADED, and
+only when no H write, reload or release has been issued in that cycle or the
+three cycles before it. An exchange therefore always comes after the E edge
+of the last H service instruction and after the capture of the H write at
+E+1. The state becomes EXCHANGED at edge X-4, so an H write issued after it
+reads the new plane. If the service is late, the shift plane holds before its
+32nd shift and both streams see back-pressure. No plane is lost or repeated.
+
+7.3 When the shift plane runs
+-----------------------------
+
+A window starts when work exists and its output has room:
+
+* work: an input plane is staged, or the plane in S is a result, or the
+  plane in H is a result;
+* room: the plane in S is not a result, or the output staging has room for
+  one more plane.
+
+A window that starts without a staged input plane shifts in zeros, and its
+plane is marked not valid (condition IN_VALID is then false). Once started, a
+window runs one shift per cycle until its 32nd shift, which waits for step 2
+as above. The output corner-turn keeps only result planes, so leftover S and
+H contents after reset never leave. Each output frame is made of the next 16
+result planes, plane 0 first. The results of the last input frame before a
+pause leave without a following frame, because a result in S or H is work.
+
+7.4 Input corner-turn
+---------------------
+
+The input corner-turn collects 32 samples (two columns) in one of two
+transpose banks, and writes the resulting 16 plane words into the staging
+SRAM being filled. A frame fills one SRAM of the pair, and the other one is
+drained plane by plane into column 0 while the next frame fills.
+``s_axis_tready`` is low while neither bank can take a beat, and always
+while ``rst_n`` is in reset.
+
+``s_axis_tlast`` must mark beat 255 of each frame. An early ``tlast``
+discards the partial frame, and the next beat starts a new frame. A frame
+whose beat 255 lacks ``tlast`` is kept as complete. Both cases set
+STATUS.FRAME_ERR.
+
+7.5 Output corner-turn
+----------------------
+
+The output corner-turn collects result columns from slice column 31 into the
+staging SRAM being filled, one frame of 16 planes per SRAM. A complete frame
+is read back and turned into 256 beats in sample order. ``m_axis_tlast``
+marks beat 255. Data and ``tlast`` stay stable while ``m_axis_tvalid`` is
+high and ``m_axis_tready`` is low.
+
+7.6 Throughput
+--------------
+
+The streams sustain one sample per cycle each way while the shift plane runs
+every cycle, which needs the H service of each window to end before its 32nd
+shift. A masked 16-bit add of two memory operands into a third takes 49
+instructions and the port in every cycle, and a program of that routine and
+a HALT runs from ``start`` to ``done`` in at most 70 cycles.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other.
+In ``scan_shift`` both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+8.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer.
+The synchronized reset is distributed to the tiles and far units through
+registers. The flops of ``s_axis_tready``, ``m_axis_tvalid``, ``done`` and
+the core side of the APB handshake are cleared asynchronously from the
+synchronizer output. Every root and unit clock gate is held open from reset
+assertion until the distributed reset has cleared the last tile and
+south-band stage, so every valid and command flop is cleared.
+
+.. table:: Minimum reset lengths
+
+   ===========  =======================  ================================================
+   Reset        Minimum length           Covers
+   ===========  =======================  ================================================
+   ``rst_n``    32 ``clk`` cycles        synchronizer, distribution, pipeline, crossing
+   ``presetn``  8 ``pclk`` cycles        synchronizer and the partner's view of it
+   ===========  =======================  ================================================
+
+Both clocks must run during either reset. The outcome of each reset alone is
+given in the interface document, section 6.
+
+9. Interfaces
+=============
+
+The slice ports, APB registers and their rules are given in the interface
+document. Port budgets count from the mean clock arrival at the port
+registers. Port registers sit within 240 ps of that mean.
+
+.. table:: Slice port budgets
+
+   ===============  =========================================  =====  =============
+   Interface        Ports                                      Edge   Budget (ns)
+   ===============  =========================================  =====  =============
+   Input stream     ``s_axis_*``                               west   3.8 in and out
+   Output stream    ``m_axis_*``                               east   3.8 in and out
+   Mesh, west       ``mesh_w_in``, ``mesh_w_out``              west   2.8
+   Mesh, east       ``mesh_e_in``, ``mesh_e_out``              east   2.8
+   APB              ``apb_*``                                  north  10 of ``pclk``
+   Control          ``start``, ``done``                        north  3.5
+   ===============  =========================================  =====  =============
+
+10. Tile
+========
+
+10.1 Tile ports
+---------------
+
+The tile's ports are grouped by edge. ``rst_n`` is the top's synchronous,
+distributed reset.
+
+.. table:: Tile ports
+
+   =====  ====================================================================================
+   Edge   Ports
+   =====  ====================================================================================
+   North  ``clk``, ``rst_n``, ``bc_ctl[30:0]``, ``bc_port[10:0]``, ``bc_sp[1:0]``, ``gor``,
+          ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   West   ``mesh_w_in[15:0]``, ``mesh_w_out[15:0]``, ``sp_in[15:0]``
+   East   ``mesh_e_in[15:0]``, ``mesh_e_out[15:0]``, ``sp_out[15:0]``
+   South  ``mem_rdata[127:0]`` (in), ``mem_wdata[127:0]``, ``mem_wmask[127:0]``,
+          ``mem_addr[8:0]``, ``mem_ren``, ``mem_wen`` (out)
+   =====  ====================================================================================
+
+``bc_ctl`` is the element control of the instruction at E, at the pins from
+E-3. ``bc_port`` is the port command for the SRAM sampling edge S, at the pins
+from S-3, and leaves on ``mem_addr``, ``mem_ren`` and ``mem_wen`` from S-2
+(the tile's north input register) to the port registers, which capture it at
+S-1.
+``bc_sp`` (shift, exchange) has the timing of ``bc_ctl``. ``mem_rdata`` is the
+read data register of the slice, captured at S+1 and registered again by the
+tile at S+2. ``mem_wdata`` and
+``mem_wmask`` carry the written register and the mask in the cycle after E.
+``gor`` is the registered OR of the tile's P bits. ``sp_out`` is S of the
+tile's column 7, and ``sp_in`` feeds S of column 0.
+
+The field layout of ``bc_ctl``, ``bc_port`` and ``bc_sp`` is the package
+``pea_pkg``. ``bc_ctl`` carries the element fields of section 4.1 with the
+write source, write mask and SR length added and H reduced to one load bit.
+
+10.2 Tile structure
+-------------------
+
+The tile registers ``bc_ctl``, ``bc_sp`` and ``bc_port`` at its north edge,
+and ``mem_rdata`` at its south edge. One column control register per column
+pair drives its two columns. Clock gates serve each column pair and register
+class (A, B, C, G, P, S with H, SR), enabled from the column control
+registers, and each PE has a gate of its own for SR, enabled by the SR
+operation and G.
+
+10.3 Tile port budgets
+----------------------
+
+Every tile port is registered on one side of the link, and the two sides of
+each link share the 8 ns period less 0.23 ns of uncertainty. The tile's SDC
+gives each input an external delay and each output an external load time as
+below, for the worst of the four placements.
+
+.. table:: Tile port budgets
+
+   ====================================  ===================  ========================================
+   Ports                                 Budget in tile (ns)  Outside the tile (ns)
+   ====================================  ===================  ========================================
+   ``bc_ctl``, ``bc_port``, ``bc_sp``    input delay 3.0      broadcast register and north-band wire
+   ``mem_rdata``                         input delay 2.5      read data register at the SRAM pins
+   ``mem_addr``, ``mem_ren``, ``mem_wen``  output delay 3.5   south-band wire to the port registers
+   ``mem_wdata``, ``mem_wmask``          output delay 3.0     south-band wire and memport register
+   ``sp_in``, ``mesh_w_in``, ``mesh_e_in``  input delay 3.2   neighbour flop and channel, or end zone
+   ``sp_out``, ``mesh_w_out``, ``mesh_e_out``  output delay 3.2  channel and neighbour's input logic
+   ``gor``                               output delay 3.5     north-band wire to the sequencer
+   ====================================  ===================  ========================================
+
+A tile-to-tile link is therefore 3.2 ns of launch (clock-to-output and wire
+inside the sender) plus 3.2 ns of capture, under the 7.77 ns available.
+
+11. Floorplan
+=============
+
+The slice follows the data flow: control enters at the north, memory lies to
+the south and streams run west to east.
+
+* South row: the eight PE SRAMs flush with the core's south edge, mirrored so
+  that their pins face north, each tile's pair under it.
+* South band, between the SRAM pins and the tiles: the port command, read
+  data and write data registers of each pair.
+* Tile row: four ``pea_tile`` instances in R0, tile 0 west, with channels of
+  at most 20 um.
+* West end: input corner-turn logic. East end: output corner-turn logic.
+* North band: the microcode store at the centre with its pins facing south,
+  the two input staging SRAMs side by side in the north-west corner and the
+  two output staging SRAMs in the north-east corner, the sequencer, APB, the
+  per-tile broadcast registers and the root clock gates along each tile's
+  north edge.
+
+The SRAM pairs (1,569 um with a 0.4 um gap) are wider than the tile pitch, so
+the centred SRAM row places the pairs about 169, 56, 56 and 169 um outward of
+their tiles' centres. Each south band routes that offset.
+
+The tile is about 2.4:1 wide at 68% utilization. Its 16 rows run north to
+south and its 8 columns west to east. The first floorplan derives the tile
+outline from the synthesized cell area, and the slice outline from the tile
+and SRAM rows. The limit on the slice die area is 7 mm2.
+
+12. Clock tree and clock gating
+===============================
+
+The tile's tree runs from its ``clk`` pin on the north edge, at most 2.7 ns
+to every flop. The top's tree reaches the four tile clock pins within 150 ps
+of each other, and its own flops at the tiles' flop arrival, so that the
+slice stays within 5.1 ns of insertion and 0.8 ns of skew.
+
+.. table:: Skew budget across the slice
+
+   ==========================================  ============
+   Share                                       Budget (ns)
+   ==========================================  ============
+   Skew inside a tile                          0.25
+   Spread of the four tile clock pins          0.15
+   Top registers against the tiles' mean       0.10
+   SRAM clock advance                          0.30 at most
+   Total                                       0.80
+   ==========================================  ============
+
+A root clock gate in the top drives each tile's clock pin and its south band.
+Its enable is decided one cycle early from the instruction and shift
+pipelines and registered in a flop beside the gate, clocked from the balanced
+tree, with no logic between. The gate is held open during reset as in
+section 8.2. The gate cell is ``sg13g2_slgcp_1``, with its test enable on
+``scan_en``. The corner-turns, sequencer and APB registers have gates of
+their own. At least 95% of the flops sit behind a gate.
+
+13. Power grid and scan
+=======================
+
+The tile's grid has Metal1 rails, Metal4 straps north to south and Metal5
+straps east to west, with its supply pins on Metal5, and its signals use
+Metal1 to Metal4. The top's grid uses Metal5, TopMetal1 and TopMetal2 and
+reaches the tiles' Metal5 pins from TopMetal1. The SRAMs' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins on Metal4 are crossed by Metal5 straps in a
+macro grid. The 3% static IR-drop limit is shared as 1.5% to the tile and
+1.5% to the slice.
+
+Scan is full, with chains of at most 800 flops, each chain of one clock,
+stitched by location after the first global placement. The tile has 8
+chains. The slice has chains of its own and brings every tile chain out on
+ports of its own. SRAMs are not in the chains.
+
+14. Model and verification
+==========================
+
+The reference model (``model/``) executes the microcode at the instruction
+level with the exact port latencies, bubbles, delay slots and error stops of
+sections 4 and 5, and the shift plane at the level of windows. The assembler
+encodes section 4.1 and rejects static port collisions. The routines are a
+masked 16-bit add, a 16-bit subtract, a 16 x 16 multiply, binary32 add and
+multiply, a mesh transfer in each direction, a global-OR loop and the stream
+service of H. The float routines are compared with IEEE binary32 arithmetic
+with flushing.
+
+The testbench drives the slice through its ports only and compares every
+result with the model's. It prints ``FIGURE add16_cycles N``,
+``FIGURE in_samples_per_kcycle N`` and ``FIGURE out_samples_per_kcycle N``.
