@@ -16,40 +16,40 @@ input logic.
 
 .. table:: Slice ports
 
-   ====================  =====  ======  ====  ==================================================
-   Port                  Dir    Width   Clock  Function
-   ====================  =====  ======  ====  ==================================================
-   ``clk``               in     1             core clock, 125 MHz
-   ``rst_n``             in     1             core reset, active low, asynchronous assertion
-   ``pclk``              in     1             APB clock, 50 MHz
-   ``presetn``           in     1             APB reset, active low, asynchronous assertion
-   ``s_axis_tdata``      in     32      clk   two input samples, lower-numbered in 15:0
-   ``s_axis_tvalid``     in     1       clk   input beat valid
-   ``s_axis_tready``     out    1       clk   input beat accepted when valid and ready
-   ``s_axis_tlast``      in     1       clk   beat 255 of an input frame
-   ``m_axis_tdata``      out    32      clk   two output samples, lower-numbered in 15:0
-   ``m_axis_tvalid``     out    1       clk   output beat valid
-   ``m_axis_tready``     in     1       clk   output beat taken when valid and ready
-   ``m_axis_tlast``      out    1       clk   beat 255 of an output frame
-   ``mesh_w_in``         in     16      clk   P of the west neighbour slice's column 31
-   ``mesh_w_out``        out    16      clk   P of slice column 0
-   ``mesh_e_in``         in     16      clk   P of the east neighbour slice's column 0
-   ``mesh_e_out``        out    16      clk   P of slice column 31
-   ``apb_sel``           in     1       pclk  APB select
-   ``apb_enable``        in     1       pclk  APB access phase
-   ``apb_write``         in     1       pclk  APB write
-   ``apb_addr``          in     13      pclk  APB byte address
-   ``apb_wdata``         in     32      pclk  APB write data
-   ``apb_rdata``         out    32      pclk  APB read data
-   ``apb_ready``         out    1       pclk  APB transfer ends
-   ``apb_slverr``        out    1       pclk  APB error response, valid with ``apb_ready``
-   ``start``             in     1       clk   start the program at CONTROL.ENTRY
-   ``done``              out    1       clk   one-cycle strobe: the program has stopped
-   ``scan_en``           in     1             scan shift enable
-   ``test_mode``         in     1             test mode, holds reset bypasses
-   ``scan_in``           in     41            scan chain inputs
-   ``scan_out``          out    41            scan chain outputs
-   ====================  =====  ======  ====  ==================================================
+   =================  ===  =====  =====  ==============================================
+   Port               Dir  Width  Clock  Function
+   =================  ===  =====  =====  ==============================================
+   ``clk``            in   1             core clock, 125 MHz
+   ``rst_n``          in   1             core reset, active low, asynchronous assertion
+   ``pclk``           in   1             APB clock, 50 MHz
+   ``presetn``        in   1             APB reset, active low, asynchronous assertion
+   ``s_axis_tdata``   in   32     clk    two input samples, lower-numbered in 15:0
+   ``s_axis_tvalid``  in   1      clk    input beat valid
+   ``s_axis_tready``  out  1      clk    input beat accepted when valid and ready
+   ``s_axis_tlast``   in   1      clk    beat 255 of an input frame
+   ``m_axis_tdata``   out  32     clk    two output samples, lower-numbered in 15:0
+   ``m_axis_tvalid``  out  1      clk    output beat valid
+   ``m_axis_tready``  in   1      clk    output beat taken when valid and ready
+   ``m_axis_tlast``   out  1      clk    beat 255 of an output frame
+   ``mesh_w_in``      in   16     clk    P of the west neighbour slice's column 31
+   ``mesh_w_out``     out  16     clk    P of slice column 0
+   ``mesh_e_in``      in   16     clk    P of the east neighbour slice's column 0
+   ``mesh_e_out``     out  16     clk    P of slice column 31
+   ``apb_sel``        in   1      pclk   APB select
+   ``apb_enable``     in   1      pclk   APB access phase
+   ``apb_write``      in   1      pclk   APB write
+   ``apb_addr``       in   13     pclk   APB byte address
+   ``apb_wdata``      in   32     pclk   APB write data
+   ``apb_rdata``      out  32     pclk   APB read data
+   ``apb_ready``      out  1      pclk   APB transfer ends
+   ``apb_slverr``     out  1      pclk   APB error response, valid with ``apb_ready``
+   ``start``          in   1      clk    start the program at CONTROL.ENTRY
+   ``done``           out  1      clk    one-cycle strobe: the program has stopped
+   ``scan_en``        in   1             scan shift enable
+   ``test_mode``      in   1             test mode, holds reset bypasses
+   ``scan_in``        in   41            scan chain inputs
+   ``scan_out``       out  41            scan chain outputs
+   =================  ===  =====  =====  ==============================================
 
 Bit ``r`` of each mesh port is row r. ``mesh_e_out[r]`` lies at the same offset
 along the east edge as ``mesh_w_in[r]`` along the west edge, and
@@ -67,38 +67,38 @@ start at 0x1000.
 
 .. table:: Address map
 
-   ===============  ======  ==========  ====  ==============================================
-   Address          Name    Domain      Type  Function
-   ===============  ======  ==========  ====  ==============================================
-   0x0000 - 0x0FFF  STORE   core        RW    word ``addr[11:3]``, low half at ``addr[2]`` = 0
-   0x1000           ID      APB         RO    0x5045_4131
-   0x1004           BRIDGE  APB         RO    bit 0 CORE_RESET: the core is in reset
-   0x1010           STATUS  core        RO    sequencer and stream status, W1C bits below
-   0x1014           CONTROL core        RW    edge selects and entry address
-   others           reserved            --    ``apb_slverr`` = 1, reads 0, writes ignored
-   ===============  ======  ==========  ====  ==============================================
+   ===============  ============  ======  ====  ================================================
+   Address          Name          Domain  Type  Function
+   ===============  ============  ======  ====  ================================================
+   0x0000 - 0x0FFF  STORE         core    RW    word ``addr[11:3]``, low half at ``addr[2]`` = 0
+   0x1000           ID            APB     RO    0x5045_4131
+   0x1004           BRIDGE        APB     RO    bit 0 CORE_RESET: the core is in reset
+   0x1010           STATUS        core    RO    sequencer and stream status, W1C bits below
+   0x1014           CONTROL       core    RW    edge selects and entry address
+   others           reserved              --    ``apb_slverr`` = 1, reads 0, writes ignored
+   ===============  ============  ======  ====  ================================================
 
 .. table:: STATUS (0x1010), reset value 0
 
-   ======  =============  ====  ==========================================================
-   Bits    Field          Type  Meaning
-   ======  =============  ====  ==========================================================
-   0       RUNNING        RO    the sequencer runs
-   1       ERROR          RO    the last run stopped on an error; cleared by ``start``
-   3:2     CAUSE          RO    1 port collision, 2 H order, 3 stack; cleared by ``start``
-   4       FRAME_ERR      W1C   an input frame ended away from beat 255
-   24:16   STOP_PC        RO    address of the HALT or of the instruction that erred
-   ======  =============  ====  ==========================================================
+   =====  =========  ====  ==========================================================
+   Bits   Field      Type  Meaning
+   =====  =========  ====  ==========================================================
+   0      RUNNING    RO    the sequencer runs
+   1      ERROR      RO    the last run stopped on an error; cleared by ``start``
+   3:2    CAUSE      RO    1 port collision, 2 H order, 3 stack; cleared by ``start``
+   4      FRAME_ERR  W1C   an input frame ended away from beat 255
+   24:16  STOP_PC    RO    address of the HALT or of the instruction that erred
+   =====  =========  ====  ==========================================================
 
 .. table:: CONTROL (0x1014), reset value 0
 
-   ======  ==========  ====  ===========================================================
-   Bits    Field       Type  Meaning
-   ======  ==========  ====  ===========================================================
-   0       MESH_W_SEL  RW    1: west of slice column 0 reads ``mesh_w_in``; 0: zero
-   1       MESH_E_SEL  RW    1: east of slice column 31 reads ``mesh_e_in``; 0: zero
-   24:16   ENTRY       RW    address of the first instruction after ``start``
-   ======  ==========  ====  ===========================================================
+   =====  ==========  ====  =======================================================
+   Bits   Field       Type  Meaning
+   =====  ==========  ====  =======================================================
+   0      MESH_W_SEL  RW    1: west of slice column 0 reads ``mesh_w_in``; 0: zero
+   1      MESH_E_SEL  RW    1: east of slice column 31 reads ``mesh_e_in``; 0: zero
+   24:16  ENTRY       RW    address of the first instruction after ``start``
+   =====  ==========  ====  =======================================================
 
 Unlisted bits read 0 and ignore writes.
 
@@ -145,22 +145,22 @@ The outcome is fixed wherever two requests can meet on one resource.
 
 .. table:: Meeting requests
 
-   ================================================  ===============================================================
-   Case                                              Outcome
-   ================================================  ===============================================================
-   ``start`` and a STORE access in the same cycle    the access finishes first, and the run starts one cycle later
-   ``start`` while running                           ignored
-   ``start`` while the core is in reset              ignored
-   STORE access while running                        ``apb_slverr``, no change
-   read and write on one PE-memory port cycle        error stop, cause 1, the read is not issued
-   H write before an exchange or twice               error stop, cause 2
-   H reload or release before the H write            error stop, cause 2
-   H service late at the 32nd shift                  the shift plane holds, both streams back-pressure
-   input ready and the output staging full           the shift plane holds while S holds a result
-   ``tlast`` early or missing                        section 4
-   STATUS write and FRAME_ERR set in one cycle       the bit stays set
-   CONTROL write while running                       edge selects take effect within two cycles
-   ================================================  ===============================================================
+   ==============================================  =============================================================
+   Case                                            Outcome
+   ==============================================  =============================================================
+   ``start`` and a STORE access in the same cycle  the access finishes first, and the run starts one cycle later
+   ``start`` while running                         ignored
+   ``start`` while the core is in reset            ignored
+   STORE access while running                      ``apb_slverr``, no change
+   read and write on one PE-memory port cycle      error stop, cause 1, the read is not issued
+   H write before an exchange or twice             error stop, cause 2
+   reload or release while an H write is due       error stop, cause 2
+   H service late at the 32nd shift                the shift plane holds, both streams back-pressure
+   input ready and the output staging full         the shift plane holds while S holds a result
+   ``tlast`` early or missing                      section 4
+   STATUS write and FRAME_ERR set in one cycle     the bit stays set
+   CONTROL write while running                     edge selects take effect within two cycles
+   ==============================================  =============================================================
 
 6. Resets
 =========
@@ -170,18 +170,18 @@ cycles for ``presetn``, with both clocks running.
 
 .. table:: Reset of one domain alone
 
-   ==================  ==============================================================================
-   Reset               Outcome
-   ==================  ==============================================================================
-   ``rst_n`` alone     sequencer halted; STATUS and CONTROL 0; stream staging emptied; ``s_axis_tready``,
-                       ``m_axis_tvalid`` and ``done`` low from the edge after assertion until the release;
-                       ``start`` ignored; PE registers, PE memories and the store keep their contents;
-                       a core access in progress ends with ``apb_slverr``, and a STORE or CONTROL write in
-                       it takes effect at most once; APB-side registers stay usable
-   ``presetn`` alone   APB outputs 0; the core keeps running; a core access in progress takes effect at
-                       most once and gets no response; no other write happens
-   both                both of the above
-   ==================  ==============================================================================
+   =================  ===================================================================================
+   Reset              Outcome
+   =================  ===================================================================================
+   ``rst_n`` alone    sequencer halted; STATUS and CONTROL 0; stream staging emptied; ``s_axis_tready``,
+                      ``m_axis_tvalid`` and ``done`` low from the edge after assertion until the release;
+                      ``start`` ignored; PE registers, PE memories and the store keep their contents;
+                      a core access in progress ends with ``apb_slverr``, and a STORE or CONTROL write in
+                      it takes effect at most once; APB-side registers stay usable
+   ``presetn`` alone  APB outputs 0; the core keeps running; a core access in progress takes effect at
+                      most once and gets no response; no other write happens
+   both               both of the above
+   =================  ===================================================================================
 
 The first access after a reset ends behaves as any other access, so long as
 the other domain is out of reset.

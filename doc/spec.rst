@@ -36,18 +36,18 @@ The names below are fixed and are used by the sign-off configurations.
 
 .. table:: Levels, clocks and modes
 
-   ====================================  ==========================================
-   Item                                  Name
-   ====================================  ==========================================
-   Tile level, module, sign-off name     ``pea_tile``
-   Slice level, module, sign-off name    ``pea_slice``
-   Tile instances                        ``u_tile0`` (west) to ``u_tile3`` (east)
-   Core clock, 125 MHz                   ``clk``
-   APB clock, 50 MHz, asynchronous       ``pclk``
-   Resets, active low                    ``rst_n`` (core), ``presetn`` (APB)
-   Modes                                 ``func``, ``scan_shift``
-   Sizing parameter                      ``COLUMNS``, columns per tile, 8
-   ====================================  ==========================================
+   ==================================  ========================================
+   Item                                Name
+   ==================================  ========================================
+   Tile level, module, sign-off name   ``pea_tile``
+   Slice level, module, sign-off name  ``pea_slice``
+   Tile instances                      ``u_tile0`` (west) to ``u_tile3`` (east)
+   Core clock, 125 MHz                 ``clk``
+   APB clock, 50 MHz, asynchronous     ``pclk``
+   Resets, active low                  ``rst_n`` (core), ``presetn`` (APB)
+   Modes                               ``func``, ``scan_shift``
+   Sizing parameter                    ``COLUMNS``, columns per tile, 8
+   ==================================  ========================================
 
 The slice top contains the sequencer (``pea_seq``), the microcode store wrapper
 (``pea_store``), the APB interface and clock crossing (``pea_apb``), the input
@@ -69,19 +69,19 @@ initialized by microcode.
 
 .. table:: PE registers
 
-   ========  =======  ==========================================================
-   Register  Width    Function
-   ========  =======  ==========================================================
-   C         1        carry of the full adder
-   G         1        context flag; masks register and memory writes of masked
-                      instructions
-   A         1        adder operand
-   P         1        adder operand and mesh register; feeds the global-OR
-   B         1        adder sum and general result bit
-   S         1        shift-plane bit
-   H         1        staging bit, exchanged with S at each plane boundary
-   SR        32       shift register; its output tap gives a length of 1 to 32
-   ========  =======  ==========================================================
+   ========  =====  ========================================================
+   Register  Width  Function
+   ========  =====  ========================================================
+   C         1      carry of the full adder
+   G         1      context flag; masks register and memory writes of masked
+                    instructions
+   A         1      adder operand
+   P         1      adder operand and mesh register; feeds the global-OR
+   B         1      adder sum and general result bit
+   S         1      shift-plane bit
+   H         1      staging bit, exchanged with S at each plane boundary
+   SR        32     shift register; its output tap gives a length of 1 to 32
+   ========  =====  ========================================================
 
 3.2 Operation
 -------------
@@ -91,18 +91,20 @@ from the values they held before E. The following terms are used.
 
 .. table:: PE operands
 
-   ===========  ================================================================
-   Term         Value
-   ===========  ================================================================
-   M            the PE's bit of the plane read by the most recent instruction
-                that carried a read, up to and including this one
-   sum, carry   full adder of A, P xor ``p_inv`` and C
-   logic        ``lut[{A, P}]``, a two-input truth table from the instruction
-   sr_out       ``SR[sr_len - 1]``, where ``sr_len`` is the length set by SETSR
-   masked       the instruction is masked (``mask`` = 1) and G = 0
-   ===========  ================================================================
+   ==========  ===============================================================
+   Term        Value
+   ==========  ===============================================================
+   M           the PE's bit of the plane read by the most recent instruction
+               that carried a read, up to and including this one
+   sum, carry  full adder of A, P xor ``p_inv`` and C
+   logic       ``lut[{A, P}]``, a two-input truth table from the instruction
+   sr_out      ``SR[sr_len - 1]``, where ``sr_len`` is the length set by SETSR
+   masked      the instruction is masked (``mask`` = 1) and G = 0
+   ==========  ===============================================================
 
-A masked PE keeps A, P, B, C and SR. G, H and S are never masked. The SR
+A masked PE keeps A, P, B, C and SR. G, H and S are never masked. A write of SR to
+PE memory takes ``sr_out`` after E with the length of the next cycle, so a
+SETSR that changes the length must not directly follow such a write. The SR
 shifts as ``SR <= {SR[30:0], in}``. The field encodings are in section 4.3.
 
 3.3 Mesh and global-OR
@@ -137,32 +139,32 @@ Reserved bits must be written as zero and are ignored.
 
 .. table:: Microinstruction fields
 
-   ========  ============  =====================================================
-   Bits      Field         Meaning
-   ========  ============  =====================================================
-   63:60     ``op``        sequencer operation (table below)
-   59:40     ``imm``       operation immediate
-   39        ``rd_en``     read a plane from PE memory
-   38:36     ``rd_ar``     address register of the read
-   35        ``rd_inc``    increment ``rd_ar`` after use
-   34        ``wr_en``     write a plane to PE memory
-   33:31     ``wr_ar``     address register of the write
-   30        ``wr_inc``    increment ``wr_ar`` after use
-   29:27     ``wr_src``    register written: B, A, C, G, P, H, SR, S (0 to 7)
-   26        ``wr_mask``   write only where G = 1
-   25:24     reserved
-   23        ``mask``      masked instruction
-   22:20     ``a_sel``     A: keep, M, P, B, sr_out, 0, 1, C (0 to 7)
-   19:17     ``p_sel``     P: keep, M, north, east, south, west, A, B (0 to 7)
-   16:15     ``b_sel``     B: keep, sum, logic, M (0 to 3)
-   14:13     ``c_sel``     C: keep, carry, 0, 1 (0 to 3)
-   12:10     ``g_sel``     G: keep, M, 1, logic, C, B, G and M, G and not M
-   9         ``p_inv``     invert P into the adder
-   8:5       ``lut``       truth table of logic, bit index ``{A, P}``
-   4:3       ``sr_op``     SR: hold, shift in sum, shift in M, shift in B
-   2:1       ``h_op``      H: none, reload from M, release (3 is reserved)
-   0         reserved
-   ========  ============  =====================================================
+   =====  ===========  ===================================================
+   Bits   Field        Meaning
+   =====  ===========  ===================================================
+   63:60  ``op``       sequencer operation (table below)
+   59:40  ``imm``      operation immediate
+   39     ``rd_en``    read a plane from PE memory
+   38:36  ``rd_ar``    address register of the read
+   35     ``rd_inc``   increment ``rd_ar`` after use
+   34     ``wr_en``    write a plane to PE memory
+   33:31  ``wr_ar``    address register of the write
+   30     ``wr_inc``   increment ``wr_ar`` after use
+   29:27  ``wr_src``   register written: B, A, C, G, P, H, SR, S (0 to 7)
+   26     ``wr_mask``  write only where G = 1
+   25:24  reserved
+   23     ``mask``     masked instruction
+   22:20  ``a_sel``    A: keep, M, P, B, sr_out, 0, 1, C (0 to 7)
+   19:17  ``p_sel``    P: keep, M, north, east, south, west, A, B (0 to 7)
+   16:15  ``b_sel``    B: keep, sum, logic, M (0 to 3)
+   14:13  ``c_sel``    C: keep, carry, 0, 1 (0 to 3)
+   12:10  ``g_sel``    G: keep, M, 1, logic, C, B, G and M, G and not M
+   9      ``p_inv``    invert P into the adder
+   8:5    ``lut``      truth table of logic, bit index ``{A, P}``
+   4:3    ``sr_op``    SR: hold, shift in sum, shift in M, shift in B
+   2:1    ``h_op``     H: none, reload from M, release (3 is reserved)
+   0      reserved
+   =====  ===========  ===================================================
 
 4.2 Sequencer operations
 ------------------------
@@ -172,21 +174,21 @@ slots: the two instructions after it always execute, and the target follows.
 
 .. table:: Sequencer operations
 
-   ====  =======  ========================================  ===============================================
-   op    Name     Immediate                                 Action
-   ====  =======  ========================================  ===============================================
-   0     NOP      none                                      next instruction
-   1     JUMP     ``imm[8:0]`` target                       jump after two delay slots
-   2     CALL     ``imm[8:0]`` target                       push the address after the delay slots; jump
-   3     RET      none                                      return after two delay slots
-   4     LOOP     ``imm[18:9]`` count - 1, ``imm[8:0]`` end  repeat the body (next instruction to end)
-   5     BR       ``imm[12:9]`` condition, ``imm[8:0]``     jump if the condition holds
-   6     BRN      ``imm[12:9]`` condition, ``imm[8:0]``     jump if the condition does not hold
-   7     WAIT     ``imm[12:9]`` condition                   issue this instruction once the condition holds
-   8     LDAR     ``imm[11:9]`` register, ``imm[8:0]``      load an address register
-   9     SETSR    ``imm[4:0]`` length - 1                   set the SR length from this instruction on
-   10    HALT     none                                      issue this instruction, then stop
-   ====  =======  ========================================  ===============================================
+   ==  =====  =========================================  ===============================================
+   op  Name   Immediate                                  Action
+   ==  =====  =========================================  ===============================================
+   0   NOP    none                                       next instruction
+   1   JUMP   ``imm[8:0]`` target                        jump after two delay slots
+   2   CALL   ``imm[8:0]`` target                        push the address after the delay slots; jump
+   3   RET    none                                       return after two delay slots
+   4   LOOP   ``imm[18:9]`` count - 1, ``imm[8:0]`` end  repeat the body (next instruction to end)
+   5   BR     ``imm[12:9]`` condition, ``imm[8:0]``      jump if the condition holds
+   6   BRN    ``imm[12:9]`` condition, ``imm[8:0]``      jump if the condition does not hold
+   7   WAIT   ``imm[12:9]`` condition                    issue this instruction once the condition holds
+   8   LDAR   ``imm[11:9]`` register, ``imm[8:0]``       load an address register
+   9   SETSR  ``imm[4:0]`` length - 1                    set the SR length from this instruction on
+   10  HALT   none                                       issue this instruction, then stop
+   ==  =====  =========================================  ===============================================
 
 Codes 11 to 15 act as NOP. The call stack and the loop stack are four deep
 each. A push onto a full stack or a pop from an empty one stops the
@@ -196,15 +198,15 @@ The conditions are:
 
 .. table:: Conditions
 
-   ====  ============  ==========================================================
-   Code  Name          True when
-   ====  ============  ==========================================================
-   0     GOR           the registered OR of P over the slice is 1
-   1     EX            a plane boundary has passed and its H write is not issued
-   2     IN_VALID      the plane last exchanged into H was stream input
-   3     IN_FIRST      that plane was plane 0 of an input frame
-   4     ALWAYS        always
-   ====  ============  ==========================================================
+   ====  ========  =========================================================
+   Code  Name      True when
+   ====  ========  =========================================================
+   0     GOR       the registered OR of P over the slice is 1
+   1     EX        a plane boundary has passed and its H write is not issued
+   2     IN_VALID  the plane last exchanged into H was stream input
+   3     IN_FIRST  that plane was plane 0 of an input frame
+   4     ALWAYS    always
+   ====  ========  =========================================================
 
 Other codes are false.
 
@@ -248,26 +250,26 @@ registers. The instruction is decoded in the cycle that ends at edge E-7.
 
 .. table:: Instruction pipeline
 
-   =========  =====================================================  ====================
-   Edge       Stage                                                  Place
-   =========  =====================================================  ====================
-   E-9        microcode store samples the program counter            north band
-   E-8        instruction register at the store's output pins        north band
-   E-7        decode, address generation, port arbitration           sequencer
-   E-6        per-tile broadcast register of the port command        north band
-   E-5        tile north input register of the port command          tile
-   E-4        port command register at the SRAM pins                 south band
-   E-4        element control and shift command leave the sequencer  sequencer
-   E-3        SRAM samples the read; per-tile broadcast registers    SRAM, north band
-              of element control (``bc_ctl``) and shift (``bc_sp``)
-   E-2        read data register at the SRAM pins; tile north        south band, tile
-              input register of ``bc_ctl`` and ``bc_sp``
-   E-1        tile south input register of read data; column         tile
-              control registers
-   E          PE registers update                                    tile
-   E+1        write data and mask registers at the SRAM pins         south band
-   E+2        SRAM samples the write                                 SRAM
-   =========  =====================================================  ====================
+   ====  =====================================================  ================
+   Edge  Stage                                                  Place
+   ====  =====================================================  ================
+   E-9   microcode store samples the program counter            north band
+   E-8   instruction register at the store's output pins        north band
+   E-7   decode, address generation, port arbitration           sequencer
+   E-6   per-tile broadcast register of the port command        north band
+   E-5   tile north input register of the port command          tile
+   E-4   port command register at the SRAM pins                 south band
+   E-4   element control and shift command leave the sequencer  sequencer
+   E-3   SRAM samples the read; per-tile broadcast registers    SRAM, north band
+         of element control (``bc_ctl``) and shift (``bc_sp``)
+   E-2   read data register at the SRAM pins; tile north        south band, tile
+         input register of ``bc_ctl`` and ``bc_sp``
+   E-1   tile south input register of read data; column         tile
+         control registers
+   E     PE registers update                                    tile
+   E+1   write data and mask registers at the SRAM pins         south band
+   E+2   SRAM samples the write                                 SRAM
+   ====  =====================================================  ================
 
 The port does one access per cycle. The read of instruction k uses port cycle
 E-3 and its write port cycle E+2, which is the read slot of the instruction
@@ -302,13 +304,13 @@ are tied inactive.
 
 .. table:: SRAMs
 
-   ==================  ===================================  =====  ====================
+   ==================  ===================================  =====  ===============
    Use                 Macro                                Count  Size (um)
-   ==================  ===================================  =====  ====================
+   ==================  ===================================  =====  ===============
    PE memory, 2/tile   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8      784.48 x 191.34
    Microcode store     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1      784.48 x 191.34
    Staging, ping-pong  ``RM_IHPSG13_1P_256x32_c2_bm_bist``  4      416.64 x 118.78
-   ==================  ===================================  =====  ====================
+   ==================  ===================================  =====  ===============
 
 PE-memory writes use the bit mask. The instance names are
 ``u_pemem0`` to ``u_pemem7`` (tile t holds ``u_pemem{2t}`` west and
@@ -346,14 +348,14 @@ the sequencer with error cause 2 (H order).
 
 .. table:: H service states
 
-   ==========  ======================================  ==========================================
-   State       Entered by                              Allowed next
-   ==========  ======================================  ==========================================
-   EXCHANGED   the exchange at the end of a window     H write (``wr_en``, ``wr_src`` = H)
-   WRITTEN     the H write                             reload or release
-   RELEASED    a release, or reset                     reload, or the next exchange
-   RELOADED    a reload (H from M, marks a result)     the next exchange
-   ==========  ======================================  ==========================================
+   =========  ===================================  ==========================================
+   State      Entered by                           Allowed next
+   =========  ===================================  ==========================================
+   EXCHANGED  the exchange at the end of a window  H write (``wr_en``, ``wr_src`` = H)
+   WRITTEN    the H write                          reload or release
+   RELEASED   a release, or reset                  reload, release (no change), next exchange
+   RELOADED   a reload (H from M, marks a result)  the next exchange
+   =========  ===================================  ==========================================
 
 A reload in RELEASED lets microcode send a result when no window is running,
 because a result in H is work for the shift plane (section 7.3). Condition EX
@@ -441,12 +443,12 @@ south-band stage, so every valid and command flop is cleared.
 
 .. table:: Minimum reset lengths
 
-   ===========  =======================  ================================================
-   Reset        Minimum length           Covers
-   ===========  =======================  ================================================
-   ``rst_n``    32 ``clk`` cycles        synchronizer, distribution, pipeline, crossing
-   ``presetn``  8 ``pclk`` cycles        synchronizer and the partner's view of it
-   ===========  =======================  ================================================
+   ===========  =================  ==============================================
+   Reset        Minimum length     Covers
+   ===========  =================  ==============================================
+   ``rst_n``    32 ``clk`` cycles  synchronizer, distribution, pipeline, crossing
+   ``presetn``  8 ``pclk`` cycles  synchronizer and the partner's view of it
+   ===========  =================  ==============================================
 
 Both clocks must run during either reset. The outcome of each reset alone is
 given in the interface document, section 6.
@@ -460,16 +462,16 @@ registers. Port registers sit within 240 ps of that mean.
 
 .. table:: Slice port budgets
 
-   ===============  =========================================  =====  =============
-   Interface        Ports                                      Edge   Budget (ns)
-   ===============  =========================================  =====  =============
-   Input stream     ``s_axis_*``                               west   3.8 in and out
-   Output stream    ``m_axis_*``                               east   3.8 in and out
-   Mesh, west       ``mesh_w_in``, ``mesh_w_out``              west   2.8
-   Mesh, east       ``mesh_e_in``, ``mesh_e_out``              east   2.8
-   APB              ``apb_*``                                  north  10 of ``pclk``
-   Control          ``start``, ``done``                        north  3.5
-   ===============  =========================================  =====  =============
+   =============  =============================  =====  ==============
+   Interface      Ports                          Edge   Budget (ns)
+   =============  =============================  =====  ==============
+   Input stream   ``s_axis_*``                   west   3.8 in and out
+   Output stream  ``m_axis_*``                   east   3.8 in and out
+   Mesh, west     ``mesh_w_in``, ``mesh_w_out``  west   2.8
+   Mesh, east     ``mesh_e_in``, ``mesh_e_out``  east   2.8
+   APB            ``apb_*``                      north  10 of ``pclk``
+   Control        ``start``, ``done``            north  3.5
+   =============  =============================  =====  ==============
 
 10. Tile
 ========
@@ -482,16 +484,16 @@ distributed reset.
 
 .. table:: Tile ports
 
-   =====  ====================================================================================
+   =====  =================================================================================
    Edge   Ports
-   =====  ====================================================================================
+   =====  =================================================================================
    North  ``clk``, ``rst_n``, ``bc_ctl[30:0]``, ``bc_port[10:0]``, ``bc_sp[1:0]``, ``gor``,
           ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
    West   ``mesh_w_in[15:0]``, ``mesh_w_out[15:0]``, ``sp_in[15:0]``
    East   ``mesh_e_in[15:0]``, ``mesh_e_out[15:0]``, ``sp_out[15:0]``
    South  ``mem_rdata[127:0]`` (in), ``mem_wdata[127:0]``, ``mem_wmask[127:0]``,
           ``mem_addr[8:0]``, ``mem_ren``, ``mem_wen`` (out)
-   =====  ====================================================================================
+   =====  =================================================================================
 
 ``bc_ctl`` is the element control of the instruction at E, at the pins from
 E-3. ``bc_port`` is the port command for the SRAM sampling edge S, at the pins
@@ -529,17 +531,17 @@ below, for the worst of the four placements.
 
 .. table:: Tile port budgets
 
-   ====================================  ===================  ========================================
-   Ports                                 Budget in tile (ns)  Outside the tile (ns)
-   ====================================  ===================  ========================================
-   ``bc_ctl``, ``bc_port``, ``bc_sp``    input delay 3.0      broadcast register and north-band wire
-   ``mem_rdata``                         input delay 2.5      read data register at the SRAM pins
-   ``mem_addr``, ``mem_ren``, ``mem_wen``  output delay 3.5   south-band wire to the port registers
-   ``mem_wdata``, ``mem_wmask``          output delay 3.0     south-band wire and memport register
-   ``sp_in``, ``mesh_w_in``, ``mesh_e_in``  input delay 3.2   neighbour flop and channel, or end zone
-   ``sp_out``, ``mesh_w_out``, ``mesh_e_out``  output delay 3.2  channel and neighbour's input logic
-   ``gor``                               output delay 3.5     north-band wire to the sequencer
-   ====================================  ===================  ========================================
+   ==========================================  ===================  =======================================
+   Ports                                       Budget in tile (ns)  Outside the tile (ns)
+   ==========================================  ===================  =======================================
+   ``bc_ctl``, ``bc_port``, ``bc_sp``          input delay 3.0      broadcast register and north-band wire
+   ``mem_rdata``                               input delay 2.5      read data register at the SRAM pins
+   ``mem_addr``, ``mem_ren``, ``mem_wen``      output delay 3.5     south-band wire to the port registers
+   ``mem_wdata``, ``mem_wmask``                output delay 3.0     south-band wire and memport register
+   ``sp_in``, ``mesh_w_in``, ``mesh_e_in``     input delay 3.2      neighbour flop and channel, or end zone
+   ``sp_out``, ``mesh_w_out``, ``mesh_e_out``  output delay 3.2     channel and neighbour's input logic
+   ``gor``                                     output delay 3.5     north-band wire to the sequencer
+   ==========================================  ===================  =======================================
 
 A tile-to-tile link is therefore 3.2 ns of launch (clock-to-output and wire
 inside the sender) plus 3.2 ns of capture, under the 7.77 ns available.
@@ -582,15 +584,15 @@ slice stays within 5.1 ns of insertion and 0.8 ns of skew.
 
 .. table:: Skew budget across the slice
 
-   ==========================================  ============
-   Share                                       Budget (ns)
-   ==========================================  ============
-   Skew inside a tile                          0.25
-   Spread of the four tile clock pins          0.15
-   Top registers against the tiles' mean       0.10
-   SRAM clock advance                          0.30 at most
-   Total                                       0.80
-   ==========================================  ============
+   =====================================  ============
+   Share                                  Budget (ns)
+   =====================================  ============
+   Skew inside a tile                     0.25
+   Spread of the four tile clock pins     0.15
+   Top registers against the tiles' mean  0.10
+   SRAM clock advance                     0.30 at most
+   Total                                  0.80
+   =====================================  ============
 
 A root clock gate in the top drives each tile's clock pin and its south band.
 Its enable is decided one cycle early from the instruction and shift
