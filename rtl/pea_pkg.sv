@@ -9,6 +9,7 @@ package pea_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int ROWS          = 16;
+  localparam int TILE_COLUMNS  = 8;
   localparam int TILES         = 4;
   localparam int PC_BITS       = 9;
   localparam int ADDR_BITS     = 9;

@@ -5,9 +5,7 @@
 
 module pea_slice
   import pea_pkg::*;
-#(
-  parameter int COLUMNS = 8
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pclk,
@@ -52,7 +50,7 @@ module pea_slice
   output logic [40:0] scan_out
 );
 
-  localparam int PLANE_BITS = 16 * COLUMNS;
+  localparam int PLANE_BITS = ROWS * TILE_COLUMNS;
 
   // Resets
   logic        core_rst_n;
@@ -419,9 +417,7 @@ module pea_slice
   // --------------------------------------------------------------------------
   // Tiles
   // --------------------------------------------------------------------------
-  pea_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile0 (
+  pea_tile u_tile0 (
     .clk        (tile_clk[0]),
     .rst_n      (tile_rst_n[0]),
     .bc_ctl     (bc_ctl[0]),
@@ -446,9 +442,7 @@ module pea_slice
     .mem_wen    (mem_wen[0])
   );
 
-  pea_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile1 (
+  pea_tile u_tile1 (
     .clk        (tile_clk[1]),
     .rst_n      (tile_rst_n[1]),
     .bc_ctl     (bc_ctl[1]),
@@ -473,9 +467,7 @@ module pea_slice
     .mem_wen    (mem_wen[1])
   );
 
-  pea_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile2 (
+  pea_tile u_tile2 (
     .clk        (tile_clk[2]),
     .rst_n      (tile_rst_n[2]),
     .bc_ctl     (bc_ctl[2]),
@@ -500,9 +492,7 @@ module pea_slice
     .mem_wen    (mem_wen[2])
   );
 
-  pea_tile #(
-    .COLUMNS (COLUMNS)
-  ) u_tile3 (
+  pea_tile u_tile3 (
     .clk        (tile_clk[3]),
     .rst_n      (tile_rst_n[3]),
     .bc_ctl     (bc_ctl[3]),

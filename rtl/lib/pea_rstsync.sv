@@ -22,6 +22,13 @@ module pea_rstsync (
   end
 
   // Test bypass
-  assign rst_n_sync = test_mode ? rst_n : stage[1];
+  // A kit mux keeps the bypass as one cell, so rst_n reaches nothing but the
+  // mux data pin and the synchronizer while test_mode is 0.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule

@@ -6,7 +6,7 @@
 module pea_tile
   import pea_pkg::*;
 #(
-  parameter int COLUMNS = 8
+  parameter int COLUMNS = TILE_COLUMNS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
