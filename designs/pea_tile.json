@@ -1,0 +1,26 @@
+{
+  "top": "pea_tile",
+  "files": ["rtl/pea_pkg.sv", "rtl/lib/pea_clkgate.sv", "rtl/tile/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8, "target_ns": 8}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "pea_slice_tb",
+    "files": ["rtl/lib/pea_rstsync.sv", "rtl/lib/pea_sync.sv", "rtl/lib/pea_sram512x64.sv", "rtl/lib/pea_sram256x32.sv",
+              "rtl/slice/*.sv", "rtl/pea_slice.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload", "+test=add16"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pea_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/pea_tile_func.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,23 @@
+# Conchoid-PEA tile: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 46000                  # twice the planned 23,000
+
+[limits]
+ir_drop_pct = 1.5              # half of the 3% per rail; the slice takes the other half
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = "clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]

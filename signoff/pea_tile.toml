@@ -1,0 +1,95 @@
+# ============================================================================
+# pea_tile.toml
+# Tile sign-off configuration
+# ============================================================================
+
+include = "signoff/pea_tile.limits.toml"
+design  = "designs/pea_tile.json"
+
+# ----------------------------------------------------------------------------
+# Flow results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/pea_tile/synth/pea_tile.v"
+def   = "build/pea_tile/final/pea_tile.def"
+gds   = "build/pea_tile/final/pea_tile.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pea_tile_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/pea_tile_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["rst_n", "bc_ctl*", "bc_port*", "bc_sp*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["mem_rdata*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["gor", "mem_addr*", "mem_ren", "mem_wen"]
+modes     = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["mem_wdata*", "mem_wmask*"]
+modes     = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["mesh_*", "sp_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.57]
+output_ns = [0.0, 4.57]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout flow after the first global placement, and the RTL only declares the scan ports and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile holds no reset synchronizer or bypass, and test_mode is a port only so that every level carries the same test inputs"
