@@ -409,7 +409,15 @@ module pea_ctout (
 
   always_ff @(posedge data_clk) begin
     m_axis_tdata <= beat_word;
-    m_axis_tlast <= bank_last[emit_bank] && (emit_beat == 4'd15);
+  end
+
+  // tlast is cleared in reset, so no stream control output is unknown
+  always_ff @(posedge emit_clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load_out) begin
+      m_axis_tlast <= bank_last[emit_bank] && (emit_beat == 4'd15);
+    end
   end
 
   // --------------------------------------------------------------------------
