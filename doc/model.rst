@@ -1,0 +1,206 @@
+.. ===========================================================================
+.. model.rst
+.. Reference model, assembler and microcode routines
+.. ===========================================================================
+
+===================================
+Conchoid-PEA reference model
+===================================
+
+1. Design
+=========
+
+The reference model (``model/pea_model.py``) executes the microcode image of
+the slice one issue slot per cycle. Each cycle either issues one
+instruction or is a bubble, and every timing rule of the specification is
+counted in these cycles. The PE array is held as 512-bit integers, one bit
+per PE with bit ``16c + r`` for row r of slice column c, so a plane, a
+register of all PEs and a frame plane have the same form.
+
+The model covers the units below at the level given.
+
+.. table:: Model coverage
+
+   ==========================  ==================================================
+   Unit                        Level
+   ==========================  ==================================================
+   Sequencer                   exact per cycle: fetch two words ahead of decode,
+                               delay slots, loops at fetch, call and loop stacks,
+                               WAIT stalls, LDAR, SETSR, HALT, error stops
+   PE-memory port              exact: read at E-3, write at E+2, collision stop
+   PE datapath                 exact, all 512 PEs, masking, mesh and edge selects
+   Global-OR                   exact, OR of P after the instructions issued at
+                               least 10 cycles earlier
+   Shift plane and H service   windows of 32 shifts, H states, result marks,
+                               zero planes, output frames of 16 result planes
+   Corner-turns and streams    whole frames at one beat per two cycles, two
+                               staging frames each way, tlast faults
+   ==========================  ==================================================
+
+The shift plane is modeled at the level of windows, so stream timing is
+approximate. The routines synchronize only through WAIT EX and the stream
+conditions, and their results and output frames do not depend on that
+timing. An instruction that reads S in the middle of a window sees the plane
+of the last exchange.
+
+2. Timing rules
+===============
+
+The model applies the counts below, with d the decode
+cycle of an instruction and E = d + 7 its PE update edge.
+
+.. table:: Cycle rules
+
+   =========================================  ===================================
+   Rule                                       Model
+   =========================================  ===================================
+   read issued k cycles after a write         k >= 6 new plane, k <= 4 old plane,
+                                              k = 5 stop with cause 1 at the read
+   global-OR tested in cycle d                OR of P after instructions issued
+                                              in cycle d - 10 or earlier
+   first decode after ``start`` in cycle t    cycle t + 3
+   ``done`` after a HALT decoded in cycle d   high in cycle d + 11
+   ``done`` after an error stop in cycle d    high in cycle d + 10
+   =========================================  ===================================
+
+A program of N instructions without bubbles therefore runs from ``start``
+to ``done`` in N + 13 cycles. The masked 16-bit add and its HALT issue 52
+instructions and take 65 cycles.
+
+3. Assembler
+============
+
+``model/asm.py`` encodes the word format of the specification and
+``pea_pkg`` field by field and resolves labels. Routines are Python
+functions that emit into a ``Program``. Its ``rep`` call folds a repeated
+group of words into a LOOP whose word carries the first issue, so repeated
+bit-serial steps cost four to six words.
+
+Every word that reads is placed by the assembler so that it does not issue
+exactly five cycles after a write on a straight path, and NOP words are
+added where needed. Loop bodies are left as written. A word that would
+encode as zero gets the logic table 0b1100, which nothing reads in a NOP,
+because the bench loads only the words that are not zero. The assembler
+then rejects the programs below.
+
+.. table:: Rejected programs
+
+   =============================================  ================================
+   Program                                        Reason
+   =============================================  ================================
+   read 5 issues after a write, no WAIT or        port collision
+   branch between, loop wraps included
+   loop end fewer than three words after LOOP     loop ends are detected at fetch
+   nested loops with one end, or overlapping      loop stack order
+   static loop or call nesting deeper than 4      stack overflow
+   branch in the delay slot of a branch           undefined fetch order
+   LDAR and an increment of the same register     undefined order
+   H write and H operation in one word            undefined order
+   =============================================  ================================
+
+4. Routines
+===========
+
+The routines are in ``model/ucode``. The table gives the words each takes in
+the store, the instructions it issues and its start-to-done count on the
+model.
+
+.. table:: Routines
+
+   ======================  =====  ==========  ======  =============================================
+   Routine                 Words  Issued      Cycles  Operation
+   ======================  =====  ==========  ======  =============================================
+   ``add16``               10     52          65      Z = X + Y where bit 0 of K is 1, else Z kept
+   ``sub16``               9      51          64      Z = X - Y
+   ``mul16``               121    631         644     signed 32-bit product, SR accumulator
+   ``fadd``                196    1513        1526    binary32 sum, with ``tests`` and ``pack``
+   ``fmul``                146    1844        1857    binary32 product, with ``tests`` and ``pack``
+   ``tests`` and ``pack``  129                        subroutines shared by the float routines
+   ``transfers``           26                 45      P moves in each direction, with edge inputs
+   ``gor_loop``            11                 54      moves P north until the global-OR is 0
+   ``load``                15     5 a plane           stores N frames, aligned on IN_FIRST
+   ``unload``              12     3 a plane           sends planes as output frames
+   ``workload``            33     17 a plane          out = in + K at one sample per cycle
+   ======================  =====  ==========  ======  =============================================
+
+The add writes the sum of bit i in the word that loads bit i + 1, so the
+write takes the port cycle of the following sum word and the port is busy
+in every cycle. Each stream routine serves a window with WAIT EX and the H
+write in one word, then a reload or a release. A window with IN_VALID = 0
+gets an H write to a scratch plane and a release, so it leaves no result.
+
+The multiply keeps the accumulator circulating through SR[30:0] and A. Each
+multiplier bit takes one pass of 32 masked shifts, so a PE whose bit is 0
+keeps its SR unchanged and stays aligned with the others.
+
+The float routines work on 32 planes per operand. The add swaps the
+operands in place so that a holds the larger magnitude, aligns the y
+mantissa in the SR by masked shifts that gather the sticky bit, adds the x
+mantissa while the sum shifts back in, and normalizes by holding each PE's
+SR readout for as many steps as the sum has leading zeros. The multiply
+forms the 48-bit product in the SR by shift and add. Both end in ``pack``,
+which rounds to nearest even and applies the special results.
+
+5. Float conventions
+====================
+
+Results are the correctly rounded binary32 values with the rules below.
+
+* A zero or subnormal operand is taken as a zero of its sign.
+* A result whose rounded value with gradual underflow is subnormal becomes a
+  zero of the same sign. In the microcode an exponent of 0 before rounding
+  forces a round up, which keeps exactly the results that round to 2^-126.
+* Every NaN result is 0x7FC00000. Inf - inf and inf x 0 give it.
+* An exact zero sum is negative only when both operands are negative.
+
+6. Cases
+========
+
+``python3 model/gen_cases.py`` writes the bench cases into ``tests/cases``.
+It builds each case's image, runs its script on the model command by command
+and takes every expected value from that run: output frames, STATUS words,
+mesh outputs and the DONE counts in the script comments. Each output frame
+is also compared with arithmetic done directly in Python before the files
+are written. The seeds are fixed, so the files only change when the
+microcode or the model does.
+
+The cases are listed below with the frames they send and receive.
+
+.. table:: Cases
+
+   ==========  ======  ===  =====================================================
+   Case        In      Out  Content
+   ==========  ======  ===  =====================================================
+   workload    7       6    K, then 6 frames streamed through ``workload``
+   add16       4       1    X, Y, K, W loaded, masked add, Z sent; FIGURE in the
+                            script comments
+   arith       3       3    difference, product low and high halves
+   float       8       8    two rounds of 512 operand pairs, specials and
+                            directed pairs first; sum and product, low half first
+   mesh        3       2    transfers with the edge selects off and on, the
+                            global-OR loop and two probes that branch 9 and 10
+                            cycles after P is loaded
+   gaps        6       5    single frames with idle gaps of 64 to 5000 cycles
+   stalls      9       8    8 frames streamed for the bench's stall patterns
+   errors      5       3    causes 2, 1 and 3, then an early and a missing tlast
+   idle        1       1    one frame loaded and sent, then 60000 idle cycles
+   ==========  ======  ===  =====================================================
+
+The errors case needs a script command beyond the bench contract. Command
+14 (SENDCUT) queues the next frame of ``in.hex`` cut to ``arg[8:0] + 1``
+beats, with tlast on the last beat sent, or on none when ``arg[9]`` is 1.
+
+7. Checks
+=========
+
+``python3 model/check_float.py`` runs the float and integer routines on the
+model over 16 rounds of 512 operand pairs and compares every result with
+``model/reference.py``, which rounds exact rational results. The reference
+itself is compared with the platform's binary32 rounding wherever the double
+result is exact. The script exits with 1 on any difference. With ``--broken-reference`` the reference rounds ties
+away from zero and wraps the product to 16 bits, and the check must fail.
+``python3 model/check_sequencer.py`` runs small programs that pin down the
+timing rules of section 2 and the stack, H order and masking rules.
+``python3 -m unittest discover -s model -p 'test_*.py'`` runs both checks,
+the run with the broken reference, and a regeneration of the cases that
+must match the committed files.
