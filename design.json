@@ -12,11 +12,11 @@
   ],
   "bench": {
     "top": "pea_slice_tb",
-    "files": ["tb/*.sv"],
+    "files": ["tb/pea_tb_pkg.sv", "tb/pea_apb_master.sv", "tb/pea_axis_source.sv", "tb/pea_axis_sink.sv", "tb/pea_slice_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=add16"]
+    "plusargs": ["+test=workload", "+test=add16", "+test=arith", "+test=apb+float", "+test=mesh", "+test=gaps", "+test=stalls +seed=1", "+test=stalls +seed=2 +ready=random", "+test=errors", "+test=idle", "+test=reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pea_model.py",

@@ -9,12 +9,13 @@
   "bench": {
     "top": "pea_slice_tb",
     "files": ["rtl/lib/pea_rstsync.sv", "rtl/lib/pea_sync.sv", "rtl/lib/pea_sram512x64.sv", "rtl/lib/pea_sram256x32.sv",
-              "rtl/slice/*.sv", "rtl/pea_slice.sv", "tb/*.sv"],
+              "rtl/slice/*.sv", "rtl/pea_slice.sv",
+              "tb/pea_tb_pkg.sv", "tb/pea_apb_master.sv", "tb/pea_axis_source.sv", "tb/pea_axis_sink.sv", "tb/pea_slice_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload", "+test=add16"]
+    "plusargs": ["+test=workload", "+test=add16", "+test=arith", "+test=apb+float", "+test=mesh", "+test=gaps", "+test=stalls +seed=1", "+test=stalls +seed=2 +ready=random", "+test=errors", "+test=idle", "+test=reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pea_model.py",

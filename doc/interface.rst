@@ -184,4 +184,6 @@ cycles for ``presetn``, with both clocks running.
    =================  ===================================================================================
 
 The first access after a reset ends behaves as any other access, so long as
-the other domain is out of reset.
+the other domain is out of reset, except that an access whose setup phase
+falls within two ``pclk`` cycles of the rise of ``presetn`` may take up to
+two extra wait states while the reset synchronizer releases.

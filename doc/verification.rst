@@ -1,0 +1,302 @@
+.. ===========================================================================
+.. verification.rst
+.. Slice testbench runs, checks and figures
+.. ===========================================================================
+
+================================
+Conchoid-PEA slice verification
+================================
+
+1. Testbench
+============
+
+The slice is verified by one self-checking testbench, ``pea_slice_tb``,
+which holds the slice once as ``dut`` and drives it through its ports only.
+Every tile is tested in place, so the tile's sign-off takes ``dut.u_tile0``
+from the same runs. Expected results come from the case files written by
+the reference model's generator, and from the specification for the
+directed tests. The testbench overrides no parameter, uses no DPI and
+writes no file.
+
+The testbench is made of the modules below.
+
+.. table:: Testbench modules
+
+   ===================  ==========================================================
+   Module               Function
+   ===================  ==========================================================
+   ``pea_slice_tb``     clocks, resets, case interpreter, directed tests, monitors
+   ``pea_apb_master``   APB transfers, bus monitor
+   ``pea_axis_source``  input stream sender with valid patterns
+   ``pea_axis_sink``    output stream receiver and frame checker
+   ``pea_tb_pkg``       address map, script codes, microinstruction builders
+   ===================  ==========================================================
+
+2. Stimulus
+===========
+
+2.1 Clocks and resets
+---------------------
+
+``clk`` runs at the period given by ``+period_ns`` (8 ns by default) and
+``pclk`` at 20 ns, started 3.3 ns late. The two clocks are asynchronous to
+the slice, and their edges never coincide. With 8 ns the pattern repeats
+every 40 ns. Every input changes on a falling edge of its clock and every
+output is read there, half a period away from the edges that the slice
+uses.
+
+A reset is asserted and released a quarter period after a falling edge, so
+that a pulse of N cycles covers exactly N rising edges. The first cycle after
+a reset ends is the cycle that follows the first rising edge that sees the
+reset released. The power-on reset holds ``rst_n`` for 64 ``clk`` cycles and
+``presetn`` for 10 ``pclk`` cycles, and every later reset uses the minimum
+lengths of 32 and 8 cycles. Gate-level runs start from random states, in
+which an asynchronous clear that starts low has no edge to act on, so
+outputs are judged from the 16th edge of the power-on reset. Every later
+reset is judged from its first edge.
+
+2.2 Streams
+-----------
+
+The sender holds ``s_axis_tvalid`` and the beat until the beat is taken. The
+receiver keeps ``m_axis_tready`` low while no frame is expected, so that a
+frame that arrives early waits. The patterns below are chosen with
+``+valid`` and ``+ready``, with a seed from ``+seed``. The bench has its own
+random generator, so a seed gives the same stimulus in every simulator.
+
+.. table:: Stream patterns
+
+   ========  ==============  ===========================================================
+   Plusarg   Pattern         Behaviour
+   ========  ==============  ===========================================================
+   valid     ``continuous``  ``s_axis_tvalid`` high whenever a beat is queued
+   valid     ``random``      a gap of up to 3 cycles before about half the beats, and of
+                             16 to 79 cycles before one beat in 32
+   ready     ``always``      ``m_axis_tready`` high whenever a frame is expected
+   ready     ``random``      ``m_axis_tready`` high in three cycles of four
+   ready     ``stall``       as ``random``, with one stall of 3,000 cycles after 64 beats
+   ========  ==============  ===========================================================
+
+The stalls case defaults to random valid and stall ready, and every other
+case to continuous valid and always ready.
+
+2.3 Case files
+--------------
+
+``+test=NAME`` selects the folder ``tests/cases/NAME/``. Several items may be
+joined with ``+`` or ``,`` and run in order, with both resets between them.
+The store image is written over APB for every word up to three past the
+last non-zero one, zero words included, because a gate-level run starts with
+random store contents. A word that the bench wrote before with the same
+value is skipped. Every 13th written word and the last one are read back.
+
+The script is executed as the case contract describes. Operation 14
+(SENDCUT) is used by the errors case in addition: it sends the next frame of
+``in.hex`` cut to ``arg[8:0]`` + 1 beats, with ``tlast`` on the last beat
+unless ``arg[9]`` is set. At END the receiver stays ready for another 600
+cycles, and any beat in that time fails the run.
+
+3. Runs
+=======
+
+The runs are listed below with their plusargs. Sign-off adds
+``+period_ns=8`` to each. The cycle counts are simulated ``clk`` cycles.
+
+.. table:: Runs
+
+   ========================================  ========  ==================================================
+   Plusargs                                  Cycles    Content
+   ========================================  ========  ==================================================
+   ``+test=workload``                        8,100     six frames streamed through the stream routine,
+                                                       stream figures
+   ``+test=add16``                           6,300     masked 16-bit add, unload, ``add16_cycles``
+   ``+test=arith``                           14,600    16-bit subtract and 16 x 16 multiply
+   ``+test=apb+float``                       97,400    directed APB test, then binary32 add and multiply
+   ``+test=mesh``                            11,600    mesh transfers, edge selects, global-OR loop
+   ``+test=gaps``                            23,000    single frames between idle gaps from reset
+   ``+test=stalls +seed=1``                  14,400    random valid, random ready with a long stall
+   ``+test=stalls +seed=2 +ready=random``    12,400    random valid and random ready, other seed
+   ``+test=errors``                          7,800     H order, port collision, stack, early and
+                                                       missing ``tlast``
+   ``+test=idle``                            64,100    one frame, then 60,000 idle cycles
+   ``+test=reset``                           32,900    directed reset test on the workload
+   ========================================  ========  ==================================================
+
+The directed APB test writes the float image as the data of its full store
+pass, so the float case that follows finds its program in place.
+
+4. Checks
+=========
+
+4.1 Checks in every run
+-----------------------
+
+The monitors below run in every run from the first reset on. Sources are
+given by section of the slice datasheet and of the slice interface document.
+
+.. table:: Monitors
+
+   ====================================================  ===============================================
+   Check                                                 Source
+   ====================================================  ===============================================
+   every output beat and its ``tlast`` against out.hex   interface 4         
+   no output beat that no frame expects                  interface 4         
+   a waiting output beat holds data, ``tlast``, valid    datasheet 7.5      
+   ``s_axis_tready``, ``m_axis_tvalid``, ``done`` low    interface 6         
+   from the first edge after ``rst_n`` falls until it
+   rises
+   ``done`` high for exactly one cycle                   datasheet 5        
+   no control output unknown after reset                 datasheet 8.2      
+   ``apb_rdata`` and ``apb_slverr`` 0 without            interface 3         
+   ``apb_ready``
+   APB outputs 0 from the first edge in ``presetn``      interface 6         
+   every transfer ends within 400 ``pclk`` cycles        watchdog
+   no stream progress for 20,000 cycles                  watchdog
+   run time limit of each item                           watchdog
+   ====================================================  ===============================================
+
+4.2 Directed APB test
+---------------------
+
+The directed APB test (``apb``) writes its own programs into the store from
+the field encodings of the specification. It checks the items below.
+
+.. table:: Directed APB test
+
+   ===============================  ==========================================================
+   Step                             Checks
+   ===============================  ==========================================================
+   registers                        reset values of ID, BRIDGE, STATUS and CONTROL, each
+                                    CONTROL bit, unlisted bits, ``apb_addr[1:0]`` ignored,
+                                    read-only ID, BRIDGE and STATUS, APB-side reads end in
+                                    the first access cycle
+   reserved addresses               66 addresses: ``apb_slverr``, read 0, first access cycle,
+                                    no effect on registers or store
+   store                            every word written and read back in both halves, byte
+                                    offsets varied, a held low half invisible until its high
+                                    half, the later of two low halves committed
+   sequencer                        one instruction per cycle, JUMP, CALL and RET delay
+                                    slots, nested LOOPs at no cost, BR and BRN on ALWAYS and
+                                    on unused codes, WAIT, codes 11 to 15, SETSR, LDAR,
+                                    reads four and six cycles after a write, STOP_PC
+   store while running              STATUS.RUNNING, store reads and writes end with
+                                    ``apb_slverr`` and change nothing, CONTROL writable,
+                                    a second start ignored, a held low half kept
+   start against a store write      start in each cycle around the commit of a word that
+                                    moves the HALT: a write that wins gives the new program,
+                                    a write that loses gets ``apb_slverr`` and leaves the
+                                    old one, the outcome changes once, and a late run start
+                                    is seen only at the meeting cycle
+   FRAME_ERR                        set by an early ``tlast``, kept by writing 0, cleared
+                                    by writing 1
+   error stops                      causes 1, 2 and 3 with ERROR, CAUSE, STOP_PC and the
+                                    ``done`` time, cleared by the next start
+   ===============================  ==========================================================
+
+4.3 Directed reset test
+-----------------------
+
+The directed reset test (``reset``) runs the workload case and checks the
+items below. A core access counts as in progress at ``rst_n`` unless its
+response arrives within three ``pclk`` cycles, because its acknowledge can
+already be crossing. Such a response must then mean that the write took
+effect.
+
+.. table:: Directed reset test
+
+   =====================================  ======================================================
+   Step                                   Checks
+   =====================================  ======================================================
+   ``rst_n`` alone in traffic             a core access in flight ends with ``apb_slverr``,
+                                          STATUS and CONTROL 0, no beat left over, a beat and a
+                                          core write in the first cycle after the release
+   ``presetn`` alone in traffic           a core write in flight gets no response, the frames
+                                          complete, the first access after the release is a
+                                          normal core write, no late write
+   both in traffic                        no response, an ID read in the first cycle after
+                                          ``presetn`` ends in the first access cycle, the
+                                          workload runs again from the kept store
+   ``rst_n`` in each cycle of a transfer  CONTROL and store writes: the transfer ends,
+                                          ``apb_slverr`` unless it had ended, the write takes
+                                          effect at most once
+   ``presetn`` in each cycle              CONTROL and store writes: no response, at most once,
+                                          the first access after the release is normal
+   start and accesses in ``rst_n``        start ignored, BRIDGE.CORE_RESET 1, core accesses end
+                                          in the first access cycle with ``apb_slverr`` and no
+                                          effect, ID readable, start in the first cycle after
+                                          the release either ignored or run normally
+   =====================================  ======================================================
+
+5. Requirements covered
+=======================
+
+The requirements of the datasheet and the interface document are covered
+by the runs below.
+
+.. table:: Requirements and runs
+
+   ==========================================================  ==============================  ===============================
+   Requirement                                                 Source                          Runs
+   ==========================================================  ==============================  ===============================
+   results bit-exact against the model                         datasheet 1 and 14              all case runs
+   sequencer operations, delay slots, loops, stacks            datasheet 4.2 and 4.3           apb, every case
+   error stops and STATUS                                      datasheet 4.4                   apb, errors
+   ``done`` timing and start from CONTROL.ENTRY                datasheet 5                     apb
+   mesh, edge selects, global-OR                               datasheet 3.3                   mesh
+   H service order and back-pressure                           datasheet 7.2 and 7.3           errors, stalls, apb
+   early and missing ``tlast``                                 datasheet 7.4                   errors, apb
+   sustained rate of one sample per cycle                      datasheet 7.6                   workload
+   masked add within 70 cycles                                 datasheet 7.6                   add16
+   reset lengths and outcomes                                  datasheet 8.2, interface 6      reset
+   address map, registers, APB transfers                       interface 2 and 3               apb
+   meeting requests                                            interface 5                     apb, errors, stalls, reset
+   frames in order, none lost or repeated                      interface 4                     every case, gaps
+   ==========================================================  ==============================  ===============================
+
+6. Figures
+==========
+
+The runs print the figures below. A run fails its own check where the
+specification gives a limit.
+
+.. table:: Figures
+
+   ==============================  =========  ===========================================================
+   Figure                          Run        Measurement
+   ==============================  =========  ===========================================================
+   ``add16_cycles``                add16      cycles from start to ``done`` of the masked add, at most 70
+   ``in_samples_per_kcycle``       workload   input samples per 1,000 cycles in the steady part
+   ``out_samples_per_kcycle``      workload   output samples per 1,000 cycles in the steady part
+   ==============================  =========  ===========================================================
+
+``add16_cycles`` is n for ``start`` high in cycle t and ``done`` high in
+cycle t + n. It is the shortest start-to-done interval of the add16 case,
+since the load and unload runs of that case are longer.
+
+The steady part starts at the last beat of the first output frame and ends
+at the first beat of the last input frame. Each rate is counted over whole
+frames inside it: from the first beat of the first frame that starts in the
+steady part to the first beat of the last frame that starts in it, at 512
+samples a frame. A stream with no whole frame inside the steady part is
+measured over all its frames, and the run says so.
+
+7. Run time
+===========
+
+The slice simulates at about 7,000 ``clk`` cycles per second in Verilator
+with a latch model of the clock gate cell, and at about 2,800 with the PDK's
+cell model. Most of the time goes to the trigger evaluation of the gated
+clocks. The eleven runs take about 27 s together with the latch model and
+about 74 s with the PDK's model. The idle case and the full store pass of
+the APB test take half of it.
+
+8. Not checked
+==============
+
+The items below are not checked by these runs.
+
+* CONTROL edge selects taking effect within two cycles of a write while
+  running, and a STATUS write meeting a FRAME_ERR set in the same cycle.
+* The scan mode and ``test_mode``.
+* The 32-bit SR length and the address register increments, other than
+  through the case programs.
