@@ -1,0 +1,179 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock insertion and skew of the routed levels
+# ============================================================================
+
+set check clock_tree
+source [file join [file dirname [info script]] lib.tcl]
+
+setting build_dir          $root_dir/build
+setting tile_netlist       [handed_over pea_tile v]
+setting tile_spef          [handed_over pea_tile spef]
+setting slice_netlist      [handed_over pea_slice v]
+setting slice_spef         [handed_over pea_slice spef]
+setting tile_sdc           $root_dir/constraints/pea_tile_func.sdc
+setting slice_sdc          $root_dir/constraints/pea_slice_func.sdc
+setting level              [expr {[file exists $slice_netlist] ? "slice" : "tile"}]
+setting corner             slow
+setting clock              clk
+setting tile_insertion_ns  2.7
+setting slice_insertion_ns 5.1
+setting skew_ns            0.8
+setting tile_pin_spread_ns 0.15
+refuse_unknown_settings
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {$level eq "slice"} {
+    load_slice $corner ""
+    note "slice $slice_netlist with $slice_spef"
+    note "tiles $tile_netlist with $tile_spef"
+} else {
+    load_tile $corner
+    note "tile $tile_netlist with $tile_spef"
+}
+note "corner $corner, late arrivals of $clock with the constraints' derates"
+note "unannotated drivers [unannotated_drivers]"
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+# Every register and memory clock pin, by the edge that triggers it. Clock
+# gates are left out, since their latch is part of the tree.
+set arrival {}
+foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+        set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        if {1 in [lmap output $outputs { sta::is_clock $output }]} {
+            continue
+        }
+        set time [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $time]} {
+            dict set arrival [get_full_name $pin] $time
+        }
+    }
+}
+
+# Group by tile instance, memory and the level's own registers
+set tiles [expr {$level eq "slice" ? [tile_instances] : {}}]
+set groups {}
+dict for {pin time} $arrival {
+    set group registers
+    foreach tile $tiles {
+        if {[string first $tile/ $pin] == 0} {
+            set group $tile
+        }
+    }
+    set ref [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+    if {$ref in $srams} {
+        set group memories
+    }
+    dict lappend groups $group $pin
+}
+
+proc times {pins} {
+    lmap pin $pins { dict get $::arrival $pin }
+}
+
+proc spread {values} {
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc ns {value} {
+    format %.3f $value
+}
+
+proc list_sinks {} {
+    set ranked [lsort -real -stride 2 -index 1 $::arrival]
+    quiet_note ""
+    quiet_note "earliest sinks"
+    foreach {pin time} [lrange $ranked 0 19] {
+        quiet_note [format "  %8s  %s" [ns $time] $pin]
+    }
+    quiet_note "latest sinks"
+    foreach {pin time} [lrange $ranked end-19 end] {
+        quiet_note [format "  %8s  %s" [ns $time] $pin]
+    }
+}
+
+quiet_note ""
+quiet_note [format "%-12s %7s %10s %10s" group sinks "first (ns)" "last (ns)"]
+dict for {group pins} $groups {
+    set values [times $pins]
+    quiet_note [format "%-12s %7d %10s %10s" $group [llength $pins] \
+        [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]]]
+}
+quiet_note ""
+
+# ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+# A hierarchical pin has no arrival of its own, so a tile's clock pin is
+# timed at the first cells behind it, the root of the tile's own tree. The
+# tile alone is timed the same way, without the constraints' driving cell.
+proc clock_pin_arrival {net} {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_max_rise }]
+}
+
+if {$level eq "tile"} {
+    set pin_time  [clock_pin_arrival clk]
+    set values    [times [dict get $groups registers]]
+    set insertion [expr {[tcl::mathfunc::max {*}$values] - $pin_time}]
+    verdict tile_insertion [expr {$insertion <= $tile_insertion_ns}] \
+        "[ns $insertion] ns from the clock pin at [ns $pin_time] to the last flop, limit $tile_insertion_ns"
+    note "info  tile skew [ns [spread $values]] ns over [llength $values] sinks, share 0.25"
+    note "slice limits need the routed slice: insertion $slice_insertion_ns, skew $skew_ns, tile pins $tile_pin_spread_ns"
+    list_sinks
+    finish clock_tree
+}
+
+set pin_times {}
+foreach tile $tiles {
+    set pin_time  [clock_pin_arrival $tile/clk]
+    set values    [times [dict get $groups $tile]]
+    set insertion [expr {[tcl::mathfunc::max {*}$values] - $pin_time}]
+    lappend pin_times $pin_time
+    verdict "tile_insertion $tile" [expr {$insertion <= $tile_insertion_ns}] \
+        "[ns $insertion] ns from the clock pin at [ns $pin_time] to the last flop, limit $tile_insertion_ns"
+}
+set pin_spread [spread $pin_times]
+verdict tile_pin_spread [expr {$pin_spread <= $tile_pin_spread_ns}] \
+    "[ns $pin_spread] ns between the four tile clock pins, limit $tile_pin_spread_ns"
+
+# ----------------------------------------------------------------------------
+# Slice insertion and skew
+# ----------------------------------------------------------------------------
+set all_times [dict values $arrival]
+set last      [tcl::mathfunc::max {*}$all_times]
+set skew      [spread $all_times]
+verdict slice_insertion [expr {$last <= $slice_insertion_ns}] \
+    "[ns $last] ns from the clk port to the last sink, limit $slice_insertion_ns"
+verdict skew [expr {$skew <= $skew_ns}] \
+    "[ns $skew] ns over [llength $all_times] register and memory clock pins, limit $skew_ns"
+
+# ----------------------------------------------------------------------------
+# Budget shares
+# ----------------------------------------------------------------------------
+set tile_times {}
+set inner {}
+foreach tile $tiles {
+    set values [times [dict get $groups $tile]]
+    lappend tile_times {*}$values
+    lappend inner [spread $values]
+}
+set tile_mean [mean $tile_times]
+set register_gaps [lmap time [times [dict get $groups registers]] { expr {abs($time - $tile_mean)} }]
+set advance [expr {$tile_mean - [tcl::mathfunc::min {*}[times [dict get $groups memories]]]}]
+note "info  skew inside a tile, worst [ns [tcl::mathfunc::max {*}$inner]] ns, share 0.25"
+note "info  tile clock pins [ns $pin_spread] ns, share 0.15"
+note "info  top registers against the tiles' mean [ns $tile_mean], worst [ns [tcl::mathfunc::max {*}$register_gaps]] ns, share 0.10"
+note "info  memory clock advance on the tiles' mean, up to [ns $advance] ns, share 0.30"
+
+list_sinks
+finish clock_tree
