@@ -531,20 +531,21 @@ below, for the worst of the four placements.
 
 .. table:: Tile port budgets
 
-   ==========================================  ===================  =======================================
-   Ports                                       Budget in tile (ns)  Outside the tile (ns)
-   ==========================================  ===================  =======================================
-   ``bc_ctl``, ``bc_port``, ``bc_sp``          input delay 3.0      broadcast register and north-band wire
-   ``mem_rdata``                               input delay 2.5      read data register at the SRAM pins
-   ``mem_addr``, ``mem_ren``, ``mem_wen``      output delay 3.5     south-band wire to the port registers
-   ``mem_wdata``, ``mem_wmask``                output delay 3.0     south-band wire and memport register
-   ``sp_in``, ``mesh_w_in``, ``mesh_e_in``     input delay 3.2      neighbour flop and channel, or end zone
-   ``sp_out``, ``mesh_w_out``, ``mesh_e_out``  output delay 3.2     channel and neighbour's input logic
-   ``gor``                                     output delay 3.5     north-band wire to the sequencer
-   ==========================================  ===================  =======================================
+   ==========================================  =================  =======================================
+   Ports                                       Tile SDC (ns)      Outside the tile covers
+   ==========================================  =================  =======================================
+   ``bc_ctl``, ``bc_port``, ``bc_sp``          input delay 3.0    broadcast register and north-band wire
+   ``mem_rdata``                               input delay 2.5    read data register at the SRAM pins
+   ``mem_addr``, ``mem_ren``, ``mem_wen``      output delay 3.5   south-band wire to the port registers
+   ``mem_wdata``, ``mem_wmask``                output delay 3.0   south-band wire and memport register
+   ``sp_in``, ``mesh_w_in``, ``mesh_e_in``     input delay 4.57   neighbour flop and channel, or end zone
+   ``sp_out``, ``mesh_w_out``, ``mesh_e_out``  output delay 4.57  channel and neighbour's input logic
+   ``gor``                                     output delay 3.5   north-band wire to the sequencer
+   ==========================================  =================  =======================================
 
-A tile-to-tile link is therefore 3.2 ns of launch (clock-to-output and wire
-inside the sender) plus 3.2 ns of capture, under the 7.77 ns available.
+A tile-to-tile link is therefore at most 3.2 ns of launch inside the sender
+(clock-to-output and wire) plus 3.2 ns of capture inside the receiver, under
+the 7.77 ns available.
 
 11. Floorplan
 =============
