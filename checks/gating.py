@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gating.py
+# Share of flops behind a clock gate
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_chains import Module, cell_outputs  # noqa: E402
+
+FLOP = re.compile(r"sg13g2_s?df\w+")
+GATE = re.compile(r"sg13g2_s?lgcp_\d+")
+CLOCK_PASS = re.compile(r"sg13g2_(buf|inv)_\d+")
+MIN_SHARE = 95.0
+
+
+# ----------------------------------------------------------------------------
+# Clock tracing
+# ----------------------------------------------------------------------------
+def clock_source(module, net):
+    """Follows a clock net back through buffers; returns (kind, name)."""
+    while True:
+        if net in module.inputs:
+            return "port", net
+        driver = module.driver.get(net)
+        if driver is None:
+            return "open", net
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        instance, pin, _ = driver
+        master, connections = module.cells[instance]
+        if GATE.fullmatch(master):
+            return "gate", instance
+        if CLOCK_PASS.fullmatch(master):
+            net = connections["A"][0]
+            continue
+        return "cell", f"{master} {instance}"
+
+
+def group_of(instance):
+    """Register name without bit index and cell suffix, for the report."""
+    name = instance.split("$")[0]
+    name = re.sub(r"\[\d+\]", "[*]", name)
+    return name
+
+
+def survey(path, top, blocks):
+    module = Module(path, top)
+    outputs = {master: cell_outputs(master) for master, _ in module.cells.values()}
+    module.index_drivers(outputs)
+
+    flops = 0
+    gated = 0
+    by_port = Counter()
+    ungated = Counter()
+    for instance, (master, connections) in module.cells.items():
+        if not FLOP.fullmatch(master):
+            continue
+        flops += 1
+        kind, name = clock_source(module, connections["CLK"][0])
+        if kind == "gate":
+            gated += 1
+        else:
+            ungated[group_of(instance)] += 1
+            if kind == "port":
+                by_port[name] += 1
+
+    # Flops inside blocks: those behind the block's own gates count, and
+    # those on the block's clock port count when the parent gates that pin.
+    whole_flops = flops
+    whole_gated = gated
+    for instance, (master, connections) in module.cells.items():
+        if master not in blocks:
+            continue
+        inner = blocks[master]
+        whole_flops += inner["flops"]
+        whole_gated += inner["gated"]
+        for port, count in inner["by_port"].items():
+            kind, _ = clock_source(module, connections[port][0])
+            if kind == "gate":
+                whole_gated += count
+
+    return {
+        "flops": flops, "gated": gated, "by_port": by_port, "ungated": ungated,
+        "whole_flops": whole_flops, "whole_gated": whole_gated,
+    }
+
+
+def share(gated, flops):
+    return 100.0 * gated / flops if flops else 0.0
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", action="append", required=True, metavar="TOP=FILE",
+                        help="lowest level first; a level's blocks must come before it")
+    parser.add_argument("--min-share", type=float, default=MIN_SHARE)
+    parser.add_argument("--source", action="append", default=[], help="stage checked and its sum")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    blocks = {}
+    rows = []
+    details = []
+    for item in args.netlist:
+        top, path = item.split("=", 1)
+        result = survey(path, top, blocks)
+        blocks[top] = result
+        rows.append((f"{top}", "own flops", result["flops"], result["gated"], path))
+        if result["whole_flops"] != result["flops"]:
+            rows.append((f"{top}", "whole", result["whole_flops"], result["whole_gated"], path))
+        details.append((top, result["ungated"]))
+
+    failed = []
+    lines = [
+        "clock gating check",
+        f"limit       at least {args.min_share:.1f}% of flops clocked through "
+        "sg13g2_slgcp_1 or sg13g2_lgcp_1",
+        "",
+        f"{'level':<10} {'scope':<10} {'flops':>7} {'gated':>7} {'share':>8}  result",
+    ]
+    for top, scope, flops, gated, path in rows:
+        value = share(gated, flops)
+        verdict = "pass" if value >= args.min_share else "FAIL"
+        if verdict != "pass":
+            failed.append(f"{top} {scope}")
+        lines.append(f"{top:<10} {scope:<10} {flops:>7} {gated:>7} {value:>7.2f}%  {verdict}")
+        print(f"check-gating: {top} {scope} {gated} of {flops} flops gated, {value:.2f}% "
+              f"(limit {args.min_share:.1f}%), {verdict}")
+
+    lines += ["", "ungated flops by register"]
+    for top, ungated in details:
+        for name, count in ungated.most_common():
+            lines.append(f"{top:<10} {count:>6}  {name}")
+    lines += ["", "databases (stage, content sum)"] + [f"  {source}" for source in args.source]
+    lines += ["", "result      " + ("FAIL " + ", ".join(failed) if failed else "pass")]
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    if failed:
+        print(f"check-gating: FAIL on {', '.join(failed)}, see {args.output}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,187 @@
+# ============================================================================
+# test_power.mk
+# Scan, clock gating, power and IR checks
+# ============================================================================
+
+CHECK_REPORTS  := $(BUILD)/checks
+CHECK_WORK     := $(BUILD)/powerscan
+CHECK_STAGE    ?= final
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+SCAN_MAX_LENGTH  ?= 800
+GATING_MIN_SHARE ?= 95
+POWER_MAX_RATIO  ?= 15
+IR_MAX_PCT       ?= 1.5
+
+# ----------------------------------------------------------------------------
+# Views and runs
+# ----------------------------------------------------------------------------
+CHECK_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+CHECK_TILE_LIB := $(TILE)/views/pea_tile_typ.lib
+CHECK_SUPPLY   := 1.2
+CHECK_BENCH    := rtl/pea_pkg.sv $(sort $(wildcard tb/*.sv))
+TILE_SCOPES    := u_tile0 u_tile1 u_tile2 u_tile3
+
+# The idle case holds the array halted with both streams quiet from about
+# 30 us to its end at about 513 us.
+POWER_IDLE_NS  ?= 100000 500000
+
+# The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins,
+# and the slice at the same pitch along its TopMetal2 pins.
+IR_PITCH       ?= 60.48
+
+POWER_WORK     := $(CHECK_WORK)/power
+IR_WORK        := $(CHECK_WORK)/ir
+CHECK_SOURCES   = --source "$$(paste -sd' ' $(CHECK_WORK)/pea_tile/copied)" \
+                  --source "$$(paste -sd' ' $(CHECK_WORK)/pea_slice/copied)"
+CHECK_ENV       = CHECK_MODELS="$(KIT_MODELS)" CHECK_BENCH="$(CHECK_BENCH)" CHECK_PERIOD=$(BENCH_PERIOD)
+
+.PHONY: check-scan check-gating check-power check-ir check-test-power
+
+check-test-power: check-scan check-gating check-power check-ir
+
+# ----------------------------------------------------------------------------
+# Copies of the checked stage
+# ----------------------------------------------------------------------------
+# Each level's netlist, database and parasitics are copied together, so that
+# a flow run at the same time cannot give a check two different layouts. The
+# copy is redone only when the stage's content differs.
+$(CHECK_WORK)/%/copied: FORCE
+	@mkdir -p $(@D)
+	@source=$(BUILD)/$*/$(CHECK_STAGE); \
+	same=1; \
+	for ext in v odb spef; do cmp -s $$source/$*.$$ext $(@D)/$*.$$ext || same=0; done; \
+	if [ -f $@ ] && [ $$same = 1 ]; then \
+	  echo "check: $* $(CHECK_STAGE) unchanged"; \
+	else \
+	  for ext in v odb spef; do \
+	    cp $$source/$*.$$ext $(@D)/; \
+	    cmp -s $$source/$*.$$ext $(@D)/$*.$$ext \
+	      || { echo "check: $$source/$*.$$ext changed while it was copied, run again"; exit 1; }; \
+	  done; \
+	  { echo "$$source"; cut -d' ' -f1 $$source/inputs.sha1; } > $@; \
+	  echo "check: $* $(CHECK_STAGE) copied"; \
+	fi
+
+COPIES := $(CHECK_WORK)/pea_tile/copied $(CHECK_WORK)/pea_slice/copied
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+check-scan: $(COPIES)
+	@status=0; \
+	CHECK_MODELS="$(KIT_MODELS)" SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) tools/scan_sim.sh pea_tile \
+	  $(CHECK_WORK)/scan/pea_tile pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v || status=1; \
+	CHECK_MODELS="$(KIT_MODELS)" SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) tools/scan_sim.sh pea_slice \
+	  $(CHECK_WORK)/scan/pea_slice pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
+	  pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v || status=1; \
+	python3 checks/scan_chains.py report --max-length $(SCAN_MAX_LENGTH) $(CHECK_SOURCES) \
+	  --level pea_tile=$(CHECK_WORK)/scan/pea_tile --level pea_slice=$(CHECK_WORK)/scan/pea_slice \
+	  --output $(CHECK_REPORTS)/scan.rpt || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+check-gating: $(COPIES)
+	@python3 checks/gating.py --min-share $(GATING_MIN_SHARE) $(CHECK_SOURCES) \
+	  --netlist pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
+	  --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v \
+	  --output $(CHECK_REPORTS)/gating.rpt
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+NETLISTS = $(CHECK_WORK)/pea_tile/pea_tile.v $(CHECK_WORK)/pea_slice/pea_slice.v
+
+$(POWER_WORK)/activity/workload.saif: $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
+	@$(CHECK_ENV) tools/power_sim.sh $(@D) workload steady steady $(NETLISTS)
+
+$(POWER_WORK)/activity/idle.saif: $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
+	@$(CHECK_ENV) tools/power_sim.sh $(@D) idle $(POWER_IDLE_NS) $(NETLISTS)
+
+ACTIVITY := $(POWER_WORK)/activity/workload.saif $(POWER_WORK)/activity/idle.saif
+
+# Each tile place of the slice is a run of its own on the tile's database
+$(POWER_WORK)/pea_tile/done: $(ACTIVITY) checks/power.py checks/power.tcl
+	@mkdir -p $(@D)
+	@runs=""; for test in workload idle; do \
+	  for scope in $(TILE_SCOPES); do \
+	    python3 checks/power.py pins --saif $(POWER_WORK)/activity/$$test.saif \
+	      --scope pea_slice_tb/dut/$$scope --netlist pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
+	      --output $(@D)/$${test}_$$scope.saif; \
+	    runs="$$runs $${test}_$$scope $(@D)/$${test}_$$scope.saif"; \
+	  done; \
+	done; \
+	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_SDC) \
+	CHECK_LIBS="$(CHECK_LIBS)" POWER_RUNS="$$runs" POWER_OUT=$(@D) \
+	  $(PNR_RUN) checks/power.tcl > $(@D)/power.log 2>&1 \
+	  || { tail -20 $(@D)/power.log; exit 1; }
+	@touch $@
+
+# The tile's timing view is read as it is and never made here, since making
+# it would run the layout flow.
+$(POWER_WORK)/pea_slice/done: $(ACTIVITY) checks/power.py checks/power.tcl
+	@mkdir -p $(@D)
+	@test -f $(CHECK_TILE_LIB) || { echo "power: no tile view $(CHECK_TILE_LIB)"; exit 1; }
+	@runs=""; for test in workload idle; do \
+	  python3 checks/power.py pins --saif $(POWER_WORK)/activity/$$test.saif \
+	    --scope pea_slice_tb/dut --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v \
+	    --output $(@D)/$$test.saif; \
+	  runs="$$runs $$test $(@D)/$$test.saif"; \
+	done; \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_LIBS="$(CHECK_LIBS) $(CHECK_TILE_LIB)" POWER_RUNS="$$runs" POWER_OUT=$(@D) \
+	  $(PNR_RUN) checks/power.tcl > $(@D)/power.log 2>&1 \
+	  || { tail -20 $(@D)/power.log; exit 1; }
+	@touch $@
+
+POWER_RUNS := $(POWER_WORK)/pea_tile/done $(POWER_WORK)/pea_slice/done
+
+check-power: $(POWER_RUNS)
+	@python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --activity $(POWER_WORK)/activity \
+	  $(CHECK_SOURCES) \
+	  --level pea_tile=$(POWER_WORK)/pea_tile --level pea_slice=$(POWER_WORK)/pea_slice \
+	  --output $(CHECK_REPORTS)/power.rpt
+
+# ----------------------------------------------------------------------------
+# IR drop
+# ----------------------------------------------------------------------------
+# The tile is taken at the activity of its busiest place in the slice.
+check-ir: $(POWER_RUNS)
+	@mkdir -p $(IR_WORK)
+	@python3 checks/power.py tiles --folder $(POWER_WORK)/pea_tile > $(IR_WORK)/tiles.txt
+	@status=0; \
+	busiest=$$(sort -k2 -g $(IR_WORK)/tiles.txt | tail -1 | cut -d' ' -f1); \
+	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_SDC) \
+	CHECK_LIBS="$(CHECK_LIBS)" IR_SAIF=$(POWER_WORK)/pea_tile/workload_$$busiest.saif \
+	IR_OUT=$(IR_WORK)/pea_tile IR_LAYER=Metal5 IR_SUPPLY=$(CHECK_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
+	IR_PITCH=$(IR_PITCH) IR_MACRO_POWER="" \
+	  $(PNR_RUN) checks/ir.tcl > $(IR_WORK)/pea_tile.log 2>&1 || status=1; \
+	grep '^check-ir' $(IR_WORK)/pea_tile.log || tail -20 $(IR_WORK)/pea_tile.log; \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_LIBS="$(CHECK_LIBS) $(CHECK_TILE_LIB)" IR_SAIF=$(POWER_WORK)/pea_slice/workload.saif \
+	IR_OUT=$(IR_WORK)/pea_slice IR_LAYER=TopMetal2 IR_SUPPLY=$(CHECK_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
+	IR_PITCH=$(IR_PITCH) IR_MACRO_POWER="$$(cat $(IR_WORK)/tiles.txt)" \
+	  $(PNR_RUN) checks/ir.tcl > $(IR_WORK)/pea_slice.log 2>&1 || status=1; \
+	grep '^check-ir' $(IR_WORK)/pea_slice.log || tail -20 $(IR_WORK)/pea_slice.log; \
+	mkdir -p $(CHECK_REPORTS); \
+	{ echo "static IR drop check"; \
+	  echo "limit       worst drop at most $(IR_MAX_PCT)% of $(CHECK_SUPPLY) V on each net of each level"; \
+	  echo "activity    steady part of +test=workload, tile at $$busiest"; \
+	  echo "feed        tile Metal5 pins, slice TopMetal2 pins, a source every $(IR_PITCH) um"; \
+	  echo ""; \
+	  printf "%-10s %-4s %6s %9s %8s  %-4s  %s\n" level net feeds "drop (mV)" share result "worst pin"; \
+	  cat $(IR_WORK)/pea_tile/ir.txt $(IR_WORK)/pea_slice/ir.txt 2>/dev/null || true; \
+	  echo ""; \
+	  echo "databases (stage, content sum)"; \
+	  printf '  %s\n' "$$(paste -sd' ' $(CHECK_WORK)/pea_tile/copied)"; \
+	  printf '  %s\n' "$$(paste -sd' ' $(CHECK_WORK)/pea_slice/copied)"; \
+	  echo ""; \
+	  if [ $$status = 0 ]; then echo "result      pass"; else echo "result      FAIL"; fi; \
+	} > $(CHECK_REPORTS)/ir.rpt; \
+	exit $$status
