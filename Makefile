@@ -1,0 +1,264 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout, testbench and model targets
+# ============================================================================
+
+include tools/flow.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD        := build
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SIGNOFF_DIR  ?= /opt/signoff
+export PLATFORM_DIR SRAM_DIR
+
+KIT_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+KIT_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KIT_MAP      := $(PLATFORM_DIR)/sg13g2.map
+CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW    := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LEFS    := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+SRAM_GDS     := $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+TILE_RTL     := rtl/pea_pkg.sv rtl/lib/pea_clkgate.sv $(sort $(wildcard rtl/tile/*.sv))
+SLICE_RTL    := rtl/pea_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+                rtl/pea_slice.sv rtl/tile/pea_tile.sv
+pea_tile_SDC  := constraints/pea_tile_func.sdc
+pea_slice_SDC := constraints/pea_slice_func.sdc
+
+TILE          := $(BUILD)/pea_tile
+SLICE         := $(BUILD)/pea_slice
+TILE_VIEWS    := $(TILE)/views/pea_tile.lef $(foreach corner,slow typ fast,$(TILE)/views/pea_tile_$(corner).lib)
+
+# The slice is laid out around the tile views of this stage, and each level
+# is handed over from its last stage
+TILE_VIEW_STAGE ?= eco
+FINAL_STAGE     ?= eco
+
+FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
+HOOKS        := $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+
+.PHONY: all synth-tile synth-slice floorplan-tile floorplan-slice place-tile place-slice \
+        cts-tile cts-slice route-tile route-slice eco-tile eco-slice views-tile gds \
+        check-floorplan picture cases bench model-check clean-tile clean-slice FORCE
+
+all: place-tile place-slice
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the sha1 of a step's inputs and settings, and is rewritten
+# only when that changes, so a step is redone on content and never on dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(1) block, $(2) sources, $(3) black boxes
+define synth_step
+$(BUILD)/$(1)/synth/inputs.sha1: $(2) $($(1)_SDC) $(SYNTH_SCRIPT) FORCE
+	$$(call stamp,$(3) $(THREADS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha1
+	@echo "synthesis: $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SOURCES="$(2)" SYNTH_BLACKBOXES="$(3)" \
+	 SYNTH_LIBS="$(CELL_SLOW) $(SRAM_SLOW)" SYNTH_LEFS="$(KIT_LEFS)" \
+	 SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
+	 $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/results.txt
+endef
+
+$(eval $(call synth_step,pea_tile,$(TILE_RTL),))
+$(eval $(call synth_step,pea_slice,$(SLICE_RTL),pea_tile))
+
+synth-tile:  $(TILE)/synth/pea_tile.v
+synth-slice: $(SLICE)/synth/pea_slice.v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(1) block, $(2) stage script
+define run_layout
+	@echo "layout: $(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
+	 FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_VIEW_STAGE=$(TILE_VIEW_STAGE) \
+	 $(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)/$(2).log 2>&1 \
+	 || { tail -30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+	@if [ -f $(BUILD)/$(1)/$(2)/summary.txt ]; then cat $(BUILD)/$(1)/$(2)/summary.txt; fi
+endef
+
+# $(1) block, $(2) stage, $(3) inputs besides the scripts
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha1: $(FLOW_LIB) $(HOOKS) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(3) FORCE
+	$$(call stamp,$(THREADS))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha1
+	$$(call run_layout,$(1),$(2))
+endef
+
+$(eval $(call layout_stage,pea_tile,floorplan,$(TILE)/synth/pea_tile.v $(pea_tile_SDC)))
+$(eval $(call layout_stage,pea_tile,pdn,$(TILE)/floorplan/pea_tile.odb))
+$(eval $(call layout_stage,pea_tile,place,$(TILE)/pdn/pea_tile.odb))
+$(eval $(call layout_stage,pea_tile,clock,$(TILE)/place/pea_tile.odb))
+$(eval $(call layout_stage,pea_tile,route,$(TILE)/clock/pea_tile.odb))
+$(eval $(call layout_stage,pea_tile,eco,$(TILE)/route/pea_tile.odb))
+
+$(eval $(call layout_stage,pea_slice,floorplan,$(SLICE)/synth/pea_slice.v $(pea_slice_SDC) $(TILE_VIEWS)))
+$(eval $(call layout_stage,pea_slice,pdn,$(SLICE)/floorplan/pea_slice.odb))
+$(eval $(call layout_stage,pea_slice,place,$(SLICE)/pdn/pea_slice.odb))
+$(eval $(call layout_stage,pea_slice,clock,$(SLICE)/place/pea_slice.odb))
+$(eval $(call layout_stage,pea_slice,route,$(SLICE)/clock/pea_slice.odb))
+$(eval $(call layout_stage,pea_slice,eco,$(SLICE)/route/pea_slice.odb))
+
+floorplan-tile:  $(TILE)/floorplan/pea_tile.odb
+place-tile:      $(TILE)/place/pea_tile.odb
+cts-tile:        $(TILE)/clock/pea_tile.odb
+route-tile:      $(TILE)/route/pea_tile.odb
+eco-tile:        $(TILE)/eco/pea_tile.odb
+floorplan-slice: $(SLICE)/floorplan/pea_slice.odb
+place-slice:     $(SLICE)/place/pea_slice.odb
+cts-slice:       $(SLICE)/clock/pea_slice.odb
+route-slice:     $(SLICE)/route/pea_slice.odb
+eco-slice:       $(SLICE)/eco/pea_slice.odb
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives the fast view the slow clock-to-output.
+$(TILE)/views/inputs.sha1: $(FLOW_LIB) flow/pea_tile/setup.tcl flow/pea_tile/views.tcl \
+                           $(TILE)/$(TILE_VIEW_STAGE)/pea_tile.odb FORCE
+	$(call stamp,$(TILE_VIEW_STAGE))
+
+$(TILE)/views/pea_tile_%.lib: $(TILE)/views/inputs.sha1
+	@echo "views: pea_tile $*"
+	@FLOW_BLOCK=pea_tile FLOW_BUILD=$(TILE) FLOW_SDC=$(pea_tile_SDC) FLOW_CORNER=$* \
+	 FLOW_VIEW_STAGE=$(TILE_VIEW_STAGE) \
+	 $(PNR_RUN) flow/pea_tile/views.tcl > $(TILE)/views/views_$*.log 2>&1 \
+	 || { tail -30 $(TILE)/views/views_$*.log; exit 1; }
+
+$(TILE)/views/pea_tile.lef: $(TILE)/views/pea_tile_slow.lib
+
+views-tile: $(TILE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Hand-over
+# ----------------------------------------------------------------------------
+# The database, netlist and parasitics of the last stage, and the GDS merged
+# from the routed DEF and the cell and macro layouts
+# $(1) block, $(2) macro LEFs, $(3) macro layouts
+define final_step
+$(BUILD)/$(1)/final/inputs.sha1: $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).odb flow/gds.py $(2) $(3) FORCE
+	$$(call stamp,$(FINAL_STAGE))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha1
+	@echo "gds: $(1) from $(FINAL_STAGE)"
+	@for ext in odb def v spef; do cp $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).$$$$ext $(BUILD)/$(1)/final/; done
+	@klayout -zz -r flow/gds.py -rd name_arg=$(1) -rd map_arg=$(KIT_MAP) \
+	 -rd lefs_arg="$(KIT_LEFS) $(2)" -rd gds_arg="$(KIT_GDS) $(3)" \
+	 -rd def_arg=$(BUILD)/$(1)/final/$(1).def -rd out_arg=$$@ > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+endef
+
+$(eval $(call final_step,pea_tile,,))
+$(eval $(call final_step,pea_slice,$(SRAM_LEFS) $(TILE)/views/pea_tile.lef,$(SRAM_GDS) $(TILE)/final/pea_tile.gds))
+
+gds: $(TILE)/final/pea_tile.gds $(SLICE)/final/pea_slice.gds
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+# CHECK_ARGS passes settings to the check, such as a wrong target to see it fail
+check-floorplan: $(TILE)/place/pea_tile.odb
+	@FLOW_BLOCK=pea_tile FLOW_BUILD=$(TILE) FLOW_SDC=$(pea_tile_SDC) FLOW_STAGE=place \
+	 FLOW_CHECK_ARGS="$(CHECK_ARGS)" $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | grep "^check"
+	@if [ -f $(SLICE)/place/pea_slice.odb ]; then \
+	 FLOW_BLOCK=pea_slice FLOW_BUILD=$(SLICE) FLOW_SDC=$(pea_slice_SDC) FLOW_STAGE=place \
+	 FLOW_CHECK_ARGS="$(CHECK_ARGS)" $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | grep "^check"; fi
+
+PICTURE_STAGE ?= place
+
+$(BUILD)/pictures/%.png: FORCE
+	@mkdir -p $(@D)
+	@block=$(firstword $(subst -, ,$*)); stage=$(lastword $(subst -, ,$*)); \
+	 lefs="$(SRAM_LEFS)"; if [ $$block = pea_slice ]; then lefs="$$lefs $(TILE)/views/pea_tile.lef"; fi; \
+	 PICTURE_LEFS="$$lefs" PICTURE_DEF=$(BUILD)/$$block/$$stage/$$block.def PICTURE_PNG=$(CURDIR)/$@ \
+	 PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	 openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/pictures/$*.log 2>&1 \
+	 || { tail -20 $(BUILD)/pictures/$*.log; exit 1; }
+	@echo "picture: $@"
+
+picture: $(BUILD)/pictures/pea_tile-$(PICTURE_STAGE).png
+	@if [ -f $(SLICE)/$(PICTURE_STAGE)/pea_slice.def ]; then \
+	 $(MAKE) --no-print-directory $(BUILD)/pictures/pea_slice-$(PICTURE_STAGE).png; fi
+
+# ----------------------------------------------------------------------------
+# Model and testbench
+# ----------------------------------------------------------------------------
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# The bench is built and run as the design description gives it, with the
+# PDK's cell and SRAM models. A run passes when its last line before the
+# simulator's own report is BENCH PASS.
+DESIGN_JSON  ?= design.json
+BENCH_DIR    := $(BUILD)/bench
+bench_field   = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); \
+                v=d$(1); print(" ".join(v) if isinstance(v,list) else v)')
+BENCH_TOP     = $(call bench_field,["bench"]["top"])
+BENCH_FILES   = $(sort $(wildcard $(call bench_field,["files"]))) $(sort $(wildcard $(call bench_field,["bench"]["files"])))
+BENCH_PERIOD  = $(call bench_field,["clocks"][0]["period_ns"])
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	    $(KIT_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	@python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
+	 while read -r run; do \
+	   name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	   $(BENCH_DIR)/obj/$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || true; \
+	   if grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1 | grep -q "BENCH PASS" && \
+	      ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; then \
+	     echo "bench: $$name pass"; grep "^FIGURE" $(BENCH_DIR)/$$name.log || true; \
+	   else echo "bench: $$name FAIL"; tail -5 $(BENCH_DIR)/$$name.log; exit 1; fi; \
+	 done
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+clean-tile:
+	rm -rf $(TILE)
+
+clean-slice:
+	rm -rf $(SLICE)
+
+FORCE:

@@ -1,0 +1,556 @@
+.. ===========================================================================
+.. flow.rst
+.. Physical design flow of the tile and the slice
+.. ===========================================================================
+
+=============================
+Conchoid-PEA physical flow
+=============================
+
+1. Design
+=========
+
+The slice is laid out in two levels. The tile (``pea_tile``) is synthesized,
+placed and routed alone, and its abstract and timing views are written from
+its last stage. The slice (``pea_slice``) is synthesized with the tile as a
+black box of its RTL ports, so that its netlist instantiates ``pea_tile``
+four times, and it places the four tiles as macros from the tile's abstract
+beside its thirteen SRAMs. Both levels are built at full size from their
+first synthesis.
+
+The flow is a set of Tcl scripts driven by make. The layout scripts use
+OpenROAD's commands and variables and are run by the router. The tools that
+run each step, and their versions, are listed in ``tools/README.rst``. The
+PDK is IHP SG13G2, with the standard cells, their LEF and their Liberty taken
+from the platform that sign-off reads, and the SRAM views from the PDK.
+
+2. Stages
+=========
+
+Each stage reads the database of the stage before it and writes its own into
+``build/<block>/<stage>/``. A stage saves a database and a DEF after each of
+its steps (``1_global``, ``2_stitch`` and so on) and its result as
+``<block>.odb``, ``<block>.def`` and ``<block>.v``. The stages are listed
+below.
+
+.. table:: Stages
+
+   ==========  ======================  =====================================================
+   Stage       Script                  Steps
+   ==========  ======================  =====================================================
+   synth       ``tools/synth.tcl``     synthesis at the slow corner, registers kept by name
+   floorplan   ``floorplan.tcl``       outline, rows, tracks, macros, pins, buffer removal,
+                                       scan flop swap
+   pdn         ``pdn.tcl``             supply connections and power grid
+   place       ``place.tcl``           global placement, scan stitch, port buffers, repair,
+                                       detailed placement, trial global route
+   clock       ``clock.tcl``           clock tree, constraints read again, setup and hold
+                                       repair
+   route       ``route.tcl``           tile pin diodes (slice), global route, repair,
+                                       antennas, detailed route, fill, extraction
+   eco         ``eco.tcl``             timing repair on the extracted routed database
+   views       ``views.tcl``           tile abstract LEF and one Liberty view a corner
+   final       ``flow/gds.py``         hand-over copies and the merged GDS
+   ==========  ======================  =====================================================
+
+Make redoes a stage only when the content of its inputs changes. Each stage
+has a stamp file (``inputs.sha1``) that holds the sha1 of its scripts, the
+flow library, the hooks, its input database or netlist, and its settings
+from the command line. The stamp is rewritten only when that sum changes, so
+an edit that gives the same database stops the rebuild at that stage.
+
+The make targets are listed below.
+
+.. table:: Make targets
+
+   =====================================  =============================================================
+   Target                                 Result
+   =====================================  =============================================================
+   ``synth-tile``, ``synth-slice``        ``build/<block>/synth/<block>.v``
+   ``place-tile``, ``place-slice``        placed database, DEF, timing and congestion reports
+   ``cts-tile``, ``cts-slice``            clock tree and repaired database
+   ``route-tile``, ``route-slice``        routed database with its SPEF
+   ``eco-tile``, ``eco-slice``            timing ECO on the routed database
+   ``views-tile``                         ``build/pea_tile/views/``, LEF and slow, typ and fast Liberty
+   ``gds``                                ``build/<block>/final/`` with DEF, netlist, SPEF and GDS
+   ``check-floorplan``                    the floorplan and scan check of section 8
+   ``picture``                            ``build/pictures/<block>-<stage>.png``
+   ``cases``, ``bench``, ``model-check``  case files, testbench runs in ``build/bench``, model tests
+   =====================================  =============================================================
+
+The slice takes the tile views of ``TILE_VIEW_STAGE`` (``eco`` by default),
+and ``gds`` hands each level over from ``FINAL_STAGE`` (``eco``). The
+pictures are of ``PICTURE_STAGE`` (``place``).
+
+The flow reads the functional SDC of each level with ``PEA_SCAN_FREE=1``, so
+that ``scan_en`` and ``test_mode`` stay free and shift paths get hold repair
+at the functional period. The tile views are written with
+``PEA_NO_DRIVERS=1``. Timing uses the slow and fast corners together, with
+the 5% derates and the 0.23 ns setup uncertainty of the SDC. After the tree
+is built the constraints are read again, because the port budgets count from
+the mean clock arrival at the registers.
+
+3. Tile floorplan
+=================
+
+3.1 Outline
+-----------
+
+The tile's core holds the synthesized cell area, the growth of each flop
+into its scan twin, and an allowance for the clock tree and repair, at 68%
+utilization and an aspect ratio of 2.4. The allowance is 11%, measured on
+the first routed tile (section 9.2). The core height is rounded up to whole
+rows of 3.78 um and the width to whole sites of 0.48 um. The die adds a
+margin of 4.80 um on the west and east sides and one row on the north and
+south sides. The derivation of the current tile is given below.
+
+.. table:: Tile outline
+
+   ====================================  ====================
+   Item                                  Value
+   ====================================  ====================
+   Synthesized cell area                 398,032 um2
+   Scan twins, 5,454 flops at 14.5 um2   79,166 um2
+   Clock tree and repair, 11%            52,492 um2
+   Planned cell area                     529,690 um2
+   Core at 68%                           778,956 um2
+   Core                                  1365.12 x 570.78 um, 151 rows
+   Aspect ratio                          2.39
+   Die                                   1374.72 x 578.34 um
+   ====================================  ====================
+
+The 16 PE rows run north to south over the core, and the 8 columns west to
+east.
+
+3.2 Pins
+--------
+
+The pins are placed by edge as the tile's port table gives them. West and
+east pins are on Metal3 and north and south pins on Metal2, each on the
+track grid of its layer.
+
+.. table:: Tile pin plan
+
+   =====  ==============================================  ==========================================================
+   Edge   Ports                                           Placement
+   =====  ==============================================  ==========================================================
+   North  ``clk``, ``rst_n``, ``bc_*``, ``gor``,          ``clk`` at the centre, the broadcast and control pins on
+          ``scan_en``, ``test_mode``, ``scan_in``,        either side of it at 0.96 um, ``scan_in[i]`` and
+          ``scan_out``                                    ``scan_out[i]`` over the first and third quarter of the
+                                                          i-th eighth of the core
+   West   ``mesh_w_in``, ``mesh_w_out``, ``sp_in``        row r at the centre of the r-th sixteenth of the core
+                                                          from the north, ``mesh_w_in`` one sixth of a row above
+                                                          it and ``sp_in`` one sixth below it
+   East   ``mesh_e_out``, ``mesh_e_in``, ``sp_out``       each at exactly the offset of its west partner
+                                                          (``mesh_w_in``, ``mesh_w_out``, ``sp_in`` of the row)
+   South  ``mem_wdata``, ``mem_rdata``, ``mem_wmask``,    bits 0 to 63 over the west half and 64 to 127 over the
+          ``mem_addr``, ``mem_ren``, ``mem_wen``          east half, west to east in bit order, each bit as write
+                                                          data, read data and mask like the SRAM's data pins, and
+                                                          the port command at the centre
+   =====  ==============================================  ==========================================================
+
+3.3 Power grid and layers
+-------------------------
+
+The tile's grid is given below. The Metal4 straps take about 5% of the
+Metal4 tracks. Metal5 carries no tile signals, so its straps are denser and
+wider. The supply pins are the Metal5 straps, which the slice reaches from
+TopMetal1.
+
+.. table:: Tile power grid
+
+   ======  ===========  ==========  ==========  ===========  ======================
+   Layer   Direction    Width (um)  Pitch (um)  Offset (um)  Use
+   ======  ===========  ==========  ==========  ===========  ======================
+   Metal1  west-east    0.44        3.78        rows         cell rails
+   Metal4  north-south  1.60        75.84       18.96        straps, VDD and VSS
+                                                             alternating
+   Metal5  west-east    2.20        37.80       9.45         straps and supply pins
+   ======  ===========  ==========  ==========  ===========  ======================
+
+Signals are routed on Metal2 to Metal4, with Metal1 for the cell pins and
+the clock on Metal3 and Metal4. The global route reserves 65% of Metal2 and
+15% of Metal3 and Metal4 for the detailed router, since Metal2 holds most
+cell pins.
+
+4. Slice floorplan
+==================
+
+4.1 Outline
+-----------
+
+The slice follows the data flow. The eight PE SRAMs form the south row and
+set the width, the tiles stand in a row over them, the corner-turns fill the
+end zones, and the north band holds the store and the staging SRAMs. The
+derivation of the current slice is given below.
+
+.. table:: Slice outline
+
+   ==========================================  =========================
+   Item                                        Value
+   ==========================================  =========================
+   SRAM row, 8 x 784.48 um and 7 gaps of 0.4   6278.64 um
+   Tile row, 4 x 1374.72 um and 3 channels     5557.92 um
+   Channel                                     19.68 um
+   End zone needed by the larger corner-turn   119.6 um
+   End zone                                    360.5 um
+   SRAM row and 2 um halo                      52 rows
+   South band                                  11 rows (41.58 um)
+   Tile row                                    153 rows
+   North band                                  70 rows (264.60 um)
+   Core                                        6278.88 x 1081.08 um
+   Die, with 4.80 um and 3.78 um margins       6288.48 x 1088.64 um
+   Die area                                    6,845,891 um2 of 7,000,000
+   ==========================================  =========================
+
+The channel is the largest whole number of sites under 20 um, so that every
+tile lies on the site and track grid of the slice. The south band holds the
+port command, read data and write data registers of the four pairs. Its
+height is their cell area, with their scan twins and the 15% allowance, at a
+density of 0.50 over the four pair widths. An end zone holds its corner-turn
+together with the north-band corner under its staging pair, at the same
+density. The north band holds the store and its halo in 52 rows and 18 rows
+under it (section 9.1). Its free area beside the macros holds the
+sequencer, APB, broadcast registers and root clock gates at less than the
+band density.
+
+The SRAM pairs are wider than the tile pitch, so the centred SRAM row puts
+the pairs 263.0, 87.7, 87.7 and 263.0 um outward of their tiles' centres. The
+south band routes these offsets. The plan's estimate of 169 and 56 um
+assumed a tile of about 1,450 um.
+
+4.2 Macros
+----------
+
+The macros are found by master name and instance path and placed as given
+below. Rows under a macro and within 2 um of it are cut, which keeps cells
+out of the halos.
+
+.. table:: Slice macros
+
+   ==============================  =========================  ======  ===============================================
+   Instances                       Master                     Orient  Place
+   ==============================  =========================  ======  ===============================================
+   ``u_pemem0`` to ``u_pemem7``    512 x 64 SRAM              MX      flush with the south core edge, centred row,
+                                                                      pins facing north, tile t over ``u_pemem{2t}``
+                                                                      and ``u_pemem{2t+1}``
+   ``u_tile0`` to ``u_tile3``      ``pea_tile``               R0      on the band, west to east, 19.68 um apart
+   ``u_store`` SRAM                512 x 64 SRAM              R0      centre of the north core edge, pins facing
+                                                                      south
+   ``u_ctin`` staging pair         256 x 32 SRAM              R0      north-west corner, side by side, 0.4 um apart
+   ``u_ctout`` staging pair        256 x 32 SRAM              R0      north-east corner, side by side, 0.4 um apart
+   ==============================  =========================  ======  ===============================================
+
+4.3 Pins
+--------
+
+The slice pins are placed as given below, with Metal3 on the west and east
+edges and Metal2 on the north edge.
+
+.. table:: Slice pin plan
+
+   =====  ==================================================  ==================================================
+   Edge   Ports                                               Placement
+   =====  ==================================================  ==================================================
+   West   ``mesh_w_in``, ``mesh_w_out``, ``s_axis_*``         mesh pins at the offsets of tile 0's west pins,
+                                                              stream pins in the gaps between the PE rows
+   East   ``mesh_e_out``, ``mesh_e_in``, ``m_axis_*``         ``mesh_e_out[r]`` at the offset of
+                                                              ``mesh_w_in[r]``, ``mesh_e_in[r]`` at that of
+                                                              ``mesh_w_out[r]``, stream pins in the row gaps
+   North  west of the store: chains 0 to 15 (tiles 0, 1),     spread evenly between each staging pair and the
+          APB and ``pclk``, ``presetn``, chains 32 to 35 and  store
+          40; east of the store: chains 16 to 31 (tiles 2,
+          3), ``clk``, ``rst_n``, ``start``, ``done``,
+          ``scan_en``, ``test_mode``, chains 36 to 39
+   =====  ==================================================  ==================================================
+
+4.4 Power grid and layers
+-------------------------
+
+The slice's grid is given below. The rails reach TopMetal1 through via
+stacks. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on
+Metal4 and are crossed by Metal5 straps in a macro grid, which TopMetal1
+meets. A macro grid for the tiles joins their Metal5 supply pins to the
+TopMetal1 straps. The supply pins of the slice are on TopMetal2.
+
+.. table:: Slice power grid
+
+   =========  ===========  ==========  ==========  ===========  ===========================
+   Layer      Direction    Width (um)  Pitch (um)  Offset (um)  Use
+   =========  ===========  ==========  ==========  ===========  ===========================
+   Metal1     west-east    0.44        3.78        rows         cell rails
+   Metal5     west-east    2.20        20.16       5.04         over each SRAM only
+   TopMetal1  north-south  3.00        60.48       15.12        straps over the whole die
+   TopMetal2  west-east    3.00        60.48       15.12        straps and supply pins
+   =========  ===========  ==========  ==========  ===========  ===========================
+
+Signals are routed on Metal2 to Metal5. The global route reserves 65% of
+Metal2 and 15% of the layers above.
+
+5. Scan
+=======
+
+Every flop is swapped for its scan twin after the floorplan and before the
+power grid, because rebuilding cells once the grid exists has crashed the
+router on this PDK. The chains are stitched by location after the first
+global placement. The flops of one clock are cut into strips of equal count
+from west to east, one chain a strip. A tile strip is walked in columns of
+about 12 um, north to south and back, so that each chain starts and ends at
+the north edge under its ports. A slice strip is walked in rows of two cell
+rows from the north band down to the south band. A chain that would end on
+a first synchronizer stage ends on the flop before it. The scan enable gets
+its buffer tree from repair. The chains are given below.
+
+.. table:: Scan chains
+
+   ======  ===============  =====  ======  ===============  ===================================
+   Level   Ports            Clock  Chains  Flops a chain    Content
+   ======  ===============  =====  ======  ===============  ===================================
+   Tile    0 to 7           clk    8       681 to 682       every tile flop
+   Slice   0 to 31          clk    32      681 to 682       the tiles' chains, port to tile pin
+   Slice   32 to 39         clk    8       639 to 640       the slice's own clk flops
+   Slice   40               pclk   1       87               the slice's own pclk flops
+   ======  ===============  =====  ======  ===============  ===================================
+
+6. Clock tree
+=============
+
+The tree builder uses ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to
+``sg13g2_buf_8`` below it, with leaf clusters of at most 8 sinks (the fanout
+limit of the PDK's Liberty) within 60 um. Its skew bound of 0.20 ns is set
+in a hook. The slice's tree counts each tile clock pin as a sink with the
+insertion of the tile's timing view. The late clock arrivals of the current
+trees at the slow corner are given below.
+
+.. table:: Clock arrivals, slow corner
+
+   ===================================  ===============  ===============
+   Figure                               Tile             Slice
+   ===================================  ===============  ===============
+   Sinks on clk                         5,454            5,136
+   Registers of the level, clk (ns)     1.44 to 1.59     2.86 to 3.19
+   Tile clock pins (ns)                 none             1.55 to 1.63
+   Tile flops in the slice (ns)         none             2.99 to 3.22
+   Registers, pclk (ns)                 none             0.96 to 0.97
+   ===================================  ===============  ===============
+
+The tile's flops lie within 2.7 ns of its clock pin. The slice's tree reaches
+the four tile pins within 80 ps, and its clk registers and the tiles' flops
+together span 0.36 ns.
+
+7. Results
+==========
+
+7.1 First placement
+-------------------
+
+The placed results below come from run P1, ``make gds`` on the RTL of the
+tile and slice as synthesized for this document, with the outlines of
+sections 3 and 4. WNS and TNS are setup slack at the slow corner with ideal
+clocks, and the overflow is that of the trial global route after placement,
+in tracks.
+
+.. table:: Placed results, run P1
+
+   ===========================  ===========  ============
+   Figure                       Tile         Slice
+   ===========================  ===========  ============
+   Synthesized cells            18,921       10,279
+   Placed cells                 21,736       15,143
+   Cell area (um2)              499,174      418,335
+   Utilization                  0.641        0.758
+   Cell density, free core      0.641        0.203
+   WNS, slow (ns)               +1.176       +0.308
+   TNS, slow (ns)               0.000        0.000
+   Global route overflow        0            1
+   ===========================  ===========  ============
+
+Slice utilization counts the macros, and its cell density is over the core
+that they leave free.
+
+7.2 Later stages
+----------------
+
+The same run was taken through the clock tree, routing and the ECO stage.
+The figures below are from the extracted routed database of the ECO stage.
+
+.. table:: Routed results, run P1
+
+   ===========================  ===========  ============
+   Figure                       Tile         Slice
+   ===========================  ===========  ============
+   Cells                        24,011       22,510
+   Cell area (um2)              527,219      501,861
+   Utilization                  0.677        0.771
+   WNS, slow (ns)               +1.701       +0.436
+   TNS, slow (ns)               0.000        0.000
+   Hold WNS, fast (ns)          +0.100       +0.068
+   Router violations            0            0
+   Antenna violations           0            0
+   ===========================  ===========  ============
+
+The hand-over of run P1 was given to sign-off for its timing, electrical,
+clock and layout groups. The groups below passed at both levels, with the
+slack figures that sign-off gives.
+
+.. table:: Sign-off groups on run P1
+
+   =====================================  ==================  ==================
+   Group or figure                        Tile                Slice
+   =====================================  ==================  ==================
+   slack, electrical, clocks              pass                pass
+   placement, grid, routing, antenna      pass                pass
+   macros                                 no macros           pass
+   Setup slack (ns)                       +1.774              +0.411
+   Hold slack (ns)                        +0.107              +0.060
+   =====================================  ==================  ==================
+
+DRC, LVS, power and IR drop were not run.
+
+8. Floorplan check
+==================
+
+``flow/check_floorplan.tcl`` reads the database of a stage and the flow's
+settings of a level, and holds them to the targets below. It prints one line
+an item and fails when any item fails. ``make check-floorplan`` runs it on
+the placed tile and, once placed, the slice.
+
+.. table:: Floorplan check items
+
+   =====================  ================================================================
+   Item                   Rule
+   =====================  ================================================================
+   utilization            tile cells 0.55 to 0.71 of the core, slice cells 0.15 to 0.50
+                          of the free core
+   placed                 every instance placed, inside the core
+   aspect                 tile core 2.3 to 2.5
+   planned_utilization    tile setting 0.68
+   die_area               slice die at most 7,000,000 um2
+   pin_sides              every signal port on its edge
+   matched_offsets        each east mesh and shift pin at its west partner's offset
+   memory_bit_order       tile memory pins west to east in bit order
+   supply_pins            tile on Metal5, slice on TopMetal2
+   macros                 PE SRAMs MX at the south edge, each pair under its tile, store
+                          and staging SRAMs R0 at the north edge, store centred, tiles R0
+   channel_setting        tile channel setting at most 20 um
+   keep_outs              no cell within the 2 um halo of a macro, none in the tile margin
+   routing_layers         top signal layer of setting and database, Metal4 or Metal5
+   chain_count            8 in the tile, 9 of its own in the slice
+   chains                 every scan flop in a chain, at most 800 a chain, one clock a
+                          chain, each ending at its scan output and not on a first
+                          synchronizer stage
+   chain_setting          chain length setting at most 800
+   scan_enable_tree       the scan_en port drives at most 8 pins
+   tile_chains            all 32 tile chains on slice ports of their own
+   =====================  ================================================================
+
+A setting or a target can be given on the command line as ``name=value``.
+The check was shown to fail on a wrong routing setting for the tile:
+
+.. code-block:: text
+
+   $ make check-floorplan CHECK_ARGS="signal_layers=Metal2-Metal5"
+   check: given signal_layers = Metal2-Metal5
+   check: FAIL  routing_layers             setting Metal5, database Metal4, Metal4 expected
+   check: pea_tile place FAIL, 1 failed
+   make: *** [Makefile:...: check-floorplan] Error 1
+
+9. Run record
+=============
+
+9.1 Congestion under the store
+------------------------------
+
+The first slice placement had the plan's 6 cell rows under the store. Its
+trial global route overflowed by 3,691 tracks, nearly all on Metal3 at the
+west and east corners of the store's bottom edge. Between the store and the
+tile row there was only 22 um, and all traffic between the two halves of the
+north band crossed there, together with the store's instruction register
+and write data. A lower placement density spread the cells but left the
+overflow and cost 1.3 ns of slack. The rows under the store were raised,
+and Metal3 was given the same 15% reserve as the layers above.
+
+.. table:: Overflow of the trial global route of the slice
+
+   ====================  ==============  =================  ==========
+   Rows under the store  Metal3 reserve  Overflow (tracks)  Die (mm2)
+   ====================  ==============  =================  ==========
+   6                     50%             3,691              6.63
+   12                    50%             3,122              6.77
+   12                    15%             1,241              6.77
+   15                    15%             811                6.85
+   18                    15%             5                  6.92
+   ====================  ==============  =================  ==========
+
+With 18 rows the slice was 6.92 mm2 around the first tile. The smaller tile
+of section 9.2 brought it to 6.85 mm2, 2.2% under the limit.
+
+9.2 Tile allowance
+------------------
+
+The first tile was derived with a 15% allowance for the tree and repair and
+routed at 65.2% utilization. Its cell area grew by 10.3% from the scan
+netlist to the routed database. An allowance of 11% routed at 67.6%, with
+the router clean and the slack about the same.
+
+.. table:: Tile allowance
+
+   ==========  ====================  ===============  ==============  =========
+   Allowance   Tile die (um)         Routed density   WNS, slow (ns)  Overflow
+   ==========  ====================  ===============  ==============  =========
+   15%         1395.84 x 589.68      0.652            +1.650          0
+   11%         1374.72 x 578.34      0.676            +1.887          0
+   ==========  ====================  ===============  ==============  =========
+
+9.3 Port buffers and capacitance
+--------------------------------
+
+Sign-off's electrical group first failed on the tile, because 352 ports met
+logic with no buffer between (``bc_ctl[0]`` and others). Every switching
+port now gets a buffer of its own after the scan stitch. The slice then
+failed on one pin over the capacitance limit, ``u_store.ir[37]`` at 311 fF
+against 300 fF, which the flow's own extraction had passed. Repair now keeps
+10% of slew and capacitance in hand, and both levels pass.
+
+9.4 Antennas at the tile pins
+-----------------------------
+
+The router's antenna check found nothing on the routed slice, but sign-off
+found five nets over the rule, all from a broadcast register on Metal3 into
+a tile's ``bc_ctl`` pin (ratios of 512 to 629 against 200). The tile's
+abstract gives each pin a gate area, and a long slice wire on a lower layer
+into it is judged against that area alone. A diode now goes beside each tile
+input and beside each gate that a tile output drives, 2,180 in all, ahead of
+the global route, and the antenna check passes.
+
+.. table:: Sign-off failures and fixes
+
+   =================  ====================================  =======================  ======
+   Check              Before                                Fix                      After
+   =================  ====================================  =======================  ======
+   port buffers       352 tile ports without a buffer       buffer on every port     pass
+   capacitance        slice, 1 pin at 311 fF of 300         10% repair margin        pass
+   antenna            slice, 5 nets at ratios 512 to 629    2,180 tile pin diodes    pass
+   =================  ====================================  =======================  ======
+
+The lines that these records quote from the tools' logs are in
+``tools/log_excerpts.rst``.
+
+10. Known limits
+================
+
+The following are not checked or not met by the flow so far:
+
+* The slice's own clk registers arrive up to 0.24 ns before the mean of the
+  tiles' flops, against a share of 0.10 ns in the skew budget. The total
+  spread, 0.36 ns, is within 0.8 ns. The SRAM clock advance is not measured.
+* Static IR drop is not analysed by the flow, and sign-off's power and IR
+  checks were not run. The grid pitches are first choices and are not yet
+  held to the 1.5% share of each level.
+* DRC and LVS were not run.
+* The slice is laid out around the tile views of the same run, so a change
+  of the tile reruns the slice from its floorplan on.
+* The flow's timing reads the router's own extraction. Sign-off extracts
+  again and is the judge of slack.
+* Scan chains are checked for structure only. No shift simulation is run by
+  the flow.

@@ -1,0 +1,100 @@
+# ============================================================================
+# setup.tcl
+# Slice settings by stage
+# ============================================================================
+
+set lib_dir [file join [file dirname [info script]] .. lib]
+source $lib_dir/setup.tcl
+source $lib_dir/pins.tcl
+source $lib_dir/scan.tcl
+source $lib_dir/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set pe_sram               RM_IHPSG13_1P_512x64_c2_bm_bist
+set stage_sram            RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_macros           [list $pe_sram $stage_sram]
+
+set tile_views            [file join [file dirname $build_dir] pea_tile views]
+set block_lefs            [list $tile_views/pea_tile.lef]
+foreach corner {slow typ fast} {
+    set block_libs($corner) [list $tile_views/pea_tile_$corner.lib]
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The tile channel is the largest whole number of sites under 20 um, so that
+# each tile lies on the site and track grid. The rows under the store let the
+# west and east halves of the north band pass each other, and six of them
+# overflowed global routing.
+set core_margin_x         4.80
+set core_margin_y         3.78
+set row_height            3.78
+set site_width            0.48
+set sram_gap              0.40
+set tile_channel          19.68
+set macro_halo            2.0
+set band_density          0.50
+set tree_repair_growth    0.15
+set store_logic_rows      18
+set tiles                 4
+set pe_rows               16
+
+set signal_layers         Metal2-Metal5
+set clock_layers          Metal3-Metal5
+set pin_layer_ns          Metal2
+set pin_layer_we          Metal3
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width            0.44
+set top1_width            3.00
+set top1_pitch            60.48
+set top1_offset           15.12
+set top2_width            3.00
+set top2_pitch            60.48
+set top2_offset           15.12
+set sram_strap_width      2.20
+set sram_strap_pitch      20.16
+set sram_strap_offset     5.04
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_max_length       800
+set scan_style            rows
+set scan_bin_um           7.56
+set core_chains           8
+set core_chain_first      32
+set apb_chain             40
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density         0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer       sg13g2_buf_16
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Slew and capacitance keep 10% in hand for the difference between the
+# flow's extraction and sign-off's.
+set slew_margin           10
+set cap_margin            10
+set setup_margin          0.0
+set hold_margin           0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments     {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,42 @@
+# ============================================================================
+# clock.tcl
+# Tile clock tree and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage place
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree starts at the clk pin on the north edge. Leaf clusters hold at
+# most eight sinks, the fanout limit of the PDK's Liberty.
+set cts_options {}
+run_hook clock
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_options
+save_step clock 1_tree
+
+# ----------------------------------------------------------------------------
+# Timing with the tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again now that the tree exists.
+read_constraints 1
+estimate_parasitics -placement
+report_clock_skew > [stage_dir clock]/skew.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage clock
+report_stage clock

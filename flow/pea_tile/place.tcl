@@ -1,0 +1,52 @@
+# ============================================================================
+# place.tcl
+# Tile placement and scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage pdn
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -density $place_density
+save_step place 1_global
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chain_report [stage_dir place]/scan_chains.txt
+file delete $chain_report
+scan_stitch clk [bus_bits scan_in $scan_chains] [bus_bits scan_out $scan_chains] \
+    $scan_style $scan_bin_um $scan_max_length $chain_report
+save_step place 2_stitch
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own, and repair builds the
+# buffer tree on scan_en, which reaches every flop.
+buffer_ports
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+improve_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage place
+report_stage place
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+# A trial global route after the database is saved, for its overflow only
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -allow_congestion -congestion_report_file [stage_dir place]/congestion.rpt

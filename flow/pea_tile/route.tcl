@@ -1,0 +1,62 @@
+# ============================================================================
+# route.tcl
+# Tile global and detailed routing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage clock 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Metal2 holds most cell pins and gives up the largest share to pin access.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file [stage_dir route]/congestion.rpt
+
+# Repairs on the routed estimate, with the routes of moved cells redone
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+save_step route 1_global
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc [stage_dir route]/drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+save_step route 2_detail
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_antennas -report_file [stage_dir route]/antenna.rpt
+
+# The database and DEF are written ahead of the extraction, which drops the
+# router's patches.
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef [stage_dir route]/$block.spef
+read_spef  [stage_dir route]/$block.spef
+report_stage route
