@@ -1,0 +1,64 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ===========================================================================
+
+=========
+Run table
+=========
+
+1. Layout runs
+==============
+
+Each row is one run of the flow at full size, with the commit whose scripts
+and RTL it used. Slack is at the slow corner for setup and the fast corner
+for hold, with 5% OCV derates and 0.23 ns setup uncertainty. Overflow is the
+global route's, and DRC is the router's count after detailed routing.
+
+.. table:: Layout runs
+
+   ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
+   Run  Level  Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Commit
+   ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
+   T1   tile   route  +1.650    0         --         0         0    --               --
+   T2   tile   eco    +1.887    0         +0.099     0         0    526,889          --
+   T3   tile   eco    +1.701    0         +0.100     0         0    527,219          921149b
+   S1   slice  place  --        --        --         3,691     --   --               --
+   S2   slice  place  --        --        --         5         --   --               --
+   S3   slice  eco    +0.435    0         +0.058     2         0    491,278          --
+   S4   slice  eco    +0.436    0         +0.068     2         0    501,861          921149b
+   ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
+
+T1 and T2 differ in the tile's allowance for the tree and repair (15% and
+11%), S1 and S2 in the rows under the store, as recorded below. T3 and S4
+are the current state: tile 1374.72 x 578.34 um at 67.7% utilization, slice
+6288.48 x 1088.64 um (6.85 mm2). Runs without a commit ran on scripts that
+were refined before the first commit of the flow.
+
+2. Sign-off runs
+================
+
+The table lists the runs of the sign-off command that decided something.
+
+.. table:: Sign-off runs
+
+   ===  =====  =========================  =========================================  =======
+   Run  Level  Checks                     Result                                     Commit
+   ===  =====  =========================  =========================================  =======
+   F1   slice  lock, design, bench        pass, 11 runs in 45 s                      68d7a57
+   F2   slice  mutants                    pass, 6 survivors                          68d7a57
+   F3   slice  coverage                   pass                                       68d7a57
+   F4   tile   all                        fail: bench did not build, record missing  921149b
+   F5   tile   bench, gatesim, power, ir  pass                                       921149b
+   ===  =====  =========================  =========================================  =======
+
+3. Records
+==========
+
+The records of the runs that decided something sit beside this table:
+
+* Runs S1 and S2: congestion under the store
+* Runs T1 and T2: tile allowance
+* Sign-off fixes of the layout (runs F4 and F5)
+* Four-state reset check finds an unknown tlast
+* Mutant survivors and the tests added for them (run F2)
