@@ -78,6 +78,17 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Macros of the bench
+# ----------------------------------------------------------------------------
+# The tile holds no SRAM, but it is tested in place in the slice, whose bench
+# needs the kit models of these two.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
