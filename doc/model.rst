@@ -96,7 +96,13 @@ then rejects the programs below.
    branch in the delay slot of a branch           undefined fetch order
    LDAR and an increment of the same register     undefined order
    H write and H operation in one word            undefined order
+   SETSR directly after an SR write               the write takes the next word's
+                                                  length
    =============================================  ================================
+
+The strict model also stops with ``TapChange`` when a SETSR that changes the
+length issues in the cycle after an SR write, which covers such a word
+reached by a branch.
 
 4. Routines
 ===========
@@ -117,7 +123,11 @@ model.
    ``fmul``                146    1844        1857    binary32 product, with ``tests`` and ``pack``
    ``tests`` and ``pack``  129                        subroutines shared by the float routines
    ``transfers``           26                 45      P moves in each direction, with edge inputs
+   ``edge_zeros``          12     12          25      P of ones moved once each way, stored
    ``gor_loop``            11                 54      moves P north until the global-OR is 0
+   ``sr_taps``             27     78          91      planes copied through the SR at two lengths
+   ``writer``              5      3 a loop            writes A in every cycle until a reset
+   ``registers``           11     11          24      changes B and C, stores A, P, B, SR, G, C
    ``load``                15     5 a plane           stores N frames, aligned on IN_FIRST
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
@@ -128,6 +138,13 @@ write takes the port cycle of the following sum word and the port is busy
 in every cycle. Each stream routine serves a window with WAIT EX and the H
 write in one word, then a reload or a release. A window with IN_VALID = 0
 gets an H write to a scratch plane and a release, so it leaves no result.
+
+``sr_taps`` fills the SR from consecutive planes and then writes the tap
+in every second word while the next planes shift in, so that each pass
+copies its first eight planes through a delay of the SR length. The arith
+case runs it at lengths 32 and 5. ``writer`` repeats one element operation
+whose result does not change once it has run, so the words in flight at a
+reset leave the registers as they were.
 
 The multiply keeps the accumulator circulating through SR[30:0] and A. Each
 multiplier bit takes one pass of 32 masked shifts, so a PE whose bit is 0
@@ -174,21 +191,31 @@ The cases are listed below with the frames they send and receive.
    workload    7       6    K, then 6 frames streamed through ``workload``
    add16       4       1    X, Y, K, W loaded, masked add, Z sent; FIGURE in the
                             script comments
-   arith       3       3    difference, product low and high halves
+   arith       3       4    difference, product low and high halves, SR taps at
+                            lengths 32 and 5
    float       8       8    two rounds of 512 operand pairs, specials and
                             directed pairs first; sum and product, low half first
-   mesh        3       2    transfers with the edge selects off and on, the
-                            global-OR loop and two probes that branch 9 and 10
-                            cycles after P is loaded
+   mesh        3       2    transfers with the edge selects off and on, P of ones
+                            moved to each edge with the edge inputs at ones and
+                            the selects off, the global-OR loop and two probes
+                            that branch 9 and 10 cycles after P is loaded
    gaps        6       5    single frames with idle gaps of 64 to 5000 cycles
    stalls      9       8    8 frames streamed for the bench's stall patterns
    errors      5       3    causes 2, 1 and 3, then an early and a missing tlast
    idle        1       1    one frame loaded and sent, then 60000 idle cycles
+   inflight    1       1    ``rst_n`` during ``writer``, then ``registers`` and
+                            the frame with the stored planes
    ==========  ======  ===  =====================================================
 
-The errors case needs a script command beyond the bench contract. Command
-14 (SENDCUT) queues the next frame of ``in.hex`` cut to ``arg[8:0] + 1``
-beats, with tlast on the last beat sent, or on none when ``arg[9]`` is 1.
+Two cases need script commands beyond the bench contract. In the errors
+case, command 14 (SENDCUT) queues the next frame of ``in.hex`` cut to
+``arg[8:0] + 1`` beats, with tlast on the last beat sent, or on none when
+``arg[9]`` is 1. In the inflight case, command 15 (RESET) holds ``rst_n``
+for ``arg`` cycles. The model lets every write issued before it land,
+halts the sequencer, clears CONTROL, STATUS, the address registers and the
+streams, and keeps the PE registers and memories. The case resets only
+while the writes in flight repeat what their plane holds, so the output
+does not depend on how many of them land.
 
 7. Checks
 =========
@@ -200,7 +227,8 @@ itself is compared with the platform's binary32 rounding wherever the double
 result is exact. The script exits with 1 on any difference. With ``--broken-reference`` the reference rounds ties
 away from zero and wraps the product to 16 bits, and the check must fail.
 ``python3 model/check_sequencer.py`` runs small programs that pin down the
-timing rules of section 2 and the stack, H order and masking rules.
+timing rules of section 2, the stack, H order and masking rules, and the
+tap taken by an SR write.
 ``python3 -m unittest discover -s model -p 'test_*.py'`` runs both checks,
 the run with the broken reference, and a regeneration of the cases that
 must match the committed files.

@@ -358,6 +358,11 @@ class Program:
             if instr.h_write and f.get('h', 'none') != 'none':
                 raise AsmError('%s combines an H write with an H operation'
                                % self.where(instr))
+            following = self.at(instr.address + 1)
+            if (instr.writes and f.get('src') == 'SR' and following is not None
+                    and following.op == 'setsr'):
+                raise AsmError('%s changes the SR length right after an SR '
+                               'write' % self.where(following))
             if instr.op in BRANCHES:
                 for slot in (1, 2):
                     other = self.at(instr.address + slot)

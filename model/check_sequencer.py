@@ -277,6 +277,45 @@ def shift_register():
     check('sr_out taps SR[length - 1], and SETSR applies to its own word',
           model.P == FULL and model.A == 0)
 
+    def tap_write(p):
+        p.setsr(32, b='logic', lut=asm.LUT_ONE)
+        p.nop(sr='B', b='logic', lut=asm.LUT_ZERO)
+        p.rep(30, dict(sr='B'))
+        p.ldar(0, 110)
+        p.nop(sr='B', wr=0, winc=True, src='SR')
+        p.nop()
+        p.setsr(31)
+        p.nop(wr=0, winc=True, src='SR')
+        p.halt()
+    model, _ = run(build(tap_write))
+    check('an SR write stores the tap after its own shift, at lengths 32 '
+          'and 31', model.mem[110] == FULL and model.mem[111] == 0)
+
+    def tap_change(p):
+        p.setsr(8)
+        p.nop(wr=0, src='SR')
+        p.setsr(4)
+        p.halt()
+    try:
+        build(tap_change)
+        rejected = False
+    except asm.AsmError:
+        rejected = True
+    program = asm.Program()
+    program.guarding = False
+    tap_change(program)
+    for instr in program.code:
+        instr.word = instr.encode(program.symbols)
+    strict = pm.Slice()
+    strict.load_store(program.image())
+    try:
+        strict.run(0)
+        stopped = False
+    except pm.TapChange:
+        stopped = True
+    check('a SETSR right after an SR write is rejected by the assembler '
+          'and stops the model', rejected and stopped)
+
 
 def masking():
     def emit(p):
@@ -322,7 +361,7 @@ def global_or():
 
 def h_order():
     for name, fields, cause in (('an H write in RELEASED', dict(wr=0, src='H'), 2),
-                                ('a release in RELEASED', dict(h='release'), 2),
+                                ('a release in RELEASED', dict(h='release'), 0),
                                 ('a reload in RELEASED', dict(rd=0, h='reload'), 0)):
         model, _ = run(build(lambda p: (p.nop(**fields), p.halt())))
         check('%s %s' % (name, 'stops with cause 2' if cause

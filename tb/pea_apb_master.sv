@@ -25,6 +25,7 @@ module pea_apb_master (
 
   int          errors;
   bit          checks_on;
+  bit          manual;
   bit          busy;
   int          timeout_cycles;
   int          reset_edges;
@@ -54,6 +55,7 @@ module pea_apb_master (
     apb_wdata      = '0;
     errors         = 0;
     checks_on      = 1'b0;
+    manual         = 1'b0;
     busy           = 1'b0;
     timeout_cycles = 400;
     reset_edges    = 0;
@@ -134,7 +136,9 @@ module pea_apb_master (
   // when a transfer ends starts its setup phase at the next falling edge,
   // so transfers can follow back to back.
   always @(negedge pclk) begin
-    if (!presetn) begin
+    if (manual) begin
+      phase = IDLE;
+    end else if (!presetn) begin
       if (phase == SETUP || phase == ACCESS)
         complete(1'b0);
       bus_idle();
@@ -180,6 +184,34 @@ module pea_apb_master (
       end
     end
   end
+
+  // ==========================================================================
+  // Read held through presetn
+  // ==========================================================================
+  // The engine drops every transfer while presetn is low. This read is driven
+  // past it, with its access phase held for the given cycles, to show that
+  // the slice does not answer while in reset.
+  task automatic read_in_reset(input  logic [12:0] addr,
+                               input  int          cycles,
+                               output bit          ready_seen);
+    manual     = 1'b1;
+    ready_seen = 1'b0;
+    @(negedge pclk);
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    apb_write  = 1'b0;
+    apb_addr   = addr;
+    apb_wdata  = '0;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    repeat (cycles) begin
+      @(negedge pclk);
+      if (apb_ready !== 1'b0)
+        ready_seen = 1'b1;
+    end
+    bus_idle();
+    manual = 1'b0;
+  endtask
 
   // ==========================================================================
   // Bus monitor

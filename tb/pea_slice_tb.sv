@@ -732,6 +732,14 @@ module pea_slice_tb;
           script_write(ADDR_STATUS, FRAME_ERR, {"case ", name, " CLRERR"});
         end
 
+        // rst_n for arg cycles, whatever the core is doing
+        SCR_RESET: begin
+          core_reset_assert();
+          core_reset_release_after(int'(arg));
+          control_shadow = '0;
+          wait_core_ready({"case ", name, " RESET"});
+        end
+
         default: begin
           error($sformatf("case %s: unknown script operation %0d at line %0d", name, op, pc - 1));
           abort_case = 1'b1;
@@ -1798,6 +1806,77 @@ module pea_slice_tb;
       store_write(i, saved[i]);
   endtask
 
+  // With test_mode at 1 the reset synchronizers are bypassed, so each reset
+  // must act on its own domain from the pin. A read driven while presetn is
+  // low must not end, and the stream outputs must drop as rst_n falls in
+  // traffic.
+  task automatic reset_test_mode();
+    logic [31:0] status;
+    bit          ready_seen;
+    int          waited;
+
+    $display("NOTE %t reset: both resets with test_mode", $realtime);
+    @(negedge clk);
+    test_mode = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, "ID with test_mode");
+
+    // presetn
+    fork
+      begin
+        apb_reset_assert();
+        apb_reset_release_after(8);
+      end
+      begin
+        @(negedge presetn);
+        u_apb.read_in_reset(ADDR_ID, 5, ready_seen);
+      end
+    join
+    if (ready_seen)
+      error("test_mode: a read ended while presetn was low");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after presetn with test_mode");
+    reg_write(ADDR_CONTROL, 32'h0005_0002, "CONTROL after presetn with test_mode");
+    reg_expect(ADDR_CONTROL, 32'h0005_0002, "CONTROL after presetn with test_mode");
+    reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+
+    // rst_n while a beat waits at each stream
+    u_source.rewind();
+    u_sink.rewind();
+    abort_case = 1'b0;
+    fork
+      run_script("workload");
+      begin
+        waited = 0;
+        while (!(s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1) && waited < 20000) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (waited >= 20000)
+          error("test_mode: no cycle with both streams busy");
+        core_reset_assert();
+        stop_traffic();
+        @(negedge clk);
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+          error($sformatf("test_mode: s_axis_tready %b m_axis_tvalid %b in the first cycle of rst_n",
+                          s_axis_tready, m_axis_tvalid));
+        core_reset_release_after(31);
+      end
+    join
+    wait_core_ready("rst_n with test_mode");
+    reg_read(ADDR_STATUS, status, "STATUS after rst_n with test_mode");
+    if (status !== 32'd0)
+      error($sformatf("test_mode: STATUS %h after rst_n", status));
+    reg_write(ADDR_CONTROL, 32'h0007_0001, "CONTROL after rst_n with test_mode");
+    reg_expect(ADDR_CONTROL, 32'h0007_0001, "CONTROL after rst_n with test_mode");
+    reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+    if (m_axis_tvalid !== 1'b0 || s_axis_tready !== 1'b1)
+      error($sformatf("test_mode: s_axis_tready %b m_axis_tvalid %b after rst_n",
+                      s_axis_tready, m_axis_tvalid));
+
+    @(negedge clk);
+    test_mode  = 1'b0;
+    abort_case = 1'b0;
+  endtask
+
   task automatic test_reset();
     bit ok;
     load_case("workload", ok);
@@ -1805,6 +1884,8 @@ module pea_slice_tb;
       return;
     configure_streams("workload");
     program_case_store("workload");
+    reset_test_mode();
+
     // The presetn pass is also the first full workload after rst_n.
     reset_core_mid_traffic();
     reset_apb_mid_traffic();
@@ -1814,6 +1895,11 @@ module pea_slice_tb;
     reset_apb_sweep(1'b0);
     reset_apb_sweep(1'b1);
     reset_start();
+
+    // rst_n with writes and element control in flight in the tiles
+    reset_both();
+    clear_bench_state();
+    run_case("inflight");
   endtask
 
   // ==========================================================================

@@ -41,6 +41,7 @@ package pea_tb_pkg;
   localparam int SCR_EXPE    = 12;
   localparam int SCR_CLRERR  = 13;
   localparam int SCR_SENDCUT = 14;
+  localparam int SCR_RESET   = 15;
 
   // --------------------------------------------------------------------------
   // Address helpers

@@ -77,3 +77,17 @@ def gor_probe(p, name, source, marker, distance):
     p.nop(wr=AR_RESULT, src='C')
     p.label(join)
     p.halt()
+
+
+def edge_zeros(p, name, result):
+    """Load P with ones from A and move it once in each direction, storing
+    P after the load from B and A and after every move, so that the rows
+    and columns at the array edges must read zero."""
+    p.label(name)
+    p.ldar(AR_RESULT, result, a='1', b='logic', lut=0)
+    p.nop(p='B', wr=AR_RESULT, winc=True, src='P')
+    p.nop(p='A', wr=AR_RESULT, winc=True, src='P')
+    for direction in 'SNEW':
+        p.nop(p='A')
+        p.nop(p=direction, wr=AR_RESULT, winc=True, src='P')
+    p.halt()
