@@ -104,7 +104,8 @@ from the values they held before E. The following terms are used.
 
 A masked PE keeps A, P, B, C and SR. G, H and S are never masked. A write of SR to
 PE memory takes ``sr_out`` after E with the length of the next cycle, so a
-SETSR that changes the length must not directly follow such a write. The SR
+SETSR that changes the length must not directly follow such a write. A
+bubble keeps the length, and the length is 32 after reset. The SR
 shifts as ``SR <= {SR[30:0], in}``. The field encodings are in section 4.3.
 
 3.3 Mesh and global-OR

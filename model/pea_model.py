@@ -50,6 +50,10 @@ class StaleRead(Exception):
     """A read that sees the old plane of a write still in flight."""
 
 
+class TapChange(Exception):
+    """An SR write directly followed by a SETSR that changes the length."""
+
+
 # ----------------------------------------------------------------------------
 # Decode
 # ----------------------------------------------------------------------------
@@ -305,7 +309,7 @@ class Slice:
         self.stop_pc = 0
         self.control = 0
         self.ar = [0] * 8
-        self.sr_len = 1
+        self.sr_len = 32
         self.queue = deque()
         self.fetch_pc = 0
         self.loop_stack = []
@@ -320,6 +324,7 @@ class Slice:
         self.gor_base = self.P != 0
         self.streams.reset()
         self.last_issue = None
+        self.sr_write = None
 
     @property
     def mesh_w_sel(self):
@@ -437,7 +442,7 @@ class Slice:
             state = WRITTEN
         if instr.h_op == 1 and state not in (WRITTEN, RELEASED):
             return True
-        if instr.h_op == 2 and state != WRITTEN:
+        if instr.h_op == 2 and state not in (WRITTEN, RELEASED):
             return True
         return False
 
@@ -471,8 +476,17 @@ class Slice:
         op = instr.op
         holds = self.condition(instr.cond, cycle)
 
+        # An SR write takes the tap of the next cycle's length, which only a
+        # SETSR in the very next issue can make differ from its own.
         if op == OP_SETSR:
-            self.sr_len = (instr.imm & 31) + 1
+            length = (instr.imm & 31) + 1
+            if (self.strict and self.sr_write is not None
+                    and self.sr_write[0] == cycle - 1
+                    and self.sr_write[1] != length):
+                raise TapChange('word %d changes the SR length right after '
+                                'the SR write of word %d'
+                                % (address, self.sr_write[2]))
+            self.sr_len = length
 
         # port read
         read_address = self.ar[instr.rd_ar]
@@ -511,6 +525,8 @@ class Slice:
         # port write, data and mask from the registers after E
         if instr.wr_en:
             data = self.register(instr.wr_src)
+            if instr.wr_src == WSRC_SR:
+                self.sr_write = (cycle, self.sr_len, address)
             mask = self.G if instr.wr_mask else FULL
             self.pending.append((cycle, write_address, data, mask))
             self.write_cycles.add(cycle)
@@ -688,7 +704,7 @@ class Slice:
 # ----------------------------------------------------------------------------
 SCR_END, SCR_CONTROL, SCR_START, SCR_DONE, SCR_SEND, SCR_RECV, SCR_IDLE, \
     SCR_SYNC, SCR_STATUS, SCR_MESHW, SCR_MESHE, SCR_EXPW, SCR_EXPE, \
-    SCR_CLRERR, SCR_SENDCUT = range(15)
+    SCR_CLRERR, SCR_SENDCUT, SCR_RESET = range(16)
 
 APB_CYCLES = 24
 
@@ -788,6 +804,16 @@ class Bench:
         elif op == SCR_CLRERR:
             model.advance(model.cycle + APB_CYCLES)
             model.streams.frame_error = False
+        elif op == SCR_RESET:
+            # Writes already issued land, and the cases only reset when
+            # such writes repeat what the plane holds.
+            if arg < 32:
+                raise BenchError('rst_n held for %d cycles, 32 at least' % arg)
+            if model.streams.can_exchange():
+                raise BenchError('rst_n while stream frames are in flight')
+            model.flush_writes()
+            model.reset()
+            model.advance(model.cycle + arg + APB_CYCLES)
         else:
             raise BenchError('unknown script operation %d' % op)
         return None

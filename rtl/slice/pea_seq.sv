@@ -156,6 +156,7 @@ module pea_seq
   // Port and element pipelines
   logic [WRITE_DELAY-1:0] write_valid;
   logic [8:0]  write_pipe [WRITE_DELAY];
+  ctl_t        bubble;
   ctl_t        ctl_stage  [CTL_DELAY];
   logic        port_enable;
   logic        port_clk;
@@ -572,6 +573,13 @@ module pea_seq
     .gated_clk   (ctl_clk)
   );
 
+  // A bubble keeps the SR length, because an SR write in the cycle before it
+  // reads the tap of the next cycle's length.
+  always_comb begin
+    bubble           = '0;
+    bubble.sr_len_m1 = sr_len;
+  end
+
   always_ff @(posedge ctl_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < CTL_DELAY; i++) begin
@@ -579,7 +587,7 @@ module pea_seq
       end
       ctl <= '0;
     end else begin
-      ctl_stage[0] <= issue ? decoded : '0;
+      ctl_stage[0] <= issue ? decoded : bubble;
       for (int i = 1; i < CTL_DELAY; i++) begin
         ctl_stage[i] <= ctl_stage[i-1];
       end
