@@ -220,37 +220,52 @@ cases:
 model-check:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# The bench is built and run as the design description gives it, with the
-# PDK's cell and SRAM models. A run passes when its last line before the
-# simulator's own report is BENCH PASS.
-DESIGN_JSON  ?= design.json
-BENCH_DIR    := $(BUILD)/bench
-bench_field   = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); \
-                v=d$(1); print(" ".join(v) if isinstance(v,list) else v)')
-BENCH_TOP     = $(call bench_field,["bench"]["top"])
-BENCH_FILES   = $(sort $(wildcard $(call bench_field,["files"]))) $(sort $(wildcard $(call bench_field,["bench"]["files"])))
-BENCH_PERIOD  = $(call bench_field,["clocks"][0]["period_ns"])
-CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-KIT_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
-                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every sign-off run gets a folder of its own, because a run empties it
+SIGNOFF       := signoff
+SIGNOFF_OUT   := $(BUILD)/signoff
+LEVELS        := pea_tile pea_slice
 
 bench:
-	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
-	    $(KIT_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	    || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
-	@python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
-	 while read -r run; do \
-	   name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	   $(BENCH_DIR)/obj/$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || true; \
-	   if grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1 | grep -q "BENCH PASS" && \
-	      ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; then \
-	     echo "bench: $$name pass"; grep "^FIGURE" $(BENCH_DIR)/$$name.log || true; \
-	   else echo "bench: $$name FAIL"; tail -5 $(BENCH_DIR)/$$name.log; exit 1; fi; \
-	 done
+	$(SIGNOFF) run signoff/pea_slice.toml --only bench --out $(SIGNOFF_OUT)/bench
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$*
+
+early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/early_$*
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+include checks/checks.mk
+include checks/test_power.mk
+
+ci-gate-%:
+	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
+	 $(PNR_RUN) flow/ci_gate.tcl 2>&1 | grep "^ci:"; exit $${PIPESTATUS[0]}
+
+equiv:
+	bash tools/equiv.sh pea_tile
+	bash tools/equiv.sh pea_slice
+
+xcheck:
+	bash tools/xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration and full sign-off
+# ----------------------------------------------------------------------------
+ci: model-check gds $(LEVELS:%=ci-gate-%) $(LEVELS:%=early-%) check-floorplan equiv xcheck \
+    $(LEVELS:%=function-%)
+
+signoff: gds $(LEVELS:%=signoff-%) checks check-test-power xcheck equiv
+
+.PHONY: bench ci equiv xcheck signoff
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -98,6 +98,14 @@ from   = ["u_apb.reply_rdata", "u_apb.reply_err"]
 reason = "core reply, loaded a clk cycle before the acknowledge rises and held until the next access, and used by the APB side only after u_apb.u_sync_ack"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers and store halves, so the two low bits are ignored as the interface document states"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

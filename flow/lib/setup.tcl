@@ -119,7 +119,21 @@ proc save_step {stage step} {
     write_def $dir/$step.def
 }
 
+# A net that kept a port's name after the port moved to a buffer's net is
+# written as a second driver of that port, so it gets a name of its own.
+proc rename_stray_port_nets {} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name  [$net getName]
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+            $net rename "${name}_internal"
+        }
+    }
+}
+
 proc save_stage {stage} {
+    rename_stray_port_nets
     save_step $stage $::block
     write_verilog [stage_dir $stage]/$::block.v
 }
