@@ -185,6 +185,26 @@ $(eval $(call final_step,pea_slice,$(SRAM_LEFS) $(TILE)/views/pea_tile.lef,$(SRA
 gds: $(TILE)/final/pea_tile.gds $(SLICE)/final/pea_slice.gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract LEF, netlist, SPEF, Liberty at each corner, the constraints
+# of both modes and the pin order of each level
+HANDOFF := $(BUILD)/handoff
+
+handoff-%:
+	@$(MAKE) --no-print-directory $(BUILD)/$*/final/$*.gds
+	@mkdir -p $(HANDOFF)/$*
+	@for corner in slow typ fast; do \
+	   echo "handoff: $* $$corner"; \
+	   FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_CORNER=$$corner \
+	   FLOW_HANDOFF=$(HANDOFF)/$* $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$*/handoff_$$corner.log 2>&1 \
+	   || { tail -20 $(HANDOFF)/$*/handoff_$$corner.log; exit 1; }; \
+	 done
+	@cp $(BUILD)/$*/final/$*.gds constraints/$*_func.sdc constraints/$*_scan_shift.sdc $(HANDOFF)/$*/
+
+handoff: handoff-pea_tile handoff-pea_slice
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 # CHECK_ARGS passes settings to the check, such as a wrong target to see it fail
@@ -265,7 +285,7 @@ ci: model-check gds $(LEVELS:%=ci-gate-%) $(LEVELS:%=early-%) check-floorplan eq
 
 signoff: gds $(LEVELS:%=signoff-%) checks check-test-power xcheck equiv
 
-.PHONY: bench ci equiv xcheck signoff
+.PHONY: bench ci equiv xcheck signoff handoff
 
 # ----------------------------------------------------------------------------
 # Clean
