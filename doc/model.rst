@@ -128,6 +128,8 @@ model.
    ``sr_taps``             27     78          91      planes copied through the SR at two lengths
    ``writer``              5      3 a loop            writes A in every cycle until a reset
    ``registers``           11     11          24      changes B and C, stores A, P, B, SR, G, C
+   ``holds``               38     38          51      masked loads under a mask plane and its
+                                                      complement, stores G, A, P, B, C, SR
    ``load``                15     5 a plane           stores N frames, aligned on IN_FIRST
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
@@ -145,6 +147,15 @@ copies its first eight planes through a delay of the SR length. The arith
 case runs it at lengths 32 and 5. ``writer`` repeats one element operation
 whose result does not change once it has run, so the words in flight at a
 reset leave the registers as they were.
+
+``holds`` checks that a masked PE with G = 0 keeps A, P, B, C and SR. It
+runs two passes, with G from the mask plane and then from its complement,
+so that every PE is masked in one of them. Each pass sets the registers
+from two data planes and then issues one masked word whose every select
+loads the complement of the value held (the SR at length 1). A PE that
+updates while masked therefore changes its stored plane, whatever the
+data. The idle case takes a checkerboard of PE rows and columns as its mask
+plane, which has both G values in every row and column of every tile.
 
 The multiply keeps the accumulator circulating through SR[30:0] and A. Each
 multiplier bit takes one pass of 32 masked shifts, so a PE whose bit is 0
@@ -202,7 +213,9 @@ The cases are listed below with the frames they send and receive.
    gaps        6       5    single frames with idle gaps of 64 to 5000 cycles
    stalls      9       8    8 frames streamed for the bench's stall patterns
    errors      5       3    causes 2, 1 and 3, then an early and a missing tlast
-   idle        1       1    one frame loaded and sent, then 60000 idle cycles
+   idle        1       1    one frame with a checkerboard in bit 15 loaded,
+                            ``holds`` stored in planes 0 to 11, the frame sent,
+                            then 60000 idle cycles
    inflight    1       1    ``rst_n`` during ``writer``, then ``registers`` and
                             the frame with the stored planes
    ==========  ======  ===  =====================================================

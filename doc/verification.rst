@@ -122,13 +122,18 @@ The runs are listed below with their plusargs. Sign-off adds
    ``+test=stalls +seed=2 +ready=random``    12,400    random valid and random ready, other seed
    ``+test=errors``                          7,800     H order, port collision, stack, early and
                                                        missing ``tlast``
-   ``+test=idle``                            64,100    one frame, then 60,000 idle cycles
+   ``+test=idle``                            66,200    one frame with the masked register
+                                                       stores, then 60,000 idle cycles
    ``+test=reset``                           39,400    directed reset test on the workload, then the
                                                        inflight case
    ========================================  ========  ==================================================
 
 The directed APB test writes the float image as the data of its full store
-pass, so the float case that follows finds its program in place.
+pass, so the float case that follows finds its program in place. Before the
+idle case sends its frame, it runs masked loads under a checkerboard mask
+and its complement and stores the registers into the frame, so the masked
+A, P, B, C and SR of every PE are compared with the model (Conchoid-PEA
+reference model, section 4).
 
 4. Checks
 =========
@@ -272,6 +277,7 @@ by the runs below.
    reset lengths and outcomes                                  datasheet 8.2, interface 6      reset
    reset bypass of ``test_mode``                               interface 1, datasheet 8.2      reset
    SR write source, taps at lengths 32 and 5                   datasheet 3.2                   arith
+   masked PEs keep A, P, B, C and SR in every PE               datasheet 3.2                   idle
    address map, registers, APB transfers                       interface 2 and 3               apb
    meeting requests                                            interface 5                     apb, errors, stalls, reset
    frames in order, none lost or repeated                      interface 4                     every case, gaps
@@ -310,7 +316,7 @@ measured over all its frames, and the run says so.
 The slice simulates at about 7,000 ``clk`` cycles per second in Verilator
 with a latch model of the clock gate cell, and at about 2,800 with the PDK's
 cell model, less when the machine is loaded. Most of the time goes to the
-trigger evaluation of the gated clocks. The eleven runs simulate 302,500
+trigger evaluation of the gated clocks. The eleven runs simulate 304,600
 cycles and take about 38 s together with the latch model and 82 to 90 s
 with the PDK's model. The idle case and the full store pass of the APB test
 take half of it.
@@ -354,4 +360,9 @@ catch them.
    ``~rst_n`` removed from the column control gate   the column control clears one edge later in reset, so
    enable in ``pea_colctl``                          one more instruction in flight completes after ``rst_n``
                                                      falls, which the specification leaves open
+   ``~rst_n`` inverted in ``ctl_update`` of          the north control register loads in every cycle while
+   ``pea_tile``                                      ``rst_n`` is high, always with the value it holds, and in
+                                                     reset it clears only once the broadcast word changes, so
+                                                     a repeated instruction in flight can still complete after
+                                                     ``rst_n`` falls
    ================================================  ===========================================================
