@@ -100,7 +100,7 @@ while {($north_rows * $row_height * $sram_row_w - $north_macros) * $band_density
 
 # Each corner-turn has its end zone beside the tile row and the corner of the
 # north band under its staging pair.
-set corner_area  [expr {($north_rows * $row_height - $stage_h - $macro_halo) * (2 * $stage_w + $sram_gap)}]
+set corner_area  [expr {($north_rows * $row_height - $stage_h - $macro_halo) * (2 * $stage_w + $stage_gap)}]
 set end_min_w    [expr {max(0.0, ($end_logic / $band_density - $corner_area) / $tile_h)}]
 set core_w       [expr {max($sram_row_w, $tile_row_w + 2 * $end_min_w)}]
 set core_w       [expr {ceil($core_w / $site_width - 1e-6) * $site_width}]
@@ -174,12 +174,12 @@ foreach inst $tile_insts {
 place_fixed $store_sram [expr {$core_x0 + ($core_w - $sram_w) / 2}] [expr {$core_y1 - $sram_h}] R0
 set index 0
 foreach inst $input_srams {
-    place_fixed $inst [expr {$core_x0 + $index * ($stage_w + $sram_gap)}] [expr {$core_y1 - $stage_h}] R0
+    place_fixed $inst [expr {$core_x0 + $index * ($stage_w + $stage_gap)}] [expr {$core_y1 - $stage_h}] R0
     incr index
 }
 set index 0
 foreach inst $output_srams {
-    place_fixed $inst [expr {$core_x1 - (2 - $index) * $stage_w - (1 - $index) * $sram_gap}] \
+    place_fixed $inst [expr {$core_x1 - (2 - $index) * $stage_w - (1 - $index) * $stage_gap}] \
         [expr {$core_y1 - $stage_h}] R0
     incr index
 }
@@ -264,7 +264,7 @@ set east_pins [concat [chain_ports 16 8] clk rst_n start done scan_en test_mode 
 
 set store_x0  [expr {$core_x0 + ($core_w - $sram_w) / 2}]
 set store_x1  [expr {$store_x0 + $sram_w}]
-set pairs_w   [expr {2 * $stage_w + $sram_gap}]
+set pairs_w   [expr {2 * $stage_w + $stage_gap}]
 place_edge_pins $west_pins north $pin_layer_ns \
     [expr {$core_x0 + $pairs_w + 10}] [expr {$store_x0 - 10}]
 place_edge_pins $east_pins north $pin_layer_ns \
