@@ -30,8 +30,9 @@ global route's, and DRC is the router's count after detailed routing.
    ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
-11%), S1 and S2 in the rows under the store, as recorded below. T3 and S4
-are the current state: tile 1374.72 x 578.34 um at 67.7% utilization, slice
+11%), S1 and S2 in the rows under the store, as recorded below. S5 widens
+the staging gap and the macro halo after run F6. T3 and S5 are the current
+state: tile 1374.72 x 578.34 um at 67.7% utilization, slice
 6288.48 x 1088.64 um (6.85 mm2). Runs without a commit ran on scripts that
 were refined before the first commit of the flow.
 
@@ -62,3 +63,4 @@ The records of the runs that decided something sit beside this table:
 * Sign-off fixes of the layout (runs F4 and F5)
 * Four-state reset check finds an unknown tlast
 * Mutant survivors and the tests added for them (run F2)
+* Run F6: first whole sign-off run of the slice
