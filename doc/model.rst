@@ -133,6 +133,7 @@ model.
    ``load``                15     5 a plane           stores N frames, aligned on IN_FIRST
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
+   ``late_service``        234    20 + d              out = in + K, d extra service cycles a plane
    ======================  =====  ==========  ======  =============================================
 
 The add writes the sum of bit i in the word that loads bit i + 1, so the
@@ -140,6 +141,12 @@ write takes the port cycle of the following sum word and the port is busy
 in every cycle. Each stream routine serves a window with WAIT EX and the H
 write in one word, then a reload or a release. A window with IN_VALID = 0
 gets an H write to a scratch plane and a release, so it leaves no result.
+
+``late_service`` is ``workload`` with a list of delays. Each window has its
+own block of a WAIT EX and a CALL into a run of NOPs, entered so that d of
+them issue before the shared rest of the service, which returns with the
+reload or release. With 40 blocks of four words the delays cost 39 words of
+NOPs rather than a routine per delay.
 
 ``sr_taps`` fills the SR from consecutive planes and then writes the tap
 in every second word while the next planes shift in, so that each pass
@@ -218,6 +225,8 @@ The cases are listed below with the frames they send and receive.
                             then 60000 idle cycles
    inflight    1       1    ``rst_n`` during ``writer``, then ``registers`` and
                             the frame with the stored planes
+   service     6       5    K, then 5 frames through ``late_service`` with d of
+                            0 to 39 in the order 11i mod 40, window by window
    ==========  ======  ===  =====================================================
 
 Two cases need script commands beyond the bench contract. In the errors

@@ -117,7 +117,8 @@ The runs are listed below with their plusargs. Sign-off adds
    ``+test=apb+float``                       97,400    directed APB test, then binary32 add and multiply
    ``+test=mesh``                            12,400    mesh transfers, edge selects, edge rows and
                                                        columns, global-OR loop
-   ``+test=gaps``                            23,000    single frames between idle gaps from reset
+   ``+test=gaps``                            40,900    single frames between idle gaps from reset,
+                                                       then the service case
    ``+test=stalls +seed=1``                  14,400    random valid, random ready with a long stall
    ``+test=stalls +seed=2 +ready=random``    12,400    random valid and random ready, other seed
    ``+test=errors``                          7,800     H order, port collision, stack, early and
@@ -134,6 +135,15 @@ idle case sends its frame, it runs masked loads under a checkerboard mask
 and its complement and stores the registers into the frame, so the masked
 A, P, B, C and SR of every PE are compared with the model (Conchoid-PEA
 reference model, section 4).
+
+The gaps run goes on with the service case, after both resets. It streams
+five frames as out = in + K, and the service of each window waits between
+0 and 39 extra cycles after its WAIT EX, each value once in 40 windows. The
+reload or release therefore lands 16 to 55 cycles after its window started,
+that is in every cycle up to the 32nd shift at cycle 31 and in every cycle
+of a held shift plane after it. An exchange that took H before a late
+reload had executed would send the old plane, and the sink would report
+the first wrong beat with its time and frame.
 
 4. Checks
 =========
@@ -271,6 +281,8 @@ by the runs below.
    ``done`` timing and start from CONTROL.ENTRY                datasheet 5                     apb
    mesh, zero beyond the array edges, edge selects, global-OR  datasheet 3.3                   mesh
    H service order and back-pressure                           datasheet 7.2 and 7.3           errors, stalls, apb
+   exchange after a late reload or release in each cycle of    datasheet 7.2                   gaps (service case)
+   the window, shift plane held at its 32nd shift
    early and missing ``tlast``                                 datasheet 7.4                   errors, apb
    sustained rate of one sample per cycle                      datasheet 7.6                   workload
    masked add within 70 cycles                                 datasheet 7.6                   add16
@@ -316,8 +328,8 @@ measured over all its frames, and the run says so.
 The slice simulates at about 7,000 ``clk`` cycles per second in Verilator
 with a latch model of the clock gate cell, and at about 2,800 with the PDK's
 cell model, less when the machine is loaded. Most of the time goes to the
-trigger evaluation of the gated clocks. The eleven runs simulate 304,600
-cycles and take about 38 s together with the latch model and 82 to 90 s
+trigger evaluation of the gated clocks. The eleven runs simulate 322,700
+cycles and take 30 to 40 s together with the latch model and about 90 s
 with the PDK's model. The idle case and the full store pass of the APB test
 take half of it.
 

@@ -425,14 +425,14 @@ def stream_program(case):
     stream.workload(p, 'work', 0, 510)
 
 
-def start_workload(case, rnd):
+def start_workload(case, rnd, entry='work'):
     case.constant = samples16(rnd)
     case.frame(case.constant)
     case.control('load')
     case.start()
     case.send(1)
     case.done(LOAD_TIMEOUT)
-    case.control('work')
+    case.control(entry)
     case.start()
 
 
@@ -474,6 +474,27 @@ def case_gaps(rnd):
     case.recv(1)
     case.sync()
     case.idle(4000)
+    return case
+
+
+# Extra service cycles of successive windows. The stride puts long and short
+# services next to each other, and every value from 0 to 39 comes once.
+LATE_DELAYS = [(11 * i) % 40 for i in range(40)]
+
+
+def case_service(rnd):
+    case = Case('service')
+    p = case.program
+    stream.load(p, 'load', 0, 1)
+    stream.late_service(p, 'late', 0, 510, LATE_DELAYS)
+    case.assemble()
+    start_workload(case, rnd, 'late')
+    for _ in range(5):
+        stream_frame(case, rnd)
+    case.send(5)
+    case.recv(5)
+    case.sync()
+    case.status(0x01)
     return case
 
 
@@ -604,6 +625,7 @@ BUILDERS = {
     'float': case_float,
     'mesh': case_mesh,
     'gaps': case_gaps,
+    'service': case_service,
     'stalls': lambda rnd: case_workload(rnd, 'stalls', 8),
     'errors': case_errors,
     'idle': case_idle,

@@ -1903,6 +1903,16 @@ module pea_slice_tb;
   endtask
 
   // ==========================================================================
+  // Gaps and late service
+  // ==========================================================================
+  task automatic test_gaps();
+    run_case("gaps");
+    reset_both();
+    clear_bench_state();
+    run_case("service");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   // Simulated time allowed for each item of a run, in microseconds. A hang
@@ -1913,7 +1923,7 @@ module pea_slice_tb;
       "reset": return 600;
       "float": return 700;
       "idle":  return 1000;
-      "gaps":  return 400;
+      "gaps":  return 500;
       default: return 300;
     endcase
   endfunction
@@ -1978,6 +1988,7 @@ module pea_slice_tb;
       case (name)
         "apb":   test_apb();
         "reset": test_reset();
+        "gaps":  test_gaps();
         default: run_case(name);
       endcase
     end

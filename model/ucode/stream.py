@@ -95,11 +95,64 @@ def workload(p, name, k, scratch):
     p.nop()
 
 
-def add_and_send(p, top):
+def add_and_send(p, top=None):
     p.nop(rd=AR_K, rinc=True, a='M')
     p.nop(b='sum', c='carry', wr=AR_IN, src='B')
     for _ in range(5):
         p.nop()
-    p.jump(top, rd=AR_IN, h='reload')
+    if top is None:
+        p.ret(rd=AR_IN, h='reload')
+    else:
+        p.jump(top, rd=AR_IN, h='reload')
+    p.nop()
+    p.nop()
+
+
+def late_service(p, name, k, scratch, delays):
+    """The workload service with delays[i] extra cycles between the H write
+    of window i and the rest of its service, the list repeating."""
+    p.label(name)
+    top = p.fresh('late')
+    tail = p.fresh('late')
+    first = p.fresh('late')
+    invalid = p.fresh('late')
+    longest = max(delays)
+    entries = [p.fresh('late') for _ in range(longest)] + [tail]
+    p.ldar(AR_IN, scratch)
+    p.ldar(AR_K, k)
+
+    # one block per window
+    p.label(top)
+    for delay in delays:
+        p.wait('ex', wr=AR_IN, src='H')
+        p.call(entries[longest - delay])
+        p.nop()
+        p.nop()
+    p.jump(top)
+    p.nop()
+    p.nop()
+
+    # Entered longest - delay words in, so that exactly delay NOPs run
+    # before the tail.
+    for entry in entries[:-1]:
+        p.label(entry)
+        p.nop()
+
+    # rest of the service
+    p.label(tail)
+    p.brn('in_valid', invalid)
+    p.nop()
+    p.nop()
+    p.br('in_first', first)
+    p.nop()
+    p.nop(rd=AR_IN, p='M')
+    add_and_send(p)
+
+    p.label(first)
+    p.ldar(AR_K, k, c='0')
+    add_and_send(p)
+
+    p.label(invalid)
+    p.ret(h='release')
     p.nop()
     p.nop()
