@@ -240,6 +240,15 @@ cases:
 model-check:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+# Kit models and the bench period, for the own checks' simulations
+DESIGN_JSON  ?= design.json
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
