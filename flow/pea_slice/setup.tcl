@@ -26,16 +26,16 @@ foreach corner {slow typ fast} {
 # Floorplan
 # ----------------------------------------------------------------------------
 # The tile channel is the largest whole number of sites under 20 um, so that
-# each tile lies on the site and track grid. The staging SRAMs need 3.2 um of
-# P-well between their buried n-layers, and the cells 1.8 um of it beside a
-# macro's n-well, so their gap and the halo are wider than the PE row's. The rows under the store let the
+# each tile lies on the site and track grid. The SRAMs need 3.2 um of P-well
+# between their buried n-layers, and the cells 1.8 um of it beside a macro's
+# n-well, so the SRAMs stand 4 um apart and keep a 4 um halo. The rows under the store let the
 # west and east halves of the north band pass each other, and six of them
 # overflowed global routing.
 set core_margin_x         4.80
 set core_margin_y         3.78
 set row_height            3.78
 set site_width            0.48
-set sram_gap              0.40
+set sram_gap              4.00
 set stage_gap             4.00
 set tile_channel          19.68
 set macro_halo            4.0
