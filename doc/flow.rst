@@ -189,18 +189,18 @@ derivation of the current slice is given below.
    ==========================================  =========================
    Item                                        Value
    ==========================================  =========================
-   SRAM row, 8 x 784.48 um and 7 gaps of 0.4   6278.64 um
+   SRAM row, 8 x 784.48 um and 7 gaps of 4.0   6303.84 um
    Tile row, 4 x 1374.72 um and 3 channels     5557.92 um
    Channel                                     19.68 um
-   End zone needed by the larger corner-turn   119.6 um
-   End zone                                    360.5 um
-   SRAM row and 2 um halo                      52 rows
+   End zone needed by the larger corner-turn   121.6 um
+   End zone                                    373.0 um
+   SRAM row and 4 um halo                      52 rows
    South band                                  11 rows (41.58 um)
    Tile row                                    153 rows
    North band                                  70 rows (264.60 um)
-   Core                                        6278.88 x 1081.08 um
-   Die, with 4.80 um and 3.78 um margins       6288.48 x 1088.64 um
-   Die area                                    6,845,891 um2 of 7,000,000
+   Core                                        6303.84 x 1081.08 um
+   Die, with 4.80 um and 3.78 um margins       6313.44 x 1088.64 um
+   Die area                                    6,873,063 um2 of 7,000,000
    ==========================================  =========================
 
 The channel is the largest whole number of sites under 20 um, so that every
@@ -215,7 +215,7 @@ sequencer, APB, broadcast registers and root clock gates at less than the
 band density.
 
 The SRAM pairs are wider than the tile pitch, so the centred SRAM row puts
-the pairs 263.0, 87.7, 87.7 and 263.0 um outward of their tiles' centres. The
+the pairs 273.8, 91.3, 91.3 and 273.8 um outward of their tiles' centres. The
 south band routes these offsets. The plan's estimate of 169 and 56 um
 assumed a tile of about 1,450 um.
 

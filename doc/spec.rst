@@ -567,12 +567,12 @@ the south and streams run west to east.
   per-tile broadcast registers and the root clock gates along each tile's
   north edge.
 
-The SRAM pairs (1,569.36 um with a 0.4 um gap) are wider than the tile pitch
+Every SRAM stands 4 um from its neighbour and keeps a 4 um halo free of
+cells, for the kit's well spacing rules (3.2 um of P-well between buried
+n-layers). The SRAM pairs (1,572.96 um) are wider than the tile pitch
 (1,394.40 um with its 19.68 um channel), so the centred SRAM row places the
-pairs 263.0, 87.7, 87.7 and 263.0 um outward of their tiles' centres. Each
-south band routes that offset. The two staging SRAMs of a pair stand 4 um
-apart, and every macro has a 4 um halo free of cells, for the well spacing
-rules of the staging macros.
+pairs 273.8, 91.3, 91.3 and 273.8 um outward of their tiles' centres. Each
+south band routes that offset.
 
 The tile is about 2.4:1 wide at 68% utilization. Its 16 rows run north to
 south and its 8 columns west to east. The first floorplan derives the tile

@@ -27,13 +27,15 @@ global route's, and DRC is the router's count after detailed routing.
    S2   slice  place  --        --        --         5         --   --               --
    S3   slice  eco    +0.435    0         +0.058     2         0    491,278          --
    S4   slice  eco    +0.436    0         +0.068     2         0    501,861          921149b
+   S5   slice  eco    +0.348    0         +0.082     --        0    503,863          c6c25fe
+   S6   slice  eco    +0.482    0         +0.071     --        0    --               eda2bbb
    ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
 11%), S1 and S2 in the rows under the store, as recorded below. S5 widens
-the staging gap and the macro halo after run F6. T3 and S5 are the current
-state: tile 1374.72 x 578.34 um at 67.7% utilization, slice
-6288.48 x 1088.64 um (6.85 mm2). Runs without a commit ran on scripts that
+the staging gap and the macro halo after run F6, and S6 the PE SRAM gap
+after run F8. T3 and S6 are the current state: tile 1374.72 x 578.34 um at
+67.7% utilization, slice 6313.44 x 1088.64 um (6.87 mm2). Runs without a commit ran on scripts that
 were refined before the first commit of the flow.
 
 2. Sign-off runs
@@ -51,6 +53,11 @@ The table lists the runs of the sign-off command that decided something.
    F3   slice  coverage                   pass                                       68d7a57
    F4   tile   all                        fail: bench did not build, record missing  921149b
    F5   tile   bench, gatesim, power, ir  pass                                       921149b
+   F6   slice  all                        fail: structure, equiv, rtl, drc, levels   ff05166
+   F7   tile   all                        SIGNOFF PASS, 27 checks                    c6c25fe
+   F8   slice  all                        fail: drc, coverage                        c6c25fe
+   F9   slice  coverage, bench            pass                                       2b0ac75
+   F10  slice  drc, lvs, timing, routing  see the pending list                       eda2bbb
    ===  =====  =========================  =========================================  =======
 
 3. Records

@@ -47,3 +47,10 @@ runs F7 and F8.
    S4   0.4 um       2 um        +0.436          +0.068
    S5   4.0 um       4 um        +0.348          +0.082
    ===  ===========  ==========  ==============  ===============
+
+The next whole run (F8, layout S5) passed every check but two. DRC still
+found 28 NBL.c, 28 NBL.d and 14 NW.b1 markers, now in the seven 0.4 um gaps
+of the PE SRAM row, which the run F6 had listed among its "33 more". The PE
+SRAMs now also stand 4 um apart (layout S6, die 6.87 mm2). Coverage failed
+only because a case file was being rewritten while the run read it; the
+same commit passed coverage and bench in run F9.
