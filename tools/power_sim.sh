@@ -21,9 +21,13 @@ shift 4
 period=${CHECK_PERIOD:-8}
 mkdir -p "$out"
 
+# The netlist starts from a random two-state value, as the sign-off gate
+# simulation does, because a four-state start leaves unread SR bits unknown
+# in the masked-register test of the idle case.
 # shellcheck disable=SC2086
 run() {
-  poppy sim -nospecify --threads 4 --top pea_slice_tb $CHECK_MODELS "$@" $CHECK_BENCH \
+  poppy sim -nospecify --threads 4 --two-state=random:1 --two-state-module pea_slice \
+    --top pea_slice_tb $CHECK_MODELS "$@" $CHECK_BENCH \
     +test="$test" +period_ns="$period"
 }
 
