@@ -57,7 +57,7 @@ The table lists the runs of the sign-off command that decided something.
    F7   tile   all                        SIGNOFF PASS, 27 checks                    c6c25fe
    F8   slice  all                        fail: drc, coverage                        c6c25fe
    F9   slice  coverage, bench            pass                                       2b0ac75
-   F10  slice  drc, lvs, timing, routing  see the pending list                       eda2bbb
+   F10  slice  drc, lvs, timing, routing  pass, 10 checks                            eda2bbb
    ===  =====  =========================  =========================================  =======
 
 3. Records
