@@ -47,7 +47,7 @@ Closed at both levels: the testbench (11 runs) on RTL and on the
 synthesized and final netlists, coverage, mutants, equivalence, crossings,
 setup and hold in both modes at the slow and fast corners, clocks, slew,
 capacitance and fanout, placement, routing, antennas, grid, power and IR
-drop, LVS, and at the tile DRC. The project's own checks pass: pin offsets,
+drop, LVS and DRC. The project's own checks pass: pin offsets,
 clock insertion and skew, flat timing, scan shift through every chain,
 gated flops, idle power, IR drop, the four-state reset check and the
 equivalence proof of CI.
