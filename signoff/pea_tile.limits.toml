@@ -21,3 +21,7 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+[[goal]]
+figure = "die_area_um2"
+max = 800000                   # the 68% outline: about 527,000 um2 of routed cells over 775,000 um2 of core, with its margins
