@@ -28,9 +28,10 @@ has one SDC file of its own.
    ==========  ============  ==========================================
 
 Every file is read from the project root. Port budgets count from the mean
-clock arrival at the registers, which the sign-off helper
-(``/opt/signoff/sdc.tcl``) finds once the clock tree is built. Before the tree
-the budgets count from the ideal clock edge.
+clock arrival at the registers. That reference is the sign-off command's
+mean-arrival reference (``sdc.tcl`` in the command's installation folder),
+which finds the mean once the clock tree is built. Before the tree the
+budgets count from the ideal clock edge.
 
 2. Clocks
 =========

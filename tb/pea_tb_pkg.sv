@@ -44,7 +44,7 @@ package pea_tb_pkg;
   localparam int SCR_RESET   = 15;
 
   // --------------------------------------------------------------------------
-  // Address helpers
+  // Store addresses
   // --------------------------------------------------------------------------
   function automatic logic [12:0] store_low(int word);
     return 13'(word * 8);
