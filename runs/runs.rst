@@ -57,7 +57,7 @@ The table lists the runs of the sign-off command that decided something.
    F7   tile   all                        SIGNOFF PASS, 27 checks                    c6c25fe
    F8   slice  all                        fail: drc, coverage                        c6c25fe
    F9   slice  coverage, bench            pass                                       2b0ac75
-   F10  slice  drc, lvs, timing, routing  pass, 10 checks                            eda2bbb
+   F10  slice  10 of 30, with --only      pass, partial, no record                   eda2bbb
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -71,3 +71,4 @@ The records of the runs that decided something sit beside this table:
 * Four-state reset check finds an unknown tlast
 * Mutant survivors and the tests added for them (run F2)
 * Run F6: first whole sign-off run of the slice
+* Runs F8 and F10: slice sign-off on layouts S5 and S6
