@@ -113,3 +113,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow after the first global placement, and the RTL only declares the scan ports and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/pea_slice/*.lef"
+built     = "build/handoff/pea_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/pea_slice/*.lib"
+built     = "build/handoff/pea_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/pea_slice/*_pins.txt"
+built     = "build/handoff/pea_slice/*_pins.txt"

@@ -104,3 +104,18 @@ reason = "scan flops and chains are added in the layout flow after the first glo
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile holds no reset synchronizer or bypass, and test_mode is a port only so that every level carries the same test inputs"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/pea_tile/*.lef"
+built     = "build/handoff/pea_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/pea_tile/*.lib"
+built     = "build/handoff/pea_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/pea_tile/*_pins.txt"
+built     = "build/handoff/pea_tile/*_pins.txt"
