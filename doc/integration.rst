@@ -7,69 +7,292 @@
 Conchoid-PEA integration notes
 ==============================
 
-1. Hand-off views
+1. Design
+=========
+
+The slice (``pea_slice``) is handed over as a hard macro of 6313.44 x
+1088.64 um. The chip places eight of them unchanged in a row, west to east,
+so that neighbouring slices abut and their mesh and stream pins meet edge
+to edge.
+Each slice holds four copies of the tile (``pea_tile``), which is handed
+over with the same set of views for reference. The chip needs only the
+slice's views to place, route and time the slices.
+
+2. Hand-off views
 =================
 
-The slice is handed over as a hard macro with the views below, which
-``make handoff`` writes into ``build/handoff/pea_slice/`` and, for the tile,
-``build/handoff/pea_tile/``. Every view is written from the final database
-of its level, and each corner's Liberty view in a session of its own.
+2.1 Files
+---------
 
-.. table:: Hand-off views of each level
+``make handoff`` writes the views of each level from its final database into
+``build/handoff/<level>/``, together with ``build/handoff/SHA256SUMS``, the
+sha256 sums of every file listed below. Each Liberty view is written in a
+session of its own, because a session with several corners loaded gives
+the fast view the slow clock-to-output, which hides hold misses at the
+chip. The hand-off takes under half a minute from the built layouts.
 
-   ===========================  ================================================================
-   File                         Content
-   ===========================  ================================================================
-   ``<level>.gds``              layout, with the kit's cells and SRAMs merged
-   ``<level>.lef``              abstract, with pins and blockages of Metal1 to the top layer
-   ``<level>.v``                final netlist with scan
-   ``<level>_<corner>.lib``     timing view at ``slow``, ``typ`` and ``fast``
-   ``<level>_<corner>.spef``    parasitics extracted at that corner
-   ``<level>_func.sdc``         constraints of the functional mode
-   ``<level>_scan_shift.sdc``   constraints of the scan shift mode
-   ``<level>_pins.txt``         pin order: edge, offset along the edge, pin, direction, layer
-   ===========================  ================================================================
+.. table:: Hand-off files of each level
 
-Offsets in the pin order run west to east on the north and south edges and
-north to south on the west and east edges.
+   ============================  =========  ==========================================================
+   File                          In views/  Content
+   ============================  =========  ==========================================================
+   ``<level>.lef``               yes        abstract: pins, and every used layer blocked over the die
+   ``<level>_slow.lib``          yes        timing view at 1.08 V, 125 C
+   ``<level>_typ.lib``           yes        timing view at 1.20 V, 25 C
+   ``<level>_fast.lib``          yes        timing view at 1.32 V, -40 C (SRAMs at -55 C)
+   ``<level>_pins.txt``          yes        pin order: edge, offset, layer, direction and interface
+   ``<level>.gds``               no         layout, with the cells and SRAMs merged
+   ``<level>.v``                 no         final netlist with scan
+   ``<level>_nominal.spef``      no         parasitics of the one extraction, for every corner
+   ``<level>_func.sdc``          no         constraints of the functional mode, from ``constraints/``
+   ``<level>_scan_shift.sdc``    no         constraints of the scan shift mode, from ``constraints/``
+   ============================  =========  ==========================================================
 
-2. Placing slices
+The text views that the chip team reads first are committed in ``views/``
+(``views/pea_slice/`` and ``views/pea_tile/``). ``make views`` copies them
+there from a fresh hand-off. Each carries in its first lines the generator
+and the make target that wrote it, and nothing that changes from one build
+to the next, so that sign-off can hold the committed copies equal to a new
+build (the LEF and pin order exactly, the Liberty figures within 1%). The
+GDS, netlists and SPEF are never committed. The release notes list them
+with their sums.
+
+2.2 Slice timing views
+----------------------
+
+The slice's Liberty views are timed flat: the slice netlist is linked with
+the final tile netlist under each of the four tile instances, and each tile
+instance reads the tile's own SPEF. The slice's sign-off times the tiles on
+their Liberty views instead. Flat timing is chosen because the ports that
+reach into a tile (the mesh links and scan chains 0 to 31) are then timed
+through the tile's real cells and wires, from the same final files that
+make up the GDS, rather than through a model of the tile that may come
+from another stage. On the current layout both methods give the same port
+arcs within 6 ps at the slow corner and 4 ps at the fast corner.
+
+The views are written from the functional constraints without the driving
+cell of the inputs, which would otherwise be counted into every arc, and
+with ``scan_en`` and ``test_mode`` free, so that the scan ports have arcs.
+They include the 5% on-chip variation derates of the level's constraints,
+so the chip should not derate the slice's arcs again.
+
+2.3 Parasitics
+--------------
+
+The PDK gives one set of extraction rules, so each level has one extracted
+SPEF, ``<level>_nominal.spef``, which serves every corner. The tile's view
+sessions, which extract once a corner, were checked against each other, and
+their three SPEF files differ only in the last printed digit of a few values.
+
+3. Placing slices
 =================
 
-The slice is placed in R0 only. Its supply pins are on TopMetal2, and its
-signals use Metal1 to Metal5, so the chip's routing over the slice must stay
-on TopMetal1 and TopMetal2 outside the slice's own straps. Slices abut west
-to east in a row. Each ``mesh_e_out[r]`` sits at the offset of
-``mesh_w_in[r]``, and each ``mesh_e_in[r]`` at the offset of
-``mesh_w_out[r]``, so the mesh links of abutted slices are straight wires.
-The input stream enters at the west edge, the output stream leaves at the
-east edge, and APB, control, clocks, resets and scan are on the north edge.
+3.1 Abutment
+------------
 
-3. Clocks and timing
+The slice is placed in R0 only, and slices abut west to east with no gap.
+The mesh, stream, clock and control pins are given below by edge. The west
+and east pins are on Metal3 and the north pins on Metal2, each 0.72 um deep
+at the die edge. The slice has no pins on its south edge.
+
+.. table:: Slice pins by edge
+
+   =====  ===================================================  ================================
+   Edge   Interfaces                                           Ports
+   =====  ===================================================  ================================
+   West   input stream, mesh west                              ``s_axis_*``, ``mesh_w_*``
+   East   output stream, mesh east                             ``m_axis_*``, ``mesh_e_*``
+   North  clocks, resets, APB, start and done, scan            every other port
+   =====  ===================================================  ================================
+
+Each ``mesh_e_out[r]`` lies at the offset of ``mesh_w_in[r]``, and each
+``mesh_e_in[r]`` at the offset of ``mesh_w_out[r]`` (0 um apart in the pin
+check), so the pins of abutted slices touch and each mesh link is a wire of
+no length.
+
+The stream pins are matched in the same way: each ``m_axis_*`` pin on the
+east edge lies at the offset of its ``s_axis_*`` partner on the west edge,
+``m_axis_tready`` at that of ``s_axis_tready``. In a row of abutted slices
+the output stream of each slice therefore feeds the input stream of its
+east neighbour through the touching pins, and the chip reaches only the
+input stream of the westmost slice and the output stream of the eastmost
+one. A chip that needs each slice's streams of its own must leave a channel
+between the slices.
+
+The westmost slice's ``mesh_w_in`` and the eastmost slice's ``mesh_e_in``
+must be tied by the chip, and CONTROL.MESH_W_SEL and CONTROL.MESH_E_SEL of
+those two slices left at 0 (Conchoid-PEA slice interface, section 2).
+
+3.2 Supply straps and keep-outs
+-------------------------------
+
+The slice's supply pins are its TopMetal2 straps, 3.00 um wide, which run
+west to east with VDD and VSS alternating every 30.24 um. Every slice has
+them at the same offsets, so the straps of abutted slices line up. Each
+strap ends 4.80 um inside the west and east edges. The pin order lists
+every strap with its offset.
+
+The abstract blocks Metal1 to TopMetal2 over the whole slice, so no chip
+wire may cross a slice. The chip's signal routing runs around the row of
+slices, and its grid reaches each slice only on its TopMetal2 straps.
+
+4. Clocks
+=========
+
+4.1 Insertion
+-------------
+
+``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other.
+The insertion delay of each clock, from the slice's clock pin to its
+registers, is carried in the Liberty views as the clock tree path, and the
+views' setup, hold and clock-to-output arcs count from the clock pin. A chip
+timed on the views needs no latency of its own for the slice. The insertion
+at each corner is given below, for a rising edge at the pin with no slew.
+
+.. table:: Clock insertion from the Liberty views (ns)
+
+   ===============  ===========  ===========  ===========
+   Clock            Slow         Typical      Fast
+   ===============  ===========  ===========  ===========
+   slice ``clk``    2.70-3.09    1.77-2.02    1.22-1.38
+   slice ``pclk``   0.87-0.89    0.57-0.58    0.40-0.41
+   tile ``clk``     1.24-1.39    0.79-0.90    0.53-0.60
+   ===============  ===========  ===========  ===========
+
+The chip's tree must balance the slice's ``clk`` pin against the chip
+registers that exchange data with the slice, by giving those registers the
+slice's insertion as well. At the slow corner the tile flops, which are
+most of the slice's registers, reach ``clk`` at 3.15 ns on average (late
+arrivals with the derates, from the clock tree check).
+
+4.2 Port budgets
+----------------
+
+The port budgets of the Conchoid-PEA slice datasheet, section 9, count
+from the mean clock arrival at the slice's registers, not from the ``clk``
+pin. The constraints take the register nearest that mean as the reference
+of their port delays. A chip register clocked at the slice's mean arrival therefore
+sees each budget as written: 3.8 ns for the streams, 2.8 ns for the mesh
+links, 3.5 ns for ``start`` and ``done``, and 10 ns of ``pclk`` for APB.
+
+Two abutted slices were timed on the slice's Liberty views alone, with both
+``clk`` pins at the same arrival, the SDC's uncertainties and no wire between
+the touching pins. The worst slack of their mesh and stream links is given
+below. Any skew that the chip's tree leaves between the ``clk`` pins of two
+neighbours comes directly off it, so that skew must stay well under the
+0.76 ns of hold slack of the stream link at the fast corner.
+
+.. table:: Links of two abutted slices (ns)
+
+   ======  ===========  ==========  =============  ============
+   Corner  Mesh setup   Mesh hold   Stream setup   Stream hold
+   ======  ===========  ==========  =============  ============
+   slow    4.24         2.72        3.73           1.88
+   typ     5.56         1.66        5.24           1.17
+   fast    6.32         1.06        6.11           0.76
+   ======  ===========  ==========  =============  ============
+
+5. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in the slice. Their minimum lengths are given below, and both
+clocks must run during either reset.
+
+.. table:: Minimum reset lengths
+
+   ===========  =================  ================================================
+   Reset        Minimum length     Path bound at the slice
+   ===========  =================  ================================================
+   ``rst_n``    32 ``clk`` cycles  8 ns from the pin to the synchronizer
+   ``presetn``  8 ``pclk`` cycles  20 ns from the pin to the synchronizer
+   ===========  =================  ================================================
+
+While ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and ``done`` are
+low from the edge after assertion until the release. Each slice
+synchronizes the release on its own, so slices that must leave reset in the
+same cycle need ``rst_n`` released by one chip register on ``clk`` and
+timed against the ``rst_n`` arcs of the views. ``scan_en`` and ``test_mode``
+must be 0 in the functional mode.
+
+6. Scan
+=======
+
+Scan is full, with the chains given below. Chain n runs from ``scan_in[n]``
+to ``scan_out[n]``, and every chain holds flops of one clock only. The SRAMs
+are not in the chains. In the scan shift mode both clocks run at 25 MHz
+with ``scan_en`` and ``test_mode`` at 1, and the scan ports have 10 ns of
+the 40 ns period outside the slice.
+
+.. table:: Scan chains of a slice
+
+   ==========  =====  ======  ===============  ===================================
+   Chains      Clock  Count   Flops a chain    Content
+   ==========  =====  ======  ===============  ===================================
+   0 to 31     clk    32      681 to 682       chain i of tile t is chain 8t + i
+   32 to 39    clk    8       639 to 640       the slice's own ``clk`` flops
+   40          pclk   1       87               the slice's own ``pclk`` flops
+   ==========  =====  ======  ===============  ===================================
+
+The chains are stitched by location. A tile chain is walked in columns of
+about 12 um, north to south and back, and a slice chain in rows from the
+north band down to the south band. Eight slices bring 328 chains to the
+chip, none longer than 800 flops.
+
+7. Power and IR drop
 ====================
 
-``clk`` needs 125 MHz and ``pclk`` 50 MHz, asynchronous to each other. The
-slice's insertion delay from its ``clk`` pin is given in its Liberty views
-and must be balanced by the chip's tree against the registers that talk to
-the slice. Port budgets count from the mean clock arrival at the port
-registers: 3.8 ns for the streams, 2.8 ns for the mesh links, 3.5 ns for
-``start`` and ``done``, and 10 ns of ``pclk`` for APB. A mesh link between
-two abutted slices has 7.77 ns in all, which covers 2.8 ns on each side.
+7.1 Budget
+----------
 
-4. Resets and test
-==================
+The slice has one supply, ``VDD`` and ``VSS``. The static IR-drop limit of
+3% of the supply per rail is shared as 1.5% inside the tile and 1.5% in the
+slice, counted from the slice's TopMetal2 pins with a feed at every 60.48 um
+along each strap. The drop of the chip's grid up to those pins is outside
+this budget and belongs to the chip.
 
-``rst_n`` must be held low for at least 32 ``clk`` cycles and ``presetn``
-for 8 ``pclk`` cycles, with both clocks running. In functional mode
-``scan_en`` and ``test_mode`` must be 0. Scan shift runs both clocks at
-25 MHz with ``scan_en`` and ``test_mode`` at 1. Chains 0 to 31 belong to the
-tiles, chains 32 to 39 to the slice's own ``clk`` flops and chain 40 to its
-``pclk`` flops. No chain is longer than 800 flops.
+A strap fed only at its two ends drops more along its length. At the
+PDK's 0.0145 ohm a square, a strap of 6303.84 um by 3.00 um has 30.5 ohm.
+With the 39.4 mW that the IR check puts on the slice's grid (Conchoid-PEA
+test and power checks, section 7) spread evenly over the 18 ``VDD`` straps
+(1.82 mA each at 1.20 V), the middle of each strap would sit about 6.9 mV,
+0.58% of the supply, below its ends. This is an estimate and was not
+analysed.
 
-5. Power
-========
+7.2 Figures
+-----------
 
-The slice has one supply, ``VDD`` and ``VSS``. Its static drop is within
-1.5% of the supply with the chip's grid feeding its TopMetal2 pins. Between
-frame tiles the slice idles at about 7% of its full-load standard-cell power
-in the testbench's idle run, because the root clock gates stop the tiles.
+The figures below are those of the project README, from the layouts of
+runs T3 (tile) and S6 (slice). The slice has not yet passed a whole sign-off
+run on layout S6, and that run will renew every figure marked below.
+
+.. table:: Power and IR-drop figures
+
+   ======================================  ======================  ==========================  =======
+   Figure                                  Value                   Source                      Renewed
+   ======================================  ======================  ==========================  =======
+   Idle standard-cell power, of full load  6.7%, slice and tiles   power check, T3 and S6      yes
+   Flops behind clock gates                99.8%, slice and tiles  gating check, T3 and S6     yes
+   Static IR drop, tile                    0.19%                   IR check and sign-off, T3   no
+   Static IR drop, slice                   0.18%                   IR check and sign-off, S6   yes
+   ======================================  ======================  ==========================  =======
+
+Between frames the slice idles at the figure above, because its root clock
+gates stop the tiles.
+
+8. Open points
+==============
+
+* The Liberty views are written with the nominal SPEF at every corner,
+  while sign-off times the slow corner with the extracted capacitance
+  scaled by 1.12 and the fast corner by 0.88. With the capacitance scaled
+  by 1.12, the tile's slow clock-to-output arcs grow by up to 0.18 ns
+  (``mem_wdata``, ``mem_wmask``) and its minimum period by 0.19 ns.
+* The straps end 4.80 um inside the slice and the abstract blocks
+  TopMetal2 over the whole die, so the way the chip's grid joins the straps
+  of abutted slices is not yet fixed, and the drop of such a feed was not
+  analysed.
+* The constraints take their port reference from a procedure of the
+  sign-off command, which the chip team needs in order to read them.
+* The slice's figures come from layout S6, on which no whole sign-off run
+  has been made yet.
