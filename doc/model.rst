@@ -58,14 +58,17 @@ cycle of an instruction and E = d + 7 its PE update edge.
                                               k = 5 stop with cause 1 at the read
    global-OR tested in cycle d                OR of P after instructions issued
                                               in cycle d - 10 or earlier
-   first decode after ``start`` in cycle t    cycle t + 3
+   first decode after ``start`` in cycle t    cycle t + 4
    ``done`` after a HALT decoded in cycle d   high in cycle d + 11
    ``done`` after an error stop in cycle d    high in cycle d + 10
+   ``rst_n`` falling in cycle r               element operations of instructions
+                                              decoded up to r - 6 complete, their
+                                              writes up to r - 8
    =========================================  ===================================
 
 A program of N instructions without bubbles therefore runs from ``start``
-to ``done`` in N + 13 cycles. The masked 16-bit add and its HALT issue 52
-instructions and take 65 cycles.
+to ``done`` in N + 14 cycles. The masked 16-bit add and its HALT issue 52
+instructions and take 66 cycles.
 
 3. Assembler
 ============
@@ -116,20 +119,23 @@ model.
    ======================  =====  ==========  ======  =============================================
    Routine                 Words  Issued      Cycles  Operation
    ======================  =====  ==========  ======  =============================================
-   ``add16``               10     52          65      Z = X + Y where bit 0 of K is 1, else Z kept
-   ``sub16``               9      51          64      Z = X - Y
-   ``mul16``               121    631         644     signed 32-bit product, SR accumulator
-   ``fadd``                196    1513        1526    binary32 sum, with ``tests`` and ``pack``
-   ``fmul``                146    1844        1857    binary32 product, with ``tests`` and ``pack``
+   ``add16``               10     52          66      Z = X + Y where bit 0 of K is 1, else Z kept
+   ``sub16``               9      51          65      Z = X - Y
+   ``mul16``               121    631         645     signed 32-bit product, SR accumulator
+   ``fadd``                196    1513        1527    binary32 sum, with ``tests`` and ``pack``
+   ``fmul``                146    1844        1858    binary32 product, with ``tests`` and ``pack``
    ``tests`` and ``pack``  129                        subroutines shared by the float routines
-   ``transfers``           26                 45      P moves in each direction, with edge inputs
-   ``edge_zeros``          12     12          25      P of ones moved once each way, stored
-   ``gor_loop``            11                 54      moves P north until the global-OR is 0
-   ``sr_taps``             27     78          91      planes copied through the SR at two lengths
-   ``writer``              5      3 a loop            writes A in every cycle until a reset
-   ``registers``           11     11          24      changes B and C, stores A, P, B, SR, G, C
-   ``holds``               38     38          51      masked loads under a mask plane and its
+   ``transfers``           26                 46      P moves in each direction, with edge inputs
+   ``edge_zeros``          12     12          26      P of ones moved once each way, stored
+   ``gor_loop``            11                 55      moves P north until the global-OR is 0
+   ``sr_taps``             31     78          101     planes copied through the SR at two lengths
+   ``writer``              6      3 a loop            writes A and turns P and B in every cycle
+                                                      until a reset
+   ``registers``           11     11          25      changes B and C, stores A, P, B, SR, G, C
+   ``holds``               38     38          52      masked loads under a mask plane and its
                                                       complement, stores G, A, P, B, C, SR
+   ``gor_probe``           10     7 or 9      21, 23  stores ones if the global-OR holds, else zeros
+   ``clear_p``             3      3           17      clears P
    ``load``                15     5 a plane           stores N frames, aligned on IN_FIRST
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
@@ -151,9 +157,12 @@ NOPs rather than a routine per delay.
 ``sr_taps`` fills the SR from consecutive planes and then writes the tap
 in every second word while the next planes shift in, so that each pass
 copies its first eight planes through a delay of the SR length. The arith
-case runs it at lengths 32 and 5. ``writer`` repeats one element operation
-whose result does not change once it has run, so the words in flight at a
-reset leave the registers as they were.
+case runs it at lengths 32 and 5. The last two writes at length 5 are made
+in the word before a WAIT on the global-OR that stalls for nine cycles and
+in the HALT word, so that a bubble follows each of them and must keep the
+length. ``writer`` repeats one element operation that turns P and B over a
+cycle of four, so the registers after a reset tell how many of the words
+in flight completed, and its write repeats what the plane holds.
 
 ``holds`` checks that a masked PE with G = 0 keeps A, P, B, C and SR. It
 runs two passes, with G from the mask plane and then from its complement,
@@ -223,8 +232,10 @@ The cases are listed below with the frames they send and receive.
    idle        1       1    one frame with a checkerboard in bit 15 loaded,
                             ``holds`` stored in planes 0 to 11, the frame sent,
                             then 60000 idle cycles
-   inflight    1       1    ``rst_n`` during ``writer``, then ``registers`` and
-                            the frame with the stored planes
+   inflight    1       1    ``rst_n`` during ``writer``, then ``registers``, the
+                            global-OR of the kept P, P cleared, ``rst_n`` again,
+                            the global-OR of zero, and the frame with the stored
+                            planes
    service     6       5    K, then 5 frames through ``late_service`` with d of
                             0 to 39 in the order 11i mod 40, window by window
    ==========  ======  ===  =====================================================
@@ -233,11 +244,16 @@ Two cases need script commands beyond the bench contract. In the errors
 case, command 14 (SENDCUT) queues the next frame of ``in.hex`` cut to
 ``arg[8:0] + 1`` beats, with tlast on the last beat sent, or on none when
 ``arg[9]`` is 1. In the inflight case, command 15 (RESET) holds ``rst_n``
-for ``arg`` cycles. The model lets every write issued before it land,
-halts the sequencer, clears CONTROL, STATUS, the address registers and the
-streams, and keeps the PE registers and memories. The case resets only
-while the writes in flight repeat what their plane holds, so the output
-does not depend on how many of them land.
+for ``arg`` cycles from the cycle after the command. The model completes
+the element operations and writes that the reset rule of section 2 lets
+through and drops the others, halts the sequencer, clears CONTROL, STATUS,
+the address registers and the streams, and keeps the PE registers and
+memories. The generator also counts the completed operations of ``writer``
+from the rule directly and compares the stored registers.
+
+Every DONE of a program that runs without the streams carries the model's
+start-to-done count in place of a timeout (bit 27 set, the count in bits
+26:0), and the bench fails when it measures another count.
 
 7. Checks
 =========

@@ -119,8 +119,10 @@ CONTROL.MESH_E_SEL is 1. ``mesh_w_out[r]`` is P of row r in slice column 0,
 and ``mesh_e_out[r]`` is P of row r in slice column 31, both straight from
 the PE flops.
 
-Each tile registers the OR of its 128 P bits every cycle. The sequencer
-registers the OR of the four tiles, and tests it as condition GOR.
+Each tile registers the OR of its 128 P bits at every edge of its clock,
+which runs through a reset, so after ``rst_n`` the global-OR is that of the
+P bits kept. The sequencer registers the OR of the four tiles, and tests it
+as condition GOR.
 
 3.4 Bit mapping
 ---------------
@@ -289,12 +291,21 @@ instruction issued at least 10 cycles earlier. With the two delay slots, a
 taken branch on the global-OR of instruction k affects instructions from
 k + 13 on when no bubble intervenes.
 
-``start`` is sampled by a register. If the sequencer is halted, the program
-counter is loaded with CONTROL.ENTRY in the next cycle and the first
-instruction is decoded two cycles later. ``done`` is asserted for exactly one
-cycle, at the third edge after the E edge of the HALT instruction (or of the
-last instruction issued before an error stop), so every write has reached
-the SRAM when ``done`` rises.
+``start`` is sampled by a register at the edge that ends the cycle t in
+which it is high. If the sequencer is halted, the program counter is loaded
+with CONTROL.ENTRY at the next edge, the store samples it at the edge after
+that (E-9 of the first instruction), and the first instruction is decoded in
+cycle t + 4. ``done`` is asserted for exactly one cycle, at the third edge
+after the E edge of the HALT instruction (or of the last instruction issued
+before an error stop), so every write has reached the SRAM when ``done``
+rises. A HALT decoded in cycle d gives ``done`` high in cycle d + 11, so a
+HALT at ENTRY gives it in cycle t + 15.
+
+When ``rst_n`` falls, let R be the first rising edge of ``clk`` after it.
+The element operations of the instructions whose E edge is at or before
+R + 1 complete, and the writes of those whose E edge is at or before R - 1
+reach the PE memories. Every later operation, write and read is dropped.
+M is undefined after a reset, so microcode reads a plane before it uses M.
 
 6. Memories
 ===========
@@ -603,9 +614,12 @@ A root clock gate in the top drives each tile's clock pin and its south band.
 Its enable is decided one cycle early from the instruction and shift
 pipelines and registered in a flop beside the gate, clocked from the balanced
 tree, with no logic between. The gate is held open during reset as in
-section 8.2. The gate cell is ``sg13g2_slgcp_1``, with its test enable on
-``scan_en``. The corner-turns, sequencer and APB registers have gates of
-their own. At least 95% of the flops sit behind a gate.
+section 8.2. It gives a tile edge n only where n lies within two edges of the
+E edge of an instruction, the SRAM edge S of a port command or a shift, so
+with the shift plane idle a tile's clock has no edge after the one that
+follows the rise of ``done``. The gate cell is ``sg13g2_slgcp_1``, with its
+test enable on ``scan_en``. The corner-turns, sequencer and APB registers
+have gates of their own. At least 95% of the flops sit behind a gate.
 
 13. Power grid and scan
 =======================
