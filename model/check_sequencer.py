@@ -58,7 +58,7 @@ def start_to_done():
                                    p.halt()))
         _, cycles = run(program)
         check('%d instructions run from start to done in %d cycles'
-              % (length, length + 13), cycles == length + 13, cycles)
+              % (length, length + 14), cycles == length + 14, cycles)
 
 
 # ----------------------------------------------------------------------------
@@ -93,7 +93,7 @@ def port_latency():
           model.error and model.cause == 1 and model.stop_pc == 6,
           (model.cause, model.stop_pc))
     check('the colliding read is not issued and done follows 10 cycles '
-          'after it', model.B == 0 and cycles == 3 + 6 + 10, cycles)
+          'after it', model.B == 0 and cycles == 4 + 6 + 10, cycles)
 
     # a WAIT bubble counts like an instruction
     def bubble(p):
@@ -160,7 +160,7 @@ def loops():
     check('nested loops of 3 and 4 run the inner body 12 times',
           model.ar[0] == 100 + 12 + 3, model.ar[0])
     check('loops cost no cycle at their ends',
-          cycles == 2 + 3 * (1 + 4 * 3 + 1) + 1 + 13, cycles)
+          cycles == 2 + 3 * (1 + 4 * 3 + 1) + 1 + 14, cycles)
 
     def once(p):
         p.ldar(0, 100)

@@ -79,10 +79,16 @@ class Case:
     def start(self):
         self.emit(2)
 
-    def done(self, timeout, figure=None):
+    def done(self, timeout, figure=None, exact=False):
+        """Wait for done. An exact DONE carries the model's count, which
+        the bench must measure, in place of the timeout."""
         cycles = self.emit(3, timeout)
-        self.script[-1] = (self.script[-1][0],
-                           self.script[-1][1] + ' (model: %d cycles)' % cycles)
+        if exact:
+            self.script[-1] = ((3 << 28) | pm.DONE_EXACT | cycles,
+                               'DONE exactly %d cycles (model)' % cycles)
+        else:
+            self.script[-1] = (self.script[-1][0], self.script[-1][1]
+                               + ' (model: %d cycles)' % cycles)
         if figure:
             self.figures.append((figure, cycles))
         return cycles
@@ -90,7 +96,7 @@ class Case:
     def run(self, entry, timeout=20000, figure=None, **selects):
         self.control(entry, **selects)
         self.start()
-        return self.done(timeout, figure)
+        return self.done(timeout, figure, exact=True)
 
     def send(self, count):
         self.emit(4, count)
@@ -578,12 +584,28 @@ def case_idle(rnd):
     return case
 
 
+# cycles from the START command to the reset in the inflight case, and the
+# cycle after the command in which the bench drops rst_n
+INFLIGHT_IDLE = 200
+
+
+def rotated(source, count):
+    """P and B of the writer after count of its operations."""
+    p, b = source, source ^ pm.FULL
+    for _ in range(count % 4):
+        p, b = b, p ^ pm.FULL
+    return p, b
+
+
 def case_inflight(rnd):
     case = Case('inflight')
     p = case.program
     stream.load(p, 'load', 0, 1)
     resets.writer(p, 'writer', 7, 0)
     resets.registers(p, 'registers', 8)
+    resets.gor_probe(p, 'gor_kept', 14)
+    resets.clear_p(p, 'clear_p')
+    resets.gor_probe(p, 'gor_zero', 15)
     stream.unload(p, 'unload', 0, 1, SINK)
     case.assemble()
 
@@ -591,12 +613,6 @@ def case_inflight(rnd):
     case.frame(samples)
     planes = pm.frame_to_planes(samples)
     source = planes[7]
-    values = dict(A=source, P=source, B=pm.FULL, SR=source ^ pm.FULL,
-                  G=source ^ pm.FULL, C=0)
-    planes[0] = source
-    planes[8:8 + len(resets.SOURCES)] = [values[name]
-                                         for name in resets.SOURCES]
-    case.expected.append(pm.planes_to_frame(planes))
 
     case.control('load')
     case.start()
@@ -607,10 +623,34 @@ def case_inflight(rnd):
     # pipeline stage
     case.control('writer')
     case.start()
-    case.idle(200)
+    started = case.bench.slice.start_cycle
+    case.idle(INFLIGHT_IDLE)
     case.reset()
     case.status(0x00)
+
+    # Operations decoded up to 6 cycles before the cycle in which rst_n
+    # falls complete. The writer issues one word a cycle from the first
+    # decode, 4 cycles after start, and its loop starts 3 words in.
+    fall = started + 1 + INFLIGHT_IDLE + 1
+    first = started + pm.FIRST_DECODE + case.address('writer_loop') \
+        - case.address('writer')
+    count = fall - pm.RESET_ELEMENT_AGE - first + 1
+    history = [rotated(source, k)[1] for k in range(count)]
+    values = dict(A=source, P=rotated(source, count)[0], B=pm.FULL,
+                  SR=history[count - 32], G=history[count - 1], C=0)
+    planes[0] = source
+    planes[8:8 + len(resets.SOURCES)] = [values[name]
+                                         for name in resets.SOURCES]
+    planes[14] = pm.FULL if values['P'] else 0
+    planes[15] = 0
+    case.expected.append(pm.planes_to_frame(planes))
+
     case.run('registers', 1000)
+    case.run('gor_kept', 1000)
+    case.run('clear_p', 1000)
+    case.reset()
+    case.status(0x00)
+    case.run('gor_zero', 1000)
     case.control('unload')
     case.start()
     case.recv(1)
