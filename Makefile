@@ -188,21 +188,70 @@ gds: $(TILE)/final/pea_tile.gds $(SLICE)/final/pea_slice.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract LEF, netlist, SPEF, Liberty at each corner, the constraints
-# of both modes and the pin order of each level
-HANDOFF := $(BUILD)/handoff
+# of both modes and the pin order of each level, from its final files. The
+# slice is timed flat, so its views need the tile's final files as well.
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_WORK     := $(HANDOFF)/work
+HANDOFF_LEVELS   := pea_tile pea_slice
+HANDOFF_CORNERS  := slow typ fast
+HANDOFF_TEXT      = $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1)_pins.txt
+HANDOFF_FILES     = $(1).gds $(1).v $(1)_nominal.spef $(1)_func.sdc $(1)_scan_shift.sdc $(HANDOFF_TEXT)
+pea_tile_PARTS   :=
+pea_slice_PARTS  := pea_tile
 
-handoff-%:
-	@$(MAKE) --no-print-directory $(BUILD)/$*/final/$*.gds
-	@mkdir -p $(HANDOFF)/$*
-	@for corner in slow typ fast; do \
-	   echo "handoff: $* $$corner"; \
-	   FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_CORNER=$$corner \
-	   FLOW_HANDOFF=$(HANDOFF)/$* $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$*/handoff_$$corner.log 2>&1 \
-	   || { tail -20 $(HANDOFF)/$*/handoff_$$corner.log; exit 1; }; \
-	 done
-	@cp $(BUILD)/$*/final/$*.gds constraints/$*_func.sdc constraints/$*_scan_shift.sdc $(HANDOFF)/$*/
+# $(1) level
+define handoff_level
+$(HANDOFF_WORK)/$(1)/inputs.sha1: $(BUILD)/$(1)/final/$(1).gds \
+                                  $(foreach part,$($(1)_PARTS),$(BUILD)/$(part)/final/$(part).gds) \
+                                  $(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff.tcl flow/pin_order.tcl \
+                                  constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc FORCE
+	$$(call stamp,$(HANDOFF_CORNERS))
 
-handoff: handoff-pea_tile handoff-pea_slice
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/inputs.sha1
+	@echo "handoff: $(1) layout, netlist, parasitics and constraints"
+	@mkdir -p $$(@D)
+	@cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v constraints/$(1)_func.sdc \
+	 constraints/$(1)_scan_shift.sdc $$(@D)/
+	@cp $(BUILD)/$(1)/final/$(1).spef $$(@D)/$(1)_nominal.spef
+
+$(addprefix $(HANDOFF)/$(1)/,$(1).v $(1)_nominal.spef $(1)_func.sdc $(1)_scan_shift.sdc): $(HANDOFF)/$(1)/$(1).gds ;
+
+$(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF_WORK)/$(1)/inputs.sha1
+	@echo "handoff: $(1) pin order"
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HANDOFF=$$(@D) \
+	 $(PNR_RUN) flow/pin_order.tcl > $(HANDOFF_WORK)/$(1)/pins.log 2>&1 \
+	 || { tail -20 $(HANDOFF_WORK)/$(1)/pins.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/inputs.sha1
+	@echo "handoff: $(1) abstract"
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=abstract FLOW_HANDOFF=$$(@D) \
+	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
+	 || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.sha1
+	@echo "handoff: $(1) $$*"
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) FLOW_VIEW=$$* FLOW_HANDOFF=$$(@D) \
+	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$$*.log 2>&1 \
+	 || { tail -20 $(HANDOFF_WORK)/$(1)/$$*.log; exit 1; }
+
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/,$(call HANDOFF_FILES,$(1)))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(HANDOFF_LEVELS:%=handoff-%)
+	@cd $(HANDOFF) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call HANDOFF_FILES,$(level)))) > SHA256SUMS
+	@echo "handoff: $(HANDOFF)/SHA256SUMS"
+
+# The text views that the chip team reads first are committed, and sign-off
+# holds them equal to a fresh hand-off.
+views: handoff
+	@for level in $(HANDOFF_LEVELS); do mkdir -p views/$$level; done
+	@$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $(HANDOFF)/$(level)/,$(call HANDOFF_TEXT,$(level))) views/$(level)/;)
+	@echo "views: $(foreach level,$(HANDOFF_LEVELS),views/$(level))"
+
+.PHONY: handoff views $(HANDOFF_LEVELS:%=handoff-%)
+.NOTPARALLEL: handoff $(HANDOFF_LEVELS:%=handoff-%)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
