@@ -145,7 +145,7 @@ eco-slice:       $(SLICE)/eco/pea_slice.odb
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, since a
 # session with several corners gives the fast view the slow clock-to-output.
-$(TILE)/views/inputs.sha1: $(FLOW_LIB) flow/pea_tile/setup.tcl flow/pea_tile/views.tcl \
+$(TILE)/views/inputs.sha1: $(FLOW_LIB) flow/scale_spef.py flow/pea_tile/setup.tcl flow/pea_tile/views.tcl \
                            $(TILE)/$(TILE_VIEW_STAGE)/pea_tile.odb FORCE
 	$(call stamp,$(TILE_VIEW_STAGE))
 
@@ -195,7 +195,7 @@ HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LEVELS   := pea_tile pea_slice
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_TEXT      = $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1)_pins.txt
-HANDOFF_FILES     = $(1).gds $(1).v $(1)_nominal.spef $(1)_func.sdc $(1)_scan_shift.sdc $(HANDOFF_TEXT)
+HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(1)_func.sdc $(1)_scan_shift.sdc $(HANDOFF_TEXT)
 pea_tile_PARTS   :=
 pea_slice_PARTS  := pea_tile
 
@@ -203,7 +203,7 @@ pea_slice_PARTS  := pea_tile
 define handoff_level
 $(HANDOFF_WORK)/$(1)/inputs.sha1: $(BUILD)/$(1)/final/$(1).gds \
                                   $(foreach part,$($(1)_PARTS),$(BUILD)/$(part)/final/$(part).gds) \
-                                  $(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff.tcl flow/pin_order.tcl \
+                                  $(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff.tcl flow/pin_order.tcl flow/scale_spef.py \
                                   constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc FORCE
 	$$(call stamp,$(HANDOFF_CORNERS))
 
@@ -212,9 +212,10 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@mkdir -p $$(@D)
 	@cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v constraints/$(1)_func.sdc \
 	 constraints/$(1)_scan_shift.sdc $$(@D)/
-	@cp $(BUILD)/$(1)/final/$(1).spef $$(@D)/$(1)_nominal.spef
 
-$(addprefix $(HANDOFF)/$(1)/,$(1).v $(1)_nominal.spef $(1)_func.sdc $(1)_scan_shift.sdc): $(HANDOFF)/$(1)/$(1).gds ;
+$(addprefix $(HANDOFF)/$(1)/,$(1).v $(1)_func.sdc $(1)_scan_shift.sdc): $(HANDOFF)/$(1)/$(1).gds ;
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1)_%.lib ;
 
 $(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) pin order"

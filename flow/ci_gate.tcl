@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] $::env(FLOW_BLOCK) setup.tcl]
 
 set stage $::env(FLOW_STAGE)
 load_stage $stage 1
-read_spef [stage_dir $stage]/$block.spef
+read_corner_spefs [stage_dir $stage]/$block.spef
 
 # ----------------------------------------------------------------------------
 # Open items

@@ -42,9 +42,12 @@ if {$view eq "abstract"} {
 # Design at one corner
 # ----------------------------------------------------------------------------
 # One corner a session, since with several loaded the fast view takes the
-# slow clock-to-output. The kit has one set of extraction rules, so the final
-# SPEF serves every corner.
+# slow clock-to-output. The kit has one set of extraction rules, so each
+# corner's SPEF is the final one with the corner's capacitance scale.
 set corner $view
+set work   [file join [file dirname $out] work $block]
+file mkdir $work
+write_corner_spef $final_dir/$block.spef $corner $out/${block}_$corner.spef
 
 if {[llength $parts]} {
     # A level with hardened parts is linked flat from their final netlists,
@@ -57,10 +60,11 @@ if {[llength $parts]} {
     read_verilog $final_dir/$block.v
     link_design $block
 
-    read_spef $final_dir/$block.spef
+    read_spef $out/${block}_$corner.spef
     foreach part $parts {
+        write_corner_spef [file join [file dirname $build_dir] $part final $part.spef] $corner $work/${part}_$corner.spef
         foreach instance [get_cells -filter "ref_name == $part" *] {
-            read_spef -path [get_full_name $instance] [file join [file dirname $build_dir] $part final $part.spef]
+            read_spef -path [get_full_name $instance] $work/${part}_$corner.spef
         }
     }
 
@@ -74,7 +78,7 @@ if {[llength $parts]} {
 } else {
     read_timing_views $corner
     read_db $final_dir/$block.odb
-    read_spef $final_dir/$block.spef
+    read_spef $out/${block}_$corner.spef
     set ::env(PEA_NO_DRIVERS) 1
     read_constraints 1
 }

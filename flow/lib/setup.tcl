@@ -31,6 +31,15 @@ array set sram_corner {
     fast  fast_1p32V_m55C
 }
 
+# The kit's extraction rules are nominal. The slow and fast corners take the
+# nominal capacitance scaled by these factors, as sign-off does, so that the
+# views and the project's timing checks see sign-off's wiring load.
+array set rc_scale {
+    slow  1.12
+    typ   1.00
+    fast  0.88
+}
+
 # Filled in by each block's setup
 set sram_macros {}
 set block_lefs  {}
@@ -108,6 +117,18 @@ proc make_kit_tracks {} {
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
+proc write_corner_spef {nominal corner scaled} {
+    exec python3 [file join $::flow_dir scale_spef.py] $nominal $scaled $::rc_scale($corner)
+}
+
+proc read_corner_spefs {nominal} {
+    foreach corner $::corners {
+        set scaled [file rootname $nominal]_$corner.spef
+        write_corner_spef $nominal $corner $scaled
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc stage_dir {stage} {
     file join $::build_dir $stage
 }

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage route 1
-read_spef [stage_dir route]/$block.spef
+read_corner_spefs [stage_dir route]/$block.spef
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -40,5 +40,5 @@ save_stage eco
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef [stage_dir eco]/$block.spef
-read_spef  [stage_dir eco]/$block.spef
+read_corner_spefs [stage_dir eco]/$block.spef
 report_stage eco

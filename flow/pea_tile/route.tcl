@@ -58,5 +58,5 @@ save_stage route
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef [stage_dir route]/$block.spef
-read_spef  [stage_dir route]/$block.spef
+read_corner_spefs [stage_dir route]/$block.spef
 report_stage route

@@ -24,7 +24,8 @@ read_constraints $tree
 
 if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $views/${block}_$corner.spef
+    write_spef $views/${block}_${corner}_nominal.spef
+    write_corner_spef $views/${block}_${corner}_nominal.spef $corner $views/${block}_$corner.spef
     read_spef  $views/${block}_$corner.spef
 } else {
     estimate_parasitics -placement
