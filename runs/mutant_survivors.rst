@@ -38,3 +38,34 @@ why no test from the specification can show them.
    after  slice  29 of 30            18 of 20        3
    after  tile   29 of 30            20 of 20        1
    =====  =====  ==================  ==============  =========
+
+Run H1: reset count, tile clock and equivalent survivors
+=========================================================
+
+The inflight case now runs a writer whose repeated word turns P and B over
+a cycle of four, and the generator counts the operations that complete
+after ``rst_n`` falls from the rule of the datasheet, section 5 (element
+operations up to E = R + 1, writes up to E = R - 1). The mutant that takes
+``~rst_n`` out of the column control gate enable lets the repeated word
+run once more at R + 2, and the reset run catches it::
+
+   97,control,caught,test=reset,"rtl/tile/pea_colctl.sv:62: ... stuck at 1 in '~rst_n' ..."
+
+A probe of the tile clock pins by hierarchical name was tried for
+``tile_busy``. It builds on RTL, but the mutant check builds a flattened copy
+of the slice and stopped with ``Can't find definition of 'u_tile0' in
+dotted scope/variable: 'dut.u_tile0'``, so the probe was taken out. The
+mutant only keeps the tile clocks running, and is recorded as equivalent
+in the verification document with the two other survivors that change
+nothing after a reset.
+
+.. table:: Mutant checks of run H1
+
+   =====  =====  ==================  ==============  ===================================
+   Run    Level  All modules caught  Control caught  Survivors
+   =====  =====  ==================  ==============  ===================================
+   F2     slice  26 of 30            18 of 20        6
+   H1     slice  28 of 30            19 of 20        3 (``tile_busy``, ``colctl_update_q``,
+                                                     ``bc_sp`` in the broadcast enable)
+   H1     tile   29 of 30            20 of 20        1 (``~rst_n`` in ``ctl_update``)
+   =====  =====  ==================  ==============  ===================================
