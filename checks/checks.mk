@@ -8,35 +8,99 @@
 # name=value settings, such as a tighter limit or a wrong file.
 
 LAYOUT_CHECKS  = $(BUILD)/checks
-CHECK_CORNERS ?= slow fast
+LAYOUT_FAULTS  = $(LAYOUT_CHECKS)/faults
+CHECK_CORNERS ?= slow typ fast
+CLOCK_CORNERS ?= slow fast
+FAULT_CORNER  ?= slow
 
-.PHONY: checks check-pins check-clock check-flat check-model
-.NOTPARALLEL: checks check-flat check-model
+.PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice
+.NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
 
 # $(1) script, $(2) log name, $(3) settings added to CHECK_ARGS
 define run_check
 	@mkdir -p $(LAYOUT_CHECKS)
 	@status=0; \
-	 CHECK_ARGS="$(strip $(CHECK_ARGS) $(3))" $(PNR_RUN) checks/$(1).tcl > $(LAYOUT_CHECKS)/$(2).log 2>&1 || status=$$?; \
+	 CHECK_REPORTS=$(LAYOUT_CHECKS) CHECK_ARGS="$(strip $(CHECK_ARGS) $(3))" \
+	 $(PNR_RUN) checks/$(1).tcl > $(LAYOUT_CHECKS)/$(2).log 2>&1 || status=$$?; \
 	 grep -E "^($(1):|Error)" $(LAYOUT_CHECKS)/$(2).log || true; exit $$status
 endef
 
 checks: check-pins check-clock check-flat check-model
 
+# ----------------------------------------------------------------------------
+# Exit criteria of the layout
+# ----------------------------------------------------------------------------
+# Matched pin offsets, clock insertion and skew at the slow and fast corners,
+# and the tile views against flat timing at every corner
+check-exit: check-pins check-clock check-model
+
 check-pins:
 	$(call run_check,pin_offsets,pin_offsets)
 
-check-clock:
-	$(call run_check,clock_tree,clock_tree)
-
 # One corner a session, since several corners in one session mix their
 # clock latencies
+check-clock: $(CLOCK_CORNERS:%=check-clock-%)
+
+check-clock-%:
+	$(call run_check,clock_tree,clock_tree_$*,corner=$*)
+
 check-flat: $(CHECK_CORNERS:%=check-flat-%)
 
 check-flat-%:
 	$(call run_check,flat_timing,flat_timing_$*,corner=$*)
 
+# The flat session of a comparison writes the port paths that its view
+# session is compared against, with the port offsets of the flat check.
 check-model: $(CHECK_CORNERS:%=check-model-%)
 
-check-model-%: check-flat-%
-	$(call run_check,model_vs_flat,model_vs_flat_$*,corner=$*)
+check-model-flat-tile-%: check-flat-%
+	$(call run_check,model_vs_flat,model_vs_flat_tile_$*_flat,level=tile corner=$* session=flat)
+
+check-model-%: check-model-flat-tile-%
+	$(call run_check,model_vs_flat,model_vs_flat_tile_$*,level=tile corner=$* session=view)
+
+# The slice views against the slice's flat timing, on its own port paths
+check-model-slice: $(CHECK_CORNERS:%=check-model-slice-%)
+
+check-model-flat-slice-%: check-flat-%
+	$(call run_check,model_vs_flat,model_vs_flat_slice_$*_flat,level=slice corner=$* session=flat)
+
+check-model-slice-%: check-model-flat-slice-%
+	$(call run_check,model_vs_flat,model_vs_flat_slice_$*,level=slice corner=$* session=view)
+
+# ----------------------------------------------------------------------------
+# Fault runs
+# ----------------------------------------------------------------------------
+# Each check of the exit criteria runs once on a wrong input and must fail on
+# its limit, with status 1 and the named item. Status 2 (the check could not
+# run) or a pass fails the target.
+# $(1) script, $(2) log name, $(3) item that must fail, $(4) settings
+define expect_failure
+	@status=0; \
+	 CHECK_REPORTS=$(LAYOUT_FAULTS) CHECK_ARGS="$(4)" \
+	 $(PNR_RUN) checks/$(1).tcl > $(LAYOUT_FAULTS)/$(2).log 2>&1 || status=$$?; \
+	 grep -E "^$(1): FAIL  $(3) " $(LAYOUT_FAULTS)/$(2).log || true; \
+	 if [ $$status -eq 1 ] && grep -qE "^$(1): FAIL  $(3) " $(LAYOUT_FAULTS)/$(2).log; then \
+	   echo "faults: pass  $(2) fails on $(3)"; \
+	 else \
+	   echo "faults: FAIL  $(2) ended with status $$status and no failure of $(3)"; exit 1; \
+	 fi
+endef
+
+FAULT_PINS  = tile_lef=$(LAYOUT_FAULTS)/pea_tile_moved.lef
+FAULT_CLOCK = corner=$(FAULT_CORNER) slice_netlist=$(LAYOUT_FAULTS)/pea_slice_buffered.v
+FAULT_MODEL = level=tile corner=$(FAULT_CORNER) session=view \
+              view_lib=$(LAYOUT_FAULTS)/pea_tile_$(FAULT_CORNER)_arc.lib \
+              offsets=$(LAYOUT_CHECKS)/flat_timing_$(FAULT_CORNER).offsets \
+              flat_paths=$(LAYOUT_CHECKS)/model_vs_flat_tile_$(FAULT_CORNER).flat
+
+check-faults: check-model-flat-tile-$(FAULT_CORNER)
+	@mkdir -p $(LAYOUT_FAULTS)
+	@status=0; \
+	 CHECK_REPORTS=$(LAYOUT_FAULTS) CHECK_ARGS="corner=$(FAULT_CORNER)" \
+	 $(PNR_RUN) checks/faults.tcl > $(LAYOUT_FAULTS)/faults.log 2>&1 || status=$$?; \
+	 grep -E "^(faults:|Error)" $(LAYOUT_FAULTS)/faults.log || true; exit $$status
+	$(call expect_failure,pin_offsets,pins_moved,tile,$(FAULT_PINS))
+	$(call expect_failure,clock_tree,clock_buffered,skew,$(FAULT_CLOCK))
+	$(call expect_failure,model_vs_flat,model_arc,slack_difference,$(FAULT_MODEL))
+	@echo "faults: pass, every check failed on its wrong input"

@@ -20,7 +20,10 @@ setting tile_insertion_ns  2.7
 setting slice_insertion_ns 5.1
 setting skew_ns            0.8
 setting tile_pin_spread_ns 0.15
+setting sram_advance_ns    0.30
 refuse_unknown_settings
+
+set name [expr {$level eq "slice" ? "clock_tree_$corner" : "clock_tree_tile_$corner"}]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -33,7 +36,7 @@ if {$level eq "slice"} {
     load_tile $corner
     note "tile $tile_netlist with $tile_spef"
 }
-note "corner $corner, late arrivals of $clock with the constraints' derates"
+note "corner $corner, capacitance times $rc_scale($corner), late arrivals of $clock with the constraints' derates"
 note "unannotated drivers [unannotated_drivers]"
 
 # ----------------------------------------------------------------------------
@@ -130,7 +133,7 @@ if {$level eq "tile"} {
     note "info  tile skew [ns [spread $values]] ns over [llength $values] sinks, share 0.25"
     note "slice limits need the routed slice: insertion $slice_insertion_ns, skew $skew_ns, tile pins $tile_pin_spread_ns"
     list_sinks
-    finish clock_tree
+    finish $name
 }
 
 set pin_times {}
@@ -169,11 +172,32 @@ foreach tile $tiles {
 }
 set tile_mean [mean $tile_times]
 set register_gaps [lmap time [times [dict get $groups registers]] { expr {abs($time - $tile_mean)} }]
-set advance [expr {$tile_mean - [tcl::mathfunc::min {*}[times [dict get $groups memories]]]}]
 note "info  skew inside a tile, worst [ns [tcl::mathfunc::max {*}$inner]] ns, share 0.25"
 note "info  tile clock pins [ns $pin_spread] ns, share 0.15"
 note "info  top registers against the tiles' mean [ns $tile_mean], worst [ns [tcl::mathfunc::max {*}$register_gaps]] ns, share 0.10"
-note "info  memory clock advance on the tiles' mean, up to [ns $advance] ns, share 0.30"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The advance of each SRAM clock pin is the tiles' mean arrival less its own.
+# Neither the constraints nor their document give SRAM inputs a hold budget
+# of their own, so the advance is held to its share of the skew budget.
+if {![dict exists $groups memories]} {
+    verdict sram_advance 0 "no SRAM clock pin found"
+    list_sinks
+    finish $name
+}
+set memory_pins  [lsort -dictionary [dict get $groups memories]]
+set memory_times [times $memory_pins]
+set advances     [lmap time $memory_times { expr {$tile_mean - $time} }]
+set advance      [tcl::mathfunc::max {*}$advances]
+set first_memory [lindex $memory_pins [lsearch -exact $advances $advance]]
+verdict sram_advance [expr {$advance <= $sram_advance_ns}] \
+    "[llength $memory_pins] SRAM clock pins [ns [tcl::mathfunc::min {*}$memory_times]] to [ns [tcl::mathfunc::max {*}$memory_times]] ns, spread [ns [spread $memory_times]], advance on the tiles' mean up to [ns $advance] at $first_memory, limit $sram_advance_ns"
+note [format "      %-44s %8s %8s" "SRAM clock pin" "arrival" "advance"]
+foreach pin $memory_pins time $memory_times advance $advances {
+    note [format "      %-44s %8s %8s" $pin [ns $time] [ns $advance]]
+}
 
 list_sinks
-finish clock_tree
+finish $name

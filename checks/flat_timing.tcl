@@ -25,9 +25,14 @@ set name flat_timing_$corner
 load_slice $corner ""
 note "slice $slice_netlist with $slice_spef"
 note "tiles $tile_netlist with $tile_spef under [join [tile_instances] {, }]"
-note "corner $corner, functional constraints $slice_sdc"
+note "corner $corner, capacitance times $rc_scale($corner), functional constraints $slice_sdc"
 note "unannotated drivers [unannotated_drivers]"
 note "port delays from [port_reference clk]"
+
+# The reference arrivals that the view comparison applies as fixed offsets
+set offsets [port_offsets]
+write_offsets [file join $report_dir $name.offsets] $offsets
+note "reference arrivals: [describe_offsets $offsets]"
 
 # ----------------------------------------------------------------------------
 # Whole slice
@@ -45,7 +50,7 @@ verdict hold [expr {$hold_wns >= $min_hold_slack_ns}] \
 # Tile-port paths
 # ----------------------------------------------------------------------------
 set paths [tile_port_paths 0]
-write_path_table [file join $root_dir build checks $name.paths] $paths
+write_path_table [file join $report_dir $name.paths] $paths
 
 proc timed {paths kind} {
     set kept {}

@@ -21,12 +21,27 @@ set srams        {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 
 array set cell_lib {
     slow  sg13g2_stdcell_slow_1p08V_125C.lib
+    typ   sg13g2_stdcell_typ_1p20V_25C.lib
     fast  sg13g2_stdcell_fast_1p32V_m40C.lib
 }
 array set sram_corner {
     slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
     fast  fast_1p32V_m55C
 }
+
+# The kit has one set of extraction rules. Sign-off and the tile views take
+# the slow and fast corners as the nominal capacitance scaled by these
+# factors, so the checks read each SPEF the same way.
+array set rc_scale {
+    slow  1.12
+    typ   1.00
+    fast  0.88
+}
+
+# Reports go to build/checks, or to CHECK_REPORTS for the fault runs
+set report_dir [env_or CHECK_REPORTS [file join $root_dir build checks]]
+file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -88,6 +103,15 @@ proc handed_over {level extension} {
     return [level_file $level final $extension]
 }
 
+proc first_existing {args} {
+    foreach path $args {
+        if {[file exists $path]} {
+            return $path
+        }
+    }
+    return ""
+}
+
 proc need_file {path} {
     if {![file readable $path]} {
         puts "$::check: FAIL  input  $path cannot be read"
@@ -120,9 +144,8 @@ proc verdict {item pass detail} {
 }
 
 proc finish {name} {
-    set report_dir [file join $::root_dir build checks]
-    file mkdir $report_dir
-    set path   [file join $report_dir $name.rpt]
+    file mkdir $::report_dir
+    set path   [file join $::report_dir $name.rpt]
     set result [expr {$::failures ? "FAIL, $::failures failed" : "pass"}]
     set out [open $path w]
     puts $out "$name: $result"
@@ -150,11 +173,138 @@ proc read_cell_timing {corner} {
 
 # The checks time the functional mode as sign-off reads it, so the layout
 # flow's switches for free scan pins and views without drivers are cleared.
-proc read_functional_sdc {sdc} {
+# With offsets, every port delay is counted from a fixed time instead of the
+# mean-arrival register (see port_offsets below).
+proc read_functional_sdc {sdc {offsets {}}} {
     unset -nocomplain ::env(PEA_SCAN_FREE) ::env(PEA_NO_DRIVERS)
-    set ::clock_tree_built 1
-    read_sdc $sdc
+    if {[dict size $offsets] == 0} {
+        set ::clock_tree_built 1
+        read_sdc $sdc
+    } else {
+        with_port_offsets $offsets [list read_sdc $sdc]
+    }
     set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+# The register nearest the mean clock arrival, which the constraints count
+# the port delays from, depends on what a session links. A comparison of two
+# sessions therefore adds the flat reference's early and late arrival to
+# every port delay as a fixed offset from the ideal edge, in both sessions.
+proc port_offsets {} {
+    set offsets {}
+    foreach clock [lmap object [all_clocks] { get_name $object }] {
+        set options [at_mean_arrival $clock]
+        set at [lsearch $options -reference_pin]
+        if {$at < 0} {
+            dict set offsets $clock [list pin "" early 0.0 late 0.0]
+            continue
+        }
+        set pin [lindex $options $at+1]
+        dict set offsets $clock [list pin [get_full_name $pin] \
+            early [get_property $pin arrival_min_rise] late [get_property $pin arrival_max_rise]]
+    }
+    return $offsets
+}
+
+proc describe_offsets {offsets} {
+    set text {}
+    dict for {clock reference} $offsets {
+        dict with reference {
+            if {$pin eq ""} {
+                lappend text "$clock from its ideal edge"
+            } else {
+                lappend text [format "%s from %s, early %.3f ns, late %.3f ns" $clock $pin $early $late]
+            }
+        }
+    }
+    join $text "; "
+}
+
+proc write_offsets {path offsets} {
+    set out [open $path w]
+    dict for {clock reference} $offsets {
+        puts $out [list $clock $reference]
+    }
+    close $out
+}
+
+proc read_offsets {path} {
+    set in [open [need_file $path]]
+    set offsets [string map {\n " "} [read $in]]
+    close $in
+    return $offsets
+}
+
+# Runs script with the port delay commands shifted by the offsets. The
+# constraints' mean-arrival helper sees no built tree while the script runs,
+# so it names the clock alone and the delays start at the ideal edge.
+proc with_port_offsets {offsets script} {
+    set ::port_offset_table $offsets
+    set ::clock_tree_built 0
+    foreach command {set_input_delay set_output_delay} {
+        rename ::$command {}
+        proc ::$command {args} "shifted_port_delay $command \$args"
+    }
+    catch {uplevel #0 $script} result options
+    foreach command {set_input_delay set_output_delay} {
+        rename ::$command {}
+        namespace eval :: [list namespace import ::sta::$command]
+    }
+    set ::clock_tree_built 1
+    return -options $options $result
+}
+
+# Input delays move by the reference's arrival of the same kind, late for
+# -max and early for -min. Output delays are met at the capture edge, which
+# is the early arrival for -max and the late one for -min.
+proc shifted_port_delay {command words} {
+    set clock ""
+    set kinds {}
+    set value ""
+    set kept {}
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        switch -- $word {
+            -clock {
+                set clock [lindex $words [incr index]]
+                lappend kept -clock $clock
+            }
+            -reference_pin {
+                error "$command: a reference pin is given while the port offsets apply"
+            }
+            -max - -min {
+                lappend kinds [string range $word 1 end]
+            }
+            default {
+                set last [expr {$index == [llength $words] - 1}]
+                if {$value eq "" && !$last && [string is double -strict $word]} {
+                    set value $word
+                } else {
+                    lappend kept $word
+                }
+            }
+        }
+    }
+    if {$clock eq ""} {
+        return [::sta::$command {*}$words]
+    }
+    if {![dict exists $::port_offset_table $clock]} {
+        error "$command: no port offset for clock $clock"
+    }
+    if {$kinds eq ""} {
+        set kinds {max min}
+    }
+    set reference [dict get $::port_offset_table $clock]
+    foreach kind $kinds {
+        set side [expr {($command eq "set_input_delay") == ($kind eq "max") ? "late" : "early"}]
+        set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+        set shifted [expr {$value + $sign * [dict get $reference $side]}]
+        set objects [lindex $kept end]
+        ::sta::$command {*}[lrange $kept 0 end-1] -$kind $shifted $objects
+    }
 }
 
 # The register that the port delays are counted from, as the constraints
@@ -173,6 +323,43 @@ proc tile_instances {} {
     lsort [lmap cell [get_cells -filter "ref_name == pea_tile" *] { get_full_name $cell }]
 }
 
+# A copy of a nominal SPEF whose capacitance unit carries the corner's
+# scale, kept in build/checks while it is newer than its source
+proc corner_spef {path corner} {
+    need_file $path
+    set scale $::rc_scale($corner)
+    if {$scale == 1.0} {
+        return $path
+    }
+    set copy [file join $::report_dir spef [file rootname [file tail $path]]_$corner.spef]
+    if {[file exists $copy] && [file mtime $copy] >= [file mtime $path]} {
+        return $copy
+    }
+    file mkdir [file dirname $copy]
+    set in  [open $path]
+    set out [open $copy.part w]
+    set found 0
+    while {[gets $in line] >= 0 && ![string match {\*D_NET*} $line]} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    if {$found} {
+        fcopy $in $out
+    }
+    close $in
+    close $out
+    if {!$found} {
+        file delete $copy.part
+        error "$path has no *C_UNIT line in its header"
+    }
+    file rename -force $copy.part $copy
+    return $copy
+}
+
 proc unannotated_drivers {} {
     with_output_to_variable text {report_parasitic_annotation}
     if {[regexp {Found (\d+) unannotated drivers} $text -> count]} {
@@ -183,7 +370,7 @@ proc unannotated_drivers {} {
 
 # The slice linked with the tile netlist under each tile instance, or with
 # the tile's timing view in its place
-proc load_slice {corner tile_view} {
+proc load_slice {corner tile_view {offsets {}}} {
     read_cell_timing $corner
     if {$tile_view eq ""} {
         read_verilog [need_file $::tile_netlist]
@@ -195,20 +382,62 @@ proc load_slice {corner tile_view} {
 
     # Parasitics go first, because the constraints count the port delays
     # from a register that they pick by its routed clock arrival.
-    read_spef [need_file $::slice_spef]
+    read_spef [corner_spef $::slice_spef $corner]
     if {$tile_view eq ""} {
+        set tile_spef [corner_spef $::tile_spef $corner]
         foreach tile [tile_instances] {
-            read_spef -path $tile [need_file $::tile_spef]
+            read_spef -path $tile $tile_spef
         }
     }
-    read_functional_sdc $::slice_sdc
+    read_functional_sdc $::slice_sdc $offsets
+}
+
+# A level's timing view placed alone in a host netlist whose ports carry the
+# level's port names, so that the level's own constraints apply unchanged
+proc write_host {netlist module path} {
+    set in [open [need_file $netlist]]
+    set text [read $in]
+    close $in
+    if {![regexp -indices "module\\s+$module\\s*\\(" $text found]} {
+        error "no module $module in $netlist"
+    }
+    set body [string range $text [lindex $found 1] end]
+    set declarations {}
+    set names {}
+    foreach line [split [string range $body 0 [string first endmodule $body]] \n] {
+        if {[regexp {^\s*(input|output|inout)\s+(\[[^]]*\]\s*)?(\S+)\s*;} $line -> direction range name]} {
+            lappend declarations " $direction ${range}$name;"
+            lappend names $name
+        } elseif {[llength $names] > 0 && [string trim $line] ne ""} {
+            break
+        }
+    }
+    set out [open $path w]
+    puts $out "// Written by checks/lib.tcl from $module's port declarations"
+    puts $out "module ${module}_host ([join $names {, }]);"
+    puts $out [join $declarations \n]
+    puts $out " $module u_$module ([join [lmap name $names { string cat . $name ( $name ) }] {, }]);"
+    puts $out "endmodule"
+    close $out
+    return [llength $names]
+}
+
+proc load_host {corner view netlist module sdc offsets} {
+    read_cell_timing $corner
+    read_liberty [need_file $view]
+    set host [file join $::report_dir ${module}_host.v]
+    file mkdir $::report_dir
+    write_host $netlist $module $host
+    read_verilog $host
+    link_design ${module}_host
+    read_functional_sdc $sdc $offsets
 }
 
 proc load_tile {corner} {
     read_cell_timing $corner
     read_verilog [need_file $::tile_netlist]
     link_design pea_tile
-    read_spef [need_file $::tile_spef]
+    read_spef [corner_spef $::tile_spef $corner]
     read_functional_sdc $::tile_sdc
 }
 
@@ -233,20 +462,46 @@ proc tile_port_paths {model} {
             }
             set object [get_pins $pin]
             set input [expr {[get_property $object direction] eq "input"}]
-            set how   [expr {$input && $model ? "-to" : "-through"}]
-            foreach kind {max min} {
-                set ends [find_timing_paths $how $object -path_delay $kind]
-                if {[llength $ends] == 0} {
-                    lappend found [list $pin $kind "" "" "" "" ""]
-                    continue
-                }
-                set end [lindex $ends 0]
-                lappend found [list $pin $kind [get_property $end slack] \
-                    [expr {1e9 * [$end data_arrival_time]}] [expr {1e9 * [$end data_required_time]}] \
-                    [get_full_name [get_property $end startpoint]] \
-                    [get_full_name [get_property $end endpoint]]]
-            }
+            lappend found {*}[worst_paths $pin [expr {$input && $model ? "-to" : "-through"}] $object]
         }
+    }
+    return $found
+}
+
+proc worst_paths {name how object} {
+    set rows {}
+    foreach kind {max min} {
+        set ends [find_timing_paths $how $object -path_delay $kind]
+        if {[llength $ends] == 0} {
+            lappend rows [list $name $kind "" "" "" "" ""]
+            continue
+        }
+        set end [lindex $ends 0]
+        lappend rows [list $name $kind [get_property $end slack] \
+            [expr {1e9 * [$end data_arrival_time]}] [expr {1e9 * [$end data_required_time]}] \
+            [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]]]
+    }
+    return $rows
+}
+
+# The worst path of one kind from each input port and to each output port,
+# in the same form. Clock ports have no path of their own.
+proc top_port_paths {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set found {}
+    foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
+        if {$port in $clock_ports} {
+            continue
+        }
+        set object [get_ports $port]
+        set input  [expr {[get_property $object direction] eq "input"}]
+        lappend found {*}[worst_paths $port [expr {$input ? "-from" : "-to"}] $object]
     }
     return $found
 }

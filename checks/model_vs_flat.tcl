@@ -1,37 +1,86 @@
 # ============================================================================
 # model_vs_flat.tcl
-# Tile timing views against flat timing
+# Timing views of a level against flat timing
 # ============================================================================
 
 set check model_vs_flat
 source [file join [file dirname [info script]] lib.tcl]
 
 setting build_dir     $root_dir/build
+setting level         tile
 setting corner        slow
-setting tile_lib      $build_dir/pea_tile/views/pea_tile_$corner.lib
+setting session       view
+setting tile_netlist  [handed_over pea_tile v]
+setting tile_spef     [handed_over pea_tile spef]
 setting slice_netlist [handed_over pea_slice v]
 setting slice_spef    [handed_over pea_slice spef]
 setting slice_sdc     $root_dir/constraints/pea_slice_func.sdc
-setting flat_paths    $root_dir/build/checks/flat_timing_$corner.paths
+setting view_lib      [expr {$level eq "tile" ? "$build_dir/pea_tile/views/pea_tile_$corner.lib" :
+                             [first_existing $build_dir/pea_slice/views/pea_slice_$corner.lib \
+                                 $build_dir/handoff/pea_slice/pea_slice_$corner.lib]}]
+setting offsets       $report_dir/flat_timing_$corner.offsets
+setting flat_paths    $report_dir/model_vs_flat_${level}_$corner.flat
 setting limit_ns      0.100
 setting listed        25
 refuse_unknown_settings
 
-set name model_vs_flat_$corner
+if {$level ni {tile slice} || $session ni {flat view}} {
+    puts "$check: FAIL  settings  level is tile or slice, session is flat or view"
+    exit 2
+}
+set name model_vs_flat_${level}_$corner
 
 # ----------------------------------------------------------------------------
-# Slice on the tile view
+# Port offsets
 # ----------------------------------------------------------------------------
-load_slice $corner $tile_lib
-note "slice $slice_netlist with $slice_spef"
-note "tile view $tile_lib under [join [tile_instances] {, }]"
+# Both sessions count the port delays from the flat session's reference
+# arrival, written by the flat timing check of the same corner.
+set port_offset_values [read_offsets $offsets]
+note "port delays from fixed offsets of $offsets: [describe_offsets $port_offset_values]"
+
+# ----------------------------------------------------------------------------
+# Flat session
+# ----------------------------------------------------------------------------
+# The slice with the tile netlists. Its port paths become the table that the
+# view session compares against.
+if {$session eq "flat"} {
+    load_slice $corner "" $port_offset_values
+    note "slice $slice_netlist with $slice_spef"
+    note "tiles $tile_netlist with $tile_spef under [join [tile_instances] {, }]"
+    note "corner $corner, capacitance times $rc_scale($corner), unannotated drivers [unannotated_drivers]"
+    note [format "flat setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
+    set paths [expr {$level eq "tile" ? [tile_port_paths 0] : [top_port_paths]}]
+    write_path_table $flat_paths $paths
+    set timed [llength [lsearch -all -not -exact -index 2 $paths ""]]
+    verdict flat_paths [expr {$timed > 0}] "$timed of [llength $paths] $level port and kind pairs timed, table $flat_paths"
+    finish ${name}_flat
+}
+
+# ----------------------------------------------------------------------------
+# View session
+# ----------------------------------------------------------------------------
+# At the tile level the slice is linked with the tile view under each
+# instance. At the slice level the slice view stands alone in a host whose
+# ports carry the slice's port names, as a chip would place it.
+if {$view_lib eq ""} {
+    puts "$check: FAIL  input  no pea_slice view of corner $corner in pea_slice/views or handoff/pea_slice"
+    exit 2
+}
+if {$level eq "tile"} {
+    load_slice $corner $view_lib $port_offset_values
+    note "slice $slice_netlist with $slice_spef"
+    note "tile view $view_lib under [join [tile_instances] {, }]"
+    note "corner $corner, capacitance times $rc_scale($corner), unannotated drivers [unannotated_drivers]"
+} else {
+    load_host $corner $view_lib $slice_netlist pea_slice $slice_sdc $port_offset_values
+    note "slice view $view_lib in a host with the ports of $slice_netlist"
+    note "corner $corner"
+}
 note "flat paths $flat_paths"
-note "corner $corner, unannotated drivers [unannotated_drivers]"
-note "port delays from [port_reference clk]"
-note [format "model setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
+note [format "view setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 set model {}
-foreach path [tile_port_paths 1] {
+foreach path [expr {$level eq "tile" ? [tile_port_paths 1] : [top_port_paths]}] {
     dict set model [lrange $path 0 1] [lrange $path 2 end]
 }
 
@@ -48,7 +97,7 @@ foreach path [read_path_table $flat_paths] {
     set key [list $pin $kind]
     if {![dict exists $model $key]} {
         if {$flat_slack ne ""} {
-            lappend one_sided "$pin $kind: not a pin of the tile view"
+            lappend one_sided "$pin $kind: not a pin of the $level view"
         }
         continue
     }
@@ -74,10 +123,10 @@ foreach entry $differences {
         incr over
     }
 }
-set worst [lindex $differences 0]
-verdict slack_difference [expr {$over == 0}] \
-    [format "%d of %d tile-port paths within %.3f ns, worst %+.3f ns at %s %s" \
-        [expr {$compared - $over}] $compared $limit_ns [lindex $worst 1] [lindex $worst 2] [lindex $worst 3]]
+set worst [expr {$compared > 0 ? [lindex $differences 0] : {0 0 none -}}]
+verdict slack_difference [expr {$over == 0 && $compared > 0}] \
+    [format "%d of %d %s port paths within %.3f ns, worst %+.3f ns at %s %s, %d over" \
+        [expr {$compared - $over}] $compared $level $limit_ns [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] $over]
 verdict timed_alike [expr {[llength $one_sided] == 0}] \
     "[llength $one_sided] pin and kind pairs timed on one side only"
 foreach fault [lrange $one_sided 0 9] {
