@@ -19,50 +19,53 @@ files of the levels, holds them to the limits of section 3, prints one line
 for every item, writes a report to ``build/checks/<name>.rpt`` and exits
 with a non-zero status when a limit is missed.
 
-The scripts use OpenROAD's commands only. They are run by the router. The
-pin check also runs in ``openroad``, and the timing scripts in OpenSTA's
-standalone ``sta``. ``checks/lib.tcl`` holds the settings, view loading and
-report procedures that the four share.
+The scripts use OpenROAD's commands only and are run by the router.
+``checks/lib.tcl`` holds the settings, view loading, port offsets and report
+procedures that they share. ``checks/faults.tcl`` writes the wrong inputs of
+section 4.2.
 
 2. Running the checks
 =====================
 
 The make fragment ``checks/checks.mk`` is included at the end of the top
-Makefile with the line below, since it uses the build folder and the
-router's command line defined there.
-
-.. code-block:: make
-
-   include checks/checks.mk
-
-Its targets are listed below. None of them rebuilds a layout stage. Each
-reads the files as they stand.
+Makefile, since it uses the build folder and the router's command line
+defined there. None of its targets rebuilds a layout stage. Each reads the
+files as they stand. The targets are listed below.
 
 .. table:: Check targets
 
-   ================  ================================  =========================================
-   Target            Script                            Reports
-   ================  ================================  =========================================
-   ``check-pins``    ``checks/pin_offsets.tcl``        ``pin_offsets.rpt``
-   ``check-clock``   ``checks/clock_tree.tcl``         ``clock_tree.rpt``
-   ``check-flat``    ``checks/flat_timing.tcl``        ``flat_timing_<corner>.rpt`` and ``.paths``
-   ``check-model``   ``checks/model_vs_flat.tcl``      ``model_vs_flat_<corner>.rpt``
-   ``checks``        all four                          all of the above
-   ================  ================================  =========================================
+   =====================  ================================  ==============================================
+   Target                 Script                            Reports in ``build/checks``
+   =====================  ================================  ==============================================
+   ``check-pins``         ``checks/pin_offsets.tcl``        ``pin_offsets.rpt``
+   ``check-clock``        ``checks/clock_tree.tcl``         ``clock_tree_<corner>.rpt``
+   ``check-flat``         ``checks/flat_timing.tcl``        ``flat_timing_<corner>.rpt``, ``.paths``,
+                                                            ``.offsets``
+   ``check-model``        ``checks/model_vs_flat.tcl``      ``model_vs_flat_tile_<corner>.rpt``, and
+                                                            ``_flat.rpt`` with the ``.flat`` table
+   ``check-model-slice``  ``checks/model_vs_flat.tcl``      ``model_vs_flat_slice_<corner>.rpt``
+   ``check-exit``         pins, clock and tile views        as above
+   ``check-faults``       ``checks/faults.tcl``, then       ``faults/``
+                          pins, clock and tile views
+   ``checks``             all but the slice views           as above
+   =====================  ================================  ==============================================
 
-The timing targets run once for every corner in ``CHECK_CORNERS`` (``slow
-fast``), one corner a session, because a session with several corners mixes
-their clock latencies. ``check-model`` runs ``check-flat`` of the same
-corner first, since it compares against the path table that the flat run
-writes. ``make -k checks`` runs every check even when one fails.
+The timing targets run once a corner, one corner a session, because a
+session with several corners mixes their clock latencies. ``check-flat`` and
+``check-model`` run at every corner of ``CHECK_CORNERS`` (``slow typ fast``)
+and ``check-clock`` at every corner of ``CLOCK_CORNERS`` (``slow fast``).
+Each comparison runs ``check-flat`` of its corner first, because it takes
+the port offsets from there (section 3.4). ``make -k checks`` runs every
+check even when one fails.
 
 Settings and limits are given in ``CHECK_ARGS`` as ``name=value`` pairs.
 A pair written ``script.name=value`` (for example
-``model_vs_flat.tile_lib=...``) goes to that script alone. A name that the
+``model_vs_flat.view_lib=...``) goes to that script alone. A name that the
 script does not know stops it. The exit status is 0 when every item passes,
 1 when a limit is missed and 2 when an input cannot be read or a setting is
-unknown. The full tool log of each run is kept beside its report as
-``build/checks/<name>.log``.
+unknown. An error of the timer or of the script also ends with status 1, and
+make prints its ``Error`` line. The full tool log of each run is kept beside its report as
+``build/checks/<name>.log``. The common settings are given below.
 
 .. table:: Common settings
 
@@ -74,7 +77,7 @@ unknown. The full tool log of each run is kept beside its report as
    ``tile_spef``       ``<build_dir>/pea_tile/final/pea_tile.spef``     tile parasitics, read once per instance
    ``slice_netlist``   ``<build_dir>/pea_slice/final/pea_slice.v``      slice netlist
    ``slice_spef``      ``<build_dir>/pea_slice/final/pea_slice.spef``   slice parasitics
-   ``corner``          ``slow``                                         ``slow`` or ``fast``
+   ``corner``          ``slow``                                         ``slow``, ``typ`` or ``fast``
    ==================  ===============================================  ==========================================
 
 Where a level has no ``final`` folder yet, its ``eco`` and then its
@@ -116,13 +119,22 @@ The files can be changed with ``tile_lef``, ``slice_def`` and
 --------------
 
 The clock check times the routed slice flat, with the tile netlist and its
-SPEF under every tile instance, at the slow corner. Every figure is a late
-arrival of ``clk``, with the 5% late derate of the constraints. The sinks
-are the clock pins of every register and SRAM, by their triggering edge.
-Clock gates are left out, since their latches belong to the tree. A tile's
-clock pin is hierarchical and has no arrival of its own, so it is timed at
-the input of the tile's root buffer, the first cell behind it. The wire
-between the two is a few picoseconds long.
+SPEF under every tile instance, at the slow and at the fast corner. Every
+figure is a late arrival of ``clk``, with the 5% late derate of the
+constraints. The sinks are the clock pins of every register and SRAM, by
+their triggering edge. Clock gates are left out, since their latches belong
+to the tree. A tile's clock pin is hierarchical and has no arrival of its
+own, so it is timed at the input of the tile's root buffer, the first cell
+behind it. The wire between the two is a few picoseconds long.
+
+The advance of an SRAM is the mean arrival of the tile flops less the
+arrival at the SRAM's clock pin, so an SRAM clocked early has a positive
+advance. Every one of the 13 SRAM clock pins is listed with its arrival and
+advance. Neither the constraints document nor the SDC gives the SRAM inputs
+a hold budget of their own (their hold paths have the 0.05 ns hold
+uncertainty of every ``clk`` path). The only number is the specification's
+share of the skew budget for the SRAM clock advance, 0.30 ns, and that is
+the limit applied. The limits are given below.
 
 .. table:: Clock tree limits
 
@@ -134,14 +146,15 @@ between the two is a few picoseconds long.
    tile_pin_spread     latest less earliest of the four tile clock pins     0.15        ``tile_pin_spread_ns``
    slice_insertion     slice ``clk`` port to the last sink                  5.1         ``slice_insertion_ns``
    skew                latest less earliest sink of the whole slice         0.8         ``skew_ns``
+   sram_advance        largest advance of an SRAM clock pin                 0.30        ``sram_advance_ns``
    ==================  ===================================================  ==========  ========================
 
-The report also gives the shares of the skew budget (skew inside a tile,
-slice registers against the mean of the tile flops, SRAM clock advance) as
-information, and the earliest and latest sinks. With ``level=tile`` the
-check times the tile alone and judges only the tile insertion. It then
-starts at the tile's own root buffer too, so the driving cell of the tile
-constraints is left out.
+The report also gives the other shares of the skew budget (skew inside a
+tile, slice registers against the mean of the tile flops) as information,
+and the earliest and latest sinks. With ``level=tile`` the check times the
+tile alone and judges only the tile insertion. It then starts at the tile's
+own root buffer too, so the driving cell of the tile constraints is left
+out. The tile has no SRAM.
 
 3.3 Flat timing
 ---------------
@@ -151,13 +164,15 @@ instances, reads the slice SPEF and the tile SPEF once per instance with
 ``-path``, and reads the functional slice constraints as sign-off does,
 with ``scan_en`` and ``test_mode`` held at 0. The parasitics are read before
 the constraints, because the constraints count the port delays from a
-register chosen by its routed clock arrival. The report names that register.
+register chosen by its routed clock arrival. The report names that register,
+and the ``.offsets`` file keeps its early and late arrival for each clock.
 
 Setup and hold WNS and TNS are given for the whole slice. A tile-port path is
 the worst path through one signal pin of a tile instance. Every such path is
 listed with its slack, start and end, once for setup and once for hold,
 together with the worst slack for each tile and port group. The clock pin,
 and ``scan_en`` and ``test_mode`` under case analysis, have no timed path.
+The limits are given below.
 
 .. table:: Flat timing limits
 
@@ -170,167 +185,235 @@ and ``scan_en`` and ``test_mode`` under case analysis, have no timed path.
    tile_port_hold   worst hold slack of a tile pin      0           ``min_hold_slack_ns``
    ===============  ==================================  ==========  =========================
 
-One SPEF of each level serves both corners, as the flow extracts only one.
+3.4 Views against flat timing
+-----------------------------
 
-3.4 Tile views against flat timing
-----------------------------------
+The comparison times the same ports in two sessions of its own, one flat and
+one with a timing view, and finds the worst setup and hold path through
+every port of the level. The difference is the view's slack less the flat
+slack of the same port and kind. The limit is 0.100 ns on every port path
+(``limit_ns``), and a port that is timed on one side only fails too. The
+report lists the worst differences with the differences of arrival and
+required time, so that a launch-side error of a view can be told from a
+change on the capture side. The differences are also summed up separately
+for paths whose other end is a slice port and for those that end at a
+slice register. The two levels are given below.
 
-The comparison times the slice again with ``build/pea_tile/views/
-pea_tile_<corner>.lib`` in place of the tile netlist, in a session of its
-own, and finds the worst setup and hold path through every tile pin. A path
-ends at an input pin of the view, so inputs are found by their check there.
-The difference is the view's slack less the flat slack of the same pin and
-kind. The limit is 0.100 ns on every tile-port path (``limit_ns``), and a pin
-that is timed on one side only fails too. The report lists the worst
-differences with the differences of arrival and required time, so that a
-launch-side error of the view can be told from a change on the capture side.
-The differences are also summed up separately for paths whose other end is
-a slice port and for those that end at a slice register.
+.. table:: Comparison levels
 
-4. Results
+   =========  ======================================  ======================================  =====================
+   ``level``  Flat session                            View session                            Ports compared
+   =========  ======================================  ======================================  =====================
+   ``tile``   slice with the tile netlists            slice with ``pea_tile_<corner>.lib``    signal pins of the
+                                                      under the four tile instances           four tile instances
+   ``slice``  slice with the tile netlists            ``pea_slice_<corner>.lib`` alone in a   signal ports of the
+                                                      host netlist with the slice's ports     slice
+   =========  ======================================  ======================================  =====================
+
+At the tile level a path ends at an input pin of the view, so inputs are
+found by their check there and by the path through them in the flat
+session. At the slice level the host netlist is written from the port
+declarations of the slice netlist into ``build/checks``, so that the slice
+constraints apply to it unchanged, as a chip would place the slice. The
+tile views are read from ``build/pea_tile/views``. The slice view is the one
+of ``build/pea_slice/views``, else that of ``build/handoff/pea_slice``, and
+``view_lib`` names another file.
+
+Both sessions of a comparison must apply the same constraints. The slice
+constraints count the port delays from the register nearest the mean clock
+arrival, and that mean takes in the tile flops only where the tile netlist
+is read. Each session would therefore pick its own register, with its own
+capture edge and common-path credit for every port path. Both sessions
+instead read the constraints with every port delay counted from the ideal
+clock edge plus the arrival of the reference register of the flat check at
+the same corner (``offsets``). An input delay moves by the late arrival for
+``-max`` and by the early arrival for ``-min``, and an output delay by the
+early arrival for ``-max`` and the late one for ``-min``. Port paths then get
+no common-path credit on either side. Their slacks are smaller than in the
+flat check, by up to 0.268 ns at the slow corner (``u_tile2/scan_out[4]``),
+but the two sessions apply the same numbers. The check says so in its first
+report line.
+
+3.5 Parasitics at each corner
+-----------------------------
+
+The kit gives one calibrated RC. The flow extracts each level once with the
+platform's OpenRCX rules, which the PDK also ships as the rules of LibreLane's
+nominal corners, and the platform's wire RC for estimates is a single set
+too. The PDK holds min, nom and max rule sets beside them, generated from
+Magic's technology by open tools and left switched off in LibreLane's set-up.
+Their nominal set does not match the calibrated one, so their min and max
+sets are no corners of the rules that the layout was made with.
+
+Sign-off, by its timing help, times the slow corner with max RC and the fast
+corner with min RC, about 11% from nominal on IHP. The tile views take the
+slow and fast corners as the nominal capacitance scaled by 1.12 and 0.88, and
+the checks read every SPEF in the same way: a copy with its capacitance unit
+scaled by the corner's factor is written to ``build/checks/spef``. The
+typical corner reads the nominal SPEF. The following are therefore not
+checked:
+
+* resistance at any corner other than nominal, since only capacitance is
+  scaled;
+* a spread between layers or between ground and coupling capacitance, since
+  one factor scales every capacitance of a net alike.
+
+4. Exit criteria and fault runs
+===============================
+
+4.1 Exit criteria
+-----------------
+
+``make signoff`` runs ``check-exit``, which confirms the layout exit
+criteria of the specification on the final layouts with the checks below.
+
+.. table:: Exit criteria
+
+   ========================================  ===================================  =====================
+   Criterion                                 Check and item                       Corners
+   ========================================  ===================================  =====================
+   East output pins at their west partners'  pins: tile, slice, tile_links        none
+   offsets, tile and slice
+   Tile insertion at most 2.7 ns, every      clock: tile_insertion, four items    slow, fast
+   instance
+   Slice insertion at most 5.1 ns            clock: slice_insertion               slow, fast
+   Skew across the slice at most 0.8 ns      clock: skew                          slow, fast
+   Tile views within 100 ps of flat timing   tile views: slack_difference,        slow, typ, fast
+   on every tile-port path                   timed_alike
+   ========================================  ===================================  =====================
+
+The clock check also judges the tile pin spread and the SRAM advance, which
+are shares of the skew budget, so ``check-exit`` fails on them as well.
+
+4.2 Fault runs
+--------------
+
+``make check-faults`` writes three wrong inputs into ``build/checks/faults``
+with ``checks/faults.tcl`` and runs each check of the exit criteria once on
+one of them, at ``FAULT_CORNER`` (``slow``). The target passes only if each
+check ends with status 1 and a failure of the named item. A pass, or status
+2, fails it. The wrong inputs are given below.
+
+.. table:: Wrong inputs
+
+   ========================  =================================================  ================
+   Check                     Wrong input                                        Item that fails
+   ========================  =================================================  ================
+   pins                      copy of the tile abstract with ``mesh_e_out[3]``   tile
+                             moved 0.42 um north
+   clock                     copy of the final slice database with a            skew
+                             ``sg13g2_dlygate4sd3_1`` between the tree and
+                             ``u_tile1/clk``, and the netlist written from it
+   tile views                copy of the tile view whose setup arc of           slack_difference
+                             ``mem_rdata[17]`` is 0.150 ns larger in both
+                             tables
+   ========================  =================================================  ================
+
+The view session of the fault run compares against the flat table of the
+normal run, since the flat side is unchanged. The results are recorded in
+the run record of the views against flat timing.
+
+5. Results
 ==========
 
-4.1 Databases
--------------
+5.1 Checked files
+-----------------
 
-The checks were run on two hand-overs of the same tile. S1 is the slice
-hand-over found when the scripts were written, and S2 is the next one, laid
-out around the same tile views. Both were copied to ``build/checks/inputs`` before the runs, and
-S2 is also what ``build/pea_*/final`` held when ``make checks`` was run on
-it without settings. The files are identified by their sha1 below.
+The checks were run on the final layouts of the tile and the slice as they
+stood after the flow took corner capacitance. The files are identified by
+their sha1 below.
 
 .. table:: Checked files
 
-   ======================================  ============  ============
-   File                                    S1            S2
-   ======================================  ============  ============
-   ``pea_tile/final/pea_tile.v``           ``3d393782``  ``3d393782``
-   ``pea_tile/views/pea_tile.lef``         ``c82ed205``  ``c82ed205``
-   ``pea_tile/views/pea_tile_slow.lib``    ``4ab494ca``  ``4ab494ca``
-   ``pea_tile/views/pea_tile_fast.lib``    ``af27d4fe``  ``af27d4fe``
-   ``pea_slice/final/pea_slice.v``         ``d3b5ced6``  ``a46e2b53``
-   ``pea_slice/final/pea_slice.def``       ``8bedfb53``  ``2339b6ba``
-   ======================================  ============  ============
+   ====================================  ============
+   File                                  sha1
+   ====================================  ============
+   ``pea_tile/final/pea_tile.v``         ``c0caecee``
+   ``pea_tile/final/pea_tile.spef``      ``d8af1198``
+   ``pea_tile/views/pea_tile.lef``       ``2c651493``
+   ``pea_tile/views/pea_tile_slow.lib``  ``6f3d3e6d``
+   ``pea_tile/views/pea_tile_typ.lib``   ``363424df``
+   ``pea_tile/views/pea_tile_fast.lib``  ``2b6df158``
+   ``pea_slice/final/pea_slice.v``       ``913cb465``
+   ``pea_slice/final/pea_slice.def``     ``5afc9be9``
+   ``pea_slice/final/pea_slice.spef``    ``0208198e``
+   ====================================  ============
 
-4.2 Figures
+5.2 Figures
 -----------
 
-The figures of S2 are given below. Every check passes on S2.
+Every check of ``make checks`` passes on these files, and ``make
+check-faults`` passes. The figures are given below.
 
-.. table:: Results on S2
+.. table:: Results
 
-   ==========================================  ==================  =========  ======
-   Item                                        Value               Limit      Result
-   ==========================================  ==================  =========  ======
-   Tile pin pairs on one offset                48 of 48, 0.000 um  0.005 um   pass
-   Slice pin pairs on one offset               32 of 32, 0.000 um  0.005 um   pass
-   Tile links on one offset                    144 of 144          0.005 um   pass
-   Tile insertion, u_tile0 to u_tile3 (ns)     1.487 to 1.492      2.7        pass
-   Tile clock pins, arrival (ns)               1.555 to 1.639      none
-   Tile clock pin spread (ns)                  0.084               0.15       pass
-   Slice insertion (ns)                        3.188               5.1        pass
-   Skew over 26,948 sinks (ns)                 0.326               0.8        pass
-   Flat setup WNS, slow / fast (ns)            +0.436 / +2.844     0          pass
-   Flat hold WNS, slow / fast (ns)             +0.234 / +0.068     0          pass
-   Tile-port setup, slow / fast (ns)           +2.869 / +4.102     0          pass
-   Tile-port hold, slow / fast (ns)            +0.436 / +0.137     0          pass
-   View less flat, slow (ns)                   -0.080 to +0.084    0.100      pass
-   View less flat, fast (ns)                   -0.097 to +0.054    0.100      pass
-   ==========================================  ==================  =========  ======
+   ========================================  ============================  ========  ======
+   Item                                      Value                         Limit     Result
+   ========================================  ============================  ========  ======
+   Tile pin pairs on one offset              48 of 48, 0.000 um            0.005 um  pass
+   Slice pin pairs on one offset             32 of 32, 0.000 um            0.005 um  pass
+   Tile links on one offset                  144 of 144                    0.005 um  pass
+   Tile insertion, slow (ns)                 1.540, 1.542, 1.541, 1.541    2.7       pass
+   Tile insertion, fast (ns)                 0.626, 0.627, 0.626, 0.626    2.7       pass
+   Tile clock pin spread, slow / fast (ns)   0.045 / 0.016                 0.15      pass
+   Slice insertion, slow / fast (ns)         3.654 / 1.471                 5.1       pass
+   Skew over 26,948 sinks, slow / fast (ns)  0.401 / 0.151                 0.8       pass
+   SRAM clock pins, slow (ns)                3.253 to 3.566, spread 0.313  none
+   SRAM clock pins, fast (ns)                1.320 to 1.426, spread 0.106  none
+   SRAM advance, slow / fast (ns)            0.115 / 0.076                 0.30      pass
+   Flat setup WNS, slow / typ / fast (ns)    +0.211 / +1.968 / +2.676      0         pass
+   Flat hold WNS, slow / typ / fast (ns)     +0.246 / +0.146 / +0.065      0         pass
+   Tile-port setup, slow / typ / fast (ns)   +2.742 / +3.644 / +4.141      0         pass
+   Tile-port hold, slow / typ / fast (ns)    +0.449 / +0.247 / +0.131      0         pass
+   Tile view less flat, slow (ns)            worst -0.009, 0 over          0.100     pass
+   Tile view less flat, typ (ns)             worst -0.007, 0 over          0.100     pass
+   Tile view less flat, fast (ns)            worst -0.005, 0 over          0.100     pass
+   ========================================  ============================  ========  ======
 
-TNS is zero in every flat run. The tile alone, timed with ``level=tile``,
-reaches its last flop 1.513 ns after its root buffer, against 1.49 ns inside
-the slice, where the slice tree drives the tile pin with a sharper edge.
+TNS is zero in every flat run. At the slow corner the input staging SRAM
+``u_ctin.g_sram[1]`` is clocked earliest, 0.115 ns before the tiles' mean,
+and the PE SRAMs of tile 3 latest, 0.198 ns after it. The slice's own
+registers lie up to 0.286 ns from the tiles' mean at the slow corner, over
+their 0.10 ns share, while the skew stays within 0.8 ns.
 
-The shares of the skew budget on S2 are 0.153 ns inside a tile (0.25), 0.084
-ns between tile pins (0.15) and up to 0.179 ns of SRAM advance (0.30). The
-slice registers lie up to 0.147 ns from the mean of the tile flops, over
-their 0.10 ns share, while the total stays within 0.8 ns.
+5.3 Slice views
+---------------
 
-4.3 Port paths of the views
----------------------------
+``check-model-slice`` was run on slice views written from the same final
+layouts, one corner a session, by the hand-off script into a folder of the
+check's own (``view_lib``). Of the 598 timed port paths, 596 agree with flat
+timing within 10 ps at every corner. The setup paths of the two reset inputs
+fail, as given below.
 
-On every tile-port path whose other end is a register, the views agree with
-flat timing within 8 ps in every run that was made. The whole
-difference lies on paths to and from slice ports, and there it is all on the
-capture side. The constraints count the port delays from the register whose
-clock arrival is nearest the mean, and that mean takes in the 21,816 tile
-flops only in the flat session. The two sessions therefore pick registers in
-different parts of the tree, and both the capture edge and the common-path
-credit of a port path change. On S1 this failed the slow corner:
+.. table:: Slice views less flat timing, reset inputs
 
-.. code-block:: text
+   ===========  ===========  ===========  ===========
+   Port         Slow (ns)    Typ (ns)     Fast (ns)
+   ===========  ===========  ===========  ===========
+   ``rst_n``    -2.301       -1.460       -0.955
+   ``presetn``  -1.348       -0.809       -0.509
+   ===========  ===========  ===========  ===========
 
-   model_vs_flat: port delays from u_ctout.g_bank[1].g_plane[6].plane_q[24]$_DFF_P_/CLK, late arrival 3.018 ns
-   model_vs_flat: FAIL  slack_difference         4376 of 4424 tile-port paths within 0.100 ns, worst -0.189 ns at u_tile0/scan_out[4] min
-   model_vs_flat: info  setup to or from a slice register, view minus flat -0.008 to +0.005 ns over 2084 paths
-
-     pin                      kind      flat      view     slack   arrival  required  flat path
-     u_tile0/scan_out[4]      min      0.857     0.668    -0.189    +0.004    +0.193  u_tile0/g_pair[2]...sr_q[31]$_DFF_P_/Q -> scan_out[4]
-     u_tile0/scan_out[4]      max      5.575     5.387    -0.189    +0.005    -0.184  u_tile0/g_pair[2]...sr_q[31]$_DFF_P_/Q -> scan_out[4]
-
-On S2 the same paths came within 0.097 ns, so the result depends on which
-register the mean lands on after each rerun. The flat session on S1 took a
-tile flop (``u_tile0/g_pair[2].g_column[1].g_row[10].u_pe.sr_q[11]``) as the
-reference. The standalone timer ranks the candidates in its own way and
-picked yet another register, which moved the same port slacks by up to
-0.27 ns against the router's flat run. The flat table and the comparison
-must therefore come from the same timer: the view session of S2 in ``sta``,
-compared with the router's flat table, differed by up to 0.264 ns on port
-paths and by 8 ps on register paths.
-
-5. Failure runs
-===============
-
-Each check was run once on a wrong input or a tightened limit to see it
-fail. The commands and their verdict lines are given below. Each ended with
-exit status 1 from the script and 2 from make.
-
-.. code-block:: text
-
-   $ make check-pins CHECK_ARGS="build_dir=build/checks/inputs tile_lef=build/checks/bad/pea_tile_moved.lef"
-   pin_offsets: FAIL  tile                     47 of 48 pairs on one offset, worst 0.420 um, limit 0.005 um
-   pin_offsets:       tile mesh_e_out[3] at 456.120 um, mesh_w_in[3] at 455.700 um
-   pin_offsets: pass  slice                    32 of 32 pairs on one offset, worst 0.000 um, limit 0.005 um
-   pin_offsets: FAIL  tile_links               141 of 144 links between 4 tiles on one offset
-   pin_offsets: FAIL, 2 failed, report /work/main/build/checks/pin_offsets.rpt
-
-   $ make check-clock CHECK_ARGS="build_dir=build/checks/inputs tile_pin_spread_ns=0.05"
-   clock_tree: FAIL  tile_pin_spread          0.084 ns between the four tile clock pins, limit 0.05
-   clock_tree: FAIL, 1 failed, report /work/main/build/checks/clock_tree.rpt
-
-   $ make check-flat CHECK_CORNERS=fast CHECK_ARGS="build_dir=build/checks/inputs min_hold_slack_ns=0.1"
-   flat_timing: FAIL  hold                     WNS 0.068 ns, TNS 0.000 ns, limit 0.100
-   flat_timing: FAIL, 1 failed, report /work/main/build/checks/flat_timing_fast.rpt
-
-   $ make check-model CHECK_CORNERS=fast CHECK_ARGS="build_dir=build/checks/inputs \
-         model_vs_flat.tile_lib=build/checks/inputs/pea_tile/views/pea_tile_slow.lib"
-   model_vs_flat: model setup WNS 2.500 ns, hold WNS -0.348 ns
-   model_vs_flat: FAIL  slack_difference         1 of 4424 tile-port paths within 0.100 ns, worst -2.587 ns at u_tile3/mem_wdata[113] max
-   model_vs_flat: FAIL, 1 failed, report /work/main/build/checks/model_vs_flat_fast.rpt
-
-The wrong LEF is a copy of the tile abstract with ``mesh_e_out[3]`` moved
-0.42 um north. The wrong view is the slow tile view timed with the fast cell
-libraries.
+The slice constraints bound both inputs with ``set_max_delay
+-ignore_clock_latency``, so flat timing leaves the clock insertion of the
+synchronizer out. A Liberty view carries the path as a setup check against
+the slice's ``clk`` pin, with that insertion inside the check, and the host's
+copy of the exception cannot remove it. The view is pessimistic by about the
+insertion, and its slack stays positive (+5.299 ns for ``rst_n`` at the slow
+corner).
 
 6. Known limits
 ===============
 
 The following are not covered or not settled:
 
-* The port reference of section 4.3 can fail the view comparison on a
-  layout whose views are right. A reference register fixed by name in the
-  slice constraints, or one taken among the slice registers alone in both
-  sessions, would remove it.
+* Section 3.5: the corners differ in capacitance only.
+* The comparison removes the common-path credit of port paths on both sides,
+  so it cannot see an error of a view that shows only with that credit.
+* The slice views fail the comparison on ``rst_n`` and ``presetn`` (section
+  5.3). ``checks`` leaves ``check-model-slice`` out, because the views come
+  from ``make handoff``, which it does not build.
 * Only the functional mode of ``clk`` is checked. The ``pclk`` tree and the
   scan shift mode are not.
-* The slow and fast corners read the same SPEF, so the fast corner has no
-  minimum RC.
-* OpenROAD's own ``openroad`` stops at ``link_design`` without a
-  technology LEF, which the timing scripts do not read, so they were run in
-  the router and in ``sta`` only. ``sta`` took 54 s for the clock check, 75 s
-  for the view session and 10 minutes for the flat timing of one corner,
-  against about 4 s each in the router.
-* The slice SPEF of both runs has a net (``net287``) whose tie cell and
-  SRAM pins the netlist does not join to it, and one tie cell output is
-  left without parasitics.
+* The slice SPEF has a net (``scan_out[32]_internal``) that the netlist names
+  otherwise, which the timer finds by its pins.
