@@ -342,7 +342,7 @@ xcheck:
 ci: model-check gds $(LEVELS:%=ci-gate-%) $(LEVELS:%=early-%) check-floorplan equiv xcheck \
     $(LEVELS:%=function-%)
 
-signoff: gds $(LEVELS:%=signoff-%) checks check-test-power xcheck equiv
+signoff: gds handoff $(LEVELS:%=signoff-%) check-exit checks check-test-power xcheck equiv check-model-slice
 
 .PHONY: bench ci equiv xcheck signoff handoff
 
