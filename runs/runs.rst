@@ -72,3 +72,4 @@ The records of the runs that decided something sit beside this table:
 * Mutant survivors and the tests added for them (run F2)
 * Run F6: first whole sign-off run of the slice
 * Runs F8 and F10: slice sign-off on layouts S5 and S6
+* Tile views against flat timing: one port reference
