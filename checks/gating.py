@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_chains import Module, cell_outputs  # noqa: E402
+from power import parse, scopes  # noqa: E402
 
 FLOP = re.compile(r"sg13g2_s?df\w+")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+")
@@ -87,9 +88,66 @@ def survey(path, top, blocks):
                 whole_gated += count
 
     return {
-        "flops": flops, "gated": gated, "by_port": by_port, "ungated": ungated,
+        "module": module, "flops": flops, "gated": gated, "by_port": by_port, "ungated": ungated,
         "whole_flops": whole_flops, "whole_gated": whole_gated,
     }
+
+
+# ----------------------------------------------------------------------------
+# Clocks seen in a run
+# ----------------------------------------------------------------------------
+def toggles(entry):
+    for value in entry:
+        if value[0] == "TC":
+            return int(value[1])
+    return None
+
+
+def stopped_flops(module, nets, found, blocks, inner):
+    """Counts flops whose clock net did not toggle in the run, blocks included."""
+    flops = 0
+    stopped = 0
+    unseen = 0
+    for instance, (master, connections) in module.cells.items():
+        if master in blocks:
+            inner_nets = inner.get(instance)
+            if inner_nets is None:
+                unseen += blocks[master]["flops"]
+                flops += blocks[master]["flops"]
+                continue
+            counts = stopped_flops(blocks[master]["module"], inner_nets, found, {}, {})
+            flops += counts[0]
+            stopped += counts[1]
+            unseen += counts[2]
+            found.append((instance, *counts))
+            continue
+        if not FLOP.fullmatch(master):
+            continue
+        flops += 1
+        entry = nets.get(connections["CLK"][0])
+        count = toggles(entry) if entry is not None else None
+        if count is None:
+            unseen += 1
+        elif count == 0:
+            stopped += 1
+    return flops, stopped, unseen
+
+
+def idle_survey(path, scope, top, blocks):
+    wanted = tuple(scope.split("/"))
+    nets = None
+    inner = {}
+    for name, found in scopes(parse(Path(path).read_text())):
+        if name == wanted:
+            nets = found
+        elif name[:-1] == wanted:
+            inner[name[-1]] = found
+    if nets is None:
+        return None
+    found = []
+    total = stopped_flops(blocks[top]["module"], nets, found, blocks, inner)
+    own = [value - sum(row[position + 1] for row in found) for position, value in enumerate(total)]
+    return [("whole", *total), ("own flops", *own)] + found
 
 
 def share(gated, flops):
@@ -104,6 +162,8 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, metavar="TOP=FILE",
                         help="lowest level first; a level's blocks must come before it")
     parser.add_argument("--min-share", type=float, default=MIN_SHARE)
+    parser.add_argument("--activity", help="net activity of the idle run")
+    parser.add_argument("--scope", default="pea_slice_tb/dut", help="instance path of the top level")
     parser.add_argument("--source", action="append", default=[], help="stage checked and its sum")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -136,6 +196,27 @@ def main():
         lines.append(f"{top:<10} {scope:<10} {flops:>7} {gated:>7} {value:>7.2f}%  {verdict}")
         print(f"check-gating: {top} {scope} {gated} of {flops} flops gated, {value:.2f}% "
               f"(limit {args.min_share:.1f}%), {verdict}")
+
+    # Flops whose clock stood still through the idle run
+    if args.activity:
+        top = args.netlist[-1].split("=", 1)[0]
+        seen = idle_survey(args.activity, args.scope, top, blocks)
+        lines += ["", f"clocks in the idle run, {args.activity}",
+                  f"{'level':<10} {'scope':<10} {'flops':>7} {'stopped':>7} {'share':>8} {'unseen':>7}  result"]
+        if seen is None:
+            failed.append(f"no scope {args.scope} in the idle run")
+            print(f"check-gating: no scope {args.scope} in {args.activity}, FAIL")
+            seen = []
+        for scope, flops, stopped, unseen in seen:
+            value = share(stopped, flops)
+            verdict = ""
+            if scope == "whole":
+                verdict = "pass" if value >= args.min_share and unseen == 0 else "FAIL"
+                if verdict != "pass":
+                    failed.append(f"{top} idle run")
+                print(f"check-gating: {top} idle run {stopped} of {flops} flops with a stopped clock, "
+                      f"{value:.2f}%, {unseen} unseen (limit {args.min_share:.1f}%), {verdict}")
+            lines.append(f"{top:<10} {scope:<10} {flops:>7} {stopped:>7} {value:>7.2f}% {unseen:>7}  {verdict}")
 
     lines += ["", "ungated flops by register"]
     for top, ungated in details:
