@@ -27,8 +27,8 @@ read_spef $folder/$block.spef
 read_saif -scope $block $::env(IR_SAIF)
 report_power > $out/power.rpt
 
-# The tiles have no power in their timing view, so each one is given the
-# full-load power of its own tile run.
+# The tiles have no power in their timing view, so each one is given its
+# full-load power from the flat analysis of the slice.
 foreach {instance watts} $::env(IR_MACRO_POWER) {
     set_pdnsim_inst_power -inst $instance -power $watts
 }

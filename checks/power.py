@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # power.py
-# Pin activity and idle against full-load power
+# Pin activity, idle against full-load power, stream figures
 # ============================================================================
 
 import argparse
@@ -14,7 +14,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_chains import Module  # noqa: E402
 
 MAX_RATIO = 15.0
-MIN_ANNOTATED = 95.0
+MIN_ANNOTATED = 100.0
+MIN_RATE = 1000
+STREAM_FIGURES = ("in_samples_per_kcycle", "out_samples_per_kcycle")
 TOKEN = re.compile(r"\(|\)|\"[^\"]*\"|(?:\\.|[^\s()\\])+")
 
 
@@ -77,21 +79,59 @@ def durations(values):
 # ----------------------------------------------------------------------------
 # Pin activity
 # ----------------------------------------------------------------------------
+def instance_entries(module, nets, inner_scopes, modules):
+    """SAIF lines of every cell pin on a net with activity; blocks nest."""
+    lines = []
+    pins = 0
+    missing = 0
+    for instance, (master, connections) in sorted(module.cells.items()):
+        if master in modules:
+            inner = inner_scopes.get(instance)
+            if inner is None:
+                missing += 1
+                continue
+            body, count, lost = instance_entries(modules[master], inner, {}, modules)
+            lines += [f"(INSTANCE {escape(instance)}"] + body + [")"]
+            pins += count
+            missing += lost
+            continue
+        entries = []
+        for pin, bits in connections.items():
+            for position, net in enumerate(bits):
+                name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - position}]"
+                if net in nets:
+                    entries.append(f"({escape(name)} {durations(nets[net])})")
+                elif net and not net.startswith(("1'b", "0'b")):
+                    missing += 1
+        if entries:
+            pins += len(entries)
+            lines += [f"(INSTANCE {escape(instance)}", "(NET"] + entries + [")", ")"]
+    return lines, pins, missing
+
+
 def command_pins(args):
     tree = parse(Path(args.saif).read_text())
     wanted = tuple(args.scope.split("/"))
     nets = None
+    inner_scopes = {}
     for path, found in scopes(tree):
         if path == wanted:
             nets = found
+        elif path[:-1] == wanted:
+            inner_scopes[path[-1]] = found
     if nets is None:
         print(f"power: no scope {args.scope} in {args.saif}")
         return 1
 
-    top, netlist = args.netlist.split("=", 1)
-    module = Module(netlist, top)
+    # The last netlist is the level. Instances of the others are written
+    # as nested scopes from the activity seen inside them.
+    modules = {}
+    for item in args.netlist:
+        name, netlist = item.split("=", 1)
+        modules[name] = Module(netlist, name)
+    top = name
+    module = modules.pop(top)
 
-    # Ports first, then every cell pin on a net with activity
     lines = [
         "(SAIFILE",
         '(SAIFVERSION "2.0")',
@@ -107,22 +147,8 @@ def command_pins(args):
         if port in nets:
             lines.append(f"({escape(port)} {durations(nets[port])})")
     lines.append(")")
-
-    pins = 0
-    missing = 0
-    for instance, (master, connections) in sorted(module.cells.items()):
-        entries = []
-        for pin, bits in connections.items():
-            for position, net in enumerate(bits):
-                name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - position}]"
-                if net in nets:
-                    entries.append(f"({escape(name)} {durations(nets[net])})")
-                elif net and not net.startswith(("1'b", "0'b")):
-                    missing += 1
-        if entries:
-            pins += len(entries)
-            lines += [f"(INSTANCE {escape(instance)}", "(NET"] + entries + [")", ")"]
-    lines += [")", ")"]
+    body, pins, missing = instance_entries(module, nets, inner_scopes, modules)
+    lines += body + [")", ")"]
 
     Path(args.output).write_text("\n".join(lines) + "\n")
     print(f"power: {pins} pins of {top} from {args.scope}, {missing} pins on nets without activity")
@@ -138,6 +164,10 @@ def cell_power(path):
     return groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
 
 
+def cells_power(path):
+    return sum(cell["total"] for cell in json.loads(Path(path).read_text()))
+
+
 def annotated_share(path):
     text = Path(path).read_text()
     counts = dict((key, int(value)) for key, value in re.findall(r"^(\w+)\s+(\d+)\s*$", text, re.M))
@@ -147,72 +177,175 @@ def annotated_share(path):
     return 100.0 * annotated / total if total else 0.0
 
 
-def command_report(args):
-    windows = {}
-    for test in ("workload", "idle"):
-        window = Path(args.activity) / f"{test}.window"
-        windows[test] = window.read_text().split() if window.exists() else ["?", "?"]
+def unannotated_drivers(folder):
+    """Drivers without parasitics, or None when the report is missing or unread."""
+    path = Path(folder) / "parasitics.txt"
+    if not path.exists():
+        return None
+    text = path.read_text()
+    whole = re.search(r"Found (\d+) unannotated drivers", text)
+    partial = re.search(r"Found (\d+) partially unannotated drivers", text)
+    if not whole or not partial:
+        return None
+    return int(whole.group(1)) + int(partial.group(1))
 
-    rows = []
-    tiles = {}
+
+def run_record(folder, name):
+    record = {"test": "?", "window": ["?", "?"], "seconds": ["?", "?"], "netlists": []}
+    path = Path(folder) / f"{name}.run"
+    if not path.exists():
+        return None
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        if key == "netlist":
+            record["netlists"].append(value)
+        elif key in ("window", "seconds"):
+            record[key] = value.split()
+        else:
+            record[key] = value
+    return record
+
+
+def stream_figures(log):
+    """The bench's stream figures of a run, each None when not printed once as a number."""
+    text = Path(log).read_text() if Path(log).exists() else ""
+    figures = {}
+    for name in STREAM_FIGURES:
+        found = re.findall(rf"^FIGURE {name} (\S+)\s*$", text, re.M)
+        figures[name] = int(found[0]) if len(found) == 1 and found[0].isdigit() else None
+    return figures
+
+
+def run_pair(folder, stem, level, scope, failed):
+    """Workload and idle power of one scope, with the share of annotated pins."""
+    folder = Path(folder)
+    full = folder / f"workload{stem}.json"
+    idle = folder / f"idle{stem}.json"
+    if not full.exists() or not idle.exists():
+        failed.append(f"{level} {scope} lacks a workload or idle run")
+        return None
+    share = min(annotated_share(full.with_suffix(".annotation")),
+                annotated_share(idle.with_suffix(".annotation")))
+    return [level, scope, cell_power(full), cell_power(idle), share]
+
+
+def command_report(args):
     failed = []
+    records = {name: run_record(args.activity, name) for name in ("workload", "idle")}
+    for name, record in records.items():
+        if record is None:
+            failed.append(f"no record of the {name} run")
+
+    # Runs of each level, the tile once for each place
+    rows = []
+    tiles = []
+    analyses = []
     for item in args.level:
         level, folder = item.split("=", 1)
-        folder = Path(folder)
-        for full in sorted(folder.glob("workload*.json")):
-            scope = full.stem[len("workload"):].lstrip("_") or "own cells"
-            idle = folder / full.name.replace("workload", "idle", 1)
-            if not idle.exists():
-                failed.append(f"{level} {scope} has no idle run")
-                continue
-            share = min(annotated_share(full.with_suffix(".annotation")),
-                        annotated_share(idle.with_suffix(".annotation")))
-            row = [level, scope, cell_power(full), cell_power(idle), share]
-            rows.append(row)
-            if level == "pea_tile":
-                tiles[scope] = row
+        analyses.append((f"{level} run", folder))
+        for full in sorted(Path(folder).glob("workload*.json")):
+            stem = full.stem[len("workload"):]
+            scope = stem.lstrip("_") or "own cells"
+            row = run_pair(folder, stem, level, scope, failed)
+            if row:
+                rows.append(row)
+                if level == "pea_tile":
+                    tiles.append(row)
+    own = [row for row in rows if row[0] == "pea_slice"]
+    judged = None
+    if own and len(tiles) == 4:
+        judged = ["pea_slice", "sum of runs", own[0][2] + sum(row[2] for row in tiles),
+                  own[0][3] + sum(row[3] for row in tiles), min(row[4] for row in own + tiles)]
+        rows.append(judged)
 
-    # The slice as a whole adds each tile at the activity of its own place
-    slice_rows = [row for row in rows if row[0] == "pea_slice"]
-    judged = []
-    if slice_rows and len(tiles) == 4:
-        own = slice_rows[0]
-        whole = ["pea_slice", "whole", own[2] + sum(row[2] for row in tiles.values()),
-                 own[3] + sum(row[3] for row in tiles.values()),
-                 min([own[4]] + [row[4] for row in tiles.values()])]
-        rows.append(whole)
-        judged = [whole]
-    elif "u_tile0" in tiles:
-        judged = [tiles["u_tile0"]]
-    else:
-        failed.append("no level to judge")
+    # One flat analysis of the slice with the tile netlists and parasitics
+    if args.flat:
+        analyses.append(("flat slice", args.flat))
+        whole = run_pair(args.flat, "", "flat", "whole", failed)
+        if whole:
+            blocks = []
+            for full in sorted(Path(args.flat).glob("workload_cells_*.json")):
+                instance = full.stem[len("workload_cells_"):]
+                idle = full.with_name(f"idle_cells_{instance}.json")
+                if not idle.exists():
+                    failed.append(f"flat {instance} lacks an idle run")
+                    continue
+                blocks.append(["flat", instance, cells_power(full), cells_power(idle), whole[4]])
+            if len(blocks) != 4:
+                failed.append(f"flat analysis has {len(blocks)} tiles, not 4")
+            top = ["flat", "top cells", whole[2] - sum(row[2] for row in blocks),
+                   whole[3] - sum(row[3] for row in blocks), whole[4]]
+            rows += [whole, top] + blocks
+            judged = whole
+    if judged is None:
+        failed.append("no slice figure to judge")
+
+    # Parasitics of every analysis
+    parasitics = []
+    for name, folder in analyses:
+        count = unannotated_drivers(folder)
+        parasitics.append((name, count))
+        if count is None:
+            failed.append(f"{name} has no parasitic annotation report")
+        elif count > 0:
+            failed.append(f"{name} has {count} drivers without parasitics")
 
     lines = [
-        "idle against full-load power check",
-        f"limit       idle standard-cell power at most {args.max_ratio:.1f}% of full load, macros excluded",
+        "idle against full-load power and stream check",
+        f"limit       idle standard-cell power of the slice as a whole at most {args.max_ratio:.1f}% "
+        "of full load, macros excluded",
+        f"limit       each stream at least {args.min_rate} samples per 1000 cycles in the workload run",
+        f"limit       activity on at least {args.min_annotated:.1f}% of pins, parasitics on every driver",
         f"corner      {args.corner}",
-        f"workload    {windows['workload'][0]} to {windows['workload'][1]} ns of +test=workload, steady part",
-        f"idle        {windows['idle'][0]} to {windows['idle'][1]} ns of +test=idle",
         "",
-        f"{'level':<10} {'scope':<10} {'workload (mW)':>13} {'idle (mW)':>10} {'ratio':>8} "
-        f"{'annotated':>10}  result",
+        f"{'run':<10} {'test':<10} {'window (ns)':<20} {'whole run (s)':>13} {'activity (s)':>13}",
     ]
+    netlists = []
+    for name, record in records.items():
+        if record:
+            window = f"{record['window'][0]} to {record['window'][1]}"
+            lines.append(f"{name:<10} {record['test']:<10} {window:<20} {record['seconds'][0]:>13} "
+                         f"{record['seconds'][1]:>13}")
+            netlists += [netlist for netlist in record["netlists"] if netlist not in netlists]
+    lines += ["", "netlists simulated (file, sum)"] + [f"  {netlist}" for netlist in netlists]
+    lines += ["", f"{'analysis':<14} {'drivers without parasitics':>26}"]
+    lines += [f"{name:<14} {'unread' if count is None else count:>26}" for name, count in parasitics]
+
+    lines += ["", f"{'analysis':<10} {'scope':<12} {'workload (mW)':>13} {'idle (mW)':>10} {'ratio':>8} "
+                  f"{'annotated':>10}  result"]
     for row in rows:
         level, scope, full, idle, share = row
         ratio = 100.0 * idle / full if full > 0 else float("inf")
         verdict = ""
-        if row in judged:
-            verdict = "pass"
+        if share < args.min_annotated:
+            verdict = "FAIL"
+            failed.append(f"{level} {scope} activity on {share:.1f}% of pins")
+        if row is judged:
             if ratio > args.max_ratio:
                 verdict = "FAIL"
                 failed.append(f"{level} {scope} ratio {ratio:.2f}%")
-            if share < args.min_annotated:
-                verdict = "FAIL"
-                failed.append(f"{level} {scope} activity on {share:.1f}% of pins")
-            print(f"check-power: {level} {scope} idle {1e3 * idle:.3f} mW of {1e3 * full:.3f} mW, "
+            verdict = verdict or "pass"
+            print(f"check-power: pea_slice whole idle {1e3 * idle:.3f} mW of {1e3 * full:.3f} mW, "
                   f"{ratio:.2f}% (limit {args.max_ratio:.1f}%), {verdict}")
-        lines.append(f"{level:<10} {scope:<10} {1e3 * full:>13.3f} {1e3 * idle:>10.3f} "
+        elif scope == "top cells" or (scope == "own cells" and not args.flat):
+            print(f"check-power: pea_slice {scope} ({level}) idle {1e3 * idle:.3f} mW of "
+                  f"{1e3 * full:.3f} mW, {ratio:.2f}%, reported only")
+        lines.append(f"{level:<10} {scope:<12} {1e3 * full:>13.3f} {1e3 * idle:>10.3f} "
                      f"{ratio:>7.2f}% {share:>9.1f}%  {verdict}")
+
+    # Stream figures of the same workload run on the final netlists
+    lines += ["", f"{'stream figure':<24} {'value':>6} {'limit':>6}  result"]
+    for name, value in stream_figures(Path(args.activity) / "workload.log").items():
+        if value is None:
+            verdict = "FAIL"
+            failed.append(f"no single FIGURE {name} line in the workload run")
+        else:
+            verdict = "pass" if value >= args.min_rate else "FAIL"
+            if verdict != "pass":
+                failed.append(f"{name} {value}")
+        shown = "none" if value is None else value
+        lines.append(f"{name:<24} {shown:>6} {args.min_rate:>6}  {verdict}")
+        print(f"check-power: stream {name} {shown} (limit {args.min_rate}), {verdict}")
 
     lines += ["", "databases (stage, content sum)"] + [f"  {source}" for source in args.source]
     lines += ["", "result      " + ("FAIL " + ", ".join(failed) if failed else "pass")]
@@ -226,8 +359,12 @@ def command_report(args):
 
 
 def command_tiles(args):
-    for full in sorted(Path(args.folder).glob("workload_*.json")):
-        print(f"{full.stem[len('workload_'):]} {cell_power(full):.6e}")
+    found = sorted(Path(args.folder).glob("workload_cells_*.json"))
+    if not found:
+        print(f"power: no tile figures in {args.folder}", file=sys.stderr)
+        return 1
+    for full in found:
+        print(f"{full.stem[len('workload_cells_'):]} {cells_power(full):.6e}")
     return 0
 
 
@@ -237,18 +374,21 @@ def main():
     pins = commands.add_parser("pins")
     pins.add_argument("--saif", required=True, help="net activity of the simulation")
     pins.add_argument("--scope", required=True, help="instance path of the level, such as tb/dut/u_tile0")
-    pins.add_argument("--netlist", required=True, metavar="TOP=FILE")
+    pins.add_argument("--netlist", action="append", required=True, metavar="TOP=FILE",
+                      help="the level last, blocks to be written flat before it")
     pins.add_argument("--output", required=True)
     report = commands.add_parser("report")
     report.add_argument("--level", action="append", required=True, metavar="LEVEL=FOLDER")
     report.add_argument("--activity", required=True, help="folder of the bench runs")
+    report.add_argument("--flat", help="folder of the flat analysis of the slice")
+    report.add_argument("--min-rate", type=int, default=MIN_RATE, help="samples per 1000 cycles")
     report.add_argument("--max-ratio", type=float, default=MAX_RATIO)
     report.add_argument("--min-annotated", type=float, default=MIN_ANNOTATED)
     report.add_argument("--source", action="append", default=[], help="stage checked and its sum")
     report.add_argument("--corner", default="typical, 1.20 V, 25 C")
     report.add_argument("--output", required=True)
-    tiles = commands.add_parser("tiles", help="full-load power of each tile run")
-    tiles.add_argument("--folder", required=True)
+    tiles = commands.add_parser("tiles", help="full-load power of each tile instance")
+    tiles.add_argument("--folder", required=True, help="folder of the flat analysis")
     args = parser.parse_args()
     return {"pins": command_pins, "report": command_report, "tiles": command_tiles}[args.command](args)
 

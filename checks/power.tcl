@@ -9,19 +9,37 @@ set out    $::env(POWER_OUT)
 file mkdir $out
 
 # ----------------------------------------------------------------------------
-# Views and database
+# Views, design and parasitics
 # ----------------------------------------------------------------------------
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
-read_db $folder/$block.odb
+
+# POWER_FLAT names a block as NAME=FOLDER. The level is then linked from the
+# netlists with that block's cells in place of its timing view, and each of
+# its instances takes the block's own parasitics.
+if {[info exists ::env(POWER_FLAT)] && $::env(POWER_FLAT) ne ""} {
+    lassign [split $::env(POWER_FLAT) =] inner inner_folder
+    read_verilog $inner_folder/$inner.v
+    read_verilog $folder/$block.v
+    link_design $block
+    read_spef $folder/$block.spef
+    set blocks [lmap cell [get_cells -filter "ref_name == $inner" *] { get_full_name $cell }]
+    foreach instance $blocks {
+        read_spef -path $instance $inner_folder/$inner.spef
+    }
+} else {
+    read_db $folder/$block.odb
+    read_spef $folder/$block.spef
+    set blocks {}
+}
+report_parasitic_annotation > $out/parasitics.txt
 read_sdc $::env(CHECK_SDC)
 
 # The timer gives every pin of a clock network the clock's own activity and
 # would keep the tiles' clocks running while the root gates hold them. The
 # clocks are removed so that all activity comes from the simulation.
 delete_clock [all_clocks]
-read_spef $folder/$block.spef
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -31,4 +49,8 @@ foreach {run saif} $::env(POWER_RUNS) {
     report_activity_annotation > $out/$run.annotation
     report_power -format json -digits 6 > $out/$run.json
     report_power -instances [get_cells *] -highest_power_instances 20 > $out/$run.instances
+    foreach instance $blocks {
+        report_power -instances [get_cells $instance/*] -format json -digits 6 \
+            > $out/${run}_cells_$instance.json
+    }
 }

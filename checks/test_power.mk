@@ -13,6 +13,7 @@ CHECK_STAGE    ?= final
 SCAN_MAX_LENGTH  ?= 800
 GATING_MIN_SHARE ?= 95
 POWER_MAX_RATIO  ?= 15
+STREAM_MIN_RATE  ?= 1000
 IR_MAX_PCT       ?= 1.5
 
 # ----------------------------------------------------------------------------
@@ -27,8 +28,10 @@ CHECK_BENCH    := rtl/pea_pkg.sv $(sort $(wildcard tb/*.sv))
 TILE_SCOPES    := u_tile0 u_tile1 u_tile2 u_tile3
 
 # The idle case holds the array halted with both streams quiet from about
-# 30 us to its end at about 513 us.
-POWER_IDLE_NS  ?= 100000 500000
+# 43 us to its end at about 530 us. The simulation script refuses a window
+# outside the quiet part of the run.
+POWER_IDLE_TEST ?= idle
+POWER_IDLE_NS   ?= 100000 500000
 
 # The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins,
 # and the slice at the same pitch along its TopMetal2 pins.
@@ -87,10 +90,11 @@ check-scan: $(COPIES)
 # ----------------------------------------------------------------------------
 # Clock gating
 # ----------------------------------------------------------------------------
-check-gating: $(COPIES)
+check-gating: $(COPIES) $(POWER_WORK)/activity/idle.saif
 	@python3 checks/gating.py --min-share $(GATING_MIN_SHARE) $(CHECK_SOURCES) \
 	  --netlist pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
 	  --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v \
+	  --activity $(POWER_WORK)/activity/idle.saif --scope pea_slice_tb/dut \
 	  --output $(CHECK_REPORTS)/gating.rpt
 
 # ----------------------------------------------------------------------------
@@ -98,11 +102,17 @@ check-gating: $(COPIES)
 # ----------------------------------------------------------------------------
 NETLISTS = $(CHECK_WORK)/pea_tile/pea_tile.v $(CHECK_WORK)/pea_slice/pea_slice.v
 
-$(POWER_WORK)/activity/workload.saif: $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
-	@$(CHECK_ENV) tools/power_sim.sh $(@D) workload steady steady $(NETLISTS)
+# A run is redone when its settings change
+RUN_SETTINGS_workload = workload steady steady
+RUN_SETTINGS_idle     = $(POWER_IDLE_TEST) $(POWER_IDLE_NS)
 
-$(POWER_WORK)/activity/idle.saif: $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
-	@$(CHECK_ENV) tools/power_sim.sh $(@D) idle $(POWER_IDLE_NS) $(NETLISTS)
+$(POWER_WORK)/activity/%.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RUN_SETTINGS_$*)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(POWER_WORK)/activity/%.saif: $(POWER_WORK)/activity/%.settings $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
+	@$(CHECK_ENV) tools/power_sim.sh $(@D) $* $(RUN_SETTINGS_$*) $(NETLISTS)
 
 ACTIVITY := $(POWER_WORK)/activity/workload.saif $(POWER_WORK)/activity/idle.saif
 
@@ -140,21 +150,39 @@ $(POWER_WORK)/pea_slice/done: $(ACTIVITY) checks/power.py checks/power.tcl
 	  || { tail -20 $(@D)/power.log; exit 1; }
 	@touch $@
 
+# The slice as a whole in one analysis: its own netlist and parasitics, and
+# the tile netlist with the tile's parasitics under each tile instance
+$(POWER_WORK)/flat/done: $(ACTIVITY) checks/power.py checks/power.tcl
+	@mkdir -p $(@D)
+	@runs=""; for test in workload idle; do \
+	  python3 checks/power.py pins --saif $(POWER_WORK)/activity/$$test.saif \
+	    --scope pea_slice_tb/dut --netlist pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
+	    --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v --output $(@D)/$$test.saif; \
+	  runs="$$runs $$test $(@D)/$$test.saif"; \
+	done; \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_LIBS="$(CHECK_LIBS)" POWER_FLAT=pea_tile=$(CHECK_WORK)/pea_tile \
+	POWER_RUNS="$$runs" POWER_OUT=$(@D) \
+	  $(PNR_RUN) checks/power.tcl > $(@D)/power.log 2>&1 \
+	  || { tail -20 $(@D)/power.log; exit 1; }
+	@touch $@
+
 POWER_RUNS := $(POWER_WORK)/pea_tile/done $(POWER_WORK)/pea_slice/done
 
-check-power: $(POWER_RUNS)
-	@python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --activity $(POWER_WORK)/activity \
-	  $(CHECK_SOURCES) \
+check-power: $(POWER_RUNS) $(POWER_WORK)/flat/done
+	@python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --min-rate $(STREAM_MIN_RATE) \
+	  --activity $(POWER_WORK)/activity $(CHECK_SOURCES) \
 	  --level pea_tile=$(POWER_WORK)/pea_tile --level pea_slice=$(POWER_WORK)/pea_slice \
-	  --output $(CHECK_REPORTS)/power.rpt
+	  --flat $(POWER_WORK)/flat --output $(CHECK_REPORTS)/power.rpt
 
 # ----------------------------------------------------------------------------
 # IR drop
 # ----------------------------------------------------------------------------
-# The tile is taken at the activity of its busiest place in the slice.
-check-ir: $(POWER_RUNS)
+# The tile is taken at the activity of its busiest place in the slice, and
+# each tile instance of the slice draws its power of the flat analysis.
+check-ir: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	@mkdir -p $(IR_WORK)
-	@python3 checks/power.py tiles --folder $(POWER_WORK)/pea_tile > $(IR_WORK)/tiles.txt
+	@python3 checks/power.py tiles --folder $(POWER_WORK)/flat > $(IR_WORK)/tiles.txt
 	@status=0; \
 	busiest=$$(sort -k2 -g $(IR_WORK)/tiles.txt | tail -1 | cut -d' ' -f1); \
 	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_SDC) \
@@ -173,6 +201,7 @@ check-ir: $(POWER_RUNS)
 	{ echo "static IR drop check"; \
 	  echo "limit       worst drop at most $(IR_MAX_PCT)% of $(CHECK_SUPPLY) V on each net of each level"; \
 	  echo "activity    steady part of +test=workload, tile at $$busiest"; \
+	  echo "tiles       each instance of the slice at its power of the flat analysis"; \
 	  echo "feed        tile Metal5 pins, slice TopMetal2 pins, a source every $(IR_PITCH) um"; \
 	  echo ""; \
 	  printf "%-10s %-4s %6s %9s %8s  %-4s  %s\n" level net feeds "drop (mV)" share result "worst pin"; \
