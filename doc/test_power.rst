@@ -10,16 +10,18 @@ Conchoid-PEA test and power checks
 1. Design
 =========
 
-The slice datasheet sets four targets that sign-off does not measure: scan
-chains that shift through every level, clock gates in front of nearly every
-flop, a low idle power against the sustained workload, and a static IR drop
-split between the tile and the slice. Each target has a check of its own in
-``checks/``, run by make on the handed-over stage of both levels. A check
-prints one line per level or net, writes a short report to
-``build/checks/<name>.rpt`` and exits non-zero when its limit is missed.
+The slice has five targets that sign-off does not measure: scan chains that
+shift through every level, clock gates in front of nearly every flop, a low
+idle power against the sustained workload, the stream throughput of that
+workload on the final netlists, and a static IR drop split between the tile
+and the slice. Each target has a check in ``checks/``, run by make on the
+handed-over stage of both levels. A check prints one line per level, net or
+figure, writes a short report to ``build/checks/<name>.rpt`` and exits
+non-zero when its limit is missed or a figure cannot be read.
 
 The checks and their limits are listed below. The sources are sections of
-the slice datasheet.
+the slice datasheet, except the idle power limit, which section 5.4 traces
+to the requirements.
 
 .. table:: Checks
 
@@ -28,8 +30,12 @@ the slice datasheet.
    ============  ===================================================  ============  ==============
    Scan shift    every chain of at most 800 flops, every pattern out  13            ``scan.rpt``
                  unchanged after exactly the chain length
-   Clock gating  at least 95% of flops clocked through a gate cell    10.2, 12      ``gating.rpt``
-   Idle power    idle standard-cell power at most 15% of full load    12            ``power.rpt``
+   Clock gating  at least 95% of flops clocked through a gate cell,   12            ``gating.rpt``
+                 and at least 95% with a stopped clock in idle
+   Idle power    idle standard-cell power of the slice as a whole at  requirements  ``power.rpt``
+                 most 15% of full load                                (5.4)
+   Throughput    at least 1000 samples per 1000 cycles on each        7.6, 14       ``power.rpt``
+                 stream, in the workload run on the final netlists
    IR drop       worst static drop at most 1.5% of the supply, for    13            ``ir.rpt``
                  each net of each level
    ============  ===================================================  ============  ==============
@@ -38,16 +44,17 @@ the slice datasheet.
 =====================
 
 The checks are make targets of ``checks/test_power.mk``, which the top
-Makefile includes. ``make check-test-power`` runs all four. Each target first
-copies the netlist, database and parasitics of ``CHECK_STAGE`` (``final``)
-of both levels into ``build/powerscan/``, so that a flow run at the same
-time cannot mix two layouts, and every report names the stage and its
-content sum. The simulations and the power runs are redone only when the
-copies, the bench or the scripts change.
+Makefile includes. ``make check-test-power`` runs all four targets in about
+three minutes, of which the two netlist simulations take two. Each target
+first copies the netlist, database and parasitics of ``CHECK_STAGE``
+(``final``) of both levels into ``build/powerscan/``, so that a flow run at
+the same time cannot mix two layouts, and every report names the stage and
+its content sum. The simulations and the power analyses are redone only when
+the copies, the testbench, the scripts or the run settings change.
 
-The targets and their settings are given below. A setting given on the
-make command line tightens or moves a limit, which is how each check was
-seen to fail (section 8).
+The targets and their settings are given below. A setting given on the make
+command line tightens or moves a limit, which is how each check was seen to
+fail (section 9).
 
 .. table:: Targets and settings
 
@@ -56,10 +63,12 @@ seen to fail (section 8).
    ================  ====================  ===============  ==========================================
    ``check-scan``    ``SCAN_MAX_LENGTH``   800              ``scan_tb.sv``, ``scan_chains.py``,
                                                             ``scan_sim.sh``
-   ``check-gating``  ``GATING_MIN_SHARE``  95               ``gating.py``
+   ``check-gating``  ``GATING_MIN_SHARE``  95               ``gating.py``, ``power_sim.sh``
    ``check-power``   ``POWER_MAX_RATIO``   15               ``power.py``, ``power.tcl``,
-                     ``POWER_IDLE_NS``     100000 500000    ``power_sim.sh``
-   ``check-ir``      ``IR_MAX_PCT``        1.5              ``ir.tcl``
+                     ``STREAM_MIN_RATE``   1000             ``power_sim.sh``
+                     ``POWER_IDLE_TEST``   idle
+                     ``POWER_IDLE_NS``     100000 500000
+   ``check-ir``      ``IR_MAX_PCT``        1.5              ``ir.tcl``, ``power.py``
                      ``IR_PITCH``          60.48
    ================  ====================  ===============  ==========================================
 
@@ -96,48 +105,142 @@ tile and the slice's own flops are counted alone. The slice as a whole adds
 the four tiles, in which a flop on the tile's ``clk`` pin counts as gated
 when the slice drives that pin from a gate.
 
+The same flops are then looked up in the activity of the idle run (section
+5.1). A flop counts as stopped when its clock net did not toggle in the idle
+window, and the stopped share of the slice as a whole must also reach
+``GATING_MIN_SHARE``. This shows that the gates close, which the netlist
+alone cannot. A flop whose clock net is missing from the activity fails the
+check.
+
 5. Idle and full-load power
 ===========================
 
-The testbench runs ``+test=workload`` and ``+test=idle`` on the final
-netlists of both levels in the simulator, with the kit's cell and SRAM
-models. Both runs must pass. A second run of each writes the net activity
-of ``dut`` over a window. The window is fixed for idle
-(``POWER_IDLE_NS``), and for the workload it is the steady part that the
-testbench prints, converted to time at 8 ns a cycle. ``power.py`` puts each
-net's activity onto every cell and macro pin of the net, as a SAIF file of
-the level. The tile is done four times, once for each place
-(``u_tile0`` to ``u_tile3``) with the activity seen there.
+5.1 Runs
+--------
 
-``power.tcl`` reads the routed database with its parasitics and the
-functional SDC at the typical corner (1.20 V, 25 C), reads each SAIF file
-and reports the power. The SDC clocks are deleted before the activity is
-read. The timer would otherwise give every clock net the clock's own
-activity, and so run the tile clocks that the root gates stop in idle.
-Every pin then has its activity from the simulation.
+The testbench runs ``+test=workload`` and ``+test=idle`` on the final
+netlists of both levels (``build/pea_tile/final/pea_tile.v`` and
+``build/pea_slice/final/pea_slice.v``, through their copies) in the
+simulator, with the kit's cell and SRAM models, no delays and a random
+two-state start. Both runs must end in ``BENCH PASS``. Each test is run
+twice. The first run goes to the end and gives the window. The second is cut
+at the end of the window and writes the net activity of ``dut`` over it. The
+second run must print the same notes as the first up to the cut, so the
+activity and the figures of section 6 come from one run.
+
+The windows are chosen as follows.
+
+.. table:: Activity windows
+
+   ========  ================  ================================================
+   Run       Window            Taken from
+   ========  ================  ================================================
+   Workload  steady part       the testbench's note of the steady part, in
+                               cycles, at 8 ns a cycle
+   Idle      100 to 500 us     ``POWER_IDLE_NS``, which must lie after the last
+                               note of the case and before the note that
+                               closes it
+   ========  ================  ================================================
+
+The idle window check refuses a run without a quiet part, such as a
+workload run given as the idle run.
+
+5.2 Activity and parasitics
+---------------------------
+
+``power.py`` puts each net's activity onto every cell and macro pin of the
+net, as a SAIF file of the analysed design. ``power.tcl`` reads the
+design with its extracted parasitics and the functional SDC at the typical
+corner (1.20 V, 25 C), reads each SAIF file and reports the power. The SDC
+clocks are deleted after the SDC is read. The timer would otherwise give
+every clock net the clock's own activity, and so run the tile clocks that
+the root gates stop in idle. Every pin of every analysis must carry activity
+from the simulation, and every driver must have parasitics from the SPEF
+(``report_parasitic_annotation``). Either shortfall fails the check.
+
+The power is worked out in three kinds of analysis.
+
+.. table:: Power analyses
+
+   =====================  ==========================================  ==================================
+   Analysis               Design                                      Parasitics
+   =====================  ==========================================  ==================================
+   Flat slice (judged)    slice netlist linked with the tile netlist  ``pea_slice.spef``, and
+                          under ``u_tile0`` to ``u_tile3``            ``pea_tile.spef`` under each tile
+   Tile run, 4 places     routed tile database                        ``pea_tile.spef``
+   Slice run              routed slice database with the tile's       ``pea_slice.spef``
+                          typical timing view
+   =====================  ==========================================  ==================================
+
+The flat analysis gives the slice as a whole, each tile instance (the sum
+of its cells) and the top's own cells (the rest), all from one session with
+the tile inputs driven by the top's own cells. The tile runs and the slice
+run are kept as a cross-check. Their sum differs from the flat figure by
+under 1% at full load, mainly because a tile run drives its inputs from the
+SDC's driving cell.
+
+5.3 Standard-cell power
+-----------------------
 
 Standard-cell power is the total less macros and pads, so the SRAMs are left
-out. The figure that is judged is the slice as a whole: the slice's own
-cells plus the four tiles, each at the activity of its own place.
+out. The flat analysis replaces the earlier sum of the level runs for the
+judged figure. Before it, the tile timing view, which carries no power,
+made the slice count each tile by its own run's power. Glitch power is not
+counted, because the simulation has no delays.
 
-6. Static IR drop
+5.4 Judged figure
+-----------------
+
+The limit is stated in the Conchoid-PEA requirements, section Targets:
+"Standard-cell idle power at most 15% of full load, since the array waits
+between frame tiles on a solar budget." Their exit criterion 3 asks that
+the ratio be measured from the testbench's idle and sustained runs. The
+slice datasheet does not restate the limit. Its section 12, Clock tree and
+clock gating, sets only the share of gated flops, and its section 1, Design,
+defines the slice as the four tiles and the slice top together.
+
+The limit is a supply budget of the array while it waits between frame
+tiles, and what waits and draws from that budget is the slice with its
+tiles, so the ratio is judged on the slice as a whole. On the layout that
+the README's figures come from it was 6.7%. The top's own cells kept 17% of
+their full-load power there, mostly in the top's clock tree, which runs up
+to the root gates in idle. That figure is reported in every run but not
+judged, because no document sets a limit on a part of the slice. It is
+listed as a weakness in section 10.
+
+6. Stream throughput
+====================
+
+The workload's first run (section 5.1) is the sustained run on the final
+netlists. Its testbench prints ``FIGURE in_samples_per_kcycle N`` and
+``FIGURE out_samples_per_kcycle N`` over the steady part. ``power.py``
+takes each figure from that run's log, and each must appear exactly once as
+a number and be at least ``STREAM_MIN_RATE``. A missing or unreadable line
+fails the check.
+
+7. Static IR drop
 =================
 
 ``ir.tcl`` runs ``analyze_power_grid`` on ``VDD`` and ``VSS`` of each routed
 level at the typical corner, with the cell power of the workload's steady
-part. The tile is taken at the activity of its busiest place. The tile is
-fed on its Metal5 supply pins and the slice on its TopMetal2 supply pins,
-with a source every ``IR_PITCH`` along each pin, the pitch of the slice's
-TopMetal1 straps. In the slice each tile instance draws the full-load power
-of its own tile run, since the tile's timing view holds no power. The
-result is the worst drop over all supply pins of cells and macros.
+part. The tile is analysed alone at the activity of its busiest place in the
+flat analysis. The tile is fed on its Metal5 supply pins and the slice on
+its TopMetal2 supply pins, with a source every ``IR_PITCH`` along each pin,
+the pitch of the slice's TopMetal1 straps. In the slice each tile instance
+draws its full-load power from the flat analysis, set on the instance,
+since the tile's timing view holds no power and the grid analysis needs the
+routed database of the level. The result is the worst drop over all supply
+pins of cells and macros.
 
-7. Results
+8. Results
 ==========
 
-The results below come from the final stage of both levels, with the
-content sums ``16de48c7`` (``build/pea_tile/final``) and ``07567717``
-(``build/pea_slice/final``). All four checks pass.
+The results below come from the final stage of both levels with the content
+sums ``bd294c52`` (``build/pea_tile/final``) and ``749d7c80``
+(``build/pea_slice/final``). Every target passes. The netlists simulated
+had the sums ``c0caecee`` (tile) and ``913cb465`` (slice).
+
+The scan chains are listed below.
 
 .. table:: Scan chains
 
@@ -153,36 +256,56 @@ content sums ``16de48c7`` (``build/pea_tile/final``) and ``07567717``
 Every chain's shifted length equals its traced length, and every pattern
 came out unchanged.
 
+The gated flops, and those whose clock stood still in the idle window, are
+given below.
+
 .. table:: Clock gating
 
-   ==================  ======  ======  ======
-   Scope               Flops   Gated   Share
-   ==================  ======  ======  ======
-   Tile                5,454   5,448   99.89%
-   Slice, own flops    5,206   5,156   99.04%
-   Slice as a whole    27,022  26,972  99.81%
-   ==================  ======  ======  ======
+   ==================  ======  ======  ======  =============  ======
+   Scope               Flops   Gated   Share   Stopped, idle  Share
+   ==================  ======  ======  ======  =============  ======
+   Tile                5,454   5,448   99.89%  5,454          100%
+   Slice, own flops    5,206   5,156   99.04%  5,156          99.04%
+   Slice as a whole    27,022  26,972  99.81%  26,972         99.81%
+   ==================  ======  ======  ======  =============  ======
 
 The ungated flops are the gates' enable registers, reset and request
 synchronizers and a few single-bit control registers. Each is listed in the
-report.
+report. The idle run stops every tile flop, the six ungated ones too,
+because the root gates stop the tile clock pins.
 
 The power figures use the workload from 39,096 to 46,336 ns and idle from
-100 to 500 us.
+100 to 500 us, and are given below.
 
 .. table:: Standard-cell power, typical corner
 
-   ==================  =============  =========  =======
-   Scope               Workload (mW)  Idle (mW)  Ratio
-   ==================  =============  =========  =======
-   Tile, each place    4.71           0.006      0.13%
-   Slice, own cells    12.08          2.17       18.0%
-   Slice as a whole    30.92          2.20       7.11%
-   ==================  =============  =========  =======
+   ==========================  =============  =========  =======
+   Scope                       Workload (mW)  Idle (mW)  Ratio
+   ==========================  =============  =========  =======
+   Slice as a whole, flat      31.10          2.38       7.66%
+   Top's own cells, flat       12.23          2.36       19.27%
+   Each tile, flat             4.70 to 4.75   0.007      0.14%
+   Sum of the level runs       30.97          2.38       7.70%
+   ==========================  =============  =========  =======
 
 The tiles draw only leakage in idle, because the root gates stop their
-clocks. The slice's own cells keep 2.2 mW, of which 1.8 mW is in the top's
-clock tree, which runs up to the root gates in idle.
+clocks. On the earlier layout with the sums ``16de48c7`` (tile) and
+``b4937aab`` (slice), from which the README's figures come, the same check
+gave 30.66 mW and 2.04 mW (6.66%) for the slice and 11.79 mW and 2.01 mW
+(17.08%) for the top's own cells.
+
+The stream figures of the same workload run are given below.
+
+.. table:: Stream throughput, final netlists
+
+   ==========================  =====  =====
+   Figure                      Value  Limit
+   ==========================  =====  =====
+   ``in_samples_per_kcycle``   1000   1000
+   ``out_samples_per_kcycle``  1000   1000
+   ==========================  =====  =====
+
+The static IR drop at each level is given below.
 
 .. table:: Static IR drop, typical corner
 
@@ -190,21 +313,26 @@ clock tree, which runs up to the root gates in idle.
    Level  Net   Feeds  Drop (mV)  Share
    =====  ====  =====  =========  ======
    Tile   VDD   330    2.26       0.19%
-   Tile   VSS   330    2.19       0.18%
-   Slice  VDD   1854   2.84       0.24%
-   Slice  VSS   1854   1.66       0.14%
+   Tile   VSS   330    2.18       0.18%
+   Slice  VDD   1872   1.93       0.16%
+   Slice  VSS   1872   4.64       0.39%
    =====  ====  =====  =========  ======
 
-The slice grid carries 39.4 mW, of which the tiles draw 18.8 mW and the
+The slice grid carries 39.8 mW, of which the tiles draw 18.9 mW and the
 SRAMs 8.7 mW.
 
-8. Failure runs
+9. Failure runs
 ===============
 
-Each check was run once with a tightened limit, and the scan check also on a
-copy of the tile netlist with the scan input of one flop of chain 2 tied
-low. The commands and their last lines are
-given below.
+Each check was run once with a tightened limit. The power check was also run
+with an idle run that has no idle phase, with the out-stream figure taken
+out of the workload log, and with a tile SPEF cut to its first 1,000 nets.
+The gating check was also given the workload's activity as the idle run.
+The scan check was run on a copy of the tile netlist with the scan input of
+one flop of chain 2 tied low. The commands and their last lines are given
+below. Commands under ``build/powerscan/fail`` worked on copies. The power
+and gating runs were made on the earlier layout of section 8, and the IR
+run on the layout of the results.
 
 .. code-block:: text
 
@@ -223,17 +351,45 @@ given below.
 
    $ make check-gating GATING_MIN_SHARE=99.9
    check-gating: pea_tile own flops 5448 of 5454 flops gated, 99.89% (limit 99.9%), FAIL
+   check-gating: pea_slice idle run 26972 of 27022 flops with a stopped clock, 99.81%,
+       0 unseen (limit 99.9%), FAIL
+
+   $ python3 checks/gating.py --netlist pea_tile=build/powerscan/pea_tile/pea_tile.v \
+         --netlist pea_slice=build/powerscan/pea_slice/pea_slice.v \
+         --activity build/powerscan/power/activity/workload.saif \
+         --output build/powerscan/fail/gating_workload.rpt
+   check-gating: pea_slice idle run 17365 of 27022 flops with a stopped clock, 64.26%,
+       0 unseen (limit 95.0%), FAIL
 
    $ make check-power POWER_MAX_RATIO=5
-   check-power: pea_slice whole idle 2.198 mW of 30.918 mW, 7.11% (limit 5.0%), FAIL
+   check-power: pea_slice whole idle 2.041 mW of 30.659 mW, 6.66% (limit 5.0%), FAIL
 
-   $ make check-ir IR_MAX_PCT=0.2
-   check-ir: pea_slice VDD worst drop 2.84 mV, 0.237% of 1.20 V (limit 0.20%), FAIL
+   $ make check-power STREAM_MIN_RATE=1001
+   check-power: stream in_samples_per_kcycle 1000 (limit 1001), FAIL
+   check-power: stream out_samples_per_kcycle 1000 (limit 1001), FAIL
 
-Each of these commands exited with a non-zero status.
+   $ make check-power POWER_IDLE_TEST=workload
+   power: window 100000 to 500000 ns of workload is not inside its quiet part, 29656 to 64528 ns
 
-9. Not checked
-==============
+   $ sed -i '/^FIGURE out_samples_per_kcycle/d' build/powerscan/fail/activity/workload.log
+   $ python3 checks/power.py report --activity build/powerscan/fail/activity ...
+   check-power: stream out_samples_per_kcycle none (limit 1000), FAIL
+   check-power: FAIL, no single FIGURE out_samples_per_kcycle line in the workload run
+
+   $ awk '/^\*D_NET/{n++} n>1000{exit} {print}' build/powerscan/pea_tile/pea_tile.spef \
+         > build/powerscan/fail/nospef/pea_tile.spef
+   $ python3 checks/power.py report --level pea_tile=build/powerscan/fail/nospef/power ...
+   check-power: FAIL, pea_tile run has 23229 drivers without parasitics
+
+   $ make check-ir IR_MAX_PCT=0.15
+   check-ir: pea_tile VDD worst drop 2.26 mV, 0.188% of 1.20 V (limit 0.15%), FAIL
+
+Each of these commands exited with a non-zero status. With the tile SPEF
+cut, the tile's full-load power fell from 4.68 mW to 3.77 mW, which is the
+share of its power that the parasitics carry.
+
+10. Not checked
+===============
 
 The following are not covered by these checks:
 
@@ -241,10 +397,12 @@ The following are not covered by these checks:
   and its timing belongs to the ``scan_shift`` mode of sign-off.
 * Glitch power, since the simulation has no delays, and power at the slow
   and fast corners.
-* The slice's own cells alone, at 18% idle, miss the 15% that the slice as a
-  whole meets.
+* The top's own cells alone keep 17% to 19% of their full-load power in
+  idle, over the 15% that the slice as a whole meets.
 * Dynamic IR drop and current density. The slice's feed assumes a source at
   every crossing of its TopMetal2 pins, since the package connection is not
-  yet fixed. The two levels' drops are not summed in one analysis.
+  yet fixed. The two levels' drops are not summed in one analysis, and the
+  grid analysis still sets each tile instance's power as one figure.
 * The idle window is fixed in time. If the idle case changes length,
-  ``POWER_IDLE_NS`` must follow.
+  ``POWER_IDLE_NS`` must follow, and the check refuses a window outside the
+  quiet part.
