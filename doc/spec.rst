@@ -621,6 +621,12 @@ follows the rise of ``done``. The gate cell is ``sg13g2_slgcp_1``, with its
 test enable on ``scan_en``. The corner-turns, sequencer and APB registers
 have gates of their own. At least 95% of the flops sit behind a gate.
 
+The standard cells of the slice, tiles included, must draw at most 15% of
+their full-load power while idle, because the array waits between frame
+tiles on a solar budget. Full load is the sustained workload with both
+streams running, and idle is the quiet part of the idle run, both measured
+on the final netlist with its parasitics.
+
 13. Power grid and scan
 =======================
 
