@@ -20,7 +20,9 @@ changed for any of them.
    row 15 keeps P on a south move                 all-ones planes moved against every edge     caught
    SR tap inverted as a write source              SR taps written at lengths 32 and 5          caught
    column control reset terms (two mutants)       reset held with writes in flight (inflight)  survive, listed
-   root gate enable ``tile_busy`` held at 1       none: changes power only                     survives, listed
+   root gate enable ``tile_busy`` held at 1       none in the bench, changes power only        caught by the
+                                                                                                idle power check
+                                                                                                (run H6)
    =============================================  ===========================================  ================
 
 The tile's own draw then showed a PE whose C register loaded while masked.
@@ -57,7 +59,7 @@ of the slice and stopped with ``Can't find definition of 'u_tile0' in
 dotted scope/variable: 'dut.u_tile0'``, so the probe was taken out. The
 mutant only keeps the tile clocks running, and is recorded as equivalent
 in the verification document with the two other survivors that change
-nothing after a reset.
+nothing after a reset. Run H6 shows that the idle power check catches it.
 
 .. table:: Mutant checks of run H1
 
@@ -69,3 +71,81 @@ nothing after a reset.
                                                      ``bc_sp`` in the broadcast enable)
    H1     tile   29 of 30            20 of 20        1 (``~rst_n`` in ``ctl_update``)
    =====  =====  ==================  ==============  ===================================
+
+Run H6: the idle power check and the root gate enable mutant
+============================================================
+
+The ``tile_busy`` mutant holds the enable of the four root clock gates at 1.
+It changes no port value, because a tile register that is not loaded in a
+cycle keeps the value it holds, and the bench rules of the sign-off command
+keep the testbench at the slice ports. The mutant therefore stays a survivor
+of the sign-off mutant check. Its only effect is that the tile clocks run
+while the array waits, which the gating and idle power checks measure
+(Conchoid-PEA test and power checks, sections 4 and 5).
+
+The mutant was applied in a scratch clone of commit ``75c741e`` with a build
+folder of its own, by replacing the expression of ``tile_busy`` with
+``1'b1``. The committed RTL is unchanged. Both levels were built to the final
+layout and ``make check-test-power`` was run, once on the unchanged clone and
+once with the mutant. The tile netlist was the same in both runs
+(``c0caecee``), and the slice netlists were ``913cb465`` without and
+``51715100`` with the mutant. Synthesis removed the 12 flops of
+``port_busy``, ``ctl_busy`` and ``sp_busy``, which only fed the enable, and
+kept the root gates and their enable flops.
+
+The power check fails with the mutant::
+
+   check-power: pea_slice whole idle 5.654 mW of 31.055 mW, 18.21% (limit 15.0%), FAIL
+   check-power: pea_slice top cells (flat) idle 3.850 mW of 12.185 mW, 31.60%, reported only
+   check-power: FAIL, flat whole ratio 18.21%, see build/checks/power.rpt
+
+The gating check passes with it::
+
+   check-gating: pea_slice idle run 26848 of 27010 flops with a stopped clock, 99.40%, 0 unseen (limit 95.0%), pass
+
+Scan, stream throughput and IR drop pass in both runs. The figures of the
+two runs are compared below, as standard-cell power of the flat analysis at
+the typical corner.
+
+.. table:: Check figures without and with the mutant
+
+   ====================================  ========================  ========================  ======
+   Figure                                Without                   With                      Limit
+   ====================================  ========================  ========================  ======
+   Slice as a whole, workload            31.097 mW                 31.055 mW
+   Slice as a whole, idle                2.383 mW                  5.654 mW
+   Idle ratio, slice as a whole          7.66%, pass               18.21%, FAIL              15%
+   Top's own cells, idle                 2.357 mW (19.27%)         3.850 mW (31.60%)         none
+   Each tile, idle                       0.007 mW (0.14%)          0.451 mW (9.5% to 9.6%)   none
+   Flops with a stopped clock in idle    26,972 of 27,022, 99.81%  26,848 of 27,010, 99.40%  95%
+   Each tile's flops, stopped in idle    5,454 of 5,454            5,448 of 5,454
+   Top's own flops, stopped in idle      5,156 of 5,206            5,056 of 5,194
+   ====================================  ========================  ========================  ======
+
+Only the idle power ratio catches the mutant. The stopped-clock share was
+expected to fail as well, but almost every tile flop sits behind a leaf gate
+of the tile, which stays closed in idle whether the root gate is open or
+not. The open root gates reach 124 flops: the six ungated flops of each tile
+and the 25 flops of each PE-memory port (``u_memport0`` to ``u_memport3``,
+the address, enable and ``read_done`` registers) that take ``tile_clk``
+without a leaf gate. The share would fail only with 1,351 flops on a running
+clock, so it shows a leaf gate left open but not a root gate.
+
+The power rises in the clock trees below the root gates. Of each tile's
+0.451 mW in idle, 0.350 mW is its clock buffers, 0.079 mW the clock pins of
+its leaf gates and 0.022 mW the rest. The top's own cells add 1.49 mW in the
+tile clock branches between the root gates and the tile, port and SRAM clock
+pins.
+
+The following weaknesses remain:
+
+* The ratio fails by 3.2 points. The mutant adds 3.27 mW in idle, so it
+  would stay under the 15% limit if the rest of the slice idled at under
+  1.39 mW. Lowering the idle power of the top's clock tree, the weakness
+  given in section 5.4 of the test and power checks, brings the mutant
+  closer to the limit.
+* No limit applies to the idle power of a tile, which rose 64-fold.
+* The eight PE SRAMs on the tile clocks are clocked in idle too. The
+  analysis gives the SRAMs no internal power in idle in either run, and
+  macro power is left out of the judged figure, so that share is not
+  measured.
