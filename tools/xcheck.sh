@@ -27,6 +27,7 @@ mkdir -p "$OUT"
   echo rtl/pea_pkg.sv
   ls rtl/lib/*.sv rtl/tile/*.sv rtl/slice/*.sv | sort
   echo rtl/pea_slice.sv
+  echo tb/pea_tb_pkg.sv
   echo tests/xcheck/pea_slice_xcheck_tb.sv
 } > "$OUT/files.f"
 
