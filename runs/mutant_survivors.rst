@@ -22,7 +22,7 @@ changed for any of them.
    column control reset terms (two mutants)       reset held with writes in flight (inflight)  survive, listed
    root gate enable ``tile_busy`` held at 1       none in the bench, changes power only        caught by the
                                                                                                 idle power check
-                                                                                                (run H6)
+                                                                                                (run M2)
    =============================================  ===========================================  ================
 
 The tile's own draw then showed a PE whose C register loaded while masked.
@@ -41,7 +41,7 @@ why no test from the specification can show them.
    after  tile   29 of 30            20 of 20        1
    =====  =====  ==================  ==============  =========
 
-Run H1: reset count, tile clock and equivalent survivors
+Run M1: reset count, tile clock and equivalent survivors
 =========================================================
 
 The inflight case now runs a writer whose repeated word turns P and B over
@@ -59,20 +59,20 @@ of the slice and stopped with ``Can't find definition of 'u_tile0' in
 dotted scope/variable: 'dut.u_tile0'``, so the probe was taken out. The
 mutant only keeps the tile clocks running, and is recorded as equivalent
 in the verification document with the two other survivors that change
-nothing after a reset. Run H6 shows that the idle power check catches it.
+nothing after a reset. Run M2 shows that the idle power check catches it.
 
-.. table:: Mutant checks of run H1
+.. table:: Mutant checks of run M1
 
    =====  =====  ==================  ==============  ===================================
    Run    Level  All modules caught  Control caught  Survivors
    =====  =====  ==================  ==============  ===================================
    F2     slice  26 of 30            18 of 20        6
-   H1     slice  28 of 30            19 of 20        3 (``tile_busy``, ``colctl_update_q``,
+   M1     slice  28 of 30            19 of 20        3 (``tile_busy``, ``colctl_update_q``,
                                                      ``bc_sp`` in the broadcast enable)
-   H1     tile   29 of 30            20 of 20        1 (``~rst_n`` in ``ctl_update``)
+   M1     tile   29 of 30            20 of 20        1 (``~rst_n`` in ``ctl_update``)
    =====  =====  ==================  ==============  ===================================
 
-Run H6: the idle power check and the root gate enable mutant
+Run M2: the idle power check and the root gate enable mutant
 ============================================================
 
 The ``tile_busy`` mutant holds the enable of the four root clock gates at 1.
