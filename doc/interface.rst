@@ -58,6 +58,13 @@ straight. Scan chain ``8t + i`` (0 to 31) is chain i of tile t. Chains 32 to
 39 hold the slice's own ``clk`` flops and chain 40 its ``pclk`` flops. In
 functional mode ``scan_en`` and ``test_mode`` are 0.
 
+``start`` is sampled at the rising edge that ends the cycle in which it is
+high. A run counts from that cycle t to the cycle in which ``done`` is high.
+A HALT at CONTROL.ENTRY gives ``done`` in cycle t + 15, and every
+instruction issued before the HALT and every bubble adds one cycle. A run
+that ends in an error stop has ``done`` one cycle earlier than a HALT in
+place of the offending instruction would.
+
 2. APB address map
 ==================
 
@@ -121,6 +128,39 @@ access phase that lasts until ``apb_ready`` = 1. ``apb_rdata`` and
   half of the same word commits both halves. A read returns the addressed
   half of the stored word and leaves the held half alone.
 
+The start edge of a transfer is the rising edge of ``pclk`` that ends its
+setup phase, and its ready edge is the one at which ``apb_ready`` rises. A
+core access passes through the cycles below, which section 6 refers to by
+number. The request and the acknowledge each cross through a two-flop
+synchronizer.
+
+.. table:: Core access cycles
+
+   ===  ===================  =====  ====================================================
+   No.  Cycle                Clock  Extent
+   ===  ===================  =====  ====================================================
+   1    setup                pclk   setup phase, up to the start edge
+   2    payload loaded       pclk   first access cycle, or the cycle after a held
+                                    cycle 1, address and data held for the core
+   3    request raised       pclk   from the end of cycle 2 until the request is seen
+                                    in ``clk``
+   4    request seen         clk    request out of its synchronizer, access not yet
+                                    issued
+   5    core access          clk    from the issue of the access to the core's reply
+   6    reply loaded         clk    reply held, acknowledge not yet raised
+   7    acknowledge raised   clk    until the acknowledge is seen in ``pclk``
+   8    acknowledge seen     pclk   the cycle before the ready edge
+   9    ready                pclk   ``apb_ready`` = 1, and the request drops
+   10   request dropped      clk    until the core side sees the request low
+   11   acknowledge dropped  clk    until the ``pclk`` side sees the acknowledge low
+   ===  ===================  =====  ====================================================
+
+The access is issued at the third ``clk`` edge after the request rises. The
+acknowledge rises at the sixth ``clk`` edge after the request for STATUS and
+CONTROL and at the seventh for STORE. A transfer that closely follows a core
+access stays in cycle 1 until the acknowledge of that access has been seen
+low.
+
 4. Streams
 ==========
 
@@ -149,6 +189,9 @@ The outcome is fixed wherever two requests can meet on one resource.
    Case                                            Outcome
    ==============================================  =============================================================
    ``start`` and a STORE access in the same cycle  the access finishes first, and the run starts one cycle later
+   ``start`` and a CONTROL write                   the program counter loads ENTRY at the edge after the one
+                                                   that samples ``start``, so a write that takes effect at that
+                                                   edge is too late and the run starts at the old ENTRY
    ``start`` while running                         ignored
    ``start`` while the core is in reset            ignored
    STORE access while running                      ``apb_slverr``, no change
@@ -159,31 +202,101 @@ The outcome is fixed wherever two requests can meet on one resource.
    input ready and the output staging full         the shift plane holds while S holds a result
    ``tlast`` early or missing                      section 4
    STATUS write and FRAME_ERR set in one cycle     the bit stays set
-   CONTROL write while running                     edge selects take effect within two cycles
+   CONTROL write while running                     a P load at edge E uses the edge selects held before E, so
+                                                   selects written at edge W apply from E = W + 1, and
+                                                   ``mesh_w_out`` or ``mesh_e_out`` shows them from W + 2
+   STORE high half with no low half held           the high half is written alone, the low half is kept
+   STORE high half while a low half of another     the high half is written alone, and the other word's low
+   word is held                                    half stays held until its own high half
+   ``rst_n`` while a low half is held              the held half is dropped, and the next high half of that
+                                                   word is written alone
    ==============================================  =============================================================
 
 6. Resets
 =========
 
+6.1 Lengths and order
+---------------------
+
 Each reset's minimum length is 32 ``clk`` cycles for ``rst_n`` and 8 ``pclk``
-cycles for ``presetn``, with both clocks running.
+cycles for ``presetn``, with both clocks running. At power-on, ``presetn``
+must be asserted no later than the release of ``rst_n``. An APB side that has
+not been reset can otherwise hand the core one access with an arbitrary
+address and data when the core leaves reset.
+
+The outcome of each reset is given in the table below. The windows at the
+edges of a reset follow in sections 6.2 to 6.4. In this section an edge is a
+rising edge, and the first cycle after a release is the cycle that follows
+the first edge at which the reset is high.
 
 .. table:: Reset of one domain alone
 
    =================  ===================================================================================
    Reset              Outcome
    =================  ===================================================================================
-   ``rst_n`` alone    sequencer halted; STATUS and CONTROL 0; stream staging emptied; ``s_axis_tready``,
-                      ``m_axis_tvalid`` and ``done`` low from the edge after assertion until the release;
-                      ``start`` ignored; PE registers, PE memories and the store keep their contents;
-                      a core access in progress ends with ``apb_slverr``, and a STORE or CONTROL write in
-                      it takes effect at most once; APB-side registers stay usable
-   ``presetn`` alone  APB outputs 0; the core keeps running; a core access in progress takes effect at
-                      most once and gets no response; no other write happens
-   both               both of the above
+   ``rst_n`` alone    sequencer halted, STATUS and CONTROL 0, stream staging emptied, ``s_axis_tready``,
+                      ``m_axis_tvalid`` and ``done`` low from the edge after assertion until the release,
+                      ``start`` ignored, PE registers, PE memories and the store keep their contents,
+                      a core access in progress ends as section 6.2 gives, APB-side registers stay usable
+   ``presetn`` alone  APB outputs 0 from the first ``pclk`` edge after assertion, the core keeps running,
+                      a core access in progress gets no response and its write follows section 6.3, no
+                      other write happens
+   both               both of the above, and a write in progress follows the ``rst_n`` rule of
+                      section 6.2
    =================  ===================================================================================
 
-The first access after a reset ends behaves as any other access, so long as
-the other domain is out of reset, except that an access whose setup phase
-falls within two ``pclk`` cycles of the rise of ``presetn`` may take up to
-two extra wait states while the reset synchronizer releases.
+6.2 Core access at the assertion of ``rst_n``
+----------------------------------------------
+
+The reply of a core access in progress when ``rst_n`` falls depends on
+whether the first stage of the acknowledge synchronizer has already sampled
+the acknowledge, that is on whether ``rst_n`` falls after the ``pclk`` edge
+two before the ready edge that the access would have had.
+
+.. table:: Reply at the assertion of ``rst_n``
+
+   =====================================================  ===============================================
+   ``rst_n`` falls                                        Reply
+   =====================================================  ===============================================
+   after the ``pclk`` edge two before the ready edge      normal, at that ready edge
+   at any earlier time, or before the access starts       ``apb_slverr`` at the third ``pclk`` edge after
+                                                          the assertion, or at the start edge if later
+   =====================================================  ===============================================
+
+The normal reply covers cycle 8 and the part of cycle 7 after the ``pclk``
+edge that first samples the acknowledge.
+
+A STORE write is committed if ``rst_n`` falls after the fourth ``clk`` edge
+that follows the end of cycle 2, which lies in cycle 5, and is lost
+otherwise. A STORE write that ends with ``apb_slverr`` can therefore have
+been committed, with both halves as in a normal commit. A CONTROL write is
+cleared by the reset in every case, and a read has no effect.
+
+6.3 Core access at the assertion of ``presetn``
+------------------------------------------------
+
+A core access in progress when ``presetn`` falls gets no response. A STORE
+or CONTROL write in it takes effect if a ``clk`` edge lies between the end of
+cycle 2, when its request rises, and the assertion, and has no effect
+otherwise.
+
+6.4 Release
+-----------
+
+The first two ``clk`` edges at which ``rst_n`` is high still ignore
+``start``. A ``start`` in the first cycle after the release is lost, and one
+in the second cycle is taken.
+
+The APB side sees the core out of reset from its view edge, which is the
+second ``pclk`` edge after the second ``clk`` edge at which ``rst_n`` is high.
+A core access whose start edge is at or before the view edge ends in its
+first access cycle with ``apb_slverr`` and has no effect, and a later one is
+served normally. BRIDGE.CORE_RESET reads 1 in every transfer whose start edge
+lies after the second ``pclk`` edge after ``rst_n`` falls and no later than
+the view edge.
+
+After ``presetn`` rises, a transfer starts at the later of its start edge
+and the third ``pclk`` edge at which ``presetn`` is high. An access to ID or
+BRIDGE set up in the first cycle after the release therefore has one wait
+state. A core access also stays in cycle 1 until the acknowledge of an access
+cut by ``presetn`` has been seen low.

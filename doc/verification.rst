@@ -10,7 +10,7 @@ Conchoid-PEA slice verification
 1. Testbench
 ============
 
-The slice is verified by one self-checking testbench, ``pea_slice_tb``,
+The slice is tested by one self-checking testbench, ``pea_slice_tb``,
 which holds the slice once as ``dut`` and drives it through its ports only.
 Every tile is tested in place, so the tile's sign-off takes ``dut.u_tile0``
 from the same runs. Expected results come from the case files written by
@@ -48,12 +48,28 @@ uses.
 A reset is asserted and released a quarter period after a falling edge, so
 that a pulse of N cycles covers exactly N rising edges. The first cycle after
 a reset ends is the cycle that follows the first rising edge that sees the
-reset released. The power-on reset holds ``rst_n`` for 64 ``clk`` cycles and
-``presetn`` for 10 ``pclk`` cycles, and every later reset uses the minimum
-lengths of 32 and 8 cycles. Gate-level runs start from random states, in
-which an asynchronous clear that starts low has no edge to act on, so
-outputs are judged from the 16th edge of the power-on reset. Every later
-reset is judged from its first edge.
+reset released. The power-on reset and every reset of the directed tests
+hold ``rst_n`` for the minimum of 32 ``clk`` cycles and ``presetn`` for
+8 ``pclk`` cycles.
+The power-on reset asserts both together at 1 ns, except with
+``+power_on=split``, where ``rst_n`` is held alone, and ``presetn`` alone
+from the fourth ``clk`` cycle after its release. The APB monitor runs from
+the power-on assertion of ``presetn``.
+
+Gate-level runs start from random states, in which an asynchronous clear
+that starts low has no edge to act on, so outputs are judged from the 16th
+edge of the power-on reset. Every later reset is judged from its first edge.
+The reset run also starts from a random state on RTL, because the simulator
+of the bench run fills every variable and memory with random values when
+given ``+verilator+rand+reset+2`` and a seed. With the split power-on, each
+reset then acts alone on a domain in its random start state.
+
+The bench knows every clock edge ahead of time, because the phases are
+fixed. The directed reset test places each reset at a chosen edge and
+judges each window of the interface document (section 6) at the exact edge
+it names. Transfers of a sweep start at the same point of the 40 ns
+pattern as an undisturbed transfer of the same kind, whose ready edge is
+taken as the one the interrupted transfer would have had.
 
 2.2 Streams
 -----------
@@ -125,8 +141,9 @@ The runs are listed below with their plusargs. Sign-off adds
                                                        missing ``tlast``
    ``+test=idle``                            66,200    one frame with the masked register
                                                        stores, then 60,000 idle cycles
-   ``+test=reset``                           39,400    directed reset test on the workload, then the
-                                                       inflight case
+   ``+test=reset +power_on=split``           50,600    random start state (``+verilator+rand+reset+2``,
+                                                       seed 5), split power-on, directed reset test
+                                                       on the workload, then the inflight case
    ========================================  ========  ==================================================
 
 The directed APB test writes the float image as the data of its full store
@@ -195,7 +212,8 @@ the field encodings of the specification. It checks the items below.
    store                            every word written and read back in both halves, byte
                                     offsets varied, a held low half invisible until its high
                                     half, the later of two low halves committed
-   sequencer                        one instruction per cycle, JUMP, CALL and RET delay
+   sequencer                        HALT alone in 15 cycles from start to ``done``, one
+                                    instruction per cycle, JUMP, CALL and RET delay
                                     slots, nested LOOPs at no cost, BR and BRN on ALWAYS and
                                     on unused codes, WAIT, codes 11 to 15, SETSR, LDAR,
                                     reads four and six cycles after a write, STOP_PC
@@ -207,6 +225,18 @@ the field encodings of the specification. It checks the items below.
                                     a write that loses gets ``apb_slverr`` and leaves the
                                     old one, the outcome changes once, and a late run start
                                     is seen only at the meeting cycle
+   start against a CONTROL write    start in each cycle around a CONTROL write that moves
+                                    ENTRY: the new ENTRY from one start cycle on and never
+                                    before, which places the core-side write at the edge
+                                    that samples that start, and ``done`` 15 cycles after
+                                    each start
+   edge selects while running       P loaded from the west, then from the east, in every
+                                    cycle while CONTROL sets and clears the select: the
+                                    edge output changes exactly in the second cycle after
+                                    the write edge found above
+   high halves alone                a high half with nothing held and with a low half held
+                                    for another word is written alone, the other word's
+                                    half stays held, and ``rst_n`` drops a held half
    FRAME_ERR                        set by an early ``tlast``, kept by writing 0, cleared
                                     by writing 1
    error stops                      causes 1, 2 and 3 with ERROR, CAUSE, STOP_PC and the
@@ -216,11 +246,27 @@ the field encodings of the specification. It checks the items below.
 4.3 Directed reset test
 -----------------------
 
-The directed reset test (``reset``) runs the workload case and checks the
-items below, in this order, and ends with the inflight case. A core access
-counts as in progress at ``rst_n`` unless its response arrives within three
-``pclk`` cycles, because its acknowledge can already be crossing. Such a
-response must then mean that the write took effect.
+The directed reset test (``reset``) runs after the split power-on from a
+random start state, with the checks below. It then runs the workload case
+and the steps of the table in this order, and ends with the inflight case.
+Each reply, commit and wait is compared with the one outcome that the
+windows of the interface document (section 6) give for the edges at which
+the bench placed the reset. A sweep that never meets both outcomes of its
+window fails, so a sweep that misses the window cannot pass unseen.
+
+.. table:: Split power-on
+
+   =====================================  ======================================================
+   Step                                   Checks
+   =====================================  ======================================================
+   ``rst_n`` alone on the start state     ``s_axis_tready``, ``m_axis_tvalid`` and ``done`` low
+                                          from the 16th edge, known after the release
+   ``presetn`` alone on the start state   APB outputs 0 from the first edge, an ID read set up
+                                          in the first cycle after the release ends at the third
+                                          ``pclk`` edge with ``presetn`` high, STATUS 0,
+                                          ``s_axis_tready`` 1, ``m_axis_tvalid`` and ``done`` 0;
+                                          CONTROL is only reported (section 8)
+   =====================================  ======================================================
 
 .. table:: Directed reset test
 
@@ -232,37 +278,61 @@ response must then mean that the write took effect.
                                           release, ``s_axis_tready`` and ``m_axis_tvalid`` drop
                                           in the first cycle of ``rst_n`` while a beat waits at
                                           each stream, STATUS and CONTROL work after the release
-   ``rst_n`` alone in traffic             a core access in flight ends with ``apb_slverr``,
-                                          STATUS and CONTROL 0, no beat left over, a beat and a
-                                          core write in the first cycle after the release
+   ``rst_n`` alone in traffic             a STATUS read in its first access cycles ends with
+                                          ``apb_slverr`` at the third ``pclk`` edge, STATUS and
+                                          CONTROL 0, no beat left over, a beat in the first cycle
+                                          after the release, and a CONTROL write set up just
+                                          after it is refused or served as its start edge and
+                                          the view edge give
    ``presetn`` alone in traffic           a core write in flight gets no response, the frames
                                           complete, the first access after the release is a
                                           normal core write, no late write
-   both in traffic                        no response, an ID read in the first cycle after
-                                          ``presetn`` ends in the first access cycle, the
-                                          workload runs again from the kept store
-   ``rst_n`` in each cycle of a transfer  CONTROL and store writes: the transfer ends,
-                                          ``apb_slverr`` unless it had ended, the write takes
-                                          effect at most once
-   ``presetn`` in each cycle              CONTROL and store writes: no response, at most once,
-                                          the first access after the release is normal
+   both in traffic                        no response, an ID read set up in the first cycle after
+                                          ``presetn`` ends at the third ``pclk`` edge with
+                                          ``presetn`` high, the workload runs again from the kept
+                                          store
+   ``rst_n`` in each ``clk`` cycle of a   CONTROL and store writes, 24 offsets from before the
+   transfer                               setup phase to after the ready edge: reply and its
+                                          edge, store commit, CONTROL 0 after the reset
+   ``presetn`` in each ``pclk`` cycle     CONTROL and store writes: no response, the write done
+                                          exactly when a ``clk`` edge saw its request, the first
+                                          access after the release is normal
+   ``presetn`` just after a request       a CONTROL write with ``presetn`` 0.5 to 5 ns after its
+                                          request rises, at both ``pclk`` phases of the pattern:
+                                          done only when a ``clk`` edge lies in between
+   both in each ``clk`` cycle of a        a store write (APB to core) and a store read (core to
+   transfer                               APB), 24 offsets through all eleven cycles: a transfer
+                                          not yet set up ends with ``apb_slverr`` at its start
+                                          edge after ``presetn``, one under way gets no response
+                                          unless it had ended, the write commits by the ``rst_n``
+                                          rule, CONTROL 0
+   accesses after each release            an ID read set up 0 to 5 ``pclk`` cycles after
+                                          ``presetn`` ends at the edge of the release rule, and a
+                                          CONTROL write set up 0 to 5 ``pclk`` cycles after
+                                          ``rst_n`` is refused exactly up to the view edge
    start and accesses in ``rst_n``        start ignored, BRIDGE.CORE_RESET 1, core accesses end
                                           in the first access cycle with ``apb_slverr`` and no
                                           effect, ID readable, start in the first cycle after
-                                          the release either ignored or run normally
+                                          the release ignored, in the second and third taken with
+                                          ``done`` two cycles later than for a HALT alone, as the
+                                          two NOPs before the HALT give
    ``rst_n`` with writes in flight        the inflight case below
    =====================================  ======================================================
 
 The inflight case loads one frame and starts a program that writes A to
-plane 0 in every cycle. A holds plane 7 and B its complement, and every word
-also loads P from A, B with the complement of A, G from B, C with 1 and
-shifts B into the SR, so every write and element operation still in flight
-at the reset leaves the planes and registers as they were. ``rst_n`` is
-held for 32 cycles. After the release a program changes B and C in its
-first word and then stores A, P, B, the SR tap at length 32, G and C. The
-planes are sent out with the rest of the frame. A write replayed with the
-write source that the reset restores (B), any other replayed operation, or
-a first word that is lost changes the output frame.
+plane 0 in every cycle. A holds plane 7, and every word also turns P and B
+into B and the complement of P, loads G from B and shifts B into the SR, so
+the registers after the reset count the element operations that completed,
+modulo 4, while the write repeats what the plane holds. ``rst_n`` is held
+for 32 cycles from a cycle that the model knows, and the model and the
+generator both expect exactly the operations of the datasheet, section 5,
+to complete. After the release a program changes B and C in its first word
+and then stores A, P, B, the SR tap at length 32, G and C. Two programs
+then store the global-OR of the kept P and, after P is cleared and
+``rst_n`` is given again, the global-OR of zero. The planes are sent out
+with the rest of the frame. One operation too many or too few, a replayed
+write, a lost first word or a global-OR that ignores the kept P changes the
+output frame.
 
 5. Requirements covered
 =======================
@@ -278,7 +348,10 @@ by the runs below.
    results bit-exact against the model                         datasheet 1 and 14              all case runs
    sequencer operations, delay slots, loops, stacks            datasheet 4.2 and 4.3           apb, every case
    error stops and STATUS                                      datasheet 4.4                   apb, errors
-   ``done`` timing and start from CONTROL.ENTRY                datasheet 5                     apb
+   ``done`` timing and start from CONTROL.ENTRY                datasheet 5, interface 1        apb, every case
+   instructions completed after ``rst_n`` falls                datasheet 5                     reset (inflight case)
+   global-OR after ``rst_n``                                   datasheet 3.3                   reset (inflight case)
+   SR write followed by a bubble                               datasheet 3.2                   arith
    mesh, zero beyond the array edges, edge selects, global-OR  datasheet 3.3                   mesh
    H service order and back-pressure                           datasheet 7.2 and 7.3           errors, stalls, apb
    exchange after a late reload or release in each cycle of    datasheet 7.2                   gaps (service case)
@@ -313,7 +386,9 @@ specification gives a limit.
 
 ``add16_cycles`` is n for ``start`` high in cycle t and ``done`` high in
 cycle t + n. It is the shortest start-to-done interval of the add16 case,
-since the load and unload runs of that case are longer.
+since the load and unload runs of that case are longer. The DONE of the
+add, like that of every program that runs without the streams, carries the
+model's count (66), and the run fails on any other count.
 
 The steady part starts at the last beat of the first output frame and ends
 at the first beat of the last input frame. Each rate is counted over whole
@@ -338,43 +413,62 @@ take half of it.
 
 The items below are not checked by these runs.
 
-* CONTROL edge selects taking effect within two cycles of a write while
-  running, and a STATUS write meeting a FRAME_ERR set in the same cycle.
+* A STATUS write meeting a FRAME_ERR set in the same cycle.
 * The scan mode. ``test_mode`` is checked only through the reset bypasses.
 * The address register increments, other than through the case programs.
-* An SR write followed by a bubble, that is by a WAIT that stalls or on the
-  HALT word itself. The slice was seen to write ``SR[0]`` there instead of
-  the tap of the length set by SETSR, so every SR write of the cases is
-  followed by an issued word.
-* How many instructions in flight still complete after ``rst_n`` falls.
-  The specification does not fix the number, and the inflight case only
-  requires that none is replayed after the release.
+* The edge of the core-side CONTROL write is found from the start sweep,
+  and the edge selects are checked against it. A design that took both one
+  edge later would pass.
+* The global-OR tested before P is first written after power-on, which is
+  the OR of P bits that are not reset (datasheet 3.1). After ``rst_n`` it is
+  well defined and checked, because the tile registers it at every edge of
+  its clock, which runs through the reset and one edge after it, so the
+  sequencer cannot test it before it holds the OR of the kept P.
+* Which access, if any, the APB start state hands the core in the split
+  power-on. Its address and data are random, so CONTROL is reported and
+  cleared there, not compared (interface 6.1).
+* Reset edges at other relations between the two clocks. The bench clocks
+  keep one phase, so the sweeps meet each ``clk`` cycle of a transfer but
+  only the five ``clk`` to ``pclk`` relations of the 40 ns pattern, and an
+  edge of one clock never falls within a setup or hold time of the other.
+  The windows are stated in synchronizer edges, which holds for any phase,
+  but a synchronizer that resolves late is not simulated.
+* The tile clocks stopping after the work ends (datasheet 12). A probe of
+  the tile clock pins by hierarchical name works on RTL and on both
+  netlists, but the mutant check builds a flattened copy of the slice in
+  which the name does not exist and the bench does not build, so the probe
+  was taken out. The idle power check measures the effect.
 
 9. Known weaknesses
 ===================
 
-The sign-off mutant check leaves the survivors below. None of them changes
-anything at the slice ports that the specification fixes, so no run can
-catch them.
+The sign-off mutant check of run M1 leaves the survivors below at the
+slice. The first three change nothing at the slice ports after a reset, so
+they are recorded as equivalent with the reasoning given. The last one is a
+weakness of the cases.
 
 .. table:: Surviving mutants
 
    ================================================  ===========================================================
    Mutant                                            Reason
    ================================================  ===========================================================
-   ``tile_busy`` held at 1 in ``pea_slice``          the root clock gates of the tiles stay open, and every
-                                                     tile register still loads only through its own enable,
-                                                     so only the power changes (covered by the idle power
-                                                     figure, not by a functional check)
-   ``colctl_update_q`` held at 1 in ``pea_tile``     the column control registers load in every cycle, but
-                                                     always the contents of the north register they already
-                                                     hold
-   ``~rst_n`` removed from the column control gate   the column control clears one edge later in reset, so
-   enable in ``pea_colctl``                          one more instruction in flight completes after ``rst_n``
-                                                     falls, which the specification leaves open
-   ``~rst_n`` inverted in ``ctl_update`` of          the north control register loads in every cycle while
-   ``pea_tile``                                      ``rst_n`` is high, always with the value it holds, and in
-                                                     reset it clears only once the broadcast word changes, so
-                                                     a repeated instruction in flight can still complete after
-                                                     ``rst_n`` falls
+   ``tile_busy`` held at 1 in ``pea_slice``          equivalent: the root gates stay open, and every tile
+                                                     register either loads through its own enable or, idle,
+                                                     takes the value it already holds, so only the power
+                                                     changes (idle power check)
+   ``colctl_update_q`` held at 1 in ``pea_tile``     equivalent after reset: the column control registers load
+                                                     in every cycle, always the north register's value that
+                                                     they already hold, and reset clears both copies together
+   ``~rst_n`` inverted in ``ctl_update`` of          equivalent in the slice: in reset the north register keeps
+   ``pea_tile`` (tile level)                         a repeated word for one edge, but the broadcast register
+                                                     clears at the same edge and the next edge clears it, while
+                                                     the column control clears from its own reset term
+   ``bc_sp != 0`` removed from the element enable    weakness: the broadcast shift command can stay set only
+   of ``pea_bcast``                                  when the element control word is zero, that is with an
+                                                     SR length of 1 and the sequencer idle, and no case ends a
+                                                     window in that state and then uses S
    ================================================  ===========================================================
+
+The ``~rst_n`` term of the column control gate enable in ``pea_colctl`` is
+caught by the inflight case, which counts the operations that complete
+after ``rst_n`` falls.

@@ -36,14 +36,77 @@ READ_OFFSET = 4
 WRITE_OFFSET = 9
 COLLISION = WRITE_OFFSET - READ_OFFSET
 DONE_OFFSET = 11
-FIRST_DECODE = 3
+FIRST_DECODE = 4
 GOR_AGE = 10
+
+# An rst_n that falls in cycle r lets the element operations of instructions
+# decoded up to cycle r - 6 complete, and their writes up to cycle r - 8.
+RESET_ELEMENT_AGE = 6
+RESET_WRITE_AGE = 8
 
 FRAME_PLANES = 16
 FRAME_BEATS = 256
 BEAT_CYCLES = 2
 WINDOW_SHIFTS = 32
 H_QUIET = 9
+
+# Reset windows, counted in rising edges of the clock named. Times are in ns.
+START_IGNORED_EDGES = 2     # clk edges with rst_n high that still ignore start
+CORE_VIEW_EDGES = (2, 2)    # clk edges with rst_n high, then pclk edges, until
+                            # the APB side sees the core out of reset
+RESET_SLVERR_EDGE = 3       # pclk edge after rst_n falls that ends an
+                            # unanswered core access with apb_slverr
+RESET_ACK_EDGES = 2         # pclk edges before apb_ready at which the
+                            # acknowledge is sampled
+STORE_COMMIT_EDGE = 4       # clk edge after the request rises from which
+                            # rst_n no longer stops a STORE write
+APB_START_EDGE = 3          # first pclk edge with presetn high that can start
+                            # a transfer
+
+
+def next_edge(after, period, first, count=1):
+    """Time of the count-th rising edge after a time, for a clock whose
+    first rising edge is at first."""
+    edge = first + period * ((after - first) // period)
+    while edge <= after + 1e-3:
+        edge += period
+    return edge + period * (count - 1)
+
+
+def reset_reply(reset, start, undisturbed, clk, pclk):
+    """Reply of a core access that rst_n meets: (slverr, ready edge). start
+    is the transfer's start edge, undisturbed its ready edge without the
+    reset, clk and pclk are (period, first edge)."""
+    if reset > undisturbed - RESET_ACK_EDGES * pclk[0]:
+        return False, undisturbed
+    return True, max(start, next_edge(reset, pclk[0], pclk[1], RESET_SLVERR_EDGE))
+
+
+def store_committed(reset, start, clk, pclk):
+    """Whether a STORE write lands when rst_n falls at time reset. The
+    request rises one pclk cycle after the start edge."""
+    request = start + pclk[0]
+    return reset > next_edge(request, clk[0], clk[1], STORE_COMMIT_EDGE)
+
+
+def write_before_presetn(reset, start, clk, pclk):
+    """Whether a STORE or CONTROL write takes effect when presetn falls at
+    time reset: a clk edge must have seen its request before."""
+    request = start + pclk[0]
+    return reset > next_edge(request, clk[0], clk[1])
+
+
+def core_view_edge(release, clk, pclk):
+    """pclk edge from which core accesses are served after rst_n rises. A
+    core access that starts at or before it ends with apb_slverr in its
+    first access cycle and has no effect."""
+    core = next_edge(release, clk[0], clk[1], CORE_VIEW_EDGES[0])
+    return next_edge(core, pclk[0], pclk[1], CORE_VIEW_EDGES[1])
+
+
+def apb_start_edge(release, setup_edge, pclk):
+    """Edge at which a transfer set up after presetn rises starts."""
+    return max(setup_edge, next_edge(release, pclk[0], pclk[1], APB_START_EDGE))
 
 
 class StaleRead(Exception):
@@ -297,6 +360,8 @@ class Slice:
         self.mesh_w_in = 0
         self.mesh_e_in = 0
         self.issued = 0
+        self.history = deque(maxlen=16)
+        self.start_from = 0
         self.reset()
 
     # ------------------------------------------------------------------------
@@ -347,10 +412,15 @@ class Slice:
                 | (int(self.streams.frame_error) << 4)
                 | ((self.stop_pc & 0x1FF) << 16))
 
+    def release(self, cycle):
+        """rst_n rises during cycle. start is ignored up to the cycle that
+        ends at the START_IGNORED_EDGES-th edge with rst_n high."""
+        self.start_from = cycle + START_IGNORED_EDGES
+
     def start(self, cycle=None):
         if cycle is None:
             cycle = self.cycle
-        if self.running:
+        if self.running or cycle < self.start_from:
             return False
         self.running = True
         self.error = False
@@ -469,9 +539,26 @@ class Slice:
             return self.stop_on_error(cycle, address, CAUSE_STACK)
         self.issue(cycle, address, instr)
 
+    def element_state(self):
+        return (self.A, self.P, self.B, self.C, self.G, self.S, self.H,
+                self.SR)
+
+    def abort_in_flight(self, fall):
+        """rst_n falls in cycle fall: undo the element operations that do
+        not complete and drop the writes that do not land."""
+        for issued, before in self.history:
+            if issued > fall - RESET_ELEMENT_AGE:
+                (self.A, self.P, self.B, self.C, self.G, self.S, self.H,
+                 self.SR) = before
+                break
+        self.history.clear()
+        self.commit(fall - RESET_WRITE_AGE)
+        self.pending.clear()
+
     def issue(self, cycle, address, instr):
         self.queue.popleft()
         self.last_issue = cycle
+        self.history.append((cycle, self.element_state()))
         self.issued += 1
         op = instr.op
         holds = self.condition(instr.cond, cycle)
@@ -708,6 +795,11 @@ SCR_END, SCR_CONTROL, SCR_START, SCR_DONE, SCR_SEND, SCR_RECV, SCR_IDLE, \
 
 APB_CYCLES = 24
 
+# DONE with bit 27 set expects exactly the count in bits 26:0 and waits that
+# long plus the margin
+DONE_EXACT = 1 << 27
+DONE_MARGIN = 100
+
 
 class BenchError(Exception):
     pass
@@ -767,8 +859,14 @@ class Bench:
             model.step()
         elif op == SCR_DONE:
             count = len(model.done_cycles)
-            self.run_until(lambda: len(model.done_cycles) > count, arg, 'DONE')
+            limit = arg
+            if arg & DONE_EXACT:
+                limit = (arg & ~DONE_EXACT) + DONE_MARGIN
+            self.run_until(lambda: len(model.done_cycles) > count, limit, 'DONE')
             started, done = model.done_cycles[-1]
+            if arg & DONE_EXACT and done - started != arg & ~DONE_EXACT:
+                raise BenchError('start to done %d cycles, script expects %d'
+                                 % (done - started, arg & ~DONE_EXACT))
             self.dones.append(done - started)
             return done - started
         elif op == SCR_SEND:
@@ -805,14 +903,14 @@ class Bench:
             model.advance(model.cycle + APB_CYCLES)
             model.streams.frame_error = False
         elif op == SCR_RESET:
-            # Writes already issued land, and the cases only reset when
-            # such writes repeat what the plane holds.
+            # The bench drops rst_n in the cycle after this command
             if arg < 32:
                 raise BenchError('rst_n held for %d cycles, 32 at least' % arg)
             if model.streams.can_exchange():
                 raise BenchError('rst_n while stream frames are in flight')
-            model.flush_writes()
+            model.abort_in_flight(model.cycle + 1)
             model.reset()
+            model.release(model.cycle + arg)
             model.advance(model.cycle + arg + APB_CYCLES)
         else:
             raise BenchError('unknown script operation %d' % op)

@@ -293,7 +293,7 @@ module pea_slice_tb;
   end
 
   // ==========================================================================
-  // Cycle helpers
+  // Cycle waits and start pulse
   // ==========================================================================
   // Long waits sleep through one delay and then meet the falling edge again,
   // which costs the simulator far less than one wake-up per cycle.
@@ -340,7 +340,7 @@ module pea_slice_tb;
   endtask
 
   // ==========================================================================
-  // APB helpers
+  // APB accesses
   // ==========================================================================
   task automatic apb_access(input  bit          write,
                             input  logic [12:0] addr,
@@ -415,7 +415,7 @@ module pea_slice_tb;
   endtask
 
   // ==========================================================================
-  // Reset helpers
+  // Reset drive
   // ==========================================================================
   // Resets change a quarter period after a falling edge, so that a pulse of
   // N cycles covers exactly N rising edges and the first cycle after the
@@ -474,26 +474,55 @@ module pea_slice_tb;
     wait_core_ready("reset");
   endtask
 
+  // Both resets at their minimum lengths. With +power_on=split, rst_n acts
+  // alone on the start state and presetn follows alone, so the APB side is
+  // still in its start state when the core leaves reset.
   task automatic power_on_reset();
+    string order;
+    if (!$value$plusargs("power_on=%s", order))
+      order = "both";
     #1;
-    rst_n   = 1'b0;
-    presetn = 1'b0;
-    fork
-      begin
-        repeat (64)
-          @(negedge clk);
-        #(clk_period / 4.0);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (10)
-          @(negedge pclk);
-        #(pclk_period / 4.0);
-        presetn       = 1'b1;
-        u_apb.checks_on = 1'b1;
-      end
-    join
-    wait_core_ready("power-on reset");
+    if (order == "split") begin
+      rst_n = 1'b0;
+      core_reset_release_after(32);
+      wait_clk(4);
+      apb_reset_assert();
+      u_apb.checks_on = 1'b1;
+      apb_reset_release_after(8);
+      split_power_on_check();
+    end else begin
+      rst_n           = 1'b0;
+      presetn         = 1'b0;
+      u_apb.checks_on = 1'b1;
+      fork
+        core_reset_release_after(32);
+        apb_reset_release_after(8);
+      join
+      wait_core_ready("power-on reset");
+    end
+  endtask
+
+  // An access left in the APB start state may reach the core once after
+  // rst_n, so CONTROL is only reported here and then cleared.
+  task automatic split_power_on_check();
+    logic [31:0] data;
+    bit          slverr;
+    bit          ended;
+    realtime     release_time;
+
+    release_time = $realtime;
+    apb_access(1'b0, ADDR_ID, '0, data, slverr, ended);
+    check_release_wait("ID read after presetn alone", release_time, ended, slverr, data, ID_VALUE);
+    wait_core_ready("power-on, rst_n then presetn");
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after split power-on");
+    reg_read(ADDR_CONTROL, data, "CONTROL after split power-on");
+    if (data !== 32'd0)
+      $display("NOTE %t power-on: CONTROL %h written by an access of the APB start state",
+               $realtime, data);
+    reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear after power-on");
+    if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0 || done !== 1'b0)
+      error($sformatf("after split power-on: s_axis_tready %b m_axis_tvalid %b done %b",
+                      s_axis_tready, m_axis_tvalid, done));
   endtask
 
   function automatic void clear_bench_state();
@@ -638,6 +667,7 @@ module pea_slice_tb;
     logic [27:0] arg;
     logic [31:0] data;
     int          cycles;
+    int          exact;
     bit          seen;
 
     pc = 0;
@@ -667,15 +697,21 @@ module pea_slice_tb;
           pulse_start();
         end
 
+        // arg[27] set: exactly arg[26:0] cycles, the model's count
         SCR_DONE: begin
-          wait_done(int'(arg), cycles, seen);
+          exact = arg[27] ? int'(arg[26:0]) : -1;
+          wait_done(arg[27] ? exact + 100 : int'(arg), cycles, seen);
           if (abort_case)
             break;
           if (!seen) begin
-            error($sformatf("case %s: no done within %0d cycles of start", name, arg));
+            error($sformatf("case %s: no done within %0d cycles of start", name,
+                            arg[27] ? exact + 100 : int'(arg)));
             abort_case = 1'b1;
           end else begin
             $display("NOTE %t case %s: start to done %0d cycles", $realtime, name, cycles);
+            if (exact >= 0 && cycles != exact)
+              error($sformatf("case %s: start to done %0d cycles, the model gives %0d",
+                              name, cycles, exact));
             if (case_done_min < 0 || cycles < case_done_min)
               case_done_min = cycles;
           end
@@ -866,6 +902,9 @@ module pea_slice_tb;
   // ==========================================================================
   localparam int PROGRAM_BASE = 448;
 
+  // start high in cycle t, done high in cycle t + 15 for a HALT at ENTRY
+  localparam int HALT_CYCLES  = 15;
+
   task automatic run_program(int entry, int timeout, output int cycles, output logic [31:0] status);
     bit seen;
     reg_write(ADDR_CONTROL, control_value(entry, 1'b0, 1'b0), "run CONTROL");
@@ -1049,6 +1088,8 @@ module pea_slice_tb;
     store_program(base);
     run_program(base, 1000, n_halt, status);
     $display("NOTE sequencer: HALT alone takes %0d cycles from start to done", n_halt);
+    if (n_halt != HALT_CYCLES)
+      error($sformatf("HALT alone: %0d cycles from start to done, expected %0d", n_halt, HALT_CYCLES));
     if (status !== status_value(base, 0, 0, 0))
       error($sformatf("HALT alone: STATUS %h", status));
 
@@ -1106,6 +1147,8 @@ module pea_slice_tb;
     program_words = '{i_halt()};
     store_program(base + 40);
     run_program(base + 40, 1000, n_halt, status);
+    if (n_halt != HALT_CYCLES)
+      error($sformatf("HALT before the error stops: %0d cycles, expected %0d", n_halt, HALT_CYCLES));
 
     program_words = '{i_ldar(0, 500), i_write(0, WSRC_B), i_nop(), i_nop(), i_nop(),
                       i_nop(), i_read(0), i_halt()};
@@ -1313,6 +1356,182 @@ module pea_slice_tb;
     reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
   endtask
 
+  // --------------------------------------------------------------------------
+  // CONTROL against start and the edge selects
+  // --------------------------------------------------------------------------
+  localparam int MEET_LOOP = 495;
+  localparam int MEET_OLD  = 500;
+  localparam int MEET_NEW  = 501;
+
+  // Start a core write at the same point of the clk and pclk pattern every
+  // time, so that its core-side edge keeps one place against the launch.
+  task automatic align_cycle_launch(output int launch);
+    realtime launch_time;
+    align_launch(launch_time);
+    launch = cycle;
+  endtask
+
+  // start is pulsed in each cycle around a CONTROL write that moves ENTRY.
+  // The new ENTRY must be taken from one start cycle on and never before,
+  // and that cycle places the core-side write: the write takes effect at
+  // the edge that samples that start. It is returned against the launch.
+  task automatic control_versus_start(output int write_edge);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit          slverr;
+    bit          ended;
+    bit          seen;
+    int          span;
+    int          launch;
+    int          cycles;
+    int          relative;
+
+    $display("NOTE %t apb: start against a CONTROL write", $realtime);
+    program_words = '{i_halt(), i_halt()};
+    store_program(MEET_OLD);
+    reg_write(ADDR_CONTROL, control_value(MEET_OLD, 1'b0, 1'b0), "meet span");
+    span = int'((u_apb.end_time - u_apb.setup_time) / clk_period) + 6;
+    write_edge = -1;
+
+    for (int delay = 0; delay <= span; delay++) begin
+      reg_write(ADDR_CONTROL, control_value(MEET_OLD, 1'b0, 1'b0), "meet old CONTROL");
+      align_cycle_launch(launch);
+      fork
+        apb_access(1'b1, ADDR_CONTROL, control_value(MEET_NEW, 1'b0, 1'b0), rdata, slverr, ended);
+        begin
+          repeat (delay)
+            @(negedge clk);
+          pulse_start();
+          done_expected++;
+        end
+      join
+      relative = start_cycle - launch;
+      wait_done(200, cycles, seen);
+      reg_read(ADDR_STATUS, status, "meet STATUS");
+      if (!ended || slverr || !seen || cycles != HALT_CYCLES) begin
+        error($sformatf("meet delay %0d: ended %b slverr %b done %b, %0d cycles",
+                        delay, ended, slverr, seen, cycles));
+      end else if (status === status_value(MEET_NEW, 0, 0, 0)) begin
+        if (write_edge < 0)
+          write_edge = relative;
+      end else if (status === status_value(MEET_OLD, 0, 0, 0)) begin
+        if (write_edge >= 0)
+          error($sformatf("meet delay %0d: old ENTRY after the new one was taken", delay));
+      end else begin
+        error($sformatf("meet delay %0d: STATUS %h", delay, status));
+      end
+    end
+    if (write_edge <= 0)
+      error($sformatf("meet: new ENTRY first taken at start cycle %0d of the launch", write_edge));
+    $display("NOTE meet: CONTROL written at the edge ending cycle %0d of the launch", write_edge);
+    reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+  endtask
+
+  // A program loads P from one edge in every cycle while CONTROL switches
+  // that edge's select on and off. The edge output must follow in the
+  // second cycle after the edge that writes CONTROL.
+  task automatic edge_select_timing(int write_edge, bit east);
+    logic [31:0] rdata;
+    logic [63:0] load_word;
+    logic [15:0] edge_out;
+    bit          slverr;
+    bit          ended;
+    bit          seen;
+    int          launch;
+    int          cycles;
+    int          changed;
+    string       what;
+
+    what = east ? "east select" : "west select";
+    load_word                    = i_nop();
+    load_word[P_SEL_HI:P_SEL_LO] = east ? PSEL_EAST : PSEL_WEST;
+    program_words = '{i_loop(100, MEET_LOOP + 3), load_word, load_word, load_word, i_halt()};
+    store_program(MEET_LOOP);
+    mesh_w_in = 16'hFFFF;
+    mesh_e_in = 16'hFFFF;
+    reg_write(ADDR_CONTROL, control_value(MEET_LOOP, 1'b0, 1'b0), {what, " CONTROL"});
+    pulse_start();
+    done_expected++;
+    wait_clk(30);
+
+    for (int on = 1; on >= 0; on--) begin
+      align_cycle_launch(launch);
+      changed = -1;
+      fork
+        apb_access(1'b1, ADDR_CONTROL, control_value(MEET_LOOP, !east && on, east && on),
+                   rdata, slverr, ended);
+        for (int i = 1; i <= write_edge + 8; i++) begin
+          @(negedge clk);
+          edge_out = east ? mesh_e_out : mesh_w_out;
+          if (changed < 0 && edge_out !== (on ? 16'h0000 : 16'hFFFF))
+            changed = cycle - launch;
+          if (changed >= 0 && edge_out !== (on ? 16'hFFFF : 16'h0000))
+            error($sformatf("%s %0d: edge output %h in cycle %0d of the launch",
+                            what, on, edge_out, cycle - launch));
+        end
+      join
+      if (changed != write_edge + 2)
+        error($sformatf("%s %0d: edge output changed in cycle %0d of the launch, expected %0d",
+                        what, on, changed, write_edge + 2));
+    end
+    wait_done(800, cycles, seen);
+    if (!seen)
+      error({what, ": no done"});
+    mesh_w_in = '0;
+    mesh_e_in = '0;
+    reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+  endtask
+
+  // A high half with no low half held, or with one held for another word,
+  // is written alone, and rst_n drops a held low half.
+  task automatic high_half_alone();
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    logic [31:0] low;
+    logic [31:0] high_a;
+    logic [31:0] high_b;
+
+    $display("NOTE %t apb: high halves written alone", $realtime);
+    word_a = store_pattern(MEET_NEW + 1, 32'h6000);
+    word_b = store_pattern(MEET_NEW + 2, 32'h6000);
+    store_write(MEET_NEW + 1, word_a);
+    store_write(MEET_NEW + 2, word_b);
+
+    high_a = random_word();
+    reg_write(store_high(MEET_NEW + 1), high_a, "high half, nothing held");
+    store_expect(MEET_NEW + 1, {high_a, word_a[31:0]}, "high half, nothing held");
+
+    low    = random_word();
+    high_a = random_word();
+    high_b = random_word();
+    reg_write(store_low(MEET_NEW + 2), low, "low half held");
+    reg_write(store_high(MEET_NEW + 1), high_a, "high half, other word held");
+    store_expect(MEET_NEW + 1, {high_a, word_a[31:0]}, "high half, other word held");
+    store_expect(MEET_NEW + 2, word_b, "held word before its high half");
+    reg_write(store_high(MEET_NEW + 2), high_b, "high half of the held word");
+    store_expect(MEET_NEW + 2, {high_b, low}, "held low half after the other word");
+
+    high_b = random_word();
+    reg_write(store_low(MEET_NEW + 2), random_word(), "low half held across rst_n");
+    core_reset_assert();
+    core_reset_release_after(32);
+    wait_core_ready("rst_n with a low half held");
+    reg_write(store_high(MEET_NEW + 2), high_b, "high half after rst_n");
+    store_expect(MEET_NEW + 2, {high_b, low}, "high half after rst_n");
+    store_known[MEET_NEW + 1] = 1'b0;
+    store_known[MEET_NEW + 2] = 1'b0;
+  endtask
+
+  task automatic test_meetings();
+    int write_edge;
+    control_versus_start(write_edge);
+    if (write_edge > 0) begin
+      edge_select_timing(write_edge, 1'b0);
+      edge_select_timing(write_edge, 1'b1);
+    end
+    high_half_alone();
+  endtask
+
   task automatic test_frame_error();
     logic [31:0] status;
     $display("NOTE %t apb: FRAME_ERR", $realtime);
@@ -1339,6 +1558,7 @@ module pea_slice_tb;
     test_sequencer();
     test_busy_store();
     test_start_versus_store();
+    test_meetings();
     test_frame_error();
     test_errors();
     done_strict = 1'b0;
@@ -1351,13 +1571,125 @@ module pea_slice_tb;
   bit          inflight_ended;
   bit          inflight_slverr;
   logic [31:0] inflight_rdata;
+  realtime     inflight_setup;
+  realtime     inflight_end;
 
+  // --------------------------------------------------------------------------
+  // Clock edges
+  // --------------------------------------------------------------------------
+  // The bench clocks keep fixed phases, so every edge is known ahead of time
+  // and each reset window is judged at exact edges.
+  function automatic realtime next_edge(realtime after, real period, real first, int count);
+    realtime edge_time;
+    edge_time = first + period * $floor((after - first) / period);
+    while (edge_time <= after + 0.001)
+      edge_time += period;
+    return edge_time + period * (count - 1);
+  endfunction
+
+  function automatic realtime clk_edge(realtime after, int count);
+    return next_edge(after, clk_period, clk_period / 2.0, count);
+  endfunction
+
+  function automatic realtime pclk_edge(realtime after, int count);
+    return next_edge(after, pclk_period, pclk_phase, count);
+  endfunction
+
+  function automatic bit same_time(realtime first, realtime second);
+    return (first > second ? first - second : second - first) < 0.01;
+  endfunction
+
+  function automatic realtime later(realtime first, realtime second);
+    return first > second ? first : second;
+  endfunction
+
+  // Start edge and ready edge of a transfer, from the falling edges at which
+  // the master drove its setup phase and saw apb_ready
+  function automatic realtime start_edge(realtime setup_time);
+    return setup_time + pclk_period / 2.0;
+  endfunction
+
+  function automatic realtime ready_edge(realtime end_time);
+    return end_time - pclk_period / 2.0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset windows
+  // --------------------------------------------------------------------------
+  // The APB side sees the core out of reset from the second pclk edge after
+  // the second clk edge with rst_n high.
+  function automatic realtime core_view_edge(realtime release_time);
+    return pclk_edge(clk_edge(release_time, 2), 2);
+  endfunction
+
+  // A STORE write is committed once rst_n falls after the fourth clk edge
+  // that follows the end of its first access cycle.
+  function automatic bit store_committed(realtime reset_time, realtime setup_time);
+    return reset_time > clk_edge(start_edge(setup_time) + pclk_period, 4);
+  endfunction
+
+  // rst_n against a core access: an acknowledge sampled in pclk before the
+  // assertion is answered at the ready edge the access would have had, and
+  // anything else ends with apb_slverr at the third pclk edge after the
+  // assertion, or at its start edge if that is later. An unknown undisturbed
+  // ready edge is given as 0, for resets placed within two pclk cycles of
+  // the start edge, before any acknowledge can rise.
+  task automatic check_reset_reply(string what, realtime reset_time, realtime setup_time,
+                                   realtime end_time, realtime undisturbed, bit ended, bit slverr);
+    bit      expected_slverr;
+    realtime expected_edge;
+
+    if (undisturbed == 0 && reset_time > start_edge(setup_time) + 2 * pclk_period)
+      error($sformatf("%s: reset placed %0.1f ns after the start edge, with no undisturbed ready edge",
+                      what, reset_time - start_edge(setup_time)));
+    if (undisturbed != 0 && reset_time > undisturbed - 2 * pclk_period) begin
+      expected_slverr = 1'b0;
+      expected_edge   = undisturbed;
+    end else begin
+      expected_slverr = 1'b1;
+      expected_edge   = later(start_edge(setup_time), pclk_edge(reset_time, 3));
+    end
+    if (!ended || slverr !== expected_slverr || !same_time(ready_edge(end_time), expected_edge))
+      error($sformatf("%s: ended %b slverr %b at %0.1f ns, expected slverr %b at %0.1f ns (rst_n at %0.1f ns)",
+                      what, ended, slverr, ready_edge(end_time), expected_slverr, expected_edge,
+                      reset_time));
+  endtask
+
+  // A core access set up after rst_n rises ends in its first access cycle
+  // with apb_slverr while it starts no later than the APB side's view edge.
+  task automatic check_release_reply(string what, realtime release_time, realtime setup_time,
+                                     realtime end_time, bit ended, bit slverr, output bit refused);
+    refused = start_edge(setup_time) <= core_view_edge(release_time);
+    if (!ended || slverr !== refused
+        || (refused && !same_time(ready_edge(end_time), start_edge(setup_time))))
+      error($sformatf("%s: ended %b slverr %b at %0.1f ns, start edge %0.1f ns, view edge %0.1f ns",
+                      what, ended, slverr, ready_edge(end_time), start_edge(setup_time),
+                      core_view_edge(release_time)));
+  endtask
+
+  // An APB-side access set up after presetn rises starts, and ends, at the
+  // later of its setup edge and the third pclk edge with presetn high.
+  task automatic check_release_wait(string what, realtime release_time, bit ended, bit slverr,
+                                    logic [31:0] data, logic [31:0] expected);
+    realtime expected_edge;
+    expected_edge = later(start_edge(u_apb.setup_time), pclk_edge(release_time, 3));
+    if (!ended || slverr || data !== expected || !same_time(ready_edge(u_apb.end_time), expected_edge))
+      error($sformatf("%s: ended %b slverr %b data %h at %0.1f ns, expected %h at %0.1f ns",
+                      what, ended, slverr, data, ready_edge(u_apb.end_time), expected,
+                      expected_edge));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Accesses in flight and traffic
+  // --------------------------------------------------------------------------
   task automatic launch_inflight(bit write, logic [12:0] addr, logic [31:0] wdata);
     inflight_over = 1'b0;
     fork
       begin
         apb_access(write, addr, wdata, inflight_rdata, inflight_slverr, inflight_ended);
-        inflight_over = 1'b1;
+        inflight_setup = u_apb.setup_time;
+        inflight_end   = u_apb.end_time;
+        inflight_over  = 1'b1;
       end
     join_none
   endtask
@@ -1447,7 +1779,9 @@ module pea_slice_tb;
     logic [31:0] data;
     bit          slverr;
     bit          ended;
+    bit          refused;
     realtime     assert_time;
+    realtime     release_time;
 
     $display("NOTE %t reset: rst_n alone in traffic", $realtime);
     u_source.rewind();
@@ -1459,25 +1793,24 @@ module pea_slice_tb;
         wait_mid_traffic("rst_n in traffic");
         launch_inflight(1'b0, ADDR_STATUS, '0);
         wait_access_phase(ADDR_STATUS);
-        wait_clk(1);
         core_reset_assert();
         assert_time = $realtime;
         stop_traffic();
         core_reset_release_after(32);
+        release_time = $realtime;
         first_beat_after_reset("rst_n in traffic");
       end
     join
 
     wait_inflight("rst_n in traffic");
-    if (inflight_ended && !inflight_slverr && u_apb.end_time > assert_time + 3 * pclk_period)
-      error($sformatf("core access in flight at rst_n ended %0.1f ns after it without slverr",
-                      u_apb.end_time - assert_time));
+    check_reset_reply("STATUS read in flight at rst_n", assert_time, inflight_setup, inflight_end, 0,
+                      inflight_ended, inflight_slverr);
 
     apb_access(1'b1, ADDR_CONTROL, 32'h0123_0003, data, slverr, ended);
-    if (!ended)
-      error("CONTROL write just after rst_n did not end");
+    check_release_reply("CONTROL write just after rst_n", release_time, u_apb.setup_time,
+                        u_apb.end_time, ended, slverr, refused);
     wait_core_ready("rst_n in traffic");
-    reg_expect(ADDR_CONTROL, slverr ? 32'd0 : 32'h0123_0003, "CONTROL after the first write");
+    reg_expect(ADDR_CONTROL, refused ? 32'd0 : 32'h0123_0003, "CONTROL after the first write");
     reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
     after_first_beat("rst_n in traffic");
     reg_expect(ADDR_STATUS, 32'd0, "STATUS after rst_n");
@@ -1527,6 +1860,7 @@ module pea_slice_tb;
     logic [31:0] data;
     bit          slverr;
     bit          ended;
+    realtime     release_time;
 
     $display("NOTE %t reset: both resets in traffic", $realtime);
     halt_core("both in traffic");
@@ -1556,10 +1890,9 @@ module pea_slice_tb;
             @(negedge pclk);
             #(pclk_period / 4.0);
             presetn = 1'b1;
+            release_time = $realtime;
             apb_access(1'b0, ADDR_ID, '0, data, slverr, ended);
-            if (!ended || slverr || data !== ID_VALUE || u_apb.last_waits > 2)
-              error($sformatf("ID read just after presetn: ended %b slverr %b data %h waits %0d",
-                              ended, slverr, data, u_apb.last_waits));
+            check_release_wait("ID read just after presetn", release_time, ended, slverr, data, ID_VALUE);
           end
         join
       end
@@ -1573,9 +1906,60 @@ module pea_slice_tb;
     rerun_workload("both in traffic");
   endtask
 
-  // rst_n falls in each clk cycle of a CONTROL or store write. The write
-  // ends, with slverr unless its response was already crossing, and takes
-  // effect at most once.
+  // Every transfer of a sweep starts at the same point of the 40 ns clock
+  // pattern, so it has the same edges as the undisturbed one.
+  task automatic align_launch(output realtime launch_time);
+    do
+      @(negedge pclk);
+    while (clk !== 1'b0);
+    #1;
+    launch_time = $realtime;
+  endtask
+
+  // The word holds its old value and, for a high-half write, the new low
+  // half waits in the core.
+  task automatic prepare_word(int word, logic [63:0] old_word, logic [63:0] new_word, bit hold_low);
+    store_write(word, old_word);
+    if (hold_low)
+      reg_write(store_low(word), new_word[31:0], "held low half");
+  endtask
+
+  task automatic timed_access(input  bit          write,
+                              input  logic [12:0] addr,
+                              input  logic [31:0] wdata,
+                              output logic [31:0] rdata,
+                              output bit          slverr,
+                              output bit          ended,
+                              output realtime     setup_time,
+                              output realtime     end_time);
+    apb_access(write, addr, wdata, rdata, slverr, ended);
+    setup_time = u_apb.setup_time;
+    end_time   = u_apb.end_time;
+  endtask
+
+  // Ready edge of an undisturbed transfer against its launch, and the number
+  // of clk cycles that a sweep covers around it
+  task automatic undisturbed_transfer(input  string       what,
+                                      input  bit          write,
+                                      input  logic [12:0] addr,
+                                      input  logic [31:0] wdata,
+                                      input  logic [31:0] expected,
+                                      output realtime     ready_offset,
+                                      output int          span);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          ended;
+    realtime     launch_time;
+    align_launch(launch_time);
+    apb_access(write, addr, wdata, rdata, slverr, ended);
+    if (!ended || slverr || (!write && rdata !== expected))
+      error($sformatf("%s: undisturbed transfer ended %b slverr %b rdata %h", what, ended, slverr, rdata));
+    ready_offset = ready_edge(u_apb.end_time) - launch_time;
+    span         = int'(ready_offset / clk_period) + 4;
+  endtask
+
+  // rst_n falls in each clk cycle of a CONTROL or store write. The reply and
+  // the store commit follow the windows, and CONTROL reads 0 after the reset.
   task automatic reset_core_sweep(bit use_store);
     logic [31:0] rdata;
     logic [31:0] data;
@@ -1585,37 +1969,49 @@ module pea_slice_tb;
     logic [63:0] word_value;
     bit          slverr;
     bit          ended;
+    bit          committed;
     int          span;
     int          word;
+    int          refused_count;
+    int          committed_count;
+    realtime     launch_time;
     realtime     assert_time;
+    realtime     setup_time;
+    realtime     end_time;
+    realtime     ready_offset;
     string       what;
+    string       step;
 
     what = use_store ? "rst_n across a store write" : "rst_n across a CONTROL write";
     $display("NOTE %t reset: %s", $realtime, what);
     halt_core(what);
-    word = 500;
-    reg_write(ADDR_CONTROL, 32'h0001_0000, "span CONTROL");
-    span = int'((u_apb.end_time - u_apb.setup_time) / clk_period) + 4;
+    word            = 500;
+    refused_count   = 0;
+    committed_count = 0;
+
+    old_word = store_pattern(word, 32'h2000);
+    new_word = store_pattern(word, 32'h3000);
+    if (use_store) begin
+      prepare_word(word, old_word, new_word, 1'b1);
+      undisturbed_transfer(what, 1'b1, store_high(word), new_word[63:32], '0, ready_offset, span);
+    end else begin
+      undisturbed_transfer(what, 1'b1, ADDR_CONTROL, 32'h0001_0000, '0, ready_offset, span);
+      reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+    end
 
     for (int offset = 0; offset <= span; offset++) begin
+      step     = $sformatf("%s, offset %0d", what, offset);
       value    = control_value(offset * 37 + 5, offset[0], offset[1]);
       old_word = store_pattern(word + offset, 32'h2000);
       new_word = store_pattern(word + offset, 32'h3000);
-      if (use_store) begin
-        store_write(word, old_word);
-        reg_write(store_low(word), new_word[31:0], "held low before rst_n");
-      end
-      do
-        @(negedge pclk);
-      while (clk !== 1'b0);
-      #1;
+      if (use_store)
+        prepare_word(word, old_word, new_word, 1'b1);
+      align_launch(launch_time);
       fork
-        begin
-          if (use_store)
-            apb_access(1'b1, store_high(word), new_word[63:32], rdata, slverr, ended);
-          else
-            apb_access(1'b1, ADDR_CONTROL, value, rdata, slverr, ended);
-        end
+        if (use_store)
+          timed_access(1'b1, store_high(word), new_word[63:32], rdata, slverr, ended, setup_time, end_time);
+        else
+          timed_access(1'b1, ADDR_CONTROL, value, rdata, slverr, ended, setup_time, end_time);
         begin
           repeat (offset)
             @(negedge clk);
@@ -1625,36 +2021,151 @@ module pea_slice_tb;
           core_reset_release_after(32);
         end
       join
-      if (!ended)
-        error($sformatf("%s, offset %0d: access did not end", what, offset));
-      else if (!slverr && u_apb.end_time > assert_time + 3 * pclk_period)
-        error($sformatf("%s, offset %0d: access ended %0.1f ns after rst_n without slverr",
-                        what, offset, u_apb.end_time - assert_time));
+      check_reset_reply(step, assert_time, setup_time, end_time, launch_time + ready_offset,
+                        ended, slverr);
+      refused_count += slverr;
       wait_core_ready(what);
       if (use_store) begin
+        committed = store_committed(assert_time, setup_time);
+        committed_count += committed;
         store_read(word, word_value);
-        if (word_value !== old_word && word_value !== new_word)
-          error($sformatf("%s, offset %0d: word %h, expected %h or %h",
-                          what, offset, word_value, old_word, new_word));
-        if (ended && !slverr && word_value !== new_word)
-          error($sformatf("%s, offset %0d: write answered without slverr but not done", what, offset));
+        if (word_value !== (committed ? new_word : old_word))
+          error($sformatf("%s: word %h, expected %h (rst_n %0.1f ns after the setup edge)",
+                          step, word_value, committed ? new_word : old_word,
+                          assert_time - start_edge(setup_time)));
         wait_pclk(8);
-        store_expect(word, word_value, $sformatf("%s, offset %0d, later", what, offset));
+        store_expect(word, word_value, {step, ", later"});
       end else begin
-        reg_read(ADDR_CONTROL, data, what);
-        if (data !== 32'd0 && !(slverr && data === value))
-          error($sformatf("%s, offset %0d: CONTROL %h after the reset", what, offset, data));
+        reg_expect(ADDR_CONTROL, 32'd0, {step, ", CONTROL after the reset"});
         wait_pclk(8);
-        reg_expect(ADDR_CONTROL, data, $sformatf("%s, offset %0d, later", what, offset));
-        reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+        reg_expect(ADDR_CONTROL, 32'd0, {step, ", CONTROL later"});
       end
     end
+
+    // Both sides of each window must have been met
+    $display("NOTE reset: %s: %0d offsets, apb_slverr at %0d, committed at %0d",
+             what, span + 1, refused_count, committed_count);
+    if (refused_count == 0 || refused_count > span)
+      error($sformatf("%s: the sweep did not cross the reply window", what));
+    if (use_store && (committed_count == 0 || committed_count > span))
+      error($sformatf("%s: the sweep did not cross the commit window", what));
+  endtask
+
+  // Both resets fall together in each clk cycle of a store write, whose data
+  // go from APB to the core, and of a store read, whose data come back. A
+  // transfer not yet set up is started by the master after presetn, while
+  // the core is still in reset, so it must end in its first access cycle
+  // with apb_slverr. One under way gets no response, unless apb_ready was
+  // seen before the assertion, and a write is committed by the rst_n window.
+  task automatic reset_both_sweep(bit write);
+    logic [31:0] rdata;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word_value;
+    logic [63:0] expected;
+    bit          slverr;
+    bit          ended;
+    bit          answered;
+    int          span;
+    int          word;
+    int          late_count;
+    int          dropped_count;
+    int          committed_count;
+    realtime     launch_time;
+    realtime     assert_time;
+    realtime     release_time;
+    realtime     setup_time;
+    realtime     end_time;
+    realtime     ready_offset;
+    string       what;
+    string       step;
+
+    what = write ? "both resets across a store write" : "both resets across a store read";
+    $display("NOTE %t reset: %s", $realtime, what);
+    halt_core(what);
+    word            = 502;
+    late_count      = 0;
+    dropped_count   = 0;
+    committed_count = 0;
+
+    old_word = store_pattern(word, 32'h6000);
+    new_word = store_pattern(word, 32'h7000);
+    prepare_word(word, old_word, new_word, write);
+    undisturbed_transfer(what, write, store_high(word), new_word[63:32], old_word[63:32],
+                         ready_offset, span);
+
+    for (int offset = 0; offset <= span; offset++) begin
+      step     = $sformatf("%s, offset %0d", what, offset);
+      old_word = store_pattern(word + offset, 32'h6000);
+      new_word = store_pattern(word + offset, 32'h7000);
+      prepare_word(word, old_word, new_word, write);
+      align_launch(launch_time);
+      fork
+        timed_access(write, store_high(word), new_word[63:32], rdata, slverr, ended, setup_time, end_time);
+        begin
+          repeat (offset)
+            @(negedge clk);
+          #(clk_period / 4.0);
+          rst_n         = 1'b0;
+          presetn       = 1'b0;
+          done_expected = 0;
+          assert_time   = $realtime;
+          fork
+            core_reset_release_after(32);
+            begin
+              repeat (8)
+                @(posedge pclk);
+              @(negedge pclk);
+              #(pclk_period / 4.0);
+              presetn      = 1'b1;
+              release_time = $realtime;
+            end
+          join
+        end
+      join
+
+      answered = launch_time + ready_offset + pclk_period / 2.0 < assert_time;
+      late_count    += setup_time > assert_time;
+      dropped_count += setup_time < assert_time && !answered;
+      if (setup_time > assert_time) begin
+        if (!ended || !slverr || !same_time(ready_edge(end_time),
+                                            later(start_edge(setup_time), pclk_edge(release_time, 3))))
+          error($sformatf("%s: transfer set up after presetn ended %b slverr %b at %0.1f ns",
+                          step, ended, slverr, ready_edge(end_time)));
+      end else if (answered) begin
+        if (!ended || slverr || (!write && rdata !== old_word[63:32]))
+          error($sformatf("%s: answered transfer ended %b slverr %b rdata %h", step, ended, slverr, rdata));
+      end else if (ended) begin
+        error($sformatf("%s: response at %0.1f ns after both resets at %0.1f ns",
+                        step, ready_edge(end_time), assert_time));
+      end
+
+      wait_core_ready(what);
+      expected = old_word;
+      if (write && setup_time < assert_time && store_committed(assert_time, setup_time)) begin
+        expected = new_word;
+        committed_count++;
+      end
+      store_read(word, word_value);
+      if (word_value !== expected)
+        error($sformatf("%s: word %h, expected %h (resets %0.1f ns after the setup edge)",
+                        step, word_value, expected, assert_time - start_edge(setup_time)));
+      reg_expect(ADDR_CONTROL, 32'd0, {step, ", CONTROL after both resets"});
+    end
+
+    $display("NOTE reset: %s: %0d offsets, set up after presetn %0d, no response %0d, committed %0d",
+             what, span + 1, late_count, dropped_count, committed_count);
+    if (late_count == 0 || dropped_count == 0 || late_count + dropped_count > span)
+      error($sformatf("%s: the sweep did not cover the transfer", what));
+    if (write && (committed_count == 0 || committed_count >= dropped_count))
+      error($sformatf("%s: the sweep did not cross the commit window", what));
   endtask
 
   // presetn falls in each pclk cycle of a core write, at a varying point of
   // the cycle but always before its rising edge, so that the 8 cycles are
-  // whole. The write gets no response and takes effect at most once, and the
-  // first access after the release is an ordinary one.
+  // whole. The write gets no response, takes effect exactly when a clk edge
+  // saw its request before presetn fell, and the first access after the
+  // release is an ordinary one.
   task automatic reset_apb_sweep(bit use_store);
     logic [31:0] rdata;
     logic [31:0] data;
@@ -1665,38 +2176,44 @@ module pea_slice_tb;
     logic [63:0] word_value;
     bit          slverr;
     bit          ended;
+    bit          effect;
     int          span;
     int          word;
+    int          effect_count;
     realtime     assert_time;
+    realtime     setup_time;
+    realtime     end_time;
     string       what;
+    string       step;
 
     what = use_store ? "presetn across a store write" : "presetn across a CONTROL write";
     $display("NOTE %t reset: %s", $realtime, what);
     halt_core(what);
-    word      = 501;
-    old_value = 32'h0002_0001;
+    word         = 501;
+    old_value    = 32'h0002_0001;
+    effect_count = 0;
     reg_write(ADDR_CONTROL, old_value, "span CONTROL");
     span = int'((u_apb.end_time - u_apb.setup_time) / pclk_period) + 3;
 
     for (int offset = 0; offset <= span; offset++) begin
+      step     = $sformatf("%s, offset %0d", what, offset);
       value    = control_value(offset * 41 + 9, ~offset[0], offset[1]);
       old_word = store_pattern(word + offset, 32'h4000);
       new_word = store_pattern(word + offset, 32'h5000);
-      if (use_store) begin
-        store_write(word, old_word);
-        reg_write(store_low(word), new_word[31:0], "held low before presetn");
-      end else begin
+      if (use_store)
+        prepare_word(word, old_word, new_word, 1'b1);
+      else
         reg_write(ADDR_CONTROL, old_value, "CONTROL before presetn");
-      end
-      @(negedge pclk);
+
+      // The previous acknowledge has dropped, so the transfer starts at its
+      // setup edge and its request rises one pclk cycle later.
+      wait_pclk(4);
       #1;
       fork
-        begin
-          if (use_store)
-            apb_access(1'b1, store_high(word), new_word[63:32], rdata, slverr, ended);
-          else
-            apb_access(1'b1, ADDR_CONTROL, value, rdata, slverr, ended);
-        end
+        if (use_store)
+          timed_access(1'b1, store_high(word), new_word[63:32], rdata, slverr, ended, setup_time, end_time);
+        else
+          timed_access(1'b1, ADDR_CONTROL, value, rdata, slverr, ended, setup_time, end_time);
         begin
           repeat (offset + 1)
             @(negedge pclk);
@@ -1709,32 +2226,90 @@ module pea_slice_tb;
       if (ended && u_apb.end_time > assert_time)
         error($sformatf("%s, offset %0d: response after presetn", what, offset));
 
+      // The write takes effect once a clk edge has seen its request before
+      // presetn falls.
+      effect = setup_time < assert_time
+               && clk_edge(start_edge(setup_time) + pclk_period, 1) < assert_time;
+      effect_count += effect;
+
       if (use_store) begin
         store_read(word, word_value);
-        if (word_value !== old_word && word_value !== new_word)
-          error($sformatf("%s, offset %0d: word %h, expected %h or %h",
-                          what, offset, word_value, old_word, new_word));
-        if (ended && !slverr && word_value !== new_word)
-          error($sformatf("%s, offset %0d: write answered but not done", what, offset));
+        if (word_value !== (effect ? new_word : old_word))
+          error($sformatf("%s: word %h, expected %h (presetn %0.1f ns after the setup edge)",
+                          step, word_value, effect ? new_word : old_word,
+                          assert_time - start_edge(setup_time)));
         wait_pclk(8);
         store_expect(word, word_value, $sformatf("%s, offset %0d, later", what, offset));
       end else begin
         reg_read(ADDR_CONTROL, data, what);
-        if (data !== old_value && data !== value)
-          error($sformatf("%s, offset %0d: CONTROL %h, expected %h or %h",
-                          what, offset, data, old_value, value));
-        if (ended && !slverr && data !== value)
-          error($sformatf("%s, offset %0d: write answered but not done", what, offset));
+        if (data !== (effect ? value : old_value))
+          error($sformatf("%s: CONTROL %h, expected %h (presetn %0.1f ns after the setup edge)",
+                          step, data, effect ? value : old_value, assert_time - start_edge(setup_time)));
         wait_pclk(8);
         reg_expect(ADDR_CONTROL, data, $sformatf("%s, offset %0d, later", what, offset));
       end
     end
     reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+    $display("NOTE reset: %s: %0d offsets, write done at %0d", what, span + 1, effect_count);
+    if (effect_count == 0 || effect_count > span)
+      error($sformatf("%s: the sweep did not cross the write window", what));
   endtask
 
-  // start while rst_n is low is ignored and leaves nothing behind. start in
-  // the first cycle after the release may find the core still in reset, and
-  // if it is taken, the program must run normally.
+  // presetn falls just after the request of a CONTROL write rises, before
+  // or after the first clk edge that can see it. That edge alone decides
+  // whether the write takes effect.
+  task automatic reset_apb_request_edge();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit          slverr;
+    bit          ended;
+    bit          effect;
+    int          effect_count;
+    realtime     request_time;
+    realtime     assert_time;
+    real         delays [4];
+    string       step;
+
+    $display("NOTE %t reset: presetn just after a request rises", $realtime);
+    halt_core("presetn after the request");
+    delays       = '{0.5, 1.0, 4.5, 5.0};
+    old_value    = 32'h0003_0002;
+    effect_count = 0;
+    for (int pass = 0; pass < 8; pass++) begin
+      step  = $sformatf("presetn %0.1f ns after the request, pass %0d", delays[pass % 4], pass);
+      value = control_value(pass * 53 + 11, pass[0], !pass[1]);
+      reg_write(ADDR_CONTROL, old_value, "CONTROL before presetn");
+      wait_pclk(4 + pass / 4);
+      fork
+        apb_access(1'b1, ADDR_CONTROL, value, rdata, slverr, ended);
+        begin
+          @(posedge apb_sel);
+          request_time = start_edge($realtime) + pclk_period;
+          #(request_time + delays[pass % 4] - $realtime);
+          presetn     = 1'b0;
+          assert_time = $realtime;
+          repeat (8)
+            @(posedge pclk);
+          @(negedge pclk);
+          #(pclk_period / 4.0);
+          presetn = 1'b1;
+        end
+      join
+      effect = clk_edge(request_time, 1) < assert_time;
+      effect_count += effect;
+      if (ended)
+        error($sformatf("%s: response after presetn", step));
+      reg_expect(ADDR_CONTROL, effect ? value : old_value, step);
+    end
+    reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+    $display("NOTE reset: presetn just after a request: write done in %0d of 8", effect_count);
+    if (effect_count == 0 || effect_count == 8)
+      error("presetn just after a request: the passes did not cross the write window");
+  endtask
+
+  // start while rst_n is low is ignored and leaves nothing behind, and so
+  // is start in the first cycle after the release.
   task automatic reset_start();
     logic [31:0] status;
     logic [31:0] bridge;
@@ -1780,19 +2355,24 @@ module pea_slice_tb;
     reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after writes in rst_n");
     store_expect(5, 64'h0123_4567_89AB_CDEF, "store after writes in rst_n");
 
-    core_reset_assert();
-    core_reset_release_after(32);
-    pulse_start();
-    wait_done(200, cycles, seen);
-    wait_core_ready("start after rst_n");
-    reg_read(ADDR_STATUS, status, "STATUS after start in the first cycle");
-    if (seen) begin
-      if (status !== status_value(2, 0, 0, 0))
-        error($sformatf("start in the first cycle: STATUS %h", status));
-    end else if (status !== 32'd0) begin
-      error($sformatf("start in the first cycle ignored, but STATUS %h", status));
+    // start in the first to third cycle after the release: the first two
+    // clk edges with rst_n high ignore it, so only the first cycle's is lost.
+    for (int delay = 0; delay < 3; delay++) begin
+      core_reset_assert();
+      core_reset_release_after(32);
+      count = done_count;
+      repeat (delay)
+        @(negedge clk);
+      pulse_start();
+      wait_done(200, cycles, seen);
+      wait_core_ready("start after rst_n");
+      reg_read(ADDR_STATUS, status, "STATUS after start just after rst_n");
+      if (seen !== (delay > 0) || status !== (delay > 0 ? status_value(2, 0, 0, 0) : 32'd0))
+        error($sformatf("start in cycle %0d after rst_n: done %b STATUS %h", delay + 1, seen, status));
+      if (seen && cycles != HALT_CYCLES + 2)
+        error($sformatf("start in cycle %0d after rst_n: done after %0d cycles, expected %0d",
+                        delay + 1, cycles, HALT_CYCLES + 2));
     end
-    $display("NOTE reset: start in the first cycle after rst_n %s", seen ? "ran" : "was ignored");
 
     done_strict = 1'b1;
     pulse_start();
@@ -1804,6 +2384,50 @@ module pea_slice_tb;
     done_strict = 1'b0;
     for (int i = 0; i < 3; i++)
       store_write(i, saved[i]);
+  endtask
+
+  // Accesses set up 0 to 5 pclk cycles after each reset rises, on both sides
+  // of the edges at which each window closes
+  task automatic reset_release_windows();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          slverr;
+    bit          ended;
+    bit          refused;
+    int          refused_count;
+    realtime     release_time;
+    string       step;
+
+    $display("NOTE %t reset: accesses just after each release", $realtime);
+    halt_core("release windows");
+    refused_count = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      step = $sformatf("ID read %0d pclk cycles after presetn", delay);
+      apb_reset_assert();
+      apb_reset_release_after(8);
+      release_time = $realtime;
+      wait_pclk(delay);
+      apb_access(1'b0, ADDR_ID, '0, data, slverr, ended);
+      check_release_wait(step, release_time, ended, slverr, data, ID_VALUE);
+    end
+
+    for (int delay = 0; delay < 6; delay++) begin
+      step  = $sformatf("CONTROL write %0d pclk cycles after rst_n", delay);
+      value = control_value(delay * 29 + 3, delay[0], !delay[0]);
+      core_reset_assert();
+      core_reset_release_after(32);
+      release_time = $realtime;
+      wait_pclk(delay);
+      apb_access(1'b1, ADDR_CONTROL, value, data, slverr, ended);
+      check_release_reply(step, release_time, u_apb.setup_time, u_apb.end_time, ended, slverr, refused);
+      refused_count += refused;
+      wait_core_ready(step);
+      reg_expect(ADDR_CONTROL, refused ? 32'd0 : value, step);
+      reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+    end
+    if (refused_count == 0 || refused_count == 6)
+      error($sformatf("CONTROL writes after rst_n: %0d of 6 refused, the delays miss the window",
+                      refused_count));
   endtask
 
   // With test_mode at 1 the reset synchronizers are bypassed, so each reset
@@ -1894,6 +2518,10 @@ module pea_slice_tb;
     reset_core_sweep(1'b1);
     reset_apb_sweep(1'b0);
     reset_apb_sweep(1'b1);
+    reset_apb_request_edge();
+    reset_both_sweep(1'b1);
+    reset_both_sweep(1'b0);
+    reset_release_windows();
     reset_start();
 
     // rst_n with writes and element control in flight in the tiles
