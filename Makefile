@@ -316,8 +316,12 @@ function-%:
 early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/early_$*
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves
+# the figures
+SIGNOFF_FLAGS ?=
+
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # ----------------------------------------------------------------------------
 # Own checks
