@@ -40,5 +40,8 @@ missing = [cell.name for cell in top.each_cell() if cell.is_ghost_cell()]
 if missing:
     raise RuntimeError("gds: no layout for " + " ".join(sorted(missing)[:10]))
 
-top.write(os.path.abspath(out_arg))
+# Without the write date in its header, a rebuild gives the same checksum
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+top.write(os.path.abspath(out_arg), save)
 print("gds: wrote %s, top %s, %d cells" % (out_arg, name_arg, top.cells()))
