@@ -147,3 +147,86 @@ Two faults of the plan were found while the specification was written.
      - blocking
      - a reload is allowed in the released state, and a result in H is work
      - run ``add16`` (unload after load)
+
+4. Third review
+===============
+
+The third set of findings came from reading the landed documents, runs,
+testbench and sign-off files at commit ``9c9dbc0``, with no flow or
+simulation run for it. Each finding below was fixed or is listed with its
+reason, and the last column names the run or check that covers it.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - the locked tile limits carry a die-area goal of 800,000 um2, which the project's copy lacked
+     - minor
+     - the lock is copied, and the tile measures 1374.72 x 578.34 um (795,054 um2)
+     - sign-off ``lock`` and ``goals`` at the tile (run F11)
+   * - T2
+     - start-to-done counts are compared only with the design's own HALT run, and the model gives 65 cycles for add16 against the bench's 66
+     - major
+     - HALT takes exactly 15 cycles, and every compute run's DONE carries the model's count. The model decoded the first instruction one cycle early and was fixed, so add16 takes 66 cycles
+     - runs ``apb+float`` (HALT), ``add16`` and every compute case
+   * - T3
+     - the reset windows allow either reply, an OK reply after ``rst_n`` and ``start`` either ignored or run
+     - major
+     - each window is stated in synchronizer edges in the interface document and the model, and the bench asserts one outcome at every offset of its sweeps
+     - run ``reset`` on RTL and on both netlists (``gatesim``)
+   * - T4
+     - requests that meet have no stated outcome: CONTROL against ``start``, a high half without its low half, edge-select changes
+     - major
+     - the old ENTRY is taken, the high half is written alone and ``rst_n`` drops a held low half, and an edge select applies from the edge after its write
+     - run ``apb+float`` (meeting tests). A design that took both the write and the edge select one edge later would pass
+   * - T5
+     - three mutant survivors have reasons instead of tests
+     - major
+     - the in-flight reset rule is stated and the inflight case catches the column-control gate mutant. The register-update mutants are recorded as equivalent with their reasoning. The root gate mutant changes no port and is caught by the idle power check
+     - run ``reset`` (mutant run M1), idle power check (run M2)
+   * - T6
+     - power-on at the minimum lengths, each reset alone from a random start and both resets in every cycle of a transfer are not run
+     - major
+     - every run starts with a 32 ``clk`` and 8 ``pclk`` power-on. The reset run starts from a random state with a split power-on and sweeps both resets over every cycle of a store write and a store read. The four-state check covers each reset alone and the state after reset
+     - run ``reset`` on RTL and netlists, four-state reset check (orders ``both`` and ``core_first``). The order ``apb_first`` is a listed miss
+   * - T7
+     - the SR-length fix of the sequencer bubbles has no regression case
+     - minor
+     - the SR tap case writes its last two planes before a stalling WAIT and on the HALT word. With the fix reverted the case fails on those two planes
+     - run ``arith``
+   * - T8
+     - the tile's global-OR register has no reset
+     - minor
+     - the tile registers the OR of P at every edge, and its clock runs through the reset and one edge after, so the sequencer can't test a stale value after ``rst_n``. No RTL change
+     - inflight case (global-OR stored after a reset). Before P is first written after power-on it is not checked
+   * - T9
+     - the slice has no whole sign-off run on its final layout
+     - blocking
+     - both levels are built from an empty build folder and signed off whole on one layout and commit
+     - runs F11 and F12
+   * - T10
+     - 16 tile-port paths differ by more than 100 ps between the tile views and flat timing
+     - major
+     - both sessions count port delays from the flat session's reference arrival, and the comparison runs at slow, typical and fast
+     - view check, 0 of 4,424 paths over 100 ps at each corner, and its fault run (one arc changed by 150 ps)
+   * - T11
+     - the own checks time the fast corner with nominal wiring
+     - major
+     - the kit gives one nominal rule set, so the slow and fast corners take its capacitance times 1.12 and 0.88, as sign-off does, in the flow, the views and the checks. Resistance is not scaled
+     - flat timing and view checks at three corners
+   * - T12
+     - the SRAM clock advance is reported as zero and not measured
+     - minor
+     - the arrival at each of the 13 SRAM clock pins is measured against the tiles' mean at slow and fast
+     - clock tree check, largest advance 0.115 ns against 0.30 ns
+   * - T13
+     - claims in the README and documents go beyond the runs behind them
+     - major
+     - each claim names its run, layout and commit, the records of runs F8 and F10 are added, and the documents use the project's terms and relative paths
+     - README, run table
