@@ -539,18 +539,17 @@ The lines that these records quote from the tools' logs are in
 10. Known limits
 ================
 
-The following are not checked or not met by the flow so far:
+The following are not met or not checked by the flow:
 
-* The slice's own clk registers arrive up to 0.24 ns before the mean of the
-  tiles' flops, against a share of 0.10 ns in the skew budget. The total
-  spread, 0.36 ns, is within 0.8 ns. The SRAM clock advance is not measured.
-* Static IR drop is not analysed by the flow, and sign-off's power and IR
-  checks were not run. The grid pitches are first choices and are not yet
-  held to the 1.5% share of each level.
-* DRC and LVS were not run.
+* The slice's own ``clk`` registers arrive up to 0.29 ns from the tiles'
+  mean at the slow corner (clock tree check), against a share of 0.10 ns in
+  the skew budget. The total skew, 0.40 ns, is within 0.8 ns, and the SRAM
+  clock advance, at most 0.115 ns, within its 0.30 ns share.
+* The kit gives one nominal set of extraction rules. The flow, the views
+  and the project's checks scale its capacitance by 1.12 at the slow corner
+  and 0.88 at the fast one, as sign-off does, and leave resistance nominal.
+  Sign-off extracts again and is the judge of slack.
 * The slice is laid out around the tile views of the same run, so a change
   of the tile reruns the slice from its floorplan on.
-* The flow's timing reads the router's own extraction. Sign-off extracts
-  again and is the judge of slack.
-* Scan chains are checked for structure only. No shift simulation is run by
-  the flow.
+* Scan chains are checked for structure by the flow, and shifted by the
+  project's scan check (Conchoid-PEA test and power checks).
