@@ -220,7 +220,13 @@ def halves(values):
 def case_add16(rnd):
     case = Case('add16')
     p = case.program
-    stream.load(p, 'load', 0, 4)
+
+    # The load runs at an SR length of 1, so the bubbles of its last WAIT
+    # carry an element control word of zero when the shift command falls
+    # after the last window. A broadcast register that kept the exchange
+    # would swap S and H again before plane 15 of W is written, and Z keeps
+    # that plane where K is 0.
+    stream.load(p, 'load', 0, 4, sr_length=1)
     int16.add16(p, 'add16', 0, 16, 48, 32)
     stream.unload(p, 'unload', 48, 1, SINK)
     case.assemble()

@@ -6,17 +6,20 @@
 AR_FRAME, AR_SINK, AR_K, AR_IN = 4, 5, 6, 7
 
 
-def load(p, name, base, frames):
+def load(p, name, base, frames, sr_length=None):
     """Store the next frames at base, 16 planes each, frame 0 first.
 
     Each frame starts at a plane that carries IN_FIRST, so planes of a
-    broken frame ahead of it are written and dropped.
+    broken frame ahead of it are written and dropped. A given sr_length is
+    set first and left set.
     """
     p.label(name)
     frame_end = p.fresh('load')
     plane_end = p.fresh('load')
     first = p.fresh('load')
     plane = p.fresh('load')
+    if sr_length is not None:
+        p.setsr(sr_length)
     p.ldar(AR_FRAME, base)
     p.loop(frames, frame_end)
 
