@@ -147,6 +147,10 @@ write takes the port cycle of the following sum word and the port is busy
 in every cycle. Each stream routine serves a window with WAIT EX and the H
 write in one word, then a reload or a release. A window with IN_VALID = 0
 gets an H write to a scratch plane and a release, so it leaves no result.
+``load`` can set an SR length in an extra first word. The add16 case loads
+at length 1, so its last window ends on bubbles whose element control word
+is zero, and the H write of its last plane shows a broadcast shift command
+that did not fall.
 
 ``late_service`` is ``workload`` with a list of delays. Each window has its
 own block of a WAIT EX and a CALL into a run of NOPs, entered so that d of
@@ -216,8 +220,8 @@ The cases are listed below with the frames they send and receive.
    Case        In      Out  Content
    ==========  ======  ===  =====================================================
    workload    7       6    K, then 6 frames streamed through ``workload``
-   add16       4       1    X, Y, K, W loaded, masked add, Z sent; FIGURE in the
-                            script comments
+   add16       4       1    X, Y, K, W loaded at SR length 1, masked add, Z sent;
+                            FIGURE in the script comments
    arith       3       4    difference, product low and high halves, SR taps at
                             lengths 32 and 5
    float       8       8    two rounds of 512 operand pairs, specials and

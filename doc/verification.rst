@@ -125,18 +125,19 @@ The runs are listed below with their plusargs. Sign-off adds
    ========================================  ========  ==================================================
    Plusargs                                  Cycles    Content
    ========================================  ========  ==================================================
-   ``+test=workload``                        8,100     six frames streamed through the stream routine,
+   ``+test=workload``                        8,000     six frames streamed through the stream routine,
                                                        stream figures
-   ``+test=add16``                           6,300     masked 16-bit add, unload, ``add16_cycles``
-   ``+test=arith``                           17,400    16-bit subtract, 16 x 16 multiply, SR tap writes
+   ``+test=add16``                           6,300     load at SR length 1, masked 16-bit add, unload,
+                                                       ``add16_cycles``
+   ``+test=arith``                           17,600    16-bit subtract, 16 x 16 multiply, SR tap writes
                                                        at lengths 32 and 5
-   ``+test=apb+float``                       97,400    directed APB test, then binary32 add and multiply
-   ``+test=mesh``                            12,400    mesh transfers, edge selects, edge rows and
+   ``+test=apb+float``                       102,000   directed APB test, then binary32 add and multiply
+   ``+test=mesh``                            12,300    mesh transfers, edge selects, edge rows and
                                                        columns, global-OR loop
-   ``+test=gaps``                            40,900    single frames between idle gaps from reset,
+   ``+test=gaps``                            40,800    single frames between idle gaps from reset,
                                                        then the service case
-   ``+test=stalls +seed=1``                  14,400    random valid, random ready with a long stall
-   ``+test=stalls +seed=2 +ready=random``    12,400    random valid and random ready, other seed
+   ``+test=stalls +seed=1``                  14,300    random valid, random ready with a long stall
+   ``+test=stalls +seed=2 +ready=random``    12,300    random valid and random ready, other seed
    ``+test=errors``                          7,800     H order, port collision, stack, early and
                                                        missing ``tlast``
    ``+test=idle``                            66,200    one frame with the masked register
@@ -152,6 +153,14 @@ idle case sends its frame, it runs masked loads under a checkerboard mask
 and its complement and stores the registers into the frame, so the masked
 A, P, B, C and SR of every PE are compared with the model (Conchoid-PEA
 reference model, section 4).
+
+The add16 case loads its four frames at an SR length of 1. A bubble
+carries only the SR length in its element control word, so that word is
+zero at length 1, and the last window of the load ends while the load
+waits on bubbles for its exchange. The H write of the last plane follows.
+A shift command left set in a broadcast register would exchange S and H
+again before that write, and the plane reaches the output because the
+masked add keeps it in Z where K is 0.
 
 The gaps run goes on with the service case, after both resets. It streams
 five frames as out = in + K, and the service of each window waits between
@@ -356,6 +365,8 @@ by the runs below.
    H service order and back-pressure                           datasheet 7.2 and 7.3           errors, stalls, apb
    exchange after a late reload or release in each cycle of    datasheet 7.2                   gaps (service case)
    the window, shift plane held at its 32nd shift
+   one exchange at the end of a window whose last edges carry  datasheet 7.2 and 10.1          add16
+   a zero element control word (SR length 1, bubbles)
    early and missing ``tlast``                                 datasheet 7.4                   errors, apb
    sustained rate of one sample per cycle                      datasheet 7.6                   workload
    masked add within 70 cycles                                 datasheet 7.6                   add16
@@ -400,13 +411,14 @@ measured over all its frames, and the run says so.
 7. Run time
 ===========
 
-The slice simulates at about 7,000 ``clk`` cycles per second in Verilator
-with a latch model of the clock gate cell, and at about 2,800 with the PDK's
-cell model, less when the machine is loaded. Most of the time goes to the
-trigger evaluation of the gated clocks. The eleven runs simulate 322,700
-cycles and take 30 to 40 s together with the latch model and about 90 s
-with the PDK's model. The idle case and the full store pass of the APB test
-take half of it.
+The slice simulates at about 8,000 ``clk`` cycles per second in
+Verilator with the latch model of the clock gate cell that sign-off uses,
+and at about 2,800 with the PDK's cell model, less when the machine is
+loaded. Most of the time goes to the trigger evaluation of the gated clocks.
+The eleven runs simulate 338,200 cycles. They took 37.5 s together in the
+last bench run of sign-off, whose limit is 40 s, and 42 s and 44 s in two
+earlier runs of the same commit on a loaded machine. The APB test with the
+float case and the idle case take over a third of the time.
 
 8. Not checked
 ==============
@@ -442,20 +454,19 @@ The items below are not checked by these runs.
 9. Known weaknesses
 ===================
 
-The sign-off mutant check of run M1 leaves the survivors below at the
-slice. The first three change nothing at the slice ports after a reset, so
-they are recorded as equivalent with the reasoning given. The last one is a
-weakness of the cases.
+The sign-off mutant check leaves the survivors below, at the slice in run
+M3 and at the tile in run M1. None of them changes the slice ports after a
+reset, so they are recorded as equivalent with the reasoning given.
 
 .. table:: Surviving mutants
 
    ================================================  ===========================================================
    Mutant                                            Reason
    ================================================  ===========================================================
-   ``tile_busy`` held at 1 in ``pea_slice``          equivalent: the root gates stay open, and every tile
-                                                     register either loads through its own enable or, idle,
-                                                     takes the value it already holds, so only the power
-                                                     changes (idle power check)
+   ``tile_busy`` held at 1 in ``pea_slice``          equivalent at the ports: the root gates stay open, and every
+                                                     tile register either loads through its own enable or, idle,
+                                                     takes the value it already holds. Only the power changes,
+                                                     and the idle power check fails on it (run M2)
    ``colctl_update_q`` held at 1 in ``pea_tile``     equivalent after reset: the column control registers load
                                                      in every cycle, always the north register's value that
                                                      they already hold, and reset clears both copies together
@@ -463,12 +474,11 @@ weakness of the cases.
    ``pea_tile`` (tile level)                         a repeated word for one edge, but the broadcast register
                                                      clears at the same edge and the next edge clears it, while
                                                      the column control clears from its own reset term
-   ``bc_sp != 0`` removed from the element enable    weakness: the broadcast shift command can stay set only
-   of ``pea_bcast``                                  when the element control word is zero, that is with an
-                                                     SR length of 1 and the sequencer idle, and no case ends a
-                                                     window in that state and then uses S
    ================================================  ===========================================================
 
 The ``~rst_n`` term of the column control gate enable in ``pea_colctl`` is
 caught by the inflight case, which counts the operations that complete
-after ``rst_n`` falls.
+after ``rst_n`` falls. The ``bc_sp`` term of the element enable in
+``pea_bcast`` survived run M1 and is caught since run M3 by the add16 case,
+whose load ends its last window on a zero element control word
+(section 3).
