@@ -149,3 +149,75 @@ The following weaknesses remain:
   analysis gives the SRAMs no internal power in idle in either run, and
   macro power is left out of the judged figure, so that share is not
   measured.
+
+Run M3: the broadcast shift command at a zero element word
+==========================================================
+
+The mutant that takes ``bc_sp != '0`` out of the element enable of
+``pea_bcast`` lets a broadcast register miss the fall of the shift command
+when both the incoming and the held element control words are zero. A bubble
+carries only the SR length in that word, so this happens when a window ends
+while the sequencer issues bubbles (a WAIT or a halt) at an SR length of 1.
+The register then keeps the exchange of the last window, and the tile
+exchanges S and H again at every edge of its clock until an issued word with
+a non-zero element word reaches the register. The idle case should reach
+that state in the last window of its unload, where the SR length is still 1
+from its masked loads, but the H write that follows goes to a scratch plane
+that is never read, so no case showed it.
+
+The add16 case now sets the SR length to 1 in the first word of its load,
+through a new option of the load routine. The last window of the fourth
+frame ends while the load waits at WAIT EX, and the H write that follows
+stores plane 15 of W, which the masked add keeps in Z wherever bit 0 of K
+is 0. The add and the unload use no SR, so the output frame and the 66
+cycles of the add are unchanged. The run grows from 6,225 to 6,275 cycles,
+because the store image has one more word to write over APB.
+
+The mutant was first applied by hand to ``pea_bcast`` in a copy of the RTL
+in the scratch build folder, never committed, and the bench was built from
+the copy with the simulator command of the sign-off bench log. The add16 run
+gave the results below. All four broadcast registers carried the mutant, and
+only bit 15 of the samples differs::
+
+   ERROR   43176.0 ns sink: frame 0 beat 8: tdata 8f6a51fb, expected 8f6ad1fb
+   ERROR   43184.0 ns sink: frame 0 beat 9: tdata 54f7f758, expected 54f77758
+   BENCH FAIL (97 errors)
+
+.. table:: Add16 run by hand
+
+   ==============  ==============================  ======================
+   RTL             Case files                      Result
+   ==============  ==============================  ======================
+   as committed    new (load at SR length 1)       BENCH PASS
+   mutant          old (load at SR length 32)      BENCH PASS
+   mutant          new (load at SR length 1)       BENCH FAIL, 97 errors
+   ==============  ==============================  ======================
+
+The sign-off run with the bench, coverage and mutant checks then passed all
+three, and the mutant check drew the same mutant in ``u_bcast1`` and caught
+it in the add16 run::
+
+   8,all,caught,test=add16,"rtl/slice/pea_bcast.sv:59: 'bc_sp != '0' stuck at 0 in ..."
+
+The counts of the slice are compared with run M1 below.
+
+.. table:: Mutant checks of run M3
+
+   =====  =====  ==================  ==============  ===================================
+   Run    Level  All modules caught  Control caught  Survivors
+   =====  =====  ==================  ==============  ===================================
+   M1     slice  28 of 30            19 of 20        3 (``tile_busy``, ``colctl_update_q``,
+                                                     ``bc_sp`` in the broadcast enable)
+   M3     slice  29 of 30            19 of 20        2 (``tile_busy``, ``colctl_update_q``)
+   =====  =====  ==================  ==============  ===================================
+
+The following remains open:
+
+* The bench runs took 44 s together in run M3, over the 40 s that sign-off
+  asks for, and 37.5 s in the bench run made after it on the same files.
+  The machine carried a load average of 11 to 15 during both.
+* The tile level was not checked again, because its RTL and its runs are
+  the same as in run M1.
+* A window held before its 32nd shift at an SR length of 1 would keep a
+  plain shift in the same way. No case holds a window in that state, and
+  the add16 case covers the same enable term only through the exchange.
