@@ -266,15 +266,17 @@ check-floorplan: $(TILE)/place/pea_tile.odb
 	 FLOW_CHECK_ARGS="$(CHECK_ARGS)" $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | grep "^check"; fi
 
 PICTURE_STAGE ?= place
+PICTURE_WIDTH ?= 2400
 
 $(BUILD)/pictures/%.png: FORCE
 	@mkdir -p $(@D)
 	@block=$(firstword $(subst -, ,$*)); stage=$(lastword $(subst -, ,$*)); \
 	 lefs="$(SRAM_LEFS)"; if [ $$block = pea_slice ]; then lefs="$$lefs $(TILE)/views/pea_tile.lef"; fi; \
-	 PICTURE_LEFS="$$lefs" PICTURE_DEF=$(BUILD)/$$block/$$stage/$$block.def PICTURE_PNG=$(CURDIR)/$@ \
-	 PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	 rm -f $@; PICTURE_LEFS="$$lefs" PICTURE_DEF=$(BUILD)/$$block/$$stage/$$block.def PICTURE_PNG=$(abspath $@) \
+	 PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	 openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/pictures/$*.log 2>&1 \
 	 || { tail -20 $(BUILD)/pictures/$*.log; exit 1; }
+	@test -s $@ || { tail -5 $(@D)/$*.log; echo "picture: $@ was not written"; exit 1; }
 	@echo "picture: $@"
 
 picture: $(BUILD)/pictures/pea_tile-$(PICTURE_STAGE).png
