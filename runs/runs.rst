@@ -29,13 +29,19 @@ global route's, and DRC is the router's count after detailed routing.
    S4   slice  eco    +0.436    0         +0.068     2         0    501,861          921149b
    S5   slice  eco    +0.348    0         +0.082     --        0    503,863          c6c25fe
    S6   slice  eco    +0.482    0         +0.071     --        0    --               eda2bbb
+   T4   tile   eco    +1.628    0         +0.102     0         0    527,125          f67a7e6
+   S7   slice  eco    +0.211    0         +0.065     0         0    508,721          f67a7e6
    ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
 11%), S1 and S2 in the rows under the store, as recorded below. S5 widens
 the staging gap and the macro halo after run F6, and S6 the PE SRAM gap
-after run F8. T3 and S6 are the current state: tile 1374.72 x 578.34 um at
-67.7% utilization, slice 6313.44 x 1088.64 um (6.87 mm2). Runs without a commit ran on scripts that
+after run F8. T4 and S7 time the slow and fast corners with the nominal
+capacitance scaled by 1.12 and 0.88, as sign-off does, in the tile views,
+the route and the ECO, and were built from an empty build folder. They are
+the final layouts: tile 1374.72 x 578.34 um at 67.7% utilization, slice
+6313.44 x 1088.64 um (6.87 mm2). From T4 and S7 on, slack in this table is
+the flow's with those scales. Runs without a commit ran on scripts that
 were refined before the first commit of the flow.
 
 2. Sign-off runs
@@ -58,6 +64,11 @@ The table lists the runs of the sign-off command that decided something.
    F8   slice  all                        fail: drc, coverage                        c6c25fe
    F9   slice  coverage, bench            pass                                       2b0ac75
    F10  slice  10 of 30, with --only      pass, partial, no record                   eda2bbb
+   M1   both   mutants                    pass, 3 survivors at the slice, 1 at tile  7882211
+   F11  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T4)        f67a7e6
+   F12  slice  all, recorded              SIGNOFF PASS, 31 checks (layout S7)        f67a7e6
+   M2   slice  own idle power check       fails on the root gate mutant, as meant    75c741e
+   M3   slice  bench, coverage, mutants   pass, 2 survivors                          b36e7a2
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -69,7 +80,8 @@ The records of the runs that decided something sit beside this table:
 * Runs T1 and T2: tile allowance
 * Sign-off fixes of the layout (runs F4 and F5)
 * Four-state reset check finds an unknown tlast
-* Mutant survivors and the tests added for them (run F2)
+* Mutant survivors and the tests added for them (runs F2 and M1 to M3)
 * Run F6: first whole sign-off run of the slice
 * Runs F8 and F10: slice sign-off on layouts S5 and S6
+* Runs F11 and F12: whole sign-off of both levels on layouts T4 and S7
 * Tile views against flat timing: one port reference
