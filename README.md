@@ -5,92 +5,110 @@ radar and imaging processor: 512 processing elements in 16 rows by 32
 columns, built from four identical 16 x 8 tiles (`pea_tile`) and a slice top
 (`pea_slice`) with a broadcast sequencer, AXI4-Stream corner-turns, an APB
 interface and 13 SRAMs. It is laid out in IHP SG13G2 for 125 MHz at the slow
-corner (1.08 V, 125 C), as a tile hardened once and placed four times.
+corner (1.08 V, 125 C), as a tile hardened once and placed four times, and
+is handed to chip integration as a block that is arrayed unchanged.
 
 ![Routed slice: SRAM row at the south, four tiles, north band with the microcode store and the staging SRAMs](doc/images/pea_slice.png)
 
 ## Targets and results
 
-The figures come from the layout of commit `eda2bbb` (layout runs T3 and S6)
-and the runs named in the last column (run table in `runs/runs.rst`).
+Every figure below comes from the final layouts, tile run T4 and slice run
+S7, built from an empty build folder at commit `f67a7e6`, and from the runs
+named in the last column on that build: the whole sign-off runs F11 (tile)
+and F12 (slice) and the project's own checks that `make signoff` ran with
+them (records in `runs/`). The later commits change only documents, the
+add16 case and the layout picture target.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8 ns, WNS >= 0 | tile +1.70 ns, slice +0.48 ns | runs T3, S6 |
-| Hold, slow and fast corners | >= 0 | tile +0.30 / +0.10 ns, slice +0.23 / +0.07 ns | runs T3, S6 |
-| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles | bench run `add16` |
-| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000 | bench run `workload` |
-| Tile insertion, every instance | <= 2.7 ns | 1.49 ns on all four | clock tree check |
-| Slice insertion | <= 5.1 ns | 3.33 ns | clock tree check |
-| Skew across the slice | <= 0.8 ns | 0.41 ns | clock tree check |
-| Tile views against flat timing, tile-port paths | within 100 ps | fast corner: all within 52 ps; slow corner: 16 of 4,424 paths miss, worst -184 ps (open) | view check |
-| Matched east and west pin offsets | equal | 0 um apart, tile and slice | pin check |
-| Idle standard-cell power | <= 15% of full load | 6.7% (slice with its tiles) | power check |
-| Flops behind clock gates | >= 95% | 99.8% | gating check |
-| Static IR drop per rail | 1.5% each level | tile 0.19%, slice 0.18% | IR check and sign-off |
-| Slice die area | <= 7 mm2 | 6.87 mm2 | floorplan check |
-| Tile outline | about 2.4:1 at 68% | 2.39:1, 67.7% routed | floorplan check |
+| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.774 ns, slice +0.240 ns | sign-off F11, F12 |
+| Hold, every corner | slack >= 0 | tile +0.107 ns, slice +0.063 ns | sign-off F11, F12 |
+| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F12 |
+| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F12), power check |
+| Tile insertion, every instance | <= 2.7 ns | 1.540 to 1.542 ns slow, 0.626 to 0.627 ns fast | clock tree check |
+| Slice insertion | <= 5.1 ns | 3.654 ns slow, 1.471 ns fast | clock tree check |
+| Skew across the slice | <= 0.8 ns | 0.401 ns slow, 0.151 ns fast | clock tree check |
+| Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 9 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
+| Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | pin check |
+| Idle standard-cell power | <= 15% of full load | 7.66% for the slice with its tiles (top's own cells 19.3%) | power check, final netlists with parasitics |
+| Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run | gating check |
+| Static IR drop per level | 1.5% each | tile 0.19%, slice 0.39% (own check); sign-off 0.05% | IR check, F12 |
+| Slice die area | <= 7 mm2 | 6.873 mm2 (6313.44 x 1088.64 um) | sign-off F12 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 67.7% utilization | sign-off F11 |
 | Channels between tiles | <= 20 um | 19.68 um | floorplan check |
 | Scan chains | <= 800 flops | at most 682 | scan shift check |
 
+The 15% idle target is judged on the standard cells of the whole slice,
+tiles included, because the budget is for the array that waits between
+frame tiles (test and power checks document).
+
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run F7).
-Every check of the slice has passed on its final layout, in runs F8 to F10
-(F10 repeated DRC, LVS, timing and routing after the last SRAM spacing
-fix), but no single whole run has yet been made on that layout, so the
-slice is not signed off. The RTL is
-frozen at commit `cabe2ee`: later RTL changes need a reason from a
-report, a review or a failing test.
+Both levels are signed off: the whole sign-off runs F11 and F12 gave
+SIGNOFF PASS on one layout built from an empty build folder, the slice's
+level check passed on the tile's report, and the figures are recorded in
+`runs/signoff.csv`. Only SIGNOFF PASS of the `signoff` command counts as
+signed off. The project's own checks passed on the same build, except the
+one open item below.
 
 Closed at both levels: the testbench (11 runs) on RTL and on the
 synthesized and final netlists, coverage, mutants, equivalence, crossings,
-setup and hold in both modes at the slow and fast corners, clocks, slew,
-capacitance and fanout, placement, routing, antennas, grid, power and IR
-drop, LVS and DRC. The project's own checks pass: pin offsets,
-clock insertion and skew, flat timing, scan shift through every chain,
-gated flops, idle power, IR drop, the four-state reset check and the
-equivalence proof of CI.
+setup and hold in both modes at three corners, clocks, slew, capacitance
+and fanout, placement, routing, antennas, grid, power and IR drop, LVS and
+DRC, the committed views against a fresh hand-off, and the level check. The
+own checks that pass: pin offsets, clock insertion and skew with the SRAM
+clock advance, flat timing and the tile views against it at three corners,
+scan shift through every chain, gated flops, idle power and stream rate on
+the final netlists, IR drop, and the four-state reset check.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, listed in `signoff/pending`:
 
-- Tile views against flat timing at the slow corner: 16 of 4,424 tile-port
-  paths differ by more than 100 ps (worst 184 ps). All of them end at a
-  slice port, whose delay counts from the mean clock arrival, and that mean
-  includes the tile flops only in the flat session. Paths between registers
-  agree within 9 ps.
-- One whole sign-off run of the slice on layout S6, which `make signoff`
-  makes.
+- The slice's own Liberty views against the slice's flat timing: 596 of 598
+  port paths agree within 7 ps, but `rst_n` and `presetn` are up to 2.30 ns
+  slower in the view, because the SDC bounds these asynchronous inputs with
+  `set_max_delay -ignore_clock_latency`, which a Liberty view can't carry.
+  The view is pessimistic and keeps positive slack.
 
 Known weaknesses, written down in the documents named:
 
-- Idle power is 6.7% for the slice with its tiles, but the top's own cells
-  keep 17% of their full-load power, mostly their clock tree (test and power
-  checks document).
-- Some slice registers arrive up to 0.24 ns before the tiles' mean, over the
-  0.10 ns share of the skew budget, while the total skew (0.41 ns) meets
-  0.8 ns. The SRAM clock advance is zero and is not measured.
-- Three mutants survive: a root clock gate enable held on (power only) and
-  two reset terms of the tile's column control, whose only effect is how many
-  in-flight instructions complete after `rst_n` falls, which the
-  specification leaves open (verification document).
-- Slice power and IR drop count each tile by its own run's power, because
-  the tile's timing view carries no power.
+- The top's own cells idle at 19.3% of their full-load power, mostly their
+  clock tree, while the whole slice idles at 7.66% (test and power checks).
+- Some slice registers arrive up to 0.29 ns from the tiles' mean clock
+  arrival, over the 0.10 ns share of the skew budget, while the total skew
+  (0.40 ns) meets 0.8 ns (flow document).
+- Two mutants survive sign-off's draw at the slice: the root clock gate
+  enable held on, which changes no port and fails the idle power check
+  (run M2), and a column control register held on load, recorded as
+  equivalent with its reasoning (verification document).
+- The four-state reset check in the order `presetn` first is a listed miss,
+  and reset edges are simulated at the bench's one clock phase only
+  (verification document).
+- The kit gives one nominal extraction rule set. The corners scale its
+  capacitance by 1.12 and 0.88 as sign-off does, and resistance is not
+  scaled.
+- Abutted slices connect each output stream to its neighbour's input
+  stream, because the plan sets every east output at the offset of its
+  west input (integration notes).
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model tests, builds both levels
-from RTL through detailed routing to GDS, holds the routed levels to zero
-router DRC markers, no unrouted net and non-negative slack, runs the
-sign-off command's early constraint checks on the placed levels, the
-floorplan and scan check, the equivalence proof of each final netlist, the
-four-state reset check, and the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels.
+The test command is `make ci`, which `.ci/run` calls. It runs the model
+tests, builds both levels from RTL through detailed routing to GDS, holds
+the routed levels to zero router DRC markers, no unrouted net and
+non-negative slack, runs the sign-off command's early constraint checks on
+the placed levels, the floorplan check, the equivalence proof of each final
+netlist, the four-state reset check, and the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels.
 
-`make signoff` rebuilds every level to GDS and runs the sign-off command in
-full on both levels, then the project's own checks: pin offsets, clock tree,
-flat timing, tile views against flat timing, scan shift, clock gating, idle
-power and IR drop.
+`make signoff` rebuilds every level to GDS, builds the hand-off views, runs
+the sign-off command in full on the tile and then the slice
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+`SIGNOFF_FLAGS=--release` applies the release bars), and then the project's
+own checks: the exit criteria (`check-exit`), flat timing, scan shift,
+clock gating, idle power, IR drop, the four-state reset check, the
+equivalence proof and the slice views against flat timing. `make handoff`
+builds the hand-off views of both levels in `build/handoff`, and
+`make views` copies the text views into `views/`.
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 PDK in
 `$PDK_ROOT`, the OpenROAD flow platform files in `$FLOW_HOME`, Verilator,
@@ -113,3 +131,4 @@ in `tools/README.rst`.
 | `signoff/` | sign-off configurations, the specification's limits and open items |
 | `doc/` | specification, interface, review, constraints, flow, model and verification documents |
 | `runs/` | run table and the records of the runs that decided something |
+| `views/` | committed text views of both levels (abstract LEF, Liberty at three corners, pin order), generated by `make views` |
