@@ -43,7 +43,9 @@ chip. The hand-off takes under half a minute from the built layouts.
    ``<level>_pins.txt``          yes        pin order: edge, offset, layer, direction and interface
    ``<level>.gds``               no         layout, with the cells and SRAMs merged
    ``<level>.v``                 no         final netlist with scan
-   ``<level>_nominal.spef``      no         parasitics of the one extraction, for every corner
+   ``<level>_slow.spef``         no         parasitics with the capacitance times 1.12
+   ``<level>_typ.spef``          no         parasitics as extracted
+   ``<level>_fast.spef``         no         parasitics with the capacitance times 0.88
    ``<level>_func.sdc``          no         constraints of the functional mode, from ``constraints/``
    ``<level>_scan_shift.sdc``    no         constraints of the scan shift mode, from ``constraints/``
    ============================  =========  ==========================================================
@@ -79,10 +81,11 @@ so the chip should not derate the slice's arcs again.
 2.3 Parasitics
 --------------
 
-The PDK gives one set of extraction rules, so each level has one extracted
-SPEF, ``<level>_nominal.spef``, which serves every corner. The tile's view
-sessions, which extract once a corner, were checked against each other, and
-their three SPEF files differ only in the last printed digit of a few values.
+The PDK gives one nominal set of extraction rules. Each level's final SPEF
+is written at each corner with its capacitance scaled by 1.12 at the slow
+corner, 1.00 at the typical corner and 0.88 at the fast corner, the scales
+that sign-off applies to these rules, and each Liberty view is written from
+the SPEF of its corner. Resistance is not scaled.
 
 3. Placing slices
 =================
@@ -146,23 +149,25 @@ slices, and its grid reaches each slice only on its TopMetal2 straps.
 The insertion delay of each clock, from the slice's clock pin to its
 registers, is carried in the Liberty views as the clock tree path, and the
 views' setup, hold and clock-to-output arcs count from the clock pin. A chip
-timed on the views needs no latency of its own for the slice. The insertion
-at each corner is given below, for a rising edge at the pin with no slew.
+timed on the views needs no latency of its own for the slice. The clock tree
+check gives the insertion at the slow and fast corners, with the derates,
+on the final layout (run F12's build).
 
-.. table:: Clock insertion from the Liberty views (ns)
+.. table:: Clock insertion from the clock tree check (ns)
 
-   ===============  ===========  ===========  ===========
-   Clock            Slow         Typical      Fast
-   ===============  ===========  ===========  ===========
-   slice ``clk``    2.70-3.09    1.77-2.02    1.22-1.38
-   slice ``pclk``   0.87-0.89    0.57-0.58    0.40-0.41
-   tile ``clk``     1.24-1.39    0.79-0.90    0.53-0.60
-   ===============  ===========  ===========  ===========
+   ===================================  ===========  ===========
+   Figure                               Slow         Fast
+   ===================================  ===========  ===========
+   slice ``clk`` pin to the last sink   3.654        1.471
+   tile ``clk`` pin to the last flop    1.540-1.542  0.626-0.627
+   spread of the four tile clock pins   0.045        0.016
+   skew over every register and SRAM    0.401        0.151
+   ===================================  ===========  ===========
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.15 ns on average (late
+most of the slice's registers, reach ``clk`` at 3.37 ns on average (late
 arrivals with the derates, from the clock tree check).
 
 4.2 Port budgets
@@ -175,22 +180,10 @@ of their port delays. A chip register clocked at the slice's mean arrival theref
 sees each budget as written: 3.8 ns for the streams, 2.8 ns for the mesh
 links, 3.5 ns for ``start`` and ``done``, and 10 ns of ``pclk`` for APB.
 
-Two abutted slices were timed on the slice's Liberty views alone, with both
-``clk`` pins at the same arrival, the SDC's uncertainties and no wire between
-the touching pins. The worst slack of their mesh and stream links is given
-below. Any skew that the chip's tree leaves between the ``clk`` pins of two
-neighbours comes directly off it, so that skew must stay well under the
-0.76 ns of hold slack of the stream link at the fast corner.
-
-.. table:: Links of two abutted slices (ns)
-
-   ======  ===========  ==========  =============  ============
-   Corner  Mesh setup   Mesh hold   Stream setup   Stream hold
-   ======  ===========  ==========  =============  ============
-   slow    4.24         2.72        3.73           1.88
-   typ     5.56         1.66        5.24           1.17
-   fast    6.32         1.06        6.11           0.76
-   ======  ===========  ==========  =============  ============
+Any skew that the chip's tree leaves between the ``clk`` pins of two
+abutted slices comes directly off the setup and hold slack of their mesh
+and stream links. The links of two abutted slices have not been timed by a
+committed check, so the chip must time them on the views.
 
 5. Resets
 =========
@@ -209,7 +202,10 @@ clocks must run during either reset.
    ===========  =================  ================================================
 
 While ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and ``done`` are
-low from the edge after assertion until the release. Each slice
+low from the edge after assertion until the release. At power-on,
+``presetn`` must be asserted no later than the release of ``rst_n``, or the
+APB side, not yet reset, can hand the core one access with random address
+and data (Conchoid-PEA slice interface, section 6). Each slice
 synchronizes the release on its own, so slices that must leave reset in the
 same cycle need ``rst_n`` released by one chip register on ``clk`` and
 timed against the ``rst_n`` arcs of the views. ``scan_en`` and ``test_mode``
@@ -262,20 +258,24 @@ analysed.
 7.2 Figures
 -----------
 
-The figures below are those of the project README, from the layouts of
-runs T3 (tile) and S6 (slice). The slice has not yet passed a whole sign-off
-run on layout S6, and that run will renew every figure marked below.
+The figures below come from the final layouts (runs T4 and S7, commit
+``f67a7e6``), measured by the project's checks in the build of the whole
+sign-off runs F11 and F12. Power is at the typical corner, from the final
+netlists simulated in the workload and idle runs and analysed flat with
+their parasitics.
 
 .. table:: Power and IR-drop figures
 
-   ======================================  ======================  ==========================  =======
-   Figure                                  Value                   Source                      Renewed
-   ======================================  ======================  ==========================  =======
-   Idle standard-cell power, of full load  6.7%, slice and tiles   power check, T3 and S6      yes
-   Flops behind clock gates                99.8%, slice and tiles  gating check, T3 and S6     yes
-   Static IR drop, tile                    0.19%                   IR check and sign-off, T3   no
-   Static IR drop, slice                   0.18%                   IR check and sign-off, S6   yes
-   ======================================  ======================  ==========================  =======
+   ======================================  ==========================  =====================
+   Figure                                  Value                       Source
+   ======================================  ==========================  =====================
+   Full-load power, standard cells         31.10 mW, slice and tiles   power check
+   Idle standard-cell power, of full load  7.66%, slice and tiles      power check
+   Idle power of the top's own cells       19.3% of their full load    power check
+   Flops behind clock gates                99.81%, slice and tiles     gating check
+   Static IR drop, tile                    0.19% (VDD), 0.18% (VSS)    IR check
+   Static IR drop, slice                   0.16% (VDD), 0.39% (VSS)    IR check
+   ======================================  ==========================  =====================
 
 Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles.
@@ -283,16 +283,13 @@ gates stop the tiles.
 8. Open points
 ==============
 
-* The Liberty views are written with the nominal SPEF at every corner,
-  while sign-off times the slow corner with the extracted capacitance
-  scaled by 1.12 and the fast corner by 0.88. With the capacitance scaled
-  by 1.12, the tile's slow clock-to-output arcs grow by up to 0.18 ns
-  (``mem_wdata``, ``mem_wmask``) and its minimum period by 0.19 ns.
 * The straps end 4.80 um inside the slice and the abstract blocks
   TopMetal2 over the whole die, so the way the chip's grid joins the straps
   of abutted slices is not yet fixed, and the drop of such a feed was not
   analysed.
 * The constraints take their port reference from a procedure of the
   sign-off command, which the chip team needs in order to read them.
-* The slice's figures come from layout S6, on which no whole sign-off run
-  has been made yet.
+* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 2.30 ns
+  slower than flat timing, because their bound in the SDC ignores clock
+  latency, which a Liberty view can't express. The views are pessimistic
+  there, and every other port path agrees with flat timing within 7 ps.
