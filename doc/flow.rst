@@ -407,6 +407,35 @@ slack figures that sign-off gives.
 
 DRC, LVS, power and IR drop were not run.
 
+7.3 Final layout
+----------------
+
+The final layouts, runs T4 and S7 at commit ``f67a7e6``, were built from an
+empty build folder with the corner capacitance scales of section 10 in the
+tile views, the route and the ECO. The figures below are the flow's own, from
+the extracted database of the ECO stage. Sign-off's figures of the same
+layouts are in the run table (runs F11 and F12).
+
+.. table:: Routed results, runs T4 and S7
+
+   ===========================  ===========  ============
+   Figure                       Tile (T4)    Slice (S7)
+   ===========================  ===========  ============
+   Cells                        23,998       23,409
+   Cell area (um2)              527,125      508,721
+   Utilization                  0.677        0.769
+   WNS, slow (ns)               +1.628       +0.211
+   TNS, slow (ns)               0.000        0.000
+   Hold WNS, fast (ns)          +0.102       +0.065
+   Router violations            0            0
+   ===========================  ===========  ============
+
+Compared with run P1, the slice loses 0.22 ns of setup slack, because the
+tile views now carry the slow corner's larger wiring load on their
+clock-to-output arcs. Its worst path is the asynchronous clear of
+``u_ctin.s_axis_tready`` from ``test_mode`` through the reset bypass, which
+spans the die.
+
 8. Floorplan check
 ==================
 
