@@ -69,6 +69,8 @@ The table lists the runs of the sign-off command that decided something.
    F12  slice  all, recorded              SIGNOFF PASS, 31 checks (layout S7)        f67a7e6
    M2   slice  own idle power check       fails on the root gate mutant, as meant    75c741e
    M3   slice  bench, coverage, mutants   pass, 2 survivors                          b36e7a2
+   F13  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T4)        9ee9ae6
+   F14  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S7)        9ee9ae6
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -84,4 +86,5 @@ The records of the runs that decided something sit beside this table:
 * Run F6: first whole sign-off run of the slice
 * Runs F8 and F10: slice sign-off on layouts S5 and S6
 * Runs F11 and F12: whole sign-off of both levels on layouts T4 and S7
+* Runs F13 and F14: release runs of both levels
 * Tile views against flat timing: one port reference

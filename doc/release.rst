@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. release.rst
+.. Release 1.0 of the slice and tile
+.. ===========================================================================
+
+=============================
+Conchoid-PEA release 1.0
+=============================
+
+1. Release
+==========
+
+Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
+chip integration as hard macros. The layouts were built from an empty build
+folder at commit ``f67a7e6`` (layout runs T4 and S7) and signed off whole in
+runs F11 and F12. The release runs F13 (tile) and F14 (slice) rebuilt them
+from a second empty build folder at commit ``9ee9ae6`` and ran the sign-off
+command with the release bars. Every hand-off file of that build has the
+same checksum as the build of runs F11 and F12, so both sets of runs judge
+one layout. The commits after ``9ee9ae6`` change documents, the run table
+and the layout picture target only.
+
+At a release of over 10,000 cells the sign-off command leaves the kit's
+extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
+and F12 ran the main and the extra rules on the same layout and passed.
+
+2. Sign-off
+===========
+
+The sign-off runs behind the release are listed below.
+
+.. table:: Sign-off runs of release 1.0
+
+   ===  =====  ==========  ================================================  =======
+   Run  Level  Bars        Verdict                                           Commit
+   ===  =====  ==========  ================================================  =======
+   F11  tile   sign-off    SIGNOFF PASS, 29 checks, figures recorded         f67a7e6
+   F12  slice  sign-off    SIGNOFF PASS, 31 checks, figures recorded         f67a7e6
+   F13  tile   release     SIGNOFF PASS, 30 checks, record compared          9ee9ae6
+   F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
+   ===  =====  ==========  ================================================  =======
+
+3. Figures
+==========
+
+The figures below come from the runs named. The own checks ran in the same
+build as runs F11 and F12, through ``make signoff``.
+
+.. table:: Targets and results
+
+   ===============================================  ==========================  ==========================================
+   Target                                           Result                      Run
+   ===============================================  ==========================  ==========================================
+   Setup at the slow corner, 8 ns                   tile +1.774, slice +0.240   F11, F12
+   Hold, every corner                               tile +0.107, slice +0.063   F11, F12
+   Masked 16-bit add, at most 70 cycles             66 cycles                   bench run ``add16`` in F12 and F14
+   Streams, at least 1000 samples a kcycle          1000 in, 1000 out           bench run ``workload``, power check
+   Tile insertion, at most 2.7 ns, each instance    1.540 to 1.542 ns (slow)    clock tree check
+   Slice insertion, at most 5.1 ns                  3.654 ns (slow)             clock tree check
+   Skew across the slice, at most 0.8 ns            0.401 ns (slow)             clock tree check
+   Tile views against flat timing, 100 ps           worst 9 ps, 0 of 4,424      view check at slow, typical and fast
+   Matched east and west pin offsets                0 um apart                  pin check
+   Idle standard-cell power, at most 15%            7.66%                       power check, final netlists
+   Flops behind clock gates, at least 95%           99.81%                      gating check
+   Static IR drop, 1.5% a level                     tile 0.19%, slice 0.39%     IR check
+   Slice die area, at most 7 mm2                    6.873 mm2                   F12
+   Tile die area, at most 800,000 um2               795,060 um2                 F11
+   Scan chains, at most 800 flops                   682                         scan shift check
+   ===============================================  ==========================  ==========================================
+
+4. Hand-off files
+=================
+
+``make handoff`` writes the files of each level into ``build/handoff`` with
+a list of sha256 sums. The text views (abstract LEF, Liberty at slow,
+typical and fast, pin order) are committed in ``views/`` and held equal to
+a fresh build by sign-off's ``rebuilt`` check. The files that are not
+committed are listed below with their sums, from the build of commit
+``9ee9ae6``, which equals that of commit ``f67a7e6``.
+
+.. table:: Layout, netlist and parasitics of release 1.0
+
+   ==============================  ================================================================
+   File                            sha256
+   ==============================  ================================================================
+   ``pea_tile/pea_tile.gds``       888d74788c53a8f0018ceb8e95ca1be675568303764441da36abb8c66171c6ac
+   ``pea_tile/pea_tile.v``         ea858a9bb2de32f0da6515e205f919d974c89ba1d31030d818c09c886ad52e32
+   ``pea_tile/pea_tile_slow.spef``  2ebf1b7e06edfc4e579c6a74e4f07a0a54b45580d1fa130815f2c35da42ca252
+   ``pea_tile/pea_tile_typ.spef``  e9c6e8eb33b06660a0b93b3bcb97db400db2902df8dd58b8b147c01fb2acd76f
+   ``pea_tile/pea_tile_fast.spef``  314166751a3dc68c709e88350ba086fd28a7619b1aeb5902d625e14c95f745dd
+   ``pea_slice/pea_slice.gds``     df609d660efda9d49b2645d35aa5cbb833d9269b110dd71db8b8c6780ce609a5
+   ``pea_slice/pea_slice.v``       0c8f5f4ed87f985fa9776635183cd8653d8de47649a30d93207259dae2f2ee0d
+   ``pea_slice/pea_slice_slow.spef``  1e8a4239088a5bf67201ba3e89d61825f4bb948281bc884f6be944c5ef79e675
+   ``pea_slice/pea_slice_typ.spef``  6e92953502a0a4e71224e8e8bd1f838cfe7581d7150d51e186f46584f363f696
+   ``pea_slice/pea_slice_fast.spef``  675ecb32c98682d6ab7ed1656f590826b0d4fb970babb4c9de888f915435b8f3
+   ==============================  ================================================================
+
+Each level also hands over the constraints of both modes, copied from
+``constraints/``. The SPEF of the slow and fast corners carries the
+extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
+
+5. Closed
+=========
+
+Both levels pass every check of the sign-off command: the testbench on RTL
+and on the synthesized and final netlists, coverage, mutants, equivalence,
+crossings, timing in both modes at three corners, clocks, electrical
+limits, placement, routing, antennas, grid, power and IR drop, LVS, DRC, the
+committed views against a fresh build, the level check and the goals. The
+project's own checks pass on the same layouts: pin offsets, clock insertion,
+skew and SRAM clock advance, flat timing and the tile views against it at
+three corners, scan shift, clock gating, idle power and stream rate on the
+final netlists, IR drop, the four-state reset check and the equivalence
+proof.
+
+6. Listed misses and known weaknesses
+=====================================
+
+The items below are open or weak in release 1.0, each with its reason.
+
+.. table:: Open items and weaknesses
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Slice views against flat timing      ``rst_n`` and ``presetn`` are up to 2.30 ns slower in the
+                                        slice's Liberty views than in flat timing, because the SDC
+                                        bounds them by ``set_max_delay -ignore_clock_latency``, which a
+                                        Liberty view can't carry. The views are pessimistic there and
+                                        596 of 598 port paths agree within 7 ps (listed in
+                                        ``signoff/pending``)
+   Idle power of the top's own cells    19.3% of their full load, mostly their clock tree, while the
+                                        whole slice idles at 7.66%
+   Top registers against the tiles      up to 0.29 ns from the tiles' mean clock arrival, over the
+                                        0.10 ns share of the skew budget, within the 0.8 ns total
+   Mutant survivors                     the root clock gate enable held on changes no port and fails
+                                        the idle power check (run M2), and a column control register
+                                        held on load is recorded as equivalent
+   Four-state reset check               the order with ``presetn`` released first is a listed miss,
+                                        and reset edges are simulated at one clock phase only
+   Corner parasitics                    the kit has one nominal rule set, so only capacitance is
+                                        scaled between corners
+   Abutted streams                      each slice's output stream meets its east neighbour's input
+                                        stream at abutment, as the pin plan sets them
+   Chip supply joint                    the way the chip grid joins the slice straps, which end
+                                        4.80 um inside the die, is not fixed or analysed
+   ===================================  ===============================================================
