@@ -47,9 +47,12 @@ frame tiles (test and power checks document).
 Both levels are signed off: the whole sign-off runs F11 and F12 gave
 SIGNOFF PASS on one layout built from an empty build folder, the slice's
 level check passed on the tile's report, and the figures are recorded in
-`runs/signoff.csv`. Only SIGNOFF PASS of the `signoff` command counts as
-signed off. The project's own checks passed on the same build, except the
-one open item below.
+`runs/signoff.csv`. The release runs F13 and F14 rebuilt the same layout
+from a second empty build folder at commit `9ee9ae6`, with the same
+checksum for every hand-off file, and gave SIGNOFF PASS with the release
+bars at both levels. Only SIGNOFF PASS of the `signoff` command counts as
+signed off. The project's own checks passed on the same builds, except the
+one open item below. The release notes are in `doc/release.rst`.
 
 Closed at both levels: the testbench (11 runs) on RTL and on the
 synthesized and final netlists, coverage, mutants, equivalence, crossings,
