@@ -239,7 +239,7 @@ proc read_offsets {path} {
 }
 
 # Runs script with the port delay commands shifted by the offsets. The
-# constraints' mean-arrival helper sees no built tree while the script runs,
+# constraints' mean-arrival reference sees no built tree while the script runs,
 # so it names the clock alone and the delays start at the ideal edge.
 proc with_port_offsets {offsets script} {
     set ::port_offset_table $offsets
