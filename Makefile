@@ -8,7 +8,11 @@ include tools/flow.mk
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+# Every target is kept and none is intermediate. (.SECONDARY: with no
+# prerequisites made every target secondary, and make then built a missing
+# pattern target, such as signoff-pea_tile, only after the other
+# prerequisites of the rule that named it.)
+.NOTINTERMEDIATE:
 
 BUILD        := build
 
@@ -240,7 +244,7 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-handoff: $(HANDOFF_LEVELS:%=handoff-%)
+handoff-sums: $(HANDOFF_LEVELS:%=handoff-%)
 	@cd $(HANDOFF) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call HANDOFF_FILES,$(level)))) > SHA256SUMS
 	@echo "handoff: $(HANDOFF)/SHA256SUMS"
 
@@ -251,8 +255,8 @@ views: handoff
 	@$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $(HANDOFF)/$(level)/,$(call HANDOFF_TEXT,$(level))) views/$(level)/;)
 	@echo "views: $(foreach level,$(HANDOFF_LEVELS),views/$(level))"
 
-.PHONY: handoff views $(HANDOFF_LEVELS:%=handoff-%)
-.NOTPARALLEL: handoff $(HANDOFF_LEVELS:%=handoff-%)
+.PHONY: handoff-sums views $(HANDOFF_LEVELS:%=handoff-%)
+.NOTPARALLEL: handoff-sums $(HANDOFF_LEVELS:%=handoff-%)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -312,17 +316,17 @@ LEVELS        := pea_tile pea_slice
 bench:
 	$(SIGNOFF) run signoff/pea_slice.toml --only bench --out $(SIGNOFF_OUT)/bench
 
-function-%:
+$(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$*
 
-early-%:
+$(LEVELS:%=early-%): early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/early_$*
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves
 # the figures
 SIGNOFF_FLAGS ?=
 
-signoff-%:
+$(LEVELS:%=signoff-%): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # ----------------------------------------------------------------------------
@@ -331,7 +335,7 @@ signoff-%:
 include checks/checks.mk
 include checks/test_power.mk
 
-ci-gate-%:
+$(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
 	 $(PNR_RUN) flow/ci_gate.tcl 2>&1 | grep "^ci:"; exit $${PIPESTATUS[0]}
 
@@ -343,14 +347,39 @@ xcheck:
 	bash tools/xcheck.sh
 
 # ----------------------------------------------------------------------------
-# Continuous integration and full sign-off
+# Continuous integration, hand-off and full sign-off
 # ----------------------------------------------------------------------------
-ci: model-check gds $(LEVELS:%=ci-gate-%) $(LEVELS:%=early-%) check-floorplan equiv xcheck \
-    $(LEVELS:%=function-%)
+# Each of these targets runs its steps in the order below, each in a make
+# call of its own, goes on past a failed check and ends with a summary of
+# every step (checks/steps.sh; logs and summary in build/steps/TARGET). A
+# failed build step stops the steps after it. The target fails for a
+# failure that signoff/pending does not list; STEPS_PENDING names the row
+# that lists a step's failure.
+CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) $(LEVELS:%=early-%) check-floorplan \
+                 equiv xcheck $(LEVELS:%=function-%)
+HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
+SIGNOFF_STEPS := gds handoff $(LEVELS:%=signoff-%) check-exit checks check-test-power xcheck \
+                 equiv check-model-slice
+STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%)
+STEPS_PENDING := check-model-slice=slice_views_vs_flat
 
-signoff: gds handoff $(LEVELS:%=signoff-%) check-exit checks check-test-power xcheck equiv check-model-slice
+# $(1) target, $(2) steps
+define run_steps
+	+@MAKE="$(MAKE)" STEPS_DIR=$(BUILD)/steps/$(1) STEPS_BUILD="$(STEPS_BUILD)" \
+	 STEPS_PENDING="$(STEPS_PENDING)" bash checks/steps.sh $(1) $(2)
+endef
 
-.PHONY: bench ci equiv xcheck signoff handoff
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
+
+handoff:
+	$(call run_steps,handoff,$(HANDOFF_STEPS))
+
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+.PHONY: bench ci equiv xcheck signoff handoff $(LEVELS:%=signoff-%) $(LEVELS:%=function-%) \
+        $(LEVELS:%=early-%) $(LEVELS:%=ci-gate-%)
 
 # ----------------------------------------------------------------------------
 # Clean
