@@ -49,6 +49,12 @@ foreach {run saif} $::env(POWER_RUNS) {
     report_activity_annotation > $out/$run.annotation
     report_power -format json -digits 6 > $out/$run.json
     report_power -instances [get_cells *] -highest_power_instances 20 > $out/$run.instances
+    # POWER_ALL writes every top cell's power, for the breakdown
+    if {[info exists ::env(POWER_ALL)] && $::env(POWER_ALL) ne ""} {
+        set top_cells [get_cells *]
+        report_power -instances $top_cells -highest_power_instances [llength $top_cells] \
+            -digits 6 > $out/$run.all
+    }
     foreach instance $blocks {
         report_power -instances [get_cells $instance/*] -format json -digits 6 \
             > $out/${run}_cells_$instance.json

@@ -214,3 +214,31 @@ check-ir: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	  if [ $$status = 0 ]; then echo "result      pass"; else echo "result      FAIL"; fi; \
 	} > $(CHECK_REPORTS)/ir.rpt; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Power breakdown of the slice top
+# ----------------------------------------------------------------------------
+# Not a check: the flat analysis again, with every top cell's power, sorted
+# by part of the clock network and kind of cell (checks/power_breakdown.py)
+BREAKDOWN_WORK := $(POWER_WORK)/breakdown
+
+power-breakdown: $(ACTIVITY) checks/power.py checks/power.tcl checks/power_breakdown.py
+	@mkdir -p $(BREAKDOWN_WORK)
+	@runs=""; for test in workload idle; do \
+	  python3 checks/power.py pins --saif $(POWER_WORK)/activity/$$test.saif \
+	    --scope pea_slice_tb/dut --netlist pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
+	    --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v --output $(BREAKDOWN_WORK)/$$test.saif; \
+	  runs="$$runs $$test $(BREAKDOWN_WORK)/$$test.saif"; \
+	done; \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_LIBS="$(CHECK_LIBS)" POWER_FLAT=pea_tile=$(CHECK_WORK)/pea_tile POWER_ALL=1 \
+	POWER_RUNS="$$runs" POWER_OUT=$(BREAKDOWN_WORK) \
+	  $(PNR_RUN) checks/power.tcl > $(BREAKDOWN_WORK)/power.log 2>&1 \
+	  || { tail -20 $(BREAKDOWN_WORK)/power.log; exit 1; }
+	@mkdir -p $(CHECK_REPORTS)
+	@python3 checks/power_breakdown.py --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v --clock clk --clock pclk \
+	  --run workload=$(BREAKDOWN_WORK)/workload.all --run idle=$(BREAKDOWN_WORK)/idle.all \
+	  --source "$$(paste -sd' ' $(CHECK_WORK)/pea_slice/copied)" \
+	  --output $(CHECK_REPORTS)/power_breakdown.rpt
+
+.PHONY: power-breakdown
