@@ -182,11 +182,41 @@ proc run_hook {name} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# The setup margin of every clock gate's enable (the clock gating check,
+# with the SDC's uncertainty and derates), worst first, with the register
+# or port that starts the path
+proc report_gating {file} {
+    set rows {}
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+        set pin   [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+        set paths [find_timing_paths -to $pin -path_delay max]
+        if {[llength $paths] == 0} {
+            lappend rows [list [get_full_name $cell] 1e9 unconstrained]
+            continue
+        }
+        set path [lindex $paths 0]
+        lappend rows [list [get_full_name $cell] [get_property $path slack] \
+                          [get_full_name [get_property $path startpoint]]]
+    }
+    set out [open $file w]
+    puts $out [format "%-56s %10s  %s" gate "slack (ns)" "path start"]
+    foreach row [lsort -real -index 1 $rows] {
+        lassign $row name slack start
+        if {$start eq "unconstrained"} {
+            puts $out [format "%-56s %10s  %s" $name - "no path: unconstrained enable"]
+        } else {
+            puts $out [format "%-56s %10.3f  %s" $name $slack $start]
+        }
+    }
+    close $out
+}
+
 proc report_stage {stage} {
     set dir [stage_dir $stage]
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $dir/setup.rpt
     report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $dir/hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators           > $dir/limits.rpt
+    report_gating $dir/gating.rpt
 
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
