@@ -94,8 +94,36 @@ module pea_ctin (
 
   // Staging SRAM pins
   logic [1:0]  pin_men;
+  logic [1:0]  pin_enable;
   logic [1:0]  pin_clk;
+  logic [1:0]  rdata_enable;
+  logic        col_enable;
+
+  // Unit gate
+  logic        unit_enable;
+  logic        unit_clk;
   logic [31:0] sram_dout [2];
+
+  // --------------------------------------------------------------------------
+  // Unit gate
+  // --------------------------------------------------------------------------
+
+  // The leaf gates of the banks, the writer, the staging pins and the drain
+  // hang below this gate, whose enable is the OR of theirs, so each of them
+  // sees every edge that it lets through, and the branch of the tree to
+  // them stops while the unit waits. Their enables come from the unit's
+  // registers and the shift-plane control, never from a port. The accept
+  // and beat gates, whose enables take the stream's valid and last, and the
+  // staging SRAMs stay on the free clock.
+  assign unit_enable = (slot_enable != '0) || store_enable || write_go || (pin_enable != '0)
+                    || (rdata_enable != '0) || drain_enable || col_enable;
+
+  pea_clkgate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Beat acceptance and frame rules
@@ -189,7 +217,7 @@ module pea_ctin (
       assign slot_enable[SLOT] = in_valid && (in_bank == 1'(bank)) && (in_slot == 4'(index));
 
       pea_clkgate u_gate_slot (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (slot_enable[SLOT]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk[SLOT])
@@ -224,7 +252,7 @@ module pea_ctin (
   assign store_enable = (in_valid && in_done) || write_go || read_finish || in_frame || !rst_n;
 
   pea_clkgate u_gate_store (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (store_enable),
     .test_enable (scan_en),
     .gated_clk   (store_clk)
@@ -264,7 +292,7 @@ module pea_ctin (
   end
 
   pea_clkgate u_gate_din (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_go),
     .test_enable (scan_en),
     .gated_clk   (din_clk)
@@ -289,9 +317,11 @@ module pea_ctin (
     assign write_here = write_go && (fill_sram == 1'(sram));
     assign read_here  = read_go && (drain_sram == 1'(sram));
 
+    assign pin_enable[sram] = write_here || read_here || pin_men[sram] || !rst_n;
+
     pea_clkgate u_gate_pin (
-      .clk         (clk),
-      .enable      (write_here || read_here || pin_men[sram] || !rst_n),
+      .clk         (unit_clk),
+      .enable      (pin_enable[sram]),
       .test_enable (scan_en),
       .gated_clk   (pin_clk[sram])
     );
@@ -327,9 +357,11 @@ module pea_ctin (
       .dout (sram_dout[sram])
     );
 
+    assign rdata_enable[sram] = take && (out_sram == 1'(sram));
+
     pea_clkgate u_gate_rdata (
-      .clk         (clk),
-      .enable      (take && (out_sram == 1'(sram))),
+      .clk         (unit_clk),
+      .enable      (rdata_enable[sram]),
       .test_enable (scan_en),
       .gated_clk   (rdata_clk[sram])
     );
@@ -354,7 +386,7 @@ module pea_ctin (
   assign drain_enable = read_go || read_pending || take || in_feed || !rst_n;
 
   pea_clkgate u_gate_drain (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (drain_enable),
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
@@ -396,9 +428,11 @@ module pea_ctin (
 
   assign word = rdata[word_sram];
 
+  assign col_enable = in_feed || in_zero;
+
   pea_clkgate u_gate_col (
-    .clk         (clk),
-    .enable      (in_feed || in_zero),
+    .clk         (unit_clk),
+    .enable      (col_enable),
     .test_enable (scan_en),
     .gated_clk   (col_clk)
   );

@@ -68,7 +68,9 @@ module pea_ctout (
 
   // Staging SRAM pins
   logic [1:0]  pin_men;
+  logic [1:0]  pin_enable;
   logic [1:0]  pin_clk;
+  logic [1:0]  rdata_enable;
   logic [31:0] sram_dout [2];
   logic [31:0] rdata [2];
   logic [1:0]  rdata_clk;
@@ -95,18 +97,43 @@ module pea_ctout (
   logic        emit_clk;
   logic        data_clk;
 
+  // Unit gate
+  logic        unit_enable;
+  logic        unit_clk;
+
+  // --------------------------------------------------------------------------
+  // Unit gate
+  // --------------------------------------------------------------------------
+
+  // The leaf gates of the column capture, the writer, the staging pins and
+  // the banks hang below this gate, whose enable is the OR of theirs, so
+  // each of them sees every edge that it lets through, and the branch of
+  // the tree to them stops while the unit waits. Their enables come from
+  // the unit's registers and the shift-plane control, never from a port.
+  // The bank, emit and data gates, whose enables take the stream's ready,
+  // and the staging SRAMs stay on the free clock.
+  assign unit_enable = out_take || take_enable || write_pending || store_enable
+                    || (pin_enable != '0) || (rdata_enable != '0) || (plane_enable != '0);
+
+  pea_clkgate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Column capture from slice column 31
   // --------------------------------------------------------------------------
   pea_clkgate u_gate_hi (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (out_take && !take_count[0]),
     .test_enable (scan_en),
     .gated_clk   (hi_clk)
   );
 
   pea_clkgate u_gate_lo (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (out_take && take_count[0]),
     .test_enable (scan_en),
     .gated_clk   (lo_clk)
@@ -123,7 +150,7 @@ module pea_ctout (
   assign take_enable = out_take || write_pending || !rst_n;
 
   pea_clkgate u_gate_take (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (take_enable),
     .test_enable (scan_en),
     .gated_clk   (take_clk)
@@ -147,7 +174,7 @@ module pea_ctout (
   end
 
   pea_clkgate u_gate_din (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_pending),
     .test_enable (scan_en),
     .gated_clk   (din_clk)
@@ -168,7 +195,7 @@ module pea_ctout (
                      || pin_valid || out_valid || word_valid || !rst_n;
 
   pea_clkgate u_gate_store (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (store_enable),
     .test_enable (scan_en),
     .gated_clk   (store_clk)
@@ -242,9 +269,11 @@ module pea_ctout (
     assign write_here = write_pending && (fill_sram == 1'(sram));
     assign read_here  = read_go && (read_sram == 1'(sram));
 
+    assign pin_enable[sram] = write_here || read_here || pin_men[sram] || !rst_n;
+
     pea_clkgate u_gate_pin (
-      .clk         (clk),
-      .enable      (write_here || read_here || pin_men[sram] || !rst_n),
+      .clk         (unit_clk),
+      .enable      (pin_enable[sram]),
       .test_enable (scan_en),
       .gated_clk   (pin_clk[sram])
     );
@@ -280,9 +309,11 @@ module pea_ctout (
       .dout (sram_dout[sram])
     );
 
+    assign rdata_enable[sram] = out_valid && (out_sram == 1'(sram));
+
     pea_clkgate u_gate_rdata (
-      .clk         (clk),
-      .enable      (out_valid && (out_sram == 1'(sram))),
+      .clk         (unit_clk),
+      .enable      (rdata_enable[sram]),
       .test_enable (scan_en),
       .gated_clk   (rdata_clk[sram])
     );
@@ -307,7 +338,7 @@ module pea_ctout (
       assign plane_enable[ROW] = word_valid && (word_bank == 1'(bank)) && (word_plane == 4'(plane));
 
       pea_clkgate u_gate_plane (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (plane_enable[ROW]),
         .test_enable (scan_en),
         .gated_clk   (plane_clk[ROW])

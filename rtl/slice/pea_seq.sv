@@ -136,7 +136,9 @@ module pea_seq
   logic        loop_back;
   logic        loop_pop;
   logic        loop_push;
+  logic [3:0]  loop_enable;
   logic [3:0]  loop_clk;
+  logic [3:0]  count_enable;
   logic [3:0]  count_clk;
 
   // Call stack
@@ -145,12 +147,15 @@ module pea_seq
   logic [1:0]  call_top;
   logic        call_push;
   logic        call_pop;
+  logic [3:0]  call_enable;
   logic [3:0]  call_clk;
 
   // Address and SR length registers
   logic [8:0]  ar [8];
+  logic [7:0]  ar_enable;
   logic [7:0]  ar_clk;
   logic [4:0]  sr_len;
+  logic        sr_enable;
   logic        sr_clk;
 
   // Port and element pipelines
@@ -187,6 +192,31 @@ module pea_seq
   logic [31:0] status_word;
   logic [31:0] control_word;
 
+  // Unit gate
+  logic        unit_enable;
+  logic        unit_clk;
+
+  // --------------------------------------------------------------------------
+  // Unit gate
+  // --------------------------------------------------------------------------
+
+  // The leaf gates of the state, fetch, address, SR length, pipeline and
+  // core registers hang below this gate, whose enable is the OR of theirs,
+  // so each of them sees every edge that it lets through, and the branch of
+  // the tree to them stops while the sequencer is halted. The loop and call
+  // stack gates, whose enables decode the instruction register late in the
+  // cycle, and the start, done and global-OR registers stay on the free
+  // clock.
+  assign unit_enable = state_enable || fetch_enable || (ar_enable != '0) || sr_enable || port_enable
+                    || ctl_enable || status_enable || control_enable || reply_enable;
+
+  pea_clkgate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Start and stop
   // --------------------------------------------------------------------------
@@ -218,7 +248,7 @@ module pea_seq
   assign state_enable = run || drain || (issued != '0) || !rst_n;
 
   pea_clkgate u_gate_state (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (state_enable),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
@@ -365,7 +395,7 @@ module pea_seq
   assign fetch_enable = leave_halt || fetch_step || !rst_n;
 
   pea_clkgate u_gate_fetch (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fetch_enable),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
@@ -423,16 +453,20 @@ module pea_seq
     assign loop_count_down = loop_back && (loop_top == 2'(i));
     assign call_write      = call_push && (call_depth[1:0] == 2'(i));
 
+    assign loop_enable[i]  = loop_write;
+    assign count_enable[i] = loop_write || loop_count_down;
+    assign call_enable[i]  = call_write;
+
     pea_clkgate u_gate_loop (
       .clk         (clk),
-      .enable      (loop_write),
+      .enable      (loop_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (loop_clk[i])
     );
 
     pea_clkgate u_gate_count (
       .clk         (clk),
-      .enable      (loop_write || loop_count_down),
+      .enable      (count_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (count_clk[i])
     );
@@ -454,7 +488,7 @@ module pea_seq
 
     pea_clkgate u_gate_call (
       .clk         (clk),
-      .enable      (call_write),
+      .enable      (call_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (call_clk[i])
     );
@@ -486,9 +520,11 @@ module pea_seq
     assign step_write = write_en && ir[WR_INC] && (write_ar == 3'(i));
     assign step       = {1'b0, step_read} + {1'b0, step_write};
 
+    assign ar_enable[i] = (issue && (load || step_read || step_write)) || !rst_n;
+
     pea_clkgate u_gate_ar (
-      .clk         (clk),
-      .enable      ((issue && (load || step_read || step_write)) || !rst_n),
+      .clk         (unit_clk),
+      .enable      (ar_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (ar_clk[i])
     );
@@ -507,9 +543,11 @@ module pea_seq
   end
 
   // SR length
+  assign sr_enable = (issue && (op == OP_SETSR)) || !rst_n;
+
   pea_clkgate u_gate_sr (
-    .clk         (clk),
-    .enable      ((issue && (op == OP_SETSR)) || !rst_n),
+    .clk         (unit_clk),
+    .enable      (sr_enable),
     .test_enable (scan_en),
     .gated_clk   (sr_clk)
   );
@@ -534,7 +572,7 @@ module pea_seq
                     || !rst_n;
 
   pea_clkgate u_gate_port (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (port_enable),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
@@ -567,7 +605,7 @@ module pea_seq
   assign ctl_valid  = issued[CTL_DELAY];
 
   pea_clkgate u_gate_ctl (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (ctl_enable),
     .test_enable (scan_en),
     .gated_clk   (ctl_clk)
@@ -620,7 +658,7 @@ module pea_seq
   assign status_enable = leave_halt || stop || frame_err || status_write || !rst_n;
 
   pea_clkgate u_gate_status (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (status_enable),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
@@ -655,7 +693,7 @@ module pea_seq
   assign control_enable = control_write || !rst_n;
 
   pea_clkgate u_gate_control (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (control_enable),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -682,7 +720,7 @@ module pea_seq
   assign reply_enable = core_req || reply_ack || !rst_n;
 
   pea_clkgate u_gate_reply (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (reply_enable),
     .test_enable (scan_en),
     .gated_clk   (reply_clk)
