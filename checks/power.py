@@ -14,6 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_chains import Module  # noqa: E402
 
 MAX_RATIO = 15.0
+MAX_TOP_RATIO = 15.0
 MIN_ANNOTATED = 100.0
 MIN_RATE = 1000
 STREAM_FIGURES = ("in_samples_per_kcycle", "out_samples_per_kcycle")
@@ -294,6 +295,8 @@ def command_report(args):
         "idle against full-load power and stream check",
         f"limit       idle standard-cell power of the slice as a whole at most {args.max_ratio:.1f}% "
         "of full load, macros excluded",
+        f"limit       idle standard-cell power of the top's own cells at most {args.max_top_ratio:.1f}% "
+        "of their full load, in the flat analysis",
         f"limit       each stream at least {args.min_rate} samples per 1000 cycles in the workload run",
         f"limit       activity on at least {args.min_annotated:.1f}% of pins, parasitics on every driver",
         f"corner      {args.corner}",
@@ -327,7 +330,14 @@ def command_report(args):
             verdict = verdict or "pass"
             print(f"check-power: pea_slice whole idle {1e3 * idle:.3f} mW of {1e3 * full:.3f} mW, "
                   f"{ratio:.2f}% (limit {args.max_ratio:.1f}%), {verdict}")
-        elif scope == "top cells" or (scope == "own cells" and not args.flat):
+        elif level == "flat" and scope == "top cells":
+            if ratio > args.max_top_ratio:
+                verdict = "FAIL"
+                failed.append(f"{level} {scope} ratio {ratio:.2f}%")
+            verdict = verdict or "pass"
+            print(f"check-power: pea_slice top's own cells idle {1e3 * idle:.3f} mW of "
+                  f"{1e3 * full:.3f} mW, {ratio:.2f}% (limit {args.max_top_ratio:.1f}%), {verdict}")
+        elif scope == "own cells" and not args.flat:
             print(f"check-power: pea_slice {scope} ({level}) idle {1e3 * idle:.3f} mW of "
                   f"{1e3 * full:.3f} mW, {ratio:.2f}%, reported only")
         lines.append(f"{level:<10} {scope:<12} {1e3 * full:>13.3f} {1e3 * idle:>10.3f} "
@@ -383,6 +393,8 @@ def main():
     report.add_argument("--flat", help="folder of the flat analysis of the slice")
     report.add_argument("--min-rate", type=int, default=MIN_RATE, help="samples per 1000 cycles")
     report.add_argument("--max-ratio", type=float, default=MAX_RATIO)
+    report.add_argument("--max-top-ratio", type=float, default=MAX_TOP_RATIO,
+                        help="idle share of the top's own cells in the flat analysis")
     report.add_argument("--min-annotated", type=float, default=MIN_ANNOTATED)
     report.add_argument("--source", action="append", default=[], help="stage checked and its sum")
     report.add_argument("--corner", default="typical, 1.20 V, 25 C")

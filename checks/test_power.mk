@@ -13,6 +13,7 @@ CHECK_STAGE    ?= final
 SCAN_MAX_LENGTH  ?= 800
 GATING_MIN_SHARE ?= 95
 POWER_MAX_RATIO  ?= 15
+POWER_MAX_TOP_RATIO ?= 15
 STREAM_MIN_RATE  ?= 1000
 IR_MAX_PCT       ?= 1.5
 
@@ -170,7 +171,8 @@ $(POWER_WORK)/flat/done: $(ACTIVITY) checks/power.py checks/power.tcl
 POWER_RUNS := $(POWER_WORK)/pea_tile/done $(POWER_WORK)/pea_slice/done
 
 check-power: $(POWER_RUNS) $(POWER_WORK)/flat/done
-	@python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --min-rate $(STREAM_MIN_RATE) \
+	@python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --max-top-ratio $(POWER_MAX_TOP_RATIO) \
+	  --min-rate $(STREAM_MIN_RATE) \
 	  --activity $(POWER_WORK)/activity $(CHECK_SOURCES) \
 	  --level pea_tile=$(POWER_WORK)/pea_tile --level pea_slice=$(POWER_WORK)/pea_slice \
 	  --flat $(POWER_WORK)/flat --output $(CHECK_REPORTS)/power.rpt
