@@ -13,7 +13,10 @@ CHECK_STAGE    ?= final
 SCAN_MAX_LENGTH  ?= 800
 GATING_MIN_SHARE ?= 95
 POWER_MAX_RATIO  ?= 15
-POWER_MAX_TOP_RATIO ?= 15
+# The top's own cells: the specification asks for 15%. The check holds them
+# to 13.5%, under the 14.19% to 15.54% that each unit gate held open gives
+# (run M4), so that it fails on any of them.
+POWER_MAX_TOP_RATIO ?= 13.5
 STREAM_MIN_RATE  ?= 1000
 IR_MAX_PCT       ?= 1.5
 

@@ -300,3 +300,47 @@ and the third ``pclk`` edge at which ``presetn`` is high. An access to ID or
 BRIDGE set up in the first cycle after the release therefore has one wait
 state. A core access also stays in cycle 1 until the acknowledge of an access
 cut by ``presetn`` has been seen low.
+
+7. Clock gates
+==============
+
+The slice stops the clock of every register group that has nothing to do
+in a cycle. No gate changes a port value or a cycle count of sections 3 to
+6: a gate lets through every edge at which a register below it loads, and
+a register that gets no edge keeps its value. The gates that stop whole
+branches of the clock tree are listed below with what they stop and when
+they let edges through. The leaf gates in front of each register group
+work the same way at a finer grain (Conchoid-PEA slice datasheet, section
+12).
+
+.. table:: Tile root gates and unit gates
+
+   ==========================  ==========================================  ==============================================
+   Gate                        Stops                                       Lets an edge through in a cycle where
+   ==========================  ==========================================  ==============================================
+   ``u_tilegate0`` to ``3``    the tile's clock pin and its south band     the edge lies within two edges of the E edge
+                               (memory port registers and the two          of an instruction, the SRAM edge of a port
+                               PE-memory SRAMs)                            command or a shift, and from the assertion of
+                                                                           ``rst_n`` to the edge after the tile's last
+                                                                           reset edge (section 6)
+   ``u_ctin.u_gate_unit``      the input corner-turn's bank slots,         a beat waits in the beat register, a bank is
+                               writer, staging pins, read data, drain and  written into a staging SRAM, a staging SRAM
+                               column registers                            is accessed, the drain or a column feed runs,
+                                                                           or ``rst_n`` is asserted
+   ``u_ctout.u_gate_unit``     the output corner-turn's column capture,    a column is taken from the array, a staging
+                               writer, staging pins, read data and bank    write is pending, a staging SRAM is accessed
+                               plane registers                             or read into the banks, or ``rst_n`` is
+                                                                           asserted
+   ``u_seq.u_gate_unit``       the sequencer's state, fetch, address, SR   the sequencer runs or drains, an instruction
+                               length, pipeline and core registers         issues, a core register is accessed over APB,
+                                                                           or ``rst_n`` is asserted
+   ==========================  ==========================================  ==============================================
+
+While the array waits between frame tiles with both streams quiet and the
+APB idle, all seven gates are closed. The clock then runs only to the
+gates themselves, the leaf gates left on the free tree (stream accept and
+emit, the loop and call stacks, the broadcast, shift-plane control and
+store registers), the five staging and microcode SRAMs and the registers
+without a gate: the reset distribution, the root gate enables, the start,
+done and global-OR registers and the APB crossing. With ``scan_en`` at 1
+every gate is open.

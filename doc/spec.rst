@@ -621,11 +621,43 @@ follows the rise of ``done``. The gate cell is ``sg13g2_slgcp_1``, with its
 test enable on ``scan_en``. The corner-turns, sequencer and APB registers
 have gates of their own. At least 95% of the flops sit behind a gate.
 
+The input corner-turn, the output corner-turn and the sequencer each have a
+unit gate (``u_gate_unit``) on ``clk`` above most of their leaf gates. Its
+enable is the OR of the enables of the leaf gates below it, so each of them
+still receives every edge that it lets through, no cycle is added, and the
+branch of the tree from the unit gate to those leaf gates stops while none
+of them is enabled. Only leaf gates whose enables come from the unit's own
+registers or the shift-plane control hang below a unit gate, because the
+unit gate's clock arrives earlier than theirs by the gate and the branch
+between them. The leaf gates whose enables take a stream port (the accept
+and beat gates of the input corner-turn, the bank, emit and data gates of
+the output corner-turn) or decode the instruction register late in the
+cycle (the loop, count and call stack gates of the sequencer) stay on the
+free tree, with the SRAMs and the registers that have no gate. Every unit
+gate's enable is held to the clock gating check at every corner, with the
+constraints' uncertainty and derates and no exception.
+
+.. table:: Unit gates
+
+   =========================  ==================================================  ==========================
+   Gate                       Leaf gates below it                                 Leaf gates left on ``clk``
+   =========================  ==================================================  ==========================
+   ``u_ctin.u_gate_unit``     bank slots (32), writer state, write data, staging  accept, beat
+                              pins (2), read data (2), drain, column
+   ``u_ctout.u_gate_unit``    column halves (2), take, write data, writer state,  bank, emit, output data
+                              staging pins (2), read data (2), bank planes (32)
+   ``u_seq.u_gate_unit``      state, fetch, address registers (8), SR length,     loop, count and call
+                              port and element pipelines, status, control, reply  stacks (12)
+   =========================  ==================================================  ==========================
+
 The standard cells of the slice, tiles included, must draw at most 15% of
 their full-load power while idle, because the array waits between frame
 tiles on a solar budget. Full load is the sustained workload with both
 streams running, and idle is the quiet part of the idle run, both measured
-on the final netlist with its parasitics.
+on the final netlist with its parasitics. The top's own cells are held to
+the same 15% of their own full load, because a chip of slices waits with
+every tile stopped and the top's clock tree then draws nearly all of the
+array's idle power.
 
 13. Power grid and scan
 =======================

@@ -221,3 +221,46 @@ The following remains open:
 * A window held before its 32nd shift at an SR length of 1 would keep a
   plain shift in the same way. No case holds a window in that state, and
   the add16 case covers the same enable term only through the exchange.
+
+Run M4: the idle power check and the unit gate enables
+======================================================
+
+Release 1.1 adds a unit gate to the input corner-turn, the output
+corner-turn and the sequencer (Conchoid-PEA slice datasheet, section 12).
+Like the root gate enable of run M2, a unit gate held open changes no port
+value: a leaf gate below it still closes, and its registers keep their
+values. Its only effect is that the branch of the clock tree below it runs
+while the array waits, which the idle power check measures.
+
+Each of the three mutants was applied in a scratch clone of commit
+``7fcde33`` with a build folder of its own, by replacing the unit gate's
+enable with ``1'b1``. The committed RTL is unchanged. Both levels were built
+to the final layout and ``make check-power check-gating`` was run. Synthesis
+kept the unit gate in every mutant (155 clock gates in the slice netlist,
+as without the mutant). The tile netlist was ``c0caecee`` in all four
+builds. The figures are those of the flat analysis, typical corner.
+
+.. table:: Run M4, each unit gate held open
+
+   ==============================  =============  ===================  ================  ==============
+   Build                           Slice netlist  Top's own cells,     Slice as a whole  Check at 15% /
+                                                  idle of full load                      at 13.5%
+   ==============================  =============  ===================  ================  ==============
+   unchanged (``7fcde33``)         ce9acc43       1.520 of 12.118 mW   1.547 mW, 4.99%   pass / pass
+                                                  (12.55%)
+   ``u_ctin`` enable held at 1     52ef3a13       1.854 of 12.115 mW   1.881 mW, 6.07%   fail / fail
+                                                  (15.30%)
+   ``u_ctout`` enable held at 1    94baafa7       1.705 of 12.016 mW   1.732 mW, 5.61%   pass / fail
+                                                  (14.19%)
+   ``u_seq`` enable held at 1      eae903da       1.937 of 12.461 mW   1.964 mW, 6.27%   fail / fail
+                                                  (15.54%)
+   ==============================  =============  ===================  ================  ==============
+
+At the specification's 15% the check caught two of the three; the output
+corner-turn's gate held open left the top at 14.19%. The check's limit on
+the top's own cells is therefore held at 13.5% (``POWER_MAX_TOP_RATIO``),
+below every mutant and above the 12.55% of the unchanged build, so that it
+fails on each of them. The slice as a whole stays under 15% in every
+mutant, since the tiles stop at their root gates, so that row alone would
+catch none. The gating check passed in every build, because every register
+below a unit gate also sits behind a leaf gate that closes.
