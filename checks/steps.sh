@@ -73,7 +73,8 @@ for step in "$@"; do
     "$make_cmd" --no-print-directory "$step" 2>&1 | tee "$log"
     status=${PIPESTATUS[0]}
     t=$(fmt_time $(( $(date +%s) - t0 )))
-    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
+    # The verdict line up to the list of checks that were not run
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1 | sed 's/; not run: .*//')
     extra=${verdict:+  $verdict}
     key=$(pending_key "$step")
     echo "steps: $name: $step ended with status $status after $t"
