@@ -36,6 +36,7 @@ ROW = re.compile(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.e
 SINK_NAMES = {
     "tile": "tile root gates",
     "leaf": "leaf gates",
+    "unit": "unit gates",
     "sram": "SRAM clock pins",
     "flop": "ungated flops",
     "other": "other clock loads",
@@ -69,6 +70,7 @@ class ClockNetwork:
         self.flop_owner = {}        # flop -> gate in front of its clock, or None
         self.children = defaultdict(list)   # free buffer or root -> free loads
         self.gate_drives_tile = set()
+        self.gate_drives_gate = set()
         self.root_of = {}           # free buffer or gate -> clock root
         for root in roots:
             self.walk(root)
@@ -99,6 +101,8 @@ class ClockNetwork:
                     stack.append((self.output_net(instance), owner, instance))
                 elif GATE.fullmatch(master) and pin == "CLK":
                     self.gate_owner[instance] = owner
+                    if owner is not None:
+                        self.gate_drives_gate.add(owner)
                     if owner is None:
                         self.children[parent].append(("gate", instance))
                     stack.append((self.output_net(instance), instance, instance))
@@ -126,7 +130,12 @@ class ClockNetwork:
             if kind == "buffer":
                 found |= self.sinks(instance, memo)
             elif kind == "gate":
-                found.add("tile" if instance in self.gate_drives_tile else "leaf")
+                if instance in self.gate_drives_tile:
+                    found.add("tile")
+                elif instance in self.gate_drives_gate:
+                    found.add("unit")
+                else:
+                    found.add("leaf")
             else:
                 found.add(kind)
         memo[node] = found
@@ -152,11 +161,17 @@ def classify(module, network):
                         SINK_NAMES[k] for k in sorted(kinds)) + ")"
             elif owner in network.gate_drives_tile:
                 part = "gated tree behind tile root gates"
+            elif owner in network.gate_drives_gate:
+                part = "gated tree behind unit gates"
             else:
                 part = "gated tree behind leaf gates"
         elif instance in network.gate_owner:
-            part = "clock gates, tile root" if instance in network.gate_drives_tile \
-                else "clock gates, leaf"
+            if instance in network.gate_drives_tile:
+                part = "clock gates, tile root"
+            elif instance in network.gate_drives_gate:
+                part = "clock gates, unit"
+            else:
+                part = "clock gates, leaf"
         elif FLOP.fullmatch(master):
             owner = network.flop_owner.get(instance)
             part = "flops, gated" if owner is not None else "flops, ungated"
