@@ -2,7 +2,8 @@
 # ============================================================================
 # steps.sh
 # Runs the steps of a make target one after the other, each in a make call
-# of its own, keeps going past a failed check, and ends with a summary
+# of its own with -k, keeps going past a failed check, and ends with a
+# summary
 # ============================================================================
 #
 # usage: steps.sh NAME STEP...
@@ -70,7 +71,8 @@ for step in "$@"; do
     fi
     echo "steps: $name: $step started $(date -u +%H:%M:%S)"
     t0=$(date +%s)
-    "$make_cmd" --no-print-directory "$step" 2>&1 | tee "$log"
+    # -k: every part of a step runs, such as each corner of a check
+    "$make_cmd" --no-print-directory -k "$step" 2>&1 | tee "$log"
     status=${PIPESTATUS[0]}
     t=$(fmt_time $(( $(date +%s) - t0 )))
     # The verdict line up to the list of checks that were not run
