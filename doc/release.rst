@@ -1,14 +1,79 @@
 .. ===========================================================================
 .. release.rst
-.. Release 1.0 of the slice and tile
+.. Releases of the slice and tile
 .. ===========================================================================
 
-=============================
-Conchoid-PEA release 1.0
-=============================
+=======================
+Conchoid-PEA releases
+=======================
 
-1. Release
-==========
+The newest release comes first. Each release names the runs behind it and
+the commit they were made at.
+
+1. Release 1.0.1
+================
+
+1.1 What changed
+----------------
+
+Release 1.0.1 mends the make targets that run the whole sign-off. A plain
+``make signoff`` of release 1.0 built every level, the hand-off and the
+project's own checks, but stopped at the listed failure of the slice views
+against flat timing before either sign-off run had started, because the
+Makefile's ``.SECONDARY:`` with no prerequisites made make run the
+per-level pattern targets after the other steps. Runs F11 to F14 used
+``make -k``, which hid it. ``make signoff``, ``make ci`` and
+``make handoff`` now run their steps in the README's order, each in a make
+call of its own, go on past a failed check, and end with a summary of every
+step; they exit non-zero only for a failure that ``signoff/pending`` does
+not list (record of runs F15 and F16).
+
+No RTL, constraint, layout script or testbench changed. The README and
+these notes now also name the tile's mutant survivor 19 (``~rst_n``
+inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
+release runs F13 and F14 left and the verification document records as
+equivalent in the slice.
+
+1.2 Run
+-------
+
+``make signoff`` ran as the README writes it, from an empty build folder in
+a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
+
+.. table:: Sign-off runs of release 1.0.1
+
+   ===  =====  ========  ===============================================  =======
+   Run  Level  Bars      Verdict                                          Commit
+   ===  =====  ========  ===============================================  =======
+   F15  tile   sign-off  SIGNOFF PASS, 30 checks, record compared         38b9371
+   F16  slice  sign-off  SIGNOFF PASS, 32 checks, record compared         38b9371
+   ===  =====  ========  ===============================================  =======
+
+The summary listed nine steps passed and the slice views against flat
+timing failed as listed in ``signoff/pending``. Every figure of the own
+checks equals release 1.0 (section 2.3).
+
+1.3 Hand-off files
+------------------
+
+Every hand-off file of the build of runs F15 and F16 has the checksum of
+release 1.0 (section 2.4): the layouts, netlists and parasitics of both
+levels, and the committed text views, which sign-off's ``rebuilt`` check
+held equal to the build.
+
+1.4 Open items and weaknesses
+-----------------------------
+
+Those of release 1.0 (section 2.6), with the tile's survivor 19 named
+there. In run F16 the last step stopped at the slow corner of the slice
+views check, so its typical and fast corners were not run; since commit
+``c9958d3`` each step runs with ``make -k``.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
 chip integration as hard macros. The layouts were built from an empty build
@@ -24,8 +89,8 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-2. Sign-off
-===========
+2.2 Sign-off
+------------
 
 The sign-off runs behind the release are listed below.
 
@@ -40,8 +105,8 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The figures below come from the runs named. The own checks ran in the same
 build as runs F11 and F12, through ``make signoff``.
@@ -68,8 +133,8 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-4. Hand-off files
-=================
+2.4 Hand-off files
+------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
 a list of sha256 sums. The text views (abstract LEF, Liberty at slow,
@@ -80,27 +145,27 @@ committed are listed below with their sums, from the build of commit
 
 .. table:: Layout, netlist and parasitics of release 1.0
 
-   ==============================  ================================================================
-   File                            sha256
-   ==============================  ================================================================
-   ``pea_tile/pea_tile.gds``       888d74788c53a8f0018ceb8e95ca1be675568303764441da36abb8c66171c6ac
-   ``pea_tile/pea_tile.v``         ea858a9bb2de32f0da6515e205f919d974c89ba1d31030d818c09c886ad52e32
-   ``pea_tile/pea_tile_slow.spef``  2ebf1b7e06edfc4e579c6a74e4f07a0a54b45580d1fa130815f2c35da42ca252
-   ``pea_tile/pea_tile_typ.spef``  e9c6e8eb33b06660a0b93b3bcb97db400db2902df8dd58b8b147c01fb2acd76f
-   ``pea_tile/pea_tile_fast.spef``  314166751a3dc68c709e88350ba086fd28a7619b1aeb5902d625e14c95f745dd
-   ``pea_slice/pea_slice.gds``     df609d660efda9d49b2645d35aa5cbb833d9269b110dd71db8b8c6780ce609a5
-   ``pea_slice/pea_slice.v``       0c8f5f4ed87f985fa9776635183cd8653d8de47649a30d93207259dae2f2ee0d
-   ``pea_slice/pea_slice_slow.spef``  1e8a4239088a5bf67201ba3e89d61825f4bb948281bc884f6be944c5ef79e675
-   ``pea_slice/pea_slice_typ.spef``  6e92953502a0a4e71224e8e8bd1f838cfe7581d7150d51e186f46584f363f696
-   ``pea_slice/pea_slice_fast.spef``  675ecb32c98682d6ab7ed1656f590826b0d4fb970babb4c9de888f915435b8f3
-   ==============================  ================================================================
+   ==================================  ================================================================
+   File                                sha256
+   ==================================  ================================================================
+   ``pea_tile/pea_tile.gds``           888d74788c53a8f0018ceb8e95ca1be675568303764441da36abb8c66171c6ac
+   ``pea_tile/pea_tile.v``             ea858a9bb2de32f0da6515e205f919d974c89ba1d31030d818c09c886ad52e32
+   ``pea_tile/pea_tile_slow.spef``     2ebf1b7e06edfc4e579c6a74e4f07a0a54b45580d1fa130815f2c35da42ca252
+   ``pea_tile/pea_tile_typ.spef``      e9c6e8eb33b06660a0b93b3bcb97db400db2902df8dd58b8b147c01fb2acd76f
+   ``pea_tile/pea_tile_fast.spef``     314166751a3dc68c709e88350ba086fd28a7619b1aeb5902d625e14c95f745dd
+   ``pea_slice/pea_slice.gds``         df609d660efda9d49b2645d35aa5cbb833d9269b110dd71db8b8c6780ce609a5
+   ``pea_slice/pea_slice.v``           0c8f5f4ed87f985fa9776635183cd8653d8de47649a30d93207259dae2f2ee0d
+   ``pea_slice/pea_slice_slow.spef``   1e8a4239088a5bf67201ba3e89d61825f4bb948281bc884f6be944c5ef79e675
+   ``pea_slice/pea_slice_typ.spef``    6e92953502a0a4e71224e8e8bd1f838cfe7581d7150d51e186f46584f363f696
+   ``pea_slice/pea_slice_fast.spef``   675ecb32c98682d6ab7ed1656f590826b0d4fb970babb4c9de888f915435b8f3
+   ==================================  ================================================================
 
 Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-5. Closed
-=========
+2.5 Closed
+----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
 and on the synthesized and final netlists, coverage, mutants, equivalence,
@@ -113,8 +178,8 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-6. Listed misses and known weaknesses
-=====================================
+2.6 Listed misses and known weaknesses
+--------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.
 
@@ -135,7 +200,9 @@ The items below are open or weak in release 1.0, each with its reason.
                                         0.10 ns share of the skew budget, within the 0.8 ns total
    Mutant survivors                     the root clock gate enable held on changes no port and fails
                                         the idle power check (run M2), and a column control register
-                                        held on load is recorded as equivalent
+                                        held on load is recorded as equivalent; at the tile, survivor
+                                        19, ``~rst_n`` inverted in the enable of ``ctl_update`` (runs
+                                        M1, F13 and F14), is recorded as equivalent in the slice
    Four-state reset check               the order with ``presetn`` released first is a listed miss,
                                         and reset edges are simulated at one clock phase only
    Corner parasitics                    the kit has one nominal rule set, so only capacitance is

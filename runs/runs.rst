@@ -71,6 +71,10 @@ The table lists the runs of the sign-off command that decided something.
    M3   slice  bench, coverage, mutants   pass, 2 survivors                          b36e7a2
    F13  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T4)        9ee9ae6
    F14  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S7)        9ee9ae6
+   F15  tile   all, in make signoff       SIGNOFF PASS, 30 checks (layout T4)        38b9371
+   F16  slice  all, in make signoff       SIGNOFF PASS, 32 checks (layout S7)        38b9371
+   P1   slice  own power breakdown        top idle 2.357 of 12.228 mW, tree 1.923    f67a7e6
+   M4   slice  own idle power check       fails on each unit gate held open          7fcde33
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -82,9 +86,11 @@ The records of the runs that decided something sit beside this table:
 * Runs T1 and T2: tile allowance
 * Sign-off fixes of the layout (runs F4 and F5)
 * Four-state reset check finds an unknown tlast
-* Mutant survivors and the tests added for them (runs F2 and M1 to M3)
+* Mutant survivors and the tests added for them (runs F2 and M1 to M4)
 * Run F6: first whole sign-off run of the slice
 * Runs F8 and F10: slice sign-off on layouts S5 and S6
 * Runs F11 and F12: whole sign-off of both levels on layouts T4 and S7
 * Runs F13 and F14: release runs of both levels
+* Runs F15 and F16: make signoff in one plain run, release 1.0.1
+* Runs P1 and P2: the slice top's power broken down, and the unit gates
 * Tile views against flat timing: one port reference

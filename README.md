@@ -52,7 +52,11 @@ from a second empty build folder at commit `9ee9ae6`, with the same
 checksum for every hand-off file, and gave SIGNOFF PASS with the release
 bars at both levels. Only SIGNOFF PASS of the `signoff` command counts as
 signed off. The project's own checks passed on the same builds, except the
-one open item below. The release notes are in `doc/release.rst`.
+one open item below. Release 1.0.1 mends `make signoff`, which now runs
+both sign-off runs and every own check in one plain run: runs F15 and F16
+(`make signoff` from an empty build folder at commit `38b9371`) gave
+SIGNOFF PASS at both levels, the same figures and the same hand-off
+checksums as release 1.0. The release notes are in `doc/release.rst`.
 
 Closed at both levels: the testbench (11 runs) on RTL and on the
 synthesized and final netlists, coverage, mutants, equivalence, crossings,
@@ -79,10 +83,14 @@ Known weaknesses, written down in the documents named:
 - Some slice registers arrive up to 0.29 ns from the tiles' mean clock
   arrival, over the 0.10 ns share of the skew budget, while the total skew
   (0.40 ns) meets 0.8 ns (flow document).
-- Two mutants survive sign-off's draw at the slice: the root clock gate
-  enable held on, which changes no port and fails the idle power check
-  (run M2), and a column control register held on load, recorded as
-  equivalent with its reasoning (verification document).
+- Three mutants survive sign-off's draws, each recorded with its reasoning
+  in the verification document. At the slice: the root clock gate enable
+  held on, which changes no port and fails the idle power check (run M2),
+  and a column control register held on load, recorded as equivalent. At
+  the tile (run M1, and again in the release runs F13 and F14): survivor
+  19, `~rst_n` inverted in the enable of `ctl_update` in `pea_tile`,
+  recorded as equivalent in the slice, because the broadcast register
+  clears at the same edge and the next edge clears the north register.
 - The four-state reset check in the order `presetn` first is a listed miss,
   and reset edges are simulated at the bench's one clock phase only
   (verification document).
@@ -103,15 +111,28 @@ the placed levels, the floorplan check, the equivalence proof of each final
 netlist, the four-state reset check, and the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels.
 
-`make signoff` rebuilds every level to GDS, builds the hand-off views, runs
-the sign-off command in full on the tile and then the slice
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
-`SIGNOFF_FLAGS=--release` applies the release bars), and then the project's
-own checks: the exit criteria (`check-exit`), flat timing, scan shift,
-clock gating, idle power, IR drop, the four-state reset check, the
-equivalence proof and the slice views against flat timing. `make handoff`
-builds the hand-off views of both levels in `build/handoff`, and
-`make views` copies the text views into `views/`.
+`make signoff` runs these steps in this order, each in a make call of its
+own: `gds` (every level to GDS), `handoff` (the hand-off views), the
+sign-off command in full on the tile (`signoff-pea_tile`) and then on the
+slice (`signoff-pea_slice`, whose level check reads the tile's report), and
+then the project's own checks: the exit criteria (`check-exit`), flat
+timing and the tile views against it (`checks`), scan shift, clock gating,
+idle power and IR drop (`check-test-power`), the four-state reset check
+(`xcheck`), the equivalence proof (`equiv`) and the slice views against
+flat timing (`check-model-slice`). `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars.
+A failed check does not stop the steps after it; a failed build step
+(`gds`, `handoff`) does, and the steps after it count as not run. The
+target ends with a summary of every step, also written to
+`build/steps/signoff/summary.txt`, and exits non-zero only for a failure
+that `signoff/pending` does not list, a step that was not run, or a listed
+step that passes. While the slice views row stays listed, the last step
+fails as listed and `make signoff` ends with `steps: signoff: pass with 1
+listed failure(s)` and exit status 0. `make ci` and `make handoff` run
+their steps in the same way, with logs in `build/steps/ci` and
+`build/steps/handoff`. `make handoff` builds the hand-off views of both
+levels in `build/handoff`, and `make views` copies the text views into
+`views/`.
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 PDK in
 `$PDK_ROOT`, the OpenROAD flow platform files in `$FLOW_HOME`, Verilator,
