@@ -34,6 +34,9 @@ to the requirements.
                  and at least 95% with a stopped clock in idle
    Idle power    idle standard-cell power of the slice as a whole at  requirements  ``power.rpt``
                  most 15% of full load                                (5.4)
+   Idle power,   idle standard-cell power of the top's own cells at   12 (5.4)      ``power.rpt``
+   top           most 13.5% of their own full load (the datasheet
+                 asks 15%)
    Throughput    at least 1000 samples per 1000 cycles on each        7.6, 14       ``power.rpt``
                  stream, in the workload run on the final netlists
    IR drop       worst static drop at most 1.5% of the supply, for    13            ``ir.rpt``
@@ -58,19 +61,22 @@ fail (section 9).
 
 .. table:: Targets and settings
 
-   ================  ====================  ===============  ==========================================
-   Target            Setting               Default          Files in ``checks/`` and ``tools/``
-   ================  ====================  ===============  ==========================================
-   ``check-scan``    ``SCAN_MAX_LENGTH``   800              ``scan_tb.sv``, ``scan_chains.py``,
-                                                            ``scan_sim.sh``
-   ``check-gating``  ``GATING_MIN_SHARE``  95               ``gating.py``, ``power_sim.sh``
-   ``check-power``   ``POWER_MAX_RATIO``   15               ``power.py``, ``power.tcl``,
-                     ``STREAM_MIN_RATE``   1000             ``power_sim.sh``
-                     ``POWER_IDLE_TEST``   idle
-                     ``POWER_IDLE_NS``     100000 500000
-   ``check-ir``      ``IR_MAX_PCT``        1.5              ``ir.tcl``, ``power.py``
-                     ``IR_PITCH``          60.48
-   ================  ====================  ===============  ==========================================
+   ================  =======================  ===============  ==========================================
+   Target            Setting                  Default          Files in ``checks/`` and ``tools/``
+   ================  =======================  ===============  ==========================================
+   ``check-scan``    ``SCAN_MAX_LENGTH``      800              ``scan_tb.sv``, ``scan_chains.py``,
+                                                               ``scan_sim.sh``
+   ``check-gating``  ``GATING_MIN_SHARE``     95               ``gating.py``, ``power_sim.sh``
+   ``check-power``   ``POWER_MAX_RATIO``      15               ``power.py``, ``power.tcl``,
+                     ``POWER_MAX_TOP_RATIO``  13.5             ``power_sim.sh``
+                     ``STREAM_MIN_RATE``      1000
+                     ``POWER_IDLE_TEST``      idle
+                     ``POWER_IDLE_NS``        100000 500000
+   ``check-ir``      ``IR_MAX_PCT``           1.5              ``ir.tcl``, ``power.py``
+                     ``IR_PITCH``             60.48
+   ``power-``        none, judges nothing                      ``power_breakdown.py``, ``power.tcl``
+   ``breakdown``
+   ================  =======================  ===============  ==========================================
 
 The simulator and the router that run these files are named in
 ``tools/README.rst``. The Tcl scripts use OpenROAD's commands only.
@@ -201,12 +207,23 @@ defines the slice as the four tiles and the slice top together.
 
 The limit is a supply budget of the array while it waits between frame
 tiles, and what waits and draws from that budget is the slice with its
-tiles, so the ratio is judged on the slice as a whole. On the layout that
-the README's figures come from it was 6.7%. The top's own cells kept 17% of
-their full-load power there, mostly in the top's clock tree, which runs up
-to the root gates in idle. That figure is reported in every run but not
-judged, because no document sets a limit on a part of the slice. It is
-listed as a weakness in section 10.
+tiles, so the ratio is judged on the slice as a whole.
+
+Since release 1.1 the top's own cells are judged as well. The datasheet's
+section 12 holds them to 15% of their own full load, because a chip of
+slices waits with every tile stopped, and the top's clock tree then draws
+nearly all of the array's idle power. In release 1.0 they kept 19.27%,
+mostly in the free clock tree that ran to the leaf gates of the
+corner-turns and the sequencer (run P1). The check holds them to 13.5%
+(``POWER_MAX_TOP_RATIO``), tighter than the datasheet, because each of the
+three unit gates of release 1.1, held open alone, leaves the top between
+14.19% and 15.54% (run M4). At 15% the check would miss the output
+corner-turn's gate held open.
+
+``make power-breakdown`` writes ``build/checks/power_breakdown.rpt`` from
+the same flat analysis: every top cell's power sorted into the free clock
+tree (each buffer named by the sinks behind it), clock gates, gated trees,
+flops and data cells. It judges nothing.
 
 6. Stream throughput
 ====================

@@ -127,3 +127,99 @@ not taken. A gate on the whole top near the clock entry would leave its
 enable a fraction of the cycle and cannot cover the ports' same-cycle
 accepts. Fewer or smaller buffers on the free tree would leave the branches
 to 130 gates running.
+
+5. Run P2: unit gates
+=====================
+
+Run P2 built both levels from an empty build folder with the unit gates of
+commit ``46cde77`` (layout scripts unchanged; final slice database
+``e39b54a7``, tile unchanged, ``edb75ee4``) and ran the power check and the
+breakdown on the final netlists. The idea was judged on the routed layout
+rather than after clock tree synthesis, because the power check needs the
+final netlists with their parasitics and the slice is laid out from RTL to
+GDS in about three minutes. Its idle part is copied below (power in mW).
+
+::
+
+   run idle: standard cells 1.520 mW
+   part                                                                cells  internal switching   leakage  total mW  share
+   clk tree, shared trunk (ungated flops, leaf gates, SRAM clock pins, tile root gates, unit gates)      7     0.075     0.191    0.0000     0.266  17.5%
+   clk tree, shared trunk (ungated flops, leaf gates, SRAM clock pins)     11     0.067     0.157    0.0000     0.224  14.7%
+   clk tree, branch to leaf gates                                         35     0.126     0.097    0.0000     0.223  14.6%
+   clk tree, shared trunk (ungated flops, leaf gates, SRAM clock pins, unit gates)      8     0.057     0.143    0.0000     0.200  13.2%
+   clk tree, branch to ungated flops                                      28     0.083     0.084    0.0000     0.167  11.0%
+   flops, ungated                                                         50     0.119     0.000    0.0000     0.119   7.8%
+   clock gates, leaf                                                     148     0.063     0.000    0.0001     0.063   4.1%
+   clk tree, shared trunk (ungated flops, SRAM clock pins)                 4     0.012     0.044    0.0000     0.056   3.7%
+   clk tree, shared trunk (ungated flops, leaf gates)                      4     0.023     0.032    0.0000     0.056   3.7%
+   clk tree, branch to SRAM clock pins                                     5     0.021     0.005    0.0000     0.026   1.7%
+   pclk tree, branch to ungated flops                                      6     0.014     0.010    0.0000     0.023   1.5%
+   clk tree, shared trunk (leaf gates, unit gates)                         3     0.010     0.014    0.0000     0.023   1.5%
+   pclk tree, shared trunk (ungated flops, leaf gates)                     2     0.011     0.011    0.0000     0.022   1.5%
+   clk tree, shared trunk (leaf gates, tile root gates, unit gates)        1     0.009     0.008    0.0000     0.017   1.1%
+   clk tree, branch to tile root gates                                     1     0.009     0.001    0.0000     0.010   0.7%
+   clock gates, tile root                                                  4     0.007     0.000    0.0000     0.007   0.5%
+   clock gates, unit                                                       3     0.006     0.000    0.0000     0.006   0.4%
+   clk tree, branch to unit gates                                          1     0.004     0.001    0.0000     0.005   0.4%
+   SRAM macros (not standard cells)                                       13     0.000     0.000    0.0040     0.004   0.0%
+   flops, gated                                                         5156     0.000     0.000    0.0036     0.004   0.2%
+   data cells                                                          11581     0.000     0.000    0.0021     0.002   0.1%
+   gated tree behind leaf gates                                         1325     0.000     0.000    0.0005     0.001   0.0%
+   tie, fill, decap and antenna cells                                 111831     0.000     0.000    0.0001     0.000   0.0%
+   gated tree behind tile root gates                                     118     0.000     0.000    0.0000     0.000   0.0%
+   gated tree behind unit gates                                           52     0.000     0.000    0.0000     0.000   0.0%
+   
+
+.. table:: Run P2 against run P1, typical corner
+
+   ==================================  =================  =================
+   Figure                              P1 (release 1.0)   P2 (unit gates)
+   ==================================  =================  =================
+   Top's own cells, idle               2.357 mW           1.520 mW
+   Top's own cells, full load          12.228 mW          12.118 mW
+   Top's own cells, idle share         19.27%             12.55%
+   Slice as a whole, idle              2.383 mW           1.547 mW
+   Slice as a whole, full load         31.097 mW          30.983 mW
+   Free ``clk`` tree, idle             1.923 mW           1.273 mW
+   Leaf gates, idle                    0.245 mW           0.063 mW
+   Leaf gates on the free ``clk``      130                33, and 3 unit
+   tree                                                   gates
+   ==================================  =================  =================
+
+The free tree lost 0.65 mW and the leaf gates 0.18 mW. At full load the top
+draws 0.11 mW less, because the branches to the leaf gates below the unit
+gates now run only in the cycles that need them.
+
+The clock gating check of each unit gate's enable has 2.653 ns (output
+corner-turn), 2.819 ns (input corner-turn) and 3.478 ns (sequencer) of
+margin at the slow corner in the last stage report of run P2
+(``gating.rpt``). The input corner-turn's accept gate, which stays on the
+free tree, fell from 0.676 to 0.221 ns: the stream's input delay counts from
+the registers' mean clock arrival, which the deeper tree moved later, while
+the gate's own clock did not move with it.
+
+6. What limits the figure
+=========================
+
+Of the 1.520 mW that remain, 1.273 mW is the free ``clk`` tree. Its largest
+parts are the shared trunks (0.85 mW), which cross the 6.3 mm die to the
+four tile root gates, the five staging and microcode SRAMs, the three unit
+gates, the 33 leaf gates left on the free tree and the 36 ungated ``clk``
+flops, and which the tree builder lengthens to balance them against the
+deepest gated branches. The branch to those 33 leaf gates draws 0.223 mW
+and the branch to the ungated flops 0.167 mW, with 0.119 mW in the ungated
+flops themselves and 0.045 mW in the ``pclk`` tree.
+
+Each of the remaining sinks needs the clock in an idle cycle or has an
+enable that a gate higher in the tree could not meet in time:
+
+* The accept and beat gates of the input corner-turn and the bank, emit
+  and data gates of the output corner-turn take the stream ports in the
+  same cycle (margin 0.22 to 1.03 ns at slow in run P2).
+* The 12 loop, count and call stack gates decode the instruction register
+  late in the cycle (margin from 0.85 ns at slow in release 1.0).
+* The broadcast, shift-plane control and store gates (15) sit at the four
+  tiles and in the north band; a gate above them saves a few branches only.
+* The ungated flops are the reset distribution and synchronizers, the root
+  gate enables with their busy pipelines, the start, done and global-OR
+  registers and the APB crossing, which sample in every cycle.
