@@ -214,7 +214,7 @@ section 12 holds them to 15% of their own full load, because a chip of
 slices waits with every tile stopped, and the top's clock tree then draws
 nearly all of the array's idle power. In release 1.0 they kept 19.27%,
 mostly in the free clock tree that ran to the leaf gates of the
-corner-turns and the sequencer (run P1). The check holds them to 13.5%
+corner-turns and the sequencer (run B1). The check holds them to 13.5%
 (``POWER_MAX_TOP_RATIO``), tighter than the datasheet, because each of the
 three unit gates of release 1.1, held open alone, leaves the top between
 14.19% and 15.54% (run M4). At 15% the check would miss the output

@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. power_breakdown.rst
-.. Run P1: the slice top's power broken down, release 1.0
+.. Run B1: the slice top's power broken down, release 1.0
 .. ===========================================================================
 
 ==================================================
-Run P1: the slice top's own power, release 1.0
+Run B1: the slice top's own power, release 1.0
 ==================================================
 
 1. Run
@@ -15,7 +15,7 @@ The power check of release 1.0 gives the slice 2.383 mW idle against
 top's own cells, 19.27% of their 12.228 mW at full load, while each tile
 draws 0.007 mW because its root gate stops it.
 
-Run P1 breaks the top's power down with ``make power-breakdown``
+Run B1 breaks the top's power down with ``make power-breakdown``
 (``checks/power_breakdown.py``), on the build of runs F11 and F12 (commit
 ``f67a7e6``; final slice database with the content sum ``9810e054``, which
 release 1.0 hands over). It repeats the flat analysis of the power check
@@ -27,6 +27,9 @@ gated trees, the flops with and without a gate, the data cells and the
 physical cells. A buffer's figure includes the switching of the net that it
 drives, so the clock pins of the gates, SRAMs and flops are charged to the
 buffer in front of them. The parts add up to the figures of the power check.
+
+The messages of commits ``54fbd3e`` and ``46cde77`` call this run P1; it
+was renamed B1 because the flow document already names a layout run P1.
 
 The report is ``build/checks/power_breakdown.rpt``. Its idle part is copied
 below (power in mW).
@@ -128,10 +131,10 @@ enable a fraction of the cycle and cannot cover the ports' same-cycle
 accepts. Fewer or smaller buffers on the free tree would leave the branches
 to 130 gates running.
 
-5. Run P2: unit gates
+5. Run B2: unit gates
 =====================
 
-Run P2 built both levels from an empty build folder with the unit gates of
+Run B2 built both levels from an empty build folder with the unit gates of
 commit ``46cde77`` (layout scripts unchanged; final slice database
 ``e39b54a7``, tile unchanged, ``edb75ee4``) and ran the power check and the
 breakdown on the final netlists. The idea was judged on the routed layout
@@ -170,10 +173,10 @@ GDS in about three minutes. Its idle part is copied below (power in mW).
    gated tree behind unit gates                                           52     0.000     0.000    0.0000     0.000   0.0%
    
 
-.. table:: Run P2 against run P1, typical corner
+.. table:: Run B2 against run B1, typical corner
 
    ==================================  =================  =================
-   Figure                              P1 (release 1.0)   P2 (unit gates)
+   Figure                              B1 (release 1.0)   B2 (unit gates)
    ==================================  =================  =================
    Top's own cells, idle               2.357 mW           1.520 mW
    Top's own cells, full load          12.228 mW          12.118 mW
@@ -192,7 +195,7 @@ gates now run only in the cycles that need them.
 
 The clock gating check of each unit gate's enable has 2.653 ns (output
 corner-turn), 2.819 ns (input corner-turn) and 3.478 ns (sequencer) of
-margin at the slow corner in the last stage report of run P2
+margin at the slow corner in the last stage report of run B2
 (``gating.rpt``). The input corner-turn's accept gate, which stays on the
 free tree, fell from 0.676 to 0.221 ns: the stream's input delay counts from
 the registers' mean clock arrival, which the deeper tree moved later, while
@@ -215,7 +218,7 @@ enable that a gate higher in the tree could not meet in time:
 
 * The accept and beat gates of the input corner-turn and the bank, emit
   and data gates of the output corner-turn take the stream ports in the
-  same cycle (margin 0.22 to 1.03 ns at slow in run P2).
+  same cycle (margin 0.22 to 1.03 ns at slow in run B2).
 * The 12 loop, count and call stack gates decode the instruction register
   late in the cycle (margin from 0.85 ns at slow in release 1.0).
 * The broadcast, shift-plane control and store gates (15) sit at the four

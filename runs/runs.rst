@@ -73,7 +73,7 @@ The table lists the runs of the sign-off command that decided something.
    F14  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S7)        9ee9ae6
    F15  tile   all, in make signoff       SIGNOFF PASS, 30 checks (layout T4)        38b9371
    F16  slice  all, in make signoff       SIGNOFF PASS, 32 checks (layout S7)        38b9371
-   P1   slice  own power breakdown        top idle 2.357 of 12.228 mW, tree 1.923    f67a7e6
+   B1   slice  own power breakdown        top idle 2.357 of 12.228 mW, tree 1.923    f67a7e6
    M4   slice  own idle power check       fails on each unit gate held open          7fcde33
    ===  =====  =========================  =========================================  =======
 
@@ -92,5 +92,5 @@ The records of the runs that decided something sit beside this table:
 * Runs F11 and F12: whole sign-off of both levels on layouts T4 and S7
 * Runs F13 and F14: release runs of both levels
 * Runs F15 and F16: make signoff in one plain run, release 1.0.1
-* Runs P1 and P2: the slice top's power broken down, and the unit gates
+* Runs B1 and B2: the slice top's power broken down, and the unit gates
 * Tile views against flat timing: one port reference
