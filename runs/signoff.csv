@@ -2,19 +2,19 @@ name,figure,value
 pea_slice,bench_add16_cycles,66
 pea_slice,bench_in_samples_per_kcycle,1000
 pea_slice,bench_out_samples_per_kcycle,1000
-pea_slice,cell_area_um2,508721
+pea_slice,cell_area_um2,508351
 pea_slice,core_area_um2,5.57587e+06
 pea_slice,die_area_um2,6.87306e+06
-pea_slice,excepted_endpoints,1306
+pea_slice,excepted_endpoints,1312
 pea_slice,exceptions,20
-pea_slice,hold_slack_ns,0.06288
+pea_slice,hold_slack_ns,0.071562
 pea_slice,max_delays_ns,68
 pea_slice,period_ns,8
-pea_slice,power_mw,20.0856
-pea_slice,setup_slack_ns,0.240386
-pea_slice,synth_cells,10269
-pea_slice,timed_endpoints,26038
-pea_slice,wire_length_um,1.7987e+06
+pea_slice,power_mw,19.628
+pea_slice,setup_slack_ns,0.095073
+pea_slice,synth_cells,10287
+pea_slice,timed_endpoints,26044
+pea_slice,wire_length_um,1.81918e+06
 pea_tile,bench_add16_cycles,66
 pea_tile,bench_in_samples_per_kcycle,1000
 pea_tile,bench_out_samples_per_kcycle,1000
