@@ -338,6 +338,18 @@ The tile's flops lie within 2.7 ns of its clock pin. The slice's tree reaches
 the four tile pins within 80 ps, and its clk registers and the tiles' flops
 together span 0.36 ns.
 
+Since release 1.1 three unit gates (Conchoid-PEA slice datasheet, section
+12) sit between the free tree and most leaf gates of the corner-turns and
+the sequencer. The tree builder builds the branch below each unit gate as a
+gated net of its own, so those leaf gates are one gate and one branch
+deeper, and the builder lengthens the other branches to balance them. On
+the final layout S8 the slice's insertion grew from 3.654 to 4.365 ns and
+its skew from 0.401 to 0.612 ns at the slow corner (clock tree check), both
+within their limits. Every stage report now holds ``gating.rpt``, the clock
+gating check of each gate's enable at the slow corner with the
+constraints' uncertainty and derates, worst first, with the register or
+port that starts it.
+
 7. Results
 ==========
 
@@ -435,6 +447,35 @@ tile views now carry the slow corner's larger wiring load on their
 clock-to-output arcs. Its worst path is the asynchronous clear of
 ``u_ctin.s_axis_tready`` from ``test_mode`` through the reset bypass, which
 spans the die.
+
+Release 1.1 rebuilt the slice with the unit gates (run S8, commit
+``e5474ee``; the tile, run T4, is unchanged). Its flow figures are below,
+from the same stage report.
+
+.. table:: Routed results, run S8
+
+   ===========================  ============
+   Figure                       Slice (S8)
+   ===========================  ============
+   Cells                        23,202
+   Cell area (um2)              508,351
+   Utilization                  0.769
+   WNS, slow (ns)               +0.120
+   TNS, slow (ns)               0.000
+   Hold WNS, fast (ns)          +0.076
+   Global route overflow        100
+   Router violations            0
+   ===========================  ============
+
+The global route of S8 left 100 tracks of overflow (S7: 6), nearly all on
+Metal2, Metal3 and Metal5 in the north band at x = 2,820 to 2,870 um, where
+the sequencer's stack, address and element registers meet the store's
+instruction register and the new unit gate logic; 0.2% of the die lies
+above what detailed routing can fill. Detailed routing finished there with
+no violation, and sign-off's DRC is the judge. The worst setup path at the
+flow's extraction is again the asynchronous clear from ``test_mode``,
+which sign-off holds by case analysis; sign-off's worst path is the store
+SRAM's read into the instruction register (run F18).
 
 8. Floorplan check
 ==================
@@ -570,10 +611,15 @@ The lines that these records quote from the tools' logs are in
 
 The following are not met or not checked by the flow:
 
-* The slice's own ``clk`` registers arrive up to 0.29 ns from the tiles'
-  mean at the slow corner (clock tree check), against a share of 0.10 ns in
-  the skew budget. The total skew, 0.40 ns, is within 0.8 ns, and the SRAM
-  clock advance, at most 0.115 ns, within its 0.30 ns share.
+* The slice's own ``clk`` registers arrive up to 0.460 ns from the tiles'
+  mean at the slow corner on layout S8 (0.29 ns on S7; clock tree check),
+  against a share of 0.10 ns in the skew budget. They span 3.786 to
+  4.365 ns around a tile mean of 3.905 ns; the latest are the memory port
+  registers behind the tile root gates, two gate levels and a 128-flop
+  fanout under Liberty's fanout limit of 8 below the gate, which the tree
+  builder balances against the tile's own insertion only coarsely. The
+  total skew, 0.612 ns, is within 0.8 ns, and the SRAM clock advance, at
+  most 0.139 ns, within its 0.30 ns share.
 * The kit gives one nominal set of extraction rules. The flow, the views
   and the project's checks scale its capacitance by 1.12 at the slow corner
   and 0.88 at the fast one, as sign-off does, and leave resistance nominal.

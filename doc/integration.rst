@@ -69,7 +69,7 @@ their Liberty views instead. Flat timing is chosen because the ports that
 reach into a tile (the mesh links and scan chains 0 to 31) are then timed
 through the tile's real cells and wires, from the same final files that
 make up the GDS, rather than through a model of the tile that may come
-from another stage. On the current layout both methods give the same port
+from another stage. On the layout of release 1.0 both methods gave the same port
 arcs within 6 ps at the slow corner and 4 ps at the fast corner.
 
 The views are written from the functional constraints without the driving
@@ -151,24 +151,27 @@ registers, is carried in the Liberty views as the clock tree path, and the
 views' setup, hold and clock-to-output arcs count from the clock pin. A chip
 timed on the views needs no latency of its own for the slice. The clock tree
 check gives the insertion at the slow and fast corners, with the derates,
-on the final layout (run F12's build).
+on the final layout of release 1.1 (the build of run F18).
 
 .. table:: Clock insertion from the clock tree check (ns)
 
    ===================================  ===========  ===========
    Figure                               Slow         Fast
    ===================================  ===========  ===========
-   slice ``clk`` pin to the last sink   3.654        1.471
-   tile ``clk`` pin to the last flop    1.540-1.542  0.626-0.627
-   spread of the four tile clock pins   0.045        0.016
-   skew over every register and SRAM    0.401        0.151
+   slice ``clk`` pin to the last sink   4.365        1.683
+   tile ``clk`` pin to the last flop    1.537-1.543  0.625-0.627
+   spread of the four tile clock pins   0.098        0.049
+   skew over every register and SRAM    0.612        0.215
    ===================================  ===========  ===========
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.37 ns on average (late
-arrivals with the derates, from the clock tree check).
+most of the slice's registers, reach ``clk`` at 3.91 ns on average (late
+arrivals with the derates, from the clock tree check). Release 1.1 moved
+this mean 0.54 ns later than release 1.0 (3.37 ns), because the tree now
+balances the deeper branches below the unit gates of the corner-turns and
+the sequencer.
 
 4.2 Port budgets
 ----------------
@@ -249,18 +252,18 @@ this budget and belongs to the chip.
 
 A strap fed only at its two ends drops more along its length. At the
 PDK's 0.0145 ohm a square, a strap of 6303.84 um by 3.00 um has 30.5 ohm.
-With the 39.4 mW that the IR check puts on the slice's grid (Conchoid-PEA
-test and power checks, section 7) spread evenly over the 18 ``VDD`` straps
-(1.82 mA each at 1.20 V), the middle of each strap would sit about 6.9 mV,
-0.58% of the supply, below its ends. This is an estimate and was not
-analysed.
+With the 39.5 mW that the IR check puts on the slice's grid in release 1.1
+(Conchoid-PEA test and power checks, section 7) spread evenly over the 18
+``VDD`` straps (1.83 mA each at 1.20 V), the middle of each strap would sit
+about 7.0 mV, 0.58% of the supply, below its ends. This is an estimate and
+was not analysed.
 
 7.2 Figures
 -----------
 
-The figures below come from the final layouts (runs T4 and S7, commit
-``f67a7e6``), measured by the project's checks in the build of the whole
-sign-off runs F11 and F12. Power is at the typical corner, from the final
+The figures below come from the final layouts of release 1.1 (runs T4 and
+S8, commit ``e5474ee``), measured by the project's checks in the build of
+the whole sign-off runs F17 and F18. Power is at the typical corner, from the final
 netlists simulated in the workload and idle runs and analysed flat with
 their parasitics.
 
@@ -269,16 +272,19 @@ their parasitics.
    ======================================  ==========================  =====================
    Figure                                  Value                       Source
    ======================================  ==========================  =====================
-   Full-load power, standard cells         31.10 mW, slice and tiles   power check
-   Idle standard-cell power, of full load  7.66%, slice and tiles      power check
-   Idle power of the top's own cells       19.3% of their full load    power check
+   Full-load power, standard cells         30.98 mW, slice and tiles   power check
+   Idle standard-cell power                1.547 mW, 4.99% of full     power check
+                                           load, slice and tiles
+   Idle power of the top's own cells       1.520 mW, 12.55% of their   power check
+                                           full load
    Flops behind clock gates                99.81%, slice and tiles     gating check
    Static IR drop, tile                    0.19% (VDD), 0.18% (VSS)    IR check
-   Static IR drop, slice                   0.16% (VDD), 0.39% (VSS)    IR check
+   Static IR drop, slice                   0.32% (VDD), 0.15% (VSS)    IR check
    ======================================  ==========================  =====================
 
 Between frames the slice idles at the figure above, because its root clock
-gates stop the tiles.
+gates stop the tiles and its unit gates stop most of the top's clock tree.
+A chip of eight slices waits at about 12.4 mW of standard-cell power.
 
 8. Open points
 ==============
@@ -289,7 +295,7 @@ gates stop the tiles.
   analysed.
 * The constraints take their port reference from a procedure of the
   sign-off command, which the chip team needs in order to read them.
-* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 2.30 ns
-  slower than flat timing, because their bound in the SDC ignores clock
+* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 3.25 ns
+  (release 1.0: 2.30 ns) slower than flat timing, because their bound in the SDC ignores clock
   latency, which a Liberty view can't express. The views are pessimistic
-  there, and every other port path agrees with flat timing within 7 ps.
+  there, and every other port path agrees with flat timing within 6 ps.

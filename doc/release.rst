@@ -10,10 +10,148 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.0.1
-================
+1. Release 1.1
+==============
 
 1.1 What changed
+----------------
+
+Release 1.1 brings down the idle power of the slice top. In release 1.0
+the top's own cells idled at 2.357 mW, 19.27% of their 12.228 mW at full
+load, while each tile stopped at its root gate. The breakdown of run B1
+found 82% of that in the free ``clk`` tree, mostly in the branches to the
+leaf gates of the two corner-turns and the sequencer. Each of these units
+now has a unit gate (``u_gate_unit``) above the leaf gates whose enables
+come from its own registers: 40 of 42 in the input corner-turn, 41 of 44
+in the output corner-turn, 16 of 28 in the sequencer. A unit gate's enable
+is the OR of the enables below it, so no leaf gate loses an edge and no
+cycle is added (Conchoid-PEA slice datasheet, section 12, and interface
+document, section 7). Leaf gates whose enables take a stream port or the
+late decode of the instruction register stay on the free tree.
+
+The tile is unchanged: its layout, netlist, parasitics and views have the
+checksums of release 1.0. The testbench, its cases and the model are held
+as released in 1.0. The power check now also judges the top's own cells,
+at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
+held open gives (run M4); the datasheet's target is 15%.
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``e5474ee``: runs F17 and F18 and the own checks in
+49 min 20 s, ending with the slice views row failing as listed. The release
+runs F19 and F20 then ran ``signoff run --release`` on the same build, with
+the recorded figures committed. At a release of over 10,000 cells the
+sign-off command leaves the kit's extra DRC rules out, so runs F19 and F20
+ran the main rules only; runs F17 and F18 ran the main and the extra rules
+on the same layout and passed.
+
+.. table:: Sign-off runs of release 1.1
+
+   ===  =====  =====================  ============================================  =======
+   Run  Level  Bars                   Verdict                                       Commit
+   ===  =====  =====================  ============================================  =======
+   F17  tile   sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e5474ee
+   F18  slice  sign-off, recorded     SIGNOFF PASS, 31 checks, figures recorded     e5474ee
+   F19  tile   release                SIGNOFF PASS, 30 checks, record compared      b31e766
+   F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
+   ===  =====  =====================  ============================================  =======
+
+1.3 Figures before and after
+----------------------------
+
+Release 1.0's figures come from runs F11 and F12 and the own checks of
+their build; release 1.1's from runs F17 and F18 and the own checks of
+theirs. Power is at the typical corner, flat on the final netlists with
+their parasitics.
+
+.. table:: Release 1.0 against release 1.1
+
+   =============================================  ====================  ====================  =================
+   Figure (limit)                                 1.0                   1.1                   Run or check
+   =============================================  ====================  ====================  =================
+   Top's own cells, idle (15%; check 13.5%)       2.357 mW, 19.27%      1.520 mW, 12.55%      power check
+   Top's own cells, full load                     12.228 mW             12.118 mW             power check
+   Slice as a whole, idle (below 2.383 mW)        2.383 mW, 7.66%       1.547 mW, 4.99%       power check
+   Slice as a whole, full load (at most 31.72)    31.097 mW             30.983 mW             power check
+   Setup at slow, slice (>= 0)                    +0.240 ns             +0.095 ns             F12, F18
+   Hold, slice (>= 0)                             +0.063 ns             +0.072 ns             F12, F18
+   Setup and hold, tile                           +1.774, +0.107 ns     +1.774, +0.107 ns     F11, F17
+   Tile insertion, each instance (2.7 ns)         1.540 to 1.542 ns     1.537 to 1.543 ns     clock tree check
+   Tile clock pin spread (0.15 ns)                0.045 ns              0.098 ns              clock tree check
+   Slice insertion (5.1 ns)                       3.654 ns              4.365 ns              clock tree check
+   Skew (0.8 ns)                                  0.401 ns              0.612 ns              clock tree check
+   SRAM clock advance (0.30 ns)                   0.115 ns              0.139 ns              clock tree check
+   Top registers from the tiles' mean (0.10 ns)   0.286 ns              0.460 ns              clock tree check
+   Flops behind gates (95%; 99%)                  99.81%                99.81%                gating check
+   Scan chains (800 flops)                        682                   682                   scan shift check
+   Slice die area (7 mm2)                         6.873 mm2             6.873 mm2             F12, F18
+   Tile die area (800,000 um2)                    795,060 um2           795,060 um2           F11, F17
+   Static IR drop, tile and slice (1.5% each)     0.19%, 0.39%          0.19%, 0.32%          IR check
+   Tile views against flat timing (100 ps)        worst 9 ps            worst 9 ps            view check
+   add16, start to done (70 cycles)               66 cycles             66 cycles             F12, F18
+   Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F12, F18, power
+   =============================================  ====================  ====================  =================
+
+Every figure above meets its limit. The top registers' distance from the
+tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
+and is further over it now; the total skew meets 0.8 ns (section 1.5).
+
+1.4 Hand-off files
+------------------
+
+The tile's hand-off files and committed views have the checksums of
+release 1.0 (section 3.4). The slice's committed views were renewed for
+the unit gates; its pin order and constraints are unchanged. The slice's
+other files are listed below with their sums, from the build of runs F17
+to F20.
+
+.. table:: Slice layout, netlist and parasitics of release 1.1
+
+   ==================================  ================================================================
+   File                                sha256
+   ==================================  ================================================================
+   ``pea_slice/pea_slice.gds``         dbe52e0400a377c96a0a5c915dbd9cec248366afb5fd51623d64ee1d8d80d933
+   ``pea_slice/pea_slice.v``           f98fa598c0c8fe8d425b50cf5ad23d6a7537ebfccd4aca96859db327745333db
+   ``pea_slice/pea_slice_slow.spef``   f1bdf14c1823b26775ee9d9fcfbf356414b93f925d071de3c2a291c32e83716b
+   ``pea_slice/pea_slice_typ.spef``    79ac495597a3e874301e3e17843c9b7d1fe8bebd501a44948995f1893e7e4720
+   ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
+   ==================================  ================================================================
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Those of release 1.0 (section 3.6) stand, with these changes:
+
+.. table:: Open items and weaknesses of release 1.1
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Idle power of the top's own cells    12.55% of their full load, within the datasheet's 15% and the
+                                        check's 13.5%. What remains is the free clock trunk across the
+                                        die to the tile root gates, SRAMs, unit gates, 33 leaf gates
+                                        and 36 ungated flops (record of runs B1 and B2, section 6)
+   Top registers against the tiles      up to 0.460 ns from the tiles' mean clock arrival (0.286 ns in
+                                        1.0), over the 0.10 ns share of the skew budget; the latest are
+                                        the memory port registers behind the tile root gates. The total
+                                        skew, 0.612 ns, meets 0.8 ns
+   Global route of the slice            100 tracks of overflow in the north band (6 in 1.0); detailed
+                                        routing and sign-off's DRC are clean
+   Unit gates in the testbench          the bench is held as released in 1.0, so no test sees a unit
+                                        gate held open; the idle power check does (run M4)
+   Slice views against flat timing      listed in ``signoff/pending``: ``rst_n`` and ``presetn`` are
+                                        3.25 and 1.73 ns slower in the slice's Liberty views than in
+                                        flat timing at slow (2.30 and 1.35 ns in 1.0), because the views
+                                        count the clock insertion, which release 1.1 lengthened; 596 of
+                                        598 port paths agree within 6 ps
+   ===================================  ===============================================================
+
+2. Release 1.0.1
+================
+
+2.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -34,7 +172,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-1.2 Run
+2.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -51,28 +189,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 2.3).
+checks equals release 1.0 (section 3.3).
 
-1.3 Hand-off files
+2.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 2.4): the layouts, netlists and parasitics of both
+release 1.0 (section 3.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 2.6), with the tile's survivor 19 named
+Those of release 1.0 (section 3.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -89,7 +227,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -105,7 +243,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -133,7 +271,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -164,7 +302,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-2.5 Closed
+3.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -178,7 +316,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-2.6 Listed misses and known weaknesses
+3.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

@@ -252,10 +252,12 @@ pins of cells and macros.
 8. Results
 ==========
 
-The results below come from the final stage of both levels with the content
-sums ``bd294c52`` (``build/pea_tile/final``) and ``749d7c80``
-(``build/pea_slice/final``). Every target passes. The netlists simulated
-had the sums ``c0caecee`` (tile) and ``913cb465`` (slice).
+The results below come from the final layouts of release 1.1, in the build
+of runs F17 and F18 (commit ``e5474ee``), with the content sums
+``edb75ee4`` (``build/pea_tile/final``, the tile of release 1.0) and
+``e39b54a7`` (``build/pea_slice/final``). Every target passes. The
+netlists simulated had the sums ``c0caecee`` (tile) and ``ce9acc43``
+(slice).
 
 The scan chains are listed below.
 
@@ -291,25 +293,27 @@ synchronizers and a few single-bit control registers. Each is listed in the
 report. The idle run stops every tile flop, the six ungated ones too,
 because the root gates stop the tile clock pins.
 
-The power figures use the workload from 39,096 to 46,336 ns and idle from
+The power figures use the workload from 38,816 to 46,056 ns and idle from
 100 to 500 us, and are given below.
 
 .. table:: Standard-cell power, typical corner
 
-   ==========================  =============  =========  =======
-   Scope                       Workload (mW)  Idle (mW)  Ratio
-   ==========================  =============  =========  =======
-   Slice as a whole, flat      31.10          2.38       7.66%
-   Top's own cells, flat       12.23          2.36       19.27%
-   Each tile, flat             4.70 to 4.75   0.007      0.14%
-   Sum of the level runs       30.97          2.38       7.70%
-   ==========================  =============  =========  =======
+   ==========================  =============  =========  =======  ============
+   Scope                       Workload (mW)  Idle (mW)  Ratio    Limit
+   ==========================  =============  =========  =======  ============
+   Slice as a whole, flat      30.983         1.547      4.99%    15%
+   Top's own cells, flat       12.118         1.520      12.55%   13.5% (15%)
+   Each tile, flat             4.70 to 4.75   0.007      0.14%    none
+   Sum of the level runs       30.864         1.547      5.01%    none
+   ==========================  =============  =========  =======  ============
 
 The tiles draw only leakage in idle, because the root gates stop their
-clocks. On the earlier layout with the sums ``16de48c7`` (tile) and
-``b4937aab`` (slice), from which the README's figures come, the same check
-gave 30.66 mW and 2.04 mW (6.66%) for the slice and 11.79 mW and 2.01 mW
-(17.08%) for the top's own cells.
+clocks, and the top's unit gates stop the branches to most of its leaf
+gates. In release 1.0 (sums ``edb75ee4`` and ``9810e054``) the same check
+gave 31.097 mW and 2.383 mW (7.66%) for the slice and 12.228 mW and
+2.357 mW (19.27%) for the top's own cells. ``make power-breakdown`` splits
+the top's figures by part of the clock network (record of runs B1 and
+B2).
 
 The stream figures of the same workload run are given below.
 
@@ -331,11 +335,11 @@ The static IR drop at each level is given below.
    =====  ====  =====  =========  ======
    Tile   VDD   330    2.26       0.19%
    Tile   VSS   330    2.18       0.18%
-   Slice  VDD   1872   1.93       0.16%
-   Slice  VSS   1872   4.64       0.39%
+   Slice  VDD   1872   3.84       0.32%
+   Slice  VSS   1872   1.77       0.15%
    =====  ====  =====  =========  ======
 
-The slice grid carries 39.8 mW, of which the tiles draw 18.9 mW and the
+The slice grid carries 39.5 mW, of which the tiles draw 18.9 mW and the
 SRAMs 8.7 mW.
 
 9. Failure runs
@@ -348,8 +352,11 @@ The gating check was also given the workload's activity as the idle run.
 The scan check was run on a copy of the tile netlist with the scan input of
 one flop of chain 2 tied low. The commands and their last lines are given
 below. Commands under ``build/powerscan/fail`` worked on copies. The power
-and gating runs were made on the earlier layout of section 8, and the IR
-run on the layout of the results.
+and gating runs were made on an earlier layout of release 1.0, the IR run
+on the final layout of release 1.0, and the run with
+``POWER_MAX_TOP_RATIO`` on the layout of section 8. Run M4 (record of the
+mutant survivors) also shows the power check failing on each unit gate
+held open, at the check's limit of 13.5%.
 
 .. code-block:: text
 
@@ -380,6 +387,10 @@ run on the layout of the results.
 
    $ make check-power POWER_MAX_RATIO=5
    check-power: pea_slice whole idle 2.041 mW of 30.659 mW, 6.66% (limit 5.0%), FAIL
+
+   $ make check-power POWER_MAX_TOP_RATIO=12
+   check-power: pea_slice top's own cells idle 1.520 mW of 12.118 mW, 12.55% (limit 12.0%), FAIL
+   check-power: FAIL, flat top cells ratio 12.55%, see build/checks/power.rpt
 
    $ make check-power STREAM_MIN_RATE=1001
    check-power: stream in_samples_per_kcycle 1000 (limit 1001), FAIL
@@ -414,8 +425,8 @@ The following are not covered by these checks:
   and its timing belongs to the ``scan_shift`` mode of sign-off.
 * Glitch power, since the simulation has no delays, and power at the slow
   and fast corners.
-* The top's own cells alone keep 17% to 19% of their full-load power in
-  idle, over the 15% that the slice as a whole meets.
+* Which part of the top's idle power each remaining sink of the free clock
+  tree costs is reported by ``make power-breakdown`` but not judged.
 * Dynamic IR drop and current density. The slice's feed assumes a source at
   every crossing of its TopMetal2 pins, since the package connection is not
   yet fixed. The two levels' drops are not summed in one analysis, and the

@@ -450,6 +450,15 @@ The items below are not checked by these runs.
   netlists, but the mutant check builds a flattened copy of the slice in
   which the name does not exist and the bench does not build, so the probe
   was taken out. The idle power check measures the effect.
+* The unit gates of the corner-turns and the sequencer (datasheet 12).
+  Since release 1.1 the testbench is held as released in 1.0, so no test
+  was added for them. The bench's absolute start-to-done counts, HALT at
+  15 cycles and add16 at 66 cycles pass unchanged on RTL and on both
+  netlists, which shows that no gate costs a cycle where the cases reach.
+  A unit gate held open changes no port value and is caught by the idle
+  power check alone (run M4). A bench test that would see it, such as a
+  count of unit clock edges against the cycles that need them, would
+  change ``tb/``.
 
 9. Known weaknesses
 ===================

@@ -31,6 +31,7 @@ global route's, and DRC is the router's count after detailed routing.
    S6   slice  eco    +0.482    0         +0.071     --        0    --               eda2bbb
    T4   tile   eco    +1.628    0         +0.102     0         0    527,125          f67a7e6
    S7   slice  eco    +0.211    0         +0.065     0         0    508,721          f67a7e6
+   S8   slice  eco    +0.120    0         +0.076     100       0    508,351          e5474ee
    ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
@@ -39,10 +40,14 @@ the staging gap and the macro halo after run F6, and S6 the PE SRAM gap
 after run F8. T4 and S7 time the slow and fast corners with the nominal
 capacitance scaled by 1.12 and 0.88, as sign-off does, in the tile views,
 the route and the ECO, and were built from an empty build folder. They are
-the final layouts: tile 1374.72 x 578.34 um at 67.7% utilization, slice
+the final layouts of release 1.0: tile 1374.72 x 578.34 um at 67.7% utilization, slice
 6313.44 x 1088.64 um (6.87 mm2). From T4 and S7 on, slack in this table is
 the flow's with those scales. Runs without a commit ran on scripts that
 were refined before the first commit of the flow.
+
+S8 is the slice of release 1.1, with the unit gates of the corner-turns and
+the sequencer; its global route left 100 tracks of overflow in the north
+band, which detailed routing cleared (flow document, section 7.3).
 
 2. Sign-off runs
 ================
@@ -75,6 +80,11 @@ The table lists the runs of the sign-off command that decided something.
    F16  slice  all, in make signoff       SIGNOFF PASS, 32 checks (layout S7)        38b9371
    B1   slice  own power breakdown        top idle 2.357 of 12.228 mW, tree 1.923    f67a7e6
    M4   slice  own idle power check       fails on each unit gate held open          7fcde33
+   B2   slice  own power breakdown        top idle 1.520 of 12.118 mW, 12.55%        46cde77
+   F17  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T4)        e5474ee
+   F18  slice  all, recorded              SIGNOFF PASS, 31 checks (layout S8)        e5474ee
+   F19  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T4)        b31e766
+   F20  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S8)        b31e766
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -93,4 +103,5 @@ The records of the runs that decided something sit beside this table:
 * Runs F13 and F14: release runs of both levels
 * Runs F15 and F16: make signoff in one plain run, release 1.0.1
 * Runs B1 and B2: the slice top's power broken down, and the unit gates
+* Runs F17 to F20: whole sign-off and release runs of release 1.1
 * Tile views against flat timing: one port reference

@@ -12,51 +12,56 @@ is handed to chip integration as a block that is arrayed unchanged.
 
 ## Targets and results
 
-Every figure below comes from the final layouts, tile run T4 and slice run
-S7, built from an empty build folder at commit `f67a7e6`, and from the runs
-named in the last column on that build: the whole sign-off runs F11 (tile)
-and F12 (slice) and the project's own checks that `make signoff` ran with
-them (records in `runs/`). The later commits change only documents, the
-add16 case and the layout picture target.
+Every figure below comes from release 1.1: the tile's layout T4 (unchanged
+since release 1.0) and the slice's layout S8, built from an empty build
+folder at commit `e5474ee` by `make signoff SIGNOFF_FLAGS=--record`, and
+from the runs named in the last column on that build: the whole sign-off
+runs F17 (tile) and F18 (slice) and the project's own checks that the same
+`make signoff` ran (records in `runs/`). The later commits change only
+documents, the recorded figures and the layout picture.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.774 ns, slice +0.240 ns | sign-off F11, F12 |
-| Hold, every corner | slack >= 0 | tile +0.107 ns, slice +0.063 ns | sign-off F11, F12 |
-| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F12 |
-| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F12), power check |
-| Tile insertion, every instance | <= 2.7 ns | 1.540 to 1.542 ns slow, 0.626 to 0.627 ns fast | clock tree check |
-| Slice insertion | <= 5.1 ns | 3.654 ns slow, 1.471 ns fast | clock tree check |
-| Skew across the slice | <= 0.8 ns | 0.401 ns slow, 0.151 ns fast | clock tree check |
+| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.774 ns, slice +0.095 ns | sign-off F17, F18 |
+| Hold, every corner | slack >= 0 | tile +0.107 ns, slice +0.072 ns | sign-off F17, F18 |
+| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F18 |
+| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F18), power check |
+| Tile insertion, every instance | <= 2.7 ns | 1.537 to 1.543 ns slow, 0.625 to 0.627 ns fast | clock tree check |
+| Slice insertion | <= 5.1 ns | 4.365 ns slow, 1.683 ns fast | clock tree check |
+| Skew across the slice | <= 0.8 ns | 0.612 ns slow, 0.215 ns fast | clock tree check |
 | Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 9 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
 | Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | pin check |
-| Idle standard-cell power | <= 15% of full load | 7.66% for the slice with its tiles (top's own cells 19.3%) | power check, final netlists with parasitics |
+| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.547 of 30.983 mW, 4.99% | power check, final netlists with parasitics |
+| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.520 of 12.118 mW, 12.55% | power check |
 | Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run | gating check |
-| Static IR drop per level | 1.5% each | tile 0.19%, slice 0.39% (own check); sign-off 0.05% | IR check, F12 |
-| Slice die area | <= 7 mm2 | 6.873 mm2 (6313.44 x 1088.64 um) | sign-off F12 |
-| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 67.7% utilization | sign-off F11 |
+| Static IR drop per level | 1.5% each | tile 0.19%, slice 0.32% (own check) | IR check |
+| Slice die area | <= 7 mm2 | 6.873 mm2 (6313.44 x 1088.64 um) | sign-off F18 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 67.7% utilization | sign-off F17 |
 | Channels between tiles | <= 20 um | 19.68 um | floorplan check |
 | Scan chains | <= 800 flops | at most 682 | scan shift check |
 
 The 15% idle target is judged on the standard cells of the whole slice,
 tiles included, because the budget is for the array that waits between
-frame tiles (test and power checks document).
+frame tiles, and since release 1.1 on the top's own cells as well, which
+then draw nearly all of the array's idle power (test and power checks
+document).
 
 ## Status
 
-Both levels are signed off: the whole sign-off runs F11 and F12 gave
-SIGNOFF PASS on one layout built from an empty build folder, the slice's
-level check passed on the tile's report, and the figures are recorded in
-`runs/signoff.csv`. The release runs F13 and F14 rebuilt the same layout
-from a second empty build folder at commit `9ee9ae6`, with the same
-checksum for every hand-off file, and gave SIGNOFF PASS with the release
-bars at both levels. Only SIGNOFF PASS of the `signoff` command counts as
-signed off. The project's own checks passed on the same builds, except the
-one open item below. Release 1.0.1 mends `make signoff`, which now runs
-both sign-off runs and every own check in one plain run: runs F15 and F16
-(`make signoff` from an empty build folder at commit `38b9371`) gave
-SIGNOFF PASS at both levels, the same figures and the same hand-off
-checksums as release 1.0. The release notes are in `doc/release.rst`.
+Both levels are signed off in release 1.1: the whole sign-off runs F17 and
+F18 gave SIGNOFF PASS on one layout built from an empty build folder by
+`make signoff`, the slice's level check passed on the tile's report, and
+the figures are recorded in `runs/signoff.csv`. The release runs F19 and
+F20 gave SIGNOFF PASS with the release bars at both levels on the same build.
+Only SIGNOFF PASS of the `signoff` command counts as signed off. The
+project's own checks passed on the same build, except the one open item
+below. Release 1.1 adds unit clock gates to the corner-turns and the
+sequencer, which bring the top's own idle power from 19.27% (release 1.0)
+to 12.55% of its full load; the tile and its hand-off files are those of
+release 1.0. Release 1.0.1 mended `make signoff` so that one plain run
+runs both sign-off runs and every own check (runs F15 and F16). The
+release notes, with each figure before and after, are in
+`doc/release.rst`.
 
 Closed at both levels: the testbench (11 runs) on RTL and on the
 synthesized and final netlists, coverage, mutants, equivalence, crossings,
@@ -65,29 +70,39 @@ and fanout, placement, routing, antennas, grid, power and IR drop, LVS and
 DRC, the committed views against a fresh hand-off, and the level check. The
 own checks that pass: pin offsets, clock insertion and skew with the SRAM
 clock advance, flat timing and the tile views against it at three corners,
-scan shift through every chain, gated flops, idle power and stream rate on
-the final netlists, IR drop, and the four-state reset check.
+scan shift through every chain, gated flops, idle power of the slice and of
+the top's own cells and stream rate on the final netlists, IR drop, and the
+four-state reset check.
 
 Open, listed in `signoff/pending`:
 
 - The slice's own Liberty views against the slice's flat timing: 596 of 598
-  port paths agree within 7 ps, but `rst_n` and `presetn` are up to 2.30 ns
-  slower in the view, because the SDC bounds these asynchronous inputs with
-  `set_max_delay -ignore_clock_latency`, which a Liberty view can't carry.
-  The view is pessimistic and keeps positive slack.
+  port paths agree within 6 ps, but `rst_n` and `presetn` are up to 3.25 ns
+  slower in the view (2.30 ns in release 1.0), because the SDC bounds these
+  asynchronous inputs with `set_max_delay -ignore_clock_latency`, which a
+  Liberty view can't carry, so the view counts the clock insertion. The
+  view is pessimistic and keeps positive slack (`rst_n` +4.35 ns at slow).
 
 Known weaknesses, written down in the documents named:
 
-- The top's own cells idle at 19.3% of their full-load power, mostly their
-  clock tree, while the whole slice idles at 7.66% (test and power checks).
-- Some slice registers arrive up to 0.29 ns from the tiles' mean clock
-  arrival, over the 0.10 ns share of the skew budget, while the total skew
-  (0.40 ns) meets 0.8 ns (flow document).
+- The top's own cells still idle at 12.55% of their full load, mostly in
+  the free clock trunk that crosses the die to the tile root gates, the
+  SRAMs, the unit gates, the leaf gates whose enables take a stream port or
+  decode the instruction register late, and the ungated registers (record
+  of runs B1 and B2).
+- Some slice registers arrive up to 0.460 ns from the tiles' mean clock
+  arrival (0.286 ns in release 1.0), over the 0.10 ns share of the skew
+  budget, while the total skew (0.612 ns) meets 0.8 ns; the latest are the
+  memory port registers behind the tile root gates (flow document).
+- The slice's global route leaves 100 tracks of overflow in the north
+  band, which detailed routing and sign-off's DRC pass (flow document).
+- The testbench is held as released in 1.0, so no bench test sees a unit
+  gate held open; the idle power check fails on each (run M4).
 - Three mutants survive sign-off's draws, each recorded with its reasoning
   in the verification document. At the slice: the root clock gate enable
   held on, which changes no port and fails the idle power check (run M2),
   and a column control register held on load, recorded as equivalent. At
-  the tile (run M1, and again in the release runs F13 and F14): survivor
+  the tile (run M1, and again in runs F13, F14 and F17): survivor
   19, `~rst_n` inverted in the enable of `ctl_update` in `pea_tile`,
   recorded as equivalent in the slice, because the broadcast register
   clears at the same edge and the next edge clears the north register.
