@@ -18,7 +18,8 @@ folder at commit `e5474ee` by `make signoff SIGNOFF_FLAGS=--record`, and
 from the runs named in the last column on that build: the whole sign-off
 runs F17 (tile) and F18 (slice) and the project's own checks that the same
 `make signoff` ran (records in `runs/`). The later commits change only
-documents, the recorded figures and the layout picture.
+documents, the recorded figures, the text of the listed row and the
+layout picture.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
