@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Pin, clock and flat timing checks of the levels
+# Pin, clock, flat timing and spare cell checks of the levels
 # ============================================================================
 
 # PNR_RUN comes from the tool include of the top Makefile. The targets read
@@ -13,7 +13,8 @@ CHECK_CORNERS ?= slow typ fast
 CLOCK_CORNERS ?= slow fast
 FAULT_CORNER  ?= slow
 
-.PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice
+.PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice \
+        check-spares
 .NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
 
 # $(1) script, $(2) log name, $(3) settings added to CHECK_ARGS
@@ -67,6 +68,18 @@ check-model-flat-slice-%: check-flat-%
 
 check-model-slice-%: check-model-flat-slice-%
 	$(call run_check,model_vs_flat,model_vs_flat_slice_$*,level=slice corner=$* session=view)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Count, reach, ties and density of the spare modules in each level's final
+# database
+SPARE_LEVELS := pea_tile pea_slice
+
+check-spares: $(SPARE_LEVELS:%=check-spares-%)
+
+check-spares-%:
+	$(call run_check,spares,spares_$*,level=$*)
 
 # ----------------------------------------------------------------------------
 # Fault runs
