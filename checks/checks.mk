@@ -14,7 +14,7 @@ CLOCK_CORNERS ?= slow fast
 FAULT_CORNER  ?= slow
 
 .PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice \
-        check-spares
+        check-spares check-faults-spares
 .NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
 
 # $(1) script, $(2) log name, $(3) settings added to CHECK_ARGS
@@ -117,3 +117,13 @@ check-faults: check-model-flat-tile-$(FAULT_CORNER)
 	$(call expect_failure,clock_tree,clock_buffered,skew,$(FAULT_CLOCK))
 	$(call expect_failure,model_vs_flat,model_arc,slack_difference,$(FAULT_MODEL))
 	@echo "faults: pass, every check failed on its wrong input"
+
+# The spare check on a copy of the tile's final database without module 00,
+# whose removal leaves the tile's south-west corner out of reach
+FAULT_SPARE_MODULE ?= 00
+FAULT_SPARES        = level=pea_tile db=$(LAYOUT_FAULTS)/pea_tile_no_spare$(FAULT_SPARE_MODULE).odb
+
+check-faults-spares:
+	$(call run_check,spares_fault,spares_fault,module=$(FAULT_SPARE_MODULE) fault_dir=$(LAYOUT_FAULTS))
+	$(call expect_failure,spares,spares_module_removed,reach_sdfrbpq_1,$(FAULT_SPARES))
+	@echo "faults: pass, the spare check failed on its wrong input"
