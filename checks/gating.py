@@ -11,7 +11,7 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_chains import Module, cell_outputs  # noqa: E402
+from scan_chains import Module, cell_outputs, is_spare, SPARE_PREFIX  # noqa: E402
 from power import parse, scopes  # noqa: E402
 
 FLOP = re.compile(r"sg13g2_s?df\w+")
@@ -58,9 +58,15 @@ def survey(path, top, blocks):
 
     flops = 0
     gated = 0
+    spare_flops = 0
+    spare_gates = 0
     by_port = Counter()
     ungated = Counter()
     for instance, (master, connections) in module.cells.items():
+        if is_spare(instance):
+            spare_flops += bool(FLOP.fullmatch(master))
+            spare_gates += bool(GATE.fullmatch(master))
+            continue
         if not FLOP.fullmatch(master):
             continue
         flops += 1
@@ -76,12 +82,16 @@ def survey(path, top, blocks):
     # those on the block's clock port count when the parent gates that pin.
     whole_flops = flops
     whole_gated = gated
+    whole_spare_flops = spare_flops
+    whole_spare_gates = spare_gates
     for instance, (master, connections) in module.cells.items():
         if master not in blocks:
             continue
         inner = blocks[master]
         whole_flops += inner["flops"]
         whole_gated += inner["gated"]
+        whole_spare_flops += inner["spare_flops"]
+        whole_spare_gates += inner["spare_gates"]
         for port, count in inner["by_port"].items():
             kind, _ = clock_source(module, connections[port][0])
             if kind == "gate":
@@ -90,6 +100,8 @@ def survey(path, top, blocks):
     return {
         "module": module, "flops": flops, "gated": gated, "by_port": by_port, "ungated": ungated,
         "whole_flops": whole_flops, "whole_gated": whole_gated,
+        "spare_flops": spare_flops, "spare_gates": spare_gates,
+        "whole_spare_flops": whole_spare_flops, "whole_spare_gates": whole_spare_gates,
     }
 
 
@@ -121,7 +133,7 @@ def stopped_flops(module, nets, found, blocks, inner):
             unseen += counts[2]
             found.append((instance, *counts))
             continue
-        if not FLOP.fullmatch(master):
+        if not FLOP.fullmatch(master) or is_spare(instance):
             continue
         flops += 1
         entry = nets.get(connections["CLK"][0])
@@ -171,13 +183,16 @@ def main():
     blocks = {}
     rows = []
     details = []
+    apart = []
     for item in args.netlist:
         top, path = item.split("=", 1)
         result = survey(path, top, blocks)
         blocks[top] = result
         rows.append((f"{top}", "own flops", result["flops"], result["gated"], path))
+        apart.append((top, "own flops", result["spare_flops"], result["spare_gates"]))
         if result["whole_flops"] != result["flops"]:
             rows.append((f"{top}", "whole", result["whole_flops"], result["whole_gated"], path))
+            apart.append((top, "whole", result["whole_spare_flops"], result["whole_spare_gates"]))
         details.append((top, result["ungated"]))
 
     failed = []
@@ -185,6 +200,7 @@ def main():
         "clock gating check",
         f"limit       at least {args.min_share:.1f}% of flops clocked through "
         "sg13g2_slgcp_1 or sg13g2_lgcp_1",
+        f"            spare flops and clock gates ({SPARE_PREFIX}*) set apart and not counted",
         "",
         f"{'level':<10} {'scope':<10} {'flops':>7} {'gated':>7} {'share':>8}  result",
     ]
@@ -196,6 +212,13 @@ def main():
         lines.append(f"{top:<10} {scope:<10} {flops:>7} {gated:>7} {value:>7.2f}%  {verdict}")
         print(f"check-gating: {top} {scope} {gated} of {flops} flops gated, {value:.2f}% "
               f"(limit {args.min_share:.1f}%), {verdict}")
+
+    lines += ["", "spare cells set apart",
+              f"{'level':<10} {'scope':<10} {'flops':>7} {'gates':>7}"]
+    for top, scope, spare_flops, spare_gates in apart:
+        lines.append(f"{top:<10} {scope:<10} {spare_flops:>7} {spare_gates:>7}")
+        print(f"check-gating: {top} {scope} set apart {spare_flops} spare flops "
+              f"and {spare_gates} spare clock gates")
 
     # Flops whose clock stood still through the idle run
     if args.activity:

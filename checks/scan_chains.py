@@ -16,7 +16,12 @@ PASS_CELLS = {
     "inv":      ("A", "Y", True),
 }
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+FLOP = re.compile(r"sg13g2_s?df\w+")
+GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 MAX_LENGTH = 800
+
+# Spare cells for metal-only changes are tied off and belong to no chain
+SPARE_PREFIX = "spare"
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
@@ -85,6 +90,10 @@ def cell_outputs(master):
     return ()
 
 
+def is_spare(instance):
+    return instance.startswith(SPARE_PREFIX)
+
+
 def pass_cell(master):
     for kind, rule in PASS_CELLS.items():
         if master.startswith(f"sg13g2_{kind}"):
@@ -95,8 +104,10 @@ def pass_cell(master):
 # ----------------------------------------------------------------------------
 # Chain tracing
 # ----------------------------------------------------------------------------
-def trace(module, start_net, blocks):
-    """Walks back from a net to a scan input port; returns length, port, faults."""
+def trace(module, start_net, blocks, members):
+    """Walks back from a net to a scan input port; returns length, port, faults.
+
+    The scan flops of the module met on the way are added to members."""
     length = 0
     inverted = False
     net = start_net
@@ -119,6 +130,7 @@ def trace(module, start_net, blocks):
         master, connections = module.cells[instance]
         if SCAN_FLOP.fullmatch(master):
             length += 1
+            members.add(instance)
             net = connections["SCD"][0]
             continue
         rule = pass_cell(master)
@@ -140,9 +152,14 @@ def trace(module, start_net, blocks):
 
 
 def chains(netlists):
-    """Traces every scan output of each (path, top) pair, lowest level first."""
+    """Traces every scan output of each (path, top) pair, lowest level first.
+
+    Returns the chains of each top and the flops of the last top's own
+    netlist: functional flops on no chain, spare flops on a chain, and the
+    counts of functional flops, spare flops and spare clock gates."""
     blocks = {}
     results = {}
+    flops = {}
     for path, top in netlists:
         module = Module(path, top)
         outputs = {master: cell_outputs(master) for master, _ in module.cells.values()}
@@ -150,15 +167,30 @@ def chains(netlists):
             outputs[master] = ("scan_out",)
         module.index_drivers(outputs)
         found = {}
+        members = set()
         for port in sorted(module.outputs):
             match = re.fullmatch(r"scan_out\[(\d+)\]", port)
             if not match:
                 continue
-            length, source, inverted, fault = trace(module, port, blocks)
+            length, source, inverted, fault = trace(module, port, blocks, members)
             found[int(match.group(1))] = (length, source, inverted, fault)
         blocks[top] = found
         results[top] = found
-    return results
+
+        functional = [name for name, (master, _) in module.cells.items()
+                      if FLOP.fullmatch(master) and not is_spare(name)]
+        spare_flops = [name for name, (master, _) in module.cells.items()
+                       if FLOP.fullmatch(master) and is_spare(name)]
+        spare_gates = [name for name, (master, _) in module.cells.items()
+                       if GATE.fullmatch(master) and is_spare(name)]
+        flops = {
+            "functional": len(functional),
+            "off_chain": sorted(set(functional) - members),
+            "spare_flops": len(spare_flops),
+            "spare_on_chain": sorted(set(spare_flops) & members),
+            "spare_gates": len(spare_gates),
+        }
+    return results, flops
 
 
 # ----------------------------------------------------------------------------
@@ -169,7 +201,8 @@ def command_trace(args):
     for item in args.netlist:
         top, path = item.split("=", 1)
         netlists.append((path, top))
-    found = chains(netlists)[netlists[-1][1]]
+    results, flops = chains(netlists)
+    found = results[netlists[-1][1]]
     faults = 0
     for chain, (length, source, inverted, fault) in sorted(found.items()):
         expected = f"scan_in[{chain}]"
@@ -180,6 +213,20 @@ def command_trace(args):
         if fault:
             faults += 1
             print(f"scan: chain {chain} fault: {fault}")
+
+    # Every functional flop of the level's own netlist is on a chain, and no
+    # spare flop is
+    off_chain = flops["off_chain"]
+    on_chain = flops["spare_on_chain"]
+    if off_chain:
+        faults += 1
+        print(f"scan: flop fault: {len(off_chain)} of {flops['functional']} flops on no chain, "
+              f"first {off_chain[0]}")
+    if on_chain:
+        faults += 1
+        print(f"scan: flop fault: {len(on_chain)} spare flops on a chain, first {on_chain[0]}")
+    print(f"scan: flops {flops['functional'] - len(off_chain)} of {flops['functional']} on chains, "
+          f"set apart {flops['spare_flops']} spare flops and {flops['spare_gates']} spare clock gates")
     lengths = ",".join(str(found[chain][0]) for chain in sorted(found))
     Path(args.output).write_text(lengths + "\n")
     print(f"scan: {len(found)} chains traced, lengths {lengths}")
@@ -188,6 +235,7 @@ def command_trace(args):
 
 def command_report(args):
     rows = []
+    apart = []
     failed = []
     for item in args.level:
         level, folder = item.split("=", 1)
@@ -196,7 +244,15 @@ def command_report(args):
         shift_log = folder / "shift.log"
         trace = trace_log.read_text() if trace_log.exists() else ""
         shift = shift_log.read_text() if shift_log.exists() else ""
-        faults = re.findall(r"^scan: (chain \d+ fault: .*)$", trace, re.M)
+        faults = re.findall(r"^scan: ((?:chain \d+|flop) fault: .*)$", trace, re.M)
+        counted = re.search(r"^scan: flops (\d+) of (\d+) on chains, "
+                            r"set apart (\d+) spare flops and (\d+) spare clock gates$", trace, re.M)
+        if counted is None:
+            faults.append(f"no flop count in {trace_log}")
+            on_chains, functional, spare_flops, spare_gates = 0, 0, 0, 0
+        else:
+            on_chains, functional, spare_flops, spare_gates = (int(value) for value in counted.groups())
+        apart.append((level, functional, on_chains, spare_flops, spare_gates))
         measured = {}
         for chain, length, expected, verdict in re.findall(
                 r"^SCAN chain (\d+) length (-?\d+) expected (-?\d+) (\w+)", shift, re.M):
@@ -212,7 +268,9 @@ def command_report(args):
             failed.append(level)
         longest = max((value[0] for value in measured.values()), default=0)
         print(f"check-scan: {level} {len(measured)} chains, longest {longest} "
-              f"(limit {args.max_length}), {'pass' if passed else 'FAIL'}")
+              f"(limit {args.max_length}), {on_chains} of {functional} own flops on chains, "
+              f"{spare_flops} spare flops and {spare_gates} spare clock gates set apart, "
+              f"{'pass' if passed else 'FAIL'}")
         for fault in faults:
             print(f"check-scan: {level} {fault}")
         for level_name, chain, length, expected, verdict in rows:
@@ -224,11 +282,16 @@ def command_report(args):
         "scan shift check",
         f"limit       at most {args.max_length} flops a chain, every pattern out unchanged "
         "after exactly the chain length",
+        f"            every own flop of a level on a chain, no spare flop ({SPARE_PREFIX}*) on one",
         "",
         f"{'level':<10} {'chain':>5} {'length':>7} {'netlist':>8}  result",
     ]
     for level, chain, length, expected, verdict in rows:
         report.append(f"{level:<10} {chain:>5} {length:>7} {expected:>8}  {verdict}")
+    report += ["", "own flops of each level, spare cells set apart (not on a chain, not required)",
+               f"{'level':<10} {'flops':>7} {'on chains':>10} {'spare flops':>12} {'spare gates':>12}"]
+    for level, functional, on_chains, spare_flops, spare_gates in apart:
+        report.append(f"{level:<10} {functional:>7} {on_chains:>10} {spare_flops:>12} {spare_gates:>12}")
     report += ["", "databases (stage, content sum)"] + [f"  {source}" for source in args.source]
     report += ["", "result      " + ("FAIL " + " ".join(failed) if failed else "pass")]
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
