@@ -334,6 +334,7 @@ $(LEVELS:%=signoff-%): signoff-%:
 # ----------------------------------------------------------------------------
 include checks/checks.mk
 include checks/test_power.mk
+include checks/base_layers.mk
 
 $(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
