@@ -309,7 +309,7 @@ def compare(reference, new, names):
                 child, _, _, _, x, y, array = key
                 carried = reference.carried_by(child) | new.carried_by(child)
                 place = side.place(name, x * side.dbu, y * side.dbu)
-                detail = f"{child} at {place}" + (" (array)" if array else "")
+                detail = f"{child} at {place}" + (f" (array {array[4]} x {array[5]})" if array else "")
                 for _ in range(count):
                     found.add("placement " + word, layer_list(names, carried), name, detail)
     return found, keys, common
