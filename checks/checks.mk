@@ -14,6 +14,7 @@ CLOCK_CORNERS ?= slow fast
 FAULT_CORNER  ?= slow
 
 .PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice \
+        hold-breakdown \
         check-spares check-faults-spares
 .NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
 
@@ -80,6 +81,14 @@ check-spares: $(SPARE_LEVELS:%=check-spares-%)
 
 check-spares-%:
 	$(call run_check,spares,spares_$*,level=$*)
+
+# ----------------------------------------------------------------------------
+# Hold delay cells
+# ----------------------------------------------------------------------------
+# The slice top's hold delay cells by path class at the fast corner. Another
+# build, corner or stage is named in CHECK_ARGS (build_dir, corner, stage).
+hold-breakdown:
+	$(call run_check,hold_cells,hold_cells)
 
 # ----------------------------------------------------------------------------
 # Fault runs

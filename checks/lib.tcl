@@ -88,6 +88,16 @@ proc refuse_unknown_settings {} {
     }
 }
 
+# The hand-over files and functional constraints of both levels
+proc level_settings {} {
+    setting tile_netlist  [handed_over pea_tile v]
+    setting tile_spef     [handed_over pea_tile spef]
+    setting slice_netlist [handed_over pea_slice v]
+    setting slice_spef    [handed_over pea_slice spef]
+    setting tile_sdc      $::root_dir/constraints/pea_tile_func.sdc
+    setting slice_sdc     $::root_dir/constraints/pea_slice_func.sdc
+}
+
 proc level_file {level stage extension} {
     file join $::build_dir $level $stage $level.$extension
 }
