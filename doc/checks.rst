@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. checks.rst
-.. Pin, clock tree and flat timing checks
+.. Pin, clock tree, flat timing and base layer checks
 .. ===========================================================================
 
 =============================
@@ -48,6 +48,7 @@ files as they stand. The targets are listed below.
    ``check-faults``       ``checks/faults.tcl``, then       ``faults/``
                           pins, clock and tile views
    ``checks``             all but the slice views           as above
+   ``check-base-layers``  ``checks/base_layers.py``         ``base_layers/<level>.rpt`` (section 3.7)
    =====================  ================================  ==============================================
 
 The timing targets run once a corner, one corner a session, because a
@@ -258,6 +259,94 @@ checked:
 * a spread between layers or between ground and coupling capacitance, since
   one factor scales every capacitance of a net alike.
 
+3.7 Base layers of a metal-only release
+---------------------------------------
+
+A release that changes metal only must leave every layer under Metal1 as it
+was. ``make check-base-layers`` compares the GDS of a level with a reference
+GDS of the same level on those layers and fails on any difference. It is
+defined in ``checks/base_layers.mk`` and runs ``checks/base_layers.py`` in
+KLayout's batch mode, not in the router. The comparison follows the
+hierarchy instead of flattening, which takes about 2 to 3 s for the tile and
+6 to 10 s for the slice. Three things are compared under the top cell:
+
+* the own shapes of every cell that both files hold, layer by layer, as an
+  XOR of the merged areas, with texts by string and position;
+* every cell that only one file holds, if it or a cell below it has a shape
+  on a base layer;
+* the placements in every cell that both files hold (child, orientation,
+  position and array), counted as a multiset, of the children that carry
+  base-layer shapes.
+
+Cells are matched by name. A placement of a via or other metal-only cell is
+never compared, so a change of the routing passes.
+
+The base layers are taken by name from the kit's KLayout layer table
+(``sg13g2.lyp`` of the PDK), read at every run, and every datatype of their
+GDS layer numbers counts, including datatypes that the table does not name.
+A listed name that the table lacks stops the check. The stream map of the
+flow names only the metals and vias, so it cannot serve. The groups are
+given below.
+
+.. table:: Base layer groups
+
+   ==========  ==========================================================  ==============================
+   Group       Layers                                                      Reason
+   ==========  ==========================================================  ==============================
+   wells       NWell, PWell, nBuLay, nBuLayCut, isoNWell                   bulk under every device
+   devices     Activ, ThickGateOx, GatPoly, PolyRes                        transistors and poly resistors
+   implants    pSD, nSD, EXTBlock, NLDB, PLDB, NLDD, PLDD, NExt, PExt,     doping of devices and taps
+               NExtHV, PExtHV, INLDPWL, RedBuLay
+   contacts    SalBlock, Cont                                              last masks under Metal1
+   bipolar     BiWind, BasPoly, EmWind, EmPoly, DeepCo, EmWind3, EmWiHV3,  front-end module
+               EmWiHV, ColOpen, ColWind
+   markers     Substrate, Recog, DigiBnd, DigiSub, SRAM                    read by the DRC and LVS decks
+                                                                           with the layers above
+   ==========  ==========================================================  ==============================
+
+The layouts of release 1.1 hold Activ, GatPoly, Cont, pSD, NWell,
+Recog (datatype 31, diodes), and in the slice DigiBnd and SRAM. The layers
+found in the files but not compared (metals, vias, ``TEXT`` and
+``prBoundary``) are printed on a line of their own, so that a layer missing
+from the list can be seen.
+
+The target compares each level of ``BASE_LEVEL`` and prints every level's
+result before it fails. Its settings are make variables, as given below.
+
+.. table:: Base layer check settings
+
+   ==================  ============================================  ===============================================
+   Variable            Default                                       Use
+   ==================  ============================================  ===============================================
+   ``BASE_LEVEL``      ``pea_tile pea_slice``                        levels compared
+   ``BASE_REF_DIR``    none                                          folder with ``<level>.gds`` for each level
+   ``BASE_REF``        none                                          reference of a single level, before
+                                                                     ``BASE_REF_DIR``
+   ``BASE_NEW``        ``build/<level>/final/<level>.gds``           new layout of a single level
+   ``BASE_LAYER_MAP``  the PDK's ``sg13g2.lyp``                      layer table
+   ==================  ============================================  ===============================================
+
+For example, ``make check-base-layers BASE_LEVEL=pea_tile
+BASE_REF=old/pea_tile.gds`` checks the tile alone. ``BASE_REF`` and
+``BASE_NEW`` are refused with more than one level, and a level without a
+reference fails.
+
+Each difference is one line with its kind, the layer, the cell and the
+place in um. A place is given in the top's coordinates when the cell is
+placed once under the top. Otherwise it is given in the cell's own
+coordinates, with the number of placements and one of them in the top's
+coordinates (the westmost placement at each level of the hierarchy). A difference inside a cell counts once, however often
+the cell is placed. The first 50 differences are printed and all of them
+are written to ``build/checks/base_layers/<level>.rpt``, with the tool log
+beside it. The exit status of the script is 0 when nothing differs, 1 on a
+difference, and 2 when an input cannot be read, the top cell is missing, a
+cell has no layout, a listed layer is missing from the table, the database
+units differ, the reference has no base-layer shape at all or the script
+fails. The target then stops
+with make's ``Error`` line and that status. The run record "Base layer
+check on the layouts of release 1.1" shows the check failing on a moved
+cell and on an added Activ shape, and passing on a changed Metal2 shape.
+
 4. Exit criteria and fault runs
 ===============================
 
@@ -417,3 +506,7 @@ The following are not covered or not settled:
   scan shift mode are not.
 * The slice SPEF has a net (``scan_out[32]_internal``) that the netlist names
   otherwise, which the timer finds by its pins.
+* The base layer check matches cells by name. A cell renamed with the same
+  layout, or a shape moved to another level of the hierarchy, is reported
+  although the masks are equal. Texts are compared by string and position
+  only.
