@@ -105,3 +105,4 @@ The records of the runs that decided something sit beside this table:
 * Runs B1 and B2: the slice top's power broken down, and the unit gates
 * Runs F17 to F20: whole sign-off and release runs of release 1.1
 * Tile views against flat timing: one port reference
+* Base layer check on the layouts of release 1.1
