@@ -259,6 +259,143 @@ checked:
 * a spread between layers or between ground and coupling capacitance, since
   one factor scales every capacitance of a net alike.
 
+3.6 Spare cells
+---------------
+
+Each level holds modules of spare cells for metal-only changes, placed by
+the layout flow at the end of the floorplan stage. A module holds the mix
+of the flow's spare cell script (``spare_mix`` in ``flow/lib/spares.tcl``),
+16 cells, with the five ``sg13g2_tielo`` cells that tie its inputs low.
+``checks/spares.tcl`` reads the final database of one level
+(``build/<level>/final/<level>.odb``) and takes the mix, the name prefix,
+the tie cell and its fan-out from that script, which it runs in an
+interpreter of its own. It is run by ``make check-spares``, or for one level
+by ``check-spares-pea_tile`` and ``check-spares-pea_slice``, and writes
+``build/checks/spares_<level>.rpt``.
+
+A spare is a standard cell whose name starts with ``spare`` and the two-digit
+module number, and its kind is its master without ``sg13g2_``. A logic cell
+is every other standard cell that is not a fill, decap, tie, antenna or tap
+cell. Macros and tile instances are not cells of the level. Distances are
+Manhattan, from cell centre to cell centre. The items are listed below.
+
+.. table:: Spare cell items
+
+   ===============  ======================================================  ===================
+   Item             Figure                                                  Limit
+   ===============  ======================================================  ===================
+   names            spares not named ``spare<NN>_<kind>_<i>`` after a kind  none may be
+                    of the mix
+   kinds            kinds of the mix with no spare in the level             none may be
+   modules          modules short of a cell of the mix or of a tie          none may be
+   share            spare cells (ties not counted) over the standard cells  at least 1%
+                    that are neither fill, decap, tie, antenna nor spare
+   reach_<kind>     largest distance from a logic cell to the nearest       300 um
+                    spare of that kind, one item a kind
+   inputs           spare inputs not on a net driven by a tie of the same   none may be
+                    module alone
+   clocks           ``CLK`` of a spare flop or clock gate not so tied       none may be
+   scan             ``SCD`` or ``SCE`` of a spare not so tied, or a spare   none may be
+                    ``Q`` on a net
+   outputs          other spare outputs on a net                            none may be
+   ties             spare tie nets with more than 8 loads, or a load that   none may be
+                    is no spare
+   placement        spares neither FIRM, FIXED nor LOCKED                   none may be
+   dont_touch       spares without dont_touch                               none may be
+   sequencer        spares per logic cell in the sequencer band against     at least the rest
+                    the rest of the slice (slice only)
+   ===============  ======================================================  ===================
+
+The sequencer band is the box from the west edge of the store SRAM
+(``u_store.u_sram.u_macro``) less 400 um to its east edge plus 400 um, and
+from the upper edge of the tile instances to the top of the core. A cell is
+inside when its centre is. The report also lists the count of each kind,
+the lower left corner and box of every module, and for each kind the logic
+cell at the largest distance.
+
+The settings are ``level`` (``pea_tile`` or ``pea_slice``), ``db``,
+``mix_file``, ``min_share_pct``, ``reach_um``, ``store_macro``,
+``tile_pattern`` and ``box_margin_um``. The check ends with status 2 when
+the database, the mix, the store SRAM or the tile instances cannot be
+found, and on an error of the script.
+
+``make check-faults-spares`` writes a copy of the tile's final database
+without module 00 into ``build/checks/faults`` with
+``checks/spares_fault.tcl``, and must see the check fail on
+``reach_sdfrbpq_1`` with status 1. The module's tie nets go with it.
+
+The check was run on the release 1.2 build (database sums ``4b1a27a8``
+for the tile and ``9b3991c0`` for the slice). The counts are given below.
+
+.. table:: Spare cells, release 1.2 build
+
+   =====  =======  ===========  ====  ===========  ============  =====
+   Level  Modules  Spare cells  Ties  Logic cells  Share         Kinds
+   =====  =======  ===========  ====  ===========  ============  =====
+   Tile   18       288          90    23,435       1.23%         13
+   Slice  66       1,056        330   19,267       5.48%         13
+   =====  =======  ===========  ====  ===========  ============  =====
+
+The largest distance of each kind is given below, with a limit of 300 um.
+
+.. table:: Largest distance to a spare of each kind (um)
+
+   ============  =======  ========
+   Kind          Tile     Slice
+   ============  =======  ========
+   inv_1         210.84   266.46
+   buf_1         208.02   270.96
+   nand2_1       207.30   268.80
+   nor2_1        207.30   267.84
+   and2_1        208.92   273.72
+   or2_1         207.30   269.94
+   xor2_1        208.26   273.06
+   mux2_1        208.26   273.30
+   a21oi_1       207.06   270.72
+   o21ai_1       208.26   268.80
+   a22oi_1       208.02   269.04
+   sdfrbpq_1     210.12   278.28
+   slgcp_1       208.26   274.50
+   ============  =======  ========
+
+Every connection, placement and dont_touch item passes at both levels, and
+the tile passes every item. The slice fails on ``sequencer``, as given below.
+
+.. code-block:: text
+
+   spares: sequencer band 2364.48 820.26 3948.96 1099.98 um
+   spares: FAIL  sequencer                208 spares over 3936 logic cells inside, 0.0528,
+       against 848 over 15331 outside, 0.0553 (0.96 times)
+
+The flow gives the band 1.5 times the module density of the rest by row
+length. It holds 13 of the 66 modules on 13.5% of the slice's row length,
+which is 1.57 times the rest, but 20.4% of the top's logic cells, so its
+spares per logic cell are 0.96 times the rest. The failure stays listed
+until the flow places the band's modules by logic cells.
+
+The fault run was made with ``LAYOUT_FAULTS`` set to a scratch folder. On
+the copy without module 00 the check fails on every ``reach_<kind>`` item
+with status 1, and the target passes, as given below.
+The tile's largest distance grows from 210.12 um to 359.28 um for
+``sdfrbpq_1``, at ``input95`` in the tile's south-west corner. Count,
+share and modules still pass (17 modules, 1.16%).
+
+.. code-block:: text
+
+   $ make check-faults-spares LAYOUT_FAULTS=SCRATCH
+   spares_fault: pass  module_removed           21 cells of module 00 and 5 tie nets removed, ...
+   spares: FAIL  reach_sdfrbpq_1          largest 359.28 um from input95 at 30.24 9.45 (limit 300.0 um)
+   faults: pass  spares_module_removed fails on reach_sdfrbpq_1
+   faults: pass, the spare check failed on its wrong input
+
+Each other item was also seen to fail once, on scratch copies of the tile
+database with one input opened, one output and one ``Q`` put on a net, a
+clock gate's ``CLK`` on ``clk``, a flop's ``SCD`` on another module's tie,
+one cell renamed, one removed, one PLACED and three without dont_touch.
+``kinds`` failed on a copy of the mix with ``sg13g2_nand3_1`` added, and
+``share`` with ``min_share_pct=1.5``. Distances are not routed lengths, and
+a macro or tile between a cell and its spare is not counted.
+
 3.7 Base layers of a metal-only release
 ---------------------------------------
 
