@@ -29,7 +29,8 @@ to the requirements.
    Target        Limit                                                Source        Report
    ============  ===================================================  ============  ==============
    Scan shift    every chain of at most 800 flops, every pattern out  13            ``scan.rpt``
-                 unchanged after exactly the chain length
+                 unchanged after exactly the chain length, every
+                 flop but the spares on a chain
    Clock gating  at least 95% of flops clocked through a gate cell,   12            ``gating.rpt``
                  and at least 95% with a stopped clock in idle
    Idle power    idle standard-cell power of the slice as a whole at  requirements  ``power.rpt``
@@ -90,6 +91,12 @@ cells, counting scan flops. At the slice level a tile chain is followed into
 the tile's netlist. A chain that ends on a constant, on logic, or with an odd
 number of inverters is a fault.
 
+Every flop of a level's own netlist must lie on one of its chains, except
+the spare flops, whose instance names start with ``spare``. Their inputs
+are tied low, so they are set apart, and a spare flop found on a chain is a
+fault. The trace counts the spare flops and spare clock gates that it set
+apart, and the check prints both counts for each level.
+
 ``scan_tb.sv`` then shifts every chain of the level at once in the
 simulator, on the kit's cell and SRAM models with no delays. ``scan_en`` and
 ``test_mode`` are 1, ``rst_n`` and ``presetn`` are 1, ``clk`` and ``pclk``
@@ -117,6 +124,11 @@ window, and the stopped share of the slice as a whole must also reach
 ``GATING_MIN_SHARE``. This shows that the gates close, which the netlist
 alone cannot. A flop whose clock net is missing from the activity fails the
 check.
+
+Spare flops and spare clock gates (instance names starting with ``spare``)
+are left out of both counts, since their clock pins are tied low. Counted,
+each spare flop would be an ungated flop in the netlist and a stopped one in
+idle. The report gives the number set apart for each level and scope.
 
 5. Idle and full-load power
 ===========================
@@ -342,6 +354,29 @@ The static IR drop at each level is given below.
 The slice grid carries 39.5 mW, of which the tiles draw 18.9 mW and the
 SRAMs 8.7 mW.
 
+In the release 1.2 build, whose levels carry spare cells, both checks pass
+with the figures below (content sums ``d3ad731c`` for the tile and
+``b2da5d61`` for the slice).
+
+.. table:: Scan and clock gating, release 1.2 build
+
+   ==================  ==============  ======  ======  =============  ============
+   Scope               Flops on        Gated   Share   Spare flops    Spare clock
+                       chains                          set apart      gates
+   ==================  ==============  ======  ======  =============  ============
+   Tile                5,454 of 5,454  5,448   99.89%  18             18
+   Slice, own flops    5,206 of 5,206  5,156   99.04%  66             66
+   Slice as a whole    27,022 of       26,972  99.81%  138            138
+                       27,022
+   ==================  ==============  ======  ======  =============  ============
+
+The chains keep their lengths of section 8. In idle 26,972 of 27,022 flops
+have a stopped clock (99.81%). Before the spare cells were set apart, the
+same netlists gave 5,448 of 5,472 tile flops gated (99.56%), 5,156 of
+5,272 of the slice's own flops (97.80%) and 26,972 of 27,160 for the slice
+as a whole (99.31%), and the idle count took in the spare flops as stopped
+(27,110 of 27,160).
+
 9. Failure runs
 ===============
 
@@ -411,6 +446,28 @@ held open, at the check's limit of 13.5%.
 
    $ make check-ir IR_MAX_PCT=0.15
    check-ir: pea_tile VDD worst drop 2.26 mV, 0.188% of 1.20 V (limit 0.15%), FAIL
+
+The spare rule of the scan check was run on two scratch copies of the
+release 1.2 tile netlist, one with a spare flop renamed to
+``u_extra_q_reg`` and one with the chain flop
+``colctl_update_q$_SDFF_PP1_`` renamed to ``spare99_sdfrbpq_1_0``. Each copy
+was traced into a copy of the normal run's folder, which keeps its shift
+log, and the report was run on that folder.
+
+.. code-block:: text
+
+   $ python3 checks/scan_chains.py trace --netlist pea_tile=RENAMED.v ...
+   $ python3 checks/scan_chains.py report --level pea_tile=RENAMED ...
+   check-scan: pea_tile flop fault: 1 of 5455 flops on no chain, first u_extra_q_reg
+   check-scan: FAIL on pea_tile, see RENAMED.rpt
+
+   $ python3 checks/scan_chains.py trace --netlist pea_tile=ON_CHAIN.v ...
+   $ python3 checks/scan_chains.py report --level pea_tile=ON_CHAIN ...
+   check-scan: pea_tile flop fault: 1 spare flops on a chain, first spare99_sdfrbpq_1_0
+   check-scan: FAIL on pea_tile, see ON_CHAIN.rpt
+
+On the release 1.2 build ``make check-gating GATING_MIN_SHARE=99.9`` fails
+with the same tile line as above, now counted without the spare flops.
 
 Each of these commands exited with a non-zero status. With the tile SPEF
 cut, the tile's full-load power fell from 4.68 mW to 3.77 mW, which is the
