@@ -291,7 +291,7 @@ proc scan_stitch {clock scan_ins scan_outs style bin_um max_length report} {
     set dbu   [$block getDbUnitsPerMicron]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[is_scan_flop $inst] && [scan_domain $inst] eq $clock} {
+        if {[is_scan_flop $inst] && ![is_spare $inst] && [scan_domain $inst] eq $clock} {
             lappend flops $inst
         }
     }

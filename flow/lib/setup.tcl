@@ -188,6 +188,9 @@ proc run_hook {name} {
 proc report_gating {file} {
     set rows {}
     foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+        if {[string match "${::spare_prefix}*" [get_full_name $cell]]} {
+            continue
+        }
         set pin   [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
         set paths [find_timing_paths -to $pin -path_delay max]
         if {[llength $paths] == 0} {

@@ -140,4 +140,16 @@ remove_buffers
 # grid exists is known to crash on this PDK.
 scan_swap scan_en
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_targets {}
+for {set line 0} {$line < $spare_lines} {incr line} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        lappend spare_targets [list [expr {$core_margin_x + ($column + 0.5) * $core_width / $spare_columns}] \
+                                    [expr {$core_margin_y + ($line + 0.5) * $core_height / $spare_lines}]]
+    }
+}
+place_spares $spare_targets {}
+
 save_stage floorplan

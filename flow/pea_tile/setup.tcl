@@ -8,6 +8,7 @@ source $lib_dir/setup.tcl
 source $lib_dir/pins.tcl
 source $lib_dir/scan.tcl
 source $lib_dir/eco.tcl
+source $lib_dir/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -27,6 +28,12 @@ set signal_layers         Metal2-Metal4
 set clock_layers          Metal3-Metal4
 set pin_layer_ns          Metal2
 set pin_layer_we          Metal3
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_columns         6
+set spare_lines           3
 
 # ----------------------------------------------------------------------------
 # Power grid
