@@ -27,6 +27,13 @@ save_step clock 1_tree
 # constraints are read again now that the tree exists.
 read_constraints 1
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+set earliest [expr {[register_median] - $sram_clock_advance}]
+puts [format "clock: SRAM clock pins no earlier than %.3f ns" $earliest]
+bypass_sram_buffers $sram_read_lead $earliest
 report_clock_skew > [stage_dir clock]/skew.rpt
 
 # ----------------------------------------------------------------------------

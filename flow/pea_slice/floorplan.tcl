@@ -282,4 +282,38 @@ remove_buffers
 # grid exists is known to crash on this PDK.
 scan_swap scan_en
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A line of modules runs along the middle of each band, one stands at the
+# middle of each channel and end zone, and the rest fill the gaps. The north
+# band under and beside the store, where the sequencer sits, gets a higher
+# density than the rest.
+set spare_targets {}
+set south_y [expr {$tile_y0 - $south_rows * $row_height / 2}]
+set north_y [expr {($tile_y1 + $core_y1) / 2}]
+set middle  [expr {($tile_y0 + $tile_y1) / 2}]
+for {set x [expr {$core_x0 + $spare_pitch_south / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_pitch_south}]} {
+    lappend spare_targets [list $x $south_y]
+}
+for {set x [expr {$core_x0 + $spare_pitch_north / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_pitch_north}]} {
+    lappend spare_targets [list $x $north_y]
+}
+
+# The channels' rows are 11.68 um wide. Under each channel's module they
+# reach within one site of the tiles, which keeps the rails clear of the
+# tiles' Metal1 obstruction and leaves room for the module's widest row.
+set module_rows [llength [spare_pack [spare_cells]]]
+set row_low     [expr {$tile_y0 + (int(($middle - $tile_y0) / $row_height) - $module_rows / 2) * $row_height}]
+for {set tile 1} {$tile < $tiles} {incr tile} {
+    set channel_x1 [expr {$tile_x0 + $tile * ($tile_w + $tile_channel)}]
+    set channel_x0 [expr {$channel_x1 - $tile_channel}]
+    widen_rows [expr {$channel_x0 + $tile_halo_x}] [expr {$channel_x1 - $tile_halo_x}] $row_low $module_rows
+    lappend spare_targets [list [expr {($channel_x0 + $channel_x1) / 2}] $middle]
+}
+lappend spare_targets [list [expr {$core_x0 + $end_w / 2}] $middle] [list [expr {$core_x1 - $end_w / 2}] $middle]
+set sequencer_box [list [expr {$store_x0 - $sequencer_margin}] $tile_y1 \
+                        [expr {$store_x1 + $sequencer_margin}] $core_y1 $sequencer_spare_factor]
+place_spares $spare_targets [list $sequencer_box]
+
 save_stage floorplan

@@ -10,6 +10,20 @@ load_stage pdn
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# The sequencer and the store meet under the store's west corner, where the
+# instruction register, write data and stack registers cross to the
+# sequencer's decode. Padding spreads their cells and the wires between them.
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach unit $padded_units {
+        if {[string match "$unit.*" [$inst getName]]} {
+            lappend padded [$inst getName]
+            break
+        }
+    }
+}
+set_placement_padding -instances [get_cells $padded] -left $unit_padding -right $unit_padding
+puts "place: [llength $padded] cells of $padded_units padded by $unit_padding sites"
 global_placement -density $place_density
 save_step place 1_global
 

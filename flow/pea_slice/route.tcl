@@ -61,12 +61,17 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -verbose -congestion_report_file [stage_dir route]/congestion.rpt
 
-# Repairs on the routed estimate, with the routes of moved cells redone
+# Repairs on the routed estimate, with the routes of moved cells redone. Hold
+# is left to the ECO stage, which repairs it on extracted wires, since the
+# routed estimate asked for about 190 delay cells that the final layout did
+# not need (run H1).
 estimate_parasitics -global_routing
 global_route -start_incremental
+set earliest [expr {[register_median] - $sram_route_advance}]
+puts [format "route: SRAM clock pins no earlier than %.3f ns" $earliest]
+hang_sram_clocks $sram_read_lead $earliest $sram_hang_reach -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 save_step route 1_global

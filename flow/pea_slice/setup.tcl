@@ -8,6 +8,8 @@ source $lib_dir/setup.tcl
 source $lib_dir/pins.tcl
 source $lib_dir/scan.tcl
 source $lib_dir/eco.tcl
+source $lib_dir/spares.tcl
+source $lib_dir/sram_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Views
@@ -28,9 +30,10 @@ foreach corner {slow typ fast} {
 # The tile channel is the largest whole number of sites under 20 um, so that
 # each tile lies on the site and track grid. The SRAMs need 3.2 um of P-well
 # between their buried n-layers, and the cells 1.8 um of it beside a macro's
-# n-well, so the SRAMs stand 4 um apart and keep a 4 um halo. The rows under the store let the
-# west and east halves of the north band pass each other, and six of them
-# overflowed global routing.
+# n-well, so the SRAMs stand 4 um apart and keep a 4 um halo. The rows under
+# the store carry the store's data from along its whole width to the
+# sequencer at its west corner. With 18 rows, global routing overflowed by 40
+# to 70 tracks there, with 20 by 6, and 22 rows route clean.
 set core_margin_x         4.80
 set core_margin_y         3.78
 set row_height            3.78
@@ -39,9 +42,10 @@ set sram_gap              4.00
 set stage_gap             4.00
 set tile_channel          19.68
 set macro_halo            4.0
+set tile_halo_x           0.96
 set band_density          0.50
 set tree_repair_growth    0.15
-set store_logic_rows      18
+set store_logic_rows      22
 set tiles                 4
 set pe_rows               16
 
@@ -49,6 +53,14 @@ set signal_layers         Metal2-Metal5
 set clock_layers          Metal3-Metal5
 set pin_layer_ns          Metal2
 set pin_layer_we          Metal3
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_pitch_south     470.0
+set spare_pitch_north     270.0
+set sequencer_margin      400.0
+set sequencer_spare_factor 2.5
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -78,6 +90,8 @@ set apb_chain             40
 # Placement
 # ----------------------------------------------------------------------------
 set place_density         0.60
+set padded_units          {u_seq u_store}
+set unit_padding          2
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -86,6 +100,10 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
+set sram_clock_advance    0.25
+set sram_route_advance    0.15
+set sram_read_lead        0.30
+set sram_hang_reach       200.0
 
 # ----------------------------------------------------------------------------
 # Repair
