@@ -356,11 +356,11 @@ xcheck:
 # failed build step stops the steps after it. The target fails for a
 # failure that signoff/pending does not list; STEPS_PENDING names the row
 # that lists a step's failure.
-CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) $(LEVELS:%=early-%) check-floorplan \
+CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) check-floorplan \
                  equiv xcheck $(LEVELS:%=function-%)
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
-SIGNOFF_STEPS := gds handoff $(LEVELS:%=signoff-%) check-exit checks check-test-power xcheck \
-                 equiv check-model-slice
+SIGNOFF_STEPS := gds handoff $(LEVELS:%=signoff-%) check-exit check-spares checks check-test-power \
+                 xcheck equiv check-model-slice
 STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%)
 STEPS_PENDING := check-model-slice=slice_views_vs_flat
 
