@@ -562,6 +562,9 @@ the 7.77 ns available.
 11. Floorplan
 =============
 
+11.1 Arrangement
+----------------
+
 The slice follows the data flow: control enters at the north, memory lies to
 the south and streams run west to east.
 
@@ -588,7 +591,108 @@ south band routes that offset.
 The tile is about 2.4:1 wide at 68% utilization. Its 16 rows run north to
 south and its 8 columns west to east. The first floorplan derives the tile
 outline from the synthesized cell area, and the slice outline from the tile
-and SRAM rows. The limit on the slice die area is 7 mm2.
+and SRAM rows. The limit on the slice die area is 7 mm2. The slice of
+release 1.2 is 6313.44 x 1103.76 um, with 22 rows of logic under the store.
+
+11.2 Spare cells
+----------------
+
+Both levels hold spare cells, so that a logic change after release can be
+made in metal alone (Conchoid-PEA integration notes, section 8). The spares
+are grouped in modules of one mix, which is the same at both levels. Each
+module holds the 16 cells and 5 tie cells given below.
+
+.. table:: Spare module mix
+
+   ====================  =====  ============================================================
+   Cell                  Count  Reason
+   ====================  =====  ============================================================
+   ``sg13g2_inv_1``      2      the commonest patch gate, two so that one module can build
+                                a two-level term with the NAND or NOR gates
+   ``sg13g2_buf_1``      1      drive for a lengthened net, or delay on a short path
+   ``sg13g2_nand2_1``    2      the commonest patch gate, two for a NAND-NAND term
+   ``sg13g2_nor2_1``     2      as the NAND gate, for the complementary term
+   ``sg13g2_and2_1``     1      AND of two signals without an inverter
+   ``sg13g2_or2_1``      1      OR of two signals without an inverter
+   ``sg13g2_xor2_1``     1      a signal inverted under control, or two bits compared
+   ``sg13g2_mux2_1``     1      choice between an old and a new value, the slice top's mux
+   ``sg13g2_a21oi_1``    1      AND-OR term of three inputs in one cell
+   ``sg13g2_o21ai_1``    1      OR-AND term of three inputs in one cell
+   ``sg13g2_a22oi_1``    1      the most used logic cell of both levels (4,025 in the tile
+                                and 1,423 in the slice top in release 1.1)
+   ``sg13g2_sdfrbpq_1``  1      a new state bit, as the levels' scan flop with reset
+   ``sg13g2_slgcp_1``    1      gating of a new or changed register, as the levels' clock
+                                gate
+   ``sg13g2_tielo``      5      ties for the module's 38 inputs, at most 8 each, the fanout
+                                limit of the Liberty
+   ====================  =====  ============================================================
+
+The tile's synthesized logic has no 2:1 mux cell, because synthesis maps its
+muxes into ``sg13g2_a22oi_1`` and inverters. The tile's modules still hold
+``sg13g2_mux2_1``, the cell that the slice top uses, so that both levels
+have one mix. This is a departure from the rule that spares are cells that
+the level's logic uses.
+
+A module is packed, widest cell first, into 4 rows of at most 17.76 um
+(37 sites). Its cells take 142 of the 148 sites of its 17.76 x 15.12 um box.
+This width lets a module stand in a channel between two tiles of the slice.
+
+Every input of a spare is tied low by a tie cell of its own module. This
+includes ``RESET_B`` of the flop, which therefore sits in reset, and ``CLK``
+of the flop and of the clock gate, which hold the clock still. Outputs are
+left open. The spare cells and their tie nets are FIRM and dont_touch, so
+placement, timing repair and the ECO stage can neither move, resize, remove
+nor use them. Spare flops are kept off the scan chains, and the scan and
+gating checks count them apart. The spares are part of the netlist, the GDS,
+LVS and the hand-off views.
+
+Each logic cell must lie within 300 um of a spare of each kind, measured
+Manhattan from cell centre to cell centre. The floorplan places modules on
+given targets first. It then adds a module at the row point farthest from
+any module, until each point of each row lies within 265.56 um of a module
+centre. That distance is 300 um less the module's half extent (16.44 um),
+half the 20 um sampling step and 8 um of slack. The targets of each level
+are listed below.
+
+.. table:: Module targets
+
+   =====  ========================================================================
+   Level  Targets
+   =====  ========================================================================
+   Tile   a lattice of 6 x 3 modules at the centres of equal parts of the core,
+          which meets the spread rule with no further module
+   Slice  lines along the middle of the south band (pitch 470 um) and of the
+          north band (pitch 270 um), and one module at the middle of each channel
+          between tiles and of each end zone, before the gaps are filled
+   =====  ========================================================================
+
+A channel's rows are 11.68 um wide between the 4 um halos of the tiles. Under
+the channel's module they are widened to 17.76 um, ending 0.96 um from each
+tile, which keeps the rails clear of the tiles' Metal1 obstruction.
+
+The sequencer is given more spares than the rest of the slice top. The box
+from the store SRAM's west edge less 400 um to its east edge plus 400 um,
+and from the top of the tile row to the top of the core, gets modules until
+it holds 2.5 times the module density of the rest of the core by row length.
+The spare check requires at least the density of the rest by logic cell.
+
+The counts of the release 1.2 build are given below. The exact figures of a
+build, with the distance of each kind, are in the spare report
+(Conchoid-PEA layout checks, section 3.6). The share counts the spare cells
+against the standard cells of the level that are neither fill, decap, tie,
+antenna nor spare cells.
+
+.. table:: Spare cells, release 1.2 build
+
+   =====  =======  ===========  ==========  ==========  ================
+   Level  Modules  Spare cells  Tie cells   Share       Largest distance
+   =====  =======  ===========  ==========  ==========  ================
+   Tile   18       288          90          1.23%       under 215 um
+   Slice  67       1,072        335         about 6%    under 275 um
+   =====  =======  ===========  ==========  ==========  ================
+
+In the same build the sequencer box holds 1.41 times the spares per logic
+cell of the rest of the slice top.
 
 12. Clock tree and clock gating
 ===============================
@@ -673,7 +777,7 @@ macro grid. The 3% static IR-drop limit is shared as 1.5% to the tile and
 Scan is full, with chains of at most 800 flops, each chain of one clock,
 stitched by location after the first global placement. The tile has 8
 chains. The slice has chains of its own and brings every tile chain out on
-ports of its own. SRAMs are not in the chains.
+ports of its own. SRAMs and spare flops are not in the chains.
 
 14. Model and verification
 ==========================
