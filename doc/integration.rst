@@ -11,9 +11,11 @@ Conchoid-PEA integration notes
 =========
 
 The slice (``pea_slice``) is handed over as a hard macro of 6313.44 x
-1088.64 um. The chip places eight of them unchanged in a row, west to east,
+1103.76 um. The chip places eight of them unchanged in a row, west to east,
 so that neighbouring slices abut and their mesh and stream pins meet edge
-to edge.
+to edge. The row is 50,507.52 x 1103.76 um. Release 1.2 made the slice
+15.12 um taller than release 1.1 (1088.64 um) by adding rows to its north
+band, and left the offsets of its pins and supply straps unchanged.
 Each slice holds four copies of the tile (``pea_tile``), which is handed
 over with the same set of views for reference. The chip needs only the
 slice's views to place, route and time the slices.
@@ -286,7 +288,95 @@ Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles and its unit gates stop most of the top's clock tree.
 A chip of eight slices waits at about 12.4 mW of standard-cell power.
 
-8. Open points
+8. Metal-only changes
+=====================
+
+8.1 Spare cells
+---------------
+
+Both levels carry modules of spare cells, placed and fixed at the
+floorplan, so that a logic change found after release can be made in metal
+alone. A module holds 16 logic cells, a scan flop and a clock gate among
+them, and five tie cells that hold their inputs low. Each logic cell of a
+level lies within 300 um of a spare of each kind. In the release 1.2 build
+the tile holds 18 modules and the slice top 67, with a denser group around
+the sequencer. The mix, the spread rule and the ties are given in the
+Conchoid-PEA slice datasheet, section 11.2, and the counts of each build in
+the spare report (Conchoid-PEA layout checks, section 3.6).
+
+8.2 Layers
+----------
+
+A metal-only change may alter Metal1 to TopMetal2 and the vias between
+them. Nothing under Metal1 may change: contacts, poly, active, implants,
+wells and the marker layers that the DRC and LVS decks read. The same cells
+stay at the same places, fill cells included, so the chip's masks under
+Metal1 stay valid.
+
+8.3 Procedure
+-------------
+
+The released RTL and flow scripts are not edited, so that make still
+rebuilds the released database. A change is kept in ``eco/`` with make
+targets of its own, and is made in the steps below.
+
+1. The RTL change, and any change to the tests, is a patch that make
+   applies to a copy of the RTL. The testbench runs on the copy.
+2. A script on the released database reconnects spare cells into the new
+   logic. Each input that is used leaves its tie net, and each output that
+   is used drives its loads. A spare flop takes its ``CLK`` from a nearby
+   leaf of the clock tree, or through the spare clock gate, and its
+   ``RESET_B`` from the level's synchronized reset. No cell is added,
+   moved, resized or removed.
+3. The changed netlist is proved equivalent to the changed RTL.
+4. The router makes the metal change with an incremental global route. The
+   wires of the touched nets are removed and routed again by the detailed
+   router, and the other wires and the fill stay in place.
+5. The base-layer check (``make check-base-layers BASE_REF_DIR=...``,
+   Conchoid-PEA layout checks, section 3.7) compares each level's new GDS
+   with the released GDS and must find no difference under Metal1.
+6. The change has its own sign-off configuration with the release's limits.
+   Its [frozen] table starts from the released database and keeps
+   ``base_layers``, so sign-off also confirms the same cells in the same
+   places. Both levels are signed off, since a tile change reaches the
+   slice through the tile's GDS and timing views.
+
+The layout flow's ECO stage can't serve here, because its timing repair
+adds, moves and resizes cells and places the fill again. A timing miss
+after the change can be mended only with spare buffers and new wiring. The
+modules hold no high tie, so an input that must be held high takes a spare
+inverter on the module's tie net. A spare flop that is used stays off the
+scan chains unless the change stitches it in, which changes that chain's
+length and its test patterns. A spare clock gate that is used takes its
+test enable from ``scan_en``, as the levels' other gates do.
+
+8.4 Hand-off
+------------
+
+A metal-only release hands over the files below for each level. The LEF and
+the pin order stay as released, because the pins and the blocked layers do
+not change.
+
+.. table:: Hand-off of a metal-only release
+
+   ==============================  ==============================================
+   File                            Content
+   ==============================  ==============================================
+   ``<level>.gds``                 layout with the changed metal and vias
+   ``<level>.v``                   netlist with the spare cells reconnected
+   ``<level>_<corner>.spef``       parasitics of the changed layout
+   ``<level>_<corner>.lib``        timing views of the changed layout
+   ``<level>.lef``                 unchanged
+   ``<level>_pins.txt``            unchanged
+   base-layer report               no difference under Metal1 against the
+                                   released GDS
+   ``SHA256SUMS``                  sha256 sums of the files above
+   ==============================  ==============================================
+
+The chip merges the new GDS and times the slices again on the new Liberty
+views, since their arcs can change.
+
+9. Open points
 ==============
 
 * The straps end 4.80 um inside the slice and the abstract blocks
@@ -299,3 +389,6 @@ A chip of eight slices waits at about 12.4 mW of standard-cell power.
   (release 1.0: 2.30 ns) slower than flat timing, because their bound in the SDC ignores clock
   latency, which a Liberty view can't express. The views are pessimistic
   there, and every other port path agrees with flat timing within 6 ps.
+* No metal-only change has been made yet, so the procedure of section 8 is
+  untried. The spare check holds every spare to its tied state, and so it
+  will fail on the spares that a change uses until it can tell them apart.
