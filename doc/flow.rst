@@ -40,14 +40,16 @@ below.
    ==========  ======================  =====================================================
    synth       ``tools/synth.tcl``     synthesis at the slow corner, registers kept by name
    floorplan   ``floorplan.tcl``       outline, rows, tracks, macros, pins, buffer removal,
-                                       scan flop swap
+                                       scan flop swap, spare cells
    pdn         ``pdn.tcl``             supply connections and power grid
-   place       ``place.tcl``           global placement, scan stitch, port buffers, repair,
-                                       detailed placement, trial global route
-   clock       ``clock.tcl``           clock tree, constraints read again, setup and hold
-                                       repair
-   route       ``route.tcl``           tile pin diodes (slice), global route, repair,
-                                       antennas, detailed route, fill, extraction
+   place       ``place.tcl``           padding (slice), global placement, scan stitch, port
+                                       buffers, repair, detailed placement, trial global
+                                       route
+   clock       ``clock.tcl``           clock tree, constraints read again, SRAM clock pins
+                                       (slice), setup and hold repair
+   route       ``route.tcl``           tile pin diodes (slice), global route, SRAM clock
+                                       pins (slice), repair, antennas, detailed route, fill,
+                                       extraction
    eco         ``eco.tcl``             timing repair on the extracted routed database
    views       ``views.tcl``           tile abstract LEF and one Liberty view a corner
    final       ``flow/gds.py``         hand-over copies and the merged GDS
@@ -89,6 +91,13 @@ at the functional period. The tile views are written with
 the 5% derates and the 0.23 ns setup uncertainty of the SDC. After the tree
 is built the constraints are read again, because the port budgets count from
 the mean clock arrival at the registers.
+
+Hold is repaired in the clock stage on placement estimates and in the ECO
+stage on extracted wires. Since release 1.2 the slice's route stage no
+longer repairs hold, because run H1 found about 190 delay cells that it had
+added on its global route estimate and the final layout did not need.
+The tile's route stage still repairs hold. The slice top held 2,496 delay
+cells in release 1.1 and about 2,050 in the release 1.2 build.
 
 3. Tile floorplan
 =================
@@ -173,6 +182,30 @@ the clock on Metal3 and Metal4. The global route reserves 65% of Metal2 and
 15% of Metal3 and Metal4 for the detailed router, since Metal2 holds most
 cell pins.
 
+3.4 Spare cells
+---------------
+
+The spare cells of the Conchoid-PEA slice datasheet, section 11.2, are
+placed as the last step of the floorplan stage at both levels, after the
+scan flop swap. The step packs one module into its 4 rows and places
+modules first on the level's targets and then in the gaps. A module is put
+at the legal place nearest its target, searched outwards along the rows in
+steps of 10 sites. Each of its rows must lie inside one row piece, and the
+module must stand at least two sites east or west of the modules already
+placed. The stage stops with an error when a module finds no room within
+300 um of its target, and prints the corner of each module in its log.
+
+The spare cells and their tie nets are FIRM and dont_touch. The scan stitch
+leaves the spare flops out, and the gating report of each stage leaves the
+spare clock gates out. Both find spares by their name prefix ``spare``.
+
+The tile's targets are a lattice of 6 x 3 modules (``spare_columns``,
+``spare_lines``) at a pitch of 227.52 x 190.26 um over the core, which
+leaves no gap to fill. The outline of section 3.1 does not count the
+spares, so it is unchanged. The 18 modules add 4,637 um2 of cells, 0.6% of
+the core, and the routed tile of the release 1.2 build has a utilization of
+0.684 (release 1.1: 0.677).
+
 4. Slice floorplan
 ==================
 
@@ -197,10 +230,10 @@ derivation of the current slice is given below.
    SRAM row and 4 um halo                      52 rows
    South band                                  11 rows (41.58 um)
    Tile row                                    153 rows
-   North band                                  70 rows (264.60 um)
-   Core                                        6303.84 x 1081.08 um
-   Die, with 4.80 um and 3.78 um margins       6313.44 x 1088.64 um
-   Die area                                    6,873,063 um2 of 7,000,000
+   North band                                  74 rows (279.72 um)
+   Core                                        6303.84 x 1096.20 um
+   Die, with 4.80 um and 3.78 um margins       6313.44 x 1103.76 um
+   Die area                                    6,968,523 um2 of 7,000,000
    ==========================================  =========================
 
 The channel is the largest whole number of sites under 20 um, so that every
@@ -209,7 +242,7 @@ port command, read data and write data registers of the four pairs. Its
 height is their cell area, with their scan twins and the 15% allowance, at a
 density of 0.50 over the four pair widths. An end zone holds its corner-turn
 together with the north-band corner under its staging pair, at the same
-density. The north band holds the store and its halo in 52 rows and 18 rows
+density. The north band holds the store and its halo in 52 rows and 22 rows
 under it (section 9.1). Its free area beside the macros holds the
 sequencer, APB, broadcast registers and root clock gates at less than the
 band density.
@@ -218,6 +251,12 @@ The SRAM pairs are wider than the tile pitch, so the centred SRAM row puts
 the pairs 273.8, 91.3, 91.3 and 273.8 um outward of their tiles' centres. The
 south band routes these offsets. The plan's estimate of 169 and 56 um
 assumed a tile of about 1,450 um.
+
+The sequencer meets the store under the store's west corner, where the
+instruction register, write data and stack registers cross to its decode.
+Global placement pads each cell of ``u_seq`` and ``u_store`` by 2 sites on
+either side (``padded_units``, ``unit_padding``), which spreads these cells
+and the wires between them.
 
 4.2 Macros
 ----------
@@ -287,6 +326,42 @@ TopMetal1 straps. The supply pins of the slice are on TopMetal2.
 Signals are routed on Metal2 to Metal5. The global route reserves 65% of
 Metal2 and 15% of the layers above.
 
+4.5 Spare cells
+---------------
+
+The slice top's spare step follows section 3.4 with the targets below.
+
+.. table:: Slice spare targets
+
+   ==============  ================================================  ==============================
+   Place           Targets                                           Setting
+   ==============  ================================================  ==============================
+   South band      a line along its middle, 470 um apart             ``spare_pitch_south``
+   North band      a line along the middle between the tile row      ``spare_pitch_north``
+                   and the core top, 270 um apart
+   Channels        one module at the middle of each of the three     ``tile_halo_x`` (0.96 um)
+                   channels
+   End zones       one module at the middle of each                  none
+   Gaps            the row point farthest from any module, until     ``spare_reach`` and the
+                   each point is within reach                        sampling settings
+   Sequencer box   the farthest point inside the box, until the      ``sequencer_margin`` (400 um),
+                   box holds 2.5 times the density of the rest       ``sequencer_spare_factor``
+   ==============  ================================================  ==============================
+
+A channel's rows are 11.68 um wide between the tiles' 4 um halos, narrower
+than a module. Before the modules are placed, the 4 rows at the channel's
+middle are rebuilt as one row each from 0.96 um east of the west tile to
+0.96 um west of the east tile, 17.76 um wide. This keeps their rails clear
+of the tiles' Metal1 obstruction and gives room for the module's widest
+row.
+
+The sequencer box runs from the store SRAM's west edge less 400 um to its
+east edge plus 400 um, and from the top of the tile row to the top of the
+core. Its density is counted by row length, since logic cells are not yet
+placed at the floorplan. A factor of 2.5 by row length gave 1.41 times the
+spares per logic cell of the rest in the release 1.2 build, which holds 67
+modules.
+
 5. Scan
 =======
 
@@ -298,8 +373,9 @@ from west to east, one chain a strip. A tile strip is walked in columns of
 about 12 um, north to south and back, so that each chain starts and ends at
 the north edge under its ports. A slice strip is walked in rows of two cell
 rows from the north band down to the south band. A chain that would end on
-a first synchronizer stage ends on the flop before it. The scan enable gets
-its buffer tree from repair. The chains are given below.
+a first synchronizer stage ends on the flop before it. Spare flops are left
+out of the chains. The scan enable gets its buffer tree from repair. The
+chains are given below.
 
 .. table:: Scan chains
 
@@ -349,6 +425,41 @@ within their limits. Every stage report now holds ``gating.rpt``, the clock
 gating check of each gate's enable at the slow corner with the
 constraints' uncertainty and derates, worst first, with the register or
 port that starts it.
+
+Since release 1.2 the slice's SRAM clock pins are moved ahead on the tree
+after it is built. The SRAM read paths bind the slice, and the SRAMs' hold
+time of 0.39 ns at the fast corner also favours an earlier SRAM clock. The
+tree builder balances an SRAM pin against the registers, so each pin is
+moved in two steps with the settings below.
+
+.. table:: SRAM clock settings
+
+   ======================  ======  =======================================================
+   Setting                 Value   Use
+   ======================  ======  =======================================================
+   ``sram_read_lead``      0.30    lead over the median arrival of the registers that
+                                   capture the SRAM's read data (ns)
+   ``sram_clock_advance``  0.25    earliest arrival in the clock stage, before the median
+                                   of the slice's own registers (ns)
+   ``sram_route_advance``  0.15    earliest arrival in the route stage, as above (ns)
+   ``sram_hang_reach``     200     reach from the SRAM pin to a tree driver (um)
+   ======================  ======  =======================================================
+
+In the clock stage, each SRAM pin is moved past the buffer that drives it
+alone, one buffer at a time, while it arrives later than its target, the
+capture registers' median less the lead. The moves stop before the
+buffer's input arrives earlier than the clock stage's bound. In the route
+stage, after the global route, a pin that still lags its target is hung on
+the tree net within reach whose driver switches closest to the target, and
+no earlier than the route stage's bound. The pin is timed again on the
+routed estimate, and a move that does not make it earlier is taken back. A
+tree buffer that a move leaves without a load is removed, and both steps
+log each SRAM's arrival before and after with its target.
+
+The clock check allows an SRAM pin up to 0.30 ns ahead of the tiles' mean
+arrival. In the release 1.2 build the largest SRAM advance is 0.122 ns at
+the slow corner, and sign-off's setup slack of the slice at the slow corner
+is +0.50 ns (release 1.1: +0.095 ns).
 
 7. Results
 ==========
@@ -477,6 +588,9 @@ flow's extraction is again the asynchronous clear from ``test_mode``,
 which sign-off holds by case analysis; sign-off's worst path is the store
 SRAM's read into the instruction register (run F18).
 
+The layout runs of release 1.2 are recorded in the run record of the
+release 1.2 layout, in ``runs/``.
+
 8. Floorplan check
 ==================
 
@@ -555,6 +669,23 @@ and Metal3 was given the same 15% reserve as the layers above.
 With 18 rows the slice was 6.92 mm2 around the first tile. The smaller tile
 of section 9.2 brought it to 6.85 mm2, 2.2% under the limit.
 
+In the layout runs of release 1.2, 18 rows overflowed the global route by 40
+to 70 tracks under the store. The store's data runs there from along its
+whole width to the sequencer at its west corner. The rows were raised to 22,
+with the results below.
+
+.. table:: Global route overflow under the store, release 1.2
+
+   ====================  =================  ==========
+   Rows under the store  Overflow (tracks)  Die (mm2)
+   ====================  =================  ==========
+   18                    40 to 70           6.87
+   20                    6                  6.92
+   22                    0 to 2             6.97
+   ====================  =================  ==========
+
+With 22 rows the slice is 6.97 mm2, 0.45% under the limit.
+
 9.2 Tile allowance
 ------------------
 
@@ -628,3 +759,9 @@ The following are not met or not checked by the flow:
   of the tile reruns the slice from its floorplan on.
 * Scan chains are checked for structure by the flow, and shifted by the
   project's scan check (Conchoid-PEA test and power checks).
+* The spare step measures reach from points on the rows to module centres,
+  not along routes, and a macro or tile between a cell and its spare is not
+  counted.
+* The sequencer box gets its spares by row length, while the spare check
+  judges it by logic cell. A larger sequencer can therefore fail that item
+  with the same factor of 2.5.
