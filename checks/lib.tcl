@@ -370,12 +370,25 @@ proc corner_spef {path corner} {
     return $copy
 }
 
+# Drivers on a net that carries no parasitics. An output left open, such as
+# a spare cell's, has no net and is not counted.
 proc unannotated_drivers {} {
-    with_output_to_variable text {report_parasitic_annotation}
-    if {[regexp {Found (\d+) unannotated drivers} $text -> count]} {
-        return $count
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+        return 0
     }
-    return 0
+    set count 0
+    foreach line [lrange [split $text "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\\ ""} $name]]
+        if {$pin eq "" || [get_nets -quiet -of_objects $pin] ne ""} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # The slice linked with the tile netlist under each tile instance, or with
