@@ -324,16 +324,16 @@ without module 00 into ``build/checks/faults`` with
 ``checks/spares_fault.tcl``, and must see the check fail on
 ``reach_sdfrbpq_1`` with status 1. The module's tie nets go with it.
 
-The check was run on the release 1.2 build (database sums ``4b1a27a8``
-for the tile and ``9b3991c0`` for the slice). The counts are given below.
+The check was run on the release 1.2 build (database sums ``7ebbf756``
+for the tile and ``32d18d26`` for the slice). The counts are given below.
 
 .. table:: Spare cells, release 1.2 build
 
    =====  =======  ===========  ====  ===========  ============  =====
    Level  Modules  Spare cells  Ties  Logic cells  Share         Kinds
    =====  =======  ===========  ====  ===========  ============  =====
-   Tile   18       288          90    23,435       1.23%         13
-   Slice  66       1,056        330   19,267       5.48%         13
+   Tile   18       288          90    23,335       1.23%         13
+   Slice  67       1,072        335   17,735       6.04%         13
    =====  =======  ===========  ====  ===========  ============  =====
 
 The largest distance of each kind is given below, with a limit of 300 um.
@@ -343,48 +343,47 @@ The largest distance of each kind is given below, with a limit of 300 um.
    ============  =======  ========
    Kind          Tile     Slice
    ============  =======  ========
-   inv_1         210.84   266.46
-   buf_1         208.02   270.96
-   nand2_1       207.30   268.80
-   nor2_1        207.30   267.84
-   and2_1        208.92   273.72
-   or2_1         207.30   269.94
-   xor2_1        208.26   273.06
-   mux2_1        208.26   273.30
-   a21oi_1       207.06   270.72
-   o21ai_1       208.26   268.80
-   a22oi_1       208.02   269.04
-   sdfrbpq_1     210.12   278.28
-   slgcp_1       208.26   274.50
+   inv_1         208.02   266.22
+   buf_1         208.26   269.52
+   nand2_1       202.68   257.82
+   nor2_1        210.60   263.52
+   and2_1        212.34   263.04
+   or2_1         209.94   265.44
+   xor2_1        208.26   271.86
+   mux2_1        207.78   273.30
+   a21oi_1       208.26   267.84
+   o21ai_1       208.02   270.24
+   a22oi_1       214.98   263.10
+   sdfrbpq_1     211.56   274.92
+   slgcp_1       209.46   266.82
    ============  =======  ========
 
-Every connection, placement and dont_touch item passes at both levels, and
-the tile passes every item. The slice fails on ``sequencer``, as given below.
+Every item passes at both levels. The sequencer band is given below.
 
 .. code-block:: text
 
    spares: sequencer band 2364.48 820.26 3948.96 1099.98 um
-   spares: FAIL  sequencer                208 spares over 3936 logic cells inside, 0.0528,
-       against 848 over 15331 outside, 0.0553 (0.96 times)
+   spares: pass  sequencer                301 spares over 3843 logic cells inside, 0.0783,
+       against 771 over 13892 outside, 0.0555 (1.41 times)
 
-The flow gives the band 1.5 times the module density of the rest by row
-length. It holds 13 of the 66 modules on 13.5% of the slice's row length,
-which is 1.57 times the rest, but 20.4% of the top's logic cells, so its
-spares per logic cell are 0.96 times the rest. The failure stays listed
-until the flow places the band's modules by logic cells.
+The flow sets the band's module density against the rest by row length, and
+the band holds about 21% of the top's logic cells on about 13% of its row
+length. An earlier build, in which the flow gave the band 1.5 times the
+density of the rest, failed this item at 0.83 and then 0.96 times. The
+flow's setting is now 2.5 times.
 
 The fault run was made with ``LAYOUT_FAULTS`` set to a scratch folder. On
 the copy without module 00 the check fails on every ``reach_<kind>`` item
 with status 1, and the target passes, as given below.
-The tile's largest distance grows from 210.12 um to 359.28 um for
+The tile's largest distance grows from 211.56 um to 355.14 um for
 ``sdfrbpq_1``, at ``input95`` in the tile's south-west corner. Count,
-share and modules still pass (17 modules, 1.16%).
+share and modules still pass (17 modules, 1.17%).
 
 .. code-block:: text
 
    $ make check-faults-spares LAYOUT_FAULTS=SCRATCH
    spares_fault: pass  module_removed           21 cells of module 00 and 5 tie nets removed, ...
-   spares: FAIL  reach_sdfrbpq_1          largest 359.28 um from input95 at 30.24 9.45 (limit 300.0 um)
+   spares: FAIL  reach_sdfrbpq_1          largest 355.14 um from input95 at 38.64 5.67 (limit 300.0 um)
    faults: pass  spares_module_removed fails on reach_sdfrbpq_1
    faults: pass, the spare check failed on its wrong input
 
