@@ -67,9 +67,6 @@ global_route -verbose -congestion_report_file [stage_dir route]/congestion.rpt
 # not need (run H1).
 estimate_parasitics -global_routing
 global_route -start_incremental
-set earliest [expr {[register_median] - $sram_route_advance}]
-puts [format "route: SRAM clock pins no earlier than %.3f ns" $earliest]
-hang_sram_clocks $sram_read_lead $earliest $sram_hang_reach -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -101,9 +101,7 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 set sram_clock_advance    0.25
-set sram_route_advance    0.15
 set sram_read_lead        0.30
-set sram_hang_reach       200.0
 
 # ----------------------------------------------------------------------------
 # Repair
