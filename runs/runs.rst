@@ -32,6 +32,8 @@ global route's, and DRC is the router's count after detailed routing.
    T4   tile   eco    +1.628    0         +0.102     0         0    527,125          f67a7e6
    S7   slice  eco    +0.211    0         +0.065     0         0    508,721          f67a7e6
    S8   slice  eco    +0.120    0         +0.076     100       0    508,351          e5474ee
+   T5   tile   eco    +1.585    0         +0.095     0         0    533,247          e64c140
+   S28  slice  eco    +0.481    0         +0.065     2         0    514,038          e64c140
    ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
@@ -48,6 +50,10 @@ were refined before the first commit of the flow.
 S8 is the slice of release 1.1, with the unit gates of the corner-turns and
 the sequencer; its global route left 100 tracks of overflow in the north
 band, which detailed routing cleared (flow document, section 7.3).
+
+T5 and S28 are the layouts of release 1.2, with spare cells in both levels
+and 22 rows under the store. The slice runs S9 to S27 that led to them are
+in the record of the release 1.2 layout runs.
 
 2. Sign-off runs
 ================
@@ -105,4 +111,6 @@ The records of the runs that decided something sit beside this table:
 * Runs B1 and B2: the slice top's power broken down, and the unit gates
 * Runs F17 to F20: whole sign-off and release runs of release 1.1
 * Tile views against flat timing: one port reference
-* Base layer check on the layouts of release 1.1
+* Base layer check on the layouts of releases 1.1 and 1.2
+* Runs H1 and H2: the slice top's hold delay cells
+* Release 1.2 layout runs (T5, S9 to S28)
