@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. hold_cells.rst
-.. Run H1: the slice top's hold delay cells by path class
+.. Runs H1 and H2: the slice top's hold delay cells by class
 .. ===========================================================================
 
-=====================================================
-Run H1: the slice top's hold delay cells, release 1.1
-=====================================================
+==========================================================
+Runs H1 and H2: the slice top's hold delay cells
+==========================================================
 
 1. Run
 ======
@@ -294,5 +294,47 @@ early version of the check that read a missing field stopped with
 8. Release 1.2
 ==============
 
-This section will be filled from the release 1.2 build, with the same
-classes, stage counts and SRAM table.
+Run H2 is the same check on the release 1.2 layout (T5 and S28, build of
+commit e64c140), with ``make hold-breakdown``. The top holds 1,947 delay
+cells, 544 fewer than in H1.
+
+.. table:: Classes in H1 and H2
+
+   ==============================  ==========  ==========
+   Class                           H1 (1.1)    H2 (1.2)
+   ==============================  ==========  ==========
+   SRAM read data into registers   0           0
+   SRAM inputs                     2,261       1,914
+   Tile ports                      97          17
+   Scan shift                      72          3
+   Other                           66          13
+   Total                           2,496       1,947
+   ==============================  ==========  ==========
+
+The median SRAM input still needs 0.393 ns of hold (0.391 ns of it the
+SRAM's hold time) and is 0.166 ns long without its cells, so it falls 0.220
+ns short, and 1,296 endpoints take about 1.5 cells each. The SRAM clock pins
+now arrive a median 0.047 ns after their launch registers at the fast
+corner, against 0.113 ns in H1, because the release 1.2 tree reaches each
+SRAM and its registers on a longer shared branch. That accounts for the 347
+fewer SRAM input cells. The other classes fell from 235 to 33 cells because
+the route stage no longer repairs hold on the global route's estimate (run
+record of the release 1.2 layout, section 5).
+
+.. table:: Delay cells after each stage
+
+   =====  ==========  ==========
+   Stage  H1 (1.1)    H2 (1.2)
+   =====  ==========  ==========
+   clock  2,250       1,906
+   route  2,485       1,924
+   eco    2,496       1,947
+   =====  ==========  ==========
+
+The count is what it is because of the SRAM's own hold time. A clock fix
+would need each SRAM pin 0.26 to 0.43 ns further ahead at the fast corner
+(section 5), beyond the clock check's SRAM advance limit of 0.30 ns on the
+tiles' mean. No constraint asks for
+more than the SRAM's Liberty and the 0.05 ns uncertainty of the
+specification, and the flow's own hold margin of 0.05 ns changes the short
+count by about one percent (section 5).
