@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. base_layers.rst
-.. Base layer check on the layouts of release 1.1
+.. Base layer check on the layouts of releases 1.1 and 1.2
 .. ===========================================================================
 
-================================================
-Base layer check on the layouts of release 1.1
-================================================
+=========================================================
+Base layer check on the layouts of releases 1.1 and 1.2
+=========================================================
 
 1. Run
 ======
@@ -153,6 +153,42 @@ The following were not covered by these runs:
 6. Release 1.2
 ==============
 
-The check is to be run on the final layouts of release 1.2, against those of
-release 1.1 and against a second build of release 1.2. Its results will be
-added here.
+The release 1.2 layouts (T5 and S28, commit e64c140) were built twice, each
+time from an empty build folder in a clone of its own: once by the sign-off
+run F21 to F22 and once by ``make gds`` alone. Both builds ran at the pinned
+four threads, and their GDS, DEF and netlist files are equal byte for byte
+(tile GDS sha1 ``3784d706``, slice ``fc73417a``). The check was run with
+``make check-base-layers BASE_LEVEL=LEVEL BASE_REF=FILE`` on each level,
+with release 1.1's GDS (the build of runs F17 to F20) and the first 1.2
+build as references.
+
+.. table:: Release 1.2 against release 1.1 and against a second 1.2 build
+
+   ======  ================================  ======  ===========  ========
+   Level   Reference                         Result  Differences  Time (s)
+   ======  ================================  ======  ===========  ========
+   Tile    release 1.1                       FAIL    97,093       3.9
+   Tile    release 1.2, first build          pass    0            2.6
+   Slice   release 1.1                       FAIL    306,128      11.6
+   Slice   release 1.2, first build          pass    0            8.3
+   ======  ================================  ======  ===========  ========
+
+Against release 1.1 almost every placement differs, as the spare cells and
+a new placement make every layer under Metal1 new. The tile report opens
+with these lines (the columns of the cell lines are narrowed here):
+
+::
+
+    base_layers: FAIL  pea_tile, 58 cells in both, 6 base layers in the files, 97093 differences, 4.0 s
+    cell only in new       3
+    cell only in reference 3
+    placement added        48489
+    placement removed      48598
+    cell only in reference Activ,Cont,GatPoly,NWell,pSD   sg13g2_and4_2     48.480, 464.940 in pea_tile, placed 2 times
+    cell only in new       Activ,Cont,GatPoly,NWell,pSD   sg13g2_mux2_1    117.600, 94.500 in pea_tile, placed 18 times
+    cell only in new       Activ,Cont,GatPoly,NWell,pSD   sg13g2_tielo     115.200, 102.060 in pea_tile, placed 90 times
+
+The pass against the second build shows the check passing on equal base
+layers and also that the layout repeats exactly at the pinned thread count.
+It is the check of the next release that changes metal only, against the
+GDS of release 1.2.
