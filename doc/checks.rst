@@ -324,8 +324,8 @@ without module 00 into ``build/checks/faults`` with
 ``checks/spares_fault.tcl``, and must see the check fail on
 ``reach_sdfrbpq_1`` with status 1. The module's tie nets go with it.
 
-The check was run on the release 1.2 build (database sums ``7ebbf756``
-for the tile and ``32d18d26`` for the slice). The counts are given below.
+The check was run on the release 1.2 build, layouts T5 and S28 of commit
+e64c140. The counts are given below.
 
 .. table:: Spare cells, release 1.2 build
 
@@ -333,7 +333,7 @@ for the tile and ``32d18d26`` for the slice). The counts are given below.
    Level  Modules  Spare cells  Ties  Logic cells  Share         Kinds
    =====  =======  ===========  ====  ===========  ============  =====
    Tile   18       288          90    23,335       1.23%         13
-   Slice  67       1,072        335   17,735       6.04%         13
+   Slice  67       1,072        335   17,740       6.04%         13
    =====  =======  ===========  ====  ===========  ============  =====
 
 The largest distance of each kind is given below, with a limit of 300 um.
@@ -363,8 +363,8 @@ Every item passes at both levels. The sequencer band is given below.
 .. code-block:: text
 
    spares: sequencer band 2364.48 820.26 3948.96 1099.98 um
-   spares: pass  sequencer                301 spares over 3843 logic cells inside, 0.0783,
-       against 771 over 13892 outside, 0.0555 (1.41 times)
+   spares: pass  sequencer                301 spares over 3847 logic cells inside, 0.0782,
+       against 771 over 13893 outside, 0.0555 (1.41 times)
 
 The flow sets the band's module density against the rest by row length, and
 the band holds about 21% of the top's logic cells on about 13% of its row

@@ -47,9 +47,8 @@ below.
                                        route
    clock       ``clock.tcl``           clock tree, constraints read again, SRAM clock pins
                                        (slice), setup and hold repair
-   route       ``route.tcl``           tile pin diodes (slice), global route, SRAM clock
-                                       pins (slice), repair, antennas, detailed route, fill,
-                                       extraction
+   route       ``route.tcl``           tile pin diodes (slice), global route, repair,
+                                       antennas, detailed route, fill, extraction
    eco         ``eco.tcl``             timing repair on the extracted routed database
    views       ``views.tcl``           tile abstract LEF and one Liberty view a corner
    final       ``flow/gds.py``         hand-over copies and the merged GDS
@@ -97,7 +96,7 @@ stage on extracted wires. Since release 1.2 the slice's route stage no
 longer repairs hold, because run H1 found about 190 delay cells that it had
 added on its global route estimate and the final layout did not need.
 The tile's route stage still repairs hold. The slice top held 2,496 delay
-cells in release 1.1 and about 2,050 in the release 1.2 build.
+cells in release 1.1 and 1,947 in the release 1.2 build (runs H1 and H2).
 
 3. Tile floorplan
 =================
@@ -426,11 +425,11 @@ gating check of each gate's enable at the slow corner with the
 constraints' uncertainty and derates, worst first, with the register or
 port that starts it.
 
-Since release 1.2 the slice's SRAM clock pins are moved ahead on the tree
-after it is built. The SRAM read paths bind the slice, and the SRAMs' hold
-time of 0.39 ns at the fast corner also favours an earlier SRAM clock. The
-tree builder balances an SRAM pin against the registers, so each pin is
-moved in two steps with the settings below.
+Since release 1.2 the slice's SRAM clock pins can be moved ahead on the
+tree right after it is built. The SRAM read paths bind the slice, and the
+SRAMs' hold time of 0.39 ns at the fast corner also favours an earlier SRAM
+clock. The tree builder balances an SRAM pin against the registers, so each
+pin is moved with the settings below.
 
 .. table:: SRAM clock settings
 
@@ -439,27 +438,25 @@ moved in two steps with the settings below.
    ======================  ======  =======================================================
    ``sram_read_lead``      0.30    lead over the median arrival of the registers that
                                    capture the SRAM's read data (ns)
-   ``sram_clock_advance``  0.25    earliest arrival in the clock stage, before the median
-                                   of the slice's own registers (ns)
-   ``sram_route_advance``  0.15    earliest arrival in the route stage, as above (ns)
-   ``sram_hang_reach``     200     reach from the SRAM pin to a tree driver (um)
+   ``sram_clock_advance``  0.25    earliest arrival, before the median of the slice's
+                                   own registers (ns)
    ======================  ======  =======================================================
 
-In the clock stage, each SRAM pin is moved past the buffer that drives it
-alone, one buffer at a time, while it arrives later than its target, the
-capture registers' median less the lead. The moves stop before the
-buffer's input arrives earlier than the clock stage's bound. In the route
-stage, after the global route, a pin that still lags its target is hung on
-the tree net within reach whose driver switches closest to the target, and
-no earlier than the route stage's bound. The pin is timed again on the
-routed estimate, and a move that does not make it earlier is taken back. A
-tree buffer that a move leaves without a load is removed, and both steps
-log each SRAM's arrival before and after with its target.
+Each SRAM pin is moved past the buffer that drives it alone, one buffer at a
+time, while it arrives later than its target, the capture registers' median
+less the lead. The moves stop before the buffer's input arrives earlier than
+the bound. A move only climbs the pin's own branch, so the SRAM stays behind
+the same clock gate. A tree buffer that a move leaves without a load is
+removed, and the stage logs each SRAM's arrival before and after with its
+target. A second move at global route, which chose among all nearby tree
+nets, hung SRAM pins behind other clock gates and was dropped (run record of
+the release 1.2 layout, section 6).
 
-The clock check allows an SRAM pin up to 0.30 ns ahead of the tiles' mean
-arrival. In the release 1.2 build the largest SRAM advance is 0.122 ns at
-the slow corner, and sign-off's setup slack of the slice at the slow corner
-is +0.50 ns (release 1.1: +0.095 ns).
+In the release 1.2 build no pin met the conditions, and the tree itself put
+the store's clock pin 0.18 ns ahead of its instruction register at slow. The
+clock check allows an SRAM pin up to 0.30 ns ahead of the tiles' mean
+arrival, and the largest SRAM advance is 0.126 ns at slow. Sign-off's setup
+slack of the slice at slow is +0.50 ns (release 1.1: +0.095 ns).
 
 7. Results
 ==========

@@ -688,7 +688,7 @@ antenna nor spare cells.
    Level  Modules  Spare cells  Tie cells   Share       Largest distance
    =====  =======  ===========  ==========  ==========  ================
    Tile   18       288          90          1.23%       under 215 um
-   Slice  67       1,072        335         about 6%    under 275 um
+   Slice  67       1,072        335         6.04%       under 275 um
    =====  =======  ===========  ==========  ==========  ================
 
 In the same build the sequencer box holds 1.41 times the spares per logic
