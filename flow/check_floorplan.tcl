@@ -253,7 +253,18 @@ if {$block eq "pea_slice"} {
         "SRAMs MX at the south edge, store and staging R0 at the north edge, tiles R0 [lrange $faults 0 3]"
     verdict channel_setting [expr {$tile_channel <= $max_channel}] "setting $tile_channel um, at most $max_channel"
 
-    set halo [expr {int($macro_halo * $dbu)}]
+    # The SRAMs keep their halo on every side. A tile keeps it above and
+    # below, and at its sides only the one site that holds the rails off its
+    # Metal1 obstruction, where the channels widen under a spare module.
+    set halo   [expr {int($macro_halo * $dbu)}]
+    set side   [expr {int($tile_halo_x * $dbu)}]
+    set keeps  {}
+    foreach macro $tiles {
+        lappend keeps [list [$macro getBBox] $side $halo]
+    }
+    foreach macro [concat $pe_srams [macro {u_store|u_ct(in|out)}]] {
+        lappend keeps [list [$macro getBBox] $halo $halo]
+    }
     set intruders 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -261,16 +272,17 @@ if {$block eq "pea_slice"} {
             continue
         }
         set box [$inst getBBox]
-        foreach macro [concat $tiles $pe_srams [macro {u_store|u_ct(in|out)}]] {
-            set keep [$macro getBBox]
-            if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-                [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+        foreach keep_out $keeps {
+            lassign $keep_out keep x_halo y_halo
+            if {[$box xMax] > [$keep xMin] - $x_halo && [$box xMin] < [$keep xMax] + $x_halo &&
+                [$box yMax] > [$keep yMin] - $y_halo && [$box yMin] < [$keep yMax] + $y_halo} {
                 incr intruders
                 break
             }
         }
     }
-    verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+    verdict keep_outs [expr {$intruders == 0}] \
+        "$intruders cells within $macro_halo um of an SRAM or of a tile's north and south edges, or $tile_halo_x um of its sides"
 } else {
     verdict keep_outs [expr {$outside == 0}] "no cell in the core margin"
 }
@@ -371,15 +383,19 @@ foreach index [lsort -integer $scan_in_ports] {
         lappend faults "chain $index ends on a first synchronizer stage"
     }
 }
-set scan_flops 0
+# Spare flops stay off the chains
+set scan_flops  0
+set spare_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && [is_spare $inst]} {
+        incr spare_flops
+    } elseif {[is_scan_flop $inst]} {
         incr scan_flops
     }
 }
 verdict chain_count [expr {$chains == $chain_count}] "$chains chains, $chain_count expected"
 verdict chains [expr {[llength $faults] == 0 && $stitched == $scan_flops}] \
-    "$stitched of $scan_flops scan flops in chains of at most $max_chain_length [lrange $faults 0 3]"
+    "$stitched of $scan_flops scan flops in chains of at most $max_chain_length, $spare_flops spare flops set apart [lrange $faults 0 3]"
 verdict chain_setting [expr {$scan_max_length <= $max_chain_length}] \
     "setting $scan_max_length, at most $max_chain_length"
 
