@@ -179,16 +179,17 @@ def annotated_share(path):
 
 
 def unannotated_drivers(folder):
-    """Drivers without parasitics, or None when the report is missing or unread."""
+    """Drivers on a net without parasitics, or None when the report is missing or unread."""
     path = Path(folder) / "parasitics.txt"
     if not path.exists():
         return None
     text = path.read_text()
     whole = re.search(r"Found (\d+) unannotated drivers", text)
     partial = re.search(r"Found (\d+) partially unannotated drivers", text)
-    if not whole or not partial:
+    no_net = re.search(r"Found (\d+) drivers on no net among the unannotated", text)
+    if not whole or not partial or not no_net:
         return None
-    return int(whole.group(1)) + int(partial.group(1))
+    return int(whole.group(1)) + int(partial.group(1)) - int(no_net.group(1))
 
 
 def run_record(folder, name):

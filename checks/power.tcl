@@ -33,7 +33,28 @@ if {[info exists ::env(POWER_FLAT)] && $::env(POWER_FLAT) ne ""} {
     read_spef $folder/$block.spef
     set blocks {}
 }
-report_parasitic_annotation > $out/parasitics.txt
+# A driver on no net, such as a spare cell's open output, has no parasitics
+# to miss, and is counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set open    0
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+        set section [expr {$partially eq "" ? "whole" : "partial"}]
+        continue
+    }
+    set name [string trim $line]
+    if {$section eq "whole" && $name ne ""} {
+        set pin [get_pins -quiet [string map {\\ ""} $name]]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+            incr open
+        }
+    }
+}
+set file [open $out/parasitics.txt w]
+puts $file $annotation
+puts $file "Found $open drivers on no net among the unannotated"
+close $file
 read_sdc $::env(CHECK_SDC)
 
 # The timer gives every pin of a clock network the clock's own activity and
