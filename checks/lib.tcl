@@ -384,7 +384,7 @@ proc unannotated_drivers {} {
             continue
         }
         set pin [get_pins -quiet [string map {\\ ""} $name]]
-        if {$pin eq "" || [get_nets -quiet -of_objects $pin] ne ""} {
+        if {$pin eq "" || [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
             incr count
         }
     }

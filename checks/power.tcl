@@ -46,7 +46,7 @@ foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$section eq "whole" && $name ne ""} {
         set pin [get_pins -quiet [string map {\\ ""} $name]]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
             incr open
         }
     }
