@@ -544,31 +544,31 @@ the run record of the views against flat timing.
 5.1 Checked files
 -----------------
 
-The checks were run on the final layouts of the tile and the slice as they
-stood after the flow took corner capacitance. The files are identified by
-their sha1 below.
+The checks were run on the final layouts of release 1.2 (T5 and S28), in
+the build of runs F21 and F22 at commit e64c140. The files are identified
+by their sha1 below.
 
 .. table:: Checked files
 
    ====================================  ============
    File                                  sha1
    ====================================  ============
-   ``pea_tile/final/pea_tile.v``         ``c0caecee``
-   ``pea_tile/final/pea_tile.spef``      ``d8af1198``
-   ``pea_tile/views/pea_tile.lef``       ``2c651493``
-   ``pea_tile/views/pea_tile_slow.lib``  ``6f3d3e6d``
-   ``pea_tile/views/pea_tile_typ.lib``   ``363424df``
-   ``pea_tile/views/pea_tile_fast.lib``  ``2b6df158``
-   ``pea_slice/final/pea_slice.v``       ``913cb465``
-   ``pea_slice/final/pea_slice.def``     ``5afc9be9``
-   ``pea_slice/final/pea_slice.spef``    ``0208198e``
+   ``pea_tile/final/pea_tile.v``         ``3dd9ba1a``
+   ``pea_tile/final/pea_tile.spef``      ``3039f3a8``
+   ``pea_tile/views/pea_tile.lef``       ``0f05d069``
+   ``pea_tile/views/pea_tile_slow.lib``  ``71d94a59``
+   ``pea_tile/views/pea_tile_typ.lib``   ``5b8703a5``
+   ``pea_tile/views/pea_tile_fast.lib``  ``39c975c5``
+   ``pea_slice/final/pea_slice.v``       ``d0a64897``
+   ``pea_slice/final/pea_slice.def``     ``85fe3e8d``
+   ``pea_slice/final/pea_slice.spef``    ``7f332f38``
    ====================================  ============
 
 5.2 Figures
 -----------
 
-Every check of ``make checks`` passes on these files, and ``make
-check-faults`` passes. The figures are given below.
+Every check of ``make check-exit`` and ``make checks`` passes on these
+files. The figures are given below.
 
 .. table:: Results
 
@@ -578,45 +578,46 @@ check-faults`` passes. The figures are given below.
    Tile pin pairs on one offset              48 of 48, 0.000 um            0.005 um  pass
    Slice pin pairs on one offset             32 of 32, 0.000 um            0.005 um  pass
    Tile links on one offset                  144 of 144                    0.005 um  pass
-   Tile insertion, slow (ns)                 1.540, 1.542, 1.541, 1.541    2.7       pass
-   Tile insertion, fast (ns)                 0.626, 0.627, 0.626, 0.626    2.7       pass
-   Tile clock pin spread, slow / fast (ns)   0.045 / 0.016                 0.15      pass
-   Slice insertion, slow / fast (ns)         3.654 / 1.471                 5.1       pass
-   Skew over 26,948 sinks, slow / fast (ns)  0.401 / 0.151                 0.8       pass
-   SRAM clock pins, slow (ns)                3.253 to 3.566, spread 0.313  none
-   SRAM clock pins, fast (ns)                1.320 to 1.426, spread 0.106  none
-   SRAM advance, slow / fast (ns)            0.115 / 0.076                 0.30      pass
-   Flat setup WNS, slow / typ / fast (ns)    +0.211 / +1.968 / +2.676      0         pass
-   Flat hold WNS, slow / typ / fast (ns)     +0.246 / +0.146 / +0.065      0         pass
-   Tile-port setup, slow / typ / fast (ns)   +2.742 / +3.644 / +4.141      0         pass
-   Tile-port hold, slow / typ / fast (ns)    +0.449 / +0.247 / +0.131      0         pass
-   Tile view less flat, slow (ns)            worst -0.009, 0 over          0.100     pass
+   Tile insertion, slow (ns)                 1.538, 1.536, 1.536, 1.535    2.7       pass
+   Tile insertion, fast (ns)                 0.620, 0.620, 0.620, 0.619    2.7       pass
+   Tile clock pin spread, slow / fast (ns)   0.130 / 0.036                 0.15      pass
+   Slice insertion, slow / fast (ns)         3.617 / 1.418                 5.1       pass
+   Skew over 26,948 sinks, slow / fast (ns)  0.500 / 0.148                 0.8       pass
+   SRAM clock pins, slow (ns)                3.179 to 3.425, spread 0.247  none
+   SRAM clock pins, fast (ns)                1.271 to 1.327, spread 0.056  none
+   SRAM advance, slow / fast (ns)            0.126 / 0.075                 0.30      pass
+   Flat setup WNS, slow / typ / fast (ns)    +0.481 / +2.186 / +2.837      0         pass
+   Flat hold WNS, slow / typ / fast (ns)     +0.201 / +0.136 / +0.066      0         pass
+   Tile-port setup, slow / typ / fast (ns)   +2.053 / +3.652 / +4.135      0         pass
+   Tile-port hold, slow / typ / fast (ns)    +0.456 / +0.265 / +0.151      0         pass
+   Tile view less flat, slow (ns)            worst -0.010, 0 over          0.100     pass
    Tile view less flat, typ (ns)             worst -0.007, 0 over          0.100     pass
    Tile view less flat, fast (ns)            worst -0.005, 0 over          0.100     pass
    ========================================  ============================  ========  ======
 
-TNS is zero in every flat run. At the slow corner the input staging SRAM
-``u_ctin.g_sram[1]`` is clocked earliest, 0.115 ns before the tiles' mean,
-and the PE SRAMs of tile 3 latest, 0.198 ns after it. The slice's own
-registers lie up to 0.286 ns from the tiles' mean at the slow corner, over
-their 0.10 ns share, while the skew stays within 0.8 ns.
+TNS is zero in every flat run. At the slow corner ``u_pemem3`` is clocked
+earliest, 0.126 ns before the tiles' mean, and the store SRAM latest, 0.121
+ns after it. The slice's own registers lie up to 0.312 ns from the tiles'
+mean at the slow corner (0.460 ns in release 1.1), over their 0.10 ns share,
+while the skew stays within 0.8 ns. Release 1.0's figures were a slice
+insertion of 3.654 ns, a skew of 0.401 ns and a flat setup WNS of +0.211 ns
+at slow.
 
 5.3 Slice views
 ---------------
 
-``check-model-slice`` was run on slice views written from the same final
-layouts, one corner a session, by the hand-off script into a folder of the
-check's own (``view_lib``). Of the 598 timed port paths, 596 agree with flat
-timing within 10 ps at every corner. The setup paths of the two reset inputs
-fail, as given below.
+``check-model-slice`` was run on the slice views of ``make handoff`` from
+the same final layouts, one corner a session. Of the 598 timed port paths,
+596 agree with flat timing within 12 ps at slow, 5 ps at typical and 4 ps
+at fast. The setup paths of the two reset inputs fail, as given below.
 
 .. table:: Slice views less flat timing, reset inputs
 
    ===========  ===========  ===========  ===========
    Port         Slow (ns)    Typ (ns)     Fast (ns)
    ===========  ===========  ===========  ===========
-   ``rst_n``    -2.301       -1.460       -0.955
-   ``presetn``  -1.348       -0.809       -0.509
+   ``rst_n``    -1.283       -0.746       -0.475
+   ``presetn``  -1.202       -0.709       -0.428
    ===========  ===========  ===========  ===========
 
 The slice constraints bound both inputs with ``set_max_delay
@@ -624,8 +625,9 @@ The slice constraints bound both inputs with ``set_max_delay
 synchronizer out. A Liberty view carries the path as a setup check against
 the slice's ``clk`` pin, with that insertion inside the check, and the host's
 copy of the exception cannot remove it. The view is pessimistic by about the
-insertion, and its slack stays positive (+5.299 ns for ``rst_n`` at the slow
-corner).
+insertion, and its slack stays positive (+6.309 ns for ``rst_n`` at the slow
+corner). Release 1.0's views were -2.301 and -1.348 ns slower at slow, and
+release 1.1's -3.25 and -1.73 ns, with their longer insertion.
 
 6. Known limits
 ===============

@@ -153,27 +153,27 @@ registers, is carried in the Liberty views as the clock tree path, and the
 views' setup, hold and clock-to-output arcs count from the clock pin. A chip
 timed on the views needs no latency of its own for the slice. The clock tree
 check gives the insertion at the slow and fast corners, with the derates,
-on the final layout of release 1.1 (the build of run F18).
+on the final layout of release 1.2 (the build of runs F21 and F22).
 
 .. table:: Clock insertion from the clock tree check (ns)
 
    ===================================  ===========  ===========
    Figure                               Slow         Fast
    ===================================  ===========  ===========
-   slice ``clk`` pin to the last sink   4.365        1.683
-   tile ``clk`` pin to the last flop    1.537-1.543  0.625-0.627
-   spread of the four tile clock pins   0.098        0.049
-   skew over every register and SRAM    0.612        0.215
+   slice ``clk`` pin to the last sink   3.617        1.418
+   tile ``clk`` pin to the last flop    1.535-1.538  0.619-0.620
+   spread of the four tile clock pins   0.130        0.036
+   skew over every register and SRAM    0.500        0.148
    ===================================  ===========  ===========
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.91 ns on average (late
-arrivals with the derates, from the clock tree check). Release 1.1 moved
-this mean 0.54 ns later than release 1.0 (3.37 ns), because the tree now
-balances the deeper branches below the unit gates of the corner-turns and
-the sequencer.
+most of the slice's registers, reach ``clk`` at 3.31 ns on average (late
+arrivals with the derates, from the clock tree check). Release 1.2 moved
+this mean 0.60 ns earlier than release 1.1 (3.91 ns) and 0.06 ns earlier
+than release 1.0 (3.37 ns), because the tree of the release 1.2 floorplan
+is shallower.
 
 4.2 Port budgets
 ----------------
@@ -263,9 +263,9 @@ was not analysed.
 7.2 Figures
 -----------
 
-The figures below come from the final layouts of release 1.1 (runs T4 and
-S8, commit ``e5474ee``), measured by the project's checks in the build of
-the whole sign-off runs F17 and F18. Power is at the typical corner, from the final
+The figures below come from the final layouts of release 1.2 (runs T5 and
+S28, commit ``e64c140``), measured by the project's checks in the build of
+the whole sign-off runs F21 and F22. Power is at the typical corner, from the final
 netlists simulated in the workload and idle runs and analysed flat with
 their parasitics.
 
@@ -274,19 +274,19 @@ their parasitics.
    ======================================  ==========================  =====================
    Figure                                  Value                       Source
    ======================================  ==========================  =====================
-   Full-load power, standard cells         30.98 mW, slice and tiles   power check
-   Idle standard-cell power                1.547 mW, 4.99% of full     power check
+   Full-load power, standard cells         30.89 mW, slice and tiles   power check
+   Idle standard-cell power                1.608 mW, 5.21% of full     power check
                                            load, slice and tiles
-   Idle power of the top's own cells       1.520 mW, 12.55% of their   power check
+   Idle power of the top's own cells       1.581 mW, 13.17% of their   power check
                                            full load
    Flops behind clock gates                99.81%, slice and tiles     gating check
-   Static IR drop, tile                    0.19% (VDD), 0.18% (VSS)    IR check
-   Static IR drop, slice                   0.32% (VDD), 0.15% (VSS)    IR check
+   Static IR drop, tile                    0.15% (VDD), 0.18% (VSS)    IR check
+   Static IR drop, slice                   0.18% (VDD), 0.22% (VSS)    IR check
    ======================================  ==========================  =====================
 
 Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles and its unit gates stop most of the top's clock tree.
-A chip of eight slices waits at about 12.4 mW of standard-cell power.
+A chip of eight slices waits at about 12.9 mW of standard-cell power.
 
 8. Metal-only changes
 =====================
@@ -385,10 +385,11 @@ views, since their arcs can change.
   analysed.
 * The constraints take their port reference from a procedure of the
   sign-off command, which the chip team needs in order to read them.
-* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 3.25 ns
-  (release 1.0: 2.30 ns) slower than flat timing, because their bound in the SDC ignores clock
-  latency, which a Liberty view can't express. The views are pessimistic
-  there, and every other port path agrees with flat timing within 6 ps.
+* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.28 ns
+  (release 1.1: 3.25 ns) slower than flat timing, because their bound in
+  the SDC ignores clock latency, which a Liberty view can't express. The
+  views are pessimistic there, and every other port path agrees with flat
+  timing within 12 ps.
 * No metal-only change has been made yet, so the procedure of section 8 is
   untried. The spare check holds every spare to its tied state, and so it
   will fail on the spares that a change uses until it can tell them apart.

@@ -173,8 +173,10 @@ corner (1.20 V, 25 C), reads each SAIF file and reports the power. The SDC
 clocks are deleted after the SDC is read. The timer would otherwise give
 every clock net the clock's own activity, and so run the tile clocks that
 the root gates stop in idle. Every pin of every analysis must carry activity
-from the simulation, and every driver must have parasitics from the SPEF
-(``report_parasitic_annotation``). Either shortfall fails the check.
+from the simulation, and every driver on a net must have parasitics from
+the SPEF (``report_parasitic_annotation``). Either shortfall fails the
+check. A driver on no net, such as a spare cell's open output, is counted
+apart, because it has no wire to miss.
 
 The power is worked out in three kinds of analysis.
 
@@ -264,12 +266,12 @@ pins of cells and macros.
 8. Results
 ==========
 
-The results below come from the final layouts of release 1.1, in the build
-of runs F17 and F18 (commit ``e5474ee``), with the content sums
-``edb75ee4`` (``build/pea_tile/final``, the tile of release 1.0) and
-``e39b54a7`` (``build/pea_slice/final``). Every target passes. The
-netlists simulated had the sums ``c0caecee`` (tile) and ``ce9acc43``
-(slice).
+The results below come from the final layouts of release 1.2, in the build
+of runs F21 and F22 (commit ``e64c140``), with the content sums
+``3a20aad3`` (``build/pea_tile/final``) and ``b2e15021``
+(``build/pea_slice/final``). Every target passes. The netlists simulated
+had the sums ``3dd9ba1a`` (tile) and ``d0a64897`` (slice). Both levels
+carry spare cells, which the scan and gating checks set apart.
 
 The scan chains are listed below.
 
@@ -285,20 +287,21 @@ The scan chains are listed below.
    ======  ======  ==============  =====================================
 
 Every chain's shifted length equals its traced length, and every pattern
-came out unchanged.
+came out unchanged. Every own flop of each level is on a chain, and no
+spare flop is (18 in the tile, 67 in the slice top).
 
 The gated flops, and those whose clock stood still in the idle window, are
 given below.
 
 .. table:: Clock gating
 
-   ==================  ======  ======  ======  =============  ======
-   Scope               Flops   Gated   Share   Stopped, idle  Share
-   ==================  ======  ======  ======  =============  ======
-   Tile                5,454   5,448   99.89%  5,454          100%
-   Slice, own flops    5,206   5,156   99.04%  5,156          99.04%
-   Slice as a whole    27,022  26,972  99.81%  26,972         99.81%
-   ==================  ======  ======  ======  =============  ======
+   ==================  ======  ======  ======  =============  ======  ===============
+   Scope               Flops   Gated   Share   Stopped, idle  Share   Spares set apart
+   ==================  ======  ======  ======  =============  ======  ===============
+   Tile                5,454   5,448   99.89%  5,454          100%    18
+   Slice, own flops    5,206   5,156   99.04%  5,156          99.04%  67
+   Slice as a whole    27,022  26,972  99.81%  26,972         99.81%  139
+   ==================  ======  ======  ======  =============  ======  ===============
 
 The ungated flops are the gates' enable registers, reset and request
 synchronizers and a few single-bit control registers. Each is listed in the
@@ -313,17 +316,21 @@ The power figures use the workload from 38,816 to 46,056 ns and idle from
    ==========================  =============  =========  =======  ============
    Scope                       Workload (mW)  Idle (mW)  Ratio    Limit
    ==========================  =============  =========  =======  ============
-   Slice as a whole, flat      30.983         1.547      4.99%    15%
-   Top's own cells, flat       12.118         1.520      12.55%   13.5% (15%)
-   Each tile, flat             4.70 to 4.75   0.007      0.14%    none
-   Sum of the level runs       30.864         1.547      5.01%    none
+   Slice as a whole, flat      30.887         1.608      5.21%    15%
+   Top's own cells, flat       12.006         1.581      13.17%   13.5% (15%)
+   Each tile, flat             4.71 to 4.76   0.007      0.14%    none
+   Sum of the level runs       30.758         1.608      5.23%    none
    ==========================  =============  =========  =======  ============
 
 The tiles draw only leakage in idle, because the root gates stop their
 clocks, and the top's unit gates stop the branches to most of its leaf
 gates. In release 1.0 (sums ``edb75ee4`` and ``9810e054``) the same check
 gave 31.097 mW and 2.383 mW (7.66%) for the slice and 12.228 mW and
-2.357 mW (19.27%) for the top's own cells. ``make power-breakdown`` splits
+2.357 mW (19.27%) for the top's own cells, and in release 1.1 30.983 mW and
+1.547 mW (4.99%), and 12.118 mW and 1.520 mW (12.55%). Release 1.2's top
+idles 0.061 mW higher than release 1.1's. Its spare cells add leakage and
+its SRAM and register clocks run on another tree, while its hold delay
+cells fell by 549. The parts of the rise were not broken down. ``make power-breakdown`` splits
 the top's figures by part of the clock network (record of runs B1 and
 B2).
 
@@ -345,37 +352,19 @@ The static IR drop at each level is given below.
    =====  ====  =====  =========  ======
    Level  Net   Feeds  Drop (mV)  Share
    =====  ====  =====  =========  ======
-   Tile   VDD   330    2.26       0.19%
-   Tile   VSS   330    2.18       0.18%
-   Slice  VDD   1872   3.84       0.32%
-   Slice  VSS   1872   1.77       0.15%
+   Tile   VDD   330    1.84       0.15%
+   Tile   VSS   330    2.12       0.18%
+   Slice  VDD   1872   2.11       0.18%
+   Slice  VSS   1872   2.59       0.22%
    =====  ====  =====  =========  ======
 
-The slice grid carries 39.5 mW, of which the tiles draw 18.9 mW and the
+In release 1.1 the slice grid carried 39.5 mW, of which the tiles drew 18.9 mW and the
 SRAMs 8.7 mW.
 
-In the release 1.2 build, whose levels carry spare cells, both checks pass
-with the figures below (content sums ``d3ad731c`` for the tile and
-``b2da5d61`` for the slice).
-
-.. table:: Scan and clock gating, release 1.2 build
-
-   ==================  ==============  ======  ======  =============  ============
-   Scope               Flops on        Gated   Share   Spare flops    Spare clock
-                       chains                          set apart      gates
-   ==================  ==============  ======  ======  =============  ============
-   Tile                5,454 of 5,454  5,448   99.89%  18             18
-   Slice, own flops    5,206 of 5,206  5,156   99.04%  66             66
-   Slice as a whole    27,022 of       26,972  99.81%  138            138
-                       27,022
-   ==================  ==============  ======  ======  =============  ============
-
-The chains keep their lengths of section 8. In idle 26,972 of 27,022 flops
-have a stopped clock (99.81%). Before the spare cells were set apart, the
-same netlists gave 5,448 of 5,472 tile flops gated (99.56%), 5,156 of
-5,272 of the slice's own flops (97.80%) and 26,972 of 27,160 for the slice
-as a whole (99.31%), and the idle count took in the spare flops as stopped
-(27,110 of 27,160).
+Before the spare cells were set apart, the netlists of an earlier release
+1.2 build gave 5,448 of 5,472 tile flops gated (99.56%), 5,156 of 5,272 of
+the slice's own flops (97.80%) and 26,972 of 27,160 for the slice as a
+whole (99.31%).
 
 9. Failure runs
 ===============
@@ -472,6 +461,12 @@ with the same tile line as above, now counted without the spare flops.
 Each of these commands exited with a non-zero status. With the tile SPEF
 cut, the tile's full-load power fell from 4.68 mW to 3.77 mW, which is the
 share of its power that the parasitics carry.
+
+Since drivers on no net are counted apart, ``power.tcl`` was run on the
+release 1.2 tile database with one net taken out of its SPEF. It found
+289 unannotated drivers, 288 of them the spare cells' open outputs, and
+``power.py`` counted the one driver on a net as without parasitics, which
+fails the check. On the full SPEF it counts none.
 
 10. Not checked
 ===============
