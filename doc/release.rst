@@ -10,10 +10,228 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 What changed
+----------------
+
+Release 1.2 makes both levels ready for metal-only changes and brings back
+the slice margins that release 1.1 lost. It changes no function: the RTL,
+the testbench, its cases and the model are those of release 1.1, and the
+testbench is held as released in 1.0.
+
+Each level carries spare cell modules in its base layers, placed and fixed
+at the floorplan: 16 cells of one mix (two inverters, a buffer, two NAND2,
+two NOR2, AND2, OR2, XOR2, a 2:1 mux, AOI21, OAI21, AOI22, the levels' scan
+flop with reset and their clock gate) and five tie cells that hold every
+input and both clocks low. Outputs are open, the cells are FIRM and
+dont_touch, and the spare flops stay off the scan chains. The tile holds 18
+modules on a 6 x 3 lattice and the slice top 67, with 2.5 times the density
+of the rest around the sequencer (Conchoid-PEA slice datasheet, section
+11.2). A spare report (``make check-spares``) and a base-layer check
+(``make check-base-layers``) were added, and the integration notes give the
+procedure of a metal-only change (section 8).
+
+The slice's global route overflowed under the store's west corner, where the
+store's data run from along its whole width to the sequencer. The slice now
+has 22 rows of logic under the store (18 before) and two sites of padding on
+the sequencer's and store's cells, which takes the overflow from 100 tracks
+to 2. The slice is 15.12 um taller, 6313.44 x 1103.76 um. The channels
+between the tiles keep their 4 um rows except under each channel's spare
+module (record of the release 1.2 layout runs).
+
+The clock tree of this floorplan puts the store SRAM's clock pin on the same
+branch as its instruction register's gate, 0.18 ns ahead of the register at
+slow, where release 1.1 clocked it 0.47 ns after the register. The store's
+read path has +0.560 ns in the flow (+0.120 ns in release 1.1). The flow
+can move an SRAM clock pin up its own branch after the tree when it lags
+its capture registers, within the clock check's SRAM advance limit; in the
+release layout no pin needed it. The slice's route stage no longer repairs
+hold on the global route's estimate, and the ECO stage repairs it on
+extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
+of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
+fast corner needs them (runs H1 and H2).
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``e64c140`` in 64 min 3 s. Runs F21 and F22 gave
+SIGNOFF PASS at both levels, and every own check passed but two: the
+listed slice views row, and the power check, which counted the spare
+cells' open outputs as drivers without parasitics. The power check was
+mended (commits ``8b09a35`` and ``ba5299f``) and passed on the same build.
+The release runs F23 and F24 then ran ``signoff run --release`` on that
+build with the recorded figures committed, and runs F25 and F26 are a plain
+``make signoff`` from another empty build folder at commit ``2504355``
+(record of runs F21 to F26).
+
+.. table:: Sign-off runs of release 1.2
+
+   ===  =====  =====================  ============================================  =======
+   Run  Level  Bars                   Verdict                                       Commit
+   ===  =====  =====================  ============================================  =======
+   F21  tile   sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e64c140
+   F22  slice  sign-off, recorded     SIGNOFF PASS, 31 checks, figures recorded     e64c140
+   F23  tile   release                @@F23@@                                       2504355
+   F24  slice  release                @@F24@@                                       2504355
+   F25  tile   sign-off               @@F25@@                                       2504355
+   F26  slice  sign-off               @@F26@@                                       2504355
+   ===  =====  =====================  ============================================  =======
+
+1.3 Figures before and after
+----------------------------
+
+Release 1.1's figures come from runs F17 and F18 and the own checks of
+their build, release 1.2's from runs F21 and F22 and the own checks of
+theirs. The store's paths are the flow's timing of the final stage at the
+slow corner (setup) and the fast corner (hold).
+
+.. table:: Release 1.1 against release 1.2
+
+   =============================================  ====================  ====================  =================
+   Figure (limit)                                 1.1                   1.2                   Run or check
+   =============================================  ====================  ====================  =================
+   Setup at slow, slice (>= 0; goal +0.240)       +0.095 ns             +0.504 ns             F18, F22
+   Hold, slice (>= 0)                             +0.072 ns             +0.064 ns             F18, F22
+   Setup and hold, tile                           +1.774, +0.107 ns     +1.717, +0.101 ns     F17, F21
+   Store read into the instruction register       +0.120 ns             +0.560 ns             flow timing
+   Store write data, mask, address, control       +5.73, +4.20, +5.38,  +6.16, +4.91, +5.46,  flow timing
+   setup                                          +3.10 ns              +2.94 ns
+   Hold into the store                            +0.170 ns             +0.107 ns             flow timing
+   Store clock pin against its register, slow     0.47 ns after         0.18 ns ahead         flow timing
+   Global route overflow, slice (6; goal 0)       100                   2                     layout S8, S28
+   Hold delay cells of the slice top              2,496                 1,947                 runs H1, H2
+   Tile insertion, each instance (2.7 ns)         1.537 to 1.543 ns     1.535 to 1.538 ns     clock tree check
+   Tile clock pin spread (0.15 ns)                0.098 ns              0.130 ns              clock tree check
+   Slice insertion (5.1 ns)                       4.365 ns              3.617 ns              clock tree check
+   Skew (0.8 ns)                                  0.612 ns              0.500 ns              clock tree check
+   SRAM clock advance (0.30 ns)                   0.139 ns              0.126 ns              clock tree check
+   Top registers from the tiles' mean (0.10 ns)   0.460 ns              0.312 ns              clock tree check
+   Spare cells, tile (1%)                         none                  288, 1.23%            spare check
+   Spare cells, slice top (1%)                    none                  1,072, 6.04%          spare check
+   Largest distance to a spare kind (300 um)      none                  215 um, 275 um        spare check
+   Flops behind gates (95%; 99%)                  99.81%                99.81%                gating check
+   Scan chains (800 flops)                        682                   682                   scan shift check
+   Slice die area (7 mm2)                         6.873 mm2             6.969 mm2             F18, F22
+   Tile die area (800,000 um2)                    795,060 um2           795,060 um2           F17, F21
+   Tile utilization (about 68%)                   67.7%                 68.4%                 layout T4, T5
+   Top's own cells, idle (15%; check 13.5%)       1.520 mW, 12.55%      1.581 mW, 13.17%      power check
+   Slice as a whole, idle (below 2.383 mW)        1.547 mW, 4.99%       1.608 mW, 5.21%       power check
+   Slice as a whole, full load                    30.983 mW             30.887 mW             power check
+   Static IR drop, tile and slice (1.5% each)     0.19%, 0.32%          0.18%, 0.22%          IR check
+   Tile views against flat timing (100 ps)        worst 9 ps            worst 10 ps           view check
+   add16, start to done (70 cycles)               66 cycles             66 cycles             F18, F22
+   Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F18, F22, power
+   =============================================  ====================  ====================  =================
+
+Every figure above meets its limit, and the goals of the release (slice
+setup of at least +0.240 ns, global route overflow of at most 6 tracks) are
+met. The top registers' distance from the tiles' mean is still over its
+0.10 ns share, and the tile clock pin spread rose to 0.130 ns of its 0.15
+ns. The top's own cells idle 0.061 mW higher than in release 1.1, within the
+check's 13.5%.
+
+The clock gating margins at slow, from the final stage's report, are given
+below. The input corner-turn's unit gate lost 0.637 ns: its enable comes
+from the shift-plane control in the north band and crosses to the west end
+zone, and that path is 0.57 ns longer in the release 1.2 placement (4.08
+against 3.51 ns), while the gate is still clocked 1.22 ns ahead of the
+enable's register (1.26 ns in release 1.1).
+
+.. table:: Clock gating margins at slow (ns)
+
+   =================================  ======  ======
+   Gate                               1.1     1.2
+   =================================  ======  ======
+   ``u_ctin.u_gate_unit``             2.819   2.182
+   ``u_ctout.u_gate_unit``            2.653   2.854
+   ``u_seq.u_gate_unit``              3.478   4.177
+   ``u_ctin.u_gate_accept``           0.221   0.968
+   =================================  ======  ======
+
+1.4 Hand-off files
+------------------
+
+Every layout, netlist, parasitics, abstract and Liberty file of both levels
+changes in this release. The four constraint files and the tile's pin order
+keep the sums of release 1.1, since neither the constraints nor the tile's
+outline and pins changed. The slice's pin order changes with its height.
+The sums of the build of runs F21 to F24 are given below.
+
+.. table:: Hand-off files of release 1.2
+
+   ========================================  ================================================================
+   File                                      sha256
+   ========================================  ================================================================
+   ``pea_tile/pea_tile.gds``                 363a2fb6c1bd0404d0ce3ec2762e80cae56e100be5659163562293f10123ad3e
+   ``pea_tile/pea_tile.v``                   1b74e78a29b7ed2df4a4d00234828fa92d3d122b905d7a1fcebf09b8920d3f5b
+   ``pea_tile/pea_tile_slow.spef``           c87c9c9c1c9dac9e8b8089cae39f93bf7482f8b28b8e7edf6b2174ccfa5db15d
+   ``pea_tile/pea_tile_typ.spef``            65c2aa5d3088c8f0365f53a95d74b5357cda30b94a6446243024ff03999b63cb
+   ``pea_tile/pea_tile_fast.spef``           1127cb0084c89764029fa9c924378cfba0dbdbbc0771f3d2d2e5f38998297d84
+   ``pea_tile/pea_tile_func.sdc``            a237be1839ebdb8afa2d984c13b4be779cc618970e6ede144521f6d7df9ece55
+   ``pea_tile/pea_tile_scan_shift.sdc``      b75b8850d909df854199adf8a92843ab84ca7900f283e9d884ecea37064605bc
+   ``pea_tile/pea_tile.lef``                 98ff5ea40254af2d17c536701ccbc29efb0b405c3ab5872a02e35cd24cb1b71f
+   ``pea_tile/pea_tile_slow.lib``            a0423611e73923790605b5a47e17353d758a227858d015eb787e330e10d8e6d7
+   ``pea_tile/pea_tile_typ.lib``             a51122515cba6ba69b0925cbdefb70b7567f1385b514748aebea765bd0d4d89f
+   ``pea_tile/pea_tile_fast.lib``            43f260382c45a3dc0285a390be1c7385c3993a1a227d241137c00d2d40a61e24
+   ``pea_tile/pea_tile_pins.txt``            24fe1e362d1ccdbbc520157b2751c94df90652ec3446025f2b3b3e7518326c0b
+   ``pea_slice/pea_slice.gds``               5c8a6f43a967719f6fea92e152dc482d23706d8dfc0b33f6abc6aba1d182b046
+   ``pea_slice/pea_slice.v``                 b5c4b78788ebc2fa7875795cfac7304280cff4bc5133d901d13700c8e5ae627a
+   ``pea_slice/pea_slice_slow.spef``         937d830d66ee1fd21f8ba026c1e0351ef8a3f22c4d7a310fcefa41fce25245bb
+   ``pea_slice/pea_slice_typ.spef``          c1549133ddaf58baa466ffcb8fac4cae122800a7b1e3ed767f9d4bf6583c402f
+   ``pea_slice/pea_slice_fast.spef``         6919a9670f0727ded370778412f91ab5b6ff167438d0307845ff8faa40469b64
+   ``pea_slice/pea_slice_func.sdc``          cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7
+   ``pea_slice/pea_slice_scan_shift.sdc``    cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426
+   ``pea_slice/pea_slice.lef``               bcd87e63ee57a1a45191f83cebe3e9cb9f5d07bca63f3e9db148e1ea009057c5
+   ``pea_slice/pea_slice_slow.lib``          968333f5d3f41780343dc0a983f399093d71d8af02a28a2ff876c22c142e5b26
+   ``pea_slice/pea_slice_typ.lib``           8757842182bf0e5cdad06344ae7185c27d6a5791e27dd3493da8e860e2f38ba4
+   ``pea_slice/pea_slice_fast.lib``          0c728e53efce66f03a0a1d1dee1d6c899a8e1a1710dfdda9a7fea7db3d313b30
+   ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
+   ========================================  ================================================================
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Those of release 1.1 (section 2.5) stand, with these changes:
+
+.. table:: Open items and weaknesses of release 1.2
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Slice views against flat timing      listed in ``signoff/pending``: ``rst_n`` and ``presetn`` are
+                                        1.28 and 1.20 ns slower in the slice's Liberty views than in
+                                        flat timing at slow (3.25 and 1.73 ns in 1.1); 596 of 598 port
+                                        paths agree within 12 ps
+   Top registers against the tiles      up to 0.312 ns from the tiles' mean clock arrival (0.460 ns in
+                                        1.1), over the 0.10 ns share of the skew budget; the total
+                                        skew, 0.500 ns, meets 0.8 ns
+   Idle power of the top's own cells    13.17% of their full load, within the check's 13.5% by 0.33
+                                        points; the rise over 1.1 was not broken down
+   Spares in use                        the spare check holds every spare to its tied state, so a
+                                        metal-only change that uses spares will fail it until the
+                                        check can tell used spares apart; no metal-only change has
+                                        been made, so its procedure is untried
+   Tile mix                             the tile's logic uses no 2:1 mux cell; its modules hold the
+                                        slice's ``sg13g2_mux2_1`` so that both levels have one mix
+   Spread                               distances are measured centre to centre, not along routes,
+                                        and a macro between a cell and a spare is not counted
+   SRAM clock move                      the move after the tree found no pin to move in the release
+                                        layout; the store's lead over its register comes from the
+                                        tree as built. A second move at global route crossed clock
+                                        gates and was dropped (record of the release 1.2 layout)
+   Hold delay cells                     1,914 of 1,947 sit on SRAM inputs, because of the SRAM's hold
+                                        time of 0.39 ns at the fast corner; the SRAM advance limit
+                                        leaves no clock fix for most of them (run H2)
+   Global route overflow                2 tracks, not 0
+   ===================================  ===============================================================
+
+2. Release 1.1
+==============
+
+2.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -35,7 +253,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-1.2 Runs
+2.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -58,7 +276,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -96,13 +314,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 1.5).
+and is further over it now; the total skew meets 0.8 ns (section 2.5).
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 3.4). The slice's committed views were renewed for
+release 1.0 (section 4.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -119,10 +337,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 3.6) stand, with these changes:
+Those of release 1.0 (section 4.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -148,10 +366,10 @@ Those of release 1.0 (section 3.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -172,7 +390,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-2.2 Run
+3.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -189,28 +407,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 3.3).
+checks equals release 1.0 (section 4.3).
 
-2.3 Hand-off files
+3.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 3.4): the layouts, netlists and parasitics of both
+release 1.0 (section 4.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 3.6), with the tile's survivor 19 named
+Those of release 1.0 (section 4.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -227,7 +445,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -243,7 +461,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -271,7 +489,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -302,7 +520,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-3.5 Closed
+4.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -316,7 +534,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-3.6 Listed misses and known weaknesses
+4.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

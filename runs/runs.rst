@@ -91,6 +91,14 @@ The table lists the runs of the sign-off command that decided something.
    F18  slice  all, recorded              SIGNOFF PASS, 31 checks (layout S8)        e5474ee
    F19  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T4)        b31e766
    F20  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S8)        b31e766
+   H1   slice  own hold cell breakdown    2,496 delay cells, 90.6% on SRAM inputs    f30feb6
+   F21  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T5)        e64c140
+   F22  slice  all, recorded              SIGNOFF PASS, 31 checks (layout S28)       e64c140
+   H2   slice  own hold cell breakdown    1,947 delay cells, 98.3% on SRAM inputs    e64c140
+   F23  tile   all, release bars          @@F23R@@        2504355
+   F24  slice  all, release bars          @@F24R@@        2504355
+   F25  tile   all, in make signoff       @@F25R@@        2504355
+   F26  slice  all, in make signoff       @@F26R@@        2504355
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -110,6 +118,7 @@ The records of the runs that decided something sit beside this table:
 * Runs F15 and F16: make signoff in one plain run, release 1.0.1
 * Runs B1 and B2: the slice top's power broken down, and the unit gates
 * Runs F17 to F20: whole sign-off and release runs of release 1.1
+* Runs F21 to F26: sign-off and release runs of release 1.2
 * Tile views against flat timing: one port reference
 * Base layer check on the layouts of releases 1.1 and 1.2
 * Runs H1 and H2: the slice top's hold delay cells

@@ -12,34 +12,36 @@ is handed to chip integration as a block that is arrayed unchanged.
 
 ## Targets and results
 
-Every figure below comes from release 1.1: the tile's layout T4 (unchanged
-since release 1.0) and the slice's layout S8, built from an empty build
-folder at commit `e5474ee` by `make signoff SIGNOFF_FLAGS=--record`, and
-from the runs named in the last column on that build: the whole sign-off
-runs F17 (tile) and F18 (slice) and the project's own checks that the same
-`make signoff` ran (records in `runs/`). The later commits change only
-documents, the recorded figures, the text of the listed row and the
-layout picture.
+Every figure below comes from release 1.2: the tile's layout T5 and the
+slice's layout S28, built from an empty build folder at commit `e64c140` by
+`make signoff SIGNOFF_FLAGS=--record`, and from the runs named in the last
+column on that build: the whole sign-off runs F21 (tile) and F22 (slice)
+and the project's own checks that the same `make signoff` ran (records in
+`runs/`). The later commits change the power and layout checks' count of
+drivers without parasitics and the floorplan check (neither touches the
+layout), the documents and the recorded figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.774 ns, slice +0.095 ns | sign-off F17, F18 |
-| Hold, every corner | slack >= 0 | tile +0.107 ns, slice +0.072 ns | sign-off F17, F18 |
-| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F18 |
-| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F18), power check |
-| Tile insertion, every instance | <= 2.7 ns | 1.537 to 1.543 ns slow, 0.625 to 0.627 ns fast | clock tree check |
-| Slice insertion | <= 5.1 ns | 4.365 ns slow, 1.683 ns fast | clock tree check |
-| Skew across the slice | <= 0.8 ns | 0.612 ns slow, 0.215 ns fast | clock tree check |
-| Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 9 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
+| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.717 ns, slice +0.504 ns | sign-off F21, F22 |
+| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | sign-off F21, F22 |
+| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F22 |
+| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F22), power check |
+| Tile insertion, every instance | <= 2.7 ns | 1.535 to 1.538 ns slow, 0.619 to 0.620 ns fast | clock tree check |
+| Slice insertion | <= 5.1 ns | 3.617 ns slow, 1.418 ns fast | clock tree check |
+| Skew across the slice | <= 0.8 ns | 0.500 ns slow, 0.148 ns fast | clock tree check |
+| Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 10 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
 | Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | pin check |
-| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.547 of 30.983 mW, 4.99% | power check, final netlists with parasitics |
-| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.520 of 12.118 mW, 12.55% | power check |
-| Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run | gating check |
-| Static IR drop per level | 1.5% each | tile 0.19%, slice 0.32% (own check) | IR check |
-| Slice die area | <= 7 mm2 | 6.873 mm2 (6313.44 x 1088.64 um) | sign-off F18 |
-| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 67.7% utilization | sign-off F17 |
+| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.608 of 30.887 mW, 5.21% | power check, final netlists with parasitics |
+| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.581 of 12.006 mW, 13.17% | power check |
+| Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run, spare flops set apart | gating check |
+| Static IR drop per level | 1.5% each | tile 0.18%, slice 0.22% (own check) | IR check |
+| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | sign-off F22 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 68.4% utilization | sign-off F21 |
 | Channels between tiles | <= 20 um | 19.68 um | floorplan check |
 | Scan chains | <= 800 flops | at most 682 | scan shift check |
+| Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | tile 288 (1.23%), slice top 1,072 (6.04%); at most 215 and 275 um | spare check |
+| Slice global route overflow | <= 6 tracks | 2 | layout S28 |
 
 The 15% idle target is judged on the standard cells of the whole slice,
 tiles included, because the budget is for the array that waits between
@@ -49,19 +51,20 @@ document).
 
 ## Status
 
-Both levels are signed off in release 1.1: the whole sign-off runs F17 and
-F18 gave SIGNOFF PASS on one layout built from an empty build folder by
+Both levels are signed off in release 1.2: the whole sign-off runs F21 and
+F22 gave SIGNOFF PASS on one layout built from an empty build folder by
 `make signoff`, the slice's level check passed on the tile's report, and
-the figures are recorded in `runs/signoff.csv`. The release runs F19 and
-F20 gave SIGNOFF PASS with the release bars at both levels on the same build.
-Only SIGNOFF PASS of the `signoff` command counts as signed off. The
-project's own checks passed on the same build, except the one open item
-below. Release 1.1 adds unit clock gates to the corner-turns and the
-sequencer, which bring the top's own idle power from 19.27% (release 1.0)
-to 12.55% of its full load; the tile and its hand-off files are those of
-release 1.0. Release 1.0.1 mended `make signoff` so that one plain run
-runs both sign-off runs and every own check (runs F15 and F16). The
-release notes, with each figure before and after, are in
+the figures are recorded in `runs/signoff.csv`. RELEASE_RUNS_STATUS Only
+SIGNOFF PASS of the `signoff` command counts as signed off. The project's
+own checks passed on the same build, except the one open item below; the
+power check passed there once it counted only drivers on a net as missing
+parasitics (it had counted the spare cells' open outputs). Release 1.2
+puts spare cell modules into both levels for metal-only changes, adds a
+spare report and a check of the layers under Metal1 between two layouts,
+and brings back the slice's setup margin (+0.095 to +0.504 ns) and its
+global route (100 to 2 tracks of overflow); its procedure of a metal-only
+change is in the integration notes, section 8. The release notes, with
+each figure before and after and the hand-off checksums, are in
 `doc/release.rst`.
 
 Closed at both levels: the testbench (11 runs) on RTL and on the
@@ -71,39 +74,46 @@ and fanout, placement, routing, antennas, grid, power and IR drop, LVS and
 DRC, the committed views against a fresh hand-off, and the level check. The
 own checks that pass: pin offsets, clock insertion and skew with the SRAM
 clock advance, flat timing and the tile views against it at three corners,
-scan shift through every chain, gated flops, idle power of the slice and of
-the top's own cells and stream rate on the final netlists, IR drop, and the
-four-state reset check.
+spare cells, scan shift through every chain, gated flops, idle power of the
+slice and of the top's own cells and stream rate on the final netlists, IR
+drop, and the four-state reset check. The base-layer check failed against
+release 1.1's layouts, as it must, and passed against a second build of
+release 1.2 from an empty build folder, which was equal byte for byte.
 
 Open, listed in `signoff/pending`:
 
 - The slice's own Liberty views against the slice's flat timing: 596 of 598
-  port paths agree within 6 ps, but `rst_n` and `presetn` are up to 3.25 ns
-  slower in the view (2.30 ns in release 1.0), because the SDC bounds these
+  port paths agree within 12 ps, but `rst_n` and `presetn` are up to 1.28 ns
+  slower in the view (3.25 ns in release 1.1), because the SDC bounds these
   asynchronous inputs with `set_max_delay -ignore_clock_latency`, which a
   Liberty view can't carry, so the view counts the clock insertion. The
-  view is pessimistic and keeps positive slack (`rst_n` +4.35 ns at slow).
+  view is pessimistic and keeps positive slack (`rst_n` +6.31 ns at slow).
 
 Known weaknesses, written down in the documents named:
 
-- The top's own cells still idle at 12.55% of their full load, mostly in
-  the free clock trunk that crosses the die to the tile root gates, the
-  SRAMs, the unit gates, the leaf gates whose enables take a stream port or
-  decode the instruction register late, and the ungated registers (record
-  of runs B1 and B2).
-- Some slice registers arrive up to 0.460 ns from the tiles' mean clock
-  arrival (0.286 ns in release 1.0), over the 0.10 ns share of the skew
-  budget, while the total skew (0.612 ns) meets 0.8 ns; the latest are the
-  memory port registers behind the tile root gates (flow document).
-- The slice's global route leaves 100 tracks of overflow in the north
-  band, which detailed routing and sign-off's DRC pass (flow document).
+- Some slice registers arrive up to 0.312 ns from the tiles' mean clock
+  arrival (0.460 ns in release 1.1), over the 0.10 ns share of the skew
+  budget, while the total skew (0.500 ns) meets 0.8 ns (layout checks).
+- The top's own cells idle at 13.17% of their full load, 0.33 points under
+  the check's 13.5%; the rise of 0.061 mW over release 1.1 was not broken
+  down (test and power checks).
+- No metal-only change has been made, so its procedure is untried, and the
+  spare check holds every spare to its tied state, so it will fail on the
+  spares that a change uses (integration notes, section 9).
+- The tile's logic uses no 2:1 mux cell; its spare modules hold the slice's
+  `sg13g2_mux2_1` so that both levels share one mix (datasheet, section
+  11.2). Spare distances are measured centre to centre, not along routes.
+- The slice top's 1,947 hold delay cells sit almost all on SRAM inputs,
+  because of the SRAM's 0.39 ns hold time at the fast corner, which the
+  SRAM clock advance limit leaves no room to clock away (run H2). The SRAM
+  clock move after the tree found no pin to move in the release layout.
 - The testbench is held as released in 1.0, so no bench test sees a unit
   gate held open; the idle power check fails on each (run M4).
 - Three mutants survive sign-off's draws, each recorded with its reasoning
   in the verification document. At the slice: the root clock gate enable
   held on, which changes no port and fails the idle power check (run M2),
   and a column control register held on load, recorded as equivalent. At
-  the tile (run M1, and again in runs F13, F14 and F17): survivor
+  the tile (run M1, and again in runs F13, F14, F17 and F21): survivor
   19, `~rst_n` inverted in the enable of `ctl_update` in `pea_tile`,
   recorded as equivalent in the slice, because the broadcast register
   clears at the same edge and the next edge clears the north register.
@@ -122,8 +132,8 @@ Known weaknesses, written down in the documents named:
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 tests, builds both levels from RTL through detailed routing to GDS, holds
 the routed levels to zero router DRC markers, no unrouted net and
-non-negative slack, runs the sign-off command's early constraint checks on
-the placed levels, the floorplan check, the equivalence proof of each final
+non-negative slack, runs the spare check, the sign-off command's early
+constraint checks on the placed levels, the floorplan check, the equivalence proof of each final
 netlist, the four-state reset check, and the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels.
 
@@ -131,8 +141,9 @@ design, bench, coverage and mutant checks at both levels.
 own: `gds` (every level to GDS), `handoff` (the hand-off views), the
 sign-off command in full on the tile (`signoff-pea_tile`) and then on the
 slice (`signoff-pea_slice`, whose level check reads the tile's report), and
-then the project's own checks: the exit criteria (`check-exit`), flat
-timing and the tile views against it (`checks`), scan shift, clock gating,
+then the project's own checks: the exit criteria (`check-exit`), the
+spare cells (`check-spares`), flat timing and the tile views against it
+(`checks`), scan shift, clock gating,
 idle power and IR drop (`check-test-power`), the four-state reset check
 (`xcheck`), the equivalence proof (`equiv`) and the slice views against
 flat timing (`check-model-slice`). `SIGNOFF_FLAGS=--record` renews
@@ -148,7 +159,10 @@ listed failure(s)` and exit status 0. `make ci` and `make handoff` run
 their steps in the same way, with logs in `build/steps/ci` and
 `build/steps/handoff`. `make handoff` builds the hand-off views of both
 levels in `build/handoff`, and `make views` copies the text views into
-`views/`.
+`views/`. `make check-base-layers BASE_REF_DIR=DIR` compares each level's
+GDS with the one in `DIR` on every layer under Metal1, the check of a
+metal-only change, and `make hold-breakdown` splits the slice top's hold
+delay cells by path class.
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 PDK in
 `$PDK_ROOT`, the OpenROAD flow platform files in `$FLOW_HOME`, Verilator,
