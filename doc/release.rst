@@ -74,10 +74,10 @@ build with the recorded figures committed, and runs F25 and F26 are a plain
    ===  =====  =====================  ============================================  =======
    F21  tile   sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e64c140
    F22  slice  sign-off, recorded     SIGNOFF PASS, 31 checks, figures recorded     e64c140
-   F23  tile   release                @@F23@@                                       2504355
-   F24  slice  release                @@F24@@                                       2504355
-   F25  tile   sign-off               @@F25@@                                       2504355
-   F26  slice  sign-off               @@F26@@                                       2504355
+   F23  tile   release                not ended at this commit                      2504355
+   F24  slice  release                not ended at this commit                      2504355
+   F25  tile   sign-off               not ended at this commit                      2504355
+   F26  slice  sign-off               not ended at this commit                      2504355
    ===  =====  =====================  ============================================  =======
 
 1.3 Figures before and after

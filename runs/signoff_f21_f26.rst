@@ -92,12 +92,13 @@ documents:
 
 .. code-block:: text
 
-@@F2324@@
+   not ended at this commit
 
 3. Runs F25 and F26
 ===================
 
-@@F2526@@
+A plain ``make signoff`` from another empty build folder at commit
+``2504355`` had not ended at this commit.
 
 4. Hand-off
 ===========
