@@ -614,12 +614,14 @@ the placed tile and, once placed, the slice.
    macros                 PE SRAMs MX at the south edge, each pair under its tile, store
                           and staging SRAMs R0 at the north edge, store centred, tiles R0
    channel_setting        tile channel setting at most 20 um
-   keep_outs              no cell within the 2 um halo of a macro, none in the tile margin
+   keep_outs              no cell within 4 um of an SRAM or of a tile's north and south
+                          edges, or within 0.96 um of a tile's sides (the channel rows
+                          under a spare module), none in the tile margin
    routing_layers         top signal layer of setting and database, Metal4 or Metal5
    chain_count            8 in the tile, 9 of its own in the slice
-   chains                 every scan flop in a chain, at most 800 a chain, one clock a
-                          chain, each ending at its scan output and not on a first
-                          synchronizer stage
+   chains                 every scan flop in a chain but the spare flops, at most 800 a
+                          chain, one clock a chain, each ending at its scan output and not
+                          on a first synchronizer stage
    chain_setting          chain length setting at most 800
    scan_enable_tree       the scan_en port drives at most 8 pins
    tile_chains            all 32 tile chains on slice ports of their own
@@ -635,6 +637,14 @@ The check was shown to fail on a wrong routing setting for the tile:
    check: FAIL  routing_layers             setting Metal5, database Metal4, Metal4 expected
    check: pea_tile place FAIL, 1 failed
    make: *** [Makefile:...: check-floorplan] Error 1
+
+On the release 1.2 layout, with a wider keep-out at the tiles' sides than
+the channel rows under the spare modules leave, it fails on those rows:
+
+.. code-block:: text
+
+   $ make check-floorplan CHECK_ARGS="tile_halo_x=2.0"
+   check: FAIL  keep_outs                  21 cells within 4.0 um of an SRAM or of a tile's north and south edges, or 2.0 um of its sides
 
 9. Run record
 =============

@@ -271,6 +271,16 @@ A script error after the design is loaded also ends with status 2. An
 early version of the check that read a missing field stopped with
 ``hold_cells: FAIL  run  key "skew" not known in dictionary``.
 
+On the release 1.2 layout the check first failed its ``annotated`` item on
+the 2,224 open outputs of the spare cells, which have no net. The shared
+count of the layout checks now leaves out drivers on no net (commit
+``374472f``). Run on a copy of the build whose slice SPEF lacks one net, it
+counts that driver and fails:
+
+.. code-block:: text
+
+   hold_cells: FAIL  annotated                1 drivers without parasitics
+
 7. Open points
 ==============
 
