@@ -74,8 +74,8 @@ build with the recorded figures committed, and runs F25 and F26 are a plain
    ===  =====  =====================  ============================================  =======
    F21  tile   sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e64c140
    F22  slice  sign-off, recorded     SIGNOFF PASS, 31 checks, figures recorded     e64c140
-   F23  tile   release                not ended at this commit                      2504355
-   F24  slice  release                not ended at this commit                      2504355
+   F23  tile   release                SIGNOFF PASS, 30 checks, record compared      2504355
+   F24  slice  release                SIGNOFF PASS, 32 checks, record compared      2504355
    F25  tile   sign-off               not ended at this commit                      2504355
    F26  slice  sign-off               not ended at this commit                      2504355
    ===  =====  =====================  ============================================  =======

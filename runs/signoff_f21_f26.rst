@@ -92,7 +92,13 @@ documents:
 
 .. code-block:: text
 
-   not ended at this commit
+   SIGNOFF PASS pea_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS pea_slice: 32 passed; not applicable: frozen, faults
+
+They ran from 17:02 to 17:26 UTC, both compared the record (17 and 18
+items passed) and, as a release of over 10,000 cells, ran the kit's main
+DRC rules only; runs F21 and F22 ran the extra rules as well on the same
+build.
 
 3. Runs F25 and F26
 ===================
