@@ -65,7 +65,9 @@ mended (commits ``8b09a35`` and ``ba5299f``) and passed on the same build.
 The release runs F23 and F24 then ran ``signoff run --release`` on that
 build with the recorded figures committed, and runs F25 and F26 are a plain
 ``make signoff`` from another empty build folder at commit ``2504355``
-(record of runs F21 to F26).
+(record of runs F21 to F26). CI (``.ci/run`` in a fresh clone with an
+empty HOME) passed at commit ``a286cdc`` in 17 min 45 s, with the spare
+check among its steps.
 
 .. table:: Sign-off runs of release 1.2
 
