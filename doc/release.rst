@@ -64,8 +64,9 @@ cells' open outputs as drivers without parasitics. The power check was
 mended (commits ``8b09a35`` and ``ba5299f``) and passed on the same build.
 The release runs F23 and F24 then ran ``signoff run --release`` on that
 build with the recorded figures committed, and runs F25 and F26 are a plain
-``make signoff`` from another empty build folder at commit ``2504355``
-(record of runs F21 to F26). CI (``.ci/run`` in a fresh clone with an
+``make signoff`` from another empty build folder at commit ``2504355``,
+which ended with exit status 0, every own check passing but the listed
+row, and hand-off files equal to those below (record of runs F21 to F26). CI (``.ci/run`` in a fresh clone with an
 empty HOME) passed at commit ``a286cdc`` in 17 min 45 s, with the spare
 check among its steps.
 
@@ -78,8 +79,8 @@ check among its steps.
    F22  slice  sign-off, recorded     SIGNOFF PASS, 31 checks, figures recorded     e64c140
    F23  tile   release                SIGNOFF PASS, 30 checks, record compared      2504355
    F24  slice  release                SIGNOFF PASS, 32 checks, record compared      2504355
-   F25  tile   sign-off               not ended at this commit                      2504355
-   F26  slice  sign-off               not ended at this commit                      2504355
+   F25  tile   sign-off               SIGNOFF PASS, 30 checks, record compared      2504355
+   F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
 1.3 Figures before and after

@@ -97,8 +97,8 @@ The table lists the runs of the sign-off command that decided something.
    H2   slice  own hold cell breakdown    1,947 delay cells, 98.3% on SRAM inputs    e64c140
    F23  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        2504355
    F24  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S28)       2504355
-   F25  tile   all, in make signoff       not ended at this commit                   2504355
-   F26  slice  all, in make signoff       not ended at this commit                   2504355
+   F25  tile   all, in make signoff       SIGNOFF PASS, 30 checks (layout T5)        2504355
+   F26  slice  all, in make signoff       SIGNOFF PASS, 32 checks (layout S28)       2504355
    ===  =====  =========================  =========================================  =======
 
 3. Records

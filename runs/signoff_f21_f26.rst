@@ -103,14 +103,38 @@ build.
 3. Runs F25 and F26
 ===================
 
-A plain ``make signoff`` from another empty build folder at commit
-``2504355`` had not ended at this commit.
+A plain ``make signoff``, as the README writes it, ran from another empty
+build folder in a fresh clone of commit ``2504355``, which holds the
+mended power check and the recorded figures. It ran from 17:02 to 18:11
+UTC beside runs F23 and F24, in 69 min 25 s, and ended with exit status 0:
+
+.. code-block:: text
+
+   steps: signoff summary, 11 steps in 69m25s (logs in build/steps/signoff)
+   steps:    1 gds                    pass        2m51s
+   steps:    2 handoff                pass        1m40s
+   steps:    3 signoff-pea_tile       pass       15m18s  SIGNOFF PASS pea_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   steps:    4 signoff-pea_slice      pass       45m06s  SIGNOFF PASS pea_slice: 32 passed; not applicable: frozen, faults
+   steps:    5 check-exit             pass        0m30s
+   steps:    6 check-spares           pass        0m01s
+   steps:    7 checks                 pass        0m31s
+   steps:    8 check-test-power       pass        2m51s
+   steps:    9 xcheck                 pass        0m01s
+   steps:   10 equiv                  pass        0m09s
+   steps:   11 check-model-slice      FAIL        0m26s  listed in signoff/pending as slice_views_vs_flat
+   steps: signoff: 10 passed, 1 failed and listed, 0 failed and not listed, 0 not run, 0 listed but passing
+   steps: signoff: pass with 1 listed failure(s), see signoff/pending
+
+Both sign-off runs compared the record (17 and 18 items passed), and the
+slice views row failed as listed. The build's GDS files and every hand-off
+sum equal those of runs F21 to F24, so the layout repeats exactly from an
+empty build folder at the pinned four threads.
 
 4. Hand-off
 ===========
 
-The build of runs F21 to F24 and a second build of commit ``e64c140`` from
-an empty build folder gave the same GDS, DEF and netlist files byte for
-byte. Every layout, netlist, parasitics, abstract and Liberty file differs
+The build of runs F21 to F24, a second build of commit ``e64c140`` from an
+empty build folder and the build of runs F25 and F26 gave the same GDS,
+DEF and netlist files byte for byte. Every layout, netlist, parasitics, abstract and Liberty file differs
 from release 1.1; the constraints and the tile's pin order do not. The sums
 are in the release notes, section 1.4.

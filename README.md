@@ -54,7 +54,7 @@ document).
 Both levels are signed off in release 1.2: the whole sign-off runs F21 and
 F22 gave SIGNOFF PASS on one layout built from an empty build folder by
 `make signoff`, the slice's level check passed on the tile's report, and
-the figures are recorded in `runs/signoff.csv`. The release runs F23 and F24 gave SIGNOFF PASS with the release bars at both levels on the same build. A second plain `make signoff` from an empty build folder (runs F25 and F26) had not ended at this commit. Only
+the figures are recorded in `runs/signoff.csv`. The release runs F23 and F24 gave SIGNOFF PASS with the release bars at both levels on the same build. A second plain `make signoff` from an empty build folder at commit `2504355` (runs F25 and F26) ended with SIGNOFF PASS at both levels, every own check passing but the listed row, and the same hand-off files. Only
 SIGNOFF PASS of the `signoff` command counts as signed off. The project's
 own checks passed on the same build, except the one open item below; the
 power check passed there once it counted only drivers on a net as missing
