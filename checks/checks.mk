@@ -15,7 +15,7 @@ FAULT_CORNER  ?= slow
 
 .PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice \
         hold-breakdown \
-        check-spares check-faults-spares
+        check-spares check-spares-eco check-faults-spares check-faults-spares-used
 .NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
 
 # $(1) script, $(2) log name, $(3) settings added to CHECK_ARGS
@@ -82,6 +82,13 @@ check-spares: $(SPARE_LEVELS:%=check-spares-%)
 check-spares-%:
 	$(call run_check,spares,spares_$*,level=$*)
 
+# The slice after its metal-only change, with the same rules for its free
+# spares and the used ones listed
+SPARE_ECO_DB ?= $(BUILD)/pea_slice_eco/final/pea_slice.odb
+
+check-spares-eco:
+	$(call run_check,spares,spares_pea_slice_eco,level=pea_slice db=$(SPARE_ECO_DB) report=spares_pea_slice_eco)
+
 # ----------------------------------------------------------------------------
 # Hold delay cells
 # ----------------------------------------------------------------------------
@@ -136,3 +143,18 @@ check-faults-spares:
 	$(call run_check,spares_fault,spares_fault,module=$(FAULT_SPARE_MODULE) fault_dir=$(LAYOUT_FAULTS))
 	$(call expect_failure,spares,spares_module_removed,reach_sdfrbpq_1,$(FAULT_SPARES))
 	@echo "faults: pass, the spare check failed on its wrong input"
+
+# The spare check on two copies of the slice's final database, each with one
+# spare connected half-way: an input on a logic net with the output open,
+# and the output driving a logic pin with an input open
+FAULT_HALF_SPARE ?= spare00_nand2_1_0
+FAULT_HALF_WAYS  := input output
+
+.NOTPARALLEL: check-faults-spares-used
+
+check-faults-spares-used: $(FAULT_HALF_WAYS:%=check-faults-spares-half-%)
+	@echo "faults: pass, the spare check failed on every half-connected spare"
+
+check-faults-spares-half-%:
+	$(call run_check,spares_fault,spares_half_$*,level=pea_slice fault=$* spare=$(FAULT_HALF_SPARE) fault_dir=$(LAYOUT_FAULTS))
+	$(call expect_failure,spares,spares_half_$*,connected,level=pea_slice db=$(LAYOUT_FAULTS)/pea_slice_half_$*.odb)

@@ -15,6 +15,7 @@ setting reach_um         300.0
 setting store_macro      u_store.u_sram.u_macro
 setting tile_pattern     u_tile*
 setting box_margin_um    400.0
+setting report           spares_$level
 refuse_unknown_settings
 
 # A kind is the master's name without the kit's prefix
@@ -168,6 +169,71 @@ proc tie_driver {net} {
     list $driver ""
 }
 
+# Drivers or loads of a net among its cell pins and the level's ports. A
+# port drives the net when it is an input of the level.
+proc pins_on {net role} {
+    set cell_sides [expr {$role eq "drivers" ? {OUTPUT INOUT} : {INPUT INOUT}}]
+    set port_sides [expr {$role eq "drivers" ? {INPUT INOUT} : {OUTPUT INOUT}}]
+    set count 0
+    foreach iterm [$net getITerms] {
+        incr count [expr {[[$iterm getMTerm] getIoType] in $cell_sides}]
+    }
+    foreach bterm [$net getBTerms] {
+        incr count [expr {[$bterm getIoType] in $port_sides}]
+    }
+    return $count
+}
+
+# A spare is used once its output drives a load or one of its inputs sits on
+# a net other than its module's tie nets. An open input alone does not make
+# it used, so that a free spare with a lost tie still fails the inputs item.
+proc spare_state {inst module} {
+    set name   [$inst getName]
+    set loads  0
+    set moved  {}
+    set open   {}
+    set faults {}
+    foreach iterm [signal_terms $inst INPUT] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend open $pin
+            continue
+        }
+        lassign [tie_driver $net] driver
+        if {$driver ne "" && [module_of $driver] eq $module} {
+            if {$pin in $::logic_pins} {
+                lappend faults "$name/$pin stays on tie net [$net getName]"
+            }
+            continue
+        }
+        lappend moved $pin
+        set drivers [pins_on $net drivers]
+        if {$drivers != 1} {
+            lappend faults "$name/$pin is on [$net getName], which has $drivers drivers"
+        } elseif {$driver ne "" && $pin in $::logic_pins} {
+            lappend faults "$name/$pin is on tie net [$net getName] of [$driver getName]"
+        }
+    }
+    foreach iterm [signal_terms $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            incr loads [pins_on $net loads]
+        }
+    }
+    set used [expr {$loads > 0 || [llength $moved] > 0}]
+    if {!$used} {
+        return [dict create used 0]
+    }
+    if {$loads == 0} {
+        lappend faults "$name drives no load, with [join $moved {, }] moved off the tie nets"
+    }
+    foreach pin $open {
+        lappend faults "$name/$pin is open"
+    }
+    dict create used 1 loads $loads moved $moved faults $faults
+}
+
 proc breach {item text} {
     dict lappend ::breaches $item $text
 }
@@ -216,9 +282,21 @@ note "cells [join [lmap class {logic tap tie fill decap antenna spare other} {
     string cat $class " " [count_of $classes $class]
 }] {, }]"
 
-# Each spare by its module and kind
+# Free and used spares. The clock and reset of a used flop or clock gate
+# must come from logic, since a tied clock or reset leaves it dead.
+set logic_pins {CLK RESET_B}
+set states     {}
+foreach inst $spares {
+    set module [module_of $inst]
+    if {$module ne "" && ![is_spare_tie $inst]} {
+        dict set states [$inst getName] [spare_state $inst $module]
+    }
+}
+
+# Each free spare by its kind, and every spare by its module
 set modules   {}
 set kinds     {}
+set used      {}
 set ties      0
 set bad_names {}
 foreach inst $spares {
@@ -235,6 +313,8 @@ foreach inst $spares {
     dict lappend modules $module $inst
     if {$kind eq $tie_kind} {
         incr ties
+    } elseif {[dict get $states $name used]} {
+        dict lappend used $kind $inst
     } else {
         dict lappend kinds $kind $inst
     }
@@ -250,10 +330,11 @@ foreach fault [lrange $bad_names 0 9] {
 # ----------------------------------------------------------------------------
 set missing {}
 quiet_note ""
-quiet_note [format "%-12s %6s" kind count]
+quiet_note [format "%-12s %6s %6s" kind free used]
 dict for {kind count} $mix {
     set found [expr {[dict exists $kinds $kind] ? [llength [dict get $kinds $kind]] : 0}]
-    quiet_note [format "%-12s %6d" $kind $found]
+    set taken [expr {[dict exists $used $kind] ? [llength [dict get $used $kind]] : 0}]
+    quiet_note [format "%-12s %6d %6d" $kind $found $taken]
     if {$found == 0} {
         lappend missing $kind
     }
@@ -262,7 +343,7 @@ quiet_note [format "%-12s %6d" $tie_kind $ties]
 quiet_note ""
 set present [expr {[dict size $mix] - [llength $missing]}]
 verdict kinds [expr {[llength $missing] == 0}] \
-    "$present of [dict size $mix] kinds present[expr {[llength $missing] ? ", missing [join $missing {, }]" : ""}]"
+    "$present of [dict size $mix] kinds with a free spare[expr {[llength $missing] ? ", none free of [join $missing {, }]" : ""}]"
 
 # One module needs a tie for every tie_fanout signal inputs of the mix
 set inputs 0
@@ -307,7 +388,7 @@ foreach fault [lrange $short 0 9] {
 set spare_cells [tcl::mathop::+ {*}[lmap kind [dict keys $kinds] { llength [dict get $kinds $kind] }]]
 set standard    [expr {[llength $logic] + [count_of $classes tap]}]
 set share       [expr {$standard ? 100.0 * $spare_cells / $standard : 0.0}]
-verdict share [expr {$share >= $min_share_pct}] [format "%d spare cells over %d standard cells, %.2f%% (limit %.1f%%)" \
+verdict share [expr {$share >= $min_share_pct}] [format "%d free spare cells over %d standard cells, %.2f%% (limit %.1f%%)" \
     $spare_cells $standard $share $min_share_pct]
 
 # ----------------------------------------------------------------------------
@@ -330,6 +411,27 @@ dict for {module insts} [lsort -stride 2 -index 0 $modules] {
     quiet_note [format "%-6s %10s %10s %10s %10s %6d" $module [um $x0] [um $y0] [um $x1] [um $y1] [llength $insts]]
 }
 quiet_note ""
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+set used_count [tcl::mathop::+ {*}[lmap kind [dict keys $used] { llength [dict get $used $kind] }]]
+note "$used_count used spares, $spare_cells free"
+if {$used_count} {
+    quiet_note ""
+    quiet_note [format "%-24s %-10s %-6s %10s %10s %6s   %s" spare kind module "x (um)" "y (um)" loads "moved inputs"]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat {*}[dict values $used]]] {
+        set name  [$inst getName]
+        set state [dict get $states $name]
+        lassign [centre $inst] x y
+        set line [format "%-24s %-10s %-6s %10s %10s %6d   %s" $name [kind_of [[$inst getMaster] getName]] \
+            [module_of $inst] [um $x] [um $y] [dict get $state loads] \
+            [expr {[llength [dict get $state moved]] ? [join [dict get $state moved] {, }] : "none"}]]
+        quiet_note $line
+        puts "$check: used  $line"
+    }
+    quiet_note ""
+}
 
 # ----------------------------------------------------------------------------
 # Reach
@@ -375,7 +477,7 @@ dict for {kind found} $reach {
 # ----------------------------------------------------------------------------
 # Ties, pins and status
 # ----------------------------------------------------------------------------
-set breaches   [dict create inputs {} clocks {} scan {} outputs {} ties {} placement {} dont_touch {}]
+set breaches   [dict create inputs {} clocks {} scan {} outputs {} connected {} ties {} placement {} dont_touch {}]
 set scan_pins  {SCD SCE}
 set clock_pins {CLK}
 set tie_nets   {}
@@ -386,11 +488,12 @@ foreach inst $spares {
         continue
     }
 
-    # Status
+    # Status. A used spare may have lost its dont_touch to be reconnected.
+    set free [expr {[is_spare_tie $inst] || ![dict get $states $name used]}]
     if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
         breach placement "$name is [$inst getPlacementStatus]"
     }
-    if {![$inst isDoNotTouch]} {
+    if {$free && ![$inst isDoNotTouch]} {
         breach dont_touch "$name is not dont_touch"
     }
 
@@ -400,6 +503,13 @@ foreach inst $spares {
             if {$net ne "NULL"} {
                 dict set tie_nets [$net getName] $inst
             }
+        }
+        continue
+    }
+
+    if {!$free} {
+        foreach fault [dict get $states $name faults] {
+            breach connected $fault
         }
         continue
     }
@@ -450,13 +560,14 @@ dict for {net_name tie} $tie_nets {
 }
 
 set rules [list \
-    inputs     "every input of a spare tied by a tie of its module" \
-    clocks     "CLK of every spare flop and clock gate tied" \
-    scan       "SCD and SCE of every spare tied, no spare Q on a net" \
-    outputs    "every other output of a spare open" \
+    inputs     "every input of a free spare tied by a tie of its module" \
+    clocks     "CLK of every free spare flop and clock gate tied" \
+    scan       "SCD and SCE of every free spare tied, no free spare Q on a net" \
+    outputs    "every other output of a free spare open" \
+    connected  "every used spare driving a load from driven inputs, CLK and RESET_B off the ties" \
     ties       "every spare tie net feeding only spares, at most $tie_fanout inputs" \
     placement  "every spare FIRM, FIXED or LOCKED" \
-    dont_touch "every spare dont_touch"]
+    dont_touch "every free spare dont_touch"]
 dict for {item text} $rules {
     set found [dict get $breaches $item]
     verdict $item [expr {[llength $found] == 0}] "$text, [llength $found] breaches"
@@ -468,8 +579,8 @@ dict for {item text} $rules {
 # ----------------------------------------------------------------------------
 # Sequencer band
 # ----------------------------------------------------------------------------
-# Spare cells per logic cell inside the north band around the store SRAM,
-# against the rest of the core
+# Free spare cells per logic cell inside the north band around the store
+# SRAM, against the rest of the core
 if {$level eq "pea_slice"} {
     set store [$block findInst $store_macro]
     if {$store eq "NULL"} {
@@ -505,12 +616,12 @@ if {$level eq "pea_slice"} {
         set ratio   [expr {$outside > 0 ? $inside / $outside : 0.0}]
         note "sequencer band [join [lmap value $band { um $value }]] um"
         verdict sequencer [expr {$logic_in > 0 && $inside >= $outside}] [format \
-            "%d spares over %d logic cells inside, %.4f, against %d over %d outside, %.4f (%.2f times)" \
+            "%d free spares over %d logic cells inside, %.4f, against %d over %d outside, %.4f (%.2f times)" \
             $spare_in $logic_in $inside $spare_out $logic_out $outside $ratio]
     }
 }
 
-finish spares_$level
+finish $report
 
 } message]} {
     stop "script error: $message"
