@@ -271,13 +271,44 @@ of the flow's spare cell script (``spare_mix`` in ``flow/lib/spares.tcl``),
 the tie cell and its fan-out from that script, which it runs in an
 interpreter of its own. It is run by ``make check-spares``, or for one level
 by ``check-spares-pea_tile`` and ``check-spares-pea_slice``, and writes
-``build/checks/spares_<level>.rpt``.
+``build/checks/spares_<level>.rpt``. ``make check-spares-eco`` runs it on
+the slice after a metal-only change (``SPARE_ECO_DB``, by default
+``build/pea_slice_eco/final/pea_slice.odb``) and writes
+``spares_pea_slice_eco.rpt``.
 
 A spare is a standard cell whose name starts with ``spare`` and the two-digit
 module number, and its kind is its master without ``sg13g2_``. A logic cell
 is every other standard cell that is not a fill, decap, tie, antenna or tap
 cell. Macros and tile instances are not cells of the level. Distances are
-Manhattan, from cell centre to cell centre. The items are listed below.
+Manhattan, from cell centre to cell centre.
+
+Every spare other than a tie is either free or used. An input is tied when
+its net is driven by one tie cell of the spare's own module and by nothing
+else. A spare is used when its output drives a load (a cell input or an
+output port), or when one of its inputs is on a net that is not tied in
+this sense. An input with no net does not by itself make a spare used, so a
+free spare that has lost a tie still fails the ``inputs`` item. Every other
+spare is free. The counts, reach and sequencer band are judged on the free
+spares alone, because a used spare is no longer at hand for the next
+change. The modules and placement items cover every spare, since a
+metal-only change neither moves nor removes a cell. A used spare can lose
+its dont_touch when it is reconnected, so dont_touch is required of the
+free spares and the ties only.
+
+A used spare is connected when all of the following hold:
+
+* its output drives at least one load,
+* each input is tied or is on a net with exactly one driver (a cell output
+  or an input port),
+* ``CLK`` of the flop and of the clock gate and ``RESET_B`` of the flop are
+  on no spare tie net.
+
+Other inputs may stay tied. An inverter can thus stay on its tie net and
+give a high level, and a used flop that is kept off the scan chains keeps
+``SCD`` and ``SCE`` tied. The ``connected`` item fails for each used spare
+that is not connected, for example an input moved onto a logic net while
+the output drives nothing, or an output that drives loads while an input is
+open or on a net without a driver. The items are listed below.
 
 .. table:: Spare cell items
 
@@ -286,36 +317,40 @@ Manhattan, from cell centre to cell centre. The items are listed below.
    ===============  ======================================================  ===================
    names            spares not named ``spare<NN>_<kind>_<i>`` after a kind  none may be
                     of the mix
-   kinds            kinds of the mix with no spare in the level             none may be
+   kinds            kinds of the mix with no free spare in the level        none may be
    modules          modules short of a cell of the mix or of a tie          none may be
-   share            spare cells (ties not counted) over the standard cells  at least 1%
-                    that are neither fill, decap, tie, antenna nor spare
+   share            free spare cells over the standard cells that are       at least 1%
+                    neither fill, decap, tie, antenna nor spare
    reach_<kind>     largest distance from a logic cell to the nearest       300 um
-                    spare of that kind, one item a kind
-   inputs           spare inputs not on a net driven by a tie of the same   none may be
-                    module alone
-   clocks           ``CLK`` of a spare flop or clock gate not so tied       none may be
-   scan             ``SCD`` or ``SCE`` of a spare not so tied, or a spare   none may be
-                    ``Q`` on a net
-   outputs          other spare outputs on a net                            none may be
+                    free spare of that kind, one item a kind
+   inputs           free spare inputs that are not tied                     none may be
+   clocks           ``CLK`` of a free spare flop or clock gate not tied     none may be
+   scan             ``SCD`` or ``SCE`` of a free spare not tied, or a free  none may be
+                    spare ``Q`` on a net
+   outputs          other free spare outputs on a net                       none may be
+   connected        used spares that are not connected                      none may be
    ties             spare tie nets with more than 8 loads, or a load that   none may be
                     is no spare
    placement        spares neither FIRM, FIXED nor LOCKED                   none may be
-   dont_touch       spares without dont_touch                               none may be
-   sequencer        spares per logic cell in the sequencer band against     at least the rest
-                    the rest of the slice (slice only)
+   dont_touch       free spares and ties without dont_touch                 none may be
+   sequencer        free spares per logic cell in the sequencer band        at least the rest
+                    against the rest of the slice (slice only)
    ===============  ======================================================  ===================
 
 The sequencer band is the box from the west edge of the store SRAM
 (``u_store.u_sram.u_macro``) less 400 um to its east edge plus 400 um, and
 from the upper edge of the tile instances to the top of the core. A cell is
-inside when its centre is. The report also lists the count of each kind,
-the lower left corner and box of every module, and for each kind the logic
-cell at the largest distance.
+inside when its centre is. The report also lists the free and used count
+of each kind, the lower left corner and box of every module, and for each
+kind the logic cell at the largest distance. Each used spare is printed on
+a line of its own (``spares: used``) and listed in the report with its
+kind, module, centre, the loads of its output and the inputs that left
+the tie nets.
 
 The settings are ``level`` (``pea_tile`` or ``pea_slice``), ``db``,
 ``mix_file``, ``min_share_pct``, ``reach_um``, ``store_macro``,
-``tile_pattern`` and ``box_margin_um``. The check ends with status 2 when
+``tile_pattern``, ``box_margin_um`` and ``report`` (the report's name,
+``spares_<level>`` by default). The check ends with status 2 when
 the database, the mix, the store SRAM or the tile instances cannot be
 found, and on an error of the script.
 
@@ -324,8 +359,20 @@ without module 00 into ``build/checks/faults`` with
 ``checks/spares_fault.tcl``, and must see the check fail on
 ``reach_sdfrbpq_1`` with status 1. The module's tie nets go with it.
 
+``make check-faults-spares-used`` writes two copies of the slice's final
+database with ``checks/spares_fault.tcl`` (``fault=input`` and
+``fault=output``), each with one spare
+(``FAULT_HALF_SPARE``, ``spare00_nand2_1_0``) connected half-way, and must
+see the check fail on ``connected`` with status 1 on both. In the copy
+``input`` the spare's ``A`` leaves its tie net for the output net of the
+nearest logic cell and ``Y`` stays open. In the copy ``output`` its ``Y``
+drives an input of the nearest logic cell, taken off that input's own net,
+and ``B`` is opened.
+
 The check was run on the release 1.2 build, layouts T5 and S28 of commit
-e64c140. The counts are given below.
+e64c140. Both levels have no used spare, so every spare is free and the
+figures are those of the check before it told used spares apart. The
+counts are given below.
 
 .. table:: Spare cells, release 1.2 build
 
@@ -363,7 +410,7 @@ Every item passes at both levels. The sequencer band is given below.
 .. code-block:: text
 
    spares: sequencer band 2364.48 820.26 3948.96 1099.98 um
-   spares: pass  sequencer                301 spares over 3847 logic cells inside, 0.0782,
+   spares: pass  sequencer                301 free spares over 3847 logic cells inside, 0.0782,
        against 771 over 13893 outside, 0.0555 (1.41 times)
 
 The flow sets the band's module density against the rest by row length, and
@@ -387,13 +434,52 @@ share and modules still pass (17 modules, 1.17%).
    faults: pass  spares_module_removed fails on reach_sdfrbpq_1
    faults: pass, the spare check failed on its wrong input
 
+The half-connected fault runs on the release 1.2 slice fail on
+``connected`` alone, as given below. Every other item passes with 1,071
+free spares.
+
+.. code-block:: text
+
+   $ make check-faults-spares-used LAYOUT_FAULTS=SCRATCH
+   spares_fault: pass  half_connected           spare00_nand2_1_0/A moved to net3497 of
+       load_slew3505/X, spare00_nand2_1_0/Y open, ...
+   spares: FAIL  connected                every used spare driving a load from driven inputs,
+       CLK and RESET_B off the ties, 1 breaches
+   faults: pass  spares_half_input fails on connected
+   spares_fault: pass  half_connected           spare00_nand2_1_0/Y drives load_slew3505/A
+       (taken off u_memport0.west_bm\[2\]), spare00_nand2_1_0/B open, ...
+   spares: FAIL  connected                every used spare driving a load from driven inputs,
+       CLK and RESET_B off the ties, 1 breaches
+   faults: pass  spares_half_output fails on connected
+   faults: pass, the spare check failed on every half-connected spare
+
+The breaches in the two logs read as follows.
+
+.. code-block:: text
+
+   spares:       connected spare00_nand2_1_0 drives no load, with A moved off the tie nets
+   spares:       connected spare00_nand2_1_0/B is open
+
 Each other item was also seen to fail once, on scratch copies of the tile
 database with one input opened, one output and one ``Q`` put on a net, a
 clock gate's ``CLK`` on ``clk``, a flop's ``SCD`` on another module's tie,
 one cell renamed, one removed, one PLACED and three without dont_touch.
+Since the check tells used spares apart, the clock gate on ``clk`` and the
+flop on another module's tie count as used, and they fail ``connected``
+(no load, and the flop's ``CLK`` and ``RESET_B`` still tied) instead of
+``clocks`` and ``scan``. The other tie then feeds 9 inputs and fails
+``ties``. An opened ``CLK`` of a free flop still fails ``clocks``.
 ``kinds`` failed on a copy of the mix with ``sg13g2_nand3_1`` added, and
 ``share`` with ``min_share_pct=1.5``. Distances are not routed lengths, and
 a macro or tile between a cell and its spare is not counted.
+
+The ``connected`` item reads the database's connections, not its wires or
+the logic. A used spare whose only loads are other used spares passes, so a
+loop of spares that reaches no logic is not found. A used spare on the
+wrong net, or with a function that the change does not need, is left to
+the equivalence check of the changed netlist. Using the only spare of a
+kind in a module near an edge of the level can take that kind over the
+300 um reach, since the reach counts free spares only.
 
 3.7 Base layers of a metal-only release
 ---------------------------------------
