@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. spares_used.rst
+.. Spare check runs with used and half-connected spares
+.. ===========================================================================
+
+======================================================
+Spare check runs with used and half-connected spares
+======================================================
+
+1. Cause and change
+===================
+
+The metal-only change of release 1.3 takes spare cells of the slice into
+the sequencer's logic. The spare check of release 1.2 held every spare to
+its tied state, so each used spare would have failed ``inputs``,
+``outputs`` or ``scan``, and a used spare still counted towards the share,
+the reach and the sequencer band. The check now sorts the spares into free
+and used ones, lists the used ones, holds only the free ones to the tied
+state and to the count, reach and band rules, and fails a used spare that
+is not cleanly connected (the ``connected`` item). The rules are given in
+the layout checks document, section 3.6.
+
+2. Release 1.2
+==============
+
+The check was run with ``make check-spares`` on the final databases of
+release 1.2 (``build/pea_tile/final``, ``build/pea_slice/final``), before
+and after the change. Neither level has a used spare, and every figure is
+unchanged, as given below.
+
+.. table:: Release 1.2, before and after the change
+
+   =====================  ==================  ==================
+   Figure                 Before              After
+   =====================  ==================  ==================
+   Tile spares (free)     288                 288, 0 used
+   Slice spares (free)    1,072               1,072, 0 used
+   Tile share             1.23%               1.23%
+   Slice share            6.04%               6.04%
+   Slice worst reach      274.92 um           274.92 um
+                          (``sdfrbpq_1``)     (``sdfrbpq_1``)
+   Sequencer band         1.41 times          1.41 times
+   ``connected``          no such item        pass, 0 breaches
+   Result                 pass at both        pass at both
+   =====================  ==================  ==================
+
+The reports differ only in the wording of the kinds, share, pin and band
+items, the free and used columns of the count table, the line of used
+spares and the new ``connected`` item.
+
+3. Half-connected spares
+========================
+
+``make check-faults-spares-used`` with ``LAYOUT_FAULTS`` in a scratch
+folder connected ``spare00_nand2_1_0`` of the release 1.2 slice half-way
+in two copies. Both fail on ``connected`` alone with status 1, and the
+target passes.
+
+.. code-block:: text
+
+   spares: used  spare00_nand2_1_0        nand2_1    00   ...      0   A
+   spares: FAIL  connected                every used spare driving a load from driven inputs,
+       CLK and RESET_B off the ties, 1 breaches
+   spares:       connected spare00_nand2_1_0 drives no load, with A moved off the tie nets
+   faults: pass  spares_half_input fails on connected
+
+   spares: used  spare00_nand2_1_0        nand2_1    00   ...      1   none
+   spares:       connected spare00_nand2_1_0/B is open
+   faults: pass  spares_half_output fails on connected
+
+The module-removal fault run (``make check-faults-spares``) still fails on
+``reach_sdfrbpq_1`` at 355.14 um and passes. ``fault=bogus`` and a spare
+name that is not in the database end the fault script with status 2, and
+``check-spares-eco`` without a changed database ends with status 2.
+
+4. Cleanly used spares
+======================
+
+A scratch script outside the repository reconnected spares of module 00 of
+the release 1.2 slice as the change would. An inverter stayed on its tie net
+and drove a NAND input (a high level). The NAND took its second input from
+a logic net, an OR gate took two logic inputs, and the flop took ``CLK``,
+``RESET_B`` and ``D`` from a logic flop's nets with ``SCD`` and ``SCE``
+tied. Every output drove one load. The check listed the four as used and
+passed ``connected``. In a second copy, module 01's flop also took ``D``
+and drove a buffer while its ``CLK`` and ``RESET_B`` stayed on the tie net,
+and ``connected`` failed on exactly these two pins.
+
+.. code-block:: text
+
+   spares: 4 used spares, 1068 free
+   spares: used  spare00_inv_1_0          inv_1      00         247.92     221.13      1   none
+   spares: used  spare00_sdfrbpq_1_0      sdfrbpq_1  00         239.28     213.57      1   CLK, RESET_B, D
+   spares: pass  connected                every used spare driving a load from driven inputs, ...
+   spares:       connected spare01_sdfrbpq_1_0/CLK stays on tie net spare01_tie0
+   spares:       connected spare01_sdfrbpq_1_0/RESET_B stays on tie net spare01_tie0
+
+The same copies failed ``reach_or2_1`` (339.18 um) and ``reach_sdfrbpq_1``
+(330.18 um), at hold cells of the south-west corner. Module 00 holds the
+only OR gate and flop within reach there, so a change must not take the
+last free spare of a kind near an edge of the slice. The earlier single-pin
+faults on the tile were repeated in the same way. A clock gate on ``clk``
+and a flop's ``SCD`` on another module's tie now fail ``connected``
+instead of ``clocks`` and ``scan``. An opened input, an opened ``CLK``, an
+output on a net and a missing dont_touch of a free spare still fail
+``inputs``, ``clocks``, ``outputs`` and ``dont_touch``.
+
+5. Changed slice
+================
+
+``make check-spares-eco`` was run on ``build/pea_slice_eco/final`` as it
+stood. That database was a stand-in of the metal stage, whose own report
+read ``stub: no spares used``, and its netlist and DEF equal those of
+release 1.2. The check found 0 used and 1,072 free spares and passed. The
+check has therefore not yet been run on a slice with spares used by the
+change.
+
+6. Open points
+==============
+
+* The check of the changed slice with its used spares is still to be run.
+* ``connected`` reads connections only. A loop of used spares that reaches
+  no logic passes, and the function of a used spare is left to the
+  equivalence check.
+* A used spare that is not named after the mix fails ``names`` but is not
+  listed among the used spares.
