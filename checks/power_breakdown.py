@@ -16,6 +16,11 @@
 # trunk). A buffer's power includes the switching of the net it drives, so
 # the clock pins of gates, SRAMs and flops are charged to the buffer in
 # front of them.
+#
+# Spare cells (spare*) off the clock network are a part of their own, with
+# those whose output drives a net counted as in use, so that a metal-only
+# change shows what it woke. The hold repair's cells (hold*) and the tie
+# cells are also parts of their own.
 
 import argparse
 import re
@@ -30,7 +35,10 @@ FLOP = re.compile(r"sg13g2_s?df\w+")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 CLOCK_PASS = re.compile(r"sg13g2_(buf|inv)_\d+")
 SRAM = re.compile(r"RM_IHPSG13_\w+")
-PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|tie)\w*|sg13g2_fill\w*")
+PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)\w*")
+TIE = re.compile(r"sg13g2_tie(lo|hi)")
+DELAY = re.compile(r"sg13g2_dlygate\w+")
+NO_POWER = ("fill, decap and antenna cells", "tie cells", "spare cells, tie")
 ROW = re.compile(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$")
 
 SINK_NAMES = {
@@ -149,7 +157,16 @@ def classify(module, network):
     for instance, (master, _) in module.cells.items():
         if master == network.tile_master:
             continue
-        if instance in network.buffer_owner:
+        name = instance.lstrip("\\")
+        if name.startswith("spare") and instance not in network.buffer_owner \
+                and instance not in network.gate_owner and instance not in network.flop_owner:
+            if TIE.fullmatch(master):
+                part = "spare cells, tie"
+            elif network.loads.get(network.output_net(instance)):
+                part = "spare cells, in use"
+            else:
+                part = "spare cells"
+        elif instance in network.buffer_owner:
             owner = network.buffer_owner[instance]
             if owner is None:
                 kinds = network.sinks(instance, memo)
@@ -178,7 +195,13 @@ def classify(module, network):
         elif SRAM.fullmatch(master):
             part = "SRAM macros (not standard cells)"
         elif PHYSICAL.fullmatch(master):
-            part = "tie, fill, decap and antenna cells"
+            part = "fill, decap and antenna cells"
+        elif TIE.fullmatch(master):
+            part = "tie cells"
+        elif name.startswith("hold"):
+            part = "hold repair, delay cells" if DELAY.fullmatch(master) else "hold repair, buffers"
+        elif DELAY.fullmatch(master):
+            part = "delay cells, other"
         else:
             part = "data cells"
         parts[instance] = part
@@ -205,7 +228,7 @@ def read_table(path, known):
         name = match.group(5).replace("\\", "")
         rows[name] = tuple(float(match.group(i)) for i in range(1, 5))
     missing = [name for name, part in known.items()
-               if name.replace("\\", "") not in rows and not part.startswith("tie, fill")]
+               if name.replace("\\", "") not in rows and part not in NO_POWER]
     if missing:
         sys.exit(f"power-breakdown: {len(missing)} top cells missing from {path}, "
                  f"such as {missing[0]}")
@@ -236,12 +259,18 @@ def main():
     counts = defaultdict(int)
     sums = {name: defaultdict(lambda: [0.0, 0.0, 0.0, 0.0]) for name, _ in runs}
     units = {name: defaultdict(float) for name, _ in runs}
+    unit_totals = {name: defaultdict(float) for name, _ in runs}
+    unit_counts = defaultdict(int)
     for instance, part in parts.items():
         counts[part] += 1
+        if not part.startswith(("SRAM", "fill")):
+            unit_counts[unit_of(instance)] += 1
         for name, rows in runs:
             values = rows.get(instance.replace("\\", ""), (0.0, 0.0, 0.0, 0.0))
             for position in range(4):
                 sums[name][part][position] += values[position]
+            if not part.startswith(("SRAM", "fill")):
+                unit_totals[name][unit_of(instance)] += values[3]
             if part.startswith(("clock gates", "gated tree", "flops")):
                 units[name][(unit_of(instance), part)] += values[3]
 
@@ -268,6 +297,14 @@ def main():
         lines += ["", f"run {name}: gates, gated clock trees and flops by unit (mW)"]
         for (unit, part), value in sorted(units[name].items(), key=lambda item: -item[1]):
             lines.append(f"  {unit:<14} {part:<40} {value * 1e3:>8.3f}")
+
+    # Every standard cell by unit
+    lines += ["", "standard cells by unit (mW); (top) holds the clock tree, the hold "
+              "repair and the other cells placed at the top"]
+    lines.append(f"  {'unit':<14} {'cells':>7} " + " ".join(f"{name:>9}" for name, _ in runs))
+    for unit in sorted(unit_counts, key=lambda unit: -unit_totals[runs[-1][0]][unit]):
+        lines.append(f"  {unit:<14} {unit_counts[unit]:>7} "
+                     + " ".join(f"{unit_totals[name][unit] * 1e3:>9.3f}" for name, _ in runs))
     text = "\n".join(lines) + "\n"
     Path(args.output).write_text(text)
     print(text, end="")
