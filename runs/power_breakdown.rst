@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. power_breakdown.rst
-.. Run B1: the slice top's power broken down, release 1.0
+.. Runs B1 to B4: the slice top's power broken down
 .. ===========================================================================
 
 ==================================================
-Run B1: the slice top's own power, release 1.0
+Runs B1 to B4: the slice top's own power
 ==================================================
 
 1. Run
@@ -226,3 +226,166 @@ enable that a gate higher in the tree could not meet in time:
 * The ungated flops are the reset distribution and synchronizers, the root
   gate enables with their busy pipelines, the start, done and global-OR
   registers and the APB crossing, which sample in every cycle.
+
+7. Runs B3 and B4: the rise from release 1.1 to 1.2
+===================================================
+
+7.1 Runs
+--------
+
+The top's own cells idle at 1.581 mW in release 1.2 against 1.520 mW in
+release 1.1, and their share of their own full load rose from 12.55% to
+13.17% (power check, limit 13.5%). Run B3 repeats the breakdown on the
+release 1.1 build (final slice ``e39b54a7``, tile ``edb75ee4``, the build
+of run B2), and run B4 on the release 1.2 build of runs F21 and F22 (slice
+``b2e15021``, tile ``3a20aad3``).
+
+The target writes into the build folder it is given (``powerscan/`` and
+``checks/``), so each build was first copied to a folder of its own with
+its final netlists, databases and parasitics, the power check's copies of
+them and the activity of that build's power check. The activity was taken
+as it was, with make's ``-o``, because the repository's testbench and
+constraints are those of release 1.1 while their files are newer than the
+activity, which would have made make run both simulations again. Each run
+took about 25 s. ::
+
+   $ make power-breakdown BUILD=$B3 -o $B3/powerscan/power/activity/idle.saif \
+         -o $B3/powerscan/power/activity/workload.saif
+   $ make power-breakdown BUILD=$B4 -o $B4/powerscan/power/activity/idle.saif \
+         -o $B4/powerscan/power/activity/workload.saif
+
+``$B3`` and ``$B4`` are the two copies. Both reports add up to the power
+check's figures of their build (B3 1.520 and 12.118 mW, B4 1.581 and
+12.006 mW), and B3's idle parts equal those of run B2.
+
+For these runs ``checks/power_breakdown.py`` sets apart the spare cells
+(``spare*`` off the clock network, with those whose output drives a net
+counted as in use), their tie cells, the hold repair's delay cells and
+buffers (``hold*``), the other delay cells and the tie cells, which earlier
+fell among the data cells and the physical cells. Without this the 67 spare
+flops would have counted as ungated flops. The report also sums every
+standard cell by unit. The script was seen to fail on an idle table cut
+after 40,000 lines (``power-breakdown: 10485 top cells missing``) and on a
+table with one number made unreadable (``power-breakdown: unread line``),
+both with exit status 1.
+
+7.2 Where the rise lies
+-----------------------
+
+The top's idle power by group is given below, from the per-cell tables of
+the two runs. The cell counts leave out fill, decap and antenna cells.
+
+.. table:: Idle power of the top's own cells by group, typical corner
+
+   ==============================  ======  ======  =========  =========  =========
+   Group                           Cells   Cells   1.1 (mW)   1.2 (mW)   Change
+                                   1.1     1.2                           (mW)
+   ==============================  ======  ======  =========  =========  =========
+   Free ``clk`` tree               108     147     1.2739     1.3268     +0.0529
+   Free ``pclk`` tree              8       9       0.0454     0.0529     +0.0075
+   Clock gates                     155     155     0.0760     0.0765     +0.0005
+   Ungated flops                   50      50      0.1186     0.1185     -0.0001
+   Spare cells and their ties      0       1,407   0          0.0002     +0.0002
+   Hold repair cells               3,918   3,017   0.0010     0.0008     -0.0002
+   Other cells                     16,735  16,783  0.0055     0.0055     0
+   Total                                           1.5204     1.5811     +0.0607
+   ==============================  ======  ======  =========  =========  =========
+
+The free clock trees carry 0.0604 mW of the 0.0607 mW. Every unit's own
+cells idle within 0.001 mW of release 1.1, and the cells at the top level,
+which hold the clock trees and the hold repair, rose from 1.384 to
+1.444 mW.
+
+The other candidates add almost nothing in idle:
+
+* The 1,072 spare cells leak 0.17 uW and their 335 tie cells 0.02 uW.
+  Their clock pins are tied low, so they put no load on the tree.
+* The hold repair cells only leak in idle, 1.03 uW in release 1.1 and
+  0.77 uW with 901 fewer cells.
+* The top's leakage as a whole is 6.6 uW in both releases.
+* The 22 rows under the store did not lengthen the clock wires. The wire
+  capacitance of the free ``clk`` tree fell by 20% (section 7.3).
+
+7.3 The free clock tree
+-----------------------
+
+The free ``clk`` tree of each release is compared below. The wire
+capacitance is the sum of the typical SPEF's total capacitance of the nets
+that the tree's buffers drive. The insertion and the tree builder's buffer
+count (the whole ``clk`` tree with the gated branches) come from the clock
+tree check at slow and from the clock stage's log.
+
+.. table:: Free clk tree, release 1.1 against release 1.2
+
+   ==============================================  ===============  ===============
+   Figure                                          1.1              1.2
+   ==============================================  ===============  ===============
+   Buffers (``buf_2``, ``buf_4``, ``buf_8``,       108 (55, 32,     147 (83, 33,
+   ``buf_16``)                                     19, 2)           30, 1)
+   Buffers that drive a single buffer              39               73
+   Deepest sink, buffers from ``clk``              16               19
+   Sinks (gates, flops, SRAMs)                     40, 40, 5        40, 40, 5
+   Wire capacitance                                3.529 pF         2.810 pF
+   Internal power                                  0.496 mW         0.650 mW
+   Switching power                                 0.778 mW         0.677 mW
+   Total                                           1.274 mW         1.327 mW
+   Slice insertion at slow                         4.365 ns         3.617 ns
+   Clock buffers made by the tree builder          1,589            1,681
+   ==============================================  ===============  ===============
+
+The tree of release 1.2 reaches the same sinks with 39 more buffers and
+three more levels, and 34 of the new buffers drive only the next buffer.
+Its internal power rose by 0.154 mW with the buffer count, since a buffer
+of each size draws the same internal power in both trees (2.4, 4.5 and
+9.4 uW for ``buf_2``, ``buf_4`` and ``buf_8``). Its switching power fell by
+0.101 mW with 0.72 pF less wire. The branch to the ungated flops grew from
+28 to 38 buffers and the trunk shared by the ungated flops and leaf gates
+from 4 to 22, while the branch to the leaf gates fell from 35 to 24. The
+``pclk`` tree gained one buffer and was sized up (three ``buf_2`` became two
+``buf_4``, and ``buf_8`` went from four to six), which adds 0.0075 mW.
+The clock stage's netlist of each build holds the same free-tree buffers,
+of the same sizes, as its final netlist, so the later repairs added none.
+
+The cause of the rise is therefore the clock tree that the tree builder
+made on the release 1.2 placement. It is shorter in delay and wire but has
+more stages, and a clock buffer's internal power, drawn in every cycle,
+outweighs the wire that it saves. The tree settings are those of
+release 1.1. The SRAM clock move after the tree, new in release 1.2, moved
+no pin in the release layout, so the tree differs through the placement
+alone (spare modules, padding of the sequencer and store, four more rows
+under the store and a taller die).
+
+The share rose by 0.62 points. Of these, 0.50 come from the idle rise
+(1.581 mW against release 1.1's full load gives 13.05%) and 0.12 from the
+lower full load, which fell by 0.112 mW. At full load the hold
+repair cells draw 0.125 mW less (0.367 to 0.242 mW) and the trees behind
+the leaf gates 0.144 mW less, while the free trees draw 0.060 mW more and
+the trees behind the tile root gates 0.069 mW more.
+
+.. table:: Runs B3 and B4, typical corner
+
+   ==================================  ==================  ==================
+   Figure                              B3 (release 1.1)    B4 (release 1.2)
+   ==================================  ==================  ==================
+   Top's own cells, idle               1.520 mW            1.581 mW
+   Top's own cells, full load          12.118 mW           12.006 mW
+   Top's own cells, idle share         12.55%              13.17%
+   Free ``clk`` and ``pclk`` trees,    1.319 mW            1.380 mW
+   idle
+   Spare cells, idle                   none                0.0002 mW
+   Hold repair cells, full load        0.367 mW            0.242 mW
+   ==================================  ==================  ==================
+
+7.4 Not checked
+---------------
+
+No layout was run again, so the extra stages were not traced to one of the
+placement changes. Whether the tree builder added them to balance the
+nearer sinks against the tile root gates (the top registers now lie
+0.312 ns from the tiles' mean, against 0.460 ns) is not shown. The
+breakdown counts a free buffer's power, the switching of the net it drives
+included, but does not split that switching into wire and pin load. When
+these runs were made, the metal-only stage of the release 1.3 slice had
+left a final netlist equal to release 1.2's, reported no spare cell in use
+and stopped on an error, and no idle power run of that slice existed, so
+run B5 and the figure after the change are not given.
