@@ -230,3 +230,64 @@ reason, and the last column names the run or check that covers it.
      - major
      - each claim names its run, layout and commit, the records of runs F8 and F10 are added, and the documents use the project's terms and relative paths
      - README, run table
+
+5. Release 1.3 review
+=====================
+
+The change of release 1.3 (illegal operations stop the sequencer) was
+reviewed before its RTL patch was written, by a reviewer who had no part in
+it and read the changed datasheet and interface sections and the
+implementation plan. The cases of the change request were worked through a
+copy of the release 1.2 sequencer with the planned change, in the
+simulator: an illegal word at ENTRY, in both delay slots of a taken and a
+not-taken branch and as a branch target, as the last word of a loop on its
+first and last pass and in nested loops, after a released WAIT, in the cycle
+of a FRAME_ERR, of a STATUS write and of a STATUS read, with ``rst_n`` one
+cycle before, in and after the stop cycle, with ``rd_en`` and ``wr_en`` and
+increments set, with a port collision and with an H order error. All of
+these behaved as the changed text says, apart from the findings below.
+
+.. list-table:: Release 1.3 review
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - I1
+     - an illegal word at ENTRY gives ``done`` in cycle t + 6, where the interface document implied t + 14 and the model gives the error stop's ``done`` 10 cycles after the decode. The same holds in release 1.2 for any error stop on the first word (RET at ENTRY), which the testbench never ran, since every error run issued a NOP first
+     - major
+     - datasheet section 5 gives ``done`` of an error stop as max(d + 2, L + 11) and t + 6 at ENTRY, the interface document points to it, and the model counts from the last issued instruction. The RTL is unchanged, since it matches the other error stops
+     - run ``illegal`` (illegal word at ENTRY, and after a NOP) and the model's unit tests
+   * - I2
+     - the plan named only the sequencer, while the release 1.2 testbench expects codes 11 to 15 to run as NOP, the model decodes them as NOP, and the verification document says so
+     - major
+     - the testbench, model and verification document change with the datasheet in the patches of release 1.3. This follows the changed specification and swaps no failing test
+     - runs ``errors`` and ``illegal`` on the patched RTL
+   * - I3
+     - a spare flop sits in reset (RESET_B tied low), carries a spare's name that the register pairing of the equivalence proof can't match to ``illegal_flag``, and is kept off the scan chains
+     - major
+     - RESET_B is held high by a spare inverter on its module's tie net, the flop joins ERROR's scan chain ahead of ERROR, and the proof is run register by register with the one unmatched pair left to the prover, which must prove it
+     - equivalence proof of the changed netlist, scan shift check, spare check
+   * - I4
+     - the plan had no verification of the changed layout, while the new OR lies on the stop, next-PC and clock-gate enable paths and hold at the fast corner has +0.064 ns in release 1.2
+     - major
+     - the changed slice is signed off whole with every own check, and the stage reports setup at slow and hold at fast through every new or reconnected net
+     - sign-off of the changed slice, the stage's new-path report
+   * - I5
+     - STATUS bit 5's read register takes its D from a tie net shared with seven other registers
+     - minor
+     - only that register's D pin moves, to the STATUS read select AND ILLEGAL, where the select already holds the reset, the request, the write flag and the address decode
+     - equivalence proof, run ``illegal`` (STATUS reads)
+   * - I6
+     - the interface document's table split two cases over two rows, and named a stack error with an illegal word, which can't occur (a stack error needs ``op`` 2 to 4)
+     - minor
+     - the rows are rewritten, and the datasheet says that the combination can't occur
+     - documents
+   * - I7
+     - ID still reads 0x5045_4131, so software can't tell release 1.3 from 1.2
+     - minor
+     - kept, since the change request leaves every other behaviour as in release 1.2. Software can write an illegal word at ENTRY and read STATUS.ILLEGAL
+     - none

@@ -62,8 +62,10 @@ functional mode ``scan_en`` and ``test_mode`` are 0.
 high. A run counts from that cycle t to the cycle in which ``done`` is high.
 A HALT at CONTROL.ENTRY gives ``done`` in cycle t + 15, and every
 instruction issued before the HALT and every bubble adds one cycle. A run
-that ends in an error stop has ``done`` one cycle earlier than a HALT in
-place of the offending instruction would.
+that ends in an error stop right after an issued instruction has ``done``
+one cycle earlier than a HALT in place of the offending instruction would.
+An error stop on the instruction at ENTRY gives ``done`` in cycle t + 6, and
+the datasheet (section 5) gives the rule for every error stop.
 
 2. APB address map
 ==================
@@ -92,8 +94,11 @@ start at 0x1000.
    =====  =========  ====  ==========================================================
    0      RUNNING    RO    the sequencer runs
    1      ERROR      RO    the last run stopped on an error; cleared by ``start``
-   3:2    CAUSE      RO    1 port collision, 2 H order, 3 stack; cleared by ``start``
+   3:2    CAUSE      RO    1 port collision, 2 H order, 3 stack, 0 with ILLEGAL; cleared
+                           by ``start``
    4      FRAME_ERR  W1C   an input frame ended away from beat 255
+   5      ILLEGAL    RO    the last run stopped on an illegal operation (``op`` 11 to 15),
+                           with ERROR = 1; cleared by ``start`` (release 1.3 on)
    24:16  STOP_PC    RO    address of the HALT or of the instruction that erred
    =====  =========  ====  ==========================================================
 
@@ -198,6 +203,9 @@ The outcome is fixed wherever two requests can meet on one resource.
    read and write on one PE-memory port cycle      error stop, cause 1, the read is not issued
    H write before an exchange or twice             error stop, cause 2
    reload or release while an H write is due       error stop, cause 2
+   ``op`` 11 to 15 (release 1.3 on)                error stop, ILLEGAL and cause 0, nothing of the word is
+                                                   issued
+   ``op`` 11 to 15 and a port or H order error     error stop, ILLEGAL and cause 0
    H service late at the 32nd shift                the shift plane holds, both streams back-pressure
    input ready and the output staging full         the shift plane holds while S holds a result
    ``tlast`` early or missing                      section 4
@@ -206,8 +214,8 @@ The outcome is fixed wherever two requests can meet on one resource.
                                                    selects written at edge W apply from E = W + 1, and
                                                    ``mesh_w_out`` or ``mesh_e_out`` shows them from W + 2
    STORE high half with no low half held           the high half is written alone, the low half is kept
-   STORE high half while a low half of another     the high half is written alone, and the other word's low
-   word is held                                    half stays held until its own high half
+   STORE high half, another word's low half held   the high half is written alone, and the other word's low
+                                                   half stays held until its own high half
    ``rst_n`` while a low half is held              the held half is dropped, and the next high half of that
                                                    word is written alone
    ==============================================  =============================================================

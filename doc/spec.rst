@@ -145,7 +145,7 @@ Reserved bits must be written as zero and are ignored.
    =====  ===========  ===================================================
    Bits   Field        Meaning
    =====  ===========  ===================================================
-   63:60  ``op``       sequencer operation (table below)
+   63:60  ``op``       sequencer operation (section 4.2), 11 to 15 illegal
    59:40  ``imm``      operation immediate
    39     ``rd_en``    read a plane from PE memory
    38:36  ``rd_ar``    address register of the read
@@ -193,9 +193,11 @@ slots: the two instructions after it always execute, and the target follows.
    10  HALT   none                                       issue this instruction, then stop
    ==  =====  =========================================  ===============================================
 
-Codes 11 to 15 act as NOP. The call stack and the loop stack are four deep
-each. A push onto a full stack or a pop from an empty one stops the
-sequencer with error cause 3 (stack).
+Codes 11 to 15 are illegal operations. From release 1.3 an instruction with
+one of them is never issued and stops the sequencer as an error stop
+(section 4.4). Release 1.2 and earlier ran them as NOP. The call stack and
+the loop stack are four deep each. A push onto a full stack or a pop from an
+empty one stops the sequencer with error cause 3 (stack).
 
 The conditions are:
 
@@ -234,6 +236,12 @@ register it advances by two.
 
 The sequencer stops with an error cause in STATUS when an instruction would
 break one of the rules below. The offending instruction is not issued.
+Nothing of it takes effect: its element part, its PE-memory read and write,
+its address-register increments, its stack push or pop and its SR length
+are dropped. The edge that ends the cycle in which it would issue sets
+STATUS.ERROR and CAUSE and loads STOP_PC with its address. The instructions
+issued before it complete, and RUNNING falls at the edge at which ``done``
+rises (section 5).
 
 .. table:: Error stops
 
@@ -243,7 +251,19 @@ break one of the rules below. The offending instruction is not issued.
    1      port collision  a read issued 5 cycles after a write (both use the one port cycle)
    2      H order         an H write, reload or release out of the order of section 7.2
    3      stack           a push onto a full stack or a pop from an empty one
+   0      illegal         ``op`` is 11 to 15 (release 1.3 on), with STATUS.ILLEGAL set
    =====  ==============  ==================================================================
+
+An illegal operation is checked ahead of the other rules, because the rest
+of an illegal word has no defined meaning. A word that is illegal and also
+collides on the port or breaks the H order stops with ILLEGAL set and cause
+0. A stack error needs ``op`` 2 to 4, so it never meets an illegal
+operation. An illegal word is never a WAIT, so it stops in the
+first cycle in which it is decoded. An illegal word in the delay slot of a
+taken branch stops the run before the branch target issues. The words
+fetched after an illegal word are dropped as after any stop.
+``start`` clears ERROR, CAUSE and ILLEGAL at the edge at which the program
+counter loads CONTROL.ENTRY.
 
 5. Pipeline
 ===========
@@ -299,7 +319,10 @@ cycle t + 4. ``done`` is asserted for exactly one cycle, at the third edge
 after the E edge of the HALT instruction (or of the last instruction issued
 before an error stop), so every write has reached the SRAM when ``done``
 rises. A HALT decoded in cycle d gives ``done`` high in cycle d + 11, so a
-HALT at ENTRY gives it in cycle t + 15.
+HALT at ENTRY gives it in cycle t + 15. An error stop in cycle d, whose run
+last issued an instruction in cycle L, gives ``done`` in cycle
+max(d + 2, L + 11). An error stop with nothing issued before it in the run
+gives ``done`` in cycle d + 2, which is t + 6 for the instruction at ENTRY.
 
 When ``rst_n`` falls, let R be the first rising edge of ``clk`` after it.
 The element operations of the instructions whose E edge is at or before
