@@ -63,7 +63,7 @@ def survey(path, top, blocks):
     by_port = Counter()
     ungated = Counter()
     for instance, (master, connections) in module.cells.items():
-        if is_spare(instance):
+        if module.is_free_spare(instance):
             spare_flops += bool(FLOP.fullmatch(master))
             spare_gates += bool(GATE.fullmatch(master))
             continue
@@ -133,7 +133,7 @@ def stopped_flops(module, nets, found, blocks, inner):
             unseen += counts[2]
             found.append((instance, *counts))
             continue
-        if not FLOP.fullmatch(master) or is_spare(instance):
+        if not FLOP.fullmatch(master) or module.is_free_spare(instance):
             continue
         flops += 1
         entry = nets.get(connections["CLK"][0])
@@ -200,7 +200,8 @@ def main():
         "clock gating check",
         f"limit       at least {args.min_share:.1f}% of flops clocked through "
         "sg13g2_slgcp_1 or sg13g2_lgcp_1",
-        f"            spare flops and clock gates ({SPARE_PREFIX}*) set apart and not counted",
+        f"            free spare flops and clock gates ({SPARE_PREFIX}* driving nothing) set apart",
+        "            and not counted, spares put to use counted as the level's own",
         "",
         f"{'level':<10} {'scope':<10} {'flops':>7} {'gated':>7} {'share':>8}  result",
     ]

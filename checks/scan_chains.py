@@ -21,6 +21,7 @@ GATE = re.compile(r"sg13g2_s?lgcp_\d+")
 MAX_LENGTH = 800
 
 # Spare cells for metal-only changes are tied off and belong to no chain
+# until a change puts them to use, when they count as the level's own
 SPARE_PREFIX = "spare"
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -76,12 +77,25 @@ class Module:
             self.driver[net_name(target)] = ("assign", net_name(source))
 
     def index_drivers(self, output_pins):
+        self.output_pins = output_pins
+        self.read = set(self.outputs)
         for instance, (master, connections) in self.cells.items():
             for pin, nets in connections.items():
                 if pin in output_pins.get(master, ()):
                     width = len(nets)
                     for position, net in enumerate(nets):
                         self.driver[net] = (instance, pin, width - 1 - position)
+                else:
+                    self.read.update(nets)
+        self.read.update(source for kind, source, *_ in self.driver.values() if kind == "assign")
+
+    def is_free_spare(self, instance):
+        """A spare whose outputs drive nothing; index_drivers must have run."""
+        if not is_spare(instance):
+            return False
+        master, connections = self.cells[instance]
+        return not any(net in self.read for pin, nets in connections.items()
+                       if pin in self.output_pins.get(master, ()) for net in nets)
 
 
 def cell_outputs(master):
@@ -178,17 +192,18 @@ def chains(netlists):
         results[top] = found
 
         functional = [name for name, (master, _) in module.cells.items()
-                      if FLOP.fullmatch(master) and not is_spare(name)]
+                      if FLOP.fullmatch(master) and not module.is_free_spare(name)]
         spare_flops = [name for name, (master, _) in module.cells.items()
-                       if FLOP.fullmatch(master) and is_spare(name)]
+                       if FLOP.fullmatch(master) and module.is_free_spare(name)]
         spare_gates = [name for name, (master, _) in module.cells.items()
-                       if GATE.fullmatch(master) and is_spare(name)]
+                       if GATE.fullmatch(master) and module.is_free_spare(name)]
         flops = {
             "functional": len(functional),
             "off_chain": sorted(set(functional) - members),
             "spare_flops": len(spare_flops),
             "spare_on_chain": sorted(set(spare_flops) & members),
             "spare_gates": len(spare_gates),
+            "used_spares": sorted(name for name in functional if is_spare(name)),
         }
     return results, flops
 
@@ -227,6 +242,8 @@ def command_trace(args):
         print(f"scan: flop fault: {len(on_chain)} spare flops on a chain, first {on_chain[0]}")
     print(f"scan: flops {flops['functional'] - len(off_chain)} of {flops['functional']} on chains, "
           f"set apart {flops['spare_flops']} spare flops and {flops['spare_gates']} spare clock gates")
+    for name in flops["used_spares"]:
+        print(f"scan: used spare flop {name} counted as the level's own")
     lengths = ",".join(str(found[chain][0]) for chain in sorted(found))
     Path(args.output).write_text(lengths + "\n")
     print(f"scan: {len(found)} chains traced, lengths {lengths}")
@@ -282,13 +299,14 @@ def command_report(args):
         "scan shift check",
         f"limit       at most {args.max_length} flops a chain, every pattern out unchanged "
         "after exactly the chain length",
-        f"            every own flop of a level on a chain, no spare flop ({SPARE_PREFIX}*) on one",
+        f"            every own flop of a level on a chain, used spares among them, and no free",
+        f"            spare flop ({SPARE_PREFIX}* driving nothing) on one",
         "",
         f"{'level':<10} {'chain':>5} {'length':>7} {'netlist':>8}  result",
     ]
     for level, chain, length, expected, verdict in rows:
         report.append(f"{level:<10} {chain:>5} {length:>7} {expected:>8}  {verdict}")
-    report += ["", "own flops of each level, spare cells set apart (not on a chain, not required)",
+    report += ["", "own flops of each level, free spare cells set apart (not on a chain, not required)",
                f"{'level':<10} {'flops':>7} {'on chains':>10} {'spare flops':>12} {'spare gates':>12}"]
     for level, functional, on_chains, spare_flops, spare_gates in apart:
         report.append(f"{level:<10} {functional:>7} {on_chains:>10} {spare_flops:>12} {spare_gates:>12}")
