@@ -108,17 +108,59 @@ output on a net and a missing dont_touch of a free spare still fail
 5. Changed slice
 ================
 
-``make check-spares-eco`` was run on ``build/pea_slice_eco/final`` as it
-stood. That database was a stand-in of the metal stage, whose own report
+``make check-spares-eco`` was first run on ``build/pea_slice_eco/final`` as
+it stood. That database was a stand-in of the metal stage, whose own report
 read ``stub: no spares used``, and its netlist and DEF equal those of
 release 1.2. The check found 0 used and 1,072 free spares and passed. The
-check has therefore not yet been run on a slice with spares used by the
-change.
+build folder still held the stand-in when this note was written.
+
+The metal stage of commit ``cb93f4c`` (``eco/metal.tcl``) was then run by
+hand into a scratch folder, from ``build/pea_slice/eco/pea_slice.odb``
+with the resynthesized netlist, and the check was run on its
+``metal/pea_slice.odb`` (``SPARE_ECO_DB``). The stage took 8 s. The check lists
+the same 12 spares as the stage's own ``spares_used.rpt`` and passes every
+item, as given below.
+
+.. code-block:: text
+
+   spares: 12 used spares, 1060 free
+   spares: used  spare23_or2_1_0          or2_1      23        2837.04     897.75      3   B, A
+   spares: used  spare65_inv_1_0          inv_1      65        2722.80     950.67      1   none
+   spares: used  spare65_sdfrbpq_1_0      sdfrbpq_1  65        2714.16     943.11      3   CLK, RESET_B, SCD, D, SCE
+   spares: pass  connected                every used spare driving a load from driven inputs, ...
+   spares: pass  sequencer                289 free spares over 3847 logic cells inside, 0.0751,
+       against 771 over 13893 outside, 0.0555 (1.35 times)
+   spares: pass, report .../spares_pea_slice_eco.rpt
+
+The inverter ``spare65_inv_1_0`` stays on its tie net and holds the new
+flop's ``RESET_B`` high, and the flop is stitched into its chain
+(``SCD`` and ``SCE`` moved). The figures against release 1.2 are given
+below.
+
+.. table:: Slice spares, release 1.2 and the change of ``cb93f4c``
+
+   ===================  ============  ============
+   Figure               Release 1.2   Change
+   ===================  ============  ============
+   Used spares          0             12
+   Free spare cells     1,072         1,060
+   Share                6.04%         5.98%
+   Worst reach          274.92 um     274.92 um
+   Sequencer band       1.41 times    1.35 times
+   Result               pass          pass
+   ===================  ============  ============
+
+Every reach figure is unchanged, because the farthest cell of each kind
+lies far from the modules that the change used (22 to 24, 62 and 65, all
+in the sequencer band). The used kinds are
+``inv_1`` (3), ``and2_1`` (3), ``nor2_1`` (2), ``a21oi_1`` (2), ``or2_1``
+and ``sdfrbpq_1``.
 
 6. Open points
 ==============
 
-* The check of the changed slice with its used spares is still to be run.
+* The check has not been run on ``build/pea_slice_eco/final`` with the
+  change in it, only on the scratch run of the metal stage above.
 * ``connected`` reads connections only. A loop of used spares that reaches
   no logic passes, and the function of a used spare is left to the
   equivalence check.
