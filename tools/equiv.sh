@@ -4,25 +4,32 @@
 # Equivalence of a level's final netlist to its RTL
 # ============================================================================
 #
-# Usage: tools/equiv.sh [--netlist FILE] [--work DIR] LEVEL
-# LEVEL is pea_tile or pea_slice. The netlist is build/LEVEL/final/LEVEL.v
-# and the work folder build/equiv/LEVEL unless given. EQUIV_BUDGET_S sets
-# the wall-clock budget in seconds.
+# Usage: tools/equiv.sh [--netlist FILE] [--work DIR] [--rtl DIR] [--synth DIR] LEVEL
+# LEVEL is pea_tile or pea_slice. The netlist is build/LEVEL/final/LEVEL.v,
+# the work folder build/equiv/LEVEL, the RTL under the project root and the
+# synthesis hints in build/LEVEL/synth unless given. EQUIV_BUDGET_S sets the
+# wall-clock budget in seconds.
 
 set -euo pipefail
 
 netlist=
 work=
+rtl_root=
+synth=
 while [ $# -gt 1 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --work)    work=$2; shift 2 ;;
+    --rtl)     rtl_root=$2; shift 2 ;;
+    --synth)   synth=$2; shift 2 ;;
     *)         echo "equiv: unknown option $1" >&2; exit 4 ;;
   esac
 done
 level=${1:?level missing}
 netlist=${netlist:-build/$level/final/$level.v}
 work=${work:-build/equiv/$level}
+synth=${synth:-build/$level/synth}
+rtl=${rtl_root:+$rtl_root/}rtl
 budget=${EQUIV_BUDGET_S:-900}
 
 # ----------------------------------------------------------------------------
@@ -34,13 +41,13 @@ libraries=("$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 
 case $level in
   pea_tile)
-    sources=(rtl/pea_pkg.sv rtl/lib/pea_clkgate.sv $(ls rtl/tile/*.sv | sort))
+    sources=("$rtl/pea_pkg.sv" "$rtl/lib/pea_clkgate.sv" $(ls "$rtl"/tile/*.sv | sort))
     boxes=()
     clocks="'clk'"
     ;;
   pea_slice)
-    sources=(rtl/pea_pkg.sv $(ls rtl/lib/*.sv | sort) $(ls rtl/slice/*.sv | sort)
-             rtl/pea_slice.sv rtl/tile/pea_tile.sv)
+    sources=("$rtl/pea_pkg.sv" $(ls "$rtl"/lib/*.sv | sort) $(ls "$rtl"/slice/*.sv | sort)
+             "$rtl/pea_slice.sv" "$rtl/tile/pea_tile.sv")
     libraries+=("$SRAM_DIR/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
                 "$SRAM_DIR/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib")
     boxes=(--blackbox pea_tile)
@@ -71,7 +78,7 @@ for library in "${libraries[@]}"; do
   library_list+="${library_list:+, }'in/$(basename "$library")'"
 done
 
-cp -r "build/$level/synth/stages" "$work/in/stages"
+cp -r "$synth/stages" "$work/in/stages"
 
 gatesyn ref --top "$level" "${library_args[@]}" "${boxes[@]}" --remove-port scan_out \
   --threads 4 --findings "$work/in/findings.txt" -o "$work/in/ref.v" \

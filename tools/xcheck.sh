@@ -5,7 +5,8 @@
 # ============================================================================
 #
 # Run from the project root. Arguments are plusargs of the testbench, and
-# they also name the log in build/xcheck/.
+# they also name the log in build/xcheck/ or XCHECK_OUT. XCHECK_SOURCES is
+# the root of the RTL and bench, such as a patched copy, if not the project.
 
 set -euo pipefail
 
@@ -15,7 +16,8 @@ set -euo pipefail
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 CELL_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-OUT=build/xcheck
+OUT=${XCHECK_OUT:-build/xcheck}
+ROOT=${XCHECK_SOURCES:+$XCHECK_SOURCES/}
 mkdir -p "$OUT"
 
 {
@@ -24,10 +26,10 @@ mkdir -p "$OUT"
   echo "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$SRAM_MODELS/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   echo "$SRAM_MODELS/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  echo rtl/pea_pkg.sv
-  ls rtl/lib/*.sv rtl/tile/*.sv rtl/slice/*.sv | sort
-  echo rtl/pea_slice.sv
-  echo tb/pea_tb_pkg.sv
+  echo "${ROOT}rtl/pea_pkg.sv"
+  ls "${ROOT}"rtl/lib/*.sv "${ROOT}"rtl/tile/*.sv "${ROOT}"rtl/slice/*.sv | sort
+  echo "${ROOT}rtl/pea_slice.sv"
+  echo "${ROOT}tb/pea_tb_pkg.sv"
   echo tests/xcheck/pea_slice_xcheck_tb.sv
 } > "$OUT/files.f"
 
