@@ -76,22 +76,22 @@ endef
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(1) block, $(2) sources, $(3) black boxes
+# $(1) block, $(2) build folder, $(3) sources, $(4) black boxes
 define synth_step
-$(BUILD)/$(1)/synth/inputs.sha1: $(2) $($(1)_SDC) $(SYNTH_SCRIPT) FORCE
-	$$(call stamp,$(3) $(THREADS))
+$(2)/synth/inputs.sha1: $(3) $($(1)_SDC) $(SYNTH_SCRIPT) FORCE
+	$$(call stamp,$(4) $(THREADS))
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha1
-	@echo "synthesis: $(1)"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SOURCES="$(2)" SYNTH_BLACKBOXES="$(3)" \
+$(2)/synth/$(1).v: $(2)/synth/inputs.sha1
+	@echo "synthesis: $(1) in $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_SOURCES="$(3)" SYNTH_BLACKBOXES="$(4)" \
 	 SYNTH_LIBS="$(CELL_SLOW) $(SRAM_SLOW)" SYNTH_LEFS="$(KIT_LEFS)" \
 	 SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
-	 $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	@cat $(BUILD)/$(1)/synth/results.txt
+	 $(SYNTH_RUN) > $(2)/synth/synth.log 2>&1 || { tail -20 $(2)/synth/synth.log; exit 1; }
+	@cat $(2)/synth/results.txt
 endef
 
-$(eval $(call synth_step,pea_tile,$(TILE_RTL),))
-$(eval $(call synth_step,pea_slice,$(SLICE_RTL),pea_tile))
+$(eval $(call synth_step,pea_tile,$(TILE),$(TILE_RTL),))
+$(eval $(call synth_step,pea_slice,$(SLICE),$(SLICE_RTL),pea_tile))
 
 synth-tile:  $(TILE)/synth/pea_tile.v
 synth-slice: $(SLICE)/synth/pea_slice.v
@@ -169,22 +169,26 @@ views-tile: $(TILE_VIEWS)
 # ----------------------------------------------------------------------------
 # The database, netlist and parasitics of the last stage, and the GDS merged
 # from the routed DEF and the cell and macro layouts
-# $(1) block, $(2) macro LEFs, $(3) macro layouts
+# $(1) block, $(2) build folder, $(3) last stage, $(4) macro LEFs, $(5) macro
+# layouts
 define final_step
-$(BUILD)/$(1)/final/inputs.sha1: $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).odb flow/gds.py $(2) $(3) FORCE
-	$$(call stamp,$(FINAL_STAGE))
+$(2)/final/inputs.sha1: $(2)/$(3)/$(1).odb flow/gds.py $(4) $(5) FORCE
+	$$(call stamp,$(3))
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha1
-	@echo "gds: $(1) from $(FINAL_STAGE)"
-	@for ext in odb def v spef; do cp $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).$$$$ext $(BUILD)/$(1)/final/; done
+$(2)/final/$(1).gds: $(2)/final/inputs.sha1
+	@echo "gds: $(1) from $(2)/$(3)"
+	@for ext in odb def v spef; do cp $(2)/$(3)/$(1).$$$$ext $(2)/final/; done
 	@klayout -zz -r flow/gds.py -rd name_arg=$(1) -rd map_arg=$(KIT_MAP) \
-	 -rd lefs_arg="$(KIT_LEFS) $(2)" -rd gds_arg="$(KIT_GDS) $(3)" \
-	 -rd def_arg=$(BUILD)/$(1)/final/$(1).def -rd out_arg=$$@ > $(BUILD)/$(1)/final/gds.log 2>&1 \
-	 || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	 -rd lefs_arg="$(KIT_LEFS) $(4)" -rd gds_arg="$(KIT_GDS) $(5)" \
+	 -rd def_arg=$(2)/final/$(1).def -rd out_arg=$$@ > $(2)/final/gds.log 2>&1 \
+	 || { tail -20 $(2)/final/gds.log; exit 1; }
 endef
 
-$(eval $(call final_step,pea_tile,,))
-$(eval $(call final_step,pea_slice,$(SRAM_LEFS) $(TILE)/views/pea_tile.lef,$(SRAM_GDS) $(TILE)/final/pea_tile.gds))
+SLICE_MACRO_LEFS := $(SRAM_LEFS) $(TILE)/views/pea_tile.lef
+SLICE_MACRO_GDS  := $(SRAM_GDS) $(TILE)/final/pea_tile.gds
+
+$(eval $(call final_step,pea_tile,$(TILE),$(FINAL_STAGE),,))
+$(eval $(call final_step,pea_slice,$(SLICE),$(FINAL_STAGE),$(SLICE_MACRO_LEFS),$(SLICE_MACRO_GDS)))
 
 gds: $(TILE)/final/pea_tile.gds $(SLICE)/final/pea_slice.gds
 
@@ -328,6 +332,11 @@ SIGNOFF_FLAGS ?=
 
 $(LEVELS:%=signoff-%): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+# ----------------------------------------------------------------------------
+# Metal-only change of release 1.3
+# ----------------------------------------------------------------------------
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Own checks
