@@ -117,13 +117,13 @@ reason = "scan flops and chains are added in the layout flow after the first glo
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
+# The committed views and the hand-off are of the release 1.3 slice. Its
+# metal-only change keeps the abstract and the pin order of release 1.2, but
+# its timing views differ, so they are compared in the 1.3 configuration
+# alone.
 [[rebuilt]]
 committed = "views/pea_slice/*.lef"
 built     = "build/handoff/pea_slice/*.lef"
-
-[[rebuilt]]
-committed = "views/pea_slice/*.lib"
-built     = "build/handoff/pea_slice/*.lib"
 
 [[rebuilt]]
 committed = "views/pea_slice/*_pins.txt"
