@@ -207,9 +207,15 @@ HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(1)_func.s
 pea_tile_PARTS   :=
 pea_slice_PARTS  := pea_tile
 
+# Release 1.3 hands over the slice after its metal-only change and the tile
+# as released. HANDOFF_SLICE=pea_slice gives the release 1.2 slice.
+HANDOFF_SLICE    ?= pea_slice_eco
+pea_tile_FROM    := $(TILE)
+pea_slice_FROM   := $(BUILD)/$(HANDOFF_SLICE)
+
 # $(1) level
 define handoff_level
-$(HANDOFF_WORK)/$(1)/inputs.sha1: $(BUILD)/$(1)/final/$(1).gds \
+$(HANDOFF_WORK)/$(1)/inputs.sha1: $($(1)_FROM)/final/$(1).gds \
                                   $(foreach part,$($(1)_PARTS),$(BUILD)/$(part)/final/$(part).gds) \
                                   $(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff.tcl flow/pin_order.tcl flow/scale_spef.py \
                                   constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc FORCE
@@ -218,7 +224,7 @@ $(HANDOFF_WORK)/$(1)/inputs.sha1: $(BUILD)/$(1)/final/$(1).gds \
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) layout, netlist, parasitics and constraints"
 	@mkdir -p $$(@D)
-	@cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v constraints/$(1)_func.sdc \
+	@cp $($(1)_FROM)/final/$(1).gds $($(1)_FROM)/final/$(1).v constraints/$(1)_func.sdc \
 	 constraints/$(1)_scan_shift.sdc $$(@D)/
 
 $(addprefix $(HANDOFF)/$(1)/,$(1).v $(1)_func.sdc $(1)_scan_shift.sdc): $(HANDOFF)/$(1)/$(1).gds ;
@@ -227,19 +233,19 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1)_%.lib ;
 
 $(HANDOFF)/$(1)/$(1)_pins.txt: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) pin order"
-	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HANDOFF=$$(@D) \
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$($(1)_FROM) FLOW_HANDOFF=$$(@D) \
 	 $(PNR_RUN) flow/pin_order.tcl > $(HANDOFF_WORK)/$(1)/pins.log 2>&1 \
 	 || { tail -20 $(HANDOFF_WORK)/$(1)/pins.log; exit 1; }
 
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) abstract"
-	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_VIEW=abstract FLOW_HANDOFF=$$(@D) \
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$($(1)_FROM) FLOW_VIEW=abstract FLOW_HANDOFF=$$(@D) \
 	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
 	 || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
 
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) $$*"
-	@FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$($(1)_SDC) FLOW_VIEW=$$* FLOW_HANDOFF=$$(@D) \
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$($(1)_FROM) FLOW_SDC=$($(1)_SDC) FLOW_VIEW=$$* FLOW_HANDOFF=$$(@D) \
 	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$$*.log 2>&1 \
 	 || { tail -20 $(HANDOFF_WORK)/$(1)/$$*.log; exit 1; }
 
@@ -341,6 +347,16 @@ include eco/eco.mk
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
+# The slice build folder and source root that the own checks read, by
+# default the released slice and the repository. SLICE_BUILD=pea_slice_eco
+# with SLICE_SRC=build/eco/src takes the changed slice, whose reports and
+# work then go to folders of their own, named with CHECK_SUFFIX.
+SLICE_BUILD  ?= pea_slice
+SLICE_SRC    ?=
+CHECK_SUFFIX := $(if $(filter-out pea_slice,$(SLICE_BUILD)),_$(SLICE_BUILD))
+slice_source  = $(if $(SLICE_SRC),$(addprefix $(SLICE_SRC)/,$(1)),$(1))
+slice_build   = $(if $(filter pea_slice,$(1)),$(SLICE_BUILD),$(1))
+
 include checks/checks.mk
 include checks/test_power.mk
 include checks/base_layers.mk
@@ -349,12 +365,16 @@ $(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
 	 $(PNR_RUN) flow/ci_gate.tcl 2>&1 | grep "^ci:"; exit $${PIPESTATUS[0]}
 
+EQUIV_SLICE_ARGS = $(if $(CHECK_SUFFIX),--synth $(BUILD)/$(SLICE_BUILD)/synth \
+                   --netlist $(BUILD)/$(SLICE_BUILD)/final/pea_slice.v --work $(BUILD)/equiv/$(SLICE_BUILD)) \
+                   $(if $(SLICE_SRC),--rtl $(SLICE_SRC))
+
 equiv:
 	bash tools/equiv.sh pea_tile
-	bash tools/equiv.sh pea_slice
+	bash tools/equiv.sh $(strip $(EQUIV_SLICE_ARGS)) pea_slice
 
 xcheck:
-	bash tools/xcheck.sh
+	XCHECK_SOURCES=$(SLICE_SRC) XCHECK_OUT=$(BUILD)/xcheck$(CHECK_SUFFIX) bash tools/xcheck.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration, hand-off and full sign-off
@@ -364,18 +384,21 @@ xcheck:
 # every step (checks/steps.sh; logs and summary in build/steps/TARGET). A
 # failed build step stops the steps after it. The target fails for a
 # failure that signoff/pending does not list; STEPS_PENDING names the row
-# that lists a step's failure.
+# that lists a step's failure. Sign-off judges the slice after its
+# metal-only change, and its own checks read that slice and the patched
+# sources. The release 1.2 slice keeps make signoff-pea_slice.
 CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) check-floorplan \
-                 equiv xcheck $(LEVELS:%=function-%)
+                 equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco function-pea_slice_eco
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
-SIGNOFF_STEPS := gds handoff $(LEVELS:%=signoff-%) check-exit check-spares checks check-test-power \
-                 xcheck equiv check-model-slice
-STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%)
+SIGNOFF_STEPS := gds eco-slice-metal gds-eco handoff signoff-pea_tile signoff-pea_slice_eco check-exit \
+                 check-spares checks check-test-power xcheck equiv check-model-slice check-base-layers-eco
+SIGNOFF_SLICE := SLICE_BUILD=pea_slice_eco SLICE_SRC=$(ECO_SRC)
+STEPS_BUILD   := gds eco-slice-metal gds-eco handoff $(HANDOFF_LEVELS:%=handoff-%)
 STEPS_PENDING := check-model-slice=slice_views_vs_flat
 
-# $(1) target, $(2) steps
+# $(1) target, $(2) steps, $(3) settings for every step
 define run_steps
-	+@MAKE="$(MAKE)" STEPS_DIR=$(BUILD)/steps/$(1) STEPS_BUILD="$(STEPS_BUILD)" \
+	+@MAKE="$(MAKE)" $(3) STEPS_DIR=$(BUILD)/steps/$(1) STEPS_BUILD="$(STEPS_BUILD)" \
 	 STEPS_PENDING="$(STEPS_PENDING)" bash checks/steps.sh $(1) $(2)
 endef
 
@@ -386,7 +409,7 @@ handoff:
 	$(call run_steps,handoff,$(HANDOFF_STEPS))
 
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_SLICE))
 
 .PHONY: bench ci equiv xcheck signoff handoff $(LEVELS:%=signoff-%) $(LEVELS:%=function-%) \
         $(LEVELS:%=early-%) $(LEVELS:%=ci-gate-%)

@@ -7,7 +7,7 @@
 # the hand-over files as they stand and rebuild nothing. CHECK_ARGS passes
 # name=value settings, such as a tighter limit or a wrong file.
 
-LAYOUT_CHECKS  = $(BUILD)/checks
+LAYOUT_CHECKS  = $(BUILD)/checks$(CHECK_SUFFIX)
 LAYOUT_FAULTS  = $(LAYOUT_CHECKS)/faults
 CHECK_CORNERS ?= slow typ fast
 CLOCK_CORNERS ?= slow fast
@@ -18,11 +18,19 @@ FAULT_CORNER  ?= slow
         check-spares check-spares-eco check-faults-spares check-faults-spares-used
 .NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
 
+# Another slice build (SLICE_BUILD) is named to each check that reads the
+# slice. Its reports need a folder of their own, because the checks reuse a
+# scaled SPEF copy while it is newer than its source.
+SLICE_FINAL      = $(BUILD)/$(SLICE_BUILD)/final/pea_slice
+SLICE_CHECK_ARGS = $(if $(CHECK_SUFFIX),pin_offsets.slice_def=$(SLICE_FINAL).def \
+                   $(foreach check,clock_tree flat_timing model_vs_flat, \
+                     $(check).slice_netlist=$(SLICE_FINAL).v $(check).slice_spef=$(SLICE_FINAL).spef))
+
 # $(1) script, $(2) log name, $(3) settings added to CHECK_ARGS
 define run_check
 	@mkdir -p $(LAYOUT_CHECKS)
 	@status=0; \
-	 CHECK_REPORTS=$(LAYOUT_CHECKS) CHECK_ARGS="$(strip $(CHECK_ARGS) $(3))" \
+	 CHECK_REPORTS=$(LAYOUT_CHECKS) CHECK_ARGS="$(strip $(SLICE_CHECK_ARGS) $(CHECK_ARGS) $(3))" \
 	 $(PNR_RUN) checks/$(1).tcl > $(LAYOUT_CHECKS)/$(2).log 2>&1 || status=$$?; \
 	 grep -E "^($(1):|Error)" $(LAYOUT_CHECKS)/$(2).log || true; exit $$status
 endef
@@ -61,10 +69,13 @@ check-model-flat-tile-%: check-flat-%
 check-model-%: check-model-flat-tile-%
 	$(call run_check,model_vs_flat,model_vs_flat_tile_$*,level=tile corner=$* session=view)
 
-# The slice views against the slice's flat timing, on its own port paths
+# The slice views against the slice's flat timing, on its own port paths.
+# The views are those of the hand-off, so both must be of one slice build.
 check-model-slice: $(CHECK_CORNERS:%=check-model-slice-%)
 
 check-model-flat-slice-%: check-flat-%
+	@[ "$(HANDOFF_SLICE)" = "$(SLICE_BUILD)" ] || { echo "model_vs_flat: FAIL  input  the hand-off views are of" \
+	 "$(HANDOFF_SLICE) and the flat timing of $(SLICE_BUILD), give SLICE_BUILD or HANDOFF_SLICE"; exit 2; }
 	$(call run_check,model_vs_flat,model_vs_flat_slice_$*_flat,level=slice corner=$* session=flat)
 
 check-model-slice-%: check-model-flat-slice-%
@@ -80,7 +91,7 @@ SPARE_LEVELS := pea_tile pea_slice
 check-spares: $(SPARE_LEVELS:%=check-spares-%)
 
 check-spares-%:
-	$(call run_check,spares,spares_$*,level=$*)
+	$(call run_check,spares,spares_$*,level=$* $(if $(and $(CHECK_SUFFIX),$(filter pea_slice,$*)),db=$(SLICE_FINAL).odb))
 
 # The slice after its metal-only change, with the same rules for its free
 # spares and the used ones listed

@@ -3,8 +3,8 @@
 # Scan, clock gating, power and IR checks
 # ============================================================================
 
-CHECK_REPORTS  := $(BUILD)/checks
-CHECK_WORK     := $(BUILD)/powerscan
+CHECK_REPORTS  := $(BUILD)/checks$(CHECK_SUFFIX)
+CHECK_WORK     := $(BUILD)/powerscan$(CHECK_SUFFIX)
 CHECK_STAGE    ?= final
 
 # ----------------------------------------------------------------------------
@@ -28,7 +28,7 @@ CHECK_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECK_TILE_LIB := $(TILE)/views/pea_tile_typ.lib
 CHECK_SUPPLY   := 1.2
-CHECK_BENCH    := rtl/pea_pkg.sv $(sort $(wildcard tb/*.sv))
+CHECK_BENCH    := $(call slice_source,rtl/pea_pkg.sv $(sort $(wildcard tb/*.sv)))
 TILE_SCOPES    := u_tile0 u_tile1 u_tile2 u_tile3
 
 # The idle case holds the array halted with both streams quiet from about
@@ -56,10 +56,11 @@ check-test-power: check-scan check-gating check-power check-ir
 # ----------------------------------------------------------------------------
 # Each level's netlist, database and parasitics are copied together, so that
 # a flow run at the same time cannot give a check two different layouts. The
-# copy is redone only when the stage's content differs.
+# copy is redone only when the stage's content differs. The slice is taken
+# from SLICE_BUILD.
 $(CHECK_WORK)/%/copied: FORCE
 	@mkdir -p $(@D)
-	@source=$(BUILD)/$*/$(CHECK_STAGE); \
+	@source=$(BUILD)/$(call slice_build,$*)/$(CHECK_STAGE); \
 	same=1; \
 	for ext in v odb spef; do cmp -s $$source/$*.$$ext $(@D)/$*.$$ext || same=0; done; \
 	if [ -f $@ ] && [ $$same = 1 ]; then \
