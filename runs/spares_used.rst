@@ -111,8 +111,7 @@ output on a net and a missing dont_touch of a free spare still fail
 ``make check-spares-eco`` was first run on ``build/pea_slice_eco/final`` as
 it stood. That database was a stand-in of the metal stage, whose own report
 read ``stub: no spares used``, and its netlist and DEF equal those of
-release 1.2. The check found 0 used and 1,072 free spares and passed. The
-build folder still held the stand-in when this note was written.
+release 1.2. The check found 0 used and 1,072 free spares and passed.
 
 The metal stage of commit ``cb93f4c`` (``eco/metal.tcl``) was then run by
 hand into a scratch folder, from ``build/pea_slice/eco/pea_slice.odb``
@@ -131,6 +130,11 @@ item, as given below.
    spares: pass  sequencer                289 free spares over 3847 logic cells inside, 0.0751,
        against 771 over 13893 outside, 0.0555 (1.35 times)
    spares: pass, report .../spares_pea_slice_eco.rpt
+
+The build of the change then reached ``build/pea_slice_eco/final``.
+Its ``pea_slice.odb`` (sha1 ``3f445eb8``) is equal byte for byte to the
+scratch run's, and ``make check-spares-eco`` on it gave the same lines and
+passed with status 0.
 
 The inverter ``spare65_inv_1_0`` stays on its tie net and holds the new
 flop's ``RESET_B`` high, and the flop is stitched into its chain
@@ -159,8 +163,6 @@ and ``sdfrbpq_1``.
 6. Open points
 ==============
 
-* The check has not been run on ``build/pea_slice_eco/final`` with the
-  change in it, only on the scratch run of the metal stage above.
 * ``connected`` reads connections only. A loop of used spares that reaches
   no logic passes, and the function of a used spare is left to the
   equivalence check.
