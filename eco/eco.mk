@@ -31,9 +31,8 @@ ECO_PATCHES    := $(wildcard $(ECO_PARTS:%=$(ECO_DIR)/%.patch))
 $(ECO_BUILD)/inputs.sha1: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(call stamp,$(ECO_OPTIONAL))
 
-# Patches must apply exactly, with no fuzz and no offset guesses past the
-# context, because a hunk that lands elsewhere in the released RTL would go
-# unnoticed.
+# Patches must apply with no fuzz, because a hunk that lands at another
+# place of the released files would go unnoticed.
 $(ECO_BUILD)/src.sha1: $(ECO_BUILD)/inputs.sha1
 	@echo "eco: patched copy in $(ECO_SRC)"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -74,8 +73,8 @@ synth-slice-eco: $(ECO_SLICE)/synth/pea_slice.v
 # ----------------------------------------------------------------------------
 # Metal-only stage
 # ----------------------------------------------------------------------------
-# The stage starts from the release 1.2 slice's ECO database. FLOW_NETLIST is
-# the resynthesized netlist, whose changed cones the stage maps onto spares.
+# The stage starts from the release 1.2 slice's ECO database, and
+# FLOW_NETLIST names the resynthesized netlist.
 ECO_METAL_FILES := pea_slice.odb pea_slice.def pea_slice.v pea_slice.spef pea_slice_slow.spef \
                    pea_slice_fast.spef summary.txt spares_used.rpt
 
