@@ -84,6 +84,37 @@ make prints its ``Error`` line. The full tool log of each run is kept beside its
 Where a level has no ``final`` folder yet, its ``eco`` and then its
 ``route`` stage are read.
 
+The own checks read the released slice unless two make variables name
+another slice build and source root, as for the metal-only change of
+release 1.3 (Conchoid-PEA physical flow, section 11). ``make signoff`` sets
+both for all of its steps. They are given below.
+
+.. table:: Slice build of the own checks
+
+   ===============  =============  ==============================================================
+   Variable         Default        Use
+   ===============  =============  ==============================================================
+   ``SLICE_BUILD``  ``pea_slice``  folder under ``build`` whose ``final`` files are the slice's,
+                                   for example ``pea_slice_eco``
+   ``SLICE_SRC``    empty          root of the RTL and bench, for example ``build/eco/src``; the
+                                   repository when empty
+   ===============  =============  ==============================================================
+
+With another slice build, the timing checks get its netlist and SPEF
+(``slice_netlist``, ``slice_spef``), the pin check its DEF (``slice_def``)
+and the spare check of the slice its database (``db``), each as a setting
+of that script ahead of ``CHECK_ARGS``. The test and power checks copy the
+slice from that build and run the bench of the source root. The
+equivalence check proves the build's final netlist against the RTL of the
+source root with that build's synthesis hints, and the four-state reset
+check simulates the RTL and bench of the source root. Reports and work go
+to folders of their own (``build/checks_<build>``,
+``build/powerscan_<build>``, ``build/equiv/<build>`` and
+``build/xcheck_<build>``), because the timing checks keep scaled SPEF copies
+by date and would take a copy of the other build. ``check-model-slice``
+compares with the hand-off views, so it fails with status 2 when
+``HANDOFF_SLICE`` names another build than ``SLICE_BUILD``.
+
 3. Checks and limits
 ====================
 

@@ -772,3 +772,139 @@ The following are not met or not checked by the flow:
 * The sequencer box gets its spares by row length, while the spare check
   judges it by logic cell. A larger sequencer can therefore fail that item
   with the same factor of 2.5.
+
+11. Metal-only change
+=====================
+
+11.1 Build
+----------
+
+Release 1.3 changes the sequencer (illegal operations stop it as an error)
+without a new placement. The RTL, bench, model, cases and layout scripts of
+release 1.2 stay as released, so that make still rebuilds the release 1.2
+layouts. The change is held in ``eco/``. Four patches (``rtl.patch``,
+``tb.patch``, ``model.patch`` and ``cases.patch``, unified diffs for
+``patch -p1``) are applied to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` in ``build/eco/src``. The patched slice RTL is synthesized
+with the same script and settings as the released slice, and
+``eco/metal.tcl`` lays the change onto the release 1.2 slice's ECO database
+with its spare cells. The make rules are in ``eco/eco.mk``, which the top
+Makefile includes. The targets are listed below.
+
+.. table:: Targets of the metal-only change
+
+   ============================  =====================================================================
+   Target                        Result
+   ============================  =====================================================================
+   ``eco-src``                   ``build/eco/src``, with the sum of every patched file in
+                                 ``build/eco/src.sha1``
+   ``synth-slice-eco``           ``build/pea_slice_eco/synth/pea_slice.v`` from the patched RTL
+   ``eco-slice-metal``           ``build/pea_slice_eco/metal/``: database, DEF, netlist, nominal, slow
+                                 and fast SPEF, ``summary.txt``, ``spares_used.rpt`` and ``metal.log``
+   ``gds-eco``                   ``build/pea_slice_eco/final/`` with database, DEF, netlist, SPEF and
+                                 the merged GDS
+   ``check-base-layers-eco``     the base layer check of the changed slice against
+                                 ``build/pea_slice/final/pea_slice.gds``
+   ``function-pea_slice_eco``    sign-off's lock, design, bench, coverage and mutants on the change
+   ``signoff-pea_slice_eco``     sign-off of the changed slice in ``build/signoff/pea_slice_eco``
+   ============================  =====================================================================
+
+Every step is stamped on content like the stages of section 2. The copy is
+remade when a released source or a patch changes, and its sum then decides
+whether synthesis and the metal stage run again. A patch must apply with no
+fuzz, so that a hunk cannot land at another place in the released files. The
+RTL patch must exist. ``ECO_OPTIONAL`` (``tb model cases``) names the parts
+whose patch may still be missing, and such a part is copied as released with
+a note. Once all four patches are in, ``ECO_OPTIONAL`` is set empty, and a
+missing patch then stops the copy. The patched RTL file list is that of the
+released slice, so a patch that adds an RTL file must also be added to the
+list.
+
+The metal stage runs in the router with the settings of the other slice
+stages, and with ``FLOW_BUILD=build/pea_slice_eco``,
+``FLOW_START=build/pea_slice/eco/pea_slice.odb`` and ``FLOW_NETLIST`` set
+to the resynthesized netlist. Its inputs are that database, the script, the
+flow library, the hooks, the slice setup, the functional SDC, the sum of the
+patched copy and the resynthesized netlist. The stage fails when any of its
+files is missing or older than its stamp after the run. ``ECO_DIR`` and
+``ECO_METAL_TCL`` point the steps at other patches or another stage
+script.
+
+11.2 Hand-off and sign-off
+--------------------------
+
+The hand-off holds the changed slice and the released tile.
+``HANDOFF_SLICE`` (``pea_slice_eco``) names the slice build that it is made
+from, and ``HANDOFF_SLICE=pea_slice`` gives the release 1.2 slice. The
+committed slice views are renewed from it. The abstract and the pin order
+keep their release 1.2 content, since no pin or outline moves.
+
+The changed slice is signed off by its own configuration, with the locked
+slice limits and a design description that names the patched copy and adds
+the ``illegal`` test run to the bench. Its ``[frozen]`` table holds the base
+layers, pins, pin order and outline, and the TopMetal1 and TopMetal2 wiring,
+to the release 1.2 slice's final DEF. Goals of at most 0 are set on added,
+removed, moved and resized cells. The release 1.2 configuration is kept for
+``make signoff-pea_slice`` and compares only the abstract and the pin order
+with the hand-off.
+
+A run of ``signoff-pea_slice_eco`` with ``--only frozen,goals,rebuilt,equiv``
+on the metal stage of ``eco/metal.tcl`` passed ``frozen`` (6 of 6 items),
+``equiv`` and the four cell goals. ``rebuilt`` passed the abstract and the
+pin order and failed the three timing views, which differ from the
+committed release 1.2 views on the ``rst_n`` and ``test_mode`` arcs (for
+example 1.35207 against 1.36634 ns at slow) until the views are renewed
+with ``make views``.
+
+``make signoff`` runs these steps in order: ``gds``, ``eco-slice-metal``,
+``gds-eco``, ``handoff``, ``signoff-pea_tile``, ``signoff-pea_slice_eco``,
+``check-exit``, ``check-spares``, ``checks``, ``check-test-power``,
+``xcheck``, ``equiv``, ``check-model-slice`` and
+``check-base-layers-eco``. Its steps read the changed slice and the patched
+copy (``SLICE_BUILD=pea_slice_eco`` and ``SLICE_SRC=build/eco/src``, see
+the Conchoid-PEA layout checks, section 2). ``make ci`` adds
+``eco-slice-metal``, ``check-base-layers-eco`` and
+``function-pea_slice_eco`` to the steps of release 1.2.
+
+11.3 Failure of the steps
+-------------------------
+
+Each step of the change was run once on a wrong input and stopped, with
+the lines below. The base layer run used a copy of the changed slice's GDS
+with one inverter moved by one site, given to the same check as
+``check-base-layers-eco`` through ``BASE_NEW``.
+
+.. table:: Steps of the change on wrong inputs
+
+   ==========================  ==========================================  =====================================================
+   Step                        Wrong input                                 Result
+   ==========================  ==========================================  =====================================================
+   ``eco-src``                 no RTL patch                                ``eco: FAIL  .../rtl.patch is missing``
+   ``eco-src``                 RTL patch with one context line changed     ``1 out of 7 hunks FAILED``, then
+                                                                           ``eco: FAIL  .../rtl.patch does not apply``
+   base layer check            one inverter moved by 0.48 um               ``placement removed`` and ``placement added``,
+                                                                           ``base_layers: FAIL  pea_slice, ... 2 differences``
+   ``equiv`` on the change     release 1.2 layout against the patched RTL  ``equiv: pea_slice FAIL (not equivalent, exit 1)``
+   ``check-model-slice``       default ``SLICE_BUILD`` with the changed    ``model_vs_flat: FAIL  input  the hand-off views are
+                               slice handed over                           of pea_slice_eco and the flat timing of pea_slice``
+   ==========================  ==========================================  =====================================================
+
+The times of the steps that ``make ci`` adds are given below, from runs on
+a built release 1.2 tree with the metal stage of ``eco/metal.tcl``.
+
+.. table:: Times of the added CI steps
+
+   ==========================  ========  ===============================================================
+   Step                        Time      Note
+   ==========================  ========  ===============================================================
+   ``eco-slice-metal``         11 s      synthesis of the patched slice and the metal stage, and 0.3 s
+                                         for the patched copy
+   ``check-base-layers-eco``   16 s      10 s for the comparison and 6 s for the GDS merge
+   ``function-pea_slice_eco``  5.5 min   estimate, from ``function-pea_slice`` (5 min 22 s), since
+                                         the runs and mutants are of the same size
+   ==========================  ========  ===============================================================
+
+With these, ``make ci`` takes about 24 minutes against 17 min 45 s for
+release 1.2. ``function-pea_slice_eco`` ended after 1 min 55 s while the
+bench of the patched copy still failed, because the mutants stop when a
+run fails without a mutant.
