@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. power_breakdown.rst
-.. Runs B1 to B4: the slice top's power broken down
+.. Runs B1 to B5: the slice top's power broken down
 .. ===========================================================================
 
 ==================================================
-Runs B1 to B4: the slice top's own power
+Runs B1 to B5: the slice top's own power
 ==================================================
 
 1. Run
@@ -384,8 +384,44 @@ placement changes. Whether the tree builder added them to balance the
 nearer sinks against the tile root gates (the top registers now lie
 0.312 ns from the tiles' mean, against 0.460 ns) is not shown. The
 breakdown counts a free buffer's power, the switching of the net it drives
-included, but does not split that switching into wire and pin load. When
-these runs were made, the metal-only stage of the release 1.3 slice had
-left a final netlist equal to release 1.2's, reported no spare cell in use
-and stopped on an error, and no idle power run of that slice existed, so
-run B5 and the figure after the change are not given.
+included, but does not split that switching into wire and pin load. Run B5
+(section 8) was made after the changed slice's metal-only stage had run.
+
+8. Run B5: release 1.3
+======================
+
+Run B5 takes the changed slice of release 1.3, the metal-only stage on the
+release 1.2 slice (final slice ``3dc87bf3``, simulated netlist
+``e334f27d``), with the release 1.2 tile and the patched testbench. The
+power check's own run of the changed slice had been made on an earlier
+output of the stage, so the build was copied to a folder of its own
+(``$B5``) and both simulations were run again there, on the patched copy
+of the sources. The two targets took 3 min 25 s together. ::
+
+   $ make check-power power-breakdown BUILD=$B5 SLICE_BUILD=pea_slice_eco \
+         SLICE_SRC=build/eco/src
+   check-power: pea_slice whole idle 1.609 mW of 30.890 mW, 5.21% (limit 15.0%), pass
+   check-power: pea_slice top's own cells idle 1.581 mW of 12.009 mW, 13.17% (limit 13.5%), pass
+
+The figures of the three releases are compared below.
+
+.. table:: Runs B3 to B5, typical corner
+
+   ==================================  ===========  ===========  ===========
+   Figure                              B3 (1.1)     B4 (1.2)     B5 (1.3)
+   ==================================  ===========  ===========  ===========
+   Top's own cells, idle               1.5204 mW    1.5811 mW    1.5814 mW
+   Top's own cells, full load          12.1181 mW   12.0062 mW   12.0086 mW
+   Top's own cells, idle share         12.55%       13.17%       13.17%
+   Slice as a whole, idle              1.547 mW     1.608 mW     1.609 mW
+   Free ``clk`` tree, idle             1.2739 mW    1.3268 mW    1.3271 mW
+   Spare cells in use, full load       none         none         0.0007 mW
+   ==================================  ===========  ===========  ===========
+
+The change uses 12 spare cells. The breakdown counts 11 of them as spare
+cells in use, and the STATUS.ILLEGAL register among the gated flops (5,157
+against 5,156), because its clock pin lies on a gated branch. The used
+spares draw 0.7 uW at full load and nothing measurable in idle. The top's
+idle power rose by 0.3 uW, all of it in the free ``clk`` tree, whose
+buffers and sizes are those of release 1.2, so the change leaves the idle
+share at 13.17%, 0.33 points under the check's limit.
