@@ -26,7 +26,8 @@ The model covers the units below at the level given.
    ==========================  ==================================================
    Sequencer                   exact per cycle: fetch two words ahead of decode,
                                delay slots, loops at fetch, call and loop stacks,
-                               WAIT stalls, LDAR, SETSR, HALT, error stops
+                               WAIT stalls, LDAR, SETSR, HALT, error stops,
+                               illegal operations (release 1.3)
    PE-memory port              exact: read at E-3, write at E+2, collision stop
    PE datapath                 exact, all 512 PEs, masking, mesh and edge selects
    Global-OR                   exact, OR of P after the instructions issued at
@@ -70,6 +71,14 @@ A program of N instructions without bubbles therefore runs from ``start``
 to ``done`` in N + 14 cycles. The masked 16-bit add and its HALT issue 52
 instructions and take 66 cycles.
 
+The model of release 1.3 keeps ``op`` as decoded, and a word with ``op`` 11
+to 15 is illegal. Release 1.2 and earlier ran such a word as NOP. An illegal
+word is checked in its decode cycle ahead of the port, H order and stack
+rules, and stops the run with cause 0 and STATUS.ILLEGAL (bit 5). Nothing of
+it is issued, so its element part, read, write, increments and H operation
+are dropped, and ``done`` follows as after any error stop. ``start`` and
+``rst_n`` clear ILLEGAL with ERROR and CAUSE.
+
 3. Assembler
 ============
 
@@ -107,6 +116,10 @@ The strict model also stops with ``TapChange`` when a SETSR that changes the
 length issues in the cycle after an SR write, which covers such a word
 reached by a branch.
 
+From release 1.3 ``illegal(code, imm)`` emits a word with an illegal
+operation code and any port and element fields, so that the illegal case
+can build words that would break the other rules as well.
+
 4. Routines
 ===========
 
@@ -140,6 +153,8 @@ model.
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
    ``late_service``        234    20 + d              out = in + K, d extra service cycles a plane
+   ``illegal`` routines    106                        stops on illegal words in each position,
+                                                      the port word and its read-back (release 1.3)
    ======================  =====  ==========  ======  =============================================
 
 The add writes the sum of bit i in the word that loads bit i + 1, so the
@@ -242,6 +257,8 @@ The cases are listed below with the frames they send and receive.
                             planes
    service     6       5    K, then 5 frames through ``late_service`` with d of
                             0 to 39 in the order 11i mod 40, window by window
+   illegal     6       1    illegal stops in each position, five cut frames,
+                            the port word read back, add16 (release 1.3)
    ==========  ======  ===  =====================================================
 
 Two cases need script commands beyond the bench contract. In the errors
@@ -259,6 +276,13 @@ Every DONE of a program that runs without the streams carries the model's
 start-to-done count in place of a timeout (bit 27 set, the count in bits
 26:0), and the bench fails when it measures another count.
 
+The illegal case of release 1.3 needs three more rules. A STATUS command
+with bit 27 set expects bits 24:0 of STATUS, STOP_PC and ILLEGAL included.
+CLRERR writes its argument to STATUS, or FRAME_ERR alone when it is 0, and
+the model clears FRAME_ERR when bit 4 of the written value is 1. A DONE
+counts the ``done`` of the last START, as the bench does, so a STATUS
+write may lie between a START and its DONE while the run stops.
+
 7. Checks
 =========
 
@@ -273,4 +297,10 @@ timing rules of section 2, the stack, H order and masking rules, and the
 tap taken by an SR write.
 ``python3 -m unittest discover -s model -p 'test_*.py'`` runs both checks,
 the run with the broken reference, and a regeneration of the cases that
-must match the committed files.
+must match the committed files. Release 1.3 adds seven tests of the
+illegal operations: every code in the first word, ``done`` one cycle
+before a HALT in its place, no effect of a word with a read, a write,
+increments, every element select and a reload, the priority over a port
+collision and an H write, a stop in a delay slot before the target, the
+clearing by ``start``, and the exact STATUS and CLRERR commands. All seven
+fail on the release 1.2 model.
