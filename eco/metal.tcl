@@ -158,10 +158,14 @@ foreach bit {0 1} {
     lappend cause_pins [list $mux $partner [pin_net $mux $partner]]
 }
 
-# FRAME_ERR's read-back bit is the STATUS read select AND FRAME_ERR.
+# FRAME_ERR's read-back bit is the STATUS read select AND FRAME_ERR. The
+# select already drives eight pins, the fanout limit, so bit 5 takes a copy
+# of its NOR.
 set frame_reply [register u_seq.reply_rdata\[4\]]
 set frame_gate  [expect [driver [pin_net $frame_reply D]] sg13g2_and2_*]
 set select_net  [other_input $frame_gate [net_named u_seq.frame_flag]]
+set select_gate [expect [driver $select_net] sg13g2_nor2_*]
+lassign [input_nets $select_gate] select_a select_b
 set reply_reg   [register u_seq.reply_rdata\[5\]]
 
 # The new register is clocked, enabled for scan and reset as ERROR is, and
@@ -380,9 +384,12 @@ move_pin $flag_reg RESET_B $high_net
 record_use $tie_high "high level for the ILLEGAL register's reset input"
 
 # STATUS bit 5 reads ILLEGAL.
+set copy_net    [new_net eco_status_select]
 set reply_net   [new_net eco_reply_illegal]
 move_pin $reply_reg D $reply_net
-use_spare sg13g2_and2_1 "STATUS read select AND ILLEGAL" [dict create A $select_net B $flag_net] $reply_net
+use_spare sg13g2_nor2_1 "STATUS read select, a copy for bit 5" \
+    [dict create A $select_a B $select_b] $copy_net
+use_spare sg13g2_and2_1 "STATUS read select AND ILLEGAL" [dict create A $copy_net B $flag_net] $reply_net
 
 # ----------------------------------------------------------------------------
 # Report of the used spares
