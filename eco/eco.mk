@@ -17,11 +17,11 @@ ECO_METAL_TCL  ?= $(ECO_DIR)/metal.tcl
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# Each part is a folder of the repository and its patch in ECO_DIR. A part
-# named in ECO_OPTIONAL may still lack its patch and is then copied as
-# released, with a note. Every other missing patch stops the copy.
+# Each part is a folder of the repository and its patch in ECO_DIR. A
+# missing patch stops the copy, unless ECO_OPTIONAL names its part, which is
+# then copied as released with a note.
 ECO_PARTS      := rtl tb model cases
-ECO_OPTIONAL   ?= tb model cases
+ECO_OPTIONAL   ?=
 eco_folder      = $(if $(filter cases,$(1)),tests/cases,$(1))
 
 ECO_SOURCES    := $(sort $(shell find $(foreach part,$(ECO_PARTS),$(call eco_folder,$(part))) \
