@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["build/eco/src/tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=add16", "+test=arith", "+test=apb+float", "+test=mesh", "+test=gaps", "+test=stalls +seed=1", "+test=stalls +seed=2 +ready=random", "+test=errors", "+test=idle", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5", "+test=illegal"]
+    "plusargs": ["+test=workload +cases=build/eco/src/tests/cases", "+test=add16 +cases=build/eco/src/tests/cases", "+test=arith +cases=build/eco/src/tests/cases", "+test=apb+float +cases=build/eco/src/tests/cases", "+test=mesh +cases=build/eco/src/tests/cases", "+test=gaps +cases=build/eco/src/tests/cases", "+test=stalls +seed=1 +cases=build/eco/src/tests/cases", "+test=stalls +seed=2 +ready=random +cases=build/eco/src/tests/cases", "+test=errors +cases=build/eco/src/tests/cases", "+test=idle +cases=build/eco/src/tests/cases", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src/tests/cases", "+test=illegal +cases=build/eco/src/tests/cases"]
   },
   "spec": "doc/spec.rst",
   "model": "build/eco/src/model/pea_model.py",
