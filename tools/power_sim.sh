@@ -8,8 +8,8 @@
 # RUN names the files written, TEST is the bench's +test. FROM_NS TO_NS of
 # "steady" take the steady part that the workload prints, numbers give a
 # quiet window that must lie after the case's last activity. CHECK_MODELS
-# lists the kit's models, CHECK_BENCH the bench sources and CHECK_PERIOD the
-# clk period in ns.
+# lists the kit's models, CHECK_BENCH the bench sources, CHECK_PERIOD the
+# clk period in ns and CHECK_PLUSARGS further plusargs of every run.
 
 set -uo pipefail
 
@@ -32,7 +32,7 @@ rm -f "$out/$name.saif" "$out/$name.window" "$out/$name.run"
 run() {
   poppy sim -nospecify --threads 4 --two-state=random:1 --two-state-module pea_slice \
     --top pea_slice_tb $CHECK_MODELS "$@" $CHECK_BENCH \
-    +test="$test" +period_ns="$period"
+    +test="$test" +period_ns="$period" ${CHECK_PLUSARGS:-}
 }
 
 # ----------------------------------------------------------------------------
