@@ -45,7 +45,9 @@ POWER_WORK     := $(CHECK_WORK)/power
 IR_WORK        := $(CHECK_WORK)/ir
 CHECK_SOURCES   = --source "$$(paste -sd' ' $(CHECK_WORK)/pea_tile/copied)" \
                   --source "$$(paste -sd' ' $(CHECK_WORK)/pea_slice/copied)"
-CHECK_ENV       = CHECK_MODELS="$(KIT_MODELS)" CHECK_BENCH="$(CHECK_BENCH)" CHECK_PERIOD=$(BENCH_PERIOD)
+CHECK_PLUSARGS  = $(if $(SLICE_SRC),+cases=$(SLICE_SRC)/tests/cases)
+CHECK_ENV       = CHECK_MODELS="$(KIT_MODELS)" CHECK_BENCH="$(CHECK_BENCH)" CHECK_PERIOD=$(BENCH_PERIOD) \
+                  CHECK_PLUSARGS="$(CHECK_PLUSARGS)"
 
 .PHONY: check-scan check-gating check-power check-ir check-test-power
 
@@ -113,7 +115,7 @@ RUN_SETTINGS_idle     = $(POWER_IDLE_TEST) $(POWER_IDLE_NS)
 
 $(POWER_WORK)/activity/%.settings: FORCE
 	@mkdir -p $(@D)
-	@echo '$(RUN_SETTINGS_$*)' > $@.new
+	@echo '$(strip $(RUN_SETTINGS_$*) $(CHECK_PLUSARGS))' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(POWER_WORK)/activity/%.saif: $(POWER_WORK)/activity/%.settings $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
