@@ -813,10 +813,9 @@ Every step is stamped on content like the stages of section 2. The copy is
 remade when a released source or a patch changes, and its sum then decides
 whether synthesis and the metal stage run again. A patch must apply with no
 fuzz, so that a hunk cannot land at another place in the released files. The
-RTL patch must exist. ``ECO_OPTIONAL`` (``tb model cases``) names the parts
-whose patch may still be missing, and such a part is copied as released with
-a note. Once all four patches are in, ``ECO_OPTIONAL`` is set empty, and a
-missing patch then stops the copy. The patched RTL file list is that of the
+four patches must exist, and a missing one stops the copy.
+``ECO_OPTIONAL`` (empty) can name parts whose patch may be missing, which
+are then copied as released with a note. The patched RTL file list is that of the
 released slice, so a patch that adds an RTL file must also be added to the
 list.
 
@@ -841,7 +840,9 @@ keep their release 1.2 content, since no pin or outline moves.
 
 The changed slice is signed off by its own configuration, with the locked
 slice limits and a design description that names the patched copy and adds
-the ``illegal`` test run to the bench. Its ``[frozen]`` table holds the base
+the ``illegal`` test run to the bench. Every bench run gets
+``+cases=build/eco/src/tests/cases``, because the bench runs from the
+project root and reads the released cases otherwise. Its ``[frozen]`` table holds the base
 layers, pins, pin order and outline, and the TopMetal1 and TopMetal2 wiring,
 to the release 1.2 slice's final DEF. Goals of at most 0 are set on added,
 removed, moved and resized cells. The release 1.2 configuration is kept for
@@ -854,7 +855,9 @@ on the metal stage of ``eco/metal.tcl`` passed ``frozen`` (6 of 6 items),
 pin order and failed the three timing views, which differ from the
 committed release 1.2 views on the ``rst_n`` and ``test_mode`` arcs (for
 example 1.35207 against 1.36634 ns at slow) until the views are renewed
-with ``make views``.
+with ``make views``. A run with ``--only design,bench`` on the four
+patches of commit ``fe206ca`` passed 15 of 16 bench items. The ``illegal``
+run failed with ``start to done 6 cycles, the model gives 14``.
 
 ``make signoff`` runs these steps in order: ``gds``, ``eco-slice-metal``,
 ``gds-eco``, ``handoff``, ``signoff-pea_tile``, ``signoff-pea_slice_eco``,
