@@ -154,7 +154,7 @@ The runs are listed below with their plusargs. Sign-off adds
    ``+test=reset +power_on=split``           50,600    random start state (``+verilator+rand+reset+2``,
                                                        seed 5), split power-on, directed reset test
                                                        on the workload, then the inflight case
-   ``+test=illegal``                         12,600    illegal operations of release 1.3 in every
+   ``+test=illegal``                         12,900    illegal operations of release 1.3 in every
                                                        position, then add16 (section 4.4)
    ========================================  ========  ==================================================
 
@@ -398,6 +398,10 @@ run in this order after one frame is loaded.
    cycle of ``rst_n``                  ``rst_n`` falls a cycle before the stop, in its cycle and
                                        a cycle after it: STATUS 0, no ``done``, the next start
                                        taken
+   word behind a HALT                  an illegal word fetched behind a HALT stays in the
+                                       instruction register while the sequencer is halted, and
+                                       a STATUS write of ones then leaves ERROR and ILLEGAL
+                                       clear
    port word                           an illegal word with a read and a write, both with
                                        increments, and every element select set; a later
                                        program stores A, P, B, C, G and the SR tap and copies
@@ -511,7 +515,7 @@ The eleven runs simulate 338,200 cycles. They took 37.5 s together in the
 last bench run of sign-off, whose limit is 40 s, and 42 s and 44 s in two
 earlier runs of the same commit on a loaded machine. The APB test with the
 float case and the idle case take over a third of the time. The illegal run
-of release 1.3 adds 12,600 cycles, which took 1.4 s in a bench run of the
+of release 1.3 adds 12,900 cycles, which took 1.4 s in a bench run of the
 patched copy, where the twelve runs took 45 s on a loaded machine.
 
 8. Not checked
@@ -565,6 +569,22 @@ The items below are not checked by these runs.
 
 9. Known weaknesses
 ===================
+
+For release 1.3 the sign-off mutant check of the changed slice could not
+run, because the illegal run fails on its two misses with no mutant on. It
+was run on a copy of the repository with the cases folder given to every run
+and the sequencer's drain started on a stop as if a word had issued in the
+cycle before, which removes the misses. It passed with 48 of 53 mutants
+caught, 2 proved equivalent, 1 set aside, and the two survivors of release
+1.2 below. None of the drawn mutants lay in the new logic, so thirteen
+mutants of it were made by hand and run with the illegal, errors and apb
+runs in the simulator: the illegal code bounds (code 11 or code 15 missed),
+the illegal term left out of the fault and of the issue, cause 1 or 3 in
+place of 0, ILLEGAL not cleared by ``start``, not reset, set on every error
+stop or set from an instruction register that is not valid, and STATUS bit
+5 stuck at 0 or taken from ERROR. The illegal run catches all thirteen. The
+one set from a register that is not valid passed until the word behind a
+HALT was added.
 
 The sign-off mutant check leaves the survivors below, at the slice in run
 M3 and at the tile in run M1. None of them changes the slice ports after a
