@@ -153,7 +153,7 @@ model.
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
    ``late_service``        234    20 + d              out = in + K, d extra service cycles a plane
-   ``illegal`` routines    106                        stops on illegal words in each position,
+   ``illegal`` routines    109                        stops on illegal words in each position,
                                                       the port word and its read-back (release 1.3)
    ======================  =====  ==========  ======  =============================================
 
