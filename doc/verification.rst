@@ -515,8 +515,10 @@ The eleven runs simulate 338,200 cycles. They took 37.5 s together in the
 last bench run of sign-off, whose limit is 40 s, and 42 s and 44 s in two
 earlier runs of the same commit on a loaded machine. The APB test with the
 float case and the idle case take over a third of the time. The illegal run
-of release 1.3 adds 12,900 cycles, which took 1.4 s in a bench run of the
-patched copy, where the twelve runs took 45 s on a loaded machine.
+of release 1.3 adds 12,900 cycles, which took 2.1 s in the bench check of
+the changed slice's sign-off, where the twelve runs took 48 s on a loaded
+machine. In that check 15 of its 16 items passed, and the illegal run failed
+on its two misses (section 4.4).
 
 8. Not checked
 ==============
