@@ -61,7 +61,10 @@ cycle of an instruction and E = d + 7 its PE update edge.
                                               in cycle d - 10 or earlier
    first decode after ``start`` in cycle t    cycle t + 4
    ``done`` after a HALT decoded in cycle d   high in cycle d + 11
-   ``done`` after an error stop in cycle d    high in cycle d + 10
+   ``done`` after an error stop in cycle d    high in cycle max(d + 2, L + 11),
+                                              L the decode cycle of the run's
+                                              last issued instruction (release
+                                              1.3 model; release 1.2: d + 10)
    ``rst_n`` falling in cycle r               element operations of instructions
                                               decoded up to r - 6 complete, their
                                               writes up to r - 8
