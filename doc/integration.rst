@@ -316,39 +316,57 @@ Metal1 stay valid.
 8.3 Procedure
 -------------
 
-The released RTL and flow scripts are not edited, so that make still
-rebuilds the released database. A change is kept in ``eco/`` with make
-targets of its own, and is made in the steps below.
+The released RTL, testbench, model, test cases and flow scripts are not
+edited, so that make still rebuilds the released database. A change is kept
+in ``eco/`` with make targets of its own. Release 1.3 was made this way on
+the release 1.2 slice, the first use of the procedure, in the steps below.
 
-1. The RTL change, and any change to the tests, is a patch that make
-   applies to a copy of the RTL. The testbench runs on the copy.
-2. A script on the released database reconnects spare cells into the new
-   logic. Each input that is used leaves its tie net, and each output that
-   is used drives its loads. A spare flop takes its ``CLK`` from a nearby
-   leaf of the clock tree, or through the spare clock gate, and its
-   ``RESET_B`` from the level's synchronized reset. No cell is added,
-   moved, resized or removed.
-3. The changed netlist is proved equivalent to the changed RTL.
-4. The router makes the metal change with an incremental global route. The
-   wires of the touched nets are removed and routed again by the detailed
-   router, and the other wires and the fill stay in place.
-5. The base-layer check (``make check-base-layers BASE_REF_DIR=...``,
-   Conchoid-PEA layout checks, section 3.7) compares each level's new GDS
-   with the released GDS and must find no difference under Metal1.
-6. The change has its own sign-off configuration with the release's limits.
-   Its [frozen] table starts from the released database and keeps
-   ``base_layers``, so sign-off also confirms the same cells in the same
-   places. Both levels are signed off, since a tile change reaches the
-   slice through the tile's GDS and timing views.
+1. The RTL change, and the changes to the model, the test cases and the
+   testbench, are patches that make applies to a copy of the released files
+   (``make eco-src``). The testbench and the mutants run on the copy.
+2. A script on the released routed database (``eco/metal.tcl``) finds the
+   nets of the change by walking from registers, which keep their RTL names,
+   through the cells that synthesis made, and stops if a cell on the way is
+   of another kind. Each function of the new logic takes the free spare of
+   its kind nearest the cells that it joins. Each input that is used leaves
+   its tie net, each output that is used drives its loads, and the spares
+   used are written to a report with their module, place and function. No
+   cell is added, moved, resized or removed.
+3. A spare flop that is used takes its ``CLK`` from the clock net of the
+   registers that it sits beside, its reset as those registers do (release
+   1.3: a synchronous reset in the logic ahead of ``D``, with ``RESET_B``
+   held high by a spare inverter on the module's tie net), ``SCE`` from the
+   same ``scan_en`` net, and is stitched into their scan chain by metal.
+4. The wires of the touched nets are removed, and the router routes them
+   again with an incremental global route and the detailed router. The
+   other wires, the fill and the supply wiring stay in place, although the
+   detailed router may move a few neighbouring wires (12 in release
+   1.3).
+5. The changed netlist is proved equivalent to the patched RTL, and the
+   changed slice is signed off with its own configuration, which includes
+   the release's locked limits. Its [frozen] table starts from the released
+   DEF and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and the
+   TopMetal1 and TopMetal2 layers, with goals of zero cells added, removed,
+   moved and resized.
+6. The base-layer check (Conchoid-PEA layout checks, section 3.7) compares
+   the changed GDS with the released GDS and must find no difference under
+   Metal1.
 
 The layout flow's ECO stage can't serve here, because its timing repair
 adds, moves and resizes cells and places the fill again. A timing miss
-after the change can be mended only with spare buffers and new wiring. The
+after the change can be mended only with spare buffers and new wiring, and
+an antenna fault of a new wire only by a jump to a higher layer. The
 modules hold no high tie, so an input that must be held high takes a spare
-inverter on the module's tie net. A spare flop that is used stays off the
-scan chains unless the change stitches it in, which changes that chain's
-length and its test patterns. A spare clock gate that is used takes its
+inverter on the module's tie net. A spare clock gate that is used takes its
 test enable from ``scan_en``, as the levels' other gates do.
+
+Release 1.3 needed three things that the procedure had not foreseen. The
+spare flop's ``RESET_B`` is tied low with its other inputs, so it must be
+released. The scan and gating checks had counted every spare flop as set
+apart, and now count a spare that drives a load as the level's own, so that
+a used flop must be on a chain. The register pairing of the equivalence
+proof can't pair a spare's name with the RTL's, so the one unpaired
+register on each side is left to the prover, which proved it.
 
 8.4 Hand-off
 ------------
@@ -390,6 +408,8 @@ views, since their arcs can change.
   the SDC ignores clock latency, which a Liberty view can't express. The
   views are pessimistic there, and every other port path agrees with flat
   timing within 12 ps.
-* No metal-only change has been made yet, so the procedure of section 8 is
-  untried. The spare check holds every spare to its tied state, and so it
-  will fail on the spares that a change uses until it can tell them apart.
+* The procedure of section 8 has been carried out once, for release 1.3 on
+  the slice. A change of the tile, which would reach the slice through the
+  tile's GDS and timing views, has not been tried. The spare check now tells
+  used spares from free ones and holds only the free ones to the level's
+  count and reach.
