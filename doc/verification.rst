@@ -573,14 +573,12 @@ The items below are not checked by these runs.
 9. Known weaknesses
 ===================
 
-For release 1.3 the sign-off mutant check of the changed slice could not
-run, because the illegal run fails on its two misses with no mutant on. It
-was run on a copy of the repository with the cases folder given to every run
-and the sequencer's drain started on a stop as if a word had issued in the
-cycle before, which removes the misses. It passed with 48 of 53 mutants
-caught, 2 proved equivalent, 1 set aside, and the two survivors of release
-1.2 below. None of the drawn mutants lay in the new logic, so thirteen
-mutants of it were made by hand and run with the illegal, errors and apb
+For release 1.3 the sign-off mutant check of the changed slice
+(``make function-pea_slice_eco`` at commit ``f3740d1``) passed with the
+two survivors of release 1.2 below and one mutant set aside by rule.
+None of the drawn mutants lay in the new logic, so thirteen
+mutants of it were made by hand, on a copy before the model's rule for a
+stop on the first word was settled, and run with the illegal, errors and apb
 runs in the simulator: the illegal code bounds (code 11 or code 15 missed),
 the illegal term left out of the fault and of the issue, cause 1 or 3 in
 place of 0, ILLEGAL not cleared by ``start``, not reset, set on every error
