@@ -125,5 +125,18 @@ check-base-layers-eco: $(ECO_SLICE)/final/pea_slice.gds $(SLICE)/final/pea_slice
 	@$(MAKE) --no-print-directory check-base-layers BASE_LEVEL=pea_slice BASE_REF=$(SLICE)/final/pea_slice.gds \
 	 BASE_NEW=$(ECO_SLICE)/final/pea_slice.gds BASE_CHECKS=$(BUILD)/checks/base_layers_eco
 
+# ----------------------------------------------------------------------------
+# Record of the change
+# ----------------------------------------------------------------------------
+# The top's layers and via cells that differ, and a picture of the changed
+# wires over the cell outlines
+layer-changes-eco: $(ECO_SLICE)/final/pea_slice.gds $(SLICE)/final/pea_slice.gds
+	@mkdir -p $(BUILD)/pictures
+	@klayout -zz -r checks/layer_changes.py -rd old_arg=$(SLICE)/final/pea_slice.gds \
+	 -rd new_arg=$(ECO_SLICE)/final/pea_slice.gds -rd out_arg=$(ECO_SLICE)/final/layer_changes.rpt
+	@klayout -zz -r flow/change_picture.py -rd old_arg=$(SLICE)/final/pea_slice.gds \
+	 -rd new_arg=$(ECO_SLICE)/final/pea_slice.gds -rd out_arg=$(abspath $(BUILD)/pictures/pea_slice_change.png) \
+	 -rd width_arg=$(PICTURE_WIDTH)
+
 .PHONY: eco-src synth-slice-eco eco-slice-metal gds-eco function-pea_slice_eco signoff-pea_slice_eco \
-        check-base-layers-eco
+        check-base-layers-eco layer-changes-eco
