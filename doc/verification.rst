@@ -576,16 +576,40 @@ The items below are not checked by these runs.
 For release 1.3 the sign-off mutant check of the changed slice
 (``make function-pea_slice_eco`` at commit ``f3740d1``) passed with the
 two survivors of release 1.2 below and one mutant set aside by rule.
-None of the drawn mutants lay in the new logic, so thirteen
-mutants of it were made by hand, on a copy before the model's rule for a
-stop on the first word was settled, and run with the illegal, errors and apb
-runs in the simulator: the illegal code bounds (code 11 or code 15 missed),
-the illegal term left out of the fault and of the issue, cause 1 or 3 in
-place of 0, ILLEGAL not cleared by ``start``, not reset, set on every error
-stop or set from an instruction register that is not valid, and STATUS bit
-5 stuck at 0 or taken from ERROR. The illegal run catches all thirteen. The
-one set from a register that is not valid passed until the word behind a
-HALT was added.
+None of the drawn mutants lay in the new logic, so fourteen mutants of it
+were made by hand in ``pea_seq`` and run at commit ``d92d926`` on the
+patched copy of the sources. Each was run with the apb, errors and illegal
+runs of the changed slice, with the plusargs of its design description and
+the bench built as the bench check builds it. The unmutated copy passes all
+three runs. The errors run fails on none of the mutants. The table below
+gives the runs that fail and the first error of the illegal run.
+
+.. table:: Hand-made mutants of release 1.3
+
+   ==========================================  ==============  ===================================================
+   Mutant                                      Caught by       First error of the illegal run
+   ==========================================  ==============  ===================================================
+   code 11 not illegal (op >= 12)              illegal, apb    start to done 16 cycles, the model gives 6
+   code 15 not illegal                         illegal, apb    start to done 92 cycles, the model gives 20
+   illegal term left out of the fault          illegal, apb    start to done 16 cycles, the model gives 6
+   illegal term left out of the issue          illegal, apb    start to done 15 cycles, the model gives 6
+   cause 1 in place of 0                       illegal, apb    STATUS 000f0026, expected 000f0022
+   cause 3 in place of 0                       illegal, apb    STATUS 000f002e, expected 000f0022
+   ILLEGAL not cleared by ``start``            illegal, apb    STATUS 0031002e, expected 0031000e
+   ILLEGAL not reset by ``rst_n``              illegal         STATUS 00000020, expected 00000000
+   ILLEGAL set on every error stop             illegal, apb    STATUS 0031002e, expected 0031000e
+   ILLEGAL set without a valid word            illegal         STATUS 00550020, expected 00550000
+   STATUS bit 5 stuck at 0                     illegal, apb    STATUS 000f0002, expected 000f0022
+   STATUS bit 5 taken from ERROR               illegal, apb    STATUS 0031002e, expected 0031000e
+   H reload and release of an illegal word     survived        none
+   ==========================================  ==============  ===================================================
+
+The last mutant lets an illegal word pulse the H reload or release while
+it stops the run. It survives all three runs, which agrees with section 8,
+where the H reload and release of an illegal word are left to the model's
+unit tests. Two mutants fail the illegal run alone, with one error each.
+ILLEGAL not reset fails at the ``rst_n`` sweep, and ILLEGAL set without a
+valid word fails at the word behind a HALT.
 
 The sign-off mutant check leaves the survivors below, at the slice in run
 M3 and at the tile in run M1. None of them changes the slice ports after a
