@@ -15,6 +15,22 @@ pea_slice,setup_slack_ns,0.504458
 pea_slice,synth_cells,10287
 pea_slice,timed_endpoints,26044
 pea_slice,wire_length_um,1.78183e+06
+pea_slice_eco,bench_add16_cycles,66
+pea_slice_eco,bench_in_samples_per_kcycle,1000
+pea_slice_eco,bench_out_samples_per_kcycle,1000
+pea_slice_eco,cell_area_um2,514038
+pea_slice_eco,core_area_um2,5.67119e+06
+pea_slice_eco,die_area_um2,6.96852e+06
+pea_slice_eco,excepted_endpoints,1324
+pea_slice_eco,exceptions,20
+pea_slice_eco,hold_slack_ns,0.064296
+pea_slice_eco,max_delays_ns,68
+pea_slice_eco,period_ns,8
+pea_slice_eco,power_mw,19.6142
+pea_slice_eco,setup_slack_ns,0.504458
+pea_slice_eco,synth_cells,10316
+pea_slice_eco,timed_endpoints,26050
+pea_slice_eco,wire_length_um,1.78488e+06
 pea_tile,bench_add16_cycles,66
 pea_tile,bench_in_samples_per_kcycle,1000
 pea_tile,bench_out_samples_per_kcycle,1000
