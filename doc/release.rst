@@ -10,10 +10,173 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 What changed
+----------------
+
+Release 1.3 stops the sequencer on an illegal operation. An instruction
+whose ``op`` is 11 to 15, which release 1.2 ran as NOP, is never issued:
+its element part, PE-memory read and write, address-register increments,
+stack operation and SR length are dropped, and the sequencer stops as on an
+error stop, with STOP_PC at the word. STATUS gains bit 5, ILLEGAL, which is
+set with ERROR and cause 0 and cleared by ``start``. An illegal word that
+also collides on the port or breaks the H order is reported as illegal
+(Conchoid-PEA slice datasheet, sections 4.2 and 4.4, and interface document,
+sections 2 and 5). ID still reads 0x5045_4131.
+
+The datasheet (section 5) now gives ``done`` of every error stop: cycle
+max(d + 2, L + 11) for a stop decoded in cycle d whose run last issued a
+word in cycle L, which is t + 6 for a stop at ENTRY. Release 1.2 behaves the
+same for its error stops, which its testbench reached only after an issued
+NOP. The model of release 1.3 follows the rule.
+
+The change is made in metal only on the release 1.2 slice, whose base layers
+are treated as made (integration notes, section 8.3). The released RTL,
+testbench, model, cases and flow scripts are unchanged, and make still
+rebuilds release 1.2. The change lives in ``eco/``: patches of the
+sequencer, the model, the cases and the testbench, which make applies to a
+copy, and a scripted stage (``eco/metal.tcl``) that rewires 13 spare cells
+of release 1.2 on its routed database. No cell is added, moved, resized or
+removed. The tile does not change. The stage, the spares, the nets and
+layers changed and the timing of the new paths are in the record of the
+release 1.3 metal-only change.
+
+The testbench of release 1.3 adds the run ``illegal`` (verification
+document, section 4.4), and the step of the APB run that ran codes 11 to 15
+as NOP now expects each to stop. The scan and gating checks count a spare
+that drives a load as the level's own, and the spare check tells used
+spares from free ones. The top's idle rise of 0.061 mW from release 1.1 to
+1.2 was broken down (runs B3 and B4): it is the free clock trees, whose
+``clk`` tree has 39 more buffers on the release 1.2 placement. Spare, tie
+and hold cells add under 0.001 mW.
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``fe5175a`` in 58 min 37 s. It rebuilt release 1.2,
+whose slice GDS had the release 1.2 sum, applied the change, and signed off
+the tile (run F27) and the changed slice (run F28) with SIGNOFF PASS. Every
+own check on the changed slice passed but the listed slice views row, and
+the target ended with exit status 0. CI (``.ci/run`` in a fresh clone with
+an empty HOME) passed at ``fe5175a`` in 17 min 29 s, with the stage, its
+base-layer check and the function checks of the change's configuration
+among its steps.
+
+.. table:: Sign-off runs of release 1.3
+
+   ===  ==============  =====================  ============================================  =======
+   Run  Level           Bars                   Verdict                                       Commit
+   ===  ==============  =====================  ============================================  =======
+   F27  tile            sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     fe5175a
+   F28  changed slice   sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded     fe5175a
+   ===  ==============  =====================  ============================================  =======
+
+The changed slice's configuration (``signoff/pea_slice_eco.toml``) includes
+the locked slice limits, runs the bench on the patched copy and the
+equivalence and RTL checks against the patched RTL, and has a [frozen]
+table that starts from the release 1.2 slice's DEF and keeps the base
+layers, pins, pin order, outline and TopMetal1 and TopMetal2. Its frozen
+check passed with 0 cells added, removed, moved or resized and 49 nets
+rerouted. The base-layer check found no difference under Metal1 against
+release 1.2. Metal2 to Metal5 and the Via1 to Via4 cells changed.
+
+1.3 Figures before and after
+----------------------------
+
+Release 1.2's figures come from runs F21 and F22 and the own checks of their
+build, release 1.3's from runs F27 and F28 and the own checks of theirs.
+
+.. table:: Release 1.2 against release 1.3
+
+   =============================================  ====================  ====================  =================
+   Figure (limit)                                 1.2                   1.3                   Run or check
+   =============================================  ====================  ====================  =================
+   Setup at slow, slice (>= 0)                    +0.504 ns             +0.504 ns             F22, F28
+   Hold, slice (>= 0)                             +0.064 ns             +0.064 ns             F22, F28
+   Setup and hold, tile                           +1.717, +0.101 ns     +1.717, +0.101 ns     F21, F27
+   Worst path through the rule checks, slow       +1.469 ns             +0.597 ns             flow timing
+   Cells added, removed, moved, resized (0)       --                    0, 0, 0, 0            F28 frozen
+   Nets rerouted                                  --                    49                    F28 frozen
+   Differences under Metal1 (0)                   --                    0                     base-layer check
+   Slice insertion (5.1 ns)                       3.617 ns              3.618 ns              clock tree check
+   Skew (0.8 ns)                                  0.500 ns              0.500 ns              clock tree check
+   Top registers from the tiles' mean (0.10 ns)   0.312 ns              0.313 ns              clock tree check
+   SRAM clock advance (0.30 ns)                   0.126 ns              0.126 ns              clock tree check
+   Free spare cells, slice top (1%)               1,072, 6.04%          1,059, 5.97%          spare check
+   Largest distance to a free spare (300 um)      275 um                275 um                spare check
+   Sequencer band spare density                   1.41 times            1.35 times            spare check
+   Scan chains (800 flops)                        682                   682 (chain 35: 641)   scan shift check
+   Flops behind gates, slice whole (95%)          99.81%                99.81%                gating check
+   Top's own cells, idle (15%; check 13.5%)       1.581 mW, 13.17%      1.581 mW, 13.17%      power check
+   Slice as a whole, idle and full load           1.608, 30.887 mW      1.608, 30.890 mW      power check
+   Static IR drop, slice (1.5%)                   0.22%                 0.22%                 IR check
+   Tile views against flat timing (100 ps)        worst 10 ps           worst 10 ps           view check
+   add16, start to done (70 cycles)               66 cycles             66 cycles             F22, F28
+   Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F22, F28, power
+   =============================================  ====================  ====================  =================
+
+1.4 Hand-off files
+------------------
+
+The tile's files and the slice's constraints, abstract and pin order keep
+the sums of release 1.2. The slice's layout, netlist, parasitics and
+Liberty views change, and the committed slice views were renewed from the
+changed layout (their arcs move by under 4 ps). The sums of the build of
+runs F27 and F28 are given below.
+
+.. table:: Hand-off files of release 1.3
+
+   ========================================  ================================================================  ===========
+   File                                      sha256                                                            Against 1.2
+   ========================================  ================================================================  ===========
+   ``pea_tile/*`` (12 files)                 as in release 1.2                                                 kept
+   ``pea_slice/pea_slice.gds``               0246e862f5ac5631295da74f00153c26e018094425bd55c05a88403ec376ba2c  changed
+   ``pea_slice/pea_slice.v``                 6d521f45b9e887f95c1429d97852f589a3cf6dd0df745c8051f70e5028a0d464  changed
+   ``pea_slice/pea_slice_slow.spef``         57f1f840c55a4b7da6f7dc3188cad2e245212e14284ef27b9806dc50f805ccbf  changed
+   ``pea_slice/pea_slice_typ.spef``          a49f06e3928a37a7438b03876646af9756e08546015ac4fb6b94ac079c5c66b6  changed
+   ``pea_slice/pea_slice_fast.spef``         a47f75680bd4d76787d17b74159d2508891c12ac6e25ab115a8987ae2dc0b8dd  changed
+   ``pea_slice/pea_slice_func.sdc``          cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7  kept
+   ``pea_slice/pea_slice_scan_shift.sdc``    cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426  kept
+   ``pea_slice/pea_slice.lef``               bcd87e63ee57a1a45191f83cebe3e9cb9f5d07bca63f3e9db148e1ea009057c5  kept
+   ``pea_slice/pea_slice_slow.lib``          cd0b19d0e2fbbd33a829d79eea93b1c9400562ddf141ca6b197f8dbbd65b90a1  changed
+   ``pea_slice/pea_slice_typ.lib``           f528abab654dd6164eebabc9ba4dc0ba9ed76242de1b34d38da9719e1bfa8016  changed
+   ``pea_slice/pea_slice_fast.lib``          73b67e897f48924b0063d77851ce24ce0bccad9aebaf817af72df7c86f93f92d  changed
+   ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483  kept
+   ========================================  ================================================================  ===========
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Those of release 1.2 (section 2.5) stand, with these changes:
+
+.. table:: Open items and weaknesses of release 1.3
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Idle power of the top's own cells    the rise over 1.1 is the free clock trees (runs B3 and B4);
+                                        the change adds nothing measurable idle (run B5)
+   Spares in use                        closed: the spare check lists used spares and holds the free
+                                        ones to their tied state, count and reach; the procedure of
+                                        section 8 of the integration notes has been carried out once,
+                                        on the slice; a tile change has not been tried
+   Paths through the rule checks        the OR of the change costs 0.87 ns on the paths from the
+                                        instruction register through the rule checks; they keep
+                                        +0.597 ns in the flow, and the slice's worst path is elsewhere
+   Hand-made mutant of the new logic    an illegal word that still pulses the H reload or release
+                                        survives every bench run (verification document, section 9)
+   Spare distances after a change       the reach rule holds the free spares; a change that takes the
+                                        last spare of a kind near an edge can fail it
+   ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID
+   ===================================  ===============================================================
+
+2. Release 1.2
+==============
+
+2.1 What changed
 ----------------
 
 Release 1.2 makes both levels ready for metal-only changes and brings back
@@ -53,7 +216,7 @@ extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
 of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
 fast corner needs them (runs H1 and H2).
 
-1.2 Runs
+2.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -83,7 +246,7 @@ check among its steps.
    F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 Release 1.1's figures come from runs F17 and F18 and the own checks of
@@ -154,7 +317,7 @@ enable's register (1.26 ns in release 1.1).
    ``u_ctin.u_gate_accept``           0.221   0.968
    =================================  ======  ======
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 Every layout, netlist, parasitics, abstract and Liberty file of both levels
@@ -194,10 +357,10 @@ The sums of the build of runs F21 to F24 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
    ========================================  ================================================================
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.1 (section 2.5) stand, with these changes:
+Those of release 1.1 (section 3.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.2
 
@@ -231,10 +394,10 @@ Those of release 1.1 (section 2.5) stand, with these changes:
    Global route overflow                2 tracks, not 0
    ===================================  ===============================================================
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -256,7 +419,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-2.2 Runs
+3.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -279,7 +442,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-2.3 Figures before and after
+3.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -317,13 +480,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 2.5).
+and is further over it now; the total skew meets 0.8 ns (section 3.5).
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 4.4). The slice's committed views were renewed for
+release 1.0 (section 5.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -340,10 +503,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 4.6) stand, with these changes:
+Those of release 1.0 (section 5.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -369,10 +532,10 @@ Those of release 1.0 (section 4.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -393,7 +556,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-3.2 Run
+4.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -410,28 +573,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 4.3).
+checks equals release 1.0 (section 5.3).
 
-3.3 Hand-off files
+4.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 4.4): the layouts, netlists and parasitics of both
+release 1.0 (section 5.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 4.6), with the tile's survivor 19 named
+Those of release 1.0 (section 5.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -448,7 +611,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -464,7 +627,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -492,7 +655,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -523,7 +686,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-4.5 Closed
+5.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -537,7 +700,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-4.6 Listed misses and known weaknesses
+5.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

@@ -6,41 +6,55 @@ columns, built from four identical 16 x 8 tiles (`pea_tile`) and a slice top
 (`pea_slice`) with a broadcast sequencer, AXI4-Stream corner-turns, an APB
 interface and 13 SRAMs. It is laid out in IHP SG13G2 for 125 MHz at the slow
 corner (1.08 V, 125 C), as a tile hardened once and placed four times, and
-is handed to chip integration as a block that is arrayed unchanged.
+is handed to chip integration as a block that is arrayed unchanged. The
+sequencer broadcasts one 64-bit microinstruction a cycle from a 512-word
+store, with loops, calls, branches with two delay slots and waits on the
+shift plane, and stops with an error in STATUS on a port collision, an H
+order or stack error, and, from release 1.3, on an illegal operation (codes
+11 to 15), which it never issues.
+
+Release 1.3 is a metal-only change of release 1.2's slice: the released
+RTL, testbench and flow in `rtl/`, `tb/` and `flow/` still build release
+1.2, and `eco/` holds the change as patches of a copy and a stage that
+rewires 13 spare cells of the release 1.2 slice.
 
 ![Routed slice: SRAM row at the south, four tiles, north band with the microcode store and the staging SRAMs](doc/images/pea_slice.png)
 
+![Release 1.3: the wires that the metal-only change added or moved, over the cell outlines of the sequencer band](doc/images/pea_slice_change.png)
+
 ## Targets and results
 
-Every figure below comes from release 1.2: the tile's layout T5 and the
-slice's layout S28, built from an empty build folder at commit `e64c140` by
-`make signoff SIGNOFF_FLAGS=--record`, and from the runs named in the last
-column on that build: the whole sign-off runs F21 (tile) and F22 (slice)
-and the project's own checks that the same `make signoff` ran (records in
-`runs/`). The later commits change the power and layout checks' count of
-drivers without parasitics and the floorplan check (neither touches the
-layout), the documents and the recorded figures.
+Every figure below comes from release 1.3: the tile's layout T5 and the
+changed slice, built from an empty build folder at commit `fe5175a` by
+`make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.2's slice
+(layout S28) and applied the metal-only change (stage run E2), and from the
+runs named in the last column on that build: the whole sign-off runs F27
+(tile) and F28 (changed slice) and the project's own checks that the same
+`make signoff` ran (records in `runs/`). The later commits change the
+documents, the recorded figures and the illegal run's cases.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.717 ns, slice +0.504 ns | sign-off F21, F22 |
-| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | sign-off F21, F22 |
-| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F22 |
-| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F22), power check |
+| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.717 ns, slice +0.504 ns | sign-off F27, F28 |
+| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | sign-off F27, F28 |
+| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F28 |
+| Illegal operations stop the run | datasheet 4.4 | every code 11 to 15, at each position of the run, ILLEGAL and cause 0 in STATUS | bench run `illegal`, F28 |
+| Metal-only change | no cell added, removed, moved or resized; nothing under Metal1 | 0, 0, 0, 0; 0 differences; 49 nets rerouted | sign-off F28 frozen, base-layer check |
+| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F28), power check |
 | Tile insertion, every instance | <= 2.7 ns | 1.535 to 1.538 ns slow, 0.619 to 0.620 ns fast | clock tree check |
-| Slice insertion | <= 5.1 ns | 3.617 ns slow, 1.418 ns fast | clock tree check |
+| Slice insertion | <= 5.1 ns | 3.618 ns slow, 1.419 ns fast | clock tree check |
 | Skew across the slice | <= 0.8 ns | 0.500 ns slow, 0.148 ns fast | clock tree check |
 | Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 10 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
 | Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | pin check |
-| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.608 of 30.887 mW, 5.21% | power check, final netlists with parasitics |
-| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.581 of 12.006 mW, 13.17% | power check |
-| Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run, spare flops set apart | gating check |
+| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.608 of 30.890 mW, 5.21% | power check, final netlists with parasitics |
+| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.581 of 12.009 mW, 13.17% | power check |
+| Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run, free spare flops set apart | gating check |
 | Static IR drop per level | 1.5% each | tile 0.18%, slice 0.22% (own check) | IR check |
-| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | sign-off F22 |
-| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 68.4% utilization | sign-off F21 |
+| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | sign-off F28 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 68.4% utilization | sign-off F27 |
 | Channels between tiles | <= 20 um | 19.68 um | floorplan check |
-| Scan chains | <= 800 flops | at most 682 | scan shift check |
-| Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | tile 288 (1.23%), slice top 1,072 (6.04%); at most 215 and 275 um | spare check |
+| Scan chains | <= 800 flops | at most 682 (the used spare flop in chain 35, 641) | scan shift check |
+| Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | free: tile 288 (1.23%), slice top 1,059 (5.97%, 13 used); at most 215 and 275 um | spare check |
 | Slice global route overflow | <= 6 tracks | 2 | layout S28 |
 
 The 15% idle target is judged on the standard cells of the whole slice,
@@ -51,24 +65,22 @@ document).
 
 ## Status
 
-Both levels are signed off in release 1.2: the whole sign-off runs F21 and
-F22 gave SIGNOFF PASS on one layout built from an empty build folder by
-`make signoff`, the slice's level check passed on the tile's report, and
-the figures are recorded in `runs/signoff.csv`. The release runs F23 and F24 gave SIGNOFF PASS with the release bars at both levels on the same build. A second plain `make signoff` from an empty build folder at commit `2504355` (runs F25 and F26) ended with SIGNOFF PASS at both levels, every own check passing but the listed row, and the same hand-off files. Only
-SIGNOFF PASS of the `signoff` command counts as signed off. The project's
-own checks passed on the same build, except the one open item below; the
-power check passed there once it counted only drivers on a net as missing
-parasitics (it had counted the spare cells' open outputs). Release 1.2
-puts spare cell modules into both levels for metal-only changes, adds a
-spare report and a check of the layers under Metal1 between two layouts,
-and brings back the slice's setup margin (+0.095 to +0.504 ns) and its
-global route (100 to 2 tracks of overflow); its procedure of a metal-only
-change is in the integration notes, section 8. The release notes, with
-each figure before and after and the hand-off checksums, are in
-`doc/release.rst`.
+Release 1.3 is signed off: the tile (run F27) and the changed slice (run
+F28) gave SIGNOFF PASS in one `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder at commit `fe5175a`, which ended with exit status 0 and
+`pass with 1 listed failure(s)`, and the figures are recorded in
+`runs/signoff.csv`. Only SIGNOFF PASS of the `signoff` command counts as
+signed off. The changed slice has its own configuration
+(`signoff/pea_slice_eco.toml`) with the locked slice limits and a [frozen]
+table on the release 1.2 slice, whose check passed with no cell added,
+removed, moved or resized, and the base-layer check found no difference
+under Metal1. The release 1.2 slice keeps its configuration
+(`signoff/pea_slice.toml`) and `make signoff-pea_slice`. The release notes,
+with each figure before and after and the hand-off checksums, are in
+`doc/release.rst`, and the change's record in `runs/release_1_3_eco.rst`.
 
-Closed at both levels: the testbench (11 runs) on RTL and on the
-synthesized and final netlists, coverage, mutants, equivalence, crossings,
+Closed at both levels: the testbench (11 runs, 12 with `illegal` on the
+changed slice) on RTL and on the synthesized and final netlists, coverage, mutants, equivalence, crossings,
 setup and hold in both modes at three corners, clocks, slew, capacitance
 and fanout, placement, routing, antennas, grid, power and IR drop, LVS and
 DRC, the committed views against a fresh hand-off, and the level check. The
@@ -76,9 +88,8 @@ own checks that pass: pin offsets, clock insertion and skew with the SRAM
 clock advance, flat timing and the tile views against it at three corners,
 spare cells, scan shift through every chain, gated flops, idle power of the
 slice and of the top's own cells and stream rate on the final netlists, IR
-drop, and the four-state reset check. The base-layer check failed against
-release 1.1's layouts, as it must, and passed against a second build of
-release 1.2 from an empty build folder, which was equal byte for byte.
+drop, the four-state reset check, and the base-layer check of the changed
+slice against release 1.2, all on the changed slice and the patched RTL.
 
 Open, listed in `signoff/pending`:
 
@@ -95,11 +106,16 @@ Known weaknesses, written down in the documents named:
   arrival (0.460 ns in release 1.1), over the 0.10 ns share of the skew
   budget, while the total skew (0.500 ns) meets 0.8 ns (layout checks).
 - The top's own cells idle at 13.17% of their full load, 0.33 points under
-  the check's 13.5%; the rise of 0.061 mW over release 1.1 was not broken
-  down (test and power checks).
-- No metal-only change has been made, so its procedure is untried, and the
-  spare check holds every spare to its tied state, so it will fail on the
-  spares that a change uses (integration notes, section 9).
+  the check's 13.5%. The rise of 0.061 mW over release 1.1 is the free clock
+  trees, whose `clk` tree has 39 more buffers (runs B3 and B4); the change
+  of release 1.3 adds nothing measurable (run B5).
+- The change's OR on the rule checks costs 0.87 ns on the paths from the
+  instruction register into issue and the stop, which keep +0.597 ns in the
+  flow (record of the release 1.3 change).
+- A hand-made mutant of the new logic, an illegal word that still pulses the
+  H reload or release, survives every bench run (verification document).
+- The metal-only procedure has been carried out on the slice only; a tile
+  change has not been tried (integration notes, section 9).
 - The tile's logic uses no 2:1 mux cell; its spare modules hold the slice's
   `sg13g2_mux2_1` so that both levels share one mix (datasheet, section
   11.2). Spare distances are measured centre to centre, not along routes.
@@ -135,18 +151,25 @@ the routed levels to zero router DRC markers, no unrouted net and
 non-negative slack, runs the spare check, the sign-off command's early
 constraint checks on the placed levels, the floorplan check, the equivalence proof of each final
 netlist, the four-state reset check, and the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels.
+design, bench, coverage and mutant checks at both levels, and then applies
+the release 1.3 change, holds it to the base layers of release 1.2 and runs
+the lock, design, bench, coverage and mutant checks of the changed slice's
+configuration. It passed at `fe5175a` in 17 min 29 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
-own: `gds` (every level to GDS), `handoff` (the hand-off views), the
+own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
+`gds-eco` (the metal-only change of release 1.3 on the release 1.2 slice),
+`handoff` (the hand-off views, the slice's from the changed slice), the
 sign-off command in full on the tile (`signoff-pea_tile`) and then on the
-slice (`signoff-pea_slice`, whose level check reads the tile's report), and
-then the project's own checks: the exit criteria (`check-exit`), the
+changed slice (`signoff-pea_slice_eco`, whose level check reads the tile's
+report), and then the project's own checks on the changed slice and the
+patched RTL: the exit criteria (`check-exit`), the
 spare cells (`check-spares`), flat timing and the tile views against it
 (`checks`), scan shift, clock gating,
 idle power and IR drop (`check-test-power`), the four-state reset check
-(`xcheck`), the equivalence proof (`equiv`) and the slice views against
-flat timing (`check-model-slice`). `SIGNOFF_FLAGS=--record` renews
+(`xcheck`), the equivalence proof (`equiv`), the slice views against
+flat timing (`check-model-slice`) and the base layers against release 1.2
+(`check-base-layers-eco`). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars.
 A failed check does not stop the steps after it; a failed build step
 (`gds`, `handoff`) does, and the steps after it count as not run. The
@@ -174,7 +197,8 @@ in `tools/README.rst`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the tile (`rtl/tile`), the slice units (`rtl/slice`), wrappers (`rtl/lib`) and the slice top |
+| `rtl/` | SystemVerilog of the tile (`rtl/tile`), the slice units (`rtl/slice`), wrappers (`rtl/lib`) and the slice top, as released in 1.2 |
+| `eco/` | release 1.3: patches of the RTL, model, cases and testbench, the metal-only stage, its make include and design description |
 | `tb/` | self-checking slice testbench |
 | `model/` | reference model, microcode assembler and routines, case generator |
 | `tests/cases/` | generated testbench cases (microcode, input and expected frames) |
