@@ -34,6 +34,8 @@ global route's, and DRC is the router's count after detailed routing.
    S8   slice  eco    +0.120    0         +0.076     100       0    508,351          e5474ee
    T5   tile   eco    +1.585    0         +0.095     0         0    533,247          e64c140
    S28  slice  eco    +0.481    0         +0.065     2         0    514,038          e64c140
+   E1   slice  metal  +0.481    0         +0.065     --        0    514,038          cb93f4c
+   E2   slice  metal  +0.481    0         +0.065     --        0    514,038          7f6da77
    ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
@@ -54,6 +56,11 @@ band, which detailed routing cleared (flow document, section 7.3).
 T5 and S28 are the layouts of release 1.2, with spare cells in both levels
 and 22 rows under the store. The slice runs S9 to S27 that led to them are
 in the record of the release 1.2 layout runs.
+
+E1 and E2 are the metal-only stage of release 1.3 on S28, with 12 and 13
+spare cells. E1 broke the fanout limit of 8 on the STATUS read select in
+sign-off's electrical check, and E2 gives bit 5 a copy of the select's NOR.
+E2 is the changed slice of release 1.3.
 
 2. Sign-off runs
 ================
@@ -99,6 +106,12 @@ The table lists the runs of the sign-off command that decided something.
    F24  slice  all, release bars          SIGNOFF PASS, 32 checks (layout S28)       2504355
    F25  tile   all, in make signoff       SIGNOFF PASS, 30 checks (layout T5)        2504355
    F26  slice  all, in make signoff       SIGNOFF PASS, 32 checks (layout S28)       2504355
+   B3   slice  own power breakdown        1.1 top idle 1.520 mW, clk tree 1.274      917e6c5
+   B4   slice  own power breakdown        1.2 top idle 1.581 mW, clk tree 1.327      917e6c5
+   B5   slice  own power breakdown        1.3 top idle 1.581 mW, 13.17%              369acd3
+   M5   slice  mutants of the change      pass, 2 survivors of release 1.2           f3740d1
+   F27  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T5)        fe5175a
+   F28  slice  all, recorded, changed     SIGNOFF PASS, 32 checks (layout E2)        fe5175a
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -116,10 +129,12 @@ The records of the runs that decided something sit beside this table:
 * Runs F11 and F12: whole sign-off of both levels on layouts T4 and S7
 * Runs F13 and F14: release runs of both levels
 * Runs F15 and F16: make signoff in one plain run, release 1.0.1
-* Runs B1 and B2: the slice top's power broken down, and the unit gates
+* Runs B1 and B2: the slice top's power broken down, and the unit gates (B3 to B5 in the same record)
 * Runs F17 to F20: whole sign-off and release runs of release 1.1
 * Runs F21 to F26: sign-off and release runs of release 1.2
 * Tile views against flat timing: one port reference
 * Base layer check on the layouts of releases 1.1 and 1.2
 * Runs H1 and H2: the slice top's hold delay cells
 * Release 1.2 layout runs (T5, S9 to S28)
+* Spare check with used spares
+* Release 1.3 metal-only change (E1, E2, F27 and F28)
