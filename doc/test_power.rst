@@ -328,11 +328,12 @@ gates. In release 1.0 (sums ``edb75ee4`` and ``9810e054``) the same check
 gave 31.097 mW and 2.383 mW (7.66%) for the slice and 12.228 mW and
 2.357 mW (19.27%) for the top's own cells, and in release 1.1 30.983 mW and
 1.547 mW (4.99%), and 12.118 mW and 1.520 mW (12.55%). Release 1.2's top
-idles 0.061 mW higher than release 1.1's. Its spare cells add leakage and
-its SRAM and register clocks run on another tree, while its hold delay
-cells fell by 549. The parts of the rise were not broken down. ``make power-breakdown`` splits
-the top's figures by part of the clock network (record of runs B1 and
-B2).
+idles 0.061 mW higher than release 1.1's. Runs B3 and B4 put 0.060 mW of
+it in the free clock trees, whose ``clk`` tree has 39 more buffers on the
+release 1.2 placement, and under 0.001 mW in the spare, tie and hold cells.
+Release 1.3's changed slice idles as release 1.2's (run B5: 1.581 of
+12.009 mW, 13.17%). ``make power-breakdown`` splits the top's figures by
+part of the clock network and by kind of cell (record of runs B1 to B5).
 
 The stream figures of the same workload run are given below.
 
