@@ -411,8 +411,15 @@ run in this order after one frame is loaded.
    port collision and H order          a read five cycles after a write, and an H write in the
                                        released state, each in an illegal word: ILLEGAL and
                                        cause 0, the write before the collision lands
+   H reload                            an illegal reload in RELEASED, where a reload is legal.
+                                       Had it moved the state, the first reload of the unload
+                                       would stop with cause 2
    clearing                            start clears ERROR and ILLEGAL, and add16 runs in 66
-                                       cycles, then the frame is sent
+                                       cycles
+   H release and unload                the frame is sent, and the unload stops on an illegal
+                                       release in EXCHANGED after its last exchange. A further
+                                       run issues the H write, which is legal only in
+                                       EXCHANGED, and the release, and ends at its HALT
    ==================================  =======================================================
 
 The sweeps cannot tell from the ports which step met the edge, so their
@@ -422,10 +429,18 @@ the stop, the STATUS write and the stop with 9, and ``rst_n`` fell in the
 stop cycle with 6. Each sweep reaches at least two cycles on each side of
 the meeting.
 
+The unload's stop is awaited with a time-out, as the stream programs of
+every case are, because the model counts their service one cycle short of
+the RTL (561 cycles against 562 here). Its STATUS and the ``done`` of the
+run that follows it are compared exactly.
+
 The run fails on the release 1.2 RTL, which runs the illegal words as NOP,
 with "BENCH FAIL (300 errors)". The first errors are "case illegal: start
 to done 16 cycles, the model gives 14" and "case illegal: STATUS 00100000,
-expected 000f0022".
+expected 000f0022". With the H reload and release steps and the model's
+present rule for an error stop, it fails there with "BENCH FAIL (49
+errors)", the first being "case illegal: start to done 16 cycles, the model
+gives 6".
 
 On the release 1.3 RTL the run passes. Its first version expected ``done``
 14 cycles after ``start`` for a stop in the first word after it, from the
@@ -519,7 +534,10 @@ float case and the idle case take over a third of the time. The illegal run
 of release 1.3 adds 12,900 cycles, which took 2.1 s in the bench check of
 the changed slice's sign-off. In the bench check of the changed slice
 with the model's rule for an error stop in the first word, all 16 items
-passed and the twelve runs took 40 s in all on a loaded machine.
+passed and the twelve runs took 40 s in all on a loaded machine. The H
+reload and release steps bring the illegal run to 13,108 cycles, which took
+1.4 s in the next bench check of the changed slice, where all 16 items
+passed and the twelve runs took 42 s on a loaded machine.
 
 8. Not checked
 ==============
@@ -527,9 +545,10 @@ passed and the twelve runs took 40 s in all on a loaded machine.
 The items below are not checked by these runs.
 
 * Release 1.3: M after the dropped read of an illegal word, because every
-  later program reads before it uses M. The H reload and release of an
-  illegal word are checked by the model's unit tests alone, and the run
-  checks H order only through an illegal H write.
+  later program reads before it uses M.
+* Release 1.3: an illegal H reload is run only in RELEASED and an illegal
+  release only in EXCHANGED. A release that took effect in WRITTEN would
+  change no port value unless a window waited for the exchange.
 * Release 1.3: a stack error in an illegal word, which the encoding rules
   out, since only CALL, RET and LOOP push or pop.
 * Release 1.3: after ``rst_n`` in the stop cycle, only STATUS, the absent
@@ -576,13 +595,20 @@ The items below are not checked by these runs.
 For release 1.3 the sign-off mutant check of the changed slice
 (``make function-pea_slice_eco`` at commit ``f3740d1``) passed with the
 two survivors of release 1.2 below and one mutant set aside by rule.
-None of the drawn mutants lay in the new logic, so fourteen mutants of it
+None of the drawn mutants lay in the new logic, so thirteen mutants of it
 were made by hand in ``pea_seq`` and run at commit ``d92d926`` on the
 patched copy of the sources. Each was run with the apb, errors and illegal
 runs of the changed slice, with the plusargs of its design description and
 the bench built as the bench check builds it. The unmutated copy passes all
-three runs. The errors run fails on none of the mutants. The table below
-gives the runs that fail and the first error of the illegal run.
+three runs. The errors run fails on none of the mutants.
+
+The H reload and release mutant survived that round, so two steps were
+added to the illegal run, H reload and H release and unload (section 4.4).
+That mutant, each of its two halves, and the two mutants that only the
+illegal run had caught were then run again with the illegal run alone,
+which the unmutated copy passes. The table below gives the runs that fail
+and the first error of the illegal run, from the later round where a
+mutant was run in both.
 
 .. table:: Hand-made mutants of release 1.3
 
@@ -601,15 +627,21 @@ gives the runs that fail and the first error of the illegal run.
    ILLEGAL set without a valid word            illegal         STATUS 00550020, expected 00550000
    STATUS bit 5 stuck at 0                     illegal, apb    STATUS 000f0002, expected 000f0022
    STATUS bit 5 taken from ERROR               illegal, apb    STATUS 0031002e, expected 0031000e
-   H reload and release of an illegal word     survived        none
+   H reload and release of an illegal word     illegal         STATUS 008a000a, expected 00920022
+   H reload of an illegal word alone           illegal         STATUS 008a000a, expected 00920022
+   H release of an illegal word alone          illegal         start to done 6 cycles, the model gives 17
    ==========================================  ==============  ===================================================
 
-The last mutant lets an illegal word pulse the H reload or release while
-it stops the run. It survives all three runs, which agrees with section 8,
-where the H reload and release of an illegal word are left to the model's
-unit tests. Two mutants fail the illegal run alone, with one error each.
-ILLEGAL not reset fails at the ``rst_n`` sweep, and ILLEGAL set without a
-valid word fails at the word behind a HALT.
+The H reload and release mutant lets an illegal word pulse the H reload or
+release while it stops the run. It survived all three runs of the first
+round. It now fails at the unload, whose first reload finds the state moved
+by the H reload step and stops with cause 2 (STOP_PC 138 in place of the
+illegal release at 146). With the release pulse alone, the state leaves
+EXCHANGED at the illegal release, and the H write of the run after it stops
+with cause 2 after 6 cycles. Two mutants of the first round fail the
+illegal run alone, and each gives one error in both rounds. ILLEGAL not
+reset fails at the ``rst_n`` sweep, and ILLEGAL set without a valid word
+fails at the word behind a HALT.
 
 The sign-off mutant check leaves the survivors below, at the slice in run
 M3 and at the tile in run M1. None of them changes the slice ports after a
