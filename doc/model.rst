@@ -156,8 +156,9 @@ model.
    ``unload``              12     3 a plane           sends planes as output frames
    ``workload``            33     17 a plane          out = in + K at one sample per cycle
    ``late_service``        234    20 + d              out = in + K, d extra service cycles a plane
-   ``illegal`` routines    109                        stops on illegal words in each position,
-                                                      the port word and its read-back (release 1.3)
+   ``illegal`` routines    126                        stops on illegal words in each position,
+                                                      the port word and its read-back, an illegal
+                                                      H reload and release (release 1.3)
    ======================  =====  ==========  ======  =============================================
 
 The add writes the sum of bit i in the word that loads bit i + 1, so the

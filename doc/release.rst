@@ -166,8 +166,10 @@ Those of release 1.2 (section 2.5) stand, with these changes:
    Paths through the rule checks        the OR of the change costs 0.87 ns on the paths from the
                                         instruction register through the rule checks; they keep
                                         +0.597 ns in the flow, and the slice's worst path is elsewhere
-   Hand-made mutant of the new logic    an illegal word that still pulses the H reload or release
-                                        survives every bench run (verification document, section 9)
+   Hand-made mutants of the new logic   13 of 13 caught by the illegal run after it gained an illegal
+                                        H reload and release (verification document, section 9); an
+                                        illegal reload is tried in RELEASED only, a release in
+                                        EXCHANGED only
    Spare distances after a change       the reach rule holds the free spares; a change that takes the
                                         last spare of a kind near an edge can fail it
    ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID

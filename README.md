@@ -112,8 +112,9 @@ Known weaknesses, written down in the documents named:
 - The change's OR on the rule checks costs 0.87 ns on the paths from the
   instruction register into issue and the stop, which keep +0.597 ns in the
   flow (record of the release 1.3 change).
-- A hand-made mutant of the new logic, an illegal word that still pulses the
-  H reload or release, survives every bench run (verification document).
+- The hand-made mutants of the new logic are all caught, but the illegal
+  run tries an illegal H reload only in the RELEASED state and a release
+  only in EXCHANGED (verification document).
 - The metal-only procedure has been carried out on the slice only; a tile
   change has not been tried (integration notes, section 9).
 - The tile's logic uses no 2:1 mux cell; its spare modules hold the slice's
