@@ -63,7 +63,11 @@ own check on the changed slice passed but the listed slice views row, and
 the target ended with exit status 0. CI (``.ci/run`` in a fresh clone with
 an empty HOME) passed at ``fe5175a`` in 17 min 29 s, with the stage, its
 base-layer check and the function checks of the change's configuration
-among its steps.
+among its steps. The release runs F29 and F30 then ran ``signoff run
+--release`` on the same build, brought to commit ``2dcf9e9`` (the illegal
+case with its H reload and release steps, and the recorded figures), where
+the stage gave the same GDS, and CI passed again at ``2dcf9e9`` in 18 min
+25 s.
 
 .. table:: Sign-off runs of release 1.3
 
@@ -72,6 +76,8 @@ among its steps.
    ===  ==============  =====================  ============================================  =======
    F27  tile            sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     fe5175a
    F28  changed slice   sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded     fe5175a
+   F29  tile            release                SIGNOFF PASS, 30 checks, record compared      2dcf9e9
+   F30  changed slice   release                SIGNOFF PASS, 33 checks, record compared      2dcf9e9
    ===  ==============  =====================  ============================================  =======
 
 The changed slice's configuration (``signoff/pea_slice_eco.toml``) includes

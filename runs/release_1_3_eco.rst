@@ -181,3 +181,51 @@ at slow, +0.064 ns hold at fast), since its worst paths lie elsewhere.
   would have failed the used flop as a spare on a chain. They now count a
   spare that drives a load as the level's own, and a used spare flop left
   off its chain fails the trace ("1 of 5207 flops on no chain").
+
+7. Sign-off and own checks
+==========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``fe5175a`` in 58 min 37 s and ended with exit status
+0. It rebuilt release 1.2 (slice GDS ``5c8a6f43``, the released sum),
+applied the change (run E2, slice GDS ``0246e862``, equal to the
+development build's) and signed off both levels.
+
+::
+
+    steps:    5 signoff-pea_tile       pass       10m24s  SIGNOFF PASS pea_tile: 29 passed
+    steps:    6 signoff-pea_slice_eco  pass       40m56s  SIGNOFF PASS pea_slice_eco: 32 passed
+    steps:   13 check-model-slice      FAIL        0m21s  listed in signoff/pending as slice_views_vs_flat
+    steps:   14 check-base-layers-eco  pass        0m13s
+    steps: signoff: 13 passed, 1 failed and listed, 0 failed and not listed, 0 not run
+
+The own checks on the changed slice gave the lines below. The slice views
+row fails as in release 1.2, with the same 2 of 598 port paths.
+
+::
+
+    clock_tree: pass  slice_insertion          3.618 ns from the clk port to the last sink, limit 5.1
+    clock_tree: pass  skew                     0.500 ns over 26949 register and memory clock pins, limit 0.8
+    spares: pass  share                    1059 free spare cells over 17740 standard cells, 5.97% (limit 1.0%)
+    spares: pass  sequencer                288 free spares over 3847 logic cells inside, 0.0749, ... (1.35 times)
+    check-scan: pea_slice 41 chains, longest 682 (limit 800), 5207 of 5207 own flops on chains, ...
+    check-gating: pea_slice whole 26973 of 27023 flops gated, 99.81% (limit 95.0%), pass
+    check-power: pea_slice top's own cells idle 1.581 mW of 12.009 mW, 13.17% (limit 13.5%), pass
+    check-ir: pea_slice VSS worst drop 2.59 mV, 0.216% of 1.20 V (limit 1.50%), pass
+    model_vs_flat: FAIL  slack_difference  596 of 598 slice port paths within 0.100 ns, worst -1.284 ns at rst_n max
+
+The illegal case gained an illegal H reload and release after these runs
+(commit ``e95e73a``). The same build, brought to commit ``2dcf9e9``, where
+the stage ran again on the new patch stamp and gave the same GDS and
+netlist, then passed ``signoff run --release`` at both levels with the
+recorded figures compared:
+
+::
+
+    SIGNOFF PASS pea_tile: 30 passed; not applicable: frozen, macros, levels, faults          (F29)
+    SIGNOFF PASS pea_slice_eco: 33 passed; not applicable: faults                              (F30)
+
+In F30 the bench passed 16 of 16 items and the mutant check passed with the
+two survivors of release 1.2. CI (``.ci/run`` in a fresh clone with an empty
+HOME) passed at ``fe5175a`` in 17 min 29 s and at ``2dcf9e9`` in 18 min
+25 s.

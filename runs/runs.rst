@@ -112,6 +112,8 @@ The table lists the runs of the sign-off command that decided something.
    M5   slice  mutants of the change      pass, 2 survivors of release 1.2           f3740d1
    F27  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T5)        fe5175a
    F28  slice  all, recorded, changed     SIGNOFF PASS, 32 checks (layout E2)        fe5175a
+   F29  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        2dcf9e9
+   F30  slice  all, release, changed      SIGNOFF PASS, 33 checks (layout E2)        2dcf9e9
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -137,4 +139,4 @@ The records of the runs that decided something sit beside this table:
 * Runs H1 and H2: the slice top's hold delay cells
 * Release 1.2 layout runs (T5, S9 to S28)
 * Spare check with used spares
-* Release 1.3 metal-only change (E1, E2, F27 and F28)
+* Release 1.3 metal-only change (E1, E2, F27 to F30)

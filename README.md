@@ -78,6 +78,9 @@ under Metal1. The release 1.2 slice keeps its configuration
 (`signoff/pea_slice.toml`) and `make signoff-pea_slice`. The release notes,
 with each figure before and after and the hand-off checksums, are in
 `doc/release.rst`, and the change's record in `runs/release_1_3_eco.rst`.
+The release runs F29 (tile) and F30 (changed slice) gave SIGNOFF PASS with
+the release bars on the same build at commit `2dcf9e9`, whose illegal case
+adds an illegal H reload and release, and CI passed there in 18 min 25 s.
 
 Closed at both levels: the testbench (11 runs, 12 with `illegal` on the
 changed slice) on RTL and on the synthesized and final netlists, coverage, mutants, equivalence, crossings,
@@ -155,7 +158,7 @@ netlist, the four-state reset check, and the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, and then applies
 the release 1.3 change, holds it to the base layers of release 1.2 and runs
 the lock, design, bench, coverage and mutant checks of the changed slice's
-configuration. It passed at `fe5175a` in 17 min 29 s.
+configuration. It passed at `2dcf9e9` in 18 min 25 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
 own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
