@@ -37,9 +37,13 @@ TILE_SCOPES    := u_tile0 u_tile1 u_tile2 u_tile3
 POWER_IDLE_TEST ?= idle
 POWER_IDLE_NS   ?= 100000 500000
 
-# The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins,
-# and the slice at the same pitch along its TopMetal2 pins.
+# The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins.
+# The slice of release 1.3 and before is fed at the same pitch along its
+# TopMetal2 pins, and the release 1.4 slice at its TopMetal1 pins on the
+# north and south edges, each of which is shorter than the pitch and so
+# gets one source.
 IR_PITCH       ?= 60.48
+IR_SLICE_LAYER ?= $(if $(filter pea_slice_row,$(SLICE_BUILD)),TopMetal1,TopMetal2)
 
 POWER_WORK     := $(CHECK_WORK)/power
 IR_WORK        := $(CHECK_WORK)/ir
@@ -201,7 +205,7 @@ check-ir: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	grep '^check-ir' $(IR_WORK)/pea_tile.log || tail -20 $(IR_WORK)/pea_tile.log; \
 	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS) $(CHECK_TILE_LIB)" IR_SAIF=$(POWER_WORK)/pea_slice/workload.saif \
-	IR_OUT=$(IR_WORK)/pea_slice IR_LAYER=TopMetal2 IR_SUPPLY=$(CHECK_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
+	IR_OUT=$(IR_WORK)/pea_slice IR_LAYER=$(IR_SLICE_LAYER) IR_SUPPLY=$(CHECK_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
 	IR_PITCH=$(IR_PITCH) IR_MACRO_POWER="$$(cat $(IR_WORK)/tiles.txt)" \
 	  $(PNR_RUN) checks/ir.tcl > $(IR_WORK)/pea_slice.log 2>&1 || status=1; \
 	grep '^check-ir' $(IR_WORK)/pea_slice.log || tail -20 $(IR_WORK)/pea_slice.log; \
@@ -210,7 +214,7 @@ check-ir: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	  echo "limit       worst drop at most $(IR_MAX_PCT)% of $(CHECK_SUPPLY) V on each net of each level"; \
 	  echo "activity    steady part of +test=workload, tile at $$busiest"; \
 	  echo "tiles       each instance of the slice at its power of the flat analysis"; \
-	  echo "feed        tile Metal5 pins, slice TopMetal2 pins, a source every $(IR_PITCH) um"; \
+	  echo "feed        tile Metal5 pins and slice $(IR_SLICE_LAYER) pins, a source every $(IR_PITCH) um along each pin"; \
 	  echo ""; \
 	  printf "%-10s %-4s %6s %9s %8s  %-4s  %s\n" level net feeds "drop (mV)" share result "worst pin"; \
 	  cat $(IR_WORK)/pea_tile/ir.txt $(IR_WORK)/pea_slice/ir.txt 2>/dev/null || true; \

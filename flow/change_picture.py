@@ -9,28 +9,17 @@
 # below them, around the changed area.
 
 import os
-import tempfile
+import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_view import read, save_picture, top_region  # noqa: E402
 
 METALS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5"}
 COLOURS = {8: 0x4060ff, 10: 0xe03030, 30: 0x20a020, 50: 0xe08000, 67: 0x9030c0}
 BOUNDARY = (189, 4)
 MARGIN_UM = 20.0
-
-
-def read(path):
-    layout = db.Layout()
-    layout.read(path)
-    return layout, layout.top_cells()[0]
-
-
-def top_region(layout, top, number):
-    index = layout.find_layer(number, 0)
-    if index is None:
-        return db.Region()
-    return db.Region(top.shapes(index))
 
 
 old_layout, old_top = read(old_arg)   # noqa: F821
@@ -58,32 +47,10 @@ cell.shapes(picture.layer(*BOUNDARY)).insert(outlines)
 for number, region in changed.items():
     cell.shapes(picture.layer(number, 0)).insert(region)
 
-scratch = os.path.join(tempfile.mkdtemp(), "change.gds")
-picture.write(scratch)
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(scratch, True)
-view.add_missing_layers()
-view.max_hier()
-node = view.begin_layers()
-while not node.at_end():
-    props = node.current()
-    if props.source_layer == BOUNDARY[0]:
-        props.fill_color = 0xdddddd
-        props.frame_color = 0xbbbbbb
-        props.dither_pattern = 1
-    elif props.source_layer in COLOURS:
-        props.fill_color = COLOURS[props.source_layer]
-        props.frame_color = COLOURS[props.source_layer]
-        props.dither_pattern = 0
-        props.width = 1
-    view.set_layer_properties(node, props)
-    node.next()
+styles = {(BOUNDARY[0], BOUNDARY[1]): (0xdddddd, 0xbbbbbb, 1, 1)}
+styles.update({(number, 0): (colour, colour, 0, 1) for number, colour in COLOURS.items()})
 scale = picture.dbu
-view.zoom_box(db.DBox(window.left * scale, window.bottom * scale, window.right * scale, window.top * scale))
-height = max(200, int(width * window.height() / window.width()))
-view.save_image(out_arg, width, height)   # noqa: F821
+save_picture(picture, styles, db.DBox(window.left * scale, window.bottom * scale,
+                                      window.right * scale, window.top * scale), width, out_arg)   # noqa: F821
 print(f"change_picture: {out_arg}, window {window.left * scale:.1f} {window.bottom * scale:.1f} "
       f"{window.right * scale:.1f} {window.top * scale:.1f} um")

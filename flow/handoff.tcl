@@ -31,9 +31,101 @@ proc mark_generated {path comment_open comment_close} {
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
+# The abstract blocks every layer over the whole die. A supply pin that
+# meets a die edge is cut out of its layer's obstruction, together with the
+# layer's spacing around it, so that a parent can join it from outside.
+proc edge_supply_notches {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set notches {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer   [$box getTechLayer]
+                set spacing [$layer getSpacing]
+                if {[$box yMax] == [$die yMax]} {
+                    set edge north
+                } elseif {[$box yMin] == [$die yMin]} {
+                    set edge south
+                } else {
+                    continue
+                }
+                lappend notches [list [$layer getName] $edge \
+                    [expr {max([$die xMin], [$box xMin] - $spacing)}] \
+                    [expr {min([$die xMax], [$box xMax] + $spacing)}] \
+                    [expr {[$box dy] + $spacing}]]
+            }
+        }
+    }
+    return $notches
+}
+
+proc lef_number {value} {
+    set text [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    string trimright [string trimright $text 0] .
+}
+
+proc open_supply_pins {path} {
+    set notches [edge_supply_notches]
+    if {[llength $notches] == 0} {
+        return
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set x0 [$die xMin]
+    set y0 [$die yMin]
+    set x1 [$die xMax]
+    set y1 [$die yMax]
+
+    set handle [open $path]
+    set text   [read $handle]
+    close $handle
+    foreach layer [lsort -unique [lmap notch $notches { lindex $notch 0 }]] {
+        set whole "    LAYER $layer ;\n     RECT  [lef_number $x0] [lef_number $y0] [lef_number $x1] [lef_number $y1] ;\n"
+        if {[string first $whole $text] < 0} {
+            error "handoff: no whole-die obstruction on $layer in $path"
+        }
+        set rects {}
+        set depth(north) 0
+        set depth(south) 0
+        foreach edge {north south} {
+            set cuts [lsort -integer -index 2 [lsearch -all -inline -index 1 -exact \
+                [lsearch -all -inline -index 0 -exact $notches $layer] $edge]]
+            foreach cut $cuts {
+                set depth($edge) [expr {max($depth($edge), [lindex $cut 4])}]
+            }
+            set band [expr {$edge eq "north" ? [list [expr {$y1 - $depth($edge)}] $y1] : [list $y0 [expr {$y0 + $depth($edge)}]]}]
+            set from $x0
+            foreach cut $cuts {
+                lassign $cut name side low high
+                if {$low > $from} {
+                    lappend rects [list $from [lindex $band 0] $low [lindex $band 1]]
+                }
+                set from [expr {max($from, $high)}]
+            }
+            if {$from < $x1 && [llength $cuts]} {
+                lappend rects [list $from [lindex $band 0] $x1 [lindex $band 1]]
+            }
+        }
+        lappend rects [list $x0 [expr {$y0 + $depth(south)}] $x1 [expr {$y1 - $depth(north)}]]
+        set lines "    LAYER $layer ;\n"
+        foreach rect $rects {
+            append lines "     RECT  [join [lmap value $rect { lef_number $value }] { }] ;\n"
+        }
+        set text [string map [list $whole $lines] $text]
+        puts "handoff: $layer obstruction opened at [llength [lsearch -all -index 0 -exact $notches $layer]] supply pins"
+    }
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 if {$view eq "abstract"} {
     read_db $final_dir/$block.odb
     write_abstract_lef -bloat_occupied_layers $out/$block.lef
+    open_supply_pins $out/$block.lef
     mark_generated $out/$block.lef "#" ""
     exit
 }

@@ -117,14 +117,6 @@ reason = "scan flops and chains are added in the layout flow after the first glo
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
-# The committed views and the hand-off are of the release 1.3 slice. Its
-# metal-only change keeps the abstract and the pin order of release 1.2, but
-# its timing views differ, so they are compared in the 1.3 configuration
-# alone.
-[[rebuilt]]
-committed = "views/pea_slice/*.lef"
-built     = "build/handoff/pea_slice/*.lef"
-
-[[rebuilt]]
-committed = "views/pea_slice/*_pins.txt"
-built     = "build/handoff/pea_slice/*_pins.txt"
+# The committed views and the hand-off are of the release 1.4 slice, whose
+# abstract, pin order and timing views all differ from release 1.2, so they
+# are compared in the release 1.4 configuration alone.

@@ -144,16 +144,7 @@ reason = "scan flops and chains are added in the layout flow after the first glo
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
-# The hand-off is made from the changed slice, so every committed view of
-# the slice is compared with it.
-[[rebuilt]]
-committed = "views/pea_slice/*.lef"
-built     = "build/handoff/pea_slice/*.lef"
-
-[[rebuilt]]
-committed = "views/pea_slice/*.lib"
-built     = "build/handoff/pea_slice/*.lib"
-
-[[rebuilt]]
-committed = "views/pea_slice/*_pins.txt"
-built     = "build/handoff/pea_slice/*_pins.txt"
+# The committed views and the hand-off are of the release 1.4 slice, whose
+# abstract and pin order differ from release 1.3 and whose timing views were
+# extracted again, so they are compared in the release 1.4 configuration
+# alone.
