@@ -49,6 +49,9 @@ files as they stand. The targets are listed below.
                           pins, clock and tile views
    ``checks``             all but the slice views           as above
    ``check-base-layers``  ``checks/base_layers.py``         ``base_layers/<level>.rpt`` (section 3.7)
+   ``check-links``        ``checks/row_links.tcl``          ``row_links_<corner>.rpt``, ``.links``,
+                                                            ``row_links.rpt`` (section 3.8)
+   ``check-links-flat``   ``checks/row_links.tcl``          ``row_links_flat_<corner>.rpt``
    =====================  ================================  ==============================================
 
 The timing targets run once a corner, one corner a session, because a
@@ -600,6 +603,121 @@ with make's ``Error`` line and that status. The run record "Base layer
 check on the layouts of release 1.1" shows the check failing on a moved
 cell and on an added Activ shape, and passing on a changed Metal2 shape.
 
+3.8 Links between abutted slices
+--------------------------------
+
+A row of abutted slices joins each slice to its neighbours through the
+touching mesh and stream pins (Conchoid-PEA integration notes, section
+3.1), so every link is a register-to-register path from one slice into the
+next with no wire of its own. ``checks/row_links.tcl`` writes a row of three
+slices, west to east, times every link on the committed slice views, and
+finds the window of clock skew between two neighbours within which every
+link meets setup and hold at every corner. The skew is
+k = t(``clk`` of the east slice) - t(``clk`` of the west slice). It is
+run by ``make check-links`` (``checks/row.mk``) and needs nothing but the
+repository.
+
+The row netlist is written to ``build/checks/pea_row_3.v`` from the port
+list of ``rtl/pea_slice.sv``. The links are wired as given below. Every
+other slice pin goes to a row port of its own and is left unconstrained, so
+the outer stream and mesh pins of the end slices, APB, scan, resets,
+``start`` and ``done`` have no timed path.
+
+.. table:: Link groups of each pair of neighbours
+
+   ===============  =========  ======================================  ======================================  =====
+   Group            Direction  Driver                                  Load                                    Links
+   ===============  =========  ======================================  ======================================  =====
+   ``mesh_east``    east       ``mesh_e_out`` of the west slice        ``mesh_w_in`` of the east slice         16
+   ``mesh_west``    west       ``mesh_w_out`` of the east slice        ``mesh_e_in`` of the west slice         16
+   ``stream_east``  east       ``m_axis_tdata``, ``m_axis_tvalid``,    ``s_axis_tdata``, ``s_axis_tvalid``,    34
+                               ``m_axis_tlast`` of the west slice      ``s_axis_tlast`` of the east slice
+   ``tready_west``  west       ``s_axis_tready`` of the east slice     ``m_axis_tready`` of the west slice     1
+   ===============  =========  ======================================  ======================================  =====
+
+Each slice ``clk`` is a row port with a clock of its own (``clk_<i>``), all
+with the 8.0 ns waveform, propagated, and with the 0.23 ns setup and
+0.05 ns hold uncertainty of the specification, also between clocks. Slice i
+gets i times k as source latency, so both pairs of neighbours see the same
+skew. One corner is timed in a session.
+
+The views' setup and hold arcs include the 5% on-chip variation derates of
+the slice constraints, but their clock-to-output arcs do not. Every cell
+delay of the row is therefore derated by 5% early and late
+(``cell_derate``), which leaves the check arcs as they are. Without the
+derate the views time the links 0.20 to 0.24 ns more optimistically than
+the flat row at the slow corner and 0.08 to 0.09 ns at the fast corner.
+
+An east link gains k in setup slack and loses k in hold slack, and a west
+link does the opposite. From the slacks at k = 0 the window of a corner is
+therefore bounded early by the smallest of the east setup slacks and the
+west hold slacks, negated, and late by the smallest of the east hold slacks
+and the west setup slacks. The check then applies both edges to the clocks
+and times every link again, where the worst slack must be 0, and applies
+-``LINK_SKEW_NS`` and +``LINK_SKEW_NS`` (0.15 ns), where no link may miss.
+The slacks are linear in k, so a pass at both ends covers every skew
+between them. A last session reads the link tables of every corner and
+judges the chip skew against the common window. The items are given below.
+
+.. table:: Link check items
+
+   ====================  ==========================================  ==============================  ===========
+   Item                  Figure                                      Limit                           Session
+   ====================  ==========================================  ==============================  ===========
+   timed                 links with a setup and a hold path          every link                      each corner
+   early_edge,           worst link slack with the window edge       0 within 0.002 ns               each corner
+   late_edge             applied                                     (``edge_tolerance_ns``)
+   skew_early,           worst link slack with -skew and +skew       0                               each corner
+   skew_late             applied
+   skew_window           common window of every corner               holds -skew to +skew            window
+   compared              links in both the flat and the view table   every link                      flat
+   slack_difference      view slack less flat slack, setup and hold  0.100 ns                        flat
+                                                                     (``difference_limit_ns``)
+   ====================  ==========================================  ==============================  ===========
+
+The settings of the check are given below. The make variables set them for
+every session of a target.
+
+.. table:: Link check settings
+
+   ===================  ==========================================  ==========================================
+   Setting              Default                                     Use
+   ===================  ==========================================  ==========================================
+   ``session``          ``view``                                    ``view``, ``flat`` or ``window``
+   ``skew_ns``          ``LINK_SKEW_NS``, 0.15                      neighbour skew that every link must meet
+   ``slices``           3                                           slices in the row
+   ``cell_derate``      0.05                                        early and late cell delay derate
+   ``view_lib``         ``views/pea_slice/pea_slice_<corner>.lib``  slice view of the corner
+   ``corners``          ``slow,typ,fast`` (``LINK_CORNERS``)        corners of the window session
+   ``tile_netlist``     the hand-off tile netlist                   flat session, empty for the tile views
+                                                                    (``tile_view``)
+   ===================  ==========================================  ==========================================
+
+The flat session (``make check-links-flat``, at ``LINK_FLAT_CORNERS``,
+``slow fast``) times the same row with three instances of the hand-off
+slice netlist, each tile as the hand-off tile netlist, and the hand-off
+SPEF of the corner read with ``-path`` under every slice and tile instance.
+It derates net delays by 5% too and holds ``scan_en`` and ``test_mode`` of
+every slice at 0. The slice constraints are not read. The row is linked
+with its hierarchy kept, because the slice SPEF names nets that leave the
+slice by a port. A link is found through the load pin of the east slice,
+since the timer takes both hierarchical pins of a link as one point. The
+session compares every slack with the view table of the same corner, which
+``check-links-<corner>`` writes first. A run takes a few seconds.
+
+Reports go to ``build/checks/row_links_<corner>.rpt`` with the link table
+``.links``, ``row_links.rpt`` for the window and
+``row_links_flat_<corner>.rpt``. Each report gives the worst link of every
+group, every link's slack and the full paths of the worst setup and hold
+link of every group. A missing view, netlist, SPEF or port list, a link
+pin that is missing or not joined to its partner, a table line that cannot
+be read and an unknown setting end the check with status 2.
+
+The following are not checked. The slice ``clk`` pins are driven with no
+transition, where a chip tree gives some. The row has no wire between
+abutted pins, as the abutment allows. The links of a row of more than
+three slices are the same as those of three.
+
 4. Exit criteria and fault runs
 ===============================
 
@@ -650,6 +768,10 @@ check ends with status 1 and a failure of the named item. A pass, or status
                              ``mem_rdata[17]`` is 0.150 ns larger in both
                              tables
    ========================  =================================================  ================
+
+``make check-faults-links`` runs the link check of section 3.8 at the fast
+corner with a neighbour skew of 0.55 ns, beyond that corner's window, and
+expects ``skew_late`` to fail.
 
 The view session of the fault run compares against the flat table of the
 normal run, since the flat side is unchanged. The results are recorded in
