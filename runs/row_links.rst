@@ -11,15 +11,17 @@ Link timing of abutted slices, runs L1 and L2
 =======
 
 The link check (Conchoid-PEA layout checks, section 3.8) was run at commit
-``43cc6f5`` on a row of three slices. Run L1 is ``make check-links`` on the
-committed slice views of release 1.3 (sha1 ``240ad729`` slow, ``88d885bb``
-typical, ``8ff4eed6`` fast) at the three corners, with the default skew of
+``ea7a365`` on a row of three slices. Run L1 is ``make check-links`` on the
+committed slice views of release 1.4 (sha1 ``6eb35fa2`` slow, ``929fee77``
+typical, ``f28e675c`` fast) at the three corners, with the default skew of
 0.15 ns. Run L2 is ``make check-links-flat`` at the slow and fast corners, on
-the hand-off files of release 1.3 in ``build/handoff``: the slice netlist
+the hand-off files of release 1.4 in ``build/handoff``: the slice netlist
 (sha1 ``a7842fb7``), its SPEF of each corner (``8470b25f`` slow,
 ``10963466`` fast) and the tile netlist (``3dd9ba1a``) with its SPEF of the
-corner. Both runs pass. L1 took under a second of wall time and L2 15 s,
-with 1.4 GB of memory for each flat session.
+corner (``1d97c9a9`` slow, ``3d86e122`` fast). Both runs pass. L1 took
+under a second of wall time and L2 15 s, with 1.4 GB of memory for each
+flat session. The same runs at commit ``43cc6f5`` on the views of release
+1.3 gave the same figures to the picosecond.
 
 2. Link slacks
 ==============
@@ -98,7 +100,7 @@ given below.
    ===============  ================  ================  ================  ================
    ``mesh_east``    -0.009 to -0.002  -0.004 to +0.003  -0.004 to -0.001  -0.001 to +0.002
    ``mesh_west``    -0.008 to -0.002  -0.004 to +0.003  -0.005 to -0.002  -0.001 to +0.002
-   ``stream_east``  -0.007 to -0.000  -0.001 to +0.000  -0.004 to -0.002  -0.000 to +0.001
+   ``stream_east``  -0.007 to -0.001  -0.001 to +0.000  -0.004 to -0.002  -0.000 to +0.001
    ``tready_west``  -0.004            -0.001            -0.003            +0.001
    ===============  ================  ================  ================  ================
 
@@ -151,9 +153,7 @@ a scratch report folder, and each ended with status 2 and the line given.
 
 The slice ``clk`` pins were driven with no transition. The transition that
 a chip tree gives them moves the views' arcs on both sides of a link, and
-that was not timed. The hand-off of release 1.4
-(supply pins at the north and south edges) was not yet built for these
-runs, and the check should be run again on it. The integration notes,
-section 2.2, state that the chip should not derate the slice's arcs again,
-which holds for the setup and hold arcs but not for the clock-to-output
-arcs.
+that was not timed. The integration notes, section 2.2, state that the
+chip should not derate the slice's arcs again, which holds for the setup
+and hold arcs but not for the clock-to-output arcs. A chip timed on the
+views as the notes say sees every link 0.08 to 0.24 ns too optimistic.
