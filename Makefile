@@ -360,6 +360,7 @@ slice_build   = $(if $(filter pea_slice,$(1)),$(SLICE_BUILD),$(1))
 include checks/checks.mk
 include checks/test_power.mk
 include checks/base_layers.mk
+include checks/current.mk
 include checks/row.mk
 
 $(LEVELS:%=ci-gate-%): ci-gate-%:
