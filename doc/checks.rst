@@ -52,6 +52,9 @@ files as they stand. The targets are listed below.
    ``check-links``        ``checks/row_links.tcl``          ``row_links_<corner>.rpt``, ``.links``,
                                                             ``row_links.rpt`` (section 3.8)
    ``check-links-flat``   ``checks/row_links.tcl``          ``row_links_flat_<corner>.rpt``
+   ``check-current``      ``checks/current_density.py``     ``current_density.rpt`` (section 3.9)
+   ``check-faults-``      ``checks/current_density.py``     ``current_faults/<case>.rpt``
+   ``current``            on two wrong inputs
    =====================  ================================  ==============================================
 
 The timing targets run once a corner, one corner a session, because a
@@ -718,6 +721,107 @@ transition, where a chip tree gives some. The row has no wire between
 abutted pins, as the abutment allows. The links of a row of more than
 three slices are the same as those of three.
 
+3.9 Supply current density
+--------------------------
+
+The IR step of sign-off solves each supply net from its pins and writes the
+current of every resistor of the grid to ``ir/<net>.current.csv``.
+``make check-current`` holds these currents to the electromigration limits
+of the process. It is defined in ``checks/current.mk`` and runs
+``checks/current_density.py`` in OpenROAD's Python, because it reads the
+database that the IR step solved, which the step's own script
+``ir/<net>.tcl`` names (``::so::odb``). The folder of the IR step is given
+in ``CURRENT_IR`` (default ``build/signoff/pea_slice_row/ir``).
+
+A row with one layer is a wire segment. Its width is taken from the
+database, as the smaller side of the net's shape that holds both ends of
+the segment. The shapes are the special wires of the net (Metal1 rails
+0.44 um, Metal5 straps 2.2 um, TopMetal1 and TopMetal2 straps 3.0 um), its
+pins, and the supply pin shapes of the cells and macros placed on it, which
+the solver meshes too (SRAM Metal4 pins, 2.81 um). Where several shapes
+hold the segment the widest counts, and where no single shape holds both
+ends the narrower end counts. The density is the current over that width.
+
+A row with two layers is one step of a via stack. The solver writes one row
+for each placed via, not one for each cut, and puts the two nodes of the
+step on its own node grid, up to a few um from the via. Each row is matched
+to the via of its cut layer whose box holds one of its nodes, else to the
+nearest via within 10 um, and the current per cut is the via's current over
+its number of cuts. Rows that land on one via are added. On releases 1.3
+and 1.4 every via matched exactly one row.
+
+The limits are those of the SG13G2 Process Specification (Rev. 1.2,
+section 2.15), given below. They hold for 0.01% failures in 11 years at
+105 C (attachment A.v). The specification gives no figure at 125 C, the
+temperature of the slow corner, and none for AC or peak current. The
+setting ``limit_scale`` multiplies every limit, for a derating.
+
+.. table:: Current limits
+
+   ==============  ==================================  =========================  ============================
+   Layer           Process specification, 2.15         Technology LEF             Note
+   ==============  ==================================  =========================  ============================
+   Metal1          0.36 mA up to 0.36 um wide,         1 mA/um                    LEF has no narrow-wire limit
+                   else 1 mA/um
+   Metal2 to 5     0.6 mA up to 0.3 um wide,           2 mA/um                    LEF has no narrow-wire limit
+                   else 2 mA/um
+   TopMetal1       15 mA/um                            15 mA/um
+   TopMetal2       16 mA/um                            16 mA/um
+   Cont            0.3 mA per contact                  none
+   Via1 to Via4    0.4 mA per via                      0.4                        see below
+   TopVia1         1.4 mA per via                      1.4                        see below
+   TopVia2         10 mA per via                       10                         see below
+   ==============  ==================================  =========================  ============================
+
+The technology LEF of the platform gives the same figures as
+``DCCURRENTDENSITY AVERAGE``. LEF reads that value in mA/um\ :sup:`2` of cut
+area for a cut layer, so a tool that follows LEF would allow a 0.19 um
+Via1 cut 0.014 mA instead of 0.4 mA. The check takes the per-cut figures of
+the specification. A narrow wire may carry the fixed current of its range,
+which equals the density at the top of the range, and the limit is
+reported as a density at the segment's width.
+
+The currents that feed a net are those of the rows that cross the edge of a
+source box of the IR step (``::so::sources``, the pin boxes), with one node
+inside the box on its layer and the other outside it. Their sum must come
+within ``feed_tolerance`` (5%) of the load, which is the total power of
+``ir/<net>.log`` over the supply voltage of the step. A pin that feeds no
+current is printed as a note and does not fail the check.
+
+For each net the check prints one line per layer with the peak density, its
+limit, the share of the limit, the place in um and the width or cut count,
+then a line with the number of feed pins, the smallest and largest pin
+current and their sum, and the five largest pins. The report
+``build/checks/current_density.rpt`` lists every pin. The exit status is 0
+when every layer keeps its limit and 1 when one does not. It is 2 when a
+file of the step is missing or a line of a current table cannot be read,
+when a layer has no limit or a step joins layers that are not neighbours,
+when a row lies off the net's shapes, when a layer that holds wires or vias
+of the net has no current, when the feeds miss the load, or when the script
+fails. The settings are given below.
+
+.. table:: Current density settings
+
+   ==================  =======================================  ==================================
+   Setting             Default                                  Use
+   ==================  =======================================  ==================================
+   ``CURRENT_IR``      ``build/signoff/pea_slice_row/ir``       folder of the IR step (make)
+   ``CURRENT_ARGS``    none                                     ``name=value`` settings below (make)
+   ``db``              ``::so::odb`` of ``ir/VDD.tcl``          database with the net's shapes
+   ``nets``            ``VDD VSS``                              nets checked
+   ``limit_scale``     1.0                                      factor on every limit
+   ``feed_tolerance``  0.05                                     allowed gap between feeds and load
+   ``report``          ``build/checks/current_density.rpt``     report
+   ==================  =======================================  ==================================
+
+``make check-faults-current`` runs the check on two copies of the step's
+folder, each with the VDD table of ``CURRENT_IR`` and the rows of one case
+of ``tests/cases/current/`` added. The case ``over_limit`` adds a 60 mA
+segment on a VDD TopMetal1 strap (20 mA/um against 15), which must end with
+status 1 and a failure of ``VDD TopMetal1``. The case ``unparsed`` adds a
+row with a letter in a coordinate, which must end with status 2. The run
+record "Supply current density of releases 1.3 and 1.4" gives the results.
+
 4. Exit criteria and fault runs
 ===============================
 
@@ -772,6 +876,10 @@ check ends with status 1 and a failure of the named item. A pass, or status
 ``make check-faults-links`` runs the link check of section 3.8 at the fast
 corner with a neighbour skew of 0.55 ns, beyond that corner's window, and
 expects ``skew_late`` to fail.
+
+``make check-faults-current`` runs the current density check on the two
+cases of section 3.9 and expects status 1 with a failure of
+``VDD TopMetal1`` on the first and status 2 on the second.
 
 The view session of the fault run compares against the flat table of the
 normal run, since the flat side is unchanged. The results are recorded in
