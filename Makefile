@@ -207,9 +207,10 @@ HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(1)_func.s
 pea_tile_PARTS   :=
 pea_slice_PARTS  := pea_tile
 
-# Release 1.3 hands over the slice after its metal-only change and the tile
-# as released. HANDOFF_SLICE=pea_slice gives the release 1.2 slice.
-HANDOFF_SLICE    ?= pea_slice_eco
+# Release 1.4 hands over the slice with its supply pins at the north and
+# south edges, and the tile as released. HANDOFF_SLICE=pea_slice_eco gives
+# the release 1.3 slice and HANDOFF_SLICE=pea_slice that of release 1.2.
+HANDOFF_SLICE    ?= pea_slice_row
 pea_tile_FROM    := $(TILE)
 pea_slice_FROM   := $(BUILD)/$(HANDOFF_SLICE)
 
@@ -345,6 +346,11 @@ $(LEVELS:%=signoff-%): signoff-%:
 include eco/eco.mk
 
 # ----------------------------------------------------------------------------
+# Supply pins of release 1.4
+# ----------------------------------------------------------------------------
+include eco/supply.mk
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 # The slice build folder and source root that the own checks read, by
@@ -386,16 +392,20 @@ xcheck:
 # every step (checks/steps.sh; logs and summary in build/steps/TARGET). A
 # failed build step stops the steps after it. The target fails for a
 # failure that signoff/pending does not list; STEPS_PENDING names the row
-# that lists a step's failure. Sign-off judges the slice after its
-# metal-only change, and its own checks read that slice and the patched
-# sources. The release 1.2 slice keeps make signoff-pea_slice.
+# that lists a step's failure. Sign-off judges the slice of release 1.4,
+# with the metal-only change of release 1.3 and the supply pins, and its own
+# checks read that slice and the patched sources. The release 1.2 and 1.3
+# slices keep make signoff-pea_slice and signoff-pea_slice_eco.
 CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) check-floorplan \
-                 equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco function-pea_slice_eco
+                 equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco function-pea_slice_eco \
+                 supply-slice frozen-pea_slice_row check-base-layers-row check-links check-faults-links
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
-SIGNOFF_STEPS := gds eco-slice-metal gds-eco handoff signoff-pea_tile signoff-pea_slice_eco check-exit \
-                 check-spares checks check-test-power xcheck equiv check-model-slice check-base-layers-eco
-SIGNOFF_SLICE := SLICE_BUILD=pea_slice_eco SLICE_SRC=$(ECO_SRC)
-STEPS_BUILD   := gds eco-slice-metal gds-eco handoff $(HANDOFF_LEVELS:%=handoff-%)
+SIGNOFF_STEPS := gds eco-slice-metal gds-eco supply-slice gds-row handoff signoff-pea_tile signoff-pea_slice_row \
+                 check-exit check-spares checks check-test-power xcheck equiv check-model-slice \
+                 check-base-layers-row check-links check-links-flat check-faults-links check-current \
+                 check-faults-current
+SIGNOFF_SLICE := SLICE_BUILD=pea_slice_row SLICE_SRC=$(ECO_SRC)
+STEPS_BUILD   := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(HANDOFF_LEVELS:%=handoff-%)
 STEPS_PENDING := check-model-slice=slice_views_vs_flat
 
 # $(1) target, $(2) steps, $(3) settings for every step
