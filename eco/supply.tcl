@@ -20,13 +20,17 @@ file mkdir [stage_dir supply]
 # ----------------------------------------------------------------------------
 # A pin is the strap's own width and as deep as it is wide. A strap counts
 # as running the whole height when it covers this share of the die, which
-# leaves out the short pieces between the tiles.
+# leaves out the short pieces between the tiles. Each extension reaches at
+# least 10 um into the die, over the strap's end, because the IR solver put
+# no node into a pin on an extension of 3.15 um and fed nothing through it.
 set pin_layer      TopMetal1
 set pin_depth      3.00
 set strap_share    0.90
+set joint_length   10.00
 
 set layer          [$tech findLayer $pin_layer]
 set depth          [expr {round($pin_depth * $dbu)}]
+set joint          [expr {round($joint_length * $dbu)}]
 set south          [$die yMin]
 set north          [$die yMax]
 
@@ -75,17 +79,18 @@ foreach name {VDD VSS} {
         lassign $strap x0 y0 x1 y1
         set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
         set width  [expr {($x1 - $x0) / double($dbu)}]
-        foreach {edge from to} [list south $south $y0 north $y1 $north] {
-            if {$to > $from} {
-                odb::dbSBox_create $wire $layer $x0 $from $x1 $to STRIPE
-            }
+        set south_end [expr {max($y0, $south + $joint)}]
+        set north_end [expr {min($y1, $north - $joint)}]
+        foreach {edge from to} [list south $south $south_end north $north_end $north] {
+            odb::dbSBox_create $wire $layer $x0 $from $x1 $to STRIPE
             if {$edge eq "south"} {
                 odb::dbBox_create $pin $layer $x0 $south $x1 [expr {$south + $depth}]
             } else {
                 odb::dbBox_create $pin $layer $x0 [expr {$north - $depth}] $x1 $north
             }
+            set added [expr {$edge eq "south" ? $y0 - $south : $north - $y1}]
             puts $report [format "%-4s %-6s %10.3f %10.3f %10.3f %10.3f" $name $edge $centre $width \
-                $pin_depth [expr {max(0, $to - $from) / double($dbu)}]]
+                $pin_depth [expr {max(0, $added) / double($dbu)}]]
         }
     }
     $pin setPlacementStatus FIRM
