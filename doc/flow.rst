@@ -309,7 +309,9 @@ The slice's grid is given below. The rails reach TopMetal1 through via
 stacks. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on
 Metal4 and are crossed by Metal5 straps in a macro grid, which TopMetal1
 meets. A macro grid for the tiles joins their Metal5 supply pins to the
-TopMetal1 straps. The supply pins of the slice are on TopMetal2.
+TopMetal1 straps. The supply pins of the slice are on TopMetal2 up to
+release 1.3, and the ends of the TopMetal1 straps at the north and south
+edges from release 1.4 (section 12).
 
 .. table:: Slice power grid
 
@@ -319,7 +321,7 @@ TopMetal1 straps. The supply pins of the slice are on TopMetal2.
    Metal1     west-east    0.44        3.78        rows         cell rails
    Metal5     west-east    2.20        20.16       5.04         over each SRAM only
    TopMetal1  north-south  3.00        60.48       15.12        straps over the whole die
-   TopMetal2  west-east    3.00        60.48       15.12        straps and supply pins
+   TopMetal2  west-east    3.00        60.48       15.12        straps, supply pins to 1.3
    =========  ===========  ==========  ==========  ===========  ===========================
 
 Signals are routed on Metal2 to Metal5. The global route reserves 65% of
@@ -833,8 +835,9 @@ script.
 --------------------------
 
 The hand-off holds the changed slice and the released tile.
-``HANDOFF_SLICE`` (``pea_slice_eco``) names the slice build that it is made
-from, and ``HANDOFF_SLICE=pea_slice`` gives the release 1.2 slice. The
+``HANDOFF_SLICE`` names the slice build that it is made from
+(``pea_slice_eco`` in release 1.3, ``pea_slice_row`` from release 1.4), and
+``HANDOFF_SLICE=pea_slice`` gives the release 1.2 slice. The
 committed slice views are renewed from it. The abstract and the pin order
 keep their release 1.2 content, since no pin or outline moves.
 
@@ -859,13 +862,13 @@ with ``make views``. A run with ``--only design,bench`` on the four
 patches of commit ``fe206ca`` passed 15 of 16 bench items. The ``illegal``
 run failed with ``start to done 6 cycles, the model gives 14``.
 
-``make signoff`` runs these steps in order: ``gds``, ``eco-slice-metal``,
+In release 1.3, ``make signoff`` ran these steps in order: ``gds``, ``eco-slice-metal``,
 ``gds-eco``, ``handoff``, ``signoff-pea_tile``, ``signoff-pea_slice_eco``,
 ``check-exit``, ``check-spares``, ``checks``, ``check-test-power``,
 ``xcheck``, ``equiv``, ``check-model-slice`` and
 ``check-base-layers-eco``. Its steps read the changed slice and the patched
 copy (``SLICE_BUILD=pea_slice_eco`` and ``SLICE_SRC=build/eco/src``, see
-the Conchoid-PEA layout checks, section 2). ``make ci`` adds
+the Conchoid-PEA layout checks, section 2), and ``make ci`` added
 ``eco-slice-metal``, ``check-base-layers-eco`` and
 ``function-pea_slice_eco`` to the steps of release 1.2.
 
@@ -911,3 +914,50 @@ With these, ``make ci`` takes about 24 minutes against 17 min 45 s for
 release 1.2. ``function-pea_slice_eco`` ended after 1 min 55 s while the
 bench of the patched copy still failed, because the mutants stop when a
 run fails without a mutant.
+
+12. Supply pins of release 1.4
+==============================
+
+Release 1.4 moves the slice's supply pins to the north and south edges on
+the release 1.3 slice, by a stage that touches TopMetal1 alone.
+``eco/supply.tcl`` reads the release 1.3 metal stage's database, carries
+each TopMetal1 strap that covers 90% of the die height on to both edges,
+with pieces that reach at least 10 um into the die over the strap's end,
+makes a pin of 3.00 by 3.00 um at each end, and takes the pin shapes off
+the TopMetal2 straps. It then checks both grids, extracts the slice again
+and writes ``supply_pins.rpt``. The make rules are in ``eco/supply.mk``.
+
+.. table:: Targets of the release 1.4 supply pins
+
+   ============================  =====================================================================
+   Target                        Result
+   ============================  =====================================================================
+   ``supply-slice``              ``build/pea_slice_row/supply/``: database, DEF, netlist, nominal,
+                                 slow and fast SPEF, ``summary.txt``, ``supply_pins.rpt``, and a copy
+                                 of the release 1.3 synthesis folder in ``build/pea_slice_row/synth``
+   ``gds-row``                   ``build/pea_slice_row/final/`` with the merged GDS
+   ``frozen-pea_slice_row``      sign-off's frozen check of the release 1.4 slice
+   ``check-base-layers-row``     the base layer check against ``build/pea_slice/final/pea_slice.gds``
+   ``layer-changes-row``         the layers changed against release 1.3, and a picture of the pins
+                                 at the north-west corner (``flow/supply_picture.py``)
+   ``signoff-pea_slice_row``     sign-off of the release 1.4 slice in ``build/signoff/pea_slice_row``
+   ============================  =====================================================================
+
+The hand-off is made from this slice (``HANDOFF_SLICE=pea_slice_row``).
+The abstract is written as before with every layer blocked over the die,
+and ``flow/handoff.tcl`` then cuts each supply pin that meets a die edge,
+with its layer's spacing on its sides and inner end, out of its layer's
+obstruction. It stops if that layer has no whole-die obstruction to cut.
+The pin order lists a supply pin that meets one edge like a signal pin, by
+edge and offset. Releases 1.2 and 1.3, whose supply pins are straps over
+the die, keep their abstract and pin order.
+
+``make signoff`` runs ``gds``, ``eco-slice-metal``, ``gds-eco``,
+``supply-slice``, ``gds-row``, ``handoff``, ``signoff-pea_tile``,
+``signoff-pea_slice_row``, ``check-exit``, ``check-spares``, ``checks``,
+``check-test-power``, ``xcheck``, ``equiv``, ``check-model-slice``,
+``check-base-layers-row``, ``check-links``, ``check-links-flat``,
+``check-faults-links``, ``check-current`` and ``check-faults-current``,
+with ``SLICE_BUILD=pea_slice_row``. ``make ci`` adds ``supply-slice``,
+``frozen-pea_slice_row``, ``check-base-layers-row``, ``check-links`` and
+``check-faults-links`` to the steps of release 1.3.

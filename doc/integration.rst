@@ -16,6 +16,8 @@ so that neighbouring slices abut and their mesh and stream pins meet edge
 to edge. The row is 50,507.52 x 1103.76 um. Release 1.2 made the slice
 15.12 um taller than release 1.1 (1088.64 um) by adding rows to its north
 band, and left the offsets of its pins and supply straps unchanged.
+Release 1.4 moved the supply pins to the north and south edges, where the
+chip can reach them in the row (section 3.2).
 Each slice holds four copies of the tile (``pea_tile``), which is handed
 over with the same set of views for reference. The chip needs only the
 slice's views to place, route and time the slices.
@@ -39,6 +41,7 @@ chip. The hand-off takes under half a minute from the built layouts.
    File                          In views/  Content
    ============================  =========  ==========================================================
    ``<level>.lef``               yes        abstract: pins, and every used layer blocked over the die
+                                            but around the slice's supply pins
    ``<level>_slow.lib``          yes        timing view at 1.08 V, 125 C
    ``<level>_typ.lib``           yes        timing view at 1.20 V, 25 C
    ``<level>_fast.lib``          yes        timing view at 1.32 V, -40 C (SRAMs at -55 C)
@@ -77,8 +80,15 @@ arcs within 6 ps at the slow corner and 4 ps at the fast corner.
 The views are written from the functional constraints without the driving
 cell of the inputs, which would otherwise be counted into every arc, and
 with ``scan_en`` and ``test_mode`` free, so that the scan ports have arcs.
-They include the 5% on-chip variation derates of the level's constraints,
-so the chip should not derate the slice's arcs again.
+Their setup and hold arcs include the 5% on-chip variation derates of the
+level's constraints, but their clock-to-output arcs do not (``m_axis_tvalid``
+is 4.532 ns in the slow view against 4.302 ns on the early path of the flat
+row). The chip must therefore derate the cell delays of the slice views by
+5%, as it does its own cells. Timed so, the links of three abutted slices
+agree with flat timing of their final netlists within 9 ps, and without
+the derate the views are 0.20 to 0.24 ns optimistic at slow (run L2,
+Conchoid-PEA layout checks, section 3.8). Releases 1.0 to 1.3 said the
+opposite here. The tile views behave in the same way.
 
 2.3 Parasitics
 --------------
@@ -128,18 +138,53 @@ The westmost slice's ``mesh_w_in`` and the eastmost slice's ``mesh_e_in``
 must be tied by the chip, and CONTROL.MESH_W_SEL and CONTROL.MESH_E_SEL of
 those two slices left at 0 (Conchoid-PEA slice interface, section 2).
 
-3.2 Supply straps and keep-outs
--------------------------------
+3.2 Supply pins and keep-outs
+-----------------------------
 
-The slice's supply pins are its TopMetal2 straps, 3.00 um wide, which run
-west to east with VDD and VSS alternating every 30.24 um. Every slice has
-them at the same offsets, so the straps of abutted slices line up. Each
-strap ends 4.80 um inside the west and east edges. The pin order lists
-every strap with its offset.
+The slice's supply pins are on TopMetal1 at its north and south edges. Each
+of the 104 ``VDD`` and 104 ``VSS`` TopMetal1 straps, 3.00 um wide, runs north
+to south over the whole slice, and its two ends are pins of 3.00 by 3.00 um
+that meet the die edge. ``VDD`` and ``VSS`` alternate every 30.24 um, so the
+pins of one net stand 60.48 um apart. The first ``VSS`` pin is centred
+19.92 um and the first ``VDD`` pin 50.16 um from the west edge, at the same
+offsets on both edges. The pin order lists every pin with its edge and
+offset.
+
+.. table:: Supply pins of the slice
+
+   ===========  ======  =========  =====  ===========  ==============  ==============
+   Net          Layer   Edges      Pins   Size (um)    Pitch (um)      First centre
+   ===========  ======  =========  =====  ===========  ==============  ==============
+   ``VDD``      TM1     N and S    208    3.00 x 3.00  60.48           50.16 um
+   ``VSS``      TM1     N and S    208    3.00 x 3.00  60.48           19.92 um
+   ===========  ======  =========  =====  ===========  ==============  ==============
+
+The chip feeds each slice of the row from outside the row, with no wire
+over a slice. Its TopMetal1 stubs continue the slice's pins north of the
+north edge and south of the south edge, and its TopMetal2 rails run west
+to east beyond the row and cross the stubs of their net with TopVia2.
+Every pin need not be joined, but the drop of section 7.2 was found with
+every pin fed. The current of each pin is in section 7.2.
 
 The abstract blocks Metal1 to TopMetal2 over the whole slice, so no chip
-wire may cross a slice. The chip's signal routing runs around the row of
-slices, and its grid reaches each slice only on its TopMetal2 straps.
+wire may cross a slice, except on TopMetal1 around each supply pin, where
+the obstruction leaves the pin and 1.64 um (the layer's spacing) on its
+sides and inner end open. The TopMetal2 straps of releases 1.0 to 1.3 are
+still in the slice, 3.00 um wide and west to east, and still end 4.80 um
+inside the west and east edges, but they are no longer pins.
+
+The TopMetal2 straps were not taken to the west and east edges to join
+those of the neighbours. The join would feed each slice from its
+neighbours as well, which changes its drop by little, since each slice is
+already fed at 416 pins. It would cost 36 more pins on each side edge, open
+TopMetal2 in the abstract there, and require a chip with a gap or another
+block beside a slice to keep its wiring clear of the strap ends. A row fed
+only through joined straps from its two ends can't work. The 18 straps of a
+net, 3.00 um wide at the PDK's 0.0145 ohm a square, have 13.6 ohm over the
+row's 50,507.52 um. Eight slices at 30.89 mW each (section 7.2) draw 206 mA
+at 1.20 V, so the middle of the row would sit 206 mA x 13.6 ohm / 8 =
+0.35 V, 29% of the supply, below its ends. This is an estimate and was not
+analysed.
 
 4. Clocks
 =========
@@ -187,8 +232,31 @@ links, 3.5 ns for ``start`` and ``done``, and 10 ns of ``pclk`` for APB.
 
 Any skew that the chip's tree leaves between the ``clk`` pins of two
 abutted slices comes directly off the setup and hold slack of their mesh
-and stream links. The links of two abutted slices have not been timed by a
-committed check, so the chip must time them on the views.
+and stream links. The link check (Conchoid-PEA layout checks, section 3.8)
+times a row of three slices on the committed views, with the 5% derate of
+section 2.2 and the 0.23 ns and 0.05 ns uncertainty, and gives the window
+of neighbour skew k, the ``clk`` arrival of the east slice less that of the
+west slice, in which every link meets setup and hold. The window is
+-0.510 to +0.494 ns, bounded by hold at the fast corner on both sides (run
+L1).
+
+.. table:: Worst link slack at zero skew (ns)
+
+   ==================================================  =====  =====  =====  =====
+   Link                                                Setup         Hold
+   --------------------------------------------------  ------------  ------------
+   \                                                   slow   fast   slow   fast
+   ==================================================  =====  =====  =====  =====
+   ``mesh_e_out`` into ``mesh_w_in``, eastward         4.082  6.443  1.935  0.663
+   ``mesh_w_out`` into ``mesh_e_in``, westward         3.925  6.340  1.785  0.652
+   ``m_axis_*`` into ``s_axis_*``, eastward            3.269  6.050  1.273  0.494
+   ``s_axis_tready`` into ``m_axis_tready``, westward  4.334  6.441  1.408  0.510
+   ==================================================  =====  =====  =====  =====
+
+The chip's tree must hold the ``clk`` pins of neighbouring slices within
+0.15 ns of each other, the figure that the slice's own tree is held to
+across its four tile clock pins, which stand as far apart. The links keep
+at least 0.344 ns at that skew, at every corner.
 
 5. Resets
 =========
@@ -248,26 +316,21 @@ chip, none longer than 800 flops.
 
 The slice has one supply, ``VDD`` and ``VSS``. The static IR-drop limit of
 3% of the supply per rail is shared as 1.5% inside the tile and 1.5% in the
-slice, counted from the slice's TopMetal2 pins with a feed at every 60.48 um
-along each strap. The drop of the chip's grid up to those pins is outside
-this budget and belongs to the chip.
-
-A strap fed only at its two ends drops more along its length. At the
-PDK's 0.0145 ohm a square, a strap of 6303.84 um by 3.00 um has 30.5 ohm.
-With the 39.5 mW that the IR check puts on the slice's grid in release 1.1
-(Conchoid-PEA test and power checks, section 7) spread evenly over the 18
-``VDD`` straps (1.83 mA each at 1.20 V), the middle of each strap would sit
-about 7.0 mV, 0.58% of the supply, below its ends. This is an estimate and
-was not analysed.
+slice, counted from the slice's supply pins at its north and south edges
+(section 3.2). The drop of the chip's grid up to those pins is outside
+this budget and belongs to the chip, whose share is what the slice and the
+tile leave of the 3%.
 
 7.2 Figures
 -----------
 
-The figures below come from the final layouts of release 1.2 (runs T5 and
-S28, commit ``e64c140``), measured by the project's checks in the build of
-the whole sign-off runs F21 and F22. Power is at the typical corner, from the final
-netlists simulated in the workload and idle runs and analysed flat with
-their parasitics.
+The figures below come from the release 1.4 slice (stage run E4 on the
+layouts of release 1.2 and the change of release 1.3), measured by the
+project's checks in the build of the whole sign-off runs F31 and F32. Power
+is at the typical corner, from the final netlists simulated in the workload
+and idle runs and analysed flat with their parasitics. The slice's drop is
+found with every supply pin of section 3.2 fed, the tile's at its Metal5
+pins where the slice's TopMetal1 straps cross them.
 
 .. table:: Power and IR-drop figures
 
@@ -281,8 +344,31 @@ their parasitics.
                                            full load
    Flops behind clock gates                99.81%, slice and tiles     gating check
    Static IR drop, tile                    0.15% (VDD), 0.18% (VSS)    IR check
-   Static IR drop, slice                   0.18% (VDD), 0.22% (VSS)    IR check
+   Static IR drop, slice, from its pins    0.19% (VDD), 0.23% (VSS)    IR check
+   Static IR drop, slice, sign-off         0.038% (VDD), 0.038% (VSS)  sign-off ``ir``, F32
+   Chip's share of the 3% rail budget      2.65% (VDD), 2.59% (VSS)    3% less the two IR
+                                                                       check rows above
    ======================================  ==========================  =====================
+
+The chip's share is taken with the own IR check, which puts the flat
+analysis's full-load power on the grid and reads about five times the drop
+of sign-off's check, which runs the workload's 19.61 mW.
+
+The current that each pin carries, from sign-off's IR step of run F32, is
+given below with the total of each net. At full load (30.89 mW at 1.20 V) a
+slice draws 25.7 mA on each net, about 0.12 mA a pin on average, and a row
+of eight draws 206 mA. The current density check found every supply layer
+within the process specification's limit (Conchoid-PEA layout checks,
+section 3.9).
+
+.. table:: Supply current of a slice at the sign-off workload
+
+   ======  =========  ==============  ==============  ===========
+   Net     Pins fed   Least a pin     Most a pin      Total
+   ======  =========  ==============  ==============  ===========
+   VDD     208        0.052 mA        0.157 mA        16.35 mA
+   VSS     208        0.049 mA        0.180 mA        16.35 mA
+   ======  =========  ==============  ==============  ===========
 
 Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles and its unit gates stop most of the top's clock tree.
@@ -368,12 +454,21 @@ a used flop must be on a chain. The register pairing of the equivalence
 proof can't pair a spare's name with the RTL's, so the one unpaired
 register on each side is left to the prover, which proved it.
 
+Release 1.4 changed the supply pins of the release 1.3 slice in the same
+way, with a stage of its own (``eco/supply.tcl``) on the release 1.3
+database and no change of logic. It touches TopMetal1 alone: each
+TopMetal1 strap is carried on to the north and south die edges, the ends
+become the supply pins, and the TopMetal2 straps lose their pin shapes.
+Its [frozen] table keeps every layer from Metal1 to Metal5 with their vias,
+the signal pins and their order, the outline and the base layers.
+
 8.4 Hand-off
 ------------
 
 A metal-only release hands over the files below for each level. The LEF and
-the pin order stay as released, because the pins and the blocked layers do
-not change.
+the pin order stay as released when the pins and the blocked layers do not
+change, as in release 1.3. Release 1.4 changed the supply pins, and with
+them the abstract and the pin order (section 3.2).
 
 .. table:: Hand-off of a metal-only release
 
@@ -384,8 +479,8 @@ not change.
    ``<level>.v``                   netlist with the spare cells reconnected
    ``<level>_<corner>.spef``       parasitics of the changed layout
    ``<level>_<corner>.lib``        timing views of the changed layout
-   ``<level>.lef``                 unchanged
-   ``<level>_pins.txt``            unchanged
+   ``<level>.lef``                 unchanged, or new supply pins
+   ``<level>_pins.txt``            unchanged, or new supply pins
    base-layer report               no difference under Metal1 against the
                                    released GDS
    ``SHA256SUMS``                  sha256 sums of the files above
@@ -397,10 +492,13 @@ views, since their arcs can change.
 9. Open points
 ==============
 
-* The straps end 4.80 um inside the slice and the abstract blocks
-  TopMetal2 over the whole die, so the way the chip's grid joins the straps
-  of abutted slices is not yet fixed, and the drop of such a feed was not
-  analysed.
+* The drop of section 7.2 was found with every supply pin fed. A chip
+  that joins only some of the pins was not analysed.
+* The views' clock-to-output arcs carry no on-chip variation derate, so the
+  chip must derate the slice's cell delays itself (section 2.2).
+* The link check drives the slice ``clk`` pins with an ideal edge. The
+  transition that the chip's tree gives them moves the arcs on both sides
+  of a link and was not timed.
 * The constraints take their port reference from a procedure of the
   sign-off command, which the chip team needs in order to read them.
 * The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.28 ns

@@ -794,8 +794,9 @@ straps east to west, with its supply pins on Metal5, and its signals use
 Metal1 to Metal4. The top's grid uses Metal5, TopMetal1 and TopMetal2 and
 reaches the tiles' Metal5 pins from TopMetal1. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins on Metal4 are crossed by Metal5 straps in a
-macro grid. The 3% static IR-drop limit is shared as 1.5% to the tile and
-1.5% to the slice.
+macro grid. From release 1.4 the slice's supply pins are the ends of its
+TopMetal1 straps at the north and south edges. The 3% static IR-drop limit
+is shared as 1.5% to the tile and 1.5% to the slice.
 
 Scan is full, with chains of at most 800 flops, each chain of one clock,
 stitched by location after the first global placement. The tile has 8

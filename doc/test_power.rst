@@ -75,10 +75,13 @@ fail (section 9).
                      ``POWER_IDLE_NS``        100000 500000
    ``check-ir``      ``IR_MAX_PCT``           1.5              ``ir.tcl``, ``power.py``
                      ``IR_PITCH``             60.48
+                     ``IR_SLICE_LAYER``       TopMetal1
    ``power-``        none, judges nothing                      ``power_breakdown.py``, ``power.tcl``
    ``breakdown``
    ================  =======================  ===============  ==========================================
 
+``IR_SLICE_LAYER`` is TopMetal1 for the release 1.4 slice
+(``SLICE_BUILD=pea_slice_row``) and TopMetal2 for the slices before it.
 The simulator and the router that run these files are named in
 ``tools/README.rst``. The Tcl scripts use OpenROAD's commands only.
 
@@ -255,9 +258,12 @@ fails the check.
 ``ir.tcl`` runs ``analyze_power_grid`` on ``VDD`` and ``VSS`` of each routed
 level at the typical corner, with the cell power of the workload's steady
 part. The tile is analysed alone at the activity of its busiest place in the
-flat analysis. The tile is fed on its Metal5 supply pins and the slice on
-its TopMetal2 supply pins, with a source every ``IR_PITCH`` along each pin,
-the pitch of the slice's TopMetal1 straps. In the slice each tile instance
+flat analysis. The tile is fed on its Metal5 supply pins, with a source
+every ``IR_PITCH`` along each pin, the pitch of the slice's TopMetal1
+straps. The slice is fed on the pins of its layer ``IR_SLICE_LAYER``: up to
+release 1.3 its TopMetal2 straps, at the same pitch, and from release 1.4
+its TopMetal1 pins at the north and south edges, each of which is shorter
+than the pitch and takes one source. In the slice each tile instance
 draws its full-load power from the flat analysis, set on the instance,
 since the tile's timing view holds no power and the grid analysis needs the
 routed database of the level. The result is the worst drop over all supply
@@ -480,9 +486,9 @@ The following are not covered by these checks:
   and fast corners.
 * Which part of the top's idle power each remaining sink of the free clock
   tree costs is reported by ``make power-breakdown`` but not judged.
-* Dynamic IR drop and current density. The slice's feed assumes a source at
-  every crossing of its TopMetal2 pins, since the package connection is not
-  yet fixed. The two levels' drops are not summed in one analysis, and the
+* Dynamic IR drop. Current density is judged on sign-off's IR step by the
+  layout checks (section 3.9 there), not here. The slice's feed assumes
+  every edge pin fed. The two levels' drops are not summed in one analysis, and the
   grid analysis still sets each tile instance's power as one figure.
 * The idle window is fixed in time. If the idle case changes length,
   ``POWER_IDLE_NS`` must follow, and the check refuses a window outside the
