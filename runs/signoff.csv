@@ -31,6 +31,22 @@ pea_slice_eco,setup_slack_ns,0.504458
 pea_slice_eco,synth_cells,10316
 pea_slice_eco,timed_endpoints,26050
 pea_slice_eco,wire_length_um,1.78488e+06
+pea_slice_row,bench_add16_cycles,66
+pea_slice_row,bench_in_samples_per_kcycle,1000
+pea_slice_row,bench_out_samples_per_kcycle,1000
+pea_slice_row,cell_area_um2,514038
+pea_slice_row,core_area_um2,5.67119e+06
+pea_slice_row,die_area_um2,6.96852e+06
+pea_slice_row,excepted_endpoints,1324
+pea_slice_row,exceptions,20
+pea_slice_row,hold_slack_ns,0.064293
+pea_slice_row,max_delays_ns,68
+pea_slice_row,period_ns,8
+pea_slice_row,power_mw,19.6142
+pea_slice_row,setup_slack_ns,0.504458
+pea_slice_row,synth_cells,10316
+pea_slice_row,timed_endpoints,26050
+pea_slice_row,wire_length_um,1.78488e+06
 pea_tile,bench_add16_cycles,66
 pea_tile,bench_in_samples_per_kcycle,1000
 pea_tile,bench_out_samples_per_kcycle,1000
