@@ -128,6 +128,22 @@ connected in the layout but left out by the solver, so the IR step of
 release 1.4 feeds VSS through 144 pins and its VSS drop is pessimistic. The
 cause within the solver was not looked into further.
 
+The 64 pins were fed once the supply stage made every extension at least
+10 um long (stage run E4, record of the release 1.4 supply pins). Run C3 is
+the check in ``make signoff`` on the IR step of sign-off run F32 (stage
+run E4, commit ``9c68f91``). Every pin of both nets now feeds, as given
+below, and the worst layer is Metal1 of VSS at 6.02% of its limit, in a
+0.26 um cell pin. TopMetal1 peaks at 0.48% (VDD) and 0.44% (VSS).
+
+.. table:: Feed currents of run C3 in mA
+
+   =====  ===  =====  ======  ======  =======
+   Run    Net  Pins   Min     Max     Total
+   =====  ===  =====  ======  ======  =======
+   C3     VDD  208    0.0517  0.1574  16.3454
+   C3     VSS  208    0.0487  0.1798  16.3450
+   =====  ===  =====  ======  ======  =======
+
 5. Fault runs
 =============
 

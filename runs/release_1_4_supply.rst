@@ -100,8 +100,8 @@ Sign-off's ``ir`` check feeds each net at its pins on their highest layer,
 now the 208 TopMetal1 pins of each net. The own IR check feeds the slice
 at the same pins, one source a pin, and the tile at its Metal5 pins where
 the slice's TopMetal1 straps cross them. The figures below were measured on
-E4 in the development build at commit ``9c68f91`` (sign-off's IR step with
-the tile's own power of run F27) and E2 in the build of runs F27 and F28.
+E4 in the build of runs F31 and F32 at commit ``9c68f91`` and E2 in the
+build of runs F27 and F28.
 
 .. table:: Static IR drop, release 1.3 against release 1.4 (limit 1.5%)
 
@@ -119,9 +119,9 @@ the tile's own power of run F27) and E2 in the build of runs F27 and F28.
 The own check is the larger, since it puts each tile's power of the flat
 analysis at full load (30.89 mW for the slice) on the grid, where sign-off
 takes the workload's 19.61 mW. The current density check, on sign-off's IR
-step of E4, found every supply layer within its limit, the highest being
-Metal1 at 6.3%, and fed 16.35 mA into each net, 0.049 to 0.180 mA a pin
-(run record of the current density check).
+step of run F32 (run C3), found every supply layer within its limit, the
+highest being Metal1 of ``VSS`` at 6.0%, and fed 16.35 mA into each net,
+0.049 to 0.180 mA a pin (run record of the current density check).
 
 5. Hand-off
 ===========
