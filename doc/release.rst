@@ -10,10 +10,171 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 What changed
+----------------
+
+Release 1.4 makes the slice arrayable as handed off. Its supply pins are
+now on TopMetal1 at the north and south edges, where the chip's grid can
+reach every slice of a row of eight from outside the row: the ends of the
+104 ``VDD`` and 104 ``VSS`` TopMetal1 straps, 3.00 by 3.00 um, 60.48 um
+apart on each net (integration notes, section 3.2). The TopMetal2 straps
+stay as wires and are no longer pins, and the abstract leaves TopMetal1
+open around each pin. Up to release 1.3 the pins were the TopMetal2
+straps, which no chip wire could reach under the abstract's obstruction.
+
+The change is made on TopMetal1 alone, on the release 1.3 slice, by a stage
+of its own (``eco/supply.tcl``, record of the release 1.4 supply pins). The
+cells, every wire and via up to Metal5, the signal pins and the TopVia1 and
+TopVia2 cuts are those of release 1.3, and the tile, the RTL, the patches
+of release 1.3, the testbench and the flow of release 1.2 are unchanged.
+Make still builds releases 1.2 and 1.3, which keep their configurations
+and targets.
+
+Two checks were added. The link check (Conchoid-PEA layout checks, section
+3.8) times a row of three abutted slices on the committed views and gives
+the window of neighbour clock skew in which every mesh and stream link
+meets setup and hold, and the current density check (section 3.9) holds the
+currents of sign-off's IR step to the process specification's limits. The
+link check found that the views' clock-to-output arcs carry no derate, so
+the integration notes, section 2.2, now ask the chip to derate the slice's
+cell delays by 5%. Releases 1.0 to 1.3 said the opposite.
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``9c68f91`` in 68 min 10 s. It rebuilt release 1.2
+and the change of release 1.3, whose slice GDS had the release 1.3 sum
+(``0246e862``), made the supply pins (stage run E4), and signed off the
+tile (run F31) and the release 1.4 slice (run F32) with SIGNOFF PASS. Every
+own check on the release 1.4 slice passed but the listed slice views row,
+and the target ended with exit status 0. CI (``.ci/run`` in a fresh clone
+with an empty HOME) passed at ``9c68f91`` in 21 min 27 s, with the supply
+stage, its frozen and base-layer checks, the link check and its fault run
+among its steps. The release runs F33 and F34 then ran ``signoff run --release`` on the
+same build, brought to commit ``7d71dbd`` (the recorded figures), and gave
+SIGNOFF PASS with the record compared.
+
+.. table:: Sign-off runs of release 1.4
+
+   ===  ==============  =====================  ============================================  =======
+   Run  Level           Bars                   Verdict                                       Commit
+   ===  ==============  =====================  ============================================  =======
+   F31  tile            sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     9c68f91
+   F32  slice           sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded     9c68f91
+   F33  tile            release                SIGNOFF PASS, 30 checks, record compared      7d71dbd
+   F34  slice           release                SIGNOFF PASS, 33 checks, record compared      7d71dbd
+   ===  ==============  =====================  ============================================  =======
+
+The release 1.4 slice's configuration (``signoff/pea_slice_row.toml``)
+includes the locked slice limits and has a [frozen] table that starts from
+the release 1.3 DEF and keeps the base layers, pins, pin order, outline and
+Metal1 to Metal5 with Via1 to Via4. Its frozen check passed with 0 cells
+added, removed, moved or resized and 2 nets rerouted, which are ``VDD``
+and ``VSS``. Its pin items compare the signal pins, which did not change.
+The base-layer check found no difference under Metal1 against release 1.2.
+
+1.3 Figures before and after
+----------------------------
+
+Release 1.3's figures come from runs F27 and F28 and the own checks of
+their build, release 1.4's from runs F31 and F32 and the own checks of
+theirs.
+
+.. table:: Release 1.3 against release 1.4
+
+   =============================================  ====================  ====================  =================
+   Figure (limit)                                 1.3                   1.4                   Run or check
+   =============================================  ====================  ====================  =================
+   Supply pins                                    18 a net, TopMetal2   208 a net, TopMetal1  pin order
+                                                  straps, unreachable   at N and S edges
+   Setup at slow, slice (>= 0)                    +0.504 ns             +0.504 ns             F28, F32
+   Hold, slice (>= 0)                             +0.064 ns             +0.064 ns             F28, F32
+   Setup and hold, tile                           +1.717, +0.101 ns     +1.717, +0.101 ns     F27, F31
+   Cells added, removed, moved, resized (0)       --                    0, 0, 0, 0            F32 frozen
+   Nets rerouted (the supply nets)                --                    2                     F32 frozen
+   Differences under Metal1 (0)                   0                     0                     base-layer check
+   Sign-off IR drop, VDD and VSS (1.5%)           0.028%, 0.032%        0.038%, 0.038%        F28, F32
+   Own IR drop, slice VDD and VSS (1.5%)          0.18%, 0.22%          0.19%, 0.23%          IR check
+   Own IR drop, tile VDD and VSS (1.5%)           0.15%, 0.18%          0.15%, 0.18%          IR check
+   Supply current a pin, VDD and VSS              0.36 to 1.30 mA       0.05 to 0.18 mA       current check
+   Peak current density against its limit         5.9% (Metal1)         6.0% (Metal1)         current check
+   Neighbour skew window, every link              not timed             -0.510 to +0.494 ns   link check
+   Worst link slack at 0.15 ns skew               not timed             +0.344 ns (hold,      link check
+                                                                        fast)
+   Views against the flat row                     not timed             within 9 ps           link check
+   Slice insertion (5.1 ns)                       3.618 ns              3.619 ns              clock tree check
+   Skew (0.8 ns)                                  0.500 ns              0.500 ns              clock tree check
+   Idle, top's own cells (15%; check 13.5%)       1.581 mW, 13.17%      1.581 mW, 13.17%      power check
+   Free spare cells, slice top (1%)               1,059, 5.97%          1,059, 5.97%          spare check
+   add16, start to done (70 cycles)               66 cycles             66 cycles             F28, F32
+   =============================================  ====================  ====================  =================
+
+1.4 Hand-off files
+------------------
+
+The tile's files, the slice's netlist and the slice's constraints keep
+the sums of release 1.3, and the tile's those of release 1.2. The slice's
+layout, parasitics, abstract, pin order and Liberty views change, and the
+committed slice views were renewed from the release 1.4 layout. The
+parasitics change because the new TopMetal1 beside the north pins adds up
+to 0.71 fF to 107 signal nets. The sums of the build of runs F31 and F32
+are given below.
+
+.. table:: Hand-off files of release 1.4
+
+   ======================================  ================================================================  ===========
+   File                                    sha256                                                            Against 1.3
+   ======================================  ================================================================  ===========
+   ``pea_tile/*`` (12 files)               as in releases 1.2 and 1.3                                        kept
+   ``pea_slice/pea_slice.gds``             a40248b4d4761739b69b3306c3749dd3cc682ba7998e298ef4edaa0fb56ddea7  changed
+   ``pea_slice/pea_slice.v``               6d521f45b9e887f95c1429d97852f589a3cf6dd0df745c8051f70e5028a0d464  kept
+   ``pea_slice/pea_slice_slow.spef``       28439b5d93cfa860812c707009eb23cb1c78d1f07003ef7ec63a82a896aa1a2b  changed
+   ``pea_slice/pea_slice_typ.spef``        3c5cdb8fd5af7205f6246dbb1442bf1f9bb0b13ad0f3b5b90974c4eaf8cf2d94  changed
+   ``pea_slice/pea_slice_fast.spef``       1435c49ac6889fe4bb26800d6d155fca158a93e881ead0622b1ece4d4f1b736f  changed
+   ``pea_slice/pea_slice_func.sdc``        cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7  kept
+   ``pea_slice/pea_slice_scan_shift.sdc``  cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426  kept
+   ``pea_slice/pea_slice.lef``             07f3597978bc6ebe8421d9908c6942e237ec7a8aaf2694bda92ff75b0d78582e  changed
+   ``pea_slice/pea_slice_slow.lib``        52901872137568cd4dca0bd05385e01e5646c9aba4a4c95826bcd6e358613228  changed
+   ``pea_slice/pea_slice_typ.lib``         66ad21e87fd427c9475ae9cb653561f4cfd10ca725ec5c2cc41482167ba576a1  changed
+   ``pea_slice/pea_slice_fast.lib``        3361809562bab1282336af68d6c711a3205be9531a2406abaca392112f987d61  changed
+   ``pea_slice/pea_slice_pins.txt``        100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773  changed
+   ======================================  ================================================================  ===========
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Those of release 1.3 (section 2.5) stand, with these changes:
+
+.. table:: Open items and weaknesses of release 1.4
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Supply pins in a row                 closed: pins at the north and south edges, with the abstract
+                                        open around them
+   Links between abutted slices         closed: timed by the link check, window -0.510 to +0.494 ns
+                                        against the 0.15 ns that the chip's tree is asked to hold
+   Derate of the views                  the views' clock-to-output arcs carry no derate, so the chip
+                                        must derate the slice's cell delays by 5%; the views were not
+                                        changed
+   Clock edge at the slice pins         the link check drives ``clk`` with an ideal edge, so the
+                                        chip tree's transition is not timed
+   Current limits at 125 C              the process specification gives them at 105 C only, and the
+                                        check holds the slice to those figures
+   Partial feed                         the drop was found with every pin fed; a chip that joins
+                                        only some pins was not analysed
+   Row fed from its ends                estimated only (29% at the middle), not analysed
+   ===================================  ===============================================================
+
+
+2. Release 1.3
+==============
+
+2.1 What changed
 ----------------
 
 Release 1.3 stops the sequencer on an illegal operation. An instruction
@@ -52,7 +213,7 @@ spares from free ones. The top's idle rise of 0.061 mW from release 1.1 to
 ``clk`` tree has 39 more buffers on the release 1.2 placement. Spare, tie
 and hold cells add under 0.001 mW.
 
-1.2 Runs
+2.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -89,7 +250,7 @@ check passed with 0 cells added, removed, moved or resized and 49 nets
 rerouted. The base-layer check found no difference under Metal1 against
 release 1.2. Metal2 to Metal5 and the Via1 to Via4 cells changed.
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 Release 1.2's figures come from runs F21 and F22 and the own checks of their
@@ -124,7 +285,7 @@ build, release 1.3's from runs F27 and F28 and the own checks of theirs.
    Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F22, F28, power
    =============================================  ====================  ====================  =================
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 The tile's files and the slice's constraints, abstract and pin order keep
@@ -153,10 +314,10 @@ runs F27 and F28 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483  kept
    ========================================  ================================================================  ===========
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.2 (section 2.5) stand, with these changes:
+Those of release 1.2 (section 3.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.3
 
@@ -181,10 +342,10 @@ Those of release 1.2 (section 2.5) stand, with these changes:
    ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID
    ===================================  ===============================================================
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.2 makes both levels ready for metal-only changes and brings back
@@ -224,7 +385,7 @@ extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
 of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
 fast corner needs them (runs H1 and H2).
 
-2.2 Runs
+3.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -254,7 +415,7 @@ check among its steps.
    F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
-2.3 Figures before and after
+3.3 Figures before and after
 ----------------------------
 
 Release 1.1's figures come from runs F17 and F18 and the own checks of
@@ -325,7 +486,7 @@ enable's register (1.26 ns in release 1.1).
    ``u_ctin.u_gate_accept``           0.221   0.968
    =================================  ======  ======
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 Every layout, netlist, parasitics, abstract and Liberty file of both levels
@@ -365,10 +526,10 @@ The sums of the build of runs F21 to F24 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
    ========================================  ================================================================
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.1 (section 3.5) stand, with these changes:
+Those of release 1.1 (section 4.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.2
 
@@ -402,10 +563,10 @@ Those of release 1.1 (section 3.5) stand, with these changes:
    Global route overflow                2 tracks, not 0
    ===================================  ===============================================================
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -427,7 +588,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-3.2 Runs
+4.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -450,7 +611,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-3.3 Figures before and after
+4.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -488,13 +649,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 3.5).
+and is further over it now; the total skew meets 0.8 ns (section 4.5).
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 5.4). The slice's committed views were renewed for
+release 1.0 (section 6.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -511,10 +672,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 5.6) stand, with these changes:
+Those of release 1.0 (section 6.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -540,10 +701,10 @@ Those of release 1.0 (section 5.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -564,7 +725,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-4.2 Run
+5.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -581,28 +742,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 5.3).
+checks equals release 1.0 (section 6.3).
 
-4.3 Hand-off files
+5.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 5.4): the layouts, netlists and parasitics of both
+release 1.0 (section 6.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 5.6), with the tile's survivor 19 named
+Those of release 1.0 (section 6.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -619,7 +780,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -635,7 +796,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -663,7 +824,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-5.4 Hand-off files
+6.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -694,7 +855,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-5.5 Closed
+6.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -708,7 +869,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-5.6 Listed misses and known weaknesses
+6.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

@@ -143,3 +143,25 @@ only through joined straps from its two ends would drop about 29% at its
 middle, as the integration notes, section 3.2, estimate. The estimate was
 not analysed. A feed through only some of the pins was not analysed
 either.
+
+7. Sign-off
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at
+commit ``9c68f91`` signed off the tile (run F31) and the release 1.4 slice
+(run F32), and the release runs F33 and F34 repeated both with the release
+bars at commit ``7d71dbd`` on the same build. The lines below are from the
+step summary of the first and the log of F34.
+
+::
+
+   steps:    8 signoff-pea_slice_row  pass       47m20s  SIGNOFF PASS pea_slice_row: 32 passed; not applicable: faults, record
+   steps:   15 check-model-slice      FAIL        0m22s  listed in signoff/pending as slice_views_vs_flat
+   steps: signoff: pass with 1 listed failure(s), see signoff/pending
+
+   PASS  frozen       13 of 13 items passed, 234 s
+   PASS  ir           2 of 2 items passed, 583 s
+           note: static, with ideal supplies: VDD over its 208 pin shapes on TopMetal1; VSS over its 208 pin shapes on TopMetal1
+   PASS  drc          3 of 3 items passed, 766 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pea_slice_row: 33 passed; not applicable: faults

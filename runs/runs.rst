@@ -17,26 +17,28 @@ global route's, and DRC is the router's count after detailed routing.
 
 .. table:: Layout runs
 
-   ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
-   Run  Level  Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Commit
-   ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
-   T1   tile   route  +1.650    0         --         0         0    --               --
-   T2   tile   eco    +1.887    0         +0.099     0         0    526,889          --
-   T3   tile   eco    +1.701    0         +0.100     0         0    527,219          921149b
-   S1   slice  place  --        --        --         3,691     --   --               --
-   S2   slice  place  --        --        --         5         --   --               --
-   S3   slice  eco    +0.435    0         +0.058     2         0    491,278          --
-   S4   slice  eco    +0.436    0         +0.068     2         0    501,861          921149b
-   S5   slice  eco    +0.348    0         +0.082     --        0    503,863          c6c25fe
-   S6   slice  eco    +0.482    0         +0.071     --        0    --               eda2bbb
-   T4   tile   eco    +1.628    0         +0.102     0         0    527,125          f67a7e6
-   S7   slice  eco    +0.211    0         +0.065     0         0    508,721          f67a7e6
-   S8   slice  eco    +0.120    0         +0.076     100       0    508,351          e5474ee
-   T5   tile   eco    +1.585    0         +0.095     0         0    533,247          e64c140
-   S28  slice  eco    +0.481    0         +0.065     2         0    514,038          e64c140
-   E1   slice  metal  +0.481    0         +0.065     --        0    514,038          cb93f4c
-   E2   slice  metal  +0.481    0         +0.065     --        0    514,038          7f6da77
-   ===  =====  =====  ========  ========  =========  ========  ===  ===============  =======
+   ===  =====  ======  ========  ========  =========  ========  ===  ===============  =======
+   Run  Level  Stage   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Commit
+   ===  =====  ======  ========  ========  =========  ========  ===  ===============  =======
+   T1   tile   route   +1.650    0         --         0         0    --               --
+   T2   tile   eco     +1.887    0         +0.099     0         0    526,889          --
+   T3   tile   eco     +1.701    0         +0.100     0         0    527,219          921149b
+   S1   slice  place   --        --        --         3,691     --   --               --
+   S2   slice  place   --        --        --         5         --   --               --
+   S3   slice  eco     +0.435    0         +0.058     2         0    491,278          --
+   S4   slice  eco     +0.436    0         +0.068     2         0    501,861          921149b
+   S5   slice  eco     +0.348    0         +0.082     --        0    503,863          c6c25fe
+   S6   slice  eco     +0.482    0         +0.071     --        0    --               eda2bbb
+   T4   tile   eco     +1.628    0         +0.102     0         0    527,125          f67a7e6
+   S7   slice  eco     +0.211    0         +0.065     0         0    508,721          f67a7e6
+   S8   slice  eco     +0.120    0         +0.076     100       0    508,351          e5474ee
+   T5   tile   eco     +1.585    0         +0.095     0         0    533,247          e64c140
+   S28  slice  eco     +0.481    0         +0.065     2         0    514,038          e64c140
+   E1   slice  metal   +0.481    0         +0.065     --        0    514,038          cb93f4c
+   E2   slice  metal   +0.481    0         +0.065     --        0    514,038          7f6da77
+   E3   slice  supply  +0.481    0         +0.065     --        --   514,038          1633c3b
+   E4   slice  supply  +0.481    0         +0.065     --        --   514,038          9c68f91
+   ===  =====  ======  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
 11%), S1 and S2 in the rows under the store, as recorded below. S5 widens
@@ -61,6 +63,12 @@ E1 and E2 are the metal-only stage of release 1.3 on S28, with 12 and 13
 spare cells. E1 broke the fanout limit of 8 on the STATUS read select in
 sign-off's electrical check, and E2 gives bit 5 a copy of the select's NOR.
 E2 is the changed slice of release 1.3.
+
+E3 and E4 are the supply stage of release 1.4 on E2, which carries the
+TopMetal1 straps to the north and south edges and makes their ends the
+supply pins. E3's extensions of 3.15 um under 64 north ``VSS`` pins gave
+the IR solver no node in those pins, and E4 makes every extension at least
+10 um long. E4 is the slice of release 1.4.
 
 2. Sign-off runs
 ================
@@ -114,6 +122,15 @@ The table lists the runs of the sign-off command that decided something.
    F28  slice  all, recorded, changed     SIGNOFF PASS, 32 checks (layout E2)        fe5175a
    F29  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        2dcf9e9
    F30  slice  all, release, changed      SIGNOFF PASS, 33 checks (layout E2)        2dcf9e9
+   C1   slice  own current density        1.3, 18 pins a net, worst 5.9% (Metal1)    670570e
+   L1   row    own link check, views      window -0.510 to +0.494 ns                 c2bbe31
+   L2   row    own link check, flat       views within 9 ps of the flat row          c2bbe31
+   C2   slice  own current density        1.4 on E3, 64 VSS pins fed nothing         670570e
+   F31  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T5)        9c68f91
+   F32  slice  all, recorded, pins        SIGNOFF PASS, 32 checks (layout E4)        9c68f91
+   C3   slice  own current density        1.4 on F32, 208 pins a net, worst 6.0%     9c68f91
+   F33  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        7d71dbd
+   F34  slice  all, release, pins         SIGNOFF PASS, 33 checks (layout E4)        7d71dbd
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -140,3 +157,6 @@ The records of the runs that decided something sit beside this table:
 * Release 1.2 layout runs (T5, S9 to S28)
 * Spare check with used spares
 * Release 1.3 metal-only change (E1, E2, F27 to F30)
+* Release 1.4 supply pins (E3, E4, F31 to F34)
+* Link timing of abutted slices (L1, L2)
+* Supply current density (C1 to C3)

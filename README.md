@@ -16,42 +16,53 @@ order or stack error, and, from release 1.3, on an illegal operation (codes
 Release 1.3 is a metal-only change of release 1.2's slice: the released
 RTL, testbench and flow in `rtl/`, `tb/` and `flow/` still build release
 1.2, and `eco/` holds the change as patches of a copy and a stage that
-rewires 13 spare cells of the release 1.2 slice.
+rewires 13 spare cells of the release 1.2 slice. Release 1.4 makes the
+slice arrayable in a row of eight: a second stage in `eco/` carries the
+slice's TopMetal1 supply straps to its north and south edges, whose ends
+become the supply pins that the chip feeds from outside the row, and two
+checks time the links between abutted slices and hold the supply currents
+to the process limits.
 
 ![Routed slice: SRAM row at the south, four tiles, north band with the microcode store and the staging SRAMs](doc/images/pea_slice.png)
 
 ![Release 1.3: the wires that the metal-only change added or moved, over the cell outlines of the sequencer band](doc/images/pea_slice_change.png)
 
+![Release 1.4: supply pins at the north-west corner. TopMetal1 straps (blue) with the added TopMetal1 (red) and the 3 x 3 um pins (hatched) at the die edge, over the TopMetal2 straps (green), which end 4.80 um inside the west edge](doc/images/pea_slice_supply.png)
+
 ## Targets and results
 
-Every figure below comes from release 1.3: the tile's layout T5 and the
-changed slice, built from an empty build folder at commit `fe5175a` by
+Every figure below comes from release 1.4: the tile's layout T5 and the
+release 1.4 slice, built from an empty build folder at commit `9c68f91` by
 `make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.2's slice
-(layout S28) and applied the metal-only change (stage run E2), and from the
-runs named in the last column on that build: the whole sign-off runs F27
-(tile) and F28 (changed slice) and the project's own checks that the same
-`make signoff` ran (records in `runs/`). The later commits change the
-documents, the recorded figures and the illegal run's cases.
+(layout S28), applied the metal-only change of release 1.3 (stage run E2)
+and the supply pins of release 1.4 (stage run E4), and from the runs named
+in the last column on that build: the whole sign-off runs F31 (tile) and
+F32 (slice) and the project's own checks that the same `make signoff` ran
+(records in `runs/`). The later commits change only the documents and the
+recorded figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.717 ns, slice +0.504 ns | sign-off F27, F28 |
-| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | sign-off F27, F28 |
-| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F28 |
-| Illegal operations stop the run | datasheet 4.4 | every code 11 to 15, at each position of the run, ILLEGAL and cause 0 in STATUS | bench run `illegal`, F28 |
-| Metal-only change | no cell added, removed, moved or resized; nothing under Metal1 | 0, 0, 0, 0; 0 differences; 49 nets rerouted | sign-off F28 frozen, base-layer check |
-| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F28), power check |
+| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.717 ns, slice +0.504 ns | sign-off F31, F32 |
+| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | sign-off F31, F32 |
+| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F32 |
+| Illegal operations stop the run | datasheet 4.4 | every code 11 to 15, at each position of the run, ILLEGAL and cause 0 in STATUS | bench run `illegal`, F32 |
+| Metal-only change of release 1.3 | no cell added, removed, moved or resized; nothing under Metal1 | 0, 0, 0, 0; 0 differences; 49 nets rerouted | sign-off F28 frozen (release 1.3 build), base-layer check |
+| Supply pins of release 1.4, top metals only | every cell, signal pin and layer up to Metal5 kept | 208 pins a net on TopMetal1 at the north and south edges; 0 cells added, removed, moved or resized, 0 changes on Metal1 to Metal5 and their vias, 2 nets rerouted (`VDD`, `VSS`); 0 differences under Metal1 | sign-off F32 frozen, base-layer check |
+| Links between abutted slices | every mesh and stream link meets setup and hold at the chip's 0.15 ns neighbour skew | window -0.510 to +0.494 ns of neighbour skew; worst slack +0.344 ns at 0.15 ns; views within 9 ps of the flat row | link check (runs L1, L2) |
+| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F32), power check |
 | Tile insertion, every instance | <= 2.7 ns | 1.535 to 1.538 ns slow, 0.619 to 0.620 ns fast | clock tree check |
-| Slice insertion | <= 5.1 ns | 3.618 ns slow, 1.419 ns fast | clock tree check |
+| Slice insertion | <= 5.1 ns | 3.619 ns slow, 1.419 ns fast | clock tree check |
 | Skew across the slice | <= 0.8 ns | 0.500 ns slow, 0.148 ns fast | clock tree check |
 | Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 10 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
 | Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | pin check |
 | Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.608 of 30.890 mW, 5.21% | power check, final netlists with parasitics |
 | Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.581 of 12.009 mW, 13.17% | power check |
 | Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run, free spare flops set apart | gating check |
-| Static IR drop per level | 1.5% each | tile 0.18%, slice 0.22% (own check) | IR check |
-| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | sign-off F28 |
-| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 68.4% utilization | sign-off F27 |
+| Static IR drop per level, fed at the level's pins | 1.5% each | tile 0.18% (Metal5 pins), slice 0.23% fed only at its north and south TopMetal1 pins (own check); sign-off 0.038% on the same feed | IR check, sign-off F32 |
+| Supply current density | process limits | highest 6.0% of its limit (Metal1 of VSS, 105 C figures); 0.049 to 0.180 mA a pin, 16.35 mA a net at the workload | current density check (run C3) |
+| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | sign-off F32 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 68.4% utilization | sign-off F31 |
 | Channels between tiles | <= 20 um | 19.68 um | floorplan check |
 | Scan chains | <= 800 flops | at most 682 (the used spare flop in chain 35, 641) | scan shift check |
 | Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | free: tile 288 (1.23%), slice top 1,059 (5.97%, 13 used); at most 215 and 275 um | spare check |
@@ -65,34 +76,36 @@ document).
 
 ## Status
 
-Release 1.3 is signed off: the tile (run F27) and the changed slice (run
-F28) gave SIGNOFF PASS in one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder at commit `fe5175a`, which ended with exit status 0 and
-`pass with 1 listed failure(s)`, and the figures are recorded in
-`runs/signoff.csv`. Only SIGNOFF PASS of the `signoff` command counts as
-signed off. The changed slice has its own configuration
-(`signoff/pea_slice_eco.toml`) with the locked slice limits and a [frozen]
-table on the release 1.2 slice, whose check passed with no cell added,
-removed, moved or resized, and the base-layer check found no difference
-under Metal1. The release 1.2 slice keeps its configuration
-(`signoff/pea_slice.toml`) and `make signoff-pea_slice`. The release notes,
-with each figure before and after and the hand-off checksums, are in
-`doc/release.rst`, and the change's record in `runs/release_1_3_eco.rst`.
-The release runs F29 (tile) and F30 (changed slice) gave SIGNOFF PASS with
-the release bars on the same build at commit `2dcf9e9`, whose illegal case
-adds an illegal H reload and release, and CI passed there in 18 min 25 s.
+Release 1.4 is signed off: the tile (run F31) and the release 1.4 slice
+(run F32) gave SIGNOFF PASS in one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder at commit `9c68f91`, which ended with exit status
+0 and `pass with 1 listed failure(s)` in 68 min 10 s, and the figures are recorded in `runs/signoff.csv`. Only SIGNOFF PASS
+of the `signoff` command counts as signed off. The release 1.4 slice has
+its own configuration (`signoff/pea_slice_row.toml`) with the locked slice
+limits and a [frozen] table on the release 1.3 slice, whose check passed
+with no cell added, removed, moved or resized and no change on Metal1 to
+Metal5 or their vias, and the base-layer check found no difference under
+Metal1 against release 1.2. The release 1.2 and 1.3 slices keep their
+configurations and make targets (`signoff-pea_slice`,
+`signoff-pea_slice_eco`). The release notes, with each figure before and
+after and the hand-off checksums, are in `doc/release.rst`, and the
+change's record in `runs/release_1_4_supply.rst`. The release runs F33 (tile) and F34 (slice) gave SIGNOFF PASS with
+the release bars on the same build at commit `7d71dbd`.
 
 Closed at both levels: the testbench (11 runs, 12 with `illegal` on the
-changed slice) on RTL and on the synthesized and final netlists, coverage, mutants, equivalence, crossings,
-setup and hold in both modes at three corners, clocks, slew, capacitance
-and fanout, placement, routing, antennas, grid, power and IR drop, LVS and
+slice of releases 1.3 and 1.4) on RTL and on the synthesized and final
+netlists, coverage, mutants, equivalence, crossings, setup and hold in both
+modes at three corners, clocks, slew, capacitance and fanout, placement,
+routing, antennas, grid, power and IR drop fed at the levels' pins, LVS and
 DRC, the committed views against a fresh hand-off, and the level check. The
 own checks that pass: pin offsets, clock insertion and skew with the SRAM
 clock advance, flat timing and the tile views against it at three corners,
 spare cells, scan shift through every chain, gated flops, idle power of the
 slice and of the top's own cells and stream rate on the final netlists, IR
-drop, the four-state reset check, and the base-layer check of the changed
-slice against release 1.2, all on the changed slice and the patched RTL.
+drop fed at the slice's north and south pins, the four-state reset check,
+the base-layer check against release 1.2, the links of three abutted
+slices on the views and on the flat netlists, and the supply current
+density, all on the release 1.4 slice and the patched RTL.
 
 Open, listed in `signoff/pending`:
 
@@ -105,7 +118,23 @@ Open, listed in `signoff/pending`:
 
 Known weaknesses, written down in the documents named:
 
-- Some slice registers arrive up to 0.312 ns from the tiles' mean clock
+- The slice views' clock-to-output arcs carry no on-chip variation derate,
+  while their setup and hold arcs do, so a chip must derate the slice's
+  cell delays by 5%. Without it the links of abutted slices read 0.20 to
+  0.24 ns optimistic at slow. The integration notes said the opposite up
+  to release 1.3 (integration notes, section 2.2; run L2).
+- The link check drives the slices' `clk` pins with an ideal edge, so the
+  transition of the chip's tree is not timed, and the 0.15 ns neighbour
+  skew is a figure asked of the chip, not measured (integration notes,
+  section 4.2).
+- The process specification gives its current-density limits at 105 C
+  only, so the margin at 125 C is not known; every supply layer is under
+  7% of the 105 C figure (record of the current density check).
+- The supply drop was found with every edge pin fed. A chip that joins only
+  some of them, and a row fed from its ends (estimated at 29%), were not
+  analysed (integration notes, section 3.2).
+
+- Some slice registers arrive up to 0.313 ns from the tiles' mean clock
   arrival (0.460 ns in release 1.1), over the 0.10 ns share of the skew
   budget, while the total skew (0.500 ns) meets 0.8 ns (layout checks).
 - The top's own cells idle at 13.17% of their full load, 0.33 points under
@@ -145,7 +174,7 @@ Known weaknesses, written down in the documents named:
   scaled.
 - Abutted slices connect each output stream to its neighbour's input
   stream, because the plan sets every east output at the offset of its
-  west input (integration notes).
+  west input (integration notes). The link check times these links.
 
 ## Building and testing
 
@@ -158,22 +187,29 @@ netlist, the four-state reset check, and the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, and then applies
 the release 1.3 change, holds it to the base layers of release 1.2 and runs
 the lock, design, bench, coverage and mutant checks of the changed slice's
-configuration. It passed at `2dcf9e9` in 18 min 25 s.
+configuration, and then makes the release 1.4 supply pins and runs their
+frozen check, the base-layer check against release 1.2, the link check on
+the committed views and its fault run. It passed at `9c68f91` in 21 min
+27 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
 own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
 `gds-eco` (the metal-only change of release 1.3 on the release 1.2 slice),
-`handoff` (the hand-off views, the slice's from the changed slice), the
-sign-off command in full on the tile (`signoff-pea_tile`) and then on the
-changed slice (`signoff-pea_slice_eco`, whose level check reads the tile's
-report), and then the project's own checks on the changed slice and the
-patched RTL: the exit criteria (`check-exit`), the
-spare cells (`check-spares`), flat timing and the tile views against it
-(`checks`), scan shift, clock gating,
-idle power and IR drop (`check-test-power`), the four-state reset check
-(`xcheck`), the equivalence proof (`equiv`), the slice views against
-flat timing (`check-model-slice`) and the base layers against release 1.2
-(`check-base-layers-eco`). `SIGNOFF_FLAGS=--record` renews
+`supply-slice` and `gds-row` (the supply pins of release 1.4 on the
+release 1.3 slice), `handoff` (the hand-off views, the slice's from the
+release 1.4 slice), the sign-off command in full on the tile
+(`signoff-pea_tile`) and then on the release 1.4 slice
+(`signoff-pea_slice_row`, whose level check reads the tile's report), and
+then the project's own checks on that slice and the patched RTL: the exit
+criteria (`check-exit`), the spare cells (`check-spares`), flat timing and
+the tile views against it (`checks`), scan shift, clock gating, idle power
+and IR drop (`check-test-power`), the four-state reset check (`xcheck`),
+the equivalence proof (`equiv`), the slice views against flat timing
+(`check-model-slice`), the base layers against release 1.2
+(`check-base-layers-row`), the links of abutted slices on the views and
+flat (`check-links`, `check-links-flat`, `check-faults-links`) and the
+supply current density with its fault runs (`check-current`,
+`check-faults-current`). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars.
 A failed check does not stop the steps after it; a failed build step
 (`gds`, `handoff`) does, and the steps after it count as not run. The
@@ -202,7 +238,7 @@ in `tools/README.rst`.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the slice units (`rtl/slice`), wrappers (`rtl/lib`) and the slice top, as released in 1.2 |
-| `eco/` | release 1.3: patches of the RTL, model, cases and testbench, the metal-only stage, its make include and design description |
+| `eco/` | release 1.3: patches of the RTL, model, cases and testbench, the metal-only stage, its make include and design description; release 1.4: the supply pin stage and its make include |
 | `tb/` | self-checking slice testbench |
 | `model/` | reference model, microcode assembler and routines, case generator |
 | `tests/cases/` | generated testbench cases (microcode, input and expected frames) |
