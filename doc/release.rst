@@ -56,7 +56,8 @@ with an empty HOME) passed at ``9c68f91`` in 21 min 27 s, with the supply
 stage, its frozen and base-layer checks, the link check and its fault run
 among its steps. The release runs F33 and F34 then ran ``signoff run --release`` on the
 same build, brought to commit ``7d71dbd`` (the recorded figures), and gave
-SIGNOFF PASS with the record compared.
+SIGNOFF PASS with the record compared. CI passed again at ``f804b17`` in 15
+min 57 s.
 
 .. table:: Sign-off runs of release 1.4
 

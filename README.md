@@ -190,7 +190,7 @@ the lock, design, bench, coverage and mutant checks of the changed slice's
 configuration, and then makes the release 1.4 supply pins and runs their
 frozen check, the base-layer check against release 1.2, the link check on
 the committed views and its fault run. It passed at `9c68f91` in 21 min
-27 s.
+27 s and at `f804b17` in 15 min 57 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
 own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
