@@ -122,10 +122,30 @@ proc open_supply_pins {path} {
     close $handle
 }
 
+# The slice may stand mirrored or turned in a chip that folds its row of
+# slices, while the tile stands in R0 inside the slice only.
+proc state_symmetry {path symmetry} {
+    if {$symmetry eq ""} {
+        return
+    }
+    set handle [open $path]
+    set text   [read $handle]
+    close $handle
+    if {![regexp -indices -lineanchor {^  SIZE [^\n]*\n} $text size]} {
+        error "handoff: no SIZE statement in $path"
+    }
+    set end  [lindex $size 1]
+    set text "[string range $text 0 $end]  SYMMETRY $symmetry ;\n[string range $text $end+1 end]"
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 if {$view eq "abstract"} {
     read_db $final_dir/$block.odb
     write_abstract_lef -bloat_occupied_layers $out/$block.lef
     open_supply_pins $out/$block.lef
+    state_symmetry $out/$block.lef [dict get {pea_slice {X Y} pea_tile {}} $block]
     mark_generated $out/$block.lef "#" ""
     exit
 }
