@@ -5,19 +5,14 @@
 
 set check row_links
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] link_lib.tcl]
+
+set sessions {view flat window}
 
 setting build_dir           $root_dir/build
-setting session             view
 setting corner              slow
-setting corners             slow,typ,fast
+link_settings
 setting slices              3
-setting skew_ns             0.15
-setting period_ns           8.0
-setting setup_uncertainty   0.23
-setting hold_uncertainty    0.05
-setting cell_derate         0.05
-setting slice_rtl           $root_dir/rtl/pea_slice.sv
-setting view_lib            $root_dir/views/pea_slice/pea_slice_$corner.lib
 setting slice_netlist       $build_dir/handoff/pea_slice/pea_slice.v
 setting slice_spef          $build_dir/handoff/pea_slice/pea_slice_$corner.spef
 setting tile_view           $build_dir/pea_tile/views/pea_tile_$corner.lib
@@ -25,10 +20,9 @@ setting tile_netlist        $build_dir/handoff/pea_tile/pea_tile.v
 setting tile_spef           $build_dir/handoff/pea_tile/pea_tile_$corner.spef
 setting view_table          $report_dir/row_links_$corner.links
 setting difference_limit_ns 0.100
-setting edge_tolerance_ns   0.002
 refuse_unknown_settings
 
-if {$session ni {view flat window}} {
+if {$session ni $sessions} {
     puts "$check: FAIL  settings  session is view, flat or window"
     exit 2
 }
@@ -44,149 +38,43 @@ foreach value [list $skew_ns $period_ns $setup_uncertainty $hold_uncertainty $ce
 }
 
 # ----------------------------------------------------------------------------
-# Links
-# ----------------------------------------------------------------------------
-# Each group is {name direction width {driver port} {load port}}. An east
-# group runs from slice b to slice b+1 and a west group back. Width 0 is a
-# single pin.
-set link_groups {
-    {mesh_east   east 16 mesh_e_out    mesh_w_in}
-    {mesh_west   west 16 mesh_w_out    mesh_e_in}
-    {stream_east east 32 m_axis_tdata  s_axis_tdata}
-    {stream_east east 0  m_axis_tvalid s_axis_tvalid}
-    {stream_east east 0  m_axis_tlast  s_axis_tlast}
-    {tready_west west 0  s_axis_tready m_axis_tready}
-}
-set group_names {mesh_east mesh_west stream_east tready_west}
-
-proc slice_name {index} {
-    return u_slice$index
-}
-
-# Every link as {boundary group direction driver load}, west slice first
-proc all_links {} {
-    set links {}
-    for {set boundary 0} {$boundary < $::slices - 1} {incr boundary} {
-        set west [slice_name $boundary]
-        set east [slice_name [expr {$boundary + 1}]]
-        foreach entry $::link_groups {
-            lassign $entry group direction width driver load
-            set bits [expr {$width == 0 ? {""} : [lmap bit [lsort -integer -decreasing [indices $width]] { string cat "\[$bit\]" }]}]
-            foreach bit $bits {
-                if {$direction eq "east"} {
-                    lappend links [list $boundary $group $direction $west/$driver$bit $east/$load$bit]
-                } else {
-                    lappend links [list $boundary $group $direction $east/$driver$bit $west/$load$bit]
-                }
-            }
-        }
-    }
-    return $links
-}
-
-proc indices {count} {
-    set values {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend values $index
-    }
-    return $values
-}
-
-# ----------------------------------------------------------------------------
 # Row netlist
 # ----------------------------------------------------------------------------
-# Slice ports as {name direction width}, from the port list of the RTL
-proc slice_ports {path} {
-    set in [open [need_file $path]]
-    set text [read $in]
-    close $in
-    set ports {}
-    foreach {line direction high name} [regexp -all -inline -line \
-            {^\s*(input|output)\s+logic\s+(?:\[(\d+):0\]\s*)?(\w+)\s*,?\s*$} $text] {
-        lappend ports [list $name $direction [expr {$high eq "" ? 0 : $high + 1}]]
-    }
-    if {[llength $ports] == 0} {
-        puts "$::check: FAIL  input  no port of pea_slice found in $path"
-        exit 2
-    }
-    return $ports
-}
-
 # Slices abutted west to east, each with a clock port of its own so that
 # its clock can carry its own latency. Every slice pin that is not a link,
 # the outer stream and mesh pins of the end slices included, goes to a row
 # port of its own, named with the slice index, and is left unconstrained.
 proc write_row {path ports} {
-    set link_nets {}
+    set ::row_link_nets {}
+    set ::row_wires {}
     foreach entry $::link_groups {
         lassign $entry group direction width driver load
         set net [string map {m_axis_t stream_ s_axis_t stream_ _e_out _east _w_out _west} $driver]
         set east_edge [expr {$direction eq "east" ? $driver : $load}]
         set west_edge [expr {$direction eq "east" ? $load : $driver}]
-        dict set link_nets $east_edge [list $net 0]
-        dict set link_nets $west_edge [list $net -1]
+        dict set ::row_link_nets $east_edge [list $net 0]
+        dict set ::row_link_nets $west_edge [list $net -1]
     }
-    set row_ports {}
-    set declarations {}
-    set instances {}
-    for {set index 0} {$index < $::slices} {incr index} {
-        set connections {}
-        foreach port $ports {
-            lassign $port name direction width
-            set range [expr {$width == 0 ? "" : "\[[expr {$width - 1}]:0\] "}]
-            if {[dict exists $link_nets $name]} {
-                lassign [dict get $link_nets $name] net offset
-                set boundary [expr {$index + $offset}]
-                if {$boundary >= 0 && $boundary < $::slices - 1} {
-                    lappend connections ".$name\(${net}_$boundary\)"
-                    if {$offset == 0} {
-                        lappend declarations "  wire ${range}${net}_$boundary;"
-                    }
-                    continue
-                }
-            }
-            set row_port [expr {$name eq "clk" ? "clk_$index" : "${name}_$index"}]
-            lappend row_ports $row_port
-            lappend declarations "  $direction ${range}$row_port;"
-            lappend connections ".$name\($row_port\)"
-        }
-        lappend instances "  pea_slice [slice_name $index] ([join $connections {, }]);"
-    }
-    set out [open $path w]
-    puts $out "// Written by checks/row_links.tcl, a row of $::slices abutted slices"
-    puts $out "module pea_row ([join $row_ports {, }]);"
-    puts $out [join $declarations \n]
-    puts $out [join $instances \n]
-    puts $out "endmodule"
-    close $out
+    lassign [slice_instances $ports row_connection] row_ports declarations instances
+    write_module $path "checks/row_links.tcl, a row of $::slices abutted slices" pea_row $row_ports \
+        [list $declarations $::row_wires $instances]
 }
 
-# ----------------------------------------------------------------------------
-# Row clocks
-# ----------------------------------------------------------------------------
-# One waveform for every slice. Slice i takes i times the neighbour skew as
-# source latency, so each boundary sees the same skew k, east less west.
-proc make_clocks {} {
-    for {set index 0} {$index < $::slices} {incr index} {
-        create_clock -name clk_$index -period $::period_ns [get_ports clk_$index]
+# A link pin joins the net of its boundary, which the west slice declares
+proc row_connection {index name width} {
+    if {![dict exists $::row_link_nets $name]} {
+        return ""
     }
-    set clocks [all_clocks]
-    set_propagated_clock $clocks
-    set_clock_uncertainty -setup $::setup_uncertainty $clocks
-    set_clock_uncertainty -hold  $::hold_uncertainty  $clocks
-    foreach from $clocks {
-        foreach to $clocks {
-            set_clock_uncertainty -from $from -to $to -setup $::setup_uncertainty
-            set_clock_uncertainty -from $from -to $to -hold  $::hold_uncertainty
-        }
+    lassign [dict get $::row_link_nets $name] net offset
+    set boundary [expr {$index + $offset}]
+    if {$boundary < 0 || $boundary >= $::slices - 1} {
+        return ""
     }
-    apply_skew 0.0
-}
-
-proc apply_skew {skew} {
-    for {set index 0} {$index < $::slices} {incr index} {
-        set_clock_latency -source [expr {$index * $skew}] [get_clocks clk_$index]
+    if {$offset == 0} {
+        set range [expr {$width == 0 ? "" : "\[[expr {$width - 1}]:0\] "}]
+        lappend ::row_wires "  wire ${range}${net}_$boundary;"
     }
+    return ".$name\(${net}_$boundary\)"
 }
 
 # ----------------------------------------------------------------------------
@@ -258,31 +146,6 @@ proc untimed_links {rows} {
     return $missing
 }
 
-# Worst setup and hold row of each group, over every boundary
-proc worst_of {rows group column} {
-    set worst ""
-    foreach row $rows {
-        if {[lindex $row 1] eq $group && [lindex $row $column] ne ""} {
-            if {$worst eq "" || [lindex $row $column] < [lindex $worst $column]} {
-                set worst $row
-            }
-        }
-    }
-    return $worst
-}
-
-proc worst_slack {rows} {
-    set worst Inf
-    foreach row $rows {
-        foreach column {5 6} {
-            if {[lindex $row $column] ne "" && [lindex $row $column] < $worst} {
-                set worst [lindex $row $column]
-            }
-        }
-    }
-    return $worst
-}
-
 # The skew k moves the capture clock of an east link later, so its setup
 # slack grows by k and its hold slack shrinks by k. A west link moves the
 # other way. Returns {early late early_link late_link}.
@@ -316,23 +179,6 @@ proc skew_window {rows} {
     list $early $late $early_link $late_link
 }
 
-# A link table is written with write_path_table, one link a line
-proc read_link_table {path} {
-    set rows [read_path_table $path]
-    foreach row $rows {
-        if {[llength $row] != 7 || ![string is double -strict [lindex $row 5]]
-            || ![string is double -strict [lindex $row 6]]} {
-            puts "$::check: FAIL  input  $path has an unreadable line: [join $row \t]"
-            exit 2
-        }
-    }
-    if {[llength $rows] == 0} {
-        puts "$::check: FAIL  input  $path holds no link"
-        exit 2
-    }
-    return $rows
-}
-
 # Full paths of the worst setup and hold link of each group
 proc report_worst_paths {rows} {
     foreach group $::group_names {
@@ -355,21 +201,6 @@ proc report_worst_paths {rows} {
     }
 }
 
-# The worst link of each group as a table in the report, and with printed
-# set as a line of its own on the console too
-proc group_lines {rows {printed 0}} {
-    quiet_note [format "%-12s %-5s %9s  %-28s %9s  %s" group dir "setup" "worst setup link" "hold" "worst hold link"]
-    foreach group $::group_names {
-        set setup [worst_of $rows $group 5]
-        set hold  [worst_of $rows $group 6]
-        set values [list [lindex $setup 2] [lindex $setup 5] [lindex $setup 4] [lindex $hold 6] [lindex $hold 4]]
-        quiet_note [format "%-12s %-5s %9.3f  %-28s %9.3f  %s" $group {*}$values]
-        if {$printed} {
-            puts [format "%s: info  %-11s %-4s setup %7.3f ns at %s, hold %7.3f ns at %s" $::check $group {*}$values]
-        }
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Window over every corner
 # ----------------------------------------------------------------------------
@@ -377,7 +208,7 @@ if {$session eq "window"} {
     set all_rows {}
     quiet_note [format "%-6s %9s %9s  %s" corner "early" "late" "limiting links"]
     foreach each [split $corners ,] {
-        set rows [read_link_table $report_dir/row_links_$each.links]
+        set rows [read_link_rows $report_dir/row_links_$each.links 7 5]
         lassign [skew_window $rows] corner_early corner_late early_link late_link
         note [format "info  %-5s window %+.3f to %+.3f ns, early edge %s, late edge %s" \
             $each $corner_early $corner_late $early_link $late_link]
@@ -495,7 +326,7 @@ group_lines $rows 1
 # ----------------------------------------------------------------------------
 if {$session eq "flat"} {
     set view_rows {}
-    foreach row [read_link_table $view_table] {
+    foreach row [read_link_rows $view_table 7 5] {
         dict set view_rows [lrange $row 3 4] $row
     }
     set differences {}
