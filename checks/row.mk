@@ -1,6 +1,6 @@
 # ============================================================================
 # row.mk
-# Link timing of abutted slices in a row
+# Link timing of abutted and folded slices
 # ============================================================================
 
 # The view run reads the committed slice views only, so it runs on a fresh
@@ -17,8 +17,8 @@ link_space        := $(link_empty) $(link_empty)
 LINK_CORNER_LIST   = $(subst $(link_space),$(link_comma),$(strip $(LINK_CORNERS)))
 link_comma        := ,
 
-.PHONY: check-links check-links-flat check-faults-links
-.NOTPARALLEL: check-links check-links-flat check-faults-links
+.PHONY: check-links check-links-flat check-faults-links check-folds check-faults-folds
+.NOTPARALLEL: check-links check-links-flat check-faults-links check-folds check-faults-folds
 
 # ----------------------------------------------------------------------------
 # Views
@@ -48,3 +48,35 @@ check-faults-links:
 	@mkdir -p $(LAYOUT_FAULTS)
 	$(call expect_failure,row_links,links_skew,skew_late,corner=$(LINK_FAULT_CORNER) skew_ns=$(LINK_FAULT_SKEW_NS))
 	@echo "faults: pass, the link check failed on a skew beyond its window"
+
+# ----------------------------------------------------------------------------
+# Folds
+# ----------------------------------------------------------------------------
+# Where the chain turns into the next row, slice k+1 is mirrored and both
+# link edges face the same column. The route leaves the east edge, runs
+# north by the row pitch (slice height 1103.76 um and a 220 um channel) and
+# enters the east edge of the next slice at the same offset.
+FOLD_ROUTE_UM       ?= 1323.76
+FOLD_STUB_UM        ?= 40
+FOLD_BUFFER         ?= sg13g2_buf_8
+FOLD_SPACING_UM     ?= 450
+FOLD_CORNERS        ?= slow typ fast
+FOLD_FAULT_CORNER   ?= slow
+FOLD_FAULT_EXTRA_NS ?= 1.65
+
+FOLD_CORNER_LIST  = $(subst $(link_space),$(link_comma),$(strip $(FOLD_CORNERS)))
+FOLD_SETTINGS     = skew_ns=$(LINK_SKEW_NS) route_um=$(FOLD_ROUTE_UM) stub_um=$(FOLD_STUB_UM) \
+                    buffer=$(FOLD_BUFFER) spacing_um=$(FOLD_SPACING_UM)
+
+# One corner a session, then the windows of every corner
+check-folds: $(FOLD_CORNERS:%=check-folds-%)
+	$(call run_check,fold_links,fold_links,session=window corners=$(FOLD_CORNER_LIST) $(FOLD_SETTINGS))
+
+$(FOLD_CORNERS:%=check-folds-%): check-folds-%:
+	$(call run_check,fold_links,fold_links_$*,corner=$* $(FOLD_SETTINGS))
+
+# An extra delay on every route just beyond the tightest window must fail
+check-faults-folds:
+	@mkdir -p $(LAYOUT_FAULTS)
+	$(call expect_failure,fold_links,folds_extra,setup,corner=$(FOLD_FAULT_CORNER) extra_ns=$(FOLD_FAULT_EXTRA_NS) $(FOLD_SETTINGS))
+	@echo "faults: pass, the fold check failed on a route beyond its window"
