@@ -99,8 +99,8 @@ proc least_text {least} {
 if {$session eq "window"} {
     set missed 0
     set count 0
-    quiet_note [format "%-6s %-12s %9s %9s %9s %9s %9s %9s" corner group least most \
-        "delay min" "delay max" setup hold]
+    set table [list [format "%-6s %-12s %9s %9s %9s %9s %9s %9s" corner group least most \
+        "delay min" "delay max" setup hold]]
     foreach each [split $corners ,] {
         set rows [read_fold_table $report_dir/fold_links_$each.links]
         foreach group $group_names {
@@ -112,7 +112,7 @@ if {$session eq "window"} {
             lassign [group_window $rows $group] least most
             set values [list $least $most [column_extreme $members 7 min] [column_extreme $members 6 max] \
                 [column_extreme $members 4 min] [column_extreme $members 5 min]]
-            quiet_note [format "%-6s %-12s %+9.3f %+9.3f %9.3f %9.3f %9.3f %9.3f" $each $group {*}$values]
+            lappend table [format "%-6s %-12s %+9.3f %+9.3f %9.3f %9.3f %9.3f %9.3f" $each $group {*}$values]
             note [format "info  %-5s %-11s route delay %.3f to %.3f ns, window %s to %+.3f ns" \
                 $each $group [lindex $values 2] [lindex $values 3] [least_text $least] $most]
         }
@@ -127,6 +127,11 @@ if {$session eq "window"} {
     }
     verdict within_window [expr {$missed == 0}] \
         "$missed of $count links outside their window of route delay over [join [split $corners ,] {, }]"
+    quiet_note ""
+    quiet_note "window of route delay of each group (ns), worst over skew -$skew_ns and +$skew_ns ns"
+    foreach line $table {
+        quiet_note $line
+    }
     finish fold_links
 }
 
@@ -712,7 +717,7 @@ note [format "info  worst slew on the route %.3f ns" $slew_max]
 # Report
 # ----------------------------------------------------------------------------
 quiet_note ""
-quiet_note "window of route delay of each group (ns), worst over skew -+$skew_ns ns"
+quiet_note "window of route delay of each group (ns), worst over skew -$skew_ns and +$skew_ns ns"
 quiet_note [format "  %-12s %-5s %9s %9s %9s %9s %9s %9s" group dir "delay min" "delay max" least most setup hold]
 foreach group $group_names {
     set members [group_rows $rows $group]
