@@ -52,6 +52,10 @@ files as they stand. The targets are listed below.
    ``check-links``        ``checks/row_links.tcl``          ``row_links_<corner>.rpt``, ``.links``,
                                                             ``row_links.rpt`` (section 3.8)
    ``check-links-flat``   ``checks/row_links.tcl``          ``row_links_flat_<corner>.rpt``
+   ``check-folds``        ``checks/fold_links.tcl``         ``fold_links_<corner>.rpt``, ``.links``,
+                                                            ``fold_links.rpt`` (section 3.8)
+   ``check-faults-``      ``checks/fold_links.tcl`` with    ``faults/fold_links_slow.rpt``
+   ``folds``              a route beyond its window
    ``check-current``      ``checks/current_density.py``     ``current_density.rpt`` (section 3.9)
    ``check-faults-``      ``checks/current_density.py``     ``current_faults/<case>.rpt``
    ``current``            on two wrong inputs
@@ -606,8 +610,8 @@ with make's ``Error`` line and that status. The run record "Base layer
 check on the layouts of release 1.1" shows the check failing on a moved
 cell and on an added Activ shape, and passing on a changed Metal2 shape.
 
-3.8 Links between abutted slices
---------------------------------
+3.8 Links between abutted and folded slices
+-------------------------------------------
 
 A row of abutted slices joins each slice to its neighbours through the
 touching mesh and stream pins (Conchoid-PEA integration notes, section
@@ -720,6 +724,137 @@ The following are not checked. The slice ``clk`` pins are driven with no
 transition, where a chip tree gives some. The row has no wire between
 abutted pins, as the abutment allows. The links of a row of more than
 three slices are the same as those of three.
+
+Where the chain turns into the next row, slice k+1 is placed mirrored
+(orientation FN), so its west pins lie on its east edge at the same y
+offsets, and each link pair is joined by a chip route instead of by
+abutment. ``checks/fold_links.tcl`` times such a fold on the committed slice views:
+two slices, ``u_slice0`` at the end of one row and ``u_slice1`` at the same
+end of the next, with the link groups, clocks, uncertainty and cell derate
+of the abutted check. It is run by ``make check-folds`` and needs nothing
+but the repository and the PDK.
+
+Every link is routed alike. The route leaves the east edge of one slice on
+a Metal3 stub, runs north on Metal4 by the row pitch and enters the east
+edge of the other slice on a second Metal3 stub. The first buffer is placed
+at the end of the driver's stub, so the slice output drives only the stub.
+The rest of the route is cut into equal stages no longer than the buffer
+spacing, each driven by a buffer. The default is 1323.76 um (slice height
+1103.76 um and a 220 um channel) with two 40 um stubs, which gives four
+stages of 340.94 um and four ``sg13g2_buf_8`` a link. The netlist of the
+fold (``build/checks/pea_fold.v``) holds the buffers as cell instances, and
+a SPEF for each side of the analysis (``fold_route_<corner>_early.spef``
+and ``_late.spef``) gives each wire as pi sections of at most 25 um, with a
+via stack from Metal1 at each buffer pin and one Via3 at each bend. The
+timer therefore computes every stage's delay and slew.
+
+The wire figures are read from the PDK at run time: width, RPERSQ,
+CPERSQDIST and EDGECAPACITANCE from ``sg13g2_tech.lef`` in
+``libs.ref/sg13g2_stdcell/lef``, the cut resistance of Via1 to Via3 from
+the same file, and the coupling to one neighbour from the table
+``Metal <n> OVER 0`` of ``IHP_rcx_patterns.rules`` in
+``libs.tech/librelane/openrcx``, the rules that the flow extracts with. The
+figures at the minimum width are given below.
+
+.. table:: Route wire figures at the minimum width
+
+   =======  =======  ==========  ==================  ==================  ====================
+   Layer    Width    Resistance  Ground capacitance  Coupling to one     Source of coupling
+                                 (area and fringe)   neighbour
+   =======  =======  ==========  ==================  ==================  ====================
+   Metal3   0.20 um  0.515       0.0920 fF/um        0.1181 fF/um        0.21 um spacing
+                     ohm/um
+   Metal4   0.20 um  0.515       0.0918 fF/um        0.1171 fF/um        0.21 um spacing
+                     ohm/um
+   =======  =======  ==========  ==================  ==================  ====================
+
+The ground capacitance is CPERSQDIST times the width plus twice
+EDGECAPACITANCE. The 67 wires of a fold run as a bundle at minimum pitch,
+so each has two neighbours. The rules give coupling only at 0.21 um, which
+is taken for the 0.28 um spacing of the Metal4 pitch and overstates it. The
+setup side counts both neighbours with a factor of 2
+(``coupling_late``), as for neighbours that switch against the wire, and
+the hold side with a factor of 0 (``coupling_early``), as for neighbours
+that switch with it. Capacitance is scaled by 1.12 at slow and 0.88 at
+fast (section 3.5). The late SPEF is read for setup and the early one for
+hold. Cell delays of the slices and of the route buffers and the route's
+wire delays are derated by 5% early and late.
+
+Each link is timed at a skew of -0.15 and +0.15 ns, for a rising and a
+falling edge at the driver pin. The route delay of a path is the arrival
+at the load pin less the arrival at the driver pin. The window of route
+delay of a link is bounded by
+
+* least = route delay (hold analysis) less hold slack, and
+* most = route delay (setup analysis) plus setup slack,
+
+the tightest over both edges and both skews. A least below zero means that
+hold is met with no route delay at all. The window of a group is the
+tightest over its links. The check confirms each group edge in the timer.
+The last wire of every link of the group is given a delay
+(``set_assigned_delay``) that makes its route delay equal to the edge, at
+the skew that bounds the edge, and the worst slack of the group must then
+be 0. The delay is given before the derate, which the timer applies to it
+as to a calculated one. A least below zero is confirmed with a negative
+delay, which the timer accepts but no route can give. The items are given
+below.
+
+.. table:: Fold check items
+
+   ====================  ==========================================  ==============================  ===========
+   Item                  Figure                                      Limit                           Session
+   ====================  ==========================================  ==============================  ===========
+   route_annotated       route nets with parasitics                  every route net                 each corner
+   timed                 links with setup and hold paths on both     every link                      each corner
+                         edges at both skews
+   setup, hold           worst slack with the modelled route at      0                               each corner
+                         -skew and +skew
+   most_edge,            worst slack of a group with its window      0 within 0.002 ns               each corner
+   least_edge            edge as every link's route delay            (``edge_tolerance_ns``)
+   within_window         links whose route delay lies inside their   every link at every corner      window
+                         window, from the link tables
+   ====================  ==========================================  ==============================  ===========
+
+The settings of the route are given below, with the make variables of
+``checks/row.mk`` that set them for every session of ``check-folds``. The
+skew comes from ``LINK_SKEW_NS``.
+
+.. table:: Fold check settings
+
+   ==================  ===================  ================  ==========================================
+   Setting             Make variable        Default           Use
+   ==================  ===================  ================  ==========================================
+   ``route_um``        ``FOLD_ROUTE_UM``    1323.76           length of the Metal4 run, the row pitch
+   ``stub_um``         ``FOLD_STUB_UM``     40                length of each Metal3 stub
+   ``buffer``          ``FOLD_BUFFER``      ``sg13g2_buf_8``  buffer cell of the PDK
+   ``spacing_um``      ``FOLD_SPACING_UM``  450               longest stage of the route
+   ``run_layer``,                           Metal4, Metal3    layers of the run and the stubs
+   ``stub_layer``
+   ``coupling_late``,                       2, 0              factor on the coupling to each neighbour,
+   ``coupling_early``                                         setup and hold side
+   ``net_derate``                           0.05              early and late derate of route wires
+   ``extra_ns``                             0                 delay added to every route before the
+                                                              derate, for the fault run
+   ``corners``         ``FOLD_CORNERS``     slow, typ, fast   corners of the window session
+   ==================  ===================  ================  ==========================================
+
+Reports go to ``build/checks/fold_links_<corner>.rpt`` with the link table
+``.links``, and ``fold_links.rpt`` for the windows of every corner. Each
+corner's report gives the wire figures, the window and worst slacks of each
+group, every link's line and the full paths of the links that bound each
+window. A missing view, library, technology LEF or rules file, a layer,
+via or rules table that is missing or cannot be read, a buffer that is not
+in the library, a table line that cannot be read and an unknown setting end
+the check with status 2. The run record "Fold link timing, run FL1" shows
+the check failing on a route beyond its window and on these inputs.
+
+The following are not checked for the fold. The route is a model, not a
+routed chip wire, and every link has the same length, which holds for the
+recommended arrangement only. In the arrangement with returning rows turned
+(orientation S), the y offset of a link changes from y to 1103.76 - y, so
+route lengths differ from link to link. Crosstalk is bounded by the
+coupling factors and not computed from neighbour timing. Resistance is not
+scaled by corner.
 
 3.9 Supply current density
 --------------------------
@@ -876,6 +1011,11 @@ check ends with status 1 and a failure of the named item. A pass, or status
 ``make check-faults-links`` runs the link check of section 3.8 at the fast
 corner with a neighbour skew of 0.55 ns, beyond that corner's window, and
 expects ``skew_late`` to fail.
+
+``make check-faults-folds`` runs the fold check of section 3.8 at the slow
+corner with 1.65 ns added to every route before the derate
+(``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.020 ns beyond the
+tightest window, and expects ``setup`` to fail.
 
 ``make check-faults-current`` runs the current density check on the two
 cases of section 3.9 and expects status 1 with a failure of
