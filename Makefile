@@ -368,6 +368,7 @@ include checks/test_power.mk
 include checks/base_layers.mk
 include checks/current.mk
 include checks/row.mk
+include checks/arrangement.mk
 
 $(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
@@ -398,12 +399,13 @@ xcheck:
 # slices keep make signoff-pea_slice and signoff-pea_slice_eco.
 CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) check-floorplan \
                  equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco function-pea_slice_eco \
-                 supply-slice frozen-pea_slice_row check-base-layers-row check-links check-faults-links
+                 supply-slice frozen-pea_slice_row check-base-layers-row check-links check-folds check-faults-links \
+                 check-faults-folds
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
 SIGNOFF_STEPS := gds eco-slice-metal gds-eco supply-slice gds-row handoff signoff-pea_tile signoff-pea_slice_row \
                  check-exit check-spares checks check-test-power xcheck equiv check-model-slice \
-                 check-base-layers-row check-links check-links-flat check-faults-links check-current \
-                 check-faults-current
+                 check-base-layers-row check-links check-folds check-links-flat check-faults-links check-faults-folds \
+                 check-current check-faults-current
 SIGNOFF_SLICE := SLICE_BUILD=pea_slice_row SLICE_SRC=$(ECO_SRC)
 STEPS_BUILD   := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(HANDOFF_LEVELS:%=handoff-%)
 STEPS_PENDING := check-model-slice=slice_views_vs_flat

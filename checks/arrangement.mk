@@ -9,7 +9,7 @@
 # current density report, so ARRANGE_CURRENTS= leaves them out.
 ARRANGE_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 ARRANGE_ABSTRACT ?= views/pea_slice/pea_slice.lef
-ARRANGE_CURRENTS ?= $(BUILD)/checks/current_density.rpt
+ARRANGE_CURRENTS ?= tests/cases/arrangement/pin_currents.rpt
 ARRANGE_CHECKS    = $(BUILD)/checks
 ARRANGE_FAULTS    = $(ARRANGE_CHECKS)/arrangement_faults
 ARRANGE_RUN      ?= AR1
@@ -31,7 +31,7 @@ ARRANGE_AR3 = rows=2 per_row=4 orients=N,FN channel_um=860
 arrange_settings = run=$(1) tech_lef=$(ARRANGE_TECH_LEF) abstract=$(ARRANGE_ABSTRACT) currents=$(ARRANGE_CURRENTS) \
                    $(ARRANGE_$(1))
 
-.PHONY: check-arrangement check-arrangements check-faults-arrangement arrangement-picture \
+.PHONY: check-arrangement check-arrangements check-faults-arrangement arrangement-picture arrangement-currents \
         $(ARRANGE_RUNS:%=check-arrangement-%)
 .NOTPARALLEL: check-arrangements check-faults-arrangement
 
@@ -51,6 +51,21 @@ check-arrangements: $(ARRANGE_RUNS:%=check-arrangement-%)
 
 $(ARRANGE_RUNS:%=check-arrangement-%): check-arrangement-%:
 	$(call arrange_check,$*,$(ARRANGE_ARGS))
+
+# ----------------------------------------------------------------------------
+# Pin currents
+# ----------------------------------------------------------------------------
+# The feeds of the current density report are kept in tests/cases, so that
+# the channels are judged without a sign-off build. The slice's layout and
+# workload decide them, and a release that changes either writes them anew.
+arrangement-currents:
+	@{ grep -m1 "^current_density: pass " $(BUILD)/checks/current_density.rpt; \
+	   echo "# Supply pin feeds of the current density report, written by make arrangement-currents (checks/arrangement.mk)"; \
+	   grep -E "^(VDD|VSS): |^  feeds: |^    [A-Za-z]|^  [0-9]+ pins feed no current" $(BUILD)/checks/current_density.rpt; \
+	 } > $(ARRANGE_CURRENTS).new
+	@grep -q "^current_density: pass " $(ARRANGE_CURRENTS).new || { echo "arrangement: FAIL  no passing current density report"; exit 1; }
+	@mv $(ARRANGE_CURRENTS).new $(ARRANGE_CURRENTS)
+	@echo "arrangement: $(ARRANGE_CURRENTS) written"
 
 # ----------------------------------------------------------------------------
 # Sketch

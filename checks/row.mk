@@ -54,9 +54,10 @@ check-faults-links:
 # ----------------------------------------------------------------------------
 # Where the chain turns into the next row, slice k+1 is mirrored and both
 # link edges face the same column. The route leaves the east edge, runs
-# north by the row pitch (slice height 1103.76 um and a 220 um channel) and
-# enters the east edge of the next slice at the same offset.
-FOLD_ROUTE_UM       ?= 1323.76
+# north by the row pitch (slice height 1103.76 um and the 230.16 um channel
+# of arrangement AR1) and enters the east edge of the next slice at the same
+# offset. The arrangement check runs first, since it places the rows.
+FOLD_ROUTE_UM       ?= 1333.92
 FOLD_STUB_UM        ?= 40
 FOLD_BUFFER         ?= sg13g2_buf_8
 FOLD_SPACING_UM     ?= 450
@@ -69,14 +70,14 @@ FOLD_SETTINGS     = skew_ns=$(LINK_SKEW_NS) route_um=$(FOLD_ROUTE_UM) stub_um=$(
                     buffer=$(FOLD_BUFFER) spacing_um=$(FOLD_SPACING_UM)
 
 # One corner a session, then the windows of every corner
-check-folds: $(FOLD_CORNERS:%=check-folds-%)
+check-folds: check-arrangement $(FOLD_CORNERS:%=check-folds-%)
 	$(call run_check,fold_links,fold_links,session=window corners=$(FOLD_CORNER_LIST) $(FOLD_SETTINGS))
 
 $(FOLD_CORNERS:%=check-folds-%): check-folds-%:
 	$(call run_check,fold_links,fold_links_$*,corner=$* $(FOLD_SETTINGS))
 
 # An extra delay on every route just beyond the tightest window must fail
-check-faults-folds:
+check-faults-folds: check-faults-arrangement
 	@mkdir -p $(LAYOUT_FAULTS)
 	$(call expect_failure,fold_links,folds_extra,setup,corner=$(FOLD_FAULT_CORNER) extra_ns=$(FOLD_FAULT_EXTRA_NS) $(FOLD_SETTINGS))
 	@echo "faults: pass, the fold check failed on a route beyond its window"
