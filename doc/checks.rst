@@ -56,6 +56,10 @@ files as they stand. The targets are listed below.
                                                             ``fold_links.rpt`` (section 3.8)
    ``check-faults-``      ``checks/fold_links.tcl`` with    ``faults/fold_links_slow.rpt``
    ``folds``              a route beyond its window
+   ``check-arrangement``  ``checks/arrangement.py``         ``arrangement_<run>.rpt``, ``.def``
+                                                            (section 3.10)
+   ``check-faults-``      ``checks/arrangement.py`` on      ``arrangement_faults/``
+   ``arrangement``        four wrong inputs
    ``check-current``      ``checks/current_density.py``     ``current_density.rpt`` (section 3.9)
    ``check-faults-``      ``checks/current_density.py``     ``current_faults/<case>.rpt``
    ``current``            on two wrong inputs
@@ -957,6 +961,111 @@ status 1 and a failure of ``VDD TopMetal1``. The case ``unparsed`` adds a
 row with a letter in a coordinate, which must end with status 2. The run
 record "Supply current density of releases 1.3 and 1.4" gives the results.
 
+3.10 Arrangement of eight slices
+--------------------------------
+
+``make check-arrangement`` places eight instances of the slice abstract in
+folded rows and checks that the chip can join them. It is defined in
+``checks/arrangement.mk`` and runs ``checks/arrangement.py`` in OpenROAD's
+Python, reading ``views/pea_slice/pea_slice.lef`` with the kit's
+technology LEF. It writes the arrangement as a DEF
+(``build/checks/arrangement_<run>.def``) and a report beside it. The
+arrangements are given below.
+
+.. table:: Arrangements
+
+   =====  ===========================================  ============  ============
+   Run    Rows                                         Orientations  Channel (um)
+   =====  ===========================================  ============  ============
+   AR1    four rows of two, returning rows mirrored    N FN N FN     230
+   AR2    four rows of two, returning rows turned      N S N S       260
+   AR3    two rows of four                             N FN          860
+   =====  ===========================================  ============  ============
+
+Slice k drives slice k+1. The second and fourth rows run east to west, so
+the chain folds at alternate row ends. The rows start at the core's south edge after a
+band as wide as a channel, and every offset is rounded up to the Metal2
+pitch in x and the Metal3 pitch in y. A fold space is added at each row end
+that holds a fold.
+
+The check reports one line per item, given below.
+
+.. table:: Items
+
+   ==========  ============================================================
+   Item        Passes when
+   ==========  ============================================================
+   symmetry    every orientation is allowed by the abstract's SYMMETRY
+               (FN needs Y, FS needs X, S needs X and Y)
+   abutment    each link pin on the east edge of slice k touches its
+               partner on the west edge of slice k+1 over the same y span
+   folds       both pins of every fold pair lie on the same row end
+   tracks      every signal pin centre lies on the Metal2 (x) or Metal3
+               (y) grid counted from the chip origin
+   supply      facing TopMetal1 pins of other nets across a channel keep
+               the TopMetal1 spacing between their edges
+   outline     the core and the pad ring fit the exposure field, either way
+   channels    each channel is as wide as its full-load rails and its
+               bused signal tracks
+   ==========  ============================================================
+
+The orientation rules follow the LEF/DEF 5.8 Language Reference (DEF
+COMPONENTS orientations and the LEF MACRO SYMMETRY statement), and the
+placed pin boxes come from OpenROAD's instance transform.
+
+A fold pair is reported with its Manhattan distance and the route length
+of the fold model, in which each pair takes its own vertical track in the
+fold space and returns to its partner. The channel estimate sums the
+per-pin feed currents of the current density report over the pins that
+face each channel and scales them to full load. A rail's width holds the
+drop I R / 8 of a rail fed at both ends within the drop budget, with the
+share of slits added, and the rail stack takes both rails and three
+TopMetal2 wide-metal spacings. The estimate also gives the current density
+at the rail ends, the use of each TopMetal1 stub and the TopVia2 cuts that
+a pin needs and can have.
+
+The exit status is 0 when every item passes and 1 when one fails. It is 2
+when an input cannot be read, a setting is unknown, or a line of the
+current report cannot be parsed. The settings are given below.
+
+.. table:: Arrangement settings
+
+   =====================  ===============================  =========================================
+   Setting                Default                          Use
+   =====================  ===============================  =========================================
+   ``ARRANGE_RUN``        ``AR1``                          arrangement checked (make)
+   ``ARRANGE_CURRENTS``   ``tests/cases/arrangement/       supply pin feeds of a current density
+                          pin_currents.rpt``               report, empty to leave the channels
+                                                           unjudged (make)
+   ``ARRANGE_ARGS``       none                             ``name=value`` settings below (make)
+   ``rows``, ``per_row``  4, 2                             size of the arrangement
+   ``orients``            ``N,FN,N,FN``                    orientation of each row, south first
+   ``order``              serpentine                       slice at each place, row by row
+   ``channel_um``         220                              channel between rows
+   ``band_um``            channel                          band at the south and north edges
+   ``pad_um``             500                              pad ring allowance a side
+   ``drop_pct``           1.0                              rail drop budget of the supply
+   ``full_load_mw``       30.89                            full-load power of a slice
+   ``slit_share``         0.06                             slit area of a wide rail
+   ``track_case``         ``bused``                        tracks judged, bused or worst
+   ``snap``               1                                round offsets up to the track grid
+   =====================  ===============================  =========================================
+
+The per-pin feeds come from the current density report of section 3.9.
+``make arrangement-currents`` copies the feed tables of a passing report
+into ``tests/cases/arrangement/pin_currents.rpt``, which is committed so
+that the channels are judged without a sign-off build. The committed copy
+is of the release 1.4 sign-off record (run F32). ``make check-folds`` runs
+the check of AR1 first, since the fold's route length is its row pitch.
+
+``make check-faults-arrangement`` runs AR1 on four wrong inputs: the
+abstract without its ``SYMMETRY`` line, all rows in N, offsets left off
+the grid and a 150 um channel. Each must end with status 1 and a failure of
+``symmetry``, ``abutment``, ``tracks`` and ``channels``. ``make
+arrangement-picture`` draws the arrangement into
+``doc/images/pea_chip_arrangement.png``. The run record "Arrangement of
+eight slices, runs AR1 to AR3" gives the results.
+
 4. Exit criteria and fault runs
 ===============================
 
@@ -1016,6 +1125,12 @@ expects ``skew_late`` to fail.
 corner with 1.65 ns added to every route before the derate
 (``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.020 ns beyond the
 tightest window, and expects ``setup`` to fail.
+
+``make check-faults-arrangement`` runs the arrangement check of section
+3.10 on the abstract without its ``SYMMETRY`` statement, with every row in
+N, with the rows off the track grid and with a 150 um channel, and expects
+``symmetry``, ``abutment``, ``tracks`` and ``channels`` to fail in turn.
+``make check-faults-folds`` runs it first.
 
 ``make check-faults-current`` runs the current density check on the two
 cases of section 3.9 and expects status 1 with a failure of

@@ -160,12 +160,13 @@ read``), and so did an unknown setting.
 5. Open items and weaknesses
 ============================
 
-* The default ``ARRANGE_CURRENTS`` is ``build/checks/current_density.rpt``.
-  In this build that report is of run C2, before the supply stage fix, with
-  64 north VSS pins at zero. Channels get the same totals, but the bands
-  read 124 and 116 um instead of 107 and 133 um. CI has no such report, so
-  it must give ``ARRANGE_CURRENTS=`` (channels not judged) or run the
-  current density check first.
+* The runs read the current density report of the release 1.4 sign-off
+  record (run F32). Its feed tables are now committed as
+  ``tests/cases/arrangement/pin_currents.rpt`` (``make
+  arrangement-currents``), which the check reads by default, so CI judges
+  the channels too. The report of run C2 in an older build, before the
+  supply stage fix, left 64 north VSS pins at zero. It gives the same
+  channel totals, but bands of 124 and 116 um instead of 107 and 133 um.
 * The drop budget of 1.0% for the channel rails is a setting. The core
   ring, the pads and the feed from the ring into the rail ends are not
   estimated.
@@ -176,108 +177,9 @@ read``), and so did an unknown setting.
   Metal3 and Metal5 tracks under them. Neither is counted.
 * One channel width serves every channel, so the south-south channel of AR2
   and the bands are wider than needed.
-* The fold model checks only that each pair faces the same row end. It does
-  not route the folds or time them, and the fold links are longer than the
-  abutted links of the link check.
+* The arrangement check finds only that each pair faces the same row end
+  and how far apart the pair lies. The folds are timed by the fold check
+  (Conchoid-PEA layout checks, section 3.8) on a modelled route of one
+  length, and no fold is routed.
 * The TopMetal2 density rules (TM2.c and TM2.d of the kit's DRC deck) are
   global and were not estimated.
-
-6. Draft for the layout checks document, section 3.10
-=====================================================
-
-3.10 Arrangement of eight slices
---------------------------------
-
-``make check-arrangement`` places eight instances of the slice abstract in
-folded rows and checks that the chip can join them. It is defined in
-``checks/arrangement.mk`` and runs ``checks/arrangement.py`` in OpenROAD's
-Python, reading ``views/pea_slice/pea_slice.lef`` with the kit's
-technology LEF. It writes the arrangement as a DEF
-(``build/checks/arrangement_<run>.def``) and a report beside it. The
-arrangements are given below.
-
-.. table:: Arrangements
-
-   =====  ===========================================  ============  ============
-   Run    Rows                                         Orientations  Channel (um)
-   =====  ===========================================  ============  ============
-   AR1    four rows of two, returning rows mirrored    N FN N FN     230
-   AR2    four rows of two, returning rows turned      N S N S       260
-   AR3    two rows of four                             N FN          860
-   =====  ===========================================  ============  ============
-
-Slice k drives slice k+1. Odd rows run east to west, so the chain folds
-at alternate row ends. The rows start at the core's south edge after a
-band as wide as a channel, and every offset is rounded up to the Metal2
-pitch in x and the Metal3 pitch in y. A fold space is added at each row end
-that holds a fold.
-
-The check reports one line per item, given below.
-
-.. table:: Items
-
-   ==========  ============================================================
-   Item        Passes when
-   ==========  ============================================================
-   symmetry    every orientation is allowed by the abstract's SYMMETRY
-               (FN needs Y, FS needs X, S needs X and Y)
-   abutment    each link pin on the east edge of slice k touches its
-               partner on the west edge of slice k+1 over the same y span
-   folds       both pins of every fold pair lie on the same row end
-   tracks      every signal pin centre lies on the Metal2 (x) or Metal3
-               (y) grid counted from the chip origin
-   supply      facing TopMetal1 pins of other nets across a channel keep
-               the TopMetal1 spacing between their edges
-   outline     the core and the pad ring fit the exposure field, either way
-   channels    each channel is as wide as its full-load rails and its
-               bused signal tracks
-   ==========  ============================================================
-
-The orientation rules follow the LEF/DEF 5.8 Language Reference (DEF
-COMPONENTS orientations and the LEF MACRO SYMMETRY statement), and the
-placed pin boxes come from OpenROAD's instance transform.
-
-A fold pair is reported with its Manhattan distance and the route length
-of the fold model, in which each pair takes its own vertical track in the
-fold space and returns to its partner. The channel estimate sums the
-per-pin feed currents of the current density report over the pins that
-face each channel and scales them to full load. A rail's width holds the
-drop I R / 8 of a rail fed at both ends within the drop budget, with the
-share of slits added, and the rail stack takes both rails and three
-TopMetal2 wide-metal spacings. The estimate also gives the current density
-at the rail ends, the use of each TopMetal1 stub and the TopVia2 cuts that
-a pin needs and can have.
-
-The exit status is 0 when every item passes and 1 when one fails. It is 2
-when an input cannot be read, a setting is unknown, or a line of the
-current report cannot be parsed. The settings are given below.
-
-.. table:: Arrangement settings
-
-   =====================  ===============================  =========================================
-   Setting                Default                          Use
-   =====================  ===============================  =========================================
-   ``ARRANGE_RUN``        ``AR1``                          arrangement checked (make)
-   ``ARRANGE_CURRENTS``   ``build/checks/current_density   current report, empty to leave the
-                          .rpt``                           channels unjudged (make)
-   ``ARRANGE_ARGS``       none                             ``name=value`` settings below (make)
-   ``rows``, ``per_row``  4, 2                             size of the arrangement
-   ``orients``            ``N,FN,N,FN``                    orientation of each row, south first
-   ``order``              serpentine                       slice at each place, row by row
-   ``channel_um``         220                              channel between rows
-   ``band_um``            channel                          band at the south and north edges
-   ``pad_um``             500                              pad ring allowance a side
-   ``drop_pct``           1.0                              rail drop budget of the supply
-   ``full_load_mw``       30.89                            full-load power of a slice
-   ``slit_share``         0.06                             slit area of a wide rail
-   ``track_case``         ``bused``                        tracks judged, bused or worst
-   ``snap``               1                                round offsets up to the track grid
-   =====================  ===============================  =========================================
-
-``make check-faults-arrangement`` runs AR1 on four wrong inputs: the
-abstract without its ``SYMMETRY`` line, all rows in N, offsets left off
-the grid and a 150 um channel. Each must end with status 1 and a failure of
-``symmetry``, ``abutment``, ``tracks`` and ``channels``. ``make
-arrangement-picture`` draws the arrangement into
-``doc/images/pea_chip_arrangement.png``. The run record "Arrangement of
-eight slices, runs AR1 to AR3" gives the results.
