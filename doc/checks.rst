@@ -735,17 +735,19 @@ offsets, and each link pair is joined by a chip route instead of by
 abutment. ``checks/fold_links.tcl`` times such a fold on the committed slice views:
 two slices, ``u_slice0`` at the end of one row and ``u_slice1`` at the same
 end of the next, with the link groups, clocks, uncertainty and cell derate
-of the abutted check. It is run by ``make check-folds`` and needs nothing
-but the repository and the PDK.
+of the abutted check. It is run by ``make check-folds``, after the
+arrangement check of section 3.10, and needs nothing but the repository and
+the PDK.
 
 Every link is routed alike. The route leaves the east edge of one slice on
 a Metal3 stub, runs north on Metal4 by the row pitch and enters the east
 edge of the other slice on a second Metal3 stub. The first buffer is placed
 at the end of the driver's stub, so the slice output drives only the stub.
 The rest of the route is cut into equal stages no longer than the buffer
-spacing, each driven by a buffer. The default is 1323.76 um (slice height
-1103.76 um and a 220 um channel) with two 40 um stubs, which gives four
-stages of 340.94 um and four ``sg13g2_buf_8`` a link. The netlist of the
+spacing, each driven by a buffer. The default is 1333.92 um, the row pitch of
+the recommended arrangement (slice height 1103.76 um and the 230.16 um
+channel of section 3.10), with two 40 um stubs, which gives four stages of
+343.48 um and four ``sg13g2_buf_8`` a link. The netlist of the
 fold (``build/checks/pea_fold.v``) holds the buffers as cell instances, and
 a SPEF for each side of the analysis (``fold_route_<corner>_early.spef``
 and ``_late.spef``) gives each wire as pi sections of at most 25 um, with a
@@ -828,7 +830,7 @@ skew comes from ``LINK_SKEW_NS``.
    ==================  ===================  ================  ==========================================
    Setting             Make variable        Default           Use
    ==================  ===================  ================  ==========================================
-   ``route_um``        ``FOLD_ROUTE_UM``    1323.76           length of the Metal4 run, the row pitch
+   ``route_um``        ``FOLD_ROUTE_UM``    1333.92           length of the Metal4 run, the row pitch
    ``stub_um``         ``FOLD_STUB_UM``     40                length of each Metal3 stub
    ``buffer``          ``FOLD_BUFFER``      ``sg13g2_buf_8``  buffer cell of the PDK
    ``spacing_um``      ``FOLD_SPACING_UM``  450               longest stage of the route
@@ -849,7 +851,7 @@ group, every link's line and the full paths of the links that bound each
 window. A missing view, library, technology LEF or rules file, a layer,
 via or rules table that is missing or cannot be read, a buffer that is not
 in the library, a table line that cannot be read and an unknown setting end
-the check with status 2. The run record "Fold link timing, run FL1" shows
+the check with status 2. The run record "Fold link timing, runs FL1 and FL2" shows
 the check failing on a route beyond its window and on these inputs.
 
 The following are not checked for the fold. The route is a model, not a
@@ -1123,8 +1125,9 @@ expects ``skew_late`` to fail.
 
 ``make check-faults-folds`` runs the fold check of section 3.8 at the slow
 corner with 1.65 ns added to every route before the derate
-(``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.020 ns beyond the
-tightest window, and expects ``setup`` to fail.
+(``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.026 ns beyond the
+tightest window, and expects ``setup`` to fail. ``make check-faults-folds``
+runs the fault runs of the arrangement check first (section 3.10).
 
 ``make check-faults-arrangement`` runs the arrangement check of section
 3.10 on the abstract without its ``SYMMETRY`` statement, with every row in

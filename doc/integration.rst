@@ -11,16 +11,22 @@ Conchoid-PEA integration notes
 =========
 
 The slice (``pea_slice``) is handed over as a hard macro of 6313.44 x
-1103.76 um. The chip places eight of them unchanged in a row, west to east,
-so that neighbouring slices abut and their mesh and stream pins meet edge
-to edge. The row is 50,507.52 x 1103.76 um. Release 1.2 made the slice
-15.12 um taller than release 1.1 (1088.64 um) by adding rows to its north
-band, and left the offsets of its pins and supply straps unchanged.
-Release 1.4 moved the supply pins to the north and south edges, where the
-chip can reach them in the row (section 3.2).
-Each slice holds four copies of the tile (``pea_tile``), which is handed
-over with the same set of views for reference. The chip needs only the
-slice's views to place, route and time the slices.
+1103.76 um. A chip holds eight of them in one chain: each slice's output
+stream and east mesh links feed the input stream and west mesh links of
+the next. Eight slices in one row would be 50.5 mm long, wider than a
+scanner's exposure field of 26 x 33 mm, so the chip folds the chain into
+rows (section 3.4). Within a row the slices abut and their mesh and stream
+pins meet edge to edge. At each row end the chain turns into the next row,
+whose slices are placed mirrored, through a route of the chip's own
+(section 4.3). Release 1.2 made the slice 15.12 um taller than release 1.1
+(1088.64 um) by adding rows to its north band, and left the offsets of its
+pins and supply straps unchanged. Release 1.4 moved the supply pins to the
+north and south edges, where the chip reaches them from the channels
+between rows (sections 3.2 and 3.6). Release 1.5 lets the slice be placed
+mirrored or turned (section 3.3). Each slice holds four copies of the tile
+(``pea_tile``), which is handed over with the same set of views for
+reference. The chip needs only the slice's views to place, route and time
+the slices.
 
 2. Hand-off views
 =================
@@ -41,7 +47,8 @@ chip. The hand-off takes under half a minute from the built layouts.
    File                          In views/  Content
    ============================  =========  ==========================================================
    ``<level>.lef``               yes        abstract: pins, and every used layer blocked over the die
-                                            but around the slice's supply pins
+                                            but around the slice's supply pins, with the slice's
+                                            orientations (``SYMMETRY X Y``)
    ``<level>_slow.lib``          yes        timing view at 1.08 V, 125 C
    ``<level>_typ.lib``           yes        timing view at 1.20 V, 25 C
    ``<level>_fast.lib``          yes        timing view at 1.32 V, -40 C (SRAMs at -55 C)
@@ -105,10 +112,12 @@ the SPEF of its corner. Resistance is not scaled.
 3.1 Abutment
 ------------
 
-The slice is placed in R0 only, and slices abut west to east with no gap.
-The mesh, stream, clock and control pins are given below by edge. The west
-and east pins are on Metal3 and the north pins on Metal2, each 0.72 um deep
-at the die edge. The slice has no pins on its south edge.
+Slices of one row abut with no gap, the east edge of each slice of the
+chain against the west edge of the next. The mesh, stream, clock and
+control pins are given below by edge for a slice placed upright (N), and
+section 3.5 gives them in the other orientations. The west and east pins
+are on Metal3 and the north pins on Metal2, each 0.72 um deep at the die
+edge. The south edge holds supply pins only.
 
 .. table:: Slice pins by edge
 
@@ -128,15 +137,15 @@ no length.
 The stream pins are matched in the same way: each ``m_axis_*`` pin on the
 east edge lies at the offset of its ``s_axis_*`` partner on the west edge,
 ``m_axis_tready`` at that of ``s_axis_tready``. In a row of abutted slices
-the output stream of each slice therefore feeds the input stream of its
-east neighbour through the touching pins, and the chip reaches only the
-input stream of the westmost slice and the output stream of the eastmost
-one. A chip that needs each slice's streams of its own must leave a channel
-between the slices.
+the output stream of each slice therefore feeds the input stream of the
+next through the touching pins, and the chip reaches only the input stream
+of the first slice of the chain and the output stream of the last. A chip
+that needs each slice's streams of its own must leave a channel between
+the slices.
 
-The westmost slice's ``mesh_w_in`` and the eastmost slice's ``mesh_e_in``
-must be tied by the chip, and CONTROL.MESH_W_SEL and CONTROL.MESH_E_SEL of
-those two slices left at 0 (Conchoid-PEA slice interface, section 2).
+The first slice's ``mesh_w_in`` and the last slice's ``mesh_e_in`` must be
+tied by the chip, and CONTROL.MESH_W_SEL and CONTROL.MESH_E_SEL of those
+two slices left at 0 (Conchoid-PEA slice interface, section 2).
 
 3.2 Supply pins and keep-outs
 -----------------------------
@@ -159,10 +168,11 @@ offset.
    ``VSS``      TM1     N and S    208    3.00 x 3.00  60.48           19.92 um
    ===========  ======  =========  =====  ===========  ==============  ==============
 
-The chip feeds each slice of the row from outside the row, with no wire
-over a slice. Its TopMetal1 stubs continue the slice's pins north of the
-north edge and south of the south edge, and its TopMetal2 rails run west
-to east beyond the row and cross the stubs of their net with TopVia2.
+The chip feeds each slice from outside its row, with no wire over a
+slice. Its TopMetal1 stubs continue the slice's pins north of the north
+edge and south of the south edge, and its TopMetal2 rails run west to east
+in the channels between rows and cross the stubs of their net with TopVia2
+(section 3.6).
 Every pin need not be joined, but the drop of section 7.2 was found with
 every pin fed. The current of each pin is in section 7.2.
 
@@ -178,13 +188,249 @@ those of the neighbours. The join would feed each slice from its
 neighbours as well, which changes its drop by little, since each slice is
 already fed at 416 pins. It would cost 36 more pins on each side edge, open
 TopMetal2 in the abstract there, and require a chip with a gap or another
-block beside a slice to keep its wiring clear of the strap ends. A row fed
-only through joined straps from its two ends can't work. The 18 straps of a
-net, 3.00 um wide at the PDK's 0.0145 ohm a square, have 13.6 ohm over the
-row's 50,507.52 um. Eight slices at 30.89 mW each (section 7.2) draw 206 mA
-at 1.20 V, so the middle of the row would sit 206 mA x 13.6 ohm / 8 =
-0.35 V, 29% of the supply, below its ends. This is an estimate and was not
-analysed.
+block beside a slice to keep its wiring clear of the strap ends. Nor
+would joined straps feed a row well from its two ends. In a row of two
+slices (section 3.4) the 18 straps of a net, 3.00 um wide at the PDK's
+0.0145 ohm a square, have 3.39 ohm over the row's 12,626.88 um. The two
+slices draw 51.5 mA at full load (section 7.2), so the middle of the row
+would sit 51.5 mA x 3.39 ohm / 8 = 21.8 mV, 1.82% of the supply, below its
+ends. That is 70% of the chip's share of the rail budget before the chip's
+own grid is counted, where the channel rails of section 3.6 are sized for
+1.0%. This is an estimate and was not analysed. Release 1.4 worked it for
+a row of eight, which no longer stands.
+
+3.3 Orientations
+----------------
+
+The abstract states ``SYMMETRY X Y``, so the slice may be placed upright
+(N), mirrored about its horizontal axis (FS), mirrored about its vertical
+axis (FN) or turned by 180 degrees (S). The four quarter-turned
+orientations are not allowed. The kit's standard cells allow no quarter
+turn (their abstracts state ``SYMMETRY X Y`` and the core site
+``SYMMETRY Y``), and a quarter-turned slice would also put its Metal3 link
+pins against the chip's horizontal Metal3 and its TopMetal1 supply pins on
+its side edges. The reasons that each allowed orientation is valid are
+given below, with what was read for each.
+
+.. table:: Reasons for the allowed orientations
+
+   ======================  ===========================  ==============================================
+   Source                  What was read                Finding
+   ======================  ===========================  ==============================================
+   SG13G2 Layout Rules,    chapters 1 to 11, in full,   No rule depends on orientation. The angle
+   Rev. 0.4                as text (the figures not)    rules of section 3.1 allow the same set of
+                                                        angles after a mirror, Gat.f and Gat.g
+                                                        (section 5.8) fix angles and no gate
+                                                        direction, Cnt.b1, V1.b1 and Vn.b1 are met in
+                                                        either direction, the parallel-run rules
+                                                        (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) hold between
+                                                        two lines whatever their direction, and the
+                                                        density (5.6, 5.18), antenna (7.1) and slit
+                                                        (7.3) rules have no direction.
+   SG13G2 Process          sections 1 to 6 and          No figure carries an orientation condition.
+   Specification, Rev.     Attachment A, in full        Devices are given by width and length only.
+   1.2                                                  The document says nothing on gate direction.
+   DRC deck of the kit     its three rule lists in      No rule depends on orientation. Angle
+                           full, its code searched      selections take absolute angles, both signs.
+   Manufacturing grid      technology LEF, Layout       The grid is 0.005 um. The slice is 1,262,688
+                           Rules section 3.1            steps wide and 220,752 high, so each mirrored
+                                                        shape stays on the grid when the chip puts
+                                                        the slice's origin on it.
+   Standard cells          the kit's cell abstracts     All 84 cells state ``SYMMETRY X Y``. The
+                           and the slice's DEF          release 1.4 slice already holds them in N
+                                                        (67,241), FS (64,141), FN (3,535) and S
+                                                        (2,828), and 34 of its 51 cell types in all
+                                                        four. A mirrored or turned slice keeps every
+                                                        cell in these four. The other 17 types, the
+                                                        fill and antenna cells, ``slgcp_1``,
+                                                        ``inv_4``, ``inv_8`` and ``nor4_2`` among
+                                                        them, then stand in orientations that they
+                                                        do not hold in release 1.4.
+   SRAM macros             their abstracts, the DEF     They state ``SYMMETRY X Y R90``, stand in N
+                                                        (5) and FS (8), and stand in FN and S in a
+                                                        mirrored slice.
+   Tiles                   the slice's DEF              The four tiles stand in N and turn with the
+                                                        slice as part of its layout. The chip never
+                                                        places the tile, whose abstract states no
+                                                        symmetry and stays as it is.
+   Antenna view            the slice abstract           Its 2,192 antenna statements are areas and
+                                                        ratios of a pin on a layer. None depends on
+                                                        position or direction.
+   LVS deck of the kit     searched, not read in full   MOS devices and antenna diodes, the slice's
+                                                        only devices, are extracted from area, width
+                                                        and length. The orientation-dependent code
+                                                        of the deck serves bipolar transistors, MIM
+                                                        capacitors, poly resistors, inductors and
+                                                        varicaps, none of which the slice holds.
+   ======================  ===========================  ==============================================
+
+Sign-off's DRC, LVS and antenna checks read the slice in its own
+orientation. No DRC, LVS or antenna check has been run on a mirrored or
+turned slice, and the reasoning above stands in for one. The placed slice
+is a mirrored or turned copy of a layout that passed, every rule is met
+alike in each of the four orientations, and the chip's own DRC and LVS
+check the placed slices. One effect remains for the chip's own check. The
+kit's DRC deck steps its 800 x 800 um density windows from the chip's
+south-west corner, so a placed slice is sampled by other windows than in
+its sign-off.
+
+3.4 Arrangements of eight slices
+--------------------------------
+
+Eight slices are folded into rows. The rows are numbered from the south,
+the chain runs west to east in the first row, and each returning row is
+mirrored (FN) or turned (S), so that its slices run east to west and the
+fold at the row end joins the last slice of one row to the first of the
+next at the same end. The arrangements that were checked are given below.
+The core holds the slices, a channel between each pair of rows, a band as
+wide as a channel at the south and north edges and a fold space of
+36.48 um at each row end. The chip adds a pad ring of 500 um a side. The
+kit's IO cells are 180 um deep, and with bond pads of 80 um (the default of
+the kit's bond pad generator) 25 um from the seal ring (SG13G2 Layout
+Rules, section 6.9, Pad.dR) and the kit's seal ring 36.4 um deep, the ring
+takes 321.4 um. The rest is left to the chip's core ring. The kit gives no
+scribe lane.
+
+.. table:: Arrangements of eight slices (arrangement check, runs AR1 to AR3)
+
+   =====  ==============  =============  ===================================  ==========  ===========  =======================  =======================
+   Run    Rows            Orientations   Chain, row by row from the south     Folds       Channel      Core (um)                Chip (um)
+   =====  ==============  =============  ===================================  ==========  ===========  =======================  =======================
+   AR1    four of two     N FN N FN      0 1 / 3 2 / 4 5 / 7 6, west first    1-2 east,   230.16 um    12,699.84 x 5,565.84     13,699.84 x 6,565.84
+                                                                              3-4 west,
+                                                                              5-6 east
+   AR2    four of two     N S N S        as AR1                               as AR1      260.40 um    12,699.84 x 5,717.04     13,699.84 x 6,717.04
+   AR3    two of four     N FN           0 1 2 3 / 7 6 5 4, west first        3-4 east    860.16 um    25,290.24 x 4,788.00     26,290.24 x 5,788.00
+   =====  ==============  =============  ===================================  ==========  ===========  =======================  =======================
+
+AR1 and AR2 fit the 26 x 33 mm field either way. AR3 fits only with its
+long side along the field's 33 mm, and is 290 um too long for the 26 mm
+side. Each channel width is the least that the full-load rails of section
+3.6 need, rounded up to the track grid.
+
+AR1 is recommended, for the reasons below.
+
+* It fits the field either way with room to spare, at an aspect of about
+  two to one. AR3 is 4.5 to one.
+* Its rails are 12.7 mm long and each channel feeds two north and two south
+  edges, so a rail of 105 um holds the drop to 1.0%. The one channel of AR3
+  is 25.3 mm long and feeds eight edges, which takes rails of 418 um and a
+  channel of 860 um.
+* A mirrored row keeps the offsets of the east and west pins, so every
+  fold pair lies one row pitch (1,333.92 um) apart and every fold link has
+  nearly the same route, 1,354 to 1,386 um. In AR2 the turned rows mirror
+  the offsets, and the pairs lie 744 to 1,984 um apart.
+* Each channel holds the north signal pins of one row (344). The channels
+  of AR2 that two north edges share hold 688.
+
+AR1 has three folds where AR3 has one. Each fold link keeps at least
+1.706 ns of setup slack at slow with the modelled route (section 4.3).
+AR2 has channels that two north edges share (channels 1 and 3) and one
+that two south edges share (channel 2), which holds supply rails only
+(section 3.6). The sketch below shows AR1.
+
+.. figure:: images/pea_chip_arrangement.png
+   :width: 100%
+
+   Arrangement AR1, drawn by ``make arrangement-picture``
+   (``flow/arrangement_picture.py``) from the DEF of the arrangement check.
+   Slice outlines with their orientation marks, channels with their rails,
+   and the folds at the row ends (drawn wider than their 36.48 um).
+
+3.5 Pins in each orientation
+----------------------------
+
+The pin order gives each offset from the slice's own south-west corner.
+When the slice is placed in another orientation, each offset counts from
+the corner of the placed outline to which that corner moves, as given
+below. Offsets along an edge keep their size but run the other way when
+the orientation mirrors that edge.
+
+.. table:: Pins of a placed slice
+
+   ===========  ==============  ===============  ===============  ===================================
+   Orientation  Offsets from    West pins on     North pins on    Offset in the chip, from the
+                the placed                                        placed south-west corner
+   ===========  ==============  ===============  ===============  ===================================
+   N            south-west      west edge        north edge       x, y
+   FS           north-west      west edge        south edge       x, 1103.76 - y
+   FN           south-east      east edge        north edge       6313.44 - x, y
+   S            north-east      east edge        south edge       6313.44 - x, 1103.76 - y
+   ===========  ==============  ===============  ===============  ===================================
+
+In a returning row of FN slices, each slice's ``m_axis_*`` and
+``mesh_e_*`` pins lie on its west edge and the next slice's ``s_axis_*``
+and ``mesh_w_*`` pins on its east edge, at the same y offsets, so they
+touch as in an upright row. In a row of S slices both pins of a pair move
+to 1103.76 - y and still touch. The arrangement check found all 268 link
+pin pairs of the abutted boundaries touching in AR1 and AR2, and all 402 in
+AR3.
+
+The supply pins are not symmetric about the slice's middle. In FN or S the
+first pin from the placed west edge is ``VDD`` at 33.84 um, then ``VSS`` at
+64.08 um, alternating every 30.24 um, so the pins of a returning row stand
+13.92 um from those of an upright row, with the nets in the other order.
+Across a channel, the pins of the other net on the facing edge lie at
+least 13.92 um away between centres, 10.92 um between edges, against the
+TopMetal1 spacing of 1.64 um.
+
+The slice is 13,153 Metal2 pitches (0.48 um) wide and 2,628 Metal3
+pitches (0.42 um) tall. With its origin on both grids, its north pins stay
+on the Metal2 tracks and its west and east pins on the Metal3 tracks in
+every allowed orientation. The arrangement check found all 2,448 signal
+pin centres on the grid. The TopMetal1 and TopMetal2 pitches do not divide
+the slice, and the chip joins the supply pins with stubs of its own.
+
+3.6 Channels between rows
+-------------------------
+
+In AR1 each channel between two rows holds the north edge of the lower
+row and the south edge of the upper row: the lower row's 344 north signal
+pins and 416 supply pins a net from both edges. The chip's ``VDD`` and
+``VSS`` rails run west to east on TopMetal2 over the core's width and are
+fed at both ends by the chip's core ring. Each supply pin is continued by a
+TopMetal1 stub of its own width across the channel, which crosses the rail
+of the other net without a via and joins its own rail with TopVia2 cuts.
+The rails are sized for a drop of 1.0% of 1.20 V (12 mV) at full load,
+from I R / 8 for a rail fed at both ends with an even load, and made 6%
+wider for the slits that the layout rules ask of wide metal (SG13G2 Layout
+Rules, section 7.3). The signal routes run west to east under the rails,
+on Metal3 and Metal5 at the 0.42 um pitch. Metal1 is left to the cells
+that the chip places in the channel. The estimate of each channel is given
+below (arrangement check, runs AR1 to AR3). The currents of ``VSS`` are
+within 0.5 mA of those of ``VDD``.
+
+.. table:: Channel contents and widths
+
+   =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
+   Run    Channel           Edges      Pins   Workload   Full load  Rail   Rails    Signal   Tracks   Tracks
+                                       a net  a net      a net      a net  and      pins     bused    worst
+                                                                           gaps
+   =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
+   AR1    1, 2 and 3        N and S    416    32.69 mA   51.48 mA   105.1  225.12   344      61.32    72.66
+   AR1    south band        S          208    14.09 mA   22.19 mA   45.3   106.97   0        0        0
+   AR1    north band        N          208    18.60 mA   29.30 mA   59.8   133.15   344      61.32    72.66
+   AR2    1 and 3           N and N    416    37.20 mA   58.59 mA   119.6  251.29   688      110.88   144.90
+   AR2    2                 S and S    416    28.18 mA   44.38 mA   90.6   198.95   0        0        0
+   AR3    1                 N and S    832    65.38 mA   102.97 mA  418.4  851.86   688      110.88   144.90
+   =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
+
+Widths are in um. The rails and their three gaps of 5.00 um (the
+TopMetal2 spacing of wide metal) set each channel's width, and the signal
+tracks fit under them. The bused case shares the APB address, write data,
+enable and write, ``scan_en``, ``test_mode``, both clocks, both resets and
+``start`` among the slices of a row (54 nets) and keeps each slice's APB
+select, read data, ready and error, scan data and ``done`` (118 pins). The
+worst case gives every north signal pin a track along the whole channel.
+At full load each rail end carries 0.245 mA/um in AR1 against the
+TopMetal2 limit of 16 mA/um, and the largest pin carries 0.283 mA, which
+one TopVia2 cut holds.
+
+The estimate leaves out the core ring, the pads and the feed from the ring
+to the rail ends. It takes an even load, while the pin currents vary by a
+factor of about three along a slice (section 7.2). The channel wires of
+12.7 mm need repeaters, and the supply vias of cells in the channel cut
+the Metal3 and Metal5 tracks under them, neither of which is counted.
 
 4. Clocks
 =========
@@ -257,6 +503,71 @@ The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
 at least 0.344 ns at that skew, at every corner.
+
+4.3 Links at a fold
+-------------------
+
+At a fold the links run through a chip route from the east edge of the
+last slice of one row to the east edge of the first, mirrored, slice of the
+next, instead of through touching pins. Each route adds its delay to the
+setup side of a link and takes it off the hold side. The fold check
+(Conchoid-PEA layout checks, section 3.8) times two slices joined so on the
+committed views, with the 5% derate of section 2.2 on the slices' and the
+route's cells and wires, the 0.23 ns and 0.05 ns uncertainty and a
+neighbour skew of -0.15 and +0.15 ns. It gives, for each link, the window
+of route delay in which setup and hold are met: the least is the route
+delay less the hold slack, the most the route delay plus the setup slack.
+The windows are given below (run FL2).
+
+.. table:: Window of route delay at a fold, run FL2 (ns)
+
+   ==================================================  ==============  ==============  ==============
+   Link                                                Slow            Typical         Fast
+   ==================================================  ==============  ==============  ==============
+   ``mesh_e_out`` into ``mesh_w_in``                   -1.687, 3.787   -0.921, 5.362   -0.494, 6.236
+   ``mesh_w_out`` into ``mesh_e_in``                   -1.584, 3.709   -0.885, 5.282   -0.491, 6.154
+   ``m_axis_*`` into ``s_axis_*``                      -1.152, 3.099   -0.642, 4.878   -0.359, 5.885
+   ``s_axis_tready`` into ``m_axis_tready``            -1.161, 4.125   -0.628, 5.495   -0.335, 6.264
+   ==================================================  ==============  ==============  ==============
+
+Each pair is the least and the most. Every least lies below zero, so a
+fold needs no least delay. The most is set by the setup of
+``m_axis_tvalid`` into ``s_axis_tvalid`` at every corner, whose
+clock-to-output arc in the slow view is 4.799 ns and leaves 3.099 ns of the
+8.0 ns period to the route.
+
+The route of AR1 was modelled as an estimate of a route that the chip will
+make, as given below. It leaves the east edge on a Metal3 stub of 40 um,
+runs north on Metal4 by the row pitch of 1,333.92 um and enters the east
+edge of the next slice on a second stub of 40 um, 1,413.92 um pin to pin,
+longer than the 1,354 to 1,386 um that the arrangement check finds. A
+``sg13g2_buf_8`` stands at the end of the driver's stub and then every
+343.48 um, four a link. The wire's figures at the minimum width of 0.20 um
+were read from the kit's technology LEF: 0.515 ohm/um on both layers
+(RPERSQ 0.103 ohm), 0.0918 fF/um to ground on Metal4 and 0.0920 fF/um on
+Metal3 (CPERSQDIST and EDGECAPACITANCE), and 20 ohm a via cut. The
+coupling to a neighbour, 0.1171 fF/um on Metal4 and 0.1181 fF/um on
+Metal3 at 0.21 um spacing, was read from the kit's extraction rules. The
+setup side counts both neighbours of a wire in the bundle of 67 with a
+factor of 2, the hold side none, and the capacitance is scaled by 1.12 at
+slow and 0.88 at fast.
+
+.. table:: Modelled fold route of AR1, run FL2 (ns)
+
+   ======  ====================  ====================  ==========================  ==========================
+   Corner  Route delay, hold     Route delay, setup    Worst setup slack           Worst hold slack
+   ======  ====================  ====================  ==========================  ==========================
+   slow    0.529 to 0.609        1.350 to 1.422        1.706, stream valid         1.689, stream data
+   typ     0.327 to 0.373        0.814 to 0.852        4.040, stream valid         0.970, ``tready``
+   fast    0.217 to 0.242        0.512 to 0.536        5.358, stream valid         0.559, ``tready``
+   ======  ====================  ====================  ==========================  ==========================
+
+Every link of the fold lies inside its window with this route. At slow the
+route may grow to about 3.2 mm with the same buffers every 450 um before
+``m_axis_tvalid`` misses setup (run FL1). The fold is timed at the same
+neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
+the ``clk`` pins of the two slices at a fold, one row pitch apart, within
+0.15 ns as well.
 
 5. Resets
 =========
@@ -356,8 +667,10 @@ of sign-off's check, which runs the workload's 19.61 mW.
 
 The current that each pin carries, from sign-off's IR step of run F32, is
 given below with the total of each net. At full load (30.89 mW at 1.20 V) a
-slice draws 25.7 mA on each net, about 0.12 mA a pin on average, and a row
-of eight draws 206 mA. The current density check found every supply layer
+slice draws 25.7 mA on each net, about 0.12 mA a pin on average, and a chip
+of eight draws 206 mA. At the workload the north pins carry 9.30 mA of
+``VDD`` and 9.08 mA of ``VSS`` and the south pins 7.04 and 7.27 mA, from
+which section 3.6 sums the current of each channel. The current density check found every supply layer
 within the process specification's limit (Conchoid-PEA layout checks,
 section 3.9).
 
@@ -468,7 +781,8 @@ the signal pins and their order, the outline and the base layers.
 A metal-only release hands over the files below for each level. The LEF and
 the pin order stay as released when the pins and the blocked layers do not
 change, as in release 1.3. Release 1.4 changed the supply pins, and with
-them the abstract and the pin order (section 3.2).
+them the abstract and the pin order (section 3.2). Release 1.5 changed the
+slice abstract alone, by its ``SYMMETRY`` statement (section 3.3).
 
 .. table:: Hand-off of a metal-only release
 
@@ -494,6 +808,16 @@ views, since their arcs can change.
 
 * The drop of section 7.2 was found with every supply pin fed. A chip
   that joins only some of the pins was not analysed.
+* No DRC, LVS or antenna check has been run on a mirrored or turned slice
+  (section 3.3). The reasoning of section 3.3 stands in, and the chip's
+  own checks of the placed slices are the first to run.
+* The channel widths of section 3.6 are estimates with an even load, and
+  leave out the core ring, the pads, repeaters and the channel cells'
+  supply vias. The fold route of section 4.3 is a model, timed for AR1
+  only, and the links of AR2, whose pairs lie 744 to 1,984 um apart, were
+  not timed.
+* The fold check takes the same 0.15 ns neighbour skew for the two slices
+  at a fold, which stand one row pitch apart, as for abutted slices.
 * The views' clock-to-output arcs carry no on-chip variation derate, so the
   chip must derate the slice's cell delays itself (section 2.2).
 * The link check drives the slice ``clk`` pins with an ideal edge. The
