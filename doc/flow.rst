@@ -950,14 +950,21 @@ with its layer's spacing on its sides and inner end, out of its layer's
 obstruction. It stops if that layer has no whole-die obstruction to cut.
 The pin order lists a supply pin that meets one edge like a signal pin, by
 edge and offset. Releases 1.2 and 1.3, whose supply pins are straps over
-the die, keep their abstract and pin order.
+the die, keep their abstract and pin order. From release 1.5 the slice
+abstract also states ``SYMMETRY X Y``, which ``flow/handoff.tcl`` writes
+after its ``SIZE`` statement, so that a chip may place the slice mirrored
+or turned. The tile abstract states none, since the slice places the tile
+upright only.
 
 ``make signoff`` runs ``gds``, ``eco-slice-metal``, ``gds-eco``,
 ``supply-slice``, ``gds-row``, ``handoff``, ``signoff-pea_tile``,
 ``signoff-pea_slice_row``, ``check-exit``, ``check-spares``, ``checks``,
 ``check-test-power``, ``xcheck``, ``equiv``, ``check-model-slice``,
-``check-base-layers-row``, ``check-links``, ``check-links-flat``,
-``check-faults-links``, ``check-current`` and ``check-faults-current``,
-with ``SLICE_BUILD=pea_slice_row``. ``make ci`` adds ``supply-slice``,
-``frozen-pea_slice_row``, ``check-base-layers-row``, ``check-links`` and
-``check-faults-links`` to the steps of release 1.3.
+``check-base-layers-row``, ``check-links``, ``check-folds``,
+``check-links-flat``, ``check-faults-links``, ``check-faults-folds``,
+``check-current`` and ``check-faults-current``, with
+``SLICE_BUILD=pea_slice_row``. ``make ci`` adds ``supply-slice``,
+``frozen-pea_slice_row``, ``check-base-layers-row``, ``check-links``,
+``check-folds``, ``check-faults-links`` and ``check-faults-folds`` to the
+steps of release 1.3. The fold steps of release 1.5 run the arrangement
+check first (Conchoid-PEA layout checks, sections 3.8 and 3.10).

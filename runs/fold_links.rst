@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. fold_links.rst
-.. Link timing of two slices at a fold, run FL1
+.. Link timing of two slices at a fold, runs FL1 and FL2
 .. ===========================================================================
 
-====================================
-Fold link timing, run FL1
-====================================
+===================================
+Fold link timing, runs FL1 and FL2
+===================================
 
 1. Runs
 =======
@@ -171,8 +171,8 @@ With ``sg13g2_buf_8`` every 450 um, a run of 3250 um passes at slow with a
 worst setup slack of 0.022 ns and 3300 um fails with -0.010 ns, so a fold
 route can be about 3.2 mm long. With the 230 um channel that the
 arrangement check asks for (run record of the arrangement check, runs AR1
-to AR3), the run is 1333.76 um, and the worst slacks are 1.706 ns setup at
-slow and 0.559 ns hold at fast. The check passes there too.
+to AR3), the run is 1333.92 um, which is the default since commit
+``c194271``. Run FL2 of section 7 times it.
 
 5. Failures seen
 ================
@@ -241,3 +241,28 @@ neighbours sit side by side. Whether the chip's tree can do so is not
 checked here. The fault run's 1.65 ns is 0.020 ns past the tightest window
 of the release 1.4 views. If new views widen that window by more than
 0.02 ns, the fault target fails and its figure must be raised.
+
+7. Run FL2, the row pitch of the recommended arrangement
+========================================================
+
+Run FL2 is ``make check-folds`` with the route of 1333.92 um, the row
+pitch of arrangement AR1 (slice height 1103.76 um and a channel of
+230.16 um), with the other settings of FL1. It ran at commit ``c194271``
+and again in the sign-off record build at the same commit, with the same
+figures, and every item passed. The windows moved by at most 0.001 ns
+against FL1, since a window hardly depends on the route. The route and the
+slacks are given below.
+
+.. table:: Modelled route of run FL2 (ns)
+
+   ======  ===============  ===============  ============================  ============================
+   Corner  Hold analysis    Setup analysis   Worst setup slack             Worst hold slack
+   ======  ===============  ===============  ============================  ============================
+   slow    0.529 to 0.609   1.350 to 1.422   1.706, ``m_axis_tvalid``      1.689, ``m_axis_tdata[17]``
+   typ     0.327 to 0.373   0.814 to 0.852   4.040, ``m_axis_tvalid``      0.970, ``s_axis_tready``
+   fast    0.217 to 0.242   0.512 to 0.536   5.358, ``m_axis_tvalid``      0.559, ``s_axis_tready``
+   ======  ===============  ===============  ============================  ============================
+
+The route has four stages of 343.48 um. The windows of FL2 are those of
+the integration notes, section 4.3. The fault run of ``make
+check-faults-folds`` on this route failed ``setup`` with -0.026 ns.

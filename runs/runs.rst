@@ -131,6 +131,11 @@ The table lists the runs of the sign-off command that decided something.
    C3   slice  own current density        1.4 on F32, 208 pins a net, worst 6.0%     9c68f91
    F33  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        7d71dbd
    F34  slice  all, release, pins         SIGNOFF PASS, 33 checks (layout E4)        7d71dbd
+   AR1  chip   own arrangement check      four rows of two, N FN N FN, 230.16 um     d6ea56e
+   AR2  chip   own arrangement check      four rows of two, N S N S, 260.40 um       d6ea56e
+   AR3  chip   own arrangement check      two rows of four, N FN, 860.16 um          d6ea56e
+   FL1  fold   own fold check, views      most 3.100 ns at slow, route 1323.76 um    dca2ff0
+   FL2  fold   own fold check, views      route of AR1, setup +1.706 ns at slow      c194271
    ===  =====  =========================  =========================================  =======
 
 3. Records
@@ -160,3 +165,5 @@ The records of the runs that decided something sit beside this table:
 * Release 1.4 supply pins (E3, E4, F31 to F34)
 * Link timing of abutted slices (L1, L2)
 * Supply current density (C1 to C3)
+* Arrangement of eight slices (AR1 to AR3)
+* Fold link timing (FL1, FL2)
