@@ -417,7 +417,9 @@ within 0.5 mA of those of ``VDD``.
 
 Widths are in um. The rails and their three gaps of 5.00 um (the
 TopMetal2 spacing of wide metal) set each channel's width, and the signal
-tracks fit under them. The bused case shares the APB address, write data,
+tracks fit under them. The 344 north signal pins of a row of AR1 take 290
+tracks bused and 344 in the worst case, half of them on each of the two
+layers, and the 688 of AR2's and AR3's shared channels take 526 and 688. The bused case shares the APB address, write data,
 enable and write, ``scan_en``, ``test_mode``, both clocks, both resets and
 ``start`` among the slices of a row (54 nets) and keeps each slice's APB
 select, read data, ready and error, scan data and ``done`` (118 pins). The
