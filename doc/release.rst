@@ -10,15 +10,166 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 What changed
 ----------------
 
+Release 1.5 makes the slice placeable in a chip of eight as handed off.
+Eight slices in one row, as the integration notes had them up to release
+1.4, are 50.5 mm long and fit no exposure field of 26 x 33 mm, so a chip
+folds the chain into rows, and each returning row must be mirrored or
+turned. The slice abstract now states ``SYMMETRY X Y``, which allows the
+orientations N, FS, FN and S, and the integration notes (section 3.3) give
+the reason that each is valid. Up to release 1.4 the abstract stated no
+symmetry, which allows N only.
+
+The integration notes give three arrangements of eight slices within the
+field and recommend four rows of two with the returning rows mirrored
+(FN), 13,699.84 x 6,565.84 um with a pad ring of 500 um a side (sections
+3.4 to 3.6). They give the pins of a placed slice in each orientation, the
+channels between rows with their rails, signal tracks and currents, and
+the windows of route delay of the links at a fold with a modelled chip
+route (section 4.3). The row of eight is gone from the documents, and the
+estimate of a row fed from its ends is worked again for a row of two.
+
+Two checks were added. The arrangement check (Conchoid-PEA layout
+checks, section 3.10) places eight instances of the abstract in a stated
+arrangement and checks the orientations against the abstract's symmetry,
+the link pins of abutted slices in upright and returning rows, the fold
+pin distances, the pins on the track grid, the facing supply pins, the
+outline in the field and the channel widths against their rails and
+tracks. The fold check (section 3.8) times two slices joined at a fold
+through a buffered route on the committed views. Both join the link
+check's steps in ``make ci`` and ``make signoff``.
+
+No cell or wire of either level changed. The slice abstract is the only
+hand-off file with a new sum, and the tile abstract is as it was.
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``c194271`` in 51 min 58 s. It rebuilt release 1.2,
+the change of release 1.3 and the supply pins of release 1.4, and signed
+off the tile (run F35) and the release 1.4 slice (run F36), compared with
+its committed abstract of release 1.5, with SIGNOFF PASS. Every own check
+passed but the listed slice views row, and the target ended with exit
+status 0. The recorded figures equal those of release 1.4 line for line.
+The fold check on the record build (run FL2) gave the figures of the same
+run in the working build. CI (``.ci/run`` in a fresh clone with an empty
+HOME) passed at ``c194271`` in 17 min 26 s, with the fold check and its
+fault run, which took 2 s and 4 s. The release runs F37 and F38 then ran
+``signoff run --release`` on the same build, brought to commit
+``1c8fdd8``, and gave SIGNOFF PASS with the record compared, in 4 min 49 s and
+9 min 13 s.
+
+.. table:: Sign-off runs of release 1.5
+
+   ===  ==============  =====================  ============================================  =======
+   Run  Level           Bars                   Verdict                                       Commit
+   ===  ==============  =====================  ============================================  =======
+   F35  tile            sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     c194271
+   F36  slice           sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded     c194271
+   F37  tile            release                SIGNOFF PASS, 30 checks, record compared      1c8fdd8
+   F38  slice           release                SIGNOFF PASS, 33 checks, record compared      1c8fdd8
+   ===  ==============  =====================  ============================================  =======
+
+The release 1.4 slice keeps its configuration (``signoff/pea_slice_row.toml``)
+and its limits. Its ``[[rebuilt]]`` entries compare the committed abstract,
+Liberty views and pin order with those of the fresh hand-off, and passed
+with the new abstract. The frozen check passed as in release 1.4, with 0
+cells added, removed, moved or resized and 2 nets rerouted (``VDD`` and
+``VSS``).
+
+1.3 Figures before and after
+----------------------------
+
+Every figure of the slice and the tile is that of release 1.4. The figures
+that are new in release 1.5 are given below, from the runs named.
+
+.. table:: Release 1.4 against release 1.5
+
+   =============================================  ====================  ======================  =================
+   Figure                                         1.4                   1.5                     Run or check
+   =============================================  ====================  ======================  =================
+   Orientations of the slice                      N                     N, FS, FN, S            abstract
+   Chip of eight                                  one row, 50,507.52    four rows of two,       AR1
+                                                  x 1103.76 um, fits    13,699.84 x 6,565.84
+                                                  no field              um with the pad ring
+   Abutted link pins touching, returning rows     not checked           268 of 268 (FN rows)    AR1
+   Fold pair distance                             no fold               1,333.92 um             AR1
+   Channel width between rows                     not estimated         230.16 um               AR1
+   Channel rail current a net, full load          not estimated         51.48 mA                AR1
+   Most route delay at a fold, slow               not timed             3.099 ns, stream valid  FL2
+   Modelled fold route, slow                      not timed             1.350 to 1.422 ns       FL2
+   Fold slack, setup at slow and hold at fast     not timed             +1.706 ns, +0.559 ns    FL2
+   Row fed from its ends through joined straps    29% (row of eight)    1.82% (row of two)      estimate
+   Setup and hold at slow and fast, slice         +0.504, +0.064 ns     +0.504, +0.064 ns       F32, F36
+   =============================================  ====================  ======================  =================
+
+1.4 Hand-off files
+------------------
+
+Every hand-off file keeps its release 1.4 sum but the slice abstract, which
+gains its ``SYMMETRY`` statement: every GDS, netlist, SPEF, Liberty view,
+SDC and pin order, and the tile abstract. The committed slice abstract
+was renewed. The sums of the build of runs F35 and F36 are given below.
+
+.. table:: Hand-off files of release 1.5
+
+   ======================================  ================================================================  ===========
+   File                                    sha256                                                            Against 1.4
+   ======================================  ================================================================  ===========
+   ``pea_tile/*`` (12 files)               as in releases 1.2 to 1.4                                         kept
+   ``pea_slice/pea_slice.lef``             cf4f6e491d87958fc768ddf762e80b9c7b9015da6daa852b6530f36296ea1176  changed
+   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 2.4)                                   kept
+   ======================================  ================================================================  ===========
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Those of release 1.4 (section 2.5) stand, with these changes:
+
+.. table:: Open items and weaknesses of release 1.5
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   A chip of eight in the field         closed: four rows of two with mirrored returning rows, placed
+                                        by the arrangement check
+   Placement orientations               closed: the abstract states ``SYMMETRY X Y``
+   Checks on a mirrored slice           not run: sign-off's DRC, LVS and antenna checks read the slice
+                                        upright, and the reasons of the integration notes, section
+                                        3.3, stand in
+   Fold links                           timed on a modelled route of one length for the recommended
+                                        arrangement; the turned arrangement, whose pairs lie 744 to
+                                        1,984 um apart, was not timed
+   Fold fault run                       its added delay lies 0.026 ns beyond the tightest window, so
+                                        views with a wider window would need a larger figure
+   Channels between rows                estimated with an even load, without the core ring, pads,
+                                        repeaters and channel cells
+   Neighbour skew at a fold             the chip is asked for 0.15 ns between slices one row pitch
+                                        apart, as between abutted slices
+   Row fed from its ends                estimated only (1.82% for a row of two), not analysed; the
+                                        estimate for a row of eight was dropped with the row
+   ===================================  ===============================================================
+
+A run of the kit's DRC deck on the kit's standard cells and one of the
+slice's SRAMs, placed in each of the four orientations, gave the same
+results in each. It was made once outside the project to read the deck,
+is not a check of the project and can't be repeated from the repository.
+
+2. Release 1.4
+==============
+
+2.1 What changed
+----------------
+
 Release 1.4 makes the slice arrayable as handed off. Its supply pins are
 now on TopMetal1 at the north and south edges, where the chip's grid can
-reach every slice of a row of eight from outside the row: the ends of the
+reach every slice of a row from outside the row: the ends of the
 104 ``VDD`` and 104 ``VSS`` TopMetal1 straps, 3.00 by 3.00 um, 60.48 um
 apart on each net (integration notes, section 3.2). The TopMetal2 straps
 stay as wires and are no longer pins, and the abstract leaves TopMetal1
@@ -42,7 +193,7 @@ link check found that the views' clock-to-output arcs carry no derate, so
 the integration notes, section 2.2, now ask the chip to derate the slice's
 cell delays by 5%. Releases 1.0 to 1.3 said the opposite.
 
-1.2 Runs
+2.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -78,7 +229,7 @@ added, removed, moved or resized and 2 nets rerouted, which are ``VDD``
 and ``VSS``. Its pin items compare the signal pins, which did not change.
 The base-layer check found no difference under Metal1 against release 1.2.
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 Release 1.3's figures come from runs F27 and F28 and the own checks of
@@ -114,7 +265,7 @@ theirs.
    add16, start to done (70 cycles)               66 cycles             66 cycles             F28, F32
    =============================================  ====================  ====================  =================
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 The tile's files, the slice's netlist and the slice's constraints keep
@@ -145,10 +296,10 @@ are given below.
    ``pea_slice/pea_slice_pins.txt``        100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773  changed
    ======================================  ================================================================  ===========
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.3 (section 2.5) stand, with these changes:
+Those of release 1.3 (section 3.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.4
 
@@ -172,10 +323,10 @@ Those of release 1.3 (section 2.5) stand, with these changes:
    ===================================  ===============================================================
 
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.3 stops the sequencer on an illegal operation. An instruction
@@ -214,7 +365,7 @@ spares from free ones. The top's idle rise of 0.061 mW from release 1.1 to
 ``clk`` tree has 39 more buffers on the release 1.2 placement. Spare, tie
 and hold cells add under 0.001 mW.
 
-2.2 Runs
+3.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -251,7 +402,7 @@ check passed with 0 cells added, removed, moved or resized and 49 nets
 rerouted. The base-layer check found no difference under Metal1 against
 release 1.2. Metal2 to Metal5 and the Via1 to Via4 cells changed.
 
-2.3 Figures before and after
+3.3 Figures before and after
 ----------------------------
 
 Release 1.2's figures come from runs F21 and F22 and the own checks of their
@@ -286,7 +437,7 @@ build, release 1.3's from runs F27 and F28 and the own checks of theirs.
    Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F22, F28, power
    =============================================  ====================  ====================  =================
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 The tile's files and the slice's constraints, abstract and pin order keep
@@ -315,10 +466,10 @@ runs F27 and F28 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483  kept
    ========================================  ================================================================  ===========
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.2 (section 3.5) stand, with these changes:
+Those of release 1.2 (section 4.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.3
 
@@ -343,10 +494,10 @@ Those of release 1.2 (section 3.5) stand, with these changes:
    ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID
    ===================================  ===============================================================
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.2 makes both levels ready for metal-only changes and brings back
@@ -386,7 +537,7 @@ extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
 of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
 fast corner needs them (runs H1 and H2).
 
-3.2 Runs
+4.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -416,7 +567,7 @@ check among its steps.
    F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
-3.3 Figures before and after
+4.3 Figures before and after
 ----------------------------
 
 Release 1.1's figures come from runs F17 and F18 and the own checks of
@@ -487,7 +638,7 @@ enable's register (1.26 ns in release 1.1).
    ``u_ctin.u_gate_accept``           0.221   0.968
    =================================  ======  ======
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 Every layout, netlist, parasitics, abstract and Liberty file of both levels
@@ -527,10 +678,10 @@ The sums of the build of runs F21 to F24 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
    ========================================  ================================================================
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.1 (section 4.5) stand, with these changes:
+Those of release 1.1 (section 5.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.2
 
@@ -564,10 +715,10 @@ Those of release 1.1 (section 4.5) stand, with these changes:
    Global route overflow                2 tracks, not 0
    ===================================  ===============================================================
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -589,7 +740,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-4.2 Runs
+5.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -612,7 +763,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-4.3 Figures before and after
+5.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -650,13 +801,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 4.5).
+and is further over it now; the total skew meets 0.8 ns (section 5.5).
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 6.4). The slice's committed views were renewed for
+release 1.0 (section 7.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -673,10 +824,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 6.6) stand, with these changes:
+Those of release 1.0 (section 7.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -702,10 +853,10 @@ Those of release 1.0 (section 6.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -726,7 +877,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-5.2 Run
+6.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -743,28 +894,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 6.3).
+checks equals release 1.0 (section 7.3).
 
-5.3 Hand-off files
+6.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 6.4): the layouts, netlists and parasitics of both
+release 1.0 (section 7.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-5.4 Open items and weaknesses
+6.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 6.6), with the tile's survivor 19 named
+Those of release 1.0 (section 7.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -781,7 +932,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -797,7 +948,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -825,7 +976,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-6.4 Hand-off files
+7.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -856,7 +1007,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-6.5 Closed
+7.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -870,7 +1021,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-6.6 Listed misses and known weaknesses
+7.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

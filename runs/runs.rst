@@ -136,6 +136,10 @@ The table lists the runs of the sign-off command that decided something.
    AR3  chip   own arrangement check      two rows of four, N FN, 860.16 um          d6ea56e
    FL1  fold   own fold check, views      most 3.100 ns at slow, route 1323.76 um    dca2ff0
    FL2  fold   own fold check, views      route of AR1, setup +1.706 ns at slow      c194271
+   F35  tile   all, recorded              SIGNOFF PASS, 29 checks (layout T5)        c194271
+   F36  slice  all, recorded, symmetry    SIGNOFF PASS, 32 checks (layout E4)        c194271
+   F37  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        1c8fdd8
+   F38  slice  all, release, symmetry     SIGNOFF PASS, 33 checks (layout E4)        1c8fdd8
    ===  =====  =========================  =========================================  =======
 
 3. Records
