@@ -62,8 +62,8 @@ run in the working build. CI (``.ci/run`` in a fresh clone with an empty
 HOME) passed at ``c194271`` in 17 min 26 s, with the fold check and its
 fault run, which took 2 s and 4 s. The release runs F37 and F38 then ran
 ``signoff run --release`` on the same build, brought to commit
-``1c8fdd8``, and gave SIGNOFF PASS with the record compared, in 4 min 49 s and
-9 min 13 s.
+``1c8fdd8``, and gave SIGNOFF PASS with the record compared, in 4 min 49 s
+and 9 min 13 s. CI passed again at ``e59e44f`` in 14 min 31 s.
 
 .. table:: Sign-off runs of release 1.5
 

@@ -94,7 +94,8 @@ failure(s)` in 51 min 58 s, and the figures are recorded in
 `runs/signoff.csv`, unchanged from release 1.4. Only SIGNOFF PASS of the
 `signoff` command counts as signed off. The release runs F37 (tile) and F38
 (slice) gave SIGNOFF PASS with the release bars on the same build at
-commit `1c8fdd8`. CI passed at `c194271` in 17 min 26 s. The release 1.4
+commit `1c8fdd8`. CI passed at `c194271` in 17 min 26 s and at `e59e44f`
+in 14 min 31 s. The release 1.4
 slice keeps its own configuration (`signoff/pea_slice_row.toml`) with the
 locked slice limits and a [frozen] table on the release 1.3 slice, whose
 check passed with no cell added, removed, moved or resized and no change
@@ -217,7 +218,7 @@ the lock, design, bench, coverage and mutant checks of the changed slice's
 configuration, and then makes the release 1.4 supply pins and runs their
 frozen check, the base-layer check against release 1.2, the link check on
 the committed views, the arrangement and fold checks, and their fault runs.
-It passed at `c194271` in 17 min 26 s.
+It passed at `c194271` in 17 min 26 s and at `e59e44f` in 14 min 31 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
 own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
