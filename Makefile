@@ -44,6 +44,17 @@ SLICE_RTL    := rtl/pea_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcar
 pea_tile_SDC  := constraints/pea_tile_func.sdc
 pea_slice_SDC := constraints/pea_slice_func.sdc
 
+# Speed grades. GRADE=135 names the 135 MHz constraints to the own checks,
+# whose reports then go to folders of their own.
+GRADE              ?= 125
+GRADE_SUFFIX       := $(if $(filter 135,$(GRADE)),_135)
+GRADE_PERIOD       := $(if $(GRADE_SUFFIX),7.4,8.0)
+pea_tile_GRADE_SDC  := constraints/pea_tile_func$(GRADE_SUFFIX).sdc
+pea_slice_GRADE_SDC := constraints/pea_slice_func$(GRADE_SUFFIX).sdc
+ifeq ($(filter 125 135,$(GRADE)),)
+$(error GRADE is $(GRADE), and only 125 and 135 exist)
+endif
+
 TILE          := $(BUILD)/pea_tile
 SLICE         := $(BUILD)/pea_slice
 TILE_VIEWS    := $(TILE)/views/pea_tile.lef $(foreach corner,slow typ fast,$(TILE)/views/pea_tile_$(corner).lib)
@@ -297,6 +308,20 @@ $(BUILD)/pictures/%.png: FORCE
 picture: $(BUILD)/pictures/pea_tile-$(PICTURE_STAGE).png
 	@if [ -f $(SLICE)/$(PICTURE_STAGE)/pea_slice.def ]; then \
 	 $(MAKE) --no-print-directory $(BUILD)/pictures/pea_slice-$(PICTURE_STAGE).png; fi
+
+# ----------------------------------------------------------------------------
+# Constraints of the 135 MHz grade
+# ----------------------------------------------------------------------------
+# Generated from the 125 MHz files, which stay as handed off
+GRADE_LEVELS := pea_tile pea_slice
+
+grade-sdc:
+	@$(foreach level,$(GRADE_LEVELS),python3 flow/grade_sdc.py $(level) 7.4 constraints/$(level)_func_135.sdc;)
+
+check-grade-sdc:
+	@$(foreach level,$(GRADE_LEVELS),python3 flow/grade_sdc.py $(level) 7.4 constraints/$(level)_func_135.sdc --check;)
+
+.PHONY: grade-sdc check-grade-sdc
 
 # ----------------------------------------------------------------------------
 # Model and testbench

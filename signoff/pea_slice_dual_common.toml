@@ -1,0 +1,138 @@
+# ============================================================================
+# pea_slice_dual_common.toml
+# Slice sign-off settings common to both grades of the two-grade layout
+# ============================================================================
+# Included by pea_slice_dual.toml (125 MHz) and pea_slice_135.toml (135 MHz),
+# which add the specification's limits of their grade, the design
+# description and the functional-mode constraints.
+
+[vars]
+layout = "pea_slice_dual"
+
+# ----------------------------------------------------------------------------
+# Flow results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/$layout/synth/pea_slice.v"
+def   = "build/$layout/final/pea_slice.def"
+gds   = "build/$layout/final/pea_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Timing change on the release 1.5 slice
+# ----------------------------------------------------------------------------
+# The layout is a timing stage on the routed release 1.5 slice: cells are
+# resized, buffered and moved, the clock tree is edited and the changed nets
+# are routed again, while the function, the outline, every pin and the
+# supply grid above Metal5 stay as released.
+[frozen]
+start  = "build/pea_slice_row/final/pea_slice.def"
+keep   = ["logic", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.6 closes the slice at 7.4 ns on the release 1.5 layout with sizes, buffers and clock tree edits alone, and keeps its outline, signal and supply pins, pin order and the supply grid above Metal5, so that the arrangement of eight slices holds"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "pea_tile"
+lef  = "build/pea_tile/views/pea_tile.lef"
+gds  = "build/pea_tile/final/pea_tile.gds"
+lib  = { slow = "build/pea_tile/views/pea_tile_slow.lib", typical = "build/pea_tile/views/pea_tile_typ.lib", fast = "build/pea_tile/views/pea_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock and reset crossings
+# ----------------------------------------------------------------------------
+# Shift mode is not searched once every flop is a scan flop, so the reset
+# bypass of test_mode needs no entry of its own.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and released through pea_rstsync (u_rstsync_core, u_apb.u_rstsync_apb)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge"]
+reason = "four-phase request and acknowledge levels, each through its own pea_sync (u_apb.u_sync_req, u_apb.u_sync_ack)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rstsync_core.stage[1]", "u_apb.u_rstsync_apb.stage[1]"]
+reason = "each domain's synchronized reset level, seen by the other domain through a pea_sync (u_apb.u_sync_core_reset, u_apb.u_sync_apb_reset)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.payload_addr", "u_apb.payload_wdata", "u_apb.payload_write"]
+reason = "APB payload, loaded a pclk cycle before the request rises and held until the acknowledge is seen, and used by the core only after u_apb.u_sync_req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.reply_rdata", "u_apb.reply_err"]
+reason = "core reply, loaded a clk cycle before the acknowledge rises and held until the next access, and used by the APB side only after u_apb.u_sync_ack"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers and store halves, so the two low bits are ignored as the interface document states"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout flow after the first global placement, and the RTL only declares the scan ports and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# The two-grade slice is handed over from its own folder, and its committed
+# views have their own folder too. One set of timing views serves both
+# grades, since a Liberty view carries no period.
+[[rebuilt]]
+committed = "views/pea_slice_dual/*.lef"
+built     = "build/handoff_dual/pea_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/pea_slice_dual/*.lib"
+built     = "build/handoff_dual/pea_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/pea_slice_dual/*_pins.txt"
+built     = "build/handoff_dual/pea_slice/*_pins.txt"
