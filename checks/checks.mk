@@ -7,7 +7,7 @@
 # the hand-over files as they stand and rebuild nothing. CHECK_ARGS passes
 # name=value settings, such as a tighter limit or a wrong file.
 
-LAYOUT_CHECKS  = $(BUILD)/checks$(CHECK_SUFFIX)
+LAYOUT_CHECKS  = $(BUILD)/checks$(CHECK_SUFFIX)$(GRADE_SUFFIX)
 LAYOUT_FAULTS  = $(LAYOUT_CHECKS)/faults
 CHECK_CORNERS ?= slow typ fast
 CLOCK_CORNERS ?= slow fast
@@ -24,7 +24,36 @@ FAULT_CORNER  ?= slow
 SLICE_FINAL      = $(BUILD)/$(SLICE_BUILD)/final/pea_slice
 SLICE_CHECK_ARGS = $(if $(CHECK_SUFFIX),pin_offsets.slice_def=$(SLICE_FINAL).def \
                    $(foreach check,clock_tree flat_timing model_vs_flat, \
-                     $(check).slice_netlist=$(SLICE_FINAL).v $(check).slice_spef=$(SLICE_FINAL).spef))
+                     $(check).slice_netlist=$(SLICE_FINAL).v $(check).slice_spef=$(SLICE_FINAL).spef)) \
+                   $(GRADE_CHECK_ARGS)
+
+# Slice builds up to release 1.5 share the committed views in views/pea_slice
+# and the hand-off in build/handoff. A later layout has a folder of each of
+# its own, such as views/pea_slice_dual and build/handoff_dual.
+SLICE_OWN_VIEWS ?= pea_slice_dual
+slice_own        = $(filter $(SLICE_OWN_VIEWS),$(SLICE_BUILD))
+SLICE_VIEWS     ?= views/$(if $(slice_own),$(SLICE_BUILD),pea_slice)
+SLICE_HANDOFF   ?= $(BUILD)/handoff$(if $(slice_own),_$(SLICE_BUILD:pea_slice_%=%))
+TILE_HANDOFF    ?= $(firstword $(wildcard $(SLICE_HANDOFF)/pea_tile) $(BUILD)/handoff/pea_tile)
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE=135 (top Makefile) gives the checks that read constraints the
+# 135 MHz files, and the link and fold checks its period. Nothing is added
+# at 125 MHz, so those runs read the defaults of each script.
+GRADE_TILE_SDC   := clock_tree hold_cells
+GRADE_SLICE_SDC  := clock_tree hold_cells flat_timing model_vs_flat
+GRADE_PERIOD_SET := row_links fold_links
+GRADE_CHECK_ARGS  = $(if $(GRADE_SUFFIX), \
+                      $(GRADE_TILE_SDC:%=%.tile_sdc=$(pea_tile_GRADE_SDC)) \
+                      $(GRADE_SLICE_SDC:%=%.slice_sdc=$(pea_slice_GRADE_SDC)) \
+                      $(GRADE_PERIOD_SET:%=%.period_ns=$(GRADE_PERIOD)))
+
+# One target at the 135 MHz grade as a step of its own, for example
+# grade135-check-flat
+grade135-%:
+	+@$(MAKE) --no-print-directory -k GRADE=135 $*
 
 # $(1) script, $(2) log name, $(3) settings added to CHECK_ARGS
 define run_check
@@ -73,13 +102,15 @@ check-model-%: check-model-flat-tile-%
 # The views are those of the hand-off, so both must be of one slice build.
 check-model-slice: $(CHECK_CORNERS:%=check-model-slice-%)
 
+# A slice build with a hand-off folder of its own is compared with that.
 check-model-flat-slice-%: check-flat-%
-	@[ "$(HANDOFF_SLICE)" = "$(SLICE_BUILD)" ] || { echo "model_vs_flat: FAIL  input  the hand-off views are of" \
-	 "$(HANDOFF_SLICE) and the flat timing of $(SLICE_BUILD), give SLICE_BUILD or HANDOFF_SLICE"; exit 2; }
+	@[ -n "$(slice_own)" ] || [ "$(HANDOFF_SLICE)" = "$(SLICE_BUILD)" ] || { echo "model_vs_flat: FAIL  input  the" \
+	 "hand-off views are of $(HANDOFF_SLICE) and the flat timing of $(SLICE_BUILD), give SLICE_BUILD or HANDOFF_SLICE"; exit 2; }
 	$(call run_check,model_vs_flat,model_vs_flat_slice_$*_flat,level=slice corner=$* session=flat)
 
 check-model-slice-%: check-model-flat-slice-%
-	$(call run_check,model_vs_flat,model_vs_flat_slice_$*,level=slice corner=$* session=view)
+	$(call run_check,model_vs_flat,model_vs_flat_slice_$*,level=slice corner=$* session=view \
+	 $(if $(slice_own),view_lib=$(SLICE_HANDOFF)/pea_slice/pea_slice_$*.lib))
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -117,7 +148,7 @@ hold-breakdown:
 # $(1) script, $(2) log name, $(3) item that must fail, $(4) settings
 define expect_failure
 	@status=0; \
-	 CHECK_REPORTS=$(LAYOUT_FAULTS) CHECK_ARGS="$(4)" \
+	 CHECK_REPORTS=$(LAYOUT_FAULTS) CHECK_ARGS="$(strip $(4))" \
 	 $(PNR_RUN) checks/$(1).tcl > $(LAYOUT_FAULTS)/$(2).log 2>&1 || status=$$?; \
 	 grep -E "^$(1): FAIL  $(3) " $(LAYOUT_FAULTS)/$(2).log || true; \
 	 if [ $$status -eq 1 ] && grep -qE "^$(1): FAIL  $(3) " $(LAYOUT_FAULTS)/$(2).log; then \

@@ -11,6 +11,13 @@ LINK_FLAT_CORNERS  ?= slow fast
 LINK_FAULT_CORNER  ?= fast
 LINK_FAULT_SKEW_NS ?= 0.55
 
+# A slice build with views and a hand-off of its own (checks.mk) names them
+# to each corner's session.
+link_view  = $(if $(slice_own),view_lib=$(SLICE_VIEWS)/pea_slice_$(1).lib)
+link_files = $(if $(slice_own),slice_netlist=$(SLICE_HANDOFF)/pea_slice/pea_slice.v \
+               slice_spef=$(SLICE_HANDOFF)/pea_slice/pea_slice_$(1).spef tile_netlist=$(TILE_HANDOFF)/pea_tile.v \
+               tile_spef=$(TILE_HANDOFF)/pea_tile_$(1).spef)
+
 # The window session takes its corners as one setting, joined by commas
 link_empty        :=
 link_space        := $(link_empty) $(link_empty)
@@ -28,7 +35,7 @@ check-links: $(LINK_CORNERS:%=check-links-%)
 	$(call run_check,row_links,row_links,session=window corners=$(LINK_CORNER_LIST) skew_ns=$(LINK_SKEW_NS))
 
 $(LINK_CORNERS:%=check-links-%): check-links-%:
-	$(call run_check,row_links,row_links_$*,corner=$* skew_ns=$(LINK_SKEW_NS))
+	$(call run_check,row_links,row_links_$*,corner=$* skew_ns=$(LINK_SKEW_NS) $(call link_view,$*))
 
 # ----------------------------------------------------------------------------
 # Flat row
@@ -38,7 +45,7 @@ $(LINK_CORNERS:%=check-links-%): check-links-%:
 check-links-flat: $(LINK_FLAT_CORNERS:%=check-links-flat-%)
 
 $(LINK_FLAT_CORNERS:%=check-links-flat-%): check-links-flat-%: check-links-%
-	$(call run_check,row_links,row_links_flat_$*,session=flat corner=$* skew_ns=$(LINK_SKEW_NS))
+	$(call run_check,row_links,row_links_flat_$*,session=flat corner=$* skew_ns=$(LINK_SKEW_NS) $(call link_files,$*))
 
 # ----------------------------------------------------------------------------
 # Fault run
@@ -46,7 +53,8 @@ $(LINK_FLAT_CORNERS:%=check-links-flat-%): check-links-flat-%: check-links-%
 # A neighbour skew just beyond the window of the fault corner must fail
 check-faults-links:
 	@mkdir -p $(LAYOUT_FAULTS)
-	$(call expect_failure,row_links,links_skew,skew_late,corner=$(LINK_FAULT_CORNER) skew_ns=$(LINK_FAULT_SKEW_NS))
+	$(call expect_failure,row_links,links_skew,skew_late,corner=$(LINK_FAULT_CORNER) skew_ns=$(LINK_FAULT_SKEW_NS) \
+	 $(call link_view,$(LINK_FAULT_CORNER)) $(GRADE_CHECK_ARGS))
 	@echo "faults: pass, the link check failed on a skew beyond its window"
 
 # ----------------------------------------------------------------------------
@@ -63,7 +71,7 @@ FOLD_BUFFER         ?= sg13g2_buf_8
 FOLD_SPACING_UM     ?= 450
 FOLD_CORNERS        ?= slow typ fast
 FOLD_FAULT_CORNER   ?= slow
-FOLD_FAULT_EXTRA_NS ?= 1.65
+FOLD_FAULT_EXTRA_NS ?= $(if $(GRADE_SUFFIX),1.08,1.65)
 
 FOLD_CORNER_LIST  = $(subst $(link_space),$(link_comma),$(strip $(FOLD_CORNERS)))
 FOLD_SETTINGS     = skew_ns=$(LINK_SKEW_NS) route_um=$(FOLD_ROUTE_UM) stub_um=$(FOLD_STUB_UM) \
@@ -74,10 +82,11 @@ check-folds: check-arrangement $(FOLD_CORNERS:%=check-folds-%)
 	$(call run_check,fold_links,fold_links,session=window corners=$(FOLD_CORNER_LIST) $(FOLD_SETTINGS))
 
 $(FOLD_CORNERS:%=check-folds-%): check-folds-%:
-	$(call run_check,fold_links,fold_links_$*,corner=$* $(FOLD_SETTINGS))
+	$(call run_check,fold_links,fold_links_$*,corner=$* $(FOLD_SETTINGS) $(call link_view,$*))
 
 # An extra delay on every route just beyond the tightest window must fail
 check-faults-folds: check-faults-arrangement
 	@mkdir -p $(LAYOUT_FAULTS)
-	$(call expect_failure,fold_links,folds_extra,setup,corner=$(FOLD_FAULT_CORNER) extra_ns=$(FOLD_FAULT_EXTRA_NS) $(FOLD_SETTINGS))
+	$(call expect_failure,fold_links,folds_extra,setup,corner=$(FOLD_FAULT_CORNER) extra_ns=$(FOLD_FAULT_EXTRA_NS) \
+	 $(FOLD_SETTINGS) $(call link_view,$(FOLD_FAULT_CORNER)) $(GRADE_CHECK_ARGS))
 	@echo "faults: pass, the fold check failed on a route beyond its window"

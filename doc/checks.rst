@@ -129,6 +129,45 @@ by date and would take a copy of the other build. ``check-model-slice``
 compares with the hand-off views, so it fails with status 2 when
 ``HANDOFF_SLICE`` names another build than ``SLICE_BUILD``.
 
+A slice layout of release 1.6 or later keeps its committed views and its
+hand-off in folders of its own, named after the build. The builds that do
+so are listed in ``SLICE_OWN_VIEWS`` (``pea_slice_dual``). For them the
+link and fold checks read ``views/<build>`` instead of ``views/pea_slice``,
+the flat link session and ``check-model-slice`` read
+``build/handoff_<name>`` (for example ``build/handoff_dual``) instead of
+``build/handoff``, and the ``HANDOFF_SLICE`` guard does not apply. The tile
+hand-off is taken from the same folder where it holds a ``pea_tile``
+folder, else from ``build/handoff/pea_tile``, because the tile layout is
+shared. Older builds get no extra setting, so their runs are as before.
+
+The timing checks judge the 125 MHz grade (8.0 ns) unless ``GRADE=135``
+is given on the make line, which selects the 135 MHz grade (7.4 ns). The
+grade changes the inputs below and nothing else. The reports then go to a
+folder with the suffix ``_135`` (for example
+``build/checks_pea_slice_dual_135``), so the reports of the two grades of
+one layout stand side by side.
+
+.. table:: Inputs that follow the grade
+
+   =========================  ================================  ================================
+   Check                      125 MHz (default)                 ``GRADE=135``
+   =========================  ================================  ================================
+   flat timing, views         ``pea_slice_func.sdc``            ``pea_slice_func_135.sdc``
+   against flat timing
+   clock tree, hold cells     ``pea_tile_func.sdc``,            ``pea_tile_func_135.sdc``,
+                              ``pea_slice_func.sdc``            ``pea_slice_func_135.sdc``
+   links, folds               ``period_ns`` 8.0                 ``period_ns`` 7.4
+   fold fault run             ``FOLD_FAULT_EXTRA_NS`` 1.65      ``FOLD_FAULT_EXTRA_NS`` 1.08
+   =========================  ================================  ================================
+
+The tile and slice views carry no period, so the same views are compared
+at both grades. The link skew window is set by hold at the fast corner and
+is the same at both grades, while every setup slack and the most of every
+fold window shrink by the 0.6 ns of period. The fold fault therefore needs
+its own value at each grade, just beyond the tightest window of that
+grade. ``make grade135-<target>`` runs one target at 135 MHz as a step of
+its own, for example ``make grade135-check-flat``.
+
 3. Checks and limits
 ====================
 
@@ -647,7 +686,8 @@ the outer stream and mesh pins of the end slices, APB, scan, resets,
    ===============  =========  ======================================  ======================================  =====
 
 Each slice ``clk`` is a row port with a clock of its own (``clk_<i>``), all
-with the 8.0 ns waveform, propagated, and with the 0.23 ns setup and
+with the period of the grade (8.0 ns, or 7.4 ns with ``GRADE=135``),
+propagated, and with the 0.23 ns setup and
 0.05 ns hold uncertainty of the specification, also between clocks. Slice i
 gets i times k as source latency, so both pairs of neighbours see the same
 skew. One corner is timed in a session.
@@ -698,6 +738,7 @@ every session of a target.
    ``skew_ns``          ``LINK_SKEW_NS``, 0.15                      neighbour skew that every link must meet
    ``slices``           3                                           slices in the row
    ``cell_derate``      0.05                                        early and late cell delay derate
+   ``period_ns``        8.0, 7.4 with ``GRADE=135``                 period of every slice clock
    ``view_lib``         ``views/pea_slice/pea_slice_<corner>.lib``  slice view of the corner
    ``corners``          ``slow,typ,fast`` (``LINK_CORNERS``)        corners of the window session
    ``tile_netlist``     the hand-off tile netlist                   flat session, empty for the tile views
@@ -1126,7 +1167,9 @@ expects ``skew_late`` to fail.
 ``make check-faults-folds`` runs the fold check of section 3.8 at the slow
 corner with 1.65 ns added to every route before the derate
 (``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.026 ns beyond the
-tightest window, and expects ``setup`` to fail. ``make check-faults-folds``
+tightest window, and expects ``setup`` to fail. At 135 MHz the extra delay
+is 1.08 ns (1.134 ns after the derate), 0.028 ns beyond the tightest
+window of that grade on the release 1.5 views. ``make check-faults-folds``
 runs the fault runs of the arrangement check first (section 3.10).
 
 ``make check-faults-arrangement`` runs the arrangement check of section
