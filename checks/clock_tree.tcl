@@ -5,6 +5,7 @@
 
 set check clock_tree
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 setting build_dir          $root_dir/build
 setting tile_netlist       [handed_over pea_tile v]
@@ -21,6 +22,12 @@ setting slice_insertion_ns 5.1
 setting skew_ns            0.8
 setting tile_pin_spread_ns 0.15
 setting sram_advance_ns    0.30
+setting tile_synth         [synthesized_netlist $tile_netlist pea_tile]
+setting slice_synth        [synthesized_netlist $slice_netlist pea_slice]
+setting gate_roots         [expr {$level eq "slice" ? {clk pclk} : {clk}}]
+setting level_masters      {pea_tile}
+setting sink_pairs         {spare65_sdfrbpq_1_0 u_seq.illegal_flag$_SDFFE_PP0P_}
+setting shown              20
 refuse_unknown_settings
 
 set name [expr {$level eq "slice" ? "clock_tree_$corner" : "clock_tree_tile_$corner"}]
@@ -38,6 +45,22 @@ if {$level eq "slice"} {
 }
 note "corner $corner, capacitance times $rc_scale($corner), late arrivals of $clock with the constraints' derates"
 note "unannotated drivers [unannotated_drivers]"
+
+# ----------------------------------------------------------------------------
+# Clock gates of every sink
+# ----------------------------------------------------------------------------
+# A tree edit must leave each sink behind the gates that synthesis gave it.
+# The gate sets are read from the netlists alone, so they hold at every
+# corner and grade.
+if {[catch {
+    if {$level eq "slice"} {
+        check_gate_sets gate_sets pea_slice $slice_synth $slice_netlist $gate_roots $sink_pairs
+    }
+    check_gate_sets gate_sets_tile pea_tile $tile_synth $tile_netlist clk {}
+} message]} {
+    puts "$check: FAIL  input  the clock gates could not be compared: $message"
+    exit 2
+}
 
 # ----------------------------------------------------------------------------
 # Clock sinks
@@ -130,7 +153,9 @@ if {$level eq "tile"} {
     set insertion [expr {[tcl::mathfunc::max {*}$values] - $pin_time}]
     verdict tile_insertion [expr {$insertion <= $tile_insertion_ns}] \
         "[ns $insertion] ns from the clock pin at [ns $pin_time] to the last flop, limit $tile_insertion_ns"
-    note "info  tile skew [ns [spread $values]] ns over [llength $values] sinks, share 0.25"
+    set tile_skew [spread $values]
+    note [format "share  %-38s %8s %8s  %s" "Skew inside a tile ([llength $values] sinks)" [ns $tile_skew] 0.25 \
+        [expr {$tile_skew <= 0.25 ? "inside" : "outside"}]]
     note "slice limits need the routed slice: insertion $slice_insertion_ns, skew $skew_ns, tile pins $tile_pin_spread_ns"
     list_sinks
     finish $name
@@ -161,7 +186,7 @@ verdict skew [expr {$skew <= $skew_ns}] \
     "[ns $skew] ns over [llength $all_times] register and memory clock pins, limit $skew_ns"
 
 # ----------------------------------------------------------------------------
-# Budget shares
+# Tile and register spreads
 # ----------------------------------------------------------------------------
 set tile_times {}
 set inner {}
@@ -172,9 +197,6 @@ foreach tile $tiles {
 }
 set tile_mean [mean $tile_times]
 set register_gaps [lmap time [times [dict get $groups registers]] { expr {abs($time - $tile_mean)} }]
-note "info  skew inside a tile, worst [ns [tcl::mathfunc::max {*}$inner]] ns, share 0.25"
-note "info  tile clock pins [ns $pin_spread] ns, share 0.15"
-note "info  top registers against the tiles' mean [ns $tile_mean], worst [ns [tcl::mathfunc::max {*}$register_gaps]] ns, share 0.10"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -182,21 +204,43 @@ note "info  top registers against the tiles' mean [ns $tile_mean], worst [ns [tc
 # The advance of each SRAM clock pin is the tiles' mean arrival less its own.
 # Neither the constraints nor their document give SRAM inputs a hold budget
 # of their own, so the advance is held to its share of the skew budget.
+set largest_advance ""
 if {![dict exists $groups memories]} {
     verdict sram_advance 0 "no SRAM clock pin found"
-    list_sinks
-    finish $name
+} else {
+    set memory_pins     [lsort -dictionary [dict get $groups memories]]
+    set memory_times    [times $memory_pins]
+    set advances        [lmap time $memory_times { expr {$tile_mean - $time} }]
+    set largest_advance [tcl::mathfunc::max {*}$advances]
+    set first_memory    [lindex $memory_pins [lsearch -exact $advances $largest_advance]]
+    verdict sram_advance [expr {$largest_advance <= $sram_advance_ns}] \
+        "[llength $memory_pins] SRAM clock pins [ns [tcl::mathfunc::min {*}$memory_times]] to [ns [tcl::mathfunc::max {*}$memory_times]] ns, spread [ns [spread $memory_times]], advance on the tiles' mean up to [ns $largest_advance] at $first_memory, limit $sram_advance_ns"
+    note [format "      %-44s %8s %8s" "SRAM clock pin" "arrival" "advance"]
+    foreach pin $memory_pins time $memory_times advance $advances {
+        note [format "      %-44s %8s %8s" $pin [ns $time] [ns $advance]]
+    }
 }
-set memory_pins  [lsort -dictionary [dict get $groups memories]]
-set memory_times [times $memory_pins]
-set advances     [lmap time $memory_times { expr {$tile_mean - $time} }]
-set advance      [tcl::mathfunc::max {*}$advances]
-set first_memory [lindex $memory_pins [lsearch -exact $advances $advance]]
-verdict sram_advance [expr {$advance <= $sram_advance_ns}] \
-    "[llength $memory_pins] SRAM clock pins [ns [tcl::mathfunc::min {*}$memory_times]] to [ns [tcl::mathfunc::max {*}$memory_times]] ns, spread [ns [spread $memory_times]], advance on the tiles' mean up to [ns $advance] at $first_memory, limit $sram_advance_ns"
-note [format "      %-44s %8s %8s" "SRAM clock pin" "arrival" "advance"]
-foreach pin $memory_pins time $memory_times advance $advances {
-    note [format "      %-44s %8s %8s" $pin [ns $time] [ns $advance]]
+
+# ----------------------------------------------------------------------------
+# Skew budget shares
+# ----------------------------------------------------------------------------
+# The specification's shares, each against its own figure. The pin spread,
+# the SRAM advance and the total are limits above. The other two shares are
+# reported only, because the total holds the tree to the skew limit.
+set shares [list \
+    "Skew inside a tile"                    [tcl::mathfunc::max {*}$inner]         0.25 \
+    "Spread of the four tile clock pins"    $pin_spread                            $tile_pin_spread_ns \
+    "Top registers against the tiles' mean" [tcl::mathfunc::max {*}$register_gaps] 0.10 \
+    "SRAM clock advance"                    $largest_advance                       $sram_advance_ns \
+    "Total"                                 $skew                                  $skew_ns]
+note [format "share  %-38s %8s %8s" "budget share (tiles' mean [ns $tile_mean] ns)" figure budget]
+foreach {label figure budget} $shares {
+    if {$figure eq ""} {
+        note [format "share  %-38s %8s %8s  %s" $label - $budget "not measured"]
+        continue
+    }
+    note [format "share  %-38s %8s %8s  %s" $label [ns $figure] [format %.2f $budget] \
+        [expr {$figure <= $budget ? "inside" : "outside"}]]
 }
 
 list_sinks
