@@ -6,9 +6,37 @@
 set check hold_cells
 source [file join [file dirname [info script]] lib.tcl]
 
+# A slice build other than pea_slice keeps its files under its own folder,
+# such as build/pea_slice_row/final/pea_slice.v.
+proc slice_file {stage extension} {
+    file join $::build_dir $::slice_build $stage pea_slice.$extension
+}
+
+proc level_stage_file {stage extension} {
+    if {$::level eq "slice"} {
+        return [slice_file $stage $extension]
+    }
+    level_file pea_tile $stage $extension
+}
+
+proc last_stage {} {
+    foreach stage {final repair supply metal eco route} {
+        if {[file exists [slice_file $stage v]]} {
+            return $stage
+        }
+    }
+    return final
+}
+
 setting build_dir        $root_dir/build
 setting level            slice
-level_settings
+setting slice_build      pea_slice
+setting tile_netlist     [handed_over pea_tile v]
+setting tile_spef        [handed_over pea_tile spef]
+setting slice_netlist    [slice_file [last_stage] v]
+setting slice_spef       [slice_file [last_stage] spef]
+setting tile_sdc         $root_dir/constraints/pea_tile_func.sdc
+setting slice_sdc        $root_dir/constraints/pea_slice_func.sdc
 setting corner           fast
 setting stage            final
 setting tile_view        $build_dir/pea_tile/views/pea_tile_$corner.lib
@@ -36,6 +64,9 @@ if {$mode ni {layout functional}} {
     exit 2
 }
 set name [expr {$level eq "slice" ? "hold_cells" : "hold_cells_tile"}]
+if {$level eq "slice" && $slice_build ne "pea_slice"} {
+    append name _$slice_build
+}
 if {$stage ne "final"} {
     append name _$stage
 }
@@ -68,8 +99,8 @@ proc read_layout_sdc {sdc} {
 # the tile views, and wires estimated from placement where the stage has no
 # extraction of its own.
 proc load_stage_database {} {
-    set database [need_file [level_file $::top $::stage odb]]
-    set spef [level_file $::top $::stage spef]
+    set database [need_file [level_stage_file $::stage odb]]
+    set spef [level_stage_file $::stage spef]
     read_cell_timing $::corner
     if {$::level eq "slice"} {
         read_liberty [need_file $::tile_view]
@@ -118,7 +149,7 @@ if {[catch {
 }
 
 if {$stage ne "final"} {
-    note "stage $stage, $database with [expr {[file exists [level_file $top $stage spef]] ? "its extraction" : "wires estimated from placement"}]"
+    note "stage $stage, $database with [expr {[file exists [level_stage_file $stage spef]] ? "its extraction" : "wires estimated from placement"}]"
     if {$level eq "slice"} {
         note "tiles as the view $tile_view"
     }
@@ -163,8 +194,11 @@ if {[catch {
 
     quiet_note ""
     quiet_note [format "%-8s %12s %14s  %s" stage "delay cells" "other $cells" netlist]
-    foreach counted {clock route eco final} {
-        set path [level_file $top $counted v]
+    foreach counted {clock route eco metal supply repair final} {
+        set path [level_stage_file $counted v]
+        if {![file exists $path] && $counted ne "final"} {
+            continue
+        }
         if {![file exists $path]} {
             quiet_note [format "%-8s %12s %14s  %s" $counted - - "$path not found"]
             continue
@@ -543,7 +577,7 @@ if {[catch {
     # ------------------------------------------------------------------------
     verdict classified [expr {[llength $unclassified] == 0}] \
         "$classified of [llength $selected] cells, [llength $unclassified] with no trace or timed path"
-    if {$stage eq "final" || [file exists [level_file $top $stage spef]]} {
+    if {$stage eq "final" || [file exists [level_stage_file $stage spef]]} {
         set unannotated [unannotated_drivers]
         verdict annotated [expr {$unannotated == 0}] "$unannotated drivers without parasitics"
     }
