@@ -234,12 +234,95 @@ the limit applied. The limits are given below.
    sram_advance        largest advance of an SRAM clock pin                 0.30        ``sram_advance_ns``
    ==================  ===================================================  ==========  ========================
 
-The report also gives the other shares of the skew budget (skew inside a
-tile, slice registers against the mean of the tile flops) as information,
-and the earliest and latest sinks. With ``level=tile`` the check times the
-tile alone and judges only the tile insertion. It then starts at the tile's
-own root buffer too, so the driving cell of the tile constraints is left
-out. The tile has no SRAM.
+Each share of the skew budget in the specification (Conchoid-PEA
+specification, section 12) is reported with its figure and whether it lies
+inside the share. The pin spread, the SRAM advance and the total are also
+limits above. The other two shares are reported only, since a tree may
+trade one share against another as long as the total holds. The shares are
+given below.
+
+.. table:: Skew budget shares in the report
+
+   =====================================  ===========  ===================================================
+   Share                                  Budget (ns)  Figure
+   =====================================  ===========  ===================================================
+   Skew inside a tile                     0.25         largest spread of the flop arrivals of one tile
+   Spread of the four tile clock pins     0.15         as ``tile_pin_spread``
+   Top registers against the tiles' mean  0.10         largest distance of a top register from the mean
+                                                       arrival of the tile flops
+   SRAM clock advance                     0.30         as ``sram_advance``
+   Total                                  0.80         as ``skew``
+   =====================================  ===========  ===================================================
+
+The report also lists the earliest and latest sinks. With ``level=tile``
+the check times the tile alone and judges only the tile insertion and the
+tile's gate sets. It then starts at the tile's own root buffer too, so the
+driving cell of the tile constraints is left out. The tile has no SRAM.
+
+A tree edit can move a sink behind another clock gate without changing any
+arrival by much, so no timing item would see it. The check therefore also
+compares the clock gates above every sink of the routed netlist with those
+of the synthesized netlist, which has no tree buffers. From each root clock
+it follows the netlist through buffers, inverters and clock gates. Every
+other input that it reaches is a sink: the clock pins of registers, SRAMs
+and tile instances, the clock pin of every gate, and any data or logic
+input that a clock reaches. A sink's gate set is the gates between the root
+and the sink, without the sink's own gate. Clock gates, buffers and pin
+directions are taken from the Liberty views (a gate is a cell with
+``clock_gating_integrated_cell``), so a new gate master needs no change of
+the check. The netlists are read as text and compared by name, so the
+figures are the same at every corner and grade. The items are given below.
+
+.. table:: Gate set items
+
+   ==============  ===========================================================  ===============
+   Item            Fails when                                                   Roots
+   ==============  ===========================================================  ===============
+   gate_sets       a slice sink has another gate set than in synthesis, or is   ``clk``,
+                   found on one side only                                       ``pclk``
+   gate_sets_tile  the same for the tile's final netlist                        ``clk``
+   ==============  ===========================================================  ===============
+
+Every difference is listed in the report as the sink with both gate sets,
+and the first 20 in the log. A netlist with a statement that is not a
+declaration, an assignment or an instance, a second module, a master that
+no library holds, or a pin reached from two roots stops the check with
+status 2.
+
+Synthesis tags each register with the kind of flop it was mapped from (for
+example ``$_DFFE_PP_``). Sinks are named without that tag, because a
+metal-only change can alter a register's function while the router keeps
+its old name and the new synthesis its new tag. A register that such a
+change built from a spare cell has no synthesized name at all. It is paired
+with the register that it stands for in ``sink_pairs``, and the report
+names every pair that was applied. The settings are given below.
+
+.. table:: Gate set settings
+
+   =================  ==============================================  ===========================================
+   Setting            Default                                         Use
+   =================  ==============================================  ===========================================
+   ``slice_synth``    ``synth/pea_slice.v`` of the build that holds   synthesized slice netlist
+                      ``slice_netlist``, else of ``build/pea_slice``
+   ``tile_synth``     the same for ``tile_netlist``                   synthesized tile netlist
+   ``gate_roots``     ``clk pclk`` (slice), ``clk`` (tile)            root clock ports
+   ``level_masters``  ``pea_tile``                                    masters whose pins are sinks
+   ``sink_pairs``     ``spare65_sdfrbpq_1_0``                         routed and synthesized instance, in pairs
+                      ``u_seq.illegal_flag$_SDFFE_PP0P_``
+   ``shown``          20                                              differences printed in the log
+   =================  ==============================================  ===========================================
+
+``make check-faults-clock-gates`` (``checks/clock_faults.mk``) writes a copy
+of the slice netlist of ``SLICE_BUILD`` with ``checks/clock_fault.tcl``, in
+which the store SRAM's ``A_CLK`` is moved onto the output of the
+sequencer's reply gate (``CLOCK_FAULT_SRAM`` and ``CLOCK_FAULT_GATE``). It
+then runs the clock check on the copy with the build's SPEF and synthesized
+netlist at ``FAULT_CORNER``, and passes only when the check ends with
+status 1 and fails ``gate_sets``. Its files go to ``clock_faults`` in the
+reports folder of the build, or to ``CLOCK_FAULTS``. ``make
+check-hold-count`` in the same file counts the hold delay cells of the
+final netlist of ``SLICE_BUILD`` by path class at the fast and the slow
+corner (``checks/hold_cells.tcl`` with its setting ``slice_build``).
 
 3.3 Flat timing
 ---------------
