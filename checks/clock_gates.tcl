@@ -11,15 +11,6 @@
 # ----------------------------------------------------------------------------
 # Netlist text
 # ----------------------------------------------------------------------------
-# Escaped names lose their backslash and closing space, so that names written
-# by synthesis and by the router compare equal.
-proc plain_name {name} {
-    if {[string index $name 0] eq "\\"} {
-        return [string range $name 1 end]
-    }
-    return $name
-}
-
 # One flat module of a gate-level netlist as a dict: masters (instance to
 # master), pins (instance to a dict of pin to net), loads (net to a list of
 # instance and pin) and ports. An assign joins its two nets under the name
@@ -31,6 +22,9 @@ proc read_flat_netlist {path top} {
 
     regsub -all {/\*.*?\*/} $text " " text
     regsub -all {//[^\n]*} $text " " text
+
+    # Escaped names lose their backslash and closing space, so that names
+    # written by synthesis and by the router compare equal.
     regsub -all {\\(\S+)\s} $text {\1 } text
 
     set masters {}
@@ -39,14 +33,14 @@ proc read_flat_netlist {path top} {
     set ports   {}
     set aliases {}
     set modules 0
-    set line    0
+    set ended   0
     foreach statement [split $text ";"] {
         set statement [string trim $statement]
-        incr line
         if {$statement eq ""} {
             continue
         }
         if {[regexp {^endmodule\s*(.*)$} $statement -> rest]} {
+            incr ended
             set statement [string trim $rest]
             if {$statement eq ""} {
                 continue
@@ -97,8 +91,8 @@ proc read_flat_netlist {path top} {
         }
         dict set pins $instance $connections
     }
-    if {$modules != 1} {
-        error "$path holds no module $top"
+    if {$modules != 1 || $ended != 1} {
+        error "$path holds no whole module $top"
     }
 
     set join [join_aliases $aliases]
@@ -131,9 +125,9 @@ proc resolve_alias {aliases net} {
 # ----------------------------------------------------------------------------
 # Library roles
 # ----------------------------------------------------------------------------
-# role of a master: gate, pass (buffer or inverter), level (a hardened level
-# placed as a netlist instance), none (no output, such as an antenna diode)
-# or cell. A master that no library holds stops the check.
+# Role of a master: gate, pass (buffer or inverter), level (a hardened level
+# placed as a netlist instance), memory, register, none (no output, such as
+# an antenna diode) or cell. A master that no library holds stops the check.
 set master_roles {}
 
 proc master_role {master} {
