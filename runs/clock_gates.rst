@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. clock_gates.rst
-.. Runs CG1 to CG3: clock gate sets, skew shares, hold cells
+.. Runs CG1 to CG5: clock gate sets, skew shares, hold cells
 .. ===========================================================================
 
 =====================================================================
-Runs CG1 to CG3: clock gate sets, skew budget shares and hold cells
+Runs CG1 to CG5: clock gate sets, skew budget shares and hold cells
 =====================================================================
 
 1. Check
@@ -106,52 +106,113 @@ The older fault run of the check on the release 1.2 slice, a delay cell
 put between a tree net and ``u_tile1/clk``, still fails ``skew`` (1.261 ns), ``tile_pin_spread`` and
 ``sram_advance`` and passes ``gate_sets``, since a delay cell is no gate.
 
-4. Two-grade slice, clock stage (run CG3)
-=========================================
+4. Two-grade slice (runs CG3 to CG5)
+====================================
 
-Run CG3 reads the clock stage of ``pea_slice_dual``
-(``build/pea_slice_dual/clock``, before its timing repair) with the release
-1.5 synthesized netlist, which that build copies. The stage moves the input
-of the leaf buffer of every PE SRAM and of the store up its own branch.
-All 5,379 slice sinks keep their synthesized gates, and the SRAMs stay on
-the free tree. The figures are given below against run CG1.
+The two-grade slice ``pea_slice_dual`` is made in two stages on the routed
+release 1.5 slice. The clock stage moves the input of the leaf buffer of
+every PE SRAM and of the store one level up its own branch, and the repair
+stage then repairs timing on the extracted wires. Its synthesized netlist
+is a copy of release 1.5's.
 
-.. table:: Run CG3, clock stage of the two-grade slice against release 1.5 (ns)
+Run CG3 points the check at the clock stage alone
+(``build/pea_slice_dual/clock``) with the settings ``slice_netlist``,
+``slice_spef`` and ``slice_synth``, at 125 MHz and commit ``4819c75``.
+Run CG4 reads the final files with ``make check-clock
+SLICE_BUILD=pea_slice_dual``, at 125 MHz and with ``GRADE=135``, at commit
+``842dc40``, and both grades again give the same figures. All 5,379 slice
+sinks keep their synthesized gates at both stages, and the SRAMs stay on
+the free tree. The figures are given below against run CG1. A budget in
+parentheses is a share that is reported only.
 
-   =====================================  ======  ===========  =========  ===========  =========
-   Figure                                 Limit   CG1 slow     CG3 slow   CG1 fast     CG3 fast
-   =====================================  ======  ===========  =========  ===========  =========
-   Gate set differences                   0       0            0          0            0
-   Slice insertion                        5.1     3.619        3.694      1.419        1.457
-   Skew                                   0.8     0.500        0.655      0.148        0.237
-   SRAM clock advance                     0.30    0.126        0.266      0.075        0.127
-   Skew inside a tile                     (0.25)  0.166        0.166      0.065        0.065
-   Spread of the four tile clock pins     0.15    0.130        0.130      0.037        0.037
-   Top registers against the tiles' mean  (0.10)  0.313        0.389      0.073        0.110
-   =====================================  ======  ===========  =========  ===========  =========
+.. table:: Runs CG3 and CG4, two-grade slice against release 1.5 (ns)
 
-The latest sinks are now the registers of ``u_memport3`` at 3.694 ns,
-0.075 ns later than any sink of release 1.5. Their branch also feeds the
-moved leaf buffer of ``u_pemem3``, which adds load to it. The top
-registers' share grows from 0.313 to 0.389 ns at slow and now exceeds its
-0.10 ns at fast as well (0.110 ns). Every limit still holds.
+   =====================================  ======  =====  =====  =====  =====  =====  =====
+   Figure                                 Limit   CG1    CG3    CG4    CG1    CG3    CG4
+                                                  slow   slow   slow   fast   fast   fast
+   =====================================  ======  =====  =====  =====  =====  =====  =====
+   Gate set differences                   0       0      0      0      0      0      0
+   Slice insertion                        5.1     3.619  3.694  3.666  1.419  1.457  1.437
+   Skew                                   0.8     0.500  0.655  0.629  0.148  0.237  0.220
+   SRAM clock advance                     0.30    0.126  0.266  0.270  0.075  0.127  0.130
+   Skew inside a tile                     (0.25)  0.166  0.166  0.166  0.065  0.065  0.065
+   Spread of the four tile clock pins     0.15    0.130  0.130  0.130  0.037  0.037  0.037
+   Top registers against the tiles' mean  (0.10)  0.313  0.389  0.360  0.073  0.110  0.090
+   =====================================  ======  =====  =====  =====  =====  =====  =====
 
-5. Hold delay cells
-===================
+Every limit holds on the final layout. The largest advance is 0.270 ns at
+``u_pemem1``, 0.030 ns inside the share, and the eight PE SRAMs lead the
+tiles' mean by 0.181 to 0.270 ns at slow. The store leads by 0.079 ns.
+After the clock stage the registers of ``u_memport3`` were the latest sinks
+at 3.694 ns, because their branch also feeds the moved leaf buffer of
+``u_pemem3``. After repair the latest are ``tile_rst_n[1]`` and
+``u_seq.start_sample`` at 3.666 ns, 0.047 ns later than in release 1.5, so
+the top registers' share grows from 0.313 to 0.360 ns at slow. It stays
+inside its share at fast.
 
-``make check-hold-count SLICE_BUILD=pea_slice_row`` (run H3, commit
-``ad22027``) counts 1,947 hold delay cells in the final netlist of release
-1.5, as in run H2 on release 1.2, since releases 1.3 and 1.4 changed metal
-only. They are 104 ``sg13g2_dlygate4sd1_1``, 503 ``sd2`` and 1,340 ``sd3``,
-and 1,914 of them sit on SRAM inputs, 17 on tile ports, 3 on scan shift
-and 13 on the ``m_axis_tdata`` outputs. The 135 MHz constraints give the
-same classes.
+Run CG5 is the fault case of section 3 on the final two-grade netlist
+(``make check-faults-clock-gates SLICE_BUILD=pea_slice_dual``). The store's
+clock pin sits on the same leaf net ``clknet_leaf_32_clk`` as in release
+1.5, and the check fails ``gate_sets`` in the same way. ::
 
-Hold is met on release 1.5 at both grades. The flat timing check of the
-same commit, run on the release 1.5 slice with each grade's constraints,
-gives a worst hold slack of +0.201 ns at slow and +0.066 ns at fast at
-both grades. The grades differ only in the period and in bounds of one
-period, which no hold check reads.
+   clock_tree: FAIL  gate_sets                1 of 5379 sinks behind other clock gates or missing, 155 gates on clk, pclk
+   faults: pass  clock_gate_moved fails on gate_sets
+
+5. Hold delay cells (runs H3 and H4)
+====================================
+
+``make check-hold-count`` counts the cells named ``hold*`` in the final
+netlist of a slice build and classes the delay cells among them by path, at
+the fast and the slow corner, with each grade's constraints. Run H3 is
+release 1.5 and run H4 the two-grade slice, both at commit ``842dc40``. The
+counts are given below.
+
+.. table:: Runs H3 and H4, hold cells of the slice top
+
+   ===============================  ===========  ===========
+   Cells                            H3 (1.5)     H4 (dual)
+   ===============================  ===========  ===========
+   Delay cells                      1,947        1,947
+   ``sg13g2_dlygate4sd1_1``         104          101
+   ``sg13g2_dlygate4sd2_1``         503          506
+   ``sg13g2_dlygate4sd3_1``         1,340        1,340
+   On SRAM inputs                   1,914        1,914
+   On tile ports                    17           17
+   On scan shift                    3            3
+   On ``m_axis_tdata``              13           13
+   Buffers named ``hold*``          1,070        1,097
+   ===============================  ===========  ===========
+
+The count of delay cells stays at release 1.5's 1,947, which is also run
+H2's figure for release 1.2, since releases 1.3 and 1.4 changed metal only.
+The repair stage of the two-grade slice inserted no delay cell. It sized
+three delay cells (``hold9378`` to ``hold9380``, on output port paths) from
+``sd1`` up to ``sd2`` and added 27 ``sg13g2_buf_1`` cells
+(``hold9723`` to ``hold9749``). Traced forward, 14 of these end at scan
+data pins, 9 at output ports, 3 at register data pins and 1 at an SRAM
+input (``A_MEN`` of a staging SRAM). Most of the scan and register ends are
+registers of the memory ports, the store and the sequencer, on or beside
+the branches that the clock stage changed. The earlier SRAM clocks would
+need fewer delay cells on the SRAM inputs, but the stage removes none, so
+the SRAM input class keeps its 1,914 cells.
+
+Hold is met at slow and fast at both grades. The flat timing check, run
+with each grade's constraints on the final files of both builds at commit
+``842dc40``, gives the worst hold slacks below.
+
+.. table:: Worst hold slack of the flat slice (ns)
+
+   ======  ==========  ==========  ==========  ==========
+   Corner  1.5, 125    1.5, 135    dual, 125   dual, 135
+   ======  ==========  ==========  ==========  ==========
+   slow    +0.201      +0.201      +0.214      +0.214
+   fast    +0.066      +0.066      +0.066      +0.066
+   ======  ==========  ==========  ==========  ==========
+
+Hold does not depend on the grade, because the two grades differ only in
+the period and in bounds of one period. The same runs give a worst setup
+slack at slow of +0.654 ns at 125 MHz and +0.054 ns at 135 MHz on the
+two-grade slice, against +0.481 and -0.119 ns on release 1.5.
 
 6. Weak points
 ==============
