@@ -4,14 +4,25 @@
 # ============================================================================
 
 # The check reads the current tables of the sign-off IR step and the database
-# named in its scripts, so it runs on the layout that sign-off solved.
-CURRENT_IR     ?= $(BUILD)/signoff/pea_slice_row/ir
-CURRENT_CHECKS  = $(BUILD)/checks
+# named in its scripts, so it runs on the layout that sign-off solved. The
+# two-grade slice is solved by its configuration of each grade. Release 1.5
+# has no 135 MHz sign-off, so its IR step at that grade must be named. Release
+# 1.5 at 125 MHz reports into build/checks, any other layout or grade into a
+# folder of its own.
+CURRENT_LAYOUT  = $(if $(filter pea_slice,$(SLICE_BUILD)),pea_slice_row,$(SLICE_BUILD))
+CURRENT_CONFIG_pea_slice_dual = $(if $(GRADE_SUFFIX),pea_slice_135,pea_slice_dual)
+CURRENT_CONFIG_pea_slice_row  = $(if $(GRADE_SUFFIX),,pea_slice_row)
+CURRENT_IR     ?= $(if $(CURRENT_CONFIG_$(CURRENT_LAYOUT)),$(BUILD)/signoff/$(CURRENT_CONFIG_$(CURRENT_LAYOUT))/ir)
+CURRENT_SUFFIX  = $(if $(GRADE_SUFFIX)$(filter-out pea_slice_row,$(CURRENT_LAYOUT)),_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
+CURRENT_CHECKS  = $(BUILD)/checks$(CURRENT_SUFFIX)
 CURRENT_FAULTS  = $(CURRENT_CHECKS)/current_faults
 CURRENT_ARGS   ?=
 CURRENT_RUN     = openroad -python -no_splash -no_init -exit checks/current_density.py
 
-.PHONY: check-current check-faults-current
+.PHONY: check-current check-faults-current check-current-135 check-faults-current-135
+
+check-current-135 check-faults-current-135: %-135:
+	+@$(MAKE) --no-print-directory $* GRADE=135
 
 check-current:
 	@mkdir -p $(CURRENT_CHECKS)
@@ -47,6 +58,7 @@ define current_fault
 endef
 
 check-faults-current:
+	@[ -n "$(CURRENT_IR)" ] || { echo "faults: FAIL  no sign-off IR step is named, give CURRENT_IR"; exit 1; }
 	$(call current_fault,over_limit,1,VDD TopMetal1 )
 	$(call current_fault,unparsed,2,input .*VDD.current.csv line [0-9]+ is not understood)
 	@echo "faults: pass, the current density check failed on both wrong inputs"

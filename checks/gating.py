@@ -12,7 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_chains import Module, cell_outputs, is_spare, SPARE_PREFIX  # noqa: E402
-from power import parse, scopes  # noqa: E402
+from power import CLOCK_HEADER, clock_rows, expected_clocks, parse, scopes  # noqa: E402
 
 FLOP = re.compile(r"sg13g2_s?df\w+")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+")
@@ -176,6 +176,8 @@ def main():
     parser.add_argument("--min-share", type=float, default=MIN_SHARE)
     parser.add_argument("--activity", help="net activity of the idle run")
     parser.add_argument("--scope", default="pea_slice_tb/dut", help="instance path of the top level")
+    parser.add_argument("--clock", action="append", default=[], metavar="NAME=PERIOD_NS",
+                        help="clock of the bench and its period, measured in the idle run")
     parser.add_argument("--source", action="append", default=[], help="stage checked and its sum")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -241,6 +243,10 @@ def main():
                 print(f"check-gating: {top} idle run {stopped} of {flops} flops with a stopped clock, "
                       f"{value:.2f}%, {unseen} unseen (limit {args.min_share:.1f}%), {verdict}")
             lines.append(f"{top:<10} {scope:<10} {flops:>7} {stopped:>7} {value:>7.2f}% {unseen:>7}  {verdict}")
+        if args.clock:
+            lines += ["", CLOCK_HEADER]
+            lines += clock_rows(args.activity, args.scope, expected_clocks(args.clock), failed, "idle",
+                                "check-gating")
 
     lines += ["", "ungated flops by register"]
     for top, ungated in details:

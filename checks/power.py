@@ -78,6 +78,70 @@ def durations(values):
 
 
 # ----------------------------------------------------------------------------
+# Clock activity
+# ----------------------------------------------------------------------------
+TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
+CLOCK_TOLERANCE = 1.0
+
+
+def clock_activity(path, scope, names):
+    """Toggle count of each named net of the scope, and the run's length in ns."""
+    tree = parse(Path(path).read_text())
+    wanted = tuple(scope.split("/"))
+    found = {}
+    for name, nets in scopes(tree):
+        if name == wanted:
+            for net in names:
+                if net in nets:
+                    counts = [int(value[1]) for value in nets[net] if value[0] == "TC"]
+                    found[net] = counts[0] if counts else None
+            break
+    length = None
+    timescale = re.fullmatch(r"(\d+(?:\.\d+)?)\s*([a-z]+)", header(tree, "TIMESCALE") or "")
+    duration = header(tree, "DURATION")
+    if timescale and timescale.group(2) in TIME_UNITS and duration:
+        length = float(duration) * float(timescale.group(1)) * TIME_UNITS[timescale.group(2)] * 1e9
+    return found, length
+
+
+CLOCK_HEADER = f"{'run':<10} {'clock':<6} {'toggles':>9} {'period ns':>10} {'bench ns':>10} {'MHz':>9}  result"
+
+
+def clock_rows(path, scope, expected, failed, label, check):
+    """Report lines of each clock's period in the activity against the bench's."""
+    if not Path(path).exists():
+        failed.append(f"no activity file {path}")
+        print(f"{check}: {label} run has no activity file {path}, FAIL")
+        return [f"{label:<10} no activity file {path}"]
+    counts, length = clock_activity(path, scope, set(expected))
+    lines = []
+    for name, period in expected.items():
+        count = counts.get(name)
+        if length is None or not count:
+            failed.append(f"{label} {name} has no toggle count in {path}")
+            print(f"{check}: {label} run clock {name} has no toggle count, FAIL")
+            lines.append(f"{label:<10} {name:<6} {'-':>9} {'-':>10} {period:>10.3f} {'-':>9}  FAIL")
+            continue
+        measured = 2 * length / count
+        verdict = "pass" if abs(measured / period - 1) * 100 <= CLOCK_TOLERANCE else "FAIL"
+        if verdict != "pass":
+            failed.append(f"{label} {name} period {measured:.3f} ns, not {period:.3f} ns")
+        print(f"{check}: {label} run clock {name} {count} toggles, period {measured:.3f} ns "
+              f"({1e3 / measured:.2f} MHz), bench {period:.3f} ns, {verdict}")
+        lines.append(f"{label:<10} {name:<6} {count:>9} {measured:>10.3f} {period:>10.3f} "
+                     f"{1e3 / measured:>9.2f}  {verdict}")
+    return lines
+
+
+def expected_clocks(items):
+    clocks = {}
+    for item in items:
+        name, _, period = item.partition("=")
+        clocks[name] = float(period)
+    return clocks
+
+
+# ----------------------------------------------------------------------------
 # Pin activity
 # ----------------------------------------------------------------------------
 def instance_entries(module, nets, inner_scopes, modules):
@@ -300,6 +364,8 @@ def command_report(args):
         "of their full load, in the flat analysis",
         f"limit       each stream at least {args.min_rate} samples per 1000 cycles in the workload run",
         f"limit       activity on at least {args.min_annotated:.1f}% of pins, parasitics on every driver",
+        f"limit       each clock's period in the activity within {CLOCK_TOLERANCE:.0f}% of the bench setting",
+        f"grade       {args.grade}",
         f"corner      {args.corner}",
         "",
         f"{'run':<10} {'test':<10} {'window (ns)':<20} {'whole run (s)':>13} {'activity (s)':>13}",
@@ -312,6 +378,12 @@ def command_report(args):
                          f"{record['seconds'][1]:>13}")
             netlists += [netlist for netlist in record["netlists"] if netlist not in netlists]
     lines += ["", "netlists simulated (file, sum)"] + [f"  {netlist}" for netlist in netlists]
+
+    # Clocks as the activity of each window saw them
+    clocks = expected_clocks(args.clock)
+    lines += ["", CLOCK_HEADER]
+    for name in ("workload", "idle"):
+        lines += clock_rows(Path(args.activity) / f"{name}.saif", args.scope, clocks, failed, name, "check-power")
     lines += ["", f"{'analysis':<14} {'drivers without parasitics':>26}"]
     lines += [f"{name:<14} {'unread' if count is None else count:>26}" for name, count in parasitics]
 
@@ -399,6 +471,10 @@ def main():
     report.add_argument("--min-annotated", type=float, default=MIN_ANNOTATED)
     report.add_argument("--source", action="append", default=[], help="stage checked and its sum")
     report.add_argument("--corner", default="typical, 1.20 V, 25 C")
+    report.add_argument("--grade", default="125 MHz")
+    report.add_argument("--clock", action="append", required=True, metavar="NAME=PERIOD_NS",
+                        help="clock of the bench and its period, measured in each activity file")
+    report.add_argument("--scope", default="pea_slice_tb/dut", help="instance path of the slice in the activity")
     report.add_argument("--output", required=True)
     tiles = commands.add_parser("tiles", help="full-load power of each tile instance")
     tiles.add_argument("--folder", required=True, help="folder of the flat analysis")

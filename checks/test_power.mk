@@ -3,8 +3,10 @@
 # Scan, clock gating, power and IR checks
 # ============================================================================
 
-CHECK_REPORTS  := $(BUILD)/checks$(CHECK_SUFFIX)
-CHECK_WORK     := $(BUILD)/powerscan$(CHECK_SUFFIX)
+# GRADE=135 gives the copies, runs and reports folders of their own, so that
+# the 125 MHz figures are never overwritten.
+CHECK_REPORTS  := $(BUILD)/checks$(CHECK_SUFFIX)$(GRADE_SUFFIX)
+CHECK_WORK     := $(BUILD)/powerscan$(CHECK_SUFFIX)$(GRADE_SUFFIX)
 CHECK_STAGE    ?= final
 
 # ----------------------------------------------------------------------------
@@ -32,10 +34,18 @@ CHECK_BENCH    := $(call slice_source,rtl/pea_pkg.sv $(sort $(wildcard tb/*.sv))
 TILE_SCOPES    := u_tile0 u_tile1 u_tile2 u_tile3
 
 # The idle case holds the array halted with both streams quiet from about
-# 43 us to its end at about 530 us. The simulation script refuses a window
-# outside the quiet part of the run.
+# 43 us to its end at about 530 us at 8 ns. The simulation script refuses a
+# window outside the quiet part of the run. At 7.4 ns the case is shorter by
+# the same factor, so the window keeps the same cycles, 12,500 to 62,500.
 POWER_IDLE_TEST ?= idle
-POWER_IDLE_NS   ?= 100000 500000
+POWER_IDLE_NS   ?= $(if $(GRADE_SUFFIX),92500 462500,100000 500000)
+
+# Bench clocks of the grade. BENCH_PERIOD is the design description's, 8 ns.
+# The bench runs pclk at 20 ns at both grades.
+POWER_PERIOD    := $(if $(GRADE_SUFFIX),$(GRADE_PERIOD),$(BENCH_PERIOD))
+POWER_PCLK_NS   ?= 20
+POWER_CLOCKS     = clk=$(POWER_PERIOD) pclk=$(POWER_PCLK_NS)
+POWER_SIM       ?= tools/power_sim.sh
 
 # The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins.
 # The slice of release 1.3 and before is fed at the same pitch along its
@@ -43,19 +53,22 @@ POWER_IDLE_NS   ?= 100000 500000
 # north and south edges, each of which is shorter than the pitch and so
 # gets one source.
 IR_PITCH       ?= 60.48
-IR_SLICE_LAYER ?= $(if $(filter pea_slice_row,$(SLICE_BUILD)),TopMetal1,TopMetal2)
+IR_SLICE_LAYER ?= $(if $(filter pea_slice pea_slice_eco,$(SLICE_BUILD)),TopMetal2,TopMetal1)
 
 POWER_WORK     := $(CHECK_WORK)/power
 IR_WORK        := $(CHECK_WORK)/ir
 CHECK_SOURCES   = --source "$$(paste -sd' ' $(CHECK_WORK)/pea_tile/copied)" \
                   --source "$$(paste -sd' ' $(CHECK_WORK)/pea_slice/copied)"
 CHECK_PLUSARGS  = $(if $(SLICE_SRC),+cases=$(SLICE_SRC)/tests/cases)
-CHECK_ENV       = CHECK_MODELS="$(KIT_MODELS)" CHECK_BENCH="$(CHECK_BENCH)" CHECK_PERIOD=$(BENCH_PERIOD) \
+CHECK_ENV       = CHECK_MODELS="$(KIT_MODELS)" CHECK_BENCH="$(CHECK_BENCH)" CHECK_PERIOD=$(POWER_PERIOD) \
                   CHECK_PLUSARGS="$(CHECK_PLUSARGS)"
 
-.PHONY: check-scan check-gating check-power check-ir check-test-power
+.PHONY: check-scan check-gating check-power check-ir check-test-power check-test-power-135 check-faults-clocks
 
 check-test-power: check-scan check-gating check-power check-ir
+
+check-test-power-135:
+	+@$(MAKE) --no-print-directory check-test-power GRADE=135
 
 # ----------------------------------------------------------------------------
 # Copies of the checked stage
@@ -106,7 +119,7 @@ check-gating: $(COPIES) $(POWER_WORK)/activity/idle.saif
 	  --netlist pea_tile=$(CHECK_WORK)/pea_tile/pea_tile.v \
 	  --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v \
 	  --activity $(POWER_WORK)/activity/idle.saif --scope pea_slice_tb/dut \
-	  --output $(CHECK_REPORTS)/gating.rpt
+	  $(addprefix --clock ,$(POWER_CLOCKS)) --output $(CHECK_REPORTS)/gating.rpt
 
 # ----------------------------------------------------------------------------
 # Power
@@ -119,11 +132,11 @@ RUN_SETTINGS_idle     = $(POWER_IDLE_TEST) $(POWER_IDLE_NS)
 
 $(POWER_WORK)/activity/%.settings: FORCE
 	@mkdir -p $(@D)
-	@echo '$(strip $(RUN_SETTINGS_$*) $(CHECK_PLUSARGS))' > $@.new
+	@echo '$(strip $(RUN_SETTINGS_$*) $(CHECK_PLUSARGS) $(POWER_PERIOD))' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(POWER_WORK)/activity/%.saif: $(POWER_WORK)/activity/%.settings $(COPIES) $(CHECK_BENCH) tools/power_sim.sh
-	@$(CHECK_ENV) tools/power_sim.sh $(@D) $* $(RUN_SETTINGS_$*) $(NETLISTS)
+$(POWER_WORK)/activity/%.saif: $(POWER_WORK)/activity/%.settings $(COPIES) $(CHECK_BENCH) $(POWER_SIM)
+	@$(CHECK_ENV) $(POWER_SIM) $(@D) $* $(RUN_SETTINGS_$*) $(NETLISTS)
 
 ACTIVITY := $(POWER_WORK)/activity/workload.saif $(POWER_WORK)/activity/idle.saif
 
@@ -138,7 +151,7 @@ $(POWER_WORK)/pea_tile/done: $(ACTIVITY) checks/power.py checks/power.tcl
 	    runs="$$runs $${test}_$$scope $(@D)/$${test}_$$scope.saif"; \
 	  done; \
 	done; \
-	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_SDC) \
+	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_GRADE_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS)" POWER_RUNS="$$runs" POWER_OUT=$(@D) \
 	  $(PNR_RUN) checks/power.tcl > $(@D)/power.log 2>&1 \
 	  || { tail -20 $(@D)/power.log; exit 1; }
@@ -155,7 +168,7 @@ $(POWER_WORK)/pea_slice/done: $(ACTIVITY) checks/power.py checks/power.tcl
 	    --output $(@D)/$$test.saif; \
 	  runs="$$runs $$test $(@D)/$$test.saif"; \
 	done; \
-	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_GRADE_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS) $(CHECK_TILE_LIB)" POWER_RUNS="$$runs" POWER_OUT=$(@D) \
 	  $(PNR_RUN) checks/power.tcl > $(@D)/power.log 2>&1 \
 	  || { tail -20 $(@D)/power.log; exit 1; }
@@ -171,7 +184,7 @@ $(POWER_WORK)/flat/done: $(ACTIVITY) checks/power.py checks/power.tcl
 	    --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v --output $(@D)/$$test.saif; \
 	  runs="$$runs $$test $(@D)/$$test.saif"; \
 	done; \
-	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_GRADE_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS)" POWER_FLAT=pea_tile=$(CHECK_WORK)/pea_tile \
 	POWER_RUNS="$$runs" POWER_OUT=$(@D) \
 	  $(PNR_RUN) checks/power.tcl > $(@D)/power.log 2>&1 \
@@ -182,10 +195,32 @@ POWER_RUNS := $(POWER_WORK)/pea_tile/done $(POWER_WORK)/pea_slice/done
 
 check-power: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	@python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --max-top-ratio $(POWER_MAX_TOP_RATIO) \
-	  --min-rate $(STREAM_MIN_RATE) \
+	  --min-rate $(STREAM_MIN_RATE) --grade "$(GRADE) MHz" $(addprefix --clock ,$(POWER_CLOCKS)) \
 	  --activity $(POWER_WORK)/activity $(CHECK_SOURCES) \
 	  --level pea_tile=$(POWER_WORK)/pea_tile --level pea_slice=$(POWER_WORK)/pea_slice \
 	  --flat $(POWER_WORK)/flat --output $(CHECK_REPORTS)/power.rpt
+
+# The report of the same runs, judged against the other grade's clk period,
+# must fail on the clock of each run and on nothing else
+FAULT_PERIOD = $(if $(GRADE_SUFFIX),8.0,7.4)
+
+check-faults-clocks: $(POWER_RUNS) $(POWER_WORK)/flat/done
+	@mkdir -p $(CHECK_REPORTS)/faults
+	@status=0; \
+	 python3 checks/power.py report --max-ratio $(POWER_MAX_RATIO) --max-top-ratio $(POWER_MAX_TOP_RATIO) \
+	  --min-rate $(STREAM_MIN_RATE) --grade "$(GRADE) MHz" --clock clk=$(FAULT_PERIOD) --clock pclk=$(POWER_PCLK_NS) \
+	  --activity $(POWER_WORK)/activity $(CHECK_SOURCES) \
+	  --level pea_tile=$(POWER_WORK)/pea_tile --level pea_slice=$(POWER_WORK)/pea_slice \
+	  --flat $(POWER_WORK)/flat --output $(CHECK_REPORTS)/faults/power_clock.rpt \
+	  > $(CHECK_REPORTS)/faults/power_clock.log 2>&1 || status=$$?; \
+	 grep -E "clock clk .*FAIL|^check-power: FAIL" $(CHECK_REPORTS)/faults/power_clock.log || true; \
+	 failed=$$(sed -n 's/^result *FAIL //p' $(CHECK_REPORTS)/faults/power_clock.rpt); \
+	 clock="clk period [0-9.]+ ns, not [0-9.]+ ns"; \
+	 if [ $$status -eq 1 ] && echo "$$failed" | grep -qxE "workload $$clock, idle $$clock"; then \
+	   echo "faults: pass  power fails on the clk period of both runs at $(FAULT_PERIOD) ns"; \
+	 else \
+	   echo "faults: FAIL  power ended with status $$status and '$$failed'"; exit 1; \
+	 fi
 
 # ----------------------------------------------------------------------------
 # IR drop
@@ -197,13 +232,13 @@ check-ir: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	@python3 checks/power.py tiles --folder $(POWER_WORK)/flat > $(IR_WORK)/tiles.txt
 	@status=0; \
 	busiest=$$(sort -k2 -g $(IR_WORK)/tiles.txt | tail -1 | cut -d' ' -f1); \
-	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_SDC) \
+	CHECK_BLOCK=pea_tile CHECK_DIR=$(CHECK_WORK)/pea_tile CHECK_SDC=$(pea_tile_GRADE_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS)" IR_SAIF=$(POWER_WORK)/pea_tile/workload_$$busiest.saif \
 	IR_OUT=$(IR_WORK)/pea_tile IR_LAYER=Metal5 IR_SUPPLY=$(CHECK_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
 	IR_PITCH=$(IR_PITCH) IR_MACRO_POWER="" \
 	  $(PNR_RUN) checks/ir.tcl > $(IR_WORK)/pea_tile.log 2>&1 || status=1; \
 	grep '^check-ir' $(IR_WORK)/pea_tile.log || tail -20 $(IR_WORK)/pea_tile.log; \
-	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_GRADE_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS) $(CHECK_TILE_LIB)" IR_SAIF=$(POWER_WORK)/pea_slice/workload.saif \
 	IR_OUT=$(IR_WORK)/pea_slice IR_LAYER=$(IR_SLICE_LAYER) IR_SUPPLY=$(CHECK_SUPPLY) IR_MAX_PCT=$(IR_MAX_PCT) \
 	IR_PITCH=$(IR_PITCH) IR_MACRO_POWER="$$(cat $(IR_WORK)/tiles.txt)" \
@@ -212,6 +247,7 @@ check-ir: $(POWER_RUNS) $(POWER_WORK)/flat/done
 	mkdir -p $(CHECK_REPORTS); \
 	{ echo "static IR drop check"; \
 	  echo "limit       worst drop at most $(IR_MAX_PCT)% of $(CHECK_SUPPLY) V on each net of each level"; \
+	  echo "grade       $(GRADE) MHz, clk at $(POWER_PERIOD) ns in the bench"; \
 	  echo "activity    steady part of +test=workload, tile at $$busiest"; \
 	  echo "tiles       each instance of the slice at its power of the flat analysis"; \
 	  echo "feed        tile Metal5 pins and slice $(IR_SLICE_LAYER) pins, a source every $(IR_PITCH) um along each pin"; \
@@ -242,7 +278,7 @@ power-breakdown: $(ACTIVITY) checks/power.py checks/power.tcl checks/power_break
 	    --netlist pea_slice=$(CHECK_WORK)/pea_slice/pea_slice.v --output $(BREAKDOWN_WORK)/$$test.saif; \
 	  runs="$$runs $$test $(BREAKDOWN_WORK)/$$test.saif"; \
 	done; \
-	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_SDC) \
+	CHECK_BLOCK=pea_slice CHECK_DIR=$(CHECK_WORK)/pea_slice CHECK_SDC=$(pea_slice_GRADE_SDC) \
 	CHECK_LIBS="$(CHECK_LIBS)" POWER_FLAT=pea_tile=$(CHECK_WORK)/pea_tile POWER_ALL=1 \
 	POWER_RUNS="$$runs" POWER_OUT=$(BREAKDOWN_WORK) \
 	  $(PNR_RUN) checks/power.tcl > $(BREAKDOWN_WORK)/power.log 2>&1 \
