@@ -186,15 +186,16 @@ counts are given below.
 The count of delay cells stays at release 1.5's 1,947, which is also run
 H2's figure for release 1.2, since releases 1.3 and 1.4 changed metal only.
 The repair stage of the two-grade slice inserted no delay cell. It sized
-three delay cells (``hold9378`` to ``hold9380``, on output port paths) from
-``sd1`` up to ``sd2`` and added 27 ``sg13g2_buf_1`` cells
-(``hold9723`` to ``hold9749``). Traced forward, 14 of these end at scan
-data pins, 9 at output ports, 3 at register data pins and 1 at an SRAM
-input (``A_MEN`` of a staging SRAM). Most of the scan and register ends are
-registers of the memory ports, the store and the sequencer, on or beside
-the branches that the clock stage changed. The earlier SRAM clocks would
-need fewer delay cells on the SRAM inputs, but the stage removes none, so
-the SRAM input class keeps its 1,914 cells.
+three delay cells (``hold9378`` to ``hold9380``, on paths to ``scan_out``)
+from ``sd1`` up to ``sd2`` and added 27 ``sg13g2_buf_1`` cells
+(``hold9723`` to ``hold9749``). Traced forward through buffers, 14 of these
+end at scan data pins, 4 at ``scan_out`` and 3 at ``mesh_e_out`` ports, 3
+at register data pins and 3 at staging SRAM inputs (one ``A_MEN``, two
+``A_DIN``). The register ends are mostly in the sequencer, the store and
+the memory ports. The repair ran on the extraction of the edited tree, and
+this record does not trace each cell to a clock arrival that moved. The
+earlier SRAM clocks would need fewer delay cells on the SRAM inputs, but
+the stage removes none, so that class keeps its 1,914 cells.
 
 Hold is met at slow and fast at both grades. The flat timing check, run
 with each grade's constraints on the final files of both builds at commit
