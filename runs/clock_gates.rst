@@ -24,7 +24,7 @@ The comparison was added because a clock pin move in the release 1.2
 layout runs S24 to S27 hung the store and three PE SRAMs behind other
 units' gates. The store then read one word at every address, and no timing
 item caught it. The two-grade slice of release 1.6 moves the SRAM clock
-pins again, so the check must hold it to the synthesized gates.
+pins again, and the check holds that layout to the synthesized gates.
 
 The check also reports each share of the skew budget of the specification
 (section 12) against its own figure. The pin spread, the SRAM advance and
@@ -80,8 +80,8 @@ The shares of the skew budget are given below.
 The top registers' share has been exceeded since release 1.2 and stands in
 the README's weaknesses. Its worst registers are the store's instruction
 register, ``tile_rst_n`` and ``u_seq.start_sample`` at 3.618 to 3.619 ns,
-up to 0.313 ns after the tiles' mean of 3.306 ns. Slice insertion is 3.619 ns and tile insertion 1.535 to
-1.538 ns at slow.
+up to 0.313 ns after the tiles' mean of 3.306 ns. Slice insertion is
+3.619 ns and tile insertion 1.535 to 1.538 ns at slow.
 
 3. Fault case (run CG2)
 =======================
@@ -100,11 +100,14 @@ reads the copy with the release 1.5 SPEF at slow. ::
 
 Every timing item of the same run passes. The store's clock pin arrives at
 3.207 ns instead of 3.427 ns, an advance of 0.099 ns, and the skew stays
-at 0.500 ns. This is how the fault of runs S24 to S27 went unseen.
+at 0.500 ns. The SPEF of release 1.5 has no wire to the moved pin, so
+these arrivals are estimates, but a real move of this kind is as small.
+This is how the fault of runs S24 to S27 went unseen.
 
 The older fault run of the check on the release 1.2 slice, a delay cell
-put between a tree net and ``u_tile1/clk``, still fails ``skew`` (1.261 ns), ``tile_pin_spread`` and
-``sram_advance`` and passes ``gate_sets``, since a delay cell is no gate.
+put between a tree net and ``u_tile1/clk``, still fails ``skew``
+(1.261 ns), ``tile_pin_spread`` and ``sram_advance`` and passes
+``gate_sets``, since a delay cell is no gate.
 
 4. Two-grade slice (runs CG3 to CG5)
 ====================================
@@ -164,8 +167,9 @@ clock pin sits on the same leaf net ``clknet_leaf_32_clk`` as in release
 ``make check-hold-count`` counts the cells named ``hold*`` in the final
 netlist of a slice build and classes the delay cells among them by path, at
 the fast and the slow corner, with each grade's constraints. Run H3 is
-release 1.5 and run H4 the two-grade slice, both at commit ``842dc40``. The
-counts are given below.
+release 1.5 at commit ``ad22027`` and run H4 the two-grade slice at commit
+``842dc40``. Both corners and grades give the same classes. The counts are
+given below.
 
 .. table:: Runs H3 and H4, hold cells of the slice top
 
@@ -198,8 +202,9 @@ earlier SRAM clocks would need fewer delay cells on the SRAM inputs, but
 the stage removes none, so that class keeps its 1,914 cells.
 
 Hold is met at slow and fast at both grades. The flat timing check, run
-with each grade's constraints on the final files of both builds at commit
-``842dc40``, gives the worst hold slacks below.
+with each grade's constraints on the final files of release 1.5 (commit
+``ad22027``) and of the two-grade slice (commit ``842dc40``), gives the
+worst hold slacks below.
 
 .. table:: Worst hold slack of the flat slice (ns)
 
@@ -228,3 +233,12 @@ two-grade slice, against +0.481 and -0.119 ns on release 1.5.
   part-select of a bus would not be followed. The netlists here have none.
 * The gate set says nothing about the gate's enable or the polarity of the
   clock. An inverter added on a branch passes the check.
+* The netlists are read as flat gate-level text. A netlist with hierarchy
+  or another statement form stops the check with status 2 rather than
+  being compared.
+* The top registers' share of 0.10 ns is exceeded at slow on both layouts
+  (0.313 and 0.360 ns). It is reported and not failed, because the total
+  skew holds.
+* The hold count takes cells by the repair's name ``hold*``. A delay cell
+  that another step inserted or sized under another name is not counted,
+  and the 27 new hold buffers are counted apart from the delay cells.
