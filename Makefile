@@ -376,6 +376,11 @@ include eco/eco.mk
 include eco/supply.mk
 
 # ----------------------------------------------------------------------------
+# Two-grade slice of release 1.6
+# ----------------------------------------------------------------------------
+include eco/dual.mk
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 # The slice build folder and source root that the own checks read, by
@@ -389,6 +394,7 @@ slice_source  = $(if $(SLICE_SRC),$(addprefix $(SLICE_SRC)/,$(1)),$(1))
 slice_build   = $(if $(filter pea_slice,$(1)),$(SLICE_BUILD),$(1))
 
 include checks/checks.mk
+include checks/clock_faults.mk
 include checks/test_power.mk
 include checks/base_layers.mk
 include checks/current.mk
