@@ -12,11 +12,11 @@
   ],
   "bench": {
     "top": "pea_slice_tb",
-    "files": ["build/eco/src/tb/pea_tb_pkg.sv", "build/eco/src/tb/pea_apb_master.sv", "build/eco/src/tb/pea_axis_source.sv", "build/eco/src/tb/pea_axis_sink.sv", "build/eco/src/tb/pea_slice_tb.sv"],
+    "files": ["build/eco/src_135/tb/pea_tb_pkg.sv", "build/eco/src_135/tb/pea_apb_master.sv", "build/eco/src_135/tb/pea_axis_source.sv", "build/eco/src_135/tb/pea_axis_sink.sv", "build/eco/src_135/tb/pea_slice_tb.sv"],
     "inc": [],
-    "data": ["build/eco/src/tests/cases"],
+    "data": ["build/eco/src_135/tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload +cases=build/eco/src/tests/cases", "+test=add16 +cases=build/eco/src/tests/cases", "+test=arith +cases=build/eco/src/tests/cases", "+test=apb+float +cases=build/eco/src/tests/cases", "+test=mesh +cases=build/eco/src/tests/cases", "+test=gaps +cases=build/eco/src/tests/cases", "+test=stalls +seed=1 +cases=build/eco/src/tests/cases", "+test=stalls +seed=2 +ready=random +cases=build/eco/src/tests/cases", "+test=errors +cases=build/eco/src/tests/cases", "+test=idle +cases=build/eco/src/tests/cases", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src/tests/cases", "+test=illegal +cases=build/eco/src/tests/cases"]
+    "plusargs": ["+test=workload +cases=build/eco/src_135/tests/cases", "+test=add16 +cases=build/eco/src_135/tests/cases", "+test=arith +cases=build/eco/src_135/tests/cases", "+test=apb+float +cases=build/eco/src_135/tests/cases", "+test=mesh +cases=build/eco/src_135/tests/cases", "+test=gaps +cases=build/eco/src_135/tests/cases", "+test=stalls +seed=1 +cases=build/eco/src_135/tests/cases", "+test=stalls +seed=2 +ready=random +cases=build/eco/src_135/tests/cases", "+test=errors +cases=build/eco/src_135/tests/cases", "+test=idle +cases=build/eco/src_135/tests/cases", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src_135/tests/cases", "+test=illegal +cases=build/eco/src_135/tests/cases"]
   },
   "spec": "doc/spec.rst",
   "model": "build/eco/src/model/pea_model.py",
