@@ -671,3 +671,44 @@ after ``rst_n`` falls. The ``bc_sp`` term of the element enable in
 ``pea_bcast`` survived run M1 and is caught since run M3 by the add16 case,
 whose load ends its last window on a zero element control word
 (section 3).
+
+10. 135 MHz grade
+=================
+
+At the 135 MHz grade the bench runs with ``clk`` at 7.4 ns from a copy of
+the release 1.3 sources with one more patch on the bench
+(``eco/tb_135.patch``, built in ``build/eco/src_135`` by
+``make eco-src-135``). Both 135 MHz design descriptions take their bench
+from that copy, and the tile's bench reads the release 1.3 slice around
+the tile. ``tb/`` is unchanged.
+
+The patch concerns the clock phases. ``clk`` and ``pclk`` repeat every
+40 ns at 8 ns, with one ``pclk`` falling edge inside a low half of ``clk``
+at which the sweeps of the reset test launch their transfers. At 7.4 ns
+they repeat every 740 ns, and such an edge meets ``clk`` at 18 phases. An
+undisturbed transfer ends 149.0 ns after its launch at some phases and
+129.0 ns at others, so each ``rst_n`` sweep and each sweep of both resets
+now takes an undisturbed reference at every phase and judges each launch
+against its own. The common period is computed from the two clock periods.
+A ``pclk`` falling edge on a ``clk`` edge launches nothing, and a
+``presetn`` assertion that would meet a ``clk`` edge falls 0.1 ns after
+it. At 8 ns the patched bench runs exactly as the released one.
+
+The table below gives the fault cases that the reset run must fail at
+7.4 ns (``make check-faults-bench-135``), with the sweep errors of each.
+
+.. table:: Fault cases of the 135 MHz bench
+
+   =================  ==================================================  ==========
+   Case               Fault                                               Errors
+   =================  ==================================================  ==========
+   ``one_reference``  one undisturbed reference for every launch          4
+   ``late_reset``     ``rst_n`` seen one ``pclk`` cycle late over APB     31
+   ``late_ack``       acknowledge seen one ``pclk`` cycle late over APB   15
+   =================  ==================================================  ==========
+
+The runs, the failing lines before the patch and the open items are in the
+record of the testbench at 7.4 ns (runs R1 to R8). The APB test's start
+sweeps and the edge select check keep the fixed-phase launch of 8 ns, and
+at 7.4 ns their launches meet several ``clk`` phases. They pass, but the
+written edge that they find can move by one cycle between launches.
