@@ -710,5 +710,6 @@ The table below gives the fault cases that the reset run must fail at
 The runs, the failing lines before the patch and the open items are in the
 record of the testbench at 7.4 ns (runs R1 to R8). The APB test's start
 sweeps and the edge select check keep the fixed-phase launch of 8 ns, and
-at 7.4 ns their launches meet several ``clk`` phases. They pass, but the
-written edge that they find can move by one cycle between launches.
+at 7.4 ns their launches meet several ``clk`` phases. They pass at ten
+``pclk`` phases with the same outcome, but the written edge that they find
+could move by one cycle between launches.

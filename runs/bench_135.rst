@@ -194,7 +194,10 @@ release 1.3 bench at 8 ns.
   CONTROL write, and the edge select check that uses the edge found by the
   second, assume the same fixed phase. At 7.4 ns their launches meet
   different ``clk`` phases, so the written edge can move by one cycle
-  between launches. They passed in R3 and R4 and are not patched.
+  between launches. They passed in R3 and R4, and in the simulator at the
+  ten ``pclk`` phases above with the same outcome at each (store write
+  first taken at delay 8, CONTROL written at the edge ending cycle 10 of
+  the launch, against 7 and 9 at 8 ns). They are not patched.
 * The ``presetn`` sweeps and the step after a request meet whatever phase
   the earlier steps leave. They passed at the ten ``pclk`` phases above.
 * The fault cases run in the simulator from a four-state start, while the
