@@ -23,4 +23,7 @@ EQUIV        := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN       = $(PNR) -threads $(THREADS) -no_splash -no_init -exit
+# $(1) file list, $(2) bench top; plusargs follow
+SIM_BENCH     = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps +define+FUNCTIONAL -nospecify \
+                --threads $(THREADS) --seed 1
 FLOW_HOOKS   := tools/hooks
