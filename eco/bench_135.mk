@@ -43,10 +43,10 @@ $(BENCH_135_CONFIGS:%=bench-%): bench-%: $(BENCH_135_WORK)/src.sha1
 # ----------------------------------------------------------------------------
 # Fault cases of the reset sweeps
 # ----------------------------------------------------------------------------
-# Each case is a patch on the 135 MHz copy, in tests/bench_135. The
+# Each case is a patch on the 135 MHz copy, in tests/cases/bench_135. The
 # reset run at 7.4 ns must pass on the copy and fail on every case with an
 # error of a reset sweep. A case that does not build or run is not caught.
-BENCH_135_CASES   := $(sort $(basename $(notdir $(wildcard tests/bench_135/*.patch))))
+BENCH_135_CASES   := $(sort $(basename $(notdir $(wildcard tests/cases/bench_135/*.patch))))
 BENCH_135_FAULTS  := $(BENCH_135_WORK)/faults
 BENCH_135_PERIOD  ?= 7.4
 BENCH_135_RUN     := +test=reset +power_on=split
@@ -60,13 +60,12 @@ bench_135_run = { for file in $(KIT_MODELS); do echo $$file; done; \
                   ls $$folder/rtl/lib/*.sv $$folder/rtl/tile/*.sv $$folder/rtl/slice/*.sv | sort; \
                   echo $$folder/rtl/pea_slice.sv; \
                   for file in $(BENCH_135_TB); do echo $$folder/tb/$$file.sv; done; } > $(BENCH_135_FAULTS)/$$name.f; \
-                $(SIM) sim -f $(BENCH_135_FAULTS)/$$name.f --top pea_slice_tb --timescale 1ns/1ps +define+FUNCTIONAL \
-                  -nospecify --threads $(THREADS) --seed 1 $(BENCH_135_RUN) +cases=$$folder/tests/cases \
-                  +period_ns=$(BENCH_135_PERIOD) > $(BENCH_135_FAULTS)/$$name.log 2>&1 || true
+                $(call SIM_BENCH,$(BENCH_135_FAULTS)/$$name.f,pea_slice_tb) $(BENCH_135_RUN) \
+                  +cases=$$folder/tests/cases +period_ns=$(BENCH_135_PERIOD) > $(BENCH_135_FAULTS)/$$name.log 2>&1 || true
 
 check-faults-bench-135: $(BENCH_135_WORK)/src.sha1
 	@rm -rf $(BENCH_135_FAULTS) && mkdir -p $(BENCH_135_FAULTS)
-	@test -n "$(BENCH_135_CASES)" || { echo "faults: FAIL  no case in tests/bench_135"; exit 1; }
+	@test -n "$(BENCH_135_CASES)" || { echo "faults: FAIL  no case in tests/cases/bench_135"; exit 1; }
 	@name=correct; folder=$(BENCH_135_SRC); $(bench_135_run)
 	@if tail -1 $(BENCH_135_FAULTS)/correct.log | grep -qx 'BENCH PASS' \
 	    && ! grep -q '^ERROR' $(BENCH_135_FAULTS)/correct.log; then \
@@ -79,7 +78,7 @@ check-faults-bench-135: $(BENCH_135_WORK)/src.sha1
 	   folder=$(BENCH_135_FAULTS)/$$name; \
 	   cp -a $(BENCH_135_SRC) $$folder; \
 	   patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$folder \
-	     < tests/bench_135/$$name.patch > $$folder.patch.log 2>&1 \
+	     < tests/cases/bench_135/$$name.patch > $$folder.patch.log 2>&1 \
 	   || { cat $$folder.patch.log; echo "faults: FAIL  $$name does not apply"; exit 1; }; \
 	   $(bench_135_run); \
 	 done

@@ -57,11 +57,13 @@ gds-dual: $(DUAL_SLICE)/final/pea_slice.gds $(DUAL_SLICE)/synth/pea_slice.v
 # ----------------------------------------------------------------------------
 DUAL_CONFIGS := pea_slice_dual pea_slice_135
 
-$(DUAL_CONFIGS:%=signoff-%): signoff-%: $(ECO_BUILD)/src.sha1
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+# The 135 MHz configurations run the bench of the grade's patched copy
+signoff-pea_slice_dual: $(ECO_BUILD)/src.sha1
 
-signoff-pea_tile_135:
-	$(SIGNOFF) run signoff/pea_tile_135.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pea_tile_135
+signoff-pea_slice_135 signoff-pea_tile_135: $(BENCH_135_WORK)/src.sha1
+
+$(DUAL_CONFIGS:%=signoff-%) signoff-pea_tile_135: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # The setup paths of a slice layout at 7.4 ns by class, the SRAM reads, the
 # store's read into the instruction register, SRAM inputs, tile ports and
@@ -80,3 +82,102 @@ dual-paths:
 	@head -9 $(DUAL_PATHS_OUT)/classes_slow.rpt
 
 .PHONY: dual-slice gds-dual $(DUAL_CONFIGS:%=signoff-%) signoff-pea_tile_135 dual-paths
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The two-grade slice is handed over in a folder of its own, with the
+# functional constraints of both grades. The tile is that of release 1.5,
+# copied beside it with its 135 MHz constraints. The Liberty views are
+# written from the 125 MHz constraints and serve both grades, since a view
+# holds arcs and no period (check-dual-views compares them with views
+# written from the 135 MHz constraints).
+HANDOFF_DUAL       := $(BUILD)/handoff_dual
+HANDOFF_DUAL_WORK  := $(HANDOFF_DUAL)/work
+DUAL_SLICE_FILES    = $(call HANDOFF_FILES,pea_slice) pea_slice_func_135.sdc
+DUAL_TILE_FILES     = $(call HANDOFF_FILES,pea_tile) pea_tile_func_135.sdc
+
+$(HANDOFF_DUAL_WORK)/inputs.sha1: $(DUAL_SLICE)/final/pea_slice.gds $(TILE)/final/pea_tile.gds \
+                                  $(FLOW_LIB) flow/pea_slice/setup.tcl flow/handoff.tcl flow/pin_order.tcl \
+                                  flow/scale_spef.py constraints/pea_slice_func.sdc constraints/pea_slice_func_135.sdc \
+                                  constraints/pea_slice_scan_shift.sdc FORCE
+	$(call stamp,$(HANDOFF_CORNERS))
+
+$(HANDOFF_DUAL)/pea_slice/pea_slice.gds: $(HANDOFF_DUAL_WORK)/inputs.sha1
+	@echo "handoff: pea_slice_dual layout, netlist, parasitics and constraints"
+	@mkdir -p $(@D)
+	@cp $(DUAL_SLICE)/final/pea_slice.gds $(DUAL_SLICE)/final/pea_slice.v constraints/pea_slice_func.sdc \
+	 constraints/pea_slice_func_135.sdc constraints/pea_slice_scan_shift.sdc $(@D)/
+
+$(addprefix $(HANDOFF_DUAL)/pea_slice/,pea_slice.v pea_slice_func.sdc pea_slice_func_135.sdc pea_slice_scan_shift.sdc): \
+    $(HANDOFF_DUAL)/pea_slice/pea_slice.gds ;
+
+$(HANDOFF_DUAL)/pea_slice/pea_slice_%.spef: $(HANDOFF_DUAL)/pea_slice/pea_slice_%.lib ;
+
+$(HANDOFF_DUAL)/pea_slice/pea_slice_pins.txt: $(HANDOFF_DUAL_WORK)/inputs.sha1
+	@echo "handoff: pea_slice_dual pin order"
+	@mkdir -p $(HANDOFF_DUAL_WORK)
+	@FLOW_BLOCK=pea_slice FLOW_BUILD=$(DUAL_SLICE) FLOW_HANDOFF=$(@D) \
+	 $(PNR_RUN) flow/pin_order.tcl > $(HANDOFF_DUAL_WORK)/pins.log 2>&1 \
+	 || { tail -20 $(HANDOFF_DUAL_WORK)/pins.log; exit 1; }
+
+$(HANDOFF_DUAL)/pea_slice/pea_slice.lef: $(HANDOFF_DUAL_WORK)/inputs.sha1
+	@echo "handoff: pea_slice_dual abstract"
+	@FLOW_BLOCK=pea_slice FLOW_BUILD=$(DUAL_SLICE) FLOW_VIEW=abstract FLOW_HANDOFF=$(@D) \
+	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DUAL_WORK)/abstract.log 2>&1 \
+	 || { tail -20 $(HANDOFF_DUAL_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DUAL)/pea_slice/pea_slice_%.lib: $(HANDOFF_DUAL_WORK)/inputs.sha1
+	@echo "handoff: pea_slice_dual $*"
+	@FLOW_BLOCK=pea_slice FLOW_BUILD=$(DUAL_SLICE) FLOW_SDC=$(pea_slice_SDC) FLOW_VIEW=$* FLOW_HANDOFF=$(@D) \
+	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DUAL_WORK)/$*.log 2>&1 \
+	 || { tail -20 $(HANDOFF_DUAL_WORK)/$*.log; exit 1; }
+
+$(addprefix $(HANDOFF_DUAL)/pea_tile/,$(DUAL_TILE_FILES)): $(addprefix $(HANDOFF)/pea_tile/,$(call HANDOFF_FILES,pea_tile)) \
+                                                           constraints/pea_tile_func_135.sdc
+	@mkdir -p $(@D)
+	@cp $(addprefix $(HANDOFF)/pea_tile/,$(call HANDOFF_FILES,pea_tile)) constraints/pea_tile_func_135.sdc $(@D)/
+
+handoff-dual: $(addprefix $(HANDOFF_DUAL)/pea_slice/,$(DUAL_SLICE_FILES)) \
+              $(addprefix $(HANDOFF_DUAL)/pea_tile/,$(DUAL_TILE_FILES))
+	@cd $(HANDOFF_DUAL) && sha256sum $(addprefix pea_tile/,$(DUAL_TILE_FILES)) \
+	 $(addprefix pea_slice/,$(DUAL_SLICE_FILES)) > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DUAL)/SHA256SUMS"
+
+views-dual: handoff-dual
+	@mkdir -p views/pea_slice_dual
+	@cp $(addprefix $(HANDOFF_DUAL)/pea_slice/,$(call HANDOFF_TEXT,pea_slice)) views/pea_slice_dual/
+	@echo "views: views/pea_slice_dual"
+
+# Each Liberty view written again from the 135 MHz constraints must equal
+# the handed-over one, past its first line. The fault run writes them from
+# the scan shift constraints, whose views differ.
+DUAL_VIEWS_CHECK := $(HANDOFF_DUAL_WORK)/grade_135
+DUAL_VIEWS_SDC   ?= $(DUAL_SDC)
+
+check-dual-views: handoff-dual
+	@rm -rf $(DUAL_VIEWS_CHECK) && mkdir -p $(DUAL_VIEWS_CHECK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  FLOW_BLOCK=pea_slice FLOW_BUILD=$(DUAL_SLICE) FLOW_SDC=$(DUAL_VIEWS_SDC) FLOW_VIEW=$$corner \
+	  FLOW_HANDOFF=$(DUAL_VIEWS_CHECK) $(PNR_RUN) flow/handoff.tcl > $(DUAL_VIEWS_CHECK)/$$corner.log 2>&1 \
+	  || { tail -20 $(DUAL_VIEWS_CHECK)/$$corner.log; exit 1; }; \
+	  if cmp -s <(tail -n +2 $(HANDOFF_DUAL)/pea_slice/pea_slice_$$corner.lib) \
+	            <(tail -n +2 $(DUAL_VIEWS_CHECK)/pea_slice_$$corner.lib); then \
+	    echo "dual_views: pass  $$corner view equal at 7.4 and 8 ns"; \
+	  else \
+	    echo "dual_views: FAIL  $$corner view differs between the grades' constraints"; status=1; \
+	  fi; \
+	done; exit $${status:-0}
+
+check-faults-dual-views:
+	@if $(MAKE) --no-print-directory check-dual-views DUAL_VIEWS_SDC=constraints/pea_slice_scan_shift.sdc \
+	     DUAL_VIEWS_CHECK=$(HANDOFF_DUAL_WORK)/fault > $(HANDOFF_DUAL_WORK)/fault.log 2>&1; then \
+	   echo "faults: FAIL  check-dual-views passed on views of the scan shift constraints"; exit 1; \
+	 elif grep -q "^dual_views: FAIL" $(HANDOFF_DUAL_WORK)/fault.log; then \
+	   echo "faults: pass  check-dual-views fails on views of the scan shift constraints"; \
+	 else \
+	   tail -5 $(HANDOFF_DUAL_WORK)/fault.log; echo "faults: FAIL  check-dual-views ended with no verdict"; exit 1; \
+	 fi
+
+.PHONY: handoff-dual views-dual check-dual-views check-faults-dual-views
+.NOTPARALLEL: handoff-dual views-dual

@@ -25,7 +25,7 @@ ECO_OPTIONAL   ?=
 eco_folder      = $(if $(filter cases,$(1)),tests/cases,$(1))
 
 ECO_SOURCES    := $(sort $(shell find $(foreach part,$(ECO_PARTS),$(call eco_folder,$(part))) \
-                    -type f ! -path '*/__pycache__/*' ! -name '*.pyc'))
+                    -type f ! -path '*/__pycache__/*' ! -name '*.pyc' ! -path 'tests/cases/bench_135/*'))
 ECO_PATCHES    := $(wildcard $(ECO_PARTS:%=$(ECO_DIR)/%.patch))
 
 $(ECO_BUILD)/inputs.sha1: $(ECO_SOURCES) $(ECO_PATCHES) FORCE

@@ -155,7 +155,7 @@ The patched reset run also passed at 7.4 ns in the simulator with
 
 ``make check-faults-bench-135`` runs the reset test at 7.4 ns in the
 simulator on the patched copy and on each fault case of
-``tests/bench_135``, and fails unless the copy passes and every case fails
+``tests/cases/bench_135``, and fails unless the copy passes and every case fails
 with an error of a reset sweep. A case that does not build counts as
 missed, and the target was seen to fail on a case that changes nothing and
 on one that does not build. The cases and their results are given below.
@@ -203,9 +203,9 @@ release 1.3 bench at 8 ns.
 * The fault cases run in the simulator from a four-state start, while the
   sign-off runs the bench in Verilator from a random start. Only the reset
   run is repeated for them.
-* The fault cases lie in ``tests/bench_135`` and not in ``tests/cases``,
-  because the release 1.3 copy takes every file of ``tests/cases``, and a
-  new file there would start its stages again.
+* The fault cases lie in ``tests/cases/bench_135``, which the release 1.3
+  copy leaves out, since a new file in its copy of ``tests/cases`` would
+  start its stages again.
 * The tile configuration's bench now reads the release 1.3 sources of the
   slice around the tile, with the eleven runs of the 125 MHz tile
   configuration (no illegal run).
