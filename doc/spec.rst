@@ -465,6 +465,28 @@ a HALT runs from ``start`` to ``done`` in at most 70 cycles.
 ``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other.
 In ``scan_shift`` both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 
+From release 1.6 the block has two speed grades on one layout. The chip
+chooses the ``clk`` frequency, and the same GDS serves either grade. Both
+grades are timed at the slow corner (1.08 V, 125 C).
+
+.. table:: Speed grades
+
+   =====  ===============  =============  ==========================================
+   Grade  ``clk`` period   ``clk`` bound  Kept from the 125 MHz grade
+   =====  ===============  =============  ==========================================
+   125    8.0 ns           8.0 ns         --
+   135    7.4 ns           7.4 ns         ``pclk`` at 50 MHz, scan shift at 25 MHz,
+                                          the uncertainty, the 5% derate, the port
+                                          budgets in ns, insertion and skew limits
+                                          and their shares, idle power, gating, IR
+                                          drop, cell count and die area
+   =====  ===============  =============  ==========================================
+
+The ``clk`` bound is the one-period bound on ``rst_n`` and on the crossing
+from ``pclk`` to ``clk`` (constraints document, section 5). A 7.4 ns period
+leaves the throughput figures of section 7.6 unchanged per cycle and raises
+them by 8% per second.
+
 8.2 Resets
 ----------
 
