@@ -21,8 +21,8 @@ microcode store and issues the same operation to every PE. Each PE works on
 one bit per cycle and owns one bit column of its tile's two PE memories.
 Samples enter as an AXI4-Stream at the west edge, are turned into bit planes
 and shifted into the array, and results leave the same way at the east edge
-while compute continues. The slice runs at 125 MHz at the slow corner
-(1.08 V, 125 C) in IHP SG13G2.
+while compute continues. The slice runs at 125 MHz, or at 135 MHz in its
+faster grade, at the slow corner (1.08 V, 125 C) in IHP SG13G2.
 
 Data formats are 16-bit two's complement and IEEE binary32 with
 round-to-nearest-even and subnormals flushed to zero. Arithmetic is done by
@@ -42,7 +42,7 @@ The names below are fixed and are used by the sign-off configurations.
    Tile level, module, sign-off name   ``pea_tile``
    Slice level, module, sign-off name  ``pea_slice``
    Tile instances                      ``u_tile0`` (west) to ``u_tile3`` (east)
-   Core clock, 125 MHz                 ``clk``
+   Core clock, 125 or 135 MHz          ``clk``
    APB clock, 50 MHz, asynchronous     ``pclk``
    Resets, active low                  ``rst_n`` (core), ``presetn`` (APB)
    Modes                               ``func``, ``scan_shift``
@@ -462,8 +462,8 @@ a HALT runs from ``start`` to ``done`` in at most 70 cycles.
 8.1 Clocks
 ----------
 
-``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other.
-In ``scan_shift`` both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+``clk`` runs at 125 MHz (135 MHz in the faster grade) and ``pclk`` at
+50 MHz, asynchronous to each other. In ``scan_shift`` both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 From release 1.6 the block has two speed grades on one layout. The chip
 chooses the ``clk`` frequency, and the same GDS serves either grade. Both
@@ -529,6 +529,14 @@ registers. Port registers sit within 240 ps of that mean.
    APB            ``apb_*``                      north  10 of ``pclk``
    Control        ``start``, ``done``            north  3.5
    =============  =============================  =====  ==============
+
+The budgets stay in ns at the 135 MHz grade. Two stream budgets of 3.8 ns
+and the 0.23 ns of uncertainty then add up to 7.83 ns, more than the
+7.4 ns period, so a stream link between two abutted slices is not closed
+by the budgets alone. It is judged by its own path through both slices'
+timing views, which leaves it well inside the period (integration notes,
+section 4.2). A chip's own logic on a stream port must keep to the budget
+at either grade.
 
 10. Tile
 ========
@@ -603,6 +611,11 @@ below, for the worst of the four placements.
 A tile-to-tile link is therefore at most 3.2 ns of launch inside the sender
 (clock-to-output and wire) plus 3.2 ns of capture inside the receiver, under
 the 7.77 ns available.
+
+The budgets stay in ns at the 135 MHz grade. Of its 7.17 ns (7.4 ns less
+the uncertainty), an input with 4.57 ns of external delay leaves 2.6 ns
+inside the tile, and a tile-to-tile link of 3.2 ns a side still fits with
+0.77 ns to spare.
 
 11. Floorplan
 =============
