@@ -28,6 +28,9 @@ are given below, each with the settings of ``make signoff``
         E4), ``pea_slice_row``                 ``check-links``, ``check-links-flat``,
                                                ``check-folds`` and both fault runs
    G2   the same                        7.4    the same, with ``GRADE=135``
+   G3   two-grade slice,                8.0    the same, with ``SLICE_BUILD=pea_slice_dual``
+        ``pea_slice_dual``
+   G4   the same                        7.4    the same, with ``GRADE=135``
    ===  ==============================  =====  ==========================================
 
 Runs G1 and G2 read the release 1.5 build at commit ``048accd``: the slice
@@ -39,6 +42,16 @@ rebuilt hand-off. The 135 MHz constraints are ``5a905fef``. Every figure of
 G1 equals that of release 1.5 (runs L1, L2, FL2 and the views of the
 checks document, section 5), so the grade setting leaves the 125 MHz runs as
 they were.
+
+Runs G3 and G4 read the two-grade slice at commit ``f78db25``: its final
+netlist ``cc658359`` with its SPEF ``2a8ce587``, the same tile files, the
+hand-off in ``build/handoff_dual`` (slice SPEF ``bcc66150`` slow and
+``8b47cbba`` fast, tile SPEF ``1d97c9a9`` slow) and the committed views in
+``views/pea_slice_dual`` (``e96abd46``, ``d38c8ac2`` and ``1873c6f7``),
+which equal the hand-off's. The sha1 of every input was the same before
+and after the runs. The arrangement check that ``check-folds`` runs first
+was left out with ``make -o``, because its 135 MHz channels were not yet
+set.
 
 2. Flat timing and tile views
 =============================
@@ -81,6 +94,29 @@ grades: 596 of 598 port paths within 12 ps at slow, and ``rst_n`` and
 ``presetn`` at -1.284 and -1.202 ns, the row ``slice_views_vs_flat`` of
 the pending list.
 
+The two-grade slice meets 7.4 ns in the flat check. Its figures are given
+below. The tile-port paths and the hold slacks are those of release 1.5,
+since the layout changed only the slice top.
+
+.. table:: Flat timing and tile views of the two-grade slice (ns)
+
+   ===============================  =========  =========  =========  =========  =========  =========
+   Item                             G3 slow    G3 typ     G3 fast    G4 slow    G4 typ     G4 fast
+   ===============================  =========  =========  =========  =========  =========  =========
+   Flat setup WNS                   +0.673     +2.186     +2.837     +0.073     +1.586     +2.237
+   Flat hold WNS                    +0.214     +0.136     +0.066     +0.214     +0.136     +0.066
+   Tile-port setup                  +2.053     +3.652     +4.135     +1.453     +3.052     +3.535
+   Tile-port hold                   +0.457     +0.266     +0.151     +0.457     +0.266     +0.151
+   Tile view less flat, worst       -0.010     -0.007     -0.005     -0.010     -0.007     -0.005
+   Paths over 0.100 ns              0 of 4424  0 of 4424  0 of 4424  0 of 4424  0 of 4424  0 of 4424
+   ===============================  =========  =========  =========  =========  =========  =========
+
+The worst path at slow in G4 is again a PE SRAM read, ``u_pemem5.u_macro``
+into ``u_memport2.east_rdata[63]``, with +0.073 ns. The slice views of the
+two-grade slice give 596 of 598 port paths within 12 ps at slow, 5 ps at
+typical and 4 ps at fast at both grades, and ``rst_n`` and ``presetn`` at
+-1.283 and -1.202 ns at slow, as in release 1.5.
+
 3. Links of abutted slices
 ==========================
 
@@ -104,6 +140,14 @@ of a link at zero skew is 2.669 ns at slow in G2 (``s_axis_tvalid``),
 against 3.269 ns in G1. The flat row of ``check-links-flat`` agrees with
 the views within 9 ps at slow and 5 ps at fast at both grades, and its
 window is -1.410 to +1.272 ns at slow and -0.509 to +0.494 ns at fast.
+
+Runs G3 and G4 give the same windows, the same slacks at 0.15 ns and the
+same flat windows and differences to the picosecond. Only the ``mesh_east`` links moved,
+because the repair of the two-grade slice buffered some ``mesh_e_out``
+pins. Their worst hold slack at zero skew is 2.014 ns at slow and 0.696 ns
+at fast, against 1.935 and 0.663 ns, and single links moved by up to
+0.113 ns (the setup of ``mesh_e_out[10]`` at slow), none of them at a
+window edge.
 
 4. Fold links
 =============
@@ -139,6 +183,10 @@ below, over both skews.
    ======  =========  =========  =========  =========
 
 Setup is set by ``m_axis_tvalid`` into ``s_axis_tvalid`` at every corner.
+Runs G3 and G4 give the same slacks and windows, except for ``mesh_east``,
+whose window is -1.760 to 3.780 ns at slow and -0.519 to 6.218 ns at fast
+in G3, and -1.760 to 3.180 ns and -0.519 to 5.618 ns in G4. Its worst hold
+slack with the route is 2.323 ns at slow and 0.752 ns at fast.
 The longest route that the fold check passes at slow was found by hand with
 ``route_um`` on the G2 settings, into a scratch folder. A run of 2650 um
 (six stages) passes with +0.035 ns and 2700 um (seven stages) fails with
@@ -160,12 +208,19 @@ at 135 MHz (1.134 ns after the derate).
    fold_links: FAIL  setup                    worst setup slack -0.028 ns at u_slice0/m_axis_tvalid -> u_slice1/s_axis_tvalid over skew -0.150 and +0.150 ns, 1 of 67 links miss
    faults: pass  folds_extra fails on setup
 
-The fold fault of G1 failed with -0.026 ns, as in run FL2.
+The fold fault of G1 failed with -0.026 ns, as in run FL2. The two-grade
+slice has the same tightest window, so its faults fail alike: -0.056 ns
+for the links at both grades, -0.026 ns for the fold in G3 and -0.028 ns
+in G4.
 
 6. Left open
 ============
 
 Both grades use the same slice views and uncertainty, and the chip's clock
 at each fold and abutment is not checked, as for release 1.5. The fold
-fault value is tied to the views of release 1.5. A layout whose views move
-the tightest window by more than about 0.02 ns needs its own value.
+fault value is tied to the tightest window, which both layouts share. A
+layout whose views move it by more than about 0.02 ns needs its own value.
+Every fold run uses the route of AR1 at 125 MHz (1333.92 um). If the
+135 MHz grade needs wider channels, the route at that grade grows by the
+extra width, and the setup slack at slow falls by 0.06 to 0.09 ns for
+each 100 um (section 4).
