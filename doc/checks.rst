@@ -163,7 +163,7 @@ one layout stand side by side.
 The tile and slice views carry no period, so the same views are compared
 at both grades. The link skew window is set by hold at the fast corner and
 is the same at both grades, while every setup slack and the most of every
-fold window shrink by the 0.6 ns of period. The fold fault therefore needs
+fold window shrink by the 0.6 ns of period (runs G1 to G4). The fold fault therefore needs
 its own value at each grade, just beyond the tightest window of that
 grade. ``make grade135-<target>`` runs one target at 135 MHz as a step of
 its own, for example ``make grade135-check-flat``.
@@ -1252,7 +1252,8 @@ corner with 1.65 ns added to every route before the derate
 (``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.026 ns beyond the
 tightest window, and expects ``setup`` to fail. At 135 MHz the extra delay
 is 1.08 ns (1.134 ns after the derate), 0.028 ns beyond the tightest
-window of that grade on the release 1.5 views. ``make check-faults-folds``
+window of that grade on the views of release 1.5 and of the two-grade
+slice (runs G2 and G4). ``make check-faults-folds``
 runs the fault runs of the arrangement check first (section 3.10).
 
 ``make check-faults-arrangement`` runs the arrangement check of section

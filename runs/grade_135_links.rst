@@ -28,7 +28,7 @@ are given below, each with the settings of ``make signoff``
         E4), ``pea_slice_row``                 ``check-links``, ``check-links-flat``,
                                                ``check-folds`` and both fault runs
    G2   the same                        7.4    the same, with ``GRADE=135``
-   G3   two-grade slice,                8.0    the same, with ``SLICE_BUILD=pea_slice_dual``
+   G3   two-grade slice (layout D4),    8.0    the same, with ``SLICE_BUILD=pea_slice_dual``
         ``pea_slice_dual``
    G4   the same                        7.4    the same, with ``GRADE=135``
    ===  ==============================  =====  ==========================================
@@ -94,8 +94,8 @@ grades: 596 of 598 port paths within 12 ps at slow, and ``rst_n`` and
 ``presetn`` at -1.284 and -1.202 ns, the row ``slice_views_vs_flat`` of
 the pending list.
 
-The two-grade slice meets 7.4 ns in the flat check. Its figures are given
-below. The tile-port paths and the hold slacks are those of release 1.5,
+The two-grade slice meets 7.4 ns in the flat check, with the same worst
+slack as the flow gave layout D4. Its figures are given below. The tile-port paths and the hold slacks are those of release 1.5,
 since the layout changed only the slice top.
 
 .. table:: Flat timing and tile views of the two-grade slice (ns)
