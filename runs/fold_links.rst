@@ -266,3 +266,14 @@ slacks are given below.
 The route has four stages of 343.48 um. The windows of FL2 are those of
 the integration notes, section 4.3. The fault run of ``make
 check-faults-folds`` on this route failed ``setup`` with -0.026 ns.
+
+8. The 135 MHz grade
+====================
+
+At 7.4 ns the most of every window is 0.6 ns smaller and the least is
+unchanged. The tightest window is -1.152 to +2.499 ns for ``stream_east``
+at slow, and the worst setup slack with the route of AR1 is 1.106 ns, on
+the views of release 1.5 and of the two-grade slice alike. A fold route
+can then be about 2.6 mm long. The fault run adds 1.08 ns at this grade.
+The runs (G1 to G4) and their figures are in the run record "Own timing
+checks at 125 and 135 MHz, runs G1 to G4", sections 4 and 5.

@@ -157,3 +157,12 @@ that was not timed. The integration notes, section 2.2, state that the
 chip should not derate the slice's arcs again, which holds for the setup
 and hold arcs but not for the clock-to-output arcs. A chip timed on the
 views as the notes say sees every link 0.08 to 0.24 ns too optimistic.
+
+7. The 135 MHz grade
+====================
+
+At 7.4 ns the window stays -0.510 to +0.494 ns on the views of release 1.5
+and of the two-grade slice, because hold at the fast corner bounds it, and
+the worst setup slack of a link at slow falls from 3.269 to 2.669 ns. The
+runs (G1 to G4) and their figures are in the run record "Own timing checks
+at 125 and 135 MHz, runs G1 to G4", section 3.
