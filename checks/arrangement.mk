@@ -3,14 +3,16 @@
 # Eight slices in folded rows, channels and sketch
 # ============================================================================
 
-# The check reads the committed slice abstract and the kit's technology LEF,
-# whose TopMetal1 pitch and TopMetal2 wide spacing the flow platform's copy
-# lacks. The channel widths are judged on the per-pin currents of the
-# current density report, so ARRANGE_CURRENTS= leaves them out.
+# The check reads the committed slice abstract of the layout and the kit's
+# technology LEF, whose TopMetal1 pitch and TopMetal2 wide spacing the flow
+# platform's copy lacks. The channel widths are judged on the per-pin
+# currents of the current density report, so ARRANGE_CURRENTS= leaves them
+# out. Each grade has its own pin currents and full load, and its reports
+# go where the current density check of that layout and grade writes.
 ARRANGE_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-ARRANGE_ABSTRACT ?= views/pea_slice/pea_slice.lef
-ARRANGE_CURRENTS ?= tests/cases/arrangement/pin_currents.rpt
-ARRANGE_CHECKS    = $(BUILD)/checks
+ARRANGE_ABSTRACT ?= views/$(if $(filter pea_slice_dual,$(SLICE_BUILD)),pea_slice_dual,pea_slice)/pea_slice.lef
+ARRANGE_CURRENTS ?= tests/cases/arrangement/pin_currents$(GRADE_SUFFIX).rpt
+ARRANGE_CHECKS    = $(CURRENT_CHECKS)
 ARRANGE_FAULTS    = $(ARRANGE_CHECKS)/arrangement_faults
 ARRANGE_RUN      ?= AR1
 ARRANGE_RUNS     ?= AR1 AR2 AR3
@@ -18,22 +20,39 @@ ARRANGE_ARGS     ?=
 ARRANGE_PICTURE  ?= doc/images/pea_chip_arrangement.png
 ARRANGE_CHECK     = openroad -python -no_splash -no_init -exit checks/arrangement.py
 
+# Standard-cell power of a slice at full load in mW, the flat figure of the
+# power check on each layout at each grade
+ARRANGE_LOAD_pea_slice_row      := 30.89
+ARRANGE_LOAD_pea_slice_row_135  := 33.39
+ARRANGE_LOAD_pea_slice_dual     := 30.96
+ARRANGE_LOAD_pea_slice_dual_135 := 33.47
+ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
+
 # ----------------------------------------------------------------------------
 # Arrangements
 # ----------------------------------------------------------------------------
 # Four rows of two with mirrored returning rows, the same with turned
 # returning rows, and two rows of four. Each channel width is the least
-# that the full-load rails need, rounded up to 10 um.
-ARRANGE_AR1 = rows=4 per_row=2 orients=N,FN,N,FN channel_um=230
-ARRANGE_AR2 = rows=4 per_row=2 orients=N,S,N,S channel_um=260
-ARRANGE_AR3 = rows=2 per_row=4 orients=N,FN channel_um=860
+# that the full-load rails need, rounded up to 10 um. The 135 MHz grade
+# draws more current and needs wider channels.
+ARRANGE_AR1     = rows=4 per_row=2 orients=N,FN,N,FN channel_um=230
+ARRANGE_AR2     = rows=4 per_row=2 orients=N,S,N,S channel_um=260
+ARRANGE_AR3     = rows=2 per_row=4 orients=N,FN channel_um=860
+ARRANGE_AR1_135 = rows=4 per_row=2 orients=N,FN,N,FN channel_um=250
+ARRANGE_AR2_135 = rows=4 per_row=2 orients=N,S,N,S channel_um=280
+ARRANGE_AR3_135 = rows=2 per_row=4 orients=N,FN channel_um=930
 
 arrange_settings = run=$(1) tech_lef=$(ARRANGE_TECH_LEF) abstract=$(ARRANGE_ABSTRACT) currents=$(ARRANGE_CURRENTS) \
-                   $(ARRANGE_$(1))
+                   full_load_mw=$(ARRANGE_FULL_LOAD_MW) $(or $(ARRANGE_$(1)$(GRADE_SUFFIX)),$(ARRANGE_$(1)))
+
+ARRANGE_GRADE_TARGETS := check-arrangements check-faults-arrangement arrangement-currents
 
 .PHONY: check-arrangement check-arrangements check-faults-arrangement arrangement-picture arrangement-currents \
-        $(ARRANGE_RUNS:%=check-arrangement-%)
+        $(ARRANGE_RUNS:%=check-arrangement-%) $(ARRANGE_GRADE_TARGETS:%=%-135)
 .NOTPARALLEL: check-arrangements check-faults-arrangement
+
+$(ARRANGE_GRADE_TARGETS:%=%-135): %-135:
+	+@$(MAKE) --no-print-directory $* GRADE=135
 
 # $(1) run, $(2) settings added
 define arrange_check
@@ -56,12 +75,15 @@ $(ARRANGE_RUNS:%=check-arrangement-%): check-arrangement-%:
 # Pin currents
 # ----------------------------------------------------------------------------
 # The feeds of the current density report are kept in tests/cases, so that
-# the channels are judged without a sign-off build. The slice's layout and
-# workload decide them, and a release that changes either writes them anew.
+# the channels are judged without a sign-off build. The slice's layout,
+# workload and grade decide them, and a release that changes any of them
+# writes them anew (GRADE=135 writes the 135 MHz file).
+ARRANGE_CURRENT_REPORT = $(CURRENT_CHECKS)/current_density.rpt
+
 arrangement-currents:
-	@{ grep -m1 "^current_density: pass " $(BUILD)/checks/current_density.rpt; \
-	   echo "# Supply pin feeds of the current density report, written by make arrangement-currents (checks/arrangement.mk)"; \
-	   grep -E "^(VDD|VSS): |^  feeds: |^    [A-Za-z]|^  [0-9]+ pins feed no current" $(BUILD)/checks/current_density.rpt; \
+	@{ grep -m1 "^current_density: pass " $(ARRANGE_CURRENT_REPORT); \
+	   echo "# Supply pin feeds of the current density report of $(CURRENT_LAYOUT) at $(GRADE) MHz, written by make arrangement-currents (checks/arrangement.mk)"; \
+	   grep -E "^(VDD|VSS): |^  feeds: |^    [A-Za-z]|^  [0-9]+ pins feed no current" $(ARRANGE_CURRENT_REPORT); \
 	 } > $(ARRANGE_CURRENTS).new
 	@grep -q "^current_density: pass " $(ARRANGE_CURRENTS).new || { echo "arrangement: FAIL  no passing current density report"; exit 1; }
 	@mv $(ARRANGE_CURRENTS).new $(ARRANGE_CURRENTS)
@@ -107,4 +129,5 @@ check-faults-arrangement:
 	$(call arrange_fault,returning_row_n,abutment,$(call arrange_case,returning_row_n))
 	$(call arrange_fault,off_grid,tracks,$(call arrange_case,off_grid))
 	$(call arrange_fault,narrow_channel,channels,$(call arrange_case,narrow_channel))
+	$(if $(GRADE_SUFFIX),$(call arrange_fault,channel_125,channels,$(ARRANGE_AR1)))
 	@echo "faults: pass, the arrangement check failed on every wrong input"
