@@ -73,15 +73,32 @@ fail (section 9).
                      ``STREAM_MIN_RATE``      1000
                      ``POWER_IDLE_TEST``      idle
                      ``POWER_IDLE_NS``        100000 500000
+                                              (92500 462500
+                                              at 135 MHz)
+                     ``POWER_PCLK_NS``        20
    ``check-ir``      ``IR_MAX_PCT``           1.5              ``ir.tcl``, ``power.py``
                      ``IR_PITCH``             60.48
                      ``IR_SLICE_LAYER``       TopMetal1
+   ``check-faults``  none, fails by design                     ``power.py``
+   ``-clocks``
    ``power-``        none, judges nothing                      ``power_breakdown.py``, ``power.tcl``
    ``breakdown``
    ================  =======================  ===============  ==========================================
 
-``IR_SLICE_LAYER`` is TopMetal1 for the release 1.4 slice
-(``SLICE_BUILD=pea_slice_row``) and TopMetal2 for the slices before it.
+``IR_SLICE_LAYER`` is TopMetal2 for the slices of releases 1.2 and 1.3
+(``SLICE_BUILD=pea_slice`` and ``pea_slice_eco``) and TopMetal1 for the
+later ones, whose supply pins are those of release 1.4.
+
+The speed grade is a setting of every target. ``GRADE=125`` (the default)
+runs the bench at the design description's 8 ns, and ``GRADE=135`` runs it
+at 7.4 ns and reads the 135 MHz constraints in the power and IR analyses.
+The 135 MHz grade gets its copies, runs and reports in folders of its own,
+such as ``build/powerscan_pea_slice_dual_135`` and
+``build/checks_pea_slice_dual_135`` for the two-grade slice
+(``SLICE_BUILD=pea_slice_dual``). ``make check-test-power-135`` is the same
+as ``make check-test-power GRADE=135``. The scan check does not depend on
+the grade, since the shift runs at 40 ns.
+
 The simulator and the router that run these files are named in
 ``tools/README.rst``. The Tcl scripts use OpenROAD's commands only.
 
@@ -163,8 +180,17 @@ The windows are chosen as follows.
                                closes it
    ========  ================  ================================================
 
+At 135 MHz the idle case is shorter by the ratio of the periods, and the
+window of 92.5 to 462.5 us covers the same cycles, 12,500 to 62,500.
 The idle window check refuses a run without a quiet part, such as a
 workload run given as the idle run.
+
+The bench runs ``pclk`` at 20 ns at both grades. The power report and the
+gating report give each clock's period as the activity of each window saw
+it, from the toggles of the ``clk`` and ``pclk`` ports over the window's
+length, and a period more than 1% from the bench's fails the check. The
+workload window is only 905 ``clk`` cycles long, so its ``pclk`` reads up to
+0.05% off.
 
 5.2 Activity and parasitics
 ---------------------------
@@ -373,6 +399,24 @@ Before the spare cells were set apart, the netlists of an earlier release
 the slice's own flops (97.80%) and 26,972 of 27,160 for the slice as a
 whole (99.31%).
 
+The two-grade slice of release 1.6 passes every target at both grades. Its
+figures are given below with those of release 1.5 at 135 MHz, from the
+record of the 135 MHz power runs, which names the layouts and runs. The
+bench runs the same cycles at both grades, so the power rises with the
+clock and the ratios stay.
+
+.. table:: Standard-cell power and IR drop at each grade
+
+   ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
+   Slice        Grade  Workload     Idle (mW)  Ratio   Top's own   Gated   IR, tile   IR, slice
+                       (mW)                            cells               VSS        VSS
+   ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
+   Release 1.5  125    30.890       1.608      5.21%   13.17%      99.81%  0.177%     0.234%
+   Release 1.5  135    33.387       1.731      5.18%   13.13%      99.81%  0.191%     0.253%
+   Release 1.6  125    30.962       1.619      5.23%   13.17%      99.81%  0.177%     0.234%
+   Release 1.6  135    33.465       1.742      5.21%   13.13%      99.81%  0.191%     0.253%
+   ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
+
 9. Failure runs
 ===============
 
@@ -443,6 +487,19 @@ held open, at the check's limit of 13.5%.
    $ make check-ir IR_MAX_PCT=0.15
    check-ir: pea_tile VDD worst drop 2.26 mV, 0.188% of 1.20 V (limit 0.15%), FAIL
 
+The clock item of the power check is seen to fail by ``make
+check-faults-clocks``, which judges the runs of the grade against the other
+grade's ``clk`` period and passes only if the report fails on the clock of
+both runs and on nothing else. The lines below are those of the release
+1.5 slice at 135 MHz.
+
+.. code-block:: text
+
+   $ make check-faults-clocks SLICE_BUILD=pea_slice_row SLICE_SRC=build/eco/src GRADE=135
+   check-power: workload run clock clk 1810 toggles, period 7.400 ns (135.14 MHz), bench 8.000 ns, FAIL
+   check-power: idle run clock clk 100000 toggles, period 7.400 ns (135.14 MHz), bench 8.000 ns, FAIL
+   faults: pass  power fails on the clk period of both runs at 8.0 ns
+
 The spare rule of the scan check was run on two scratch copies of the
 release 1.2 tile netlist, one with a spare flop renamed to
 ``u_extra_q_reg`` and one with the chain flop
@@ -493,3 +550,6 @@ The following are not covered by these checks:
 * The idle window is fixed in time. If the idle case changes length,
   ``POWER_IDLE_NS`` must follow, and the check refuses a window outside the
   quiet part.
+* The 135 MHz grade runs the power analysis at the typical corner like the
+  125 MHz grade. The clock period enters only through the activity, since
+  the analysis deletes the SDC clocks.

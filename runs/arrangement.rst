@@ -157,7 +157,40 @@ failed as expected, as given below.
 A missing current report ended with status 2 (``input ... cannot be
 read``), and so did an unknown setting.
 
-5. Open items and weaknesses
+5. The 135 MHz grade
+====================
+
+At 135 MHz a slice draws 33.47 mW at full load (two-grade slice, layout
+D4, power run W4), 8.4% more than the 30.89 mW above, and every channel
+needs wider rails. The check takes the full load and the pin currents of
+the layout and grade (``GRADE=135``, pin currents in
+``tests/cases/arrangement/pin_currents_135.rpt`` from the current density
+run C6), and reads the abstract of ``views/pea_slice_dual``, whose outline
+and pins are those of release 1.5. The runs are given below (record of the
+135 MHz power runs).
+
+.. table:: Runs at 135 MHz
+
+   =====  =================================  ============  ============  ==========
+   Run    Arrangement                        Orientations  Channel (um)  Result
+   =====  =================================  ============  ============  ==========
+   AR4    AR1 with its 125 MHz channel       N FN N FN     230.16        FAIL
+   AR5    AR1 at 135 MHz                     N FN N FN     250.32        pass
+   AR5    AR2 at 135 MHz                     N S N S       280.14        pass
+   AR5    AR3 at 135 MHz                     N FN          930.30        pass
+   =====  =================================  ============  ============  ==========
+
+AR1's channels need 242.67 um, of which the two rails take 113.8 um each,
+so 230 um fails and 250 um is the least width on the 10 um steps. AR2
+needs 270.81 um in its north-north channels and AR3 921.76 um. With the
+bands kept at the channel width, AR1's chip is 13,699.84 x 6,666.64 um,
+AR2's 13,699.84 x 6,815.74 um and AR3's 26,290.24 x 5,998.42 um, and they
+fit the field as at 125 MHz. The two-grade slice at 125 MHz (30.96 mW)
+needs 225.60 um of AR1's 230.16. ``make check-faults-arrangement-135``
+adds the run at 230 um to the fault runs of section 4, and passes only if
+it fails ``channels``.
+
+6. Open items and weaknesses
 ============================
 
 * The runs read the current density report of the release 1.4 sign-off
