@@ -45,14 +45,9 @@ ARRANGE_AR3_135 = rows=2 per_row=4 orients=N,FN channel_um=930
 arrange_settings = run=$(1) tech_lef=$(ARRANGE_TECH_LEF) abstract=$(ARRANGE_ABSTRACT) currents=$(ARRANGE_CURRENTS) \
                    full_load_mw=$(ARRANGE_FULL_LOAD_MW) $(or $(ARRANGE_$(1)$(GRADE_SUFFIX)),$(ARRANGE_$(1)))
 
-ARRANGE_GRADE_TARGETS := check-arrangements check-faults-arrangement arrangement-currents
-
 .PHONY: check-arrangement check-arrangements check-faults-arrangement arrangement-picture arrangement-currents \
-        $(ARRANGE_RUNS:%=check-arrangement-%) $(ARRANGE_GRADE_TARGETS:%=%-135)
+        $(ARRANGE_RUNS:%=check-arrangement-%)
 .NOTPARALLEL: check-arrangements check-faults-arrangement
-
-$(ARRANGE_GRADE_TARGETS:%=%-135): %-135:
-	+@$(MAKE) --no-print-directory $* GRADE=135
 
 # $(1) run, $(2) settings added
 define arrange_check

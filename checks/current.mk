@@ -19,10 +19,7 @@ CURRENT_FAULTS  = $(CURRENT_CHECKS)/current_faults
 CURRENT_ARGS   ?=
 CURRENT_RUN     = openroad -python -no_splash -no_init -exit checks/current_density.py
 
-.PHONY: check-current check-faults-current check-current-135 check-faults-current-135
-
-check-current-135 check-faults-current-135: %-135:
-	+@$(MAKE) --no-print-directory $* GRADE=135
+.PHONY: check-current check-faults-current
 
 check-current:
 	@mkdir -p $(CURRENT_CHECKS)

@@ -63,12 +63,9 @@ CHECK_PLUSARGS  = $(if $(SLICE_SRC),+cases=$(SLICE_SRC)/tests/cases)
 CHECK_ENV       = CHECK_MODELS="$(KIT_MODELS)" CHECK_BENCH="$(CHECK_BENCH)" CHECK_PERIOD=$(POWER_PERIOD) \
                   CHECK_PLUSARGS="$(CHECK_PLUSARGS)"
 
-.PHONY: check-scan check-gating check-power check-ir check-test-power check-test-power-135 check-faults-clocks
+.PHONY: check-scan check-gating check-power check-ir check-test-power check-faults-clocks
 
 check-test-power: check-scan check-gating check-power check-ir
-
-check-test-power-135:
-	+@$(MAKE) --no-print-directory check-test-power GRADE=135
 
 # ----------------------------------------------------------------------------
 # Copies of the checked stage

@@ -95,8 +95,8 @@ at 7.4 ns and reads the 135 MHz constraints in the power and IR analyses.
 The 135 MHz grade gets its copies, runs and reports in folders of its own,
 such as ``build/powerscan_pea_slice_dual_135`` and
 ``build/checks_pea_slice_dual_135`` for the two-grade slice
-(``SLICE_BUILD=pea_slice_dual``). ``make check-test-power-135`` is the same
-as ``make check-test-power GRADE=135``. The scan check does not depend on
+(``SLICE_BUILD=pea_slice_dual``). ``make grade135-check-test-power`` is
+the same as ``make check-test-power GRADE=135``. The scan check does not depend on
 the grade, since the shift runs at 40 ns.
 
 The simulator and the router that run these files are named in

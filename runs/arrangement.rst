@@ -186,7 +186,7 @@ needs 270.81 um in its north-north channels and AR3 921.76 um. With the
 bands kept at the channel width, AR1's chip is 13,699.84 x 6,666.64 um,
 AR2's 13,699.84 x 6,815.74 um and AR3's 26,290.24 x 5,998.42 um, and they
 fit the field as at 125 MHz. The two-grade slice at 125 MHz (30.96 mW)
-needs 225.60 um of AR1's 230.16. ``make check-faults-arrangement-135``
+needs 225.60 um of AR1's 230.16. ``make grade135-check-faults-arrangement``
 adds the run at 230 um to the fault runs of section 4, and passes only if
 it fails ``channels``.
 

@@ -155,7 +155,7 @@ of their limits (``VDD``). All 208 pins of each net feed, 17.658 mA of a
 arrangement-currents SLICE_BUILD=pea_slice_dual GRADE=135``), which the
 arrangement check reads at 135 MHz.
 
-The fault runs of C6 (``make check-faults-current-135`` on the same IR
+The fault runs of C6 (``make grade135-check-faults-current`` on the same IR
 step) ended as meant: the over-limit case with status 1 and
 ``VDD TopMetal1 peak 20 mA/um of 15 (133.33%)``, the unparsed case with
 status 2 and ``line 238201 is not understood``.
@@ -173,7 +173,7 @@ fails, and AR5 the arrangements at the widths that they now need.
 
 .. code-block:: text
 
-   $ make check-faults-arrangement-135 SLICE_BUILD=pea_slice_dual
+   $ make grade135-check-faults-arrangement SLICE_BUILD=pea_slice_dual
    arrangement: FAIL  channels  width against full-load rails and bused tracks: band south 230.16 of 114.77 um,
        channel 1 230.16 of 242.67 um, channel 2 230.16 of 242.67 um, channel 3 230.16 of 242.67 um, band north 230.16 of 142.90 um
    faults: pass  arrangement fails on channel_125 with channels
