@@ -86,8 +86,8 @@ tile draws 4.71 to 4.76 mW at 125 MHz and 5.09 to 5.14 mW at 135 MHz, and
 0.007 mW idle at both. Power rises by 8.1% with the clock (8.0 / 7.4 is
 1.081), and the idle figure by as much, because nearly all of it is the
 free clock tree, so the ratios stay. D4 draws 0.07 mW more than release
-1.5 at full load, in the buffers and sizes of its timing repair, all in
-the top's own cells.
+1.5 at full load, all in the top's own cells, which its clock and repair
+stages changed.
 
 The gating check gives the same counts for every run, since D4 moves no
 sink behind another gate: 26,973 of 27,023 flops of the slice as a whole
@@ -244,12 +244,16 @@ repair adds and resizes cells. It keeps running on release 1.5.
   C6 all gave each tile 2.722 mW, the tile's figure at 135 MHz, while its
   whole 125 MHz run gave 2.524 mW. C5 therefore overstates the load by
   0.79 mW (4%). Its own cells and SRAMs draw 9.56 mW, close to the
-  9.52 mW that release 1.4's 19.61 mW leaves after four tiles at 2.524 mW. A first run of C4, made before any
-  whole run of the tile, gave the tiles 0 mW and was discarded. Naming the
-  tile run of each grade in the slice's configurations (the macro's
-  ``report``) would settle it.
+  9.52 mW that release 1.4's 19.61 mW leaves after four tiles at
+  2.524 mW. A first run of C4, made before any run of the tile, gave the
+  tiles 0 mW and was discarded. Naming the tile run of each grade in the
+  slice's configurations (the macro's ``report``) would settle it.
 * The workload window is 905 cycles long, so the ``pclk`` period reads up
   to 0.05% off in it.
+* The fold check models each fold route as AR1's row pitch with 230 um
+  channels, 1,333.92 um. With the 250.32 um channels of 135 MHz the pitch
+  is 1,354.08 um, 20.16 um longer, and the fold check at 7.4 ns does not
+  take that yet.
 * The arrangement's pin currents of 135 MHz come from D4. Those of 125 MHz
   are still release 1.4's, which D4 leaves to within 0.3% of its full
   load.
