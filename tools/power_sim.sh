@@ -56,8 +56,9 @@ if [ "$from_ns" = steady ]; then
     echo "power: bench run $test printed no steady part"
     exit 1
   fi
-  from_ns=$(( first * period ))
-  to_ns=$(( last * period ))
+  # The period need not be a whole number of ns (7.4 ns at 135 MHz)
+  from_ns=$(awk -v cycle="$first" -v period="$period" 'BEGIN { printf "%d", cycle * period + 0.5 }')
+  to_ns=$(awk -v cycle="$last" -v period="$period" 'BEGIN { printf "%d", cycle * period + 0.5 }')
 else
   # Quiet part: from the last note of the case to the note that closes it
   read -r busy closing < <(awk '
