@@ -429,18 +429,38 @@ xcheck:
 # with the metal-only change of release 1.3 and the supply pins, and its own
 # checks read that slice and the patched sources. The release 1.2 and 1.3
 # slices keep make signoff-pea_slice and signoff-pea_slice_eco.
-CI_STEPS      := model-check gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) check-floorplan \
-                 equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco function-pea_slice_eco \
-                 supply-slice frozen-pea_slice_row check-base-layers-row check-links check-folds check-faults-links \
-                 check-faults-folds
+CI_STEPS      := model-check check-grade-sdc gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) \
+                 check-floorplan equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco \
+                 function-pea_slice_eco supply-slice frozen-pea_slice_row check-base-layers-row check-links \
+                 check-folds check-faults-links check-faults-folds gds-dual frozen-pea_slice_dual \
+                 bench-pea_tile_135 bench-pea_slice_135 check-faults-bench-135 dual-check-arrangements \
+                 dual-grade135-check-arrangements
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
-SIGNOFF_STEPS := gds eco-slice-metal gds-eco supply-slice gds-row handoff signoff-pea_tile signoff-pea_slice_row \
+
+# The two-grade slice: its build and hand-off, then the sign-off of every
+# configuration, the tiles first because the slices' LVS needs a tile that
+# is signed off, and the own checks of release 1.5 and of the two-grade
+# slice at each grade. Steps joined by '+' run side by side.
+DUAL_BUILD    := gds-dual handoff-dual eco-src-135
+SIGNOFF_RUNS  := signoff-pea_tile+signoff-pea_tile_135 signoff-pea_slice_row+signoff-pea_slice_dual+signoff-pea_slice_135
+DUAL_CHECKS   := check-grade-sdc check-dual-views check-faults-dual-views check-faults-bench-135 \
+                 dual-check-exit+dual-grade135-check-model dual-check-faults-clock-gates dual-check-hold-count \
+                 dual-check-spares dual-check-test-power+dual-grade135-check-test-power dual-xcheck dual-equiv \
+                 dual-check-model-slice dual-grade135-check-model-slice dual-check-links+dual-grade135-check-links \
+                 dual-check-folds dual-grade135-check-folds dual-check-links-flat+dual-grade135-check-links-flat \
+                 dual-check-faults-links dual-grade135-check-faults-links dual-check-faults-folds \
+                 dual-grade135-check-faults-folds dual-check-current+dual-grade135-check-current \
+                 dual-check-faults-current dual-grade135-check-faults-current \
+                 dual-check-faults-clocks+dual-grade135-check-faults-clocks \
+                 dual-check-arrangements+dual-grade135-check-arrangements
+SIGNOFF_STEPS := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(DUAL_BUILD) $(SIGNOFF_RUNS) \
                  check-exit check-spares checks check-test-power xcheck equiv check-model-slice \
                  check-base-layers-row check-links check-folds check-links-flat check-faults-links check-faults-folds \
-                 check-current check-faults-current
+                 check-current check-faults-current $(DUAL_CHECKS)
 SIGNOFF_SLICE := SLICE_BUILD=pea_slice_row SLICE_SRC=$(ECO_SRC)
-STEPS_BUILD   := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(HANDOFF_LEVELS:%=handoff-%)
-STEPS_PENDING := check-model-slice=slice_views_vs_flat
+STEPS_BUILD   := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(HANDOFF_LEVELS:%=handoff-%) $(DUAL_BUILD)
+STEPS_PENDING := check-model-slice=slice_views_vs_flat dual-check-model-slice=slice_views_vs_flat \
+                 dual-grade135-check-model-slice=slice_views_vs_flat
 
 # $(1) target, $(2) steps, $(3) settings for every step
 define run_steps

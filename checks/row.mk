@@ -62,10 +62,11 @@ check-faults-links:
 # ----------------------------------------------------------------------------
 # Where the chain turns into the next row, slice k+1 is mirrored and both
 # link edges face the same column. The route leaves the east edge, runs
-# north by the row pitch (slice height 1103.76 um and the 230.16 um channel
-# of arrangement AR1) and enters the east edge of the next slice at the same
-# offset. The arrangement check runs first, since it places the rows.
-FOLD_ROUTE_UM       ?= 1333.92
+# north by the row pitch (slice height 1103.76 um and the channel of
+# arrangement AR1, 230.16 um at 125 MHz and 250.32 um at 135 MHz) and enters
+# the east edge of the next slice at the same offset. The arrangement check
+# runs first, since it places the rows.
+FOLD_ROUTE_UM       ?= $(if $(GRADE_SUFFIX),1354.08,1333.92)
 FOLD_STUB_UM        ?= 40
 FOLD_BUFFER         ?= sg13g2_buf_8
 FOLD_SPACING_UM     ?= 450

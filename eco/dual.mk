@@ -62,8 +62,16 @@ signoff-pea_slice_dual: $(ECO_BUILD)/src.sha1
 
 signoff-pea_slice_135 signoff-pea_tile_135: $(BENCH_135_WORK)/src.sha1
 
-$(DUAL_CONFIGS:%=signoff-%) signoff-pea_tile_135: signoff-%:
+$(DUAL_CONFIGS:%=signoff-%): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+# The tile's run at 135 MHz stands apart from build/signoff, where the
+# slices of release 1.5 look for the tile's run, which must be that of
+# 125 MHz. The 135 MHz slice names it as its tile's report.
+SIGNOFF_135_OUT := $(BUILD)/signoff_135
+
+signoff-pea_tile_135:
+	$(SIGNOFF) run signoff/pea_tile_135.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_135_OUT)/pea_tile_135
 
 # The setup paths of a slice layout at 7.4 ns by class, the SRAM reads, the
 # store's read into the instruction register, SRAM inputs, tile ports and
@@ -181,3 +189,18 @@ check-faults-dual-views:
 
 .PHONY: handoff-dual views-dual check-dual-views check-faults-dual-views
 .NOTPARALLEL: handoff-dual views-dual
+
+# ----------------------------------------------------------------------------
+# Own checks on the two-grade slice
+# ----------------------------------------------------------------------------
+# dual-TARGET runs an own check on the two-grade slice, and
+# dual-grade135-TARGET runs it at 135 MHz.
+DUAL_SETTINGS := SLICE_BUILD=pea_slice_dual SLICE_SRC=$(ECO_SRC) HANDOFF_SLICE=pea_slice_dual
+
+dual-%:
+	+@$(MAKE) --no-print-directory -k $(DUAL_SETTINGS) $*
+
+frozen-pea_slice_dual: $(ECO_BUILD)/src.sha1 $(DUAL_SLICE)/final/pea_slice.gds
+	$(SIGNOFF) run signoff/pea_slice_dual.toml --only lock,frozen --out $(SIGNOFF_OUT)/frozen_pea_slice_dual
+
+.PHONY: frozen-pea_slice_dual

@@ -65,11 +65,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[macro]]
-name = "pea_tile"
-lef  = "build/pea_tile/views/pea_tile.lef"
-gds  = "build/pea_tile/final/pea_tile.gds"
-lib  = { slow = "build/pea_tile/views/pea_tile_slow.lib", typical = "build/pea_tile/views/pea_tile_typ.lib", fast = "build/pea_tile/views/pea_tile_fast.lib" }
+# The tile's [[macro]] stands in each grade's file, since each names the
+# tile's sign-off run of its own grade.
 
 # ----------------------------------------------------------------------------
 # Clock and reset crossings
