@@ -62,8 +62,18 @@ chip. The hand-off takes under half a minute from the built layouts.
    ``<level>_scan_shift.sdc``    no         constraints of the scan shift mode, from ``constraints/``
    ============================  =========  ==========================================================
 
+The two-grade slice of release 1.6 is handed over by ``make handoff-dual``
+into ``build/handoff_dual/``, with its own ``SHA256SUMS``: the slice's files
+above, its functional constraints at 135 MHz (``pea_slice_func_135.sdc``),
+and the tile's files of release 1.5 with the tile's 135 MHz constraints.
+One set of Liberty views serves both grades, because a view holds the
+slice's arcs and no clock period. ``make check-dual-views`` writes every
+view again from the 135 MHz constraints and finds it equal to the
+handed-over one.
+
 The text views that the chip team reads first are committed in ``views/``
-(``views/pea_slice/`` and ``views/pea_tile/``). ``make views`` copies them
+(``views/pea_slice/`` and ``views/pea_tile/``, and ``views/pea_slice_dual/``
+for the two-grade slice). ``make views`` copies them
 there from a fresh hand-off. Each carries in its first lines the generator
 and the make target that wrote it, and nothing that changes from one build
 to the next, so that sign-off can hold the committed copies equal to a new
@@ -440,8 +450,9 @@ the Metal3 and Metal5 tracks under them, neither of which is counted.
 4.1 Insertion
 -------------
 
-``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other.
-The insertion delay of each clock, from the slice's clock pin to its
+``clk`` runs at 125 MHz, or at 135 MHz on the two-grade slice of release
+1.6, and ``pclk`` at 50 MHz, asynchronous to each other. The insertion
+delay of each clock, from the slice's clock pin to its
 registers, is carried in the Liberty views as the clock tree path, and the
 views' setup, hold and clock-to-output arcs count from the clock pin. A chip
 timed on the views needs no latency of its own for the slice. The clock tree
@@ -457,6 +468,24 @@ on the final layout of release 1.2 (the build of runs F21 and F22).
    tile ``clk`` pin to the last flop    1.535-1.538  0.619-0.620
    spread of the four tile clock pins   0.130        0.036
    skew over every register and SRAM    0.500        0.148
+   ===================================  ===========  ===========
+
+The two-grade slice has one clock tree for both grades, so its figures do
+not depend on the period. Its SRAM clock pins run up to 0.270 ns ahead of
+the tiles' mean flop arrival, within the 0.30 ns that the skew budget
+gives them, so that the SRAM reads meet 7.4 ns (clock tree check, run
+CG4).
+
+.. table:: Clock insertion of the two-grade slice, either grade (ns)
+
+   ===================================  ===========  ===========
+   Figure                               Slow         Fast
+   ===================================  ===========  ===========
+   slice ``clk`` pin to the last sink   3.666        1.437
+   tile ``clk`` pin to the last flop    1.535-1.538  0.619-0.620
+   spread of the four tile clock pins   0.130        0.037
+   skew over every register and SRAM    0.629        0.220
+   SRAM advance on the tiles' mean      0.270        0.130
    ===================================  ===========  ===========
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
@@ -505,6 +534,15 @@ The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
 at least 0.344 ns at that skew, at every corner.
+
+At 135 MHz the window stays -0.510 to +0.494 ns and the worst slack at
+0.15 ns stays 0.344 ns, on the views of either slice, because hold at the
+fast corner bounds both. The worst setup slack of a link at slow falls by
+the 0.6 ns of the period, from 3.269 to 2.669 ns (runs G1 to G4). The
+slice port budgets stay in ns, so two stream budgets of 3.8 ns no longer
+add up to less than the period at 135 MHz. The links between slices are
+closed by their own paths, as timed here, and a chip register on a stream
+port must keep to its budget.
 
 4.3 Links at a fold
 -------------------
@@ -566,7 +604,14 @@ slow and 0.88 at fast.
 
 Every link of the fold lies inside its window with this route. At slow the
 route may grow to about 3.2 mm with the same buffers every 450 um before
-``m_axis_tvalid`` misses setup (run FL1). The fold is timed at the same
+``m_axis_tvalid`` misses setup (run FL1).
+
+At 135 MHz the most of every window is 0.6 ns smaller and the least is
+unchanged. The tightest window is -1.152 to +2.499 ns (stream valid, slow),
+and the worst setup slack with the modelled route of AR1 is 1.106 ns, on
+either slice. A fold route may then be about 2.6 mm long (runs G2 and G4).
+On the two-grade slice the repair buffered ``mesh_e_out``, whose window is
+-1.760 to +3.780 ns at 125 MHz and -1.760 to +3.180 ns at 135 MHz. The fold is timed at the same
 neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
 the ``clk`` pins of the two slices at a fold, one row pitch apart, within
 0.15 ns as well.
@@ -580,12 +625,21 @@ clocks must run during either reset.
 
 .. table:: Minimum reset lengths
 
-   ===========  =================  ================================================
-   Reset        Minimum length     Path bound at the slice
-   ===========  =================  ================================================
-   ``rst_n``    32 ``clk`` cycles  8 ns from the pin to the synchronizer
-   ``presetn``  8 ``pclk`` cycles  20 ns from the pin to the synchronizer
-   ===========  =================  ================================================
+   ===========  =================  ==================================  ==================================
+   Reset        Minimum length     Path bound at 125 MHz               Path bound at 135 MHz
+   ===========  =================  ==================================  ==================================
+   ``rst_n``    32 ``clk`` cycles  8 ns from the pin to the            7.4 ns from the pin to the
+                                   synchronizer                        synchronizer
+   ``presetn``  8 ``pclk`` cycles  20 ns from the pin to the           20 ns from the pin to the
+                                   synchronizer                        synchronizer
+   ===========  =================  ==================================  ==================================
+
+The crossings inside the slice are bounded by one period of their
+destination clock: 8 ns from ``pclk`` to ``clk`` at 125 MHz and 7.4 ns at
+135 MHz, and 20 ns from ``clk`` to ``pclk`` at either grade. At 135 MHz the
+32 cycles of ``rst_n`` last 236.8 ns (11.8 ``pclk`` cycles). The testbench
+applies ``rst_n`` for 32 cycles in each cycle of an APB transfer at 7.4 ns,
+with the outcomes of the interface document, section 6.
 
 While ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and ``done`` are
 low from the edge after assertion until the release. At power-on,
