@@ -204,3 +204,24 @@ frozen-pea_slice_dual: $(ECO_BUILD)/src.sha1 $(DUAL_SLICE)/final/pea_slice.gds
 	$(SIGNOFF) run signoff/pea_slice_dual.toml --only lock,frozen --out $(SIGNOFF_OUT)/frozen_pea_slice_dual
 
 .PHONY: frozen-pea_slice_dual
+
+# ----------------------------------------------------------------------------
+# Record of the change
+# ----------------------------------------------------------------------------
+# The layers and via cells that differ from release 1.5, a picture of the
+# changed wires over the cell outlines, and a picture of the whole layout
+layer-changes-dual: $(DUAL_SLICE)/final/pea_slice.gds $(ROW_SLICE)/final/pea_slice.gds
+	@mkdir -p $(BUILD)/pictures
+	@klayout -zz -r checks/layer_changes.py -rd old_arg=$(ROW_SLICE)/final/pea_slice.gds \
+	 -rd new_arg=$(DUAL_SLICE)/final/pea_slice.gds -rd out_arg=$(DUAL_SLICE)/final/layer_changes.rpt
+	@klayout -zz -r flow/change_picture.py -rd old_arg=$(ROW_SLICE)/final/pea_slice.gds \
+	 -rd new_arg=$(DUAL_SLICE)/final/pea_slice.gds -rd out_arg=$(abspath $(BUILD)/pictures/pea_slice_dual_change.png) \
+	 -rd width_arg=$(PICTURE_WIDTH)
+	@rm -f $(BUILD)/pictures/pea_slice_dual.png
+	@PICTURE_LEFS="$(SRAM_LEFS) $(TILE)/views/pea_tile.lef" PICTURE_DEF=$(DUAL_SLICE)/final/pea_slice.def \
+	 PICTURE_PNG=$(abspath $(BUILD)/pictures/pea_slice_dual.png) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	 openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/pictures/pea_slice_dual.log 2>&1 \
+	 || { tail -20 $(BUILD)/pictures/pea_slice_dual.log; exit 1; }
+	@echo "picture: $(BUILD)/pictures/pea_slice_dual.png, $(BUILD)/pictures/pea_slice_dual_change.png"
+
+.PHONY: layer-changes-dual
