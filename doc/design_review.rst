@@ -291,3 +291,89 @@ these behaved as the changed text says, apart from the findings below.
      - minor
      - kept, since the change request leaves every other behaviour as in release 1.2. Software can write an illegal word at ENTRY and read STATUS.ILLEGAL
      - none
+
+6. Release 1.6 review
+=====================
+
+The plan of release 1.6 (a 135 MHz grade on one slice layout that also
+holds 125 MHz) named six faults of its own with their failing cases. They
+are listed first (G1 to G6). A reviewer who had no part in the release then
+read only the specification, the plan and the run record of the release
+1.5 layout at 7.4 ns (runs GT1, GT2 and GP1), and its findings follow (V1
+to V7). That review took place after the first runs of the two-grade
+layout stage (D1 to D4) and before the sign-off record of the release.
+
+.. list-table:: Release 1.6 review
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - the 125 MHz constraints bound ``rst_n`` and the crossing from ``pclk`` to ``clk`` by 8 ns with ``-ignore_clock_latency``, one period at 125 MHz, so at 7.4 ns a reset or crossing path could take 0.6 ns more than one period
+     - major
+     - the 135 MHz constraints are generated from the 125 MHz files with the period and both bounds at 7.4 ns, and the two-grade layout is built with them. The 125 MHz files, which are hand-off files, stay as they are
+     - ``make check-grade-sdc``, sign-off of ``pea_slice_135`` (constrained and exceptions items at 7.4 ns)
+   * - G2
+     - the store's read into ``ir`` misses by 0.041 ns and ``ir``'s path into issue by 0.003 ns at 7.4 ns, so clocking ``ir`` later fixes one and breaks the other
+     - major
+     - both are one class. The store SRAM's clock moves 0.20 ns earlier on its own branch and ``ir`` keeps its clock, and timing repair takes the issue path
+     - runs GP1 and D4 (store class +0.097 ns in the flow)
+   * - G3
+     - the testbench's ``align_launch`` assumes that ``clk`` and ``pclk`` repeat every 40 ns, which fails at 7.4 ns (740 ns): 4 errors in the reset run, such as offset 17 ending at 156783.3 ns against the reference's 156803.3 ns
+     - major
+     - a patch on a copy of the release 1.3 bench takes an undisturbed reference at each launch's own ``clk`` phase, and ``tb/`` stays as locked. No failure was due to the design
+     - runs R1 to R4, ``make check-faults-bench-135`` (three fault cases caught)
+   * - G4
+     - an edit to the slice's flow, the flow library or its constraints for the new grade would change release 1.5's rebuilt hand-off files and their published sums
+     - major
+     - the new layout is a stage of its own on the routed release 1.5 slice, with its own build and hand-off folders, configurations and committed views. Nothing that release 1.5 is built from changed
+     - ``make signoff`` rebuilds release 1.5 to its 24 published sums and signs it off in the same record
+   * - G5
+     - in runs S24 to S27 a clock pin move hung the store and three PE SRAMs behind other units' clock gates, and the store then read one word at every address while every timing item passed
+     - blocking
+     - the clock tree check compares every sink's set of clock gates in the routed netlist with the synthesized netlist, and fails on any difference
+     - runs CG2 and CG5 (a copy with the store on the sequencer's reply gate fails), CG4 (two-grade slice, no difference in 5,379 sinks)
+   * - G6
+     - at 125 MHz the channel rails of AR1 take 225.12 of 230.16 um, and 135 MHz draws about 8% more current
+     - major
+     - the arrangement check runs with the 135 MHz full load and pin currents, and AR1 at 135 MHz gets 250.32 um channels
+     - runs AR4 (230.16 um fails at 135 MHz) and AR5 (250.32 um passes)
+   * - V1
+     - two stream budgets of 3.8 ns and the 0.23 ns of uncertainty add up to 7.83 ns, more than the 7.4 ns period, so by its budgets a stream link between abutted slices fails. At a fold the most of each window shrinks by 0.6 ns
+     - major
+     - the budgets are the specification's and stay in ns. The datasheet says that they no longer compose at 135 MHz, and the links between slices are closed by their own paths through both slices' views. The fold route at 135 MHz is that of AR1's wider channels
+     - runs G2 and G4 (link window -0.510 to +0.494 ns, worst slack 0.344 ns at 0.15 ns, worst setup at zero skew 2.669 ns), the fold check at 7.4 ns
+   * - V2
+     - the tile port budgets of the datasheet, section 10.3, are derived from 8 ns less the uncertainty (4.57 = 7.77 - 3.2), and the datasheet's summary names only 125 MHz
+     - minor
+     - the datasheet gives both grades in its summary, level table and clock section, and section 10.3 the inside share of 2.6 ns at 7.4 ns
+     - run GT1 (the tile meets 7.4 ns by 1.117 ns with the 4.57 ns budgets)
+   * - V3
+     - the top registers' skew share is 0.313 ns in release 1.5 and 0.360 ns on the two-grade slice, against the 0.10 ns that the datasheet, section 12, gives it, and the clock check only reports it
+     - major
+     - open. The total skew stays within 0.8 ns (0.629 ns) and every path that these registers start or end meets timing at both grades. A limit on the share would fail release 1.5 as released, so it is reported and listed
+     - runs CG1 and CG4, open items of the release notes
+   * - V4
+     - no planned fix covers ``ir``'s path into the enable of ``u_spctl.u_gate_pipe`` (-0.003 ns at 7.4 ns)
+     - minor
+     - timing repair at 7.4 ns on the data path
+     - run D4 (+0.097 ns in the flow), sign-off of ``pea_slice_135``
+   * - V5
+     - the run record leaves out what an earlier SRAM clock costs in hold on the reads, gives 1,914 hold cells where the plan counts 1,947, gives the advance of one SRAM only, and does not show that the rebuilt release 1.5 equals its published sums
+     - minor
+     - the reads keep at least 2.07 ns of hold at fast on the two-grade slice. 1,914 of the 1,947 hold delay cells are on SRAM inputs. The record of the two-grade layout gives every SRAM's advance, and the 24 hand-off files of the rebuild equal the sums of the release 1.5 notes
+     - runs D4, H4, and the hand-off of the sign-off record
+   * - V6
+     - the minimum ``rst_n`` length of 32 ``clk`` cycles lasts 256 ns at 8 ns but 236.8 ns at 7.4 ns, and it must cover the crossing to the APB side
+     - minor
+     - kept. The crossing's synchronizers need a few ``pclk`` cycles of the 11.8 that remain
+     - run ``reset`` at 7.4 ns (resets of 32 cycles in each cycle of an APB transfer), runs R3 and R4
+   * - V7
+     - every synchronizer's first stage loses 0.6 ns of resolution time at 7.4 ns, and nothing reports it
+     - minor
+     - at 7.4 ns each first stage has at least 5.3 ns to its next flop at slow (``u_apb.u_sync_apb_reset``). No MTBF is computed, since the PDK gives no resolution constant
+     - flow timing of run D4, integration notes, section 5
