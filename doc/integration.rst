@@ -318,6 +318,26 @@ long side along the field's 33 mm, and is 290 um too long for the 26 mm
 side. Each channel width is the least that the full-load rails of section
 3.6 need, rounded up to the track grid.
 
+At 135 MHz a slice draws 33.47 mW at full load against 30.96 mW, and the
+rails need wider channels. The arrangements at 135 MHz are given below
+(runs AR4 and AR5). A chip that may run either grade takes the 135 MHz
+channels.
+
+.. table:: Channels and chip size at 135 MHz (arrangement check, runs AR4 and AR5)
+
+   =====  ==============  ===================  ===========  =======================
+   Run    Arrangement     Channel needed (um)  Channel      Chip (um)
+   =====  ==============  ===================  ===========  =======================
+   AR4    AR1             242.67               230.16 um    fails, as meant
+   AR5    AR1             242.67               250.32 um    13,699.84 x 6,666.64
+   AR5    AR2             270.81               280.14 um    13,699.84 x 6,815.74
+   AR5    AR3             921.76               930.30 um    26,290.24 x 5,998.42
+   =====  ==============  ===================  ===========  =======================
+
+AR1 at 135 MHz still fits the field either way. Its fold pairs lie one row
+pitch of 1,354.08 um apart, and the fold check at 7.4 ns times that route
+(section 4.3).
+
 AR1 is recommended, for the reasons below.
 
 * It fits the field either way with room to spare, at an aspect of about
@@ -743,6 +763,36 @@ Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles and its unit gates stop most of the top's clock tree.
 A chip of eight slices waits at about 12.9 mW of standard-cell power.
 
+7.3 The 135 MHz grade
+---------------------
+
+The two-grade slice was measured at both grades by the same checks (runs
+W3, W4, C5 and C6). Its figures at 125 MHz are within 0.3% of release
+1.5's. At 135 MHz the power and the currents rise with the clock, and the
+ratios stay.
+
+.. table:: Power, IR drop and supply current of the two-grade slice
+
+   ======================================  ===================  ===================
+   Figure                                  125 MHz              135 MHz
+   ======================================  ===================  ===================
+   Full-load power, standard cells         30.96 mW             33.47 mW
+   Idle power, slice and tiles             1.619 mW, 5.23%      1.742 mW, 5.21%
+   Idle power of the top's own cells       13.17%               13.13%
+   Flops behind clock gates                99.81%               99.81%
+   Static IR drop, tile (VDD, VSS)         0.153%, 0.177%       0.166%, 0.191%
+   Static IR drop, slice from its pins     0.193%, 0.234%       0.209%, 0.253%
+   Sign-off workload                       20.4 mW              21.2 mW
+   Current a pin at the workload (VDD)     0.054 to 0.159 mA    0.056 to 0.170 mA
+   Current a pin at the workload (VSS)     0.050 to 0.182 mA    0.053 to 0.194 mA
+   Highest current density, of its limit   6.02%                6.50%
+   ======================================  ===================  ===================
+
+At full load and 135 MHz a slice draws 27.9 mA on each net and a chip of
+eight 223 mA. The largest pin carries 0.306 mA, which one TopVia2 cut
+holds. Each figure counts the tile at the power of its 135 MHz run.
+
+
 8. Metal-only changes
 =====================
 
@@ -859,8 +909,27 @@ slice abstract alone, by its ``SYMMETRY`` statement (section 3.3).
 The chip merges the new GDS and times the slices again on the new Liberty
 views, since their arcs can change.
 
-9. Open points
-==============
+9. Running the 135 MHz grade
+============================
+
+A chip runs the 135 MHz grade with the two-grade slice of release 1.6
+(``build/handoff_dual/``). The release 1.5 slice misses 7.4 ns by
+0.096 ns on its PE SRAM reads and serves 125 MHz only. Against a chip
+built for 125 MHz, the following changes.
+
+* ``clk`` has a period of 7.4 ns, and the chip times the slices with
+  ``pea_slice_func_135.sdc`` and the same Liberty views.
+* ``rst_n`` reaches each slice within 7.4 ns of its launching register,
+  and both resets keep their minimum lengths in cycles (section 5).
+* The ``clk`` pins of neighbouring slices stay within 0.15 ns of each
+  other, and a fold route stays under about 2.6 mm (sections 4.2 and 4.3).
+* The channels between rows widen to those of the 135 MHz arrangements
+  (section 3.4), and the chip's supply carries 223 mA a net for eight
+  slices.
+* ``pclk`` stays at 50 MHz and scan shift at 25 MHz.
+
+10. Open points
+===============
 
 * The drop of section 7.2 was found with every supply pin fed. A chip
   that joins only some of the pins was not analysed.
@@ -891,3 +960,14 @@ views, since their arcs can change.
   tile's GDS and timing views, has not been tried. The spare check now tells
   used spares from free ones and holds only the free ones to the level's
   count and reach.
+* The two-grade slice's top registers stand 0.360 ns from the tiles' mean
+  clock arrival at slow (0.313 ns in release 1.5), over the 0.10 ns share
+  that the datasheet gives them in the skew budget. The total skew of
+  0.629 ns holds its 0.8 ns limit, and every path of those registers meets
+  timing at both grades.
+* The 125 MHz pin currents that the arrangement check reads are those of
+  release 1.4. The two-grade slice's full load at 125 MHz lies within 0.3%
+  of it, so they were not written again.
+* No MTBF of the synchronizers is given at either grade, since the PDK's
+  views carry no resolution constant. At 7.4 ns each first stage has at
+  least 5.3 ns to its next flop at slow.
