@@ -968,3 +968,58 @@ upright only.
 ``check-folds``, ``check-faults-links`` and ``check-faults-folds`` to the
 steps of release 1.3. The fold steps of release 1.5 run the arrangement
 check first (Conchoid-PEA layout checks, sections 3.8 and 3.10).
+
+13. Two-grade slice of release 1.6
+==================================
+
+Release 1.6 closes the slice at 7.4 ns on a stage of the routed release 1.5
+slice, whose layout then serves both grades. The stage is built from
+``eco/dual_clock.tcl`` and ``eco/dual_repair.tcl`` with the 135 MHz
+constraints, into ``build/pea_slice_dual``, and its make rules are in
+``eco/dual.mk``. Release 1.5's flow, build folders and hand-off are not
+touched. The stage is recorded in the record of runs D1 to D4.
+
+``eco/dual_clock.tcl`` moves the input of each PE SRAM's and the store's
+leaf clock buffer to the net above its parent buffer, makes a buf_1 or
+buf_2 that now drives that net a buf_8, routes the changed nets and
+extracts. It then sizes each leaf buffer, a step at a time on extracted
+wires, until its SRAM pin lies 0.20 to 0.27 ns ahead of the tiles' mean
+arrival of 3.306 ns, and writes ``sram_clock.rpt``. ``eco/dual_repair.tcl``
+repairs slew, capacitance, setup with 0.1 ns of margin and hold, places and
+routes the touched cells and nets, fills and extracts.
+
+.. table:: Targets of the two-grade slice
+
+   ==============================  =====================================================================
+   Target                          Result
+   ==============================  =====================================================================
+   ``dual-slice``                  ``build/pea_slice_dual/clock/`` and ``repair/``, with a copy of the
+                                   release 1.5 synthesis folder
+   ``gds-dual``                    ``build/pea_slice_dual/final/`` with the merged GDS
+   ``handoff-dual``                ``build/handoff_dual/`` (integration notes, section 2.1)
+   ``views-dual``                  ``views/pea_slice_dual/`` from a fresh hand-off
+   ``check-dual-views``            each Liberty view written again from the 135 MHz constraints equals
+                                   the handed-over one (``check-faults-dual-views`` sees it fail)
+   ``dual-paths``                  setup paths of a slice build by class at 7.4 ns
+                                   (``flow/grade_paths.tcl``), ``DUAL_PATHS_FROM`` names the build
+   ``layer-changes-dual``          the layers changed against release 1.5, and pictures
+   ``frozen-pea_slice_dual``       sign-off's frozen check of the two-grade slice
+   ``signoff-pea_slice_dual``      sign-off at 125 MHz, in ``build/signoff/pea_slice_dual``
+   ``signoff-pea_slice_135``       sign-off at 135 MHz, in ``build/signoff/pea_slice_135``
+   ``signoff-pea_tile_135``        the tile's sign-off at 135 MHz, in ``build/signoff_135``
+   ``dual-TARGET``                 an own check on the two-grade slice, ``dual-grade135-TARGET`` at
+                                   135 MHz
+   ==============================  =====================================================================
+
+``make signoff`` runs release 1.5's build steps, then ``gds-dual``,
+``handoff-dual`` and the 135 MHz bench copy, the two tiles' sign-offs side
+by side, the three slices' sign-offs side by side (release 1.5 and the
+two-grade slice at both grades), release 1.5's own checks as before, and
+the own checks of the two-grade slice at each grade. The tile's run at
+135 MHz is kept out of ``build/signoff``, where the release 1.5 slice looks
+for its tile's run. The base-layer check does not apply to the two-grade
+slice, whose stage adds and resizes cells. It keeps running on release 1.5.
+``make ci`` adds the check of the generated constraints, ``gds-dual``,
+``frozen-pea_slice_dual``, the lock, design and bench checks of both
+135 MHz configurations, the bench's fault cases and the arrangements at
+both grades.
