@@ -38,6 +38,10 @@ global route's, and DRC is the router's count after detailed routing.
    E2   slice  metal   +0.481    0         +0.065     --        0    514,038          7f6da77
    E3   slice  supply  +0.481    0         +0.065     --        --   514,038          1633c3b
    E4   slice  supply  +0.481    0         +0.065     --        --   514,038          9c68f91
+   D1   slice  dual    -0.196    --        --         --        --   --               --
+   D2   slice  dual    -0.171    --        --         --        --   --               --
+   D3   slice  dual    +0.054    0         +0.065     --        --   --               --
+   D4   slice  dual    +0.073    0         +0.065     --        --   514,319          6b03c5d
    ===  =====  ======  ========  ========  =========  ========  ===  ===============  =======
 
 T1 and T2 differ in the tile's allowance for the tree and repair (15% and
@@ -69,6 +73,11 @@ TopMetal1 straps to the north and south edges and makes their ends the
 supply pins. E3's extensions of 3.15 um under 64 north ``VSS`` pins gave
 the IR solver no node in those pins, and E4 makes every extension at least
 10 um long. E4 is the slice of release 1.4.
+
+D1 to D4 are the two-grade slice of release 1.6, a stage on E4 timed at
+7.4 ns, so their slack is at 7.4 ns and D2's is that of its clock stage.
+D1 ran on an earlier machine from a script that was not committed. D4 is
+the two-grade slice.
 
 2. Sign-off runs
 ================
@@ -140,7 +149,44 @@ The table lists the runs of the sign-off command that decided something.
    F36  slice  all, recorded, symmetry    SIGNOFF PASS, 32 checks (layout E4)        c194271
    F37  tile   all, release bars          SIGNOFF PASS, 30 checks (layout T5)        1c8fdd8
    F38  slice  all, release, symmetry     SIGNOFF PASS, 33 checks (layout E4)        1c8fdd8
+   GT1  tile   timing at 7.4 ns           pass, setup +1.117 ns, hold +0.101 ns      6b03c5d
+   GT2  slice  timing at 7.4 ns (E4)      fail, setup -0.096 ns, 108 endpoints       6b03c5d
+   GP1  slice  own paths by class (E4)    PE SRAM reads -0.119, store -0.041 ns      6b03c5d
+   R1   slice  bench at 7.4 ns            fail, reset run with 4 errors              abf789a
+   R2   tile   bench at 7.4 ns            fail, reset run with 4 errors              abf789a
+   R3   slice  bench at 7.4 ns, patched   pass, 16 of 16                             a66da69
+   R4   tile   bench at 7.4 ns, patched   pass, 14 of 14                             a66da69
+   R5   slice  bench at 8 ns              pass, 16 of 16                             a66da69
+   R6   tile   bench at 8 ns              pass, 14 of 14                             a66da69
+   GT3  slice  timing, frozen, 7.4 (D4)   pass, setup +0.049 ns, hold +0.064 ns      6b03c5d
+   GT4  slice  timing at 8 ns (D4)        pass, setup +0.650 ns, hold +0.064 ns      6b03c5d
+   CG1  slice  own clock check (E4)       gate sets kept, skew 0.500 ns              ad22027
+   CG2  slice  own clock fault (E4)       fails on gate_sets, as meant               ad22027
+   CG4  slice  own clock check (D4)       gate sets kept, advance 0.270 ns           842dc40
+   CG5  slice  own clock fault (D4)       fails on gate_sets, as meant               842dc40
+   H3   slice  own hold cells (E4)        1,947 delay cells                          ad22027
+   H4   slice  own hold cells (D4)        1,947 delay cells, 27 hold buffers         842dc40
+   G1   row    own timing, 8 ns (E4)      link window -0.510 to +0.494 ns            048accd
+   G2   row    own timing, 7.4 ns (E4)    flat setup -0.119 ns, fold most -0.6 ns    048accd
+   G3   row    own timing, 8 ns (D4)      flat setup +0.673 ns                       f78db25
+   G4   row    own timing, 7.4 ns (D4)    flat setup +0.073 ns, links as G2          f78db25
+   W1   slice  own power, 125 MHz (E4)    idle 5.21%, gated 99.81%                   a895122
+   W2   slice  own power, 135 MHz (E4)    idle 5.18%, full load 33.387 mW            a895122
+   W3   slice  own power, 125 MHz (D4)    idle 5.23%, full load 30.962 mW            a895122
+   W4   slice  own power, 135 MHz (D4)    idle 5.21%, full load 33.465 mW            a895122
+   C4   slice  own current, 135 MHz (E4)  worst 6.51% of its limit                   a895122
+   C5   slice  own current, 125 MHz (D4)  worst 6.02% of its limit                   a895122
+   C6   slice  own current, 135 MHz (D4)  worst 6.50%, faults fail as meant          a895122
+   AR4  chip   own arrangement, 135 MHz   AR1 at 230.16 um fails, as meant           655ceff
+   AR5  chip   own arrangement, 135 MHz   AR1 250.32, AR2 280.14, AR3 930.30 um      655ceff
    ===  =====  =========================  =========================================  =======
+
+Runs GT1 to GT4 are ``--only`` runs with folders of their own. CG3 (the
+clock stage of the two-grade slice alone), R7 and R8 (the bench's fault
+cases) and the figures of each run are in their records. W1 to C6 ran the
+check scripts of commit ``a895122``, the 135 MHz runs with the power
+simulation's window fix that commit ``81aacef`` later made, and C5 counted
+the tile at its 135 MHz power (record of runs W1 to W4, section 7).
 
 3. Records
 ==========
@@ -171,3 +217,9 @@ The records of the runs that decided something sit beside this table:
 * Supply current density (C1 to C3)
 * Arrangement of eight slices (AR1 to AR3)
 * Fold link timing (FL1, FL2)
+* Runs GT1, GT2 and GP1: release 1.5 at 7.4 ns
+* Runs D1 to D4: the two-grade slice layout (GT3, GT4)
+* Testbench at 7.4 ns, runs R1 to R8
+* Runs CG1 to CG5: clock gate sets, skew budget shares and hold cells (H3, H4)
+* Own timing checks at 125 and 135 MHz, runs G1 to G4
+* Power, supply current and arrangement at 135 MHz, runs W1 to W4 (C4 to C6, AR4, AR5)
