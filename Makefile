@@ -456,7 +456,7 @@ DUAL_CHECKS   := check-grade-sdc check-dual-views check-faults-dual-views check-
 SIGNOFF_STEPS := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(DUAL_BUILD) $(SIGNOFF_RUNS) \
                  check-exit check-spares checks check-test-power xcheck equiv check-model-slice \
                  check-base-layers-row check-links check-folds check-links-flat check-faults-links check-faults-folds \
-                 check-current check-faults-current $(DUAL_CHECKS)
+                 check-current check-faults-current check-handoff-1.5 check-faults-handoff-1.5 $(DUAL_CHECKS)
 SIGNOFF_SLICE := SLICE_BUILD=pea_slice_row SLICE_SRC=$(ECO_SRC)
 STEPS_BUILD   := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(HANDOFF_LEVELS:%=handoff-%) $(DUAL_BUILD)
 STEPS_PENDING := check-model-slice=slice_views_vs_flat dual-check-model-slice=slice_views_vs_flat \

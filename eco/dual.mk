@@ -225,3 +225,29 @@ layer-changes-dual: $(DUAL_SLICE)/final/pea_slice.gds $(ROW_SLICE)/final/pea_sli
 	@echo "picture: $(BUILD)/pictures/pea_slice_dual.png, $(BUILD)/pictures/pea_slice_dual_change.png"
 
 .PHONY: layer-changes-dual
+
+# ----------------------------------------------------------------------------
+# Release 1.5 kept
+# ----------------------------------------------------------------------------
+# The rebuilt hand-off of release 1.5 must equal its published sums. The
+# fault run changes one sum of the reference.
+HANDOFF_1_5_SUMS ?= runs/handoff_1_5.sha256
+
+check-handoff-1.5: handoff
+	@if diff <(grep -v '^#' $(HANDOFF_1_5_SUMS)) $(HANDOFF)/SHA256SUMS > $(HANDOFF)/sums_1_5.diff; then \
+	   echo "handoff_1_5: pass  $$(grep -vc '^#' $(HANDOFF_1_5_SUMS)) files equal the sums of release 1.5"; \
+	 else \
+	   cat $(HANDOFF)/sums_1_5.diff; echo "handoff_1_5: FAIL  the hand-off differs from release 1.5"; exit 1; \
+	 fi
+
+check-faults-handoff-1.5: handoff
+	@mkdir -p $(HANDOFF)/faults
+	@sed '0,/^[0-9a-f]/s/^[0-9a-f]/x/' $(HANDOFF_1_5_SUMS) > $(HANDOFF)/faults/sums.sha256
+	@if $(MAKE) --no-print-directory check-handoff-1.5 HANDOFF_1_5_SUMS=$(HANDOFF)/faults/sums.sha256 \
+	     > $(HANDOFF)/faults/sums.log 2>&1; then \
+	   echo "faults: FAIL  check-handoff-1.5 passed on a changed sum"; exit 1; \
+	 else \
+	   echo "faults: pass  check-handoff-1.5 fails on a changed sum"; \
+	 fi
+
+.PHONY: check-handoff-1.5 check-faults-handoff-1.5
