@@ -78,10 +78,12 @@ all: place-tile place-slice
 # ----------------------------------------------------------------------------
 # A stamp holds the sha1 of a step's inputs and settings, and is rewritten
 # only when that changes, so a step is redone on content and never on dates.
+# Its scratch copy has the shell's process number, because steps that run
+# side by side may renew the same stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha1sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha1sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha1sum > $@.$$$$.new; \
+	 if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # ----------------------------------------------------------------------------
