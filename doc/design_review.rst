@@ -297,11 +297,12 @@ these behaved as the changed text says, apart from the findings below.
 
 The plan of release 1.6 (a 135 MHz grade on one slice layout that also
 holds 125 MHz) named six faults of its own with their failing cases. They
-are listed first (G1 to G6). A reviewer who had no part in the release then
-read only the specification, the plan and the run record of the release
-1.5 layout at 7.4 ns (runs GT1, GT2 and GP1), and its findings follow (V1
-to V7). That review took place after the first runs of the two-grade
-layout stage (D1 to D4) and before the sign-off record of the release.
+are listed first (G1 to G6). A fresh review that was given only the
+specification, the plan and the run record of the release 1.5 layout at
+7.4 ns (runs GT1, GT2 and GP1) then looked for further faults at the new
+period, and its findings follow (V1 to V7). It took place after the first
+runs of the two-grade layout stage (D1 to D4) and before the sign-off
+record of the release.
 
 .. list-table:: Release 1.6 review
    :header-rows: 1
