@@ -137,4 +137,4 @@ The build of runs F21 to F24, a second build of commit ``e64c140`` from an
 empty build folder and the build of runs F25 and F26 gave the same GDS,
 DEF and netlist files byte for byte. Every layout, netlist, parasitics, abstract and Liberty file differs
 from release 1.1; the constraints and the tile's pin order do not. The sums
-are in the release notes, section 3.4.
+are in the release notes, under release 1.2, hand-off files.
