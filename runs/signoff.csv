@@ -15,6 +15,38 @@ pea_slice,setup_slack_ns,0.504458
 pea_slice,synth_cells,10287
 pea_slice,timed_endpoints,26044
 pea_slice,wire_length_um,1.78183e+06
+pea_slice_135,bench_add16_cycles,66
+pea_slice_135,bench_in_samples_per_kcycle,1000
+pea_slice_135,bench_out_samples_per_kcycle,1000
+pea_slice_135,cell_area_um2,514348
+pea_slice_135,core_area_um2,5.67119e+06
+pea_slice_135,die_area_um2,6.96852e+06
+pea_slice_135,excepted_endpoints,1324
+pea_slice_135,exceptions,20
+pea_slice_135,hold_slack_ns,0.064293
+pea_slice_135,max_delays_ns,67.4
+pea_slice_135,period_ns,7.4
+pea_slice_135,power_mw,21.1899
+pea_slice_135,setup_slack_ns,0.049498
+pea_slice_135,synth_cells,10316
+pea_slice_135,timed_endpoints,26050
+pea_slice_135,wire_length_um,1.78641e+06
+pea_slice_dual,bench_add16_cycles,66
+pea_slice_dual,bench_in_samples_per_kcycle,1000
+pea_slice_dual,bench_out_samples_per_kcycle,1000
+pea_slice_dual,cell_area_um2,514348
+pea_slice_dual,core_area_um2,5.67119e+06
+pea_slice_dual,die_area_um2,6.96852e+06
+pea_slice_dual,excepted_endpoints,1324
+pea_slice_dual,exceptions,20
+pea_slice_dual,hold_slack_ns,0.064293
+pea_slice_dual,max_delays_ns,68
+pea_slice_dual,period_ns,8
+pea_slice_dual,power_mw,19.6531
+pea_slice_dual,setup_slack_ns,0.649498
+pea_slice_dual,synth_cells,10316
+pea_slice_dual,timed_endpoints,26050
+pea_slice_dual,wire_length_um,1.78641e+06
 pea_slice_eco,bench_add16_cycles,66
 pea_slice_eco,bench_in_samples_per_kcycle,1000
 pea_slice_eco,bench_out_samples_per_kcycle,1000
@@ -62,3 +94,18 @@ pea_tile,setup_slack_ns,1.71698
 pea_tile,synth_cells,18921
 pea_tile,timed_endpoints,22804
 pea_tile,wire_length_um,1.23037e+06
+pea_tile_135,bench_add16_cycles,66
+pea_tile_135,bench_in_samples_per_kcycle,1000
+pea_tile_135,bench_out_samples_per_kcycle,1000
+pea_tile_135,cell_area_um2,533247
+pea_tile_135,core_area_um2,779183
+pea_tile_135,die_area_um2,795056
+pea_tile_135,excepted_endpoints,0
+pea_tile_135,exceptions,2
+pea_tile_135,hold_slack_ns,0.10136
+pea_tile_135,period_ns,7.4
+pea_tile_135,power_mw,2.72178
+pea_tile_135,setup_slack_ns,1.11698
+pea_tile_135,synth_cells,18921
+pea_tile_135,timed_endpoints,22804
+pea_tile_135,wire_length_um,1.23037e+06
