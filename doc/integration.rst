@@ -493,8 +493,8 @@ on the final layout of release 1.2 (the build of runs F21 and F22).
 The two-grade slice has one clock tree for both grades, so its figures do
 not depend on the period. Its SRAM clock pins run up to 0.270 ns ahead of
 the tiles' mean flop arrival, within the 0.30 ns that the skew budget
-gives them, so that the SRAM reads meet 7.4 ns (clock tree check, run
-CG4).
+gives them, so that the SRAM reads meet 7.4 ns (clock tree check in the
+sign-off record of release 1.6).
 
 .. table:: Clock insertion of the two-grade slice, either grade (ns)
 
@@ -504,7 +504,7 @@ CG4).
    slice ``clk`` pin to the last sink   3.666        1.437
    tile ``clk`` pin to the last flop    1.535-1.538  0.619-0.620
    spread of the four tile clock pins   0.130        0.037
-   skew over every register and SRAM    0.629        0.220
+   skew over every register and SRAM    0.630        0.220
    SRAM advance on the tiles' mean      0.270        0.130
    ===================================  ===========  ===========
 
@@ -624,17 +624,20 @@ slow and 0.88 at fast.
 
 Every link of the fold lies inside its window with this route. At slow the
 route may grow to about 3.2 mm with the same buffers every 450 um before
-``m_axis_tvalid`` misses setup (run FL1).
-
-At 135 MHz the most of every window is 0.6 ns smaller and the least is
-unchanged. The tightest window is -1.152 to +2.499 ns (stream valid, slow),
-and the worst setup slack with the modelled route of AR1 is 1.106 ns, on
-either slice. A fold route may then be about 2.6 mm long (runs G2 and G4).
-On the two-grade slice the repair buffered ``mesh_e_out``, whose window is
--1.760 to +3.780 ns at 125 MHz and -1.760 to +3.180 ns at 135 MHz. The fold is timed at the same
+``m_axis_tvalid`` misses setup (run FL1). The fold is timed at the same
 neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
 the ``clk`` pins of the two slices at a fold, one row pitch apart, within
 0.15 ns as well.
+
+At 135 MHz the most of every window is 0.6 ns smaller and the least is
+unchanged. The tightest window is -1.152 to +2.498 ns (stream valid, slow).
+The route is modelled over the 135 MHz channels of AR1, 1,354.08 um from
+row to row, and the worst setup slack with it is 1.093 ns at slow, the worst
+hold slack 1.692 ns (fold check of the two-grade slice in the sign-off
+record of release 1.6). A fold route may then be about 2.6 mm long (runs
+G2 and G4). On the two-grade slice the repair buffered ``mesh_e_out``,
+whose window is -1.760 to +3.780 ns at 125 MHz and -1.760 to +3.179 ns at
+135 MHz.
 
 5. Resets
 =========
@@ -766,8 +769,9 @@ A chip of eight slices waits at about 12.9 mW of standard-cell power.
 7.3 The 135 MHz grade
 ---------------------
 
-The two-grade slice was measured at both grades by the same checks (runs
-W3, W4, C5 and C6). Its figures at 125 MHz are within 0.3% of release
+The two-grade slice was measured at both grades by the same checks in the
+sign-off record of release 1.6 (runs F42 and F43 and the own checks of the
+same ``make signoff``). Its figures at 125 MHz are within 0.3% of release
 1.5's. At 135 MHz the power and the currents rise with the clock, and the
 ratios stay.
 
@@ -782,10 +786,10 @@ ratios stay.
    Flops behind clock gates                99.81%               99.81%
    Static IR drop, tile (VDD, VSS)         0.153%, 0.177%       0.166%, 0.191%
    Static IR drop, slice from its pins     0.193%, 0.234%       0.209%, 0.253%
-   Sign-off workload                       20.4 mW              21.2 mW
-   Current a pin at the workload (VDD)     0.054 to 0.159 mA    0.056 to 0.170 mA
-   Current a pin at the workload (VSS)     0.050 to 0.182 mA    0.053 to 0.194 mA
-   Highest current density, of its limit   6.02%                6.50%
+   Sign-off workload                       19.65 mW             21.19 mW
+   Current a pin at the workload (VDD)     0.052 to 0.157 mA    0.056 to 0.170 mA
+   Current a pin at the workload (VSS)     0.049 to 0.180 mA    0.053 to 0.194 mA
+   Highest current density, of its limit   6.01%                6.50%
    ======================================  ===================  ===================
 
 At full load and 135 MHz a slice draws 27.9 mA on each net and a chip of
@@ -960,10 +964,10 @@ built for 125 MHz, the following changes.
   tile's GDS and timing views, has not been tried. The spare check now tells
   used spares from free ones and holds only the free ones to the level's
   count and reach.
-* The two-grade slice's top registers stand 0.360 ns from the tiles' mean
+* The two-grade slice's top registers stand 0.361 ns from the tiles' mean
   clock arrival at slow (0.313 ns in release 1.5), over the 0.10 ns share
   that the datasheet gives them in the skew budget. The total skew of
-  0.629 ns holds its 0.8 ns limit, and every path of those registers meets
+  0.630 ns holds its 0.8 ns limit, and every path of those registers meets
   timing at both grades.
 * The 125 MHz pin currents that the arrangement check reads are those of
   release 1.4. The two-grade slice's full load at 125 MHz lies within 0.3%
