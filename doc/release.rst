@@ -10,10 +10,198 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 What changed
+----------------
+
+Release 1.6 adds a 135 MHz grade (7.4 ns at the slow corner) on one slice
+layout that also signs off at 125 MHz, so that a chip chooses its clock
+and places the same GDS either way. The grade's limits equal those of
+125 MHz but for the ``clk`` period, and its constraints are generated from
+the 125 MHz files with the period and the two bounds of one period at
+7.4 ns (constraints document, section 2). The 125 MHz files stay as they
+are.
+
+Timed at 7.4 ns, the tile passes as it stands (run GT1) and keeps layout
+T5. The release 1.5 slice misses by 0.096 ns on 108 endpoints, all of them
+reads of the PE SRAMs and of the store (runs GT2 and GP1). The two-grade
+slice (layout D4) is a stage on the routed release 1.5 slice: each PE
+SRAM's and the store's clock pin skips one buffer of its own branch, below
+the point where its capture register's clock leaves it. The PE SRAM pins
+land 0.18 to 0.27 ns ahead of the tiles' mean flop arrival, within the
+0.30 ns that the skew budget gives them, and the store's, which was 0.12 ns
+behind it, 0.08 ns ahead. Timing repair at 7.4 ns then takes the rest. The
+stage keeps the outline, every signal and supply pin, the pin order, the
+abstract's ``SYMMETRY``, the function and everything on TopVia1 to
+TopMetal2, and changes Metal2 to Metal5 and Via1 to Via4 where it added,
+resized or moved cells (record of runs D1 to D4). No multicycle or false
+path was set on an SRAM read.
+
+Release 1.5 stays as released. Its flow, stages, build folders,
+configurations, committed views and hand-off are unchanged, ``make
+signoff`` rebuilds it to its 24 published sums (``check-handoff-1.5``) and
+signs it off again. The two-grade slice has its own build folder, stage
+(``eco/dual.mk``), configurations at each grade
+(``signoff/pea_slice_dual.toml`` and ``signoff/pea_slice_135.toml``),
+hand-off folder (``build/handoff_dual``) and committed views
+(``views/pea_slice_dual``). One set of Liberty views serves both grades,
+since a view carries no period.
+
+The testbench's reset sweeps assumed that ``clk`` and ``pclk`` repeat every
+40 ns and failed at 7.4 ns because of the bench alone. The 135 MHz
+configurations run a patched copy of the bench that takes an undisturbed
+reference at each launch's own phase (record of runs R1 to R8). The clock
+tree check now compares every sink's set of clock gates with the
+synthesized netlist (runs CG1 to CG5). The own checks take the grade as a
+setting, and each runs on the two-grade slice at both grades.
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of commit ``e3797ca`` in 116 min 30 s. It rebuilt release 1.5 (the
+release 1.2 slice, the change of release 1.3 and the supply pins of release
+1.4), the two-grade slice on it and both hand-offs, signed off the tile at
+each grade (runs F39 and F40, side by side), then the release 1.5 slice and
+the two-grade slice at each grade (runs F41 to F43, side by side), with
+SIGNOFF PASS at every configuration, and ran every own check on release 1.5
+and on the two-grade slice at each grade. The target passed with the three listed failures of the slice views row
+(release 1.5 and the two-grade slice at each grade) and exit status 0, and
+its hand-off of release 1.5 equalled the 24 published sums
+(``check-handoff-1.5``). The two tiles' sign-offs took 11 min 22 s and
+11 min 53 s side by side, and the three slices' 66 min 54 s to 68 min 10 s,
+most of it in the kit's extra DRC rules. The release runs F44 to
+F48 then ran ``signoff run --release`` at every configuration on the same
+build, with their own output folders, at commit ``e3797ca`` with the
+record's rows in the clone's ``runs/signoff.csv``, which were committed
+unchanged as ``2762b64``. F44, F45, F47 and F48 gave SIGNOFF PASS at the
+first run. The first release run of the release 1.5 slice failed its
+record item on ``power_mw`` (20.406 mW against the recorded 19.614 mW, the
+difference of four tiles at 135 MHz), because it took its tile's power
+from the tile's 135 MHz release run, which stood in the same folder as its
+own output. With that run moved to a folder of its own, F46 gave SIGNOFF PASS, 33 checks, with the record compared.
+The 135 MHz slice names its tile's run in its configuration, and ``make
+signoff`` keeps the tile's 135 MHz run in ``build/signoff_135``, so that
+neither is affected.
+
+.. table:: Sign-off runs of release 1.6
+
+   ===  ====================  ======  =====================  ============================================  =======
+   Run  Level                 Grade   Bars                   Verdict                                       Commit
+   ===  ====================  ======  =====================  ============================================  =======
+   F39  tile                  125     sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e3797ca
+   F40  tile                  135     sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e3797ca
+   F41  slice, release 1.5    125     sign-off, recorded     SIGNOFF PASS, 32 checks, figures as released                                         e3797ca
+   F42  slice, two-grade      125     sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded                                            e3797ca
+   F43  slice, two-grade      135     sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded                                            e3797ca
+   F44  tile                  125     release                SIGNOFF PASS, 30 checks, record compared                                             e3797ca
+   F45  tile                  135     release                SIGNOFF PASS, 30 checks, record compared                                             e3797ca
+   F46  slice, release 1.5    125     release                SIGNOFF PASS, 33 checks, record compared                                             e3797ca
+   F47  slice, two-grade      125     release                SIGNOFF PASS, 33 checks, record compared                                             e3797ca
+   F48  slice, two-grade      135     release                SIGNOFF PASS, 33 checks, record compared                                             e3797ca
+   ===  ====================  ======  =====================  ============================================  =======
+
+1.3 Figures before and after
+----------------------------
+
+The figures that moved are given below, release 1.5 against the two-grade
+slice at each grade, from the runs named. The tile's layout and figures
+are those of release 1.5 at 125 MHz, and it meets 7.4 ns by 1.117 ns
+(run F40).
+
+.. table:: Release 1.5 against the two-grade slice of release 1.6
+
+   ===============================================  ======================  ======================  ======================  ==================
+   Figure                                           1.5 at 125 MHz          1.6 at 125 MHz          1.6 at 135 MHz          Run or check
+   ===============================================  ======================  ======================  ======================  ==================
+   Setup at slow, slice (sign-off)                  +0.504 ns               +0.650 ns               +0.049 ns               F41, F42, F43
+   Setup at slow, slice (flat, own check)           +0.481 ns               +0.673 ns               +0.073 ns               G1, G3, G4
+   Hold at fast, slice                              +0.064 ns               +0.064 ns               +0.064 ns               F41, F42, F43
+   Setup at slow, tile                              +1.717 ns               +1.717 ns               +1.117 ns               F39, F40
+   Slice insertion, slow                            3.619 ns                3.666 ns                3.666 ns                clock check
+   Skew, slow and fast                              0.500, 0.148 ns         0.630, 0.220 ns         0.630, 0.220 ns         clock check
+   SRAM clock advance, slow                         0.126 ns                0.270 ns                0.270 ns                clock check
+   Top registers against the tiles' mean, slow      0.313 ns                0.361 ns                0.361 ns                clock check
+   Cells of the slice top                           23,763                  23,790                  23,790                  layout D4
+   Hold delay cells of the slice top                1,947                   1,947, 27 hold buffers  1,947, 27 hold buffers  hold cell check
+                                                                            added                   added
+   Full-load power, standard cells                  30.890 mW               30.962 mW               33.465 mW               power check
+   Idle power, slice with tiles                     5.21%                   5.23%                   5.21%                   power check
+   Idle power, top's own cells                      13.17%                  13.17%                  13.13%                  power check
+   Static IR drop, slice from its pins (VSS)        0.234%                  0.234%                  0.253%                  IR check
+   Highest current density, of its limit            6.0%                    6.01%                   6.50%                   current check
+   Most route delay at a fold, slow                 3.099 ns                3.099 ns                2.498 ns                fold check
+   Worst fold setup slack with the modelled route   +1.706 ns               +1.706 ns               +1.093 ns               fold check
+   AR1 channel width                                230.16 um               230.16 um               250.32 um               arrangement check
+   ===============================================  ======================  ======================  ======================  ==================
+
+1.4 Hand-off files
+------------------
+
+Release 1.5's hand-off is rebuilt unchanged, and ``check-handoff-1.5``
+holds its 24 files to the sums of section 2.4 (``runs/handoff_1_5.sha256``).
+The two-grade slice is handed over from ``build/handoff_dual``, whose sums
+are given below. Its tile files are those of release 1.5, and its
+constraints of the functional and scan shift modes at 125 MHz equal
+release 1.5's.
+
+.. table:: Hand-off files of the two-grade slice
+
+   ======================================  ================================================================  ============
+   File                                    sha256                                                            Against 1.5
+   ======================================  ================================================================  ============
+   ``pea_tile/*`` (12 files)               as in releases 1.2 to 1.5                                         kept
+   ``pea_tile/pea_tile_func_135.sdc``      d08edffdecdda04d8e9705ce193fa7e282c0c0522b1e95c06a477b454a844be7  new
+   ``pea_slice/pea_slice.gds``             25bccb192c35e7af6cb822419c9e2181ea45cc0fb3116cc443d82e41c775ab43  changed
+   ``pea_slice/pea_slice.v``               eb89d804f895b7d8a722e76f7263149171b64cf8a97776fa8a6c30f6659aadef  changed
+   ``pea_slice/pea_slice_slow.spef``       ca66663b93c956fb3f87ddfb5f5d5a0d66cfd7a252eab7112b2a68f33407d807  changed
+   ``pea_slice/pea_slice_typ.spef``        e39927b4fe4c87dbc12d0102e1ae5eb02bc6d85650a6fc065865921b3d2d34b1  changed
+   ``pea_slice/pea_slice_fast.spef``       15e0f0b0e129fe5c8418abd2037d0072b0f65f086b9acf2b9e25ce0318a20692  changed
+   ``pea_slice/pea_slice_func.sdc``        cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7  kept
+   ``pea_slice/pea_slice_func_135.sdc``    bc35571583dbb55f18079a509561b16af80d4a449451b5222500bd6c6e4fcd36  new
+   ``pea_slice/pea_slice_scan_shift.sdc``  cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426  kept
+   ``pea_slice/pea_slice.lef``             d51c524ca5b26ce876688108fae9db26683015452168d5ac6a1034101987ecf6  changed
+   ``pea_slice/pea_slice_slow.lib``        8d967fbf08be2f857adf16955731eedccc95bbb465fa1e35e596710e3bd27055  changed
+   ``pea_slice/pea_slice_typ.lib``         c1a9bb6ea63e205446f0bd558eb0f561b5ddea9ba7947377499f3a4b4a9868e4  changed
+   ``pea_slice/pea_slice_fast.lib``        84c809597614eda124533bc43d8057a1d9437c19ed6a9cfdb06e58a97d18bad4  changed
+   ``pea_slice/pea_slice_pins.txt``        100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773  kept
+   ======================================  ================================================================  ============
+
+The abstract differs from release 1.5's only in the antenna figures of
+the pins whose nets the repair buffered. Its size, pins, obstructions and
+``SYMMETRY`` are as before, and the pin order is unchanged.
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Those of release 1.5 (section 2.5) stand, with these changes:
+
+.. table:: Open items and weaknesses of release 1.6
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Setup at 7.4 ns                      closed with +0.049 ns, on the reads of ``u_pemem5``, whose
+                                        leaf driver it shares with ``u_pemem4``
+   Top registers' skew share            0.361 ns against the 0.10 ns share (0.313 ns in release
+                                        1.5), reported by the clock check; the total skew holds
+   Slice port budgets at 135 MHz        kept in ns as specified; two stream budgets exceed 7.4 ns,
+                                        so links between slices are closed on their own paths
+   Testbench at 7.4 ns                  reset sweeps patched on a copy; the APB start sweeps keep
+                                        the 8 ns pattern and pass unpatched
+   Clock gate comparison                sets of gates only, not enables or polarity
+   Pin currents at 125 MHz              those of release 1.4, within 0.3% of the two-grade slice
+   Base-layer check                     does not apply to the two-grade slice, which adds and
+                                        resizes cells; it runs on release 1.5
+   Synchronizer MTBF                    not given; at least 5.3 ns to the next flop at 7.4 ns
+   ===================================  ===============================================================
+
+2. Release 1.5
+==============
+
+2.1 What changed
 ----------------
 
 Release 1.5 makes the slice placeable in a chip of eight as handed off.
@@ -47,7 +235,7 @@ check's steps in ``make ci`` and ``make signoff``.
 No cell or wire of either level changed. The slice abstract is the only
 hand-off file with a new sum, and the tile abstract is as it was.
 
-1.2 Runs
+2.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -83,7 +271,7 @@ with the new abstract. The frozen check passed as in release 1.4, with 0
 cells added, removed, moved or resized and 2 nets rerouted (``VDD`` and
 ``VSS``).
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 Every figure of the slice and the tile is that of release 1.4. The figures
@@ -109,7 +297,7 @@ that are new in release 1.5 are given below, from the runs named.
    Setup and hold at slow and fast, slice         +0.504, +0.064 ns     +0.504, +0.064 ns       F32, F36
    =============================================  ====================  ======================  =================
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 Every hand-off file keeps its release 1.4 sum but the slice abstract, which
@@ -124,13 +312,13 @@ was renewed. The sums of the build of runs F35 and F36 are given below.
    ======================================  ================================================================  ===========
    ``pea_tile/*`` (12 files)               as in releases 1.2 to 1.4                                         kept
    ``pea_slice/pea_slice.lef``             cf4f6e491d87958fc768ddf762e80b9c7b9015da6daa852b6530f36296ea1176  changed
-   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 2.4)                                   kept
+   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 3.4)                                   kept
    ======================================  ================================================================  ===========
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.4 (section 2.5) stand, with these changes:
+Those of release 1.4 (section 3.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.5
 
@@ -161,10 +349,10 @@ slice's SRAMs, placed in each of the four orientations, gave the same
 results in each. It was made once outside the project to read the deck,
 is not a check of the project and can't be repeated from the repository.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.4 makes the slice arrayable as handed off. Its supply pins are
@@ -193,7 +381,7 @@ link check found that the views' clock-to-output arcs carry no derate, so
 the integration notes, section 2.2, now ask the chip to derate the slice's
 cell delays by 5%. Releases 1.0 to 1.3 said the opposite.
 
-2.2 Runs
+3.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -229,7 +417,7 @@ added, removed, moved or resized and 2 nets rerouted, which are ``VDD``
 and ``VSS``. Its pin items compare the signal pins, which did not change.
 The base-layer check found no difference under Metal1 against release 1.2.
 
-2.3 Figures before and after
+3.3 Figures before and after
 ----------------------------
 
 Release 1.3's figures come from runs F27 and F28 and the own checks of
@@ -265,7 +453,7 @@ theirs.
    add16, start to done (70 cycles)               66 cycles             66 cycles             F28, F32
    =============================================  ====================  ====================  =================
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 The tile's files, the slice's netlist and the slice's constraints keep
@@ -296,10 +484,10 @@ are given below.
    ``pea_slice/pea_slice_pins.txt``        100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773  changed
    ======================================  ================================================================  ===========
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.3 (section 3.5) stand, with these changes:
+Those of release 1.3 (section 4.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.4
 
@@ -323,10 +511,10 @@ Those of release 1.3 (section 3.5) stand, with these changes:
    ===================================  ===============================================================
 
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.3 stops the sequencer on an illegal operation. An instruction
@@ -365,7 +553,7 @@ spares from free ones. The top's idle rise of 0.061 mW from release 1.1 to
 ``clk`` tree has 39 more buffers on the release 1.2 placement. Spare, tie
 and hold cells add under 0.001 mW.
 
-3.2 Runs
+4.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -402,7 +590,7 @@ check passed with 0 cells added, removed, moved or resized and 49 nets
 rerouted. The base-layer check found no difference under Metal1 against
 release 1.2. Metal2 to Metal5 and the Via1 to Via4 cells changed.
 
-3.3 Figures before and after
+4.3 Figures before and after
 ----------------------------
 
 Release 1.2's figures come from runs F21 and F22 and the own checks of their
@@ -437,7 +625,7 @@ build, release 1.3's from runs F27 and F28 and the own checks of theirs.
    Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F22, F28, power
    =============================================  ====================  ====================  =================
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 The tile's files and the slice's constraints, abstract and pin order keep
@@ -466,10 +654,10 @@ runs F27 and F28 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483  kept
    ========================================  ================================================================  ===========
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.2 (section 4.5) stand, with these changes:
+Those of release 1.2 (section 5.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.3
 
@@ -494,10 +682,10 @@ Those of release 1.2 (section 4.5) stand, with these changes:
    ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID
    ===================================  ===============================================================
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 Release 1.2 makes both levels ready for metal-only changes and brings back
@@ -537,7 +725,7 @@ extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
 of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
 fast corner needs them (runs H1 and H2).
 
-4.2 Runs
+5.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -567,7 +755,7 @@ check among its steps.
    F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
-4.3 Figures before and after
+5.3 Figures before and after
 ----------------------------
 
 Release 1.1's figures come from runs F17 and F18 and the own checks of
@@ -638,7 +826,7 @@ enable's register (1.26 ns in release 1.1).
    ``u_ctin.u_gate_accept``           0.221   0.968
    =================================  ======  ======
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 Every layout, netlist, parasitics, abstract and Liberty file of both levels
@@ -678,10 +866,10 @@ The sums of the build of runs F21 to F24 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
    ========================================  ================================================================
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.1 (section 5.5) stand, with these changes:
+Those of release 1.1 (section 6.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.2
 
@@ -715,10 +903,10 @@ Those of release 1.1 (section 5.5) stand, with these changes:
    Global route overflow                2 tracks, not 0
    ===================================  ===============================================================
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -740,7 +928,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-5.2 Runs
+6.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -763,7 +951,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-5.3 Figures before and after
+6.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -801,13 +989,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 5.5).
+and is further over it now; the total skew meets 0.8 ns (section 6.5).
 
-5.4 Hand-off files
+6.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 7.4). The slice's committed views were renewed for
+release 1.0 (section 8.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -824,10 +1012,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 7.6) stand, with these changes:
+Those of release 1.0 (section 8.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -853,10 +1041,10 @@ Those of release 1.0 (section 7.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-6. Release 1.0.1
+7. Release 1.0.1
 ================
 
-6.1 What changed
+7.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -877,7 +1065,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-6.2 Run
+7.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -894,28 +1082,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 7.3).
+checks equals release 1.0 (section 8.3).
 
-6.3 Hand-off files
+7.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 7.4): the layouts, netlists and parasitics of both
+release 1.0 (section 8.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-6.4 Open items and weaknesses
+7.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 7.6), with the tile's survivor 19 named
+Those of release 1.0 (section 8.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -932,7 +1120,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -948,7 +1136,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -976,7 +1164,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-7.4 Hand-off files
+8.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -1007,7 +1195,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-7.5 Closed
+8.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -1021,7 +1209,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-7.6 Listed misses and known weaknesses
+8.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

@@ -179,9 +179,24 @@ The table lists the runs of the sign-off command that decided something.
    C6   slice  own current, 135 MHz (D4)  worst 6.50%, faults fail as meant          a895122
    AR4  chip   own arrangement, 135 MHz   AR1 at 230.16 um fails, as meant           655ceff
    AR5  chip   own arrangement, 135 MHz   AR1 250.32, AR2 280.14, AR3 930.30 um      655ceff
+   F39  tile   all, recorded, 125 MHz     SIGNOFF PASS, 29 checks (layout T5)        e3797ca
+   F40  tile   all, recorded, 135 MHz     SIGNOFF PASS, 29 checks (layout T5)        e3797ca
+   F41  slice  all, recorded, 125 MHz     SIGNOFF PASS, 32 checks (layout E4)        e3797ca
+   F42  slice  all, recorded, 125 MHz     SIGNOFF PASS, 32 checks (layout D4)        e3797ca
+   F43  slice  all, recorded, 135 MHz     SIGNOFF PASS, 32 checks (layout D4)        e3797ca
+   F44  tile   all, release, 125 MHz      SIGNOFF PASS, 30 checks (layout T5)        e3797ca
+   F45  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        e3797ca
+   F46  slice  all, release, 125 MHz      SIGNOFF PASS, 33 checks (layout E4)        e3797ca
+   F47  slice  all, release, 125 MHz      SIGNOFF PASS, 33 checks (layout D4)        e3797ca
+   F48  slice  all, release, 135 MHz      SIGNOFF PASS, 33 checks (layout D4)        e3797ca
    ===  =====  =========================  =========================================  =======
 
-Runs GT1 to GT4 are ``--only`` runs with folders of their own. CG3 (the
+F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48
+the two-grade slice (layout D4). F46 is the second release run of the
+release 1.5 slice. The first failed its record item on the tile's power,
+which it took from the tile's 135 MHz release run beside it (release
+notes, release 1.6, runs). Runs GT1 to GT4 are ``--only`` runs with
+folders of their own. CG3 (the
 clock stage of the two-grade slice alone), R7 and R8 (the bench's fault
 cases) and the figures of each run are in their records. W1 to C6 ran the
 check scripts of commit ``a895122``, the 135 MHz runs with the power
@@ -223,3 +238,4 @@ The records of the runs that decided something sit beside this table:
 * Runs CG1 to CG5: clock gate sets, skew budget shares and hold cells (H3, H4)
 * Own timing checks at 125 and 135 MHz, runs G1 to G4
 * Power, supply current and arrangement at 135 MHz, runs W1 to W4 (C4 to C6, AR4, AR5)
+* Runs F39 to F48: sign-off of release 1.6

@@ -4,15 +4,15 @@ Conchoid-PEA is one slice of a bit-serial SIMD processing array for a
 radar and imaging processor: 512 processing elements in 16 rows by 32
 columns, built from four identical 16 x 8 tiles (`pea_tile`) and a slice top
 (`pea_slice`) with a broadcast sequencer, AXI4-Stream corner-turns, an APB
-interface and 13 SRAMs. It is laid out in IHP SG13G2 for 125 MHz at the slow
-corner (1.08 V, 125 C), as a tile hardened once and placed four times, and
-is handed to chip integration as a block that a chip places eight times
-unchanged. The
-sequencer broadcasts one 64-bit microinstruction a cycle from a 512-word
-store, with loops, calls, branches with two delay slots and waits on the
-shift plane, and stops with an error in STATUS on a port collision, an H
-order or stack error, and, from release 1.3, on an illegal operation (codes
-11 to 15), which it never issues.
+interface and 13 SRAMs. It is laid out in IHP SG13G2 for 125 MHz or, from
+release 1.6, 135 MHz at the slow corner (1.08 V, 125 C), as a tile hardened
+once and placed four times, and is handed to chip integration as a block
+that a chip places eight times unchanged. The sequencer broadcasts one
+64-bit microinstruction a cycle from a 512-word store, with loops, calls,
+branches with two delay slots and waits on the shift plane, and stops with
+an error in STATUS on a port collision, an H order or stack error, and,
+from release 1.3, on an illegal operation (codes 11 to 15), which it never
+issues.
 
 Release 1.3 is a metal-only change of release 1.2's slice: the released
 RTL, testbench and flow in `rtl/`, `tb/` and `flow/` still build release
@@ -28,7 +28,18 @@ placements, the integration notes fold the chain of eight into four rows
 of two with mirrored returning rows, and two checks place the eight
 slices and time the links at each fold through a modelled chip route.
 
-![Routed slice: SRAM row at the south, four tiles, north band with the microcode store and the staging SRAMs](doc/images/pea_slice.png)
+Release 1.6 adds a 135 MHz grade (7.4 ns). The released slice misses
+7.4 ns by 0.096 ns on its PE SRAM reads, so a third stage in `eco/` moves
+each PE SRAM's and the store's clock pin one buffer earlier on its own
+branch of the routed release 1.5 slice and repairs timing at 7.4 ns. The
+result, the two-grade slice, keeps release 1.5's outline, pins, supply
+pins, symmetry and function, and signs off at both grades, so a chip
+chooses its clock and places the same GDS either way. The tile meets
+7.4 ns as it stands. Release 1.5 is still built and signed off beside it.
+
+![Two-grade slice of release 1.6: SRAM row at the south, four tiles, north band with the microcode store and the staging SRAMs](doc/images/pea_slice_dual.png)
+
+![Release 1.6: the wires that the two-grade stage added or moved (clock branches of the SRAMs along the south and north bands, and repaired paths)](doc/images/pea_slice_dual_change.png)
 
 ![Release 1.3: the wires that the metal-only change added or moved, over the cell outlines of the sequencer band](doc/images/pea_slice_change.png)
 
@@ -38,45 +49,44 @@ slices and time the links at each fold through a modelled chip route.
 
 ## Targets and results
 
-Every figure below comes from release 1.5: the tile's layout T5 and the
-release 1.4 slice with the release 1.5 abstract, built from an empty build
-folder at commit `c194271` by `make signoff SIGNOFF_FLAGS=--record`, which
-rebuilt release 1.2's slice (layout S28), applied the metal-only change of
-release 1.3 (stage run E2) and the supply pins of release 1.4 (stage run
-E4), and from the runs named in the last column on that build: the whole
-sign-off runs F35 (tile) and F36 (slice) and the project's own checks that
-the same `make signoff` ran (records in `runs/`). Every recorded figure
-equals that of release 1.4, since no cell or wire changed. The later
-commits change only the documents and the recorded figures.
+Every figure below comes from release 1.6, the tile's layout T5 and the
+two-grade slice (layout D4), built from an empty build folder at commit
+`e3797ca` by `make signoff SIGNOFF_FLAGS=--record`, which rebuilt release 1.5
+(layouts S28, E2 and E4) and the two-grade slice on it, and from the runs
+named in the last column on that build: the whole sign-off runs F39 to F43
+and the project's own checks that the same `make signoff` ran (records in
+`runs/`). The figures of release 1.5, which the same run signed off again
+unchanged (run F41), are in the release notes.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock, setup at the slow corner | 8 ns, slack >= 0 | tile +1.717 ns, slice +0.504 ns | sign-off F35, F36 |
-| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | sign-off F35, F36 |
-| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | bench run `add16`, F36 |
-| Illegal operations stop the run | datasheet 4.4 | every code 11 to 15, at each position of the run, ILLEGAL and cause 0 in STATUS | bench run `illegal`, F36 |
-| Metal-only change of release 1.3 | no cell added, removed, moved or resized; nothing under Metal1 | 0, 0, 0, 0; 0 differences; 49 nets rerouted | sign-off F28 frozen (release 1.3 build), base-layer check |
-| Supply pins of release 1.4, top metals only | every cell, signal pin and layer up to Metal5 kept | 208 pins a net on TopMetal1 at the north and south edges; 0 cells added, removed, moved or resized, 0 changes on Metal1 to Metal5 and their vias, 2 nets rerouted (`VDD`, `VSS`); 0 differences under Metal1 | sign-off F36 frozen, base-layer check |
-| Links between abutted slices | every mesh and stream link meets setup and hold at the chip's 0.15 ns neighbour skew | window -0.510 to +0.494 ns of neighbour skew; worst slack +0.344 ns at 0.15 ns; views within 9 ps of the flat row | link check (runs L1, L2) |
-| Links at a fold, four rows of two | every mesh and stream link meets setup and hold through a chip route at 0.15 ns neighbour skew | window of route delay up to 3.099 ns at slow (stream valid), none needed at least; modelled buffered route of 1.41 mm 1.350 to 1.422 ns, worst slack +1.706 ns setup (slow), +0.559 ns hold (fast) | fold check (runs FL1, FL2) |
-| Eight slices in the exposure field | 26 x 33 mm with the pad ring | four rows of two, returning rows mirrored: 13,699.84 x 6,565.84 um with 500 um a side; every link pin of abutted slices touching (268 pairs), every signal pin on the track grid, channels 230.16 um | arrangement check (run AR1) |
-| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000, on RTL and on the final netlists | bench run `workload` (F36), power check |
-| Tile insertion, every instance | <= 2.7 ns | 1.535 to 1.538 ns slow, 0.619 to 0.620 ns fast | clock tree check |
-| Slice insertion | <= 5.1 ns | 3.619 ns slow, 1.419 ns fast | clock tree check |
-| Skew across the slice | <= 0.8 ns | 0.500 ns slow, 0.148 ns fast | clock tree check |
-| Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 10 ps (slow), 7 ps (typical), 5 ps (fast) | view check |
-| Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | pin check |
-| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.608 of 30.890 mW, 5.21% | power check, final netlists with parasitics |
-| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 1.581 of 12.009 mW, 13.17% | power check |
-| Flops behind clock gates | >= 95% | 99.81%, and 99.81% with a stopped clock in the idle run, free spare flops set apart | gating check |
-| Static IR drop per level, fed at the level's pins | 1.5% each | tile 0.18% (Metal5 pins), slice 0.23% fed only at its north and south TopMetal1 pins (own check); sign-off 0.038% on the same feed | IR check, sign-off F36 |
-| Supply current density | process limits | highest 6.0% of its limit (Metal1 of VSS, 105 C figures); 0.049 to 0.180 mA a pin, 16.35 mA a net at the workload | current density check (run C3) |
-| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | sign-off F36 |
-| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um), 68.4% utilization | sign-off F35 |
-| Channels between tiles | <= 20 um | 19.68 um | floorplan check |
-| Scan chains | <= 800 flops | at most 682 (the used spare flop in chain 35, 641) | scan shift check |
-| Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | free: tile 288 (1.23%), slice top 1,059 (5.97%, 13 used); at most 215 and 275 um | spare check |
-| Slice global route overflow | <= 6 tracks | 2 | layout S28 |
+| Target | Limit | 125 MHz (8 ns) | 135 MHz (7.4 ns) | Source |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner | slack >= 0 | tile +1.717 ns, slice +0.650 ns | tile +1.117 ns, slice +0.049 ns | sign-off F39, F42; F40, F43 |
+| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.064 ns | tile +0.101 ns, slice +0.064 ns | sign-off F39 to F43 |
+| Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | 66 cycles | bench run `add16`, F42, F43 |
+| Illegal operations stop the run | datasheet 4.4 | every code 11 to 15, at each position of the run, ILLEGAL and cause 0 in STATUS | the same | bench run `illegal`, F42, F43 |
+| Release 1.5 kept | rebuilt to its published sums and signed off | 24 of 24 hand-off files equal their sums, SIGNOFF PASS, setup +0.504 ns | misses 7.4 ns by 0.096 ns, so not offered | F41, `check-handoff-1.5`, GT2 |
+| Two-grade slice on the release 1.5 layout | outline, pins, pin order, supply pins, symmetry and function kept | kept; 27 cells added, 14 resized, 9 moved, 109 nets routed again, nothing changed on TopVia1 to TopMetal2 | the same layout | sign-off frozen, F42, F43 |
+| Links between abutted slices | every mesh and stream link meets setup and hold at the chip's 0.15 ns neighbour skew | window -0.510 to +0.494 ns of neighbour skew; worst slack +0.344 ns at 0.15 ns | the same window and slack; setup at zero skew 2.669 ns | link check (runs G3, G4) |
+| Links at a fold, four rows of two | every link meets setup and hold through a chip route at 0.15 ns skew | most route delay 3.099 ns at slow; modelled route of 1.41 mm, worst setup slack +1.706 ns | most 2.498 ns at slow; route over the 250.32 um channels, worst setup slack +1.093 ns | fold check |
+| Eight slices in the exposure field | 26 x 33 mm with the pad ring | four rows of two, mirrored returning rows, 13,699.84 x 6,565.84 um, channels 230.16 um | 13,699.84 x 6,666.64 um, channels 250.32 um | arrangement check (AR1, AR5) |
+| Input and output stream | >= 1000 samples per 1000 cycles | 1000 and 1000 | 1000 and 1000 | bench run `workload`, power check |
+| Tile insertion, every instance | <= 2.7 ns | 1.535 to 1.538 ns slow, 0.619 to 0.620 ns fast | the same tree | clock tree check |
+| Slice insertion | <= 5.1 ns | 3.666 ns slow, 1.437 ns fast | the same tree | clock tree check |
+| Skew across the slice | <= 0.8 ns | 0.630 ns slow, 0.220 ns fast | the same tree | clock tree check |
+| SRAM clock advance on the tiles' mean | <= 0.30 ns | 0.270 ns slow | the same tree | clock tree check |
+| Clock gates of every sink | as in the synthesized netlist | 0 differences in 5,379 slice and 5,624 tile sinks | the same netlist | clock tree check |
+| Slice timing on the tile views against flat timing | within 100 ps on every tile-port path | 4,424 of 4,424 paths, worst 10 ps | worst 10 ps | view check |
+| Matched east and west pin offsets | equal | 0 um apart on 48 tile and 32 slice pairs | the same pins | pin check |
+| Idle standard-cell power, slice with its tiles | <= 15% of full load | 1.619 of 30.962 mW, 5.23% | 1.742 of 33.465 mW, 5.21% | power check |
+| Idle standard-cell power, top's own cells | <= 15% of their full load (check: 13.5%) | 13.17% | 13.13% | power check |
+| Flops behind clock gates | >= 95% | 99.81% | 99.81% | gating check |
+| Static IR drop per level, fed at the level's pins | 1.5% each | tile 0.18%, slice 0.23% | tile 0.19%, slice 0.25% | IR check |
+| Supply current density | process limits | highest 6.01% of its limit | highest 6.50% | current density check |
+| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | the same | sign-off F42 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um) | the same | sign-off F39 |
+| Scan chains | <= 800 flops | at most 682 | the same | scan shift check |
+| Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | free: tile 288 (1.23%), slice top 1,059 | the same | spare check |
+| Hold delay cells of the slice top | as few as hold needs | 1,947 as in release 1.5, and 27 hold buffers | the same | hold cell check (run H4) |
 
 The 15% idle target is judged on the standard cells of the whole slice,
 tiles included, because the budget is for the array that waits between
@@ -86,45 +96,52 @@ document).
 
 ## Status
 
-Release 1.5 is signed off: the tile (run F35) and the release 1.4 slice
-with the release 1.5 abstract (run F36) gave SIGNOFF PASS in one `make
+Release 1.6 is signed off at both grades: the tile at 125 and 135 MHz (runs
+F39 and F40), the release 1.5 slice at 125 MHz (run F41) and the two-grade
+slice at 125 and 135 MHz (runs F42 and F43) gave SIGNOFF PASS in one `make
 signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit
-`c194271`, which ended with exit status 0 and `pass with 1 listed
-failure(s)` in 51 min 58 s, and the figures are recorded in
-`runs/signoff.csv`, unchanged from release 1.4. Only SIGNOFF PASS of the
-`signoff` command counts as signed off. The release runs F37 (tile) and F38
-(slice) gave SIGNOFF PASS with the release bars on the same build at
-commit `1c8fdd8`. CI passed at `c194271` in 17 min 26 s and at `e59e44f`
-in 14 min 31 s. The release 1.4
-slice keeps its own configuration (`signoff/pea_slice_row.toml`) with the
-locked slice limits and a [frozen] table on the release 1.3 slice, whose
-check passed with no cell added, removed, moved or resized and no change
-on Metal1 to Metal5 or their vias, and its `[[rebuilt]]` entries compare
-the committed abstract with a fresh hand-off. The base-layer check found
-no difference under Metal1 against release 1.2. The release 1.2 and 1.3
-slices keep their configurations and make targets (`signoff-pea_slice`,
-`signoff-pea_slice_eco`). The release notes, with each figure before and
-after and the hand-off checksums, are in `doc/release.rst`. The
-arrangement of eight slices and the fold links are recorded in
-`runs/arrangement.rst` and `runs/fold_links.rst`, and the chip's side of
-them in the integration notes, sections 3.3 to 3.6 and 4.3.
+`e3797ca`, which ended with exit status 0 and `steps: signoff: pass with 3 listed failure(s)` in 116 min 30 s. The
+figures are recorded in `runs/signoff.csv`. Only SIGNOFF PASS of the
+`signoff` command counts as signed off. The release runs F44 to F48 gave
+SIGNOFF PASS at every configuration (30 checks at each tile and 33 at
+each slice) with the release bars on the same build at commit `e3797ca`,
+with the figures of the record. The first release run of the release 1.5
+slice failed its record item, because it took its tile's power from the
+tile's 135 MHz release run beside it (20.406 against 19.614 mW), and passed
+once that run had a folder of its own (release notes, section 1.2). CI
+passed at `56e729e` in 26 min 11 s. The same `make signoff` rebuilt release 1.5
+to its 24 published hand-off sums and signed it off as before, so release
+1.5 stays as released for 125 MHz. The two-grade slice keeps its own
+configurations (`signoff/pea_slice_dual.toml` at 125 MHz and
+`signoff/pea_slice_135.toml` at 135 MHz, with the locked limits of each
+grade), a [frozen] table on the release 1.5 slice, whose check passed with
+the logic, ports, pins, pin order and outline kept and no change on TopVia1
+to TopMetal2, and `[[rebuilt]]` entries on its committed views in
+`views/pea_slice_dual`. The base-layer check does not apply to it, since
+its stage adds and resizes cells; it keeps running on release 1.5. The
+release notes, with each figure before and after at each grade and the
+hand-off checksums of both layouts, are in `doc/release.rst`, and the
+integration notes give both grades (sections 4, 5, 7.3 and 9).
 
-Closed at both levels: the testbench (11 runs, 12 with `illegal` on the
-slice of releases 1.3 and 1.4) on RTL and on the synthesized and final
-netlists, coverage, mutants, equivalence, crossings, setup and hold in both
-modes at three corners, clocks, slew, capacitance and fanout, placement,
-routing, antennas, grid, power and IR drop fed at the levels' pins, LVS and
-DRC, the committed views against a fresh hand-off, and the level check. The
-own checks that pass: pin offsets, clock insertion and skew with the SRAM
-clock advance, flat timing and the tile views against it at three corners,
-spare cells, scan shift through every chain, gated flops, idle power of the
+Closed at both levels and both grades: the testbench (11 runs, 12 with
+`illegal` on the slice; at 7.4 ns with the grade's patched copy of the
+reset sweeps) on RTL and on the synthesized and final netlists, coverage,
+mutants, equivalence, crossings, setup and hold in both modes at three
+corners, clocks, slew, capacitance and fanout, placement, routing,
+antennas, grid, power and IR drop fed at the levels' pins, LVS and DRC,
+the committed views against a fresh hand-off, and the level check. The own
+checks that pass on the two-grade slice at each grade: pin offsets, clock
+insertion and skew with the SRAM clock advance and the clock gates of every
+sink, flat timing and the tile views against it at three corners, spare
+cells, scan shift through every chain, gated flops, idle power of the
 slice and of the top's own cells and stream rate on the final netlists, IR
 drop fed at the slice's north and south pins, the four-state reset check,
-the base-layer check against release 1.2, the links of three abutted
-slices on the views and on the flat netlists, the links at a fold on a
-modelled chip route, the arrangement of eight slices in four rows of two,
-and the supply current density, all on the release 1.4 slice, its release
-1.5 abstract and the patched RTL.
+equivalence, the links of three abutted slices on the views and on the flat
+netlists, the links at a fold on a modelled chip route, the arrangement of
+eight slices in four rows of two with the grade's channels, the supply
+current density, and the Liberty views written from either grade's
+constraints, which are equal. Release 1.5 passes its own checks as before,
+the base-layer check against release 1.2 among them.
 
 Open, listed in `signoff/pending`:
 
@@ -134,9 +151,34 @@ Open, listed in `signoff/pending`:
   asynchronous inputs with `set_max_delay -ignore_clock_latency`, which a
   Liberty view can't carry, so the view counts the clock insertion. The
   view is pessimistic and keeps positive slack (`rst_n` +6.31 ns at slow).
+  The same holds for the two-grade slice at both grades (runs G3 and G4),
+  so the row lists three steps of `make signoff`.
 
 Known weaknesses, written down in the documents named:
 
+- The two-grade slice's worst reads at 7.4 ns keep +0.049 ns in sign-off
+  (`u_pemem5` into `u_memport2.east_rdata[62]`). `u_pemem4` and `u_pemem5`
+  share the driver above their leaf buffers, which could not place them
+  further ahead than 0.182 ns without passing the 0.30 ns advance limit
+  (record of runs D1 to D4).
+- The 135 MHz grade was closed with the slice port budgets in ns, as the
+  specification keeps them; two stream budgets of 3.8 ns and the
+  uncertainty then exceed 7.4 ns, so the links between slices are closed
+  by their own paths, and a chip's own logic on a stream port must keep to
+  its budget (datasheet, section 9; integration notes, section 4.2).
+- The testbench runs at 7.4 ns on a patched copy of its reset sweeps; the
+  APB start sweeps and the edge-select check keep the 8 ns phase pattern,
+  and passed at ten `pclk` phases without a patch (record of runs R1 to
+  R8).
+- The clock gate comparison checks which gates each sink lies behind, not
+  the gates' enables or the clock's polarity, and reads flat netlists only
+  (record of runs CG1 to CG5).
+- The 125 MHz pin currents that the arrangement check reads are those of
+  release 1.4, within 0.3% of the two-grade slice's full load (record of
+  runs W1 to W4).
+- No MTBF of the synchronizers is given at either grade, since the PDK's
+  views carry no resolution constant; each first stage has at least 5.3 ns
+  to its next flop at 7.4 ns (design review, V7).
 - The slice views' clock-to-output arcs carry no on-chip variation derate,
   while their setup and hold arcs do, so a chip must derate the slice's
   cell delays by 5%. Without it the links of abutted slices read 0.20 to
@@ -161,9 +203,11 @@ Known weaknesses, written down in the documents named:
   (integration notes, sections 3.6 and 4.3). The fold check's fault run
   adds a delay only 0.026 ns beyond the tightest window.
 
-- Some slice registers arrive up to 0.313 ns from the tiles' mean clock
-  arrival (0.460 ns in release 1.1), over the 0.10 ns share of the skew
-  budget, while the total skew (0.500 ns) meets 0.8 ns (layout checks).
+- Some slice registers arrive up to 0.361 ns from the tiles' mean clock
+  arrival on the two-grade slice (0.313 ns in release 1.5, 0.460 ns in
+  release 1.1), over the 0.10 ns share of the skew budget, while the total
+  skew (0.630 ns) meets 0.8 ns (clock tree check; record of runs CG1 to
+  CG5).
 - The top's own cells idle at 13.17% of their full load, 0.33 points under
   the check's 13.5%. The rise of 0.061 mW over release 1.1 is the free clock
   trees, whose `clk` tree has 39 more buffers (runs B3 and B4); the change
@@ -175,14 +219,15 @@ Known weaknesses, written down in the documents named:
   run tries an illegal H reload only in the RELEASED state and a release
   only in EXCHANGED (verification document).
 - The metal-only procedure has been carried out on the slice only; a tile
-  change has not been tried (integration notes, section 9).
+  change has not been tried (integration notes, section 10).
 - The tile's logic uses no 2:1 mux cell; its spare modules hold the slice's
   `sg13g2_mux2_1` so that both levels share one mix (datasheet, section
   11.2). Spare distances are measured centre to centre, not along routes.
 - The slice top's 1,947 hold delay cells sit almost all on SRAM inputs,
-  because of the SRAM's 0.39 ns hold time at the fast corner, which the
-  SRAM clock advance limit leaves no room to clock away (run H2). The SRAM
-  clock move after the tree found no pin to move in the release layout.
+  because of the SRAM's 0.39 ns hold time at the fast corner (run H2). The
+  two-grade slice clocks its PE SRAMs and store up to 0.27 ns earlier,
+  which gives those inputs the same hold, but a stage on the routed
+  database removes no delay cell, so all 1,947 stay (run H4).
 - The testbench is held as released in 1.0, so no bench test sees a unit
   gate held open; the idle power check fails on each (run M4).
 - Three mutants survive sign-off's draws, each recorded with its reasoning
@@ -218,7 +263,11 @@ the lock, design, bench, coverage and mutant checks of the changed slice's
 configuration, and then makes the release 1.4 supply pins and runs their
 frozen check, the base-layer check against release 1.2, the link check on
 the committed views, the arrangement and fold checks, and their fault runs.
-It passed at `c194271` in 17 min 26 s and at `e59e44f` in 14 min 31 s.
+From release 1.6 it also checks that the 135 MHz constraints equal a fresh
+copy of the 125 MHz files at 7.4 ns, builds the two-grade slice and runs
+its frozen check, the lock, design and bench checks of both 135 MHz
+configurations, the fault cases of the 135 MHz bench's reset sweeps and the
+arrangements at both grades. It passed at `56e729e` in 26 min 11 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
 own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
@@ -239,16 +288,25 @@ arrangement of eight slices and the links at a fold, the links on the flat
 netlists and the fault runs of both link checks (`check-links`,
 `check-folds`, `check-links-flat`, `check-faults-links`,
 `check-faults-folds`) and the supply current density with its fault runs
-(`check-current`, `check-faults-current`). `SIGNOFF_FLAGS=--record` renews
+(`check-current`, `check-faults-current`). From release 1.6 the steps
+also build the two-grade slice, its hand-off and the 135 MHz bench copy
+(`gds-dual`, `handoff-dual`, `eco-src-135`) before the sign-offs, run the
+two tiles' sign-offs side by side and then the three slices' (release 1.5
+and the two-grade slice at 125 and 135 MHz), hold the rebuilt release 1.5
+hand-off to its published sums (`check-handoff-1.5`), and run every own
+check on the two-grade slice at each grade (`dual-TARGET` and
+`dual-grade135-TARGET`, with the views of either grade compared by
+`check-dual-views`). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars.
 A failed check does not stop the steps after it; a failed build step
 (`gds`, `handoff`) does, and the steps after it count as not run. The
 target ends with a summary of every step, also written to
 `build/steps/signoff/summary.txt`, and exits non-zero only for a failure
 that `signoff/pending` does not list, a step that was not run, or a listed
-step that passes. While the slice views row stays listed, the last step
-fails as listed and `make signoff` ends with `steps: signoff: pass with 1
-listed failure(s)` and exit status 0. `make ci` and `make handoff` run
+step that passes. While the slice views row stays listed, its steps
+(on release 1.5 and on the two-grade slice at each grade) fail as listed
+and `make signoff` ends with `steps: signoff: pass with 3 listed
+failure(s)` and exit status 0. `make ci` and `make handoff` run
 their steps in the same way, with logs in `build/steps/ci` and
 `build/steps/handoff`. `make handoff` builds the hand-off views of both
 levels in `build/handoff`, and `make views` copies the text views into
@@ -273,15 +331,15 @@ in `tools/README.rst`.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the slice units (`rtl/slice`), wrappers (`rtl/lib`) and the slice top, as released in 1.2 |
-| `eco/` | release 1.3: patches of the RTL, model, cases and testbench, the metal-only stage, its make include and design description; release 1.4: the supply pin stage and its make include |
+| `eco/` | release 1.3: patches of the RTL, model, cases and testbench, the metal-only stage, its make include and design description; release 1.4: the supply pin stage and its make include; release 1.6: the two-grade slice's stages and make include, and the 135 MHz bench patch |
 | `tb/` | self-checking slice testbench |
 | `model/` | reference model, microcode assembler and routines, case generator |
-| `tests/cases/` | generated testbench cases (microcode, input and expected frames) and the inputs of the own checks' fault runs, with the slice's supply pin currents for the arrangement check |
-| `constraints/` | SDC of each level in the functional and scan shift modes |
+| `tests/cases/` | generated testbench cases (microcode, input and expected frames) and the inputs of the own checks' fault runs, with the slice's supply pin currents for the arrangement check at each grade and the fault cases of the 135 MHz bench's reset sweeps |
+| `constraints/` | SDC of each level in the functional and scan shift modes, and the functional mode at 135 MHz (generated by `flow/grade_sdc.py`) |
 | `flow/` | layout scripts of each level and the shared flow library |
 | `tools/` | tool-specific make include, synthesis script, runners and notes |
 | `checks/` | the project's own checks of targets that sign-off does not measure, the link, fold and arrangement checks of slices in a chip among them |
 | `signoff/` | sign-off configurations, the specification's limits and open items |
 | `doc/` | specification, interface, review, constraints, flow, model and verification documents |
 | `runs/` | run table and the records of the runs that decided something |
-| `views/` | committed text views of both levels (abstract LEF, Liberty at three corners, pin order), generated by `make views` |
+| `views/` | committed text views of both levels (abstract LEF, Liberty at three corners, pin order), generated by `make views`, and of the two-grade slice in `views/pea_slice_dual`, generated by `make views-dual` |
