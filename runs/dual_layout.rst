@@ -132,8 +132,11 @@ The worst path of GT3 is the read of ``u_pemem5`` into
 ``u_memport2.east_rdata[62]``. The frozen check of GT3 counts 27 cells
 added, 14 resized, 9 moved and 109 nets routed again, and finds the
 outline, ports, pins, pin order and logic kept and no change on TopVia1 to
-TopMetal2. Metal1 to Metal5 and their vias differ from release 1.5 where
-cells were added, resized or moved and where nets were routed again.
+TopMetal2. ``make layer-changes-dual`` compares the two GDS files: the
+top cell's wires differ on Metal2 to Metal5 (170, 336, 331 and 753 um2 of
+changed area) and its Via1 to Via4 cells in number, while its Metal1 and
+both top metals are unchanged. The added, resized and moved cells bring
+their own layers.
 
 4. Hold and delay cells
 =======================
