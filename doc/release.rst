@@ -84,7 +84,9 @@ from the tile's 135 MHz release run, which stood in the same folder as its
 own output. With that run moved to a folder of its own, F46 gave SIGNOFF PASS, 33 checks, with the record compared.
 The 135 MHz slice names its tile's run in its configuration, and ``make
 signoff`` keeps the tile's 135 MHz run in ``build/signoff_135``, so that
-neither is affected.
+neither is affected. CI (``.ci/run`` in a fresh clone with an empty HOME)
+passed at ``56e729e`` in 26 min 11 s, beside the sign-off runs, and at
+``92a54a4`` in 25 min 40 s.
 
 .. table:: Sign-off runs of release 1.6
 

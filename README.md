@@ -109,7 +109,8 @@ with the figures of the record. The first release run of the release 1.5
 slice failed its record item, because it took its tile's power from the
 tile's 135 MHz release run beside it (20.406 against 19.614 mW), and passed
 once that run had a folder of its own (release notes, section 1.2). CI
-passed at `56e729e` in 26 min 11 s. The same `make signoff` rebuilt release 1.5
+passed at `56e729e` in 26 min 11 s, beside the sign-off runs, and at
+`92a54a4` in 25 min 40 s on a quiet machine. The same `make signoff` rebuilt release 1.5
 to its 24 published hand-off sums and signed it off as before, so release
 1.5 stays as released for 125 MHz. The two-grade slice keeps its own
 configurations (`signoff/pea_slice_dual.toml` at 125 MHz and
@@ -267,7 +268,8 @@ From release 1.6 it also checks that the 135 MHz constraints equal a fresh
 copy of the 125 MHz files at 7.4 ns, builds the two-grade slice and runs
 its frozen check, the lock, design and bench checks of both 135 MHz
 configurations, the fault cases of the 135 MHz bench's reset sweeps and the
-arrangements at both grades. It passed at `56e729e` in 26 min 11 s.
+arrangements at both grades. It passed at `56e729e` in 26 min 11 s and at
+`92a54a4` in 25 min 40 s.
 
 `make signoff` runs these steps in this order, each in a make call of its
 own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
