@@ -95,14 +95,14 @@ passed at ``56e729e`` in 26 min 11 s, beside the sign-off runs, and at
    ===  ====================  ======  =====================  ============================================  =======
    F39  tile                  125     sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e3797ca
    F40  tile                  135     sign-off, recorded     SIGNOFF PASS, 29 checks, figures recorded     e3797ca
-   F41  slice, release 1.5    125     sign-off, recorded     SIGNOFF PASS, 32 checks, figures as released                                         e3797ca
-   F42  slice, two-grade      125     sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded                                            e3797ca
-   F43  slice, two-grade      135     sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded                                            e3797ca
-   F44  tile                  125     release                SIGNOFF PASS, 30 checks, record compared                                             e3797ca
-   F45  tile                  135     release                SIGNOFF PASS, 30 checks, record compared                                             e3797ca
-   F46  slice, release 1.5    125     release                SIGNOFF PASS, 33 checks, record compared                                             e3797ca
-   F47  slice, two-grade      125     release                SIGNOFF PASS, 33 checks, record compared                                             e3797ca
-   F48  slice, two-grade      135     release                SIGNOFF PASS, 33 checks, record compared                                             e3797ca
+   F41  slice, release 1.5    125     sign-off, recorded     SIGNOFF PASS, 32 checks, figures as released  e3797ca
+   F42  slice, two-grade      125     sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded     e3797ca
+   F43  slice, two-grade      135     sign-off, recorded     SIGNOFF PASS, 32 checks, figures recorded     e3797ca
+   F44  tile                  125     release                SIGNOFF PASS, 30 checks, record compared      e3797ca
+   F45  tile                  135     release                SIGNOFF PASS, 30 checks, record compared      e3797ca
+   F46  slice, release 1.5    125     release                SIGNOFF PASS, 33 checks, record compared      e3797ca
+   F47  slice, two-grade      125     release                SIGNOFF PASS, 33 checks, record compared      e3797ca
+   F48  slice, two-grade      135     release                SIGNOFF PASS, 33 checks, record compared      e3797ca
    ===  ====================  ======  =====================  ============================================  =======
 
 1.3 Figures before and after
