@@ -209,39 +209,35 @@ gds: $(TILE)/final/pea_tile.gds $(SLICE)/final/pea_slice.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract LEF, netlist, SPEF, Liberty at each corner, the constraints
-# of both modes and the pin order of each level, from its final files. The
+# of both modes (the functional ones at both grades) and the pin order of
+# each level, from its final files. The
 # slice is timed flat, so its views need the tile's final files as well.
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LEVELS   := pea_tile pea_slice
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_TEXT      = $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1)_pins.txt
-HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(1)_func.sdc $(1)_scan_shift.sdc $(HANDOFF_TEXT)
+HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_SDC:%=$(1)_%.sdc) $(HANDOFF_TEXT)
+HANDOFF_SDC      := func func_135 scan_shift
 pea_tile_PARTS   :=
 pea_slice_PARTS  := pea_tile
-
-# Release 1.4 hands over the slice with its supply pins at the north and
-# south edges, and the tile as released. HANDOFF_SLICE=pea_slice_eco gives
-# the release 1.3 slice and HANDOFF_SLICE=pea_slice that of release 1.2.
-HANDOFF_SLICE    ?= pea_slice_row
 pea_tile_FROM    := $(TILE)
-pea_slice_FROM   := $(BUILD)/$(HANDOFF_SLICE)
+pea_slice_FROM   := $(SLICE)
 
 # $(1) level
 define handoff_level
 $(HANDOFF_WORK)/$(1)/inputs.sha1: $($(1)_FROM)/final/$(1).gds \
                                   $(foreach part,$($(1)_PARTS),$(BUILD)/$(part)/final/$(part).gds) \
                                   $(FLOW_LIB) flow/$(1)/setup.tcl flow/handoff.tcl flow/pin_order.tcl flow/scale_spef.py \
-                                  constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc FORCE
+                                  $(HANDOFF_SDC:%=constraints/$(1)_%.sdc) FORCE
 	$$(call stamp,$(HANDOFF_CORNERS))
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) layout, netlist, parasitics and constraints"
 	@mkdir -p $$(@D)
-	@cp $($(1)_FROM)/final/$(1).gds $($(1)_FROM)/final/$(1).v constraints/$(1)_func.sdc \
-	 constraints/$(1)_scan_shift.sdc $$(@D)/
+	@cp $($(1)_FROM)/final/$(1).gds $($(1)_FROM)/final/$(1).v $(HANDOFF_SDC:%=constraints/$(1)_%.sdc) $$(@D)/
 
-$(addprefix $(HANDOFF)/$(1)/,$(1).v $(1)_func.sdc $(1)_scan_shift.sdc): $(HANDOFF)/$(1)/$(1).gds ;
+$(addprefix $(HANDOFF)/$(1)/,$(1).v $(HANDOFF_SDC:%=$(1)_%.sdc)): $(HANDOFF)/$(1)/$(1).gds ;
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1)_%.lib ;
 
@@ -268,6 +264,9 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# The slice abstract and pin order alone, for the abstract check in CI
+abstract-views: $(addprefix $(HANDOFF)/pea_slice/,pea_slice.lef pea_slice_pins.txt)
+
 handoff-sums: $(HANDOFF_LEVELS:%=handoff-%)
 	@cd $(HANDOFF) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call HANDOFF_FILES,$(level)))) > SHA256SUMS
 	@echo "handoff: $(HANDOFF)/SHA256SUMS"
@@ -279,8 +278,41 @@ views: handoff
 	@$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $(HANDOFF)/$(level)/,$(call HANDOFF_TEXT,$(level))) views/$(level)/;)
 	@echo "views: $(foreach level,$(HANDOFF_LEVELS),views/$(level))"
 
-.PHONY: handoff-sums views $(HANDOFF_LEVELS:%=handoff-%)
+.PHONY: handoff-sums views abstract-views $(HANDOFF_LEVELS:%=handoff-%)
 .NOTPARALLEL: handoff-sums $(HANDOFF_LEVELS:%=handoff-%)
+
+# One set of Liberty views serves both grades, since a view holds arcs and
+# no period. Each slice view written again from the 135 MHz constraints must
+# equal the handed-over one past its first line. The fault run writes them
+# from the scan shift constraints, whose views differ.
+GRADE_VIEWS_CHECK := $(HANDOFF_WORK)/grade_135
+GRADE_VIEWS_SDC   ?= constraints/pea_slice_func_135.sdc
+
+check-grade-views: handoff-pea_slice
+	@rm -rf $(GRADE_VIEWS_CHECK) && mkdir -p $(GRADE_VIEWS_CHECK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  FLOW_BLOCK=pea_slice FLOW_BUILD=$(SLICE) FLOW_SDC=$(GRADE_VIEWS_SDC) FLOW_VIEW=$$corner \
+	  FLOW_HANDOFF=$(GRADE_VIEWS_CHECK) $(PNR_RUN) flow/handoff.tcl > $(GRADE_VIEWS_CHECK)/$$corner.log 2>&1 \
+	  || { tail -20 $(GRADE_VIEWS_CHECK)/$$corner.log; exit 1; }; \
+	  if cmp -s <(tail -n +2 $(HANDOFF)/pea_slice/pea_slice_$$corner.lib) \
+	            <(tail -n +2 $(GRADE_VIEWS_CHECK)/pea_slice_$$corner.lib); then \
+	    echo "grade_views: pass  $$corner view equal at 7.4 and 8 ns"; \
+	  else \
+	    echo "grade_views: FAIL  $$corner view differs between the grades' constraints"; status=1; \
+	  fi; \
+	done; exit $${status:-0}
+
+check-faults-grade-views:
+	@if $(MAKE) --no-print-directory check-grade-views GRADE_VIEWS_SDC=constraints/pea_slice_scan_shift.sdc \
+	     GRADE_VIEWS_CHECK=$(HANDOFF_WORK)/grade_fault > $(HANDOFF_WORK)/grade_fault.log 2>&1; then \
+	   echo "faults: FAIL  check-grade-views passed on views of the scan shift constraints"; exit 1; \
+	 elif grep -q "^grade_views: FAIL" $(HANDOFF_WORK)/grade_fault.log; then \
+	   echo "faults: pass  check-grade-views fails on views of the scan shift constraints"; \
+	 else \
+	   tail -5 $(HANDOFF_WORK)/grade_fault.log; echo "faults: FAIL  check-grade-views ended with no verdict"; exit 1; \
+	 fi
+
+.PHONY: check-grade-views check-faults-grade-views
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -346,50 +378,128 @@ KIT_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every sign-off run gets a folder of its own, because a run empties it
+# Every sign-off run gets a folder of its own, because a run empties it.
+# The tile's 135 MHz runs stand apart from build/signoff, so that a slice
+# never reads the tile run of the other grade. Each slice configuration
+# names the tile report of its own grade.
 SIGNOFF       := signoff
 SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_135   := $(BUILD)/signoff_135
 LEVELS        := pea_tile pea_slice
+CONFIGS       := pea_tile pea_tile_135 pea_slice pea_slice_135
+signoff_out    = $(if $(filter pea_tile_135,$(1)),$(SIGNOFF_135),$(SIGNOFF_OUT))/$(2)$(1)
 
 bench:
 	$(SIGNOFF) run signoff/pea_slice.toml --only bench --out $(SIGNOFF_OUT)/bench
 
-$(LEVELS:%=function-%): function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$*
+$(CONFIGS:%=function-%): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(call signoff_out,$*,function_)
+
+$(CONFIGS:%=bench-%): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(call signoff_out,$*,bench_)
 
 $(LEVELS:%=early-%): early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(SIGNOFF_OUT)/early_$*
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves
-# the figures
+# the figures. A release run (SIGNOFF_FLAGS=--release) writes to RELEASE_OUT.
 SIGNOFF_FLAGS ?=
 
-$(LEVELS:%=signoff-%): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+$(CONFIGS:%=signoff-%): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(call signoff_out,$*)
+
+RELEASE_OUT   := $(BUILD)/release
+RELEASE_135   := $(BUILD)/release_135
+
+$(CONFIGS:%=release-%): release-%:
+	$(SIGNOFF) run signoff/$*.toml --release \
+	 --out $(if $(filter pea_tile_135,$*),$(RELEASE_135),$(RELEASE_OUT))/$*
+
+.PHONY: $(CONFIGS:%=release-%) $(CONFIGS:%=bench-%)
 
 # ----------------------------------------------------------------------------
-# Metal-only change of release 1.3
+# Speed grades
 # ----------------------------------------------------------------------------
-include eco/eco.mk
+# The setup paths of the slice at 7.4 ns by class: the SRAM reads, the
+# store's read into the instruction register, SRAM inputs, tile ports and
+# the rest. GRADE_PATHS_FROM names the layout's build folder.
+GRADE_PATHS_FROM   ?= $(SLICE)
+GRADE_PATHS_MARGIN ?= 0.1
+GRADE_PATHS_SDC    ?= constraints/pea_slice_func_135.sdc
+GRADE_PATHS_OUT    ?= $(BUILD)/grade_paths/$(notdir $(GRADE_PATHS_FROM))_$(notdir $(basename $(GRADE_PATHS_SDC)))
 
-# ----------------------------------------------------------------------------
-# Supply pins of release 1.4
-# ----------------------------------------------------------------------------
-include eco/supply.mk
+grade-paths:
+	@mkdir -p $(GRADE_PATHS_OUT)
+	@FLOW_BLOCK=pea_slice FLOW_BUILD=$(GRADE_PATHS_FROM) FLOW_START=$(GRADE_PATHS_FROM)/final/pea_slice.odb \
+	 FLOW_SDC=$(GRADE_PATHS_SDC) FLOW_OUT=$(GRADE_PATHS_OUT) FLOW_MARGIN=$(GRADE_PATHS_MARGIN) \
+	 $(PNR_RUN) flow/grade_paths.tcl > $(GRADE_PATHS_OUT)/paths.log 2>&1 \
+	 || { tail -20 $(GRADE_PATHS_OUT)/paths.log; exit 1; }
+	@head -9 $(GRADE_PATHS_OUT)/classes_slow.rpt
 
-# ----------------------------------------------------------------------------
-# Two-grade slice of release 1.6
-# ----------------------------------------------------------------------------
-include eco/bench_135.mk
-include eco/dual.mk
+# Fault cases of the bench's reset sweeps at 7.4 ns. Each case is a patch
+# on a copy of the sources, in tests/cases/bench_135. The reset run must
+# pass on the sources and fail on every case with an error of a reset
+# sweep. A case that does not build or run is not caught.
+BENCH_FAULT_CASES  := $(sort $(basename $(notdir $(wildcard tests/cases/bench_135/*.patch))))
+BENCH_FAULTS       := $(BUILD)/bench135/faults
+BENCH_FAULT_PERIOD ?= 7.4
+BENCH_FAULT_RUN    := +test=reset +power_on=split
+BENCH_FAULT_TB     := pea_tb_pkg pea_apb_master pea_axis_source pea_axis_sink pea_slice_tb
+BENCH_FAULT_SWEEP  := ^ERROR .*(rst_n|both resets) across a
+BENCH_FAULT_PARTS  := rtl tb model tests/cases
+
+# Sources of $$folder, and the reset run into $$name.log. The simulator's
+# exit status is not read, because the verdict is the bench's last line.
+bench_fault_run = { for file in $(KIT_MODELS); do echo $$file; done; \
+                    echo $$folder/rtl/pea_pkg.sv; \
+                    ls $$folder/rtl/lib/*.sv $$folder/rtl/tile/*.sv $$folder/rtl/slice/*.sv | sort; \
+                    echo $$folder/rtl/pea_slice.sv; \
+                    for file in $(BENCH_FAULT_TB); do echo $$folder/tb/$$file.sv; done; } > $(BENCH_FAULTS)/$$name.f; \
+                  $(call SIM_BENCH,$(BENCH_FAULTS)/$$name.f,pea_slice_tb) $(BENCH_FAULT_RUN) \
+                    +cases=$$folder/tests/cases +period_ns=$(BENCH_FAULT_PERIOD) > $(BENCH_FAULTS)/$$name.log 2>&1 || true
+
+check-faults-bench:
+	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)
+	@test -n "$(BENCH_FAULT_CASES)" || { echo "faults: FAIL  no case in tests/cases/bench_135"; exit 1; }
+	@name=correct; folder=.; $(bench_fault_run)
+	@if tail -1 $(BENCH_FAULTS)/correct.log | grep -qx 'BENCH PASS' \
+	    && ! grep -q '^ERROR' $(BENCH_FAULTS)/correct.log; then \
+	   echo "faults: pass  the bench passes at $(BENCH_FAULT_PERIOD) ns"; \
+	 else \
+	   tail -5 $(BENCH_FAULTS)/correct.log; \
+	   echo "faults: FAIL  the bench does not pass at $(BENCH_FAULT_PERIOD) ns"; exit 1; \
+	 fi
+	@for name in $(BENCH_FAULT_CASES); do \
+	   folder=$(BENCH_FAULTS)/$$name; \
+	   mkdir -p $$folder && cp -a --parents $(BENCH_FAULT_PARTS) $$folder/; \
+	   patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$folder \
+	     < tests/cases/bench_135/$$name.patch > $$folder.patch.log 2>&1 \
+	   || { cat $$folder.patch.log; echo "faults: FAIL  $$name does not apply"; exit 1; }; \
+	   $(bench_fault_run); \
+	 done
+	@missed=0; \
+	 for name in $(BENCH_FAULT_CASES); do \
+	   log=$(BENCH_FAULTS)/$$name.log; \
+	   sweep=$$(grep -cE '$(BENCH_FAULT_SWEEP)' $$log); \
+	   if grep -q '^BENCH FAIL' $$log && [ $$sweep -gt 0 ]; then \
+	     echo "faults: pass  $$name caught, $$sweep errors in the reset sweeps, first:"; \
+	     grep -m 1 -E '$(BENCH_FAULT_SWEEP)' $$log; \
+	   else \
+	     echo "faults: FAIL  $$name not caught by a reset sweep, last line: $$(tail -1 $$log)"; missed=1; \
+	   fi; \
+	 done; \
+	 [ $$missed -eq 0 ] || exit 1
+	@echo "faults: pass, the reset sweeps caught every case at $(BENCH_FAULT_PERIOD) ns"
+
+.PHONY: grade-paths check-faults-bench
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 # The slice build folder and source root that the own checks read, by
-# default the released slice and the repository. SLICE_BUILD=pea_slice_eco
-# with SLICE_SRC=build/eco/src takes the changed slice, whose reports and
-# work then go to folders of their own, named with CHECK_SUFFIX.
+# default the slice of this flow and the repository. Another build, such as
+# a metal-only change (SLICE_BUILD) with its own sources (SLICE_SRC), gets
+# folders of its own for reports and work, named with CHECK_SUFFIX.
 SLICE_BUILD  ?= pea_slice
 SLICE_SRC    ?=
 CHECK_SUFFIX := $(if $(filter-out pea_slice,$(SLICE_BUILD)),_$(SLICE_BUILD))
@@ -426,43 +536,31 @@ xcheck:
 # call of its own, goes on past a failed check and ends with a summary of
 # every step (checks/steps.sh; logs and summary in build/steps/TARGET). A
 # failed build step stops the steps after it. The target fails for a
-# failure that signoff/pending does not list; STEPS_PENDING names the row
-# that lists a step's failure. Sign-off judges the slice of release 1.4,
-# with the metal-only change of release 1.3 and the supply pins, and its own
-# checks read that slice and the patched sources. The release 1.2 and 1.3
-# slices keep make signoff-pea_slice and signoff-pea_slice_eco.
+# failure that tb/pending does not list; STEPS_PENDING names the row
+# that lists a step's failure. Steps joined by '+' run side by side.
 CI_STEPS      := model-check check-grade-sdc gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) \
-                 check-floorplan equiv xcheck $(LEVELS:%=function-%) eco-slice-metal check-base-layers-eco \
-                 function-pea_slice_eco supply-slice frozen-pea_slice_row check-base-layers-row check-links \
-                 check-folds check-faults-links check-faults-folds gds-dual frozen-pea_slice_dual \
-                 bench-pea_tile_135 bench-pea_slice_135 check-faults-bench-135 dual-check-arrangements \
-                 dual-grade135-check-arrangements
+                 check-floorplan equiv xcheck function-pea_tile+function-pea_tile_135 \
+                 function-pea_slice+function-pea_slice_135 check-faults-bench \
+                 check-links check-folds check-faults-links check-faults-folds \
+                 check-arrangements+grade135-check-arrangements
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
 
-# The two-grade slice: its build and hand-off, then the sign-off of every
-# configuration, the tiles first because the slices' LVS needs a tile that
-# is signed off, and the own checks of release 1.5 and of the two-grade
-# slice at each grade. Steps joined by '+' run side by side.
-DUAL_BUILD    := gds-dual handoff-dual eco-src-135
-SIGNOFF_RUNS  := signoff-pea_tile+signoff-pea_tile_135 signoff-pea_slice_row+signoff-pea_slice_dual+signoff-pea_slice_135
-DUAL_CHECKS   := check-grade-sdc check-dual-views check-faults-dual-views check-faults-bench-135 \
-                 dual-check-exit+dual-grade135-check-model dual-check-faults-clock-gates dual-check-hold-count \
-                 dual-check-spares dual-check-test-power+dual-grade135-check-test-power dual-xcheck dual-equiv \
-                 dual-check-model-slice dual-grade135-check-model-slice dual-check-links+dual-grade135-check-links \
-                 dual-check-folds dual-grade135-check-folds dual-check-links-flat+dual-grade135-check-links-flat \
-                 dual-check-faults-links dual-grade135-check-faults-links dual-check-faults-folds \
-                 dual-grade135-check-faults-folds dual-check-current+dual-grade135-check-current \
-                 dual-check-faults-current dual-grade135-check-faults-current \
-                 dual-check-faults-clocks+dual-grade135-check-faults-clocks \
-                 dual-check-arrangements+dual-grade135-check-arrangements
-SIGNOFF_STEPS := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(DUAL_BUILD) $(SIGNOFF_RUNS) \
-                 check-exit check-spares checks check-test-power xcheck equiv check-model-slice \
-                 check-base-layers-row check-links check-folds check-links-flat check-faults-links check-faults-folds \
-                 check-current check-faults-current check-handoff-1.5 check-faults-handoff-1.5 $(DUAL_CHECKS)
-SIGNOFF_SLICE := SLICE_BUILD=pea_slice_row SLICE_SRC=$(ECO_SRC)
-STEPS_BUILD   := gds eco-slice-metal gds-eco supply-slice gds-row handoff $(HANDOFF_LEVELS:%=handoff-%) $(DUAL_BUILD)
-STEPS_PENDING := check-model-slice=slice_views_vs_flat dual-check-model-slice=slice_views_vs_flat \
-                 dual-grade135-check-model-slice=slice_views_vs_flat
+# Sign-off: the build and hand-off, the tiles' sign-off at both grades and
+# then the slices', since the slices' LVS needs a tile that is signed off,
+# and every own check at both grades.
+SIGNOFF_RUNS  := signoff-pea_tile+signoff-pea_tile_135 signoff-pea_slice+signoff-pea_slice_135
+GRADE_CHECKS  := check-grade-sdc check-grade-views check-faults-grade-views check-faults-bench
+SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates check-hold-count check-spares \
+                 check-test-power+grade135-check-test-power xcheck equiv check-model-slice \
+                 grade135-check-model-slice check-links+grade135-check-links check-folds grade135-check-folds \
+                 check-links-flat+grade135-check-links-flat check-faults-links grade135-check-faults-links \
+                 check-faults-folds grade135-check-faults-folds check-current+grade135-check-current \
+                 check-faults-current grade135-check-faults-current check-faults-clocks+grade135-check-faults-clocks \
+                 check-arrangements+grade135-check-arrangements
+SIGNOFF_STEPS := gds handoff $(SIGNOFF_RUNS) $(GRADE_CHECKS) $(SLICE_CHECKS)
+STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%) abstract-views
+STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat \
+                 check-faults-folds=supply_pins_release_1_2
 
 # $(1) target, $(2) steps, $(3) settings for every step
 define run_steps
@@ -477,9 +575,9 @@ handoff:
 	$(call run_steps,handoff,$(HANDOFF_STEPS))
 
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_SLICE))
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
-.PHONY: bench ci equiv xcheck signoff handoff $(LEVELS:%=signoff-%) $(LEVELS:%=function-%) \
+.PHONY: bench ci equiv xcheck signoff handoff $(CONFIGS:%=signoff-%) $(CONFIGS:%=function-%) \
         $(LEVELS:%=early-%) $(LEVELS:%=ci-gate-%)
 
 # ----------------------------------------------------------------------------

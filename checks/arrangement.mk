@@ -10,7 +10,7 @@
 # out. Each grade has its own pin currents and full load, and its reports
 # go where the current density check of that layout and grade writes.
 ARRANGE_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-ARRANGE_ABSTRACT ?= views/$(if $(filter pea_slice_dual,$(SLICE_BUILD)),pea_slice_dual,pea_slice)/pea_slice.lef
+ARRANGE_ABSTRACT ?= views/pea_slice/pea_slice.lef
 ARRANGE_CURRENTS ?= tests/cases/arrangement/pin_currents$(GRADE_SUFFIX).rpt
 ARRANGE_CHECKS    = $(CURRENT_CHECKS)
 ARRANGE_FAULTS    = $(ARRANGE_CHECKS)/arrangement_faults
@@ -21,11 +21,10 @@ ARRANGE_PICTURE  ?= doc/images/pea_chip_arrangement.png
 ARRANGE_CHECK     = openroad -python -no_splash -no_init -exit checks/arrangement.py
 
 # Standard-cell power of a slice at full load in mW, the flat figure of the
-# power check on each layout at each grade
-ARRANGE_LOAD_pea_slice_row      := 30.89
-ARRANGE_LOAD_pea_slice_row_135  := 33.39
-ARRANGE_LOAD_pea_slice_dual     := 30.96
-ARRANGE_LOAD_pea_slice_dual_135 := 33.47
+# power check at each grade. These are release 1.6's (runs F42 and F43),
+# until the power check of this layout gives its own.
+ARRANGE_LOAD_pea_slice     := 30.96
+ARRANGE_LOAD_pea_slice_135 := 33.47
 ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
 
 # ----------------------------------------------------------------------------

@@ -27,10 +27,10 @@ SLICE_CHECK_ARGS = $(if $(CHECK_SUFFIX),pin_offsets.slice_def=$(SLICE_FINAL).def
                      $(check).slice_netlist=$(SLICE_FINAL).v $(check).slice_spef=$(SLICE_FINAL).spef)) \
                    $(GRADE_CHECK_ARGS)
 
-# Slice builds up to release 1.5 share the committed views in views/pea_slice
-# and the hand-off in build/handoff. A later layout has a folder of each of
-# its own, such as views/pea_slice_dual and build/handoff_dual.
-SLICE_OWN_VIEWS ?= pea_slice_dual
+# The slice's committed views are in views/pea_slice and its hand-off in
+# build/handoff. Another slice build named in SLICE_OWN_VIEWS has a folder
+# of each of its own, views/SLICE_BUILD and build/handoff_SUFFIX.
+SLICE_OWN_VIEWS ?=
 slice_own        = $(filter $(SLICE_OWN_VIEWS),$(SLICE_BUILD))
 SLICE_VIEWS     ?= views/$(if $(slice_own),$(SLICE_BUILD),pea_slice)
 SLICE_HANDOFF   ?= $(BUILD)/handoff$(if $(slice_own),_$(SLICE_BUILD:pea_slice_%=%))

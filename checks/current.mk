@@ -5,15 +5,12 @@
 
 # The check reads the current tables of the sign-off IR step and the database
 # named in its scripts, so it runs on the layout that sign-off solved. The
-# two-grade slice is solved by its configuration of each grade. Release 1.5
-# has no 135 MHz sign-off, so its IR step at that grade must be named. Release
-# 1.5 at 125 MHz reports into build/checks, any other layout or grade into a
-# folder of its own.
-CURRENT_LAYOUT  = $(if $(filter pea_slice,$(SLICE_BUILD)),pea_slice_row,$(SLICE_BUILD))
-CURRENT_CONFIG_pea_slice_dual = $(if $(GRADE_SUFFIX),pea_slice_135,pea_slice_dual)
-CURRENT_CONFIG_pea_slice_row  = $(if $(GRADE_SUFFIX),,pea_slice_row)
-CURRENT_IR     ?= $(if $(CURRENT_CONFIG_$(CURRENT_LAYOUT)),$(BUILD)/signoff/$(CURRENT_CONFIG_$(CURRENT_LAYOUT))/ir)
-CURRENT_SUFFIX  = $(if $(GRADE_SUFFIX)$(filter-out pea_slice_row,$(CURRENT_LAYOUT)),_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
+# slice is solved by its configuration of each grade, and each grade
+# reports into the folder of the layout checks of that grade.
+CURRENT_LAYOUT  = $(SLICE_BUILD)
+CURRENT_CONFIG  = pea_slice$(GRADE_SUFFIX)
+CURRENT_IR     ?= $(BUILD)/signoff/$(CURRENT_CONFIG)/ir
+CURRENT_SUFFIX  = $(CHECK_SUFFIX)$(GRADE_SUFFIX)
 CURRENT_CHECKS  = $(BUILD)/checks$(CURRENT_SUFFIX)
 CURRENT_FAULTS  = $(CURRENT_CHECKS)/current_faults
 CURRENT_ARGS   ?=
@@ -55,7 +52,7 @@ define current_fault
 endef
 
 check-faults-current:
-	@[ -n "$(CURRENT_IR)" ] || { echo "faults: FAIL  no sign-off IR step is named, give CURRENT_IR"; exit 1; }
+	@[ -d "$(CURRENT_IR)" ] || { echo "faults: FAIL  the sign-off IR step $(CURRENT_IR) is missing"; exit 1; }
 	$(call current_fault,over_limit,1,VDD TopMetal1 )
 	$(call current_fault,unparsed,2,input .*VDD.current.csv line [0-9]+ is not understood)
 	@echo "faults: pass, the current density check failed on both wrong inputs"

@@ -9,7 +9,7 @@ LINK_SKEW_NS       ?= 0.15
 LINK_CORNERS       ?= slow typ fast
 LINK_FLAT_CORNERS  ?= slow fast
 LINK_FAULT_CORNER  ?= fast
-LINK_FAULT_SKEW_NS ?= 0.55
+LINK_FAULT_BEYOND  ?= 0.02
 
 # A slice build with views and a hand-off of its own (checks.mk) names them
 # to each corner's session.
@@ -50,10 +50,16 @@ $(LINK_FLAT_CORNERS:%=check-links-flat-%): check-links-flat-%: check-links-%
 # ----------------------------------------------------------------------------
 # Fault run
 # ----------------------------------------------------------------------------
-# A neighbour skew just beyond the window of the fault corner must fail
+# A neighbour skew just beyond the late edge of the fault corner's window,
+# as check-links reported it for this layout, must fail
+link_fault_skew = $(shell awk '$$1 == "info" && $$2 == "$(LINK_FAULT_CORNER)" && $$3 == "window" \
+                    {printf "%.3f", $$6 + $(LINK_FAULT_BEYOND)}' $(LAYOUT_CHECKS)/row_links.rpt 2>/dev/null)
+
 check-faults-links:
 	@mkdir -p $(LAYOUT_FAULTS)
-	$(call expect_failure,row_links,links_skew,skew_late,corner=$(LINK_FAULT_CORNER) skew_ns=$(LINK_FAULT_SKEW_NS) \
+	@[ -n "$(link_fault_skew)" ] || { echo "faults: FAIL  no $(LINK_FAULT_CORNER) window in" \
+	 "$(LAYOUT_CHECKS)/row_links.rpt, run check-links first"; exit 1; }
+	$(call expect_failure,row_links,links_skew,skew_late,corner=$(LINK_FAULT_CORNER) skew_ns=$(link_fault_skew) \
 	 $(call link_view,$(LINK_FAULT_CORNER)) $(GRADE_CHECK_ARGS))
 	@echo "faults: pass, the link check failed on a skew beyond its window"
 
@@ -72,7 +78,7 @@ FOLD_BUFFER         ?= sg13g2_buf_8
 FOLD_SPACING_UM     ?= 450
 FOLD_CORNERS        ?= slow typ fast
 FOLD_FAULT_CORNER   ?= slow
-FOLD_FAULT_EXTRA_NS ?= $(if $(GRADE_SUFFIX),1.08,1.65)
+FOLD_FAULT_BEYOND   ?= 0.02
 
 FOLD_CORNER_LIST  = $(subst $(link_space),$(link_comma),$(strip $(FOLD_CORNERS)))
 FOLD_SETTINGS     = skew_ns=$(LINK_SKEW_NS) route_um=$(FOLD_ROUTE_UM) stub_um=$(FOLD_STUB_UM) \
@@ -85,9 +91,17 @@ check-folds: check-arrangement $(FOLD_CORNERS:%=check-folds-%)
 $(FOLD_CORNERS:%=check-folds-%): check-folds-%:
 	$(call run_check,fold_links,fold_links_$*,corner=$* $(FOLD_SETTINGS) $(call link_view,$*))
 
-# An extra delay on every route just beyond the tightest window must fail
+# An extra delay on every route just beyond the tightest window of the fault
+# corner, as check-folds reported it for this layout, must fail. The extra
+# is added before the derate, so it lands at least this far beyond.
+fold_fault_extra = $(shell awk '$$1 == "info" && $$2 == "$(FOLD_FAULT_CORNER)" && $$4 == "route" && $$5 == "delay" \
+                     {margin = $$(NF - 1) - $$8; if (least == "" || margin < least) least = margin} \
+                     END {if (least != "") printf "%.3f", least + $(FOLD_FAULT_BEYOND)}' $(LAYOUT_CHECKS)/fold_links.rpt 2>/dev/null)
+
 check-faults-folds: check-faults-arrangement
 	@mkdir -p $(LAYOUT_FAULTS)
-	$(call expect_failure,fold_links,folds_extra,setup,corner=$(FOLD_FAULT_CORNER) extra_ns=$(FOLD_FAULT_EXTRA_NS) \
+	@[ -n "$(fold_fault_extra)" ] || { echo "faults: FAIL  no $(FOLD_FAULT_CORNER) windows in" \
+	 "$(LAYOUT_CHECKS)/fold_links.rpt, run check-folds first"; exit 1; }
+	$(call expect_failure,fold_links,folds_extra,setup,corner=$(FOLD_FAULT_CORNER) extra_ns=$(fold_fault_extra) \
 	 $(FOLD_SETTINGS) $(call link_view,$(FOLD_FAULT_CORNER)) $(GRADE_CHECK_ARGS))
 	@echo "faults: pass, the fold check failed on a route beyond its window"

@@ -15,8 +15,8 @@
 #                   them fails, the later steps are not run, and each counts
 #                   as a failure
 #   STEPS_PENDING   step=row pairs: a failure of the step is listed when
-#                   signoff/pending holds a row with that key
-#   PENDING_FILE    default signoff/pending
+#                   tb/pending holds a row with that key
+#   PENDING_FILE    default tb/pending
 #
 # Each step's output goes to the terminal and to STEPS_DIR/NN_STEP.log. A
 # step that runs the sign-off command shows its verdict line in the summary.
@@ -35,7 +35,7 @@ shift
 
 make_cmd=${MAKE:-make}
 dir=${STEPS_DIR:-build/steps/$name}
-pending_file=${PENDING_FILE:-signoff/pending}
+pending_file=${PENDING_FILE:-tb/pending}
 build_steps=" ${STEPS_BUILD:-} "
 
 mkdir -p "$dir" || exit 2
@@ -49,7 +49,7 @@ pending_key() {
     done
 }
 
-# Whether signoff/pending holds a row with this key
+# Whether tb/pending holds a row with this key
 row_listed() {
     [ -f "$pending_file" ] || return 1
     awk -v key="$1" '!/^[[:space:]]*(#|$)/ && $1 == key { found = 1 } END { exit !found }' "$pending_file"

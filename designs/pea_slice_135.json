@@ -1,6 +1,6 @@
 {
   "top": "pea_slice",
-  "files": ["build/eco/src/rtl/pea_pkg.sv", "build/eco/src/rtl/lib/*.sv", "build/eco/src/rtl/tile/*.sv", "build/eco/src/rtl/slice/*.sv", "build/eco/src/rtl/pea_slice.sv"],
+  "files": ["rtl/pea_pkg.sv", "rtl/lib/*.sv", "rtl/tile/*.sv", "rtl/slice/*.sv", "rtl/pea_slice.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk",  "period_ns": 7.4,  "target_ns": 7.4},
@@ -12,14 +12,14 @@
   ],
   "bench": {
     "top": "pea_slice_tb",
-    "files": ["build/eco/src_135/tb/pea_tb_pkg.sv", "build/eco/src_135/tb/pea_apb_master.sv", "build/eco/src_135/tb/pea_axis_source.sv", "build/eco/src_135/tb/pea_axis_sink.sv", "build/eco/src_135/tb/pea_slice_tb.sv"],
+    "files": ["tb/pea_tb_pkg.sv", "tb/pea_apb_master.sv", "tb/pea_axis_source.sv", "tb/pea_axis_sink.sv", "tb/pea_slice_tb.sv"],
     "inc": [],
-    "data": ["build/eco/src_135/tests/cases"],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload +cases=build/eco/src_135/tests/cases", "+test=add16 +cases=build/eco/src_135/tests/cases", "+test=arith +cases=build/eco/src_135/tests/cases", "+test=apb+float +cases=build/eco/src_135/tests/cases", "+test=mesh +cases=build/eco/src_135/tests/cases", "+test=gaps +cases=build/eco/src_135/tests/cases", "+test=stalls +seed=1 +cases=build/eco/src_135/tests/cases", "+test=stalls +seed=2 +ready=random +cases=build/eco/src_135/tests/cases", "+test=errors +cases=build/eco/src_135/tests/cases", "+test=idle +cases=build/eco/src_135/tests/cases", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src_135/tests/cases", "+test=illegal +cases=build/eco/src_135/tests/cases"]
+    "plusargs": ["+test=workload", "+test=add16", "+test=arith", "+test=apb+float", "+test=mesh", "+test=gaps", "+test=stalls +seed=1", "+test=stalls +seed=2 +ready=random", "+test=errors", "+test=idle", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5", "+test=illegal"]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/pea_model.py",
+  "model": "model/pea_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "pea_tile"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "Makefile", "sdc": ["constraints/pea_slice_func_135.sdc"]},

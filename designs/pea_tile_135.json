@@ -8,17 +8,17 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "pea_slice_tb",
-    "files": ["build/eco/src_135/rtl/lib/pea_rstsync.sv", "build/eco/src_135/rtl/lib/pea_sync.sv",
-              "build/eco/src_135/rtl/lib/pea_sram512x64.sv", "build/eco/src_135/rtl/lib/pea_sram256x32.sv",
-              "build/eco/src_135/rtl/slice/*.sv", "build/eco/src_135/rtl/pea_slice.sv",
-              "build/eco/src_135/tb/pea_tb_pkg.sv", "build/eco/src_135/tb/pea_apb_master.sv",
-              "build/eco/src_135/tb/pea_axis_source.sv", "build/eco/src_135/tb/pea_axis_sink.sv",
-              "build/eco/src_135/tb/pea_slice_tb.sv"],
+    "files": ["rtl/lib/pea_rstsync.sv", "rtl/lib/pea_sync.sv",
+              "rtl/lib/pea_sram512x64.sv", "rtl/lib/pea_sram256x32.sv",
+              "rtl/slice/*.sv", "rtl/pea_slice.sv",
+              "tb/pea_tb_pkg.sv", "tb/pea_apb_master.sv",
+              "tb/pea_axis_source.sv", "tb/pea_axis_sink.sv",
+              "tb/pea_slice_tb.sv"],
     "inc": [],
-    "data": ["build/eco/src_135/tests/cases"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload +cases=build/eco/src_135/tests/cases", "+test=add16 +cases=build/eco/src_135/tests/cases", "+test=arith +cases=build/eco/src_135/tests/cases", "+test=apb+float +cases=build/eco/src_135/tests/cases", "+test=mesh +cases=build/eco/src_135/tests/cases", "+test=gaps +cases=build/eco/src_135/tests/cases", "+test=stalls +seed=1 +cases=build/eco/src_135/tests/cases", "+test=stalls +seed=2 +ready=random +cases=build/eco/src_135/tests/cases", "+test=errors +cases=build/eco/src_135/tests/cases", "+test=idle +cases=build/eco/src_135/tests/cases", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src_135/tests/cases"]
+    "plusargs": ["+test=workload", "+test=add16", "+test=arith", "+test=apb+float", "+test=mesh", "+test=gaps", "+test=stalls +seed=1", "+test=stalls +seed=2 +ready=random", "+test=errors", "+test=idle", "+test=reset +power_on=split +verilator+rand+reset+2 +verilator+seed+5"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pea_model.py",

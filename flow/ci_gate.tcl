@@ -12,10 +12,10 @@ read_corner_spefs [stage_dir $stage]/$block.spef
 # ----------------------------------------------------------------------------
 # Open items
 # ----------------------------------------------------------------------------
-# A miss passes only if signoff/pending holds a row under its key.
+# A miss passes only if tb/pending holds a row under its key.
 set pending {}
-if {[file exists signoff/pending]} {
-    set handle [open signoff/pending]
+if {[file exists tb/pending]} {
+    set handle [open tb/pending]
     foreach line [split [read $handle] \n] {
         if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
             lappend pending $key

@@ -10,6 +10,7 @@ STORE_WORDS = 512
 # ----------------------------------------------------------------------------
 OPS = {'nop': 0, 'jump': 1, 'call': 2, 'ret': 3, 'loop': 4, 'br': 5,
        'brn': 6, 'wait': 7, 'ldar': 8, 'setsr': 9, 'halt': 10}
+ILLEGAL_OPS = range(11, 16)
 CONDS = {'gor': 0, 'ex': 1, 'in_valid': 2, 'in_first': 3, 'always': 4}
 WSRC = {'B': 0, 'A': 1, 'C': 2, 'G': 3, 'P': 4, 'H': 5, 'SR': 6, 'S': 7}
 ASEL = {'keep': 0, 'M': 1, 'P': 2, 'B': 3, 'SR': 4, '0': 5, '1': 6, 'C': 7}
@@ -58,9 +59,12 @@ class Instr:
     PORT_KEYS = ('rd', 'rinc', 'wr', 'winc', 'src', 'wmask')
 
     def __init__(self, op='nop', target=None, cond=None, count=None,
-                 reg=None, value=None, length=None, **fields):
-        if op not in OPS:
+                 reg=None, value=None, length=None, code=None, imm=0,
+                 **fields):
+        if op not in OPS and op != 'illegal':
             raise AsmError('unknown operation %r' % op)
+        if op == 'illegal' and code not in ILLEGAL_OPS:
+            raise AsmError('operation code %r is not illegal' % code)
         for key in fields:
             if key not in self.ELEMENT_KEYS + self.PORT_KEYS:
                 raise AsmError('unknown field %r' % key)
@@ -71,6 +75,8 @@ class Instr:
         self.reg = reg
         self.value = value
         self.length = length
+        self.code = code
+        self.imm = imm
         self.fields = dict(fields)
         self.address = None
 
@@ -111,11 +117,13 @@ class Instr:
             if not 1 <= self.length <= 32:
                 raise AsmError('SR length %d out of range' % self.length)
             return self.length - 1
+        if op == 'illegal':
+            return self.imm & 0xFFFFF
         return 0
 
     def encode(self, symbols):
         f = self.fields
-        word = OPS[self.op] << 60
+        word = (self.code if self.op == 'illegal' else OPS[self.op]) << 60
         word |= self.immediate(symbols) << 40
         if f.get('rd') is not None:
             word |= 1 << 39
@@ -213,6 +221,10 @@ class Program:
 
     def halt(self, **f):
         return self.emit(Instr('halt', **f))
+
+    def illegal(self, code, imm=0, **f):
+        """A word with an illegal operation code, which stops the run."""
+        return self.emit(Instr('illegal', code=code, imm=imm, **f))
 
     # repeated work
     def rep(self, count, *pattern, timed=False):

@@ -24,8 +24,9 @@ COND_GOR, COND_EX, COND_IN_VALID, COND_IN_FIRST, COND_ALWAYS = range(5)
 # Write sources
 WSRC_B, WSRC_A, WSRC_C, WSRC_G, WSRC_P, WSRC_H, WSRC_SR, WSRC_S = range(8)
 
-# Error causes
-CAUSE_PORT, CAUSE_H_ORDER, CAUSE_STACK = 1, 2, 3
+# Error causes, with cause 0 for an illegal operation
+CAUSE_ILLEGAL, CAUSE_PORT, CAUSE_H_ORDER, CAUSE_STACK = 0, 1, 2, 3
+FIRST_ILLEGAL = 11
 
 # H service states
 RELEASED, EXCHANGED, WRITTEN, RELOADED = 'RELEASED', 'EXCHANGED', \
@@ -36,6 +37,7 @@ READ_OFFSET = 4
 WRITE_OFFSET = 9
 COLLISION = WRITE_OFFSET - READ_OFFSET
 DONE_OFFSET = 11
+ERROR_DONE_MIN = 2
 FIRST_DECODE = 4
 GOR_AGE = 10
 
@@ -124,7 +126,7 @@ class Decoded:
     __slots__ = ('word', 'op', 'imm', 'rd_en', 'rd_ar', 'rd_inc', 'wr_en',
                  'wr_ar', 'wr_inc', 'wr_src', 'wr_mask', 'mask', 'a_sel',
                  'p_sel', 'b_sel', 'c_sel', 'g_sel', 'p_inv', 'lut', 'sr_op',
-                 'h_op', 'cond', 'target', 'h_write')
+                 'h_op', 'cond', 'target', 'h_write', 'illegal')
 
     def __init__(self, word):
         def bits(hi, lo):
@@ -132,8 +134,7 @@ class Decoded:
 
         self.word = word
         self.op = bits(63, 60)
-        if self.op > OP_HALT:
-            self.op = OP_NOP
+        self.illegal = self.op >= FIRST_ILLEGAL
         self.imm = bits(59, 40)
         self.rd_en = bits(39, 39)
         self.rd_ar = bits(38, 36)
@@ -371,6 +372,7 @@ class Slice:
         self.running = False
         self.error = False
         self.cause = 0
+        self.illegal = False
         self.stop_pc = 0
         self.control = 0
         self.ar = [0] * 8
@@ -410,6 +412,7 @@ class Slice:
     def status(self):
         return (int(self.running) | (int(self.error) << 1) | (self.cause << 2)
                 | (int(self.streams.frame_error) << 4)
+                | (int(self.illegal) << 5)
                 | ((self.stop_pc & 0x1FF) << 16))
 
     def release(self, cycle):
@@ -425,6 +428,7 @@ class Slice:
         self.running = True
         self.error = False
         self.cause = 0
+        self.illegal = False
         self.loop_stack = []
         self.call_stack = []
         self.queue = deque()
@@ -516,12 +520,18 @@ class Slice:
             return True
         return False
 
-    def stop_on_error(self, cycle, address, cause):
+    def stop_on_error(self, cycle, address, cause, illegal=False):
         self.running = False
         self.error = True
         self.cause = cause
+        self.illegal = illegal
         self.stop_pc = address
-        self.done_cycle = cycle + DONE_OFFSET - 1
+        # The drain waits for the run's last issued instruction, if any.
+        last = self.last_issue
+        if last is None or last < self.start_cycle:
+            self.done_cycle = cycle + ERROR_DONE_MIN
+        else:
+            self.done_cycle = max(cycle + ERROR_DONE_MIN, last + DONE_OFFSET)
         self.queue.clear()
 
     def decode_cycle(self, cycle):
@@ -529,6 +539,11 @@ class Slice:
         instr = decode(self.store[address])
         if instr.op == OP_WAIT and not self.condition(instr.cond, cycle):
             return
+
+        # An illegal operation is checked ahead of the other rules, and
+        # nothing of its word takes effect.
+        if instr.illegal:
+            return self.stop_on_error(cycle, address, CAUSE_ILLEGAL, True)
         if instr.rd_en and (cycle - COLLISION) in self.write_cycles:
             return self.stop_on_error(cycle, address, CAUSE_PORT)
         if (instr.h_write or instr.h_op) and self.h_error(instr):
@@ -800,6 +815,13 @@ APB_CYCLES = 24
 DONE_EXACT = 1 << 27
 DONE_MARGIN = 100
 
+# STATUS with bit 27 set compares bits 24:0, STOP_PC and ILLEGAL included,
+# and without it bits 4:0. CLRERR writes its argument to STATUS, or
+# FRAME_ERR alone when the argument is 0.
+STATUS_EXACT = 1 << 27
+STATUS_FIELDS = 0x01FF003F
+FRAME_ERR = 0x10
+
 
 class BenchError(Exception):
     pass
@@ -816,6 +838,7 @@ class Bench:
         self.next_frame = 0
         self.expected_frames = 0
         self.dones = []
+        self.done_base = 0
 
     def add_frame(self, samples):
         self.frames.append(frame_to_planes(samples))
@@ -855,10 +878,13 @@ class Bench:
             model.advance(model.cycle + APB_CYCLES)
             model.control = arg & 0x01FF0003
         elif op == SCR_START:
+            # the bench counts a done from the start on, as a run may stop
+            # while a later command still waits
+            self.done_base = len(model.done_cycles)
             model.start(model.cycle)
             model.step()
         elif op == SCR_DONE:
-            count = len(model.done_cycles)
+            count = self.done_base
             limit = arg
             if arg & DONE_EXACT:
                 limit = (arg & ~DONE_EXACT) + DONE_MARGIN
@@ -884,10 +910,11 @@ class Bench:
             self.run_until(self.synced, 1 << 22, 'SYNC')
         elif op == SCR_STATUS:
             model.advance(model.cycle + APB_CYCLES)
-            value = model.status() & 0x1F
-            if value != arg & 0x1F:
-                raise BenchError('STATUS reads %02x, script expects %02x'
-                                 % (value, arg & 0x1F))
+            fields = STATUS_FIELDS if arg & STATUS_EXACT else 0x1F
+            value = model.status() & fields
+            if value != arg & fields:
+                raise BenchError('STATUS reads %07x, script expects %07x'
+                                 % (value, arg & fields))
             return value
         elif op == SCR_MESHW:
             model.mesh_w_in = arg & 0xFFFF
@@ -901,7 +928,8 @@ class Bench:
             return value
         elif op == SCR_CLRERR:
             model.advance(model.cycle + APB_CYCLES)
-            model.streams.frame_error = False
+            if (arg or FRAME_ERR) & FRAME_ERR:
+                model.streams.frame_error = False
         elif op == SCR_RESET:
             # The bench drops rst_n in the cycle after this command
             if arg < 32:

@@ -1,9 +1,9 @@
 # ============================================================================
 # pea_slice_135.toml
-# Two-grade slice sign-off at the 135 MHz grade
+# Slice sign-off at the 135 MHz grade
 # ============================================================================
 
-include = ["signoff/pea_slice_135.limits.toml", "signoff/pea_slice_dual_common.toml"]
+include = ["signoff/pea_slice_135.limits.toml", "signoff/pea_slice_common.toml"]
 design  = "designs/pea_slice_135.json"
 
 # ----------------------------------------------------------------------------

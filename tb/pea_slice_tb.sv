@@ -124,6 +124,7 @@ module pea_slice_tb;
   int          errors;
   int          seed;
   string       test_list;
+  string       cases_root;
   string       valid_name;
   string       ready_name;
   longint      watchdog_ns;
@@ -553,7 +554,7 @@ module pea_slice_tb;
   task automatic load_case(string name, output bit ok);
     string folder;
     int    count;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_root, "/", name, "/"};
     ok     = 1'b0;
     if (!file_exists({folder, "ucode.hex"}) || !file_exists({folder, "script.hex"})) begin
       error($sformatf("case %s: ucode.hex or script.hex missing", name));
@@ -695,6 +696,7 @@ module pea_slice_tb;
 
         SCR_START: begin
           pulse_start();
+          done_expected++;
         end
 
         // arg[27] set: exactly arg[26:0] cycles, the model's count
@@ -739,11 +741,17 @@ module pea_slice_tb;
           wait_streams({"case ", name, " SYNC"});
         end
 
+        // arg[27] set: bits 24:0 compared, else bits 4:0
         SCR_STATUS: begin
           script_read(ADDR_STATUS, data, {"case ", name, " STATUS"});
-          if (!abort_case && data[4:0] !== arg[4:0])
+          if (arg[27]) begin
+            if (!abort_case && (data & STATUS_FIELDS) !== ({4'd0, arg} & STATUS_FIELDS))
+              error($sformatf("case %s: STATUS %h, expected %h", name, data,
+                              {4'd0, arg} & STATUS_FIELDS));
+          end else if (!abort_case && data[4:0] !== arg[4:0]) begin
             error($sformatf("case %s: STATUS[4:0] %b, expected %b (STATUS %h)",
                             name, data[4:0], arg[4:0], data));
+          end
         end
 
         SCR_MESHW: begin
@@ -764,8 +772,10 @@ module pea_slice_tb;
             error($sformatf("case %s: mesh_e_out %h, expected %h", name, mesh_e_out, arg[15:0]));
         end
 
+        // STATUS written with arg, or with FRAME_ERR alone for arg 0
         SCR_CLRERR: begin
-          script_write(ADDR_STATUS, FRAME_ERR, {"case ", name, " CLRERR"});
+          script_write(ADDR_STATUS, (arg != 0) ? {4'd0, arg} : FRAME_ERR,
+                       {"case ", name, " CLRERR"});
         end
 
         // rst_n for arg cycles, whatever the core is doing
@@ -878,6 +888,10 @@ module pea_slice_tb;
       return;
     configure_streams(name);
     program_case_store(name);
+
+    // The illegal case gives rst_n while a run stops, so every done must
+    // belong to a start that was taken.
+    done_strict = (name == "illegal");
     run_script(name);
     if (abort_case)
       error($sformatf("case %s did not complete", name));
@@ -1122,10 +1136,13 @@ module pea_slice_tb;
     program_words = '{i_wait(COND_ALWAYS), i_halt()};
     check_program("WAIT ALWAYS", base, n_halt + 1, status_value(base + 1, 0, 0, 0));
 
-    program_words = '{seq_word(4'd11, 20'hFFFFF), seq_word(4'd12, 20'h12345),
-                      seq_word(4'd13, 20'h00001), seq_word(4'd14, 20'h80000),
-                      seq_word(4'd15, 20'h0ABCD), i_halt()};
-    check_program("operation codes 11 to 15", base, n_halt + 5, status_value(base + 5, 0, 0, 0));
+    // Codes 11 to 15 are illegal from release 1.3 on. Each stops as an error
+    // stop, one cycle earlier than a HALT in its place.
+    for (int code = 11; code < 16; code++) begin
+      program_words = '{i_nop(), seq_word(4'(code), 20'(code * 32'h1_1111)), i_halt()};
+      check_program($sformatf("operation code %0d", code), base, n_halt,
+                    status_value(base + 1, 0, 1, 0) | ILLEGAL);
+    end
 
     program_words = '{seq_word(OP_SETSR, 20'd31), i_ldar(3, 17), i_halt()};
     check_program("SETSR and LDAR", base, n_halt + 2, status_value(base + 2, 0, 0, 0));
@@ -1906,12 +1923,78 @@ module pea_slice_tb;
     rerun_workload("both in traffic");
   endtask
 
-  // Every transfer of a sweep starts at the same point of the 40 ns clock
-  // pattern, so it has the same edges as the undisturbed one.
+  // Every transfer of a sweep starts 1 ns after a pclk falling edge inside a
+  // low half of clk. At 8 ns the clocks repeat every 40 ns with one such
+  // edge, but at 7.4 ns they repeat every 740 ns and the edge meets clk at
+  // 18 phases, so the undisturbed ready edge is kept for each phase.
+  realtime     reference_offset [longint];
+
+  function automatic longint time_ps(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Periods as the clock generators round their half periods
+  function automatic longint clk_ps();
+    return 2 * longint'(clk_period * 500.0);
+  endfunction
+
+  function automatic longint pclk_ps();
+    return 2 * longint'(pclk_period * 500.0);
+  endfunction
+
+  function automatic longint common_period_ps();
+    longint left;
+    longint right;
+    longint rest;
+    left  = clk_ps();
+    right = pclk_ps();
+    while (right != 0) begin
+      rest  = left % right;
+      left  = right;
+      right = rest;
+    end
+    return clk_ps() / left * pclk_ps();
+  endfunction
+
+  // A pclk falling edge at the same time as a clk edge is a race in
+  // simulation, so it never starts a transfer.
+  function automatic bit launch_edge(longint fall_ps);
+    return fall_ps % clk_ps() > 0 && fall_ps % clk_ps() < clk_ps() / 2;
+  endfunction
+
+  function automatic longint launch_phase(realtime launch_time);
+    return time_ps(launch_time) % common_period_ps();
+  endfunction
+
+  // Launch edges in one common period. Over 2 us the references would
+  // stretch the sweeps past their time budget, so such clocks fail the run.
+  function automatic int launch_phases();
+    longint first_fall;
+    int     count;
+    if (common_period_ps() > 2_000_000) begin
+      error($sformatf("clk %0.3f ns and pclk %0.3f ns repeat only every %0.1f ns",
+                      clk_period, pclk_period, common_period_ps() / 1000.0));
+      return 1;
+    end
+    first_fall = time_ps(pclk_phase) + pclk_ps() / 2;
+    count      = 0;
+    for (longint fall = first_fall; fall < first_fall + common_period_ps(); fall += pclk_ps())
+      count += launch_edge(fall);
+    return count;
+  endfunction
+
+  function automatic realtime reference_at(realtime launch_time);
+    if (!reference_offset.exists(launch_phase(launch_time))) begin
+      error($sformatf("no undisturbed transfer at the phase of the launch at %0.1f ns", launch_time));
+      return 0;
+    end
+    return reference_offset[launch_phase(launch_time)];
+  endfunction
+
   task automatic align_launch(output realtime launch_time);
     do
       @(negedge pclk);
-    while (clk !== 1'b0);
+    while (clk !== 1'b0 || !launch_edge(time_ps($realtime)));
     #1;
     launch_time = $realtime;
   endtask
@@ -1937,8 +2020,9 @@ module pea_slice_tb;
     end_time   = u_apb.end_time;
   endtask
 
-  // Ready edge of an undisturbed transfer against its launch, and the number
-  // of clk cycles that a sweep covers around it
+  // Ready edge of an undisturbed transfer against its launch, at a phase
+  // with no reference yet, and the number of clk cycles that a sweep covers
+  // around it
   task automatic undisturbed_transfer(input  string       what,
                                       input  bit          write,
                                       input  logic [12:0] addr,
@@ -1950,12 +2034,15 @@ module pea_slice_tb;
     bit          slverr;
     bit          ended;
     realtime     launch_time;
-    align_launch(launch_time);
+    do
+      align_launch(launch_time);
+    while (reference_offset.exists(launch_phase(launch_time)));
     apb_access(write, addr, wdata, rdata, slverr, ended);
     if (!ended || slverr || (!write && rdata !== expected))
       error($sformatf("%s: undisturbed transfer ended %b slverr %b rdata %h", what, ended, slverr, rdata));
     ready_offset = ready_edge(u_apb.end_time) - launch_time;
     span         = int'(ready_offset / clk_period) + 4;
+    reference_offset[launch_phase(launch_time)] = ready_offset;
   endtask
 
   // rst_n falls in each clk cycle of a CONTROL or store write. The reply and
@@ -1971,6 +2058,7 @@ module pea_slice_tb;
     bit          ended;
     bit          committed;
     int          span;
+    int          phase_span;
     int          word;
     int          refused_count;
     int          committed_count;
@@ -1991,13 +2079,18 @@ module pea_slice_tb;
 
     old_word = store_pattern(word, 32'h2000);
     new_word = store_pattern(word, 32'h3000);
-    if (use_store) begin
-      prepare_word(word, old_word, new_word, 1'b1);
-      undisturbed_transfer(what, 1'b1, store_high(word), new_word[63:32], '0, ready_offset, span);
-    end else begin
-      undisturbed_transfer(what, 1'b1, ADDR_CONTROL, 32'h0001_0000, '0, ready_offset, span);
-      reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
-    end
+    reference_offset.delete();
+    span = 0;
+    do begin
+      if (use_store) begin
+        prepare_word(word, old_word, new_word, 1'b1);
+        undisturbed_transfer(what, 1'b1, store_high(word), new_word[63:32], '0, ready_offset, phase_span);
+      end else begin
+        undisturbed_transfer(what, 1'b1, ADDR_CONTROL, 32'h0001_0000, '0, ready_offset, phase_span);
+        reg_write(ADDR_CONTROL, 32'd0, "CONTROL clear");
+      end
+      span = (phase_span > span) ? phase_span : span;
+    end while (reference_offset.num() < launch_phases());
 
     for (int offset = 0; offset <= span; offset++) begin
       step     = $sformatf("%s, offset %0d", what, offset);
@@ -2021,7 +2114,7 @@ module pea_slice_tb;
           core_reset_release_after(32);
         end
       join
-      check_reset_reply(step, assert_time, setup_time, end_time, launch_time + ready_offset,
+      check_reset_reply(step, assert_time, setup_time, end_time, launch_time + reference_at(launch_time),
                         ended, slverr);
       refused_count += slverr;
       wait_core_ready(what);
@@ -2067,6 +2160,7 @@ module pea_slice_tb;
     bit          ended;
     bit          answered;
     int          span;
+    int          phase_span;
     int          word;
     int          late_count;
     int          dropped_count;
@@ -2090,9 +2184,14 @@ module pea_slice_tb;
 
     old_word = store_pattern(word, 32'h6000);
     new_word = store_pattern(word, 32'h7000);
-    prepare_word(word, old_word, new_word, write);
-    undisturbed_transfer(what, write, store_high(word), new_word[63:32], old_word[63:32],
-                         ready_offset, span);
+    reference_offset.delete();
+    span = 0;
+    do begin
+      prepare_word(word, old_word, new_word, write);
+      undisturbed_transfer(what, write, store_high(word), new_word[63:32], old_word[63:32],
+                           ready_offset, phase_span);
+      span = (phase_span > span) ? phase_span : span;
+    end while (reference_offset.num() < launch_phases());
 
     for (int offset = 0; offset <= span; offset++) begin
       step     = $sformatf("%s, offset %0d", what, offset);
@@ -2124,7 +2223,7 @@ module pea_slice_tb;
         end
       join
 
-      answered = launch_time + ready_offset + pclk_period / 2.0 < assert_time;
+      answered = launch_time + reference_at(launch_time) + pclk_period / 2.0 < assert_time;
       late_count    += setup_time > assert_time;
       dropped_count += setup_time < assert_time && !answered;
       if (setup_time > assert_time) begin
@@ -2286,7 +2385,13 @@ module pea_slice_tb;
         begin
           @(posedge apb_sel);
           request_time = start_edge($realtime) + pclk_period;
-          #(request_time + delays[pass % 4] - $realtime);
+          assert_time  = request_time + delays[pass % 4];
+
+          // A clk edge at the very time of the assertion is a race in
+          // simulation, so presetn then falls 0.1 ns after that edge.
+          if (same_time(clk_edge(assert_time - 0.05, 1), assert_time))
+            assert_time += 0.1;
+          #(assert_time - $realtime);
           presetn     = 1'b0;
           assert_time = $realtime;
           repeat (8)
@@ -2296,6 +2401,7 @@ module pea_slice_tb;
           presetn = 1'b1;
         end
       join
+      step   = $sformatf("presetn %0.1f ns after the request, pass %0d", assert_time - request_time, pass);
       effect = clk_edge(request_time, 1) < assert_time;
       effect_count += effect;
       if (ended)
@@ -2565,6 +2671,10 @@ module pea_slice_tb;
       test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+
+    // A patched copy of the cases is read from its own folder
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
     if (!$value$plusargs("valid=%s", valid_name))
       valid_name = "";
     if (!$value$plusargs("ready=%s", ready_name))

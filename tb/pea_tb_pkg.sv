@@ -18,6 +18,8 @@ package pea_tb_pkg;
   localparam logic [31:0] ID_VALUE       = 32'h5045_4131;
   localparam logic [31:0] CONTROL_MASK   = 32'h01FF_0003;
   localparam logic [31:0] FRAME_ERR      = 32'h0000_0010;
+  localparam logic [31:0] ILLEGAL        = 32'h0000_0020;
+  localparam logic [31:0] STATUS_FIELDS  = 32'h01FF_003F;
   localparam logic [31:0] MESH_W_SEL     = 32'h0000_0001;
   localparam logic [31:0] MESH_E_SEL     = 32'h0000_0002;
 

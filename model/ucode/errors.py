@@ -14,9 +14,10 @@ def h_order(p, name, sink):
     p.halt()
 
 
-def collision(p, name, plane):
+def collision(p, name, plane, code=None):
     """A read issued five cycles after a write stops with cause 1. The jump
-    hides the pair from the assembler's static check."""
+    hides the pair from the assembler's static check. With an illegal code
+    the reading word is illegal, and the write of zeros before it lands."""
     p.label(name)
     target = p.fresh('collide')
     p.ldar(AR_PLANE, plane, c='0')
@@ -26,7 +27,10 @@ def collision(p, name, plane):
     p.nop()
     p.label(target)
     p.nop()
-    p.nop(rd=AR_PLANE, b='M')
+    if code is None:
+        p.nop(rd=AR_PLANE, b='M')
+    else:
+        p.illegal(code, rd=AR_PLANE, b='M')
     p.halt()
 
 

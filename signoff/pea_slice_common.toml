@@ -1,34 +1,18 @@
 # ============================================================================
-# pea_slice_dual_common.toml
-# Slice sign-off settings common to both grades of the two-grade layout
+# pea_slice_common.toml
+# Slice sign-off settings common to both grades
 # ============================================================================
-# Included by pea_slice_dual.toml (125 MHz) and pea_slice_135.toml (135 MHz),
+# Included by pea_slice.toml (125 MHz) and pea_slice_135.toml (135 MHz),
 # which add the specification's limits of their grade, the design
-# description and the functional-mode constraints.
-
-[vars]
-layout = "pea_slice_dual"
+# description and the functional-mode constraints. One layout serves both.
 
 # ----------------------------------------------------------------------------
 # Flow results
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/$layout/synth/pea_slice.v"
-def   = "build/$layout/final/pea_slice.def"
-gds   = "build/$layout/final/pea_slice.gds"
-
-# ----------------------------------------------------------------------------
-# Timing change on the release 1.5 slice
-# ----------------------------------------------------------------------------
-# The layout is a timing stage on the routed release 1.5 slice: cells are
-# resized, buffered and moved, the clock tree is edited and the changed nets
-# are routed again, while the function, the outline, every pin and the
-# supply grid above Metal5 stay as released.
-[frozen]
-start  = "build/pea_slice_row/final/pea_slice.def"
-keep   = ["logic", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.6 closes the slice at 7.4 ns on the release 1.5 layout with sizes, buffers and clock tree edits alone, and keeps its outline, signal and supply pins, pin order and the supply grid above Metal5, so that the arrangement of eight slices holds"
+synth = "build/pea_slice/synth/pea_slice.v"
+def   = "build/pea_slice/final/pea_slice.def"
+gds   = "build/pea_slice/final/pea_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -119,17 +103,16 @@ reason = "scan flops and chains are added in the layout flow after the first glo
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
-# The two-grade slice is handed over from its own folder, and its committed
-# views have their own folder too. One set of timing views serves both
-# grades, since a Liberty view carries no period.
+# One set of timing views serves both grades, since a Liberty view carries
+# no period.
 [[rebuilt]]
-committed = "views/pea_slice_dual/*.lef"
-built     = "build/handoff_dual/pea_slice/*.lef"
+committed = "views/pea_slice/*.lef"
+built     = "build/handoff/pea_slice/*.lef"
 
 [[rebuilt]]
-committed = "views/pea_slice_dual/*.lib"
-built     = "build/handoff_dual/pea_slice/*.lib"
+committed = "views/pea_slice/*.lib"
+built     = "build/handoff/pea_slice/*.lib"
 
 [[rebuilt]]
-committed = "views/pea_slice_dual/*_pins.txt"
-built     = "build/handoff_dual/pea_slice/*_pins.txt"
+committed = "views/pea_slice/*_pins.txt"
+built     = "build/handoff/pea_slice/*_pins.txt"

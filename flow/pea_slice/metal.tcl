@@ -3,7 +3,7 @@
 # Illegal-operation stop in spare cells and metal
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow pea_slice setup.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 
 read_timing_views
 read_db $::env(FLOW_START)

@@ -14,28 +14,21 @@ an error in STATUS on a port collision, an H order or stack error, and,
 from release 1.3, on an illegal operation (codes 11 to 15), which it never
 issues.
 
-Release 1.3 is a metal-only change of release 1.2's slice: the released
-RTL, testbench and flow in `rtl/`, `tb/` and `flow/` still build release
-1.2, and `eco/` holds the change as patches of a copy and a stage that
-rewires 13 spare cells of the release 1.2 slice. Release 1.4 moves the
-supply pins to the slice's north and south edges: a second stage in `eco/`
-carries the slice's TopMetal1 supply straps to both edges, whose ends
-become the supply pins that the chip feeds from outside the row, and two
-checks time the links between abutted slices and hold the supply currents
-to the process limits. Release 1.5 makes the slice placeable in a chip of
-eight within the exposure field: its abstract allows mirrored and turned
-placements, the integration notes fold the chain of eight into four rows
-of two with mirrored returning rows, and two checks place the eight
-slices and time the links at each fold through a modelled chip route.
+Release 1.6, at commit `7fddd42`, is the signed-off release, and the
+figures below are its own. It is release 1.2's slice carrying four stages
+on its routed database: the metal-only change of release 1.3, the supply
+pins of release 1.4 at the north and south edges, the abstract of release
+1.5, which a chip places mirrored or turned, and the SRAM clock edit and
+timing repair of release 1.6, which adds the 135 MHz grade (release notes,
+sections 1 to 4). Release 1.6 stays buildable from its commit.
 
-Release 1.6 adds a 135 MHz grade (7.4 ns). The released slice misses
-7.4 ns by 0.096 ns on its PE SRAM reads, so a third stage in `eco/` moves
-each PE SRAM's and the store's clock pin one buffer earlier on its own
-branch of the routed release 1.5 slice and repairs timing at 7.4 ns. The
-result, the two-grade slice, keeps release 1.5's outline, pins, supply
-pins, symmetry and function, and signs off at both grades, so a chip
-chooses its clock and places the same GDS either way. The tile meets
-7.4 ns as it stands. Release 1.5 is still built and signed off beside it.
+Main holds release 2.0 in progress, the slice laid out again from RTL in
+one flow with the changes of releases 1.3 to 1.6 designed in. `rtl/`,
+`tb/`, `model/` and `tests/cases/` hold the merged sources, the stages of
+releases 1.3 to 1.6 have left the build, and until the slice flow of 2.0
+lands the slice is built by release 1.2's flow on the merged RTL, which
+signs off only at 125 MHz and lacks the supply pins of release 1.6 at the
+edges; both misses stand in `tb/pending`.
 
 ![Two-grade slice of release 1.6: SRAM row at the south, four tiles, north band with the microcode store and the staging SRAMs](doc/images/pea_slice_dual.png)
 
@@ -112,7 +105,7 @@ once that run had a folder of its own (release notes, section 1.2). CI
 passed at `56e729e` in 26 min 11 s, beside the sign-off runs, and at
 `92a54a4` in 25 min 40 s on a quiet machine. The same `make signoff` rebuilt release 1.5
 to its 24 published hand-off sums and signed it off as before, so release
-1.5 stays as released for 125 MHz. The two-grade slice keeps its own
+1.5 stays as released for 125 MHz. At that commit the two-grade slice keeps its own
 configurations (`signoff/pea_slice_dual.toml` at 125 MHz and
 `signoff/pea_slice_135.toml` at 135 MHz, with the locked limits of each
 grade), a [frozen] table on the release 1.5 slice, whose check passed with
@@ -144,7 +137,15 @@ current density, and the Liberty views written from either grade's
 constraints, which are equal. Release 1.5 passes its own checks as before,
 the base-layer check against release 1.2 among them.
 
-Open, listed in `signoff/pending`:
+Open on main, listed in `tb/pending`, while release 2.0 is in progress:
+
+- The slice built by release 1.2's flow on the merged RTL misses 7.4 ns on
+  its PE SRAM reads (-0.183 ns at slow in a timing-only sign-off run), so
+  its 135 MHz configuration is listed (`pea_slice_135:slack`).
+- Its abstract differs from release 1.6's in the supply pins, which are
+  release 1.2's TopMetal2 straps.
+
+Open in release 1.6 and on main, listed in `tb/pending`:
 
 - The slice's own Liberty views against the slice's flat timing: 596 of 598
   port paths agree within 12 ps, but `rst_n` and `presetn` are up to 1.28 ns
@@ -253,74 +254,38 @@ Known weaknesses, written down in the documents named:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
-tests, builds both levels from RTL through detailed routing to GDS, holds
-the routed levels to zero router DRC markers, no unrouted net and
-non-negative slack, runs the spare check, the sign-off command's early
-constraint checks on the placed levels, the floorplan check, the equivalence proof of each final
-netlist, the four-state reset check, and the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, and then applies
-the release 1.3 change, holds it to the base layers of release 1.2 and runs
-the lock, design, bench, coverage and mutant checks of the changed slice's
-configuration, and then makes the release 1.4 supply pins and runs their
-frozen check, the base-layer check against release 1.2, the link check on
-the committed views, the arrangement and fold checks, and their fault runs.
-From release 1.6 it also checks that the 135 MHz constraints equal a fresh
-copy of the 125 MHz files at 7.4 ns, builds the two-grade slice and runs
-its frozen check, the lock, design and bench checks of both 135 MHz
-configurations, the fault cases of the 135 MHz bench's reset sweeps and the
-arrangements at both grades. It passed at `56e729e` in 26 min 11 s and at
-`92a54a4` in 25 min 40 s.
+tests, checks that the 135 MHz constraints equal a fresh copy of the
+125 MHz files at 7.4 ns, builds both levels from RTL through detailed
+routing to GDS, holds the routed levels to zero router DRC markers, no
+unrouted net and non-negative slack, and runs the spare check, the sign-off
+command's early constraint checks on the placed levels, the floorplan
+check, the equivalence proof of each final netlist, the four-state reset
+check, the sign-off command's lock, design, bench, coverage and mutant
+checks of the tile and the slice at both grades, the fault cases of the
+bench's reset sweeps at 7.4 ns, the link check on the committed views, the fold
+check, their fault runs, and the arrangements of eight slices at both
+grades.
 
-`make signoff` runs these steps in this order, each in a make call of its
-own: `gds` (every level of release 1.2 to GDS), `eco-slice-metal` and
-`gds-eco` (the metal-only change of release 1.3 on the release 1.2 slice),
-`supply-slice` and `gds-row` (the supply pins of release 1.4 on the
-release 1.3 slice), `handoff` (the hand-off views, the slice's from the
-release 1.4 slice), the sign-off command in full on the tile
-(`signoff-pea_tile`) and then on the release 1.4 slice
-(`signoff-pea_slice_row`, whose level check reads the tile's report), and
-then the project's own checks on that slice and the patched RTL: the exit
-criteria (`check-exit`), the spare cells (`check-spares`), flat timing and
-the tile views against it (`checks`), scan shift, clock gating, idle power
-and IR drop (`check-test-power`), the four-state reset check (`xcheck`),
-the equivalence proof (`equiv`), the slice views against flat timing
-(`check-model-slice`), the base layers against release 1.2
-(`check-base-layers-row`), the links of abutted slices on the views, the
-arrangement of eight slices and the links at a fold, the links on the flat
-netlists and the fault runs of both link checks (`check-links`,
-`check-folds`, `check-links-flat`, `check-faults-links`,
-`check-faults-folds`) and the supply current density with its fault runs
-(`check-current`, `check-faults-current`). From release 1.6 the steps
-also build the two-grade slice, its hand-off and the 135 MHz bench copy
-(`gds-dual`, `handoff-dual`, `eco-src-135`) before the sign-offs, run the
-two tiles' sign-offs side by side and then the three slices' (release 1.5
-and the two-grade slice at 125 and 135 MHz), hold the rebuilt release 1.5
-hand-off to its published sums (`check-handoff-1.5`), and run every own
-check on the two-grade slice at each grade (`dual-TARGET` and
-`dual-grade135-TARGET`, with the views of either grade compared by
-`check-dual-views`). `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars.
-A failed check does not stop the steps after it; a failed build step
-(`gds`, `handoff`) does, and the steps after it count as not run. The
-target ends with a summary of every step, also written to
-`build/steps/signoff/summary.txt`, and exits non-zero only for a failure
-that `signoff/pending` does not list, a step that was not run, or a listed
-step that passes. While the slice views row stays listed, its steps
-(on release 1.5 and on the two-grade slice at each grade) fail as listed
-and `make signoff` ends with `steps: signoff: pass with 3 listed
-failure(s)` and exit status 0. `make ci` and `make handoff` run
-their steps in the same way, with logs in `build/steps/ci` and
-`build/steps/handoff`. `make handoff` builds the hand-off views of both
-levels in `build/handoff`, and `make views` copies the text views into
-`views/`. `make check-base-layers BASE_REF_DIR=DIR` compares each level's
-GDS with the one in `DIR` on every layer under Metal1, the check of a
-metal-only change, and `make hold-breakdown` splits the slice top's hold
-delay cells by path class. `make check-arrangements` checks the three
-arrangements of eight slices of the integration notes, `make
-arrangement-picture` draws the recommended one into
-`doc/images/pea_chip_arrangement.png`, and `make arrangement-currents`
-renews the slice's supply pin currents in `tests/cases/arrangement` from a
-passing current density report.
+`make signoff` builds both levels and their hand-off, runs the sign-off
+command on the tile at both grades side by side and then on the slice at
+both grades (`signoff-pea_tile`, `signoff-pea_tile_135`, `signoff-pea_slice`,
+`signoff-pea_slice_135`; each slice configuration reads the tile report of
+its own grade), and then every own check on the slice, at both grades
+where a grade applies (`grade135-TARGET` runs a check at 135 MHz).
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make
+release-CONFIG` runs the release bars into `build/release`. A failed check
+does not stop the steps after it; a failed build step (`gds`, `handoff`)
+does, and the steps after it count as not run. The target ends with a
+summary of every step, also written to `build/steps/signoff/summary.txt`,
+and exits non-zero only for a failure that `tb/pending` does not list, a
+step that was not run, or a listed step that passes. `make ci` and `make
+handoff` run their steps in the same way. `make handoff` builds the
+hand-off of both levels in `build/handoff`, with the functional constraints
+of both grades, and `make views` copies the text views into `views/`.
+`make check-base-layers BASE_REF_DIR=DIR` compares each level's GDS with
+the one in `DIR` on every layer under Metal1, the check of a metal-only
+change. `make check-arrangements` checks the three arrangements of eight
+slices of the integration notes.
 
 The project needs the sign-off command `signoff`, the IHP SG13G2 PDK in
 `$PDK_ROOT`, the OpenROAD flow platform files in `$FLOW_HOME`, Verilator,
@@ -332,16 +297,15 @@ in `tools/README.rst`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the tile (`rtl/tile`), the slice units (`rtl/slice`), wrappers (`rtl/lib`) and the slice top, as released in 1.2 |
-| `eco/` | release 1.3: patches of the RTL, model, cases and testbench, the metal-only stage, its make include and design description; release 1.4: the supply pin stage and its make include; release 1.6: the two-grade slice's stages and make include, and the 135 MHz bench patch |
-| `tb/` | self-checking slice testbench |
+| `rtl/` | SystemVerilog of the tile (`rtl/tile`), the slice units (`rtl/slice`), wrappers (`rtl/lib`) and the slice top |
+| `tb/` | self-checking slice testbench, and the list of open items (`tb/pending`) |
 | `model/` | reference model, microcode assembler and routines, case generator |
-| `tests/cases/` | generated testbench cases (microcode, input and expected frames) and the inputs of the own checks' fault runs, with the slice's supply pin currents for the arrangement check at each grade and the fault cases of the 135 MHz bench's reset sweeps |
+| `tests/cases/` | generated testbench cases (microcode, input and expected frames) and the inputs of the own checks' fault runs, with the slice's supply pin currents for the arrangement check at each grade, the fault cases of the bench's reset sweeps at 7.4 ns, and release 1.6's abstract and pin order, the reference of the abstract check |
 | `constraints/` | SDC of each level in the functional and scan shift modes, and the functional mode at 135 MHz (generated by `flow/grade_sdc.py`) |
 | `flow/` | layout scripts of each level and the shared flow library |
 | `tools/` | tool-specific make include, synthesis script, runners and notes |
 | `checks/` | the project's own checks of targets that sign-off does not measure, the link, fold and arrangement checks of slices in a chip among them |
-| `signoff/` | sign-off configurations, the specification's limits and open items |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, review, constraints, flow, model and verification documents |
 | `runs/` | run table and the records of the runs that decided something |
 | `views/` | committed text views of both levels (abstract LEF, Liberty at three corners, pin order), generated by `make views`, and of the two-grade slice in `views/pea_slice_dual`, generated by `make views-dual` |
