@@ -19,7 +19,7 @@ input logic.
    =================  ===  =====  =====  ==============================================
    Port               Dir  Width  Clock  Function
    =================  ===  =====  =====  ==============================================
-   ``clk``            in   1             core clock, 125 MHz
+   ``clk``            in   1             core clock, 125 or 135 MHz by grade
    ``rst_n``          in   1             core reset, active low, asynchronous assertion
    ``pclk``           in   1             APB clock, 50 MHz
    ``presetn``        in   1             APB reset, active low, asynchronous assertion
@@ -98,7 +98,7 @@ start at 0x1000.
                            by ``start``
    4      FRAME_ERR  W1C   an input frame ended away from beat 255
    5      ILLEGAL    RO    the last run stopped on an illegal operation (``op`` 11 to 15),
-                           with ERROR = 1; cleared by ``start`` (release 1.3 on)
+                           with ERROR = 1; cleared by ``start``
    24:16  STOP_PC    RO    address of the HALT or of the instruction that erred
    =====  =========  ====  ==========================================================
 
@@ -203,7 +203,7 @@ The outcome is fixed wherever two requests can meet on one resource.
    read and write on one PE-memory port cycle      error stop, cause 1, the read is not issued
    H write before an exchange or twice             error stop, cause 2
    reload or release while an H write is due       error stop, cause 2
-   ``op`` 11 to 15 (release 1.3 on)                error stop, ILLEGAL and cause 0, nothing of the word is
+   ``op`` 11 to 15                                 error stop, ILLEGAL and cause 0, nothing of the word is
                                                    issued
    ``op`` 11 to 15 and a port or H order error     error stop, ILLEGAL and cause 0
    H service late at the 32nd shift                the shift plane holds, both streams back-pressure

@@ -177,27 +177,28 @@ slots: the two instructions after it always execute, and the target follows.
 
 .. table:: Sequencer operations
 
-   ==  =====  =========================================  ===============================================
-   op  Name   Immediate                                  Action
-   ==  =====  =========================================  ===============================================
-   0   NOP    none                                       next instruction
-   1   JUMP   ``imm[8:0]`` target                        jump after two delay slots
-   2   CALL   ``imm[8:0]`` target                        push the address after the delay slots; jump
-   3   RET    none                                       return after two delay slots
-   4   LOOP   ``imm[18:9]`` count - 1, ``imm[8:0]`` end  repeat the body (next instruction to end)
-   5   BR     ``imm[12:9]`` condition, ``imm[8:0]``      jump if the condition holds
-   6   BRN    ``imm[12:9]`` condition, ``imm[8:0]``      jump if the condition does not hold
-   7   WAIT   ``imm[12:9]`` condition                    issue this instruction once the condition holds
-   8   LDAR   ``imm[11:9]`` register, ``imm[8:0]``       load an address register
-   9   SETSR  ``imm[4:0]`` length - 1                    set the SR length from this instruction on
-   10  HALT   none                                       issue this instruction, then stop
-   ==  =====  =========================================  ===============================================
+   =====  =====  =========================================  ===============================================
+   op     Name   Immediate                                  Action
+   =====  =====  =========================================  ===============================================
+   0      NOP    none                                       next instruction
+   1      JUMP   ``imm[8:0]`` target                        jump after two delay slots
+   2      CALL   ``imm[8:0]`` target                        push the address after the delay slots; jump
+   3      RET    none                                       return after two delay slots
+   4      LOOP   ``imm[18:9]`` count - 1, ``imm[8:0]`` end  repeat the body (next instruction to end)
+   5      BR     ``imm[12:9]`` condition, ``imm[8:0]``      jump if the condition holds
+   6      BRN    ``imm[12:9]`` condition, ``imm[8:0]``      jump if the condition does not hold
+   7      WAIT   ``imm[12:9]`` condition                    issue this instruction once the condition holds
+   8      LDAR   ``imm[11:9]`` register, ``imm[8:0]``       load an address register
+   9      SETSR  ``imm[4:0]`` length - 1                    set the SR length from this instruction on
+   10     HALT   none                                       issue this instruction, then stop
+   11-15  --     ignored                                    illegal: never issued, error stop (section 4.4)
+   =====  =====  =========================================  ===============================================
 
-Codes 11 to 15 are illegal operations. From release 1.3 an instruction with
-one of them is never issued and stops the sequencer as an error stop
-(section 4.4). Release 1.2 and earlier ran them as NOP. The call stack and
-the loop stack are four deep each. A push onto a full stack or a pop from an
-empty one stops the sequencer with error cause 3 (stack).
+Codes 11 to 15 are illegal operations. An instruction with one of them is
+never issued and stops the sequencer as an error stop with STATUS.ILLEGAL
+set (section 4.4). The call stack and the loop stack are four deep each. A
+push onto a full stack or a pop from an empty one stops the sequencer with
+error cause 3 (stack).
 
 The conditions are:
 
@@ -248,10 +249,10 @@ rises (section 5).
    =====  ==============  ==================================================================
    Cause  Name            Rule broken
    =====  ==============  ==================================================================
+   0      illegal         ``op`` is 11 to 15, with STATUS.ILLEGAL set
    1      port collision  a read issued 5 cycles after a write (both use the one port cycle)
    2      H order         an H write, reload or release out of the order of section 7.2
    3      stack           a push onto a full stack or a pop from an empty one
-   0      illegal         ``op`` is 11 to 15 (release 1.3 on), with STATUS.ILLEGAL set
    =====  ==============  ==================================================================
 
 An illegal operation is checked ahead of the other rules, because the rest
@@ -465,8 +466,7 @@ a HALT runs from ``start`` to ``done`` in at most 70 cycles.
 ``clk`` runs at 125 MHz (135 MHz in the faster grade) and ``pclk`` at
 50 MHz, asynchronous to each other. In ``scan_shift`` both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 
-From release 1.6 the block has two speed grades on one layout. The chip
-chooses the ``clk`` frequency, and the same GDS serves either grade. Both
+The block has two speed grades on one layout. The chip chooses the ``clk`` frequency, and the same GDS serves either grade. Both
 grades are timed at the slow corner (1.08 V, 125 C).
 
 .. table:: Speed grades
@@ -649,8 +649,11 @@ south band routes that offset.
 The tile is about 2.4:1 wide at 68% utilization. Its 16 rows run north to
 south and its 8 columns west to east. The first floorplan derives the tile
 outline from the synthesized cell area, and the slice outline from the tile
-and SRAM rows. The limit on the slice die area is 7 mm2. The slice of
-release 1.2 is 6313.44 x 1103.76 um, with 22 rows of logic under the store.
+and SRAM rows. The limit on the slice die area is 7 mm2. The slice is
+6,313.44 x 1,103.76 um, with 22 rows of logic under the store. Its outline,
+signal pins, supply pins and pin order are those of the abstract that
+release 1.6 hands over, so that a chip places either release in the same
+site.
 
 11.2 Spare cells
 ----------------
@@ -677,7 +680,7 @@ module holds the 16 cells and 5 tie cells given below.
    ``sg13g2_a21oi_1``    1      AND-OR term of three inputs in one cell
    ``sg13g2_o21ai_1``    1      OR-AND term of three inputs in one cell
    ``sg13g2_a22oi_1``    1      the most used logic cell of both levels (4,025 in the tile
-                                and 1,423 in the slice top in release 1.1)
+                                and 1,423 in the slice top when the mix was chosen)
    ``sg13g2_sdfrbpq_1``  1      a new state bit, as the levels' scan flop with reset
    ``sg13g2_slgcp_1``    1      gating of a new or changed register, as the levels' clock
                                 gate
@@ -734,23 +737,28 @@ and from the top of the tile row to the top of the core, gets modules until
 it holds 2.5 times the module density of the rest of the core by row length.
 The spare check requires at least the density of the rest by logic cell.
 
-The counts of the release 1.2 build are given below. The exact figures of a
-build, with the distance of each kind, are in the spare report
-(Conchoid-PEA layout checks, section 3.6). The share counts the spare cells
-against the standard cells of the level that are neither fill, decap, tie,
-antenna nor spare cells.
+The exact figures of a build, with the distance of each kind, are in the
+spare report (Conchoid-PEA layout checks, section 3.6). The share counts
+the free spare cells against the standard cells of the level that are
+neither fill, decap, tie, antenna nor spare cells. The counts below are
+those of release 1.6, from the spare check of the sign-off record of runs
+F39 to F43, and stand until the slice is built again from the present RTL.
 
-.. table:: Spare cells, release 1.2 build
+.. table:: Spare cells, release 1.6 (sign-off record, runs F39 to F43)
 
-   =====  =======  ===========  ==========  ==========  ================
-   Level  Modules  Spare cells  Tie cells   Share       Largest distance
-   =====  =======  ===========  ==========  ==========  ================
-   Tile   18       288          90          1.23%       under 215 um
-   Slice  67       1,072        335         6.04%       under 275 um
-   =====  =======  ===========  ==========  ==========  ================
+   =====  =======  ===========  ===========  ==========  ================
+   Level  Modules  Spare cells  Free spares  Share       Largest distance
+   =====  =======  ===========  ===========  ==========  ================
+   Tile   18       288          288          1.23%       under 215 um
+   Slice  67       1,072        1,059        5.96%       under 275 um
+   =====  =======  ===========  ===========  ==========  ================
 
-In the same build the sequencer box holds 1.41 times the spares per logic
-cell of the rest of the slice top.
+In release 1.6, 13 spares of the slice top carry the illegal-operation
+logic, which was added in metal on a finished layout (Conchoid-PEA
+releases, section 4.1). A layout built from the present RTL holds that
+logic in its own cells, so all 1,072 of its spares are free. In the same
+record the sequencer box holds 1.35 times the free spares per logic cell
+of the rest of the slice top.
 
 12. Clock tree and clock gating
 ===============================
@@ -829,8 +837,8 @@ straps east to west, with its supply pins on Metal5, and its signals use
 Metal1 to Metal4. The top's grid uses Metal5, TopMetal1 and TopMetal2 and
 reaches the tiles' Metal5 pins from TopMetal1. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins on Metal4 are crossed by Metal5 straps in a
-macro grid. From release 1.4 the slice's supply pins are the ends of its
-TopMetal1 straps at the north and south edges. The 3% static IR-drop limit
+macro grid. The slice's supply pins are the ends of its TopMetal1 straps
+at the north and south edges, 3.00 x 3.00 um each. The 3% static IR-drop limit
 is shared as 1.5% to the tile and 1.5% to the slice.
 
 Scan is full, with chains of at most 800 flops, each chain of one clock,

@@ -10,12 +10,13 @@ Conchoid-PEA slice verification
 1. Testbench
 ============
 
-The slice is tested by one self-checking testbench, ``pea_slice_tb``,
-which holds the slice once as ``dut`` and drives it through its ports only.
-Every tile is tested in place, so the tile's sign-off takes ``dut.u_tile0``
-from the same runs. Expected results come from the case files written by
-the reference model's generator, and from the specification for the
-directed tests. The testbench overrides no parameter, uses no DPI and
+The slice is tested by one self-checking testbench, ``pea_slice_tb``, which
+holds the slice once as ``dut`` and drives it through its ports only. Every
+tile is tested in place, so the tile's sign-off takes ``dut.u_tile0`` from
+the same runs. The same files run at both grades, with the ``clk`` period of
+the configuration (section 2.1). Expected results come from the case files
+written by the reference model's generator, and from the specification for
+the directed tests. The testbench overrides no parameter, uses no DPI and
 writes no file.
 
 The testbench is made of the modules below.
@@ -39,11 +40,19 @@ The testbench is made of the modules below.
 ---------------------
 
 ``clk`` runs at the period given by ``+period_ns`` (8 ns by default) and
-``pclk`` at 20 ns, started 3.3 ns late. The two clocks are asynchronous to
-the slice, and their edges never coincide. With 8 ns the pattern repeats
-every 40 ns. Every input changes on a falling edge of its clock and every
-output is read there, half a period away from the edges that the slice
-uses.
+``pclk`` at 20 ns, started 3.3 ns late (``+pclk_phase_ns``). Sign-off passes
+the ``clk`` period of the configuration's design description, which is
+8 ns at the 125 MHz grade and 7.4 ns at the 135 MHz grade. The two clocks
+are asynchronous to the slice. Every input changes on a falling edge of its
+clock and every output is read there, half a period away from the edges
+that the slice uses.
+
+At 8 ns the two clocks repeat every 40 ns and their edges never coincide.
+At 7.4 ns they repeat every 740 ns (100 ``clk`` and 37 ``pclk`` cycles), and
+one ``pclk`` falling edge in that pattern falls on a ``clk`` rising edge.
+The bench starts no transfer on that edge, and a ``presetn`` assertion that
+would meet a ``clk`` edge falls 0.1 ns after it, because the order of two
+events at the same instant is not defined in simulation.
 
 A reset is asserted and released a quarter period after a falling edge, so
 that a pulse of N cycles covers exactly N rising edges. The first cycle after
@@ -67,9 +76,18 @@ reset then acts alone on a domain in its random start state.
 The bench knows every clock edge ahead of time, because the phases are
 fixed. The directed reset test places each reset at a chosen edge and
 judges each window of the interface document (section 6) at the exact edge
-it names. Transfers of a sweep start at the same point of the 40 ns
-pattern as an undisturbed transfer of the same kind, whose ready edge is
-taken as the one the interrupted transfer would have had.
+it names. Every transfer of a sweep is launched 1 ns after a ``pclk``
+falling edge that lies inside a low half of ``clk``. Its request and its
+acknowledge each cross between the clocks, so its ready edge moves by one
+``pclk`` cycle with the phase of the launch against ``clk``. Each sweep
+therefore first times an undisturbed transfer of the same kind at every
+launch phase of the common period of the two clocks, one phase at 8 ns and
+18 at 7.4 ns, and judges every interrupted transfer against the ready edge
+of its own phase. The common period is computed from the two periods as
+the clock generators round them. A launch without a reference fails the
+run, and so does a common period over 2 us, which would stretch the sweeps
+past their time budget. At 8 ns the sweeps run exactly as with a single
+reference.
 
 2.2 Streams
 -----------
@@ -106,57 +124,72 @@ last non-zero one, zero words included, because a gate-level run starts with
 random store contents. A word that the bench wrote before with the same
 value is skipped. Every 13th written word and the last one are read back.
 
-The script is executed as the case contract describes, with two operations
-added. Operation 14 (SENDCUT), used by the errors case, sends the next frame
-of ``in.hex`` cut to ``arg[8:0]`` + 1 beats, with ``tlast`` on the last beat
-unless ``arg[9]`` is set. Operation 15 (RESET), used by the inflight case,
-holds ``rst_n`` low for ``arg`` cycles (32 at least) whatever the core is
-doing, and then waits until BRIDGE.CORE_RESET reads 0. At END the receiver
-stays ready for another 600 cycles, and any beat in that time fails the run.
+The script is executed as the case contract describes, with the
+operations below added or extended.
 
-The bench of release 1.3 extends the contract for the illegal case. A STATUS
-word with ``arg[27]`` set compares STATUS bits 24:0, so STOP_PC, ILLEGAL and
-RUNNING are checked, where other STATUS words compare bits 4:0 as before.
-CLRERR writes its argument to STATUS, or FRAME_ERR alone when the argument
-is 0. In the illegal case every ``done`` must follow a start that was
-taken, so a ``done`` that survives a reset fails the run. ``+cases=DIR``
-reads the case folders from DIR in place of ``tests/cases``, which lets the
-sign-off of the changed slice run the patched copy of the cases.
+.. table:: Script operations beyond the case contract
+
+   ============  ===============================================================
+   Operation     Action
+   ============  ===============================================================
+   STATUS        with ``arg[27]`` set, compares the STATUS fields in bits 24:0
+                 (STOP_PC, ILLEGAL, FRAME_ERR, CAUSE, ERROR, RUNNING), and
+                 otherwise bits 4:0
+   CLRERR        writes ``arg`` to STATUS, or FRAME_ERR alone when ``arg`` is 0
+   14 (SENDCUT)  sends the next frame of ``in.hex`` cut to ``arg[8:0]`` + 1
+                 beats, with ``tlast`` on the last beat unless ``arg[9]`` is
+                 set (errors and illegal cases)
+   15 (RESET)    holds ``rst_n`` low for ``arg`` cycles (32 at least) whatever
+                 the core is doing, then waits until BRIDGE.CORE_RESET reads 0
+                 (inflight and illegal cases)
+   ============  ===============================================================
+
+In the illegal case every ``done`` must follow a start that was taken, so a
+``done`` that survives a reset fails the run. At END the receiver stays
+ready for another 600 cycles, and any beat in that time fails the run.
+``+cases=DIR`` reads the case folders from DIR in place of ``tests/cases``.
 
 3. Runs
 =======
 
 The runs are listed below with their plusargs. Sign-off adds
-``+period_ns=8`` to each. The cycle counts are simulated ``clk`` cycles.
+``+period_ns`` with the ``clk`` period of the configuration. The simulated
+times are those of the bench checks of runs F42 (8 ns) and F43 (7.4 ns).
+The tile's configurations take the first eleven runs, without the illegal
+run.
 
 .. table:: Runs
 
-   ========================================  ========  ==================================================
-   Plusargs                                  Cycles    Content
-   ========================================  ========  ==================================================
-   ``+test=workload``                        8,000     six frames streamed through the stream routine,
-                                                       stream figures
-   ``+test=add16``                           6,300     load at SR length 1, masked 16-bit add, unload,
-                                                       ``add16_cycles``
-   ``+test=arith``                           17,600    16-bit subtract, 16 x 16 multiply, SR tap writes
-                                                       at lengths 32 and 5
-   ``+test=apb+float``                       102,000   directed APB test, then binary32 add and multiply
-   ``+test=mesh``                            12,300    mesh transfers, edge selects, edge rows and
-                                                       columns, global-OR loop
-   ``+test=gaps``                            40,800    single frames between idle gaps from reset,
-                                                       then the service case
-   ``+test=stalls +seed=1``                  14,300    random valid, random ready with a long stall
-   ``+test=stalls +seed=2 +ready=random``    12,300    random valid and random ready, other seed
-   ``+test=errors``                          7,800     H order, port collision, stack, early and
-                                                       missing ``tlast``
-   ``+test=idle``                            66,200    one frame with the masked register
-                                                       stores, then 60,000 idle cycles
-   ``+test=reset +power_on=split``           50,600    random start state (``+verilator+rand+reset+2``,
-                                                       seed 5), split power-on, directed reset test
-                                                       on the workload, then the inflight case
-   ``+test=illegal``                         12,900    illegal operations of release 1.3 in every
-                                                       position, then add16 (section 4.4)
-   ========================================  ========  ==================================================
+   ========================================  ======  ======  ==================================================
+   Plusargs                                  8 ns    7.4 ns  Content
+                                             (us)    (us)
+   ========================================  ======  ======  ==================================================
+   ``+test=workload``                        64      60      six frames streamed through the stream routine,
+                                                             stream figures
+   ``+test=add16``                           50      47      load at SR length 1, masked 16-bit add, unload,
+                                                             ``add16_cycles``
+   ``+test=arith``                           141     130     16-bit subtract, 16 x 16 multiply, SR tap writes
+                                                             at lengths 32 and 5
+   ``+test=apb+float``                       821     766     directed APB test, then binary32 add and multiply
+   ``+test=mesh``                            99      91      mesh transfers, edge selects, edge rows and
+                                                             columns, global-OR loop
+   ``+test=gaps``                            326     302     single frames between idle gaps from reset,
+                                                             then the service case
+   ``+test=stalls +seed=1``                  115     106     random valid, random ready with a long stall
+   ``+test=stalls +seed=2 +ready=random``    99      91      random valid and random ready, other seed
+   ``+test=errors``                          62      58      H order, port collision, stack, early and
+                                                             missing ``tlast``
+   ``+test=idle``                            530     490     one frame with the masked register
+                                                             stores, then 60,000 idle cycles
+   ``+test=reset +power_on=split``           405     427     random start state (``+verilator+rand+reset+2``,
+                                                             seed 5), split power-on, directed reset test
+                                                             on the workload, then the inflight case
+   ``+test=illegal``                         105     97      illegal operations in every position, then add16
+                                                             (section 4.4)
+   ========================================  ======  ======  ==================================================
+
+The reset run is the only one that is longer at 7.4 ns, because each of
+its four sweeps first times 18 undisturbed transfers in place of one.
 
 The directed APB test writes the float image as the data of its full store
 pass, so the float case that follows finds its program in place. Before the
@@ -235,8 +268,9 @@ the field encodings of the specification. It checks the items below.
    sequencer                        HALT alone in 15 cycles from start to ``done``, one
                                     instruction per cycle, JUMP, CALL and RET delay
                                     slots, nested LOOPs at no cost, BR and BRN on ALWAYS and
-                                    on unused codes, WAIT, codes 11 to 15 each as an illegal
-                                    stop after a NOP, SETSR, LDAR,
+                                    on unused codes, WAIT, codes 11 to 15 each after a NOP
+                                    as an illegal stop (ERROR, ILLEGAL, cause 0, STOP_PC at
+                                    the code, ``done`` 15 cycles after start), SETSR, LDAR,
                                     reads four and six cycles after a write, STOP_PC
    store while running              STATUS.RUNNING, store reads and writes end with
                                     ``apb_slverr`` and change nothing, CONTROL writable,
@@ -264,14 +298,8 @@ the field encodings of the specification. It checks the items below.
                                     ``done`` time, cleared by the next start
    ===============================  ==========================================================
 
-Release 1.3 changes one step of this test. Release 1.2 ran codes 11 to 15
-as NOP words before a HALT, which the release 1.3 RTL stops on ("operation
-codes 11 to 15: 6 cycles from start to done, expected 20" and "STATUS
-01c00022, expected 01c50000"). The step now runs each code after a NOP and
-expects ERROR, ILLEGAL, cause 0, STOP_PC at the code and ``done`` 15
-cycles after start. On the release 1.2 RTL the new step fails with two
-errors for each code. Every other run of release 1.2 passes unchanged on the
-release 1.3 RTL.
+On an RTL that runs codes 11 to 15 as NOP, the sequencer step fails with
+two errors for each code.
 
 4.3 Directed reset test
 -----------------------
@@ -367,8 +395,8 @@ output frame.
 4.4 Illegal operation run
 -------------------------
 
-The illegal case comes with release 1.3. It is generated by the patched
-model, so every ``done`` count and every STATUS word is the model's, and
+The illegal case is generated by the model, so every ``done`` count and
+every STATUS word is the model's, and
 each illegal stop is also compared with the address and the count that the
 datasheet gives (sections 4.4 and 5). Every stop is followed by a STATUS
 read that compares bits 24:0: ERROR, CAUSE, ILLEGAL, STOP_PC and RUNNING.
@@ -380,7 +408,7 @@ run in this order after one frame is loaded.
    ==================================  =======================================================
    Step                                Checks
    ==================================  =======================================================
-   first word after start              ``done`` 14 cycles after start, STOP_PC at ENTRY
+   first word after start              ``done`` 6 cycles after start, STOP_PC at ENTRY
    delay slots and branch target       slot 1 of a JUMP and slot 2 of a BR stop before the
                                        target issues, and a CALL target stops with the call
                                        pushed
@@ -434,24 +462,12 @@ every case are, because the model counts their service one cycle short of
 the RTL (561 cycles against 562 here). Its STATUS and the ``done`` of the
 run that follows it are compared exactly.
 
-The run fails on the release 1.2 RTL, which runs the illegal words as NOP,
-with "BENCH FAIL (300 errors)". The first errors are "case illegal: start
-to done 16 cycles, the model gives 14" and "case illegal: STATUS 00100000,
-expected 000f0022". With the H reload and release steps and the model's
-present rule for an error stop, it fails there with "BENCH FAIL (49
-errors)", the first being "case illegal: start to done 16 cycles, the model
-gives 6".
-
-On the release 1.3 RTL the run passes. Its first version expected ``done``
-14 cycles after ``start`` for a stop in the first word after it, from the
-rule that an error stop gives ``done`` one cycle before a HALT in its place,
-and failed with "case illegal: start to done 6 cycles, the model gives 14".
-The sequencer ends its drain when no issued word is in flight, so an error
-stop in decode cycle d gives ``done`` in cycle max(d + 2, L + 11), where L
-is the decode cycle of the run's last issued word. The release 1.2 RTL does
-the same for a stack or H order stop in the first word, which no run of
-release 1.2 reached. The datasheet (section 5) now states the rule, and the
-model and the case follow it.
+The ``done`` of each stop follows the rule of the datasheet (section 5):
+a stop in decode cycle d gives ``done`` in cycle max(d + 2, L + 11), where
+L is the decode cycle of the run's last issued word, and d + 2 when the run
+issued nothing before it. On an RTL that runs the illegal words as NOP, the
+run fails with "BENCH FAIL (49 errors)", the first being "case illegal:
+start to done 16 cycles, the model gives 6". The run passes in F42 and F43.
 
 5. Requirements covered
 =======================
@@ -468,7 +484,7 @@ by the runs below.
    sequencer operations, delay slots, loops, stacks            datasheet 4.2 and 4.3           apb, every case
    error stops and STATUS                                      datasheet 4.4                   apb, errors
    illegal operations, ILLEGAL, cause 0 ahead of the other     datasheet 4.2 and 4.4,          illegal, apb
-   rules, cleared by ``start`` (release 1.3)                   interface 2 and 5
+   rules, cleared by ``start``                                 interface 2 and 5
    ``done`` timing and start from CONTROL.ENTRY                datasheet 5, interface 1        apb, every case
    instructions completed after ``rst_n`` falls                datasheet 5                     reset (inflight case)
    global-OR after ``rst_n``                                   datasheet 3.3                   reset (inflight case)
@@ -507,6 +523,9 @@ specification gives a limit.
    ``out_samples_per_kcycle``      workload   output samples per 1,000 cycles in the steady part
    ==============================  =========  ===========================================================
 
+Runs F42 and F43 gave ``add16_cycles`` 66 and 1,000 input and 1,000 output
+samples per 1,000 cycles, and the tile's run F40 gave the same figures.
+
 ``add16_cycles`` is n for ``start`` high in cycle t and ``done`` high in
 cycle t + n. It is the shortest start-to-done interval of the add16 case,
 since the load and unload runs of that case are longer. The DONE of the
@@ -526,34 +545,39 @@ measured over all its frames, and the run says so.
 The slice simulates at about 8,000 ``clk`` cycles per second in
 Verilator with the latch model of the clock gate cell that sign-off uses,
 and at about 2,800 with the PDK's cell model, less when the machine is
-loaded. Most of the time goes to the trigger evaluation of the gated clocks.
-The eleven runs simulate 338,200 cycles. They took 37.5 s together in the
-last bench run of sign-off, whose limit is 40 s, and 42 s and 44 s in two
-earlier runs of the same commit on a loaded machine. The APB test with the
-float case and the idle case take over a third of the time. The illegal run
-of release 1.3 adds 12,900 cycles, which took 2.1 s in the bench check of
-the changed slice's sign-off. In the bench check of the changed slice
-with the model's rule for an error stop in the first word, all 16 items
-passed and the twelve runs took 40 s in all on a loaded machine. The H
-reload and release steps bring the illegal run to 13,108 cycles, which took
-1.4 s in the next bench check of the changed slice, where all 16 items
-passed and the twelve runs took 42 s on a loaded machine.
+loaded. Most of the time goes to the trigger evaluation of the gated
+clocks. The design description allows the runs 40 s of processor time
+together. The times of the sign-off runs are given below.
+
+.. table:: Processor time of the bench runs
+
+   ===  =====  ======  ====  ========  =====================================
+   Run  Level  Period  Runs  Time (s)  Largest runs (s)
+   ===  =====  ======  ====  ========  =====================================
+   F42  slice  8 ns    12    41.4      apb+float 12.9, reset 7.5, idle 5.2
+   F43  slice  7.4 ns  12    38.1
+   F40  tile   7.4 ns  11    33.4
+   ===  =====  ======  ====  ========  =====================================
+
+F42 went over the 40 s by 1.4 s on a machine that ran three slice
+sign-offs side by side. The sign-off command notes the excess, because it
+slows the gate-level and mutant checks, and does not fail on it. The
+illegal run adds about 1 s.
 
 8. Not checked
 ==============
 
 The items below are not checked by these runs.
 
-* Release 1.3: M after the dropped read of an illegal word, because every
-  later program reads before it uses M.
-* Release 1.3: an illegal H reload is run only in RELEASED and an illegal
-  release only in EXCHANGED. A release that took effect in WRITTEN would
-  change no port value unless a window waited for the exchange.
-* Release 1.3: a stack error in an illegal word, which the encoding rules
-  out, since only CALL, RET and LOOP push or pop.
-* Release 1.3: after ``rst_n`` in the stop cycle, only STATUS, the absent
+* M after the dropped read of an illegal word, because every later program
+  reads before it uses M.
+* An illegal H reload is run only in RELEASED and an illegal release only
+  in EXCHANGED. A release that took effect in WRITTEN would change no port
+  value unless a window waited for the exchange.
+* A stack error in an illegal word, which the encoding rules out, since
+  only CALL, RET and LOOP push or pop.
+* After ``rst_n`` in the cycle of an illegal stop, only STATUS, the absent
   ``done`` and the next start are checked.
-
 * A STATUS write meeting a FRAME_ERR set in the same cycle.
 * The scan mode. ``test_mode`` is checked only through the reset bypasses.
 * The address register increments, other than through the case programs.
@@ -568,84 +592,70 @@ The items below are not checked by these runs.
 * Which access, if any, the APB start state hands the core in the split
   power-on. Its address and data are random, so CONTROL is reported and
   cleared there, not compared (interface 6.1).
-* Reset edges at other relations between the two clocks. The bench clocks
-  keep one phase, so the sweeps meet each ``clk`` cycle of a transfer but
-  only the five ``clk`` to ``pclk`` relations of the 40 ns pattern, and an
-  edge of one clock never falls within a setup or hold time of the other.
-  The windows are stated in synchronizer edges, which holds for any phase,
-  but a synchronizer that resolves late is not simulated.
+* Reset edges at other relations between the two clocks. The sweeps meet
+  every ``clk`` cycle of a transfer, but only the launch phases of the
+  bench's fixed clock phases: one at 8 ns and 18 at 7.4 ns. An edge of one
+  clock never falls within a setup or hold time of the other. The windows
+  are stated in synchronizer edges, which holds for any phase, but a
+  synchronizer that resolves late is not simulated.
+* The APB test's sweeps of ``start`` against a store write and against a
+  CONTROL write, and the edge select check that uses the edge found by the
+  second, assume the single launch phase of 8 ns. At 7.4 ns their launches
+  meet different ``clk`` phases, so the edge that they find could move by
+  one cycle between launches. They pass in F43, and passed in the
+  simulator at ten ``pclk`` phases with the same outcome at each (record
+  of runs R1 to R8, section 6).
+* The ``presetn`` sweeps and the step after a request meet whatever phase
+  the earlier steps leave. They passed at the same ten ``pclk`` phases.
 * The tile clocks stopping after the work ends (datasheet 12). A probe of
   the tile clock pins by hierarchical name works on RTL and on both
   netlists, but the mutant check builds a flattened copy of the slice in
   which the name does not exist and the bench does not build, so the probe
   was taken out. The idle power check measures the effect.
-* The unit gates of the corner-turns and the sequencer (datasheet 12).
-  Since release 1.1 the testbench is held as released in 1.0, so no test
-  was added for them. The bench's absolute start-to-done counts, HALT at
-  15 cycles and add16 at 66 cycles pass unchanged on RTL and on both
-  netlists, which shows that no gate costs a cycle where the cases reach.
-  A unit gate held open changes no port value and is caught by the idle
-  power check alone (run M4). A bench test that would see it, such as a
-  count of unit clock edges against the cycles that need them, would
-  change ``tb/``.
+* The unit gates of the corner-turns and the sequencer (datasheet 12). No
+  bench test counts their edges. The bench's absolute start-to-done
+  counts, HALT at 15 cycles and add16 at 66 cycles, pass on RTL and on both
+  netlists, which shows that no gate costs a cycle where the cases reach. A
+  unit gate held open changes no port value and is caught by the idle power
+  check alone (run M4).
 
-9. Known weaknesses
-===================
+9. Mutants and survivors
+========================
 
-For release 1.3 the sign-off mutant check of the changed slice
-(``make function-pea_slice_eco`` at commit ``f3740d1``) passed with the
-two survivors of release 1.2 below and one mutant set aside by rule.
-None of the drawn mutants lay in the new logic, so thirteen mutants of it
-were made by hand in ``pea_seq`` and run at commit ``d92d926`` on the
-patched copy of the sources. Each was run with the apb, errors and illegal
-runs of the changed slice, with the plusargs of its design description and
-the bench built as the bench check builds it. The unmutated copy passes all
-three runs. The errors run fails on none of the mutants.
+9.1 Sign-off mutant check
+-------------------------
 
-The H reload and release mutant survived that round, so two steps were
-added to the illegal run, H reload and H release and unload (section 4.4).
-That mutant, each of its two halves, and the two mutants that only the
-illegal run had caught were then run again with the illegal run alone,
-which the unmutated copy passes. The table below gives the runs that fail
-and the first error of the illegal run, from the later round where a
-mutant was run in both.
+The sign-off mutant check draws mutants of the RTL, runs the bench on each
+and counts a mutant caught when a run fails. The slice was checked at both
+grades and the tile at 7.4 ns on the present RTL and bench, with the
+results below. Both slice runs drew the same mutants. The bars are 85% of
+the draw over all modules and 70% of the draw over control logic.
 
-.. table:: Hand-made mutants of release 1.3
+.. table:: Mutant checks of the present bench
 
-   ==========================================  ==============  ===================================================
-   Mutant                                      Caught by       First error of the illegal run
-   ==========================================  ==============  ===================================================
-   code 11 not illegal (op >= 12)              illegal, apb    start to done 16 cycles, the model gives 6
-   code 15 not illegal                         illegal, apb    start to done 92 cycles, the model gives 20
-   illegal term left out of the fault          illegal, apb    start to done 16 cycles, the model gives 6
-   illegal term left out of the issue          illegal, apb    start to done 15 cycles, the model gives 6
-   cause 1 in place of 0                       illegal, apb    STATUS 000f0026, expected 000f0022
-   cause 3 in place of 0                       illegal, apb    STATUS 000f002e, expected 000f0022
-   ILLEGAL not cleared by ``start``            illegal, apb    STATUS 0031002e, expected 0031000e
-   ILLEGAL not reset by ``rst_n``              illegal         STATUS 00000020, expected 00000000
-   ILLEGAL set on every error stop             illegal, apb    STATUS 0031002e, expected 0031000e
-   ILLEGAL set without a valid word            illegal         STATUS 00550020, expected 00550000
-   STATUS bit 5 stuck at 0                     illegal, apb    STATUS 000f0002, expected 000f0022
-   STATUS bit 5 taken from ERROR               illegal, apb    STATUS 0031002e, expected 0031000e
-   H reload and release of an illegal word     illegal         STATUS 008a000a, expected 00920022
-   H reload of an illegal word alone           illegal         STATUS 008a000a, expected 00920022
-   H release of an illegal word alone          illegal         start to done 6 cycles, the model gives 17
-   ==========================================  ==============  ===================================================
+   ===  =====  ======  ===============  ==============  ======================================
+   Run  Level  Period  All modules      Control         Survivors
+   ===  =====  ======  ===============  ==============  ======================================
+   F42  slice  8 ns    29 of 30, 96.7%  19 of 20, 95%   ``tile_busy``, ``colctl_update_q``
+   F43  slice  7.4 ns  29 of 30, 96.7%  19 of 20, 95%   ``tile_busy``, ``colctl_update_q``
+   F40  tile   7.4 ns  29 of 30, 96.7%  20 of 20, 100%  ``~rst_n`` in ``ctl_update``
+   ===  =====  ======  ===============  ==============  ======================================
 
-The H reload and release mutant lets an illegal word pulse the H reload or
-release while it stops the run. It survived all three runs of the first
-round. It now fails at the unload, whose first reload finds the state moved
-by the H reload step and stops with cause 2 (STOP_PC 138 in place of the
-illegal release at 146). With the release pulse alone, the state leaves
-EXCHANGED at the illegal release, and the H write of the run after it stops
-with cause 2 after 6 cycles. Two mutants of the first round fail the
-illegal run alone, and each gives one error in both rounds. ILLEGAL not
-reset fails at the ``rst_n`` sweep, and ILLEGAL set without a valid word
-fails at the word behind a HALT.
+Besides these, the slice draw held two mutants that the check proved
+equivalent (the enable of the output corner-turn's store gate held at 1,
+and the first stage of the APB request synchronizer left without reset) and
+one that it set aside by its rule on RAM pins and word order and drew
+again (an address bit of an output staging SRAM inverted). The tile draw
+held three mutants proved equivalent and one more in the control draw. No
+drawn mutant lies in the illegal-operation logic of ``pea_seq``, which the
+hand-made mutants of section 9.3 cover.
 
-The sign-off mutant check leaves the survivors below, at the slice in run
-M3 and at the tile in run M1. None of them changes the slice ports after a
-reset, so they are recorded as equivalent with the reasoning given.
+9.2 Survivors
+-------------
+
+None of the survivors changes the slice ports after a reset, so each is
+recorded as equivalent with the reasoning given below. The same three
+survived in runs M3 (slice) and M1 (tile).
 
 .. table:: Surviving mutants
 
@@ -668,48 +678,98 @@ reset, so they are recorded as equivalent with the reasoning given.
 The ``~rst_n`` term of the column control gate enable in ``pea_colctl`` is
 caught by the inflight case, which counts the operations that complete
 after ``rst_n`` falls. The ``bc_sp`` term of the element enable in
-``pea_bcast`` survived run M1 and is caught since run M3 by the add16 case,
-whose load ends its last window on a zero element control word
-(section 3).
+``pea_bcast`` is caught by the add16 case (run M3), whose load ends its last
+window on a zero element control word (section 3).
 
-10. 135 MHz grade
-=================
+9.3 Hand-made mutants of the illegal-operation logic
+----------------------------------------------------
 
-At the 135 MHz grade the bench runs with ``clk`` at 7.4 ns from a copy of
-the release 1.3 sources with one more patch on the bench
-(``eco/tb_135.patch``, built in ``build/eco/src_135`` by
-``make eco-src-135``). Both 135 MHz design descriptions take their bench
-from that copy, and the tile's bench reads the release 1.3 slice around
-the tile. ``tb/`` is unchanged.
+Thirteen mutants of the illegal-operation logic were made by hand in
+``pea_seq`` and run at commit ``d92d926`` with the apb, errors and illegal
+runs, with the plusargs of the design description. That commit holds the
+present RTL and bench but for the bench's changes for 7.4 ns, which leave
+every run at 8 ns as it was (section 2.1). The unmutated RTL passes all
+three runs, and the errors run fails on none of the mutants.
 
-The patch concerns the clock phases. ``clk`` and ``pclk`` repeat every
-40 ns at 8 ns, with one ``pclk`` falling edge inside a low half of ``clk``
-at which the sweeps of the reset test launch their transfers. At 7.4 ns
-they repeat every 740 ns, and such an edge meets ``clk`` at 18 phases. An
-undisturbed transfer ends 149.0 ns after its launch at some phases and
-129.0 ns at others, so each ``rst_n`` sweep and each sweep of both resets
-now takes an undisturbed reference at every phase and judges each launch
-against its own. The common period is computed from the two clock periods.
-A ``pclk`` falling edge on a ``clk`` edge launches nothing, and a
-``presetn`` assertion that would meet a ``clk`` edge falls 0.1 ns after
-it. At 8 ns the patched bench runs exactly as the released one.
+The H reload and release mutant survived that round, and the illegal run
+gained its H reload and H release steps for it (section 4.4). That mutant,
+each of its two halves, and the two mutants that only the illegal run had
+caught were then run again with the illegal run alone, which the unmutated
+RTL passes. The table below gives the runs that fail and the first error of
+the illegal run, from the later round where a mutant was run in both.
 
-The table below gives the fault cases that the reset run must fail at
-7.4 ns (``make check-faults-bench-135``), with the sweep errors of each.
+.. table:: Hand-made mutants of the illegal-operation logic
 
-.. table:: Fault cases of the 135 MHz bench
+   ==========================================  ==============  ===================================================
+   Mutant                                      Caught by       First error of the illegal run
+   ==========================================  ==============  ===================================================
+   code 11 not illegal (op >= 12)              illegal, apb    start to done 16 cycles, the model gives 6
+   code 15 not illegal                         illegal, apb    start to done 92 cycles, the model gives 20
+   illegal term left out of the fault          illegal, apb    start to done 16 cycles, the model gives 6
+   illegal term left out of the issue          illegal, apb    start to done 15 cycles, the model gives 6
+   cause 1 in place of 0                       illegal, apb    STATUS 000f0026, expected 000f0022
+   cause 3 in place of 0                       illegal, apb    STATUS 000f002e, expected 000f0022
+   ILLEGAL not cleared by ``start``            illegal, apb    STATUS 0031002e, expected 0031000e
+   ILLEGAL not reset by ``rst_n``              illegal         STATUS 00000020, expected 00000000
+   ILLEGAL set on every error stop             illegal, apb    STATUS 0031002e, expected 0031000e
+   ILLEGAL set without a valid word            illegal         STATUS 00550020, expected 00550000
+   STATUS bit 5 stuck at 0                     illegal, apb    STATUS 000f0002, expected 000f0022
+   STATUS bit 5 taken from ERROR               illegal, apb    STATUS 0031002e, expected 0031000e
+   H reload and release of an illegal word     illegal         STATUS 008a000a, expected 00920022
+   H reload of an illegal word alone           illegal         STATUS 008a000a, expected 00920022
+   H release of an illegal word alone          illegal         start to done 6 cycles, the model gives 17
+   ==========================================  ==============  ===================================================
 
-   =================  ==================================================  ==========
-   Case               Fault                                               Errors
-   =================  ==================================================  ==========
-   ``one_reference``  one undisturbed reference for every launch          4
-   ``late_reset``     ``rst_n`` seen one ``pclk`` cycle late over APB     31
-   ``late_ack``       acknowledge seen one ``pclk`` cycle late over APB   15
-   =================  ==================================================  ==========
+The H reload and release mutant lets an illegal word pulse the H reload or
+release while it stops the run. It fails at the unload, whose first
+reload finds the state moved by the H reload step and stops with cause 2
+(STOP_PC 138 in place of the illegal release at 146). With the release
+pulse alone, the state leaves EXCHANGED at the illegal release, and the H
+write of the run after it stops with cause 2 after 6 cycles. Two mutants
+fail the illegal run alone, each with one error. ILLEGAL not reset fails at
+the ``rst_n`` sweep, and ILLEGAL set without a valid word fails at the word
+behind a HALT.
 
-The runs, the failing lines before the patch and the open items are in the
-record of the testbench at 7.4 ns (runs R1 to R8). The APB test's start
-sweeps and the edge select check keep the fixed-phase launch of 8 ns, and
-at 7.4 ns their launches meet several ``clk`` phases. They pass at ten
-``pclk`` phases with the same outcome, but the written edge that they find
-could move by one cycle between launches.
+10. Both grades
+===============
+
+The testbench runs unchanged at both grades. Its checks at each grade on
+the present RTL gave the results below, with every run passing.
+
+.. table:: Bench checks at both grades
+
+   ===  =====  ======  ====  ==========================  ==========================
+   Run  Level  Period  Runs  Line coverage               Branch coverage
+   ===  =====  ======  ====  ==========================  ==========================
+   F42  slice  8 ns    12    866 of 866 (at least 90%)   319 of 319 (at least 90%)
+   F43  slice  7.4 ns  12    866 of 866                  319 of 319
+   F40  tile   7.4 ns  11    164 of 164                  69 of 69
+   ===  =====  ======  ====  ==========================  ==========================
+
+The phases of section 2.1 matter at 7.4 ns. An undisturbed CONTROL write
+ends 149.0 ns after its launch when it is launched 1.1 to 3.5 ns after a
+``clk`` falling edge, and 129.0 ns after it from 3.7 to 4.5 ns (record of
+runs R1 to R8, section 2). A sweep judged against a single reference
+reports a correct reply at the other phase as an error, which is the first
+fault case below.
+
+``make check-faults-bench`` runs the reset test at 7.4 ns in the simulator
+on the sources and on each fault case of ``tests/cases/bench_135``. It
+fails unless the sources pass and every case fails with an error of a reset
+sweep, and a case that does not build counts as missed. The cases and the
+sweep errors of each are given below, from run R7.
+
+.. table:: Fault cases of the reset sweeps at 7.4 ns (run R7)
+
+   =================  ======  ==================================================  ======
+   Case               Kind    Fault                                               Errors
+   =================  ======  ==================================================  ======
+   ``one_reference``  bench   one undisturbed reference for every launch          4
+   ``late_reset``     design  ``rst_n`` seen one ``pclk`` cycle late over APB     31
+   ``late_ack``       design  acknowledge seen one ``pclk`` cycle late over APB   15
+   =================  ======  ==================================================  ======
+
+``one_reference`` passes at 8 ns (run R8), where there is one phase. The two
+design faults also fail at 8 ns, with 28 and 15 errors. The fault cases run
+in the simulator from a four-state start, while sign-off runs the bench in
+Verilator from a random start, and only the reset run is repeated for them.

@@ -17,7 +17,8 @@ latch and SRAM word starts unknown. Both clocks run (``clk`` at 8 ns and
 ``presetn`` for 8 ``pclk`` cycles while every other input is idle (stream
 valids 0, ``m_axis_tready`` 1, APB idle, and ``start``, ``scan_en``,
 ``test_mode`` and the mesh inputs 0). The resets are applied in one of three
-orders.
+orders. The check runs the RTL without delays and does not depend on the
+``clk`` period, so its run at 8 ns serves both grades.
 
 .. table:: Reset orders
 
@@ -157,7 +158,14 @@ below change the stimulus and name the log.
 6. Result
 =========
 
-The runs below were made on the RTL as it stands.
+The default run was made on the present RTL, with the illegal-operation
+logic and its STATUS bit, in the sign-off record of runs F39 to F43
+(``make signoff`` at commit ``e3797ca``). That logic adds one flop, ILLEGAL,
+which is cleared by ``rst_n`` and which the run reads back as STATUS bit 5.
+The runs in the other orders and with ``+rst_cycles=2`` were made on the
+RTL of commit ``cabe2ee``, before that logic (record "Four-state reset
+check finds an unknown tlast"). The runs with ``+x_input=rst_n`` and
+``+preset_cycles=1`` are in no run record.
 
 .. table:: Runs
 
