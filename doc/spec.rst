@@ -466,8 +466,9 @@ a HALT runs from ``start`` to ``done`` in at most 70 cycles.
 ``clk`` runs at 125 MHz (135 MHz in the faster grade) and ``pclk`` at
 50 MHz, asynchronous to each other. In ``scan_shift`` both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 
-The block has two speed grades on one layout. The chip chooses the ``clk`` frequency, and the same GDS serves either grade. Both
-grades are timed at the slow corner (1.08 V, 125 C).
+The block has two speed grades on one layout. The chip chooses the ``clk``
+frequency, and the same GDS serves either grade. Both grades are timed at
+the slow corner (1.08 V, 125 C).
 
 .. table:: Speed grades
 
