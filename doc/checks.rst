@@ -1192,6 +1192,103 @@ arrangement-picture`` draws the arrangement into
 ``doc/images/pea_chip_arrangement.png``. The run record "Arrangement of
 eight slices, runs AR1 to AR3" gives the results.
 
+3.11 Abstract against release 1.6
+---------------------------------
+
+A chip built for release 1.6 places the slice by that release's abstract,
+so every later slice layout must hand off an abstract that the chip can take
+unchanged. ``make check-abstract`` compares the slice's hand-off LEF and
+pin order file with those of release 1.6, which are kept as the reference
+in ``tests/cases/abstract/`` (308 pins with 722 pin rectangles, and 722
+pin order lines). It is defined in ``checks/abstract.mk`` and runs
+``checks/abstract.py``, which needs only Python 3. It reads the files as
+they stand and builds nothing. The files are named by the make variables
+below.
+
+.. table:: Abstract check files
+
+   =====================  =================================================  ==========================
+   Variable               Default                                            Use
+   =====================  =================================================  ==========================
+   ``ABSTRACT_LEF``       ``build/handoff/pea_slice/pea_slice.lef``          new abstract
+   ``ABSTRACT_PINS``      ``build/handoff/pea_slice/pea_slice_pins.txt``     new pin order
+   ``ABSTRACT_REF_LEF``   ``tests/cases/abstract/pea_slice.lef``             release 1.6 abstract
+   ``ABSTRACT_REF_PINS``  ``tests/cases/abstract/pea_slice_pins.txt``        release 1.6 pin order
+   =====================  =================================================  ==========================
+
+The items compared are given below. A difference in any of them fails the
+check.
+
+.. table:: Abstract check items
+
+   =============  ==============================================================
+   Item           Equal to the reference
+   =============  ==============================================================
+   macro          MACRO name, ``SIZE``, ``CLASS``, ``FOREIGN`` with its origin,
+                  ``ORIGIN`` and ``SYMMETRY``, which must also be ``X Y``
+   pins           set of signal pins by name, and each pin's ``DIRECTION``,
+                  ``USE``, number of ``PORT`` groups and the layer and corners
+                  of every ``RECT`` in its ports
+   supply         ``VDD`` with ``USE POWER`` and ``VSS`` with ``USE GROUND``,
+                  both present, and every rectangle of each
+   pin order      every line that does not start with ``#``, in order
+   =============  ==============================================================
+
+The rectangles of a pin are compared as a set, so their order in the file
+does not matter. Each corner is compared exactly in database units of
+0.001 um, and a coordinate off that grid stops the check. The comment lines
+of the pin order file are left out, because they name the script that wrote
+it. The pin order is compared line by line, so a missing line is reported
+on every line after it.
+
+Obstructions (``OBS``) and the antenna figures of the pins (every
+statement that starts with ``ANTENNA``) may differ and are not compared.
+Both follow the wiring inside the slice, which every new layout changes, and
+a chip that takes a new layout runs its own routing, antenna, DRC, LVS and
+timing checks again with the new views. The check prints the number of
+obstruction layers and shapes and of antenna lines in the new LEF, so an
+abstract that lost them is seen.
+
+The reader knows only the statements that the slice's hand-off writes. Any
+other statement inside a pin, a port or the macro (for example ``SHAPE``,
+``POLYGON``, ``VIA`` or ``RECT MASK``) stops the check, so that nothing in
+a pin is skipped unseen. A missing or empty file, a pin order with comment
+lines only, and a LEF with no ``MACRO`` or more than one also stop it.
+
+The check prints one line for each item that passes and one for each of the
+first 20 differences, then a line on what was not compared, then a summary
+with the number of pins, rectangles and pin order lines compared and the
+number of differences. ``build/checks/abstract.rpt`` lists every difference.
+The exit status is 0 when nothing differs, 1 when something differs and 2
+when a file cannot be read or a statement is not understood.
+
+``make check-faults-abstract`` runs the check on the unchanged files first
+and then on four copies in ``build/checks/abstract_faults/``, each with one
+change. The cases are given below.
+
+.. table:: Abstract check fault cases
+
+   =====================  ======================================================  ======  ===================================
+   Case                   Change                                                  Status  Line that must be printed
+   =====================  ======================================================  ======  ===================================
+   ``moved_pin``          the rectangle of ``apb_addr[0]`` moved 0.48 um east,    1       ``pin apb_addr[0]``
+                          one Metal2 track along the north edge
+   ``swapped_lines``      the first two pin lines of the pin order swapped        1       ``pin order line``
+   ``unknown_statement``  ``SHAPE ABUTMENT`` added to the pin ``apb_addr[0]``     2       ``is not understood in PIN
+                                                                                          apb_addr[0]``
+   ``comments_only``      the pin order with its comment lines only               2       ``holds comments only``
+   =====================  ======================================================  ======  ===================================
+
+A case passes only if the check ends with its status and prints the named
+line, and that line is not printed for the unchanged files. A new layout
+that already differs from the reference therefore cannot stand in for the
+fault. The pin and the track are set by ``ABSTRACT_FAULT_PIN`` and
+``ABSTRACT_TRACK_UM``.
+
+The check does not compare how the rectangles of a pin are split between
+its ``PORT`` groups, only their number, and it does not judge the pins
+against the routing grid, which the arrangement check of section 3.10 does.
+
 4. Exit criteria and fault runs
 ===============================
 
