@@ -116,6 +116,52 @@ corner, 1.00 at the typical corner and 0.88 at the fast corner, the scales
 that sign-off applies to these rules, and each Liberty view is written from
 the SPEF of its corner. Resistance is not scaled.
 
+2.4 Constraints with a resolved reference
+-----------------------------------------
+
+The project's constraints count the port delays from the register nearest
+the mean clock arrival (section 4.2), which a procedure of the sign-off
+command finds when the constraints are read. A chip team without that
+command reads the resolved copies instead. ``make handoff-resolved-sdc``
+writes one for each level, mode and grade into
+``build/handoff/<level>/<level>_<mode>_resolved.sdc`` (modes ``func``,
+``func_135`` and ``scan_shift``), from the level's final database. The
+latency of every rising-edge register of each clock is taken at the slow,
+typical and fast corners, one corner a session, with the final SPEF scaled
+as in section 2.3. SRAMs, tiles and clock gates are not counted. The
+register whose largest distance from the mean over the three corners is
+least becomes the reference, and the copy names it explicitly, as in
+``-clock clk -reference_pin [get_pins {u_ctout.write_addr\[4\]$_DFFE_PP_/CLK}]``.
+A copy starts with a banner that names its generator, its source file and
+its database, and is otherwise the project's file line for line. The
+chosen registers lie within 1.6 ps of the mean at every corner on the
+release 1.6 layouts.
+
+``make check-resolved-sdc`` times every input and output port for setup
+and hold with the project's constraints and with the resolved copy, one
+corner a session as sign-off does, and compares the worst slack of each
+port. A port timed in one and not the other fails, and so does a
+difference above 0.100 ns. The differences found are listed below, for the
+release 1.6 tile and two-grade slice. The references' latencies differ by
+less than 2 ps, but a port whose register shares more of the clock tree
+with one reference than with the other gets more of the early and late
+difference of that common path credited back, up to 73 ps. A reference at
+the far end of the slice's tree, 240 ps from the mean, moves a port by
+495 ps and fails the check (``make check-faults-resolved-sdc``).
+
+.. table:: Largest port slack difference, project against resolved constraints (ns)
+
+   =========  ======================  ======  ======  ======
+   Level      Modes                   slow    typ     fast
+   =========  ======================  ======  ======  ======
+   tile       each of the three       0.057   0.035   0.000
+   slice      each of the three       0.051   0.002   0.073
+   =========  ======================  ======  ======  ======
+
+The reference of a copy is chosen on the flow's extraction, while sign-off
+extracts the layout again and chooses at each corner on its own. The two
+can name different registers near the mean.
+
 3. Placing slices
 =================
 
@@ -952,8 +998,6 @@ built for 125 MHz, the following changes.
 * The link check drives the slice ``clk`` pins with an ideal edge. The
   transition that the chip's tree gives them moves the arcs on both sides
   of a link and was not timed.
-* The constraints take their port reference from a procedure of the
-  sign-off command, which the chip team needs in order to read them.
 * The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.28 ns
   (release 1.1: 3.25 ns) slower than flat timing, because their bound in
   the SDC ignores clock latency, which a Liberty view can't express. The
