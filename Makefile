@@ -513,6 +513,7 @@ include checks/base_layers.mk
 include checks/current.mk
 include checks/row.mk
 include checks/arrangement.mk
+include checks/abstract.mk
 
 $(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
@@ -540,8 +541,8 @@ xcheck:
 # that lists a step's failure. Steps joined by '+' run side by side.
 CI_STEPS      := model-check check-grade-sdc gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) \
                  check-floorplan equiv xcheck function-pea_tile+function-pea_tile_135 \
-                 function-pea_slice+function-pea_slice_135 check-faults-bench \
-                 check-links check-folds check-faults-links check-faults-folds \
+                 function-pea_slice+function-pea_slice_135 check-faults-bench abstract-views check-abstract \
+                 check-faults-abstract check-links check-folds check-faults-links check-faults-folds \
                  check-arrangements+grade135-check-arrangements
 HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
 
@@ -549,7 +550,8 @@ HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
 # then the slices', since the slices' LVS needs a tile that is signed off,
 # and every own check at both grades.
 SIGNOFF_RUNS  := signoff-pea_tile+signoff-pea_tile_135 signoff-pea_slice+signoff-pea_slice_135
-GRADE_CHECKS  := check-grade-sdc check-grade-views check-faults-grade-views check-faults-bench
+GRADE_CHECKS  := check-grade-sdc check-grade-views check-faults-grade-views check-faults-bench \
+                 check-abstract check-faults-abstract
 SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates check-hold-count check-spares \
                  check-test-power+grade135-check-test-power xcheck equiv check-model-slice \
                  grade135-check-model-slice check-links+grade135-check-links check-folds grade135-check-folds \
@@ -560,7 +562,7 @@ SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates ch
 SIGNOFF_STEPS := gds handoff $(SIGNOFF_RUNS) $(GRADE_CHECKS) $(SLICE_CHECKS)
 STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%) abstract-views
 STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat \
-                 check-faults-folds=supply_pins_release_1_2
+                 check-abstract=abstract_vs_release_1_6 check-faults-folds=supply_pins_release_1_2
 
 # $(1) target, $(2) steps, $(3) settings for every step
 define run_steps

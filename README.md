@@ -143,7 +143,7 @@ Open on main, listed in `tb/pending`, while release 2.0 is in progress:
   its PE SRAM reads (-0.183 ns at slow in a timing-only sign-off run), so
   its 135 MHz configuration is listed (`pea_slice_135:slack`).
 - Its abstract differs from release 1.6's in the supply pins, which are
-  release 1.2's TopMetal2 straps.
+  release 1.2's TopMetal2 straps, so the abstract check fails as listed.
 
 Open in release 1.6 and on main, listed in `tb/pending`:
 
@@ -262,7 +262,8 @@ command's early constraint checks on the placed levels, the floorplan
 check, the equivalence proof of each final netlist, the four-state reset
 check, the sign-off command's lock, design, bench, coverage and mutant
 checks of the tile and the slice at both grades, the fault cases of the
-bench's reset sweeps at 7.4 ns, the link check on the committed views, the fold
+bench's reset sweeps at 7.4 ns, the abstract check against release 1.6
+with its fault cases, the link check on the committed views, the fold
 check, their fault runs, and the arrangements of eight slices at both
 grades.
 
