@@ -41,8 +41,10 @@ SRAM_GDS     := $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 TILE_RTL     := rtl/pea_pkg.sv rtl/lib/pea_clkgate.sv $(sort $(wildcard rtl/tile/*.sv))
 SLICE_RTL    := rtl/pea_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
                 rtl/pea_slice.sv rtl/tile/pea_tile.sv
+# The slice is synthesized and laid out against the 135 MHz constraints,
+# since one layout serves both grades.
 pea_tile_SDC  := constraints/pea_tile_func.sdc
-pea_slice_SDC := constraints/pea_slice_func.sdc
+pea_slice_SDC := constraints/pea_slice_func_135.sdc
 
 # Speed grades. GRADE=135 names the 135 MHz constraints to the own checks,
 # whose reports then go to folders of their own.
@@ -142,9 +144,9 @@ $(eval $(call layout_stage,pea_tile,eco,$(TILE)/route/pea_tile.odb))
 $(eval $(call layout_stage,pea_slice,floorplan,$(SLICE)/synth/pea_slice.v $(pea_slice_SDC) $(TILE_VIEWS)))
 $(eval $(call layout_stage,pea_slice,pdn,$(SLICE)/floorplan/pea_slice.odb))
 $(eval $(call layout_stage,pea_slice,place,$(SLICE)/pdn/pea_slice.odb))
-$(eval $(call layout_stage,pea_slice,clock,$(SLICE)/place/pea_slice.odb))
-$(eval $(call layout_stage,pea_slice,route,$(SLICE)/clock/pea_slice.odb))
-$(eval $(call layout_stage,pea_slice,eco,$(SLICE)/route/pea_slice.odb))
+$(eval $(call layout_stage,pea_slice,clock,$(SLICE)/place/pea_slice.odb flow/pea_slice/clock_pins.tcl))
+$(eval $(call layout_stage,pea_slice,route,$(SLICE)/clock/pea_slice.odb flow/pea_slice/clock_pins.tcl))
+$(eval $(call layout_stage,pea_slice,eco,$(SLICE)/route/pea_slice.odb flow/pea_slice/clock_pins.tcl))
 
 floorplan-tile:  $(TILE)/floorplan/pea_tile.odb
 place-tile:      $(TILE)/place/pea_tile.odb
@@ -209,15 +211,17 @@ gds: $(TILE)/final/pea_tile.gds $(SLICE)/final/pea_slice.gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 # GDS, abstract LEF, netlist, SPEF, Liberty at each corner, the constraints
-# of both modes (the functional ones at both grades) and the pin order of
-# each level, from its final files. The
+# of both modes (the functional ones at both grades), each with a copy whose
+# port reference is resolved on the final database (flow/resolved_sdc.mk),
+# and the pin order of each level, from its final files. The
 # slice is timed flat, so its views need the tile's final files as well.
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_LEVELS   := pea_tile pea_slice
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_TEXT      = $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1)_pins.txt
-HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_SDC:%=$(1)_%.sdc) $(HANDOFF_TEXT)
+HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_SDC:%=$(1)_%.sdc) \
+                    $(HANDOFF_SDC:%=$(1)_%_resolved.sdc) $(HANDOFF_TEXT)
 HANDOFF_SDC      := func func_135 scan_shift
 pea_tile_PARTS   :=
 pea_slice_PARTS  := pea_tile
@@ -255,7 +259,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/inputs.sha1
 
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/inputs.sha1
 	@echo "handoff: $(1) $$*"
-	@FLOW_BLOCK=$(1) FLOW_BUILD=$($(1)_FROM) FLOW_SDC=$($(1)_SDC) FLOW_VIEW=$$* FLOW_HANDOFF=$$(@D) \
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$($(1)_FROM) FLOW_SDC=constraints/$(1)_func.sdc FLOW_VIEW=$$* FLOW_HANDOFF=$$(@D) \
 	 $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$$*.log 2>&1 \
 	 || { tail -20 $(HANDOFF_WORK)/$(1)/$$*.log; exit 1; }
 
@@ -514,6 +518,7 @@ include checks/current.mk
 include checks/row.mk
 include checks/arrangement.mk
 include checks/abstract.mk
+include flow/resolved_sdc.mk
 
 $(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
@@ -551,7 +556,7 @@ HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
 # and every own check at both grades.
 SIGNOFF_RUNS  := signoff-pea_tile+signoff-pea_tile_135 signoff-pea_slice+signoff-pea_slice_135
 GRADE_CHECKS  := check-grade-sdc check-grade-views check-faults-grade-views check-faults-bench \
-                 check-abstract check-faults-abstract
+                 check-abstract check-faults-abstract check-resolved-sdc check-faults-resolved-sdc
 SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates check-hold-count check-spares \
                  check-test-power+grade135-check-test-power xcheck equiv check-model-slice \
                  grade135-check-model-slice check-links+grade135-check-links check-folds grade135-check-folds \
@@ -561,8 +566,7 @@ SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates ch
                  check-arrangements+grade135-check-arrangements
 SIGNOFF_STEPS := gds handoff $(SIGNOFF_RUNS) $(GRADE_CHECKS) $(SLICE_CHECKS)
 STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%) abstract-views
-STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat \
-                 check-abstract=abstract_vs_release_1_6 check-faults-folds=supply_pins_release_1_2
+STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat
 
 # $(1) target, $(2) steps, $(3) settings for every step
 define run_steps

@@ -47,13 +47,11 @@ POWER_PCLK_NS   ?= 20
 POWER_CLOCKS     = clk=$(POWER_PERIOD) pclk=$(POWER_PCLK_NS)
 POWER_SIM       ?= tools/power_sim.sh
 
-# The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins.
-# The slice of release 1.3 and before is fed at the same pitch along its
-# TopMetal2 pins, and the release 1.4 slice at its TopMetal1 pins on the
-# north and south edges, each of which is shorter than the pitch and so
-# gets one source.
+# The tile is fed where the slice's TopMetal1 straps cross its Metal5 pins,
+# and the slice at its TopMetal1 pins on the north and south edges, each of
+# which is shorter than the pitch and so gets one source.
 IR_PITCH       ?= 60.48
-IR_SLICE_LAYER ?= $(if $(filter pea_slice pea_slice_eco,$(SLICE_BUILD)),TopMetal2,TopMetal1)
+IR_SLICE_LAYER ?= TopMetal1
 
 POWER_WORK     := $(CHECK_WORK)/power
 IR_WORK        := $(CHECK_WORK)/ir

@@ -12,7 +12,8 @@ load_stage place
 # ----------------------------------------------------------------------------
 # The tree reaches the four tile clock pins through their root gates, and the
 # slice's own registers. Leaf clusters hold at most eight sinks, the fanout
-# limit of the PDK's Liberty.
+# limit of the PDK's Liberty, and the skew is held to the top registers'
+# share of the budget.
 set cts_options {}
 run_hook clock
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -29,12 +30,22 @@ read_constraints 1
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Tile and SRAM clock pins
 # ----------------------------------------------------------------------------
-set earliest [expr {[register_median] - $sram_clock_advance}]
-puts [format "clock: SRAM clock pins no earlier than %.3f ns" $earliest]
-bypass_sram_buffers $sram_read_lead $earliest
+# The tiles' mean goes to the middle of the top registers, and each PE SRAM
+# and the store get a branch of their own that lands them ahead of it.
+# Hold is repaired only after this, so that the SRAM inputs get the delay
+# that their hold needs at the moved clocks.
+centre_tiles 1
+branch_srams
+estimate_parasitics -placement
+choose_branches
+detailed_placement
+estimate_parasitics -placement
+size_srams
+report_srams [stage_dir clock]/sram_clock.rpt
 report_clock_skew > [stage_dir clock]/skew.rpt
+save_step clock 2_branches
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Slice timing ECO on the routed database
+# Slice clock trim and timing ECO on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -8,13 +8,52 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage route 1
 read_corner_spefs [stage_dir route]/$block.spef
 
+proc route_changed {nets} {
+    global_route -start_incremental
+    remove_wires $nets
+    global_route -end_incremental
+    detailed_route -output_drc [stage_dir eco]/drc.rpt \
+        -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $::signal_layers -] 1] \
+        -verbose 1
+}
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+    write_spef [stage_dir eco]/$::block.spef
+    read_corner_spefs [stage_dir eco]/$::block.spef
+}
+
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+# Placement estimates of the clock arrivals were found up to 0.4 ns off on
+# long branches, so the tiles' delay buffers and the SRAM branches are
+# trimmed again on extracted wires, a round at a time, until none
+# changes. The last round only sizes, so that it ends on wires that its
+# own choices were made on.
+remove_fillers
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+    set before  [record_places]
+    centre_tiles
+    set branches [size_srams [expr {$round < $clock_trim_rounds}]]
+    set touched [touched_nets $before]
+    puts "eco: clock trim round $round, [llength $touched] nets touched, [llength $branches] branch nets changed"
+    if {[llength $touched] + [llength $branches] == 0} {
+        break
+    }
+    detailed_placement
+    route_changed [lsort -unique [concat [touched_nets $before] $branches]]
+    extract
+}
+report_srams [stage_dir eco]/sram_clock.rpt
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Repair reads the extracted wires. Only cells that it adds, moves or resizes
 # lose their wires, so the rest of the routing stays as it is.
 set before [record_places]
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -38,7 +77,6 @@ save_stage eco
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef [stage_dir eco]/$block.spef
-read_corner_spefs [stage_dir eco]/$block.spef
+extract
+report_srams [stage_dir eco]/sram_clock.rpt
 report_stage eco

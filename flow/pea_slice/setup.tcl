@@ -9,7 +9,7 @@ source $lib_dir/pins.tcl
 source $lib_dir/scan.tcl
 source $lib_dir/eco.tcl
 source $lib_dir/spares.tcl
-source $lib_dir/sram_clock.tcl
+source [file join [file dirname [info script]] clock_pins.tcl]
 
 # ----------------------------------------------------------------------------
 # Views
@@ -75,6 +75,10 @@ set top2_offset           15.12
 set sram_strap_width      2.20
 set sram_strap_pitch      20.16
 set sram_strap_offset     5.04
+set supply_pin_layer      TopMetal1
+set supply_pin_depth      3.00
+set supply_strap_share    0.90
+set supply_joint_length   10.00
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -100,8 +104,30 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
-set sram_clock_advance    0.25
-set sram_read_lead        0.30
+set cts_max_skew          0.10
+set clock_trim_rounds     5
+
+# The tile's own mean flop insertion at the slow corner is that of layout
+# T5. The clock check holds each SRAM clock pin to at most 0.30 ns ahead of
+# the tiles' mean at the slow corner. The branches aim at 0.20 to 0.28 ns,
+# since extracted arrivals came out earlier than estimated.
+set tile_flop_insertion   1.475
+set tile_leaf_cell        sg13g2_buf_16
+set tile_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tile_clock_tolerance  0.03
+set advanced_srams        {u_pemem* u_store.u_sram.u_macro}
+set sram_clock_advance    0.24
+set sram_clock_window     0.04
+set sram_tap_levels       6
+set sram_branch_cell      sg13g2_buf_8
+set sram_branch_sizes     {sg13g2_buf_8 sg13g2_buf_16}
+set sram_trim_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_capture_taps     {u_pemem* u_store.u_sram.u_macro}
+set sram_near_um          300
+set sram_tap_delays       3
+set sram_delay_cell       sg13g2_buf_2
+set sram_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_trim_gain        0.005
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -110,7 +136,7 @@ set sram_read_lead        0.30
 # flow's extraction and sign-off's.
 set slew_margin           10
 set cap_margin            10
-set setup_margin          0.0
+set setup_margin          0.1
 set hold_margin           0.05
 
 # ----------------------------------------------------------------------------

@@ -66,6 +66,7 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
+set cts_max_skew          0.20
 
 # ----------------------------------------------------------------------------
 # Repair
