@@ -3,7 +3,7 @@
 # Clock tree options of the router's own
 # ============================================================================
 
-# The tree builder spends skew on timing unless it is bounded. The bound is
-# the tile's share of the slice skew budget, and the slice tree keeps the
-# same bound at its own registers.
-lappend cts_options -max_skew 0.20
+# The tree builder spends skew on timing unless it is bounded. Each level
+# gives its bound in cts_max_skew: the tile its share of the slice skew
+# budget, the slice the top registers' share.
+lappend cts_options -max_skew $::cts_max_skew
