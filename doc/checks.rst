@@ -34,36 +34,53 @@ files as they stand. The targets are listed below.
 
 .. table:: Check targets
 
-   =====================  ================================  ==============================================
-   Target                 Script                            Reports in ``build/checks``
-   =====================  ================================  ==============================================
-   ``check-pins``         ``checks/pin_offsets.tcl``        ``pin_offsets.rpt``
-   ``check-clock``        ``checks/clock_tree.tcl``         ``clock_tree_<corner>.rpt``
-   ``check-flat``         ``checks/flat_timing.tcl``        ``flat_timing_<corner>.rpt``, ``.paths``,
-                                                            ``.offsets``
-   ``check-model``        ``checks/model_vs_flat.tcl``      ``model_vs_flat_tile_<corner>.rpt``, and
-                                                            ``_flat.rpt`` with the ``.flat`` table
-   ``check-model-slice``  ``checks/model_vs_flat.tcl``      ``model_vs_flat_slice_<corner>.rpt``
-   ``check-exit``         pins, clock and tile views        as above
-   ``check-faults``       ``checks/faults.tcl``, then       ``faults/``
-                          pins, clock and tile views
-   ``checks``             all but the slice views           as above
-   ``check-base-layers``  ``checks/base_layers.py``         ``base_layers/<level>.rpt`` (section 3.7)
-   ``check-links``        ``checks/row_links.tcl``          ``row_links_<corner>.rpt``, ``.links``,
-                                                            ``row_links.rpt`` (section 3.8)
-   ``check-links-flat``   ``checks/row_links.tcl``          ``row_links_flat_<corner>.rpt``
-   ``check-folds``        ``checks/fold_links.tcl``         ``fold_links_<corner>.rpt``, ``.links``,
-                                                            ``fold_links.rpt`` (section 3.8)
-   ``check-faults-``      ``checks/fold_links.tcl`` with    ``faults/fold_links_slow.rpt``
-   ``folds``              a route beyond its window
-   ``check-arrangement``  ``checks/arrangement.py``         ``arrangement_<run>.rpt``, ``.def``
-                                                            (section 3.10)
-   ``check-faults-``      ``checks/arrangement.py`` on      ``arrangement_faults/``
-   ``arrangement``        four wrong inputs
-   ``check-current``      ``checks/current_density.py``     ``current_density.rpt`` (section 3.9)
-   ``check-faults-``      ``checks/current_density.py``     ``current_faults/<case>.rpt``
-   ``current``            on two wrong inputs
-   =====================  ================================  ==============================================
+   ===========================  ==================================  ==============================================
+   Target                       Script                              Reports, in ``build/checks`` unless a folder
+                                                                    is named
+   ===========================  ==================================  ==============================================
+   ``check-pins``               ``checks/pin_offsets.tcl``          ``pin_offsets.rpt``
+   ``check-clock``              ``checks/clock_tree.tcl``           ``clock_tree_<corner>.rpt``
+   ``check-flat``               ``checks/flat_timing.tcl``          ``flat_timing_<corner>.rpt``, ``.paths``,
+                                                                    ``.offsets``
+   ``check-model``              ``checks/model_vs_flat.tcl``        ``model_vs_flat_tile_<corner>.rpt``, and
+                                                                    ``_flat.rpt`` with the ``.flat`` table
+   ``check-model-slice``        ``checks/model_vs_flat.tcl``        ``model_vs_flat_slice_<corner>.rpt``
+   ``check-exit``               pins, clock and tile views          as above
+   ``check-faults``             ``checks/faults.tcl``, then         ``faults/``
+                                pins, clock and tile views
+   ``checks``                   all but the slice views             as above
+   ``check-base-layers``        ``checks/base_layers.py``           ``base_layers/<level>.rpt`` (section 3.7)
+   ``check-links``              ``checks/row_links.tcl``            ``row_links_<corner>.rpt``, ``.links``,
+                                                                    ``row_links.rpt`` (section 3.8)
+   ``check-links-flat``         ``checks/row_links.tcl``            ``row_links_flat_<corner>.rpt``
+   ``check-faults-links``       ``checks/row_links.tcl`` with a     ``faults/`` (section 4.2)
+                                skew beyond its window
+   ``check-folds``              ``checks/fold_links.tcl``           ``fold_links_<corner>.rpt``, ``.links``,
+                                                                    ``fold_links.rpt`` (section 3.8)
+   ``check-faults-folds``       ``checks/fold_links.tcl`` with a    ``faults/`` (section 4.2)
+                                route beyond its window
+   ``check-arrangement``        ``checks/arrangement.py``           ``arrangement_<run>.rpt``, ``.def``
+                                                                    (section 3.10)
+   ``check-faults-``            ``checks/arrangement.py`` on        ``arrangement_faults/``
+   ``arrangement``              four wrong inputs
+   ``check-current``            ``checks/current_density.py``       ``current_density.rpt`` (section 3.9)
+   ``check-faults-current``     ``checks/current_density.py``       ``current_faults/<case>.rpt``
+                                on two wrong inputs
+   ``check-abstract``           ``checks/abstract.py``              ``abstract.rpt`` (section 3.11)
+   ``check-faults-abstract``    ``checks/abstract.py`` on four      ``abstract_faults/``
+                                wrong inputs
+   ``check-resolved-sdc``       ``checks/port_reference.tcl``       ``build/handoff/work/resolved_checks/``
+                                                                    (section 3.12)
+   ``check-faults-``            ``flow/resolve_sdc.tcl`` with a     ``build/handoff/work/resolved_checks/faults/``
+   ``resolved-sdc``             far reference, then
+                                ``checks/port_reference.tcl``
+   ``check-grade-views``        ``flow/handoff.tcl`` with the       ``build/handoff/work/grade_135/``
+                                135 MHz constraints                 (section 3.12)
+   ``check-faults-``            ``flow/handoff.tcl`` with the       ``build/handoff/work/grade_fault.log``
+   ``grade-views``              scan shift constraints
+   ``check-faults-bench``       the simulator's reset run on each   ``build/bench135/faults/`` (section 3.13)
+                                case of ``tests/cases/bench_135``
+   ===========================  ==================================  ==============================================
 
 The timing targets run once a corner, one corner a session, because a
 session with several corners mixes their clock latencies. ``check-flat`` and
@@ -98,20 +115,20 @@ make prints its ``Error`` line. The full tool log of each run is kept beside its
 Where a level has no ``final`` folder yet, its ``eco`` and then its
 ``route`` stage are read.
 
-The own checks read the released slice unless two make variables name
-another slice build and source root, as for the metal-only change of
-release 1.3 (Conchoid-PEA physical flow, section 11). ``make signoff`` sets
-both for all of its steps. They are given below.
+The own checks read the slice in ``build/pea_slice`` and the sources of
+the repository. Two make variables name another slice build and source
+root, as a metal-only change on the released database needs (Conchoid-PEA
+physical flow, section 11). ``make signoff`` and ``make ci`` leave both at
+their defaults. They are given below.
 
 .. table:: Slice build of the own checks
 
    ===============  =============  ==============================================================
    Variable         Default        Use
    ===============  =============  ==============================================================
-   ``SLICE_BUILD``  ``pea_slice``  folder under ``build`` whose ``final`` files are the slice's,
-                                   for example ``pea_slice_eco``
-   ``SLICE_SRC``    empty          root of the RTL and bench, for example ``build/eco/src``; the
-                                   repository when empty
+   ``SLICE_BUILD``  ``pea_slice``  folder under ``build`` whose ``final`` files are the slice's
+   ``SLICE_SRC``    empty          root of the RTL and bench of that build, the repository when
+                                   empty
    ===============  =============  ==============================================================
 
 With another slice build, the timing checks get its netlist and SPEF
@@ -126,47 +143,53 @@ to folders of their own (``build/checks_<build>``,
 ``build/powerscan_<build>``, ``build/equiv/<build>`` and
 ``build/xcheck_<build>``), because the timing checks keep scaled SPEF copies
 by date and would take a copy of the other build. ``check-model-slice``
-compares with the hand-off views, so it fails with status 2 when
-``HANDOFF_SLICE`` names another build than ``SLICE_BUILD``.
+compares with the hand-off views, so it stops with status 2 unless
+``HANDOFF_SLICE`` names the same build as ``SLICE_BUILD`` (section 6).
 
-A slice layout of release 1.6 or later keeps its committed views and its
-hand-off in folders of its own, named after the build. The builds that do
-so are listed in ``SLICE_OWN_VIEWS`` (``pea_slice_dual``). For them the
-link and fold checks read ``views/<build>`` instead of ``views/pea_slice``,
-the flat link session and ``check-model-slice`` read
-``build/handoff_<name>`` (for example ``build/handoff_dual``) instead of
-``build/handoff``, and the ``HANDOFF_SLICE`` guard does not apply. The tile
-hand-off is taken from the same folder where it holds a ``pea_tile``
-folder, else from ``build/handoff/pea_tile``, because the tile layout is
-shared. Older builds get no extra setting, so their runs are as before.
+A slice build named in ``SLICE_OWN_VIEWS`` (empty by default) keeps its
+committed views and its hand-off in folders of its own, ``views/<build>``
+and ``build/handoff_<name>``, where the name is the build's without
+``pea_slice_``. For such a build the link and fold checks read its views
+instead of ``views/pea_slice``, the flat link session and
+``check-model-slice`` read its hand-off instead of ``build/handoff``, and
+the ``HANDOFF_SLICE`` guard does not apply. The tile hand-off is taken from
+the same folder where it holds a ``pea_tile`` folder, else from
+``build/handoff/pea_tile``.
 
 The timing checks judge the 125 MHz grade (8.0 ns) unless ``GRADE=135``
 is given on the make line, which selects the 135 MHz grade (7.4 ns). The
 grade changes the inputs below and nothing else. The reports then go to a
-folder with the suffix ``_135`` (for example
-``build/checks_pea_slice_dual_135``), so the reports of the two grades of
-one layout stand side by side.
+folder with the suffix ``_135`` (``build/checks_135`` for the slice of
+``build/pea_slice``), so the reports of the two grades of one layout stand
+side by side.
 
+.. 2.0 figure
 .. table:: Inputs that follow the grade
 
-   =========================  ================================  ================================
-   Check                      125 MHz (default)                 ``GRADE=135``
-   =========================  ================================  ================================
-   flat timing, views         ``pea_slice_func.sdc``            ``pea_slice_func_135.sdc``
+   =========================  ===================================  ===================================
+   Check                      125 MHz (default)                    ``GRADE=135``
+   =========================  ===================================  ===================================
+   flat timing, views         ``pea_slice_func.sdc``               ``pea_slice_func_135.sdc``
    against flat timing
-   clock tree, hold cells     ``pea_tile_func.sdc``,            ``pea_tile_func_135.sdc``,
-                              ``pea_slice_func.sdc``            ``pea_slice_func_135.sdc``
-   links, folds               ``period_ns`` 8.0                 ``period_ns`` 7.4
-   fold fault run             ``FOLD_FAULT_EXTRA_NS`` 1.65      ``FOLD_FAULT_EXTRA_NS`` 1.08
-   =========================  ================================  ================================
+   clock tree, hold cells     ``pea_tile_func.sdc``,               ``pea_tile_func_135.sdc``,
+                              ``pea_slice_func.sdc``               ``pea_slice_func_135.sdc``
+   links, folds               ``period_ns`` 8.0                    ``period_ns`` 7.4
+   fold route                 ``FOLD_ROUTE_UM`` 1333.92            ``FOLD_ROUTE_UM`` 1354.08
+   link and fold fault runs   windows in ``build/checks``          windows in ``build/checks_135``
+   arrangement                ``pin_currents.rpt``, 30.96 mW       ``pin_currents_135.rpt``, 33.47 mW
+   =========================  ===================================  ===================================
 
 The tile and slice views carry no period, so the same views are compared
 at both grades. The link skew window is set by hold at the fast corner and
 is the same at both grades, while every setup slack and the most of every
-fold window shrink by the 0.6 ns of period (runs G1 to G4). The fold fault therefore needs
-its own value at each grade, just beyond the tightest window of that
-grade. ``make grade135-<target>`` runs one target at 135 MHz as a step of
-its own, for example ``make grade135-check-flat``.
+fold window shrink by the 0.6 ns of period (runs G1 to G4). The link and
+fold fault runs therefore read the window report of their own grade
+(section 4.2). ``make grade135-<target>`` runs one target at 135 MHz as a
+step of its own, for example ``make grade135-check-flat``. ``make signoff``
+runs the layout checks of ``SLICE_CHECKS`` (Makefile) at both grades this
+way, and the checks of ``GRADE_CHECKS``, each of which covers both grades
+in one run, once. The full loads of the arrangement are release 1.6's, from
+runs F42 and F43 (section 3.10).
 
 3. Checks and limits
 ====================
@@ -387,6 +410,8 @@ tile views are read from ``build/pea_tile/views``. The slice view is the one
 of ``build/pea_slice/views``, else that of ``build/handoff/pea_slice``, and
 ``view_lib`` names another file.
 
+.. 2.0 figure
+
 Both sessions of a comparison must apply the same constraints. The slice
 constraints count the port delays from the register nearest the mean clock
 arrival, and that mean takes in the tile flops only where the tile netlist
@@ -439,9 +464,8 @@ the tie cell and its fan-out from that script, which it runs in an
 interpreter of its own. It is run by ``make check-spares``, or for one level
 by ``check-spares-pea_tile`` and ``check-spares-pea_slice``, and writes
 ``build/checks/spares_<level>.rpt``. ``make check-spares-eco`` runs it on
-the slice after a metal-only change (``SPARE_ECO_DB``, by default
-``build/pea_slice_eco/final/pea_slice.odb``) and writes
-``spares_pea_slice_eco.rpt``.
+the database of a metal-only change of the slice, named in
+``SPARE_ECO_DB``.
 
 A spare is a standard cell whose name starts with ``spare`` and the two-digit
 module number, and its kind is its master without ``sg13g2_``. A logic cell
@@ -535,6 +559,8 @@ see the check fail on ``connected`` with status 1 on both. In the copy
 nearest logic cell and ``Y`` stays open. In the copy ``output`` its ``Y``
 drives an input of the nearest logic cell, taken off that input's own net,
 and ``B`` is opened.
+
+.. 2.0 figure
 
 The check was run on the release 1.2 build, layouts T5 and S28 of commit
 e64c140. Both levels have no used spare, so every spare is free and the
@@ -775,12 +801,15 @@ propagated, and with the 0.23 ns setup and
 gets i times k as source latency, so both pairs of neighbours see the same
 skew. One corner is timed in a session.
 
+.. 2.0 figure
+
 The views' setup and hold arcs include the 5% on-chip variation derates of
 the slice constraints, but their clock-to-output arcs do not. Every cell
 delay of the row is therefore derated by 5% early and late
 (``cell_derate``), which leaves the check arcs as they are. Without the
-derate the views time the links 0.20 to 0.24 ns more optimistically than
-the flat row at the slow corner and 0.08 to 0.09 ns at the fast corner.
+derate the views of release 1.4 time the links 0.20 to 0.24 ns more
+optimistically than the flat row at the slow corner and 0.08 to 0.09 ns at
+the fast corner (run L2).
 
 An east link gains k in setup slack and loses k in hold slack, and a west
 link does the opposite. From the slacks at k = 0 the window of a corner is
@@ -871,7 +900,8 @@ The rest of the route is cut into equal stages no longer than the buffer
 spacing, each driven by a buffer. The default is 1333.92 um, the row pitch of
 the recommended arrangement (slice height 1103.76 um and the 230.16 um
 channel of section 3.10), with two 40 um stubs, which gives four stages of
-343.48 um and four ``sg13g2_buf_8`` a link. The netlist of the
+343.48 um and four ``sg13g2_buf_8`` a link. With ``GRADE=135`` it is
+1354.08 um, over the 250.32 um channel of that grade. The netlist of the
 fold (``build/checks/pea_fold.v``) holds the buffers as cell instances, and
 a SPEF for each side of the analysis (``fold_route_<corner>_early.spef``
 and ``_late.spef``) gives each wire as pi sections of at most 25 um, with a
@@ -954,7 +984,8 @@ skew comes from ``LINK_SKEW_NS``.
    ==================  ===================  ================  ==========================================
    Setting             Make variable        Default           Use
    ==================  ===================  ================  ==========================================
-   ``route_um``        ``FOLD_ROUTE_UM``    1333.92           length of the Metal4 run, the row pitch
+   ``route_um``        ``FOLD_ROUTE_UM``    1333.92, 1354.08  length of the Metal4 run, the row pitch,
+                                            at 135 MHz        at each grade
    ``stub_um``         ``FOLD_STUB_UM``     40                length of each Metal3 stub
    ``buffer``          ``FOLD_BUFFER``      ``sg13g2_buf_8``  buffer cell of the PDK
    ``spacing_um``      ``FOLD_SPACING_UM``  450               longest stage of the route
@@ -996,7 +1027,10 @@ of the process. It is defined in ``checks/current.mk`` and runs
 ``checks/current_density.py`` in OpenROAD's Python, because it reads the
 database that the IR step solved, which the step's own script
 ``ir/<net>.tcl`` names (``::so::odb``). The folder of the IR step is given
-in ``CURRENT_IR`` (default ``build/signoff/pea_slice_row/ir``).
+in ``CURRENT_IR``, by default that of the slice's sign-off at the grade
+(``build/signoff/pea_slice/ir``, or ``build/signoff/pea_slice_135/ir``
+with ``GRADE=135``), and the reports go to the layout checks' folder of
+the grade.
 
 A row with one layer is a wire segment. Its width is taken from the
 database, as the smaller side of the net's shape that holds both ends of
@@ -1070,7 +1104,8 @@ fails. The settings are given below.
    ==================  =======================================  ==================================
    Setting             Default                                  Use
    ==================  =======================================  ==================================
-   ``CURRENT_IR``      ``build/signoff/pea_slice_row/ir``       folder of the IR step (make)
+   ``CURRENT_IR``      ``build/signoff/pea_slice/ir``           folder of the IR step (make)
+                       (``pea_slice_135`` at 135 MHz)
    ``CURRENT_ARGS``    none                                     ``name=value`` settings below (make)
    ``db``              ``::so::odb`` of ``ir/VDD.tcl``          database with the net's shapes
    ``nets``            ``VDD VSS``                              nets checked
@@ -1154,6 +1189,7 @@ The exit status is 0 when every item passes and 1 when one fails. It is 2
 when an input cannot be read, a setting is unknown, or a line of the
 current report cannot be parsed. The settings are given below.
 
+.. 2.0 figure
 .. table:: Arrangement settings
 
    =====================  ===============================  =========================================
@@ -1161,8 +1197,8 @@ current report cannot be parsed. The settings are given below.
    =====================  ===============================  =========================================
    ``ARRANGE_RUN``        ``AR1``                          arrangement checked (make)
    ``ARRANGE_CURRENTS``   ``tests/cases/arrangement/       supply pin feeds of a current density
-                          pin_currents.rpt``               report, empty to leave the channels
-                                                           unjudged (make)
+                          pin_currents.rpt``, or           report, empty to leave the channels
+                          ``pin_currents_135.rpt``         unjudged (make)
    ``ARRANGE_ARGS``       none                             ``name=value`` settings below (make)
    ``rows``, ``per_row``  4, 2                             size of the arrangement
    ``orients``            ``N,FN,N,FN``                    orientation of each row, south first
@@ -1171,18 +1207,27 @@ current report cannot be parsed. The settings are given below.
    ``band_um``            channel                          band at the south and north edges
    ``pad_um``             500                              pad ring allowance a side
    ``drop_pct``           1.0                              rail drop budget of the supply
-   ``full_load_mw``       30.89                            full-load power of a slice
+   ``full_load_mw``       30.96, 33.47 at 135 MHz          full-load power of a slice
+                          (``ARRANGE_FULL_LOAD_MW``)
    ``slit_share``         0.06                             slit area of a wide rail
    ``track_case``         ``bused``                        tracks judged, bused or worst
    ``snap``               1                                round offsets up to the track grid
    =====================  ===============================  =========================================
 
+.. 2.0 figure
+
 The per-pin feeds come from the current density report of section 3.9.
 ``make arrangement-currents`` copies the feed tables of a passing report
-into ``tests/cases/arrangement/pin_currents.rpt``, which is committed so
-that the channels are judged without a sign-off build. The committed copy
-is of the release 1.4 sign-off record (run F32). ``make check-folds`` runs
-the check of AR1 first, since the fold's route length is its row pitch.
+into ``tests/cases/arrangement/pin_currents.rpt`` (``pin_currents_135.rpt``
+with ``GRADE=135``), which is committed so that the channels are judged
+without a sign-off build. The committed copies are those of the release
+1.4 sign-off record (run F32) and of the release 1.6 slice at 135 MHz (run
+C6), and the full loads are release 1.6's (runs F42 and F43). The make
+settings of each run give the channels that a chip built for release 1.6
+has (AR1 230 um at 125 MHz and 250 um at 135 MHz), so the check fails when
+the slice's full load or pin currents outgrow them. ``make check-folds``
+runs the check of AR1 first, since the fold's route length is its row
+pitch.
 
 ``make check-faults-arrangement`` runs AR1 on four wrong inputs: the
 abstract without its ``SYMMETRY`` line, all rows in N, offsets left off
@@ -1289,6 +1334,55 @@ The check does not compare how the rectangles of a pin are split between
 its ``PORT`` groups, only their number, and it does not judge the pins
 against the routing grid, which the arrangement check of section 3.10 does.
 
+3.12 Hand-off views and constraints at both grades
+--------------------------------------------------
+
+One set of Liberty views serves both grades, because a view holds the
+slice's arcs and no clock period. ``make check-grade-views`` writes each
+slice view (slow, typical and fast) again with ``flow/handoff.tcl`` from
+the 135 MHz constraints (``GRADE_VIEWS_SDC``) into
+``build/handoff/work/grade_135`` and compares it with the handed-over view
+past its first line, which names the generator. It prints one
+``grade_views`` line for each corner and fails on any difference, and on a
+view that cannot be written. ``make check-faults-grade-views`` runs the
+same target with the scan shift constraints, whose views differ, and passes
+only when that run fails with a ``grade_views: FAIL`` line. A run that ends
+with no verdict fails the fault target.
+
+The hand-off carries a copy of each level's constraints for every mode and
+grade with the port reference resolved to one register's clock pin
+(Conchoid-PEA integration notes, section 2.4). ``make check-resolved-sdc``
+times every input and output port of each level, mode (``func``,
+``func_135`` and ``scan_shift``) and corner for setup and hold, once with
+the project's SDC and once with the resolved copy, one corner a session,
+and runs ``checks/port_reference.tcl`` to compare the worst slack of each
+port. A port timed on one side only fails, and so does a difference above
+0.100 ns (``tolerance_ns``). Every level and mode is compared before the
+target gives its result. The targets are in ``flow/resolved_sdc.mk``.
+
+``make check-faults-resolved-sdc`` writes a copy of the slice's ``func``
+constraints whose reference is the register at the far end of the slice's
+clock tree (``flow/resolve_sdc.tcl`` with ``RESOLVE_FARTHEST=1``) and
+compares it at ``RESOLVED_FAULT_CORNER`` (``slow``). It passes only when
+the comparison fails on ``pea_slice_func_slow``. A pass, or a stop before
+the slacks are compared, fails it.
+
+3.13 Bench fault cases at 7.4 ns
+--------------------------------
+
+``make check-faults-bench`` (top Makefile) shows that the bench's reset
+sweeps catch a fault at 7.4 ns. Each case is a patch in
+``tests/cases/bench_135``, applied with no fuzz to a copy of ``rtl/``,
+``tb/``, ``model/`` and ``tests/cases/`` in
+``build/bench135/faults/<case>``. The reset test (``+test=reset
++power_on=split``) runs in the simulator on the kit's cell and SRAM models,
+once on the sources and once on each copy, at ``BENCH_FAULT_PERIOD``
+(7.4 ns). The target passes only if the sources end with ``BENCH PASS`` and
+no ``ERROR`` line, and every case ends with ``BENCH FAIL`` and at least one
+error of a reset sweep. A patch that does not apply stops the target, and a
+case that does not build or run counts as not caught. The cases and their
+errors are given in the Conchoid-PEA slice verification, section 10.
+
 4. Exit criteria and fault runs
 ===============================
 
@@ -1340,18 +1434,34 @@ check ends with status 1 and a failure of the named item. A pass, or status
                              tables
    ========================  =================================================  ================
 
-``make check-faults-links`` runs the link check of section 3.8 at the fast
-corner with a neighbour skew of 0.55 ns, beyond that corner's window, and
-expects ``skew_late`` to fail.
+``make check-faults-links`` runs the link check of section 3.8 at
+``LINK_FAULT_CORNER`` (``fast``) with a neighbour skew 0.02 ns
+(``LINK_FAULT_BEYOND``) beyond the late edge of that corner's window, and
+expects ``skew_late`` to fail. ``make check-faults-folds`` runs the fold
+check at ``FOLD_FAULT_CORNER`` (``slow``) with a delay added to every route
+before the derate, 0.02 ns (``FOLD_FAULT_BEYOND``) more than the smallest
+margin of that corner between a group's longest route delay and the most
+of its window, and expects ``setup`` to fail. The derate then puts the
+route at least 0.02 ns beyond the tightest window. It runs the fault runs
+of the arrangement check first (section 3.10).
 
-``make check-faults-folds`` runs the fold check of section 3.8 at the slow
-corner with 1.65 ns added to every route before the derate
-(``FOLD_FAULT_EXTRA_NS``), 1.733 ns after it, which is 0.026 ns beyond the
-tightest window, and expects ``setup`` to fail. At 135 MHz the extra delay
-is 1.08 ns (1.134 ns after the derate), 0.028 ns beyond the tightest
-window of that grade on the views of release 1.5 and of the two-grade
-slice (runs G2 and G4). ``make check-faults-folds``
-runs the fault runs of the arrangement check first (section 3.10).
+Both fault runs take their window from the report that ``check-links`` or
+``check-folds`` wrote for the same layout and grade (``row_links.rpt`` and
+``fold_links.rpt`` in ``build/checks``, or ``build/checks_135`` with
+``GRADE=135``), so they must run after them, as ``make ci`` and ``make
+signoff`` order them. A report without the fault corner's window, or no
+report, fails the fault run. These settings replaced fixed values tuned to
+the views of release 1.6 (a skew of 0.55 ns, and a route delay of 1.65 ns
+at 125 MHz and 1.08 ns at 135 MHz). The first CI run on the release 2.0
+sources, whose slice was then laid out by release 1.2's flow on the merged
+RTL, failed ``check-faults-links`` and ``check-faults-folds``. The link
+window of that layout reaches +0.563 ns at fast (its ``row_links.rpt`` at
+commit ``f9aa013``), so the fixed skew of 0.55 ns lay inside it and the
+link check passed where it had to fail. The fixed fold delay still lay
+beyond that layout's window (``setup`` fails by 0.064 ns at slow on the
+views of ``f9aa013``), but ``check-faults-folds`` stops in its first step,
+``check-faults-arrangement``, whose narrow channel case passes on an
+abstract that has its supply pins as straps over the die.
 
 ``make check-faults-arrangement`` runs the arrangement check of section
 3.10 on the abstract without its ``SYMMETRY`` statement, with every row in
@@ -1399,6 +1509,7 @@ by their sha1 below.
 Every check of ``make check-exit`` and ``make checks`` passes on these
 files. The figures are given below.
 
+.. 2.0 figure
 .. table:: Results
 
    ========================================  ============================  ========  ======
@@ -1424,6 +1535,8 @@ files. The figures are given below.
    Tile view less flat, fast (ns)            worst -0.005, 0 over          0.100     pass
    ========================================  ============================  ========  ======
 
+.. 2.0 figure
+
 TNS is zero in every flat run. At the slow corner ``u_pemem3`` is clocked
 earliest, 0.126 ns before the tiles' mean, and the store SRAM latest, 0.121
 ns after it. The slice's own registers lie up to 0.312 ns from the tiles'
@@ -1434,6 +1547,8 @@ at slow.
 
 5.3 Slice views
 ---------------
+
+.. 2.0 figure
 
 ``check-model-slice`` was run on the slice views of ``make handoff`` from
 the same final layouts, one corner a session. Of the 598 timed port paths,
@@ -1473,6 +1588,14 @@ The following are not covered or not settled:
   scan shift mode are not.
 * The slice SPEF has a net (``scan_out[32]_internal``) that the netlist names
   otherwise, which the timer finds by its pins.
+* ``check-model-slice`` stops with status 2 at its ``HANDOFF_SLICE`` guard
+  (section 2) unless ``HANDOFF_SLICE=pea_slice`` is given, because the top
+  Makefile no longer sets that variable. ``make signoff`` runs it without,
+  and the step's failure is counted under the listed miss of the slice
+  views.
+* The narrow channel case of ``check-faults-arrangement`` passes on an
+  abstract whose supply pins are straps over the die, because no pin then
+  faces a channel and the channels are not judged.
 * The base layer check matches cells by name. A cell renamed with the same
   layout, or a shape moved to another level of the hierarchy, is reported
   although the masks are equal. Texts are compared by string and position
