@@ -18,15 +18,21 @@ scanner's exposure field of 26 x 33 mm, so the chip folds the chain into
 rows (section 3.4). Within a row the slices abut and their mesh and stream
 pins meet edge to edge. At each row end the chain turns into the next row,
 whose slices are placed mirrored, through a route of the chip's own
-(section 4.3). Release 1.2 made the slice 15.12 um taller than release 1.1
-(1088.64 um) by adding rows to its north band, and left the offsets of its
-pins and supply straps unchanged. Release 1.4 moved the supply pins to the
-north and south edges, where the chip reaches them from the channels
-between rows (sections 3.2 and 3.6). Release 1.5 lets the slice be placed
-mirrored or turned (section 3.3). Each slice holds four copies of the tile
-(``pea_tile``), which is handed over with the same set of views for
-reference. The chip needs only the slice's views to place, route and time
-the slices.
+(section 4.3). The supply pins are at the north and south edges, where the
+chip reaches them from the channels between rows (sections 3.2 and 3.6),
+and the slice may be placed mirrored or turned (section 3.3). The slice
+runs at 125 MHz or at 135 MHz, with one layout and one set of views for
+both grades. Each slice holds four copies of the tile (``pea_tile``), which
+is handed over with the same set of views for reference. The chip needs
+only the slice's views to place, route and time the slices.
+
+Release 2.0 lays the slice out again from RTL in one flow and changes every
+layer of the slice. Its abstract and pin order are those of release 1.6,
+which the abstract check holds equal (Conchoid-PEA layout checks, section
+3.11), so a chip that took release 1.6 places the same abstract unchanged.
+That chip must merge the new GDS and run its own DRC, LVS and timing again
+with the new views. The tile keeps its layout. What changed in each
+release is given in Conchoid-PEA releases, in the section of that release.
 
 2. Hand-off views
 =================
@@ -35,11 +41,12 @@ the slices.
 ---------
 
 ``make handoff`` writes the views of each level from its final database into
-``build/handoff/<level>/``, together with ``build/handoff/SHA256SUMS``, the
-sha256 sums of every file listed below. Each Liberty view is written in a
-session of its own, because a session with several corners loaded gives
-the fast view the slow clock-to-output, which hides hold misses at the
-chip. The hand-off takes under half a minute from the built layouts.
+one folder, ``build/handoff/<level>/``, together with
+``build/handoff/SHA256SUMS``, the sha256 sums of the 16 files of each level
+listed below. The folder serves both grades. Each Liberty view is written
+in a session of its own, because a session with several corners loaded
+gives the fast view the slow clock-to-output, which hides hold misses at
+the chip.
 
 .. table:: Hand-off files of each level
 
@@ -58,22 +65,22 @@ chip. The hand-off takes under half a minute from the built layouts.
    ``<level>_slow.spef``         no         parasitics with the capacitance times 1.12
    ``<level>_typ.spef``          no         parasitics as extracted
    ``<level>_fast.spef``         no         parasitics with the capacitance times 0.88
-   ``<level>_func.sdc``          no         constraints of the functional mode, from ``constraints/``
+   ``<level>_func.sdc``          no         constraints of the functional mode at 125 MHz, from
+                                            ``constraints/``
+   ``<level>_func_135.sdc``      no         constraints of the functional mode at 135 MHz, from
+                                            ``constraints/``
    ``<level>_scan_shift.sdc``    no         constraints of the scan shift mode, from ``constraints/``
+   ``<level>_*_resolved.sdc``    no         each of the three above with its port reference resolved
+                                            (section 2.4)
    ============================  =========  ==========================================================
 
-The two-grade slice of release 1.6 is handed over by ``make handoff-dual``
-into ``build/handoff_dual/``, with its own ``SHA256SUMS``: the slice's files
-above, its functional constraints at 135 MHz (``pea_slice_func_135.sdc``),
-and the tile's files of release 1.5 with the tile's 135 MHz constraints.
 One set of Liberty views serves both grades, because a view holds the
-slice's arcs and no clock period. ``make check-dual-views`` writes every
-view again from the 135 MHz constraints and finds it equal to the
-handed-over one.
+slice's arcs and no clock period. ``make check-grade-views`` writes every
+slice view again from the 135 MHz constraints and finds it equal to the
+handed-over one (Conchoid-PEA layout checks, section 3.12).
 
-The text views that the chip team reads first are committed in ``views/``
-(``views/pea_slice/`` and ``views/pea_tile/``, and ``views/pea_slice_dual/``
-for the two-grade slice). ``make views`` copies them
+The text views that the chip team reads first are committed in
+``views/pea_slice/`` and ``views/pea_tile/``. ``make views`` copies them
 there from a fresh hand-off. Each carries in its first lines the generator
 and the make target that wrote it, and nothing that changes from one build
 to the next, so that sign-off can hold the committed copies equal to a new
@@ -91,21 +98,23 @@ their Liberty views instead. Flat timing is chosen because the ports that
 reach into a tile (the mesh links and scan chains 0 to 31) are then timed
 through the tile's real cells and wires, from the same final files that
 make up the GDS, rather than through a model of the tile that may come
-from another stage. On the layout of release 1.0 both methods gave the same port
-arcs within 6 ps at the slow corner and 4 ps at the fast corner.
+from another stage. On the layout of release 1.0 both methods gave the same
+port arcs within 6 ps at the slow corner and 4 ps at the fast corner.
+
+.. 2.0 figure
 
 The views are written from the functional constraints without the driving
 cell of the inputs, which would otherwise be counted into every arc, and
 with ``scan_en`` and ``test_mode`` free, so that the scan ports have arcs.
 Their setup and hold arcs include the 5% on-chip variation derates of the
 level's constraints, but their clock-to-output arcs do not (``m_axis_tvalid``
-is 4.532 ns in the slow view against 4.302 ns on the early path of the flat
-row). The chip must therefore derate the cell delays of the slice views by
-5%, as it does its own cells. Timed so, the links of three abutted slices
-agree with flat timing of their final netlists within 9 ps, and without
-the derate the views are 0.20 to 0.24 ns optimistic at slow (run L2,
-Conchoid-PEA layout checks, section 3.8). Releases 1.0 to 1.3 said the
-opposite here. The tile views behave in the same way.
+is 4.532 ns in the slow view of release 1.4 against 4.302 ns on the early
+path of the flat row). The chip must therefore derate the cell delays of
+the slice views by 5%, as it does its own cells. Timed so, the links of
+three abutted slices of release 1.4 agree with flat timing of their final
+netlists within 9 ps, and without the derate the views are 0.20 to 0.24 ns
+optimistic at slow (run L2, Conchoid-PEA layout checks, section 3.8). The
+tile views behave in the same way.
 
 2.3 Parasitics
 --------------
@@ -133,16 +142,23 @@ register whose largest distance from the mean over the three corners is
 least becomes the reference, and the copy names it explicitly, as in
 ``-clock clk -reference_pin [get_pins {u_ctout.write_addr\[4\]$_DFFE_PP_/CLK}]``.
 A copy starts with a banner that names its generator, its source file and
-its database, and is otherwise the project's file line for line. The
-chosen registers lie within 1.6 ps of the mean at every corner on the
+its database, and is otherwise the project's file line for line.
+
+.. 2.0 figure
+
+The chosen registers lie within 1.6 ps of the mean at every corner on the
 release 1.6 layouts.
 
 ``make check-resolved-sdc`` times every input and output port for setup
 and hold with the project's constraints and with the resolved copy, one
 corner a session as sign-off does, and compares the worst slack of each
 port. A port timed in one and not the other fails, and so does a
-difference above 0.100 ns. The differences found are listed below, for the
-release 1.6 tile and two-grade slice. The references' latencies differ by
+difference above 0.100 ns (Conchoid-PEA layout checks, section 3.12).
+
+.. 2.0 figure
+
+The differences found are listed below, for the tile and the slice of
+release 1.6. The references' latencies differ by
 less than 2 ps, but a port whose register shares more of the clock tree
 with one reference than with the other gets more of the early and late
 difference of that common path credited back, up to 73 ps. A reference at
@@ -235,9 +251,10 @@ every pin fed. The current of each pin is in section 7.2.
 The abstract blocks Metal1 to TopMetal2 over the whole slice, so no chip
 wire may cross a slice, except on TopMetal1 around each supply pin, where
 the obstruction leaves the pin and 1.64 um (the layer's spacing) on its
-sides and inner end open. The TopMetal2 straps of releases 1.0 to 1.3 are
-still in the slice, 3.00 um wide and west to east, and still end 4.80 um
-inside the west and east edges, but they are no longer pins.
+sides and inner end open. The slice's TopMetal2 straps run west to east
+inside the slice and are not pins.
+
+.. 2.0 figure
 
 The TopMetal2 straps were not taken to the west and east edges to join
 those of the neighbours. The join would feed each slice from its
@@ -248,12 +265,11 @@ block beside a slice to keep its wiring clear of the strap ends. Nor
 would joined straps feed a row well from its two ends. In a row of two
 slices (section 3.4) the 18 straps of a net, 3.00 um wide at the PDK's
 0.0145 ohm a square, have 3.39 ohm over the row's 12,626.88 um. The two
-slices draw 51.5 mA at full load (section 7.2), so the middle of the row
+slices draw 51.5 mA at full load (release 1.4, run F32), so the middle of the row
 would sit 51.5 mA x 3.39 ohm / 8 = 21.8 mV, 1.82% of the supply, below its
 ends. That is 70% of the chip's share of the rail budget before the chip's
 own grid is counted, where the channel rails of section 3.6 are sized for
-1.0%. This is an estimate and was not analysed. Release 1.4 worked it for
-a row of eight, which no longer stands.
+1.0%. This is an estimate and was not analysed.
 
 3.3 Orientations
 ----------------
@@ -268,6 +284,7 @@ pins against the chip's horizontal Metal3 and its TopMetal1 supply pins on
 its side edges. The reasons that each allowed orientation is valid are
 given below, with what was read for each.
 
+.. 2.0 figure
 .. table:: Reasons for the allowed orientations
 
    ======================  ===========================  ==============================================
@@ -347,6 +364,7 @@ Rules, section 6.9, Pad.dR) and the kit's seal ring 36.4 um deep, the ring
 takes 321.4 um. The rest is left to the chip's core ring. The kit gives no
 scribe lane.
 
+.. 2.0 figure
 .. table:: Arrangements of eight slices (arrangement check, runs AR1 to AR3)
 
    =====  ==============  =============  ===================================  ==========  ===========  =======================  =======================
@@ -364,10 +382,14 @@ long side along the field's 33 mm, and is 290 um too long for the 26 mm
 side. Each channel width is the least that the full-load rails of section
 3.6 need, rounded up to the track grid.
 
-At 135 MHz a slice draws 33.47 mW at full load against 30.96 mW, and the
-rails need wider channels. The arrangements at 135 MHz are given below
-(runs AR4 and AR5). A chip that may run either grade takes the 135 MHz
-channels.
+.. 2.0 figure
+
+At 135 MHz a slice of release 1.6 draws 33.47 mW at full load against
+30.96 mW at 125 MHz (runs F42 and F43), and the rails need wider channels.
+The arrangements at 135 MHz are given below (runs AR4 and AR5). A chip
+that may run either grade takes the 135 MHz channels. The arrangement check
+holds each new layout to the channels of AR1 (Conchoid-PEA layout checks,
+section 3.10).
 
 .. table:: Channels and chip size at 135 MHz (arrangement check, runs AR4 and AR5)
 
@@ -398,6 +420,8 @@ AR1 is recommended, for the reasons below.
   the offsets, and the pairs lie 744 to 1,984 um apart.
 * Each channel holds the north signal pins of one row (344). The channels
   of AR2 that two north edges share hold 688.
+
+.. 2.0 figure
 
 AR1 has three folds where AR3 has one. Each fold link keeps at least
 1.706 ns of setup slack at slow with the modelled route (section 4.3).
@@ -476,6 +500,7 @@ that the chip places in the channel. The estimate of each channel is given
 below (arrangement check, runs AR1 to AR3). The currents of ``VSS`` are
 within 0.5 mA of those of ``VDD``.
 
+.. 2.0 figure
 .. table:: Channel contents and widths
 
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
@@ -516,33 +541,20 @@ the Metal3 and Metal5 tracks under them, neither of which is counted.
 4.1 Insertion
 -------------
 
-``clk`` runs at 125 MHz, or at 135 MHz on the two-grade slice of release
-1.6, and ``pclk`` at 50 MHz, asynchronous to each other. The insertion
-delay of each clock, from the slice's clock pin to its
-registers, is carried in the Liberty views as the clock tree path, and the
-views' setup, hold and clock-to-output arcs count from the clock pin. A chip
-timed on the views needs no latency of its own for the slice. The clock tree
-check gives the insertion at the slow and fast corners, with the derates,
-on the final layout of release 1.2 (the build of runs F21 and F22).
+``clk`` runs at 125 MHz or 135 MHz and ``pclk`` at 50 MHz, asynchronous to
+each other. The insertion delay of each clock, from the slice's clock pin
+to its registers, is carried in the Liberty views as the clock tree path,
+and the views' setup, hold and clock-to-output arcs count from the clock
+pin. A chip timed on the views needs no latency of its own for the slice.
+The slice has one clock tree for both grades, so its figures do not depend
+on the period. Its SRAM clock pins run ahead of the tiles' mean flop
+arrival, within the 0.30 ns that the skew budget gives them, so that the
+SRAM reads meet 7.4 ns. The clock tree check gives the insertion at the
+slow and fast corners, with the derates, as below for release 1.6 (clock
+tree check of the ``make signoff`` that recorded runs F39 to F43).
 
-.. table:: Clock insertion from the clock tree check (ns)
-
-   ===================================  ===========  ===========
-   Figure                               Slow         Fast
-   ===================================  ===========  ===========
-   slice ``clk`` pin to the last sink   3.617        1.418
-   tile ``clk`` pin to the last flop    1.535-1.538  0.619-0.620
-   spread of the four tile clock pins   0.130        0.036
-   skew over every register and SRAM    0.500        0.148
-   ===================================  ===========  ===========
-
-The two-grade slice has one clock tree for both grades, so its figures do
-not depend on the period. Its SRAM clock pins run up to 0.270 ns ahead of
-the tiles' mean flop arrival, within the 0.30 ns that the skew budget
-gives them, so that the SRAM reads meet 7.4 ns (clock tree check in the
-sign-off record of release 1.6).
-
-.. table:: Clock insertion of the two-grade slice, either grade (ns)
+.. 2.0 figure
+.. table:: Clock insertion of the slice, either grade (ns)
 
    ===================================  ===========  ===========
    Figure                               Slow         Fast
@@ -554,14 +566,14 @@ sign-off record of release 1.6).
    SRAM advance on the tiles' mean      0.270        0.130
    ===================================  ===========  ===========
 
+.. 2.0 figure
+
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.31 ns on average (late
-arrivals with the derates, from the clock tree check). Release 1.2 moved
-this mean 0.60 ns earlier than release 1.1 (3.91 ns) and 0.06 ns earlier
-than release 1.0 (3.37 ns), because the tree of the release 1.2 floorplan
-is shallower.
+most of the slice's registers, reach ``clk`` at 3.31 ns on average on the
+layout of release 1.2 (late arrivals with the derates, from the clock tree
+check in the build of runs F21 and F22).
 
 4.2 Port budgets
 ----------------
@@ -579,11 +591,15 @@ and stream links. The link check (Conchoid-PEA layout checks, section 3.8)
 times a row of three slices on the committed views, with the 5% derate of
 section 2.2 and the 0.23 ns and 0.05 ns uncertainty, and gives the window
 of neighbour skew k, the ``clk`` arrival of the east slice less that of the
-west slice, in which every link meets setup and hold. The window is
--0.510 to +0.494 ns, bounded by hold at the fast corner on both sides (run
-L1).
+west slice, in which every link meets setup and hold.
 
-.. table:: Worst link slack at zero skew (ns)
+.. 2.0 figure
+
+On the views of release 1.4 the window is -0.510 to +0.494 ns, bounded by
+hold at the fast corner on both sides (run L1).
+
+.. 2.0 figure
+.. table:: Worst link slack at zero skew, run L1 (ns)
 
    ==================================================  =====  =====  =====  =====
    Link                                                Setup         Hold
@@ -596,14 +612,18 @@ L1).
    ``s_axis_tready`` into ``m_axis_tready``, westward  4.334  6.441  1.408  0.510
    ==================================================  =====  =====  =====  =====
 
+.. 2.0 figure
+
 The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
 at least 0.344 ns at that skew, at every corner.
 
+.. 2.0 figure
+
 At 135 MHz the window stays -0.510 to +0.494 ns and the worst slack at
-0.15 ns stays 0.344 ns, on the views of either slice, because hold at the
-fast corner bounds both. The worst setup slack of a link at slow falls by
+0.15 ns stays 0.344 ns, on the views of releases 1.5 and 1.6, because hold
+at the fast corner bounds both. The worst setup slack of a link at slow falls by
 the 0.6 ns of the period, from 3.269 to 2.669 ns (runs G1 to G4). The
 slice port budgets stay in ns, so two stream budgets of 3.8 ns no longer
 add up to less than the period at 135 MHz. The links between slices are
@@ -625,6 +645,7 @@ of route delay in which setup and hold are met: the least is the route
 delay less the hold slack, the most the route delay plus the setup slack.
 The windows are given below (run FL2).
 
+.. 2.0 figure
 .. table:: Window of route delay at a fold, run FL2 (ns)
 
    ==================================================  ==============  ==============  ==============
@@ -635,6 +656,8 @@ The windows are given below (run FL2).
    ``m_axis_*`` into ``s_axis_*``                      -1.152, 3.099   -0.642, 4.878   -0.359, 5.885
    ``s_axis_tready`` into ``m_axis_tready``            -1.161, 4.125   -0.628, 5.495   -0.335, 6.264
    ==================================================  ==============  ==============  ==============
+
+.. 2.0 figure
 
 Each pair is the least and the most. Every least lies below zero, so a
 fold needs no least delay. The most is set by the setup of
@@ -658,6 +681,7 @@ setup side counts both neighbours of a wire in the bundle of 67 with a
 factor of 2, the hold side none, and the capacitance is scaled by 1.12 at
 slow and 0.88 at fast.
 
+.. 2.0 figure
 .. table:: Modelled fold route of AR1, run FL2 (ns)
 
    ======  ====================  ====================  ==========================  ==========================
@@ -668,6 +692,8 @@ slow and 0.88 at fast.
    fast    0.217 to 0.242        0.512 to 0.536        5.358, stream valid         0.559, ``tready``
    ======  ====================  ====================  ==========================  ==========================
 
+.. 2.0 figure
+
 Every link of the fold lies inside its window with this route. At slow the
 route may grow to about 3.2 mm with the same buffers every 450 um before
 ``m_axis_tvalid`` misses setup (run FL1). The fold is timed at the same
@@ -675,13 +701,15 @@ neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
 the ``clk`` pins of the two slices at a fold, one row pitch apart, within
 0.15 ns as well.
 
+.. 2.0 figure
+
 At 135 MHz the most of every window is 0.6 ns smaller and the least is
 unchanged. The tightest window is -1.152 to +2.498 ns (stream valid, slow).
 The route is modelled over the 135 MHz channels of AR1, 1,354.08 um from
 row to row, and the worst setup slack with it is 1.093 ns at slow, the worst
-hold slack 1.692 ns (fold check of the two-grade slice in the sign-off
-record of release 1.6). A fold route may then be about 2.6 mm long (runs
-G2 and G4). On the two-grade slice the repair buffered ``mesh_e_out``,
+hold slack 1.692 ns (fold check of the ``make signoff`` that recorded runs
+F39 to F43). A fold route may then be about 2.6 mm long (runs G2 and
+G4). On the slice of release 1.6 the repair buffered ``mesh_e_out``,
 whose window is -1.760 to +3.780 ns at 125 MHz and -1.760 to +3.179 ns at
 135 MHz.
 
@@ -729,6 +757,7 @@ are not in the chains. In the scan shift mode both clocks run at 25 MHz
 with ``scan_en`` and ``test_mode`` at 1, and the scan ports have 10 ns of
 the 40 ns period outside the slice.
 
+.. 2.0 figure
 .. table:: Scan chains of a slice
 
    ==========  =====  ======  ===============  ===================================
@@ -760,68 +789,18 @@ tile leave of the 3%.
 7.2 Figures
 -----------
 
-The figures below come from the release 1.4 slice (stage run E4 on the
-layouts of release 1.2 and the change of release 1.3), measured by the
-project's checks in the build of the whole sign-off runs F31 and F32. Power
-is at the typical corner, from the final netlists simulated in the workload
-and idle runs and analysed flat with their parasitics. The slice's drop is
-found with every supply pin of section 3.2 fed, the tile's at its Metal5
-pins where the slice's TopMetal1 straps cross them.
+The figures below are those of release 1.6 at both grades, measured by the
+project's checks in the ``make signoff`` that recorded runs F39 to F43
+(power runs W3 and W4). Power is at the typical corner, from the final
+netlists simulated in the workload and idle runs and analysed flat with
+their parasitics. The slice's drop is found with every supply pin of
+section 3.2 fed, the tile's at its Metal5 pins where the slice's TopMetal1
+straps cross them. The bench runs the same cycles at both grades, so the
+power and the currents rise with the clock and the ratios stay. Each
+figure at 135 MHz counts the tile at the power of its 135 MHz run.
 
-.. table:: Power and IR-drop figures
-
-   ======================================  ==========================  =====================
-   Figure                                  Value                       Source
-   ======================================  ==========================  =====================
-   Full-load power, standard cells         30.89 mW, slice and tiles   power check
-   Idle standard-cell power                1.608 mW, 5.21% of full     power check
-                                           load, slice and tiles
-   Idle power of the top's own cells       1.581 mW, 13.17% of their   power check
-                                           full load
-   Flops behind clock gates                99.81%, slice and tiles     gating check
-   Static IR drop, tile                    0.15% (VDD), 0.18% (VSS)    IR check
-   Static IR drop, slice, from its pins    0.19% (VDD), 0.23% (VSS)    IR check
-   Static IR drop, slice, sign-off         0.038% (VDD), 0.038% (VSS)  sign-off ``ir``, F32
-   Chip's share of the 3% rail budget      2.65% (VDD), 2.59% (VSS)    3% less the two IR
-                                                                       check rows above
-   ======================================  ==========================  =====================
-
-The chip's share is taken with the own IR check, which puts the flat
-analysis's full-load power on the grid and reads about five times the drop
-of sign-off's check, which runs the workload's 19.61 mW.
-
-The current that each pin carries, from sign-off's IR step of run F32, is
-given below with the total of each net. At full load (30.89 mW at 1.20 V) a
-slice draws 25.7 mA on each net, about 0.12 mA a pin on average, and a chip
-of eight draws 206 mA. At the workload the north pins carry 9.30 mA of
-``VDD`` and 9.08 mA of ``VSS`` and the south pins 7.04 and 7.27 mA, from
-which section 3.6 sums the current of each channel. The current density check found every supply layer
-within the process specification's limit (Conchoid-PEA layout checks,
-section 3.9).
-
-.. table:: Supply current of a slice at the sign-off workload
-
-   ======  =========  ==============  ==============  ===========
-   Net     Pins fed   Least a pin     Most a pin      Total
-   ======  =========  ==============  ==============  ===========
-   VDD     208        0.052 mA        0.157 mA        16.35 mA
-   VSS     208        0.049 mA        0.180 mA        16.35 mA
-   ======  =========  ==============  ==============  ===========
-
-Between frames the slice idles at the figure above, because its root clock
-gates stop the tiles and its unit gates stop most of the top's clock tree.
-A chip of eight slices waits at about 12.9 mW of standard-cell power.
-
-7.3 The 135 MHz grade
----------------------
-
-The two-grade slice was measured at both grades by the same checks in the
-sign-off record of release 1.6 (runs F42 and F43 and the own checks of the
-same ``make signoff``). Its figures at 125 MHz are within 0.3% of release
-1.5's. At 135 MHz the power and the currents rise with the clock, and the
-ratios stay.
-
-.. table:: Power, IR drop and supply current of the two-grade slice
+.. 2.0 figure
+.. table:: Power, IR drop and supply current of the slice
 
    ======================================  ===================  ===================
    Figure                                  125 MHz              135 MHz
@@ -832,16 +811,49 @@ ratios stay.
    Flops behind clock gates                99.81%               99.81%
    Static IR drop, tile (VDD, VSS)         0.153%, 0.177%       0.166%, 0.191%
    Static IR drop, slice from its pins     0.193%, 0.234%       0.209%, 0.253%
+   Chip's share of the 3% rail budget      2.65%, 2.59%         2.62%, 2.56%
+   (VDD, VSS)
    Sign-off workload                       19.65 mW             21.19 mW
    Current a pin at the workload (VDD)     0.052 to 0.157 mA    0.056 to 0.170 mA
    Current a pin at the workload (VSS)     0.049 to 0.180 mA    0.053 to 0.194 mA
    Highest current density, of its limit   6.01%                6.50%
    ======================================  ===================  ===================
 
-At full load and 135 MHz a slice draws 27.9 mA on each net and a chip of
-eight 223 mA. The largest pin carries 0.306 mA, which one TopVia2 cut
-holds. Each figure counts the tile at the power of its 135 MHz run.
+The chip's share is 3% less the drops of the tile and of the slice. It is
+taken with the own IR check, which puts the flat analysis's full-load power
+on the grid and reads about five times the drop of sign-off's check, which
+runs the workload.
 
+.. 2.0 figure
+
+At full load a slice draws 25.8 mA on each net at 125 MHz and 27.9 mA at
+135 MHz, about 0.12 and 0.13 mA a pin on average, and a chip of eight
+draws 206 and 223 mA. The largest pin carries 0.306 mA at 135 MHz, which
+one TopVia2 cut holds. The current density check found every supply layer
+within the process specification's limit (Conchoid-PEA layout checks,
+section 3.9).
+
+.. 2.0 figure
+
+Section 3.6 sums the current of each channel from the pin currents of
+sign-off's IR step of run F32 (release 1.4), given below with the total of
+each net. At that workload the north pins carry 9.30 mA of ``VDD`` and
+9.08 mA of ``VSS`` and the south pins 7.04 and 7.27 mA. The full load of
+release 1.6 at 125 MHz lies within 0.3% of release 1.4's.
+
+.. table:: Supply current of a slice at the sign-off workload, run F32
+
+   ======  =========  ==============  ==============  ===========
+   Net     Pins fed   Least a pin     Most a pin      Total
+   ======  =========  ==============  ==============  ===========
+   VDD     208        0.052 mA        0.157 mA        16.35 mA
+   VSS     208        0.049 mA        0.180 mA        16.35 mA
+   ======  =========  ==============  ==============  ===========
+
+Between frames the slice idles at the figure above, because its root clock
+gates stop the tiles and its unit gates stop most of the top's clock tree.
+A chip of eight slices waits at about 13 mW of standard-cell power at
+125 MHz.
 
 8. Metal-only changes
 =====================
@@ -853,9 +865,8 @@ Both levels carry modules of spare cells, placed and fixed at the
 floorplan, so that a logic change found after release can be made in metal
 alone. A module holds 16 logic cells, a scan flop and a clock gate among
 them, and five tie cells that hold their inputs low. Each logic cell of a
-level lies within 300 um of a spare of each kind. In the release 1.2 build
-the tile holds 18 modules and the slice top 67, with a denser group around
-the sequencer. The mix, the spread rule and the ties are given in the
+level lies within 300 um of a spare of each kind, and the slice top has a
+denser group around the sequencer. The mix, the spread rule and the ties are given in the
 Conchoid-PEA slice datasheet, section 11.2, and the counts of each build in
 the spare report (Conchoid-PEA layout checks, section 3.6).
 
@@ -872,37 +883,39 @@ Metal1 stay valid.
 -------------
 
 The released RTL, testbench, model, test cases and flow scripts are not
-edited, so that make still rebuilds the released database. A change is kept
-in ``eco/`` with make targets of its own. Release 1.3 was made this way on
-the release 1.2 slice, the first use of the procedure, in the steps below.
+edited, so that make still rebuilds the released database. A change is
+made on a copy of the sources and laid onto the released slice's final
+database by a stage of its own in the slice's flow
+(``flow/pea_slice/metal.tcl``), in the steps below. The procedure was last
+run for release 1.3, on the slice of release 1.2 (Conchoid-PEA physical
+flow, section 11). Every spare of the release 2.0 slice is free.
 
 1. The RTL change, and the changes to the model, the test cases and the
-   testbench, are patches that make applies to a copy of the released files
-   (``make eco-src``). The testbench and the mutants run on the copy.
-2. A script on the released routed database (``eco/metal.tcl``) finds the
-   nets of the change by walking from registers, which keep their RTL names,
-   through the cells that synthesis made, and stops if a cell on the way is
-   of another kind. Each function of the new logic takes the free spare of
-   its kind nearest the cells that it joins. Each input that is used leaves
-   its tie net, each output that is used drives its loads, and the spares
-   used are written to a report with their module, place and function. No
-   cell is added, moved, resized or removed.
+   testbench, are patches that are applied to a copy of the released
+   files. The testbench and the mutants run on the copy.
+2. The stage reads the released database, finds the nets of the change by
+   walking from registers, which keep their RTL names, through the cells
+   that synthesis made, and stops if a cell on the way is of another kind.
+   Each function of the new logic takes the free spare of its kind nearest
+   the cells that it joins. Each input that is used leaves its tie net,
+   each output that is used drives its loads, and the spares used are
+   written to a report with their module, place and function. No cell is
+   added, moved, resized or removed.
 3. A spare flop that is used takes its ``CLK`` from the clock net of the
-   registers that it sits beside, its reset as those registers do (release
-   1.3: a synchronous reset in the logic ahead of ``D``, with ``RESET_B``
-   held high by a spare inverter on the module's tie net), ``SCE`` from the
-   same ``scan_en`` net, and is stitched into their scan chain by metal.
+   registers that it sits beside and ``SCE`` from the same ``scan_en`` net,
+   and is stitched into their scan chain by metal. Its ``RESET_B`` is tied
+   low with its other inputs and must be released, for example held high
+   by a spare inverter on the module's tie net, with the reset made in the
+   logic ahead of ``D``.
 4. The wires of the touched nets are removed, and the router routes them
    again with an incremental global route and the detailed router. The
    other wires, the fill and the supply wiring stay in place, although the
-   detailed router may move a few neighbouring wires (12 in release
-   1.3).
+   detailed router may move a few neighbouring wires.
 5. The changed netlist is proved equivalent to the patched RTL, and the
-   changed slice is signed off with its own configuration, which includes
-   the release's locked limits. Its [frozen] table starts from the released
-   DEF and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and the
-   TopMetal1 and TopMetal2 layers, with goals of zero cells added, removed,
-   moved and resized.
+   changed slice is signed off with a configuration of its own, which
+   includes the locked limits, holds the base layers, pins, pin order,
+   outline and top metals to the released layout, and sets goals of zero
+   cells added, removed, moved and resized.
 6. The base-layer check (Conchoid-PEA layout checks, section 3.7) compares
    the changed GDS with the released GDS and must find no difference under
    Metal1.
@@ -913,32 +926,18 @@ after the change can be mended only with spare buffers and new wiring, and
 an antenna fault of a new wire only by a jump to a higher layer. The
 modules hold no high tie, so an input that must be held high takes a spare
 inverter on the module's tie net. A spare clock gate that is used takes its
-test enable from ``scan_en``, as the levels' other gates do.
-
-Release 1.3 needed three things that the procedure had not foreseen. The
-spare flop's ``RESET_B`` is tied low with its other inputs, so it must be
-released. The scan and gating checks had counted every spare flop as set
-apart, and now count a spare that drives a load as the level's own, so that
-a used flop must be on a chain. The register pairing of the equivalence
-proof can't pair a spare's name with the RTL's, so the one unpaired
-register on each side is left to the prover, which proved it.
-
-Release 1.4 changed the supply pins of the release 1.3 slice in the same
-way, with a stage of its own (``eco/supply.tcl``) on the release 1.3
-database and no change of logic. It touches TopMetal1 alone: each
-TopMetal1 strap is carried on to the north and south die edges, the ends
-become the supply pins, and the TopMetal2 straps lose their pin shapes.
-Its [frozen] table keeps every layer from Metal1 to Metal5 with their vias,
-the signal pins and their order, the outline and the base layers.
+test enable from ``scan_en``, as the levels' other gates do. The scan and
+gating checks count a spare that drives a load as the level's own, so a
+used flop must be on a chain. The register pairing of the equivalence
+proof can't pair a spare's name with the RTL's, so the unpaired register on
+each side is left to the prover.
 
 8.4 Hand-off
 ------------
 
 A metal-only release hands over the files below for each level. The LEF and
-the pin order stay as released when the pins and the blocked layers do not
-change, as in release 1.3. Release 1.4 changed the supply pins, and with
-them the abstract and the pin order (section 3.2). Release 1.5 changed the
-slice abstract alone, by its ``SYMMETRY`` statement (section 3.3).
+the pin order stay as released, since no pin moves, and the abstract check
+holds them (Conchoid-PEA layout checks, section 3.11).
 
 .. table:: Hand-off of a metal-only release
 
@@ -949,8 +948,8 @@ slice abstract alone, by its ``SYMMETRY`` statement (section 3.3).
    ``<level>.v``                   netlist with the spare cells reconnected
    ``<level>_<corner>.spef``       parasitics of the changed layout
    ``<level>_<corner>.lib``        timing views of the changed layout
-   ``<level>.lef``                 unchanged, or new supply pins
-   ``<level>_pins.txt``            unchanged, or new supply pins
+   ``<level>.lef``                 unchanged
+   ``<level>_pins.txt``            unchanged
    base-layer report               no difference under Metal1 against the
                                    released GDS
    ``SHA256SUMS``                  sha256 sums of the files above
@@ -962,20 +961,22 @@ views, since their arcs can change.
 9. Running the 135 MHz grade
 ============================
 
-A chip runs the 135 MHz grade with the two-grade slice of release 1.6
-(``build/handoff_dual/``). The release 1.5 slice misses 7.4 ns by
-0.096 ns on its PE SRAM reads and serves 125 MHz only. Against a chip
-built for 125 MHz, the following changes.
+Every slice of the hand-off serves both grades with the same GDS, abstract
+and Liberty views. Against a chip built for 125 MHz, the following changes.
+
+.. 2.0 figure
 
 * ``clk`` has a period of 7.4 ns, and the chip times the slices with
-  ``pea_slice_func_135.sdc`` and the same Liberty views.
+  ``pea_slice_func_135.sdc`` (or its resolved copy) and the same Liberty
+  views.
 * ``rst_n`` reaches each slice within 7.4 ns of its launching register,
   and both resets keep their minimum lengths in cycles (section 5).
 * The ``clk`` pins of neighbouring slices stay within 0.15 ns of each
-  other, and a fold route stays under about 2.6 mm (sections 4.2 and 4.3).
+  other, and a fold route stays under about 2.6 mm (sections 4.2 and 4.3,
+  release 1.6).
 * The channels between rows widen to those of the 135 MHz arrangements
   (section 3.4), and the chip's supply carries 223 mA a net for eight
-  slices.
+  slices (release 1.6).
 * ``pclk`` stays at 50 MHz and scan shift at 25 MHz.
 
 10. Open points
@@ -998,24 +999,36 @@ built for 125 MHz, the following changes.
 * The link check drives the slice ``clk`` pins with an ideal edge. The
   transition that the chip's tree gives them moves the arcs on both sides
   of a link and was not timed.
+
+.. 2.0 figure
+
 * The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.28 ns
-  (release 1.1: 3.25 ns) slower than flat timing, because their bound in
-  the SDC ignores clock latency, which a Liberty view can't express. The
-  views are pessimistic there, and every other port path agrees with flat
-  timing within 12 ps.
-* The procedure of section 8 has been carried out once, for release 1.3 on
-  the slice. A change of the tile, which would reach the slice through the
-  tile's GDS and timing views, has not been tried. The spare check now tells
-  used spares from free ones and holds only the free ones to the level's
-  count and reach.
-* The two-grade slice's top registers stand 0.361 ns from the tiles' mean
-  clock arrival at slow (0.313 ns in release 1.5), over the 0.10 ns share
-  that the datasheet gives them in the skew budget. The total skew of
-  0.630 ns holds its 0.8 ns limit, and every path of those registers meets
-  timing at both grades.
+  slower than flat timing on the layout of release 1.2 (Conchoid-PEA
+  layout checks, section 5.3), because their bound in the SDC ignores clock
+  latency, which a Liberty view can't express. The views are pessimistic
+  there, and every other port path agrees with flat timing within 12 ps.
+* The procedure of section 8 was last run for release 1.3. No make target
+  runs ``flow/pea_slice/metal.tcl`` on the release 2.0 database, and it has
+  not been run there. A change of the tile, which would reach the slice
+  through the tile's GDS and timing views, has not been tried.
+* The figures of the layout in these notes are those of release 1.6 or of
+  an earlier layout, each with its run. Those of the release 2.0 slice have
+  not been recorded.
+
+.. 2.0 figure
+
+* The top registers of the release 1.6 slice stand 0.361 ns from the tiles'
+  mean clock arrival at slow, over the 0.10 ns share that the datasheet
+  gives them in the skew budget (clock tree check of the ``make signoff``
+  that recorded runs F39 to F43). The total skew of 0.630 ns holds its
+  0.8 ns limit, and every path of those registers meets timing at both
+  grades.
 * The 125 MHz pin currents that the arrangement check reads are those of
-  release 1.4. The two-grade slice's full load at 125 MHz lies within 0.3%
-  of it, so they were not written again.
+  release 1.4 (run F32). Release 1.6's full load at 125 MHz lies within
+  0.3% of it, so they were not written again.
+
+.. 2.0 figure
+
 * No MTBF of the synchronizers is given at either grade, since the PDK's
   views carry no resolution constant. At 7.4 ns each first stage has at
   least 5.3 ns to its next flop at slow.
