@@ -85,17 +85,15 @@ fail (section 9).
    ``breakdown``
    ================  =======================  ===============  ==========================================
 
-``IR_SLICE_LAYER`` is TopMetal2 for the slices of releases 1.2 and 1.3
-(``SLICE_BUILD=pea_slice`` and ``pea_slice_eco``) and TopMetal1 for the
-later ones, whose supply pins are those of release 1.4.
+``IR_SLICE_LAYER`` is the layer of the slice's supply pins, TopMetal1 at
+the north and south edges.
 
 The speed grade is a setting of every target. ``GRADE=125`` (the default)
 runs the bench at the design description's 8 ns, and ``GRADE=135`` runs it
 at 7.4 ns and reads the 135 MHz constraints in the power and IR analyses.
 The 135 MHz grade gets its copies, runs and reports in folders of its own,
-such as ``build/powerscan_pea_slice_dual_135`` and
-``build/checks_pea_slice_dual_135`` for the two-grade slice
-(``SLICE_BUILD=pea_slice_dual``). ``make grade135-check-test-power`` is
+``build/powerscan_135`` and ``build/checks_135``.
+``make grade135-check-test-power`` is
 the same as ``make check-test-power GRADE=135``. The scan check does not depend on
 the grade, since the shift runs at 40 ns.
 
@@ -307,6 +305,7 @@ carry spare cells, which the scan and gating checks set apart.
 
 The scan chains are listed below.
 
+.. 2.0 figure
 .. table:: Scan chains
 
    ======  ======  ==============  =====================================
@@ -325,6 +324,7 @@ spare flop is (18 in the tile, 67 in the slice top).
 The gated flops, and those whose clock stood still in the idle window, are
 given below.
 
+.. 2.0 figure
 .. table:: Clock gating
 
    ==================  ======  ======  ======  =============  ======  ===============
@@ -343,6 +343,7 @@ because the root gates stop the tile clock pins.
 The power figures use the workload from 38,816 to 46,056 ns and idle from
 100 to 500 us, and are given below.
 
+.. 2.0 figure
 .. table:: Standard-cell power, typical corner
 
    ==========================  =============  =========  =======  ============
@@ -380,6 +381,7 @@ The stream figures of the same workload run are given below.
 
 The static IR drop at each level is given below.
 
+.. 2.0 figure
 .. table:: Static IR drop, typical corner
 
    =====  ====  =====  =========  ======
@@ -399,12 +401,13 @@ Before the spare cells were set apart, the netlists of an earlier release
 the slice's own flops (97.80%) and 26,972 of 27,160 for the slice as a
 whole (99.31%).
 
-The two-grade slice of release 1.6 passes every target at both grades. Its
+The slice of release 1.6 passes every target at both grades (runs W3 and W4). Its
 figures are given below with those of release 1.5 at 135 MHz, from the
 record of the 135 MHz power runs, which names the layouts and runs. The
 bench runs the same cycles at both grades, so the power rises with the
 clock and the ratios stay.
 
+.. 2.0 figure
 .. table:: Standard-cell power and IR drop at each grade
 
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
@@ -491,11 +494,11 @@ The clock item of the power check is seen to fail by ``make
 check-faults-clocks``, which judges the runs of the grade against the other
 grade's ``clk`` period and passes only if the report fails on the clock of
 both runs and on nothing else. The lines below are those of the release
-1.5 slice at 135 MHz.
+1.5 slice at 135 MHz (run W2), from ``make check-faults-clocks GRADE=135``
+on that slice's build.
 
 .. code-block:: text
 
-   $ make check-faults-clocks SLICE_BUILD=pea_slice_row SLICE_SRC=build/eco/src GRADE=135
    check-power: workload run clock clk 1810 toggles, period 7.400 ns (135.14 MHz), bench 8.000 ns, FAIL
    check-power: idle run clock clk 100000 toggles, period 7.400 ns (135.14 MHz), bench 8.000 ns, FAIL
    faults: pass  power fails on the clk period of both runs at 8.0 ns
