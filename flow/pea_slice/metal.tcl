@@ -1,10 +1,21 @@
 # ============================================================================
 # metal.tcl
-# Illegal-operation stop in spare cells and metal
+# Metal-only change of the routed slice in spare cells
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The tile views are taken from the start database's build, because the
+# stage folder need not lie beside it.
+set tile_views $::env(FLOW_TILE_VIEWS)
+set block_lefs [list $tile_views/pea_tile.lef]
+foreach corner {slow typ fast} {
+    set block_libs($corner) [list $tile_views/pea_tile_$corner.lib]
+}
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
 read_timing_views
 read_db $::env(FLOW_START)
 read_constraints 1
@@ -12,14 +23,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set design [ord::get_db_block]
 set dbu    [$design getDbUnitsPerMicron]
-file mkdir [stage_dir metal]
+set change $::env(FLOW_CHANGE)
+if {![file readable $change]} {
+    error "metal: change file $change cannot be read"
+}
 
 # ----------------------------------------------------------------------------
 # Netlist queries
 # ----------------------------------------------------------------------------
-# Every net of the change is reached from registers, which keep their RTL
-# names, through the cells that synthesis made of the rule checks, STATUS
-# and its read-back. A cell of the wrong kind on the way stops the stage.
+# A change reaches its nets from registers, which keep their RTL names,
+# through the cells that synthesis made. A cell of the wrong kind on the way
+# stops the run.
 proc net_named {name} {
     set net [$::design findNet $name]
     if {$net eq "NULL"} {
@@ -100,94 +114,10 @@ proc feeds {net target} {
 }
 
 # ----------------------------------------------------------------------------
-# Rule checks, CAUSE and STATUS in the release netlist
-# ----------------------------------------------------------------------------
-# ERROR loads (ERROR or fault) unless the clear term, which holds the reset
-# and the start of a run, is active. fault is NOT(attempt NAND bad), where
-# bad is the OR of the port, H order and stack checks.
-set error_reg   [register u_seq.error]
-set error_gate  [expect [driver [pin_net $error_reg D]] sg13g2_nor2_1]
-set error_q     [net_named u_seq.error]
-set hold_net    {}
-foreach input [input_nets $error_gate] {
-    set gate [driver $input]
-    if {[feeds $error_q $gate]} {
-        set hold_net $input
-        set hold_gate [expect $gate sg13g2_nor2_1]
-    }
-}
-if {$hold_net eq ""} {
-    error "metal: no hold term at u_seq.error"
-}
-set clear_net   [other_input $error_gate $hold_net]
-set fault_net   [other_input $hold_gate $error_q]
-set fault_inv   [expect [driver $fault_net] sg13g2_inv_*]
-set nfault_net  [pin_net $fault_inv A]
-set fault_nand  [expect [driver $nfault_net] sg13g2_nand2_*]
-set ir_valid    [net_named u_seq.ir_valid]
-set attempt_net {}
-foreach input [input_nets $fault_nand] {
-    if {[feeds $ir_valid [driver $input]]} {
-        set attempt_net $input
-    }
-}
-if {$attempt_net eq ""} {
-    error "metal: no attempt term at [$fault_nand getName]"
-}
-set bad_net     [other_input $fault_nand $attempt_net]
-expect [driver $bad_net] sg13g2_nand4_*
-
-# Each CAUSE bit selects its fault cause or holds, in an a22oi whose pin
-# pairs are {fault, cause} and {NOT fault, CAUSE}.
-set cause_pins {}
-foreach bit {0 1} {
-    set reg  [register u_seq.cause\[$bit\]]
-    set gate [driver [pin_net $reg D]]
-    set mux  {}
-    foreach input [input_nets $gate] {
-        set candidate [driver $input]
-        if {[string match sg13g2_a22oi_* [[$candidate getMaster] getName]]} {
-            set mux $candidate
-        }
-    }
-    if {$mux eq ""} {
-        error "metal: no select of u_seq.cause\[$bit\]"
-    }
-    set fault_pin [pin_on $mux $fault_net]
-    set partner   [dict get {A1 A2 A2 A1 B1 B2 B2 B1} $fault_pin]
-    lappend cause_pins [list $mux $partner [pin_net $mux $partner]]
-}
-
-# FRAME_ERR's read-back bit is the STATUS read select AND FRAME_ERR. The
-# select already drives eight pins, the fanout limit, so bit 5 takes a copy
-# of its NOR.
-set frame_reply [register u_seq.reply_rdata\[4\]]
-set frame_gate  [expect [driver [pin_net $frame_reply D]] sg13g2_and2_*]
-set select_net  [other_input $frame_gate [net_named u_seq.frame_flag]]
-set select_gate [expect [driver $select_net] sg13g2_nor2_*]
-lassign [input_nets $select_gate] select_a select_b
-set reply_reg   [register u_seq.reply_rdata\[5\]]
-
-# The new register is clocked, enabled for scan and reset as ERROR is, and
-# goes into ERROR's scan chain just ahead of it.
-set status_clock [pin_net $error_reg CLK]
-set scan_enable  [pin_net $error_reg SCE]
-set chain_in     [pin_net $error_reg SCD]
-set op_nets {}
-foreach bit {60 61 62 63} {
-    lappend op_nets [net_named u_store.ir\[$bit\]]
-}
-
-# ----------------------------------------------------------------------------
 # Spare choice
 # ----------------------------------------------------------------------------
 # A spare is free while its output drives nothing. Each function takes the
 # free spare of its kind nearest the cells that it joins.
-proc inst_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc spare_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -253,11 +183,6 @@ proc spare_module_of {inst} {
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
 set touched {}
 set used    {}
 
@@ -336,60 +261,39 @@ proc move_loads {from to} {
     }
 }
 
-lassign $op_nets op0 op1 op2 op3
+# A report of the change's own paths is run after extraction, on the new
+# wires.
+set change_reports {}
 
-# Decode of op 11 to 15: op3 AND (op2 OR op1 AND op0)
-set low_net     [new_net eco_illegal_low]
-set not_op3     [new_net eco_not_op3]
-set illegal     [new_net eco_illegal]
-use_spare sg13g2_a21oi_1 "NOT (op2 OR op1 AND op0)" [dict create A1 $op1 A2 $op0 B1 $op2] $low_net
-use_spare sg13g2_inv_1   "NOT op3"                  [dict create A $op3] $not_op3
-use_spare sg13g2_nor2_1  "illegal operation"        [dict create A $low_net B $not_op3] $illegal
-
-# The rule checks take the illegal operation in, so that issue falls and
-# fault, and with it the stop, rises.
-set rules_net   [new_net eco_rules]
-move_loads $bad_net $rules_net
-use_spare sg13g2_or2_1 "rule checks OR illegal" [dict create A $bad_net B $illegal] $rules_net
-
-# CAUSE reads 0 after an illegal operation.
-set legal_net   [new_net eco_legal]
-use_spare sg13g2_inv_1 "NOT illegal" [dict create A $illegal] $legal_net
-foreach entry $cause_pins bit {0 1} {
-    lassign $entry mux pin cause_net
-    set gated [new_net eco_cause$bit]
-    move_pin $mux $pin $gated
-    use_spare sg13g2_and2_1 "fault cause $bit AND NOT illegal" [dict create A $cause_net B $legal_net] $gated
+proc report_after_extraction {script} {
+    lappend ::change_reports $script
 }
 
-# ILLEGAL: set by an attempted illegal operation, held, and cleared by the
-# reset and the start of a run
-set flag_net    [new_net eco_illegal_flag]
-set hold_n      [new_net eco_illegal_hold_n]
-set flag_d      [new_net eco_illegal_d]
-set high_net    [new_net eco_illegal_reset_n]
-use_spare sg13g2_a21oi_1 "NOT (attempt AND illegal OR ILLEGAL)" \
-    [dict create A1 $attempt_net A2 $illegal B1 $flag_net] $hold_n
-use_spare sg13g2_nor2_1 "ILLEGAL next state" [dict create A $clear_net B $hold_n] $flag_d
-set flag_reg [use_spare sg13g2_sdfrbpq_1 "STATUS.ILLEGAL register" \
-    [dict create D $flag_d CLK $status_clock SCD $chain_in SCE $scan_enable] $flag_net]
-move_pin $error_reg SCD $flag_net
+# ----------------------------------------------------------------------------
+# Change
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
-# The flop's reset input is held high by the inverter on its own module's
-# tie net.
-set module      [spare_module_of $flag_reg]
-set tie_high    [nearest_spare sg13g2_inv_1 [inst_centre $flag_reg] $module]
-move_pin $tie_high Y $high_net
-move_pin $flag_reg RESET_B $high_net
-record_use $tie_high "high level for the ILLEGAL register's reset input"
+set places [record_places]
+puts "metal: change $change"
+source $change
 
-# STATUS bit 5 reads ILLEGAL.
-set copy_net    [new_net eco_status_select]
-set reply_net   [new_net eco_reply_illegal]
-move_pin $reply_reg D $reply_net
-use_spare sg13g2_nor2_1 "STATUS read select, a copy for bit 5" \
-    [dict create A $select_a B $select_b] $copy_net
-use_spare sg13g2_and2_1 "STATUS read select AND ILLEGAL" [dict create A $copy_net B $flag_net] $reply_net
+# A metal-only change moves, resizes, adds and removes no cell. The run goes
+# on past such a cell, because the base-layer check is the judge of it.
+set changed_cells {}
+set places_now [record_places]
+foreach name [lsort -unique [concat [dict keys $places] [dict keys $places_now]]] {
+    if {![dict exists $places $name] || ![dict exists $places_now $name]
+        || [dict get $places $name] ne [dict get $places_now $name]} {
+        lappend changed_cells $name
+    }
+}
+if {[llength $changed_cells] > 0} {
+    puts "metal: WARNING [llength $changed_cells] cells added, removed, moved or resized: [lrange $changed_cells 0 9]"
+}
 
 # ----------------------------------------------------------------------------
 # Report of the used spares
@@ -407,7 +311,7 @@ puts "metal: [llength $used] spares used, [dict size $touched] nets touched"
 # Route
 # ----------------------------------------------------------------------------
 # Only the touched nets lose their wires. The cells, the fill and the supply
-# wiring stay as released.
+# wiring stay as they are.
 remove_wires [dict values $touched]
 global_route -end_incremental -congestion_report_file [stage_dir metal]/congestion.rpt
 detailed_route -output_drc [stage_dir metal]/drc.rpt \
@@ -424,6 +328,13 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef [stage_dir metal]/$block.spef
 read_corner_spefs [stage_dir metal]/$block.spef
 report_stage metal
+
+set summary [open [stage_dir metal]/summary.txt a]
+puts $summary [format "%-22s %s" change        $change]
+puts $summary [format "%-22s %d" spares_used   [llength $used]]
+puts $summary [format "%-22s %d" nets_touched  [dict size $touched]]
+puts $summary [format "%-22s %d" cells_changed [llength $changed_cells]]
+close $summary
 
 # ----------------------------------------------------------------------------
 # New paths
@@ -454,10 +365,8 @@ foreach name [lsort [dict keys $touched]] {
     puts $report [format "%-26s %10.1f %11s %11s  %s" $name $length $setup $hold $setup_path]
 }
 close $report
-report_checks -through [get_nets eco_rules] -path_delay max -corner slow -format full_clock_expanded \
-    > [stage_dir metal]/illegal_stop.rpt
-report_checks -through [get_nets eco_reply_illegal] -path_delay max -corner slow -format full_clock_expanded \
-    > [stage_dir metal]/illegal_reply.rpt
-report_checks -from [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets eco_reply_illegal] -filter "direction == input"]] -filter "lib_pin_name == CLK"] \
-    -path_delay max -corner slow -format full_clock_expanded >> [stage_dir metal]/illegal_reply.rpt
+
+foreach script $change_reports {
+    uplevel #0 $script
+}
 puts [read [open [stage_dir metal]/new_paths.rpt]]
