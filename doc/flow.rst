@@ -778,142 +778,196 @@ The following are not met or not checked by the flow:
 11. Metal-only change
 =====================
 
-11.1 Build
-----------
+A metal-only change edits the routed slice with its spare cells and wires
+alone, so that every layer under Metal1 keeps the masks of the layout that
+it is laid onto. The procedure is ``flow/pea_slice/metal.tcl``, and the
+change itself is a Tcl file of edits that the procedure sources. It was
+last run for a real change in release 1.3, which laid the illegal-operation
+stop onto release 1.2's slice. On the 2.0 slice it has been run only with
+the empty change and the fault case (section 11.4). The tile has no such
+procedure.
 
-Release 1.3 changes the sequencer (illegal operations stop it as an error)
-without a new placement. The RTL, bench, model, cases and layout scripts of
-release 1.2 stay as released, so that make still rebuilds the release 1.2
-layouts. The change is held in ``eco/``. Four patches (``rtl.patch``,
-``tb.patch``, ``model.patch`` and ``cases.patch``, unified diffs for
-``patch -p1``) are applied to a copy of ``rtl/``, ``tb/``, ``model/`` and
-``tests/cases/`` in ``build/eco/src``. The patched slice RTL is synthesized
-with the same script and settings as the released slice, and
-``eco/metal.tcl`` lays the change onto the release 1.2 slice's ECO database
-with its spare cells. The make rules are in ``eco/eco.mk``, which the top
-Makefile includes. The targets are listed below.
+11.1 Procedure
+--------------
+
+The procedure runs in the router with the slice settings of
+``flow/pea_slice/setup.tcl``, the slow and fast timing views and the
+135 MHz constraints. Its steps are the following:
+
+1. Read the start database, by default the final one of section 2.
+2. Start an incremental global route with the routing adjustments of
+   section 4.4.
+3. Source the change file.
+4. Compare every cell's master, place and orientation with those before
+   the change, and warn of each cell that was added, removed, moved or
+   resized. The run goes on, because the base-layer check judges it.
+5. Write the report of the used spares.
+6. Remove the wires of the touched nets, finish the global route and route
+   them on Metal2 to Metal5, check antennas and save the database, DEF and
+   netlist. The cells, the fill, the supply wiring and every other wire
+   stay as they are.
+7. Extract, write the nominal SPEF and the slow and fast copies scaled as in
+   section 10, and write the timing reports and the summary.
+8. Write each touched net's wire length with its worst setup slack at slow
+   and hold slack at fast, and run the change's own reports.
+
+The start SPEF is not read. Parasitics that were loaded before the route
+changed the router's choices for the touched nets in the replay of release
+1.3 (run MO5), so the change is timed on the procedure's own extraction.
+
+11.2 Change file
+----------------
+
+A change file is sourced at global level after the database is read, so
+it sees ``design`` (the block) and ``dbu``. It finds its nets from
+registers, which keep their RTL names, and checks the kind of every cell on
+the way, so that a netlist of another synthesis stops the run instead of
+taking a wrong net. The procedures that it can use are listed below.
+
+.. table:: Procedures for a change file
+
+   ===========================================  =========================================================
+   Procedure                                    Use
+   ===========================================  =========================================================
+   ``net_named NAME``, ``register NAME``        the net of that name, the scan flop that drives it
+   ``driver NET``, ``pin_net INST PIN``         the cell that drives a net, the net on a pin
+   ``input_nets INST``, ``pin_on INST NET``     the nets on a cell's inputs, the input pin on a net
+   ``other_input INST NET``                     the one other input of a cell
+   ``feeds NET INST``                           whether a net drives an input of the cell
+   ``expect INST PATTERN``                      stops unless the cell's master matches the pattern
+   ``new_net NAME``, ``touch NET``              a new net, a net whose wires are removed and routed again
+   ``move_pin INST PIN NET``                    a pin taken to another net (both nets are touched)
+   ``move_loads FROM TO``                       every input on one net taken to another
+   ``use_spare MASTER FUNCTION INPUTS OUTPUT``  the nearest free spare of a kind, joined and recorded
+   ``nearest_spare MASTER POINT``               the nearest free spare of a kind to a point
+   ``record_use INST FUNCTION``                 a spare used by hand entered in the report
+   ``report_after_extraction SCRIPT``           a script of reports run on the extracted wires
+   ===========================================  =========================================================
+
+A spare is free while its output net has no pin besides its own.
+``use_spare`` takes the free spare of the kind nearest, in Manhattan
+distance, to the mean of the cell centres on the nets that it joins, and an
+optional last argument keeps the choice within one spare module. The
+report lists each used spare with its kind, module, place, function and
+reach, which is its greatest distance, centre to centre, to a cell that it
+joins. The 2.0 slice holds 67 spare modules of the mix of section 3.4.
+
+The change files below are kept in ``tests/cases/metal``.
+
+.. table:: Change files
+
+   ===================  ======================================================================
+   File                 Change
+   ===================  ======================================================================
+   ``none.tcl``         none, the default
+   ``illegal_op.tcl``   the illegal-operation stop of release 1.3 (13 spares and 37 nets),
+                        laid onto release 1.2's slice. The RTL of release 2.0 holds it, so
+                        the file stops on a netlist with ``u_seq.illegal_flag``.
+   ``resize_cell.tcl``  fault case, the first ``sg13g2_and3_1`` by name made an
+                        ``sg13g2_and3_2`` of the same width
+   ===================  ======================================================================
+
+11.3 Targets
+------------
+
+The make rules are in ``flow/metal.mk``, which the Makefile includes. The
+targets are listed below.
 
 .. table:: Targets of the metal-only change
 
-   ============================  =====================================================================
-   Target                        Result
-   ============================  =====================================================================
-   ``eco-src``                   ``build/eco/src``, with the sum of every patched file in
-                                 ``build/eco/src.sha1``
-   ``synth-slice-eco``           ``build/pea_slice_eco/synth/pea_slice.v`` from the patched RTL
-   ``eco-slice-metal``           ``build/pea_slice_eco/metal/``: database, DEF, netlist, nominal, slow
-                                 and fast SPEF, ``summary.txt``, ``spares_used.rpt`` and ``metal.log``
-   ``gds-eco``                   ``build/pea_slice_eco/final/`` with database, DEF, netlist, SPEF and
-                                 the merged GDS
-   ``check-base-layers-eco``     the base layer check of the changed slice against
-                                 ``build/pea_slice/final/pea_slice.gds``
-   ``function-pea_slice_eco``    sign-off's lock, design, bench, coverage and mutants on the change
-   ``signoff-pea_slice_eco``     sign-off of the changed slice in ``build/signoff/pea_slice_eco``
-   ============================  =====================================================================
+   ===========================  ======================================================================
+   Target                       Result
+   ===========================  ======================================================================
+   ``metal-slice``              ``build/pea_slice_metal/metal/``: database, DEF, netlist, nominal,
+                                slow and fast SPEF, ``summary.txt``, ``spares_used.rpt``,
+                                ``new_paths.rpt``, the timing reports and ``metal.log``, then
+                                ``build/pea_slice_metal/final/`` with the merged GDS
+   ``check-base-layers-metal``  the base-layer check (Conchoid-PEA layout checks, section 3.7) of
+                                the changed slice against ``build/pea_slice/final/pea_slice.gds``,
+                                with its report in ``build/checks/base_layers_metal``
+   ``check-faults-metal``       ``check-base-layers-metal`` on the fault case, into
+                                ``build/pea_slice_metal/fault``, which passes only if the check
+                                fails on a changed placement
+   ===========================  ======================================================================
 
-Every step is stamped on content like the stages of section 2. The copy is
-remade when a released source or a patch changes, and its sum then decides
-whether synthesis and the metal stage run again. A patch must apply with no
-fuzz, so that a hunk cannot land at another place in the released files. The
-four patches must exist, and a missing one stops the copy.
-``ECO_OPTIONAL`` (empty) can name parts whose patch may be missing, which
-are then copied as released with a note. The patched RTL file list is that of the
-released slice, so a patch that adds an RTL file must also be added to the
-list.
+The stage is stamped on content like the stages of section 2. Its inputs
+are the final database and SPEF of the slice, the procedure, the change
+file, the flow library, the hooks, the slice setup, the constraints and
+the tile views. The slice's final files are taken as ``make gds`` left
+them and are never remade by these targets, which fail when they are
+missing. The stage
+fails when any of its files is missing or older than its stamp after the
+run. The summary adds the change file and the counts of used spares,
+touched nets and changed cells to the figures of the other stages. The
+settings are make variables, as given below.
 
-The metal stage runs in the router with the settings of the other slice
-stages, and with ``FLOW_BUILD=build/pea_slice_eco``,
-``FLOW_START=build/pea_slice/eco/pea_slice.odb`` and ``FLOW_NETLIST`` set
-to the resynthesized netlist. Its inputs are that database, the script, the
-flow library, the hooks, the slice setup, the functional SDC, the sum of the
-patched copy and the resynthesized netlist. The stage fails when any of its
-files is missing or older than its stamp after the run. ``ECO_DIR`` and
-``ECO_METAL_TCL`` point the steps at other patches or another stage
-script.
+.. table:: Settings of the metal-only change
 
-11.2 Hand-off and sign-off
---------------------------
+   ====================  ========================================  ====================================
+   Variable              Default                                   Use
+   ====================  ========================================  ====================================
+   ``METAL_CHANGE``      ``tests/cases/metal/none.tcl``            change file
+   ``METAL_BUILD``       ``build/pea_slice_metal``                 build folder of the changed slice
+   ``METAL_CHECKS``      ``build/checks/base_layers_metal``        base-layer report and fault log
+   ``METAL_FAULT_CASE``  ``tests/cases/metal/resize_cell.tcl``     change file of the fault run
+   ====================  ========================================  ====================================
 
-The hand-off holds the changed slice and the released tile.
-``HANDOFF_SLICE`` names the slice build that it is made from
-(``pea_slice_eco`` in release 1.3, ``pea_slice_row`` from release 1.4), and
-``HANDOFF_SLICE=pea_slice`` gives the release 1.2 slice. The
-committed slice views are renewed from it. The abstract and the pin order
-keep their release 1.2 content, since no pin or outline moves.
+A real change is run as ``make metal-slice METAL_CHANGE=FILE`` and then
+``make check-base-layers-metal``. The changed slice still needs the
+netlist check, equivalence against its patched RTL and a sign-off of its
+own, which these targets do not make.
 
-The changed slice is signed off by its own configuration, with the locked
-slice limits and a design description that names the patched copy and adds
-the ``illegal`` test run to the bench. Every bench run gets
-``+cases=build/eco/src/tests/cases``, because the bench runs from the
-project root and reads the released cases otherwise. Its ``[frozen]`` table holds the base
-layers, pins, pin order and outline, and the TopMetal1 and TopMetal2 wiring,
-to the release 1.2 slice's final DEF. Goals of at most 0 are set on added,
-removed, moved and resized cells. The release 1.2 configuration is kept for
-``make signoff-pea_slice`` and compares only the abstract and the pin order
-with the hand-off.
+11.4 Runs on release 2.0
+------------------------
 
-A run of ``signoff-pea_slice_eco`` with ``--only frozen,goals,rebuilt,equiv``
-on the metal stage of ``eco/metal.tcl`` passed ``frozen`` (6 of 6 items),
-``equiv`` and the four cell goals. ``rebuilt`` passed the abstract and the
-pin order and failed the three timing views, which differ from the
-committed release 1.2 views on the ``rst_n`` and ``test_mode`` arcs (for
-example 1.35207 against 1.36634 ns at slow) until the views are renewed
-with ``make views``. A run with ``--only design,bench`` on the four
-patches of commit ``fe206ca`` passed 15 of 16 bench items. The ``illegal``
-run failed with ``start to done 6 cycles, the model gives 14``.
+Runs MO1 to MO5 were made at commit ``3b043b2`` on the 2.0 slice built
+from commit ``457c56f``, on a machine shared with other jobs. Run MO4 is
+``make metal-slice`` with ``METAL_CHANGE=tests/cases/metal/illegal_op.tcl``
+and ``METAL_BUILD=build/pea_slice_metal/illegal_op``. The results are given
+below.
 
-In release 1.3, ``make signoff`` ran these steps in order: ``gds``, ``eco-slice-metal``,
-``gds-eco``, ``handoff``, ``signoff-pea_tile``, ``signoff-pea_slice_eco``,
-``check-exit``, ``check-spares``, ``checks``, ``check-test-power``,
-``xcheck``, ``equiv``, ``check-model-slice`` and
-``check-base-layers-eco``. Its steps read the changed slice and the patched
-copy (``SLICE_BUILD=pea_slice_eco`` and ``SLICE_SRC=build/eco/src``, see
-the Conchoid-PEA layout checks, section 2), and ``make ci`` added
-``eco-slice-metal``, ``check-base-layers-eco`` and
-``function-pea_slice_eco`` to the steps of release 1.2.
+.. table:: Runs of the metal-only procedure
 
-11.3 Failure of the steps
--------------------------
+   =====  =====================================  =======  ==============================================
+   Run    Command                                Time     Result
+   =====  =====================================  =======  ==============================================
+   MO1    ``make metal-slice``                   12.1 s   no spare used, no net touched, DEF, netlist
+                                                          and GDS equal byte for byte to the final ones
+   MO2    ``make check-base-layers-metal``       8.4 s    pass, 433 cells in both, 8 base layers,
+                                                          0 differences
+   MO3    ``make check-faults-metal``            20.8 s   pass, ``_07737_`` resized, 4 nets routed
+                                                          again with no violation, the check fails with
+                                                          2 differences
+   MO4    ``make metal-slice`` on                1.3 s    stops, the netlist holds
+          ``illegal_op.tcl``                              ``u_seq.illegal_flag``
+   MO5    the procedure with ``illegal_op.tcl``  6.0 s    13 spares used and 37 nets touched, DEF,
+          on release 1.2's slice                          netlist, SPEF and reports equal byte for byte
+                                                          to release 1.3's stage
+   =====  =====================================  =======  ==============================================
 
-Each step of the change was run once on a wrong input and stopped, with
-the lines below. The base layer run used a copy of the changed slice's GDS
-with one inverter moved by one site, given to the same check as
-``check-base-layers-eco`` through ``BASE_NEW``.
+The summary of run MO1 gives +0.065 ns of setup slack at slow and
++0.095 ns of hold slack at fast, as the slice's timing ECO stage does. In
+run MO3 the base-layer check reported the following lines.
 
-.. table:: Steps of the change on wrong inputs
+.. code-block:: text
 
-   ==========================  ==========================================  =====================================================
-   Step                        Wrong input                                 Result
-   ==========================  ==========================================  =====================================================
-   ``eco-src``                 no RTL patch                                ``eco: FAIL  .../rtl.patch is missing``
-   ``eco-src``                 RTL patch with one context line changed     ``1 out of 7 hunks FAILED``, then
-                                                                           ``eco: FAIL  .../rtl.patch does not apply``
-   base layer check            one inverter moved by 0.48 um               ``placement removed`` and ``placement added``,
-                                                                           ``base_layers: FAIL  pea_slice, ... 2 differences``
-   ``equiv`` on the change     release 1.2 layout against the patched RTL  ``equiv: pea_slice FAIL (not equivalent, exit 1)``
-   ``check-model-slice``       default ``SLICE_BUILD`` with the changed    ``model_vs_flat: FAIL  input  the hand-off views are
-                               slice handed over                           of pea_slice_eco and the flat timing of pea_slice``
-   ==========================  ==========================================  =====================================================
+   base_layers: placement removed      Activ,Cont,GatPoly,NWell,pSD   pea_slice                        sg13g2_and3_1 at 360.480, 873.180 in pea_slice
+   base_layers: placement added        Activ,Cont,GatPoly,NWell,pSD   pea_slice                        sg13g2_and3_2 at 360.480, 873.180 in pea_slice
+   base_layers: FAIL  pea_slice, 433 cells in both, 8 base layers in the files, 2 differences, 5.9 s, report build/checks/base_layers_metal/fault/pea_slice.rpt
 
-The times of the steps that ``make ci`` adds are given below, from runs on
-a built release 1.2 tree with the metal stage of ``eco/metal.tcl``.
+Run MO5 used release 1.2's slice as a clean clone of release 1.6's commit
+rebuilt it, and compared the result with that build's release 1.3 stage.
+It was run in the router with the same settings as the target, because
+``metal-slice`` starts from the 2.0 slice only. A variant that read the
+start SPEF before the route routed the touched nets differently (13 instead
+of 9 violations after the first pass of the detailed router, and none at
+the end of either), which is why the procedure no longer reads it.
 
-.. table:: Times of the added CI steps
-
-   ==========================  ========  ===============================================================
-   Step                        Time      Note
-   ==========================  ========  ===============================================================
-   ``eco-slice-metal``         11 s      synthesis of the patched slice and the metal stage, and 0.3 s
-                                         for the patched copy
-   ``check-base-layers-eco``   16 s      10 s for the comparison and 6 s for the GDS merge
-   ``function-pea_slice_eco``  5.5 min   estimate, from ``function-pea_slice`` (5 min 22 s), since
-                                         the runs and mutants are of the same size
-   ==========================  ========  ===============================================================
-
-With these, ``make ci`` takes about 24 minutes against 17 min 45 s for
-release 1.2. ``function-pea_slice_eco`` ended after 1 min 55 s while the
-bench of the patched copy still failed, because the mutants stop when a
-run fails without a mutant.
+The following were not run or checked on 2.0. No change with spare cells
+has been laid onto the 2.0 slice, so ``use_spare`` and the spare report
+were exercised only in run MO5. The changed slice's design rules,
+equivalence and sign-off are left to the change that needs them. The
+fault case resizes a cell and does not move one.
 
 12. Supply pins of release 1.4
 ==============================
