@@ -519,6 +519,7 @@ include checks/row.mk
 include checks/arrangement.mk
 include checks/abstract.mk
 include flow/resolved_sdc.mk
+include flow/metal.mk
 
 $(LEVELS:%=ci-gate-%): ci-gate-%:
 	@FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_SDC=$($*_SDC) FLOW_STAGE=$(FINAL_STAGE) \
@@ -556,7 +557,8 @@ HANDOFF_STEPS := gds $(HANDOFF_LEVELS:%=handoff-%) handoff-sums
 # and every own check at both grades.
 SIGNOFF_RUNS  := signoff-pea_tile+signoff-pea_tile_135 signoff-pea_slice+signoff-pea_slice_135
 GRADE_CHECKS  := check-grade-sdc check-grade-views check-faults-grade-views check-faults-bench \
-                 check-abstract check-faults-abstract check-resolved-sdc check-faults-resolved-sdc
+                 check-abstract check-faults-abstract check-resolved-sdc check-faults-resolved-sdc \
+                 metal-slice check-base-layers-metal check-faults-metal
 SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates check-hold-count check-spares \
                  check-test-power+grade135-check-test-power xcheck equiv check-model-slice \
                  grade135-check-model-slice check-links+grade135-check-links check-folds grade135-check-folds \

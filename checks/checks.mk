@@ -102,10 +102,11 @@ check-model-%: check-model-flat-tile-%
 # The views are those of the hand-off, so both must be of one slice build.
 check-model-slice: $(CHECK_CORNERS:%=check-model-slice-%)
 
-# A slice build with a hand-off folder of its own is compared with that.
+# The hand-off views are of build/pea_slice, and a slice build with views
+# of its own is compared with those.
 check-model-flat-slice-%: check-flat-%
-	@[ -n "$(slice_own)" ] || [ "$(HANDOFF_SLICE)" = "$(SLICE_BUILD)" ] || { echo "model_vs_flat: FAIL  input  the" \
-	 "hand-off views are of $(HANDOFF_SLICE) and the flat timing of $(SLICE_BUILD), give SLICE_BUILD or HANDOFF_SLICE"; exit 2; }
+	@[ -n "$(slice_own)" ] || [ "$(SLICE_BUILD)" = "pea_slice" ] || { echo "model_vs_flat: FAIL  input  the" \
+	 "hand-off views are of pea_slice and the flat timing of $(SLICE_BUILD), which has no views of its own"; exit 2; }
 	$(call run_check,model_vs_flat,model_vs_flat_slice_$*_flat,level=slice corner=$* session=flat)
 
 check-model-slice-%: check-model-flat-slice-%

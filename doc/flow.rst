@@ -45,11 +45,12 @@ below.
    place       ``place.tcl``           padding (slice), global placement, scan stitch, port
                                        buffers, repair, detailed placement, trial global
                                        route
-   clock       ``clock.tcl``           clock tree, constraints read again, SRAM clock pins
-                                       (slice), setup and hold repair
+   clock       ``clock.tcl``           clock tree, constraints read again, tile delays and
+                                       SRAM branches (slice), setup and hold repair
    route       ``route.tcl``           tile pin diodes (slice), global route, repair,
                                        antennas, detailed route, fill, extraction
-   eco         ``eco.tcl``             timing repair on the extracted routed database
+   eco         ``eco.tcl``             clock trim on extracted wires (slice), timing repair
+                                       on the extracted routed database
    views       ``views.tcl``           tile abstract LEF and one Liberty view a corner
    final       ``flow/gds.py``         hand-over copies and the merged GDS
    ==========  ======================  =====================================================
@@ -309,9 +310,14 @@ The slice's grid is given below. The rails reach TopMetal1 through via
 stacks. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on
 Metal4 and are crossed by Metal5 straps in a macro grid, which TopMetal1
 meets. A macro grid for the tiles joins their Metal5 supply pins to the
-TopMetal1 straps. The supply pins of the slice are on TopMetal2 up to
-release 1.3, and the ends of the TopMetal1 straps at the north and south
-edges from release 1.4 (section 12).
+TopMetal1 straps. The supply pins of the slice are the ends of the
+TopMetal1 straps at the north and south edges. After the grid is built,
+each TopMetal1 strap that covers 90% of the die height is carried on to
+both edges, with pieces that reach at least 10 um into the die over the
+strap's end, and each end becomes a pin of 3.00 by 3.00 um, 104 for each
+net at each edge. The stage writes ``supply_pins.rpt``, which equals the
+report of release 1.4's supply stage line for line. The TopMetal2 straps
+carry no pin shapes.
 
 .. table:: Slice power grid
 
@@ -321,7 +327,7 @@ edges from release 1.4 (section 12).
    Metal1     west-east    0.44        3.78        rows         cell rails
    Metal5     west-east    2.20        20.16       5.04         over each SRAM only
    TopMetal1  north-south  3.00        60.48       15.12        straps over the whole die
-   TopMetal2  west-east    3.00        60.48       15.12        straps, supply pins to 1.3
+   TopMetal2  west-east    3.00        60.48       15.12        straps
    =========  ===========  ==========  ==========  ===========  ===========================
 
 Signals are routed on Metal2 to Metal5. The global route reserves 65% of
@@ -394,8 +400,9 @@ chains are given below.
 
 The tree builder uses ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to
 ``sg13g2_buf_8`` below it, with leaf clusters of at most 8 sinks (the fanout
-limit of the PDK's Liberty) within 60 um. Its skew bound of 0.20 ns is set
-in a hook. The slice's tree counts each tile clock pin as a sink with the
+limit of the PDK's Liberty) within 60 um. Its skew bound is set in a hook
+from each level's ``cts_max_skew``: 0.20 ns at the tile, 0.10 ns at the
+slice. The slice's tree counts each tile clock pin as a sink with the
 insertion of the tile's timing view. The late clock arrivals of the current
 trees at the slow corner are given below.
 
@@ -427,38 +434,67 @@ gating check of each gate's enable at the slow corner with the
 constraints' uncertainty and derates, worst first, with the register or
 port that starts it.
 
-Since release 1.2 the slice's SRAM clock pins can be moved ahead on the
-tree right after it is built. The SRAM read paths bind the slice, and the
-SRAMs' hold time of 0.39 ns at the fast corner also favours an earlier SRAM
-clock. The tree builder balances an SRAM pin against the registers, so each
-pin is moved with the settings below.
+The slice's tree is built with a skew bound of 0.10 ns, the top
+registers' share of the skew budget. The builder balances a tile on the
+insertion of its timing view, which is that of the tile's last flop, so the
+tiles' mean flop arrival lands about 0.07 ns before the middle of the top
+registers. The SRAM read paths bind the slice, and the SRAMs' hold time of
+0.39 ns at the fast corner favours an earlier SRAM clock as well. The
+clock stage therefore sets the tile and SRAM clock pins on the built tree
+with the settings below (``flow/pea_slice/clock_pins.tcl``).
 
-.. table:: SRAM clock settings
+.. table:: Tile and SRAM clock settings
 
-   ======================  ======  =======================================================
-   Setting                 Value   Use
-   ======================  ======  =======================================================
-   ``sram_read_lead``      0.30    lead over the median arrival of the registers that
-                                   capture the SRAM's read data (ns)
-   ``sram_clock_advance``  0.25    earliest arrival, before the median of the slice's
-                                   own registers (ns)
-   ======================  ======  =======================================================
+   ==========================  ================  ===================================================
+   Setting                     Value             Use
+   ==========================  ================  ===================================================
+   ``cts_max_skew``            0.10              skew bound of the tree (ns)
+   ``tile_flop_insertion``     1.475             tile's own mean flop insertion at slow, layout
+                                                 T5 (ns)
+   ``tile_leaf_cell``          buf_16            leaf buffer of each tile clock pin
+   ``tile_delay_sizes``        buf_1 to buf_8    delay buffer ahead of each tile leaf
+   ``sram_clock_advance``      0.24              aim of the SRAM advance on the tiles' mean (ns)
+   ``sram_clock_window``       0.04              half width of the advance window (ns)
+   ``sram_tap_levels``         6                 nets of its own chain a branch may tap
+   ``sram_tap_delays``         3                 delay buffers ahead of a branch driver
+   ``sram_branch_sizes``       buf_8, buf_16     driver sizes tried at the tree
+   ``sram_trim_sizes``         buf_1 to buf_16   driver sizes tried on extracted wires
+   ``clock_trim_rounds``       5                 trim rounds on extracted wires
+   ==========================  ================  ===================================================
 
-Each SRAM pin is moved past the buffer that drives it alone, one buffer at a
-time, while it arrives later than its target, the capture registers' median
-less the lead. The moves stop before the buffer's input arrives earlier than
-the bound. A move only climbs the pin's own branch, so the SRAM stays behind
-the same clock gate. A tree buffer that a move leaves without a load is
-removed, and the stage logs each SRAM's arrival before and after with its
-target. A second move at global route, which chose among all nearby tree
-nets, hung SRAM pins behind other clock gates and was dropped (run record of
-the release 1.2 layout, section 6).
+Each tile clock pin keeps a ``sg13g2_buf_16`` leaf of its own, because a
+weak leaf slows the edge at the pin and with it the tile's own insertion
+(0.07 ns at ``sg13g2_buf_2``, run L3). A delay buffer ahead of the leaf,
+sized for the shift, puts the tiles' mean in the middle of the top
+registers' arrivals.
 
-In the release 1.2 build no pin met the conditions, and the tree itself put
-the store's clock pin 0.18 ns ahead of its instruction register at slow. The
-clock check allows an SRAM pin up to 0.30 ns ahead of the tiles' mean
-arrival, and the largest SRAM advance is 0.126 ns at slow. Sign-off's setup
-slack of the slice at slow is +0.50 ns (release 1.1: +0.095 ns).
+Every PE SRAM and the store then get a branch of their own: a driver that
+taps a net of the tree through up to three delay buffers and drives the wire
+to the SRAM's clock pin alone. The candidate taps are the nets of the SRAM's
+own chain, up to six above its pin, and the nets on the clock path of the
+register that ends its worst read path, each only if it lies behind exactly
+the SRAM's own clock gates. A tap on the capture register's path shares more
+of the tree with it, so the timer credits more of the derate back. The store
+needs it, since its instruction register sits behind a unit gate that
+leaves the tree near the root (run L6). Among the taps, delay counts and
+driver sizes whose advance on the tiles' mean lies within 0.20 to 0.28 ns,
+the one that leaves the SRAM's read paths the most setup slack is kept, and
+outside the window the nearest advance wins. Only strong drivers are tried
+at the tree, because a weak driver on a long branch came out 0.4 ns earlier
+once extracted than its estimate (run L4). The window stops 0.02 ns short of
+the clock check's 0.30 ns, because extracted arrivals came out earlier than
+estimated (runs L9 and L10). Hold is repaired only after this, so the SRAM
+inputs get the delay that their hold needs at the moved clocks.
+
+The ECO stage trims the tiles' delay buffers and the SRAM branches on
+extracted wires before its timing repair, a round at a time, with the
+touched nets routed and extracted again after each round. A branch may gain
+or lose one delay buffer and change the sizes of its driver and delays; a
+change must gain 5 ps, and the last round only sizes. The rounds do not
+always settle (run L13 still changed five branches in its last round),
+and the clock check of the final layout judges the result. Each stage
+writes ``sram_clock.rpt`` with every SRAM's arrival, advance, driver and
+tap.
 
 7. Results
 ==========
@@ -969,111 +1005,12 @@ were exercised only in run MO5. The changed slice's design rules,
 equivalence and sign-off are left to the change that needs them. The
 fault case resizes a cell and does not move one.
 
-12. Supply pins of release 1.4
-==============================
+12. Stages of releases 1.4 to 1.6
+=================================
 
-Release 1.4 moves the slice's supply pins to the north and south edges on
-the release 1.3 slice, by a stage that touches TopMetal1 alone.
-``eco/supply.tcl`` reads the release 1.3 metal stage's database, carries
-each TopMetal1 strap that covers 90% of the die height on to both edges,
-with pieces that reach at least 10 um into the die over the strap's end,
-makes a pin of 3.00 by 3.00 um at each end, and takes the pin shapes off
-the TopMetal2 straps. It then checks both grids, extracts the slice again
-and writes ``supply_pins.rpt``. The make rules are in ``eco/supply.mk``.
-
-.. table:: Targets of the release 1.4 supply pins
-
-   ============================  =====================================================================
-   Target                        Result
-   ============================  =====================================================================
-   ``supply-slice``              ``build/pea_slice_row/supply/``: database, DEF, netlist, nominal,
-                                 slow and fast SPEF, ``summary.txt``, ``supply_pins.rpt``, and a copy
-                                 of the release 1.3 synthesis folder in ``build/pea_slice_row/synth``
-   ``gds-row``                   ``build/pea_slice_row/final/`` with the merged GDS
-   ``frozen-pea_slice_row``      sign-off's frozen check of the release 1.4 slice
-   ``check-base-layers-row``     the base layer check against ``build/pea_slice/final/pea_slice.gds``
-   ``layer-changes-row``         the layers changed against release 1.3, and a picture of the pins
-                                 at the north-west corner (``flow/supply_picture.py``)
-   ``signoff-pea_slice_row``     sign-off of the release 1.4 slice in ``build/signoff/pea_slice_row``
-   ============================  =====================================================================
-
-The hand-off is made from this slice (``HANDOFF_SLICE=pea_slice_row``).
-The abstract is written as before with every layer blocked over the die,
-and ``flow/handoff.tcl`` then cuts each supply pin that meets a die edge,
-with its layer's spacing on its sides and inner end, out of its layer's
-obstruction. It stops if that layer has no whole-die obstruction to cut.
-The pin order lists a supply pin that meets one edge like a signal pin, by
-edge and offset. Releases 1.2 and 1.3, whose supply pins are straps over
-the die, keep their abstract and pin order. From release 1.5 the slice
-abstract also states ``SYMMETRY X Y``, which ``flow/handoff.tcl`` writes
-after its ``SIZE`` statement, so that a chip may place the slice mirrored
-or turned. The tile abstract states none, since the slice places the tile
-upright only.
-
-``make signoff`` runs ``gds``, ``eco-slice-metal``, ``gds-eco``,
-``supply-slice``, ``gds-row``, ``handoff``, ``signoff-pea_tile``,
-``signoff-pea_slice_row``, ``check-exit``, ``check-spares``, ``checks``,
-``check-test-power``, ``xcheck``, ``equiv``, ``check-model-slice``,
-``check-base-layers-row``, ``check-links``, ``check-folds``,
-``check-links-flat``, ``check-faults-links``, ``check-faults-folds``,
-``check-current`` and ``check-faults-current``, with
-``SLICE_BUILD=pea_slice_row``. ``make ci`` adds ``supply-slice``,
-``frozen-pea_slice_row``, ``check-base-layers-row``, ``check-links``,
-``check-folds``, ``check-faults-links`` and ``check-faults-folds`` to the
-steps of release 1.3. The fold steps of release 1.5 run the arrangement
-check first (Conchoid-PEA layout checks, sections 3.8 and 3.10).
-
-13. Two-grade slice of release 1.6
-==================================
-
-Release 1.6 closes the slice at 7.4 ns on a stage of the routed release 1.5
-slice, whose layout then serves both grades. The stage is built from
-``eco/dual_clock.tcl`` and ``eco/dual_repair.tcl`` with the 135 MHz
-constraints, into ``build/pea_slice_dual``, and its make rules are in
-``eco/dual.mk``. Release 1.5's flow, build folders and hand-off are not
-touched. The stage is recorded in the record of runs D1 to D4.
-
-``eco/dual_clock.tcl`` moves the input of each PE SRAM's and the store's
-leaf clock buffer to the net above its parent buffer, makes a buf_1 or
-buf_2 that now drives that net a buf_8, routes the changed nets and
-extracts. It then sizes each leaf buffer, a step at a time on extracted
-wires, until its SRAM pin lies 0.20 to 0.27 ns ahead of the tiles' mean
-arrival of 3.306 ns, and writes ``sram_clock.rpt``. ``eco/dual_repair.tcl``
-repairs slew, capacitance, setup with 0.1 ns of margin and hold, places and
-routes the touched cells and nets, fills and extracts.
-
-.. table:: Targets of the two-grade slice
-
-   ==============================  =====================================================================
-   Target                          Result
-   ==============================  =====================================================================
-   ``dual-slice``                  ``build/pea_slice_dual/clock/`` and ``repair/``, with a copy of the
-                                   release 1.5 synthesis folder
-   ``gds-dual``                    ``build/pea_slice_dual/final/`` with the merged GDS
-   ``handoff-dual``                ``build/handoff_dual/`` (integration notes, section 2.1)
-   ``views-dual``                  ``views/pea_slice_dual/`` from a fresh hand-off
-   ``check-dual-views``            each Liberty view written again from the 135 MHz constraints equals
-                                   the handed-over one (``check-faults-dual-views`` sees it fail)
-   ``dual-paths``                  setup paths of a slice build by class at 7.4 ns
-                                   (``flow/grade_paths.tcl``), ``DUAL_PATHS_FROM`` names the build
-   ``layer-changes-dual``          the layers changed against release 1.5, and pictures
-   ``frozen-pea_slice_dual``       sign-off's frozen check of the two-grade slice
-   ``signoff-pea_slice_dual``      sign-off at 125 MHz, in ``build/signoff/pea_slice_dual``
-   ``signoff-pea_slice_135``       sign-off at 135 MHz, in ``build/signoff/pea_slice_135``
-   ``signoff-pea_tile_135``        the tile's sign-off at 135 MHz, in ``build/signoff_135``
-   ``dual-TARGET``                 an own check on the two-grade slice, ``dual-grade135-TARGET`` at
-                                   135 MHz
-   ==============================  =====================================================================
-
-``make signoff`` runs release 1.5's build steps, then ``gds-dual``,
-``handoff-dual`` and the 135 MHz bench copy, the two tiles' sign-offs side
-by side, the three slices' sign-offs side by side (release 1.5 and the
-two-grade slice at both grades), release 1.5's own checks as before, and
-the own checks of the two-grade slice at each grade. The tile's run at
-135 MHz is kept out of ``build/signoff``, where the release 1.5 slice looks
-for its tile's run. The base-layer check does not apply to the two-grade
-slice, whose stage adds and resizes cells. It keeps running on release 1.5.
-``make ci`` adds the check of the generated constraints, ``gds-dual``,
-``frozen-pea_slice_dual``, the lock, design and bench checks of both
-135 MHz configurations, the bench's fault cases and the arrangements at
-both grades.
+The supply pins of release 1.4 and the SRAM clock edit and repair of
+release 1.6 were stages on release 1.2's routed slice. This flow builds
+both in: the pins in the power grid (section 4.4) and the SRAM branches at
+the tree (section 6). Their stages, targets and runs are described in the
+release notes (Conchoid-PEA releases, sections on releases 1.4 and 1.6),
+and release 1.6 stays buildable from its commit ``7fddd42``.

@@ -1007,10 +1007,13 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   layout checks, section 5.3), because their bound in the SDC ignores clock
   latency, which a Liberty view can't express. The views are pessimistic
   there, and every other port path agrees with flat timing within 12 ps.
-* The procedure of section 8 was last run for release 1.3. No make target
-  runs ``flow/pea_slice/metal.tcl`` on the release 2.0 database, and it has
-  not been run there. A change of the tile, which would reach the slice
-  through the tile's GDS and timing views, has not been tried.
+* The procedure of section 8 was last run with a real change for release
+  1.3. On the release 2.0 database ``make metal-slice`` has run only the
+  empty change, whose layout equals the slice's, and a fault case that
+  resizes one cell, which the base-layer check fails (Conchoid-PEA physical
+  flow, section 11). No spare cell has been wired on 2.0. A change of the
+  tile, which would reach the slice through the tile's GDS and timing
+  views, has not been tried.
 * The figures of the layout in these notes are those of release 1.6 or of
   an earlier layout, each with its run. Those of the release 2.0 slice have
   not been recorded.

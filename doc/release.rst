@@ -127,6 +127,8 @@ are those of release 1.5 at 125 MHz, and it meets 7.4 ns by 1.117 ns
    SRAM clock advance, slow                         0.126 ns                0.270 ns                0.270 ns                clock check
    Top registers against the tiles' mean, slow      0.313 ns                0.361 ns                0.361 ns                clock check
    Cells of the slice top                           23,763                  23,790                  23,790                  layout D4
+   Cells added, resized, moved on release 1.5       --                      27, 16, 10              27, 16, 10              F42, F43 frozen
+   Nets routed again on release 1.5                 --                      131                     131                     F42, F43 frozen
    Hold delay cells of the slice top                1,947                   1,947, 27 hold buffers  1,947, 27 hold buffers  hold cell check
                                                                             added                   added
    Full-load power, standard cells                  30.890 mW               30.962 mW               33.465 mW               power check

@@ -132,7 +132,13 @@ The worst path of GT3 is the read of ``u_pemem5`` into
 ``u_memport2.east_rdata[62]``. The frozen check of GT3 counts 27 cells
 added, 14 resized, 9 moved and 109 nets routed again, and finds the
 outline, ports, pins, pin order and logic kept and no change on TopVia1 to
-TopMetal2. ``make layer-changes-dual`` compares the two GDS files: the
+TopMetal2. The recorded sign-off runs F42 and F43 at ``e3797ca`` count 27
+added, 16 resized, 10 moved and 131 nets routed again on the same layout,
+whose hand-off sums are equal, and a rebuild of ``7fddd42`` in release 2.0
+gave the same hand-off sums. The stage scripts did not change between
+``6b03c5d`` and ``e3797ca``, and the cause of GT3's lower counts was not
+found. The README of release 1.6 gave GT3's counts under the names of F42
+and F43; F42's and F43's are the ones above. ``make layer-changes-dual`` compares the two GDS files: the
 top cell's wires differ on Metal2 to Metal5 (170, 336, 331 and 753 um2 of
 changed area) and its Via1 to Via4 cells in number, while its Metal1 and
 both top metals are unchanged. The added, resized and moved cells bring
