@@ -21,10 +21,9 @@ ARRANGE_PICTURE  ?= doc/images/pea_chip_arrangement.png
 ARRANGE_CHECK     = openroad -python -no_splash -no_init -exit checks/arrangement.py
 
 # Standard-cell power of a slice at full load in mW, the flat figure of the
-# power check at each grade. These are release 1.6's (runs F42 and F43),
-# until the power check of this layout gives its own.
-ARRANGE_LOAD_pea_slice     := 30.96
-ARRANGE_LOAD_pea_slice_135 := 33.47
+# power check at each grade on the 2.0 slice (layout L14)
+ARRANGE_LOAD_pea_slice     := 31.18
+ARRANGE_LOAD_pea_slice_135 := 33.70
 ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
 
 # ----------------------------------------------------------------------------

@@ -401,7 +401,7 @@ chains are given below.
 The tree builder uses ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to
 ``sg13g2_buf_8`` below it, with leaf clusters of at most 8 sinks (the fanout
 limit of the PDK's Liberty) within 60 um. Its skew bound is set in a hook
-from each level's ``cts_max_skew``: 0.20 ns at the tile, 0.10 ns at the
+from each level's ``cts_max_skew``: 0.20 ns at the tile, 0.15 ns at the
 slice. The slice's tree counts each tile clock pin as a sink with the
 insertion of the tile's timing view. The late clock arrivals of the current
 trees at the slow corner are given below.
@@ -434,8 +434,10 @@ gating check of each gate's enable at the slow corner with the
 constraints' uncertainty and derates, worst first, with the register or
 port that starts it.
 
-The slice's tree is built with a skew bound of 0.10 ns, the top
-registers' share of the skew budget. The builder balances a tile on the
+The slice's tree is built with a skew bound of 0.15 ns. A bound of 0.10
+ns, the top registers' share of the skew budget, padded the free tree and
+raised the idle power of the top's own cells over the power check's 13.5%
+(run L13 and runs K1 to K10). The builder balances a tile on the
 insertion of its timing view, which is that of the tile's last flop, so the
 tiles' mean flop arrival lands about 0.07 ns before the middle of the top
 registers. The SRAM read paths bind the slice, and the SRAMs' hold time of
@@ -448,7 +450,7 @@ with the settings below (``flow/pea_slice/clock_pins.tcl``).
    ==========================  ================  ===================================================
    Setting                     Value             Use
    ==========================  ================  ===================================================
-   ``cts_max_skew``            0.10              skew bound of the tree (ns)
+   ``cts_max_skew``            0.15              skew bound of the tree (ns)
    ``tile_flop_insertion``     1.475             tile's own mean flop insertion at slow, layout
                                                  T5 (ns)
    ``tile_leaf_cell``          buf_16            leaf buffer of each tile clock pin
@@ -456,6 +458,7 @@ with the settings below (``flow/pea_slice/clock_pins.tcl``).
    ``sram_clock_advance``      0.24              aim of the SRAM advance on the tiles' mean (ns)
    ``sram_clock_window``       0.04              half width of the advance window (ns)
    ``sram_tap_levels``         6                 nets of its own chain a branch may tap
+   ``sram_tap_reach_um``       800               farthest tap from the SRAM clock pin (um)
    ``sram_tap_delays``         3                 delay buffers ahead of a branch driver
    ``sram_branch_sizes``       buf_8, buf_16     driver sizes tried at the tree
    ``sram_trim_sizes``         buf_1 to buf_16   driver sizes tried on extracted wires
@@ -473,7 +476,9 @@ taps a net of the tree through up to three delay buffers and drives the wire
 to the SRAM's clock pin alone. The candidate taps are the nets of the SRAM's
 own chain, up to six above its pin, and the nets on the clock path of the
 register that ends its worst read path, each only if it lies behind exactly
-the SRAM's own clock gates. A tap on the capture register's path shares more
+the SRAM's own clock gates and its driver stands within 800 um of the
+SRAM's clock pin, since a longer branch came out up to 0.18 ns earlier once
+extracted than estimated (run K3). A tap on the capture register's path shares more
 of the tree with it, so the timer credits more of the derate back. The store
 needs it, since its instruction register sits behind a unit gate that
 leaves the tree near the root (run L6). Among the taps, delay counts and

@@ -1,16 +1,18 @@
-=================================================
-Record of runs L1 to L13 and A1 to A3: slice 2.0
-=================================================
+============================================================
+Record of runs L1 to L14, K1 to K10 and A1 to A3: slice 2.0
+============================================================
 
 1. Runs
 =======
 
 The slice of release 2.0 is laid out from the merged RTL in one flow, with
 the supply pins in its power grid and the SRAM clock branches set at the
-tree. Runs L1 to L13 built the slice from synthesis to GDS with successive
+tree. Runs L1 to L14 built the slice from synthesis to GDS with successive
 versions of ``flow/pea_slice/clock.tcl``, ``clock_pins.tcl`` and
-``eco.tcl``; only the flow of L13 is committed (``c4078b0``), the earlier
-ones were working states between ``42c6db9`` and ``c4078b0``. Each run took
+``eco.tcl``. The flow of L13 was committed as ``c4078b0`` and that of L14,
+the released layout, after it; the others were working states. Runs K1 to
+K10 rebuilt the clock, route and ECO stages from L13's placement with one
+setting changed (section 5). Each run took
 one to three minutes on four threads. Every layout was judged by the clock
 tree check at the slow corner and by a sign-off run of the slack check alone
 at 7.4 ns (``signoff run signoff/pea_slice_135.toml --only slack`` with its
@@ -38,7 +40,9 @@ is the reference.
    L11    delay count trimmed on extracted wires      0.312 F     0.163       --           +0.036      +0.086
    L12    trim gains 5 ps, last round sizes only,     0.266       0.150       0.415        +0.046      +0.042
           aim 0.24 ns
-   L13    capture taps for every branch (committed)   0.256       0.155       0.412        +0.073      +0.090
+   L13    capture taps for every branch               0.256       0.155       0.412        +0.073      +0.090
+   L14    skew bound 0.15 ns, taps within 800 um of   0.296       0.154       0.415        +0.034      +0.060
+          the SRAM clock pin (released)
    =====  ==========================================  ==========  ==========  ===========  ==========  ==========
 
 An F marks a limit of the clock check that failed (SRAM advance 0.30 ns,
@@ -100,7 +104,8 @@ tiles' mean. Three attempts were made.
    =======  ===================================================  ===========  ======================
    --       release 1.2's flow, skew bound 0.20 ns               0.256        S0
    A1       skew bound 0.10 ns and the tiles' mean moved to      0.155        L13
-            the middle of the top registers
+            the middle of the top registers (0.154 ns with the
+            bound of 0.15 ns in L14)
    A2       A1 with each register leaf more than 0.07 ns off     0.149        L5
             the tiles' mean sized up or given a delay buffer
    A3       A1 with the clock nets routed on Metal4 and Metal5   0.158        A3 on L13's placement
@@ -133,3 +138,57 @@ against 1,097. The SRAM inputs lose 532 delay cells, 28%, about what run
 H1's bound of 23% of the SRAM input endpoints lets an advance within the
 limit cover. The hold cells of both kinds together are 3,001 against 3,044.
 The figures of the recorded layout are in the release notes.
+
+5. Idle power and the skew bound
+================================
+
+The preliminary sign-off runs of L13 at both grades passed every check but
+the record, whose figures were release 1.6's. The power check of L13 then
+failed: the top's own cells idled at 13.76% of their full load at 125 MHz
+and 13.73% at 135 MHz, against the check's 13.5% (release 1.6: 13.17% and
+13.13%). With L13's full load of 32.04 mW (release 1.6: 30.96 mW) the
+arrangement check failed too: the rails of release 1.6's 230.16 um channels
+need 232.94 um at 125 MHz, and 250.56 against 250.32 um at 135 MHz. The
+power breakdown (``make power-breakdown``) put the cause on the clock trees:
+the top's own cells drew 13.163 mW at full load and 1.811 mW idle against
+release 1.6's 12.082 and 1.591 mW, with the free tree's branches to leaf
+gates and ungated flops at 0.539 against 0.311 mW, and the gated trees
+1.14 mW above release 1.6's. The tree builder pads branches to meet its
+skew bound, and the bound of 0.10 ns that A1 set cost more than it gained.
+
+.. table:: Clock, setup and power by skew bound, flow timing at 7.4 ns
+
+   ====  =================================  =========  =========  ==========  ===========  ==================
+   Run   Change on L13                      Top regs.  SRAM adv.  Setup 7.4   Idle, top    Full load, top
+                                            (ns)       (ns)       (flow, ns)  cells        cells (mW)
+   ====  =================================  =========  =========  ==========  ===========  ==================
+   --    L13, bound 0.10 ns                 0.155      0.256      +0.065      13.76%       13.163
+   K1    bound 0.12 ns                      0.135      0.269      +0.022      15.69%       13.280
+   K2    bound 0.13 ns                      0.116      0.271      +0.076      13.78%       12.686
+   K3    bound 0.15 ns                      0.171      0.287      -0.343      12.00%       12.493
+   K4    bound 0.20 ns                      0.235      0.288      -0.202      12.47%       12.129
+   K5    bound 0.15 ns, branch drivers of   0.169      0.402 F    -0.017      12.00%       12.486
+         buf_4 and up on extracted wires
+   K6    K5 at 0.10 ns                      0.156      0.270      +0.109      13.73%       13.198
+   K7    bound 0.15 ns, eight trim rounds   0.163      0.360 F    -0.002      --           --
+   K8    bound 0.15 ns, taps within 800 um  0.154      0.296      +0.047      12.18%       12.306
+   K9    K8 with taps within 500 um         0.161      0.271      -0.063      --           --
+   K10   K8 at 0.20 ns                      0.214      0.282      -0.022      --           --
+   ====  =================================  =========  =========  ==========  ===========  ==================
+
+The setup column is the flow's worst slack at slow after the ECO stage,
+which may be the flow's own path from the free ``test_mode`` input, and an
+F marks a failed limit of the clock check. The idle share moves with the
+tree that each bound gives and not in one direction. At 0.15 ns (K3) the PE SRAM reads failed by 0.343 ns: the branch
+of ``u_pemem6`` tapped a net near the top of tile 3's gated branch, and
+its long wire came out 0.18 ns earlier once extracted than estimated, so the
+trim gave it a ``sg13g2_buf_2`` whose 0.94 ns edge at the SRAM's clock pin
+slowed the read. Holding the trim to strong drivers (K5) left that SRAM
+0.40 ns ahead instead. K8 keeps every tap within 800 um of the SRAM's
+clock pin, measured to the pin and not to the macro's corner; at 500 um
+(K9) the branches lacked the reach for their read slack. K8 is L14, the
+released layout: its idle share is 12.18% at 125 MHz and 12.15% at 135 MHz
+in the power breakdown, its worst read keeps +0.034 ns at 7.4 ns in
+sign-off, short of release 1.6's +0.049 ns, and the top registers lie
+0.154 ns from the tiles' mean. L13 at 0.10 ns kept +0.073 ns but fails the
+power and arrangement checks, which bind a chip built for release 1.6.

@@ -12,8 +12,8 @@ load_stage place
 # ----------------------------------------------------------------------------
 # The tree reaches the four tile clock pins through their root gates, and the
 # slice's own registers. Leaf clusters hold at most eight sinks, the fanout
-# limit of the PDK's Liberty, and the skew is held to the top registers'
-# share of the budget.
+# limit of the PDK's Liberty. A skew bound of 0.10 ns padded the free tree
+# and broke the idle power check, so the bound is 0.15 ns.
 set cts_options {}
 run_hook clock
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \

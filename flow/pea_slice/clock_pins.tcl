@@ -274,7 +274,9 @@ proc branch_srams {} {
 }
 
 # Within the advance window each branch takes the tap and driver size that
-# leave its read paths the most setup slack. Only strong drivers are tried
+# leave its read paths the most setup slack. A tap further than the reach
+# from the SRAM's clock pin is not tried, since a long branch was found up
+# to 0.18 ns earlier once extracted than estimated. Only strong drivers are tried
 # at the tree, because a weak one on a long branch was found 0.4 ns off
 # its extracted arrival, and the trim on extracted wires has the sizes on
 # either side. A higher tap lands earlier but
@@ -367,9 +369,14 @@ proc choose_branches {} {
             }
         }
         set best ""
+        set pin [clock_pin_location $sram]
         foreach link $taps {
             lassign $link net location
-            set near [expr {[distance $location [$sram getLocation]] <= $::sram_near_um}]
+            set reach [distance $location $pin]
+            if {$reach > $::sram_tap_reach_um && $link ne [lindex $taps 0]} {
+                continue
+            }
+            set near [expr {$reach <= $::sram_near_um}]
             for {set delays 0} {$delays <= $::sram_tap_delays} {incr delays} {
                 connect_branch $driver $net $location $delays
                 lassign [best_size $driver $sram [expr {$near ? $::sram_trim_sizes : $::sram_branch_sizes}]] size score
@@ -389,6 +396,11 @@ proc choose_branches {} {
                   [$sram getName] [$net getName] $size $delays [llength $taps] [expr {[tiles_mean] - [sram_arrival $sram]}] \
                   [read_slack $sram]]
     }
+}
+
+proc clock_pin_location {sram} {
+    set box [[$sram findITerm A_CLK] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc distance {from to} {

@@ -104,7 +104,7 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
-set cts_max_skew          0.10
+set cts_max_skew          0.15
 set clock_trim_rounds     5
 
 # The tile's own mean flop insertion at the slow corner is that of layout
@@ -124,6 +124,7 @@ set sram_branch_sizes     {sg13g2_buf_8 sg13g2_buf_16}
 set sram_trim_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_capture_taps     {u_pemem* u_store.u_sram.u_macro}
 set sram_near_um          300
+set sram_tap_reach_um     800
 set sram_tap_delays       3
 set sram_delay_cell       sg13g2_buf_2
 set sram_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
