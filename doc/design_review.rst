@@ -378,3 +378,46 @@ record of the release.
      - minor
      - at 7.4 ns each first stage has at least 5.3 ns to its next flop at slow (``u_apb.u_sync_apb_reset``). No MTBF is computed, since the PDK gives no resolution constant
      - flow timing of run D4, integration notes, section 5
+
+7. Release 2.0 review
+=====================
+
+The plan of release 2.0 (the slice laid out again from RTL in one flow,
+with the changes of releases 1.3 to 1.6 designed in) was reviewed before
+the work, and five faults were found and fixed in it. Each is listed below
+with its failing case, its fix and the run or test that shows the fix.
+
+.. list-table:: Release 2.0 review
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - the lock of the merged sources makes the stages of releases 1.3 to 1.6 patch the merged files again, which stops the build, and fails release 1.6's own lock check, so release 1.6 could no longer be signed off from main
+     - blocking
+     - the switch is the first commit of the release and takes the stages, their configurations and views out of the build. Release 1.6 stays buildable from its commit ``7fddd42``, is rebuilt there once to its published sums, and its sign-off is not run again
+     - run SW2 (CI of the switch commit ``f9aa013`` passes with one listed failure), run RB1 (24 and 14 published sums equal)
+   * - R2
+     - with the tiles' and the slices' sign-offs side by side, a slice configuration could read a tile report that is not yet written, or that of the other grade, as the first release run F46 of release 1.6 did
+     - major
+     - each slice configuration names the tile report of its own grade, the tile's 135 MHz runs write to ``build/signoff_135``, and ``make signoff`` runs both tiles before both slices
+     - the record of release 2.0 (each slice's IR step reads its grade's tile power)
+   * - R3
+     - nothing held a chip built for release 1.6 to its channel widths, so a new slice that draws more current could overload rails that such a chip already has
+     - major
+     - the arrangement check runs with release 1.6's channels held fixed (AR1 at 230.16 um at 125 MHz and 250.32 um at 135 MHz) and the new slice's full load and pin currents at each grade
+     - run L13 (32.04 mW needs 232.94 um and fails), run L14 (31.18 mW needs 227.09 um and passes; 244.23 of 250.32 um at 135 MHz)
+   * - R4
+     - the plan judged the hold gain by the SRAM advance at slow, while the SRAM's 0.39 ns hold time binds at fast, where the advance is smaller
+     - minor
+     - the hold delay cells are counted by class at fast and judged against run H1's bound of 317 SRAM input endpoints that an advance within the limit covers
+     - hold cell check of runs L13 (1,382 on SRAM inputs) and L14 (2,042), record of runs L1 to L14, section 4
+   * - R5
+     - the plan named the timing ECO stage and the metal-only procedure as one ECO step, so keeping one could drop the other
+     - minor
+     - the timing ECO stage stays the last stage of the slice's flow, and the metal-only procedure is a flow file of its own (``flow/pea_slice/metal.tcl``) with ``make metal-slice``, the base-layer check and a fault run
+     - runs MO1 to MO5 (Conchoid-PEA physical flow, section 11)
