@@ -10,11 +10,25 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 1.6
+2. Release 1.6
 ==============
 
-1.1 What changed
+2.1 What changed
 ----------------
+
+.. figure:: images/pea_slice_dual.png
+   :width: 100%
+
+   The two-grade slice of release 1.6: SRAM row at the south, four tiles,
+   north band with the microcode store and the staging SRAMs (``make
+   layer-changes-dual`` at ``7fddd42``).
+
+.. figure:: images/pea_slice_dual_change.png
+   :width: 100%
+
+   Release 1.6: the wires that the two-grade stage added or moved, the
+   clock branches of the SRAMs along the south and north bands and the
+   repaired paths (``make layer-changes-dual`` at ``7fddd42``).
 
 Release 1.6 adds a 135 MHz grade (7.4 ns at the slow corner) on one slice
 layout that also signs off at 125 MHz, so that a chip chooses its clock
@@ -57,7 +71,7 @@ tree check now compares every sink's set of clock gates with the
 synthesized netlist (runs CG1 to CG5). The own checks take the grade as a
 setting, and each runs on the two-grade slice at both grades.
 
-1.2 Runs
+2.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -105,7 +119,7 @@ passed at ``56e729e`` in 26 min 11 s, beside the sign-off runs, and at
    F48  slice, two-grade      135     release                SIGNOFF PASS, 33 checks, record compared      e3797ca
    ===  ====================  ======  =====================  ============================================  =======
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 The figures that moved are given below, release 1.5 against the two-grade
@@ -141,11 +155,11 @@ are those of release 1.5 at 125 MHz, and it meets 7.4 ns by 1.117 ns
    AR1 channel width                                230.16 um               230.16 um               250.32 um               arrangement check
    ===============================================  ======================  ======================  ======================  ==================
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 Release 1.5's hand-off is rebuilt unchanged, and ``check-handoff-1.5``
-holds its 24 files to the sums of section 2.4 (``runs/handoff_1_5.sha256``).
+holds its 24 files to the sums of section 3.4 (``runs/handoff_1_5.sha256``).
 The two-grade slice is handed over from ``build/handoff_dual``, whose sums
 are given below. Its tile files are those of release 1.5, and its
 constraints of the functional and scan shift modes at 125 MHz equal
@@ -177,10 +191,10 @@ The abstract differs from release 1.5's only in the antenna figures of
 the pins whose nets the repair buffered. Its size, pins, obstructions and
 ``SYMMETRY`` are as before, and the pin order is unchanged.
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.5 (section 2.5) stand, with these changes:
+Those of release 1.5 (section 3.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.6
 
@@ -202,10 +216,10 @@ Those of release 1.5 (section 2.5) stand, with these changes:
    Synchronizer MTBF                    not given; at least 5.3 ns to the next flop at 7.4 ns
    ===================================  ===============================================================
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Release 1.5 makes the slice placeable in a chip of eight as handed off.
@@ -239,7 +253,7 @@ check's steps in ``make ci`` and ``make signoff``.
 No cell or wire of either level changed. The slice abstract is the only
 hand-off file with a new sum, and the tile abstract is as it was.
 
-2.2 Runs
+3.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -275,7 +289,7 @@ with the new abstract. The frozen check passed as in release 1.4, with 0
 cells added, removed, moved or resized and 2 nets rerouted (``VDD`` and
 ``VSS``).
 
-2.3 Figures before and after
+3.3 Figures before and after
 ----------------------------
 
 Every figure of the slice and the tile is that of release 1.4. The figures
@@ -301,7 +315,7 @@ that are new in release 1.5 are given below, from the runs named.
    Setup and hold at slow and fast, slice         +0.504, +0.064 ns     +0.504, +0.064 ns       F32, F36
    =============================================  ====================  ======================  =================
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 Every hand-off file keeps its release 1.4 sum but the slice abstract, which
@@ -316,13 +330,13 @@ was renewed. The sums of the build of runs F35 and F36 are given below.
    ======================================  ================================================================  ===========
    ``pea_tile/*`` (12 files)               as in releases 1.2 to 1.4                                         kept
    ``pea_slice/pea_slice.lef``             cf4f6e491d87958fc768ddf762e80b9c7b9015da6daa852b6530f36296ea1176  changed
-   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 3.4)                                   kept
+   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 4.4)                                   kept
    ======================================  ================================================================  ===========
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.4 (section 3.5) stand, with these changes:
+Those of release 1.4 (section 4.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.5
 
@@ -353,11 +367,19 @@ slice's SRAMs, placed in each of the four orientations, gave the same
 results in each. It was made once outside the project to read the deck,
 is not a check of the project and can't be repeated from the repository.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 What changed
+4.1 What changed
 ----------------
+
+.. figure:: images/pea_slice_supply.png
+   :width: 100%
+
+   Release 1.4: supply pins at the north-west corner. TopMetal1 straps
+   (blue) with the added TopMetal1 (red) and the 3 x 3 um pins (hatched)
+   at the die edge, over the TopMetal2 straps (green), which end 4.80 um
+   inside the west edge (``make layer-changes-row`` at that release).
 
 Release 1.4 makes the slice arrayable as handed off. Its supply pins are
 now on TopMetal1 at the north and south edges, where the chip's grid can
@@ -385,7 +407,7 @@ link check found that the views' clock-to-output arcs carry no derate, so
 the integration notes, section 2.2, now ask the chip to derate the slice's
 cell delays by 5%. Releases 1.0 to 1.3 said the opposite.
 
-3.2 Runs
+4.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -421,7 +443,7 @@ added, removed, moved or resized and 2 nets rerouted, which are ``VDD``
 and ``VSS``. Its pin items compare the signal pins, which did not change.
 The base-layer check found no difference under Metal1 against release 1.2.
 
-3.3 Figures before and after
+4.3 Figures before and after
 ----------------------------
 
 Release 1.3's figures come from runs F27 and F28 and the own checks of
@@ -457,7 +479,7 @@ theirs.
    add16, start to done (70 cycles)               66 cycles             66 cycles             F28, F32
    =============================================  ====================  ====================  =================
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 The tile's files, the slice's netlist and the slice's constraints keep
@@ -488,10 +510,10 @@ are given below.
    ``pea_slice/pea_slice_pins.txt``        100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773  changed
    ======================================  ================================================================  ===========
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.3 (section 4.5) stand, with these changes:
+Those of release 1.3 (section 5.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.4
 
@@ -515,11 +537,17 @@ Those of release 1.3 (section 4.5) stand, with these changes:
    ===================================  ===============================================================
 
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 What changed
+5.1 What changed
 ----------------
+
+.. figure:: images/pea_slice_change.png
+   :width: 100%
+
+   Release 1.3: the wires that the metal-only change added or moved, over
+   the cell outlines of the sequencer band.
 
 Release 1.3 stops the sequencer on an illegal operation. An instruction
 whose ``op`` is 11 to 15, which release 1.2 ran as NOP, is never issued:
@@ -557,7 +585,7 @@ spares from free ones. The top's idle rise of 0.061 mW from release 1.1 to
 ``clk`` tree has 39 more buffers on the release 1.2 placement. Spare, tie
 and hold cells add under 0.001 mW.
 
-4.2 Runs
+5.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -594,7 +622,7 @@ check passed with 0 cells added, removed, moved or resized and 49 nets
 rerouted. The base-layer check found no difference under Metal1 against
 release 1.2. Metal2 to Metal5 and the Via1 to Via4 cells changed.
 
-4.3 Figures before and after
+5.3 Figures before and after
 ----------------------------
 
 Release 1.2's figures come from runs F21 and F22 and the own checks of their
@@ -629,7 +657,7 @@ build, release 1.3's from runs F27 and F28 and the own checks of theirs.
    Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F22, F28, power
    =============================================  ====================  ====================  =================
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 The tile's files and the slice's constraints, abstract and pin order keep
@@ -658,10 +686,10 @@ runs F27 and F28 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483  kept
    ========================================  ================================================================  ===========
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.2 (section 5.5) stand, with these changes:
+Those of release 1.2 (section 6.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.3
 
@@ -686,10 +714,10 @@ Those of release 1.2 (section 5.5) stand, with these changes:
    ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID
    ===================================  ===============================================================
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 Release 1.2 makes both levels ready for metal-only changes and brings back
@@ -729,7 +757,7 @@ extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
 of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
 fast corner needs them (runs H1 and H2).
 
-5.2 Runs
+6.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -759,7 +787,7 @@ check among its steps.
    F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
-5.3 Figures before and after
+6.3 Figures before and after
 ----------------------------
 
 Release 1.1's figures come from runs F17 and F18 and the own checks of
@@ -830,7 +858,7 @@ enable's register (1.26 ns in release 1.1).
    ``u_ctin.u_gate_accept``           0.221   0.968
    =================================  ======  ======
 
-5.4 Hand-off files
+6.4 Hand-off files
 ------------------
 
 Every layout, netlist, parasitics, abstract and Liberty file of both levels
@@ -870,10 +898,10 @@ The sums of the build of runs F21 to F24 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
    ========================================  ================================================================
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.1 (section 6.5) stand, with these changes:
+Those of release 1.1 (section 7.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.2
 
@@ -907,10 +935,10 @@ Those of release 1.1 (section 6.5) stand, with these changes:
    Global route overflow                2 tracks, not 0
    ===================================  ===============================================================
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 What changed
+7.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -932,7 +960,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-6.2 Runs
+7.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -955,7 +983,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-6.3 Figures before and after
+7.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -993,13 +1021,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 6.5).
+and is further over it now; the total skew meets 0.8 ns (section 7.5).
 
-6.4 Hand-off files
+7.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 8.4). The slice's committed views were renewed for
+release 1.0 (section 9.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -1016,10 +1044,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-6.5 Open items and weaknesses
+7.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 8.6) stand, with these changes:
+Those of release 1.0 (section 9.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -1045,10 +1073,10 @@ Those of release 1.0 (section 8.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-7. Release 1.0.1
+8. Release 1.0.1
 ================
 
-7.1 What changed
+8.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -1069,7 +1097,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-7.2 Run
+8.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -1086,28 +1114,28 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 8.3).
+checks equals release 1.0 (section 9.3).
 
-7.3 Hand-off files
+8.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 8.4): the layouts, netlists and parasitics of both
+release 1.0 (section 9.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-7.4 Open items and weaknesses
+8.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 8.6), with the tile's survivor 19 named
+Those of release 1.0 (section 9.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
@@ -1124,7 +1152,7 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The sign-off runs behind the release are listed below.
@@ -1140,7 +1168,7 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The figures below come from the runs named. The own checks ran in the same
@@ -1168,7 +1196,7 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-8.4 Hand-off files
+9.4 Hand-off files
 ------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
@@ -1199,7 +1227,7 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-8.5 Closed
+9.5 Closed
 ----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
@@ -1213,7 +1241,7 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-8.6 Listed misses and known weaknesses
+9.6 Listed misses and known weaknesses
 --------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.

@@ -756,7 +756,7 @@ F39 to F43, and stand until the slice is built again from the present RTL.
 
 In release 1.6, 13 spares of the slice top carry the illegal-operation
 logic, which was added in metal on a finished layout (Conchoid-PEA
-releases, section 4.1). A layout built from the present RTL holds that
+releases, section 5.1). A layout built from the present RTL holds that
 logic in its own cells, so all 1,072 of its spares are free. In the same
 record the sequencer box holds 1.35 times the free spares per logic cell
 of the rest of the slice top.

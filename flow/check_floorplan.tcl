@@ -30,7 +30,8 @@ if {$block eq "pea_tile"} {
 } else {
     set utilization_range {0.15 0.50}
     set top_signal_layer  Metal5
-    set supply_pin_layer  TopMetal2
+    set supply_pin_layer  TopMetal1
+    set supply_pin_edges  {north south}
     set chain_count       9
     set pin_sides {
         north {clk rst_n pclk presetn apb_* start done scan_en test_mode scan_in* scan_out*}
@@ -198,6 +199,28 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set layers [lsort -unique $layers]
 verdict supply_pins [expr {$layers eq $supply_pin_layer}] "on $layers, $supply_pin_layer expected"
+
+# The slice's supply pins are the ends of its straps at the north and south
+# edges, where a chip feeds it from outside its row
+if {[info exists supply_pin_edges]} {
+    set die   [[ord::get_db_block] getDieArea]
+    set off   0
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                incr count
+                if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} {
+                    incr off
+                }
+            }
+        }
+    }
+    verdict supply_pin_edges [expr {$count > 0 && $off == 0}] "$off of $count supply pin shapes off the north and south edges"
+}
 
 # ----------------------------------------------------------------------------
 # Macros and keep-outs
