@@ -42,9 +42,9 @@ define abstract_fault
 	@status=0; \
 	 $(ABSTRACT_RUN) --lef $(2) --pins $(3) --report $(ABSTRACT_FAULTS)/$(1).rpt \
 	  > $(ABSTRACT_FAULTS)/$(1).log 2>&1 || status=$$?; \
-	 grep -E "^abstract: FAIL" $(ABSTRACT_FAULTS)/$(1).log | head -3; \
-	 cat $(ABSTRACT_FAULTS)/$(1).log $(ABSTRACT_FAULTS)/$(1).rpt 2>/dev/null | grep -F -- '$(5)' | sort -u \
-	  > $(ABSTRACT_FAULTS)/$(1).found; \
+	 grep -E "^abstract: FAIL" $(ABSTRACT_FAULTS)/$(1).log | head -3 || true; \
+	 { cat $(ABSTRACT_FAULTS)/$(1).log; cat $(ABSTRACT_FAULTS)/$(1).rpt 2>/dev/null || true; } \
+	  | { grep -F -- '$(5)' || true; } | sort -u > $(ABSTRACT_FAULTS)/$(1).found; \
 	 if [ $$status -eq $(4) ] && comm -23 $(ABSTRACT_FAULTS)/$(1).found $(ABSTRACT_FAULTS)/unchanged.found | grep -q .; then \
 	   echo "faults: pass  abstract fails on $(1) with status $(4)"; \
 	 else \
