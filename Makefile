@@ -221,7 +221,7 @@ HANDOFF_LEVELS   := pea_tile pea_slice
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_TEXT      = $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1)_pins.txt
 HANDOFF_FILES     = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_SDC:%=$(1)_%.sdc) \
-                    $(HANDOFF_SDC:%=$(1)_%_resolved.sdc) $(HANDOFF_TEXT)
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC:%=$(1)_%_resolved_$(corner).sdc)) $(HANDOFF_TEXT)
 HANDOFF_SDC      := func func_135 scan_shift
 pea_tile_PARTS   :=
 pea_slice_PARTS  := pea_tile

@@ -81,10 +81,13 @@ proc measure_corner {corner} {
 }
 
 # ----------------------------------------------------------------------------
-# Reference pin over every corner
+# Reference pin
 # ----------------------------------------------------------------------------
 # Each register's distance from the mean latency of its clock is taken at
-# every corner, and the register whose largest distance is least wins. A
+# the given corners, and the register whose largest distance is least wins.
+# A copy is written for each corner with that corner alone, because sign-off
+# chooses at each corner on its own, and one register for all corners moved
+# port slacks by up to 0.22 ns on the 2.0 slice. A
 # register missing at one corner is not a candidate. Equal distances go to
 # the first name, so that the choice is repeatable.
 proc choose_pins {corners} {
@@ -132,8 +135,6 @@ proc pin_reference {pin} {
 }
 
 proc write_resolved {path chosen corners} {
-    read_timing_views typ
-    read_db $::database
     dict for {clock pin} $chosen {
         if {[llength [get_pins [pin_reference $pin]]] != 1} {
             error "resolve_sdc: $pin does not name one pin"
@@ -172,6 +173,10 @@ set corners_all {slow typ fast}
 if {$corner ne ""} {
     measure_corner $corner
 } else {
-    write_resolved $::env(RESOLVE_OUT) [choose_pins $corners_all] $corners_all
-    puts "resolve_sdc: $::env(RESOLVE_OUT)"
+    read_timing_views typ
+    read_db $::database
+    foreach each $corners_all {
+        write_resolved $::env(RESOLVE_OUT)_$each.sdc [choose_pins [list $each]] [list $each]
+        puts "resolve_sdc: $::env(RESOLVE_OUT)_$each.sdc"
+    }
 }

@@ -21,7 +21,12 @@ resolved_tile_views      = $(dir $(RESOLVED_FROM_pea_slice))pea_tile/views
 resolved_parts_pea_tile  :=
 resolved_parts_pea_slice  = $(foreach corner,$(RESOLVED_CORNERS),$(resolved_tile_views)/pea_tile_$(corner).lib)
 
-resolved_sdc = $(RESOLVED_OUT)/$(1)/$(1)_$(2)_resolved.sdc
+# Sign-off chooses the reference register at each corner on its own, so
+# each mode and grade gets a copy for each corner. The slow copy stands for
+# the set in the rules.
+resolved_stem = $(RESOLVED_OUT)/$(1)/$(1)_$(2)_resolved
+resolved_sdc  = $(call resolved_stem,$(1),$(2))_slow.sdc
+resolved_set  = $(RESOLVED_CORNERS:%=$(call resolved_stem,$(1),$(2))_%.sdc)
 
 # $(1) level, $(2) mode. Each corner is measured in a session of its own,
 # and a last session writes the copy.
@@ -37,16 +42,18 @@ $(call resolved_sdc,$(1),$(2)): $(RESOLVED_WORK)/$(1)/$(2).sha1
 	@for step in $(RESOLVED_CORNERS) write; do \
 	   log=$(RESOLVED_WORK)/$(1)/$(2)_$$$$step.log; \
 	   FLOW_BLOCK=$(1) FLOW_BUILD=$(RESOLVED_FROM_$(1)) RESOLVE_SDC=constraints/$(1)_$(2).sdc \
-	   RESOLVE_WORK=$(RESOLVED_WORK)/$(1) RESOLVE_CORNER=$$$${step%write} RESOLVE_OUT=$$@ \
+	   RESOLVE_WORK=$(RESOLVED_WORK)/$(1) RESOLVE_CORNER=$$$${step%write} RESOLVE_OUT=$(call resolved_stem,$(1),$(2)) \
 	   $(PNR_RUN) flow/resolve_sdc.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	 done
 	@grep "^resolve_sdc: .* reference" $(RESOLVED_WORK)/$(1)/$(2)_write.log
+
+$(filter-out $(call resolved_sdc,$(1),$(2)),$(call resolved_set,$(1),$(2))): $(call resolved_sdc,$(1),$(2)) ;
 endef
 
 $(foreach level,$(RESOLVED_LEVELS),$(foreach mode,$(RESOLVED_MODES), \
   $(eval $(call resolved_level_mode,$(level),$(mode)))))
 
-RESOLVED_FILES = $(foreach level,$(RESOLVED_LEVELS),$(foreach mode,$(RESOLVED_MODES),$(call resolved_sdc,$(level),$(mode))))
+RESOLVED_FILES = $(foreach level,$(RESOLVED_LEVELS),$(foreach mode,$(RESOLVED_MODES),$(call resolved_set,$(level),$(mode))))
 
 handoff-resolved-sdc: $(RESOLVED_FILES)
 
@@ -67,7 +74,7 @@ define port_reference_sessions
 	@for corner in $(3); do for variant in project resolved; do \
 	   log=$(4)/$(1)_$(2)_$$$${corner}_$$$$variant.log; \
 	   CHECK_REPORTS=$(4) CHECK_ARGS="level=$(1) final_dir=$(RESOLVED_FROM_$(1))/final \
-	   tile_views=$(resolved_tile_views) sdc=constraints/$(1)_$(2).sdc resolved_sdc=$(5) \
+	   tile_views=$(resolved_tile_views) sdc=constraints/$(1)_$(2).sdc resolved_sdc=$(5)_$$$${corner}.sdc \
 	   corner=$$$$corner variant=$$$$variant" $(PNR_RUN) checks/port_reference.tcl > $$$$log 2>&1 \
 	   || { grep -E "^(port_reference: FAIL|Error)" $$$$log; tail -5 $$$$log; exit 1; }; \
 	 done; done
@@ -76,7 +83,7 @@ endef
 # $(1) level, $(2) mode
 define check_resolved_level_mode
 check-resolved-sdc-$(1)-$(2): $(call resolved_sdc,$(1),$(2))
-$(call port_reference_sessions,$(1),$(2),$(RESOLVED_CORNERS),$(RESOLVED_CHECKS),$(call resolved_sdc,$(1),$(2)))
+$(call port_reference_sessions,$(1),$(2),$(RESOLVED_CORNERS),$(RESOLVED_CHECKS),$(call resolved_stem,$(1),$(2)))
 	$$(call port_reference_run,$(RESOLVED_CHECKS),$(1)_$(2),level=$(1) sdc=constraints/$(1)_$(2).sdc role=compare)
 endef
 
@@ -96,12 +103,13 @@ check-resolved-sdc:
 # Fault: a reference register at the far end of the slice's clock tree
 # ----------------------------------------------------------------------------
 RESOLVED_FAULTS = $(RESOLVED_CHECKS)/faults
-RESOLVED_FAR    = $(RESOLVED_FAULTS)/pea_slice_func_far.sdc
+RESOLVED_FAR_STEM = $(RESOLVED_FAULTS)/pea_slice_func_far
+RESOLVED_FAR      = $(RESOLVED_FAR_STEM)_$(RESOLVED_FAULT_CORNER).sdc
 
 $(RESOLVED_FAR): $(call resolved_sdc,pea_slice,func)
 	@mkdir -p $(@D)
 	@FLOW_BLOCK=pea_slice FLOW_BUILD=$(RESOLVED_FROM_pea_slice) RESOLVE_SDC=constraints/pea_slice_func.sdc \
-	 RESOLVE_WORK=$(RESOLVED_WORK)/pea_slice RESOLVE_OUT=$@ RESOLVE_FARTHEST=1 \
+	 RESOLVE_WORK=$(RESOLVED_WORK)/pea_slice RESOLVE_OUT=$(RESOLVED_FAR_STEM) RESOLVE_FARTHEST=1 \
 	 $(PNR_RUN) flow/resolve_sdc.tcl > $(RESOLVED_FAULTS)/far.log 2>&1 || { tail -20 $(RESOLVED_FAULTS)/far.log; exit 1; }
 	@grep "^resolve_sdc: .* reference" $(RESOLVED_FAULTS)/far.log
 
@@ -116,7 +124,7 @@ check-faults-resolved-sdc: $(RESOLVED_FAR)
 
 define resolved_fault_run
 resolved-fault-run: $(RESOLVED_FAR)
-$(call port_reference_sessions,pea_slice,func,$(RESOLVED_FAULT_CORNER),$(RESOLVED_FAULTS),$(RESOLVED_FAR))
+$(call port_reference_sessions,pea_slice,func,$(RESOLVED_FAULT_CORNER),$(RESOLVED_FAULTS),$(RESOLVED_FAR_STEM))
 	$$(call port_reference_run,$(RESOLVED_FAULTS),pea_slice_func, \
 	  level=pea_slice sdc=constraints/pea_slice_func.sdc role=compare corners=$(RESOLVED_FAULT_CORNER))
 endef
