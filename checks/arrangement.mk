@@ -21,7 +21,7 @@ ARRANGE_PICTURE  ?= doc/images/pea_chip_arrangement.png
 ARRANGE_CHECK     = openroad -python -no_splash -no_init -exit checks/arrangement.py
 
 # Standard-cell power of a slice at full load in mW, the flat figure of the
-# power check at each grade on the 2.0 slice (layout L14)
+# power check at each grade on the 2.0 slice (layout N14)
 ARRANGE_LOAD_pea_slice     := 31.18
 ARRANGE_LOAD_pea_slice_135 := 33.70
 ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))

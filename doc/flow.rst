@@ -437,7 +437,7 @@ port that starts it.
 The slice's tree is built with a skew bound of 0.15 ns. A bound of 0.10
 ns, the top registers' share of the skew budget, padded the free tree and
 raised the idle power of the top's own cells over the power check's 13.5%
-(run L13 and runs K1 to K10). The builder balances a tile on the
+(run N13 and runs K1 to K10). The builder balances a tile on the
 insertion of its timing view, which is that of the tile's last flop, so the
 tiles' mean flop arrival lands about 0.07 ns before the middle of the top
 registers. The SRAM read paths bind the slice, and the SRAMs' hold time of
@@ -467,7 +467,7 @@ with the settings below (``flow/pea_slice/clock_pins.tcl``).
 
 Each tile clock pin keeps a ``sg13g2_buf_16`` leaf of its own, because a
 weak leaf slows the edge at the pin and with it the tile's own insertion
-(0.07 ns at ``sg13g2_buf_2``, run L3). A delay buffer ahead of the leaf,
+(0.07 ns at ``sg13g2_buf_2``, run N3). A delay buffer ahead of the leaf,
 sized for the shift, puts the tiles' mean in the middle of the top
 registers' arrivals.
 
@@ -481,14 +481,14 @@ SRAM's clock pin, since a longer branch came out up to 0.18 ns earlier once
 extracted than estimated (run K3). A tap on the capture register's path shares more
 of the tree with it, so the timer credits more of the derate back. The store
 needs it, since its instruction register sits behind a unit gate that
-leaves the tree near the root (run L6). Among the taps, delay counts and
+leaves the tree near the root (run N6). Among the taps, delay counts and
 driver sizes whose advance on the tiles' mean lies within 0.20 to 0.28 ns,
 the one that leaves the SRAM's read paths the most setup slack is kept, and
 outside the window the nearest advance wins. Only strong drivers are tried
 at the tree, because a weak driver on a long branch came out 0.4 ns earlier
-once extracted than its estimate (run L4). The window stops 0.02 ns short of
+once extracted than its estimate (run N4). The window stops 0.02 ns short of
 the clock check's 0.30 ns, because extracted arrivals came out earlier than
-estimated (runs L9 and L10). Hold is repaired only after this, so the SRAM
+estimated (runs N9 and N10). Hold is repaired only after this, so the SRAM
 inputs get the delay that their hold needs at the moved clocks.
 
 The ECO stage trims the tiles' delay buffers and the SRAM branches on
@@ -496,7 +496,7 @@ extracted wires before its timing repair, a round at a time, with the
 touched nets routed and extracted again after each round. A branch may gain
 or lose one delay buffer and change the sizes of its driver and delays; a
 change must gain 5 ps, and the last round only sizes. The rounds do not
-always settle (run L13 still changed five branches in its last round),
+always settle (run N13 still changed five branches in its last round),
 and the clock check of the final layout judges the result. Each stage
 writes ``sram_clock.rpt`` with every SRAM's arrival, advance, driver and
 tap.

@@ -1,5 +1,5 @@
 ============================================================
-Record of runs L1 to L14, K1 to K10 and A1 to A3: slice 2.0
+Record of runs N1 to N14, K1 to K10 and A1 to A3: slice 2.0
 ============================================================
 
 1. Runs
@@ -7,11 +7,11 @@ Record of runs L1 to L14, K1 to K10 and A1 to A3: slice 2.0
 
 The slice of release 2.0 is laid out from the merged RTL in one flow, with
 the supply pins in its power grid and the SRAM clock branches set at the
-tree. Runs L1 to L14 built the slice from synthesis to GDS with successive
+tree. Runs N1 to N14 built the slice from synthesis to GDS with successive
 versions of ``flow/pea_slice/clock.tcl``, ``clock_pins.tcl`` and
-``eco.tcl``. The flow of L13 was committed as ``c4078b0`` and that of L14,
+``eco.tcl``. The flow of N13 was committed as ``c4078b0`` and that of N14,
 the released layout, after it; the others were working states. Runs K1 to
-K10 rebuilt the clock, route and ECO stages from L13's placement with one
+K10 rebuilt the clock, route and ECO stages from N13's placement with one
 setting changed (section 5). Each run took
 one to three minutes on four threads. Every layout was judged by the clock
 tree check at the slow corner and by a sign-off run of the slack check alone
@@ -26,22 +26,22 @@ is the reference.
                                                       (ns)        (ns)                     (ns)        (ns)
    =====  ==========================================  ==========  ==========  ===========  ==========  ==========
    S0     release 1.2's flow on the merged RTL        0.216       0.256       0.471        -0.183      +0.077
-   L1     skew bound 0.10 ns, tile leaves sized,      --          --          --           -0.180      +0.088
+   N1     skew bound 0.10 ns, tile leaves sized,      --          --          --           -0.180      +0.088
           SRAM drivers of their own
-   L3     store tap raised one net                    0.340 F     0.203       0.450        -0.051      +0.085
-   L4     delay buffer ahead of a strong tile leaf,   0.666 F     0.147       0.813 F      -0.099      +0.079
+   N3     store tap raised one net                    0.340 F     0.203       0.450        -0.051      +0.085
+   N4     delay buffer ahead of a strong tile leaf,   0.666 F     0.147       0.813 F      -0.099      +0.079
           branch taps chosen by read slack
-   L5     L4 with register leaves trimmed on          0.339 F     0.149       --           -0.165      +0.088
+   N5     N4 with register leaves trimmed on          0.339 F     0.149       --           -0.165      +0.088
           extracted wires (attempt A2)
-   L6     strong drivers only at the tree             0.286       0.158       0.444        -0.080      +0.052
-   L8     taps on the capture registers' clock path   0.368 F     0.174       --           +0.134      +0.082
+   N6     strong drivers only at the tree             0.286       0.158       0.444        -0.080      +0.052
+   N8     taps on the capture registers' clock path   0.368 F     0.174       --           +0.134      +0.082
           with up to three delay buffers
-   L9     capture taps for the store only             0.310 F     0.153       --           +0.072      +0.083
-   L11    delay count trimmed on extracted wires      0.312 F     0.163       --           +0.036      +0.086
-   L12    trim gains 5 ps, last round sizes only,     0.266       0.150       0.415        +0.046      +0.042
+   N9     capture taps for the store only             0.310 F     0.153       --           +0.072      +0.083
+   N11    delay count trimmed on extracted wires      0.312 F     0.163       --           +0.036      +0.086
+   N12    trim gains 5 ps, last round sizes only,     0.266       0.150       0.415        +0.046      +0.042
           aim 0.24 ns
-   L13    capture taps for every branch               0.256       0.155       0.412        +0.073      +0.090
-   L14    skew bound 0.15 ns, taps within 800 um of   0.296       0.154       0.415        +0.034      +0.060
+   N13    capture taps for every branch               0.256       0.155       0.412        +0.073      +0.090
+   N14    skew bound 0.15 ns, taps within 800 um of   0.296       0.154       0.415        +0.034      +0.060
           the SRAM clock pin (released)
    =====  ==========================================  ==========  ==========  ===========  ==========  ==========
 
@@ -49,47 +49,47 @@ An F marks a limit of the clock check that failed (SRAM advance 0.30 ns,
 skew 0.8 ns), and -- a figure that was not measured. The top registers'
 figure is their greatest distance from the tiles' mean flop arrival,
 against the 0.10 ns share of the datasheet, which the check reports and
-does not fail. Runs L2, L7 and L10 were judged on their own SRAM reports
-alone: L2 raised three PE SRAM taps one net and put them 0.34 to 0.37 ns
-ahead, L7 (the first with delay buffers) left two PE SRAMs 0.35 and 0.42 ns
-ahead once extracted, and L10 left one 0.31 ns ahead at its largest
+does not fail. Runs N2, N7 and N10 were judged on their own SRAM reports
+alone: N2 raised three PE SRAM taps one net and put them 0.34 to 0.37 ns
+ahead, N7 (the first with delay buffers) left two PE SRAMs 0.35 and 0.42 ns
+ahead once extracted, and N10 left one 0.31 ns ahead at its largest
 driver.
 
 2. Causes and fixes
 ===================
 
 The tree builder balances a tile on its view's insertion, that of the last
-flop, so the tiles' mean lands about 0.07 ns before the top registers. L1
+flop, so the tiles' mean lands about 0.07 ns before the top registers. N1
 sized the tile leaf buffers down to delay them. That slowed the edge at the
 tile pin, and the clock check's flat timing then found the tiles' own
 insertion 0.07 ns longer than the flow's constant (3.744 against 3.672 ns of
-tiles' mean in L3), which put the SRAMs 0.04 ns further ahead than aimed.
-From L4 each tile keeps a ``sg13g2_buf_16`` leaf, and a delay buffer ahead
+tiles' mean in N3), which put the SRAMs 0.04 ns further ahead than aimed.
+From N4 each tile keeps a ``sg13g2_buf_16`` leaf, and a delay buffer ahead
 of it takes the shift; the flow's tiles' mean then came within 10 ps of the
 check's.
 
-The store's read into the instruction register failed at 7.4 ns in L1 to L6
+The store's read into the instruction register failed at 7.4 ns in N1 to N6
 (-0.051 to -0.180 ns, 6 to 59 endpoints) although the store lay 0.22 to
 0.25 ns ahead of the tiles' mean. Its capture registers sit behind
 ``u_store.u_gate_ir``, whose branch leaves the tree at its second level, so
 the launch and capture clocks share 0.68 ns of tree and the timer credits
-only 0.065 ns of the derate back (L4, slack report at slow). From L8 a
+only 0.065 ns of the derate back (N4, slack report at slow). From N8 a
 branch may tap the clock path of its capture register through up to three
 delay buffers; the store then taps the net that feeds ``u_gate_ir`` and its
-reads passed. L8 gave every SRAM such taps and two PE SRAMs came out 0.13 ns
-further ahead once extracted than estimated; L9 kept them for the store
-alone, L11 and L12 let the extracted trim add or remove one delay buffer,
-and L13 gave the capture taps to every branch again with the trim in place.
-The PE SRAM reads of L13 then share their tile gate's branch down to the
+reads passed. N8 gave every SRAM such taps and two PE SRAMs came out 0.13 ns
+further ahead once extracted than estimated; N9 kept them for the store
+alone, N11 and N12 let the extracted trim add or remove one delay buffer,
+and N13 gave the capture taps to every branch again with the trim in place.
+The PE SRAM reads of N13 then share their tile gate's branch down to the
 memory port's read gate feeder, and the worst read, ``u_pemem1`` into
 ``u_memport0.east_rdata``, keeps +0.073 ns.
 
 A weak branch driver on a long branch was 0.4 ns off its extracted arrival
-in L4 (``u_pemem1``, 0.262 ns of advance estimated, 0.666 ns extracted), so
+in N4 (``u_pemem1``, 0.262 ns of advance estimated, 0.666 ns extracted), so
 only ``sg13g2_buf_8`` and ``sg13g2_buf_16`` are tried at the tree. Sizing a
 driver does not move its arrival in one direction: a larger driver loads
 its tap net more and was found 30 ps later than a smaller one on a short
-branch (L10, ``u_pemem3``).
+branch (N10, ``u_pemem3``).
 
 3. Top registers against the tiles' mean
 ========================================
@@ -103,18 +103,18 @@ tiles' mean. Three attempts were made.
    Attempt  Change                                               Share (ns)   Run
    =======  ===================================================  ===========  ======================
    --       release 1.2's flow, skew bound 0.20 ns               0.256        S0
-   A1       skew bound 0.10 ns and the tiles' mean moved to      0.155        L13
+   A1       skew bound 0.10 ns and the tiles' mean moved to      0.155        N13
             the middle of the top registers (0.154 ns with the
-            bound of 0.15 ns in L14)
-   A2       A1 with each register leaf more than 0.07 ns off     0.149        L5
+            bound of 0.15 ns in N14)
+   A2       A1 with each register leaf more than 0.07 ns off     0.149        N5
             the tiles' mean sized up or given a delay buffer
-   A3       A1 with the clock nets routed on Metal4 and Metal5   0.158        A3 on L13's placement
+   A3       A1 with the clock nets routed on Metal4 and Metal5   0.158        A3 on N13's placement
    =======  ===================================================  ===========  ======================
 
 At the tree the top registers of A1 lie within 0.112 ns of each other on
 placement estimates (3.583 to 3.695 ns), and a skew bound of 0.06 ns gave
 the same tree as 0.10 ns. Once routed and extracted they spread over 0.30
-ns (3.530 to 3.821 ns in L13, flow timing), and the tiles' mean in the middle leaves half
+ns (3.530 to 3.821 ns in N13, flow timing), and the tiles' mean in the middle leaves half
 of that. The latest registers sit on the deepest gated branches (the
 broadcast registers of tiles 2 and 3, the store and the memory port of
 tile 0, up to 0.18 ns behind their median) whose leaves are already at the
@@ -123,7 +123,7 @@ brought the flow's spread to 0.21 ns but the check's figure to 0.149 ns only,
 because the tiles' mean moved with the delayed leaves, and it added about
 650 clock buffers; it was dropped. A3 changed nothing that counts. A run
 with the tree's non-default rules on every level gave the same layout as
-L13 (equal SPEF). What limits the share is the spread that routing adds to
+N13 (equal SPEF). What limits the share is the spread that routing adds to
 the top's gated branches; the total skew of 0.412 ns meets its 0.8 ns
 limit, and every SRAM and link window is met.
 
@@ -131,7 +131,7 @@ limit, and every SRAM and link window is met.
 ===================
 
 Hold is repaired after the SRAM branches are set. The hold cell check of
-L13 at the fast corner counts 1,394 delay cells (345.8 ns of delay) against
+N13 at the fast corner counts 1,394 delay cells (345.8 ns of delay) against
 release 1.6's 1,947 (432.2 ns), of which 1,382 on SRAM inputs against
 1,914, and 1,607 other cells named ``hold*`` (mostly ``sg13g2_buf_1``)
 against 1,097. The SRAM inputs lose 532 delay cells, 28%, about what run
@@ -142,11 +142,11 @@ The figures of the recorded layout are in the release notes.
 5. Idle power and the skew bound
 ================================
 
-The preliminary sign-off runs of L13 at both grades passed every check but
-the record, whose figures were release 1.6's. The power check of L13 then
+The preliminary sign-off runs of N13 at both grades passed every check but
+the record, whose figures were release 1.6's. The power check of N13 then
 failed: the top's own cells idled at 13.76% of their full load at 125 MHz
 and 13.73% at 135 MHz, against the check's 13.5% (release 1.6: 13.17% and
-13.13%). With L13's full load of 32.04 mW (release 1.6: 30.96 mW) the
+13.13%). With N13's full load of 32.04 mW (release 1.6: 30.96 mW) the
 arrangement check failed too: the rails of release 1.6's 230.16 um channels
 need 232.94 um at 125 MHz, and 250.56 against 250.32 um at 135 MHz. The
 power breakdown (``make power-breakdown``) put the cause on the clock trees:
@@ -159,10 +159,10 @@ skew bound, and the bound of 0.10 ns that A1 set cost more than it gained.
 .. table:: Clock, setup and power by skew bound, flow timing at 7.4 ns
 
    ====  =================================  =========  =========  ==========  ===========  ==================
-   Run   Change on L13                      Top regs.  SRAM adv.  Setup 7.4   Idle, top    Full load, top
+   Run   Change on N13                      Top regs.  SRAM adv.  Setup 7.4   Idle, top    Full load, top
                                             (ns)       (ns)       (flow, ns)  cells        cells (mW)
    ====  =================================  =========  =========  ==========  ===========  ==================
-   --    L13, bound 0.10 ns                 0.155      0.256      +0.065      13.76%       13.163
+   --    N13, bound 0.10 ns                 0.155      0.256      +0.065      13.76%       13.163
    K1    bound 0.12 ns                      0.135      0.269      +0.022      15.69%       13.280
    K2    bound 0.13 ns                      0.116      0.271      +0.076      13.78%       12.686
    K3    bound 0.15 ns                      0.171      0.287      -0.343      12.00%       12.493
@@ -186,9 +186,9 @@ trim gave it a ``sg13g2_buf_2`` whose 0.94 ns edge at the SRAM's clock pin
 slowed the read. Holding the trim to strong drivers (K5) left that SRAM
 0.40 ns ahead instead. K8 keeps every tap within 800 um of the SRAM's
 clock pin, measured to the pin and not to the macro's corner; at 500 um
-(K9) the branches lacked the reach for their read slack. K8 is L14, the
+(K9) the branches lacked the reach for their read slack. K8 is N14, the
 released layout: its idle share is 12.18% at 125 MHz and 12.15% at 135 MHz
 in the power breakdown, its worst read keeps +0.034 ns at 7.4 ns in
 sign-off, short of release 1.6's +0.049 ns, and the top registers lie
-0.154 ns from the tiles' mean. L13 at 0.10 ns kept +0.073 ns but fails the
+0.154 ns from the tiles' mean. N13 at 0.10 ns kept +0.073 ns but fails the
 power and arrangement checks, which bind a chip built for release 1.6.

@@ -38,6 +38,8 @@ global route's, and DRC is the router's count after detailed routing.
    E2   slice  metal   +0.481    0         +0.065     --        0    514,038          7f6da77
    E3   slice  supply  +0.481    0         +0.065     --        --   514,038          1633c3b
    E4   slice  supply  +0.481    0         +0.065     --        --   514,038          9c68f91
+   N13  slice  eco     +0.065    0         +0.095     --        0    --               c4078b0
+   N14  slice  eco     +0.047    0         +0.077     15        0    517,665          9b02113
    D1   slice  dual    -0.196    --        --         --        --   --               --
    D2   slice  dual    -0.171    --        --         --        --   --               --
    D3   slice  dual    +0.054    0         +0.065     --        --   --               --
@@ -189,6 +191,10 @@ The table lists the runs of the sign-off command that decided something.
    F46  slice  all, release, 125 MHz      SIGNOFF PASS, 33 checks (layout E4)        e3797ca
    F47  slice  all, release, 125 MHz      SIGNOFF PASS, 33 checks (layout D4)        e3797ca
    F48  slice  all, release, 135 MHz      SIGNOFF PASS, 33 checks (layout D4)        e3797ca
+   F49  tile   all, 125 MHz               SIGNOFF PASS, 30 checks (layout T5)        c4078b0
+   F50  tile   all, 135 MHz               SIGNOFF PASS, 30 checks (layout T5)        c4078b0
+   F51  slice  all, 125 MHz               fail: record only, 31 passed (layout N13)  c4078b0
+   F52  slice  all, 135 MHz               fail: record only, 31 passed (layout N13)  c4078b0
    ===  =====  =========================  =========================================  =======
 
 F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48
@@ -201,7 +207,10 @@ clock stage of the two-grade slice alone), R7 and R8 (the bench's fault
 cases) and the figures of each run are in their records. W1 to C6 ran the
 check scripts of commit ``a895122``, the 135 MHz runs with the power
 simulation's window fix that commit ``81aacef`` later made, and C5 counted
-the tile at its 135 MHz power (record of runs W1 to W4, section 7).
+the tile at its 135 MHz power (record of runs W1 to W4, section 7). F49 to
+F52 ran on the working tree of the 2.0 flow before its sign-off record;
+the slices failed only the record item, whose rows were still release
+1.6's (record of runs N1 to N14, section 5).
 
 3. Records
 ==========
@@ -239,3 +248,5 @@ The records of the runs that decided something sit beside this table:
 * Own timing checks at 125 and 135 MHz, runs G1 to G4
 * Power, supply current and arrangement at 135 MHz, runs W1 to W4 (C4 to C6, AR4, AR5)
 * Runs F39 to F48: sign-off of release 1.6
+* Switch of the sources to release 2.0 (SW1, SW2) and rebuild of release 1.6 (RB1)
+* Release 2.0 slice layout runs (N1 to N14, K1 to K10, A1 to A3)
