@@ -163,7 +163,6 @@ folder with the suffix ``_135`` (``build/checks_135`` for the slice of
 ``build/pea_slice``), so the reports of the two grades of one layout stand
 side by side.
 
-.. 2.0 figure
 .. table:: Inputs that follow the grade
 
    =========================  ===================================  ===================================
@@ -176,7 +175,7 @@ side by side.
    links, folds               ``period_ns`` 8.0                    ``period_ns`` 7.4
    fold route                 ``FOLD_ROUTE_UM`` 1333.92            ``FOLD_ROUTE_UM`` 1354.08
    link and fold fault runs   windows in ``build/checks``          windows in ``build/checks_135``
-   arrangement                ``pin_currents.rpt``, 30.96 mW       ``pin_currents_135.rpt``, 33.47 mW
+   arrangement                ``pin_currents.rpt``, 31.18 mW       ``pin_currents_135.rpt``, 33.70 mW
    =========================  ===================================  ===================================
 
 The tile and slice views carry no period, so the same views are compared
@@ -188,8 +187,8 @@ fold fault runs therefore read the window report of their own grade
 step of its own, for example ``make grade135-check-flat``. ``make signoff``
 runs the layout checks of ``SLICE_CHECKS`` (Makefile) at both grades this
 way, and the checks of ``GRADE_CHECKS``, each of which covers both grades
-in one run, once. The full loads of the arrangement are release 1.6's, from
-runs F42 and F43 (section 3.10).
+in one run, once. The full loads of the arrangement are those of the 2.0
+slice (layout N14) in the power check of the 2.0 record (section 3.10).
 
 3. Checks and limits
 ====================
@@ -410,8 +409,6 @@ tile views are read from ``build/pea_tile/views``. The slice view is the one
 of ``build/pea_slice/views``, else that of ``build/handoff/pea_slice``, and
 ``view_lib`` names another file.
 
-.. 2.0 figure
-
 Both sessions of a comparison must apply the same constraints. The slice
 constraints count the port delays from the register nearest the mean clock
 arrival, and that mean takes in the tile flops only where the tile netlist
@@ -423,8 +420,9 @@ the same corner (``offsets``). An input delay moves by the late arrival for
 ``-max`` and by the early arrival for ``-min``, and an output delay by the
 early arrival for ``-max`` and the late one for ``-min``. Port paths then get
 no common-path credit on either side. Their slacks are smaller than in the
-flat check, by up to 0.268 ns at the slow corner (``u_tile2/scan_out[4]``),
-but the two sessions apply the same numbers. The check says so in its first
+flat check, by up to 0.238 ns at the slow corner on layout N14
+(``u_tile1/scan_out[1]``, tile view against flat timing, 2.0 record), but
+the two sessions apply the same numbers. The check says so in its first
 report line.
 
 3.5 Parasitics at each corner
@@ -560,20 +558,17 @@ nearest logic cell and ``Y`` stays open. In the copy ``output`` its ``Y``
 drives an input of the nearest logic cell, taken off that input's own net,
 and ``B`` is opened.
 
-.. 2.0 figure
+The figures below are those of the spare cell check (2.0 record) on
+layouts T5 and N14. Both levels have no used spare, so every spare is
+free. The counts are given below.
 
-The check was run on the release 1.2 build, layouts T5 and S28 of commit
-e64c140. Both levels have no used spare, so every spare is free and the
-figures are those of the check before it told used spares apart. The
-counts are given below.
-
-.. table:: Spare cells, release 1.2 build
+.. table:: Spare cells, layouts T5 and N14
 
    =====  =======  ===========  ====  ===========  ============  =====
    Level  Modules  Spare cells  Ties  Logic cells  Share         Kinds
    =====  =======  ===========  ====  ===========  ============  =====
    Tile   18       288          90    23,335       1.23%         13
-   Slice  67       1,072        335   17,740       6.04%         13
+   Slice  67       1,072        335   18,011       5.95%         13
    =====  =======  ===========  ====  ===========  ============  =====
 
 The largest distance of each kind is given below, with a limit of 300 um.
@@ -583,19 +578,19 @@ The largest distance of each kind is given below, with a limit of 300 um.
    ============  =======  ========
    Kind          Tile     Slice
    ============  =======  ========
-   inv_1         208.02   266.22
-   buf_1         208.26   269.52
-   nand2_1       202.68   257.82
-   nor2_1        210.60   263.52
-   and2_1        212.34   263.04
-   or2_1         209.94   265.44
-   xor2_1        208.26   271.86
-   mux2_1        207.78   273.30
-   a21oi_1       208.26   267.84
-   o21ai_1       208.02   270.24
-   a22oi_1       214.98   263.10
-   sdfrbpq_1     211.56   274.92
-   slgcp_1       209.46   266.82
+   inv_1         208.02   267.42
+   buf_1         208.26   270.00
+   nand2_1       202.68   260.40
+   nor2_1        210.60   269.04
+   and2_1        212.34   265.98
+   or2_1         209.94   266.94
+   xor2_1        208.26   272.34
+   mux2_1        207.78   272.82
+   a21oi_1       208.26   267.36
+   o21ai_1       208.02   269.76
+   a22oi_1       214.98   265.74
+   sdfrbpq_1     211.56   274.44
+   slgcp_1       209.46   266.34
    ============  =======  ========
 
 Every item passes at both levels. The sequencer band is given below.
@@ -603,11 +598,11 @@ Every item passes at both levels. The sequencer band is given below.
 .. code-block:: text
 
    spares: sequencer band 2364.48 820.26 3948.96 1099.98 um
-   spares: pass  sequencer                301 free spares over 3847 logic cells inside, 0.0782,
-       against 771 over 13893 outside, 0.0555 (1.41 times)
+   spares: pass  sequencer                301 free spares over 4045 logic cells inside, 0.0744,
+       against 771 over 13966 outside, 0.0552 (1.35 times)
 
 The flow sets the band's module density against the rest by row length, and
-the band holds about 21% of the top's logic cells on about 13% of its row
+the band holds about 22% of the top's logic cells on about 13% of its row
 length. An earlier build, in which the flow gave the band 1.5 times the
 density of the rest, failed this item at 0.83 and then 0.96 times. The
 flow's setting is now 2.5 times.
@@ -801,15 +796,14 @@ propagated, and with the 0.23 ns setup and
 gets i times k as source latency, so both pairs of neighbours see the same
 skew. One corner is timed in a session.
 
-.. 2.0 figure
-
 The views' setup and hold arcs include the 5% on-chip variation derates of
 the slice constraints, but their clock-to-output arcs do not. Every cell
 delay of the row is therefore derated by 5% early and late
 (``cell_derate``), which leaves the check arcs as they are. Without the
 derate the views of release 1.4 time the links 0.20 to 0.24 ns more
 optimistically than the flat row at the slow corner and 0.08 to 0.09 ns at
-the fast corner (run L2).
+the fast corner (run L2). The 2.0 record has no run without the derate,
+so these figures stay those of release 1.4.
 
 An east link gains k in setup slack and loses k in hold slack, and a west
 link does the opposite. From the slacks at k = 0 the window of a corner is
@@ -1189,7 +1183,6 @@ The exit status is 0 when every item passes and 1 when one fails. It is 2
 when an input cannot be read, a setting is unknown, or a line of the
 current report cannot be parsed. The settings are given below.
 
-.. 2.0 figure
 .. table:: Arrangement settings
 
    =====================  ===============================  =========================================
@@ -1207,25 +1200,25 @@ current report cannot be parsed. The settings are given below.
    ``band_um``            channel                          band at the south and north edges
    ``pad_um``             500                              pad ring allowance a side
    ``drop_pct``           1.0                              rail drop budget of the supply
-   ``full_load_mw``       30.96, 33.47 at 135 MHz          full-load power of a slice
+   ``full_load_mw``       31.18, 33.70 at 135 MHz          full-load power of a slice
                           (``ARRANGE_FULL_LOAD_MW``)
    ``slit_share``         0.06                             slit area of a wide rail
    ``track_case``         ``bused``                        tracks judged, bused or worst
    ``snap``               1                                round offsets up to the track grid
    =====================  ===============================  =========================================
 
-.. 2.0 figure
-
 The per-pin feeds come from the current density report of section 3.9.
 ``make arrangement-currents`` copies the feed tables of a passing report
 into ``tests/cases/arrangement/pin_currents.rpt`` (``pin_currents_135.rpt``
 with ``GRADE=135``), which is committed so that the channels are judged
-without a sign-off build. The committed copies are those of the release
-1.4 sign-off record (run F32) and of the release 1.6 slice at 135 MHz (run
-C6), and the full loads are release 1.6's (runs F42 and F43). The make
-settings of each run give the channels that a chip built for release 1.6
-has (AR1 230 um at 125 MHz and 250 um at 135 MHz), so the check fails when
-the slice's full load or pin currents outgrow them. ``make check-folds``
+without a sign-off build. The committed copies are those of the 2.0 slice
+(layout N14) at each grade, and the full loads are the flat figures of
+the power check (2.0 record), 31.18 mW at 125 MHz and 33.70 mW at 135
+MHz. The make settings of each run give the channels that a chip built for
+release 1.6 has (AR1 230 um at 125 MHz and 250 um at 135 MHz), so the
+check fails when the slice's full load or pin currents outgrow them. In
+the arrangement check of the 2.0 record AR1's rails need 227.09 of the
+230.16 um channel at 125 MHz and 244.23 of 250.32 um at 135 MHz. ``make check-folds``
 runs the check of AR1 first, since the fold's route length is its row
 pitch.
 
@@ -1507,9 +1500,9 @@ by their sha1 below.
 -----------
 
 Every check of ``make check-exit`` and ``make checks`` passes on these
-files. The figures are given below.
+files. The figures below are those of the 2.0 record's own checks on the
+released layouts (T5 and N14), where these checks pass as well.
 
-.. 2.0 figure
 .. table:: Results
 
    ========================================  ============================  ========  ======
@@ -1518,50 +1511,47 @@ files. The figures are given below.
    Tile pin pairs on one offset              48 of 48, 0.000 um            0.005 um  pass
    Slice pin pairs on one offset             32 of 32, 0.000 um            0.005 um  pass
    Tile links on one offset                  144 of 144                    0.005 um  pass
-   Tile insertion, slow (ns)                 1.538, 1.536, 1.536, 1.535    2.7       pass
-   Tile insertion, fast (ns)                 0.620, 0.620, 0.620, 0.619    2.7       pass
-   Tile clock pin spread, slow / fast (ns)   0.130 / 0.036                 0.15      pass
-   Slice insertion, slow / fast (ns)         3.617 / 1.418                 5.1       pass
-   Skew over 26,948 sinks, slow / fast (ns)  0.500 / 0.148                 0.8       pass
-   SRAM clock pins, slow (ns)                3.179 to 3.425, spread 0.247  none
-   SRAM clock pins, fast (ns)                1.271 to 1.327, spread 0.056  none
-   SRAM advance, slow / fast (ns)            0.126 / 0.075                 0.30      pass
-   Flat setup WNS, slow / typ / fast (ns)    +0.481 / +2.186 / +2.837      0         pass
-   Flat hold WNS, slow / typ / fast (ns)     +0.201 / +0.136 / +0.066      0         pass
-   Tile-port setup, slow / typ / fast (ns)   +2.053 / +3.652 / +4.135      0         pass
-   Tile-port hold, slow / typ / fast (ns)    +0.456 / +0.265 / +0.151      0         pass
-   Tile view less flat, slow (ns)            worst -0.010, 0 over          0.100     pass
-   Tile view less flat, typ (ns)             worst -0.007, 0 over          0.100     pass
-   Tile view less flat, fast (ns)            worst -0.005, 0 over          0.100     pass
+   Tile insertion, slow (ns)                 1.522, 1.526, 1.524, 1.525    2.7       pass
+   Tile insertion, fast (ns)                 0.616, 0.618, 0.617, 0.618    2.7       pass
+   Tile clock pin spread, slow / fast (ns)   0.135 / 0.061                 0.15      pass
+   Slice insertion, slow / fast (ns)         3.292 / 1.400                 5.1       pass
+   Skew over 26,949 sinks, slow / fast (ns)  0.415 / 0.203                 0.8       pass
+   SRAM clock pins, slow (ns)                2.878 to 3.085, spread 0.207  none
+   SRAM clock pins, fast (ns)                1.197 to 1.283, spread 0.086  none
+   SRAM advance, slow / fast (ns)            0.296 / 0.157                 0.30      pass
+   Flat setup WNS, slow / typ / fast (ns)    +0.615 / +1.902 / +2.636      0         pass
+   Flat hold WNS, slow / typ / fast (ns)     +0.215 / +0.154 / +0.077      0         pass
+   Tile-port setup, slow / typ / fast (ns)   +2.249 / +3.604 / +4.111      0         pass
+   Tile-port hold, slow / typ / fast (ns)    +0.486 / +0.283 / +0.165      0         pass
+   Tile view less flat, slow (ns)            worst -0.009, 0 over          0.100     pass
+   Tile view less flat, typ (ns)             worst -0.006, 0 over          0.100     pass
+   Tile view less flat, fast (ns)            worst -0.004, 0 over          0.100     pass
    ========================================  ============================  ========  ======
 
-.. 2.0 figure
-
-TNS is zero in every flat run. At the slow corner ``u_pemem3`` is clocked
-earliest, 0.126 ns before the tiles' mean, and the store SRAM latest, 0.121
-ns after it. The slice's own registers lie up to 0.312 ns from the tiles'
-mean at the slow corner (0.460 ns in release 1.1), over their 0.10 ns share,
-while the skew stays within 0.8 ns. Release 1.0's figures were a slice
+TNS is zero in every flat run. At the slow corner every SRAM is clocked
+ahead of the tiles' mean, ``u_pemem4`` earliest at 0.296 ns and the input
+corner-turn SRAMs latest at 0.089 ns. The slice's own registers lie up to
+0.154 ns from the tiles' mean at the slow corner (0.460 ns in release 1.1),
+over their 0.10 ns share, while the skew stays within 0.8 ns (clock tree
+check, 2.0 record). Release 1.0's figures were a slice
 insertion of 3.654 ns, a skew of 0.401 ns and a flat setup WNS of +0.211 ns
 at slow.
 
 5.3 Slice views
 ---------------
 
-.. 2.0 figure
-
-``check-model-slice`` was run on the slice views of ``make handoff`` from
-the same final layouts, one corner a session. Of the 598 timed port paths,
-596 agree with flat timing within 12 ps at slow, 5 ps at typical and 4 ps
-at fast. The setup paths of the two reset inputs fail, as given below.
+``check-model-slice`` was run in the 2.0 record on the slice views of
+``make handoff`` from layout N14, one corner a session. Of the 598 timed
+port paths, 596 agree with flat timing within 7 ps at slow, 3 ps at
+typical and 2 ps at fast. The setup paths of the two reset inputs fail, as given below.
 
 .. table:: Slice views less flat timing, reset inputs
 
    ===========  ===========  ===========  ===========
    Port         Slow (ns)    Typ (ns)     Fast (ns)
    ===========  ===========  ===========  ===========
-   ``rst_n``    -1.283       -0.746       -0.475
-   ``presetn``  -1.202       -0.709       -0.428
+   ``rst_n``    -1.926       -1.093       -0.663
+   ``presetn``  -0.708       -0.401       -0.235
    ===========  ===========  ===========  ===========
 
 The slice constraints bound both inputs with ``set_max_delay
@@ -1569,7 +1559,7 @@ The slice constraints bound both inputs with ``set_max_delay
 synchronizer out. A Liberty view carries the path as a setup check against
 the slice's ``clk`` pin, with that insertion inside the check, and the host's
 copy of the exception cannot remove it. The view is pessimistic by about the
-insertion, and its slack stays positive (+6.309 ns for ``rst_n`` at the slow
+insertion, and its slack stays positive (+5.669 ns for ``rst_n`` at the slow
 corner). Release 1.0's views were -2.301 and -1.348 ns slower at slow, and
 release 1.1's -3.25 and -1.73 ns, with their longer insertion.
 
