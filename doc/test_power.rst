@@ -296,16 +296,18 @@ pins of cells and macros.
 8. Results
 ==========
 
-The results below come from the final layouts of release 1.2, in the build
-of runs F21 and F22 (commit ``e64c140``), with the content sums
-``3a20aad3`` (``build/pea_tile/final``) and ``b2e15021``
-(``build/pea_slice/final``). Every target passes. The netlists simulated
-had the sums ``3dd9ba1a`` (tile) and ``d0a64897`` (slice). Both levels
-carry spare cells, which the scan and gating checks set apart.
+The tables of this section give the released layouts of release 2.0 (T5
+and N14) in the 2.0 record's own checks, where every target passes at
+both grades. Their databases have the content sums ``3a20aad3``
+(``build/pea_tile/final``) and ``6aaf7a8d`` (``build/pea_slice/final``),
+and the netlists simulated the sums ``3dd9ba1a`` (tile) and ``2ac4c243``
+(slice). Both levels carry spare cells, which the scan and gating checks
+set apart. The earlier releases named in the text passed every target as
+well, release 1.2 in the build of runs F21 and F22 (commit ``e64c140``,
+slice sums ``b2e15021`` and ``d0a64897``).
 
 The scan chains are listed below.
 
-.. 2.0 figure
 .. table:: Scan chains
 
    ======  ======  ==============  =====================================
@@ -313,7 +315,7 @@ The scan chains are listed below.
    ======  ======  ==============  =====================================
    Tile    8       681 to 682      every tile flop
    Slice   32      681 to 682      tile chains 0 to 31, port to port
-   Slice   8       639 to 640      chains 32 to 39, own ``clk`` flops
+   Slice   8       640             chains 32 to 39, own ``clk`` flops
    Slice   1       87              chain 40, own ``pclk`` flops
    ======  ======  ==============  =====================================
 
@@ -324,15 +326,14 @@ spare flop is (18 in the tile, 67 in the slice top).
 The gated flops, and those whose clock stood still in the idle window, are
 given below.
 
-.. 2.0 figure
 .. table:: Clock gating
 
    ==================  ======  ======  ======  =============  ======  ===============
    Scope               Flops   Gated   Share   Stopped, idle  Share   Spares set apart
    ==================  ======  ======  ======  =============  ======  ===============
    Tile                5,454   5,448   99.89%  5,454          100%    18
-   Slice, own flops    5,206   5,156   99.04%  5,156          99.04%  67
-   Slice as a whole    27,022  26,972  99.81%  26,972         99.81%  139
+   Slice, own flops    5,207   5,157   99.04%  5,157          99.04%  67
+   Slice as a whole    27,023  26,973  99.81%  26,973         99.81%  139
    ==================  ======  ======  ======  =============  ======  ===============
 
 The ungated flops are the gates' enable registers, reset and request
@@ -343,16 +344,15 @@ because the root gates stop the tile clock pins.
 The power figures use the workload from 38,816 to 46,056 ns and idle from
 100 to 500 us, and are given below.
 
-.. 2.0 figure
 .. table:: Standard-cell power, typical corner
 
    ==========================  =============  =========  =======  ============
    Scope                       Workload (mW)  Idle (mW)  Ratio    Limit
    ==========================  =============  =========  =======  ============
-   Slice as a whole, flat      30.887         1.608      5.21%    15%
-   Top's own cells, flat       12.006         1.581      13.17%   13.5% (15%)
-   Each tile, flat             4.71 to 4.76   0.007      0.14%    none
-   Sum of the level runs       30.758         1.608      5.23%    none
+   Slice as a whole, flat      31.183         1.527      4.90%    15%
+   Top's own cells, flat       12.306         1.499      12.18%   13.5% (15%)
+   Each tile, flat             4.70 to 4.76   0.007      0.14%    none
+   Sum of the level runs       31.057         1.527      4.92%    none
    ==========================  =============  =========  =======  ============
 
 The tiles draw only leakage in idle, because the root gates stop their
@@ -381,7 +381,6 @@ The stream figures of the same workload run are given below.
 
 The static IR drop at each level is given below.
 
-.. 2.0 figure
 .. table:: Static IR drop, typical corner
 
    =====  ====  =====  =========  ======
@@ -389,8 +388,8 @@ The static IR drop at each level is given below.
    =====  ====  =====  =========  ======
    Tile   VDD   330    1.84       0.15%
    Tile   VSS   330    2.12       0.18%
-   Slice  VDD   1872   2.11       0.18%
-   Slice  VSS   1872   2.59       0.22%
+   Slice  VDD   208    3.09       0.26%
+   Slice  VSS   208    5.70       0.48%
    =====  ====  =====  =========  ======
 
 In release 1.1 the slice grid carried 39.5 mW, of which the tiles drew 18.9 mW and the
@@ -401,13 +400,13 @@ Before the spare cells were set apart, the netlists of an earlier release
 the slice's own flops (97.80%) and 26,972 of 27,160 for the slice as a
 whole (99.31%).
 
-The slice of release 1.6 passes every target at both grades (runs W3 and W4). Its
-figures are given below with those of release 1.5 at 135 MHz, from the
-record of the 135 MHz power runs, which names the layouts and runs. The
+The slice of release 2.0 (layout N14) passes every target at both grades
+in the 2.0 record's own checks. Its figures are given below with those of
+release 1.5, from the record of the 135 MHz power runs, which names the
+layouts and runs. The
 bench runs the same cycles at both grades, so the power rises with the
 clock and the ratios stay.
 
-.. 2.0 figure
 .. table:: Standard-cell power and IR drop at each grade
 
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
@@ -416,8 +415,8 @@ clock and the ratios stay.
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
    Release 1.5  125    30.890       1.608      5.21%   13.17%      99.81%  0.177%     0.234%
    Release 1.5  135    33.387       1.731      5.18%   13.13%      99.81%  0.191%     0.253%
-   Release 1.6  125    30.962       1.619      5.23%   13.17%      99.81%  0.177%     0.234%
-   Release 1.6  135    33.465       1.742      5.21%   13.13%      99.81%  0.191%     0.253%
+   Release 2.0  125    31.183       1.527      4.90%   12.18%      99.81%  0.177%     0.475%
+   Release 2.0  135    33.704       1.643      4.87%   12.15%      99.81%  0.191%     0.513%
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
 
 9. Failure runs
