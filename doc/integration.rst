@@ -101,20 +101,25 @@ make up the GDS, rather than through a model of the tile that may come
 from another stage. On the layout of release 1.0 both methods gave the same
 port arcs within 6 ps at the slow corner and 4 ps at the fast corner.
 
-.. 2.0 figure
-
 The views are written from the functional constraints without the driving
 cell of the inputs, which would otherwise be counted into every arc, and
 with ``scan_en`` and ``test_mode`` free, so that the scan ports have arcs.
 Their setup and hold arcs include the 5% on-chip variation derates of the
 level's constraints, but their clock-to-output arcs do not (``m_axis_tvalid``
 is 4.532 ns in the slow view of release 1.4 against 4.302 ns on the early
-path of the flat row). The chip must therefore derate the cell delays of
-the slice views by 5%, as it does its own cells. Timed so, the links of
-three abutted slices of release 1.4 agree with flat timing of their final
-netlists within 9 ps, and without the derate the views are 0.20 to 0.24 ns
-optimistic at slow (run L2, Conchoid-PEA layout checks, section 3.8). The
-tile views behave in the same way.
+path of the flat row, run L2, a figure that the 2.0 record does not give).
+The chip must therefore derate the cell delays of the slice views by 5%, as
+it does its own cells. Timed so, the links of three abutted slices of
+release 1.4 agreed with flat timing of their final netlists within 9 ps,
+and without the derate the views were 0.20 to 0.24 ns optimistic at slow
+(run L2, Conchoid-PEA layout checks, section 3.8). On layout N14 they do
+not agree. The flat link check (2.0 record) finds the views up to 0.621 ns
+off flat timing at slow (hold of ``s_axis_tlast``) and 0.232 ns at fast
+(setup of ``s_axis_tdata[19]``), over its 0.100 ns limit at both grades,
+with three drivers of the flat row left without parasitics. The cause is
+not settled, and the link windows of section 4.2 rest on the views. The
+tile views agree with flat timing within 9 ps
+(tile view against flat timing, 2.0 record).
 
 2.3 Parasitics
 --------------
@@ -130,24 +135,25 @@ the SPEF of its corner. Resistance is not scaled.
 
 The project's constraints count the port delays from the register nearest
 the mean clock arrival (section 4.2), which a procedure of the sign-off
-command finds when the constraints are read. A chip team without that
-command reads the resolved copies instead. ``make handoff-resolved-sdc``
-writes one for each level, mode and grade into
-``build/handoff/<level>/<level>_<mode>_resolved.sdc`` (modes ``func``,
-``func_135`` and ``scan_shift``), from the level's final database. The
-latency of every rising-edge register of each clock is taken at the slow,
-typical and fast corners, one corner a session, with the final SPEF scaled
+command finds at each corner when the constraints are read. A chip team
+without that command reads the resolved copies instead. ``make
+handoff-resolved-sdc`` writes one for each level, mode, grade and corner
+into ``build/handoff/<level>/<level>_<mode>_resolved_<corner>.sdc`` (modes
+``func``, ``func_135`` and ``scan_shift``, corners ``slow``, ``typ`` and
+``fast``), from the level's final database, so that a level's hand-off
+holds 22 files. The latency of every rising-edge register of each clock is
+taken at each corner in a session of its own, with the final SPEF scaled
 as in section 2.3. SRAMs, tiles and clock gates are not counted. The
-register whose largest distance from the mean over the three corners is
-least becomes the reference, and the copy names it explicitly, as in
+register nearest the mean at that corner becomes the reference, as
+sign-off chooses it, and the copy names it explicitly, as in
 ``-clock clk -reference_pin [get_pins {u_ctout.write_addr\[4\]$_DFFE_PP_/CLK}]``.
 A copy starts with a banner that names its generator, its source file and
 its database, and is otherwise the project's file line for line.
 
-.. 2.0 figure
-
-The chosen registers lie within 1.6 ps of the mean at every corner on the
-release 1.6 layouts.
+On the slice of layout N14 the registers chosen by the copy and by
+sign-off lie within 0.3 ps of each other and of the mean, yet differ (at
+slow ``u_ctin.g_bank[1].g_slot[10].slot_q[30]`` against
+``u_memport2.east_rdata[31]``).
 
 ``make check-resolved-sdc`` times every input and output port for setup
 and hold with the project's constraints and with the resolved copy, one
@@ -155,23 +161,27 @@ corner a session as sign-off does, and compares the worst slack of each
 port. A port timed in one and not the other fails, and so does a
 difference above 0.100 ns (Conchoid-PEA layout checks, section 3.12).
 
-.. 2.0 figure
-
-The differences found are listed below, for the tile and the slice of
-release 1.6. The references' latencies differ by
-less than 2 ps, but a port whose register shares more of the clock tree
-with one reference than with the other gets more of the early and late
-difference of that common path credited back, up to 73 ps. A reference at
-the far end of the slice's tree, 240 ps from the mean, moves a port by
-495 ps and fails the check (``make check-faults-resolved-sdc``).
+The differences found with a copy for each corner are listed below, for
+the tile and the slice of layout N14. The 2.0 record's own run of the
+check used the earlier copies, one for all corners, and its figures are
+not given. The tile's copies give its port slacks exactly. At the slice the
+references' latencies differ by less than 1 ps, but a port whose register
+shares more of the clock tree with one reference than with the other gets
+more of the early and late difference of that common path credited back,
+up to 0.180 ns at slow (setup of ``scan_out[37]``), over the check's
+0.100 ns. The slice therefore fails the check, and this stays an open
+item. On release 1.6 a reference at the far end of the slice's tree, 240
+ps from the mean, moved a port by 495 ps and failed the check (``make
+check-faults-resolved-sdc``). The fault run of the 2.0 record used the
+earlier copies, so that figure stays release 1.6's.
 
 .. table:: Largest port slack difference, project against resolved constraints (ns)
 
    =========  ======================  ======  ======  ======
    Level      Modes                   slow    typ     fast
    =========  ======================  ======  ======  ======
-   tile       each of the three       0.057   0.035   0.000
-   slice      each of the three       0.051   0.002   0.073
+   tile       each of the three       0.000   0.000   0.000
+   slice      each of the three       0.180   0.111   0.094
    =========  ======================  ======  ======  ======
 
 The reference of a copy is chosen on the flow's extraction, while sign-off
@@ -254,8 +264,6 @@ the obstruction leaves the pin and 1.64 um (the layer's spacing) on its
 sides and inner end open. The slice's TopMetal2 straps run west to east
 inside the slice and are not pins.
 
-.. 2.0 figure
-
 The TopMetal2 straps were not taken to the west and east edges to join
 those of the neighbours. The join would feed each slice from its
 neighbours as well, which changes its drop by little, since each slice is
@@ -265,9 +273,9 @@ block beside a slice to keep its wiring clear of the strap ends. Nor
 would joined straps feed a row well from its two ends. In a row of two
 slices (section 3.4) the 18 straps of a net, 3.00 um wide at the PDK's
 0.0145 ohm a square, have 3.39 ohm over the row's 12,626.88 um. The two
-slices draw 51.5 mA at full load (release 1.4, run F32), so the middle of the row
-would sit 51.5 mA x 3.39 ohm / 8 = 21.8 mV, 1.82% of the supply, below its
-ends. That is 70% of the chip's share of the rail budget before the chip's
+slices draw 52.0 mA at full load (arrangement check, 2.0 record), so the
+middle of the row would sit 52.0 mA x 3.39 ohm / 8 = 22.0 mV, 1.84% of the
+supply, below its ends. That is 71% of the chip's share of the rail budget before the chip's
 own grid is counted, where the channel rails of section 3.6 are sized for
 1.0%. This is an estimate and was not analysed.
 
@@ -284,7 +292,6 @@ pins against the chip's horizontal Metal3 and its TopMetal1 supply pins on
 its side edges. The reasons that each allowed orientation is valid are
 given below, with what was read for each.
 
-.. 2.0 figure
 .. table:: Reasons for the allowed orientations
 
    ======================  ===========================  ==============================================
@@ -310,15 +317,15 @@ given below, with what was read for each.
                                                         shape stays on the grid when the chip puts
                                                         the slice's origin on it.
    Standard cells          the kit's cell abstracts     All 84 cells state ``SYMMETRY X Y``. The
-                           and the slice's DEF          release 1.4 slice already holds them in N
-                                                        (67,241), FS (64,141), FN (3,535) and S
-                                                        (2,828), and 34 of its 51 cell types in all
-                                                        four. A mirrored or turned slice keeps every
-                                                        cell in these four. The other 17 types, the
-                                                        fill and antenna cells, ``slgcp_1``,
-                                                        ``inv_4``, ``inv_8`` and ``nor4_2`` among
+                           and the slice's DEF          slice of layout N14 (2.0 record) already
+                                                        holds them in N (67,227), FS (63,877), FN
+                                                        (3,773) and S (3,028), and 33 of its 53 cell
+                                                        types in all four. A mirrored or turned
+                                                        slice keeps every cell in these four. The
+                                                        other 20 types, the fill and antenna cells,
+                                                        ``slgcp_1``, ``inv_4`` and ``inv_8`` among
                                                         them, then stand in orientations that they
-                                                        do not hold in release 1.4.
+                                                        do not hold in layout N14.
    SRAM macros             their abstracts, the DEF     They state ``SYMMETRY X Y R90``, stand in N
                                                         (5) and FS (8), and stand in FN and S in a
                                                         mirrored slice.
@@ -326,7 +333,7 @@ given below, with what was read for each.
                                                         slice as part of its layout. The chip never
                                                         places the tile, whose abstract states no
                                                         symmetry and stays as it is.
-   Antenna view            the slice abstract           Its 2,192 antenna statements are areas and
+   Antenna view            the slice abstract           Its 2,174 antenna statements are areas and
                                                         ratios of a pin on a layer. None depends on
                                                         position or direction.
    LVS deck of the kit     searched, not read in full   MOS devices and antenna diodes, the slice's
@@ -364,7 +371,6 @@ Rules, section 6.9, Pad.dR) and the kit's seal ring 36.4 um deep, the ring
 takes 321.4 um. The rest is left to the chip's core ring. The kit gives no
 scribe lane.
 
-.. 2.0 figure
 .. table:: Arrangements of eight slices (arrangement check, runs AR1 to AR3)
 
    =====  ==============  =============  ===================================  ==========  ===========  =======================  =======================
@@ -380,13 +386,17 @@ scribe lane.
 AR1 and AR2 fit the 26 x 33 mm field either way. AR3 fits only with its
 long side along the field's 33 mm, and is 290 um too long for the 26 mm
 side. Each channel width is the least that the full-load rails of section
-3.6 need, rounded up to the track grid.
+3.6 needed on release 1.6, rounded up to the track grid. The 2.0 record
+checks AR1 only, which it finds as above, with rails that need 227.09 of
+its 230.16 um. AR2 and AR3 were not checked on the 2.0 slice, so their
+rows are those of release 1.6.
 
-.. 2.0 figure
-
-At 135 MHz a slice of release 1.6 draws 33.47 mW at full load against
-30.96 mW at 125 MHz (runs F42 and F43), and the rails need wider channels.
-The arrangements at 135 MHz are given below (runs AR4 and AR5). A chip
+At 135 MHz a slice of release 2.0 draws 33.70 mW at full load against
+31.18 mW at 125 MHz (power check, 2.0 record), and the rails need wider
+channels. The arrangements at 135 MHz are given below (runs AR4 and AR5).
+The rows of AR1 are those of the arrangement check and its fault run at
+135 MHz in the 2.0 record, and those of AR2 and AR3 are release 1.6's,
+since the record does not check them. A chip
 that may run either grade takes the 135 MHz channels. The arrangement check
 holds each new layout to the channels of AR1 (Conchoid-PEA layout checks,
 section 3.10).
@@ -396,8 +406,8 @@ section 3.10).
    =====  ==============  ===================  ===========  =======================
    Run    Arrangement     Channel needed (um)  Channel      Chip (um)
    =====  ==============  ===================  ===========  =======================
-   AR4    AR1             242.67               230.16 um    fails, as meant
-   AR5    AR1             242.67               250.32 um    13,699.84 x 6,666.64
+   AR4    AR1             244.23               230.16 um    fails, as meant
+   AR5    AR1             244.23               250.32 um    13,699.84 x 6,666.64
    AR5    AR2             270.81               280.14 um    13,699.84 x 6,815.74
    AR5    AR3             921.76               930.30 um    26,290.24 x 5,998.42
    =====  ==============  ===================  ===========  =======================
@@ -421,10 +431,8 @@ AR1 is recommended, for the reasons below.
 * Each channel holds the north signal pins of one row (344). The channels
   of AR2 that two north edges share hold 688.
 
-.. 2.0 figure
-
 AR1 has three folds where AR3 has one. Each fold link keeps at least
-1.706 ns of setup slack at slow with the modelled route (section 4.3).
+2.237 ns of setup slack at slow (fold check, 2.0 record) with the modelled route (section 4.3).
 AR2 has channels that two north edges share (channels 1 and 3) and one
 that two south edges share (channel 2), which holds supply rails only
 (section 3.6). The sketch below shows AR1.
@@ -498,9 +506,10 @@ Rules, section 7.3). The signal routes run west to east under the rails,
 on Metal3 and Metal5 at the 0.42 um pitch. Metal1 is left to the cells
 that the chip places in the channel. The estimate of each channel is given
 below (arrangement check, runs AR1 to AR3). The currents of ``VSS`` are
-within 0.5 mA of those of ``VDD``.
+within 0.5 mA of those of ``VDD``. The rows of AR1 are those of the
+arrangement check in the 2.0 record, and those of AR2 and AR3 are release
+1.6's, since the record does not check them.
 
-.. 2.0 figure
 .. table:: Channel contents and widths
 
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
@@ -508,9 +517,9 @@ within 0.5 mA of those of ``VDD``.
                                        a net  a net      a net      a net  and      pins     bused    worst
                                                                            gaps
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
-   AR1    1, 2 and 3        N and S    416    32.69 mA   51.48 mA   105.1  225.12   344      61.32    72.66
-   AR1    south band        S          208    14.09 mA   22.19 mA   45.3   106.97   0        0        0
-   AR1    north band        N          208    18.60 mA   29.30 mA   59.8   133.15   344      61.32    72.66
+   AR1    1, 2 and 3        N and S    416    32.85 mA   51.97 mA   106.0  227.09   344      61.32    72.66
+   AR1    south band        S          208    14.05 mA   22.23 mA   45.4   107.10   0        0        0
+   AR1    north band        N          208    18.80 mA   29.74 mA   60.7   134.99   344      61.32    72.66
    AR2    1 and 3           N and N    416    37.20 mA   58.59 mA   119.6  251.29   688      110.88   144.90
    AR2    2                 S and S    416    28.18 mA   44.38 mA   90.6   198.95   0        0        0
    AR3    1                 N and S    832    65.38 mA   102.97 mA  418.4  851.86   688      110.88   144.90
@@ -526,7 +535,7 @@ enable and write, ``scan_en``, ``test_mode``, both clocks, both resets and
 select, read data, ready and error, scan data and ``done`` (118 pins). The
 worst case gives every north signal pin a track along the whole channel.
 At full load each rail end carries 0.245 mA/um in AR1 against the
-TopMetal2 limit of 16 mA/um, and the largest pin carries 0.283 mA, which
+TopMetal2 limit of 16 mA/um, and the largest pin carries 0.288 mA, which
 one TopVia2 cut holds.
 
 The estimate leaves out the core ring, the pads and the feed from the ring
@@ -550,30 +559,27 @@ The slice has one clock tree for both grades, so its figures do not depend
 on the period. Its SRAM clock pins run ahead of the tiles' mean flop
 arrival, within the 0.30 ns that the skew budget gives them, so that the
 SRAM reads meet 7.4 ns. The clock tree check gives the insertion at the
-slow and fast corners, with the derates, as below for release 1.6 (clock
-tree check of the ``make signoff`` that recorded runs F39 to F43).
+slow and fast corners, with the derates, as below for release 2.0 (clock
+tree check, 2.0 record).
 
-.. 2.0 figure
 .. table:: Clock insertion of the slice, either grade (ns)
 
    ===================================  ===========  ===========
    Figure                               Slow         Fast
    ===================================  ===========  ===========
-   slice ``clk`` pin to the last sink   3.666        1.437
-   tile ``clk`` pin to the last flop    1.535-1.538  0.619-0.620
-   spread of the four tile clock pins   0.130        0.037
-   skew over every register and SRAM    0.630        0.220
-   SRAM advance on the tiles' mean      0.270        0.130
+   slice ``clk`` pin to the last sink   3.292        1.400
+   tile ``clk`` pin to the last flop    1.522-1.526  0.616-0.618
+   spread of the four tile clock pins   0.135        0.061
+   skew over every register and SRAM    0.415        0.203
+   SRAM advance on the tiles' mean      0.296        0.157
    ===================================  ===========  ===========
-
-.. 2.0 figure
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.31 ns on average on the
-layout of release 1.2 (late arrivals with the derates, from the clock tree
-check in the build of runs F21 and F22).
+most of the slice's registers, reach ``clk`` at 3.174 ns on average on
+layout N14 (late arrivals with the derates, clock tree check, 2.0
+record).
 
 4.2 Port budgets
 ----------------
@@ -593,38 +599,34 @@ section 2.2 and the 0.23 ns and 0.05 ns uncertainty, and gives the window
 of neighbour skew k, the ``clk`` arrival of the east slice less that of the
 west slice, in which every link meets setup and hold.
 
-.. 2.0 figure
+On the views of layout N14 the window is -0.568 to +0.491 ns, bounded by
+hold at the fast corner on both sides (link check, 2.0 record).
 
-On the views of release 1.4 the window is -0.510 to +0.494 ns, bounded by
-hold at the fast corner on both sides (run L1).
-
-.. 2.0 figure
-.. table:: Worst link slack at zero skew, run L1 (ns)
+.. table:: Worst link slack at zero skew, link check of the 2.0 record (ns)
 
    ==================================================  =====  =====  =====  =====
    Link                                                Setup         Hold
    --------------------------------------------------  ------------  ------------
    \                                                   slow   fast   slow   fast
    ==================================================  =====  =====  =====  =====
-   ``mesh_e_out`` into ``mesh_w_in``, eastward         4.082  6.443  1.935  0.663
-   ``mesh_w_out`` into ``mesh_e_in``, westward         3.925  6.340  1.785  0.652
-   ``m_axis_*`` into ``s_axis_*``, eastward            3.269  6.050  1.273  0.494
-   ``s_axis_tready`` into ``m_axis_tready``, westward  4.334  6.441  1.408  0.510
+   ``mesh_e_out`` into ``mesh_w_in``, eastward         3.929  6.383  1.956  0.679
+   ``mesh_w_out`` into ``mesh_e_in``, westward         3.782  6.320  1.790  0.650
+   ``m_axis_*`` into ``s_axis_*``, eastward            3.750  6.211  1.227  0.491
+   ``s_axis_tready`` into ``m_axis_tready``, westward  4.127  6.419  1.699  0.568
    ==================================================  =====  =====  =====  =====
-
-.. 2.0 figure
 
 The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
-at least 0.344 ns at that skew, at every corner.
+at least 0.341 ns at that skew, at every corner. The flat link check of
+the 2.0 record, which times the same row on the final netlists, fails
+(section 2.2).
 
-.. 2.0 figure
-
-At 135 MHz the window stays -0.510 to +0.494 ns and the worst slack at
-0.15 ns stays 0.344 ns, on the views of releases 1.5 and 1.6, because hold
-at the fast corner bounds both. The worst setup slack of a link at slow falls by
-the 0.6 ns of the period, from 3.269 to 2.669 ns (runs G1 to G4). The
+At 135 MHz the window stays -0.568 to +0.491 ns and the worst slack at
+0.15 ns stays 0.341 ns on the views of layout N14, because hold at the fast
+corner bounds both. The worst setup slack of a link at slow falls by the
+0.6 ns of the period, from 3.750 to 3.150 ns (link check at both grades,
+2.0 record). The
 slice port budgets stay in ns, so two stream budgets of 3.8 ns no longer
 add up to less than the period at 135 MHz. The links between slices are
 closed by their own paths, as timed here, and a chip register on a stream
@@ -643,27 +645,24 @@ route's cells and wires, the 0.23 ns and 0.05 ns uncertainty and a
 neighbour skew of -0.15 and +0.15 ns. It gives, for each link, the window
 of route delay in which setup and hold are met: the least is the route
 delay less the hold slack, the most the route delay plus the setup slack.
-The windows are given below (run FL2).
+The windows are given below (fold check, 2.0 record).
 
-.. 2.0 figure
-.. table:: Window of route delay at a fold, run FL2 (ns)
+.. table:: Window of route delay at a fold, fold check of the 2.0 record (ns)
 
    ==================================================  ==============  ==============  ==============
    Link                                                Slow            Typical         Fast
    ==================================================  ==============  ==============  ==============
-   ``mesh_e_out`` into ``mesh_w_in``                   -1.687, 3.787   -0.921, 5.362   -0.494, 6.236
-   ``mesh_w_out`` into ``mesh_e_in``                   -1.584, 3.709   -0.885, 5.282   -0.491, 6.154
-   ``m_axis_*`` into ``s_axis_*``                      -1.152, 3.099   -0.642, 4.878   -0.359, 5.885
-   ``s_axis_tready`` into ``m_axis_tready``            -1.161, 4.125   -0.628, 5.495   -0.335, 6.264
+   ``mesh_e_out`` into ``mesh_w_in``                   -1.678, 3.730   -0.919, 5.325   -0.502, 6.207
+   ``mesh_w_out`` into ``mesh_e_in``                   -1.592, 3.633   -0.888, 5.248   -0.490, 6.151
+   ``m_axis_*`` into ``s_axis_*``                      -1.076, 3.629   -0.605, 5.188   -0.345, 6.061
+   ``s_axis_tready`` into ``m_axis_tready``            -1.449, 3.942   -0.761, 5.410   -0.393, 6.248
    ==================================================  ==============  ==============  ==============
-
-.. 2.0 figure
 
 Each pair is the least and the most. Every least lies below zero, so a
 fold needs no least delay. The most is set by the setup of
-``m_axis_tvalid`` into ``s_axis_tvalid`` at every corner, whose
-clock-to-output arc in the slow view is 4.799 ns and leaves 3.099 ns of the
-8.0 ns period to the route.
+``m_axis_tvalid`` into ``s_axis_tvalid`` at every corner, which leaves
+3.629 ns of the 8.0 ns period to the route at slow, only 4 ps less than
+``mesh_w_out``.
 
 The route of AR1 was modelled as an estimate of a route that the chip will
 make, as given below. It leaves the east edge on a Metal3 stub of 40 um,
@@ -681,37 +680,31 @@ setup side counts both neighbours of a wire in the bundle of 67 with a
 factor of 2, the hold side none, and the capacitance is scaled by 1.12 at
 slow and 0.88 at fast.
 
-.. 2.0 figure
-.. table:: Modelled fold route of AR1, run FL2 (ns)
+.. table:: Modelled fold route of AR1, fold check of the 2.0 record (ns)
 
    ======  ====================  ====================  ==========================  ==========================
    Corner  Route delay, hold     Route delay, setup    Worst setup slack           Worst hold slack
    ======  ====================  ====================  ==========================  ==========================
-   slow    0.529 to 0.609        1.350 to 1.422        1.706, stream valid         1.689, stream data
-   typ     0.327 to 0.373        0.814 to 0.852        4.040, stream valid         0.970, ``tready``
-   fast    0.217 to 0.242        0.512 to 0.536        5.358, stream valid         0.559, ``tready``
+   slow    0.526 to 0.615        1.347 to 1.428        2.237, stream valid         1.617, stream data
+   typ     0.325 to 0.377        0.812 to 0.856        4.349, stream valid         0.937, stream data
+   fast    0.215 to 0.245        0.511 to 0.538        5.533, stream valid         0.568, stream data
    ======  ====================  ====================  ==========================  ==========================
 
-.. 2.0 figure
-
 Every link of the fold lies inside its window with this route. At slow the
-route may grow to about 3.2 mm with the same buffers every 450 um before
-``m_axis_tvalid`` misses setup (run FL1). The fold is timed at the same
+route of release 1.6 could grow to about 3.2 mm with the same buffers every
+450 um before ``m_axis_tvalid`` missed setup (run FL1). The 2.0 record
+gives no such length, so that figure is release 1.6's. The fold is timed at the same
 neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
 the ``clk`` pins of the two slices at a fold, one row pitch apart, within
 0.15 ns as well.
 
-.. 2.0 figure
-
 At 135 MHz the most of every window is 0.6 ns smaller and the least is
-unchanged. The tightest window is -1.152 to +2.498 ns (stream valid, slow).
+unchanged. The tightest window is -1.076 to +3.028 ns (stream valid, slow).
 The route is modelled over the 135 MHz channels of AR1, 1,354.08 um from
-row to row, and the worst setup slack with it is 1.093 ns at slow, the worst
-hold slack 1.692 ns (fold check of the ``make signoff`` that recorded runs
-F39 to F43). A fold route may then be about 2.6 mm long (runs G2 and
-G4). On the slice of release 1.6 the repair buffered ``mesh_e_out``,
-whose window is -1.760 to +3.780 ns at 125 MHz and -1.760 to +3.179 ns at
-135 MHz.
+row to row, and the worst setup slack with it is 1.624 ns at slow, the worst
+hold slack 1.619 ns (fold check at 135 MHz, 2.0 record). On release 1.6 a
+fold route could then be about 2.6 mm long (runs G2 and G4). The 2.0
+record gives no such length, so that figure is release 1.6's.
 
 5. Resets
 =========
@@ -757,14 +750,13 @@ are not in the chains. In the scan shift mode both clocks run at 25 MHz
 with ``scan_en`` and ``test_mode`` at 1, and the scan ports have 10 ns of
 the 40 ns period outside the slice.
 
-.. 2.0 figure
 .. table:: Scan chains of a slice
 
    ==========  =====  ======  ===============  ===================================
    Chains      Clock  Count   Flops a chain    Content
    ==========  =====  ======  ===============  ===================================
    0 to 31     clk    32      681 to 682       chain i of tile t is chain 8t + i
-   32 to 39    clk    8       639 to 640       the slice's own ``clk`` flops
+   32 to 39    clk    8       640              the slice's own ``clk`` flops
    40          pclk   1       87               the slice's own ``pclk`` flops
    ==========  =====  ======  ===============  ===================================
 
@@ -789,9 +781,9 @@ tile leave of the 3%.
 7.2 Figures
 -----------
 
-The figures below are those of release 1.6 at both grades, measured by the
-project's checks in the ``make signoff`` that recorded runs F39 to F43
-(power runs W3 and W4). Power is at the typical corner, from the final
+The figures below are those of release 2.0 (layout N14) at both grades,
+measured by the 2.0 record's own checks, with the sign-off workload of
+runs F55 and F56. Power is at the typical corner, from the final
 netlists simulated in the workload and idle runs and analysed flat with
 their parasitics. The slice's drop is found with every supply pin of
 section 3.2 fed, the tile's at its Metal5 pins where the slice's TopMetal1
@@ -799,24 +791,23 @@ straps cross them. The bench runs the same cycles at both grades, so the
 power and the currents rise with the clock and the ratios stay. Each
 figure at 135 MHz counts the tile at the power of its 135 MHz run.
 
-.. 2.0 figure
 .. table:: Power, IR drop and supply current of the slice
 
    ======================================  ===================  ===================
    Figure                                  125 MHz              135 MHz
    ======================================  ===================  ===================
-   Full-load power, standard cells         30.96 mW             33.47 mW
-   Idle power, slice and tiles             1.619 mW, 5.23%      1.742 mW, 5.21%
-   Idle power of the top's own cells       13.17%               13.13%
+   Full-load power, standard cells         31.18 mW             33.70 mW
+   Idle power, slice and tiles             1.527 mW, 4.90%      1.643 mW, 4.87%
+   Idle power of the top's own cells       12.18%               12.15%
    Flops behind clock gates                99.81%               99.81%
    Static IR drop, tile (VDD, VSS)         0.153%, 0.177%       0.166%, 0.191%
-   Static IR drop, slice from its pins     0.193%, 0.234%       0.209%, 0.253%
-   Chip's share of the 3% rail budget      2.65%, 2.59%         2.62%, 2.56%
+   Static IR drop, slice from its pins     0.258%, 0.475%       0.279%, 0.513%
+   Chip's share of the 3% rail budget      2.59%, 2.35%         2.56%, 2.30%
    (VDD, VSS)
-   Sign-off workload                       19.65 mW             21.19 mW
-   Current a pin at the workload (VDD)     0.052 to 0.157 mA    0.056 to 0.170 mA
-   Current a pin at the workload (VSS)     0.049 to 0.180 mA    0.053 to 0.194 mA
-   Highest current density, of its limit   6.01%                6.50%
+   Sign-off workload                       19.71 mW             21.25 mW
+   Current a pin at the workload (VDD)     0.047 to 0.161 mA    0.051 to 0.174 mA
+   Current a pin at the workload (VSS)     0.045 to 0.182 mA    0.049 to 0.196 mA
+   Highest current density, of its limit   9.70%                10.48%
    ======================================  ===================  ===================
 
 The chip's share is 3% less the drops of the tile and of the slice. It is
@@ -824,35 +815,31 @@ taken with the own IR check, which puts the flat analysis's full-load power
 on the grid and reads about five times the drop of sign-off's check, which
 runs the workload.
 
-.. 2.0 figure
-
-At full load a slice draws 25.8 mA on each net at 125 MHz and 27.9 mA at
-135 MHz, about 0.12 and 0.13 mA a pin on average, and a chip of eight
-draws 206 and 223 mA. The largest pin carries 0.306 mA at 135 MHz, which
-one TopVia2 cut holds. The current density check found every supply layer
+At full load a slice draws 26.0 mA on each net at 125 MHz and 28.1 mA at
+135 MHz (arrangement check, 2.0 record), about 0.12 and 0.13 mA a pin on
+average, and a chip of eight draws 208 and 225 mA. The largest pin carries
+0.311 mA at 135 MHz, which one TopVia2 cut holds. The current density check found every supply layer
 within the process specification's limit (Conchoid-PEA layout checks,
 section 3.9).
 
-.. 2.0 figure
+Section 3.6 sums the current of each channel from the pin currents of the
+current density check of the 2.0 record at 125 MHz, given below with the
+total of each net, and scales them to the full load. At that workload the
+north pins carry 9.40 mA of ``VDD`` and 9.19 mA of ``VSS`` and the south
+pins 7.03 and 7.24 mA.
 
-Section 3.6 sums the current of each channel from the pin currents of
-sign-off's IR step of run F32 (release 1.4), given below with the total of
-each net. At that workload the north pins carry 9.30 mA of ``VDD`` and
-9.08 mA of ``VSS`` and the south pins 7.04 and 7.27 mA. The full load of
-release 1.6 at 125 MHz lies within 0.3% of release 1.4's.
-
-.. table:: Supply current of a slice at the sign-off workload, run F32
+.. table:: Supply current of a slice at the sign-off workload, current density check of the 2.0 record
 
    ======  =========  ==============  ==============  ===========
    Net     Pins fed   Least a pin     Most a pin      Total
    ======  =========  ==============  ==============  ===========
-   VDD     208        0.052 mA        0.157 mA        16.35 mA
-   VSS     208        0.049 mA        0.180 mA        16.35 mA
+   VDD     208        0.047 mA        0.161 mA        16.43 mA
+   VSS     208        0.045 mA        0.182 mA        16.43 mA
    ======  =========  ==============  ==============  ===========
 
 Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles and its unit gates stop most of the top's clock tree.
-A chip of eight slices waits at about 13 mW of standard-cell power at
+A chip of eight slices waits at about 12 mW of standard-cell power at
 125 MHz.
 
 8. Metal-only changes
@@ -964,8 +951,6 @@ views, since their arcs can change.
 Every slice of the hand-off serves both grades with the same GDS, abstract
 and Liberty views. Against a chip built for 125 MHz, the following changes.
 
-.. 2.0 figure
-
 * ``clk`` has a period of 7.4 ns, and the chip times the slices with
   ``pea_slice_func_135.sdc`` (or its resolved copy) and the same Liberty
   views.
@@ -973,10 +958,10 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   and both resets keep their minimum lengths in cycles (section 5).
 * The ``clk`` pins of neighbouring slices stay within 0.15 ns of each
   other, and a fold route stays under about 2.6 mm (sections 4.2 and 4.3,
-  release 1.6).
+  a figure of release 1.6 that the 2.0 record does not give).
 * The channels between rows widen to those of the 135 MHz arrangements
-  (section 3.4), and the chip's supply carries 223 mA a net for eight
-  slices (release 1.6).
+  (section 3.4), and the chip's supply carries 225 mA a net for eight
+  slices (release 2.0).
 * ``pclk`` stays at 50 MHz and scan shift at 25 MHz.
 
 10. Open points
@@ -1000,13 +985,17 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   transition that the chip's tree gives them moves the arcs on both sides
   of a link and was not timed.
 
-.. 2.0 figure
-
-* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.28 ns
-  slower than flat timing on the layout of release 1.2 (Conchoid-PEA
-  layout checks, section 5.3), because their bound in the SDC ignores clock
-  latency, which a Liberty view can't express. The views are pessimistic
-  there, and every other port path agrees with flat timing within 12 ps.
+* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.93 ns
+  slower than flat timing on layout N14 (model against flat check, 2.0
+  record, and Conchoid-PEA layout checks, section 5.3), because their bound
+  in the SDC ignores clock latency, which a Liberty view can't express. The
+  views are pessimistic there, and every other port path agrees with flat
+  timing within 7 ps.
+* The slice views time the links of a row up to 0.621 ns off flat timing
+  of the final netlists, and the flat link check of the 2.0 record fails at
+  both grades (section 2.2).
+* The resolved copies of the slice's constraints move port slacks by up to
+  0.180 ns against sign-off's own choice of reference (section 2.4).
 * The procedure of section 8 was last run with a real change for release
   1.3. On the release 2.0 database ``make metal-slice`` has run only the
   empty change, whose layout equals the slice's, and a fault case that
@@ -1014,24 +1003,20 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   flow, section 11). No spare cell has been wired on 2.0. A change of the
   tile, which would reach the slice through the tile's GDS and timing
   views, has not been tried.
-* The figures of the layout in these notes are those of release 1.6 or of
-  an earlier layout, each with its run. Those of the release 2.0 slice have
-  not been recorded.
+* The figures of the layout in these notes are those of the release 2.0
+  slice (layout N14) from the 2.0 record, except where the record has no
+  such figure. There the figure of release 1.6 or of an earlier layout is
+  kept and says so, with its run.
 
-.. 2.0 figure
-
-* The top registers of the release 1.6 slice stand 0.361 ns from the tiles'
-  mean clock arrival at slow, over the 0.10 ns share that the datasheet
-  gives them in the skew budget (clock tree check of the ``make signoff``
-  that recorded runs F39 to F43). The total skew of 0.630 ns holds its
-  0.8 ns limit, and every path of those registers meets timing at both
-  grades.
-* The 125 MHz pin currents that the arrangement check reads are those of
-  release 1.4 (run F32). Release 1.6's full load at 125 MHz lies within
-  0.3% of it, so they were not written again.
-
-.. 2.0 figure
+* The top registers of the release 2.0 slice stand 0.154 ns from the
+  tiles' mean clock arrival at slow, over the 0.10 ns share that the
+  datasheet gives them in the skew budget (clock tree check, 2.0 record).
+  The total skew of 0.415 ns holds its 0.8 ns limit, and every path of
+  those registers meets timing at both grades.
+* The pin currents and full loads that the arrangement check reads are
+  those of layout N14. A new layout must write them again.
 
 * No MTBF of the synchronizers is given at either grade, since the PDK's
-  views carry no resolution constant. At 7.4 ns each first stage has at
-  least 5.3 ns to its next flop at slow.
+  views carry no resolution constant. At 7.4 ns each first stage had at
+  least 5.3 ns to its next flop at slow on release 1.6. The 2.0 record
+  gives no such figure.
