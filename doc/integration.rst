@@ -112,13 +112,12 @@ The chip must therefore derate the cell delays of the slice views by 5%, as
 it does its own cells. Timed so, the links of three abutted slices of
 release 1.4 agreed with flat timing of their final netlists within 9 ps,
 and without the derate the views were 0.20 to 0.24 ns optimistic at slow
-(run L2, Conchoid-PEA layout checks, section 3.8). On layout N14 they do
-not agree. The flat link check (2.0 record) finds the views up to 0.621 ns
-off flat timing at slow (hold of ``s_axis_tlast``) and 0.232 ns at fast
-(setup of ``s_axis_tdata[19]``), over its 0.100 ns limit at both grades,
-with three drivers of the flat row left without parasitics. The cause is
-not settled, and the link windows of section 4.2 rest on the views. The
-tile views agree with flat timing within 9 ps
+(run L2, Conchoid-PEA layout checks, section 3.8). On layout N14 the
+views of the slice agree with flat timing of the row on 268 of 268 slacks
+at both grades, within 7 ps at slow (setup of ``s_axis_tlast``) and 5 ps
+at fast (setup of ``mesh_w_in[10]``), against the check's 0.100 ns (flat
+link check of the 2.0 record, rerun with the renewed views of commit
+ae04a6f). The tile views agree with flat timing within 9 ps
 (tile view against flat timing, 2.0 record).
 
 2.3 Parasitics
@@ -432,7 +431,8 @@ AR1 is recommended, for the reasons below.
   of AR2 that two north edges share hold 688.
 
 AR1 has three folds where AR3 has one. Each fold link keeps at least
-2.237 ns of setup slack at slow (fold check, 2.0 record) with the modelled route (section 4.3).
+1.807 ns of setup slack at slow with the modelled route (fold check of the
+2.0 record, rerun with the renewed views of commit ae04a6f, section 4.3).
 AR2 has channels that two north edges share (channels 1 and 3) and one
 that two south edges share (channel 2), which holds supply rails only
 (section 3.6). The sketch below shows AR1.
@@ -599,34 +599,35 @@ section 2.2 and the 0.23 ns and 0.05 ns uncertainty, and gives the window
 of neighbour skew k, the ``clk`` arrival of the east slice less that of the
 west slice, in which every link meets setup and hold.
 
-On the views of layout N14 the window is -0.568 to +0.491 ns, bounded by
-hold at the fast corner on both sides (link check, 2.0 record).
+On the views of layout N14 the window is -0.536 to +0.429 ns, bounded by
+hold at the fast corner on both sides (link check of the 2.0 record, rerun
+with the renewed views of commit ae04a6f).
 
-.. table:: Worst link slack at zero skew, link check of the 2.0 record (ns)
+.. table:: Worst link slack at zero skew, link check of the 2.0 record rerun with the renewed views of commit ae04a6f (ns)
 
    ==================================================  =====  =====  =====  =====
    Link                                                Setup         Hold
    --------------------------------------------------  ------------  ------------
    \                                                   slow   fast   slow   fast
    ==================================================  =====  =====  =====  =====
-   ``mesh_e_out`` into ``mesh_w_in``, eastward         3.929  6.383  1.956  0.679
-   ``mesh_w_out`` into ``mesh_e_in``, westward         3.782  6.320  1.790  0.650
-   ``m_axis_*`` into ``s_axis_*``, eastward            3.750  6.211  1.227  0.491
-   ``s_axis_tready`` into ``m_axis_tready``, westward  4.127  6.419  1.699  0.568
+   ``mesh_e_out`` into ``mesh_w_in``, eastward         4.078  6.456  1.858  0.615
+   ``mesh_w_out`` into ``mesh_e_in``, westward         3.760  6.279  1.879  0.697
+   ``m_axis_*`` into ``s_axis_*``, eastward            3.306  6.058  1.117  0.429
+   ``s_axis_tready`` into ``m_axis_tready``, westward  4.484  6.511  1.464  0.536
    ==================================================  =====  =====  =====  =====
 
 The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
-at least 0.341 ns at that skew, at every corner. The flat link check of
-the 2.0 record, which times the same row on the final netlists, fails
-(section 2.2).
+at least 0.279 ns at that skew, at every corner. The flat link check,
+which times the same row on the final netlists, agrees with these slacks
+within 7 ps (section 2.2).
 
-At 135 MHz the window stays -0.568 to +0.491 ns and the worst slack at
-0.15 ns stays 0.341 ns on the views of layout N14, because hold at the fast
+At 135 MHz the window stays -0.536 to +0.429 ns and the worst slack at
+0.15 ns stays 0.279 ns on the views of layout N14, because hold at the fast
 corner bounds both. The worst setup slack of a link at slow falls by the
-0.6 ns of the period, from 3.750 to 3.150 ns (link check at both grades,
-2.0 record). The
+0.6 ns of the period, from 3.306 to 2.706 ns (link check of the 2.0 record
+at both grades, rerun with the renewed views of commit ae04a6f). The
 slice port budgets stay in ns, so two stream budgets of 3.8 ns no longer
 add up to less than the period at 135 MHz. The links between slices are
 closed by their own paths, as timed here, and a chip register on a stream
@@ -645,24 +646,25 @@ route's cells and wires, the 0.23 ns and 0.05 ns uncertainty and a
 neighbour skew of -0.15 and +0.15 ns. It gives, for each link, the window
 of route delay in which setup and hold are met: the least is the route
 delay less the hold slack, the most the route delay plus the setup slack.
-The windows are given below (fold check, 2.0 record).
+The windows are given below (fold check of the 2.0 record, rerun with the
+renewed views of commit ae04a6f).
 
-.. table:: Window of route delay at a fold, fold check of the 2.0 record (ns)
+.. table:: Window of route delay at a fold, fold check of the 2.0 record rerun with the renewed views of commit ae04a6f (ns)
 
    ==================================================  ==============  ==============  ==============
    Link                                                Slow            Typical         Fast
    ==================================================  ==============  ==============  ==============
-   ``mesh_e_out`` into ``mesh_w_in``                   -1.678, 3.730   -0.919, 5.325   -0.502, 6.207
-   ``mesh_w_out`` into ``mesh_e_in``                   -1.592, 3.633   -0.888, 5.248   -0.490, 6.151
-   ``m_axis_*`` into ``s_axis_*``                      -1.076, 3.629   -0.605, 5.188   -0.345, 6.061
-   ``s_axis_tready`` into ``m_axis_tready``            -1.449, 3.942   -0.761, 5.410   -0.393, 6.248
+   ``mesh_e_out`` into ``mesh_w_in``                   -1.582, 3.882   -0.847, 5.423   -0.438, 6.282
+   ``mesh_w_out`` into ``mesh_e_in``                   -1.679, 3.546   -0.948, 5.178   -0.537, 6.090
+   ``m_axis_*`` into ``s_axis_*``                      -1.000, 3.178   -0.546, 4.923   -0.293, 5.904
+   ``s_axis_tready`` into ``m_axis_tready``            -1.213, 4.300   -0.669, 5.614   -0.359, 6.341
    ==================================================  ==============  ==============  ==============
 
 Each pair is the least and the most. Every least lies below zero, so a
 fold needs no least delay. The most is set by the setup of
 ``m_axis_tvalid`` into ``s_axis_tvalid`` at every corner, which leaves
-3.629 ns of the 8.0 ns period to the route at slow, only 4 ps less than
-``mesh_w_out``.
+3.178 ns of the 8.0 ns period to the route at slow, 0.368 ns less than
+``mesh_w_out``, the next.
 
 The route of AR1 was modelled as an estimate of a route that the chip will
 make, as given below. It leaves the east edge on a Metal3 stub of 40 um,
@@ -680,14 +682,14 @@ setup side counts both neighbours of a wire in the bundle of 67 with a
 factor of 2, the hold side none, and the capacitance is scaled by 1.12 at
 slow and 0.88 at fast.
 
-.. table:: Modelled fold route of AR1, fold check of the 2.0 record (ns)
+.. table:: Modelled fold route of AR1, fold check of the 2.0 record rerun with the renewed views of commit ae04a6f (ns)
 
    ======  ====================  ====================  ==========================  ==========================
    Corner  Route delay, hold     Route delay, setup    Worst setup slack           Worst hold slack
    ======  ====================  ====================  ==========================  ==========================
-   slow    0.526 to 0.615        1.347 to 1.428        2.237, stream valid         1.617, stream data
-   typ     0.325 to 0.377        0.812 to 0.856        4.349, stream valid         0.937, stream data
-   fast    0.215 to 0.245        0.511 to 0.538        5.533, stream valid         0.568, stream data
+   slow    0.526 to 0.618        1.347 to 1.431        1.807, stream valid         1.528, stream data
+   typ     0.325 to 0.378        0.812 to 0.858        4.096, stream valid         0.872, stream data
+   fast    0.216 to 0.246        0.511 to 0.539        5.383, stream valid         0.512, stream data
    ======  ====================  ====================  ==========================  ==========================
 
 Every link of the fold lies inside its window with this route. At slow the
@@ -698,11 +700,12 @@ neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
 the ``clk`` pins of the two slices at a fold, one row pitch apart, within
 0.15 ns as well.
 
-At 135 MHz the most of every window is 0.6 ns smaller and the least is
-unchanged. The tightest window is -1.076 to +3.028 ns (stream valid, slow).
-The route is modelled over the 135 MHz channels of AR1, 1,354.08 um from
-row to row, and the worst setup slack with it is 1.624 ns at slow, the worst
-hold slack 1.619 ns (fold check at 135 MHz, 2.0 record). On release 1.6 a
+At 135 MHz the most of every window is 0.6 ns smaller and the least
+moves by 1 ps at most. The tightest window is -1.001 to +2.577 ns (stream
+valid, slow). The route is modelled over the 135 MHz channels of AR1,
+1,354.08 um from row to row, and the worst setup slack with it is 1.194 ns
+at slow, the worst hold slack 1.530 ns (fold check of the 2.0 record at
+135 MHz, rerun with the renewed views of commit ae04a6f). On release 1.6 a
 fold route could then be about 2.6 mm long (runs G2 and G4). The 2.0
 record gives no such length, so that figure is release 1.6's.
 
@@ -991,9 +994,6 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   in the SDC ignores clock latency, which a Liberty view can't express. The
   views are pessimistic there, and every other port path agrees with flat
   timing within 7 ps.
-* The slice views time the links of a row up to 0.621 ns off flat timing
-  of the final netlists, and the flat link check of the 2.0 record fails at
-  both grades (section 2.2).
 * The resolved copies of the slice's constraints move port slacks by up to
   0.180 ns against sign-off's own choice of reference (section 2.4).
 * The procedure of section 8 was last run with a real change for release
