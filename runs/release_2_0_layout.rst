@@ -192,3 +192,67 @@ in the power breakdown, its worst read keeps +0.034 ns at 7.4 ns in
 sign-off, short of release 1.6's +0.049 ns, and the top registers lie
 0.154 ns from the tiles' mean. N13 at 0.10 ns kept +0.073 ns but fails the
 power and arrangement checks, which bind a chip built for release 1.6.
+
+6. Paths by class and SRAM clock pins of N14
+============================================
+
+The setup paths at 7.4 ns by class, on the flow's extraction at slow
+(``make grade-paths`` with a margin of 10 ns), are given below for the
+two-grade slice of release 1.6 (layout D4) and for N14.
+
+.. table:: Worst setup slack by class at 7.4 ns, flow timing at slow (ns)
+
+   ====================  ===========  ==========  ==========
+   Class                 Endpoints    D4          N14
+   ====================  ===========  ==========  ==========
+   PE SRAM reads         512          +0.073      +0.047
+   Store read into ir    413, 423     +0.097      +0.098
+   Staging SRAM reads    128          +0.971      +0.818
+   SRAM inputs           1,398        +3.511      +3.460
+   Tile ports            2,123, 2132  +0.927      +0.461
+   The rest              8,391, 8372  +0.365      +0.145
+   ====================  ===========  ==========  ==========
+
+The worst path in sign-off at 7.4 ns is a PE SRAM read in both releases.
+Its terms are given below (runs F43 and F56, slow corner).
+
+.. table:: Worst PE SRAM read at 7.4 ns, sign-off at slow (ns)
+
+   ===========================================  ====================  ====================
+   Term                                         F43 (D4)              F56 (N14)
+   ===========================================  ====================  ====================
+   Path                                         ``u_pemem5`` to       ``u_pemem0`` to
+                                                ``east_rdata[63]``    ``west_rdata[3]``
+   SRAM clock pin, late                         3.217                 3.094
+   SRAM clock to read data                      6.806                 6.809
+   Read data to the register                    0.128                 0.135
+   Register clock pin, early                    3.109                 3.006
+   Clock uncertainty                            -0.230                -0.230
+   Clock reconvergence pessimism removed        +0.231                +0.222
+   Register setup time                          -0.309                -0.327
+   Slack                                        +0.050                +0.034
+   ===========================================  ====================  ====================
+
+The SRAM clock pins of N14 at slow are given below, from the clock tree
+check and the ECO stage's ``sram_clock.rpt``. The tiles' mean flop arrival
+is 3.174 ns in the check and 3.181 ns in the flow. Three pins lie beyond
+the branches' aim of 0.28 ns, which the extracted trim did not pull back in
+its last rounds, and within the check's 0.30 ns.
+
+.. table:: SRAM clock pins of N14, slow corner
+
+   ============================  =========  ========  ================  ==================================
+   SRAM                          Arrival    Advance   Driver            Tap (delay buffers)
+   ============================  =========  ========  ================  ==================================
+   ``u_pemem0``                  2.931      0.244     buf_4             ``clknet_7_0_0__01970_`` (0)
+   ``u_pemem1``                  2.913      0.261     buf_1             ``clknet_7_0_0__01970_`` (0)
+   ``u_pemem2``                  2.916      0.259     buf_16            ``clknet_leaf_1__01962_`` (3)
+   ``u_pemem3``                  2.932      0.242     buf_16            ``clknet_5_0_0__01962_`` (0)
+   ``u_pemem4``                  2.878      0.296     buf_4             ``clknet_6_0_0__01957_`` (0)
+   ``u_pemem5``                  2.909      0.266     buf_2             ``clknet_6_0_0__01957_`` (0)
+   ``u_pemem6``                  2.879      0.295     buf_8             ``clknet_5_0_0__01956_`` (1)
+   ``u_pemem7``                  2.907      0.267     buf_16            ``clknet_5_0_0__01956_`` (1)
+   ``u_store``                   2.920      0.254     buf_16            ``clknet_leaf_9_clk`` (2)
+   staging SRAMs (4)             3.083 to   0.089 to  the tree's        --
+                                 3.085      0.091
+   ============================  =========  ========  ================  ==================================
