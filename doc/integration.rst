@@ -786,7 +786,7 @@ tile leave of the 3%.
 
 The figures below are those of release 2.0 (layout N14) at both grades,
 measured by the 2.0 record's own checks, with the sign-off workload of
-runs F55 and F56. Power is at the typical corner, from the final
+runs F57 and F58. Power is at the typical corner, from the final
 netlists simulated in the workload and idle runs and analysed flat with
 their parasitics. The slice's drop is found with every supply pin of
 section 3.2 fed, the tile's at its Metal5 pins where the slice's TopMetal1
