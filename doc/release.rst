@@ -10,6 +10,273 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
+1. Release 2.0
+==============
+
+1.1 What changed
+----------------
+
+Release 2.0 lays the slice out again from RTL in one flow. Releases 1.3 to
+1.6 were stages on release 1.2's routed slice (sections 2 to 5); release
+2.0 builds their results in: the illegal-operation logic of release 1.3 is
+in the RTL, the supply pins of release 1.4 are made by the power grid, the
+abstract of release 1.5 is written as before, and the SRAM clocking and
+both grades of release 1.6 are set at the clock tree. The tile keeps layout
+T5, and its 13 hand-off files of release 1.6 are rebuilt to equal sums.
+
+The sources were switched first. ``rtl/`` and ``tb/`` hold the locked
+merged copies (release 1.2's RTL with the change of release 1.3, release
+1.0's bench with the changes of releases 1.3 and 1.6), with ``tb/pending``
+as the one list of open items, and ``model/`` and ``tests/cases/`` hold the
+release 1.3 model and cases. The stages of releases 1.3 to 1.6, their
+configurations and views left the build (record of runs SW1, SW2 and RB1).
+
+The slice's flow (Conchoid-PEA physical flow, sections 4.4 and 6):
+
+* The outline, macros and every signal pin are those of release 1.5. The
+  power grid carries each TopMetal1 strap to the north and south edges and
+  makes its ends the supply pins, 208 on each net, equal to release 1.4's
+  pin report.
+* The tree is built with a skew bound of 0.15 ns. A delay buffer ahead of
+  each tile's strong leaf moves the tiles' mean flop arrival to the middle
+  of the top registers.
+* Every PE SRAM and the store get a branch with a driver of their own,
+  tapped for the most read slack within 0.20 to 0.28 ns of advance on the
+  tiles' mean, on the SRAM's own chain or on its capture register's clock
+  path, behind the SRAM's own clock gates, within 800 um of its clock pin.
+* Hold is repaired after the branches are set, and setup against the
+  135 MHz constraints, since one layout serves both grades. No multicycle
+  or false path is set on an SRAM read.
+* The ECO stage trims the tile delays and the SRAM branches on extracted
+  wires before its timing repair.
+* Spare cells, scan, routing, fill, extraction, GDS and the abstract with
+  ``SYMMETRY X Y`` are as in release 1.2's flow.
+
+The metal-only procedure of release 1.3 is a flow file of its own with
+``make metal-slice``, the base-layer check and a fault run, and was last
+run with a real change for release 1.3. Four checks are new: the abstract
+check against release 1.6's abstract and pin order, the grade views check,
+the resolved hand-off constraints and their port slack check, and the
+bench's reset sweep fault cases at 7.4 ns in CI. The link and fold fault
+runs take their settings from the layout's own windows.
+
+
+1.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
+fresh clone of ``3ccecb2``. It rebuilt both levels and the hand-off, signed
+off the tile at both grades (runs F53 and F54, SIGNOFF PASS, 30 checks
+each), and ran the slice at both grades (runs F55 and F56) and every own
+check. The slices passed 30 checks each and failed the ``rebuilt`` item
+alone: the committed slice views were those of layout N13 and had not been
+renewed for N14. Three own checks failed as well: ``check-grade-views``, on
+one entry of the slow view that differed by 0.00001 ns between the grades'
+constraints, ``check-faults-abstract``, whose fault run stopped under the
+Makefile's shell on a case without a report file, and
+``check-resolved-sdc``, on the slice's port slacks (section 1.5). The views
+were renewed (``ae04a6f`` and before), the grade views check compares
+numbers within 0.0001 ns, the abstract fault run was mended, and the
+resolved constraints became a copy for each corner. The slice's two
+configurations were then recorded again on the same build in a clone of
+``ae04a6f`` (runs F57 and F58), and the release bars were run at every
+configuration (runs F59 to F62). F61 and F62 ran beside F57 and F58 and
+compared with the rows of F55 and F56, which F57 and F58 wrote again
+unchanged. No single ``make signoff`` from an empty build folder has yet
+passed every configuration and own check at one commit.
+
+.. table:: Sign-off runs of release 2.0
+
+   ===  =====  =====  ==================  ========================================  =======
+   Run  Level  Grade  Kind                Result                                    Commit
+   ===  =====  =====  ==================  ========================================  =======
+   F53  tile   125    sign-off, recorded  SIGNOFF PASS, 29 checks                   3ccecb2
+   F54  tile   135    sign-off, recorded  SIGNOFF PASS, 29 checks                   3ccecb2
+   F55  slice  125    sign-off, recorded  30 passed, failed: rebuilt (stale views)  3ccecb2
+   F56  slice  135    sign-off, recorded  30 passed, failed: rebuilt (stale views)  3ccecb2
+   F57  slice  125    sign-off, recorded  SIGNOFF PASS, 31 checks                   ae04a6f
+   F58  slice  135    sign-off, recorded  SIGNOFF PASS, 31 checks                   ae04a6f
+   F59  tile   125    release             SIGNOFF PASS, 30 checks                   ae04a6f
+   F60  tile   135    release             SIGNOFF PASS, 30 checks                   ae04a6f
+   F61  slice  125    release             SIGNOFF PASS, 32 checks                   ae04a6f
+   F62  slice  135    release             SIGNOFF PASS, 32 checks                   ae04a6f
+   ===  =====  =====  ==================  ========================================  =======
+
+The own checks that failed in the record were run again with the renewed
+views in the clone of ``ae04a6f``: the grade views, the abstract fault
+run, the link, flat link and fold checks at both grades and their fault
+runs passed. The record's link and fold figures, which read the stale
+views, are not used.
+
+CI passed at ``8f29ff0`` in 20 min 45 s and at ``42a08f8`` in 14 min 42 s
+(25 steps each). The first CI run of the layout, at ``3ccecb2``, failed
+the floorplan check, which still expected release 1.2's TopMetal2 supply
+pins, and the abstract fault run; both were mended in ``8f29ff0``.
+
+1.3 Figures before and after
+----------------------------
+
+The figures of the 2.0 slice are given below against the two-grade slice
+of release 1.6, from the runs named. The tile's layout T5 and its figures
+are unchanged (runs F53 and F54 against F39 and F40).
+
+.. table:: Release 1.6 against release 2.0
+
+   ===============================================  ======================  ======================  ==================
+   Figure                                           1.6 (125 / 135 MHz)     2.0 (125 / 135 MHz)     Run or check
+   ===============================================  ======================  ======================  ==================
+   Setup at slow, slice (sign-off)                  +0.650 / +0.049 ns      +0.634 / +0.034 ns      F57, F58
+   Hold at fast, slice (sign-off)                   +0.064 ns               +0.060 ns               F57, F58
+   Setup at slow, slice (flat, own check)           +0.673 / +0.073 ns      +0.615 / +0.015 ns      flat timing check
+   Slice insertion, slow and fast                   3.666, 1.437 ns         3.292, 1.400 ns         clock tree check
+   Skew, slow and fast                              0.630, 0.220 ns         0.415, 0.203 ns         clock tree check
+   SRAM clock advance, slow and fast                0.270, 0.130 ns         0.296, 0.157 ns         clock tree check
+   Top registers against the tiles' mean, slow      0.361 ns                0.154 ns                clock tree check
+   Tile clock pin spread, slow                      --                      0.135 ns                clock tree check
+   Hold delay cells of the slice top                1,947 (1,914 on SRAM    2,096 (2,042 on SRAM    hold cell check
+                                                    inputs), 1,097 other    inputs), 930 other
+   Hold delay cells, area and full-load power       30,692 um2, 0.193 mW    32,939 um2, 0.243 mW    power breakdown
+   Full-load power, standard cells                  30.962 / 33.465 mW      31.183 / 33.704 mW      power check
+   Idle power, slice with tiles                     5.23% / 5.21%           4.90% / 4.87%           power check
+   Idle power, top's own cells                      13.17% / 13.13%         12.18% / 12.15%         power check
+   Static IR drop, slice from its pins (VSS)        0.234% / 0.253%         0.475% / 0.513%         IR check
+   Supply current density, highest                  6.01% / 6.50%           9.70% / 10.48%          current check
+   AR1 channel needed of release 1.6's              225.12 of 230.16 um     227.09 of 230.16 um,    arrangement check
+                                                                            244.23 of 250.32 um
+   Link window of abutted slices                    -0.510 to +0.494 ns     -0.536 to +0.429 ns     link check
+   Fold, worst setup slack                          +1.706 / +1.093 ns      +1.807 / +1.194 ns      fold check
+   Free spare cells of the slice top                1,059                   1,072 (5.95%)           spare check
+   Abstract and pin order against release 1.6       --                      equal, 308 pins         abstract check
+   ===============================================  ======================  ======================  ==================
+
+The slice's own checks are those of the 2.0 record (``make signoff`` at
+``3ccecb2``); the link and fold figures are of the same checks run again
+with the renewed views at ``ae04a6f``. Setup at 7.4 ns falls short of
+release 1.6's because the skew bound of 0.15 ns leaves the PE SRAM reads
+less room than the bound of 0.10 ns of layout N13 (+0.073 ns), which failed
+the idle power and arrangement checks (record of runs N1 to N14, section
+5). The hold delay cells rose with the same bound; N13 had 1,382 on SRAM
+inputs, under release 1.6's 1,914 by 28%, about what run H1's bound lets
+an advance within the limit cover. The IR drop and current density rose
+against release 1.6's and stay far within their limits; their cause was
+not analysed.
+
+1.4 Hand-off files
+------------------
+
+``make handoff`` writes 22 files for each level into ``build/handoff``:
+the GDS, netlist, SPEF at three corners, the constraints of both modes with
+the functional mode at both grades, a copy of each with its port reference
+resolved for each corner, the abstract, the Liberty views at three corners
+and the pin order. The tile's 13 files of release 1.6 keep their sums; its
+9 resolved copies are new. The slice's files are given below
+(``build/handoff/SHA256SUMS`` of the clone of ``ae04a6f``).
+
+.. table:: Hand-off files of the 2.0 slice
+
+   ====================================================  ================================================================
+   File                                                  sha256
+   ====================================================  ================================================================
+   ``pea_slice/pea_slice.gds``                           871f28121d9144cd7c606f50184c3c60c38556b5e4834588e36fe733abd6c733
+   ``pea_slice/pea_slice.v``                             aa785a49d3a1f0c07904334fa82c59e6fbaecd68ddcc19d1ccf5ce8d4b2dfd01
+   ``pea_slice/pea_slice_slow.spef``                     f7dd8da911bd1d245d355c50a2a739e20e0dea362158e0f61ce361cfd431e8bf
+   ``pea_slice/pea_slice_typ.spef``                      aeb61681f409f1e3912ac9ee89a047026c2be7dedac44056c58a7b55338fd9be
+   ``pea_slice/pea_slice_fast.spef``                     9d457b08488dbe0a34fe262275a9d6528246b0473a34af53f65f8921ea38c309
+   ``pea_slice/pea_slice_func.sdc``                      cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7
+   ``pea_slice/pea_slice_func_135.sdc``                  bc35571583dbb55f18079a509561b16af80d4a449451b5222500bd6c6e4fcd36
+   ``pea_slice/pea_slice_scan_shift.sdc``                cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426
+   ``pea_slice/pea_slice_func_resolved_slow.sdc``        16e10ab3e8ad8cc15f2e83491d89cd927137777ec6057f657afa96be477c1571
+   ``pea_slice/pea_slice_func_135_resolved_slow.sdc``    85851b47bb0ff9db0bfa3b18e64e1cdcd12a1623f9a671cf0e6396dfb29d2b85
+   ``pea_slice/pea_slice_scan_shift_resolved_slow.sdc``  d1bb5e38c16cb1756437fe29892ee8e8ba6906438e18828b53feb6f3be203162
+   ``pea_slice/pea_slice_func_resolved_typ.sdc``         b803112ce4202c974d1ffc490ae17905ff64c1460708cedde5d73716d382a063
+   ``pea_slice/pea_slice_func_135_resolved_typ.sdc``     ec57a3eae8016dda79186bcd1f5d4e47908419c40dc3c1a7700c92581416cdd1
+   ``pea_slice/pea_slice_scan_shift_resolved_typ.sdc``   a9b81a89d67c1c6cf578617a8dca731c62fdc979932734f2e443e40cf4050dff
+   ``pea_slice/pea_slice_func_resolved_fast.sdc``        bb02d48822934faa441804cc59c01bc18109660207427f5773eabac668ed3b63
+   ``pea_slice/pea_slice_func_135_resolved_fast.sdc``    c8750b268d0f829a513f492bdd98e2178d36fd085947f6532489d9b64c3f7582
+   ``pea_slice/pea_slice_scan_shift_resolved_fast.sdc``  d583ef54176691929dad8f359df90a4148ef5dfdfaa255a2df3e954656c3d426
+   ``pea_slice/pea_slice.lef``                           e933db3d6d562b6031b9fbc39817e4898d572c72d715eccc11d8849dd320dd5e
+   ``pea_slice/pea_slice_slow.lib``                      4939d740fea84a86877b06a428a04eb2439460ce84ff8d8900363190cbb0a4e4
+   ``pea_slice/pea_slice_typ.lib``                       1f91ae12c54311147b345a29f018382b1c452d95f4dce23c2d1be0c638996032
+   ``pea_slice/pea_slice_fast.lib``                      9ba096bd3b78edb980536e31ab46957f0e94ed823b29e6790d587217c799a876
+   ``pea_slice/pea_slice_pins.txt``                      100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773
+   ====================================================  ================================================================
+
+The slice's pin order equals release 1.6's (its sum is unchanged), and its
+abstract differs from release 1.6's only in obstructions and antenna
+figures (abstract check).
+
+1.5 Open items and weaknesses
+-----------------------------
+
+The open items of release 2.0 are listed below. Each is written down in the
+document named, and those that a check fails are rows of ``tb/pending``.
+
+.. table:: Open items and weaknesses of release 2.0
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Slice views against flat timing      ``rst_n`` and ``presetn`` are slower in the Liberty views than
+                                        flat, because their bound ignores clock latency, which a view
+                                        can't carry; listed since release 1.1 (``slice_views_vs_flat``)
+   Resolved hand-off constraints        the slice's copies pick registers within 0.3 ps of the
+                                        helper's, which move port slacks by up to 0.180 ns at slow
+                                        through the derate credited back; listed
+                                        (``resolved_sdc_slack``). The tile's copies are exact
+   Setup at 7.4 ns                      +0.034 ns (F58), short of release 1.6's +0.049 ns; a skew bound of
+                                        0.10 ns gave +0.073 ns but failed the power and arrangement
+                                        checks (record of runs N1 to N14, section 5)
+   Top registers' skew share            0.154 ns against the datasheet's 0.10 ns after three
+                                        attempts; routing spreads the top's gated branches to about
+                                        0.30 ns (record of runs N1 to N14, section 3)
+   Hold delay cells of the slice top    2,096 against release 1.6's 1,947, 2,042 on SRAM inputs;
+                                        layout N13 had 1,382 with the bound of 0.10 ns
+   Clock trim rounds                    the extracted trim of the SRAM branches does not always
+                                        settle within its five rounds; the clock check judges the
+                                        result (0.296 ns of 0.30 ns at slow)
+   One whole record run                 no single ``make signoff --record`` from an empty build
+                                        folder has passed every configuration and own check at one
+                                        commit; the record at ``3ccecb2`` failed seven steps that
+                                        passed again on its build at ``ae04a6f`` (section 1.2)
+   Floorplan supply pin check           the edge verdict was not seen failing on a wrong layout
+   Slice port budgets at 135 MHz        kept in ns as specified; two stream budgets exceed 7.4 ns,
+                                        so links between slices are closed on their own paths
+   Testbench at 7.4 ns                  the APB start sweeps and the edge-select check keep the
+                                        8 ns phase pattern and pass at ten ``pclk`` phases
+   Clock gate comparison                sets of gates only, not enables or polarity
+   Synchronizer MTBF                    not given; the kit's views carry no resolution constant
+   View clock-to-output arcs            carry no on-chip variation derate, so a chip derates the
+                                        slice's cell delays by 5% (integration notes)
+   Link check                           the chip's clock edge is ideal at the slices' pins, and its
+                                        0.15 ns neighbour skew is asked of the chip, not measured
+   Current density at 125 C             the process gives its limits at 105 C only
+   Supply feeds                         the drop was found with every edge pin fed; partial feeds
+                                        and rows fed from their ends were not analysed
+   Mirrored and turned slices           no DRC, LVS or antenna check was run on them; the reasons
+                                        that each orientation is valid stand in
+   Channels and folds                   estimated with an even load, without the chip's ring, pads
+                                        and channel cells, and one modelled fold route
+   Metal-only procedure                 last run with a real change for release 1.3; on 2.0 only
+                                        the empty change and a fault case
+   Mutant survivors                     three survive sign-off's draws, each recorded with its
+                                        reasoning in the verification document
+   Four-state reset check               the order ``presetn`` first is a listed miss, and reset
+                                        edges are simulated at one clock phase
+   Extraction corners                   one nominal rule set, capacitance scaled by 1.12 and 0.88,
+                                        resistance not scaled
+   ===================================  ===============================================================
+
+1.6 Release 1.6 kept
+--------------------
+
+Release 1.6 stays buildable from its commit ``7fddd42``. From a fresh clone
+with an empty build folder, ``make handoff`` and then ``make handoff-dual``
+rebuild it; run RB1 did so in 5 min 34 s, and the 24 files of release 1.5
+and the 14 files of the two-grade slice that section 2.4 publishes equal
+their sums (record of runs SW1, SW2 and RB1). Its sign-off was not run
+again, because its lock check fails against the release 2.0 sources.
+
+
 2. Release 1.6
 ==============
 

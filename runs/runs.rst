@@ -195,6 +195,16 @@ The table lists the runs of the sign-off command that decided something.
    F50  tile   all, 135 MHz               SIGNOFF PASS, 30 checks (layout T5)        c4078b0
    F51  slice  all, 125 MHz               fail: record only, 31 passed (layout N13)  c4078b0
    F52  slice  all, 135 MHz               fail: record only, 31 passed (layout N13)  c4078b0
+   F53  tile   all, recorded, 125 MHz     SIGNOFF PASS, 29 checks (layout T5)        3ccecb2
+   F54  tile   all, recorded, 135 MHz     SIGNOFF PASS, 29 checks (layout T5)        3ccecb2
+   F55  slice  all, recorded, 125 MHz     fail: rebuilt only, 30 passed (N14)        3ccecb2
+   F56  slice  all, recorded, 135 MHz     fail: rebuilt only, 30 passed (N14)        3ccecb2
+   F57  slice  all, recorded, 125 MHz     SIGNOFF PASS, 31 checks (layout N14)        ae04a6f
+   F58  slice  all, recorded, 135 MHz     SIGNOFF PASS, 31 checks (layout N14)        ae04a6f
+   F59  tile   all, release, 125 MHz      SIGNOFF PASS, 30 checks (layout T5)        ae04a6f
+   F60  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        ae04a6f
+   F61  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N14)        ae04a6f
+   F62  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N14)        ae04a6f
    ===  =====  =========================  =========================================  =======
 
 F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48
@@ -210,7 +220,13 @@ simulation's window fix that commit ``81aacef`` later made, and C5 counted
 the tile at its 135 MHz power (record of runs W1 to W4, section 7). F49 to
 F52 ran on the working tree of the 2.0 flow before its sign-off record;
 the slices failed only the record item, whose rows were still release
-1.6's (record of runs N1 to N14, section 5).
+1.6's (record of runs N1 to N14, section 5). F53 to F56 are the sign-off
+runs of ``make signoff`` from an empty build folder at ``3ccecb2``. F55
+and F56 failed their ``rebuilt`` item on committed views of layout N13,
+and F57 to F62 ran on the same build in a clone of ``ae04a6f`` with the
+views renewed (release notes, release 2.0, runs). F61 and F62 ran beside
+F57 and F58 and compared with the rows that F55 and F56 had recorded,
+which F57 and F58 wrote again unchanged.
 
 3. Records
 ==========
