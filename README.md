@@ -86,7 +86,7 @@ difference of 0.00001 ns in one entry), the abstract fault run (a shell
 fault), the resolved constraints check (listed since) and the flat link
 checks at both grades (stale views); every one of them passed when run
 again at `ae04a6f` but the listed resolved constraints check. CI passed at
-`8f29ff0` and `42a08f8`.
+`8f29ff0`, `42a08f8` and `a94a202` (13 min 7 s, 25 steps).
 
 ## Open
 
