@@ -41,10 +41,13 @@ proc load_count {net} {
 # Arrivals
 # ----------------------------------------------------------------------------
 # The slice's own clk registers, spares left out
-proc register_arrivals {} {
+proc register_arrivals {{skip {}}} {
     set times {}
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *] -filter "lib_pin_name == CLK"] {
         if {[string match "${::spare_prefix}*" [get_full_name $pin]]} {
+            continue
+        }
+        if {[dict exists $skip [get_full_name [get_cells -of_objects $pin]]]} {
             continue
         }
         if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} {
@@ -160,15 +163,21 @@ proc tile_delay {tile} {
     return $delay
 }
 
+# A delay buffer PREFIX_INDEX of MASTER placed on the cell BESIDE, with its
+# output net PREFIX_net_INDEX, not yet connected
+proc new_delay {prefix index master beside} {
+    set net   [odb::dbNet_create [ord::get_db_block] "${prefix}_net_$index"]
+    $net setSigType CLOCK
+    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] "${prefix}_$index"]
+    $delay setLocation {*}[$beside getLocation]
+    $delay setPlacementStatus PLACED
+    list $delay $net
+}
+
 proc add_tile_delay {tile index} {
     set leaf   [tile_leaf $tile]
     set above  [[$leaf findITerm A] getNet]
-    set net    [odb::dbNet_create [ord::get_db_block] "tile_clkdly_net_$index"]
-    $net setSigType CLOCK
-    set delay  [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $::tile_delay_sizes end]] \
-                    "tile_clkdly_$index"]
-    $delay setLocation {*}[$leaf getLocation]
-    $delay setPlacementStatus PLACED
+    lassign [new_delay tile_clkdly $index [lindex $::tile_delay_sizes end] $leaf] delay net
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $net
     [$delay findITerm A] connect $above
@@ -176,8 +185,16 @@ proc add_tile_delay {tile index} {
     return $delay
 }
 
+# The read data registers are left out, since their delay buffers follow
+# the tiles' mean, which would then chase them.
 proc register_middle {} {
-    set registers [register_arrivals]
+    set skip {}
+    foreach gate [capture_gates] {
+        foreach inst [sinks_below [[output_iterm $gate] getNet]] {
+            dict set skip [get_full_name [get_cells [$inst getName]]] 1
+        }
+    }
+    set registers [register_arrivals $skip]
     expr {([tcl::mathfunc::min {*}$registers] + [tcl::mathfunc::max {*}$registers]) / 2}
 }
 
@@ -197,12 +214,15 @@ proc centre_tiles {{add_delays 0}} {
         estimate_parasitics -placement
         set shift [expr {[register_middle] - [tiles_mean]}]
     }
+    # Every pin aims at the same arrival, the pins' mean moved by the
+    # shift, which also keeps the four pins within their own spread.
+    set target [expr {[mean [lmap tile [tile_instances] {pin_arrival [get_pins [$tile getName]/clk]}]] + $shift}]
     foreach tile [tile_instances] {
         set delay [tile_delay $tile]
         set pin   [get_pins [$tile getName]/clk]
         set before [pin_arrival $pin]
         if {$delay ne ""} {
-            size_for_target $delay $pin [expr {$before + $shift}] $::tile_delay_sizes
+            size_for_target $delay $pin $target $::tile_delay_sizes
         }
         puts [format "clock: %-8s clk pin %.3f to %.3f ns, delay %s" [$tile getName] $before [pin_arrival $pin] \
                   [expr {$delay eq "" ? "none" : [master_of $delay]}]]
@@ -519,6 +539,8 @@ proc size_srams {{counts 1}} {
         }
         replace_cell [$driver getName] $size
         set delays [branch_delays $driver]
+        puts [format "clock: %-32s %d delays %s, driver %s, advance %.3f ns, read slack %.3f ns" [$sram getName] \
+                  $count [expr {$count ? $delay_size : "-"}] $size [expr {[tiles_mean] - [sram_arrival $sram]}] [read_slack $sram]]
         if {[list [llength $delays] [lmap inst [concat $driver $delays] {master_of $inst}]] ne $before} {
             lappend nets $tap [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
             foreach delay $delays {
@@ -527,6 +549,17 @@ proc size_srams {{counts 1}} {
         }
     }
     return $nets
+}
+
+proc srams_in_window {} {
+    foreach sram [advanced_srams] {
+        set advance [expr {[tiles_mean] - [sram_arrival $sram]}]
+        if {abs($advance - $::sram_clock_advance) > $::sram_clock_window} {
+            puts [format "clock: %s outside its window at %.3f ns" [$sram getName] $advance]
+            return 0
+        }
+    }
+    return 1
 }
 
 proc report_srams {file} {
@@ -550,4 +583,114 @@ proc report_srams {file} {
     puts $report [format "tiles' mean %.3f ns" $mean]
     close $report
     puts [read [set handle [open $file]]][close $handle]
+}
+
+# ----------------------------------------------------------------------------
+# Read capture clocks
+# ----------------------------------------------------------------------------
+# Each PE SRAM's read data lands in the 64 registers behind one read gate
+# of a memory port, and those registers launch paths with more than 5 ns to
+# spare at 7.4 ns. A delay buffer at the gate's output clocks them later,
+# which the reads gain in full, as long as the gate's latest register stays
+# within the top registers' share of the tiles' mean. Only the delay
+# buffer's size changes after the tree.
+proc capture_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[matches_any [$inst getName] $::read_capture_gates]} {
+            lappend gates $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates
+}
+
+# The read gates are clock gate cells, whose output is GCLK
+proc output_iterm {gate} {
+    set iterm [$gate findITerm GCLK]
+    if {$iterm eq "NULL"} {
+        error "clock: [$gate getName] is no clock gate"
+    }
+    return $iterm
+}
+
+proc capture_delay {gate} {
+    set net [[output_iterm $gate] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match read_clkdly_* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The registers below a clock net, through tree buffers and delay buffers
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm X] getNet]]
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+proc add_capture_delay {gate index} {
+    set output [output_iterm $gate]
+    set below  [$output getNet]
+    lassign [new_delay read_clkdly $index [lindex $::capture_delay_sizes end] $gate] delay net
+    $output disconnect
+    $output connect $net
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $below
+    return $delay
+}
+
+# Latest clock pin arrival and worst setup slack into the gate's registers
+proc capture_state {registers} {
+    set pins  [get_pins [lmap inst $registers {string cat [$inst getName] /CLK}]]
+    set late  [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+    set paths [find_timing_paths -to [get_pins [lmap inst $registers {string cat [$inst getName] /D}]] \
+                   -path_delay max -group_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    list $late $slack
+}
+
+proc delay_captures {{add_delays 0}} {
+    set index 0
+    foreach gate [capture_gates] {
+        set registers [sinks_below [[output_iterm $gate] getNet]]
+        if {$add_delays && [capture_delay $gate] eq ""} {
+            lassign [capture_state $registers] late
+            if {$late < [tiles_mean] + $::capture_share - $::capture_tolerance} {
+                add_capture_delay $gate $index
+                estimate_parasitics -placement
+                set registers [sinks_below [[output_iterm $gate] getNet]]
+            }
+        }
+        incr index
+        set delay [capture_delay $gate]
+        if {$delay eq ""} {
+            continue
+        }
+        set limit [expr {[tiles_mean] + $::capture_share}]
+        set best  ""
+        foreach size $::capture_delay_sizes {
+            replace_cell [$delay getName] $size
+            lassign [capture_state $registers] late slack
+            set score [expr {$late <= $limit ? $slack : -1000 - $late}]
+            if {$best eq "" || $score > [lindex $best 1]} {
+                set best [list $size $score]
+            }
+        }
+        replace_cell [$delay getName] [lindex $best 0]
+        lassign [capture_state $registers] late slack
+        puts [format "clock: %-36s %d registers, delay %s, latest %.3f ns (%+.3f), read slack %.3f ns" \
+                  [$gate getName] [llength $registers] [lindex $best 0] $late [expr {$late - [tiles_mean]}] $slack]
+    }
 }

@@ -30,12 +30,15 @@ proc extract {} {
 # Placement estimates of the clock arrivals were found up to 0.4 ns off on
 # long branches, so the tiles' delay buffers and the SRAM branches are
 # trimmed again on extracted wires, a round at a time, until none
-# changes. The last round only sizes, so that it ends on wires that its
-# own choices were made on.
+# changes. The later rounds only size, so that the trim ends on wires that
+# its own choices were made on. A resize moved a branch by up to 0.02 ns
+# once routed again, so sizing goes on for up to two rounds more while an
+# SRAM lies outside its window.
 remove_fillers
-for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+for {set round 1} {$round <= $clock_trim_rounds + $clock_extra_rounds} {incr round} {
     set before  [record_places]
     centre_tiles
+    delay_captures
     set branches [size_srams [expr {$round < $clock_trim_rounds}]]
     set touched [touched_nets $before]
     puts "eco: clock trim round $round, [llength $touched] nets touched, [llength $branches] branch nets changed"
@@ -45,6 +48,9 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     detailed_placement
     route_changed [lsort -unique [concat [touched_nets $before] $branches]]
     extract
+    if {$round >= $clock_trim_rounds && [srams_in_window]} {
+        break
+    }
 }
 report_srams [stage_dir eco]/sram_clock.rpt
 

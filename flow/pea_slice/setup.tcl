@@ -106,17 +106,19 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_max_skew          0.15
 set clock_trim_rounds     5
+set clock_extra_rounds    2
 
 # The tile's own mean flop insertion at the slow corner is that of layout
 # T5. The clock check holds each SRAM clock pin to at most 0.30 ns ahead of
-# the tiles' mean at the slow corner. The branches aim at 0.20 to 0.28 ns,
-# since extracted arrivals came out earlier than estimated.
+# the tiles' mean at the slow corner. The branches aim at 0.21 to 0.29 ns,
+# since extracted arrivals came out earlier than estimated and the flow
+# reads the tiles' mean about 7 ps later than the check.
 set tile_flop_insertion   1.475
 set tile_leaf_cell        sg13g2_buf_16
 set tile_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tile_clock_tolerance  0.03
 set advanced_srams        {u_pemem* u_store.u_sram.u_macro}
-set sram_clock_advance    0.24
+set sram_clock_advance    0.25
 set sram_clock_window     0.04
 set sram_tap_levels       6
 set sram_branch_cell      sg13g2_buf_8
@@ -129,6 +131,13 @@ set sram_tap_delays       3
 set sram_delay_cell       sg13g2_buf_2
 set sram_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_trim_gain        0.005
+
+# The PE SRAMs' read data registers may be clocked later, up to the top
+# registers' 0.10 ns share of the tiles' mean less a margin for extraction.
+set read_capture_gates    {u_memport*.u_gate_*_read.u_cell}
+set capture_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set capture_share         0.08
+set capture_tolerance     0.02
 
 # ----------------------------------------------------------------------------
 # Repair
