@@ -33,13 +33,15 @@ estimate_parasitics -placement
 # Tile and SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tiles' mean goes to the middle of the top registers, the registers
-# that take the PE SRAMs' read data are clocked later within the top
-# registers' share of that mean, and each PE SRAM and the store get a
-# branch of their own that lands them ahead of it. Hold is repaired only
+# that take the PE SRAMs' read data and those that launch only into SRAM
+# inputs are clocked later within the top registers' share of that mean,
+# and each PE SRAM and the store get a branch of their own that lands them
+# ahead of it. Hold is repaired only
 # after this, so that the SRAM inputs get the delay that their hold needs
 # at the moved clocks.
 centre_tiles 1
 delay_captures 1
+delay_launches 1
 estimate_parasitics -placement
 centre_tiles
 branch_srams

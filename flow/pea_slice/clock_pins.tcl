@@ -185,11 +185,11 @@ proc add_tile_delay {tile index} {
     return $delay
 }
 
-# The read data registers are left out, since their delay buffers follow
-# the tiles' mean, which would then chase them.
+# The registers behind delayed gates are left out, since their delay
+# buffers follow the tiles' mean, which would then chase them.
 proc register_middle {} {
     set skip {}
-    foreach gate [capture_gates] {
+    foreach gate [concat [capture_gates] [launch_gates]] {
         foreach inst [sinks_below [[output_iterm $gate] getNet]] {
             dict set skip [get_full_name [get_cells [$inst getName]]] 1
         }
@@ -586,25 +586,40 @@ proc report_srams {file} {
 }
 
 # ----------------------------------------------------------------------------
-# Read capture clocks
+# Read capture and SRAM input launch clocks
 # ----------------------------------------------------------------------------
 # Each PE SRAM's read data lands in the 64 registers behind one read gate
 # of a memory port, and those registers launch paths with more than 5 ns to
 # spare at 7.4 ns. A delay buffer at the gate's output clocks them later,
 # which the reads gain in full, as long as the gate's latest register stays
-# within the top registers' share of the tiles' mean. Only the delay
-# buffer's size changes after the tree.
-proc capture_gates {} {
+# within the top registers' share of the tiles' mean. Its size is the one
+# that leaves the reads the most setup slack.
+#
+# The registers behind the memory ports' write gates and the corner-turns'
+# data and pin gates launch only into SRAM inputs, whose hold at the fast
+# corner needs delay cells and whose setup keeps more than 3 ns at 7.4 ns.
+# A delay buffer there clocks them later by as much as the share allows,
+# which each SRAM input's hold gains. It is sized at the tree only, before
+# hold repair, so that repair sees the final launch.
+proc gates_matching {patterns} {
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[matches_any [$inst getName] $::read_capture_gates]} {
+        if {[matches_any [$inst getName] $patterns]} {
             lappend gates $inst
         }
     }
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates
 }
 
-# The read gates are clock gate cells, whose output is GCLK
+proc capture_gates {} {
+    gates_matching $::read_capture_gates
+}
+
+proc launch_gates {} {
+    gates_matching $::input_launch_gates
+}
+
+# The delayed gates are clock gate cells, whose output is GCLK
 proc output_iterm {gate} {
     set iterm [$gate findITerm GCLK]
     if {$iterm eq "NULL"} {
@@ -613,10 +628,10 @@ proc output_iterm {gate} {
     return $iterm
 }
 
-proc capture_delay {gate} {
+proc gate_delay {gate prefix} {
     set net [[output_iterm $gate] getNet]
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match read_clkdly_* [[$iterm getInst] getName]]} {
+        if {![$iterm isOutputSignal] && [string match ${prefix}_* [[$iterm getInst] getName]]} {
             return [$iterm getInst]
         }
     }
@@ -640,10 +655,10 @@ proc sinks_below {net} {
     return $sinks
 }
 
-proc add_capture_delay {gate index} {
+proc add_gate_delay {gate prefix index} {
     set output [output_iterm $gate]
     set below  [$output getNet]
-    lassign [new_delay read_clkdly $index [lindex $::capture_delay_sizes end] $gate] delay net
+    lassign [new_delay $prefix $index [lindex $::capture_delay_sizes end] $gate] delay net
     $output disconnect
     $output connect $net
     [$delay findITerm A] connect $net
@@ -661,20 +676,29 @@ proc capture_state {registers} {
     list $late $slack
 }
 
-proc delay_captures {{add_delays 0}} {
+# Within the limit a capture gate scores its read slack and a launch gate
+# its latest arrival; over it, both lose by the excess.
+proc gate_score {kind late slack limit} {
+    if {$late > $limit} {
+        return [expr {-1000 - $late}]
+    }
+    expr {$kind eq "capture" ? $slack : $late}
+}
+
+proc delay_gates {gates kind prefix add_delays} {
     set index 0
-    foreach gate [capture_gates] {
+    foreach gate $gates {
         set registers [sinks_below [[output_iterm $gate] getNet]]
-        if {$add_delays && [capture_delay $gate] eq ""} {
+        if {$add_delays && [gate_delay $gate $prefix] eq ""} {
             lassign [capture_state $registers] late
             if {$late < [tiles_mean] + $::capture_share - $::capture_tolerance} {
-                add_capture_delay $gate $index
+                add_gate_delay $gate $prefix $index
                 estimate_parasitics -placement
                 set registers [sinks_below [[output_iterm $gate] getNet]]
             }
         }
         incr index
-        set delay [capture_delay $gate]
+        set delay [gate_delay $gate $prefix]
         if {$delay eq ""} {
             continue
         }
@@ -683,14 +707,22 @@ proc delay_captures {{add_delays 0}} {
         foreach size $::capture_delay_sizes {
             replace_cell [$delay getName] $size
             lassign [capture_state $registers] late slack
-            set score [expr {$late <= $limit ? $slack : -1000 - $late}]
+            set score [gate_score $kind $late $slack $limit]
             if {$best eq "" || $score > [lindex $best 1]} {
                 set best [list $size $score]
             }
         }
         replace_cell [$delay getName] [lindex $best 0]
         lassign [capture_state $registers] late slack
-        puts [format "clock: %-36s %d registers, delay %s, latest %.3f ns (%+.3f), read slack %.3f ns" \
+        puts [format "clock: %-36s %d registers, delay %s, latest %.3f ns (%+.3f), slack in %.3f ns" \
                   [$gate getName] [llength $registers] [lindex $best 0] $late [expr {$late - [tiles_mean]}] $slack]
     }
+}
+
+proc delay_captures {{add_delays 0}} {
+    delay_gates [capture_gates] capture read_clkdly $add_delays
+}
+
+proc delay_launches {{add_delays 0}} {
+    delay_gates [launch_gates] launch write_clkdly $add_delays
 }

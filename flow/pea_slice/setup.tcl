@@ -132,9 +132,11 @@ set sram_delay_cell       sg13g2_buf_2
 set sram_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_trim_gain        0.005
 
-# The PE SRAMs' read data registers may be clocked later, up to the top
-# registers' 0.10 ns share of the tiles' mean less a margin for extraction.
+# The PE SRAMs' read data registers and the registers that launch only
+# into SRAM inputs may be clocked later, up to the top registers' 0.10 ns
+# share of the tiles' mean less a margin for extraction.
 set read_capture_gates    {u_memport*.u_gate_*_read.u_cell}
+set input_launch_gates    {u_memport*.u_gate_*_write.u_cell u_ct*.u_gate_din.u_cell u_ct*.g_sram*.u_gate_pin.u_cell}
 set capture_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set capture_share         0.08
 set capture_tolerance     0.02
