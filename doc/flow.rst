@@ -455,7 +455,7 @@ with the settings below (``flow/pea_slice/clock_pins.tcl``).
                                                  T5 (ns)
    ``tile_leaf_cell``          buf_16            leaf buffer of each tile clock pin
    ``tile_delay_sizes``        buf_1 to buf_8    delay buffer ahead of each tile leaf
-   ``sram_clock_advance``      0.24              aim of the SRAM advance on the tiles' mean (ns)
+   ``sram_clock_advance``      0.25              aim of the SRAM advance on the tiles' mean (ns)
    ``sram_clock_window``       0.04              half width of the advance window (ns)
    ``sram_tap_levels``         6                 nets of its own chain a branch may tap
    ``sram_tap_reach_um``       800               farthest tap from the SRAM clock pin (um)
@@ -463,13 +463,49 @@ with the settings below (``flow/pea_slice/clock_pins.tcl``).
    ``sram_branch_sizes``       buf_8, buf_16     driver sizes tried at the tree
    ``sram_trim_sizes``         buf_1 to buf_16   driver sizes tried on extracted wires
    ``clock_trim_rounds``       5                 trim rounds on extracted wires
+   ``clock_extra_rounds``      2                 sizing rounds more while an SRAM lies outside
+                                                 its window
+   ``read_capture_gates``      memory port read  gates whose registers take the PE SRAMs' read
+                               gates             data
+   ``input_launch_gates``      write, data and   gates whose registers launch only into SRAM
+                               pin gates         inputs
+   ``capture_delay_sizes``     buf_1 to buf_8    delay buffer at each read gate's output
+   ``capture_share``           0.08              latest delayed register after the tiles' mean
+                                                 (ns)
    ==========================  ================  ===================================================
 
 Each tile clock pin keeps a ``sg13g2_buf_16`` leaf of its own, because a
 weak leaf slows the edge at the pin and with it the tile's own insertion
-(0.07 ns at ``sg13g2_buf_2``, run N3). A delay buffer ahead of the leaf,
-sized for the shift, puts the tiles' mean in the middle of the top
-registers' arrivals.
+(0.07 ns at ``sg13g2_buf_2``, run N3). A delay buffer ahead of the leaf
+puts the tiles' mean in the middle of the top registers' arrivals. The four
+buffers are sized so that every pin aims at one arrival, the pins' mean
+moved by the shift: sized each for its own shift, the pins kept the tree's
+spread, which reached 0.159 ns against the check's 0.15 ns in run RC2, and
+aimed at one arrival they lie within 0.055 ns (layout N16).
+
+Each PE SRAM's read data lands in the 64 registers behind one read gate of
+its memory port, ``u_memportN.u_gate_west_read`` or
+``u_gate_east_read``, and those registers start paths with more than 5 ns
+to spare at 7.4 ns. A delay buffer at each of the eight gates' output
+clocks its registers later, which the reads gain in full. Its size is the
+one that leaves the reads the most setup slack with the gate's latest
+register at most 0.08 ns after the tiles' mean, inside the top registers'
+0.10 ns share. The read data registers are left out of the middle that the
+tiles are centred on: counted in, they moved the middle, the tiles' mean
+followed and the delays chased it, so that the trim swung the tiles' mean
+by 0.045 ns from round to round (run RC1). The worst read at 7.4 ns rose
+from +0.034 ns (N14) to +0.074 ns (N15) and +0.097 ns (N16) in the slack
+check (record of the 2.0 layout runs, section 7).
+
+The registers behind the memory ports' write gates and the corner-turns'
+data and pin gates launch only into SRAM inputs, which keep more than 3 ns
+of setup at 7.4 ns, while the SRAMs' hold at the fast corner needed over
+2,000 delay cells on those inputs. Each of these fourteen gates gets a
+delay buffer too, sized at the tree for the latest register that the
+0.08 ns allows, before hold repair, and not sized again in the ECO stage,
+whose repair would otherwise meet a launch that hold repair did not see.
+These registers are left out of the middle as well. N16 has 1,835 hold
+delay cells against N15's 2,110 and release 1.6's 1,947.
 
 Every PE SRAM and the store then get a branch of their own: a driver that
 taps a net of the tree through up to three delay buffers and drives the wire
@@ -482,22 +518,29 @@ extracted than estimated (run K3). A tap on the capture register's path shares m
 of the tree with it, so the timer credits more of the derate back. The store
 needs it, since its instruction register sits behind a unit gate that
 leaves the tree near the root (run N6). Among the taps, delay counts and
-driver sizes whose advance on the tiles' mean lies within 0.20 to 0.28 ns,
+driver sizes whose advance on the tiles' mean lies within 0.21 to 0.29 ns,
 the one that leaves the SRAM's read paths the most setup slack is kept, and
 outside the window the nearest advance wins. Only strong drivers are tried
 at the tree, because a weak driver on a long branch came out 0.4 ns earlier
-once extracted than its estimate (run N4). The window stops 0.02 ns short of
-the clock check's 0.30 ns, because extracted arrivals came out earlier than
-estimated (runs N9 and N10). Hold is repaired only after this, so the SRAM
+once extracted than its estimate (run N4). The window stops 0.01 ns short of
+the clock check's 0.30 ns and starts 0.01 ns above the plan's 0.20 ns,
+because extracted arrivals came out earlier than estimated (runs N9 and
+N10), the flow reads the tiles' mean about 7 ps later than the check, and
+a last resize moved a branch by up to 0.02 ns once routed again (runs RC3
+and RC4). Hold is repaired only after this, so the SRAM
 inputs get the delay that their hold needs at the moved clocks.
 
 The ECO stage trims the tiles' delay buffers and the SRAM branches on
 extracted wires before its timing repair, a round at a time, with the
 touched nets routed and extracted again after each round. A branch may gain
 or lose one delay buffer and change the sizes of its driver and delays; a
-change must gain 5 ps, and the last round only sizes. The rounds do not
-always settle (run N13 still changed five branches in its last round),
-and the clock check of the final layout judges the result. Each stage
+change must gain 5 ps. From the fifth round on the rounds only size, and
+up to two more run while an SRAM lies outside its window, since a count
+changed in the fourth round once left ``u_pemem0`` 0.188 ns ahead in the
+clock check (run RC3). Each round also sizes the tiles' and the read
+gates' delay buffers again. The rounds do not always settle (N15 still
+changed four branch nets in its seventh round, N16 as well), and the
+clock check of the final layout judges the result. Each stage
 writes ``sram_clock.rpt`` with every SRAM's arrival, advance, driver and
 tap.
 

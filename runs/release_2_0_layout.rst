@@ -1,16 +1,17 @@
-============================================================
-Record of runs N1 to N14, K1 to K10 and A1 to A3: slice 2.0
-============================================================
+=========================================================================
+Record of runs N1 to N16, K1 to K10, A1 to A3 and RC1 to RC5: slice 2.0
+=========================================================================
 
 1. Runs
 =======
 
 The slice of release 2.0 is laid out from the merged RTL in one flow, with
 the supply pins in its power grid and the SRAM clock branches set at the
-tree. Runs N1 to N14 built the slice from synthesis to GDS with successive
+tree. Runs N1 to N16 built the slice from synthesis to GDS with successive
 versions of ``flow/pea_slice/clock.tcl``, ``clock_pins.tcl`` and
-``eco.tcl``. The flow of N13 was committed as ``c4078b0`` and that of N14,
-the released layout, after it; the others were working states. Runs K1 to
+``eco.tcl``. The flow of N13 was committed as ``c4078b0``, that of N14
+after it, that of N15 as ``9b82e9e`` and that of N16, the released layout,
+as ``f78cd8c``; the others were working states. Runs K1 to
 K10 rebuilt the clock, route and ECO stages from N13's placement with one
 setting changed (section 5). Each run took
 one to three minutes on four threads. Every layout was judged by the clock
@@ -42,7 +43,13 @@ is the reference.
           aim 0.24 ns
    N13    capture taps for every branch               0.256       0.155       0.412        +0.073      +0.090
    N14    skew bound 0.15 ns, taps within 800 um of   0.296       0.154       0.415        +0.034      +0.060
-          the SRAM clock pin (released)
+          the SRAM clock pin
+   N15    N14 with read data registers clocked        0.284       0.172       0.456        +0.074      +0.075
+          later, tile pins aimed at one arrival
+          (section 7)
+   N16    N15 with the registers that launch into     0.283       0.217       0.500        +0.097      +0.078
+          SRAM inputs clocked later (released;
+          section 7)
    =====  ==========================================  ==========  ==========  ===========  ==========  ==========
 
 An F marks a limit of the clock check that failed (SRAM advance 0.30 ns,
@@ -127,6 +134,19 @@ N13 (equal SPEF). What limits the share is the spread that routing adds to
 the top's gated branches; the total skew of 0.412 ns meets its 0.8 ns
 limit, and every SRAM and link window is met.
 
+In N15 the share is 0.172 ns and in N16 0.217 ns. The latest top
+registers of both are memory port 2's address and enable registers (3.329
+to 3.346 ns against the tiles' mean of 3.174 ns in N15's check, up to
+3.398 ns against 3.181 ns in N16's), on tile 2's gated branch, which no
+delay buffer of section 7 drives; the delayed registers stay within 0.08
+ns of the mean at the tree by construction. Runs RC2 to RC4, with the same
+capture delays and the branches' window at 0.20 to 0.28 or 0.29 ns, gave
+0.144 to 0.151 ns. The top registers of N16 span 3.019 to 3.399 ns in the
+flow, and tiles 2 and 3 already take the largest tile delay buffer
+(``sg13g2_buf_1``), so centring alone cannot bring the share under 0.19 ns
+there. The share has not been made a limit of the flow; release 1.6 had
+0.361 ns.
+
 4. Hold delay cells
 ===================
 
@@ -137,7 +157,10 @@ release 1.6's 1,947 (432.2 ns), of which 1,382 on SRAM inputs against
 against 1,097. The SRAM inputs lose 532 delay cells, 28%, about what run
 H1's bound of 23% of the SRAM input endpoints lets an advance within the
 limit cover. The hold cells of both kinds together are 3,001 against 3,044.
-The figures of the recorded layout are in the release notes.
+N14 and N15, at the skew bound of 0.15 ns, had 2,096 and 2,110 delay
+cells; N16 clocks the registers that launch into SRAM inputs later and
+has 1,835 (section 7). The figures of the recorded layout are in the
+release notes.
 
 5. Idle power and the skew bound
 ================================
@@ -186,12 +209,13 @@ trim gave it a ``sg13g2_buf_2`` whose 0.94 ns edge at the SRAM's clock pin
 slowed the read. Holding the trim to strong drivers (K5) left that SRAM
 0.40 ns ahead instead. K8 keeps every tap within 800 um of the SRAM's
 clock pin, measured to the pin and not to the macro's corner; at 500 um
-(K9) the branches lacked the reach for their read slack. K8 is N14, the
-released layout: its idle share is 12.18% at 125 MHz and 12.15% at 135 MHz
+(K9) the branches lacked the reach for their read slack. K8 is N14, on
+which N15 builds: its idle share is 12.18% at 125 MHz and 12.15% at 135 MHz
 in the power breakdown, its worst read keeps +0.034 ns at 7.4 ns in
 sign-off, short of release 1.6's +0.049 ns, and the top registers lie
 0.154 ns from the tiles' mean. N13 at 0.10 ns kept +0.073 ns but fails the
 power and arrangement checks, which bind a chip built for release 1.6.
+N15 and N16 gain the setup slack at the capture side instead (section 7).
 
 6. Paths by class and SRAM clock pins of N14
 ============================================
@@ -256,3 +280,140 @@ its last rounds, and within the check's 0.30 ns.
    staging SRAMs (4)             3.083 to   0.089 to  the tree's        --
                                  3.085      0.091
    ============================  =========  ========  ================  ==================================
+
+7. Read capture and SRAM input launch clocks: runs RC1 to RC5, N15 and N16
+==========================================================================
+
+The worst 7.4 ns path of N14 was a PE SRAM read into a memory port's read
+data register (``u_pemem0`` into ``u_memport0.west_rdata[3]``, +0.034 ns
+in sign-off). A probe of N14's ECO database on the flow's extraction at
+slow found that each PE SRAM's reads end in the 64 registers behind one
+read gate of its memory port (``u_memportN.u_gate_west_read`` or
+``u_gate_east_read``), which hold nothing else, that the paths these
+registers start keep 5.40 ns or more, and that their clock pins lay
+3.054 to 3.202 ns against the tiles' mean of 3.181 ns. A later clock there
+gains the reads in full and costs nothing downstream, and the registers
+may move up to the top registers' 0.10 ns share of the tiles' mean. Runs
+RC1 to RC5, N15 and N16 rebuilt the clock, route and ECO stages from N14's
+placement, each in one to four minutes on four threads, and were judged as
+in section 1.
+
+.. table:: Read capture runs, slow corner
+
+   =====  ==========================================  ==========  ==========  =======  =======  ==========  ==========
+   Run    Change                                      SRAM adv.   Top regs.   Pin      Skew     Setup 7.4   Hold 7.4
+                                                      (ns)        (ns)        spread   (ns)     (ns)        (ns)
+   =====  ==========================================  ==========  ==========  =======  =======  ==========  ==========
+   RC1    a delay buffer at each read gate, sized     --          --          --       --       --          --
+          for the reads within 0.08 ns after the
+          tiles' mean
+   RC2    RC1 with the read data registers left out   0.212 to    0.148       0.159 F  0.431    +0.089      +0.081
+          of the middle that the tiles aim at         0.269
+   RC3    RC2 with the tile pins aimed at one         0.188 to    0.151       0.056    0.432    +0.015      +0.087
+          arrival                                     0.283
+   RC4    RC3 with the window at 0.20 to 0.29 ns and  0.196 to    0.144       0.045    0.421    +0.095      +0.090
+          up to two more sizing rounds                0.282
+   N15    RC4 with the window at 0.21 to 0.29 ns      0.254 to    0.172       0.034    0.456    +0.074      +0.075
+                                                      0.284
+   N16    N15 with the SRAM input launch registers    0.246 to    0.217       0.055    0.500    +0.097      +0.078
+          clocked later (released; RC5 gave an        0.283
+          equal DEF)
+   =====  ==========================================  ==========  ==========  =======  =======  ==========  ==========
+
+The SRAM advance is the range over the eight PE SRAMs and the store in the
+clock tree check, the pin spread that of the four tile clock pins (limit
+0.15 ns, F where it failed), and setup and hold come from sign-off runs of
+the slack check alone at 7.4 ns, each with its own output folder.
+
+RC1 counted the read data registers into the middle of the top registers
+that the tiles' mean is centred on. The delays then moved the middle, the
+tiles followed, and the delays were sized again after the new mean: the
+ECO's trim swung the tiles' mean between 3.148 and 3.193 ns from round to
+round and ended with ``u_pemem0`` 0.162 ns ahead in the flow. It was judged
+on the flow's reports alone. RC2 left those registers out of the middle and
+passed the slack check with +0.089 ns, but the four tile pins spread over
+0.159 ns, over the clock check's 0.15 ns: each tile's delay buffer was
+sized for its own shift and kept the tree's spread. From RC3 every tile pin
+aims at one arrival, the pins' mean moved by the shift. In RC3 the ECO's
+fourth round gave ``u_pemem0`` a delay buffer that was in the window on
+the wires it was chosen on, and once routed it came out 0.188 ns ahead in
+the check (0.195 ns in the flow); the fifth round could only size and found
+no size in the window, and the read fell to +0.015 ns. RC4 went on sizing
+for up to two rounds while an SRAM lay outside its window and widened the
+window's top to 0.29 ns, since the flow reads the tiles' mean about 7 ps
+later than the check; it passed with +0.095 ns, but ``u_pemem3`` ended
+0.196 ns ahead in the check, 4 ps under the plan's 0.20 ns, after a resize
+in the last round moved it by 0.02 ns once routed. N15 raised the window's
+bottom to 0.21 ns: every PE SRAM and the store lie 0.254 to 0.284 ns ahead
+in the check, and the worst read keeps +0.074 ns. In the flow's reading
+``u_pemem0`` stayed 1 ps over the window's top through the two extra
+rounds (0.291 ns; 0.284 ns in the check).
+
+N15 still had 2,110 hold delay cells, 2,084 of them on SRAM inputs, more
+than release 1.6's 1,947. A probe of N15 traced every SRAM input back
+through buffers and delay cells to its register: the registers behind the
+eight memory port write gates (128 each), the two corner-turn data gates
+(32 each) and the four staging SRAM pin gates (11 each) launch only into
+SRAM inputs, whose setup keeps more than 3 ns at 7.4 ns, and lay 0.115 ns
+before to 0.047 ns after the tiles' mean at slow. The other launching
+registers sit behind the tile gates or the store's gates beside registers
+of other paths. At the fast corner the SRAM's clock pin arrived after the
+launching register (median skew +0.026 ns in the hold cell check), so
+each input needed 0.374 ns of its hold and path and was 0.182 ns short
+before repair (medians). N16 gives those fourteen gates a delay buffer as
+well, sized at the tree for the latest register the share allows, before
+hold repair; the ECO stage does not size them again, since hold is then
+repaired. Run RC5 (the same flow on N14's placement, in a build folder of
+its own) gave a DEF equal to N16's. N16 has 1,835 hold delay cells, 1,793
+of them on SRAM inputs, and 417.7 ns of inserted delay at fast (N15:
+465.1 ns); the repair put in 352 more ``sg13g2_buf_1`` hold buffers (1,209
+against 857), so the hold cells' area fell by 4%, from 39,552 to 37,999
+um2 (cell areas of the kit's LEF).
+
+The delay buffers of N16 at the read gates and the gates' latest registers
+after the tiles' mean, from the ECO stage's last round, are below.
+
+.. table:: Read gate delays of N16, flow timing at slow
+
+   ====================================  ============  ==============  ==============
+   Read gate                             Delay buffer  Latest after    Read slack
+                                                       the mean (ns)   (ns)
+   ====================================  ============  ==============  ==============
+   ``u_memport0.u_gate_east_read``       buf_4         +0.063          +0.128
+   ``u_memport0.u_gate_west_read``       buf_8         +0.080          +0.160
+   ``u_memport1.u_gate_east_read``       buf_4         +0.065          +0.249
+   ``u_memport1.u_gate_west_read``       buf_4         +0.050          +0.162
+   ``u_memport2.u_gate_east_read``       buf_1         +0.071          +0.219
+   ``u_memport2.u_gate_west_read``       buf_1         +0.071          +0.251
+   ``u_memport3.u_gate_east_read``       buf_1         +0.031          +0.128
+   ``u_memport3.u_gate_west_read``       buf_1         +0.008          +0.125
+   ====================================  ============  ==============  ==============
+
+The read slack is the flow's worst setup slack into the gate's registers
+at 7.4 ns before the last reroute; sign-off's worst read is in section 6.
+The flow of N16 gives +0.125 ns at 7.4 ns after its ECO stage (N15:
++0.127 ns, N14: +0.047 ns). The launch gates' delay buffers of N16 at the
+tree (placement estimates, tiles' mean 3.297 ns) are below.
+
+.. table:: SRAM input launch gate delays of N16, flow timing at slow
+
+   ========================================  ==========  ============  ==============
+   Launch gate                               Registers   Delay buffer  Latest after
+                                                                       the mean (ns)
+   ========================================  ==========  ============  ==============
+   ``u_ctin.g_sram[0].u_gate_pin``           11          buf_1         +0.055
+   ``u_ctin.g_sram[1].u_gate_pin``           11          buf_1         +0.057
+   ``u_ctin.u_gate_din``                     32          buf_2         +0.042
+   ``u_ctout.g_sram[0].u_gate_pin``          11          buf_4         +0.065
+   ``u_ctout.g_sram[1].u_gate_pin``          11          buf_4         +0.056
+   ``u_ctout.u_gate_din``                    32          buf_1         +0.041
+   ``u_memport0.u_gate_east_write``          128         buf_4         +0.072
+   ``u_memport0.u_gate_west_write``          128         buf_4         +0.029
+   ``u_memport1.u_gate_east_write``          128         buf_4         +0.079
+   ``u_memport1.u_gate_west_write``          128         buf_4         +0.076
+   ``u_memport2.u_gate_east_write``          128         buf_1         +0.061
+   ``u_memport2.u_gate_west_write``          128         buf_4         +0.061
+   ``u_memport3.u_gate_east_write``          128         buf_2         +0.031
+   ``u_memport3.u_gate_west_write``          128         buf_1         +0.051
+   ========================================  ==========  ============  ==============
+
