@@ -21,9 +21,9 @@ ARRANGE_PICTURE  ?= doc/images/pea_chip_arrangement.png
 ARRANGE_CHECK     = openroad -python -no_splash -no_init -exit checks/arrangement.py
 
 # Standard-cell power of a slice at full load in mW, the flat figure of the
-# power check at each grade on the 2.0 slice (layout N14)
-ARRANGE_LOAD_pea_slice     := 31.18
-ARRANGE_LOAD_pea_slice_135 := 33.70
+# power check at each grade on the 2.0 slice (layout N16)
+ARRANGE_LOAD_pea_slice     := 31.25
+ARRANGE_LOAD_pea_slice_135 := 33.78
 ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
 
 # ----------------------------------------------------------------------------
@@ -32,10 +32,12 @@ ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
 # Four rows of two with mirrored returning rows, the same with turned
 # returning rows, and two rows of four. Each channel width is the least
 # that the full-load rails need, rounded up to 10 um. The 135 MHz grade
-# draws more current and needs wider channels.
+# draws more current and needs wider channels. AR1 keeps release 1.6's
+# channels; AR3 at 125 MHz grew from 860 to 870 um with layout N16, whose
+# rails need 861.59 um there.
 ARRANGE_AR1     = rows=4 per_row=2 orients=N,FN,N,FN channel_um=230
 ARRANGE_AR2     = rows=4 per_row=2 orients=N,S,N,S channel_um=260
-ARRANGE_AR3     = rows=2 per_row=4 orients=N,FN channel_um=860
+ARRANGE_AR3     = rows=2 per_row=4 orients=N,FN channel_um=870
 ARRANGE_AR1_135 = rows=4 per_row=2 orients=N,FN,N,FN channel_um=250
 ARRANGE_AR2_135 = rows=4 per_row=2 orients=N,S,N,S channel_um=280
 ARRANGE_AR3_135 = rows=2 per_row=4 orients=N,FN channel_um=930
