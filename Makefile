@@ -71,7 +71,7 @@ HOOKS        := $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 .PHONY: all synth-tile synth-slice floorplan-tile floorplan-slice place-tile place-slice \
         cts-tile cts-slice route-tile route-slice eco-tile eco-slice views-tile gds \
-        check-floorplan picture cases bench model-check clean-tile clean-slice FORCE
+        check-floorplan check-faults-floorplan picture cases bench model-check clean-tile clean-slice FORCE
 
 all: place-tile place-slice
 
@@ -331,6 +331,25 @@ check-floorplan: $(TILE)/place/pea_tile.odb
 	 FLOW_BLOCK=pea_slice FLOW_BUILD=$(SLICE) FLOW_SDC=$(pea_slice_SDC) FLOW_STAGE=place \
 	 FLOW_CHECK_ARGS="$(CHECK_ARGS)" $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | grep "^check"; fi
 
+# Fault run: a copy of the placed slice with one VDD pin 10 um off its edge.
+# The check must fail supply_pin_edges on it, and no other item.
+FLOORPLAN_FAULT := $(BUILD)/floorplan_fault
+
+check-faults-floorplan: $(SLICE)/place/pea_slice.odb
+	@rm -rf $(FLOORPLAN_FAULT) && mkdir -p $(FLOORPLAN_FAULT)/place
+	@FAULT_IN=$(SLICE)/place/pea_slice.odb FAULT_OUT=$(FLOORPLAN_FAULT)/place/pea_slice.odb \
+	 $(PNR_RUN) flow/floorplan_fault.tcl > $(FLOORPLAN_FAULT)/fault.log 2>&1 \
+	 || { tail -5 $(FLOORPLAN_FAULT)/fault.log; exit 1; }
+	@status=0; FLOW_BLOCK=pea_slice FLOW_BUILD=$(FLOORPLAN_FAULT) FLOW_SDC=$(pea_slice_SDC) FLOW_STAGE=place \
+	 $(PNR_RUN) flow/check_floorplan.tcl > $(FLOORPLAN_FAULT)/check.log 2>&1 || status=$$?; \
+	 failed=$$(grep -c "^check: FAIL  " $(FLOORPLAN_FAULT)/check.log || true); \
+	 if [ $$status != 0 ] && [ "$$failed" = 1 ] && grep -q "^check: FAIL  supply_pin_edges" $(FLOORPLAN_FAULT)/check.log; then \
+	   echo "faults: pass  check-floorplan fails supply_pin_edges alone on a VDD pin 10 um off its edge"; \
+	 else \
+	   grep "^check" $(FLOORPLAN_FAULT)/check.log | tail -5; \
+	   echo "faults: FAIL  check-floorplan did not fail supply_pin_edges alone on a moved supply pin"; exit 1; \
+	 fi
+
 PICTURE_STAGE ?= place
 PICTURE_WIDTH ?= 2400
 
@@ -548,7 +567,7 @@ xcheck:
 # failure that tb/pending does not list; STEPS_PENDING names the row
 # that lists a step's failure. Steps joined by '+' run side by side.
 CI_STEPS      := model-check check-grade-sdc gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) \
-                 check-floorplan equiv xcheck function-pea_tile+function-pea_tile_135 \
+                 check-floorplan check-faults-floorplan equiv xcheck function-pea_tile+function-pea_tile_135 \
                  function-pea_slice+function-pea_slice_135 check-faults-bench abstract-views check-abstract \
                  check-faults-abstract check-links check-folds check-faults-links check-faults-folds \
                  check-arrangements+grade135-check-arrangements

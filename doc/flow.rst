@@ -696,7 +696,8 @@ the placed tile and, once placed, the slice.
    pin_sides              every signal port on its edge
    matched_offsets        each east mesh and shift pin at its west partner's offset
    memory_bit_order       tile memory pins west to east in bit order
-   supply_pins            tile on Metal5, slice on TopMetal2
+   supply_pins            tile on Metal5, slice on TopMetal1
+   supply_pin_edges       every slice supply pin shape on the north or south edge
    macros                 PE SRAMs MX at the south edge, each pair under its tile, store
                           and staging SRAMs R0 at the north edge, store centred, tiles R0
    channel_setting        tile channel setting at most 20 um
@@ -731,6 +732,20 @@ the channel rows under the spare modules leave, it fails on those rows:
 
    $ make check-floorplan CHECK_ARGS="tile_halo_x=2.0"
    check: FAIL  keep_outs                  21 cells within 4.0 um of an SRAM or of a tile's north and south edges, or 2.0 um of its sides
+
+``make check-faults-floorplan``, a CI step, copies the placed slice, moves
+the first ``VDD`` pin's shape 10 um off its edge (``flow/floorplan_fault.tcl``)
+and runs the check on the copy, which must fail ``supply_pin_edges`` and
+no other item. On layout N16:
+
+.. code-block:: text
+
+   $ make check-faults-floorplan
+   faults: pass  check-floorplan fails supply_pin_edges alone on a VDD pin 10 um off its edge
+
+   (build/floorplan_fault/check.log)
+   check: FAIL  supply_pin_edges           1 of 209 supply pin shapes off the north and south edges
+   check: pea_slice place FAIL, 1 failed
 
 9. Run record
 =============
