@@ -143,8 +143,9 @@ to folders of their own (``build/checks_<build>``,
 ``build/powerscan_<build>``, ``build/equiv/<build>`` and
 ``build/xcheck_<build>``), because the timing checks keep scaled SPEF copies
 by date and would take a copy of the other build. ``check-model-slice``
-compares with the hand-off views, so it stops with status 2 unless
-``HANDOFF_SLICE`` names the same build as ``SLICE_BUILD`` (section 6).
+compares with the hand-off views, which are those of ``build/pea_slice``,
+so it stops with status 2 for another ``SLICE_BUILD`` unless that build is
+named in ``SLICE_OWN_VIEWS``.
 
 A slice build named in ``SLICE_OWN_VIEWS`` (empty by default) keeps its
 committed views and its hand-off in folders of its own, ``views/<build>``
@@ -152,7 +153,7 @@ and ``build/handoff_<name>``, where the name is the build's without
 ``pea_slice_``. For such a build the link and fold checks read its views
 instead of ``views/pea_slice``, the flat link session and
 ``check-model-slice`` read its hand-off instead of ``build/handoff``, and
-the ``HANDOFF_SLICE`` guard does not apply. The tile hand-off is taken from
+the guard does not apply. The tile hand-off is taken from
 the same folder where it holds a ``pea_tile`` folder, else from
 ``build/handoff/pea_tile``.
 
@@ -175,7 +176,7 @@ side by side.
    links, folds               ``period_ns`` 8.0                    ``period_ns`` 7.4
    fold route                 ``FOLD_ROUTE_UM`` 1333.92            ``FOLD_ROUTE_UM`` 1354.08
    link and fold fault runs   windows in ``build/checks``          windows in ``build/checks_135``
-   arrangement                ``pin_currents.rpt``, 31.18 mW       ``pin_currents_135.rpt``, 33.70 mW
+   arrangement                ``pin_currents.rpt``, 31.25 mW       ``pin_currents_135.rpt``, 33.78 mW
    =========================  ===================================  ===================================
 
 The tile and slice views carry no period, so the same views are compared
@@ -188,7 +189,7 @@ step of its own, for example ``make grade135-check-flat``. ``make signoff``
 runs the layout checks of ``SLICE_CHECKS`` (Makefile) at both grades this
 way, and the checks of ``GRADE_CHECKS``, each of which covers both grades
 in one run, once. The full loads of the arrangement are those of the 2.0
-slice (layout N14) in the power check of the 2.0 record (section 3.10).
+slice (layout N16) in the power check of the 2.0 record (section 3.10).
 
 3. Checks and limits
 ====================
@@ -421,7 +422,8 @@ the same corner (``offsets``). An input delay moves by the late arrival for
 early arrival for ``-max`` and the late one for ``-min``. Port paths then get
 no common-path credit on either side. Their slacks are smaller than in the
 flat check, by up to 0.238 ns at the slow corner on layout N14
-(``u_tile1/scan_out[1]``, tile view against flat timing, 2.0 record), but
+(``u_tile1/scan_out[1]``, tile view against flat timing; this figure was
+not read again on layout N16), but
 the two sessions apply the same numbers. The check says so in its first
 report line.
 
@@ -559,16 +561,16 @@ drives an input of the nearest logic cell, taken off that input's own net,
 and ``B`` is opened.
 
 The figures below are those of the spare cell check (2.0 record) on
-layouts T5 and N14. Both levels have no used spare, so every spare is
+layouts T5 and N16. Both levels have no used spare, so every spare is
 free. The counts are given below.
 
-.. table:: Spare cells, layouts T5 and N14
+.. table:: Spare cells, layouts T5 and N16
 
    =====  =======  ===========  ====  ===========  ============  =====
    Level  Modules  Spare cells  Ties  Logic cells  Share         Kinds
    =====  =======  ===========  ====  ===========  ============  =====
    Tile   18       288          90    23,335       1.23%         13
-   Slice  67       1,072        335   18,011       5.95%         13
+   Slice  67       1,072        335   18,237       5.88%         13
    =====  =======  ===========  ====  ===========  ============  =====
 
 The largest distance of each kind is given below, with a limit of 300 um.
@@ -580,17 +582,17 @@ The largest distance of each kind is given below, with a limit of 300 um.
    ============  =======  ========
    inv_1         208.02   267.42
    buf_1         208.26   270.00
-   nand2_1       202.68   260.40
-   nor2_1        210.60   269.04
-   and2_1        212.34   265.98
-   or2_1         209.94   266.94
+   nand2_1       202.68   261.12
+   nor2_1        210.60   268.80
+   and2_1        212.34   266.22
+   or2_1         209.94   266.22
    xor2_1        208.26   272.34
-   mux2_1        207.78   272.82
-   a21oi_1       208.26   267.36
-   o21ai_1       208.02   269.76
-   a22oi_1       214.98   265.74
-   sdfrbpq_1     211.56   274.44
-   slgcp_1       209.46   266.34
+   mux2_1        207.78   273.30
+   a21oi_1       208.26   267.84
+   o21ai_1       208.02   270.24
+   a22oi_1       214.98   265.50
+   sdfrbpq_1     211.56   274.92
+   slgcp_1       209.46   266.82
    ============  =======  ========
 
 Every item passes at both levels. The sequencer band is given below.
@@ -1200,7 +1202,7 @@ current report cannot be parsed. The settings are given below.
    ``band_um``            channel                          band at the south and north edges
    ``pad_um``             500                              pad ring allowance a side
    ``drop_pct``           1.0                              rail drop budget of the supply
-   ``full_load_mw``       31.18, 33.70 at 135 MHz          full-load power of a slice
+   ``full_load_mw``       31.25, 33.78 at 135 MHz          full-load power of a slice
                           (``ARRANGE_FULL_LOAD_MW``)
    ``slit_share``         0.06                             slit area of a wide rail
    ``track_case``         ``bused``                        tracks judged, bused or worst
@@ -1212,13 +1214,15 @@ The per-pin feeds come from the current density report of section 3.9.
 into ``tests/cases/arrangement/pin_currents.rpt`` (``pin_currents_135.rpt``
 with ``GRADE=135``), which is committed so that the channels are judged
 without a sign-off build. The committed copies are those of the 2.0 slice
-(layout N14) at each grade, and the full loads are the flat figures of
-the power check (2.0 record), 31.18 mW at 125 MHz and 33.70 mW at 135
+(layout N16) at each grade, and the full loads are the flat figures of
+the power check (2.0 record), 31.25 mW at 125 MHz and 33.78 mW at 135
 MHz. The make settings of each run give the channels that a chip built for
 release 1.6 has (AR1 230 um at 125 MHz and 250 um at 135 MHz), so the
 check fails when the slice's full load or pin currents outgrow them. In
-the arrangement check of the 2.0 record AR1's rails need 227.09 of the
-230.16 um channel at 125 MHz and 244.23 of 250.32 um at 135 MHz. ``make check-folds``
+the arrangement check of the 2.0 record AR1's rails need 227.56 of the
+230.16 um channel at 125 MHz and 244.78 of 250.32 um at 135 MHz, and
+AR3's 861.59 um, over release 1.6's 860.16 um, so AR3's channel at
+125 MHz is 870 um. ``make check-folds``
 runs the check of AR1 first, since the fold's route length is its row
 pitch.
 
@@ -1501,7 +1505,7 @@ by their sha1 below.
 
 Every check of ``make check-exit`` and ``make checks`` passes on these
 files. The figures below are those of the 2.0 record's own checks on the
-released layouts (T5 and N14), where these checks pass as well.
+released layouts (T5 and N16), where these checks pass as well.
 
 .. table:: Results
 
@@ -1511,16 +1515,16 @@ released layouts (T5 and N14), where these checks pass as well.
    Tile pin pairs on one offset              48 of 48, 0.000 um            0.005 um  pass
    Slice pin pairs on one offset             32 of 32, 0.000 um            0.005 um  pass
    Tile links on one offset                  144 of 144                    0.005 um  pass
-   Tile insertion, slow (ns)                 1.522, 1.526, 1.524, 1.525    2.7       pass
-   Tile insertion, fast (ns)                 0.616, 0.618, 0.617, 0.618    2.7       pass
-   Tile clock pin spread, slow / fast (ns)   0.135 / 0.061                 0.15      pass
-   Slice insertion, slow / fast (ns)         3.292 / 1.400                 5.1       pass
-   Skew over 26,949 sinks, slow / fast (ns)  0.415 / 0.203                 0.8       pass
-   SRAM clock pins, slow (ns)                2.878 to 3.085, spread 0.207  none
-   SRAM clock pins, fast (ns)                1.197 to 1.283, spread 0.086  none
-   SRAM advance, slow / fast (ns)            0.296 / 0.157                 0.30      pass
-   Flat setup WNS, slow / typ / fast (ns)    +0.615 / +1.902 / +2.636      0         pass
-   Flat hold WNS, slow / typ / fast (ns)     +0.215 / +0.154 / +0.077      0         pass
+   Tile insertion, slow (ns)                 1.521, 1.524, 1.526, 1.525    2.7       pass
+   Tile insertion, fast (ns)                 0.616, 0.617, 0.618, 0.618    2.7       pass
+   Tile clock pin spread, slow / fast (ns)   0.055 / 0.033                 0.15      pass
+   Slice insertion, slow / fast (ns)         3.398 / 1.423                 5.1       pass
+   Skew over 26,949 sinks, slow / fast (ns)  0.500 / 0.213                 0.8       pass
+   SRAM clock pins, slow (ns)                2.898 to 3.087, spread 0.189  none
+   SRAM clock pins, fast (ns)                1.210 to 1.289, spread 0.080  none
+   SRAM advance, slow / fast (ns)            0.283 / 0.149                 0.30      pass
+   Flat setup WNS, slow / typ / fast (ns)    +0.725 / +2.246 / +2.865      0         pass
+   Flat hold WNS, slow / typ / fast (ns)     +0.259 / +0.164 / +0.081      0         pass
    Tile-port setup, slow / typ / fast (ns)   +2.249 / +3.604 / +4.111      0         pass
    Tile-port hold, slow / typ / fast (ns)    +0.486 / +0.283 / +0.165      0         pass
    Tile view less flat, slow (ns)            worst -0.009, 0 over          0.100     pass
@@ -1529,9 +1533,9 @@ released layouts (T5 and N14), where these checks pass as well.
    ========================================  ============================  ========  ======
 
 TNS is zero in every flat run. At the slow corner every SRAM is clocked
-ahead of the tiles' mean, ``u_pemem4`` earliest at 0.296 ns and the input
-corner-turn SRAMs latest at 0.089 ns. The slice's own registers lie up to
-0.154 ns from the tiles' mean at the slow corner (0.460 ns in release 1.1),
+ahead of the tiles' mean, ``u_pemem0`` earliest at 0.283 ns and the output
+corner-turn SRAMs latest at 0.094 ns. The slice's own registers lie up to
+0.217 ns from the tiles' mean at the slow corner (0.460 ns in release 1.1),
 over their 0.10 ns share, while the skew stays within 0.8 ns (clock tree
 check, 2.0 record). Release 1.0's figures were a slice
 insertion of 3.654 ns, a skew of 0.401 ns and a flat setup WNS of +0.211 ns
@@ -1541,17 +1545,17 @@ at slow.
 ---------------
 
 ``check-model-slice`` was run in the 2.0 record on the slice views of
-``make handoff`` from layout N14, one corner a session. Of the 598 timed
-port paths, 596 agree with flat timing within 7 ps at slow, 3 ps at
-typical and 2 ps at fast. The setup paths of the two reset inputs fail, as given below.
+``make handoff`` from layout N16, one corner a session. Of the 598 timed
+port paths, 596 agree with flat timing within 7 ps at slow and 3 ps at
+typical and fast. The setup paths of the two reset inputs fail, as given below.
 
 .. table:: Slice views less flat timing, reset inputs
 
    ===========  ===========  ===========  ===========
    Port         Slow (ns)    Typ (ns)     Fast (ns)
    ===========  ===========  ===========  ===========
-   ``rst_n``    -1.926       -1.093       -0.663
-   ``presetn``  -0.708       -0.401       -0.235
+   ``rst_n``    -2.392       -1.445       -0.915
+   ``presetn``  -0.636       -0.347       -0.210
    ===========  ===========  ===========  ===========
 
 The slice constraints bound both inputs with ``set_max_delay
@@ -1559,8 +1563,9 @@ The slice constraints bound both inputs with ``set_max_delay
 synchronizer out. A Liberty view carries the path as a setup check against
 the slice's ``clk`` pin, with that insertion inside the check, and the host's
 copy of the exception cannot remove it. The view is pessimistic by about the
-insertion, and its slack stays positive (+5.669 ns for ``rst_n`` at the slow
-corner). Release 1.0's views were -2.301 and -1.348 ns slower at slow, and
+insertion, and its slack stays positive (+5.199 ns for ``rst_n`` at the slow
+corner). On layout N14 the two were -1.926 and -0.708 ns at slow; why
+``rst_n`` grew by 0.47 ns was not analysed. Release 1.0's views were -2.301 and -1.348 ns slower at slow, and
 release 1.1's -3.25 and -1.73 ns, with their longer insertion.
 
 6. Known limits
@@ -1578,11 +1583,6 @@ The following are not covered or not settled:
   scan shift mode are not.
 * The slice SPEF has a net (``scan_out[32]_internal``) that the netlist names
   otherwise, which the timer finds by its pins.
-* ``check-model-slice`` stops with status 2 at its ``HANDOFF_SLICE`` guard
-  (section 2) unless ``HANDOFF_SLICE=pea_slice`` is given, because the top
-  Makefile no longer sets that variable. ``make signoff`` runs it without,
-  and the step's failure is counted under the listed miss of the slice
-  views.
 * The narrow channel case of ``check-faults-arrangement`` passes on an
   abstract whose supply pins are straps over the die, because no pin then
   faces a channel and the channels are not judged.

@@ -112,13 +112,12 @@ The chip must therefore derate the cell delays of the slice views by 5%, as
 it does its own cells. Timed so, the links of three abutted slices of
 release 1.4 agreed with flat timing of their final netlists within 9 ps,
 and without the derate the views were 0.20 to 0.24 ns optimistic at slow
-(run L2, Conchoid-PEA layout checks, section 3.8). On layout N14 the
+(run L2, Conchoid-PEA layout checks, section 3.8). On layout N16 the
 views of the slice agree with flat timing of the row on 268 of 268 slacks
-at both grades, within 7 ps at slow (setup of ``s_axis_tlast``) and 5 ps
-at fast (setup of ``mesh_w_in[10]``), against the check's 0.100 ns (flat
-link check of the 2.0 record, rerun with the renewed views of commit
-ae04a6f). The tile views agree with flat timing within 9 ps
-(tile view against flat timing, 2.0 record).
+at both grades, within 6 ps at slow and 5 ps at fast (setup of
+``mesh_w_in[10]``), against the check's 0.100 ns (flat link check of the
+2.0 record). The tile views agree with flat timing within 9 ps (tile view
+against flat timing, 2.0 record).
 
 2.3 Parasitics
 --------------
@@ -150,9 +149,10 @@ A copy starts with a banner that names its generator, its source file and
 its database, and is otherwise the project's file line for line.
 
 On the slice of layout N14 the registers chosen by the copy and by
-sign-off lie within 0.3 ps of each other and of the mean, yet differ (at
+sign-off lay within 0.3 ps of each other and of the mean, yet differed (at
 slow ``u_ctin.g_bank[1].g_slot[10].slot_q[30]`` against
-``u_memport2.east_rdata[31]``).
+``u_memport2.east_rdata[31]``). On layout N16 the copy names
+``tile_rst_n[1]`` at typical.
 
 ``make check-resolved-sdc`` times every input and output port for setup
 and hold with the project's constraints and with the resolved copy, one
@@ -161,18 +161,17 @@ port. A port timed in one and not the other fails, and so does a
 difference above 0.100 ns (Conchoid-PEA layout checks, section 3.12).
 
 The differences found with a copy for each corner are listed below, for
-the tile and the slice of layout N14. The 2.0 record's own run of the
-check used the earlier copies, one for all corners, and its figures are
-not given. The tile's copies give its port slacks exactly. At the slice the
-references' latencies differ by less than 1 ps, but a port whose register
+the tile and the slice of layout N16 (resolved constraints check of the
+2.0 record). The tile's copies give its port slacks exactly, and the
+slice's within 0.5 ps at slow and fast. At typical a port whose register
 shares more of the clock tree with one reference than with the other gets
 more of the early and late difference of that common path credited back,
-up to 0.180 ns at slow (setup of ``scan_out[37]``), over the check's
-0.100 ns. The slice therefore fails the check, and this stays an open
-item. On release 1.6 a reference at the far end of the slice's tree, 240
-ps from the mean, moved a port by 495 ps and failed the check (``make
-check-faults-resolved-sdc``). The fault run of the 2.0 record used the
-earlier copies, so that figure stays release 1.6's.
+up to 0.150 ns (hold of ``scan_out[38]``), over the check's 0.100 ns; on
+layout N14 this reached 0.180 ns at slow. The slice therefore fails the
+check, and this stays an open item. The fault run of the 2.0 record takes
+a reference 77.9 ps from the mean, which moves a port by 0.505 ns at slow
+(setup of ``scan_out[37]``), and the check fails on it (``make
+check-faults-resolved-sdc``).
 
 .. table:: Largest port slack difference, project against resolved constraints (ns)
 
@@ -180,7 +179,7 @@ earlier copies, so that figure stays release 1.6's.
    Level      Modes                   slow    typ     fast
    =========  ======================  ======  ======  ======
    tile       each of the three       0.000   0.000   0.000
-   slice      each of the three       0.180   0.111   0.094
+   slice      each of the three       0.0005  0.150   0.0002
    =========  ======================  ======  ======  ======
 
 The reference of a copy is chosen on the flow's extraction, while sign-off
@@ -316,15 +315,15 @@ given below, with what was read for each.
                                                         shape stays on the grid when the chip puts
                                                         the slice's origin on it.
    Standard cells          the kit's cell abstracts     All 84 cells state ``SYMMETRY X Y``. The
-                           and the slice's DEF          slice of layout N14 (2.0 record) already
-                                                        holds them in N (67,227), FS (63,877), FN
-                                                        (3,773) and S (3,028), and 33 of its 53 cell
+                           and the slice's DEF          slice of layout N16 (2.0 record) already
+                                                        holds them in N (67,338), FS (64,074), FN
+                                                        (3,578) and S (2,917), and 34 of its 53 cell
                                                         types in all four. A mirrored or turned
                                                         slice keeps every cell in these four. The
-                                                        other 20 types, the fill and antenna cells,
+                                                        other 19 types, the fill and antenna cells,
                                                         ``slgcp_1``, ``inv_4`` and ``inv_8`` among
                                                         them, then stand in orientations that they
-                                                        do not hold in layout N14.
+                                                        do not hold in layout N16.
    SRAM macros             their abstracts, the DEF     They state ``SYMMETRY X Y R90``, stand in N
                                                         (5) and FS (8), and stand in FN and S in a
                                                         mirrored slice.
@@ -379,23 +378,26 @@ scribe lane.
                                                                               3-4 west,
                                                                               5-6 east
    AR2    four of two     N S N S        as AR1                               as AR1      260.40 um    12,699.84 x 5,717.04     13,699.84 x 6,717.04
-   AR3    two of four     N FN           0 1 2 3 / 7 6 5 4, west first        3-4 east    860.16 um    25,290.24 x 4,788.00     26,290.24 x 5,788.00
+   AR3    two of four     N FN           0 1 2 3 / 7 6 5 4, west first        3-4 east    870.24 um    25,290.24 x 4,818.24     26,290.24 x 5,818.24
    =====  ==============  =============  ===================================  ==========  ===========  =======================  =======================
 
 AR1 and AR2 fit the 26 x 33 mm field either way. AR3 fits only with its
 long side along the field's 33 mm, and is 290 um too long for the 26 mm
 side. Each channel width is the least that the full-load rails of section
 3.6 needed on release 1.6, rounded up to the track grid. The 2.0 record
-checks AR1 only, which it finds as above, with rails that need 227.09 of
-its 230.16 um. AR2 and AR3 were not checked on the 2.0 slice, so their
-rows are those of release 1.6.
+checks all three with the full load of layout N16 (31.25 mW): AR1's rails
+need 227.56 of its 230.16 um and AR2's 255.15 of 260.40 um, but AR3's one
+channel needs 861.59 um, 1.43 um more than release 1.6's 860.16 um, so
+AR3's channel is 870.24 um now. A chip built for release 1.6 in AR3 at
+125 MHz must widen that channel, or take the 135 MHz channels below.
 
-At 135 MHz a slice of release 2.0 draws 33.70 mW at full load against
-31.18 mW at 125 MHz (power check, 2.0 record), and the rails need wider
+At 135 MHz a slice of release 2.0 draws 33.78 mW at full load against
+31.25 mW at 125 MHz (power check, 2.0 record), and the rails need wider
 channels. The arrangements at 135 MHz are given below (runs AR4 and AR5).
-The rows of AR1 are those of the arrangement check and its fault run at
-135 MHz in the 2.0 record, and those of AR2 and AR3 are release 1.6's,
-since the record does not check them. A chip
+The needed widths are those of the arrangement check at 135 MHz in the
+2.0 record. AR4, a run of release 1.6, held AR1 to its 125 MHz channel at
+the 135 MHz load and failed, as meant; the 244.78 um that N16 needs there
+fails it the same way. A chip
 that may run either grade takes the 135 MHz channels. The arrangement check
 holds each new layout to the channels of AR1 (Conchoid-PEA layout checks,
 section 3.10).
@@ -405,10 +407,10 @@ section 3.10).
    =====  ==============  ===================  ===========  =======================
    Run    Arrangement     Channel needed (um)  Channel      Chip (um)
    =====  ==============  ===================  ===========  =======================
-   AR4    AR1             244.23               230.16 um    fails, as meant
-   AR5    AR1             244.23               250.32 um    13,699.84 x 6,666.64
-   AR5    AR2             270.81               280.14 um    13,699.84 x 6,815.74
-   AR5    AR3             921.76               930.30 um    26,290.24 x 5,998.42
+   AR4    AR1             244.78               230.16 um    fails, as meant
+   AR5    AR1             244.78               250.32 um    13,699.84 x 6,666.64
+   AR5    AR2             274.56               280.14 um    13,699.84 x 6,815.74
+   AR5    AR3             930.15               930.30 um    26,290.24 x 5,998.42
    =====  ==============  ===================  ===========  =======================
 
 AR1 at 135 MHz still fits the field either way. Its fold pairs lie one row
@@ -420,9 +422,9 @@ AR1 is recommended, for the reasons below.
 * It fits the field either way with room to spare, at an aspect of about
   two to one. AR3 is 4.5 to one.
 * Its rails are 12.7 mm long and each channel feeds two north and two south
-  edges, so a rail of 105 um holds the drop to 1.0%. The one channel of AR3
-  is 25.3 mm long and feeds eight edges, which takes rails of 418 um and a
-  channel of 860 um.
+  edges, so a rail of 106 um holds the drop to 1.0%. The one channel of AR3
+  is 25.3 mm long and feeds eight edges, which takes rails of 423 um and a
+  channel of 870 um.
 * A mirrored row keeps the offsets of the east and west pins, so every
   fold pair lies one row pitch (1,333.92 um) apart and every fold link has
   nearly the same route, 1,354 to 1,386 um. In AR2 the turned rows mirror
@@ -431,8 +433,8 @@ AR1 is recommended, for the reasons below.
   of AR2 that two north edges share hold 688.
 
 AR1 has three folds where AR3 has one. Each fold link keeps at least
-1.807 ns of setup slack at slow with the modelled route (fold check of the
-2.0 record, rerun with the renewed views of commit ae04a6f, section 4.3).
+2.209 ns of setup slack at slow with the modelled route (fold check of the
+2.0 record, section 4.3).
 AR2 has channels that two north edges share (channels 1 and 3) and one
 that two south edges share (channel 2), which holds supply rails only
 (section 3.6). The sketch below shows AR1.
@@ -506,9 +508,8 @@ Rules, section 7.3). The signal routes run west to east under the rails,
 on Metal3 and Metal5 at the 0.42 um pitch. Metal1 is left to the cells
 that the chip places in the channel. The estimate of each channel is given
 below (arrangement check, runs AR1 to AR3). The currents of ``VSS`` are
-within 0.5 mA of those of ``VDD``. The rows of AR1 are those of the
-arrangement check in the 2.0 record, and those of AR2 and AR3 are release
-1.6's, since the record does not check them.
+within 0.5 mA of those of ``VDD``. The rows are those of the arrangement
+check in the 2.0 record (layout N16).
 
 .. table:: Channel contents and widths
 
@@ -517,12 +518,12 @@ arrangement check in the 2.0 record, and those of AR2 and AR3 are release
                                        a net  a net      a net      a net  and      pins     bused    worst
                                                                            gaps
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
-   AR1    1, 2 and 3        N and S    416    32.85 mA   51.97 mA   106.0  227.09   344      61.32    72.66
-   AR1    south band        S          208    14.05 mA   22.23 mA   45.4   107.10   0        0        0
-   AR1    north band        N          208    18.80 mA   29.74 mA   60.7   134.99   344      61.32    72.66
-   AR2    1 and 3           N and N    416    37.20 mA   58.59 mA   119.6  251.29   688      110.88   144.90
-   AR2    2                 S and S    416    28.18 mA   44.38 mA   90.6   198.95   0        0        0
-   AR3    1                 N and S    832    65.38 mA   102.97 mA  418.4  851.86   688      110.88   144.90
+   AR1    1, 2 and 3        N and S    416    32.90 mA   52.08 mA   106.3  227.56   344      61.32    72.66
+   AR1    south band        S          208    14.10 mA   22.32 mA   45.6   107.49   0        0        0
+   AR1    north band        N          208    18.80 mA   29.76 mA   60.7   135.07   344      61.32    72.66
+   AR2    1 and 3           N and N    416    37.60 mA   59.52 mA   121.5  255.15   688      110.88   144.90
+   AR2    2                 S and S    416    28.20 mA   44.64 mA   91.1   199.98   0        0        0
+   AR3    1                 N and S    832    65.80 mA   104.16 mA  423.3  861.59   688      110.88   144.90
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
 
 Widths are in um. The rails and their three gaps of 5.00 um (the
@@ -535,7 +536,7 @@ enable and write, ``scan_en``, ``test_mode``, both clocks, both resets and
 select, read data, ready and error, scan data and ``done`` (118 pins). The
 worst case gives every north signal pin a track along the whole channel.
 At full load each rail end carries 0.245 mA/um in AR1 against the
-TopMetal2 limit of 16 mA/um, and the largest pin carries 0.288 mA, which
+TopMetal2 limit of 16 mA/um, and the largest pin carries 0.287 mA, which
 one TopVia2 cut holds.
 
 The estimate leaves out the core ring, the pads and the feed from the ring
@@ -567,18 +568,18 @@ tree check, 2.0 record).
    ===================================  ===========  ===========
    Figure                               Slow         Fast
    ===================================  ===========  ===========
-   slice ``clk`` pin to the last sink   3.292        1.400
-   tile ``clk`` pin to the last flop    1.522-1.526  0.616-0.618
-   spread of the four tile clock pins   0.135        0.061
-   skew over every register and SRAM    0.415        0.203
-   SRAM advance on the tiles' mean      0.296        0.157
+   slice ``clk`` pin to the last sink   3.398        1.423
+   tile ``clk`` pin to the last flop    1.521-1.526  0.616-0.618
+   spread of the four tile clock pins   0.055        0.033
+   skew over every register and SRAM    0.500        0.213
+   SRAM advance on the tiles' mean      0.283        0.149
    ===================================  ===========  ===========
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.174 ns on average on
-layout N14 (late arrivals with the derates, clock tree check, 2.0
+most of the slice's registers, reach ``clk`` at 3.181 ns on average on
+layout N16 (late arrivals with the derates, clock tree check, 2.0
 record).
 
 4.2 Port budgets
@@ -599,35 +600,34 @@ section 2.2 and the 0.23 ns and 0.05 ns uncertainty, and gives the window
 of neighbour skew k, the ``clk`` arrival of the east slice less that of the
 west slice, in which every link meets setup and hold.
 
-On the views of layout N14 the window is -0.536 to +0.429 ns, bounded by
-hold at the fast corner on both sides (link check of the 2.0 record, rerun
-with the renewed views of commit ae04a6f).
+On the views of layout N16 the window is -0.583 to +0.531 ns, bounded by
+hold at the fast corner on both sides (link check of the 2.0 record).
 
-.. table:: Worst link slack at zero skew, link check of the 2.0 record rerun with the renewed views of commit ae04a6f (ns)
+.. table:: Worst link slack at zero skew, link check of the 2.0 record (ns)
 
    ==================================================  =====  =====  =====  =====
    Link                                                Setup         Hold
    --------------------------------------------------  ------------  ------------
    \                                                   slow   fast   slow   fast
    ==================================================  =====  =====  =====  =====
-   ``mesh_e_out`` into ``mesh_w_in``, eastward         4.078  6.456  1.858  0.615
-   ``mesh_w_out`` into ``mesh_e_in``, westward         3.760  6.279  1.879  0.697
-   ``m_axis_*`` into ``s_axis_*``, eastward            3.306  6.058  1.117  0.429
-   ``s_axis_tready`` into ``m_axis_tready``, westward  4.484  6.511  1.464  0.536
+   ``mesh_e_out`` into ``mesh_w_in``, eastward         4.026  6.440  1.879  0.621
+   ``mesh_w_out`` into ``mesh_e_in``, westward         3.752  6.275  1.859  0.692
+   ``m_axis_*`` into ``s_axis_*``, eastward            3.747  6.199  1.347  0.531
+   ``s_axis_tready`` into ``m_axis_tready``, westward  4.241  6.420  1.595  0.583
    ==================================================  =====  =====  =====  =====
 
 The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
-at least 0.279 ns at that skew, at every corner. The flat link check,
+at least 0.381 ns at that skew, at every corner. The flat link check,
 which times the same row on the final netlists, agrees with these slacks
-within 7 ps (section 2.2).
+within 6 ps (section 2.2).
 
-At 135 MHz the window stays -0.536 to +0.429 ns and the worst slack at
-0.15 ns stays 0.279 ns on the views of layout N14, because hold at the fast
+At 135 MHz the window stays -0.583 to +0.531 ns and the worst slack at
+0.15 ns stays 0.381 ns on the views of layout N16, because hold at the fast
 corner bounds both. The worst setup slack of a link at slow falls by the
-0.6 ns of the period, from 3.306 to 2.706 ns (link check of the 2.0 record
-at both grades, rerun with the renewed views of commit ae04a6f). The
+0.6 ns of the period, from 3.747 to 3.147 ns (link check of the 2.0 record
+at both grades). The
 slice port budgets stay in ns, so two stream budgets of 3.8 ns no longer
 add up to less than the period at 135 MHz. The links between slices are
 closed by their own paths, as timed here, and a chip register on a stream
@@ -646,25 +646,25 @@ route's cells and wires, the 0.23 ns and 0.05 ns uncertainty and a
 neighbour skew of -0.15 and +0.15 ns. It gives, for each link, the window
 of route delay in which setup and hold are met: the least is the route
 delay less the hold slack, the most the route delay plus the setup slack.
-The windows are given below (fold check of the 2.0 record, rerun with the
-renewed views of commit ae04a6f).
+The windows are given below (fold check of the 2.0 record).
 
-.. table:: Window of route delay at a fold, fold check of the 2.0 record rerun with the renewed views of commit ae04a6f (ns)
+.. table:: Window of route delay at a fold, fold check of the 2.0 record (ns)
 
    ==================================================  ==============  ==============  ==============
    Link                                                Slow            Typical         Fast
    ==================================================  ==============  ==============  ==============
-   ``mesh_e_out`` into ``mesh_w_in``                   -1.582, 3.882   -0.847, 5.423   -0.438, 6.282
-   ``mesh_w_out`` into ``mesh_e_in``                   -1.679, 3.546   -0.948, 5.178   -0.537, 6.090
-   ``m_axis_*`` into ``s_axis_*``                      -1.000, 3.178   -0.546, 4.923   -0.293, 5.904
-   ``s_axis_tready`` into ``m_axis_tready``            -1.213, 4.300   -0.669, 5.614   -0.359, 6.341
+   ``mesh_e_out`` into ``mesh_w_in``                   -1.601, 3.853   -0.857, 5.408   -0.443, 6.273
+   ``mesh_w_out`` into ``mesh_e_in``                   -1.660, 3.575   -0.938, 5.194   -0.532, 6.088
+   ``m_axis_*`` into ``s_axis_*``                      -1.233, 3.634   -0.697, 5.178   -0.376, 6.054
+   ``s_axis_tready`` into ``m_axis_tready``            -1.343, 4.060   -0.736, 5.467   -0.405, 6.250
    ==================================================  ==============  ==============  ==============
 
 Each pair is the least and the most. Every least lies below zero, so a
-fold needs no least delay. The most is set by the setup of
-``m_axis_tvalid`` into ``s_axis_tvalid`` at every corner, which leaves
-3.178 ns of the 8.0 ns period to the route at slow, 0.368 ns less than
-``mesh_w_out``, the next.
+fold needs no least delay. At slow the most is set by the setup of
+``mesh_w_out`` into ``mesh_e_in``, which leaves 3.575 ns of the 8.0 ns
+period to the route, 0.059 ns less than the streams, the next; on layout
+N14 the streams set it, with 3.178 ns. At typical and fast the streams
+set it.
 
 The route of AR1 was modelled as an estimate of a route that the chip will
 make, as given below. It leaves the east edge on a Metal3 stub of 40 um,
@@ -682,14 +682,14 @@ setup side counts both neighbours of a wire in the bundle of 67 with a
 factor of 2, the hold side none, and the capacitance is scaled by 1.12 at
 slow and 0.88 at fast.
 
-.. table:: Modelled fold route of AR1, fold check of the 2.0 record rerun with the renewed views of commit ae04a6f (ns)
+.. table:: Modelled fold route of AR1, fold check of the 2.0 record (ns)
 
    ======  ====================  ====================  ==========================  ==========================
    Corner  Route delay, hold     Route delay, setup    Worst setup slack           Worst hold slack
    ======  ====================  ====================  ==========================  ==========================
-   slow    0.526 to 0.618        1.347 to 1.431        1.807, stream valid         1.528, stream data
-   typ     0.325 to 0.378        0.812 to 0.858        4.096, stream valid         0.872, stream data
-   fast    0.216 to 0.246        0.511 to 0.539        5.383, stream valid         0.512, stream data
+   slow    0.526 to 0.615        1.348 to 1.428        2.209, mesh westward        1.769, stream data
+   typ     0.325 to 0.376        0.813 to 0.856        4.347, stream last          1.028, stream data
+   fast    0.216 to 0.245        0.511 to 0.538        5.531, stream last          0.606, stream valid
    ======  ====================  ====================  ==========================  ==========================
 
 Every link of the fold lies inside its window with this route. At slow the
@@ -701,11 +701,11 @@ the ``clk`` pins of the two slices at a fold, one row pitch apart, within
 0.15 ns as well.
 
 At 135 MHz the most of every window is 0.6 ns smaller and the least
-moves by 1 ps at most. The tightest window is -1.001 to +2.577 ns (stream
-valid, slow). The route is modelled over the 135 MHz channels of AR1,
-1,354.08 um from row to row, and the worst setup slack with it is 1.194 ns
-at slow, the worst hold slack 1.530 ns (fold check of the 2.0 record at
-135 MHz, rerun with the renewed views of commit ae04a6f). On release 1.6 a
+moves by 1 ps at most. The tightest window is -1.660 to +2.974 ns
+(``mesh_w_out``, slow). The route is modelled over the 135 MHz channels of
+AR1, 1,354.08 um from row to row, and the worst setup slack with it is
+1.596 ns at slow, the worst hold slack 1.772 ns (fold check of the 2.0
+record at 135 MHz). On release 1.6 a
 fold route could then be about 2.6 mm long (runs G2 and G4). The 2.0
 record gives no such length, so that figure is release 1.6's.
 
@@ -784,9 +784,9 @@ tile leave of the 3%.
 7.2 Figures
 -----------
 
-The figures below are those of release 2.0 (layout N14) at both grades,
+The figures below are those of release 2.0 (layout N16) at both grades,
 measured by the 2.0 record's own checks, with the sign-off workload of
-runs F57 and F58. Power is at the typical corner, from the final
+runs F65 and F66. Power is at the typical corner, from the final
 netlists simulated in the workload and idle runs and analysed flat with
 their parasitics. The slice's drop is found with every supply pin of
 section 3.2 fed, the tile's at its Metal5 pins where the slice's TopMetal1
@@ -799,18 +799,18 @@ figure at 135 MHz counts the tile at the power of its 135 MHz run.
    ======================================  ===================  ===================
    Figure                                  125 MHz              135 MHz
    ======================================  ===================  ===================
-   Full-load power, standard cells         31.18 mW             33.70 mW
-   Idle power, slice and tiles             1.527 mW, 4.90%      1.643 mW, 4.87%
-   Idle power of the top's own cells       12.18%               12.15%
+   Full-load power, standard cells         31.25 mW             33.78 mW
+   Idle power, slice and tiles             1.523 mW, 4.87%      1.639 mW, 4.85%
+   Idle power of the top's own cells       12.08%               12.05%
    Flops behind clock gates                99.81%               99.81%
    Static IR drop, tile (VDD, VSS)         0.153%, 0.177%       0.166%, 0.191%
-   Static IR drop, slice from its pins     0.258%, 0.475%       0.279%, 0.513%
-   Chip's share of the 3% rail budget      2.59%, 2.35%         2.56%, 2.30%
+   Static IR drop, slice from its pins     0.306%, 0.475%       0.331%, 0.513%
+   Chip's share of the 3% rail budget      2.54%, 2.35%         2.50%, 2.30%
    (VDD, VSS)
-   Sign-off workload                       19.71 mW             21.25 mW
+   Sign-off workload                       19.74 mW             21.28 mW
    Current a pin at the workload (VDD)     0.047 to 0.161 mA    0.051 to 0.174 mA
    Current a pin at the workload (VSS)     0.045 to 0.182 mA    0.049 to 0.196 mA
-   Highest current density, of its limit   9.70%                10.48%
+   Highest current density, of its limit   9.72%                10.50%
    ======================================  ===================  ===================
 
 The chip's share is 3% less the drops of the tile and of the slice. It is
@@ -818,8 +818,8 @@ taken with the own IR check, which puts the flat analysis's full-load power
 on the grid and reads about five times the drop of sign-off's check, which
 runs the workload.
 
-At full load a slice draws 26.0 mA on each net at 125 MHz and 28.1 mA at
-135 MHz (arrangement check, 2.0 record), about 0.12 and 0.13 mA a pin on
+At full load a slice draws 26.0 mA on each net at 125 MHz and 28.2 mA at
+135 MHz (arrangement check, 2.0 record), about 0.125 and 0.135 mA a pin on
 average, and a chip of eight draws 208 and 225 mA. The largest pin carries
 0.311 mA at 135 MHz, which one TopVia2 cut holds. The current density check found every supply layer
 within the process specification's limit (Conchoid-PEA layout checks,
@@ -829,15 +829,15 @@ Section 3.6 sums the current of each channel from the pin currents of the
 current density check of the 2.0 record at 125 MHz, given below with the
 total of each net, and scales them to the full load. At that workload the
 north pins carry 9.40 mA of ``VDD`` and 9.19 mA of ``VSS`` and the south
-pins 7.03 and 7.24 mA.
+pins 7.05 and 7.26 mA.
 
 .. table:: Supply current of a slice at the sign-off workload, current density check of the 2.0 record
 
    ======  =========  ==============  ==============  ===========
    Net     Pins fed   Least a pin     Most a pin      Total
    ======  =========  ==============  ==============  ===========
-   VDD     208        0.047 mA        0.161 mA        16.43 mA
-   VSS     208        0.045 mA        0.182 mA        16.43 mA
+   VDD     208        0.047 mA        0.161 mA        16.45 mA
+   VSS     208        0.045 mA        0.182 mA        16.45 mA
    ======  =========  ==============  ==============  ===========
 
 Between frames the slice idles at the figure above, because its root clock
@@ -988,14 +988,16 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   transition that the chip's tree gives them moves the arcs on both sides
   of a link and was not timed.
 
-* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 1.93 ns
-  slower than flat timing on layout N14 (model against flat check, 2.0
+* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 2.39 ns
+  slower than flat timing on layout N16 (model against flat check, 2.0
   record, and Conchoid-PEA layout checks, section 5.3), because their bound
   in the SDC ignores clock latency, which a Liberty view can't express. The
   views are pessimistic there, and every other port path agrees with flat
-  timing within 7 ps.
+  timing within 7 ps. The difference grew from 1.93 ns on layout N14, and
+  why was not analysed.
 * The resolved copies of the slice's constraints move port slacks by up to
-  0.180 ns against sign-off's own choice of reference (section 2.4).
+  0.150 ns at typical against sign-off's own choice of reference (section
+  2.4).
 * The procedure of section 8 was last run with a real change for release
   1.3. On the release 2.0 database ``make metal-slice`` has run only the
   empty change, whose layout equals the slice's, and a fault case that
@@ -1004,17 +1006,19 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   tile, which would reach the slice through the tile's GDS and timing
   views, has not been tried.
 * The figures of the layout in these notes are those of the release 2.0
-  slice (layout N14) from the 2.0 record, except where the record has no
+  slice (layout N16) from the 2.0 record, except where the record has no
   such figure. There the figure of release 1.6 or of an earlier layout is
   kept and says so, with its run.
 
-* The top registers of the release 2.0 slice stand 0.154 ns from the
+* The top registers of the release 2.0 slice stand 0.217 ns from the
   tiles' mean clock arrival at slow, over the 0.10 ns share that the
   datasheet gives them in the skew budget (clock tree check, 2.0 record).
-  The total skew of 0.415 ns holds its 0.8 ns limit, and every path of
+  The total skew of 0.500 ns holds its 0.8 ns limit, and every path of
   those registers meets timing at both grades.
 * The pin currents and full loads that the arrangement check reads are
-  those of layout N14. A new layout must write them again.
+  those of layout N16. A new layout must write them again.
+* AR3 at 125 MHz needs a channel of 861.59 um on the 2.0 slice, more than
+  release 1.6's 860.16 um (section 3.6).
 
 * No MTBF of the synchronizers is given at either grade, since the PDK's
   views carry no resolution constant. At 7.4 ns each first stage had at

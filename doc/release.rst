@@ -39,16 +39,21 @@ The slice's flow (Conchoid-PEA physical flow, sections 4.4 and 6):
   pin report.
 * The tree is built with a skew bound of 0.15 ns. A delay buffer ahead of
   each tile's strong leaf moves the tiles' mean flop arrival to the middle
-  of the top registers.
+  of the top registers, every tile pin aiming at one arrival.
+* The registers that take the PE SRAMs' read data, and those that launch
+  only into SRAM inputs, are clocked later by a delay buffer at their
+  clock gate, within the top registers' share of the tiles' mean: the
+  reads gain setup slack, and the SRAM inputs need fewer hold delay cells.
 * Every PE SRAM and the store get a branch with a driver of their own,
-  tapped for the most read slack within 0.20 to 0.28 ns of advance on the
+  tapped for the most read slack within 0.21 to 0.29 ns of advance on the
   tiles' mean, on the SRAM's own chain or on its capture register's clock
   path, behind the SRAM's own clock gates, within 800 um of its clock pin.
 * Hold is repaired after the branches are set, and setup against the
   135 MHz constraints, since one layout serves both grades. No multicycle
   or false path is set on an SRAM read.
-* The ECO stage trims the tile delays and the SRAM branches on extracted
-  wires before its timing repair.
+* The ECO stage trims the tile delays, the read capture delays and the
+  SRAM branches on extracted wires before its timing repair, with up to
+  two more sizing rounds while an SRAM lies outside its window.
 * Spare cells, scan, routing, fill, extraction, GDS and the abstract with
   ``SYMMETRY X Y`` are as in release 1.2's flow.
 
@@ -57,7 +62,9 @@ The metal-only procedure of release 1.3 is a flow file of its own with
 run with a real change for release 1.3. Four checks are new: the abstract
 check against release 1.6's abstract and pin order, the grade views check,
 the resolved hand-off constraints and their port slack check, and the
-bench's reset sweep fault cases at 7.4 ns in CI. The link and fold fault
+bench's reset sweep fault cases at 7.4 ns in CI. The floorplan check's
+supply pin edge item has a fault run in CI (a supply pin moved off its
+edge). The link and fold fault
 runs take their settings from the layout's own windows.
 
 
@@ -65,25 +72,16 @@ runs take their settings from the layout's own windows.
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
-fresh clone of ``3ccecb2``. It rebuilt both levels and the hand-off, signed
-off the tile at both grades (runs F53 and F54, SIGNOFF PASS, 30 checks
-each), and ran the slice at both grades (runs F55 and F56) and every own
-check. The slices passed 30 checks each and failed the ``rebuilt`` item
-alone: the committed slice views were those of layout N13 and had not been
-renewed for N14. Three own checks failed as well: ``check-grade-views``, on
-one entry of the slow view that differed by 0.00001 ns between the grades'
-constraints, ``check-faults-abstract``, whose fault run stopped under the
-Makefile's shell on a case without a report file, and
-``check-resolved-sdc``, on the slice's port slacks (section 1.5). The views
-were renewed (``ae04a6f`` and before), the grade views check compares
-numbers within 0.0001 ns, the abstract fault run was mended, and the
-resolved constraints became a copy for each corner. The slice's two
-configurations were then recorded again on the same build in a clone of
-``ae04a6f`` (runs F57 and F58), and the release bars were run at every
-configuration (runs F59 to F62). F61 and F62 ran beside F57 and F58 and
-compared with the rows of F55 and F56, which F57 and F58 wrote again
-unchanged. No single ``make signoff`` from an empty build folder has yet
-passed every configuration and own check at one commit.
+fresh clone of ``a47682e`` (layout N16) in 83 min 17 s. It rebuilt both levels and
+the hand-off, signed off the tile at both grades (runs F63 and F64) and the
+slice at both grades (runs F65 and F66), each slice configuration reading
+the tile report of its own grade, and ran every own check at both grades.
+It ended with ``steps: signoff: pass with 3 listed failure(s)``: the
+slice views against flat timing at both grades and the resolved hand-off
+constraints check, the two rows of ``tb/pending`` (section 1.5). The
+release bars were then run at every configuration on the same build (runs
+F67 to F70); the slices' release runs started once F65 and F66 had
+written their rows, since a release run compares its figures with them.
 
 .. table:: Sign-off runs of release 2.0
 
@@ -100,66 +98,91 @@ passed every configuration and own check at one commit.
    F60  tile   135    release             SIGNOFF PASS, 30 checks                   ae04a6f
    F61  slice  125    release             SIGNOFF PASS, 32 checks                   ae04a6f
    F62  slice  135    release             SIGNOFF PASS, 32 checks                   ae04a6f
+   F63  tile   125    sign-off, recorded  SIGNOFF PASS, 29 checks                   a47682e
+   F64  tile   135    sign-off, recorded  SIGNOFF PASS, 29 checks                   a47682e
+   F65  slice  125    sign-off, recorded  SIGNOFF PASS, 31 checks                   a47682e
+   F66  slice  135    sign-off, recorded  SIGNOFF PASS, 31 checks                   a47682e
+   F67  tile   125    release             SIGNOFF PASS, 30 checks                   a47682e
+   F68  tile   135    release             SIGNOFF PASS, 30 checks                   a47682e
    ===  =====  =====  ==================  ========================================  =======
 
-The own checks that failed in the record were run again with the renewed
-views in the clone of ``ae04a6f``: the grade views, the abstract fault
-run, the link, flat link and fold checks at both grades and their fault
-runs passed. The record's link and fold figures, which read the stale
-views, are not used.
+F53 to F62 are the runs of layout N14, which N16 replaced. Their record
+at ``3ccecb2`` failed seven steps: the slices' ``rebuilt`` item (the
+committed views were N13's), the grade views check (one entry 0.00001 ns
+apart), the abstract fault run (a shell fault), the resolved constraints
+check (listed since) and the flat link checks at both grades (stale
+views). Each was mended and passed again on that build at ``ae04a6f``
+(runs F57 to F62). N15 and N16 then gained setup slack at 7.4 ns and hold
+delay cells at the SRAM inputs (record of the 2.0 slice layout runs,
+section 7), and the record above was run on N16 with its views, supply
+pin feeds and full loads committed. Before it, both slice configurations
+ran on N16 in the working build with SIGNOFF PASS, and every own check
+passed there but the listed ones.
 
-CI passed at ``8f29ff0`` in 20 min 45 s and at ``42a08f8`` in 14 min 42 s
-(25 steps each). The first CI run of the layout, at ``3ccecb2``, failed
-the floorplan check, which still expected release 1.2's TopMetal2 supply
-pins, and the abstract fault run; both were mended in ``8f29ff0``.
+CI passed at ``8f29ff0`` in 20 min 45 s, at ``42a08f8`` in 14 min 42 s and
+at ``a94a202`` in 13 min 7 s on layout N14.
+The first CI run of the layout, at ``3ccecb2``, failed the floorplan
+check, which still expected release 1.2's TopMetal2 supply pins, and the
+abstract fault run; both were mended in ``8f29ff0``.
 
 1.3 Figures before and after
 ----------------------------
 
-The figures of the 2.0 slice are given below against the two-grade slice
-of release 1.6, from the runs named. The tile's layout T5 and its figures
-are unchanged (runs F53 and F54 against F39 and F40).
+The figures of the 2.0 slice (layout N16) are given below against the
+two-grade slice of release 1.6, from the runs named. The tile's layout T5
+and its figures are unchanged (runs F63 and F64 against F39 and F40).
 
 .. table:: Release 1.6 against release 2.0
 
    ===============================================  ======================  ======================  ==================
    Figure                                           1.6 (125 / 135 MHz)     2.0 (125 / 135 MHz)     Run or check
    ===============================================  ======================  ======================  ==================
-   Setup at slow, slice (sign-off)                  +0.650 / +0.049 ns      +0.634 / +0.034 ns      F57, F58
-   Hold at fast, slice (sign-off)                   +0.064 ns               +0.060 ns               F57, F58
-   Setup at slow, slice (flat, own check)           +0.673 / +0.073 ns      +0.615 / +0.015 ns      flat timing check
-   Slice insertion, slow and fast                   3.666, 1.437 ns         3.292, 1.400 ns         clock tree check
-   Skew, slow and fast                              0.630, 0.220 ns         0.415, 0.203 ns         clock tree check
-   SRAM clock advance, slow and fast                0.270, 0.130 ns         0.296, 0.157 ns         clock tree check
-   Top registers against the tiles' mean, slow      0.361 ns                0.154 ns                clock tree check
-   Tile clock pin spread, slow                      --                      0.135 ns                clock tree check
-   Hold delay cells of the slice top                1,947 (1,914 on SRAM    2,096 (2,042 on SRAM    hold cell check
-                                                    inputs), 1,097 other    inputs), 930 other
-   Hold delay cells, area and full-load power       30,692 um2, 0.193 mW    32,939 um2, 0.243 mW    power breakdown
-   Full-load power, standard cells                  30.962 / 33.465 mW      31.183 / 33.704 mW      power check
-   Idle power, slice with tiles                     5.23% / 5.21%           4.90% / 4.87%           power check
-   Idle power, top's own cells                      13.17% / 13.13%         12.18% / 12.15%         power check
+   Setup at slow, slice (sign-off)                  +0.650 / +0.049 ns      +0.697 / +0.097 ns      F65, F66
+   Hold at fast, slice (sign-off)                   +0.064 ns               +0.078 ns               F65, F66
+   Setup at slow, slice (flat, own check)           +0.673 / +0.073 ns      +0.725 / +0.125 ns      flat timing check
+   Slice insertion, slow and fast                   3.666, 1.437 ns         3.398, 1.423 ns         clock tree check
+   Skew, slow and fast                              0.630, 0.220 ns         0.500, 0.213 ns         clock tree check
+   SRAM clock advance, slow and fast                0.270, 0.130 ns         0.283, 0.149 ns         clock tree check
+   Top registers against the tiles' mean, slow      0.361 ns                0.217 ns                clock tree check
+   Tile clock pin spread, slow                      --                      0.055 ns                clock tree check
+   Hold delay cells of the slice top                1,947 (1,914 on SRAM    1,835 (1,793 on SRAM    hold cell check
+                                                    inputs), 1,097 other    inputs), 1,221 other
+   Hold delay cells, area and full-load power       30,692 um2, 0.193 mW    29,088 um2, 0.228 mW    power breakdown
+   Full-load power, standard cells                  30.962 / 33.465 mW      31.251 / 33.777 mW      power check
+   Idle power, slice with tiles                     5.23% / 5.21%           4.87% / 4.85%           power check
+   Idle power, top's own cells                      13.17% / 13.13%         12.08% / 12.05%         power check
    Static IR drop, slice from its pins (VSS)        0.234% / 0.253%         0.475% / 0.513%         IR check
-   Supply current density, highest                  6.01% / 6.50%           9.70% / 10.48%          current check
-   AR1 channel needed of release 1.6's              225.12 of 230.16 um     227.09 of 230.16 um,    arrangement check
-                                                                            244.23 of 250.32 um
-   Link window of abutted slices                    -0.510 to +0.494 ns     -0.536 to +0.429 ns     link check
-   Fold, worst setup slack                          +1.706 / +1.093 ns      +1.807 / +1.194 ns      fold check
-   Free spare cells of the slice top                1,059                   1,072 (5.95%)           spare check
+   Supply current density, highest                  6.01% / 6.50%           9.72% / 10.50%          current check
+   AR1 channel needed of release 1.6's              225.12 of 230.16 um     227.56 of 230.16 um,    arrangement check
+                                                                            244.78 of 250.32 um
+   AR3 channel needed at 125 MHz                    860.16 um channel       861.59 um, channel now  arrangement check
+                                                                            870.24 um
+   Link window of abutted slices                    -0.510 to +0.494 ns     -0.583 to +0.531 ns     link check
+   Fold, worst setup slack                          +1.706 / +1.093 ns      +2.209 / +1.596 ns      fold check
+   Free spare cells of the slice top                1,059                   1,072 (5.88%)           spare check
    Abstract and pin order against release 1.6       --                      equal, 308 pins         abstract check
    ===============================================  ======================  ======================  ==================
 
 The slice's own checks are those of the 2.0 record (``make signoff`` at
-``3ccecb2``); the link and fold figures are of the same checks run again
-with the renewed views at ``ae04a6f``. Setup at 7.4 ns falls short of
-release 1.6's because the skew bound of 0.15 ns leaves the PE SRAM reads
-less room than the bound of 0.10 ns of layout N13 (+0.073 ns), which failed
-the idle power and arrangement checks (record of runs N1 to N14, section
-5). The hold delay cells rose with the same bound; N13 had 1,382 on SRAM
-inputs, under release 1.6's 1,914 by 28%, about what run H1's bound lets
-an advance within the limit cover. The IR drop and current density rose
-against release 1.6's and stay far within their limits; their cause was
-not analysed.
+``a47682e``). Setup at 7.4 ns rose above release 1.6's because the
+registers that take the PE SRAMs' read data are clocked later, within the
+top registers' share, which the reads gain in full; the worst read keeps
++0.097 ns. The hold delay cells fell under release 1.6's because the
+registers that launch into SRAM inputs are clocked later too, which the
+SRAMs' hold at the fast corner gains; the repair put in more
+``sg13g2_buf_1`` hold buffers (1,221 against 1,097). The delay cells draw
+0.228 mW at full load, more than release 1.6's 0.193 mW for fewer cells,
+and the hold buffers 0.048 mW (power breakdown at 125 MHz). The
+full load rose by 0.29 mW at 125 MHz (0.9%), and AR3's one channel at
+125 MHz, which carries four slices' rails, now needs 1.43 um more than
+release 1.6's; AR1 keeps release 1.6's channels. The top registers lie
+0.217 ns from the tiles' mean, against 0.361 ns in release 1.6 and the
+datasheet's 0.10 ns: the latest, memory port 2's address registers on
+tile 2's gated branch, were 0.154 ns from it on layout N14 and move with
+the layout (record of the 2.0 slice layout runs, sections 3 and 7). The IR
+drop equals layout N14's and the current density is within 0.02 points of
+it; both rose against release 1.6's and stay far within their limits, and
+their cause was not analysed.
 
 1.4 Hand-off files
 ------------------
@@ -170,34 +193,34 @@ the functional mode at both grades, a copy of each with its port reference
 resolved for each corner, the abstract, the Liberty views at three corners
 and the pin order. The tile's 13 files of release 1.6 keep their sums; its
 9 resolved copies are new. The slice's files are given below
-(``build/handoff/SHA256SUMS`` of the clone of ``ae04a6f``).
+(``build/handoff/SHA256SUMS`` of the record at ``a47682e``).
 
 .. table:: Hand-off files of the 2.0 slice
 
    ====================================================  ================================================================
    File                                                  sha256
    ====================================================  ================================================================
-   ``pea_slice/pea_slice.gds``                           871f28121d9144cd7c606f50184c3c60c38556b5e4834588e36fe733abd6c733
-   ``pea_slice/pea_slice.v``                             aa785a49d3a1f0c07904334fa82c59e6fbaecd68ddcc19d1ccf5ce8d4b2dfd01
-   ``pea_slice/pea_slice_slow.spef``                     f7dd8da911bd1d245d355c50a2a739e20e0dea362158e0f61ce361cfd431e8bf
-   ``pea_slice/pea_slice_typ.spef``                      aeb61681f409f1e3912ac9ee89a047026c2be7dedac44056c58a7b55338fd9be
-   ``pea_slice/pea_slice_fast.spef``                     9d457b08488dbe0a34fe262275a9d6528246b0473a34af53f65f8921ea38c309
+   ``pea_slice/pea_slice.gds``                           77cfbc4fc733539a3ba008a85e10d57ff097f9e4c5e0720336deab6a5fa98f2d
+   ``pea_slice/pea_slice.v``                             727e10c034243e7cfbefa1eeaa01f9ba59411a580d6072cc4bf726030ca2de4a
+   ``pea_slice/pea_slice_slow.spef``                     0c7e5c7a686ebcd69fb53a29579237f731438d5a48ba552634b7def2c499a6fa
+   ``pea_slice/pea_slice_typ.spef``                      e3871725801a3979558895fa65160bb9e7bcc1b7f4d8c0fefa766f426ae53df2
+   ``pea_slice/pea_slice_fast.spef``                     429ce3b157c63583da45b86fc4d294b41b5f1fe4077218ee6ba9d88fba6cc742
    ``pea_slice/pea_slice_func.sdc``                      cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7
    ``pea_slice/pea_slice_func_135.sdc``                  bc35571583dbb55f18079a509561b16af80d4a449451b5222500bd6c6e4fcd36
    ``pea_slice/pea_slice_scan_shift.sdc``                cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426
-   ``pea_slice/pea_slice_func_resolved_slow.sdc``        16e10ab3e8ad8cc15f2e83491d89cd927137777ec6057f657afa96be477c1571
-   ``pea_slice/pea_slice_func_135_resolved_slow.sdc``    85851b47bb0ff9db0bfa3b18e64e1cdcd12a1623f9a671cf0e6396dfb29d2b85
-   ``pea_slice/pea_slice_scan_shift_resolved_slow.sdc``  d1bb5e38c16cb1756437fe29892ee8e8ba6906438e18828b53feb6f3be203162
-   ``pea_slice/pea_slice_func_resolved_typ.sdc``         b803112ce4202c974d1ffc490ae17905ff64c1460708cedde5d73716d382a063
-   ``pea_slice/pea_slice_func_135_resolved_typ.sdc``     ec57a3eae8016dda79186bcd1f5d4e47908419c40dc3c1a7700c92581416cdd1
-   ``pea_slice/pea_slice_scan_shift_resolved_typ.sdc``   a9b81a89d67c1c6cf578617a8dca731c62fdc979932734f2e443e40cf4050dff
-   ``pea_slice/pea_slice_func_resolved_fast.sdc``        bb02d48822934faa441804cc59c01bc18109660207427f5773eabac668ed3b63
-   ``pea_slice/pea_slice_func_135_resolved_fast.sdc``    c8750b268d0f829a513f492bdd98e2178d36fd085947f6532489d9b64c3f7582
-   ``pea_slice/pea_slice_scan_shift_resolved_fast.sdc``  d583ef54176691929dad8f359df90a4148ef5dfdfaa255a2df3e954656c3d426
-   ``pea_slice/pea_slice.lef``                           e933db3d6d562b6031b9fbc39817e4898d572c72d715eccc11d8849dd320dd5e
-   ``pea_slice/pea_slice_slow.lib``                      4939d740fea84a86877b06a428a04eb2439460ce84ff8d8900363190cbb0a4e4
-   ``pea_slice/pea_slice_typ.lib``                       1f91ae12c54311147b345a29f018382b1c452d95f4dce23c2d1be0c638996032
-   ``pea_slice/pea_slice_fast.lib``                      9ba096bd3b78edb980536e31ab46957f0e94ed823b29e6790d587217c799a876
+   ``pea_slice/pea_slice_func_resolved_slow.sdc``        31db9ce35ebf2aa0a970b32bcde10f7e9b8bf45678095df9ae449d90230212f1
+   ``pea_slice/pea_slice_func_135_resolved_slow.sdc``    5be43a9b0754c6f61741553c52459ff071fd9c0ba77f5d2dfcafcabec37fd985
+   ``pea_slice/pea_slice_scan_shift_resolved_slow.sdc``  8208b48581c44705369e107ac48d22a6b595603dfd000d745bc2e2023e42bba4
+   ``pea_slice/pea_slice_func_resolved_typ.sdc``         977abb398cdea8cbc779e8987fc9fb12ebcc1905dc5721df2111d35db30e7d76
+   ``pea_slice/pea_slice_func_135_resolved_typ.sdc``     955b9ca228a292801f694b083320d97a86ae083bbb68b972c843d252d389fa2a
+   ``pea_slice/pea_slice_scan_shift_resolved_typ.sdc``   d1c3546f4bf96562cc8fe26fbf1601a6b62a56bfd3523d679abe6bc2c3a61210
+   ``pea_slice/pea_slice_func_resolved_fast.sdc``        e0ee991831fa1ac12f0251d8f40c969ff7f9463626eee8303c092f06e16906c7
+   ``pea_slice/pea_slice_func_135_resolved_fast.sdc``    87bc13ad2c3289e8333fd3e81fd066849d97cca4d503f9e482c142a80066caae
+   ``pea_slice/pea_slice_scan_shift_resolved_fast.sdc``  7c8f015783101b8af5fd8bc4f39ad65949a7841f8a60b905cd0a801414fe7433
+   ``pea_slice/pea_slice.lef``                           583df8792fd494ea929216f1b46cc69bef5666c0bcebac550cbd29fd7b815b10
+   ``pea_slice/pea_slice_slow.lib``                      a0030433bdcb55d059f6275a8cee6fb7c85c1e5c4502bf14ff4cf58f9d59d0dd
+   ``pea_slice/pea_slice_typ.lib``                       d654b2ef2df182a850fe8d25db22390d85f40700a849409f631ccf0820c67b0f
+   ``pea_slice/pea_slice_fast.lib``                      c2cb7fd199952c77ce69be1601e64f91be8f77f26eabaa809cdd6299e138655e
    ``pea_slice/pea_slice_pins.txt``                      100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773
    ====================================================  ================================================================
 
@@ -218,27 +241,32 @@ document named, and those that a check fails are rows of ``tb/pending``.
    ===================================  ===============================================================
    Slice views against flat timing      ``rst_n`` and ``presetn`` are slower in the Liberty views than
                                         flat, because their bound ignores clock latency, which a view
-                                        can't carry; listed since release 1.1 (``slice_views_vs_flat``)
-   Resolved hand-off constraints        the slice's copies pick registers within 0.3 ps of the
-                                        helper's, which move port slacks by up to 0.180 ns at slow
-                                        through the derate credited back; listed
-                                        (``resolved_sdc_slack``). The tile's copies are exact
-   Setup at 7.4 ns                      +0.034 ns (F58), short of release 1.6's +0.049 ns; a skew bound of
-                                        0.10 ns gave +0.073 ns but failed the power and arrangement
-                                        checks (record of runs N1 to N14, section 5)
-   Top registers' skew share            0.154 ns against the datasheet's 0.10 ns after three
-                                        attempts; routing spreads the top's gated branches to about
-                                        0.30 ns (record of runs N1 to N14, section 3)
-   Hold delay cells of the slice top    2,096 against release 1.6's 1,947, 2,042 on SRAM inputs;
-                                        layout N13 had 1,382 with the bound of 0.10 ns
+                                        can't carry; listed since release 1.1 (``slice_views_vs_flat``).
+                                        ``rst_n`` is 2.39 ns slower at slow on N16 against 1.93 ns on
+                                        N14; why it grew was not analysed
+   Resolved hand-off constraints        the slice's copies give the project constraints' port slacks
+                                        within 0.5 ps at slow and fast, but up to 0.150 ns apart at
+                                        typical (``scan_out[38]`` hold), over the check's 0.100 ns; on
+                                        layout N14 the copy and the helper were found to pick
+                                        registers within 0.3 ps of each other, whose derate credit
+                                        differs; listed (``resolved_sdc_slack``). The tile's copies
+                                        are exact
+   Top registers' skew share            0.217 ns against the datasheet's 0.10 ns (release 1.6: 0.361
+                                        ns) after three attempts; the latest are memory port 2's
+                                        address registers on tile 2's gated branch, and the top
+                                        registers span 0.38 ns in the flow (record of the 2.0 slice
+                                        layout runs, sections 3 and 7)
+   Hold buffers and hold cell power     the delay cells fell to 1,835 (release 1.6: 1,947), but the
+                                        repair put in 1,221 other hold buffers (1,097), and the
+                                        delay cells draw 0.228 mW at full load (0.193 mW)
+   AR3 at 125 MHz                       its one channel needs 861.59 um on the 2.0 slice, 1.43 um
+                                        more than release 1.6's 860.16 um, and is 870.24 um now; a chip
+                                        built for release 1.6 in AR3 at 125 MHz widens it or takes the
+                                        135 MHz channels (930.30 um)
    Clock trim rounds                    the extracted trim of the SRAM branches does not always
-                                        settle within its five rounds; the clock check judges the
-                                        result (0.296 ns of 0.30 ns at slow)
-   One whole record run                 no single ``make signoff --record`` from an empty build
-                                        folder has passed every configuration and own check at one
-                                        commit; the record at ``3ccecb2`` failed seven steps that
-                                        passed again on its build at ``ae04a6f`` (section 1.2)
-   Floorplan supply pin check           the edge verdict was not seen failing on a wrong layout
+                                        settle; in N16 ``u_pemem0`` stayed 1 ps over the flow's window
+                                        through the extra rounds (0.290 ns; 0.283 ns of 0.30 ns in the
+                                        clock check)
    Slice port budgets at 135 MHz        kept in ns as specified; two stream budgets exceed 7.4 ns,
                                         so links between slices are closed on their own paths
    Testbench at 7.4 ns                  the APB start sweeps and the edge-select check keep the

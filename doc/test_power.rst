@@ -297,10 +297,10 @@ pins of cells and macros.
 ==========
 
 The tables of this section give the released layouts of release 2.0 (T5
-and N14) in the 2.0 record's own checks, where every target passes at
-both grades. Their databases have the content sums ``3a20aad3``
-(``build/pea_tile/final``) and ``6aaf7a8d`` (``build/pea_slice/final``),
-and the netlists simulated the sums ``3dd9ba1a`` (tile) and ``2ac4c243``
+and N16) in the 2.0 record's own checks at ``a47682e``, where every target
+passes at both grades. Their databases have the content sums ``3a20aad3``
+(``build/pea_tile/final``) and ``1d4593f2`` (``build/pea_slice/final``),
+and the netlists simulated the sums ``3dd9ba1a`` (tile) and ``417a5feb``
 (slice). Both levels carry spare cells, which the scan and gating checks
 set apart. The earlier releases named in the text passed every target as
 well, release 1.2 in the build of runs F21 and F22 (commit ``e64c140``,
@@ -349,10 +349,10 @@ The power figures use the workload from 38,816 to 46,056 ns and idle from
    ==========================  =============  =========  =======  ============
    Scope                       Workload (mW)  Idle (mW)  Ratio    Limit
    ==========================  =============  =========  =======  ============
-   Slice as a whole, flat      31.183         1.527      4.90%    15%
-   Top's own cells, flat       12.306         1.499      12.18%   13.5% (15%)
-   Each tile, flat             4.70 to 4.76   0.007      0.14%    none
-   Sum of the level runs       31.057         1.527      4.92%    none
+   Slice as a whole, flat      31.251         1.523      4.87%    15%
+   Top's own cells, flat       12.377         1.496      12.08%   13.5% (15%)
+   Each tile, flat             4.70 to 4.75   0.007      0.14%    none
+   Sum of the level runs       31.129         1.523      4.89%    none
    ==========================  =============  =========  =======  ============
 
 The tiles draw only leakage in idle, because the root gates stop their
@@ -388,7 +388,7 @@ The static IR drop at each level is given below.
    =====  ====  =====  =========  ======
    Tile   VDD   330    1.84       0.15%
    Tile   VSS   330    2.12       0.18%
-   Slice  VDD   208    3.09       0.26%
+   Slice  VDD   208    3.67       0.31%
    Slice  VSS   208    5.70       0.48%
    =====  ====  =====  =========  ======
 
@@ -400,7 +400,7 @@ Before the spare cells were set apart, the netlists of an earlier release
 the slice's own flops (97.80%) and 26,972 of 27,160 for the slice as a
 whole (99.31%).
 
-The slice of release 2.0 (layout N14) passes every target at both grades
+The slice of release 2.0 (layout N16) passes every target at both grades
 in the 2.0 record's own checks. Its figures are given below with those of
 release 1.5, from the record of the 135 MHz power runs, which names the
 layouts and runs. The
@@ -415,8 +415,8 @@ clock and the ratios stay.
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
    Release 1.5  125    30.890       1.608      5.21%   13.17%      99.81%  0.177%     0.234%
    Release 1.5  135    33.387       1.731      5.18%   13.13%      99.81%  0.191%     0.253%
-   Release 2.0  125    31.183       1.527      4.90%   12.18%      99.81%  0.177%     0.475%
-   Release 2.0  135    33.704       1.643      4.87%   12.15%      99.81%  0.191%     0.513%
+   Release 2.0  125    31.251       1.523      4.87%   12.08%      99.81%  0.177%     0.475%
+   Release 2.0  135    33.777       1.639      4.85%   12.05%      99.81%  0.191%     0.513%
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
 
 9. Failure runs

@@ -154,7 +154,8 @@ ready for another 600 cycles, and any beat in that time fails the run.
 
 The runs are listed below with their plusargs. Sign-off adds
 ``+period_ns`` with the ``clk`` period of the configuration. The simulated
-times are those of the bench checks of runs F42 (8 ns) and F43 (7.4 ns).
+times are those of the bench checks of runs F65 (8 ns) and F66 (7.4 ns),
+the slice's sign-off runs of the 2.0 record.
 The tile's configurations take the first eleven runs, without the illegal
 run.
 
@@ -467,7 +468,7 @@ a stop in decode cycle d gives ``done`` in cycle max(d + 2, L + 11), where
 L is the decode cycle of the run's last issued word, and d + 2 when the run
 issued nothing before it. On an RTL that runs the illegal words as NOP, the
 run fails with "BENCH FAIL (49 errors)", the first being "case illegal:
-start to done 16 cycles, the model gives 6". The run passes in F42 and F43.
+start to done 16 cycles, the model gives 6". The run passes in F65 and F66.
 
 5. Requirements covered
 =======================
@@ -523,8 +524,8 @@ specification gives a limit.
    ``out_samples_per_kcycle``      workload   output samples per 1,000 cycles in the steady part
    ==============================  =========  ===========================================================
 
-Runs F42 and F43 gave ``add16_cycles`` 66 and 1,000 input and 1,000 output
-samples per 1,000 cycles, and the tile's run F40 gave the same figures.
+Runs F65 and F66 gave ``add16_cycles`` 66 and 1,000 input and 1,000 output
+samples per 1,000 cycles, and the tile's run F64 gave the same figures.
 
 ``add16_cycles`` is n for ``start`` high in cycle t and ``done`` high in
 cycle t + n. It is the shortest start-to-done interval of the add16 case,
@@ -554,15 +555,16 @@ together. The times of the sign-off runs are given below.
    ===  =====  ======  ====  ========  =====================================
    Run  Level  Period  Runs  Time (s)  Largest runs (s)
    ===  =====  ======  ====  ========  =====================================
-   F42  slice  8 ns    12    41.4      apb+float 12.9, reset 7.5, idle 5.2
-   F43  slice  7.4 ns  12    38.1
-   F40  tile   7.4 ns  11    33.4
+   F65  slice  8 ns    12    35.1      apb+float 9.0, reset 6.5, idle 5.4
+   F66  slice  7.4 ns  12    35.1      apb+float 10.9, reset 7.0, idle 4.9
+   F64  tile   7.4 ns  11    31.4      apb+float 8.5, reset 5.5, idle 4.3
    ===  =====  ======  ====  ========  =====================================
 
-F42 went over the 40 s by 1.4 s on a machine that ran three slice
-sign-offs side by side. The sign-off command notes the excess, because it
-slows the gate-level and mutant checks, and does not fail on it. The
-illegal run adds about 1 s.
+The times are the sum of the simulator's own processor time of each run.
+In release 1.6, run F42 went over the 40 s by 1.4 s on a machine that ran
+three slice sign-offs side by side; the sign-off command notes such an
+excess, because it slows the gate-level and mutant checks, and does not
+fail on it. The illegal run adds about 1 s.
 
 8. Not checked
 ==============
@@ -602,7 +604,7 @@ The items below are not checked by these runs.
   CONTROL write, and the edge select check that uses the edge found by the
   second, assume the single launch phase of 8 ns. At 7.4 ns their launches
   meet different ``clk`` phases, so the edge that they find could move by
-  one cycle between launches. They pass in F43, and passed in the
+  one cycle between launches. They pass in F66 (and did in F43), and passed in the
   simulator at ten ``pclk`` phases with the same outcome at each (record
   of runs R1 to R8, section 6).
 * The ``presetn`` sweeps and the step after a request meet whatever phase
@@ -636,9 +638,9 @@ the draw over all modules and 70% of the draw over control logic.
    ===  =====  ======  ===============  ==============  ======================================
    Run  Level  Period  All modules      Control         Survivors
    ===  =====  ======  ===============  ==============  ======================================
-   F42  slice  8 ns    29 of 30, 96.7%  19 of 20, 95%   ``tile_busy``, ``colctl_update_q``
-   F43  slice  7.4 ns  29 of 30, 96.7%  19 of 20, 95%   ``tile_busy``, ``colctl_update_q``
-   F40  tile   7.4 ns  29 of 30, 96.7%  20 of 20, 100%  ``~rst_n`` in ``ctl_update``
+   F65  slice  8 ns    29 of 30, 96.7%  19 of 20, 95%   ``tile_busy``, ``colctl_update_q``
+   F66  slice  7.4 ns  29 of 30, 96.7%  19 of 20, 95%   ``tile_busy``, ``colctl_update_q``
+   F64  tile   7.4 ns  29 of 30, 96.7%  20 of 20, 100%  ``~rst_n`` in ``ctl_update``
    ===  =====  ======  ===============  ==============  ======================================
 
 Besides these, the slice draw held two mutants that the check proved
@@ -741,9 +743,9 @@ the present RTL gave the results below, with every run passing.
    ===  =====  ======  ====  ==========================  ==========================
    Run  Level  Period  Runs  Line coverage               Branch coverage
    ===  =====  ======  ====  ==========================  ==========================
-   F42  slice  8 ns    12    866 of 866 (at least 90%)   319 of 319 (at least 90%)
-   F43  slice  7.4 ns  12    866 of 866                  319 of 319
-   F40  tile   7.4 ns  11    164 of 164                  69 of 69
+   F65  slice  8 ns    12    866 of 866 (at least 90%)   319 of 319 (at least 90%)
+   F66  slice  7.4 ns  12    866 of 866                  319 of 319
+   F64  tile   7.4 ns  11    164 of 164                  69 of 69
    ===  =====  ======  ====  ==========================  ==========================
 
 The phases of section 2.1 matter at 7.4 ns. An undisturbed CONTROL write

@@ -217,45 +217,48 @@ sign-off, short of release 1.6's +0.049 ns, and the top registers lie
 power and arrangement checks, which bind a chip built for release 1.6.
 N15 and N16 gain the setup slack at the capture side instead (section 7).
 
-6. Paths by class and SRAM clock pins of N14
-============================================
+6. Paths by class and SRAM clock pins of N14 and N16
+====================================================
 
 The setup paths at 7.4 ns by class, on the flow's extraction at slow
 (``make grade-paths`` with a margin of 10 ns), are given below for the
-two-grade slice of release 1.6 (layout D4) and for N14.
+two-grade slice of release 1.6 (layout D4), for N14 and for N16, the
+released layout.
 
 .. table:: Worst setup slack by class at 7.4 ns, flow timing at slow (ns)
 
-   ====================  ===========  ==========  ==========
-   Class                 Endpoints    D4          N14
-   ====================  ===========  ==========  ==========
-   PE SRAM reads         512          +0.073      +0.047
-   Store read into ir    413, 423     +0.097      +0.098
-   Staging SRAM reads    128          +0.971      +0.818
-   SRAM inputs           1,398        +3.511      +3.460
-   Tile ports            2,123, 2132  +0.927      +0.461
-   The rest              8,391, 8372  +0.365      +0.145
-   ====================  ===========  ==========  ==========
+   ====================  ==================  ==========  ==========  ==========
+   Class                 Endpoints           D4          N14         N16
+   ====================  ==================  ==========  ==========  ==========
+   PE SRAM reads         512                 +0.073      +0.047      +0.125
+   Store read into ir    413, 423, 411       +0.097      +0.098      +0.187
+   Staging SRAM reads    128                 +0.971      +0.818      +0.872
+   SRAM inputs           1,398, 1,400        +3.511      +3.460      +2.396
+   Tile ports            2,123, 2132, 2,125  +0.927      +0.461      +1.352
+   The rest              8,391, 8372, 8,389  +0.365      +0.145      +0.450
+   ====================  ==================  ==========  ==========  ==========
 
-The worst path in sign-off at 7.4 ns is a PE SRAM read in both releases.
-Its terms are given below (runs F43 and F56, slow corner).
+N16's SRAM inputs keep 1.06 ns less than N14's, because their launching
+registers are clocked later (section 7), and still more than 2.3 ns. The
+worst path in sign-off at 7.4 ns is a PE SRAM read in all three. Its terms
+are given below (runs F43, F56 and F66, slow corner).
 
 .. table:: Worst PE SRAM read at 7.4 ns, sign-off at slow (ns)
 
-   ===========================================  ====================  ====================
-   Term                                         F43 (D4)              F56 (N14)
-   ===========================================  ====================  ====================
-   Path                                         ``u_pemem5`` to       ``u_pemem0`` to
-                                                ``east_rdata[63]``    ``west_rdata[3]``
-   SRAM clock pin, late                         3.217                 3.094
-   SRAM clock to read data                      6.806                 6.809
-   Read data to the register                    0.128                 0.135
-   Register clock pin, early                    3.109                 3.006
-   Clock uncertainty                            -0.230                -0.230
-   Clock reconvergence pessimism removed        +0.231                +0.222
-   Register setup time                          -0.309                -0.327
-   Slack                                        +0.050                +0.034
-   ===========================================  ====================  ====================
+   ===========================================  ====================  ====================  ====================
+   Term                                         F43 (D4)              F56 (N14)             F66 (N16)
+   ===========================================  ====================  ====================  ====================
+   Path                                         ``u_pemem5`` to       ``u_pemem0`` to       ``u_pemem7`` to
+                                                ``east_rdata[63]``    ``west_rdata[3]``     ``east_rdata[63]``
+   SRAM clock pin, late                         3.217                 3.094                 3.012
+   SRAM clock to read data                      6.806                 6.809                 6.774
+   Read data to the register                    0.128                 0.135                 0.135
+   Register clock pin, early                    3.109                 3.006                 2.969
+   Clock uncertainty                            -0.230                -0.230                -0.230
+   Clock reconvergence pessimism removed        +0.231                +0.222                +0.205
+   Register setup time                          -0.309                -0.327                -0.327
+   Slack                                        +0.050                +0.034                +0.097
+   ===========================================  ====================  ====================  ====================
 
 The SRAM clock pins of N14 at slow are given below, from the clock tree
 check and the ECO stage's ``sram_clock.rpt``. The tiles' mean flop arrival
@@ -279,6 +282,31 @@ its last rounds, and within the check's 0.30 ns.
    ``u_store``                   2.920      0.254     buf_16            ``clknet_leaf_9_clk`` (2)
    staging SRAMs (4)             3.083 to   0.089 to  the tree's        --
                                  3.085      0.091
+   ============================  =========  ========  ================  ==================================
+
+The SRAM clock pins of N16, the released layout, are given below in the
+same way (clock tree check of the 2.0 record and its ECO stage's
+``sram_clock.rpt``; tiles' mean 3.181 ns in the check and 3.188 ns in the
+flow). ``u_pemem0`` lies 0.283 ns ahead in the check and 0.290 ns in the
+flow, 1 ps over the window's top, which the extra sizing rounds did not
+pull back.
+
+.. table:: SRAM clock pins of N16, slow corner
+
+   ============================  =========  ========  ================  ==================================
+   SRAM                          Arrival    Advance   Driver            Tap (delay buffers)
+   ============================  =========  ========  ================  ==================================
+   ``u_pemem0``                  2.898      0.283     buf_16            ``clknet_7_0_0__01970_`` (0)
+   ``u_pemem1``                  2.930      0.251     buf_4             ``clknet_7_0_0__01970_`` (0)
+   ``u_pemem2``                  2.933      0.248     buf_16            ``clknet_leaf_1__01962_`` (3)
+   ``u_pemem3``                  2.936      0.246     buf_16            ``clknet_5_0_0__01962_`` (0)
+   ``u_pemem4``                  2.925      0.257     buf_16            ``clknet_6_0_0__01957_`` (0)
+   ``u_pemem5``                  2.925      0.256     buf_16            ``clknet_6_0_0__01957_`` (0)
+   ``u_pemem6``                  2.909      0.273     buf_16            ``clknet_5_0_0__01956_`` (1)
+   ``u_pemem7``                  2.911      0.270     buf_16            ``clknet_5_0_0__01956_`` (1)
+   ``u_store``                   2.914      0.267     buf_8             ``clknet_leaf_9_clk`` (2)
+   staging SRAMs (4)             3.085 to   0.094 to  the tree's        --
+                                 3.087      0.096
    ============================  =========  ========  ================  ==================================
 
 7. Read capture and SRAM input launch clocks: runs RC1 to RC5, N15 and N16

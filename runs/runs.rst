@@ -40,6 +40,8 @@ global route's, and DRC is the router's count after detailed routing.
    E4   slice  supply  +0.481    0         +0.065     --        --   514,038          9c68f91
    N13  slice  eco     +0.065    0         +0.095     --        0    --               c4078b0
    N14  slice  eco     +0.047    0         +0.077     15        0    517,665          9b02113
+   N15  slice  eco     +0.127    0         +0.096     --        0    517,835          9b82e9e
+   N16  slice  eco     +0.125    0         +0.081     3         0    517,552          f78cd8c
    D1   slice  dual    -0.196    --        --         --        --   --               --
    D2   slice  dual    -0.171    --        --         --        --   --               --
    D3   slice  dual    +0.054    0         +0.065     --        --   --               --
@@ -75,6 +77,12 @@ TopMetal1 straps to the north and south edges and makes their ends the
 supply pins. E3's extensions of 3.15 um under 64 north ``VSS`` pins gave
 the IR solver no node in those pins, and E4 makes every extension at least
 10 um long. E4 is the slice of release 1.4.
+
+N13 to N16 are slice layouts of release 2.0, from the merged RTL in one
+flow; N16 is the released one. N15 clocks the PE SRAMs' read data
+registers later and N16 also the registers that launch into SRAM inputs
+(record of the release 2.0 slice layout runs). N15's overflow was not
+kept, and N16's is the global route's final congestion total.
 
 D1 to D4 are the two-grade slice of release 1.6, a stage on E4 timed at
 7.4 ns, so their slack is at 7.4 ns and D2's is that of its clock stage.
@@ -205,6 +213,12 @@ The table lists the runs of the sign-off command that decided something.
    F60  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        ae04a6f
    F61  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N14)        ae04a6f
    F62  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N14)        ae04a6f
+   F63  tile   all, recorded, 125 MHz     SIGNOFF PASS, 29 checks (layout T5)        a47682e
+   F64  tile   all, recorded, 135 MHz     SIGNOFF PASS, 29 checks (layout T5)        a47682e
+   F65  slice  all, recorded, 125 MHz     SIGNOFF PASS, 31 checks (layout N16)        a47682e
+   F66  slice  all, recorded, 135 MHz     SIGNOFF PASS, 31 checks (layout N16)        a47682e
+   F67  tile   all, release, 125 MHz      SIGNOFF PASS, 30 checks (layout T5)        a47682e
+   F68  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        a47682e
    ===  =====  =========================  =========================================  =======
 
 F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48
@@ -226,7 +240,13 @@ and F56 failed their ``rebuilt`` item on committed views of layout N13,
 and F57 to F62 ran on the same build in a clone of ``ae04a6f`` with the
 views renewed (release notes, release 2.0, runs). F61 and F62 ran beside
 F57 and F58 and compared with the rows that F55 and F56 had recorded,
-which F57 and F58 wrote again unchanged.
+which F57 and F58 wrote again unchanged. F63 to F66 are the sign-off runs
+of ``make signoff`` from an empty build folder at ``a47682e`` (layout N16),
+and F67 to F70 the release runs on the same build; the slices' release
+runs started once F65 and F66 had written their rows. Before the record,
+both slice configurations ran on N16 in the working build with SIGNOFF
+PASS (32 checks each), and on N15 up to their DRC, which was stopped when
+N16 replaced N15.
 
 3. Records
 ==========
@@ -265,4 +285,4 @@ The records of the runs that decided something sit beside this table:
 * Power, supply current and arrangement at 135 MHz, runs W1 to W4 (C4 to C6, AR4, AR5)
 * Runs F39 to F48: sign-off of release 1.6
 * Switch of the sources to release 2.0 (SW1, SW2) and rebuild of release 1.6 (RB1)
-* Release 2.0 slice layout runs (N1 to N14, K1 to K10, A1 to A3)
+* Release 2.0 slice layout runs (N1 to N16, K1 to K10, A1 to A3, RC1 to RC5)
