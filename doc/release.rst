@@ -79,9 +79,10 @@ the tile report of its own grade, and ran every own check at both grades.
 It ended with ``steps: signoff: pass with 3 listed failure(s)``: the
 slice views against flat timing at both grades and the resolved hand-off
 constraints check, the two rows of ``tb/pending`` (section 1.5). The
-release bars were then run at every configuration on the same build (runs
-F67 to F70); the slices' release runs started once F65 and F66 had
-written their rows, since a release run compares its figures with them.
+release bars then passed at every configuration on the same build (runs
+F67 to F70, SIGNOFF PASS); the slices' release runs started once F65 and
+F66 had written their rows, since a release run compares its figures with
+them.
 
 .. table:: Sign-off runs of release 2.0
 
@@ -104,6 +105,8 @@ written their rows, since a release run compares its figures with them.
    F66  slice  135    sign-off, recorded  SIGNOFF PASS, 31 checks                   a47682e
    F67  tile   125    release             SIGNOFF PASS, 30 checks                   a47682e
    F68  tile   135    release             SIGNOFF PASS, 30 checks                   a47682e
+   F69  slice  125    release             SIGNOFF PASS, 32 checks                   a47682e
+   F70  slice  135    release             SIGNOFF PASS, 32 checks                   a47682e
    ===  =====  =====  ==================  ========================================  =======
 
 F53 to F62 are the runs of layout N14, which N16 replaced. Their record
@@ -120,7 +123,8 @@ ran on N16 in the working build with SIGNOFF PASS, and every own check
 passed there but the listed ones.
 
 CI passed at ``8f29ff0`` in 20 min 45 s, at ``42a08f8`` in 14 min 42 s and
-at ``a94a202`` in 13 min 7 s on layout N14.
+at ``a94a202`` in 13 min 7 s on layout N14, and at ``7a19d80`` in 16 min
+50 s on layout N16 (26 steps, with the floorplan check's new fault run).
 The first CI run of the layout, at ``3ccecb2``, failed the floorplan
 check, which still expected release 1.2's TopMetal2 supply pins, and the
 abstract fault run; both were mended in ``8f29ff0``.

@@ -219,6 +219,8 @@ The table lists the runs of the sign-off command that decided something.
    F66  slice  all, recorded, 135 MHz     SIGNOFF PASS, 31 checks (layout N16)        a47682e
    F67  tile   all, release, 125 MHz      SIGNOFF PASS, 30 checks (layout T5)        a47682e
    F68  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        a47682e
+   F69  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N16)        a47682e
+   F70  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N16)        a47682e
    ===  =====  =========================  =========================================  =======
 
 F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48

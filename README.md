@@ -68,10 +68,12 @@ the release notes (section 1.3).
 Release 2.0 is signed off at commit `a47682e`: one `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone gave
 SIGNOFF PASS at the tile and the slice at both grades (runs F63 to F66)
-and passed every own check but the two that `tb/pending` lists (release
-notes, section 1.2). The commits after it record the runs' rows in
+and passed every own check but the two that `tb/pending` lists, and the
+release bars passed at all four configurations on the same build (runs
+F67 to F70; release notes, section 1.2). The commits after it record the runs' rows in
 `runs/signoff.csv`, add a fault run of the floorplan check to CI and
 renew the documents; the layout and its hand-off are those of `a47682e`.
+CI passed at `7a19d80` (26 steps, 16 min 50 s).
 
 Release 1.6, at commit `7fddd42`, stays the release of the chips built so
 far and stays buildable from that commit (release notes, section 1.6). A
