@@ -185,8 +185,13 @@ datasheet's 0.10 ns: the latest, memory port 2's address registers on
 tile 2's gated branch, were 0.154 ns from it on layout N14 and move with
 the layout (record of the 2.0 slice layout runs, sections 3 and 7). The IR
 drop equals layout N14's and the current density is within 0.02 points of
-it; both rose against release 1.6's and stay far within their limits, and
-their cause was not analysed.
+it; both rose against release 1.6's and stay far within their limits. The
+own IR check puts the worst drops at clock buffers far from the edge pins:
+``VSS`` at a leaf buffer of tile 0's gated branch (``clkbuf_leaf_1__01970_``
+at 370.5, 517.6 um, mid-way between the north and south pins) and ``VDD``
+at an SRAM branch driver (``sram_clkdrv_2``, a ``sg13g2_buf_16``, at
+1,896.7, 831.1 um). Their cause against release 1.6 was not analysed
+further.
 
 1.4 Hand-off files
 ------------------
