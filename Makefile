@@ -589,8 +589,7 @@ SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates ch
                  check-arrangements+grade135-check-arrangements
 SIGNOFF_STEPS := gds handoff $(SIGNOFF_RUNS) $(GRADE_CHECKS) $(SLICE_CHECKS)
 STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%) abstract-views
-STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat \
-                 check-resolved-sdc=resolved_sdc_slack
+STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat
 
 # $(1) target, $(2) steps, $(3) settings for every step
 define run_steps
