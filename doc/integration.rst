@@ -141,18 +141,25 @@ into ``build/handoff/<level>/<level>_<mode>_resolved_<corner>.sdc`` (modes
 ``fast``), from the level's final database, so that a level's hand-off
 holds 22 files. The latency of every rising-edge register of each clock is
 taken at each corner in a session of its own, with the final SPEF scaled
-as in section 2.3. SRAMs, tiles and clock gates are not counted. The
-register nearest the mean at that corner becomes the reference, as
-sign-off chooses it, and the copy names it explicitly, as in
-``-clock clk -reference_pin [get_pins {u_ctout.write_addr\[4\]$_DFFE_PP_/CLK}]``.
-A copy starts with a banner that names its generator, its source file and
-its database, and is otherwise the project's file line for line.
+as in section 2.3, and the project's constraints are read in that session
+as the port reference check and sign-off read them. The register that the
+sign-off procedure names there becomes the reference, and the copy names
+it explicitly, as in
+``-clock clk -reference_pin [get_pins {u_memport3.east_bm\[15\]$_DFF_P_/CLK}]``
+(the slice's functional mode at typical). The latencies of every
+rising-edge register, SRAMs, tiles and clock gates left out, give each
+reference's distance from the mean in the log (0.2 to 0.5 ps for the
+slice's ``clk``). A copy starts with a banner that names its generator, its
+source file and its database, and is otherwise the project's file line for
+line.
 
-On the slice of layout N14 the registers chosen by the copy and by
-sign-off lay within 0.3 ps of each other and of the mean, yet differed (at
-slow ``u_ctin.g_bank[1].g_slot[10].slot_q[30]`` against
-``u_memport2.east_rdata[31]``). On layout N16 the copy names
-``tile_rst_n[1]`` at typical.
+Until then the copy chose the register nearest the mean on its own
+measurement. On layout N14 that register and the procedure's lay within
+0.3 ps of each other and of the mean, yet differed (at slow
+``u_ctin.g_bank[1].g_slot[10].slot_q[30]`` against
+``u_memport2.east_rdata[31]``), and on layout N16 the copy named
+``tile_rst_n[1]`` at typical where the procedure names
+``u_memport3.east_bm[15]``.
 
 ``make check-resolved-sdc`` times every input and output port for setup
 and hold with the project's constraints and with the resolved copy, one
@@ -162,16 +169,14 @@ difference above 0.100 ns (Conchoid-PEA layout checks, section 3.12).
 
 The differences found with a copy for each corner are listed below, for
 the tile and the slice of layout N16 (resolved constraints check of the
-2.0 record). The tile's copies give its port slacks exactly, and the
-slice's within 0.5 ps at slow and fast. At typical a port whose register
-shares more of the clock tree with one reference than with the other gets
-more of the early and late difference of that common path credited back,
-up to 0.150 ns (hold of ``scan_out[38]``), over the check's 0.100 ns; on
-layout N14 this reached 0.180 ns at slow. The slice therefore fails the
-check, and this stays an open item. The fault run of the 2.0 record takes
-a reference 77.9 ps from the mean, which moves a port by 0.505 ns at slow
-(setup of ``scan_out[37]``), and the check fails on it (``make
-check-faults-resolved-sdc``).
+2.0 record). Both levels' copies give their port slacks exactly. With the
+copy's own choice the slice's differed by up to 0.150 ns at typical (hold
+of ``scan_out[38]``; 0.180 ns at slow on layout N14), because a port whose
+register shares more of the clock tree with one reference than with the
+other gets more of the early and late difference of that common path
+credited back. The fault run takes a reference 77.9 ps from the mean,
+which moves a port by 0.505 ns at slow (setup of ``scan_out[37]``), and
+the check fails on it (``make check-faults-resolved-sdc``).
 
 .. table:: Largest port slack difference, project against resolved constraints (ns)
 
@@ -179,7 +184,7 @@ check-faults-resolved-sdc``).
    Level      Modes                   slow    typ     fast
    =========  ======================  ======  ======  ======
    tile       each of the three       0.000   0.000   0.000
-   slice      each of the three       0.0005  0.150   0.0002
+   slice      each of the three       0.000   0.000   0.000
    =========  ======================  ======  ======  ======
 
 The reference of a copy is chosen on the flow's extraction, while sign-off
@@ -995,9 +1000,11 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   views are pessimistic there, and every other port path agrees with flat
   timing within 7 ps. The difference grew from 1.93 ns on layout N14, and
   why was not analysed.
-* The resolved copies of the slice's constraints move port slacks by up to
-  0.150 ns at typical against sign-off's own choice of reference (section
-  2.4).
+* The resolved copies name the reference that the sign-off procedure
+  chooses on the flow's extraction of the final database. Sign-off
+  extracts the layout again and may choose another register near the
+  mean, which moved port slacks by up to 0.180 ns when the registers
+  differed (section 2.4).
 * The procedure of section 8 was last run with a real change for release
   1.3. On the release 2.0 database ``make metal-slice`` has run only the
   empty change, whose layout equals the slice's, and a fault case that

@@ -71,15 +71,30 @@ runs take their settings from the layout's own windows.
 1.2 Runs
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
-fresh clone of ``a47682e`` (layout N16) in 83 min 17 s. It rebuilt both levels and
+The release's record is ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder in a fresh clone of ``75acafe`` (layout N16), which ran
+in 108 min 25 s, beside its own release runs and a CI run. It signed off the tile at both grades (runs F71 and F72) and the
+slice at both grades (runs F73 and F74), each slice configuration reading
+the tile report of its own grade, and ran every own check at both grades.
+It ended with ``steps: signoff: pass with 2 listed failure(s)``: the slice views against flat timing at both
+grades, the one row of ``tb/pending``. The release bars passed at every
+configuration on the same build (runs F75 to F78), started once the tiles'
+runs had written their reports; the slices' release runs compared with the
+rows that the record at ``a47682e`` had written, which F73 and F74 wrote
+again unchanged. Its layout, figures and hand-off equal those of the
+record at ``a47682e`` below, but for the nine resolved constraint copies of
+each level, which now name the reference that the project's constraints
+choose (section 1.4).
+
+An earlier ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build
+folder in a fresh clone of ``a47682e`` (layout N16) in 83 min 17 s. It rebuilt both levels and
 the hand-off, signed off the tile at both grades (runs F63 and F64) and the
 slice at both grades (runs F65 and F66), each slice configuration reading
 the tile report of its own grade, and ran every own check at both grades.
 It ended with ``steps: signoff: pass with 3 listed failure(s)``: the
 slice views against flat timing at both grades and the resolved hand-off
-constraints check, the two rows of ``tb/pending`` (section 1.5). The
-release bars then passed at every configuration on the same build (runs
+constraints check (0.150 ns at typical), the two rows that ``tb/pending``
+then held. The release bars then passed at every configuration on the same build (runs
 F67 to F70, SIGNOFF PASS); the slices' release runs started once F65 and
 F66 had written their rows, since a release run compares its figures with
 them.
@@ -107,6 +122,14 @@ them.
    F68  tile   135    release             SIGNOFF PASS, 30 checks                   a47682e
    F69  slice  125    release             SIGNOFF PASS, 32 checks                   a47682e
    F70  slice  135    release             SIGNOFF PASS, 32 checks                   a47682e
+   F71  tile   125    sign-off, recorded  SIGNOFF PASS, 29 checks                   75acafe
+   F72  tile   135    sign-off, recorded  SIGNOFF PASS, 29 checks                   75acafe
+   F73  slice  125    sign-off, recorded  SIGNOFF PASS, 31 checks                   75acafe
+   F74  slice  135    sign-off, recorded  SIGNOFF PASS, 31 checks                   75acafe
+   F75  tile   125    release             SIGNOFF PASS, 30 checks                   75acafe
+   F76  tile   135    release             SIGNOFF PASS, 30 checks                   75acafe
+   F77  slice  125    release             SIGNOFF PASS, 32 checks                   75acafe
+   F78  slice  135    release             SIGNOFF PASS, 32 checks                   75acafe
    ===  =====  =====  ==================  ========================================  =======
 
 F53 to F62 are the runs of layout N14, which N16 replaced. Their record
@@ -123,8 +146,9 @@ ran on N16 in the working build with SIGNOFF PASS, and every own check
 passed there but the listed ones.
 
 CI passed at ``8f29ff0`` in 20 min 45 s, at ``42a08f8`` in 14 min 42 s and
-at ``a94a202`` in 13 min 7 s on layout N14, and at ``7a19d80`` in 16 min
-50 s on layout N16 (26 steps, with the floorplan check's new fault run).
+at ``a94a202`` in 13 min 7 s on layout N14, at ``7a19d80`` in 16 min
+50 s on layout N16 (26 steps, with the floorplan check's new fault run),
+and at ``75acafe`` in 26 min 18 s, beside the record's sign-off runs.
 The first CI run of the layout, at ``3ccecb2``, failed the floorplan
 check, which still expected release 1.2's TopMetal2 supply pins, and the
 abstract fault run; both were mended in ``8f29ff0``.
@@ -168,7 +192,8 @@ and its figures are unchanged (runs F63 and F64 against F39 and F40).
    ===============================================  ======================  ======================  ==================
 
 The slice's own checks are those of the 2.0 record (``make signoff`` at
-``a47682e``). Setup at 7.4 ns rose above release 1.6's because the
+``a47682e``); the record at ``75acafe`` gave the same figures, in runs F71
+to F74 as in F63 to F66, and in its own checks. Setup at 7.4 ns rose above release 1.6's because the
 registers that take the PE SRAMs' read data are clocked later, within the
 top registers' share, which the reads gain in full; the worst read keeps
 +0.097 ns. The hold delay cells fell under release 1.6's because the
@@ -202,7 +227,9 @@ the functional mode at both grades, a copy of each with its port reference
 resolved for each corner, the abstract, the Liberty views at three corners
 and the pin order. The tile's 13 files of release 1.6 keep their sums; its
 9 resolved copies are new. The slice's files are given below
-(``build/handoff/SHA256SUMS`` of the record at ``a47682e``).
+(``build/handoff/SHA256SUMS`` of the record at ``75acafe``; the record at
+``a47682e`` gave the same sums but for the nine resolved copies, which
+named their own choice of reference).
 
 .. table:: Hand-off files of the 2.0 slice
 
@@ -217,15 +244,15 @@ and the pin order. The tile's 13 files of release 1.6 keep their sums; its
    ``pea_slice/pea_slice_func.sdc``                      cc866911de167d930b61c1501161676d2074a583f9c66f85a4c34927ed4216e7
    ``pea_slice/pea_slice_func_135.sdc``                  bc35571583dbb55f18079a509561b16af80d4a449451b5222500bd6c6e4fcd36
    ``pea_slice/pea_slice_scan_shift.sdc``                cfdfff5ecf8f1130bc586f8a471072d8b9dcc7a6ca3fb3b3397a477d58ea6426
-   ``pea_slice/pea_slice_func_resolved_slow.sdc``        31db9ce35ebf2aa0a970b32bcde10f7e9b8bf45678095df9ae449d90230212f1
-   ``pea_slice/pea_slice_func_135_resolved_slow.sdc``    5be43a9b0754c6f61741553c52459ff071fd9c0ba77f5d2dfcafcabec37fd985
-   ``pea_slice/pea_slice_scan_shift_resolved_slow.sdc``  8208b48581c44705369e107ac48d22a6b595603dfd000d745bc2e2023e42bba4
-   ``pea_slice/pea_slice_func_resolved_typ.sdc``         977abb398cdea8cbc779e8987fc9fb12ebcc1905dc5721df2111d35db30e7d76
-   ``pea_slice/pea_slice_func_135_resolved_typ.sdc``     955b9ca228a292801f694b083320d97a86ae083bbb68b972c843d252d389fa2a
-   ``pea_slice/pea_slice_scan_shift_resolved_typ.sdc``   d1c3546f4bf96562cc8fe26fbf1601a6b62a56bfd3523d679abe6bc2c3a61210
-   ``pea_slice/pea_slice_func_resolved_fast.sdc``        e0ee991831fa1ac12f0251d8f40c969ff7f9463626eee8303c092f06e16906c7
-   ``pea_slice/pea_slice_func_135_resolved_fast.sdc``    87bc13ad2c3289e8333fd3e81fd066849d97cca4d503f9e482c142a80066caae
-   ``pea_slice/pea_slice_scan_shift_resolved_fast.sdc``  7c8f015783101b8af5fd8bc4f39ad65949a7841f8a60b905cd0a801414fe7433
+   ``pea_slice/pea_slice_func_resolved_slow.sdc``        1dcdfb783461ab510c18275d8f4401682c4feea03d45051e354c840d2b0c1bbc
+   ``pea_slice/pea_slice_func_135_resolved_slow.sdc``    09eab311f8f62aab576d730f05fea9873ae10c0b3ac9836798b8f31fc1ee256d
+   ``pea_slice/pea_slice_scan_shift_resolved_slow.sdc``  52bbc1a26280227a3243aeda63d31224c178873cda88190ff302cb2c2b47f8bd
+   ``pea_slice/pea_slice_func_resolved_typ.sdc``         e1cd5316c0e20214c1853b2959f2d797b4173bc846ad72fe544954bf9102dfe3
+   ``pea_slice/pea_slice_func_135_resolved_typ.sdc``     184d32386a8bcceff8436d78a77effea9e0931cf33b0395250f5c7290bbe0464
+   ``pea_slice/pea_slice_scan_shift_resolved_typ.sdc``   42b5ec4459080a9a83f1966413b97086cefb9759dcc30cb025fc404dc8fe7e10
+   ``pea_slice/pea_slice_func_resolved_fast.sdc``        834f41aa1ce636cb6cbb283d5d5f82409e5e6d07bb1e1081e83d369efb6b2bc3
+   ``pea_slice/pea_slice_func_135_resolved_fast.sdc``    ae358b1c9d3e471cc6a70a9b38865f983ca4cd523358bb908e9fd777dd96bab8
+   ``pea_slice/pea_slice_scan_shift_resolved_fast.sdc``  75a6d529b2d33f414059bc053f2a274d8c087d1bebe22d8465838764769a44f4
    ``pea_slice/pea_slice.lef``                           583df8792fd494ea929216f1b46cc69bef5666c0bcebac550cbd29fd7b815b10
    ``pea_slice/pea_slice_slow.lib``                      a0030433bdcb55d059f6275a8cee6fb7c85c1e5c4502bf14ff4cf58f9d59d0dd
    ``pea_slice/pea_slice_typ.lib``                       d654b2ef2df182a850fe8d25db22390d85f40700a849409f631ccf0820c67b0f
@@ -253,13 +280,6 @@ document named, and those that a check fails are rows of ``tb/pending``.
                                         can't carry; listed since release 1.1 (``slice_views_vs_flat``).
                                         ``rst_n`` is 2.39 ns slower at slow on N16 against 1.93 ns on
                                         N14; why it grew was not analysed
-   Resolved hand-off constraints        the slice's copies give the project constraints' port slacks
-                                        within 0.5 ps at slow and fast, but up to 0.150 ns apart at
-                                        typical (``scan_out[38]`` hold), over the check's 0.100 ns; on
-                                        layout N14 the copy and the helper were found to pick
-                                        registers within 0.3 ps of each other, whose derate credit
-                                        differs; listed (``resolved_sdc_slack``). The tile's copies
-                                        are exact
    Top registers' skew share            0.217 ns against the datasheet's 0.10 ns (release 1.6: 0.361
                                         ns) after three attempts; the latest are memory port 2's
                                         address registers on tile 2's gated branch, and the top

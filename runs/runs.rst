@@ -221,6 +221,14 @@ The table lists the runs of the sign-off command that decided something.
    F68  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        a47682e
    F69  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N16)        a47682e
    F70  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N16)        a47682e
+   F71  tile   all, recorded, 125 MHz     SIGNOFF PASS, 29 checks (layout T5)        75acafe
+   F72  tile   all, recorded, 135 MHz     SIGNOFF PASS, 29 checks (layout T5)        75acafe
+   F73  slice  all, recorded, 125 MHz     SIGNOFF PASS, 31 checks (layout N16)       75acafe
+   F74  slice  all, recorded, 135 MHz     SIGNOFF PASS, 31 checks (layout N16)       75acafe
+   F75  tile   all, release, 125 MHz      SIGNOFF PASS, 30 checks (layout T5)        75acafe
+   F76  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        75acafe
+   F77  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N16)       75acafe
+   F78  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N16)       75acafe
    ===  =====  =========================  =========================================  =======
 
 F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48
@@ -245,7 +253,11 @@ F57 and F58 and compared with the rows that F55 and F56 had recorded,
 which F57 and F58 wrote again unchanged. F63 to F66 are the sign-off runs
 of ``make signoff`` from an empty build folder at ``a47682e`` (layout N16),
 and F67 to F70 the release runs on the same build; the slices' release
-runs started once F65 and F66 had written their rows. Before the record,
+runs started once F65 and F66 had written their rows. F71 to F74 are the
+sign-off runs of ``make signoff`` from an empty build folder at
+``75acafe``, the same layout with the resolved constraint copies renewed,
+and F75 to F78 its release runs, which ran beside F73 and F74 and compared
+with the rows of F65 and F66. Before the record,
 both slice configurations ran on N16 in the working build with SIGNOFF
 PASS (32 checks each), and on N15 up to their DRC, which was stopped when
 N16 replaced N15.

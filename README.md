@@ -26,13 +26,14 @@ keeps layout T5 and its hand-off files.
 
 The figures below come from release 2.0, the tile's layout T5 and the
 slice's layout N16, built from an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record` at commit `a47682e` (runs F63 to F66 and the
-record's own checks; release notes, section 1.2).
+SIGNOFF_FLAGS=--record` at commit `75acafe` (runs F71 to F74 and the
+record's own checks; release notes, section 1.2). The record at `a47682e`
+(runs F63 to F66) gave the same layout and figures.
 
 | Target | Limit | 125 MHz (8 ns) | 135 MHz (7.4 ns) | Source |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | slack >= 0 | tile +1.717 ns, slice +0.697 ns | tile +1.117 ns, slice +0.097 ns | sign-off F63, F65; F64, F66 |
-| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.078 ns | the same | sign-off F63 to F66 |
+| Core clock, setup at the slow corner | slack >= 0 | tile +1.717 ns, slice +0.697 ns | tile +1.117 ns, slice +0.097 ns | sign-off F71, F73; F72, F74 |
+| Hold, every corner | slack >= 0 | tile +0.101 ns, slice +0.078 ns | the same | sign-off F71 to F74 |
 | Masked 16-bit add, start to done | <= 70 cycles | 66 cycles, equal to the model | 66 cycles | bench run `add16` |
 | Illegal operations stop the run | datasheet 4.4 | every code 11 to 15, ILLEGAL and cause 0 in STATUS | the same | bench run `illegal` |
 | Abstract for a chip built for release 1.6 | size, pins, supply pins, symmetry and pin order equal | equal: 308 pins, 722 rectangles, 722 pin order lines | the same layout | abstract check |
@@ -52,8 +53,8 @@ record's own checks; release notes, section 1.2).
 | Flops behind clock gates | >= 95% | 99.81% | 99.81% | gating check |
 | Static IR drop of the slice, fed at its pins | 1.5% | 0.475% | 0.513% | IR check |
 | Supply current density | process limits | highest 9.72% of its limit | 10.50% | current density check |
-| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | the same | sign-off F65 |
-| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um) | the same | sign-off F63 |
+| Slice die area | <= 7 mm2 | 6.969 mm2 (6313.44 x 1103.76 um) | the same | sign-off F73 |
+| Tile die area | <= 800,000 um2 | 795,060 um2 (1374.72 x 578.34 um) | the same | sign-off F71 |
 | Scan chains | <= 800 flops | at most 682 | the same | scan shift check |
 | Spare cells | >= 1% of each level's cells, each kind within 300 um of every logic cell | free: tile 288 (1.23%), slice top 1,072 (5.88%) | the same | spare check |
 | Hold delay cells of the slice top | as few as hold needs | 1,835, 1,793 of them on SRAM inputs (release 1.6: 1,947) | the same | hold cell check |
@@ -65,15 +66,13 @@ the release notes (section 1.3).
 
 ## Status
 
-Release 2.0 is signed off at commit `a47682e`: one `make signoff
+Release 2.0 is signed off at commit `75acafe`: one `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone gave
-SIGNOFF PASS at the tile and the slice at both grades (runs F63 to F66)
-and passed every own check but the two that `tb/pending` lists, and the
-release bars passed at all four configurations on the same build (runs
-F67 to F70; release notes, section 1.2). The commits after it record the runs' rows in
-`runs/signoff.csv`, add a fault run of the floorplan check to CI and
-renew the documents; the layout and its hand-off are those of `a47682e`.
-CI passed at `7a19d80` (26 steps, 16 min 50 s).
+SIGNOFF PASS at the tile and the slice at both grades (runs F71 to F74)
+and passed every own check but the one that `tb/pending` lists, at both
+grades, and the release bars passed at all four configurations on the
+same build (runs F75 to F78; release notes, section 1.2). CI passed at
+`75acafe` (26 steps). The commits after it renew the documents only.
 
 Release 1.6, at commit `7fddd42`, stays the release of the chips built so
 far and stays buildable from that commit (release notes, section 1.6). A
@@ -82,17 +81,12 @@ own DRC, LVS and timing again with the new views (integration notes).
 
 ## Open
 
-Listed in `tb/pending`, with the failures that they cover:
+Listed in `tb/pending`, with the failure that it covers:
 
 - The slice's Liberty views time `rst_n` and `presetn` slower than flat
   timing (`rst_n` by 2.39 ns at slow), because their bound ignores clock
   latency, which a view can't carry; the views' slack stays positive
   (`slice_views_vs_flat`, since release 1.1).
-- The resolved hand-off constraints give the tile's port slacks exactly
-  and the slice's within 0.5 ps at slow and fast, but the slice's differ
-  by up to 0.150 ns at typical, because the copy and the sign-off helper
-  can pick different registers near the mean, whose share of the clock
-  tree with a port's register differs (`resolved_sdc_slack`).
 
 Not met, and recorded with what limits them:
 
