@@ -160,9 +160,11 @@ synchronizer.
    11   acknowledge dropped  clk    until the ``pclk`` side sees the acknowledge low
    ===  ===================  =====  ====================================================
 
-The access is issued at the third ``clk`` edge after the request rises. The
-acknowledge rises at the sixth ``clk`` edge after the request for STATUS and
-CONTROL and at the seventh for STORE. A transfer that closely follows a core
+The access is issued at the third ``clk`` edge after the request rises. A
+STATUS or CONTROL access reads or writes its register at the fourth, the
+edge W of section 5. The acknowledge rises at the sixth ``clk`` edge after
+the request for STATUS and CONTROL, at the seventh for STORE writes and at
+the eighth for STORE reads. A transfer that closely follows a core
 access stays in cycle 1 until the acknowledge of that access has been seen
 low.
 
@@ -176,7 +178,8 @@ slice. The output holds ``m_axis_tdata``, ``m_axis_tlast`` and
 
 * Input frames are 256 beats. Beat 255 carries ``tlast``. An early
   ``tlast`` drops the partial frame. A missing ``tlast`` keeps the frame.
-  Both set STATUS.FRAME_ERR.
+  Both set STATUS.FRAME_ERR, at the ``clk`` edge after the one that takes
+  the faulty beat.
 * Output frame k carries the k-th group of 16 result planes, which
   microcode that reloads the results of input frame k in order makes the
   results of input frame k. Beat 255 carries ``tlast``.
@@ -198,6 +201,9 @@ The outcome is fixed wherever two requests can meet on one resource.
                                                    that samples ``start``, so a write that takes effect at that
                                                    edge is too late and the run starts at the old ENTRY
    ``start`` while running                         ignored
+   ``start`` or STORE access at ``done``'s edge    taken when ``start`` is sampled, or the access issued, at the
+                                                   edge at which ``done`` rises, because the sequencer is halted
+                                                   from that edge
    ``start`` while the core is in reset            ignored
    STORE access while running                      ``apb_slverr``, no change
    read and write on one PE-memory port cycle      error stop, cause 1, the read is not issued
@@ -216,6 +222,8 @@ The outcome is fixed wherever two requests can meet on one resource.
    STORE high half with no low half held           the high half is written alone, the low half is kept
    STORE high half, another word's low half held   the high half is written alone, and the other word's low
                                                    half stays held until its own high half
+   STORE low half, another word's low half held    the new low half replaces it, and the other word's high half
+                                                   is written alone
    ``rst_n`` while a low half is held              the held half is dropped, and the next high half of that
                                                    word is written alone
    ==============================================  =============================================================
@@ -246,9 +254,9 @@ the first edge at which the reset is high.
                       ``m_axis_tvalid`` and ``done`` low from the edge after assertion until the release,
                       ``start`` ignored, PE registers, PE memories and the store keep their contents,
                       a core access in progress ends as section 6.2 gives, APB-side registers stay usable
-   ``presetn`` alone  APB outputs 0 from the first ``pclk`` edge after assertion, the core keeps running,
-                      a core access in progress gets no response and its write follows section 6.3, no
-                      other write happens
+   ``presetn`` alone  APB outputs 0 from the first ``pclk`` edge after assertion, the core keeps running
+                      and keeps a held low half, a core access in progress gets no response and its write
+                      follows section 6.3, no other write happens
    both               both of the above, and a write in progress follows the ``rst_n`` rule of
                       section 6.2
    =================  ===================================================================================

@@ -73,8 +73,8 @@ initialized by microcode.
    Register  Width  Function
    ========  =====  ========================================================
    C         1      carry of the full adder
-   G         1      context flag; masks register and memory writes of masked
-                    instructions
+   G         1      context flag; masks register writes of masked
+                    instructions, and memory writes with ``wr_mask``
    A         1      adder operand
    P         1      adder operand and mesh register; feeds the global-OR
    B         1      adder sum and general result bit
@@ -149,12 +149,14 @@ Reserved bits must be written as zero and are ignored.
    59:40  ``imm``      operation immediate
    39     ``rd_en``    read a plane from PE memory
    38:36  ``rd_ar``    address register of the read
-   35     ``rd_inc``   increment ``rd_ar`` after use
+   35     ``rd_inc``   increment ``rd_ar`` after the read, only with
+                       ``rd_en``
    34     ``wr_en``    write a plane to PE memory
    33:31  ``wr_ar``    address register of the write
-   30     ``wr_inc``   increment ``wr_ar`` after use
+   30     ``wr_inc``   increment ``wr_ar`` after the write, only with
+                       ``wr_en``
    29:27  ``wr_src``   register written: B, A, C, G, P, H, SR, S (0 to 7)
-   26     ``wr_mask``  write only where G = 1
+   26     ``wr_mask``  write only where G = 1 after E
    25:24  reserved
    23     ``mask``     masked instruction
    22:20  ``a_sel``    A: keep, M, P, B, sr_out, 0, 1, C (0 to 7)
@@ -196,8 +198,8 @@ slots: the two instructions after it always execute, and the target follows.
 
 Codes 11 to 15 are illegal operations. An instruction with one of them is
 never issued and stops the sequencer as an error stop with STATUS.ILLEGAL
-set (section 4.4). The call stack and the loop stack are four deep each. A
-push onto a full stack or a pop from an empty one stops the sequencer with
+set (section 4.4). The call stack and the loop stack are four deep each,
+and ``start`` empties both. A push onto a full stack or a pop from an empty one stops the sequencer with
 error cause 3 (stack).
 
 The conditions are:
@@ -209,8 +211,10 @@ The conditions are:
    ====  ========  =========================================================
    0     GOR       the registered OR of P over the slice is 1
    1     EX        a plane boundary has passed and its H write is not issued
-   2     IN_VALID  the plane last exchanged into H was stream input
-   3     IN_FIRST  that plane was plane 0 of an input frame
+   2     IN_VALID  the plane last exchanged into H was stream input; false
+                   after ``rst_n`` until the first exchange
+   3     IN_FIRST  that plane was plane 0 of an input frame; false after
+                   ``rst_n`` until the first exchange
    4     ALWAYS    always
    ====  ========  =========================================================
 
@@ -228,7 +232,8 @@ A LOOP body starts at the instruction after the LOOP and ends at ``end``,
 which must be at least three instructions after the LOOP. Loop ends are
 detected at fetch, so loops cost no cycle. Nested loops must not share an end
 address. An address register is loaded by LDAR, and the same instruction's
-read and write still use the old value. A read and a write use the register
+read and write still use the old value. Address registers keep their values
+from run to run, and ``rst_n`` clears them. A read and a write use the register
 values before the instruction's increments. If both increment the same
 register it advances by two.
 
@@ -259,7 +264,8 @@ An illegal operation is checked ahead of the other rules, because the rest
 of an illegal word has no defined meaning. A word that is illegal and also
 collides on the port or breaks the H order stops with ILLEGAL set and cause
 0. A stack error needs ``op`` 2 to 4, so it never meets an illegal
-operation. An illegal word is never a WAIT, so it stops in the
+operation. A word that breaks several of rules 1 to 3 reports the lowest
+cause. An illegal word is never a WAIT, so it stops in the
 first cycle in which it is decoded. An illegal word in the delay slot of a
 taken branch stops the run before the branch target issues. The words
 fetched after an illegal word are dropped as after any stop.
@@ -326,7 +332,7 @@ max(d + 2, L + 11). An error stop with nothing issued before it in the run
 gives ``done`` in cycle d + 2, which is t + 6 for the instruction at ENTRY.
 
 When ``rst_n`` falls, let R be the first rising edge of ``clk`` after it.
-The element operations of the instructions whose E edge is at or before
+``rst_n`` clears STATUS and CONTROL at R. The element operations of the instructions whose E edge is at or before
 R + 1 complete, and the writes of those whose E edge is at or before R - 1
 reach the PE memories. Every later operation, write and read is dropped.
 M is undefined after a reset, so microcode reads a plane before it uses M.
@@ -573,9 +579,11 @@ tile at S+2. ``mem_wdata`` and
 ``gor`` is the registered OR of the tile's P bits. ``sp_out`` is S of the
 tile's column 7, and ``sp_in`` feeds S of column 0.
 
-The field layout of ``bc_ctl``, ``bc_port`` and ``bc_sp`` is the package
-``pea_pkg``. ``bc_ctl`` carries the element fields of section 4.1 with the
-write source, write mask and SR length added and H reduced to one load bit.
+From bit 0, ``bc_ctl`` holds ``mask``, ``a_sel``, ``p_sel``, ``b_sel``,
+``c_sel``, ``g_sel``, ``p_inv``, ``lut``, ``sr_op``, the H load bit,
+``wr_src``, ``wr_mask`` and the SR length less one (bits 30:26), at the
+widths of section 4.1. ``bc_port`` is {``addr[8:0]``, ``ren``, ``wen``} and
+``bc_sp`` is {``shift``, ``exchange``}, most significant bit first.
 
 10.2 Tile structure
 -------------------
