@@ -563,9 +563,8 @@ xcheck:
 # Each of these targets runs its steps in the order below, each in a make
 # call of its own, goes on past a failed check and ends with a summary of
 # every step (checks/steps.sh; logs and summary in build/steps/TARGET). A
-# failed build step stops the steps after it. The target fails for a
-# failure that tb/pending does not list; STEPS_PENDING names the row
-# that lists a step's failure. Steps joined by '+' run side by side.
+# failed build step stops the steps after it, and any failed step fails the
+# target. Steps joined by '+' run side by side.
 CI_STEPS      := model-check check-grade-sdc gds $(LEVELS:%=ci-gate-%) check-spares $(LEVELS:%=early-%) \
                  check-floorplan check-faults-floorplan equiv xcheck function-pea_tile+function-pea_tile_135 \
                  function-pea_slice+function-pea_slice_135 check-faults-bench abstract-views check-abstract \
@@ -582,19 +581,18 @@ GRADE_CHECKS  := check-grade-sdc check-grade-views check-faults-grade-views chec
                  metal-slice check-base-layers-metal check-faults-metal
 SLICE_CHECKS  := checks+grade135-checks check-faults check-faults-clock-gates check-hold-count check-spares \
                  check-test-power+grade135-check-test-power xcheck equiv check-model-slice \
-                 grade135-check-model-slice check-links+grade135-check-links check-folds grade135-check-folds \
+                 grade135-check-model-slice check-faults-model-slice check-links+grade135-check-links check-folds grade135-check-folds \
                  check-links-flat+grade135-check-links-flat check-faults-links grade135-check-faults-links \
                  check-faults-folds grade135-check-faults-folds check-current+grade135-check-current \
                  check-faults-current grade135-check-faults-current check-faults-clocks+grade135-check-faults-clocks \
                  check-arrangements+grade135-check-arrangements
 SIGNOFF_STEPS := gds handoff $(SIGNOFF_RUNS) $(GRADE_CHECKS) $(SLICE_CHECKS)
 STEPS_BUILD   := gds handoff $(HANDOFF_LEVELS:%=handoff-%) abstract-views
-STEPS_PENDING := check-model-slice=slice_views_vs_flat grade135-check-model-slice=slice_views_vs_flat
 
 # $(1) target, $(2) steps, $(3) settings for every step
 define run_steps
 	+@MAKE="$(MAKE)" $(3) STEPS_DIR=$(BUILD)/steps/$(1) STEPS_BUILD="$(STEPS_BUILD)" \
-	 STEPS_PENDING="$(STEPS_PENDING)" bash checks/steps.sh $(1) $(2)
+	 bash checks/steps.sh $(1) $(2)
 endef
 
 ci:

@@ -13,7 +13,7 @@ CHECK_CORNERS ?= slow typ fast
 CLOCK_CORNERS ?= slow fast
 FAULT_CORNER  ?= slow
 
-.PHONY: checks check-exit check-faults check-pins check-clock check-flat check-model check-model-slice \
+.PHONY: checks check-exit check-faults check-faults-model-slice check-pins check-clock check-flat check-model check-model-slice \
         hold-breakdown \
         check-spares check-spares-eco check-faults-spares check-faults-spares-used
 .NOTPARALLEL: checks check-exit check-faults check-clock check-flat check-model check-model-slice
@@ -176,6 +176,32 @@ check-faults: check-model-flat-tile-$(FAULT_CORNER)
 	$(call expect_failure,clock_tree,clock_buffered,skew,$(FAULT_CLOCK))
 	$(call expect_failure,model_vs_flat,model_arc,slack_difference,$(FAULT_MODEL))
 	@echo "faults: pass, every check failed on its wrong input"
+
+# The slice view check on two wrong copies of the hand-off's slice view: one
+# with the clk arcs of an output 0.3 ns later, which must fail the 0.1 ns
+# limit while the excepted reset pins keep within their bounds, and one
+# without the arcs from rst_n to the outputs, which must fail as timed on one
+# side only.
+FAULT_SLICE_VIEW  = $(LAYOUT_FAULTS)/pea_slice_$(FAULT_CORNER)
+FAULT_SLICE_MODEL = level=slice corner=$(FAULT_CORNER) session=view \
+                    offsets=$(LAYOUT_CHECKS)/flat_timing_$(FAULT_CORNER).offsets \
+                    flat_paths=$(LAYOUT_CHECKS)/model_vs_flat_slice_$(FAULT_CORNER).flat
+
+check-faults-model-slice: check-model-flat-slice-$(FAULT_CORNER)
+	@mkdir -p $(LAYOUT_FAULTS)
+	@status=0; \
+	 CHECK_REPORTS=$(LAYOUT_FAULTS) CHECK_ARGS="corner=$(FAULT_CORNER)" \
+	 $(PNR_RUN) checks/slice_view_faults.tcl > $(LAYOUT_FAULTS)/slice_view_faults.log 2>&1 || status=$$?; \
+	 grep -E "^(faults:|Error)" $(LAYOUT_FAULTS)/slice_view_faults.log || true; exit $$status
+	$(call expect_failure,model_vs_flat,model_slice_arc,slack_difference,$(FAULT_SLICE_MODEL) \
+	 view_lib=$(FAULT_SLICE_VIEW)_arc.lib)
+	@for pin in rst_n presetn; do \
+	   grep -qE "^model_vs_flat: pass  exception_$$pin " $(LAYOUT_FAULTS)/model_slice_arc.log \
+	   || { echo "faults: FAIL  model_slice_arc did not pass exception_$$pin"; exit 1; }; \
+	 done; echo "faults: pass  model_slice_arc keeps rst_n and presetn within their bounds"
+	$(call expect_failure,model_vs_flat,model_slice_no_rst_n,timed_alike,$(FAULT_SLICE_MODEL) \
+	 view_lib=$(FAULT_SLICE_VIEW)_no_rst_n.lib)
+	@echo "faults: pass, the slice view check failed on both wrong views"
 
 # The spare check on a copy of the tile's final database without module 00,
 # whose removal leaves the tile's south-west corner out of reach

@@ -499,7 +499,14 @@ proc worst_paths {name how object} {
             lappend rows [list $name $kind "" "" "" "" ""]
             continue
         }
+        # One path comes for each path group, such as a port's own clock,
+        # path delay and asynchronous groups: the worst of them is kept.
         set end [lindex $ends 0]
+        foreach other [lrange $ends 1 end] {
+            if {[get_property $other slack] < [get_property $end slack]} {
+                set end $other
+            }
+        }
         lappend rows [list $name $kind [get_property $end slack] \
             [expr {1e9 * [$end data_arrival_time]}] [expr {1e9 * [$end data_required_time]}] \
             [get_full_name [get_property $end startpoint]] \
@@ -509,7 +516,12 @@ proc worst_paths {name how object} {
 }
 
 # The worst path of one kind from each input port and to each output port,
-# in the same form. Clock ports have no path of their own.
+# in the same form, and then the worst from each input port to each output
+# port that it reaches, named INPUT->OUTPUT. Such a path passes no register
+# on its way, or passes one through its clear, as rst_n does to
+# s_axis_tready. Clock ports have no path of their own.
+set pair_paths_per_output 20
+
 proc top_port_paths {} {
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -517,16 +529,58 @@ proc top_port_paths {} {
             lappend clock_ports [get_full_name $source]
         }
     }
-    set found {}
+    set found  {}
+    set inputs {}
     foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
         if {$port in $clock_ports} {
             continue
         }
         set object [get_ports $port]
         set input  [expr {[get_property $object direction] eq "input"}]
+        if {$input} {
+            lappend inputs $port
+        }
         lappend found {*}[worst_paths $port [expr {$input ? "-from" : "-to"}] $object]
     }
+    lappend found {*}[port_pair_paths $inputs]
     return $found
+}
+
+proc port_pair_paths {inputs} {
+    set outputs [get_ports -filter "direction == output"]
+    set pairs   {}
+    foreach kind {max min} {
+        set ends [find_timing_paths -from [get_ports $inputs] -to $outputs -path_delay $kind \
+            -group_path_count 100000 -endpoint_path_count $::pair_paths_per_output -unique_paths_to_endpoint]
+        set per_output {}
+        foreach end $ends {
+            set from [get_full_name [get_property $end startpoint]]
+            set to   [get_full_name [get_property $end endpoint]]
+            dict incr per_output $to
+            set key  "$from->$to"
+            if {[dict exists $pairs $key $kind]} {
+                continue
+            }
+            dict set pairs $key $kind [list [get_property $end slack] \
+                [expr {1e9 * [$end data_arrival_time]}] [expr {1e9 * [$end data_required_time]}] $from $to]
+        }
+        dict for {to count} $per_output {
+            if {$count >= $::pair_paths_per_output} {
+                error "port pairs: $count paths to $to, the most that are read; more inputs may reach it"
+            }
+        }
+    }
+    set rows {}
+    foreach key [lsort -dictionary [dict keys $pairs]] {
+        foreach kind {max min} {
+            if {[dict exists $pairs $key $kind]} {
+                lappend rows [list $key $kind {*}[dict get $pairs $key $kind]]
+            } else {
+                lappend rows [list $key $kind "" "" "" "" ""]
+            }
+        }
+    }
+    return $rows
 }
 
 proc write_path_table {path rows} {

@@ -21,6 +21,15 @@ setting view_lib      [expr {$level eq "tile" ? "$build_dir/pea_tile/views/pea_t
 setting offsets       $report_dir/flat_timing_$corner.offsets
 setting flat_paths    $report_dir/model_vs_flat_${level}_$corner.flat
 setting limit_ns      0.100
+# The slice's two asynchronous inputs are bounded in the constraints with
+# set_max_delay -ignore_clock_latency, which a Liberty view can't carry: the
+# view's checks against clk and pclk count the capture register's clock
+# arrival, which flat timing leaves out. The worst path from each of them to
+# a register may therefore differ by up to the latest clock arrival at a
+# register, at slow about 3.4 ns for clk and 1.1 ns for pclk; these are the
+# bounds, in ns. Every other path, their paths to output ports too, has
+# limit_ns.
+setting exceptions    {rst_n 3.500 presetn 1.200}
 setting listed        25
 refuse_unknown_settings
 
@@ -92,9 +101,11 @@ foreach path [expr {$level eq "tile" ? [tile_port_paths 1] : [top_port_paths]}] 
 set differences {}
 set one_sided   {}
 set compared    0
+set flat_keys   {}
 foreach path [read_path_table $flat_paths] {
     lassign $path pin kind flat_slack flat_arrival flat_required flat_start flat_end
     set key [list $pin $kind]
+    dict set flat_keys $key 1
     if {![dict exists $model $key]} {
         if {$flat_slack ne ""} {
             lappend one_sided "$pin $kind: not a pin of the $level view"
@@ -115,18 +126,47 @@ foreach path [read_path_table $flat_paths] {
     lappend differences [list [expr {abs($difference)}] $difference $pin $kind $flat_slack $model_slack \
         [expr {$model_arrival - $flat_arrival}] [expr {$model_required - $flat_required}] $flat_start $flat_end]
 }
-set differences [lsort -real -decreasing -index 0 $differences]
-
-set over 0
-foreach entry $differences {
-    if {[lindex $entry 0] > $limit_ns} {
-        incr over
+dict for {key timing} $model {
+    if {![dict exists $flat_keys $key] && [lindex $timing 0] ne ""} {
+        lappend one_sided "[join $key { }]: timed only in the view"
     }
 }
-set worst [expr {$compared > 0 ? [lindex $differences 0] : {0 0 none -}}]
-verdict slack_difference [expr {$over == 0 && $compared > 0}] \
+set differences [lsort -real -decreasing -index 0 $differences]
+
+# The worst path from each excepted pin is judged against its own bound, and
+# every other path against limit_ns.
+set excepted {}
+set over     0
+set judged   0
+set worst    {0 0 none -}
+foreach entry $differences {
+    lassign $entry size difference pin kind
+    if {$level eq "slice" && [dict exists $exceptions $pin] && $kind eq "max"} {
+        dict set excepted $pin $entry
+        continue
+    }
+    incr judged
+    if {$size > $limit_ns} {
+        incr over
+    }
+    if {[lindex $worst 2] eq "none"} {
+        set worst $entry
+    }
+}
+verdict slack_difference [expr {$over == 0 && $judged > 0}] \
     [format "%d of %d %s port paths within %.3f ns, worst %+.3f ns at %s %s, %d over" \
-        [expr {$compared - $over}] $compared $level $limit_ns [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] $over]
+        [expr {$judged - $over}] $judged $level $limit_ns [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] $over]
+if {$level eq "slice"} {
+    dict for {pin bound} $exceptions {
+        if {![dict exists $excepted $pin]} {
+            verdict exception_$pin 0 "$pin has no worst path timed on both sides"
+            continue
+        }
+        lassign [dict get $excepted $pin] size difference
+        verdict exception_$pin [expr {$size <= $bound}] \
+            [format "worst path from %s %+.3f ns in the view against flat, bound %.3f ns" $pin $difference $bound]
+    }
+}
 verdict timed_alike [expr {[llength $one_sided] == 0}] \
     "[llength $one_sided] pin and kind pairs timed on one side only"
 foreach fault [lrange $one_sided 0 9] {

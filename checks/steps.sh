@@ -14,18 +14,16 @@
 #   STEPS_BUILD     steps that build what the later steps read: after one of
 #                   them fails, the later steps are not run, and each counts
 #                   as a failure
-#   STEPS_PENDING   step=row pairs: a failure of the step is listed when
-#                   tb/pending holds a row with that key
-#   PENDING_FILE    default tb/pending
 #
 # Each step's output goes to the terminal and to STEPS_DIR/NN_STEP.log. A
 # step that runs the sign-off command shows its verdict line in the summary.
 # Steps joined by '+' (A+B+C) run side by side, each in its own make call
 # with its own log and summary line, and the next step starts once all of
 # them have ended. Their output goes to their logs only.
-# Exit status: 0 when every step passed or failed with its row listed, 1
-# when a step failed without a listed row, was not run, or passed while a
-# row lists it (the row must then be removed), 2 on a wrong call.
+# A failed step fails the target: no list excuses a step, and a check that
+# allows a known difference names it, with its bound, in its own items.
+# Exit status: 0 when every step passed, 1 when a step failed or was not
+# run, 2 on a wrong call.
 
 set -u -o pipefail
 
@@ -35,30 +33,15 @@ shift
 
 make_cmd=${MAKE:-make}
 dir=${STEPS_DIR:-build/steps/$name}
-pending_file=${PENDING_FILE:-tb/pending}
 build_steps=" ${STEPS_BUILD:-} "
 
 mkdir -p "$dir" || exit 2
 rm -f "$dir"/*.log "$dir"/*.log.status "$dir"/*.log.end "$dir"/summary.txt
 
-# The pending row that lists a step's failure, or nothing
-pending_key() {
-    local pair
-    for pair in ${STEPS_PENDING:-}; do
-        if [ "${pair%%=*}" = "$1" ]; then echo "${pair#*=}"; return; fi
-    done
-}
-
-# Whether tb/pending holds a row with this key
-row_listed() {
-    [ -f "$pending_file" ] || return 1
-    awk -v key="$1" '!/^[[:space:]]*(#|$)/ && $1 == key { found = 1 } END { exit !found }' "$pending_file"
-}
-
 fmt_time() { printf '%dm%02ds' $(($1 / 60)) $(($1 % 60)); }
 
 declare -a lines
-passed=0; listed=0; unlisted=0; skipped=0; stale=0
+passed=0; failed=0; skipped=0
 blocked=""
 start_all=$(date +%s)
 n=0
@@ -66,26 +49,17 @@ n=0
 # Summary line of one ended step: $1 number, $2 step, $3 status, $4 time,
 # $5 log
 record_step() {
-    local n=$1 step=$2 status=$3 t=$4 log=$5 verdict extra key
+    local n=$1 step=$2 status=$3 t=$4 log=$5 verdict extra
     # The verdict line up to the list of checks that were not run
     verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1 | sed 's/; not run: .*//')
     extra=${verdict:+  $verdict}
-    key=$(pending_key "$step")
     echo "steps: $name: $step ended with status $status after $t"
     if [ "$status" -eq 0 ]; then
-        if [ -n "$key" ] && row_listed "$key"; then
-            lines+=("$(printf '%2d %-22s PASS     %8s  but %s is listed in %s: remove the row%s' "$n" "$step" "$t" "$key" "$pending_file" "$extra")")
-            stale=$((stale + 1))
-        else
-            lines+=("$(printf '%2d %-22s pass     %8s%s' "$n" "$step" "$t" "$extra")")
-            passed=$((passed + 1))
-        fi
-    elif [ -n "$key" ] && row_listed "$key"; then
-        lines+=("$(printf '%2d %-22s FAIL     %8s  listed in %s as %s%s' "$n" "$step" "$t" "$pending_file" "$key" "$extra")")
-        listed=$((listed + 1))
+        lines+=("$(printf '%2d %-22s pass     %8s%s' "$n" "$step" "$t" "$extra")")
+        passed=$((passed + 1))
     else
-        lines+=("$(printf '%2d %-22s FAIL     %8s  not listed%s' "$n" "$step" "$t" "$extra")")
-        unlisted=$((unlisted + 1))
+        lines+=("$(printf '%2d %-22s FAIL     %8s%s' "$n" "$step" "$t" "$extra")")
+        failed=$((failed + 1))
         case "$build_steps" in *" $step "*) blocked=$step ;; esac
     fi
 }
@@ -138,16 +112,12 @@ total=$(fmt_time $(( $(date +%s) - start_all )))
 {
     echo "steps: $name summary, $n steps in $total (logs in $dir)"
     for line in "${lines[@]}"; do echo "steps:   $line"; done
-    echo "steps: $name: $passed passed, $listed failed and listed, $unlisted failed and not listed, $skipped not run, $stale listed but passing"
-    if [ $unlisted -eq 0 ] && [ $skipped -eq 0 ] && [ $stale -eq 0 ]; then
-        if [ $listed -eq 0 ]; then
-            echo "steps: $name: pass"
-        else
-            echo "steps: $name: pass with $listed listed failure(s), see $pending_file"
-        fi
+    echo "steps: $name: $passed passed, $failed failed, $skipped not run"
+    if [ $failed -eq 0 ] && [ $skipped -eq 0 ]; then
+        echo "steps: $name: pass"
     else
         echo "steps: $name: FAIL"
     fi
 } | tee "$dir/summary.txt"
 
-[ $unlisted -eq 0 ] && [ $skipped -eq 0 ] && [ $stale -eq 0 ]
+[ $failed -eq 0 ] && [ $skipped -eq 0 ]

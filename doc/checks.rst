@@ -48,6 +48,8 @@ files as they stand. The targets are listed below.
    ``check-exit``               pins, clock and tile views          as above
    ``check-faults``             ``checks/faults.tcl``, then         ``faults/``
                                 pins, clock and tile views
+   ``check-faults-``            ``checks/slice_view_faults.tcl``,   ``faults/`` (section 3.4)
+   ``model-slice``              then the slice views at slow
    ``checks``                   all but the slice views             as above
    ``check-base-layers``        ``checks/base_layers.py``           ``base_layers/<level>.rpt`` (section 3.7)
    ``check-links``              ``checks/row_links.tcl``            ``row_links_<corner>.rpt``, ``.links``,
@@ -400,6 +402,31 @@ slice register. The two levels are given below.
    ``slice``  slice with the tile netlists            ``pea_slice_<corner>.lib`` alone in a   signal ports of the
                                                       host netlist with the slice's ports     slice
    =========  ======================================  ======================================  =====================
+
+Where a port has paths in several path groups, such as its clock's, the
+path delay group and the asynchronous group, the worst of them counts. At
+the slice level the comparison also takes the worst path from each input
+port to each output port that it reaches without passing a register, or
+through a register's clear, as ``rst_n`` reaches ``s_axis_tready``,
+``m_axis_tvalid`` and ``done``. Such a pair is a row ``INPUT->OUTPUT``, and a
+pair timed on one side only fails like a port.
+
+The slice's asynchronous inputs ``rst_n`` and ``presetn`` are the only
+exceptions (``exceptions``), each judged in an item of its own
+(``exception_rst_n``, ``exception_presetn``). Their bound in the constraints
+ignores clock latency, which a Liberty view can't carry, so the view's checks
+against clk and pclk count the clock arrival at the capture register that
+flat timing leaves out. The worst path from each may therefore differ by up
+to 3.5 ns for ``rst_n`` and 1.2 ns for ``presetn``, above the latest clock
+arrival at a slice register at slow, about 3.4 and 1.1 ns. Their paths to
+output ports, and every other path, keep the 0.100 ns limit.
+
+``make check-faults-model-slice`` runs the slice comparison at slow on two
+wrong copies of the hand-off view, written by
+``checks/slice_view_faults.tcl``: one with every delay of the clk arcs of
+``m_axis_tdata[5]`` 0.3 ns later, which must fail ``slack_difference`` while
+both exception items pass, and one without the arcs from ``rst_n``, which
+must fail ``timed_alike``.
 
 At the tile level a path ends at an input pin of the view, so inputs are
 found by their check there and by the path through them in the flat
