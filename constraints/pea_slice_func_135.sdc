@@ -124,11 +124,27 @@ if {$scan_free} {
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n is asynchronous and reaches only u_rstsync_core. It is bounded to one
-# clk period so that both synchronizer stages see the same reset edge.
+# rst_n is asynchronous. It clears the synchronizer u_rstsync_core, whose
+# output clears the flops of s_axis_tready, m_axis_tvalid and done and of the
+# core side of the APB handshake. The timer follows such clear arcs only when
+# told to, and with them the paths from rst_n through the clear to the three
+# ports are timed like every other port path.
+set ::sta_preset_clear_arcs_enabled 1
+# One clk period bounds rst_n to the synchronizer, so that both stages see
+# the same reset edge. The same bound, less the ports' output delays, holds
+# rst_n to s_axis_tready, m_axis_tvalid and done: a reset that reaches the pin
+# at a clk edge has them low within their budgets of the next edge.
 set_max_delay -ignore_clock_latency 7.4 -from [get_ports rst_n]
 # A reset asserted at any time has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
+
+# A clk edge never makes the synchronizer's output fall. Its first stage
+# takes a constant 1 and falls only when rst_n clears it, which clears the
+# second stage too, and the second stage takes the first. A fall of the core
+# reset launched by clk, which the clear arcs would carry on to the cleared
+# flops and the ports, is therefore false. Its rise, the release, keeps its
+# paths and its recovery and removal checks.
+set_false_path -from [get_clocks clk] -fall_through [get_pins u_rstsync_core.u_bypass/X]
 
 # presetn is asynchronous and reaches only u_apb.u_rstsync_apb. It is bounded
 # to one pclk period for the same reason.

@@ -80,8 +80,12 @@ set_output_delay {*}$apb_clock -min 0.0  $apb_out
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Through the test_mode bypass rst_n reaches every clk reset pin directly. It
-# is held inactive during shift and is bounded to one shift period.
+# Through the test_mode bypass rst_n reaches every clk reset pin directly,
+# and through the clear of their flops s_axis_tready, m_axis_tvalid and done.
+# The timer follows such clear arcs only when told to, and with them those
+# port paths are timed too. rst_n is held inactive during shift and is
+# bounded to one shift period.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
 # A reset asserted at any time has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -42,9 +42,9 @@ below.
    floorplan   ``floorplan.tcl``       outline, rows, tracks, macros, pins, buffer removal,
                                        scan flop swap, spare cells
    pdn         ``pdn.tcl``             supply connections and power grid
-   place       ``place.tcl``           padding (slice), global placement, scan stitch, port
-                                       buffers, repair, detailed placement, trial global
-                                       route
+   place       ``place.tcl``           padding (slice), global placement, scan stitch, core
+                                       reset clear nets (slice), port buffers, repair,
+                                       detailed placement, trial global route
    clock       ``clock.tcl``           clock tree, constraints read again, tile delays and
                                        SRAM branches (slice), setup and hold repair
    route       ``route.tcl``           tile pin diodes (slice), global route, repair,
@@ -91,6 +91,23 @@ at the functional period. The tile views are written with
 the 5% derates and the 0.23 ns setup uncertainty of the SDC. After the tree
 is built the constraints are read again, because the port budgets count from
 the mean clock arrival at the registers.
+
+The slice constraints let the timer follow the asynchronous clear of a flop
+(Conchoid-PEA constraints, section 5), so the flow times ``rst_n``,
+and in the flow the free ``test_mode`` as well, through the reset
+synchronizer's output and the clear of the flops of ``s_axis_tready``,
+``m_axis_tvalid`` and ``done`` to those ports. The synchronizer's output
+also feeds the synchronous resets of most core registers, and placement
+repair buffers that net as one chain through all its loads, which took the
+clear to ``s_axis_tready`` 5.8 ns after ``rst_n`` on layout N16. The slice's
+placement stage therefore moves the eleven clear pins that the output
+reaches, through the buffers and inverter pairs of synthesis, onto three
+nets of their own, ``reset_clear_0`` to ``reset_clear_2`` for the west,
+middle and east thirds of the die, each from a ``sg13g2_buf_8`` beside the
+synchronizer, ahead of port buffering and repair. Timing repair in the
+clock stage rebuffers them further, so their loads need not stay in their
+thirds. On layout N17 the clear reaches ``s_axis_tready`` 2.2 ns after
+``rst_n`` at slow.
 
 Hold is repaired in the clock stage on placement estimates and in the ECO
 stage on extracted wires. Since release 1.2 the slice's route stage no
@@ -459,7 +476,7 @@ with the settings below (``flow/pea_slice/clock_pins.tcl``).
    ``sram_clock_window``       0.04              half width of the advance window (ns)
    ``sram_tap_levels``         6                 nets of its own chain a branch may tap
    ``sram_tap_reach_um``       800               farthest tap from the SRAM clock pin (um)
-   ``sram_tap_delays``         3                 delay buffers ahead of a branch driver
+   ``sram_tap_delays``         4                 delay buffers ahead of a branch driver
    ``sram_branch_sizes``       buf_8, buf_16     driver sizes tried at the tree
    ``sram_trim_sizes``         buf_1 to buf_16   driver sizes tried on extracted wires
    ``clock_trim_rounds``       5                 trim rounds on extracted wires
@@ -508,7 +525,7 @@ These registers are left out of the middle as well. N16 has 1,835 hold
 delay cells against N15's 2,110 and release 1.6's 1,947.
 
 Every PE SRAM and the store then get a branch of their own: a driver that
-taps a net of the tree through up to three delay buffers and drives the wire
+taps a net of the tree through up to four delay buffers and drives the wire
 to the SRAM's clock pin alone. The candidate taps are the nets of the SRAM's
 own chain, up to six above its pin, and the nets on the clock path of the
 register that ends its worst read path, each only if it lies behind exactly

@@ -740,8 +740,29 @@ applies ``rst_n`` for 32 cycles in each cycle of an APB transfer at 7.4 ns,
 with the outcomes of the interface document, section 6.
 
 While ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and ``done`` are
-low from the edge after assertion until the release. At power-on,
-``presetn`` must be asserted no later than the release of ``rst_n``, or the
+low from the edge after assertion until the release. They fall without a
+``clk`` edge: ``rst_n`` clears the synchronizer, whose output clears their
+flops, so each has an arc from ``rst_n`` in the Liberty views, falling to
+falling. On layout N17 it takes at most 2.94 ns to ``s_axis_tready``, 2.71 ns
+to ``m_axis_tvalid`` and 2.14 ns to ``done`` at slow, with the constraints'
+driver and load, and at least 1.04, 0.91 and 0.69 ns at fast (the views'
+early arcs at their smallest slew and load). The slice constraints bound
+these arcs by the ``rst_n`` bound less the port's output delay: 4.2 ns to
+``s_axis_tready`` and ``m_axis_tvalid`` and 4.5 ns to ``done`` at 125 MHz,
+3.6 and 3.9 ns at 135 MHz.
+
+A chip that resets one slice alone while the slice's stream neighbours and
+the logic that counts ``done`` run must launch ``rst_n`` from a register on
+``clk`` and time these arcs, with the views, into every register that
+samples the three ports, for setup and hold like any path through the
+slice. The three ports then change outside the setup and hold window of
+those registers, so that the stream source sees ``s_axis_tready`` fall
+between two edges and takes no beat at the edge after assertion, the sink
+takes no half beat, and a ``done`` counter takes no runt pulse. A chip that
+resets a slice together with its neighbours and the ``done`` logic needs only
+the bound of the table above.
+
+At power-on, ``presetn`` must be asserted no later than the release of ``rst_n``, or the
 APB side, not yet reset, can hand the core one access with random address
 and data (Conchoid-PEA slice interface, section 6). Each slice
 synchronizes the release on its own, so slices that must leave reset in the
@@ -993,13 +1014,14 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   transition that the chip's tree gives them moves the arcs on both sides
   of a link and was not timed.
 
-* The slice's Liberty views time ``rst_n`` and ``presetn`` up to 2.39 ns
-  slower than flat timing on layout N16 (model against flat check, 2.0
-  record, and Conchoid-PEA layout checks, section 5.3), because their bound
-  in the SDC ignores clock latency, which a Liberty view can't express. The
-  views are pessimistic there, and every other port path agrees with flat
-  timing within 7 ps. The difference grew from 1.93 ns on layout N14, and
-  why was not analysed.
+* The slice's Liberty views time the worst path from ``rst_n`` and from
+  ``presetn`` to a register differently from flat timing, because their
+  bound in the constraints ignores clock latency, which a Liberty view
+  can't express: on layout N17 the views give ``rst_n`` 1.96 ns and
+  ``presetn`` 0.77 ns more slack than flat timing at slow. The view check
+  holds them within 3.5 and 1.2 ns, and every other port path, the arcs
+  from ``rst_n`` to the three ports of section 5 included, within 0.100 ns
+  (Conchoid-PEA layout checks, section 3.4).
 * The resolved copies name the reference that the sign-off procedure
   chooses on the flow's extraction of the final database. Sign-off
   extracts the layout again and may choose another register near the

@@ -261,6 +261,14 @@ the first edge at which the reset is high.
                       section 6.2
    =================  ===================================================================================
 
+``rst_n`` clears the flops of ``s_axis_tready``, ``m_axis_tvalid`` and
+``done`` through its synchronizer without waiting for a ``clk`` edge, so
+each of these ports falls a fixed delay after ``rst_n`` falls. The Liberty
+views carry that delay as an arc from ``rst_n`` to each of them
+(Conchoid-PEA integration notes, section 5). The ports are low at the edge after assertion when
+``rst_n`` falls early enough in the cycle for that delay and the setup time
+of the register that samples them.
+
 6.2 Core access at the assertion of ``rst_n``
 ----------------------------------------------
 

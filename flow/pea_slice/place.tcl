@@ -43,6 +43,76 @@ scan_stitch pclk [bus_bits scan_in 1 $apb_chain] [bus_bits scan_out 1 $apb_chain
 save_step place 2_stitch
 
 # ----------------------------------------------------------------------------
+# Core reset clear
+# ----------------------------------------------------------------------------
+# The synchronizer's output resets most core registers through their logic
+# and registered copies, and clears a few flops at once: s_axis_tready,
+# m_axis_tvalid, done and the core side of the APB handshake. Their clear
+# pins go on nets of their own, reset_clear_0 to reset_clear_2 for the west,
+# middle and east thirds of the slice's width, each from a buffer beside the
+# synchronizer, so that rst_n reaches the three ports within their budgets
+# instead of at the end of the chain that repair builds through the other
+# loads. Timing repair may rebuffer these nets later, and their loads then
+# need not stay in their thirds.
+
+# Clear pins behind a net, through the buffers and inverter pairs that
+# synthesis put after the synchronizer
+proc clear_pins_behind {net {inverted 0}} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+            lappend pins {*}[clear_pins_behind [[$inst findITerm X] getNet] $inverted]
+        } elseif {[string match sg13g2_inv_* $master] && $pin eq "A"} {
+            lappend pins {*}[clear_pins_behind [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {$pin eq "RESET_B"} {
+            if {$inverted} {
+                error "place: [$inst getName]/RESET_B takes the core reset inverted"
+            }
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc split_reset_clear {source master} {
+    set block  [ord::get_db_block]
+    set driver [[$block findInst [lindex [split $source /] 0]] findITerm [lindex [split $source /] 1]]
+    set root   [$driver getNet]
+    set width  [[$block getDieArea] dx]
+    lassign [[$driver getInst] getLocation] x y
+    set groups {}
+    foreach iterm [clear_pins_behind $root] {
+        set third [expr {min(2, int(3 * [lindex [[$iterm getInst] getLocation] 0] / $width))}]
+        dict lappend groups $third $iterm
+    }
+    if {[dict size $groups] == 0} {
+        error "place: no clear pin behind $source"
+    }
+    foreach third [lsort -integer [dict keys $groups]] {
+        set net    [odb::dbNet_create $block reset_clear_$third]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_clear_driver_$third]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $net
+        foreach iterm [dict get $groups $third] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts "place: reset_clear_driver_$third drives [llength [dict get $groups $third]] clear pins:\
+            [join [lmap iterm [dict get $groups $third] { [$iterm getInst] getName }] {, }]"
+    }
+}
+
+split_reset_clear u_rstsync_core.u_bypass/X $reset_clear_buffer
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # Every port that switches gets a buffer of its own, and repair builds the

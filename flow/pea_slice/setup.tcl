@@ -97,6 +97,9 @@ set place_density         0.60
 set padded_units          {u_seq u_store}
 set unit_padding          2
 
+# The buffers that start the core reset's clear nets (place.tcl)
+set reset_clear_buffer    sg13g2_buf_8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -127,7 +130,7 @@ set sram_trim_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 s
 set sram_capture_taps     {u_pemem* u_store.u_sram.u_macro}
 set sram_near_um          300
 set sram_tap_reach_um     800
-set sram_tap_delays       3
+set sram_tap_delays       4
 set sram_delay_cell       sg13g2_buf_2
 set sram_delay_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_trim_gain        0.005
