@@ -21,9 +21,9 @@ ARRANGE_PICTURE  ?= doc/images/pea_chip_arrangement.png
 ARRANGE_CHECK     = openroad -python -no_splash -no_init -exit checks/arrangement.py
 
 # Standard-cell power of a slice at full load in mW, the flat figure of the
-# power check at each grade on the 2.0 slice (layout N16)
-ARRANGE_LOAD_pea_slice     := 31.25
-ARRANGE_LOAD_pea_slice_135 := 33.78
+# power check at each grade on the 2.1 slice (layout N17)
+ARRANGE_LOAD_pea_slice     := 31.43
+ARRANGE_LOAD_pea_slice_135 := 33.97
 ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
 
 # ----------------------------------------------------------------------------
@@ -33,14 +33,15 @@ ARRANGE_FULL_LOAD_MW ?= $(ARRANGE_LOAD_$(CURRENT_LAYOUT)$(GRADE_SUFFIX))
 # returning rows, and two rows of four. Each channel width is the least
 # that the full-load rails need, rounded up to 10 um. The 135 MHz grade
 # draws more current and needs wider channels. AR1 keeps release 1.6's
-# channels; AR3 at 125 MHz grew from 860 to 870 um with layout N16, whose
-# rails need 861.59 um there.
+# channels. AR3 at 125 MHz grew from 860 to 870 um with layout N16, whose
+# rails need 861.59 um there, and AR3 at 135 MHz from 930 to 940 um with
+# layout N17, whose rails need 935.31 um there.
 ARRANGE_AR1     = rows=4 per_row=2 orients=N,FN,N,FN channel_um=230
 ARRANGE_AR2     = rows=4 per_row=2 orients=N,S,N,S channel_um=260
 ARRANGE_AR3     = rows=2 per_row=4 orients=N,FN channel_um=870
 ARRANGE_AR1_135 = rows=4 per_row=2 orients=N,FN,N,FN channel_um=250
 ARRANGE_AR2_135 = rows=4 per_row=2 orients=N,S,N,S channel_um=280
-ARRANGE_AR3_135 = rows=2 per_row=4 orients=N,FN channel_um=930
+ARRANGE_AR3_135 = rows=2 per_row=4 orients=N,FN channel_um=940
 
 arrange_settings = run=$(1) tech_lef=$(ARRANGE_TECH_LEF) abstract=$(ARRANGE_ABSTRACT) currents=$(ARRANGE_CURRENTS) \
                    full_load_mw=$(ARRANGE_FULL_LOAD_MW) $(or $(ARRANGE_$(1)$(GRADE_SUFFIX)),$(ARRANGE_$(1)))
