@@ -181,7 +181,8 @@ check-faults: check-model-flat-tile-$(FAULT_CORNER)
 # with the clk arcs of an output 0.3 ns later, which must fail the 0.1 ns
 # limit while the excepted reset pins keep within their bounds, and one
 # without the arcs from rst_n to the outputs, which must fail as timed on one
-# side only.
+# side only. The hand-off view with latest clock arrivals of 0.1 ns must then
+# fail the rst_n exception.
 FAULT_SLICE_VIEW  = $(LAYOUT_FAULTS)/pea_slice_$(FAULT_CORNER)
 FAULT_SLICE_MODEL = level=slice corner=$(FAULT_CORNER) session=view \
                     offsets=$(LAYOUT_CHECKS)/flat_timing_$(FAULT_CORNER).offsets \
@@ -201,7 +202,9 @@ check-faults-model-slice: check-model-flat-slice-$(FAULT_CORNER)
 	 done; echo "faults: pass  model_slice_arc keeps rst_n and presetn within their bounds"
 	$(call expect_failure,model_vs_flat,model_slice_no_rst_n,timed_alike,$(FAULT_SLICE_MODEL) \
 	 view_lib=$(FAULT_SLICE_VIEW)_no_rst_n.lib)
-	@echo "faults: pass, the slice view check failed on both wrong views"
+	$(call expect_failure,model_vs_flat,model_slice_low_bounds,exception_rst_n,$(FAULT_SLICE_MODEL) \
+	 latest_arrivals=$(FAULT_SLICE_VIEW)_low.latest)
+	@echo "faults: pass, the slice view check failed on both wrong views and on bounds too small"
 
 # The spare check on a copy of the tile's final database without module 00,
 # whose removal leaves the tile's south-west corner out of reach

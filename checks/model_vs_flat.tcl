@@ -23,13 +23,14 @@ setting flat_paths    $report_dir/model_vs_flat_${level}_$corner.flat
 setting limit_ns      0.100
 # The slice's two asynchronous inputs are bounded in the constraints with
 # set_max_delay -ignore_clock_latency, which a Liberty view can't carry: the
-# view's checks against clk and pclk count the capture register's clock
-# arrival, which flat timing leaves out. The worst path from each of them to
-# a register may therefore differ by up to the latest clock arrival at a
-# register, at slow about 3.4 ns for clk and 1.1 ns for pclk; these are the
-# bounds, in ns. Every other path, their paths to output ports too, has
-# limit_ns.
-setting exceptions    {rst_n 3.500 presetn 1.200}
+# view's checks against clk and pclk count the clock arrival at the capture
+# register, which flat timing leaves out. The worst path from each of them
+# may therefore differ by up to the latest arrival of its capture clock at a
+# register in the flat session of the same corner, which the flat session
+# writes beside its table. Every other path, their paths to output
+# ports too, has limit_ns.
+setting exceptions    {rst_n clk presetn pclk}
+setting latest_arrivals [file rootname $flat_paths].latest
 setting listed        25
 refuse_unknown_settings
 
@@ -60,6 +61,21 @@ if {$session eq "flat"} {
     note [format "flat setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
     set paths [expr {$level eq "tile" ? [tile_port_paths 0] : [top_port_paths]}]
     write_path_table $flat_paths $paths
+    if {$level eq "slice"} {
+        set out [open $latest_arrivals w]
+        foreach clock [lsort -unique [dict values $exceptions]] {
+            set latest 0.0
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival ne "" && $arrival > $latest} {
+                    set latest $arrival
+                }
+            }
+            puts $out [list $clock $latest]
+            note [format "latest %s arrival at a register %.3f ns, written to %s" $clock $latest $latest_arrivals]
+        }
+        close $out
+    }
     set timed [llength [lsearch -all -not -exact -index 2 $paths ""]]
     verdict flat_paths [expr {$timed > 0}] "$timed of [llength $paths] $level port and kind pairs timed, table $flat_paths"
     finish ${name}_flat
@@ -157,14 +173,23 @@ verdict slack_difference [expr {$over == 0 && $judged > 0}] \
     [format "%d of %d %s port paths within %.3f ns, worst %+.3f ns at %s %s, %d over" \
         [expr {$judged - $over}] $judged $level $limit_ns [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] $over]
 if {$level eq "slice"} {
-    dict for {pin bound} $exceptions {
+    set in [open [need_file $latest_arrivals]]
+    set latest [string map {\n " "} [read $in]]
+    close $in
+    dict for {pin clock} $exceptions {
+        if {![dict exists $latest $clock] || ![string is double -strict [dict get $latest $clock]]} {
+            verdict exception_$pin 0 "no latest $clock arrival in $latest_arrivals"
+            continue
+        }
+        set bound [dict get $latest $clock]
         if {![dict exists $excepted $pin]} {
             verdict exception_$pin 0 "$pin has no worst path timed on both sides"
             continue
         }
         lassign [dict get $excepted $pin] size difference
-        verdict exception_$pin [expr {$size <= $bound}] \
-            [format "worst path from %s %+.3f ns in the view against flat, bound %.3f ns" $pin $difference $bound]
+        verdict exception_$pin [expr {$bound > 0 && $size <= $bound}] \
+            [format "worst path from %s %+.3f ns in the view against flat, bound %.3f ns, the latest %s arrival" \
+                $pin $difference $bound $clock]
     }
 }
 verdict timed_alike [expr {[llength $one_sided] == 0}] \

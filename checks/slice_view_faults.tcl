@@ -126,4 +126,16 @@ set outputs [lsort -unique [lmap group $removed { lindex $group 2 }]]
 verdict removed_arcs [expr {[llength $removed] > 0}] \
     "[llength $removed] timing groups from $reset_pin removed, at [join $outputs {, }], ${stem}_no_$reset_pin.lib"
 
+# ----------------------------------------------------------------------------
+# Exception bounds too small
+# ----------------------------------------------------------------------------
+# Latest clock arrivals of 0.1 ns, far under the slice's, bound the worst
+# paths from rst_n and presetn too tightly for the hand-off view.
+set low_bound 0.100
+set out [open ${stem}_low.latest w]
+puts $out [list clk $low_bound]
+puts $out [list pclk $low_bound]
+close $out
+verdict low_bounds 1 "latest clk and pclk arrivals of $low_bound ns, ${stem}_low.latest"
+
 finish slice_view_faults

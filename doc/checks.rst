@@ -178,7 +178,7 @@ side by side.
    links, folds               ``period_ns`` 8.0                    ``period_ns`` 7.4
    fold route                 ``FOLD_ROUTE_UM`` 1333.92            ``FOLD_ROUTE_UM`` 1354.08
    link and fold fault runs   windows in ``build/checks``          windows in ``build/checks_135``
-   arrangement                ``pin_currents.rpt``, 31.25 mW       ``pin_currents_135.rpt``, 33.78 mW
+   arrangement                ``pin_currents.rpt``, 31.43 mW       ``pin_currents_135.rpt``, 33.97 mW
    =========================  ===================================  ===================================
 
 The tile and slice views carry no period, so the same views are compared
@@ -190,8 +190,8 @@ fold fault runs therefore read the window report of their own grade
 step of its own, for example ``make grade135-check-flat``. ``make signoff``
 runs the layout checks of ``SLICE_CHECKS`` (Makefile) at both grades this
 way, and the checks of ``GRADE_CHECKS``, each of which covers both grades
-in one run, once. The full loads of the arrangement are those of the 2.0
-slice (layout N16) in the power check of the 2.0 record (section 3.10).
+in one run, once. The full loads of the arrangement are those of layout
+N17 in the power check of the 2.1 record (section 3.10).
 
 3. Checks and limits
 ====================
@@ -416,9 +416,11 @@ exceptions (``exceptions``), each judged in an item of its own
 (``exception_rst_n``, ``exception_presetn``). Their bound in the constraints
 ignores clock latency, which a Liberty view can't carry, so the view's checks
 against clk and pclk count the clock arrival at the capture register that
-flat timing leaves out. The worst path from each may therefore differ by up
-to 3.5 ns for ``rst_n`` and 1.2 ns for ``presetn``, above the latest clock
-arrival at a slice register at slow, about 3.4 and 1.1 ns. Their paths to
+flat timing leaves out. The worst path from each may therefore differ, in
+either direction, by up to the latest arrival of its capture clock at a
+register in the flat session of the same corner, which that session writes
+beside its table (``model_vs_flat_slice_<corner>.latest``). On layout N17
+these bounds are 3.726 and 0.989 ns at slow. The paths of both pins to
 output ports, and every other path, keep the 0.100 ns limit.
 
 ``make check-faults-model-slice`` runs the slice comparison at slow on two
@@ -426,7 +428,8 @@ wrong copies of the hand-off view, written by
 ``checks/slice_view_faults.tcl``: one with every delay of the clk arcs of
 ``m_axis_tdata[5]`` 0.3 ns later, which must fail ``slack_difference`` while
 both exception items pass, and one without the arcs from ``rst_n``, which
-must fail ``timed_alike``.
+must fail ``timed_alike``. A third run reads the hand-off view with latest
+clock arrivals of 0.1 ns and must fail ``exception_rst_n``.
 
 At the tile level a path ends at an input pin of the view, so inputs are
 found by their check there and by the path through them in the flat
@@ -587,17 +590,17 @@ nearest logic cell and ``Y`` stays open. In the copy ``output`` its ``Y``
 drives an input of the nearest logic cell, taken off that input's own net,
 and ``B`` is opened.
 
-The figures below are those of the spare cell check (2.0 record) on
-layouts T5 and N16. Both levels have no used spare, so every spare is
+The figures below are those of the spare cell check (2.1 record) on
+layouts T5 and N17. Both levels have no used spare, so every spare is
 free. The counts are given below.
 
-.. table:: Spare cells, layouts T5 and N16
+.. table:: Spare cells, layouts T5 and N17
 
    =====  =======  ===========  ====  ===========  ============  =====
    Level  Modules  Spare cells  Ties  Logic cells  Share         Kinds
    =====  =======  ===========  ====  ===========  ============  =====
    Tile   18       288          90    23,335       1.23%         13
-   Slice  67       1,072        335   18,237       5.88%         13
+   Slice  67       1,072        335   17,912       5.98%         13
    =====  =======  ===========  ====  ===========  ============  =====
 
 The largest distance of each kind is given below, with a limit of 300 um.
@@ -607,19 +610,19 @@ The largest distance of each kind is given below, with a limit of 300 um.
    ============  =======  ========
    Kind          Tile     Slice
    ============  =======  ========
-   inv_1         208.02   267.42
-   buf_1         208.26   270.00
-   nand2_1       202.68   261.12
+   inv_1         208.02   266.04
+   buf_1         208.26   269.52
+   nand2_1       202.68   260.88
    nor2_1        210.60   268.80
-   and2_1        212.34   266.22
-   or2_1         209.94   266.22
-   xor2_1        208.26   272.34
+   and2_1        212.34   269.76
+   or2_1         209.94   267.36
+   xor2_1        208.26   271.86
    mux2_1        207.78   273.30
    a21oi_1       208.26   267.84
    o21ai_1       208.02   270.24
-   a22oi_1       214.98   265.50
+   a22oi_1       214.98   269.52
    sdfrbpq_1     211.56   274.92
-   slgcp_1       209.46   266.82
+   slgcp_1       209.46   273.54
    ============  =======  ========
 
 Every item passes at both levels. The sequencer band is given below.
@@ -627,8 +630,8 @@ Every item passes at both levels. The sequencer band is given below.
 .. code-block:: text
 
    spares: sequencer band 2364.48 820.26 3948.96 1099.98 um
-   spares: pass  sequencer                301 free spares over 4045 logic cells inside, 0.0744,
-       against 771 over 13966 outside, 0.0552 (1.35 times)
+   spares: pass  sequencer                301 free spares over 4007 logic cells inside, 0.0751,
+       against 771 over 13905 outside, 0.0554 (1.35 times)
 
 The flow sets the band's module density against the rest by row length, and
 the band holds about 22% of the top's logic cells on about 13% of its row
@@ -831,7 +834,7 @@ delay of the row is therefore derated by 5% early and late
 (``cell_derate``), which leaves the check arcs as they are. Without the
 derate the views of release 1.4 time the links 0.20 to 0.24 ns more
 optimistically than the flat row at the slow corner and 0.08 to 0.09 ns at
-the fast corner (run L2). The 2.0 record has no run without the derate,
+the fast corner (run L2). No later record has a run without the derate,
 so these figures stay those of release 1.4.
 
 An east link gains k in setup slack and loses k in hold slack, and a west
@@ -1163,7 +1166,7 @@ arrangements are given below.
    =====  ===========================================  ============  ============
    AR1    four rows of two, returning rows mirrored    N FN N FN     230
    AR2    four rows of two, returning rows turned      N S N S       260
-   AR3    two rows of four                             N FN          860
+   AR3    two rows of four                             N FN          870
    =====  ===========================================  ============  ============
 
 Slice k drives slice k+1. The second and fourth rows run east to west, so
@@ -1229,7 +1232,7 @@ current report cannot be parsed. The settings are given below.
    ``band_um``            channel                          band at the south and north edges
    ``pad_um``             500                              pad ring allowance a side
    ``drop_pct``           1.0                              rail drop budget of the supply
-   ``full_load_mw``       31.25, 33.78 at 135 MHz          full-load power of a slice
+   ``full_load_mw``       31.43, 33.97 at 135 MHz          full-load power of a slice
                           (``ARRANGE_FULL_LOAD_MW``)
    ``slit_share``         0.06                             slit area of a wide rail
    ``track_case``         ``bused``                        tracks judged, bused or worst
@@ -1240,16 +1243,16 @@ The per-pin feeds come from the current density report of section 3.9.
 ``make arrangement-currents`` copies the feed tables of a passing report
 into ``tests/cases/arrangement/pin_currents.rpt`` (``pin_currents_135.rpt``
 with ``GRADE=135``), which is committed so that the channels are judged
-without a sign-off build. The committed copies are those of the 2.0 slice
-(layout N16) at each grade, and the full loads are the flat figures of
-the power check (2.0 record), 31.25 mW at 125 MHz and 33.78 mW at 135
-MHz. The make settings of each run give the channels that a chip built for
-release 1.6 has (AR1 230 um at 125 MHz and 250 um at 135 MHz), so the
-check fails when the slice's full load or pin currents outgrow them. In
-the arrangement check of the 2.0 record AR1's rails need 227.56 of the
-230.16 um channel at 125 MHz and 244.78 of 250.32 um at 135 MHz, and
-AR3's 861.59 um, over release 1.6's 860.16 um, so AR3's channel at
-125 MHz is 870 um. ``make check-folds``
+without a sign-off build. The committed copies are those of layout N17 at
+each grade, and the full loads are the flat figures of its power check
+(2.1 record), 31.43 mW at 125 MHz and 33.97 mW at 135 MHz. The make
+settings of AR1 give the channels that a chip built for release 1.6 has
+(230 um at 125 MHz and 250 um at 135 MHz), so the check fails when the
+slice's full load or pin currents outgrow them. In the arrangement
+check of the 2.1 record AR1's rails need 228.80 of the 230.16 um channel
+at 125 MHz and 246.07 of 250.32 um at 135 MHz. AR3's rails need 866.50 um
+at 125 MHz and 935.31 um at 135 MHz, so its channels are 870.24 and
+940.38 um (release 1.6's at 125 MHz is 860.16 um). ``make check-folds``
 runs the check of AR1 first, since the fold's route length is its row
 pitch.
 
@@ -1531,8 +1534,8 @@ by their sha1 below.
 -----------
 
 Every check of ``make check-exit`` and ``make checks`` passes on these
-files. The figures below are those of the 2.0 record's own checks on the
-released layouts (T5 and N16), where these checks pass as well.
+files. The figures below are those of the 2.1 record's own checks on
+layouts T5 and N17, where these checks pass as well.
 
 .. table:: Results
 
@@ -1542,57 +1545,69 @@ released layouts (T5 and N16), where these checks pass as well.
    Tile pin pairs on one offset              48 of 48, 0.000 um            0.005 um  pass
    Slice pin pairs on one offset             32 of 32, 0.000 um            0.005 um  pass
    Tile links on one offset                  144 of 144                    0.005 um  pass
-   Tile insertion, slow (ns)                 1.521, 1.524, 1.526, 1.525    2.7       pass
-   Tile insertion, fast (ns)                 0.616, 0.617, 0.618, 0.618    2.7       pass
-   Tile clock pin spread, slow / fast (ns)   0.055 / 0.033                 0.15      pass
-   Slice insertion, slow / fast (ns)         3.398 / 1.423                 5.1       pass
-   Skew over 26,949 sinks, slow / fast (ns)  0.500 / 0.213                 0.8       pass
-   SRAM clock pins, slow (ns)                2.898 to 3.087, spread 0.189  none
-   SRAM clock pins, fast (ns)                1.210 to 1.289, spread 0.080  none
-   SRAM advance, slow / fast (ns)            0.283 / 0.149                 0.30      pass
-   Flat setup WNS, slow / typ / fast (ns)    +0.725 / +2.246 / +2.865      0         pass
-   Flat hold WNS, slow / typ / fast (ns)     +0.259 / +0.164 / +0.081      0         pass
-   Tile-port setup, slow / typ / fast (ns)   +2.249 / +3.604 / +4.111      0         pass
-   Tile-port hold, slow / typ / fast (ns)    +0.486 / +0.283 / +0.165      0         pass
+   Tile insertion, slow (ns)                 1.522, 1.522, 1.525, 1.522    2.7       pass
+   Tile insertion, fast (ns)                 0.616, 0.616, 0.618, 0.616    2.7       pass
+   Tile clock pin spread, slow / fast (ns)   0.025 / 0.010                 0.15      pass
+   Slice insertion, slow / fast (ns)         3.726 / 1.483                 5.1       pass
+   Skew over 26,949 sinks, slow / fast (ns)  0.455 / 0.204                 0.8       pass
+   SRAM clock pins, slow (ns)                3.271 to 3.479, spread 0.208  none
+   SRAM clock pins, fast (ns)                1.279 to 1.362, spread 0.083  none
+   SRAM advance, slow / fast (ns)            0.272 / 0.157                 0.30      pass
+   Flat setup WNS, slow / typ / fast (ns)    +0.660 / +2.245 / +2.854      0         pass
+   Flat hold WNS, slow / typ / fast (ns)     +0.228 / +0.107 / +0.040      0         pass
+   Tile-port setup, slow / typ / fast (ns)   +2.267 / +3.620 / +4.116      0         pass
+   Tile-port hold, slow / typ / fast (ns)    +0.462 / +0.272 / +0.156      0         pass
    Tile view less flat, slow (ns)            worst -0.009, 0 over          0.100     pass
-   Tile view less flat, typ (ns)             worst -0.006, 0 over          0.100     pass
+   Tile view less flat, typ (ns)             worst -0.007, 0 over          0.100     pass
    Tile view less flat, fast (ns)            worst -0.004, 0 over          0.100     pass
    ========================================  ============================  ========  ======
 
 TNS is zero in every flat run. At the slow corner every SRAM is clocked
-ahead of the tiles' mean, ``u_pemem0`` earliest at 0.283 ns and the output
-corner-turn SRAMs latest at 0.094 ns. The slice's own registers lie up to
-0.217 ns from the tiles' mean at the slow corner (0.460 ns in release 1.1),
-over their 0.10 ns share, while the skew stays within 0.8 ns (clock tree
-check, 2.0 record). Release 1.0's figures were a slice
-insertion of 3.654 ns, a skew of 0.401 ns and a flat setup WNS of +0.211 ns
-at slow.
+ahead of the tiles' mean, the store SRAM earliest at 0.272 ns and the
+second output corner-turn SRAM (``u_ctout.g_sram[1]``) latest at 0.064 ns.
+The slice's own registers lie up to 0.183 ns from the tiles' mean at the
+slow corner (0.460 ns in release 1.1), over their 0.10 ns share, while the
+skew stays within 0.8 ns (clock tree check, 2.1 record). Release 1.0's
+figures were a slice insertion of 3.654 ns, a skew of 0.401 ns and a flat
+setup WNS of +0.211 ns at slow.
 
 5.3 Slice views
 ---------------
 
-``check-model-slice`` was run in the 2.0 record on the slice views of
-``make handoff`` from layout N16, one corner a session. Of the 598 timed
-port paths, 596 agree with flat timing within 7 ps at slow and 3 ps at
-typical and fast. The setup paths of the two reset inputs fail, as given below.
+``check-model-slice`` was run in the 2.1 record on the slice views of
+``make handoff`` from layout N17, one corner a session, at both grades with
+the same differences. Of the 601 timed port paths and input-to-output
+pairs, 599 agree with flat timing within 16 ps at slow, 11 ps at typical
+and 10 ps at fast. The worst paths from the two reset inputs are judged
+against their own bounds (section 3.4) and pass. Their differences are
+given below with those of layout N16 (2.0 record), on which both failed
+the 0.100 ns limit that then applied to them.
 
 .. table:: Slice views less flat timing, reset inputs
 
-   ===========  ===========  ===========  ===========
-   Port         Slow (ns)    Typ (ns)     Fast (ns)
-   ===========  ===========  ===========  ===========
-   ``rst_n``    -2.392       -1.445       -0.915
-   ``presetn``  -0.636       -0.347       -0.210
-   ===========  ===========  ===========  ===========
+   ======  ===========  ===========  ===========  ===========
+   Layout  Port         Slow (ns)    Typ (ns)     Fast (ns)
+   ======  ===========  ===========  ===========  ===========
+   N17     ``rst_n``    +1.968       -0.001       -0.001
+   N17     ``presetn``  +0.759       +0.487       +0.324
+   N16     ``rst_n``    -2.392       -1.445       -0.915
+   N16     ``presetn``  -0.636       -0.347       -0.210
+   ======  ===========  ===========  ===========  ===========
 
-The slice constraints bound both inputs with ``set_max_delay
--ignore_clock_latency``, so flat timing leaves the clock insertion of the
-synchronizer out. A Liberty view carries the path as a setup check against
-the slice's ``clk`` pin, with that insertion inside the check, and the host's
-copy of the exception cannot remove it. The view is pessimistic by about the
-insertion, and its slack stays positive (+5.199 ns for ``rst_n`` at the slow
-corner). On layout N14 the two were -1.926 and -0.708 ns at slow; why
-``rst_n`` grew by 0.47 ns was not analysed. Release 1.0's views were -2.301 and -1.348 ns slower at slow, and
+A positive difference means that the view gives the larger slack. On N17
+the worst flat path from ``rst_n`` at slow ends at the D pin of
+``u_seq.pc[0]`` with +2.507 ns, against +4.475 ns in the view. At typical
+and fast it ends at ``s_axis_tready``, where the view agrees within 1 ps.
+The view's check counts the clock arrival at ``u_seq.pc[0]``, as a chip
+that launches ``rst_n`` from a register on ``clk`` sees that path, and the
+constraints' bound, which leaves the arrival out, is the stricter of the
+two.
+
+On N16 the view was pessimistic on both inputs by about the synchronizer's
+clock insertion, which flat timing leaves out (section 3.4), and its slack
+for ``rst_n`` at slow was +5.199 ns. On layout N14 the two were -1.926 and
+-0.708 ns at slow, and why ``rst_n`` grew by 0.47 ns to N16 was not
+analysed. Release 1.0's views gave -2.301 and -1.348 ns at slow, and
 release 1.1's -3.25 and -1.73 ns, with their longer insertion.
 
 6. Known limits
@@ -1603,9 +1618,11 @@ The following are not covered or not settled:
 * Section 3.5: the corners differ in capacitance only.
 * The comparison removes the common-path credit of port paths on both sides,
   so it cannot see an error of a view that shows only with that credit.
-* The slice views fail the comparison on ``rst_n`` and ``presetn`` (section
-  5.3). ``checks`` leaves ``check-model-slice`` out, because the views come
-  from ``make handoff``, which it does not build.
+* The slice views are held to wider bounds on ``rst_n`` and ``presetn``
+  (section 3.4), and on layout N17 the view gives ``rst_n`` 1.968 ns more
+  setup slack than flat timing at slow (section 5.3). ``checks`` leaves
+  ``check-model-slice`` out, because the views come from ``make handoff``,
+  which it does not build.
 * Only the functional mode of ``clk`` is checked. The ``pclk`` tree and the
   scan shift mode are not.
 * The slice SPEF has a net (``scan_out[32]_internal``) that the netlist names
