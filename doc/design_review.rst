@@ -44,7 +44,7 @@ covers it.
      - a beat is accepted in the cycle after ``rst_n`` falls, before the distributed reset arrives
      - blocking
      - handshake flops and ``done`` cleared asynchronously from the synchronizer output
-     - run ``reset``: assertion on every stream handshake during reset
+     - run ``reset``: assertion on every stream handshake during reset; the paths from ``rst_n`` through the clear to the three ports are timed in every mode and carried as arcs in the slice views (constraints document, section 5; view check)
    * - R5
      - ``presetn`` clears a request in flight and the core sees a write of 0 to address 0
      - blocking
@@ -410,12 +410,12 @@ with its failing case, its fix and the run or test that shows the fix.
      - nothing held a chip built for release 1.6 to its channel widths, so a new slice that draws more current could overload rails that such a chip already has
      - major
      - the arrangement check runs with release 1.6's channels held fixed (AR1 at 230.16 um at 125 MHz and 250.32 um at 135 MHz) and the new slice's full load and pin currents at each grade
-     - run N13 (32.04 mW needs 232.94 um and fails), run N14 (31.18 mW needs 227.09 um and passes), run N16, the released layout (31.25 mW needs 227.56 um and passes; 244.78 of 250.32 um at 135 MHz; 2.0 record)
+     - run N13 (32.04 mW needs 232.94 um and fails), run N14 (31.18 mW needs 227.09 um and passes), run N16, the layout of release 2.0 (31.25 mW needs 227.56 um and passes; 244.78 of 250.32 um at 135 MHz; 2.0 record), layout N17, the released layout (31.43 mW needs 228.80 um and passes; 246.07 of 250.32 um at 135 MHz; 2.1 record)
    * - R4
      - the plan judged the hold gain by the SRAM advance at slow, while the SRAM's 0.39 ns hold time binds at fast, where the advance is smaller
      - minor
      - the hold delay cells are counted by class at fast and judged against run H1's bound of 317 SRAM input endpoints that an advance within the limit covers
-     - hold cell check at fast of runs N13 (1,382 on SRAM inputs), N14 (2,042) and N16 (1,793, the released layout), record of the 2.0 slice layout runs, sections 4 and 7
+     - hold cell check at fast of runs N13 (1,382 on SRAM inputs), N14 (2,042) and N16 (1,793, the layout of release 2.0), record of the 2.0 slice layout runs, sections 4 and 7, and of layout N17 (1,263, the released layout; 2.1 record)
    * - R5
      - the plan named the timing ECO stage and the metal-only procedure as one ECO step, so keeping one could drop the other
      - minor

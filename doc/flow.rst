@@ -498,7 +498,8 @@ puts the tiles' mean in the middle of the top registers' arrivals. The four
 buffers are sized so that every pin aims at one arrival, the pins' mean
 moved by the shift: sized each for its own shift, the pins kept the tree's
 spread, which reached 0.159 ns against the check's 0.15 ns in run RC2, and
-aimed at one arrival they lie within 0.055 ns (layout N16).
+aimed at one arrival they lie within 0.025 ns (layout N17, clock tree
+check at slow).
 
 Each PE SRAM's read data lands in the 64 registers behind one read gate of
 its memory port, ``u_memportN.u_gate_west_read`` or
@@ -512,7 +513,9 @@ tiles are centred on: counted in, they moved the middle, the tiles' mean
 followed and the delays chased it, so that the trim swung the tiles' mean
 by 0.045 ns from round to round (run RC1). The worst read at 7.4 ns rose
 from +0.034 ns (N14) to +0.074 ns (N15) and +0.097 ns (N16) in the slack
-check (record of the 2.0 layout runs, section 7).
+check (record of the 2.0 layout runs, section 7). On N17 it is
++0.076 ns in the slack check (run F82) and +0.060 ns at slow in the flat
+timing check at 7.4 ns (``u_pemem6`` into ``u_memport3``, 2.1 record).
 
 The registers behind the memory ports' write gates and the corner-turns'
 data and pin gates launch only into SRAM inputs, which keep more than 3 ns
@@ -521,8 +524,9 @@ of setup at 7.4 ns, while the SRAMs' hold at the fast corner needed over
 delay buffer too, sized at the tree for the latest register that the
 0.08 ns allows, before hold repair, and not sized again in the ECO stage,
 whose repair would otherwise meet a launch that hold repair did not see.
-These registers are left out of the middle as well. N16 has 1,835 hold
-delay cells against N15's 2,110 and release 1.6's 1,947.
+These registers are left out of the middle as well. N17 has 1,271 hold
+delay cells (hold cell check, 2.1 record), against N16's 1,835, N15's
+2,110 and release 1.6's 1,947.
 
 Every PE SRAM and the store then get a branch of their own: a driver that
 taps a net of the tree through up to four delay buffers and drives the wire
@@ -556,8 +560,9 @@ up to two more run while an SRAM lies outside its window, since a count
 changed in the fourth round once left ``u_pemem0`` 0.188 ns ahead in the
 clock check (run RC3). Each round also sizes the tiles' and the read
 gates' delay buffers again. The rounds do not always settle (N15 still
-changed four branch nets in its seventh round, N16 as well), and the
-clock check of the final layout judges the result. Each stage
+changed four branch nets in its seventh round, N16 as well, and N17
+changed 19 in its fifth and last round), and the clock check of the final
+layout judges the result. Each stage
 writes ``sram_clock.rpt`` with every SRAM's arrival, advance, driver and
 tap.
 
@@ -753,7 +758,7 @@ the channel rows under the spare modules leave, it fails on those rows:
 ``make check-faults-floorplan``, a CI step, copies the placed slice, moves
 the first ``VDD`` pin's shape 10 um off its edge (``flow/floorplan_fault.tcl``)
 and runs the check on the copy, which must fail ``supply_pin_edges`` and
-no other item. On layout N16:
+no other item. On layout N17:
 
 .. code-block:: text
 

@@ -42,7 +42,7 @@ release is given in Conchoid-PEA releases, in the section of that release.
 
 ``make handoff`` writes the views of each level from its final database into
 one folder, ``build/handoff/<level>/``, together with
-``build/handoff/SHA256SUMS``, the sha256 sums of the 16 files of each level
+``build/handoff/SHA256SUMS``, the sha256 sums of the 22 files of each level
 listed below. The folder serves both grades. Each Liberty view is written
 in a session of its own, because a session with several corners loaded
 gives the fast view the slow clock-to-output, which hides hold misses at
@@ -107,17 +107,19 @@ with ``scan_en`` and ``test_mode`` free, so that the scan ports have arcs.
 Their setup and hold arcs include the 5% on-chip variation derates of the
 level's constraints, but their clock-to-output arcs do not (``m_axis_tvalid``
 is 4.532 ns in the slow view of release 1.4 against 4.302 ns on the early
-path of the flat row, run L2, a figure that the 2.0 record does not give).
+path of the flat row, run L2, a figure that the 2.0 and 2.1 records do not
+give).
 The chip must therefore derate the cell delays of the slice views by 5%, as
 it does its own cells. Timed so, the links of three abutted slices of
 release 1.4 agreed with flat timing of their final netlists within 9 ps,
 and without the derate the views were 0.20 to 0.24 ns optimistic at slow
-(run L2, Conchoid-PEA layout checks, section 3.8). On layout N16 the
+(run L2, Conchoid-PEA layout checks, section 3.8). On layout N17 the
 views of the slice agree with flat timing of the row on 268 of 268 slacks
-at both grades, within 6 ps at slow and 5 ps at fast (setup of
-``mesh_w_in[10]``), against the check's 0.100 ns (flat link check of the
-2.0 record). The tile views agree with flat timing within 9 ps (tile view
-against flat timing, 2.0 record).
+at both grades, within 8 ps at slow (setup of ``mesh_w_in[4]``) and 5 ps at
+fast, against the check's 0.100 ns (flat link check of the 2.1 record).
+They agree with flat timing of the slice within 16 ps on every port path
+but the worst from ``rst_n`` and ``presetn`` (section 10), and the tile
+views within 9 ps (view check, 2.1 record).
 
 2.3 Parasitics
 --------------
@@ -138,27 +140,27 @@ without that command reads the resolved copies instead. ``make
 handoff-resolved-sdc`` writes one for each level, mode, grade and corner
 into ``build/handoff/<level>/<level>_<mode>_resolved_<corner>.sdc`` (modes
 ``func``, ``func_135`` and ``scan_shift``, corners ``slow``, ``typ`` and
-``fast``), from the level's final database, so that a level's hand-off
-holds 22 files. The latency of every rising-edge register of each clock is
-taken at each corner in a session of its own, with the final SPEF scaled
-as in section 2.3, and the project's constraints are read in that session
-as the port reference check and sign-off read them. The register that the
+``fast``), from the level's final database. The latency of every
+rising-edge register of each clock is taken at each corner in a session of
+its own, with the final SPEF scaled as in section 2.3, and the project's
+constraints are read in that session as the port reference check and
+sign-off read them. The register that the
 sign-off procedure names there becomes the reference, and the copy names
 it explicitly, as in
-``-clock clk -reference_pin [get_pins {u_memport3.east_bm\[15\]$_DFF_P_/CLK}]``
-(the slice's functional mode at typical). The latencies of every
-rising-edge register, SRAMs, tiles and clock gates left out, give each
-reference's distance from the mean in the log (0.2 to 0.5 ps for the
-slice's ``clk``). A copy starts with a banner that names its generator, its
-source file and its database, and is otherwise the project's file line for
-line.
+``-clock clk -reference_pin [get_pins {u_ctout.g_sram\[1\].rdata_q\[20\]$_DFF_P_/CLK}]``
+(the slice's functional mode at typical on layout N17). The latencies of
+every rising-edge register, SRAMs, tiles and clock gates left out, give
+each reference's distance from the mean in the log (0.3 to 0.6 ps for the
+slice's ``clk`` on layout N17). A copy starts with a banner that names its
+generator, its source file and its database, and is otherwise the
+project's file line for line.
 
 Until then the copy chose the register nearest the mean on its own
 measurement. On layout N14 that register and the procedure's lay within
 0.3 ps of each other and of the mean, yet differed (at slow
 ``u_ctin.g_bank[1].g_slot[10].slot_q[30]`` against
 ``u_memport2.east_rdata[31]``), and on layout N16 the copy named
-``tile_rst_n[1]`` at typical where the procedure names
+``tile_rst_n[1]`` at typical where the procedure named
 ``u_memport3.east_bm[15]``.
 
 ``make check-resolved-sdc`` times every input and output port for setup
@@ -168,15 +170,16 @@ port. A port timed in one and not the other fails, and so does a
 difference above 0.100 ns (Conchoid-PEA layout checks, section 3.12).
 
 The differences found with a copy for each corner are listed below, for
-the tile and the slice of layout N16 (resolved constraints check of the
-2.0 record). Both levels' copies give their port slacks exactly. With the
-copy's own choice the slice's differed by up to 0.150 ns at typical (hold
-of ``scan_out[38]``; 0.180 ns at slow on layout N14), because a port whose
-register shares more of the clock tree with one reference than with the
-other gets more of the early and late difference of that common path
-credited back. The fault run takes a reference 77.9 ps from the mean,
-which moves a port by 0.505 ns at slow (setup of ``scan_out[37]``), and
-the check fails on it (``make check-faults-resolved-sdc``).
+the tile and the slice of layout N17 (resolved constraints check of the
+2.1 record). Both levels' copies give their port slacks exactly at both
+grades. With the copy's own choice the slice's differed by up to 0.150 ns
+at typical on layout N16 (hold of ``scan_out[38]``; 0.180 ns at slow on
+layout N14), because a port whose register shares more of the clock tree
+with one reference than with the other gets more of the early and late
+difference of that common path credited back. The fault run takes a
+reference 207.7 ps from the mean at slow, which moves a port by 0.393 ns
+(hold of ``scan_out[37]``), and the check fails on it (``make
+check-faults-resolved-sdc``).
 
 .. table:: Largest port slack difference, project against resolved constraints (ns)
 
@@ -270,17 +273,18 @@ inside the slice and are not pins.
 The TopMetal2 straps were not taken to the west and east edges to join
 those of the neighbours. The join would feed each slice from its
 neighbours as well, which changes its drop by little, since each slice is
-already fed at 416 pins. It would cost 36 more pins on each side edge, open
-TopMetal2 in the abstract there, and require a chip with a gap or another
-block beside a slice to keep its wiring clear of the strap ends. Nor
-would joined straps feed a row well from its two ends. In a row of two
+already fed at 416 pins. It would cost 36 more pins on each side edge,
+open TopMetal2 in the abstract there, and require a chip with a gap or
+another block beside a slice to keep its wiring clear of the strap ends.
+Nor would joined straps feed a row well from its two ends. In a row of two
 slices (section 3.4) the 18 straps of a net, 3.00 um wide at the PDK's
 0.0145 ohm a square, have 3.39 ohm over the row's 12,626.88 um. The two
-slices draw 52.0 mA at full load (arrangement check, 2.0 record), so the
-middle of the row would sit 52.0 mA x 3.39 ohm / 8 = 22.0 mV, 1.84% of the
-supply, below its ends. That is 71% of the chip's share of the rail budget before the chip's
-own grid is counted, where the channel rails of section 3.6 are sized for
-1.0%. This is an estimate and was not analysed.
+slices draw 52.4 mA at full load (arrangement check, 2.1 record), so the
+middle of the row would sit 52.4 mA x 3.39 ohm / 8 = 22.2 mV, 1.85% of the
+supply, below its ends. That is 70% of the chip's share of the rail budget
+(section 7.2) before the chip's own grid is counted, where the channel
+rails of section 3.6 are sized for 1.0%. This is an estimate and was not
+analysed.
 
 3.3 Orientations
 ----------------
@@ -320,15 +324,15 @@ given below, with what was read for each.
                                                         shape stays on the grid when the chip puts
                                                         the slice's origin on it.
    Standard cells          the kit's cell abstracts     All 84 cells state ``SYMMETRY X Y``. The
-                           and the slice's DEF          slice of layout N16 (2.0 record) already
-                                                        holds them in N (67,338), FS (64,074), FN
-                                                        (3,578) and S (2,917), and 34 of its 53 cell
-                                                        types in all four. A mirrored or turned
-                                                        slice keeps every cell in these four. The
-                                                        other 19 types, the fill and antenna cells,
+                           and the slice's DEF          DEF of layout N17 already holds them in N
+                                                        (67,356), FS (64,181), FN (3,692) and S
+                                                        (3,024), and 35 of its 55 cell types in all
+                                                        four. A mirrored or turned slice keeps
+                                                        every cell in these four. The other 20
+                                                        types, the fill and antenna cells,
                                                         ``slgcp_1``, ``inv_4`` and ``inv_8`` among
                                                         them, then stand in orientations that they
-                                                        do not hold in layout N16.
+                                                        do not hold in layout N17.
    SRAM macros             their abstracts, the DEF     They state ``SYMMETRY X Y R90``, stand in N
                                                         (5) and FS (8), and stand in FN and S in a
                                                         mirrored slice.
@@ -336,7 +340,7 @@ given below, with what was read for each.
                                                         slice as part of its layout. The chip never
                                                         places the tile, whose abstract states no
                                                         symmetry and stays as it is.
-   Antenna view            the slice abstract           Its 2,174 antenna statements are areas and
+   Antenna view            the slice abstract           Its 2,171 antenna statements are areas and
                                                         ratios of a pin on a layer. None depends on
                                                         position or direction.
    LVS deck of the kit     searched, not read in full   MOS devices and antenna diodes, the slice's
@@ -389,33 +393,36 @@ scribe lane.
 AR1 and AR2 fit the 26 x 33 mm field either way. AR3 fits only with its
 long side along the field's 33 mm, and is 290 um too long for the 26 mm
 side. Each channel width is the least that the full-load rails of section
-3.6 needed on release 1.6, rounded up to the track grid. The 2.0 record
-checks all three with the full load of layout N16 (31.25 mW): AR1's rails
-need 227.56 of its 230.16 um and AR2's 255.15 of 260.40 um, but AR3's one
-channel needs 861.59 um, 1.43 um more than release 1.6's 860.16 um, so
-AR3's channel is 870.24 um now. A chip built for release 1.6 in AR3 at
-125 MHz must widen that channel, or take the 135 MHz channels below.
+3.6 needed on release 1.6, rounded up to the track grid, unless a later
+layout needed more. The 2.1 record checks all three with the full load of
+layout N17 (31.43 mW). AR1's rails need 228.80 of its 230.16 um and AR2's
+255.28 of 260.40 um. AR3's one channel needs 866.50 um, more than release
+1.6's 860.16 um, and has been 870.24 um since release 2.0. A chip built
+for release 1.6 in AR3 at 125 MHz must widen that channel, or take the
+135 MHz channels below.
 
-At 135 MHz a slice of release 2.0 draws 33.78 mW at full load against
-31.25 mW at 125 MHz (power check, 2.0 record), and the rails need wider
+At 135 MHz a slice of layout N17 draws 33.97 mW at full load against
+31.43 mW at 125 MHz (power check, 2.1 record), and the rails need wider
 channels. The arrangements at 135 MHz are given below (runs AR4 and AR5).
 The needed widths are those of the arrangement check at 135 MHz in the
-2.0 record. AR4, a run of release 1.6, held AR1 to its 125 MHz channel at
-the 135 MHz load and failed, as meant; the 244.78 um that N16 needs there
-fails it the same way. A chip
-that may run either grade takes the 135 MHz channels. The arrangement check
-holds each new layout to the channels of AR1 (Conchoid-PEA layout checks,
-section 3.10).
+2.1 record. AR4, a run of release 1.6, held AR1 to its 125 MHz channel at
+the 135 MHz load and failed, as meant. The 246.07 um that N17 needs there
+fails it the same way (fault run of the arrangement check at 135 MHz).
+AR3 needs 935.31 um on layout N17, so its channel is 940.38 um, and a chip
+built for release 1.6 or 2.0 in AR3 at 135 MHz must widen that channel
+from 930.30 um. A chip that may run either grade takes the 135 MHz
+channels. The arrangement check holds each new layout to the channels of
+AR1 (Conchoid-PEA layout checks, section 3.10).
 
 .. table:: Channels and chip size at 135 MHz (arrangement check, runs AR4 and AR5)
 
    =====  ==============  ===================  ===========  =======================
    Run    Arrangement     Channel needed (um)  Channel      Chip (um)
    =====  ==============  ===================  ===========  =======================
-   AR4    AR1             244.78               230.16 um    fails, as meant
-   AR5    AR1             244.78               250.32 um    13,699.84 x 6,666.64
-   AR5    AR2             274.56               280.14 um    13,699.84 x 6,815.74
-   AR5    AR3             930.15               930.30 um    26,290.24 x 5,998.42
+   AR4    AR1             246.07               230.16 um    fails, as meant
+   AR5    AR1             246.07               250.32 um    13,699.84 x 6,666.64
+   AR5    AR2             274.67               280.14 um    13,699.84 x 6,815.74
+   AR5    AR3             935.31               940.38 um    26,290.24 x 6,028.66
    =====  ==============  ===================  ===========  =======================
 
 AR1 at 135 MHz still fits the field either way. Its fold pairs lie one row
@@ -427,8 +434,8 @@ AR1 is recommended, for the reasons below.
 * It fits the field either way with room to spare, at an aspect of about
   two to one. AR3 is 4.5 to one.
 * Its rails are 12.7 mm long and each channel feeds two north and two south
-  edges, so a rail of 106 um holds the drop to 1.0%. The one channel of AR3
-  is 25.3 mm long and feeds eight edges, which takes rails of 423 um and a
+  edges, so a rail of 107 um holds the drop to 1.0%. The one channel of AR3
+  is 25.3 mm long and feeds eight edges, which takes rails of 426 um and a
   channel of 870 um.
 * A mirrored row keeps the offsets of the east and west pins, so every
   fold pair lies one row pitch (1,333.92 um) apart and every fold link has
@@ -438,8 +445,8 @@ AR1 is recommended, for the reasons below.
   of AR2 that two north edges share hold 688.
 
 AR1 has three folds where AR3 has one. Each fold link keeps at least
-2.209 ns of setup slack at slow with the modelled route (fold check of the
-2.0 record, section 4.3).
+2.298 ns of setup slack at slow with the modelled route on the views of
+layout N17 (fold check of the 2.1 record, section 4.3).
 AR2 has channels that two north edges share (channels 1 and 3) and one
 that two south edges share (channel 2), which holds supply rails only
 (section 3.6). The sketch below shows AR1.
@@ -512,9 +519,9 @@ wider for the slits that the layout rules ask of wide metal (SG13G2 Layout
 Rules, section 7.3). The signal routes run west to east under the rails,
 on Metal3 and Metal5 at the 0.42 um pitch. Metal1 is left to the cells
 that the chip places in the channel. The estimate of each channel is given
-below (arrangement check, runs AR1 to AR3). The currents of ``VSS`` are
-within 0.5 mA of those of ``VDD``. The rows are those of the arrangement
-check in the 2.0 record (layout N16).
+below (arrangement check, runs AR1 to AR3, in the 2.1 record on layout
+N17). The currents and the rail are those of ``VDD``, and the currents of
+``VSS`` lie within 0.9 mA of them at the workload.
 
 .. table:: Channel contents and widths
 
@@ -523,12 +530,12 @@ check in the 2.0 record (layout N16).
                                        a net  a net      a net      a net  and      pins     bused    worst
                                                                            gaps
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
-   AR1    1, 2 and 3        N and S    416    32.90 mA   52.08 mA   106.3  227.56   344      61.32    72.66
-   AR1    south band        S          208    14.10 mA   22.32 mA   45.6   107.49   0        0        0
-   AR1    north band        N          208    18.80 mA   29.76 mA   60.7   135.07   344      61.32    72.66
-   AR2    1 and 3           N and N    416    37.60 mA   59.52 mA   121.5  255.15   688      110.88   144.90
-   AR2    2                 S and S    416    28.20 mA   44.64 mA   91.1   199.98   0        0        0
-   AR3    1                 N and S    832    65.80 mA   104.16 mA  423.3  861.59   688      110.88   144.90
+   AR1    1, 2 and 3        N and S    416    33.16 mA   52.39 mA   106.9  228.80   344      61.32    72.66
+   AR1    south band        S          208    14.31 mA   22.60 mA   46.1   108.65   0        0        0
+   AR1    north band        N          208    18.85 mA   29.78 mA   60.8   135.14   344      61.32    72.66
+   AR2    1 and 3           N and N    416    37.71 mA   59.57 mA   121.6  255.28   688      110.88   144.90
+   AR2    2                 S and S    416    28.61 mA   45.20 mA   92.2   202.31   0        0        0
+   AR3    1                 N and S    832    66.32 mA   104.77 mA  425.8  866.50   688      110.88   144.90
    =====  ================  =========  =====  =========  =========  =====  =======  =======  =======  ========
 
 Widths are in um. The rails and their three gaps of 5.00 um (the
@@ -541,7 +548,7 @@ enable and write, ``scan_en``, ``test_mode``, both clocks, both resets and
 select, read data, ready and error, scan data and ``done`` (118 pins). The
 worst case gives every north signal pin a track along the whole channel.
 At full load each rail end carries 0.245 mA/um in AR1 against the
-TopMetal2 limit of 16 mA/um, and the largest pin carries 0.287 mA, which
+TopMetal2 limit of 16 mA/um, and the largest pin carries 0.288 mA, which
 one TopVia2 cut holds.
 
 The estimate leaves out the core ring, the pads and the feed from the ring
@@ -565,26 +572,26 @@ The slice has one clock tree for both grades, so its figures do not depend
 on the period. Its SRAM clock pins run ahead of the tiles' mean flop
 arrival, within the 0.30 ns that the skew budget gives them, so that the
 SRAM reads meet 7.4 ns. The clock tree check gives the insertion at the
-slow and fast corners, with the derates, as below for release 2.0 (clock
-tree check, 2.0 record).
+slow and fast corners, with the derates, as below for layout N17 (clock
+tree check, 2.1 record).
 
 .. table:: Clock insertion of the slice, either grade (ns)
 
    ===================================  ===========  ===========
    Figure                               Slow         Fast
    ===================================  ===========  ===========
-   slice ``clk`` pin to the last sink   3.398        1.423
-   tile ``clk`` pin to the last flop    1.521-1.526  0.616-0.618
-   spread of the four tile clock pins   0.055        0.033
-   skew over every register and SRAM    0.500        0.213
-   SRAM advance on the tiles' mean      0.283        0.149
+   slice ``clk`` pin to the last sink   3.726        1.483
+   tile ``clk`` pin to the last flop    1.522-1.525  0.616-0.618
+   spread of the four tile clock pins   0.025        0.010
+   skew over every register and SRAM    0.455        0.204
+   SRAM advance on the tiles' mean      0.272        0.157
    ===================================  ===========  ===========
 
 The chip's tree must balance the slice's ``clk`` pin against the chip
 registers that exchange data with the slice, by giving those registers the
 slice's insertion as well. At the slow corner the tile flops, which are
-most of the slice's registers, reach ``clk`` at 3.181 ns on average on
-layout N16 (late arrivals with the derates, clock tree check, 2.0
+most of the slice's registers, reach ``clk`` at 3.543 ns on average on
+layout N17 (late arrivals with the derates, clock tree check, 2.1
 record).
 
 4.2 Port budgets
@@ -605,33 +612,33 @@ section 2.2 and the 0.23 ns and 0.05 ns uncertainty, and gives the window
 of neighbour skew k, the ``clk`` arrival of the east slice less that of the
 west slice, in which every link meets setup and hold.
 
-On the views of layout N16 the window is -0.583 to +0.531 ns, bounded by
-hold at the fast corner on both sides (link check of the 2.0 record).
+On the views of layout N17 the window is -0.541 to +0.419 ns, bounded by
+hold at the fast corner on both sides (link check of the 2.1 record).
 
-.. table:: Worst link slack at zero skew, link check of the 2.0 record (ns)
+.. table:: Worst link slack at zero skew, link check of the 2.1 record (ns)
 
    ==================================================  =====  =====  =====  =====
    Link                                                Setup         Hold
    --------------------------------------------------  ------------  ------------
    \                                                   slow   fast   slow   fast
    ==================================================  =====  =====  =====  =====
-   ``mesh_e_out`` into ``mesh_w_in``, eastward         4.026  6.440  1.879  0.621
-   ``mesh_w_out`` into ``mesh_e_in``, westward         3.752  6.275  1.859  0.692
-   ``m_axis_*`` into ``s_axis_*``, eastward            3.747  6.199  1.347  0.531
-   ``s_axis_tready`` into ``m_axis_tready``, westward  4.241  6.420  1.595  0.583
+   ``mesh_e_out`` into ``mesh_w_in``, eastward         3.957  6.409  1.887  0.643
+   ``mesh_w_out`` into ``mesh_e_in``, westward         3.945  6.331  1.802  0.662
+   ``m_axis_*`` into ``s_axis_*``, eastward            4.244  6.399  1.066  0.419
+   ``s_axis_tready`` into ``m_axis_tready``, westward  4.004  6.350  1.542  0.541
    ==================================================  =====  =====  =====  =====
 
 The chip's tree must hold the ``clk`` pins of neighbouring slices within
 0.15 ns of each other, the figure that the slice's own tree is held to
 across its four tile clock pins, which stand as far apart. The links keep
-at least 0.381 ns at that skew, at every corner. The flat link check,
-which times the same row on the final netlists, agrees with these slacks
-within 6 ps (section 2.2).
+at least 0.269 ns at that skew, at every corner, on the views of layout
+N17 (release 2.0: 0.381 ns). The flat link check, which times the same row
+on the final netlists, agrees with these slacks within 8 ps (section 2.2).
 
-At 135 MHz the window stays -0.583 to +0.531 ns and the worst slack at
-0.15 ns stays 0.381 ns on the views of layout N16, because hold at the fast
+At 135 MHz the window stays -0.541 to +0.419 ns and the worst slack at
+0.15 ns stays 0.269 ns on the views of layout N17, because hold at the fast
 corner bounds both. The worst setup slack of a link at slow falls by the
-0.6 ns of the period, from 3.747 to 3.147 ns (link check of the 2.0 record
+0.6 ns of the period, from 3.945 to 3.345 ns (link check of the 2.1 record
 at both grades). The
 slice port budgets stay in ns, so two stream budgets of 3.8 ns no longer
 add up to less than the period at 135 MHz. The links between slices are
@@ -651,25 +658,26 @@ route's cells and wires, the 0.23 ns and 0.05 ns uncertainty and a
 neighbour skew of -0.15 and +0.15 ns. It gives, for each link, the window
 of route delay in which setup and hold are met: the least is the route
 delay less the hold slack, the most the route delay plus the setup slack.
-The windows are given below (fold check of the 2.0 record).
+The windows are given below for the views of layout N17 (fold check of
+the 2.1 record).
 
-.. table:: Window of route delay at a fold, fold check of the 2.0 record (ns)
+.. table:: Window of route delay at a fold, fold check of the 2.1 record (ns)
 
    ==================================================  ==============  ==============  ==============
    Link                                                Slow            Typical         Fast
    ==================================================  ==============  ==============  ==============
-   ``mesh_e_out`` into ``mesh_w_in``                   -1.601, 3.853   -0.857, 5.408   -0.443, 6.273
-   ``mesh_w_out`` into ``mesh_e_in``                   -1.660, 3.575   -0.938, 5.194   -0.532, 6.088
-   ``m_axis_*`` into ``s_axis_*``                      -1.233, 3.634   -0.697, 5.178   -0.376, 6.054
-   ``s_axis_tready`` into ``m_axis_tready``            -1.343, 4.060   -0.736, 5.467   -0.405, 6.250
+   ``mesh_e_out`` into ``mesh_w_in``                   -1.664, 3.672   -0.899, 5.306   -0.478, 6.204
+   ``mesh_w_out`` into ``mesh_e_in``                   -1.570, 3.654   -0.885, 5.233   -0.493, 6.125
+   ``m_axis_*`` into ``s_axis_*``                      -0.938, 3.943   -0.506, 5.380   -0.281, 6.191
+   ``s_axis_tready`` into ``m_axis_tready``            -1.271, 3.815   -0.690, 5.321   -0.358, 6.178
    ==================================================  ==============  ==============  ==============
 
 Each pair is the least and the most. Every least lies below zero, so a
 fold needs no least delay. At slow the most is set by the setup of
-``mesh_w_out`` into ``mesh_e_in``, which leaves 3.575 ns of the 8.0 ns
-period to the route, 0.059 ns less than the streams, the next; on layout
-N14 the streams set it, with 3.178 ns. At typical and fast the streams
-set it.
+``mesh_w_out`` into ``mesh_e_in``, which leaves 3.654 ns of the 8.0 ns
+period to the route, 0.018 ns less than ``mesh_e_out``, the next; on
+layout N14 the streams set it, with 3.178 ns. At typical it is set by
+``mesh_w_out`` as well, and at fast by ``mesh_w_out`` too (6.125 ns).
 
 The route of AR1 was modelled as an estimate of a route that the chip will
 make, as given below. It leaves the east edge on a Metal3 stub of 40 um,
@@ -687,32 +695,32 @@ setup side counts both neighbours of a wire in the bundle of 67 with a
 factor of 2, the hold side none, and the capacitance is scaled by 1.12 at
 slow and 0.88 at fast.
 
-.. table:: Modelled fold route of AR1, fold check of the 2.0 record (ns)
+.. table:: Modelled fold route of AR1, fold check of the 2.1 record (ns)
 
    ======  ====================  ====================  ==========================  ==========================
    Corner  Route delay, hold     Route delay, setup    Worst setup slack           Worst hold slack
    ======  ====================  ====================  ==========================  ==========================
-   slow    0.526 to 0.615        1.348 to 1.428        2.209, mesh westward        1.769, stream data
-   typ     0.325 to 0.376        0.813 to 0.856        4.347, stream last          1.028, stream data
-   fast    0.216 to 0.245        0.511 to 0.538        5.531, stream last          0.606, stream valid
+   slow    0.526 to 0.613        1.348 to 1.425        2.298, mesh westward        1.475, stream data
+   typ     0.325 to 0.374        0.813 to 0.854        4.415, mesh westward        0.838, stream data
+   fast    0.216 to 0.243        0.511 to 0.536        5.610, mesh westward        0.500, stream data
    ======  ====================  ====================  ==========================  ==========================
 
 Every link of the fold lies inside its window with this route. At slow the
-route of release 1.6 could grow to about 3.2 mm with the same buffers every
-450 um before ``m_axis_tvalid`` missed setup (run FL1). The 2.0 record
-gives no such length, so that figure is release 1.6's. The fold is timed at the same
-neighbour skew of 0.15 ns as abutted slices, so the chip's tree must hold
-the ``clk`` pins of the two slices at a fold, one row pitch apart, within
-0.15 ns as well.
+route of release 1.6 could grow to about 3.2 mm with the same buffers
+every 450 um before ``m_axis_tvalid`` missed setup (run FL1). The 2.0 and
+2.1 records give no such length, so that figure is release 1.6's. The fold
+is timed at the same neighbour skew of 0.15 ns as abutted slices, so the
+chip's tree must hold the ``clk`` pins of the two slices at a fold, one
+row pitch apart, within 0.15 ns as well.
 
 At 135 MHz the most of every window is 0.6 ns smaller and the least
-moves by 1 ps at most. The tightest window is -1.660 to +2.974 ns
+moves by 1 ps at most. The tightest window is -1.571 to +3.053 ns
 (``mesh_w_out``, slow). The route is modelled over the 135 MHz channels of
 AR1, 1,354.08 um from row to row, and the worst setup slack with it is
-1.596 ns at slow, the worst hold slack 1.772 ns (fold check of the 2.0
-record at 135 MHz). On release 1.6 a
-fold route could then be about 2.6 mm long (runs G2 and G4). The 2.0
-record gives no such length, so that figure is release 1.6's.
+1.685 ns at slow, the worst hold slack 1.478 ns on the views of layout
+N17 (fold check of the 2.1 record at 135 MHz). On release 1.6 a fold
+route could then be about 2.6 mm long (runs G2 and G4). The 2.0 and 2.1
+records give no such length, so that figure is release 1.6's.
 
 5. Resets
 =========
@@ -810,33 +818,34 @@ tile leave of the 3%.
 7.2 Figures
 -----------
 
-The figures below are those of release 2.0 (layout N16) at both grades,
-measured by the 2.0 record's own checks, with the sign-off workload of
-runs F65 and F66. Power is at the typical corner, from the final
-netlists simulated in the workload and idle runs and analysed flat with
-their parasitics. The slice's drop is found with every supply pin of
-section 3.2 fed, the tile's at its Metal5 pins where the slice's TopMetal1
-straps cross them. The bench runs the same cycles at both grades, so the
-power and the currents rise with the clock and the ratios stay. Each
-figure at 135 MHz counts the tile at the power of its 135 MHz run.
+The figures below are those of layout N17 (release 2.1) at both grades,
+measured by the 2.1 record's own checks with the sign-off workload. The
+power of that workload itself is from sign-off's power step on layout N17.
+Power is at the typical corner, from the final netlists simulated in the
+workload and idle runs and analysed flat with their parasitics. The
+slice's drop is found with every supply pin of section 3.2 fed, the tile's
+at its Metal5 pins where the slice's TopMetal1 straps cross them. The
+bench runs the same cycles at both grades, so the power and the currents
+rise with the clock and the ratios stay. Each figure at 135 MHz counts the
+tile at the power of its 135 MHz run.
 
 .. table:: Power, IR drop and supply current of the slice
 
    ======================================  ===================  ===================
    Figure                                  125 MHz              135 MHz
    ======================================  ===================  ===================
-   Full-load power, standard cells         31.25 mW             33.78 mW
-   Idle power, slice and tiles             1.523 mW, 4.87%      1.639 mW, 4.85%
-   Idle power of the top's own cells       12.08%               12.05%
+   Full-load power, standard cells         31.43 mW             33.97 mW
+   Idle power, slice and tiles             1.638 mW, 5.21%      1.764 mW, 5.19%
+   Idle power of the top's own cells       12.83%               12.80%
    Flops behind clock gates                99.81%               99.81%
    Static IR drop, tile (VDD, VSS)         0.153%, 0.177%       0.166%, 0.191%
-   Static IR drop, slice from its pins     0.306%, 0.475%       0.331%, 0.513%
-   Chip's share of the 3% rail budget      2.54%, 2.35%         2.50%, 2.30%
+   Static IR drop, slice from its pins     0.212%, 0.196%       0.229%, 0.212%
+   Chip's share of the 3% rail budget      2.63%, 2.63%         2.60%, 2.60%
    (VDD, VSS)
-   Sign-off workload                       19.74 mW             21.28 mW
-   Current a pin at the workload (VDD)     0.047 to 0.161 mA    0.051 to 0.174 mA
-   Current a pin at the workload (VSS)     0.045 to 0.182 mA    0.049 to 0.196 mA
-   Highest current density, of its limit   9.72%                10.50%
+   Sign-off workload                       19.90 mW             21.45 mW
+   Current a pin at the workload (VDD)     0.049 to 0.161 mA    0.053 to 0.174 mA
+   Current a pin at the workload (VSS)     0.047 to 0.182 mA    0.050 to 0.197 mA
+   Highest current density, of its limit   6.51%                7.03%
    ======================================  ===================  ===================
 
 The chip's share is 3% less the drops of the tile and of the slice. It is
@@ -844,31 +853,31 @@ taken with the own IR check, which puts the flat analysis's full-load power
 on the grid and reads about five times the drop of sign-off's check, which
 runs the workload.
 
-At full load a slice draws 26.0 mA on each net at 125 MHz and 28.2 mA at
-135 MHz (arrangement check, 2.0 record), about 0.125 and 0.135 mA a pin on
-average, and a chip of eight draws 208 and 225 mA. The largest pin carries
-0.311 mA at 135 MHz, which one TopVia2 cut holds. The current density check found every supply layer
-within the process specification's limit (Conchoid-PEA layout checks,
-section 3.9).
+At full load a slice draws 26.2 mA on each net at 125 MHz and 28.3 mA at
+135 MHz (arrangement check, 2.1 record), about 0.126 and 0.136 mA a pin on
+average, and a chip of eight draws 210 and 226 mA. The largest pin carries
+0.311 mA at 135 MHz, which one TopVia2 cut holds. The current density
+check found every supply layer within the process specification's limit
+(Conchoid-PEA layout checks, section 3.9).
 
 Section 3.6 sums the current of each channel from the pin currents of the
-current density check of the 2.0 record at 125 MHz, given below with the
+current density check of the 2.1 record at 125 MHz, given below with the
 total of each net, and scales them to the full load. At that workload the
-north pins carry 9.40 mA of ``VDD`` and 9.19 mA of ``VSS`` and the south
-pins 7.05 and 7.26 mA.
+north pins carry 9.43 mA of ``VDD`` and 9.21 mA of ``VSS`` and the south
+pins 7.15 and 7.37 mA.
 
-.. table:: Supply current of a slice at the sign-off workload, current density check of the 2.0 record
+.. table:: Supply current of a slice at the sign-off workload, current density check of the 2.1 record
 
    ======  =========  ==============  ==============  ===========
    Net     Pins fed   Least a pin     Most a pin      Total
    ======  =========  ==============  ==============  ===========
-   VDD     208        0.047 mA        0.161 mA        16.45 mA
-   VSS     208        0.045 mA        0.182 mA        16.45 mA
+   VDD     208        0.049 mA        0.161 mA        16.58 mA
+   VSS     208        0.047 mA        0.182 mA        16.58 mA
    ======  =========  ==============  ==============  ===========
 
 Between frames the slice idles at the figure above, because its root clock
 gates stop the tiles and its unit gates stop most of the top's clock tree.
-A chip of eight slices waits at about 12 mW of standard-cell power at
+A chip of eight slices waits at about 13 mW of standard-cell power at
 125 MHz.
 
 8. Metal-only changes
@@ -904,7 +913,8 @@ made on a copy of the sources and laid onto the released slice's final
 database by a stage of its own in the slice's flow
 (``flow/pea_slice/metal.tcl``), in the steps below. The procedure was last
 run for release 1.3, on the slice of release 1.2 (Conchoid-PEA physical
-flow, section 11). Every spare of the release 2.0 slice is free.
+flow, section 11). Every spare of layout N17 is free (spare check, 2.1
+record).
 
 1. The RTL change, and the changes to the model, the test cases and the
    testbench, are patches that are applied to a copy of the released
@@ -987,10 +997,10 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   and both resets keep their minimum lengths in cycles (section 5).
 * The ``clk`` pins of neighbouring slices stay within 0.15 ns of each
   other, and a fold route stays under about 2.6 mm (sections 4.2 and 4.3,
-  a figure of release 1.6 that the 2.0 record does not give).
+  a figure of release 1.6 that the 2.0 and 2.1 records do not give).
 * The channels between rows widen to those of the 135 MHz arrangements
-  (section 3.4), and the chip's supply carries 225 mA a net for eight
-  slices (release 2.0).
+  (section 3.4), and the chip's supply carries 226 mA a net for eight
+  slices (layout N17).
 * ``pclk`` stays at 50 MHz and scan shift at 25 MHz.
 
 10. Open points
@@ -1017,9 +1027,10 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
 * The slice's Liberty views time the worst path from ``rst_n`` and from
   ``presetn`` to a register differently from flat timing, because their
   bound in the constraints ignores clock latency, which a Liberty view
-  can't express: on layout N17 the views give ``rst_n`` 1.96 ns and
-  ``presetn`` 0.77 ns more slack than flat timing at slow. The view check
-  holds them within 3.5 and 1.2 ns, and every other port path, the arcs
+  can't express: on layout N17 the views give ``rst_n`` 1.97 ns and
+  ``presetn`` 0.76 ns more slack than flat timing at slow. The view check
+  holds them within the latest arrival of their clock at a register
+  (3.726 and 0.989 ns at slow), and every other port path, the arcs
   from ``rst_n`` to the three ports of section 5 included, within 0.100 ns
   (Conchoid-PEA layout checks, section 3.4).
 * The resolved copies name the reference that the sign-off procedure
@@ -1028,28 +1039,29 @@ and Liberty views. Against a chip built for 125 MHz, the following changes.
   mean, which moved port slacks by up to 0.180 ns when the registers
   differed (section 2.4).
 * The procedure of section 8 was last run with a real change for release
-  1.3. On the release 2.0 database ``make metal-slice`` has run only the
+  1.3. On layout N17, as on N16, ``make metal-slice`` has run only the
   empty change, whose layout equals the slice's, and a fault case that
   resizes one cell, which the base-layer check fails (Conchoid-PEA physical
-  flow, section 11). No spare cell has been wired on 2.0. A change of the
+  flow, section 11). No spare cell has been wired on either. A change of the
   tile, which would reach the slice through the tile's GDS and timing
   views, has not been tried.
-* The figures of the layout in these notes are those of the release 2.0
-  slice (layout N16) from the 2.0 record, except where the record has no
-  such figure. There the figure of release 1.6 or of an earlier layout is
-  kept and says so, with its run.
+* The figures of the layout in these notes are those of layout N17
+  (release 2.1) from the 2.1 record, except where the records have no such
+  figure. There the figure of release 1.6 or of an earlier layout is kept
+  and says so, with its run.
 
-* The top registers of the release 2.0 slice stand 0.217 ns from the
-  tiles' mean clock arrival at slow, over the 0.10 ns share that the
-  datasheet gives them in the skew budget (clock tree check, 2.0 record).
-  The total skew of 0.500 ns holds its 0.8 ns limit, and every path of
-  those registers meets timing at both grades.
+* The top registers of layout N17 stand 0.183 ns from the tiles' mean
+  clock arrival at slow, over the 0.10 ns share that the datasheet gives
+  them in the skew budget (clock tree check, 2.1 record). The total skew of
+  0.455 ns holds its 0.8 ns limit, and every path of those registers meets
+  timing at both grades.
 * The pin currents and full loads that the arrangement check reads are
-  those of layout N16. A new layout must write them again.
-* AR3 at 125 MHz needs a channel of 861.59 um on the 2.0 slice, more than
-  release 1.6's 860.16 um (section 3.6).
+  those of layout N17. A new layout must write them again.
+* On layout N17 AR3 needs a channel of 866.50 um at 125 MHz, more than
+  release 1.6's 860.16 um, and 935.31 um at 135 MHz, more than the
+  930.30 um of releases 1.6 and 2.0 (section 3.4).
 
 * No MTBF of the synchronizers is given at either grade, since the PDK's
   views carry no resolution constant. At 7.4 ns each first stage had at
-  least 5.3 ns to its next flop at slow on release 1.6. The 2.0 record
-  gives no such figure.
+  least 5.3 ns to its next flop at slow on release 1.6. The 2.0 and 2.1
+  records give no such figure.

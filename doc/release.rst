@@ -10,14 +10,261 @@ Conchoid-PEA releases
 The newest release comes first. Each release names the runs behind it and
 the commit they were made at.
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 What changed
 ----------------
 
+Release 2.1 times the paths from ``rst_n`` through the asynchronous clear
+of the flops of ``s_axis_tready``, ``m_axis_tvalid`` and ``done`` to those
+ports, meets them on a new slice layout N17, and carries them in the slice's
+Liberty views. The RTL, the testbench, the tile (layout T5 and its hand-off
+files) and the slice's abstract and pin order are those of release 2.0.
+
+These ports fall a delay after ``rst_n`` falls, without a clock edge,
+because their flops are cleared from the reset synchronizer's output. The
+constraints of release 2.0 said that ``rst_n`` reaches only the
+synchronizer, the timer did not follow clear arcs, and the views had only
+clk arcs at these pins: no timing run saw the paths. On layout N16 the clear
+reached ``s_axis_tready`` 6.47 ns after ``rst_n`` at slow (record of the
+release 2.1 runs).
+
+* The slice constraints of both modes enable the timer's clear arcs. The
+  bound from ``rst_n`` then holds the three paths to 4.2, 4.2 and 4.5 ns at
+  125 MHz (3.6, 3.6 and 3.9 ns at 135 MHz). A fall of the synchronizer's
+  output launched by clk, which never happens, is a false path, with its
+  proof in the constraints document, section 5.
+* The slice's placement puts the eleven clear pins behind the synchronizer
+  on three nets of their own, and an SRAM clock branch may take four delay
+  buffers (Conchoid-PEA physical flow, sections 2 and 6).
+* The views carry a falling arc from ``rst_n`` to each of the three ports
+  at every corner. The interface document (section 6.1) and the integration
+  notes (section 5) give the arcs and what a chip that resets one slice
+  alone must time.
+* The view check names ``rst_n`` and ``presetn`` as its only exceptions,
+  each with a bound, times every input-to-output pair, and has a fault run
+  with a data arc moved and one without the ``rst_n`` arcs (Conchoid-PEA
+  layout checks, section 3.4). The pending row ``slice_views_vs_flat`` is
+  gone, and ``make signoff`` and ``make ci`` fail on any failed step: no
+  list excuses a step.
+* The arrangement check reads N17's pin currents and full loads, and AR3's
+  channel at 135 MHz is 940 um (integration notes, section 3).
+
+1.2 Runs
+--------
+
+The release's record is ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder in a fresh clone of ``9fa7c3c`` (layout N17), which ran
+in 78 min 24 s. It signed off the tile at both grades (runs F79 and F80)
+and the slice at both grades (runs F81 and F82), each slice configuration
+reading the tile report of its own grade, and ran every own check at both
+grades. It ended with ``steps: signoff: pass``, with no step failed. The
+release bars passed at every configuration on the same build (runs F83 to
+F86), the tiles' runs beside the slices' sign-off and the slices' once F81
+and F82 had written their rows. Its layout equals that of the working
+build on which the figures of section 1.3 were first read (equal DEF and
+netlist of both levels).
+
+A record started at ``61a5cb7`` was stopped during the tiles' sign-off,
+when the view check's fixed bounds were found below N17's latest clock
+arrival at a register, and gave no result (record of the release 2.1
+runs). Before the record, the tile was signed off at both grades in the
+working build (SIGNOFF PASS), and the slice's timing groups at 135 MHz
+(runs TC1 and TC2) and its power and IR groups at both grades ran there.
+
+.. table:: Sign-off runs of release 2.1
+
+   ===  =====  =====  ===================  ========================================  =======
+   Run  Level  Grade  Kind                 Result                                    Commit
+   ===  =====  =====  ===================  ========================================  =======
+   TC1  slice  135    timing groups        fail: parasitics (layout CL2)             --
+   TC2  slice  135    timing groups        pass, setup +0.076 ns, hold +0.068 ns     d479a1c
+   F79  tile   125    sign-off, recorded   SIGNOFF PASS, 29 checks                   9fa7c3c
+   F80  tile   135    sign-off, recorded   SIGNOFF PASS, 29 checks                   9fa7c3c
+   F81  slice  125    sign-off, recorded   SIGNOFF PASS, 31 checks                   9fa7c3c
+   F82  slice  135    sign-off, recorded   SIGNOFF PASS, 31 checks                   9fa7c3c
+   F83  tile   125    release              SIGNOFF PASS, 30 checks                   9fa7c3c
+   F84  tile   135    release              SIGNOFF PASS, 30 checks                   9fa7c3c
+   F85  slice  125    release              SIGNOFF PASS, 32 checks                   9fa7c3c
+   F86  slice  135    release              SIGNOFF PASS, 32 checks                   9fa7c3c
+   ===  =====  =====  ===================  ========================================  =======
+
+CI passed at ``9fa7c3c`` in 20 min 54 s (26 steps), beside the record's
+sign-off runs. A CI run at ``61a5cb7`` was stopped with the record there.
+
+1.3 Figures before and after
+----------------------------
+
+The figures of the 2.1 slice (layout N17) are given below against release
+2.0 (layout N16). The slice's own checks are those of the 2.1 record. The
+tile's figures are unchanged.
+
+.. table:: Release 2.0 against release 2.1
+
+   ===============================================  ======================  ======================  ==================
+   Figure                                           2.0 (125 / 135 MHz)     2.1 (125 / 135 MHz)     Run or check
+   ===============================================  ======================  ======================  ==================
+   Setup at slow, slice (sign-off)                  +0.697 / +0.097 ns      +0.676 / +0.076 ns      F81, F82
+   Hold at fast, slice (sign-off)                   +0.078 ns               +0.068 ns               F81, F82
+   Setup at slow, slice (flat, own check)           +0.725 / +0.125 ns      +0.660 / +0.060 ns      flat timing check
+   ``rst_n`` to ``s_axis_tready``, slow             6.47 ns, untimed        2.94 ns                 view check
+   ``rst_n`` to ``m_axis_tvalid``, ``done``, slow   6.42, 5.11 ns, untimed  2.71, 2.14 ns           view check
+   Slice insertion, slow and fast                   3.398, 1.423 ns         3.726, 1.483 ns         clock tree check
+   Skew, slow and fast                              0.500, 0.213 ns         0.455, 0.204 ns         clock tree check
+   SRAM clock advance, slow and fast                0.246 to 0.283,         0.211 to 0.272,         clock tree check
+                                                    0.149 ns                0.157 ns
+   Top registers against the tiles' mean, slow      0.217 ns                0.183 ns                clock tree check
+   Tile clock pin spread, slow                      0.055 ns                0.025 ns                clock tree check
+   Hold delay cells of the slice top                1,835 (1,793 on SRAM    1,271 (1,263 on SRAM    hold cell check
+                                                    inputs), 1,221 other    inputs), 1,511 other
+   Full-load power, standard cells                  31.251 / 33.777 mW      31.428 / 33.969 mW      power check
+   Idle power, slice with tiles                     4.87% / 4.85%           5.21% / 5.19%           power check
+   Idle power, top's own cells                      12.08% / 12.05%         12.83% / 12.80%         power check
+   Static IR drop, slice from its pins (VDD, VSS)   0.306%, 0.475% /        0.212%, 0.196% /        IR check
+                                                    0.331%, 0.513%          0.229%, 0.212%
+   Supply current density, highest                  9.72% / 10.50%          6.51% / 7.03%           current check
+   AR1 channel needed of release 1.6's              227.56 of 230.16 um,    228.80 of 230.16 um,    arrangement check
+                                                    244.78 of 250.32 um     246.07 of 250.32 um
+   AR3 channel needed                               861.59 um, 930.15 um    866.50 um, 935.31 um    arrangement check
+   Link window of abutted slices                    -0.583 to +0.531 ns     -0.541 to +0.419 ns     link check
+   Fold, worst setup slack                          +2.209 / +1.596 ns      +2.298 / +1.685 ns      fold check
+   Free spare cells of the slice top                1,072 (5.88%)           1,072 (5.98%)           spare check
+   Abstract and pin order against release 1.6       equal, 308 pins         equal, 308 pins         abstract check
+   ===============================================  ======================  ======================  ==================
+
+The clear nets took the three reset paths from 6.47, 6.42 and 5.11 ns to
+2.94, 2.71 and 2.14 ns. The new placement and tree moved the other figures:
+setup at 7.4 ns fell by 0.021 ns at sign-off and 0.065 ns in the flat
+check, hold by 0.010 ns, the top registers came
+0.034 ns closer to the tiles' mean but stay over their 0.10 ns share, and
+the repair put in 564 fewer delay cells (530 fewer at the SRAM inputs)
+and 290 more other hold buffers. The link window of abutted slices
+narrowed to -0.541 to +0.419 ns, so the links keep 0.269 ns at the chip's
+0.15 ns neighbour skew against 0.381 ns before, bounded by the hold of the
+stream data at fast. Idle power rose by 0.34 points (whole slice)
+and 0.75 points (top's own cells), within their limits. The IR drop and the
+current density fell against N16. Their causes were not analysed further,
+as for N16's rise.
+
+1.4 Hand-off files
+------------------
+
+``make handoff`` writes the 22 files of each level as in release 2.0. The
+tile's 22 files keep their sums. The slice's files are given below
+(``build/handoff/SHA256SUMS`` of the 2.1 record at ``9fa7c3c``). The
+abstract and the pin order equal release 1.6's in everything the abstract
+check compares, but the abstract's antenna figures differ from release
+2.0's.
+
+.. table:: Hand-off files of the 2.1 slice
+
+   ====================================================  ================================================================
+   File                                                  sha256
+   ====================================================  ================================================================
+   ``pea_slice/pea_slice.gds``                           4ba827cdea8b5d8c7c6f7a223442dc11b06154b6497651dc16cf866b7cf6519c
+   ``pea_slice/pea_slice.v``                             8200b4eada886d65d71be91bb9dc1bfd9e4e02f60ad8f0c01c135b2eb65d0aaf
+   ``pea_slice/pea_slice_slow.spef``                     959c142a912459b2c3e097db58e1ab3f77a9883cf365eb16a7dc2c40b23b8784
+   ``pea_slice/pea_slice_typ.spef``                      a2260c6c5f8fa49bb18a0a6e0d119e201f7b1c1c2fa2746c6424fedda6c97c12
+   ``pea_slice/pea_slice_fast.spef``                     b4a98280cce1c001d178ee8a452f91b8950ccf5f24be817dfe1eb0661af5fa7b
+   ``pea_slice/pea_slice_func.sdc``                      42ae90c721b428b89943be2db295806bf74b1c1eb720e69fd1ce809d0ac65928
+   ``pea_slice/pea_slice_func_135.sdc``                  921f202c094b9f3e8f02e5a0758503dc380d19f7d3fd3a6d670737f11b65647c
+   ``pea_slice/pea_slice_scan_shift.sdc``                0aacfaf0cee2fd73f9ad7a691287227e77ebbd65791895321256496e12ae959d
+   ``pea_slice/pea_slice_func_resolved_slow.sdc``        1ce1f76d44dc3b1c01244e902c7eea43c3c99281fdc2f6c838f646b5b6874025
+   ``pea_slice/pea_slice_func_135_resolved_slow.sdc``    fb650d6cf13d3d50655e36a899d764ea73d4d0a4def34c600afbf613aad86de6
+   ``pea_slice/pea_slice_scan_shift_resolved_slow.sdc``  84222a779eebdfc1853018428fb8926ac3385cd3976a474574c849c9a4aa3693
+   ``pea_slice/pea_slice_func_resolved_typ.sdc``         62090afe8b9325913062d0f0f7de3f7750d498a610d2e846efe3b27c730311a3
+   ``pea_slice/pea_slice_func_135_resolved_typ.sdc``     2f5b4326d786a5b72f1ce691eb4d1d57102903b7ee5c09f99907957956a47bb9
+   ``pea_slice/pea_slice_scan_shift_resolved_typ.sdc``   174cd8f62ffe31cfde4257a47ae8cc4d3734b3c3e65e3cc7fd27beb1c9e4bf5c
+   ``pea_slice/pea_slice_func_resolved_fast.sdc``        3c5dd27e3ce0b657bac422c98e2d2906106c6de3278d9aa6774f62e484665046
+   ``pea_slice/pea_slice_func_135_resolved_fast.sdc``    88048ae0d73187ce1583e9abcc72cbb9aa915c64020fab4264b15de01ba40fec
+   ``pea_slice/pea_slice_scan_shift_resolved_fast.sdc``  436680e80bd515afeb0451d34143d642d1394f78e62cda49d75bad4e352b2858
+   ``pea_slice/pea_slice.lef``                           636817bf4c71bc3ee3183867a361afd4a049f2ae5079cc0a3e504dad5b2ff5d7
+   ``pea_slice/pea_slice_slow.lib``                      321c1454842c1eed411ece70c7886b58f75257449ac09c5fe33cd967297e5806
+   ``pea_slice/pea_slice_typ.lib``                       35748ed4c945748422395be4050283638e3b47557e63bb134ba58b6d6db68039
+   ``pea_slice/pea_slice_fast.lib``                      a213f47a704c9f4b2628e33998c8c003c64d1f73c612e8e470396995c53c821e
+   ``pea_slice/pea_slice_pins.txt``                      100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773
+   ====================================================  ================================================================
+
+1.5 Open items and weaknesses
+-----------------------------
+
+The open items of release 2.1 are listed below, each written down in the
+document named. No check of ``make signoff`` fails.
+
+.. table:: Open items and weaknesses of release 2.1
+
+   ===================================  ===============================================================
+   Item                                 Reason
+   ===================================  ===============================================================
+   Top registers' skew share            0.183 ns against the datasheet's 0.10 ns (release 2.0: 0.217
+                                        ns), not attempted again in this release
+   Views against flat timing for the    the worst paths from ``rst_n`` and ``presetn`` to a register
+   asynchronous inputs                  differ from flat timing by up to 1.97 and 0.76 ns at slow,
+                                        because their bound ignores clock latency, which a view can't
+                                        carry; the view check holds them to the latest clk and
+                                        pclk arrival at a register, 3.726 and 0.989 ns at slow
+   Read capture delays                  on the ECO stage's extraction the read data registers of four
+                                        read gates lie 0.100 to 0.175 ns after the tiles' mean, over
+                                        their 0.08 ns aim, with the largest delay buffer (record of the
+                                        release 2.1 runs, section 5)
+   Hold buffers and hold cell power     the repair put in 1,511 hold buffers besides the 1,271 delay
+                                        cells (release 2.0: 1,221 and 1,835)
+   AR3 channels                         866.50 um needed at 125 MHz (channel 870.24 um) and 935.31 um
+                                        at 135 MHz, over release 2.0's 930.30 um channel, which is now
+                                        940 um; a chip built for an earlier release in AR3 at 135 MHz
+                                        widens its channel
+   Clock trim rounds                    the extracted trim of the SRAM branches does not always
+                                        settle; on layout CL3 ``u_pemem4`` stayed 0.318 ns ahead with
+                                        three delays, and a fourth delay brought N17 into the window
+   Clear nets after repair              timing repair rebuffers the three clear nets, so their
+                                        drivers' numbers no longer name the thirds of the die that
+                                        their loads lie in
+   Slice port budgets at 135 MHz        kept in ns as specified; two stream budgets exceed 7.4 ns,
+                                        so links between slices are closed on their own paths
+   Testbench at 7.4 ns                  the APB start sweeps and the edge-select check keep the
+                                        8 ns phase pattern and pass at ten ``pclk`` phases
+   Clock gate comparison                sets of gates only, not enables or polarity
+   Synchronizer MTBF                    not given; the kit's views carry no resolution constant
+   View clock-to-output arcs            carry no on-chip variation derate, so a chip derates the
+                                        slice's cell delays by 5% (integration notes)
+   Link check                           the chip's clock edge is ideal at the slices' pins, and its
+                                        0.15 ns neighbour skew is asked of the chip, not measured
+   Current density at 125 C             the process gives its limits at 105 C only
+   Supply feeds                         the drop was found with every edge pin fed; partial feeds
+                                        and rows fed from their ends were not analysed
+   Mirrored and turned slices           no DRC, LVS or antenna check was run on them; the reasons
+                                        that each orientation is valid stand in
+   Channels and folds                   estimated with an even load, without the chip's ring, pads
+                                        and channel cells, and one modelled fold route
+   Metal-only procedure                 last run with a real change for release 1.3; on 2.1 only
+                                        the empty change and a fault case
+   Mutant survivors                     three survive sign-off's draws, each recorded with its
+                                        reasoning in the verification document
+   Four-state reset check               the order ``presetn`` first is a listed miss, and reset
+                                        edges are simulated at one clock phase
+   Extraction corners                   one nominal rule set, capacitance scaled by 1.12 and 0.88,
+                                        resistance not scaled
+   ===================================  ===============================================================
+
+1.6 Release 2.0 kept
+--------------------
+
+Release 2.0 stays buildable from its commit ``75acafe``. From a fresh
+clone with an empty build folder, ``make handoff`` rebuilt it in 8 min
+57 s (run RB2), and the slice's 22 files equal the sums of section 2.4;
+the tile's 22 files equal those of release 2.1. A chip built for release
+2.0 places the 2.1 slice's abstract unchanged and runs its timing again
+with the new views and constraints.
+
+2. Release 2.0
+==============
+
+2.1 What changed
+----------------
+
 Release 2.0 lays the slice out again from RTL in one flow. Releases 1.3 to
-1.6 were stages on release 1.2's routed slice (sections 2 to 5); release
+1.6 were stages on release 1.2's routed slice (sections 3 to 6); release
 2.0 builds their results in: the illegal-operation logic of release 1.3 is
 in the RTL, the supply pins of release 1.4 are made by the power grid, the
 abstract of release 1.5 is written as before, and the SRAM clocking and
@@ -68,7 +315,7 @@ edge). The link and fold fault
 runs take their settings from the layout's own windows.
 
 
-1.2 Runs
+2.2 Runs
 --------
 
 The release's record is ``make signoff SIGNOFF_FLAGS=--record`` from an
@@ -84,7 +331,7 @@ rows that the record at ``a47682e`` had written, which F73 and F74 wrote
 again unchanged. Its layout, figures and hand-off equal those of the
 record at ``a47682e`` below, but for the nine resolved constraint copies of
 each level, which now name the reference that the project's constraints
-choose (section 1.4).
+choose (section 2.4).
 
 An earlier ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build
 folder in a fresh clone of ``a47682e`` (layout N16) in 83 min 17 s. It rebuilt both levels and
@@ -153,7 +400,7 @@ The first CI run of the layout, at ``3ccecb2``, failed the floorplan
 check, which still expected release 1.2's TopMetal2 supply pins, and the
 abstract fault run; both were mended in ``8f29ff0``.
 
-1.3 Figures before and after
+2.3 Figures before and after
 ----------------------------
 
 The figures of the 2.0 slice (layout N16) are given below against the
@@ -218,7 +465,7 @@ at an SRAM branch driver (``sram_clkdrv_2``, a ``sg13g2_buf_16``, at
 1,896.7, 831.1 um). Their cause against release 1.6 was not analysed
 further.
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 ``make handoff`` writes 22 files for each level into ``build/handoff``:
@@ -264,7 +511,7 @@ The slice's pin order equals release 1.6's (its sum is unchanged), and its
 abstract differs from release 1.6's only in obstructions and antenna
 figures (abstract check).
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
 The open items of release 2.0 are listed below. Each is written down in the
@@ -323,21 +570,21 @@ document named, and those that a check fails are rows of ``tb/pending``.
                                         resistance not scaled
    ===================================  ===============================================================
 
-1.6 Release 1.6 kept
+2.6 Release 1.6 kept
 --------------------
 
 Release 1.6 stays buildable from its commit ``7fddd42``. From a fresh clone
 with an empty build folder, ``make handoff`` and then ``make handoff-dual``
 rebuild it; run RB1 did so in 5 min 34 s, and the 24 files of release 1.5
-and the 14 files of the two-grade slice that section 2.4 publishes equal
+and the 14 files of the two-grade slice that section 3.4 publishes equal
 their sums (record of runs SW1, SW2 and RB1). Its sign-off was not run
 again, because its lock check fails against the release 2.0 sources.
 
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 .. figure:: images/pea_slice_dual.png
@@ -395,7 +642,7 @@ tree check now compares every sink's set of clock gates with the
 synthesized netlist (runs CG1 to CG5). The own checks take the grade as a
 setting, and each runs on the two-grade slice at both grades.
 
-2.2 Runs
+3.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -443,7 +690,7 @@ passed at ``56e729e`` in 26 min 11 s, beside the sign-off runs, and at
    F48  slice, two-grade      135     release                SIGNOFF PASS, 33 checks, record compared      e3797ca
    ===  ====================  ======  =====================  ============================================  =======
 
-2.3 Figures before and after
+3.3 Figures before and after
 ----------------------------
 
 The figures that moved are given below, release 1.5 against the two-grade
@@ -479,11 +726,11 @@ are those of release 1.5 at 125 MHz, and it meets 7.4 ns by 1.117 ns
    AR1 channel width                                230.16 um               230.16 um               250.32 um               arrangement check
    ===============================================  ======================  ======================  ======================  ==================
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 Release 1.5's hand-off is rebuilt unchanged, and ``check-handoff-1.5``
-holds its 24 files to the sums of section 3.4 (``runs/handoff_1_5.sha256``).
+holds its 24 files to the sums of section 4.4 (``runs/handoff_1_5.sha256``).
 The two-grade slice is handed over from ``build/handoff_dual``, whose sums
 are given below. Its tile files are those of release 1.5, and its
 constraints of the functional and scan shift modes at 125 MHz equal
@@ -515,10 +762,10 @@ The abstract differs from release 1.5's only in the antenna figures of
 the pins whose nets the repair buffered. Its size, pins, obstructions and
 ``SYMMETRY`` are as before, and the pin order is unchanged.
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.5 (section 3.5) stand, with these changes:
+Those of release 1.5 (section 4.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.6
 
@@ -540,10 +787,10 @@ Those of release 1.5 (section 3.5) stand, with these changes:
    Synchronizer MTBF                    not given; at least 5.3 ns to the next flop at 7.4 ns
    ===================================  ===============================================================
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 Release 1.5 makes the slice placeable in a chip of eight as handed off.
@@ -577,7 +824,7 @@ check's steps in ``make ci`` and ``make signoff``.
 No cell or wire of either level changed. The slice abstract is the only
 hand-off file with a new sum, and the tile abstract is as it was.
 
-3.2 Runs
+4.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -613,7 +860,7 @@ with the new abstract. The frozen check passed as in release 1.4, with 0
 cells added, removed, moved or resized and 2 nets rerouted (``VDD`` and
 ``VSS``).
 
-3.3 Figures before and after
+4.3 Figures before and after
 ----------------------------
 
 Every figure of the slice and the tile is that of release 1.4. The figures
@@ -639,7 +886,7 @@ that are new in release 1.5 are given below, from the runs named.
    Setup and hold at slow and fast, slice         +0.504, +0.064 ns     +0.504, +0.064 ns       F32, F36
    =============================================  ====================  ======================  =================
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 Every hand-off file keeps its release 1.4 sum but the slice abstract, which
@@ -654,13 +901,13 @@ was renewed. The sums of the build of runs F35 and F36 are given below.
    ======================================  ================================================================  ===========
    ``pea_tile/*`` (12 files)               as in releases 1.2 to 1.4                                         kept
    ``pea_slice/pea_slice.lef``             cf4f6e491d87958fc768ddf762e80b9c7b9015da6daa852b6530f36296ea1176  changed
-   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 4.4)                                   kept
+   ``pea_slice/*`` (11 other files)        as in release 1.4 (section 5.4)                                   kept
    ======================================  ================================================================  ===========
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.4 (section 4.5) stand, with these changes:
+Those of release 1.4 (section 5.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.5
 
@@ -691,10 +938,10 @@ slice's SRAMs, placed in each of the four orientations, gave the same
 results in each. It was made once outside the project to read the deck,
 is not a check of the project and can't be repeated from the repository.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 .. figure:: images/pea_slice_supply.png
@@ -731,7 +978,7 @@ link check found that the views' clock-to-output arcs carry no derate, so
 the integration notes, section 2.2, now ask the chip to derate the slice's
 cell delays by 5%. Releases 1.0 to 1.3 said the opposite.
 
-4.2 Runs
+5.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -767,7 +1014,7 @@ added, removed, moved or resized and 2 nets rerouted, which are ``VDD``
 and ``VSS``. Its pin items compare the signal pins, which did not change.
 The base-layer check found no difference under Metal1 against release 1.2.
 
-4.3 Figures before and after
+5.3 Figures before and after
 ----------------------------
 
 Release 1.3's figures come from runs F27 and F28 and the own checks of
@@ -803,7 +1050,7 @@ theirs.
    add16, start to done (70 cycles)               66 cycles             66 cycles             F28, F32
    =============================================  ====================  ====================  =================
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 The tile's files, the slice's netlist and the slice's constraints keep
@@ -834,10 +1081,10 @@ are given below.
    ``pea_slice/pea_slice_pins.txt``        100a5195a820ed60e764d3f00d4a5b239e016037ba19f5072cb81db4fd322773  changed
    ======================================  ================================================================  ===========
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.3 (section 5.5) stand, with these changes:
+Those of release 1.3 (section 6.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.4
 
@@ -861,10 +1108,10 @@ Those of release 1.3 (section 5.5) stand, with these changes:
    ===================================  ===============================================================
 
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 .. figure:: images/pea_slice_change.png
@@ -909,7 +1156,7 @@ spares from free ones. The top's idle rise of 0.061 mW from release 1.1 to
 ``clk`` tree has 39 more buffers on the release 1.2 placement. Spare, tie
 and hold cells add under 0.001 mW.
 
-5.2 Runs
+6.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -946,7 +1193,7 @@ check passed with 0 cells added, removed, moved or resized and 49 nets
 rerouted. The base-layer check found no difference under Metal1 against
 release 1.2. Metal2 to Metal5 and the Via1 to Via4 cells changed.
 
-5.3 Figures before and after
+6.3 Figures before and after
 ----------------------------
 
 Release 1.2's figures come from runs F21 and F22 and the own checks of their
@@ -981,7 +1228,7 @@ build, release 1.3's from runs F27 and F28 and the own checks of theirs.
    Streams (1000 a kcycle)                        1000, 1000            1000, 1000            F22, F28, power
    =============================================  ====================  ====================  =================
 
-5.4 Hand-off files
+6.4 Hand-off files
 ------------------
 
 The tile's files and the slice's constraints, abstract and pin order keep
@@ -1010,10 +1257,10 @@ runs F27 and F28 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483  kept
    ========================================  ================================================================  ===========
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.2 (section 6.5) stand, with these changes:
+Those of release 1.2 (section 7.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.3
 
@@ -1038,10 +1285,10 @@ Those of release 1.2 (section 6.5) stand, with these changes:
    ID register                          unchanged, so software can't tell 1.3 from 1.2 by ID
    ===================================  ===============================================================
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 What changed
+7.1 What changed
 ----------------
 
 Release 1.2 makes both levels ready for metal-only changes and brings back
@@ -1081,7 +1328,7 @@ extracted wires. The top's hold delay cells fell from 2,496 to 1,947, 98%
 of them on SRAM inputs, where the SRAM's own hold time of 0.39 ns at the
 fast corner needs them (runs H1 and H2).
 
-6.2 Runs
+7.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -1111,7 +1358,7 @@ check among its steps.
    F26  slice  sign-off               SIGNOFF PASS, 32 checks, record compared      2504355
    ===  =====  =====================  ============================================  =======
 
-6.3 Figures before and after
+7.3 Figures before and after
 ----------------------------
 
 Release 1.1's figures come from runs F17 and F18 and the own checks of
@@ -1182,7 +1429,7 @@ enable's register (1.26 ns in release 1.1).
    ``u_ctin.u_gate_accept``           0.221   0.968
    =================================  ======  ======
 
-6.4 Hand-off files
+7.4 Hand-off files
 ------------------
 
 Every layout, netlist, parasitics, abstract and Liberty file of both levels
@@ -1222,10 +1469,10 @@ The sums of the build of runs F21 to F24 are given below.
    ``pea_slice/pea_slice_pins.txt``          fc887dd9e2dab3873b1ce91f01bdfd3e85c06f0633a686216687ef529641a483
    ========================================  ================================================================
 
-6.5 Open items and weaknesses
+7.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.1 (section 7.5) stand, with these changes:
+Those of release 1.1 (section 8.5) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.2
 
@@ -1259,10 +1506,10 @@ Those of release 1.1 (section 7.5) stand, with these changes:
    Global route overflow                2 tracks, not 0
    ===================================  ===============================================================
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 What changed
+8.1 What changed
 ----------------
 
 Release 1.1 brings down the idle power of the slice top. In release 1.0
@@ -1284,7 +1531,7 @@ as released in 1.0. The power check now also judges the top's own cells,
 at 13.5% of their full load, below the 14.19% to 15.54% that each unit gate
 held open gives (run M4); the datasheet's target is 15%.
 
-7.2 Runs
+8.2 Runs
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder in a
@@ -1307,7 +1554,7 @@ on the same layout and passed.
    F20  slice  release                SIGNOFF PASS, 32 checks, record compared      b31e766
    ===  =====  =====================  ============================================  =======
 
-7.3 Figures before and after
+8.3 Figures before and after
 ----------------------------
 
 Release 1.0's figures come from runs F11 and F12 and the own checks of
@@ -1345,13 +1592,13 @@ their parasitics.
 
 Every figure above meets its limit. The top registers' distance from the
 tiles' mean was over its 0.10 ns share of the skew budget in release 1.0
-and is further over it now; the total skew meets 0.8 ns (section 7.5).
+and is further over it now; the total skew meets 0.8 ns (section 8.5).
 
-7.4 Hand-off files
+8.4 Hand-off files
 ------------------
 
 The tile's hand-off files and committed views have the checksums of
-release 1.0 (section 9.4). The slice's committed views were renewed for
+release 1.0 (section 10.4). The slice's committed views were renewed for
 the unit gates; its pin order and constraints are unchanged. The slice's
 other files are listed below with their sums, from the build of runs F17
 to F20.
@@ -1368,10 +1615,10 @@ to F20.
    ``pea_slice/pea_slice_fast.spef``   791aefd722a03ff2c72885d3388d07f6716220b904f2307b1c9466ff91aca4b3
    ==================================  ================================================================
 
-7.5 Open items and weaknesses
+8.5 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 9.6) stand, with these changes:
+Those of release 1.0 (section 10.6) stand, with these changes:
 
 .. table:: Open items and weaknesses of release 1.1
 
@@ -1397,10 +1644,10 @@ Those of release 1.0 (section 9.6) stand, with these changes:
                                         598 port paths agree within 6 ps
    ===================================  ===============================================================
 
-8. Release 1.0.1
+9. Release 1.0.1
 ================
 
-8.1 What changed
+9.1 What changed
 ----------------
 
 Release 1.0.1 mends the make targets that run the whole sign-off. A plain
@@ -1421,7 +1668,7 @@ inverted in the enable of ``ctl_update`` in ``pea_tile``), which the
 release runs F13 and F14 left and the verification document records as
 equivalent in the slice.
 
-8.2 Run
+9.2 Run
 -------
 
 ``make signoff`` ran as the README writes it, from an empty build folder in
@@ -1438,29 +1685,29 @@ a fresh clone of commit ``38b9371``, in 53 min 34 s with exit status 0:
 
 The summary listed nine steps passed and the slice views against flat
 timing failed as listed in ``signoff/pending``. Every figure of the own
-checks equals release 1.0 (section 9.3).
+checks equals release 1.0 (section 10.3).
 
-8.3 Hand-off files
+9.3 Hand-off files
 ------------------
 
 Every hand-off file of the build of runs F15 and F16 has the checksum of
-release 1.0 (section 9.4): the layouts, netlists and parasitics of both
+release 1.0 (section 10.4): the layouts, netlists and parasitics of both
 levels, and the committed text views, which sign-off's ``rebuilt`` check
 held equal to the build.
 
-8.4 Open items and weaknesses
+9.4 Open items and weaknesses
 -----------------------------
 
-Those of release 1.0 (section 9.6), with the tile's survivor 19 named
+Those of release 1.0 (section 10.6), with the tile's survivor 19 named
 there. In run F16 the last step stopped at the slow corner of the slice
 views check, so its typical and fast corners were not run; since commit
 ``c9958d3`` each step runs with ``make -k``.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.0 hands the slice (``pea_slice``) and its tile (``pea_tile``) to
 chip integration as hard macros. The layouts were built from an empty build
@@ -1476,8 +1723,8 @@ At a release of over 10,000 cells the sign-off command leaves the kit's
 extra DRC rules out, so runs F13 and F14 ran the main rules only. Runs F11
 and F12 ran the main and the extra rules on the same layout and passed.
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
 The sign-off runs behind the release are listed below.
 
@@ -1492,8 +1739,8 @@ The sign-off runs behind the release are listed below.
    F14  slice  release     SIGNOFF PASS, 32 checks, record compared          9ee9ae6
    ===  =====  ==========  ================================================  =======
 
-9.3 Figures
------------
+10.3 Figures
+------------
 
 The figures below come from the runs named. The own checks ran in the same
 build as runs F11 and F12, through ``make signoff``.
@@ -1520,8 +1767,8 @@ build as runs F11 and F12, through ``make signoff``.
    Scan chains, at most 800 flops                   682                         scan shift check
    ===============================================  ==========================  ==========================================
 
-9.4 Hand-off files
-------------------
+10.4 Hand-off files
+-------------------
 
 ``make handoff`` writes the files of each level into ``build/handoff`` with
 a list of sha256 sums. The text views (abstract LEF, Liberty at slow,
@@ -1551,8 +1798,8 @@ Each level also hands over the constraints of both modes, copied from
 ``constraints/``. The SPEF of the slow and fast corners carries the
 extracted capacitance times 1.12 and 0.88, as sign-off times those corners.
 
-9.5 Closed
-----------
+10.5 Closed
+-----------
 
 Both levels pass every check of the sign-off command: the testbench on RTL
 and on the synthesized and final netlists, coverage, mutants, equivalence,
@@ -1565,8 +1812,8 @@ three corners, scan shift, clock gating, idle power and stream rate on the
 final netlists, IR drop, the four-state reset check and the equivalence
 proof.
 
-9.6 Listed misses and known weaknesses
---------------------------------------
+10.6 Listed misses and known weaknesses
+---------------------------------------
 
 The items below are open or weak in release 1.0, each with its reason.
 

@@ -749,25 +749,24 @@ The spare check requires at least the density of the rest by logic cell.
 The exact figures of a build, with the distance of each kind, are in the
 spare report (Conchoid-PEA layout checks, section 3.6). The share counts
 the free spare cells against the standard cells of the level that are
-neither fill, decap, tie, antenna nor spare cells. The counts below are
-those of release 1.6, from the spare check of the sign-off record of runs
-F39 to F43, and stand until the slice is built again from the present RTL.
+neither fill, decap, tie, antenna nor spare cells. The counts of layouts
+T5 and N17 are given below, from the spare check of the 2.1 record.
 
-.. table:: Spare cells, release 1.6 (sign-off record, runs F39 to F43)
+.. table:: Spare cells, layouts T5 and N17 (2.1 record)
 
    =====  =======  ===========  ===========  ==========  ================
    Level  Modules  Spare cells  Free spares  Share       Largest distance
    =====  =======  ===========  ===========  ==========  ================
    Tile   18       288          288          1.23%       under 215 um
-   Slice  67       1,072        1,059        5.96%       under 275 um
+   Slice  67       1,072        1,072        5.98%       under 275 um
    =====  =======  ===========  ===========  ==========  ================
 
 In release 1.6, 13 spares of the slice top carry the illegal-operation
 logic, which was added in metal on a finished layout (Conchoid-PEA
-releases, section 5.1). A layout built from the present RTL holds that
-logic in its own cells, so all 1,072 of its spares are free. In the same
-record the sequencer box holds 1.35 times the free spares per logic cell
-of the rest of the slice top.
+releases, section 6.1), so 1,059 of its spares are free (5.96%, sign-off
+record of runs F39 to F43). Layout N17 holds that logic in its own cells,
+so all 1,072 of its spares are free. Its sequencer box holds 1.35 times
+the free spares per logic cell of the rest of the slice top.
 
 12. Clock tree and clock gating
 ===============================

@@ -296,11 +296,11 @@ pins of cells and macros.
 8. Results
 ==========
 
-The tables of this section give the released layouts of release 2.0 (T5
-and N16) in the 2.0 record's own checks at ``a47682e``, where every target
-passes at both grades. Their databases have the content sums ``3a20aad3``
-(``build/pea_tile/final``) and ``1d4593f2`` (``build/pea_slice/final``),
-and the netlists simulated the sums ``3dd9ba1a`` (tile) and ``417a5feb``
+The tables of this section give layouts T5 and N17 of release 2.1 in the
+2.1 record's own checks at ``9fa7c3c``, where every target passes at both
+grades. Their databases have the content sums ``3a20aad3``
+(``build/pea_tile/final``) and ``73544d75`` (``build/pea_slice/final``),
+and the netlists simulated the sums ``3dd9ba1a`` (tile) and ``1723cd8a``
 (slice). Both levels carry spare cells, which the scan and gating checks
 set apart. The earlier releases named in the text passed every target as
 well, release 1.2 in the build of runs F21 and F22 (commit ``e64c140``,
@@ -349,10 +349,10 @@ The power figures use the workload from 38,816 to 46,056 ns and idle from
    ==========================  =============  =========  =======  ============
    Scope                       Workload (mW)  Idle (mW)  Ratio    Limit
    ==========================  =============  =========  =======  ============
-   Slice as a whole, flat      31.251         1.523      4.87%    15%
-   Top's own cells, flat       12.377         1.496      12.08%   13.5% (15%)
-   Each tile, flat             4.70 to 4.75   0.007      0.14%    none
-   Sum of the level runs       31.129         1.523      4.89%    none
+   Slice as a whole, flat      31.428         1.638      5.21%    15%
+   Top's own cells, flat       12.551         1.611      12.83%   13.5% (15%)
+   Each tile, flat             4.71 to 4.75   0.007      0.14%    none
+   Sum of the level runs       31.303         1.638      5.23%    none
    ==========================  =============  =========  =======  ============
 
 The tiles draw only leakage in idle, because the root gates stop their
@@ -388,8 +388,8 @@ The static IR drop at each level is given below.
    =====  ====  =====  =========  ======
    Tile   VDD   330    1.84       0.15%
    Tile   VSS   330    2.12       0.18%
-   Slice  VDD   208    3.67       0.31%
-   Slice  VSS   208    5.70       0.48%
+   Slice  VDD   208    2.54       0.21%
+   Slice  VSS   208    2.35       0.20%
    =====  ====  =====  =========  ======
 
 In release 1.1 the slice grid carried 39.5 mW, of which the tiles drew 18.9 mW and the
@@ -400,10 +400,10 @@ Before the spare cells were set apart, the netlists of an earlier release
 the slice's own flops (97.80%) and 26,972 of 27,160 for the slice as a
 whole (99.31%).
 
-The slice of release 2.0 (layout N16) passes every target at both grades
-in the 2.0 record's own checks. Its figures are given below with those of
-release 1.5, from the record of the 135 MHz power runs, which names the
-layouts and runs. The
+The slice of release 2.1 (layout N17) passes every target at both grades
+in the 2.1 record's own checks. Its figures are given below with those of
+release 2.0 (layout N16, 2.0 record) and of release 1.5, from the record
+of the 135 MHz power runs, which names the layouts and runs. The
 bench runs the same cycles at both grades, so the power rises with the
 clock and the ratios stay.
 
@@ -417,6 +417,8 @@ clock and the ratios stay.
    Release 1.5  135    33.387       1.731      5.18%   13.13%      99.81%  0.191%     0.253%
    Release 2.0  125    31.251       1.523      4.87%   12.08%      99.81%  0.177%     0.475%
    Release 2.0  135    33.777       1.639      4.85%   12.05%      99.81%  0.191%     0.513%
+   Release 2.1  125    31.428       1.638      5.21%   12.83%      99.81%  0.177%     0.196%
+   Release 2.1  135    33.969       1.764      5.19%   12.80%      99.81%  0.191%     0.212%
    ===========  =====  ===========  =========  ======  ==========  ======  =========  =========
 
 9. Failure runs
@@ -431,7 +433,7 @@ one flop of chain 2 tied low. The commands and their last lines are given
 below. Commands under ``build/powerscan/fail`` worked on copies. The power
 and gating runs were made on an earlier layout of release 1.0, the IR run
 on the final layout of release 1.0, and the run with
-``POWER_MAX_TOP_RATIO`` on the layout of section 8. Run M4 (record of the
+``POWER_MAX_TOP_RATIO`` on the layout of release 1.1. Run M4 (record of the
 mutant survivors) also shows the power check failing on each unit gate
 held open, at the check's limit of 13.5%.
 

@@ -42,6 +42,9 @@ global route's, and DRC is the router's count after detailed routing.
    N14  slice  eco     +0.047    0         +0.077     15        0    517,665          9b02113
    N15  slice  eco     +0.127    0         +0.096     --        0    517,835          9b82e9e
    N16  slice  eco     +0.125    0         +0.081     3         0    517,552          f78cd8c
+   CL2  slice  eco     +0.106    0         +0.079     --        0    514,716          --
+   CL3  slice  eco     +0.060    0         +0.070     --        0    514,069          --
+   N17  slice  eco     +0.060    0         +0.086     8         0    514,943          d479a1c
    D1   slice  dual    -0.196    --        --         --        --   --               --
    D2   slice  dual    -0.171    --        --         --        --   --               --
    D3   slice  dual    +0.054    0         +0.065     --        --   --               --
@@ -83,6 +86,13 @@ flow; N16 is the released one. N15 clocks the PE SRAMs' read data
 registers later and N16 also the registers that launch into SRAM inputs
 (record of the release 2.0 slice layout runs). N15's overflow was not
 kept, and N16's is the global route's final congestion total.
+
+N17 is the slice layout of release 2.1, in which the clear pins behind the
+reset synchronizer have nets of their own and an SRAM branch may take four
+delay buffers. CL2 and CL3 came before it from scripts that were not
+committed; CL2 failed sign-off's parasitics group on a net named like its
+buffer and CL3 the clock check's SRAM advance (record of the release 2.1
+runs).
 
 D1 to D4 are the two-grade slice of release 1.6, a stage on E4 timed at
 7.4 ns, so their slack is at 7.4 ns and D2's is that of its clock stage.
@@ -229,6 +239,16 @@ The table lists the runs of the sign-off command that decided something.
    F76  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        75acafe
    F77  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N16)       75acafe
    F78  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N16)       75acafe
+   TC1  slice  timing at 7.4 ns (CL2)     fail: parasitics, a net named like a cell  --
+   TC2  slice  timing at 7.4 ns (N17)     pass, setup +0.076 ns, hold +0.068 ns      d479a1c
+   F79  tile   all, recorded, 125 MHz     SIGNOFF PASS, 29 checks (layout T5)        9fa7c3c
+   F80  tile   all, recorded, 135 MHz     SIGNOFF PASS, 29 checks (layout T5)        9fa7c3c
+   F81  slice  all, recorded, 125 MHz     SIGNOFF PASS, 31 checks (layout N17)       9fa7c3c
+   F82  slice  all, recorded, 135 MHz     SIGNOFF PASS, 31 checks (layout N17)       9fa7c3c
+   F83  tile   all, release, 125 MHz      SIGNOFF PASS, 30 checks (layout T5)        9fa7c3c
+   F84  tile   all, release, 135 MHz      SIGNOFF PASS, 30 checks (layout T5)        9fa7c3c
+   F85  slice  all, release, 125 MHz      SIGNOFF PASS, 32 checks (layout N17)       9fa7c3c
+   F86  slice  all, release, 135 MHz      SIGNOFF PASS, 32 checks (layout N17)       9fa7c3c
    ===  =====  =========================  =========================================  =======
 
 F41 and F46 are the release 1.5 slice (layout E4), F42, F43, F47 and F48
@@ -260,7 +280,12 @@ and F75 to F78 its release runs, which ran beside F73 and F74 and compared
 with the rows of F65 and F66. Before the record,
 both slice configurations ran on N16 in the working build with SIGNOFF
 PASS (32 checks each), and on N15 up to their DRC, which was stopped when
-N16 replaced N15.
+N16 replaced N15. TC1 and TC2 are ``--only`` runs of the timing groups at
+7.4 ns on the working build of layouts CL2 and N17 (record of the release
+2.1 runs). F79 to F82 are the sign-off runs of ``make signoff`` from an
+empty build folder at ``9fa7c3c`` (layout N17), and F83 to F86 its release
+runs on the same build. A record at ``61a5cb7`` was stopped during the
+tiles' runs and gave no result.
 
 3. Records
 ==========
@@ -300,3 +325,4 @@ The records of the runs that decided something sit beside this table:
 * Runs F39 to F48: sign-off of release 1.6
 * Switch of the sources to release 2.0 (SW1, SW2) and rebuild of release 1.6 (RB1)
 * Release 2.0 slice layout runs (N1 to N16, K1 to K10, A1 to A3, RC1 to RC5)
+* Release 2.1: rst_n through the clear to the stream ports (CL1 to CL3, N17, TC1, TC2)

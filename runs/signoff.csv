@@ -2,35 +2,35 @@ name,figure,value
 pea_slice,bench_add16_cycles,66
 pea_slice,bench_in_samples_per_kcycle,1000
 pea_slice,bench_out_samples_per_kcycle,1000
-pea_slice,cell_area_um2,517552
+pea_slice,cell_area_um2,514943
 pea_slice,core_area_um2,5.67119e+06
 pea_slice,die_area_um2,6.96852e+06
-pea_slice,excepted_endpoints,1324
-pea_slice,exceptions,20
-pea_slice,hold_slack_ns,0.077565
+pea_slice,excepted_endpoints,2678
+pea_slice,exceptions,21
+pea_slice,hold_slack_ns,0.067511
 pea_slice,max_delays_ns,68
 pea_slice,period_ns,8
-pea_slice,power_mw,19.7399
-pea_slice,setup_slack_ns,0.697191
-pea_slice,synth_cells,10298
-pea_slice,timed_endpoints,26050
-pea_slice,wire_length_um,1.81166e+06
+pea_slice,power_mw,19.8951
+pea_slice,setup_slack_ns,0.675921
+pea_slice,synth_cells,10315
+pea_slice,timed_endpoints,26052
+pea_slice,wire_length_um,1.82014e+06
 pea_slice_135,bench_add16_cycles,66
 pea_slice_135,bench_in_samples_per_kcycle,1000
 pea_slice_135,bench_out_samples_per_kcycle,1000
-pea_slice_135,cell_area_um2,517552
+pea_slice_135,cell_area_um2,514943
 pea_slice_135,core_area_um2,5.67119e+06
 pea_slice_135,die_area_um2,6.96852e+06
-pea_slice_135,excepted_endpoints,1324
-pea_slice_135,exceptions,20
-pea_slice_135,hold_slack_ns,0.077565
+pea_slice_135,excepted_endpoints,2678
+pea_slice_135,exceptions,21
+pea_slice_135,hold_slack_ns,0.067511
 pea_slice_135,max_delays_ns,67.4
 pea_slice_135,period_ns,7.4
-pea_slice_135,power_mw,21.2838
-pea_slice_135,setup_slack_ns,0.097191
-pea_slice_135,synth_cells,10298
-pea_slice_135,timed_endpoints,26050
-pea_slice_135,wire_length_um,1.81166e+06
+pea_slice_135,power_mw,21.4521
+pea_slice_135,setup_slack_ns,0.075921
+pea_slice_135,synth_cells,10315
+pea_slice_135,timed_endpoints,26052
+pea_slice_135,wire_length_um,1.82014e+06
 pea_slice_dual,bench_add16_cycles,66
 pea_slice_dual,bench_in_samples_per_kcycle,1000
 pea_slice_dual,bench_out_samples_per_kcycle,1000
